@@ -152,6 +152,10 @@ package xcd_pkg;
     logic signed [13:0]  mvd_l0_y;
     logic signed [13:0]  mvd_l1_x;
     logic signed [13:0]  mvd_l1_y;
+    logic [1:0]          mvd_inc_l0_x;
+    logic [1:0]          mvd_inc_l0_y;
+    logic [1:0]          mvd_inc_l1_x;
+    logic [1:0]          mvd_inc_l1_y;
     logic                pic_last;
   } mbh_t;
 
