@@ -1,0 +1,202 @@
+=========================
+Medano-XCD: design review
+=========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. The table below keeps each fault
+that was shown with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. The second group was found later by
+reading the plan and the requirements, and was entered after it had been
+checked against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - OO-1
+     - A P slice with an address increment of 119 needs a read of the
+       above-right column and a write of its own vector for each of 118
+       skips, 236 accesses to a single-port ``above_mv``: one skip every two
+       cycles.
+     - serious
+     - A skipped macroblock writes nothing to the above row. Two flag bits a
+       column in flip-flops stand for it, and the remapper makes at most one
+       ``above_mv`` access a macroblock.
+     - Motion unit test, full row of skips in P and B pictures, one retired
+       skip a cycle asserted.
+   * - OO-2
+     - In B1 after P3, a skipped macroblock with forward vector (8,0) whose
+       co-located P3 block is static passes a neighbour-only skip test, but
+       the decoder's colZeroFlag makes its vector (0,0). The block keeps no
+       anchor motion.
+     - serious
+     - No skip or direct mode in B slices. Skipped B macroblocks become
+       B_L0, B_L1 or B_Bi_16x16 with cbp 0 (12 to 17 bins).
+     - Bench run with mixed I, P and B pictures against the model.
+   * - OO-3
+     - Interlaced encoders set ``frame_pred_frame_dct = 0`` in every
+       picture, so a plan that rejects it produces nothing for 1080i. MBAFF
+       would need a row of coefficients (120 x 384 x 12 bits), which does not
+       fit 256-word memories.
+     - blocking
+     - Field DCT is accepted and converted by a 16-term column matrix set at
+       one product a cycle, so every macroblock converts in 384 /
+       ``DOT_UNITS`` cycles. Field-predicted macroblocks get one frame vector
+       a list by a stated rule, listed as a prediction mismatch.
+     - Convert unit test with field DCT, bench run with field DCT and field
+       prediction, throughput figure.
+   * - OO-4
+     - Intra macroblocks coded as I_16x16 never use the 8x8 conversion that
+       the requirements name.
+     - serious
+     - I_NxN with ``transform_size_8x8_flag = 1`` and Intra_8x8 DC
+       prediction, with decoder-exact edge pixels sharing ``above_mv``
+       under constrained intra prediction.
+     - Residual unit test against an independent reconstruction, workload
+       run.
+   * - LE-1
+     - PD_SW leaves reset 16 cycles before the clamps open. With ``si_ready``
+       clamped low, the stream input takes the word that the demultiplexer
+       keeps offering, and takes it again when the clamps open.
+     - blocking
+     - ``sw_port_en`` rises and falls with the clamps, and the links and the
+       table requests act only while it is high.
+     - Bench power-cycle run with ``si_valid`` held high, final-netlist
+       power-cycle simulation.
+   * - LE-2
+     - The PD_SW reset and clock-gate enable come from sequencer flip-flops
+       on an always-on chain, so a shifted 0 clears and stops every PD_SW
+       chain.
+     - blocking
+     - In ``scan_mode`` the PD_SW clock gate is forced on and every
+       generated reset is taken from its port. The shift constraints hold
+       both by case analysis.
+     - Scan shift simulation through every chain on the final netlist.
+   * - LE-3
+     - With the stream stopped mid-picture, "input stops after the current
+       picture" never completes and ``pwr_ack`` stays high.
+     - serious
+     - One timeout from the fall of ``pwr_req`` covers the drain. On expiry
+       the picture is abandoned, an abort bit is set, and ``so_valid`` may
+       fall without ``so_ready`` only then.
+     - Bench run powering down on a truncated picture with ``so_ready`` low.
+   * - LE-4
+     - After an odd number of configuration updates, ``fabric_rst_n`` alone
+       returns the toggle to 0 and the core loads reset values mid-picture.
+       ``core_rst_n`` alone drops ``pwr_ack`` with ``pwr_req`` high and
+       leaves a table-window access waiting.
+     - serious
+     - Each toggle end takes a synchronized copy of the other side's reset
+       and resynchronizes without acting. Table-window accesses during a
+       core reset end with ERROR. After a core reset alone the sequencer
+       reruns power-up.
+     - Bench reset runs for each domain after odd and even numbers of
+       updates, with an access in the first cycle after each reset.
+   * - LE-5
+     - The cell limit of the locked limits allows twice the planned size.
+     - minor
+     - Not changed. The limit is a ceiling, because synthesis settings alone
+       move the count by half. Nearness to 105,000 is set by ``DOT_UNITS``
+       at the first synthesis, and the 150,000-cell ceiling of one level is
+       tracked in the run table.
+     - Cell count in the run table at every synthesis.
+   * - BU-1
+     - IHP macros have all signal pins on one long edge and take only R0 and
+       MX. Two macros sharing one 60 um channel need 110% of its Metal3 and
+       Metal5 tracks.
+     - blocking
+     - Each macro R0 or MX with its own 60 um channel on its pin edge, open
+       toward the array. Bit masks tied where whole words are written.
+     - Floorplan check in CI (orientation, channels), global route overflow
+       at the column.
+   * - BU-2
+     - A first L of 4.61 mm2 equalled the plan's own sum before 0.29 mm2 of
+       pin channels and the band, and put the switched domain near 70%.
+     - serious
+     - First outline 3030 by 2020 um (4.90 mm2), always-on region sized
+       from its contents, utilization measured for each domain, outline
+       fixed at RTL freeze for 62%.
+     - Utilization in the floorplan check at each placement, for the L and
+       each domain.
+   * - BU-3
+     - As LE-5.
+     - minor
+     - Not changed, as LE-5.
+     - As LE-5.
+   * - BU-4
+     - The IR limit gives the whole 2% to the block, while the chip grid
+       adds its own drop.
+     - serious
+     - Not adopted. The block is the only level of this design, and 2% at
+       1.25 times peak load is the block's own target at its taps. The chip
+       grid's drop to the taps belongs to the integrator, and the
+       integration notes give the tap currents.
+     - IR check of every sign-off run, tap currents in the integration
+       notes.
+   * - R2-1
+     - An MPEG-2 skipped P macroblock whose neighbours all carry (40,0) is
+       coded as P_L0_16x16 with mvd (-40,0). If only the "zero vector" flag
+       is kept, the macroblock below selects the mvd context from 0 instead
+       of 40, and the flags cannot tell P_Skip from P_L0_16x16 for the
+       ``mb_skip_flag`` context.
+     - serious
+     - Only true P_Skip uses the flags. Other skipped macroblocks queue
+       their vectors and differences at retirement and write them to the
+       above row while their bins are coded.
+     - Motion unit test with that neighbourhood.
+   * - R2-2
+     - With row r-1 intra, the remapper writes the vectors of inter
+       macroblock x-1 over the edge pixels of column x-1 before the intra
+       predictor filters the above-left sample of intra macroblock x.
+     - serious
+     - The above-row store holds the remapper's writes in a queue and
+       commits a column's write only after the intra predictor has read the
+       words it needs from that column.
+     - Motion and residual unit tests with that row pattern.
+   * - R2-3
+     - After a core reset alone with ``pwr_req`` high, power-up reruns. The
+       controller, which had seen ``pwr_ack`` high, lowers ``pwr_req`` ten
+       cycles later, sees ``pwr_ack`` low and cuts VDD_SW, and the clamps
+       then open on a dead domain.
+     - serious
+     - The controller lowers ``pwr_req`` only while ``pwr_ack`` is high,
+       and the sequencer abandons power-up with the clamps on if
+       ``pwr_req`` falls during it.
+     - Always-on unit test and bench reset run with that sequence.
+   * - R2-4
+     - An asynchronous assertion of ``core_rst_n`` 50 ps before an SRAM
+       clock edge changes a table SRAM's address and enable inside its
+       setup and hold window, which can disturb boot-loaded words.
+     - serious
+     - ``core_rst_n`` is asserted synchronously whenever ``core_clk`` runs
+       and is timed as an input, including the paths through register
+       resets and clamps to the table SRAM pins.
+     - Timing of ``core_rst_n`` in the func constraints.
+   * - R2-5
+     - After one table write (fabric toggle 1), ``core_rst_n`` alone clears
+       the core end, which then sees 1 against 0 and repeats the old write.
+       After an even number of configuration updates the shadows keep their
+       reset values.
+     - serious
+     - After its own reset each end copies the incoming toggle without
+       acting until its synchronizer has filled, and the fabric end resends
+       the configuration when it sees a core reset end.
+     - Always-on unit test and bench reset runs after one and two writes.
+   * - R2-6
+     - With the block Off and ``core_clk`` stopped, a table-window access
+       holds ``ahb_readyout`` low for ever, because the table port never
+       answers.
+     - serious
+     - ``core_clk`` may stop only while ``core_rst_n`` is asserted, so the
+       access ends with the planned ERROR response.
+     - Bench run with the clock stopped under reset and a table access.

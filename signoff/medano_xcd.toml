@@ -1,0 +1,62 @@
+# ==============================================================
+# medano_xcd.toml   Sign-off configuration of the transcoder
+# ==============================================================
+
+include  = "signoff/medano_xcd.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/medano_xcd.v"
+def   = "build/flow/final/medano_xcd.def"
+gds   = "build/flow/final/medano_xcd.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/medano_xcd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/medano_xcd.shift.sdc"]
+
+[[mode]]
+name = "powerdown"
+sdc  = ["constraints/medano_xcd.powerdown.sdc"]
+
+# --------------------------------------------------------------
+# Kit SRAMs
+# --------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# --------------------------------------------------------------
+# Scan, added after the floorplan
+# --------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_req"]
+reason = "power handshake request from the chip's power controller"
