@@ -67,6 +67,7 @@ module xcd_aon
 );
 
   logic                   iso_en;
+  logic                   seq_iso_en;
   logic                   sw_clk_en;
   logic                   seq_sw_rst_n;
   logic                   core_rst_sync_n;
@@ -82,6 +83,32 @@ module xcd_aon
   logic [15:0]            pd_timeout;
   logic                   pd_abort;
   logic [2:0]             pd_state;
+
+  // Crossings between fabric_clk and core_clk
+  logic                   fabric_live;
+  logic                   core_live;
+  logic                   link_act;
+  logic                   cfg_toggle;
+  cfg_t                   cfg_hold;
+  logic [15:0]            timeout_hold;
+  logic                   cfg_ack;
+  logic                   win_toggle;
+  logic [2:0]             win_table;
+  logic [7:0]             win_index;
+  logic                   win_write;
+  logic [31:0]            win_wdata;
+  logic                   win_ack;
+  logic [31:0]            win_rdata;
+  logic                   rep_toggle;
+  logic                   rep_ack;
+  logic                   rep_busy;
+  logic [1:0]             rep_chan;
+  logic [2:0]             rep_state;
+  logic                   rep_abort;
+  logic                   rep_fresh;
+  logic [31:0]            rep_mb_count;
+  logic [15:0]            rep_pic_count;
+  logic [15:0]            rep_error_count;
 
   // --------------------------------------------------------------
   // Resets
@@ -104,6 +131,9 @@ module xcd_aon
   // --------------------------------------------------------------
   // Clamps
   // --------------------------------------------------------------
+  // Held open in scan mode so that PD_SW chains shift out
+  assign iso_en = seq_iso_en & ~scan_mode;
+
   xcd_clamp #(.WIDTH(1))  u_iso_si_ready (.iso_en(iso_en), .din(core_si_ready), .dout(si_ready));
   xcd_clamp #(.WIDTH(1))  u_iso_so_valid (.iso_en(iso_en), .din(core_so_valid), .dout(so_valid));
   xcd_clamp #(.WIDTH(32)) u_iso_so_data  (.iso_en(iso_en), .din(core_so_data),  .dout(so_data));
@@ -133,7 +163,7 @@ module xcd_aon
     .pwr_ack      (pwr_ack),
     .timeout      (pd_timeout),
     .core_idle    (iso_idle),
-    .iso_en       (iso_en),
+    .iso_en       (seq_iso_en),
     .sw_clk_en    (sw_clk_en),
     .sw_rst_n     (seq_sw_rst_n),
     .sw_port_en   (sw_port_en),
@@ -143,36 +173,101 @@ module xcd_aon
   );
 
   // --------------------------------------------------------------
-  // Register file and table port
+  // Register file, fabric end
   // --------------------------------------------------------------
   xcd_regfile u_regfile (
-    .fabric_clk     (fabric_clk),
-    .fabric_rst_n   (fabric_rst_sync_n),
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
-    .ahb_sel        (ahb_sel),
-    .ahb_addr       (ahb_addr),
-    .ahb_trans      (ahb_trans),
-    .ahb_write      (ahb_write),
-    .ahb_size       (ahb_size),
-    .ahb_burst      (ahb_burst),
-    .ahb_prot       (ahb_prot),
-    .ahb_wdata      (ahb_wdata),
-    .ahb_ready      (ahb_ready),
-    .ahb_readyout   (ahb_readyout),
-    .ahb_resp       (ahb_resp),
-    .ahb_rdata      (ahb_rdata),
-    .ahb_irq        (ahb_irq),
-    .cfg            (sw_cfg),
-    .status         (iso_status),
-    .pd_timeout     (pd_timeout),
-    .pd_abort       (pd_abort),
-    .pd_state       (pd_state),
-    .tbl_en         (iso_tbl_en),
-    .tbl_addr       (iso_tbl_addr),
-    .qin_we         (iso_qin_we),
-    .qin_wdata      (iso_qin_wdata),
-    .tbl_rdata      (sw_tbl_rdata)
+    .fabric_clk      (fabric_clk),
+    .bus_rst_n       (fabric_rst_n),
+    .fabric_rst_n    (fabric_rst_sync_n),
+    .core_rst_n      (core_rst_n),
+    .ahb_sel         (ahb_sel),
+    .ahb_addr        (ahb_addr),
+    .ahb_trans       (ahb_trans),
+    .ahb_write       (ahb_write),
+    .ahb_size        (ahb_size),
+    .ahb_burst       (ahb_burst),
+    .ahb_prot        (ahb_prot),
+    .ahb_wdata       (ahb_wdata),
+    .ahb_ready       (ahb_ready),
+    .ahb_readyout    (ahb_readyout),
+    .ahb_resp        (ahb_resp),
+    .ahb_rdata       (ahb_rdata),
+    .ahb_irq         (ahb_irq),
+    .fabric_live     (fabric_live),
+    .core_live       (core_live),
+    .cfg_toggle      (cfg_toggle),
+    .cfg_hold        (cfg_hold),
+    .timeout_hold    (timeout_hold),
+    .cfg_ack         (cfg_ack),
+    .win_toggle      (win_toggle),
+    .win_table       (win_table),
+    .win_index       (win_index),
+    .win_write       (win_write),
+    .win_wdata       (win_wdata),
+    .win_ack         (win_ack),
+    .win_rdata       (win_rdata),
+    .rep_toggle      (rep_toggle),
+    .rep_ack         (rep_ack),
+    .rep_busy        (rep_busy),
+    .rep_chan        (rep_chan),
+    .rep_state       (rep_state),
+    .rep_abort       (rep_abort),
+    .rep_fresh       (rep_fresh),
+    .rep_mb_count    (rep_mb_count),
+    .rep_pic_count   (rep_pic_count),
+    .rep_error_count (rep_error_count)
+  );
+
+  // --------------------------------------------------------------
+  // Core end of the crossings
+  // --------------------------------------------------------------
+  xcd_cross_core u_cross_core (
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .fabric_live     (fabric_live),
+    .core_live       (core_live),
+    .link_act        (link_act),
+    .cfg_toggle      (cfg_toggle),
+    .cfg_hold        (cfg_hold),
+    .timeout_hold    (timeout_hold),
+    .cfg_ack         (cfg_ack),
+    .cfg             (sw_cfg),
+    .timeout         (pd_timeout),
+    .status          (iso_status),
+    .port_en         (sw_port_en),
+    .pd_state        (pd_state),
+    .pd_abort        (pd_abort),
+    .rep_toggle      (rep_toggle),
+    .rep_ack         (rep_ack),
+    .rep_busy        (rep_busy),
+    .rep_chan        (rep_chan),
+    .rep_state       (rep_state),
+    .rep_abort       (rep_abort),
+    .rep_fresh       (rep_fresh),
+    .rep_mb_count    (rep_mb_count),
+    .rep_pic_count   (rep_pic_count),
+    .rep_error_count (rep_error_count)
+  );
+
+  // --------------------------------------------------------------
+  // Table port
+  // --------------------------------------------------------------
+  xcd_table_port u_table_port (
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .link_act   (link_act),
+    .win_toggle (win_toggle),
+    .win_table  (win_table),
+    .win_index  (win_index),
+    .win_write  (win_write),
+    .win_wdata  (win_wdata),
+    .win_ack    (win_ack),
+    .win_rdata  (win_rdata),
+    .tbl_en     (iso_tbl_en),
+    .tbl_addr   (iso_tbl_addr),
+    .qin_we     (iso_qin_we),
+    .qin_wdata  (iso_qin_wdata),
+    .tbl_rdata  (sw_tbl_rdata)
   );
 
   // Scan chains of PD_AON are stitched after placement
