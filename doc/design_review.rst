@@ -200,3 +200,12 @@ checked against the design.
      - ``core_clk`` may stop only while ``core_rst_n`` is asserted, so the
        access ends with the planned ERROR response.
      - Bench run with the clock stopped under reset and a table access.
+   * - R3-1
+     - With the AHB-Lite slave behind the two-stage synchronizer of
+       ``fabric_rst_n``, an access in the first cycle after the release
+       meets a slave still in reset and is dropped.
+     - serious
+     - The slave and its registers use ``fabric_rst_n`` directly, with a
+       release synchronous to ``fabric_clk`` as on the bus. The crossing
+       ends keep the synchronized copy.
+     - Always-on unit test, access in the first cycle after each reset.

@@ -162,7 +162,7 @@ Name              Kind         Value and notes
 ``core_clk``      clock port   6.17 ns; PD_SW, table SRAMs, sequencer
 ``fabric_clk``    clock port   10.0 ns; register file only, asynchronous
 ``core_rst_n``    reset port   Active low, asserted synchronously while ``core_clk`` runs
-``fabric_rst_n``  reset port   Active low (HRESETn), asynchronous assertion
+``fabric_rst_n``  reset port   Active low (HRESETn), release synchronous to ``fabric_clk``
 ``func``          mode         Both clocks at speed, ``scan_en = 0``, ``scan_mode = 0``
 ``shift``         mode         Both clocks at 40 ns, ``scan_en = 1``, ``scan_mode = 1``
 ``powerdown``     mode         Clamp enable 1, PD_SW clock gate enable 0
@@ -178,7 +178,10 @@ Every crossing lies in PD_AON. The fabric side reaches PD_SW only through
 configuration shadows that load on a synchronized update toggle, and through
 table windows that use a request toggle with held data. Status, counters and
 interrupt events return by the same scheme. ``pwr_req`` and both resets pass
-two-stage synchronizers. PD_SW has one clock and no crossing of its own.
+two-stage synchronizers, except that the AHB-Lite slave and its registers
+leave reset on ``fabric_rst_n`` itself, whose release is synchronous to
+``fabric_clk`` as HRESETn is on the bus, so that an access in the first cycle
+after the release is taken. PD_SW has one clock and no crossing of its own.
 
 After its own reset, each end of a toggle crossing copies the incoming toggle
 without acting until its synchronizer has filled, and while the other side's
