@@ -65,6 +65,7 @@ package xcd_pkg;
     logic [7:0] frame_num;
     logic       idr;
     logic       sequence_start;
+    logic       concealment_motion_vectors;
   } pic_t;
 
   // --------------------------------------------------------------
@@ -86,6 +87,7 @@ package xcd_pkg;
     logic [3:0]       field_select;
     logic [7:0][4:0]  motion_code;
     logic [7:0][7:0]  motion_residual;
+    logic [7:0]       motion_code_msb;
   } mb_t;
 
   // --------------------------------------------------------------

@@ -1,0 +1,446 @@
+# ==============================================================
+# cases.py   Test streams of the project in the link format
+# ==============================================================
+
+"""python3 -m xcd_model.cases OUTDIR writes OUTDIR/<name>/input.hex for
+every case, and expected.hex where the whole model chain runs."""
+
+import os
+import random
+import sys
+
+from . import mpeg2_writer
+from . import tables_front as tf
+
+
+# --------------------------------------------------------------
+# Link words
+# --------------------------------------------------------------
+def link_words(chan, data):
+    """Words of one tag run: (chan, last, keep, data)."""
+    words = []
+    for i in range(0, len(data), 4):
+        chunk = data[i:i + 4]
+        keep = (0xF0 >> len(chunk)) & 0xF
+        value = int.from_bytes(chunk.ljust(4, b'\0'), 'big')
+        words.append((chan, int(i + 4 >= len(data)), keep, value))
+    return words
+
+
+def pack_word(word):
+    chan, last, keep, data = word
+    return (chan << 37) | (last << 36) | (keep << 32) | data
+
+
+def unpack_word(value):
+    return ((value >> 37) & 3, (value >> 36) & 1, (value >> 32) & 0xF, value & 0xFFFFFFFF)
+
+
+def words_to_runs(words):
+    """(chan, bytes, ended_by_last) for each tag run."""
+    runs = []
+    current = None
+    data = bytearray()
+    for chan, last, keep, value in words:
+        if current is not None and chan != current:
+            runs.append((current, bytes(data), False))
+            data = bytearray()
+        current = chan
+        raw = value.to_bytes(4, 'big')
+        count = 4 if not last else bin(keep).count('1')
+        data.extend(raw[:count])
+        if last:
+            runs.append((chan, bytes(data), True))
+            data = bytearray()
+            current = None
+    if current is not None:
+        runs.append((current, bytes(data), False))
+    return runs
+
+
+def write_hex(path, words):
+    with open(path, 'w') as f:
+        for word in words:
+            f.write('%010x\n' % pack_word(word))
+
+
+def read_hex(path):
+    with open(path) as f:
+        return [unpack_word(int(line, 16)) for line in f if line.strip()]
+
+
+# --------------------------------------------------------------
+# Macroblock content
+# --------------------------------------------------------------
+def random_block(rng, intra, max_coefs, big=0.05, escape=0.0):
+    coefs = []
+    index = 1 if intra else 0
+    count = rng.randint(0 if intra else 1, max_coefs)
+    for _ in range(count):
+        run = min(rng.choice([0, 0, 0, 1, 1, 2, 3, 5, 9]), 63 - index)
+        if index + run > 63:
+            break
+        if rng.random() < big:
+            level = rng.randint(1, 300)
+        else:
+            level = rng.choice([1, 1, 1, 1, 2, 2, 3, 4, 6])
+        level = -level if rng.random() < 0.5 else level
+        coefs.append((run, level))
+        index += run + 1
+        if index > 63:
+            break
+    block = {'coefs': coefs}
+    if escape:
+        block['escape'] = {n for n in range(len(coefs)) if rng.random() < escape}
+    return block
+
+
+def dense_block(rng, count):
+    coefs = []
+    for _ in range(count):
+        level = rng.choice([1, 1, 1, 1, 2])
+        coefs.append((rng.choice([0, 0, 0, 1, 2]), -level if rng.random() < 0.5 else level))
+    return {'coefs': coefs}
+
+
+class Content:
+    def __init__(self, seed, precision=0):
+        self.rng = random.Random(seed)
+        self.precision = precision
+
+    def intra_mb(self, x, max_coefs=4, quant=None, dct_type=0, escape=0.0, big=0.05, dc_spread=None):
+        rng = self.rng
+        top = (256 << self.precision) - 1
+        blocks = []
+        for i in range(6):
+            if dc_spread is None:
+                block = random_block(rng, True, max_coefs, big=big, escape=escape)
+            else:
+                block = dense_block(rng, rng.randint(1, max_coefs))
+            if dc_spread is None:
+                block['dc'] = rng.randint(top // 4, 3 * top // 4)
+            else:
+                block['dc'] = (top + 1) // 2 + rng.randint(-dc_spread, dc_spread)
+            blocks.append(block)
+        mb = {'mb_x': x, 'intra': 1, 'blocks': blocks, 'dct_type': dct_type}
+        if quant:
+            mb['quant'] = 1
+            mb['qscale_code'] = quant
+        return mb
+
+    def motion(self, mb, f_code, directions, field=False):
+        rng = self.rng
+        codes = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+        residuals = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+        select = [[0, 0], [0, 0]]
+        for s in directions:
+            for r in range(2 if field else 1):
+                select[r][s] = rng.randint(0, 1)
+                for t in range(2):
+                    code = rng.choice([0, 0, 1, -1, 2, -3, 5, -8, 16, -16, 11])
+                    codes[r][s][t] = code
+                    if code and f_code[s][t] > 1:
+                        residuals[r][s][t] = rng.randint(0, (1 << (f_code[s][t] - 1)) - 1)
+        mb['motion_code'] = codes
+        mb['motion_residual'] = residuals
+        mb['field_select'] = select
+        mb['motion_type'] = 1 if field else 2
+
+    def inter_mb(self, x, kind, f_code, cbp=None, field=False, dct_type=0, quant=None,
+                 max_coefs=3):
+        rng = self.rng
+        mb = {'mb_x': x}
+        directions = {'fwd': [0], 'bwd': [1], 'bi': [0, 1], 'none': []}[kind]
+        if 0 in directions:
+            mb['fwd'] = 1
+        if 1 in directions:
+            mb['bwd'] = 1
+        if directions:
+            self.motion(mb, f_code, directions, field)
+        if cbp is None:
+            cbp = rng.choice([0, rng.randint(1, 63)])
+        if not directions and cbp == 0:
+            cbp = rng.randint(1, 63)
+        if cbp:
+            mb['pattern'] = 1
+            mb['cbp'] = cbp
+            mb['dct_type'] = dct_type
+            mb['blocks'] = [random_block(rng, False, max_coefs) for _ in range(6)]
+        if quant and cbp:
+            mb['quant'] = 1
+            mb['qscale_code'] = quant
+        return mb
+
+
+# Dense I-pictures: every block coded, about 80 coded bits a macroblock
+DENSE_COEFS = 2
+DENSE_DC_SPREAD = 2
+
+
+def intra_slices(content, mb_width, mb_height, qscale=8, **kwargs):
+    slices = []
+    for y in range(mb_height):
+        mbs = [content.intra_mb(x, **kwargs) for x in range(mb_width)]
+        slices.append({'mb_y': y, 'qscale_code': qscale, 'mbs': mbs})
+    return slices
+
+
+def picture(kind, tr, slices, **fields):
+    pic = {'type': kind, 'temporal_reference': tr, 'slices': slices}
+    if kind == 'P':
+        pic['f_code'] = [[3, 2], [15, 15]]
+    elif kind == 'B':
+        pic['f_code'] = [[2, 3], [4, 1]]
+    pic.update(fields)
+    return pic
+
+
+def p_slices(content, mb_width, mb_height, f_code, skip_every=None, field=False,
+             frame_pred_frame_dct=1, kinds=('fwd', 'none'), qscale=10):
+    rng = content.rng
+    slices = []
+    for y in range(mb_height):
+        xs = [0]
+        x = 0
+        while True:
+            step = rng.randint(1, skip_every) if skip_every else 1
+            x += step
+            if x >= mb_width - 1:
+                break
+            xs.append(x)
+        if xs[-1] != mb_width - 1:
+            xs.append(mb_width - 1)
+        mbs = []
+        for x in xs:
+            if rng.random() < 0.1:
+                mbs.append(content.intra_mb(x, max_coefs=2,
+                                            dct_type=0 if frame_pred_frame_dct else rng.randint(0, 1)))
+                continue
+            kind = rng.choice(kinds)
+            use_field = field and rng.random() < 0.6
+            dct = 0 if frame_pred_frame_dct else rng.randint(0, 1)
+            quant = rng.choice([None, None, None, rng.randint(1, 31)])
+            mbs.append(content.inter_mb(x, kind, f_code, field=use_field, dct_type=dct, quant=quant))
+        slices.append({'mb_y': y, 'qscale_code': qscale, 'mbs': mbs})
+    return slices
+
+
+# --------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------
+def case_i_picture():
+    content = Content(1)
+    desc = {'width': 64, 'height': 48,
+            'pictures': [picture('I', 0, intra_slices(content, 4, 3), gop={'closed': 1})]}
+    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+
+
+def case_p_picture():
+    content = Content(2)
+    f_code = [[3, 2], [15, 15]]
+    desc = {'width': 256, 'height': 32, 'pictures': [
+        picture('I', 0, intra_slices(content, 16, 2, max_coefs=2), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 16, 2, f_code, skip_every=12)),
+    ]}
+    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+
+
+def case_b_picture():
+    content = Content(3)
+    fp = [[3, 2], [15, 15]]
+    fb = [[2, 3], [4, 1]]
+    desc = {'width': 96, 'height': 64, 'pictures': [
+        picture('I', 0, intra_slices(content, 6, 4), gop={'closed': 1}, intra_vlc_format=1),
+        picture('P', 3, p_slices(content, 6, 4, fp, skip_every=3), alternate_scan=1),
+        picture('B', 1, p_slices(content, 6, 4, fb, skip_every=2, kinds=('fwd', 'bwd', 'bi')),
+                intra_vlc_format=1, alternate_scan=1),
+        picture('B', 2, p_slices(content, 6, 4, fb, skip_every=4, kinds=('fwd', 'bwd', 'bi'))),
+    ]}
+    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+
+
+def case_escapes():
+    content = Content(4)
+    f_code = [[9, 9], [15, 15]]
+    slices = intra_slices(content, 40, 2, max_coefs=6, escape=0.3, big=0.3)
+    # Full-range escape levels in the first macroblock
+    first = slices[0]['mbs'][0]['blocks'][0]
+    first['coefs'] = [(0, 2047), (0, -2047), (62 - 2, 1)]
+    first['escape'] = {0, 1, 2}
+    pslices = []
+    for y in range(2):
+        mbs = [content.inter_mb(0, 'fwd', f_code), content.inter_mb(36, 'fwd', f_code),
+               content.inter_mb(39, 'none', f_code)]
+        pslices.append({'mb_y': y, 'qscale_code': 31, 'mbs': mbs})
+    # Concealment vectors in the I picture
+    f_conceal = [[5, 4], [15, 15]]
+    for sl in slices:
+        for mb in sl['mbs']:
+            content.motion(mb, f_conceal, [0])
+    desc = {'width': 640, 'height': 32, 'pictures': [
+        picture('I', 0, slices, gop={'closed': 1}, intra_dc_precision=3,
+                concealment_motion_vectors=1, f_code=f_conceal),
+        picture('P', 1, pslices, f_code=f_code),
+    ]}
+    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+
+
+def case_field():
+    content = Content(5, precision=1)
+    fp = [[3, 3], [15, 15]]
+    fb = [[3, 2], [2, 3]]
+    matrix_intra = [min(255, 8 + 3 * i) for i in range(64)]
+    matrix_inter = [min(255, 16 + (i * 7) % 40) for i in range(64)]
+    common = {'frame_pred_frame_dct': 0, 'progressive_frame': 0, 'intra_dc_precision': 1}
+    islices = []
+    for y in range(4):
+        mbs = [content.intra_mb(x, dct_type=content.rng.randint(0, 1)) for x in range(4)]
+        islices.append({'mb_y': y, 'qscale_code': 6, 'mbs': mbs})
+    desc = {'width': 64, 'height': 64, 'progressive_sequence': 0,
+            'intra_matrix': matrix_intra, 'non_intra_matrix': matrix_inter, 'pictures': [
+                picture('I', 0, islices, gop={'closed': 1}, q_scale_type=1, **common),
+                picture('P', 3, p_slices(content, 4, 4, fp, skip_every=2, field=True,
+                                         frame_pred_frame_dct=0), f_code=fp, q_scale_type=1, **common),
+                picture('B', 1, p_slices(content, 4, 4, fb, skip_every=2, field=True,
+                                         frame_pred_frame_dct=0, kinds=('fwd', 'bwd', 'bi')),
+                        f_code=fb, alternate_scan=1, **common),
+            ]}
+    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+
+
+def _channel_units(seed, kinds, width=64, height=48, dense=False):
+    content = Content(seed)
+    w = width // 16
+    h = height // 16
+    fp = [[3, 2], [15, 15]]
+    fb = [[2, 3], [4, 1]]
+    pictures = []
+    for n, kind in enumerate(kinds):
+        if kind == 'I':
+            if dense:
+                slices = intra_slices(content, w, h, max_coefs=DENSE_COEFS, dc_spread=DENSE_DC_SPREAD)
+            else:
+                slices = intra_slices(content, w, h)
+            pictures.append(picture('I', n, slices, gop={'closed': 1} if n == 0 else None,
+                                    sequence_header=(n == 0) or dense))
+        elif kind == 'P':
+            pictures.append(picture('P', n, p_slices(content, w, h, fp, skip_every=3), sequence_header=False))
+        else:
+            pictures.append(picture('B', n, p_slices(content, w, h, fb, skip_every=3,
+                                                     kinds=('fwd', 'bwd', 'bi')), sequence_header=False))
+    desc = {'width': width, 'height': height, 'pictures': pictures}
+    return mpeg2_writer.write_access_units(desc)
+
+
+def case_three_channels():
+    units = [_channel_units(10 + c, kinds) for c, kinds in
+             enumerate([('I', 'P', 'B'), ('I', 'P', 'P'), ('I', 'I', 'P')])]
+    out = []
+    for n in range(3):
+        for c in range(3):
+            out.append((c, units[c][n]))
+    return out
+
+
+def case_truncated():
+    content = Content(6)
+    desc = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 0, intra_slices(content, 4, 3), gop={'closed': 1}),
+        picture('I', 1, intra_slices(content, 4, 3), sequence_header=True, gop={'closed': 0}),
+    ]}
+    units = mpeg2_writer.write_access_units(desc)
+    cut = units[0][:len(units[0]) * 3 // 5]
+    other = _channel_units(8, ('I',))[0]
+    # The second run loses its last flag to a tag change
+    return [(0, cut), (0, units[1]), (0, units[0][:len(units[0]) // 8 * 4], False),
+            (1, other)]
+
+
+def case_malformed():
+    content = Content(7)
+    good = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 0, intra_slices(content, 4, 3), gop={'closed': 1}),
+    ]}
+    field = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 1, intra_slices(content, 4, 3), picture_structure=1),
+    ]}
+    bad_vlc_slices = intra_slices(content, 4, 3)
+    bad_vlc_slices[1]['mbs'][2]['blocks'][3]['coefs'] = []
+    bad_vlc_slices[1]['mbs'][2]['tail'] = '0000000000000001'
+    bad_vlc = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 2, bad_vlc_slices, gop={'closed': 1}),
+    ]}
+    mpeg1 = {'width': 64, 'height': 48, 'mpeg1': True, 'pictures': [
+        picture('I', 3, intra_slices(content, 4, 3)),
+    ]}
+    after = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 4, intra_slices(content, 4, 3), gop={'closed': 1}),
+    ]}
+    out = []
+    for desc in (good, field, bad_vlc, mpeg1, after):
+        out.extend((0, au) for au in mpeg2_writer.write_access_units(desc))
+    # A run on the unused channel tag
+    out.append((3, out[0][1]))
+    return out
+
+
+def case_workload():
+    units = [_channel_units(20 + c, ('I',) * 4, width=96, height=64, dense=True) for c in range(3)]
+    out = []
+    for n in range(4):
+        for c in range(3):
+            out.append((c, units[c][n]))
+    return out
+
+
+CASES = {
+    'i_picture': case_i_picture,
+    'p_picture': case_p_picture,
+    'b_picture': case_b_picture,
+    'escapes': case_escapes,
+    'field': case_field,
+    'three_channels': case_three_channels,
+    'truncated': case_truncated,
+    'malformed': case_malformed,
+    'workload': case_workload,
+}
+
+
+def case_words(name):
+    words = []
+    for chan, data, *rest in CASES[name]():
+        run = link_words(chan, data)
+        # A run without its last word ends where the next tag begins
+        if rest and not rest[0]:
+            chan, _, keep, value = run[-1]
+            run[-1] = (chan, 0, 0xF, value)
+        words.extend(run)
+    return words
+
+
+def main(argv):
+    if len(argv) != 2:
+        print('usage: python3 -m xcd_model.cases OUTDIR')
+        return 2
+    outdir = argv[1]
+    from . import transcode
+    for name in CASES:
+        path = os.path.join(outdir, name)
+        os.makedirs(path, exist_ok=True)
+        words = case_words(name)
+        write_hex(os.path.join(path, 'input.hex'), words)
+        expected = os.path.join(path, 'expected.hex')
+        try:
+            out = transcode.transcode(words)
+        except transcode.ModelMissing as missing:
+            if os.path.exists(expected):
+                os.remove(expected)
+            print('%-16s %5d words in, no expected output (%s)' % (name, len(words), missing))
+            continue
+        write_hex(expected, out)
+        print('%-16s %5d words in, %5d words out' % (name, len(words), len(out)))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main(sys.argv))
