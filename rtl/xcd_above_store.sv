@@ -21,11 +21,141 @@ module xcd_above_store
   output logic [63:0] ip_rdata
 );
 
-  xcd_sram_1p #(.BITS(64)) u_above_mv (.clk(clk), .en(1'b0), .we(1'b0), .addr(8'd0), .wdata('0), .rdata());
+  localparam int DEPTH = 4;
 
-  assign rm_gnt = '0;
-  assign rm_rdata = '0;
-  assign ip_gnt = '0;
-  assign ip_rdata = '0;
+  // --------------------------------------------------------------
+  // Remapper write queue, head at entry 0
+  // --------------------------------------------------------------
+  // Bit 63 of a remapper word asks for a hold and bits 62:55 give the
+  // intra macroblock count that the intra predictor must reach first.
+  logic [DEPTH-1:0]        q_valid;
+  logic [DEPTH-1:0]        q_live;
+  logic [DEPTH-1:0][7:0]   q_addr;
+  logic [DEPTH-1:0][63:0]  q_data;
+  logic [2:0]              q_count;
+
+  // Intra macroblocks finished by the intra predictor
+  logic [7:0]       ip_done;
+  logic [DEPTH-1:0] released;
+  logic       commit;
+  logic       drop;
+  logic       pop;
+  logic       push;
+  logic       hit;
+  logic       rm_wants;
+  logic       rm_read;
+  logic [2:0] push_slot;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [7:0] ahead;
+      ahead       = ip_done - q_data[i][62:55];
+      released[i] = !q_data[i][63] || !ahead[7];
+    end
+  end
+
+  // An intra write of the same word from a later macroblock makes a
+  // released entry stale, while an unreleased entry is the newer one.
+  logic [DEPTH-1:0] stale;
+  logic             stale_in;
+  logic [7:0]       ahead_in;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      stale[i] = ip_en && ip_we && q_valid[i] && released[i] && (q_addr[i] == ip_addr);
+  end
+
+  assign ahead_in = ip_done - rm_wdata[62:55];
+  assign stale_in = ip_en && ip_we && (!rm_wdata[63] || !ahead_in[7]);
+
+  // Reads of the remapper go ahead of queued writes, so a skip run keeps its
+  // pace, until the queue fills or a read needs a queued word.
+  assign rm_wants = rm_en && !rm_we;
+  assign commit   = q_valid[0] && q_live[0] && released[0] && !ip_en
+                    && (!rm_wants || hit || q_count == 3'(DEPTH));
+  assign drop     = q_valid[0] && !q_live[0];
+  assign pop      = commit || drop;
+
+  always_comb begin
+    hit = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (q_valid[i] && q_live[i] && q_addr[i] == rm_addr)
+        hit = 1'b1;
+    end
+  end
+
+  assign push      = rm_en && rm_we && (q_count < 3'(DEPTH));
+  assign rm_read   = rm_en && !rm_we && !ip_en && !commit && !hit;
+  assign rm_gnt    = push || rm_read;
+  assign ip_gnt    = ip_en;
+  assign push_slot = q_count - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_valid <= '0;
+      q_live  <= '0;
+      q_count <= 3'd0;
+      ip_done <= 8'd0;
+    end else begin
+      q_count <= q_count - {2'd0, pop} + {2'd0, push};
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && push_slot == 3'(i)) begin
+          q_valid[i] <= 1'b1;
+          q_live[i]  <= !(stale_in && rm_addr == ip_addr);
+        end else if (pop) begin
+          q_valid[i] <= (i < DEPTH - 1) ? q_valid[(i < DEPTH - 1) ? i + 1 : i] : 1'b0;
+          q_live[i]  <= (i < DEPTH - 1) ? (q_live[(i < DEPTH - 1) ? i + 1 : i] && !stale[(i < DEPTH - 1) ? i + 1 : i])
+                                        : 1'b0;
+        end else begin
+          q_live[i] <= q_live[i] && !stale[i];
+        end
+      end
+      if (ip_en && ip_we && ip_addr[0])
+        ip_done <= ip_done + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && push_slot == 3'(i)) begin
+        q_addr[i] <= rm_addr;
+        q_data[i] <= rm_wdata;
+      end else if (pop && i < DEPTH - 1) begin
+        q_addr[i] <= q_addr[(i < DEPTH - 1) ? i + 1 : i];
+        q_data[i] <= q_data[(i < DEPTH - 1) ? i + 1 : i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------
+  // Port to the macro
+  // --------------------------------------------------------------
+  logic        sram_en;
+  logic        sram_we;
+  logic [7:0]  sram_addr;
+  logic [63:0] sram_wdata;
+  logic [63:0] sram_rdata;
+
+  always_comb begin
+    sram_en    = ip_en || commit || rm_read;
+    sram_we    = 1'b0;
+    sram_addr  = rm_addr;
+    sram_wdata = q_data[0];
+    if (ip_en) begin
+      sram_we    = ip_we;
+      sram_addr  = ip_addr;
+      sram_wdata = ip_wdata;
+    end else if (commit) begin
+      sram_we   = 1'b1;
+      sram_addr = q_addr[0];
+    end
+  end
+
+  xcd_sram_1p #(.BITS(64)) u_above_mv (
+    .clk(clk), .en(sram_en), .we(sram_we), .addr(sram_addr), .wdata(sram_wdata),
+    .rdata(sram_rdata));
+
+  assign rm_rdata = sram_rdata;
+  assign ip_rdata = sram_rdata;
 
 endmodule
