@@ -1,0 +1,241 @@
+==========================================
+Medano-XCD Netlist Checks
+==========================================
+
+1 Design
+========
+
+``medano_xcd`` has two supply domains. PD_SW holds every cell under
+``u_core`` and runs on VDD_SW. PD_AON holds ``u_aon`` and the top level and
+runs on VDD. Every signal that leaves PD_SW passes a clamp cell in PD_AON, a
+``sg13g2_and2_1`` where the signal clamps to 0 and a ``sg13g2_or2_1`` where it
+clamps to 1. The clamp cells are instances ``u_aon.u_iso_*`` of the clamp
+module, with the data on pin A and the enable on pin B.
+
+Four checks run on the gate-level netlist that the flow writes. They cover
+what sign-off does not: the clamps, the state after a reset from X, the scan
+chains and a power cycle of PD_SW with the domain unknown while it is off.
+Each check fails when it cannot run, and each has been seen to fail on a
+faulty copy of the netlist (section 7).
+
+2 Inputs and targets
+====================
+
+The checks are make targets in ``tools/checks.mk``. They take the newest
+result of the flow, as listed below, unless ``CHECK_NETLIST``,
+``CHECK_DEF`` or ``SCAN_NETLIST`` is given on the command line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Used by
+   * - Final netlist and DEF
+     - Every check. The power-cycle check runs on nothing else.
+   * - Placed DEF
+     - The clamp, reset and scan checks. Its netlist is written from the
+       DEF into ``build/checks/placed/``.
+   * - Synthesized netlist
+     - The clamp and reset checks, with the domain of each cell taken from
+       its name.
+
+The targets are listed below. Each exits non-zero on a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Action
+   * - ``check-clamps``
+     - Clamp check of section 3.
+   * - ``check-xreset``
+     - Four-state reset check of section 4. ``check-xreset-rtl`` runs it on
+       the RTL.
+   * - ``check-scan``
+     - Scan shift check of section 5.
+   * - ``check-power-cycle``
+     - Power-cycle check of section 6 on the final netlist.
+   * - ``check-selftests``
+     - The faulty-input runs of section 7. It passes when every check fails
+       on its faulty input for the expected reason.
+   * - ``checks-netlist``
+     - Shows which netlist and DEF the checks would take.
+
+3 Clamp check
+=============
+
+``scripts/check_clamps.py`` reads the flat netlist and the cell pins from
+the kit's LEF. With a DEF it takes the domain of each cell from its supply
+connection (VDD or VDD_SW), and where a cell has none, from its region. A
+cell outside the PD_AON region is in PD_SW, as the flow connects it. Without
+a DEF the domain follows the instance name, and the report says so. Cells
+that the flow added keep names outside ``u_core``, so only the DEF gives
+their domain correctly.
+
+The check enforces the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Rule
+     - Requirement
+   * - C1
+     - Every net driven by a PD_SW cell that reaches a PD_AON cell, a table
+       SRAM (``u_tbl_*``) or a top-level port does so only through the data
+       pin of a clamp. The clamp's data pin is the only PD_AON load allowed
+       on such a net.
+   * - C2
+     - No PD_SW cell loads a clamp output, and a clamp output has no second
+       driver.
+   * - C3
+     - The enable pin of every clamp is driven, through PD_AON buffers and
+       inverters only, from one PD_AON net, inverted for the and2 clamps
+       against the or2 clamps. An enable from a port or a PD_SW cell fails.
+   * - C4
+     - Every clamp is an and2 or or2 cell of the kit, matching its branch
+       (``g_and`` or ``g_or``), and lies in PD_AON.
+
+The report gives the number of cells in each domain, the clamps by group,
+the nets that leave PD_SW and one line for each violation. An unread
+statement in the netlist or DEF, an unknown cell, a missing or empty file, a
+netlist without PD_SW cells and one without clamps all fail the check.
+
+4 Four-state reset check
+========================
+
+The testbench ``tests/gate/xreset/xreset_tb.sv`` starts the netlist from X
+with the kit's cell and SRAM models and no timing. Both resets are held for
+20 ``core_clk`` cycles and released on an edge of their own clock. Both
+clocks then run at their functional periods (6.17 ns and 10 ns) for 400
+``core_clk`` cycles with every input idle and ``pwr_req`` low, so PD_SW stays
+off with its clamps on.
+
+From the fourth edge after each release, the outputs below are sampled on
+every falling edge of their clock and must be neither X nor Z.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Clock
+     - Outputs
+   * - ``core_clk``
+     - ``si_ready``, ``so_valid``, ``so_last``, ``so_data``, ``so_chan``,
+       ``so_keep``, ``pwr_ack``, ``scan_out[15:0]`` and the output of every
+       clamp in the netlist
+   * - ``fabric_clk``
+     - ``ahb_readyout``, ``ahb_resp``, ``ahb_irq``
+
+The list of clamps is written from the netlist by ``tests/gate/gate_probes.py``.
+
+5 Scan shift check
+==================
+
+The chains are traced in the netlist from each ``scan_in[i]`` through the
+SCD pins of the scan flops, across buffers, inverters and the
+``u_iso_scan_out`` clamps, to ``scan_out[i]``. The trace gives the number of
+flops and the inversions of each chain. A chain that reaches no flop, stops
+short of its output, forks or loops fails the check. A netlist in which no
+chain is stitched fails with the message that it has no scan chains.
+
+The testbench then runs the netlist in shift mode (``scan_en`` = 1,
+``scan_mode`` = 1, both resets released) with both clocks on one 40 ns
+waveform. A random pattern of L + 48 bits enters every chain, L being the
+length of the longest chain. The bit entered at shift k must appear on
+``scan_out[i]`` after shift k + n, where n is the length of chain i. Every
+chain must pass at least 48 bits without a mismatch. The chains start from
+X, so a chain that is shorter than traced also fails.
+
+6 Power-cycle check
+===================
+
+The power-cycle check runs on the final netlist. The domain of each net
+driver is taken from the final DEF. The testbench runs the steps below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Step
+     - Action
+   * - 1
+     - Both resets from X, then ``CTRL`` = 0x71, ``CONFIG`` = 0x28,
+       ``PD_TIMEOUT`` = 0x1000 and an update. Word 0 of ``tbl_vlc_mb`` is
+       written, so that the table port's request registers hold known values.
+   * - 2
+     - Power-up and, 50 cycles later, power-down through the handshake.
+   * - 3
+     - When ``pwr_ack`` falls, every net driven by a PD_SW cell is forced to
+       X. The seven tables are loaded through the AHB windows from
+       ``tests/cases/tables/`` (``tbl_<name>.hex`` or ``<name>.hex``, 256
+       words each) and the first and last word of each are read back.
+   * - 4
+     - ``pwr_req`` rises. The combinational nets of PD_SW are released at
+       once, the nets driven by flops, latches, clock gates and SRAMs after 8
+       ``core_clk`` edges, by which PD_SW has had clock edges under reset.
+       Registers without a reset therefore come up X.
+   * - 5
+     - After ``pwr_ack`` rises, the words of ``tests/cases/<case>/input.hex``
+       are sent with ``so_ready`` held high. The output must equal
+       ``expected.hex`` word for word within 400,000 cycles, with
+       ``so_data`` compared in the bytes that ``keep`` marks. No word may
+       follow in the next 2,000 cycles.
+
+Throughout step 3, on every falling edge of ``core_clk``, the clamp outputs,
+every input of the table SRAMs, every output pin and ``pwr_ack`` must be
+known, and ``si_ready`` and ``so_valid`` must be 0. The case is
+``i_picture`` unless ``CHECK_CASE`` names another. A missing or empty
+``expected.hex`` or a missing table image fails the check.
+
+7 Self-tests
+============
+
+Each check is run on a faulty copy of the netlist made by
+``tests/checks/netlist_edit.py``. The self-test passes only when the check
+fails with the message given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Self-test
+     - Fault
+     - Expected failure
+   * - ``clamps_bad``
+     - The ``si_ready`` clamp removed and its output joined to its input
+     - A violation that the unchanged netlist does not have
+   * - ``xreset_bad``
+     - The reset pin of the flop that drives ``pwr_ack`` tied high
+     - ``pwr_ack`` unknown after reset
+   * - ``scan_cut``
+     - SCD of the middle flop of chain 3 tied low
+     - Chain 3 stops short of ``scan_out[3]``
+   * - ``scan_hold``
+     - SCE of the middle flop of chain 5 tied low
+     - Mismatches on chain 5 in the shift simulation
+   * - ``power_cycle_bad``
+     - The ``si_ready`` clamp bypassed as in ``clamps_bad``
+     - ``si_ready`` unknown while PD_SW is off
+
+8 Limits
+========
+
+The checks leave the following unchecked.
+
+* Timing. The simulations run without delays, so glitches on clamp
+  outputs while the enable changes are not seen.
+* The clamp check follows connectivity only. It does not check that the
+  enable closes the clamps in the right states of the sequencer, nor that a
+  clamp removed by the flow had a constant input.
+* The contents of the PD_SW SRAMs survive the power cycle in the
+  simulation, because only their outputs are forced. A design that reads a
+  PD_SW SRAM word before writing it after power-up would pass.
+* Supply ramps, level shifting and leakage are not modelled. VDD_SW is
+  either fully on or every PD_SW net is X.
+* The scan check shifts only. Capture cycles, the ``scan_mode`` paths of
+  the resets and the chain order against the placement are not checked.
+* The power-cycle check sends one case, on one channel, with no
+  back-pressure, and a power-down with traffic in flight is not covered.
