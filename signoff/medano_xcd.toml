@@ -60,3 +60,59 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "synchroniser"
 from   = ["pwr_req"]
 reason = "power handshake request from the chip's power controller"
+
+# --------------------------------------------------------------
+# Budgets of the ports that the specification leaves open
+# --------------------------------------------------------------
+[[timing.port]]
+name      = "core_rst_n"
+modes     = ["func", "powerdown"]
+input_ns  = [0.0, 2.4]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "fabric_rst_n"
+modes     = ["func", "powerdown"]
+input_ns  = [0.0, 5.5]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "powerdown"]
+input_ns  = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "si_*"
+modes     = ["powerdown"]
+input_ns  = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "so_*"
+modes     = ["powerdown"]
+input_ns  = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*_clk"
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "pwr_*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10

@@ -1,0 +1,80 @@
+# ==============================================================
+# pins.tcl   Ports on the notch's inner edges
+# ==============================================================
+
+set block [ord::get_db_block]
+
+# Ports whose names match the patterns, in pattern order, bus bits rising
+proc ports_matching {patterns} {
+  set names [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]
+  set found {}
+  foreach pattern $patterns {
+    set matched [lsearch -all -inline -glob $names $pattern]
+    set matched [lsort -dictionary $matched]
+    foreach name $matched {
+      if {$name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+# --------------------------------------------------------------
+# Vertical edge: stream input
+# --------------------------------------------------------------
+# The die lies left of x = 1818 here. Metal3 runs across the edge; pins
+# sit on every sixth track from the corner upward.
+set edge_x   1818.0
+set y        1020.6
+set y_pitch  2.52
+set in_pins  [ports_matching {si_valid si_ready si_last si_chan* si_keep* si_data*}]
+
+foreach port $in_pins {
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$edge_x - 0.5}] $y] -pin_size {1.0 0.26}
+  set y [expr {$y + $y_pitch}]
+}
+puts "pins: [llength $in_pins] on the vertical edge, up to y = $y"
+
+# --------------------------------------------------------------
+# Horizontal edge: control, AHB-Lite, stream output, scan
+# --------------------------------------------------------------
+# The die lies below y = 1010 here. Metal2 runs across the edge; pins
+# sit on every fourth track from the corner rightward. The clocks,
+# resets and handshake come first, above the always-on region; the
+# stream output follows where that region meets the output logic.
+set edge_y   1010.0
+set x        1824.0
+set x_pitch  1.92
+set groups {
+  {core_clk core_rst_n fabric_clk fabric_rst_n pwr_req pwr_ack}
+  {ahb_sel ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_ready ahb_addr* ahb_wdata*
+   ahb_readyout ahb_resp ahb_irq ahb_rdata*}
+  {so_valid so_ready so_last so_chan* so_keep* so_data*}
+  {scan_en scan_mode scan_in* scan_out*}
+}
+
+set placed 0
+foreach group $groups {
+  foreach port [ports_matching $group] {
+    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$edge_y - 0.5}]] -pin_size {0.26 1.0}
+    set x [expr {$x + $x_pitch}]
+    incr placed
+  }
+  set x [expr {$x + 3 * $x_pitch}]
+}
+puts "pins: $placed on the horizontal edge, up to x = $x"
+
+# --------------------------------------------------------------
+# Every port placed
+# --------------------------------------------------------------
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: not placed: $unplaced"
+}
