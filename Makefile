@@ -6,24 +6,34 @@ SHELL  := /bin/bash
 TOP    := medano_xcd
 CONFIG := signoff/$(TOP).toml
 BUILD  := build
+PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases check-lock bench-signoff signoff clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff clean
 
-all: handoff
+all: place
 
 # --------------------------------------------------------------
 # Tool-specific steps (synthesis, layout, simulation, equivalence)
 # --------------------------------------------------------------
 include tools/flow.mk
+include tools/checks.mk
 
 # --------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------
 RTL := rtl/xcd_pkg.sv $(filter-out rtl/xcd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
 lint:
-	verilator --lint-only -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME \
-	  --top-module $(TOP) $(RTL) $(KIT_SIM_MODELS) 2>&1 | tee $(BUILD)/lint.log | grep -E '^%Error' && exit 1 || true
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME -DFUNCTIONAL \
+	  --top-module $(TOP) $(RTL) $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v \
+	  $(addprefix $(KIT_SRAM_MODELS)/RM_IHPSG13_, 1P_256x16_c2_bm_bist.v 1P_256x32_c2_bm_bist.v \
+	  1P_256x48_c2_bm_bist.v 1P_256x64_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
+	  1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v) > $(BUILD)/lint.log 2>&1 || true
+	! grep -E '^%Error' $(BUILD)/lint.log
 
 # --------------------------------------------------------------
 # Reference model, test cases and unit tests
@@ -34,7 +44,16 @@ cases:
 UNIT_TESTS := $(sort $(wildcard tests/units/*/run))
 
 units:
-	@status=0; for test in $(UNIT_TESTS); do echo "== $$test"; $$test || status=1; done; exit $$status
+	mkdir -p $(BUILD)
+	@status=0; for test in $(UNIT_TESTS); do \
+	  unit=$$(basename $$(dirname $$test)); \
+	  scripts/run_listed.sh unit_$$unit -- $$test > $(BUILD)/unit_$$unit.log 2>&1; code=$$?; \
+	  tail -1 $(BUILD)/unit_$$unit.log; [ $$code -eq 0 ] || status=1; done; exit $$status
+
+# Decoder used only by the model check, from PyPI
+$(PYTHON_VENV):
+	python3 -m venv $(BUILD)/venv
+	$(BUILD)/venv/bin/pip install -q av==18.1.1 numpy==2.4.6
 
 # --------------------------------------------------------------
 # Sign-off
@@ -45,13 +64,16 @@ check-lock:
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
-signoff: handoff
+signoff: place
 	signoff run $(CONFIG)
 
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
-ci: bench-signoff flow-ci
+model-check: $(PYTHON_VENV)
+	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases
+
+ci: lint units model-check bench-signoff place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/*
