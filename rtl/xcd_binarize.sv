@@ -402,13 +402,13 @@ module xcd_binarize
         level_base = 10'd426;
       end
       2'd1: begin
-        sig_ctx = 10'd134 + ((position > 6'd2) ? 10'd2 : {4'd0, position});
-        last_ctx = 10'd195 + ((position > 6'd2) ? 10'd2 : {4'd0, position});
-        level_base = 10'd256;
+        sig_ctx = 10'd149 + ((position > 6'd2) ? 10'd2 : {4'd0, position});
+        last_ctx = 10'd210 + ((position > 6'd2) ? 10'd2 : {4'd0, position});
+        level_base = 10'd257;
       end
       default: begin
-        sig_ctx = 10'd149 + {4'd0, position};
-        last_ctx = 10'd210 + {4'd0, position};
+        sig_ctx = 10'd152 + {4'd0, position};
+        last_ctx = 10'd213 + {4'd0, position};
         level_base = 10'd266;
       end
     endcase
@@ -458,7 +458,7 @@ module xcd_binarize
   logic        cbp_a;
   logic        cbp_b;
 
-  assign type_first_b = 10'd27 + {9'd0, left_ok} + {9'd0, above_ok};
+  assign type_first_b = 10'd27 + {9'd0, left_ok & ~left_word[0]} + {9'd0, above_ok & ~above_word[0]};
 
   always_comb begin
     type_len = 3'd1;
@@ -485,7 +485,7 @@ module xcd_binarize
         end
         6'd2: begin
           type_value = (cur.mb_type == MBT_B_L1) | intra;
-          type_ctx = ((cur.mb_type == MBT_B_BI) | intra) ? 10'd32 : 10'd31;
+          type_ctx = ((cur.mb_type == MBT_B_BI) | intra) ? 10'd31 : 10'd32;
         end
         6'd3: begin
           type_value = intra;

@@ -81,11 +81,11 @@ Element                              Binarization                ctxIdx
 ``coded_block_pattern``              4 luma bins, chroma TU 2    73-84
 ``mb_qp_delta``                      U of the mapped value       60-63
 ``coded_block_flag``                 FL, 1 bin                   97-104
-``significant_coeff_flag``           FL, 1 bin                   134-136, 149-162,
+``significant_coeff_flag``           FL, 1 bin                   149-151, 152-165,
                                                                  402-416
-``last_significant_coeff_flag``      FL, 1 bin                   195-197, 210-223,
+``last_significant_coeff_flag``      FL, 1 bin                   210-212, 213-226,
                                                                  417-425
-``coeff_abs_level_minus1``           UEG0, cutoff 14             256-264, 266-275,
+``coeff_abs_level_minus1``           UEG0, cutoff 14             257-265, 266-275,
                                                                  426-435
 ``coeff_sign_flag``                  bypass                      none
 ``end_of_slice_flag``                terminate                   276
@@ -98,6 +98,19 @@ coded in the macroblock. An unavailable neighbour of an intra macroblock
 counts as a coded block for ``coded_block_flag``, and as an uncoded one for an
 inter macroblock. The 8x8 significance map uses the frame column of Table
 9-43.
+
+The residual context ranges are, in order, those of the chroma DC blocks
+(ctxBlockCat 3), the chroma AC blocks (ctxBlockCat 4) and the 8x8 luma blocks
+(ctxBlockCat 5). The first two add the ctxBlockCatOffset of Table 9-40 to the
+base of the element (44 and 47 for the significance flags, 30 and 39 for the
+levels). The (m, n) values of the init images are taken from Tables 9-12 to
+9-33 at these indices.
+
+In a B slice the first ``mb_type`` bin adds one for each neighbour that is
+available and neither B_Skip nor B_Direct_16x16. The design codes neither
+type, but a P_Skip-coded neighbour word still counts as skipped. The third
+bin uses ctxIdx 32 after a second bin of 0 (B_L0, B_L1) and ctxIdx 31 after
+a second bin of 1 (B_Bi_16x16 and the intra prefix). Bins four to six use 32.
 
 Bypass bins leave the binarizer with ``ctx`` 0 and terminate bins with
 ``ctx`` 276.

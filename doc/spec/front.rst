@@ -461,3 +461,20 @@ compares every picture record, macroblock record, row and error event with
 the model, for each stream, once without stalls and once with random gaps on
 the link and on the outputs. The testbench holds ``pic_ready`` low while a
 picture's rows are still due.
+
+The test streams are also decoded with FFmpeg by ``tests/model/decode_check.py``,
+so ``cases`` keeps them inside what the MPEG-2 standard allows and what that
+decoder reproduces:
+
+* Generated levels are clamped so that no coefficient exceeds 1023 after
+  inverse quantization. FFmpeg skips the saturation step, and coefficients
+  near the saturation bound overflow the H.264 8x8 transform. Only the
+  full-range block of the escapes case (marked ``saturate``) is left as drawn.
+* Motion codes whose vectors point outside the reference picture are
+  rewritten with the nearest vector inside it, with the predictors of
+  clause 7.6.3. In B pictures a vector must also suit the skipped
+  macroblocks that copy it.
+* A B picture never skips the macroblock after an intra one. The generator
+  codes that macroblock with a zero forward vector difference.
+* Temporal references follow display order, so an anchor comes after the B
+  pictures coded behind it.

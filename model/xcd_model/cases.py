@@ -70,6 +70,155 @@ def read_hex(path):
 
 
 # --------------------------------------------------------------
+# Level range
+# --------------------------------------------------------------
+COEF_LIMIT = 1023
+
+
+def limit_levels(desc):
+    """Clamp every level whose coefficient would exceed COEF_LIMIT after
+    inverse quantization, except in blocks marked 'saturate'.
+
+    Near the MPEG-2 saturation bound the FFmpeg decoders used by the decode
+    check go wrong (no saturation in MPEG-2, 16-bit overflow in the H.264
+    8x8 transform), so only the escapes case keeps one full-range block."""
+    matrices = [desc.get('intra_matrix') or tf.DEFAULT_INTRA_ZIGZAG,
+                desc.get('non_intra_matrix') or tf.DEFAULT_NON_INTRA_ZIGZAG]
+    for pic in desc['pictures']:
+        scan = tf.ALTERNATE if pic.get('alternate_scan') else tf.ZIGZAG
+        q_scale_type = pic.get('q_scale_type', 0)
+        for sl in pic.get('slices', []):
+            code = sl['qscale_code']
+            for mb in sl['mbs']:
+                if mb.get('quant'):
+                    code = mb['qscale_code']
+                intra = 1 if mb.get('intra') else 0
+                qscale = tf.quantiser_scale(code, q_scale_type)
+                for block in mb.get('blocks', []):
+                    if block.get('saturate'):
+                        continue
+                    index = intra
+                    coefs = []
+                    for run, level in block['coefs']:
+                        index += run
+                        weight = matrices[1 - intra][tf.ZIGZAG_INDEX[scan[index & 63]]]
+                        top = abs(level)
+                        while top > 1 and ((2 * top + 1 - intra) * qscale * weight) >> 5 > COEF_LIMIT:
+                            top -= 1
+                        coefs.append((run, top if level > 0 else -top))
+                        index += 1
+                    block['coefs'] = coefs
+    return desc
+
+
+# --------------------------------------------------------------
+# Vector range
+# --------------------------------------------------------------
+def _delta_code(delta, f_code):
+    """(motion_code, motion_residual) that give a vector difference."""
+    r_size = f_code - 1
+    f = 1 << r_size
+    delta = (delta + 16 * f) % (32 * f) - 16 * f
+    if delta == 0:
+        return 0, 0
+    code = ((abs(delta) - 1) >> r_size) + 1
+    residual = (abs(delta) - 1) & (f - 1)
+    return (code if delta > 0 else -code), residual
+
+
+def _inside(value, position, size, limit):
+    """A half-pel vector keeps a block of size samples in [0, limit)."""
+    start = position + (value >> 1)
+    return start >= 0 and start + size + (value & 1) <= limit
+
+
+def _clamped(value, position, size, limit):
+    low = -2 * position
+    high = 2 * (limit - size - position)
+    return min(max(value, low), high)
+
+
+def _no_skip_after_intra(sl):
+    """A B picture must not skip the macroblock after an intra one, so
+    code it with a zero forward vector difference."""
+    mbs = sl['mbs']
+    for n in range(len(mbs) - 1, -1, -1):
+        mb = mbs[n]
+        if mb.get('intra') and n + 1 < len(mbs) and mbs[n + 1]['mb_x'] > mb['mb_x'] + 1:
+            zero = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+            mbs.insert(n + 1, {'mb_x': mb['mb_x'] + 1, 'fwd': 1, 'motion_type': 2,
+                               'motion_code': zero, 'motion_residual': [[[0, 0], [0, 0]], [[0, 0], [0, 0]]],
+                               'field_select': [[0, 0], [0, 0]]})
+
+
+def legal_vectors(desc):
+    """Rewrite the motion codes of every vector that points outside the
+    reference picture, and code the macroblock after an intra one in B
+    pictures, because MPEG-2 allows neither.
+
+    The predictors follow clause 7.6.3 for frame pictures. In B pictures
+    a vector must also suit the skipped macroblocks that copy it."""
+    from .motion import reconstruct
+    width = desc['width']
+    height = desc['height']
+    mb_width = (width + 15) // 16
+    for pic in desc['pictures']:
+        if pic['type'] not in ('P', 'B') or pic.get('picture_structure', 3) != 3:
+            continue
+        frame_only = pic.get('frame_pred_frame_dct', 1)
+        for sl in pic.get('slices', []):
+            y = sl['mb_y']
+            if pic['type'] == 'B':
+                _no_skip_after_intra(sl)
+            pmv = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+            mbs = sl['mbs']
+            for n, mb in enumerate(mbs):
+                if n and pic['type'] == 'P' and mb['mb_x'] - mbs[n - 1]['mb_x'] > 1:
+                    pmv = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+                lists = [s for s in (0, 1) if mb.get(('fwd', 'bwd')[s])]
+                if mb.get('intra') or not lists:
+                    pmv = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+                    continue
+                last_x = mb['mb_x']
+                if pic['type'] == 'B':
+                    following = mbs[n + 1]['mb_x'] - 1 if n + 1 < len(mbs) else mb_width - 1
+                    last_x = max(last_x, following)
+                field = not frame_only and mb.get('motion_type', 2) == 1
+                for s in lists:
+                    f_code = pic['f_code'][s]
+                    for r in range(2 if field else 1):
+                        for t in range(2):
+                            prediction = pmv[r][s][t] >> 1 if field and t else pmv[r][s][t]
+                            code = mb['motion_code'][r][s][t]
+                            residual = mb['motion_residual'][r][s][t]
+                            vector = reconstruct(code, residual, f_code[t], prediction)
+                            if t == 0:
+                                fits = all(_inside(vector, 16 * x, 16, width)
+                                           for x in range(mb['mb_x'], last_x + 1))
+                                wanted = _clamped(_clamped(vector, 16 * mb['mb_x'], 16, width),
+                                                  16 * last_x, 16, width)
+                            elif field:
+                                fits = _inside(vector, 8 * y, 8, height // 2)
+                                wanted = _clamped(vector, 8 * y, 8, height // 2)
+                            else:
+                                fits = _inside(vector, 16 * y, 16, height)
+                                wanted = _clamped(vector, 16 * y, 16, height)
+                            if not fits:
+                                code, residual = _delta_code(wanted - prediction, f_code[t])
+                                mb['motion_code'][r][s][t] = code
+                                mb['motion_residual'][r][s][t] = residual
+                                vector = reconstruct(code, residual, f_code[t], prediction)
+                            pmv[r][s][t] = vector * 2 if field and t else vector
+                            if not field:
+                                pmv[1][s][t] = pmv[0][s][t]
+    return desc
+
+
+def write_units(desc):
+    return mpeg2_writer.write_access_units(legal_vectors(limit_levels(desc)))
+
+
+# --------------------------------------------------------------
 # Macroblock content
 # --------------------------------------------------------------
 def random_block(rng, intra, max_coefs, big=0.05, escape=0.0):
@@ -232,7 +381,7 @@ def case_i_picture():
     content = Content(1)
     desc = {'width': 64, 'height': 48,
             'pictures': [picture('I', 0, intra_slices(content, 4, 3), gop={'closed': 1})]}
-    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+    return [(0, au) for au in write_units(desc)]
 
 
 def case_p_picture():
@@ -242,7 +391,7 @@ def case_p_picture():
         picture('I', 0, intra_slices(content, 16, 2, max_coefs=2), gop={'closed': 1}),
         picture('P', 1, p_slices(content, 16, 2, f_code, skip_every=12)),
     ]}
-    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+    return [(0, au) for au in write_units(desc)]
 
 
 def case_b_picture():
@@ -256,7 +405,7 @@ def case_b_picture():
                 intra_vlc_format=1, alternate_scan=1),
         picture('B', 2, p_slices(content, 6, 4, fb, skip_every=4, kinds=('fwd', 'bwd', 'bi'))),
     ]}
-    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+    return [(0, au) for au in write_units(desc)]
 
 
 def case_escapes():
@@ -267,6 +416,7 @@ def case_escapes():
     first = slices[0]['mbs'][0]['blocks'][0]
     first['coefs'] = [(0, 2047), (0, -2047), (62 - 2, 1)]
     first['escape'] = {0, 1, 2}
+    first['saturate'] = True
     pslices = []
     for y in range(2):
         mbs = [content.inter_mb(0, 'fwd', f_code), content.inter_mb(36, 'fwd', f_code),
@@ -282,7 +432,7 @@ def case_escapes():
                 concealment_motion_vectors=1, f_code=f_conceal),
         picture('P', 1, pslices, f_code=f_code),
     ]}
-    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+    return [(0, au) for au in write_units(desc)]
 
 
 def case_field():
@@ -305,7 +455,7 @@ def case_field():
                                          frame_pred_frame_dct=0, kinds=('fwd', 'bwd', 'bi')),
                         f_code=fb, alternate_scan=1, **common),
             ]}
-    return [(0, au) for au in mpeg2_writer.write_access_units(desc)]
+    return [(0, au) for au in write_units(desc)]
 
 
 def _channel_units(seed, kinds, width=64, height=48, dense=False):
@@ -314,22 +464,35 @@ def _channel_units(seed, kinds, width=64, height=48, dense=False):
     h = height // 16
     fp = [[3, 2], [15, 15]]
     fb = [[2, 3], [4, 1]]
+    # Display order: an anchor follows the B pictures coded after it
+    display = []
+    pending = None
+    for n, kind in enumerate(kinds):
+        if kind == 'B':
+            display.append(n)
+        else:
+            if pending is not None:
+                display.append(pending)
+            pending = n
+    if pending is not None:
+        display.append(pending)
     pictures = []
     for n, kind in enumerate(kinds):
+        tr = display.index(n)
         if kind == 'I':
             if dense:
                 slices = intra_slices(content, w, h, max_coefs=DENSE_COEFS, dc_spread=DENSE_DC_SPREAD)
             else:
                 slices = intra_slices(content, w, h)
-            pictures.append(picture('I', n, slices, gop={'closed': 1} if n == 0 else None,
+            pictures.append(picture('I', tr, slices, gop={'closed': 1} if n == 0 else None,
                                     sequence_header=(n == 0) or dense))
         elif kind == 'P':
-            pictures.append(picture('P', n, p_slices(content, w, h, fp, skip_every=3), sequence_header=False))
+            pictures.append(picture('P', tr, p_slices(content, w, h, fp, skip_every=3), sequence_header=False))
         else:
-            pictures.append(picture('B', n, p_slices(content, w, h, fb, skip_every=3,
+            pictures.append(picture('B', tr, p_slices(content, w, h, fb, skip_every=3,
                                                      kinds=('fwd', 'bwd', 'bi')), sequence_header=False))
     desc = {'width': width, 'height': height, 'pictures': pictures}
-    return mpeg2_writer.write_access_units(desc)
+    return write_units(desc)
 
 
 def case_three_channels():
@@ -348,7 +511,7 @@ def case_truncated():
         picture('I', 0, intra_slices(content, 4, 3), gop={'closed': 1}),
         picture('I', 1, intra_slices(content, 4, 3), sequence_header=True, gop={'closed': 0}),
     ]}
-    units = mpeg2_writer.write_access_units(desc)
+    units = write_units(desc)
     cut = units[0][:len(units[0]) * 3 // 5]
     other = _channel_units(8, ('I',))[0]
     # The second run loses its last flag to a tag change
@@ -378,7 +541,7 @@ def case_malformed():
     ]}
     out = []
     for desc in (good, field, bad_vlc, mpeg1, after):
-        out.extend((0, au) for au in mpeg2_writer.write_access_units(desc))
+        out.extend((0, au) for au in write_units(desc))
     # A run on the unused channel tag
     out.append((3, out[0][1]))
     return out

@@ -263,12 +263,12 @@ def _mb_type_bins(slice_type, mb_type, inc_b):
         return [(0, 14), (0, 15), (0, 16)]
     first = te.CTX_MB_TYPE_B + inc_b
     if mb_type == MBT_B_L0:
-        return [(1, first), (0, 30), (0, 31)]
+        return [(1, first), (0, 30), (0, 32)]
     if mb_type == MBT_B_L1:
-        return [(1, first), (0, 30), (1, 31)]
+        return [(1, first), (0, 30), (1, 32)]
     if mb_type == MBT_B_BI:
-        return [(1, first), (1, 30), (0, 32), (0, 32), (0, 32), (0, 32)]
-    return [(1, first), (1, 30), (1, 32), (1, 32), (0, 32), (1, 32),
+        return [(1, first), (1, 30), (0, 31), (0, 32), (0, 32), (0, 32)]
+    return [(1, first), (1, 30), (1, 31), (1, 32), (0, 32), (1, 32),
             (0, te.CTX_MB_TYPE_B_SUFFIX)]
 
 
@@ -316,7 +316,8 @@ class SliceBinarizer:
             self.qpd_nonzero = 0
             syntax = _syntax(skip=1)
         else:
-            inc_b = (1 if left is not None else 0) + (1 if above is not None else 0)
+            inc_b = (1 if left is not None and not left["skip"] else 0) + \
+                    (1 if above is not None and not above["skip"] else 0)
             for value, ctx in _mb_type_bins(self.slice_type, mb_type, inc_b):
                 _regular(out, value, ctx)
 

@@ -113,9 +113,9 @@ class Parser:
             if cat == 5:
                 sig_ctx, last_ctx = 402 + te.SIG_8X8[k], 417 + te.LAST_8X8[k]
             elif cat == 3:
-                sig_ctx, last_ctx = 134 + min(k, 2), 195 + min(k, 2)
+                sig_ctx, last_ctx = 149 + min(k, 2), 210 + min(k, 2)
             else:
-                sig_ctx, last_ctx = 149 + k, 210 + k
+                sig_ctx, last_ctx = 152 + k, 213 + k
             if self.d.decision(sig_ctx):
                 significant.append(k)
                 if self.d.decision(last_ctx):
@@ -123,7 +123,7 @@ class Parser:
             k += 1
         else:
             significant.append(count - 1)
-        base = {5: 426, 3: 256, 4: 266}[cat]
+        base = {5: 426, 3: 257, 4: 266}[cat]
         ones = 0
         greater = 0
         for position in reversed(significant):
@@ -172,10 +172,10 @@ class Parser:
                 assert self.d.decision(15) == 0 and self.d.decision(16) == 0
                 mb["type"] = P_L0
         else:
-            inc = sum(1 for n in (left, above) if n is not None)
+            inc = sum(1 for n in (left, above) if n is not None and not n["skip"])
             assert self.d.decision(27 + inc) == 1
             b1 = self.d.decision(30)
-            b2 = self.d.decision(32 if b1 else 31)
+            b2 = self.d.decision(31 if b1 else 32)
             if not b1:
                 mb["type"] = B_L1 if b2 else B_L0
             else:
