@@ -22,6 +22,7 @@ module xcd_convert
   localparam int UNITS      = DOT_UNITS;
   localparam int MB_TASKS   = 384;
   localparam int OUT_DEPTH  = 4;
+  localparam int DEPTH      = 4;
 
   // ==============================================================
   // Bank write side
@@ -399,18 +400,18 @@ module xcd_convert
   end
 
   // Tags beside the column pipeline
-  logic [2:0]    ctag_valid;
-  logic [1:0]    ctag_set    [3][UNITS];
-  logic [2:0]    ctag_row    [3][UNITS];
-  logic [2:0]    ctag_column [3][UNITS];
+  logic [DEPTH-1:0] ctag_valid;
+  logic [1:0]       ctag_set    [DEPTH][UNITS];
+  logic [2:0]       ctag_row    [DEPTH][UNITS];
+  logic [2:0]       ctag_column [DEPTH][UNITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctag_valid <= 3'b000;
+      ctag_valid <= '0;
       written_total <= 10'd0;
     end else begin
-      ctag_valid <= {ctag_valid[1:0], col_valid};
-      if (ctag_valid[2]) begin
+      ctag_valid <= {ctag_valid[DEPTH-2:0], col_valid};
+      if (ctag_valid[DEPTH-1]) begin
         written_total <= written_total + 10'(UNITS);
       end
     end
@@ -421,7 +422,7 @@ module xcd_convert
       ctag_set[0][d] <= col_set[d];
       ctag_row[0][d] <= col_row[d];
       ctag_column[0][d] <= col_column[d];
-      for (int s = 1; s < 3; s++) begin
+      for (int s = 1; s < DEPTH; s++) begin
         ctag_set[s][d] <= ctag_set[s-1][d];
         ctag_row[s][d] <= ctag_row[s-1][d];
         ctag_column[s][d] <= ctag_column[s-1][d];
@@ -436,10 +437,10 @@ module xcd_convert
   logic [1:0]              hbuf_set [8];
 
   always_ff @(posedge clk) begin
-    if (ctag_valid[2]) begin
+    if (ctag_valid[DEPTH-1]) begin
       for (int d = 0; d < UNITS; d++) begin
-        hbuf[ctag_row[2][d]][ctag_column[2][d]] <= col_h[d];
-        hbuf_set[ctag_row[2][d]] <= ctag_set[2][d];
+        hbuf[ctag_row[DEPTH-1][d]][ctag_column[DEPTH-1][d]] <= col_h[d];
+        hbuf_set[ctag_row[DEPTH-1][d]] <= ctag_set[DEPTH-1][d];
       end
     end
   end
@@ -486,7 +487,6 @@ module xcd_convert
   logic          row_complete;
   logic [UNITS-1:0] row_tail_q;
   logic [8:0]    row_done_q;
-  logic          row_chroma [UNITS];
   logic [2:0]    row_row    [UNITS];
   logic [2:0]    row_column [UNITS];
 
@@ -494,7 +494,6 @@ module xcd_convert
     row_tail_q <= row_tail;
     row_done_q <= row_done_task;
     for (int d = 0; d < UNITS; d++) begin
-      row_chroma[d] <= rlane_task[d][8:6] >= 3'd4;
       row_row[d] <= rlane_task[d][5:3];
       row_column[d] <= rlane_task[d][2:0];
     end
@@ -527,24 +526,24 @@ module xcd_convert
 
   for (genvar d = 0; d < UNITS; d++) begin : g_row
     xcd_dot_row u_dot (
-      .clk(clk), .chroma(row_chroma[d]), .set(hbuf_set[row_row[d]]), .column(row_column[d]),
+      .clk(clk), .set(hbuf_set[row_row[d]]), .column(row_column[d]),
       .h(hbuf[row_row[d]]), .y(row_y[d]));
   end
 
   // Tags beside the row pipeline
-  logic [2:0]       rtag_valid;
-  logic [2:0]       rtag_complete;
-  logic [UNITS-1:0] rtag_tail   [3];
-  logic [8:0]       rtag_done   [3];
-  logic [2:0]       rtag_column [3][UNITS];
+  logic [DEPTH-1:0] rtag_valid;
+  logic [DEPTH-1:0] rtag_complete;
+  logic [UNITS-1:0] rtag_tail   [DEPTH];
+  logic [8:0]       rtag_done   [DEPTH];
+  logic [2:0]       rtag_column [DEPTH][UNITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rtag_valid <= 3'b000;
-      rtag_complete <= 3'b000;
+      rtag_valid <= '0;
+      rtag_complete <= '0;
     end else begin
-      rtag_valid <= {rtag_valid[1:0], row_valid};
-      rtag_complete <= {rtag_complete[1:0], row_complete};
+      rtag_valid <= {rtag_valid[DEPTH-2:0], row_valid};
+      rtag_complete <= {rtag_complete[DEPTH-2:0], row_complete};
     end
   end
 
@@ -554,7 +553,7 @@ module xcd_convert
     for (int d = 0; d < UNITS; d++) begin
       rtag_column[0][d] <= row_column[d];
     end
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < DEPTH; s++) begin
       rtag_tail[s] <= rtag_tail[s-1];
       rtag_done[s] <= rtag_done[s-1];
       for (int d = 0; d < UNITS; d++) begin
@@ -574,16 +573,16 @@ module xcd_convert
   always_comb begin
     finished = assembly;
     for (int d = 0; d < UNITS; d++) begin
-      if (rtag_tail[2][d]) begin
-        finished[rtag_column[2][d]] = row_y[d];
+      if (rtag_tail[DEPTH-1][d]) begin
+        finished[rtag_column[DEPTH-1][d]] = row_y[d];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rtag_valid[2]) begin
+    if (rtag_valid[DEPTH-1]) begin
       for (int d = 0; d < UNITS; d++) begin
-        assembly[rtag_column[2][d]] <= row_y[d];
+        assembly[rtag_column[DEPTH-1][d]] <= row_y[d];
       end
     end
   end
@@ -598,14 +597,14 @@ module xcd_convert
   logic        out_push;
   cvrow_t      out_row;
 
-  assign out_push = rtag_complete[2];
+  assign out_push = rtag_complete[DEPTH-1];
   assign out_pop = cv_valid && cv_ready;
 
   always_comb begin
-    out_row.mb_first = rtag_done[2] == 9'd7;
-    out_row.mb_last = rtag_done[2] == 9'(MB_TASKS - 1);
-    out_row.block = rtag_done[2][8:6];
-    out_row.row = rtag_done[2][5:3];
+    out_row.mb_first = rtag_done[DEPTH-1] == 9'd7;
+    out_row.mb_last = rtag_done[DEPTH-1] == 9'(MB_TASKS - 1);
+    out_row.block = rtag_done[DEPTH-1][8:6];
+    out_row.row = rtag_done[DEPTH-1][5:3];
     out_row.data = finished;
   end
 

@@ -1,13 +1,13 @@
 // ==============================================================
-// xcd_dot_column.sv   Sixteen-term column dot-product unit
+// xcd_dot_column.sv   Column dot-product unit, twelve Booth terms
 // ==============================================================
 
 module xcd_dot_column (
-  input  logic                    clk,
-  input  logic [1:0]              set,
-  input  logic [2:0]              row,
+  input  logic                     clk,
+  input  logic [1:0]               set,
+  input  logic [2:0]               row,
   input  logic signed [15:0][11:0] x,
-  output logic signed [16:0]      h
+  output logic signed [16:0]       h
 );
 
   // --------------------------------------------------------------
@@ -58,54 +58,157 @@ module xcd_dot_column (
   localparam int SHIFT [4] = '{7, 8, 10, 10};
 
   // --------------------------------------------------------------
+  // Term slots
+  // --------------------------------------------------------------
+  // Slots 0 to 3 take the even top terms. In the field sets every even
+  // bottom coefficient equals plus or minus the top one, so the slot
+  // multiplies the sum or difference of the two blocks. Slots 4 to 7
+  // take the odd top terms and 8 to 11 the odd bottom terms.
+  localparam int SLOTS  = 12;
+  localparam int DIGITS = 7;
+  localparam int WIDTH  = 27;
+
+  function automatic int slot_term(int slot);
+    if (slot < 4) begin
+      return 2 * slot;
+    end else if (slot < 8) begin
+      return 2 * (slot - 4) + 1;
+    end
+    return 2 * (slot - 8) + 9;
+  endfunction
+
+  function automatic int slot_bits(int slot);
+    return (slot < 4) ? 13 : 12;
+  endfunction
+
+  // Sum of the sign-extension offsets and Booth negation bits, plus
+  // the rounding half, for each set and row
+  function automatic logic [WIDTH-1:0] offset(int s, int r);
+    logic [WIDTH-1:0] total;
+    logic [13:0]      c;
+    total = WIDTH'(1) << (SHIFT[s] - 1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      c = 14'(COEF[s][r][slot_term(slot)]);
+      for (int k = 0; k < DIGITS; k++) begin
+        total = total + (WIDTH'(c[2*k+1]) << (2 * k));
+        total = total - (WIDTH'(1) << (slot_bits(slot) + 2 * k));
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [31:0][WIDTH-1:0] offset_table();
+    logic [31:0][WIDTH-1:0] table_value;
+    for (int index = 0; index < 32; index++) begin
+      table_value[index] = offset(index / 8, index % 8);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [31:0][WIDTH-1:0] OFFSET = offset_table();
+
+  // --------------------------------------------------------------
   // Operands
   // --------------------------------------------------------------
-  logic signed [15:0][11:0] x_q;
-  logic signed [15:0][12:0] coef_q;
-  logic [1:0]               set_q;
+  logic signed [12:0]            data_q [SLOTS];
+  logic [13:0]                   coef_q [SLOTS];
+  logic [1:0]                    set_q;
+  logic [2:0]                    row_q;
 
   always_ff @(posedge clk) begin
-    x_q <= x;
     set_q <= set;
-    for (int t = 0; t < 16; t++) begin
-      coef_q[t] <= COEF[set][row][t];
+    row_q <= row;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      coef_q[slot] <= 14'(COEF[set][row][slot_term(slot)]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic signed [11:0] top;
+      logic signed [11:0] bottom;
+      top = $signed(x[2*k]);
+      bottom = $signed(x[2*k+8]);
+      if (COEF[set][row][2*k+8] == 13'sd0) begin
+        data_q[k] <= 13'(top);
+      end else if (COEF[set][row][2*k+8] == COEF[set][row][2*k]) begin
+        data_q[k] <= 13'(top) + 13'(bottom);
+      end else begin
+        data_q[k] <= 13'(top) - 13'(bottom);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      data_q[k+4] <= 13'($signed(x[2*k+1]));
+      data_q[k+8] <= 13'($signed(x[2*k+9]));
     end
   end
 
   // --------------------------------------------------------------
-  // Products
+  // Booth rows and first reduction
   // --------------------------------------------------------------
-  logic signed [15:0][24:0] product_q;
-  logic [1:0]               set_p;
+  // Each row holds the magnitude XOR the sign with its top bit
+  // inverted, which the offset table balances.
+  localparam int ROWS = SLOTS * DIGITS + 1;
+
+  logic [ROWS-1:0][WIDTH-1:0] booth_rows;
+  logic [11:0][WIDTH-1:0]     partial;
+  logic [11:0][WIDTH-1:0]     partial_q;
+  logic [1:0]                 set_p;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [13:0] c;
+      logic [13:0] magnitude;
+      logic [13:0] value;
+      logic [2:0]  digit;
+      int          bits;
+      bits = slot_bits(slot);
+      c = coef_q[slot];
+      for (int k = 0; k < DIGITS; k++) begin
+        digit = {c[2*k+1], c[2*k], (k == 0) ? 1'b0 : c[2*k-1]};
+        case (digit)
+          3'b001, 3'b010, 3'b101, 3'b110: magnitude = 14'(data_q[slot]);
+          3'b011, 3'b100:                 magnitude = 14'(data_q[slot]) << 1;
+          default:                        magnitude = '0;
+        endcase
+        value = magnitude ^ {14{digit[2]}};
+        if (bits == 13) begin
+          booth_rows[slot*DIGITS+k] = WIDTH'({~value[13], value[12:0]}) << (2 * k);
+        end else begin
+          booth_rows[slot*DIGITS+k] = WIDTH'({~value[12], value[11:0]}) << (2 * k);
+        end
+      end
+    end
+    booth_rows[ROWS-1] = OFFSET[{set_q, row_q}];
+  end
+
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(ROWS), .KEEP(12)) u_first (.in(booth_rows), .out(partial));
 
   always_ff @(posedge clk) begin
     set_p <= set_q;
-    for (int t = 0; t < 16; t++) begin
-      product_q[t] <= 25'($signed(x_q[t]) * $signed(coef_q[t]));
-    end
+    partial_q <= partial;
   end
 
   // --------------------------------------------------------------
-  // Partial sums
+  // Second reduction
   // --------------------------------------------------------------
-  logic signed [3:0][26:0] quad_q;
-  logic [1:0]              set_s;
+  logic [1:0][WIDTH-1:0] pair;
+  logic [1:0][WIDTH-1:0] pair_q;
+  logic [1:0]            set_s;
+
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(12), .KEEP(2)) u_second (.in(partial_q), .out(pair));
 
   always_ff @(posedge clk) begin
     set_s <= set_p;
-    for (int k = 0; k < 4; k++) begin
-      quad_q[k] <= 27'($signed(product_q[4*k])) + 27'($signed(product_q[4*k+1])) + 27'($signed(product_q[4*k+2])) + 27'($signed(product_q[4*k+3]));
-    end
+    pair_q <= pair;
   end
 
   // --------------------------------------------------------------
-  // Round to H
+  // Sum and rounding to H
   // --------------------------------------------------------------
-  logic signed [27:0] total;
+  logic [WIDTH-1:0] total;
 
-  always_comb begin
-    total = 28'($signed(quad_q[0])) + 28'($signed(quad_q[1])) + 28'($signed(quad_q[2])) + 28'($signed(quad_q[3])) + 28'(1 <<< (SHIFT[set_s] - 1));
-    h = 17'(total >>> SHIFT[set_s]);
+  assign total = pair_q[0] + pair_q[1];
+
+  always_ff @(posedge clk) begin
+    h <= 17'(total >> SHIFT[set_s]);
   end
 
 endmodule

@@ -1,10 +1,9 @@
 // ==============================================================
-// xcd_dot_row.sv   Eight-term row dot-product unit
+// xcd_dot_row.sv   Row dot-product unit, six Booth terms
 // ==============================================================
 
 module xcd_dot_row (
   input  logic                     clk,
-  input  logic                     chroma,
   input  logic [1:0]               set,
   input  logic [2:0]               column,
   input  logic signed [7:0][16:0]  h,
@@ -39,54 +38,165 @@ module xcd_dot_row (
   localparam int SHIFT [4] = '{14, 13, 12, 12};
 
   // --------------------------------------------------------------
+  // Term slots
+  // --------------------------------------------------------------
+  // Every output column weights at most two even terms, term 6 and one
+  // of terms 0, 2 and 4, so slot 0 selects that term and slot 1 takes
+  // term 6. Slots 2 to 5 take the odd terms.
+  localparam int SLOTS  = 6;
+  localparam int DIGITS = 7;
+  localparam int WIDTH  = 32;
+
+  function automatic int even_term(int chroma, int j);
+    for (int v = 0; v < 6; v += 2) begin
+      if (COEF[chroma][j][v] != 14'sd0) begin
+        return v;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int slot_term(int chroma, int j, int slot);
+    if (slot == 0) begin
+      return even_term(chroma, j);
+    end else if (slot == 1) begin
+      return 6;
+    end
+    return 2 * (slot - 2) + 1;
+  endfunction
+
+  // Sum of the sign-extension offsets and Booth negation bits, plus
+  // the rounding half, for each set and column
+  function automatic logic [WIDTH-1:0] offset(int s, int j);
+    logic [WIDTH-1:0] total;
+    logic [13:0]      c;
+    int               chroma;
+    chroma = (s == 1) ? 1 : 0;
+    total = WIDTH'(1) << (SHIFT[s] - 1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      c = COEF[chroma][j][slot_term(chroma, j, slot)];
+      for (int k = 0; k < DIGITS; k++) begin
+        total = total + (WIDTH'(c[2*k+1]) << (2 * k));
+        total = total - (WIDTH'(1) << (17 + 2 * k));
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [31:0][WIDTH-1:0] offset_table();
+    logic [31:0][WIDTH-1:0] table_value;
+    for (int index = 0; index < 32; index++) begin
+      table_value[index] = offset(index / 8, index % 8);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [15:0][SLOTS-1:0][13:0] slot_table();
+    logic [15:0][SLOTS-1:0][13:0] table_value;
+    for (int index = 0; index < 16; index++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        table_value[index][slot] = COEF[index / 8][index % 8][slot_term(index / 8, index % 8, slot)];
+      end
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [15:0][2:0] even_table();
+    logic [15:0][2:0] table_value;
+    for (int index = 0; index < 16; index++) begin
+      table_value[index] = 3'(even_term(index / 8, index % 8));
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [31:0][WIDTH-1:0]     OFFSET    = offset_table();
+  localparam logic [15:0][SLOTS-1:0][13:0] SLOT_COEF = slot_table();
+  localparam logic [15:0][2:0]           EVEN      = even_table();
+
+  // --------------------------------------------------------------
   // Operands
   // --------------------------------------------------------------
-  logic signed [7:0][16:0] h_q;
-  logic signed [7:0][13:0] coef_q;
-  logic [1:0]              set_q;
+  logic signed [16:0] data_q [SLOTS];
+  logic [13:0]        coef_q [SLOTS];
+  logic [1:0]         set_q;
+  logic [2:0]         column_q;
 
   always_ff @(posedge clk) begin
-    h_q <= h;
     set_q <= set;
-    for (int t = 0; t < 8; t++) begin
-      coef_q[t] <= COEF[chroma][column][t];
+    column_q <= column;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      coef_q[slot] <= SLOT_COEF[{set == 2'd1, column}][slot];
+    end
+    data_q[0] <= h[EVEN[{set == 2'd1, column}]];
+    data_q[1] <= h[6];
+    for (int k = 0; k < 4; k++) begin
+      data_q[k+2] <= h[2*k+1];
     end
   end
 
   // --------------------------------------------------------------
-  // Products
+  // Booth rows and first reduction
   // --------------------------------------------------------------
-  logic signed [7:0][30:0] product_q;
-  logic [1:0]              set_p;
+  // Each row holds the magnitude XOR the sign with its top bit
+  // inverted, which the offset table balances.
+  localparam int ROWS = SLOTS * DIGITS + 1;
+
+  logic [ROWS-1:0][WIDTH-1:0] booth_rows;
+  logic [9:0][WIDTH-1:0]      partial;
+  logic [9:0][WIDTH-1:0]      partial_q;
+  logic [1:0]                 set_p;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [13:0] c;
+      logic [17:0] magnitude;
+      logic [17:0] value;
+      logic [2:0]  digit;
+      c = coef_q[slot];
+      for (int k = 0; k < DIGITS; k++) begin
+        digit = {c[2*k+1], c[2*k], (k == 0) ? 1'b0 : c[2*k-1]};
+        case (digit)
+          3'b001, 3'b010, 3'b101, 3'b110: magnitude = 18'(data_q[slot]);
+          3'b011, 3'b100:                 magnitude = 18'(data_q[slot]) << 1;
+          default:                        magnitude = '0;
+        endcase
+        value = magnitude ^ {18{digit[2]}};
+        booth_rows[slot*DIGITS+k] = WIDTH'({~value[17], value[16:0]}) << (2 * k);
+      end
+    end
+    booth_rows[ROWS-1] = OFFSET[{set_q, column_q}];
+  end
+
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(ROWS), .KEEP(10)) u_first (.in(booth_rows), .out(partial));
 
   always_ff @(posedge clk) begin
     set_p <= set_q;
-    for (int t = 0; t < 8; t++) begin
-      product_q[t] <= 31'($signed(h_q[t]) * $signed(coef_q[t]));
-    end
+    partial_q <= partial;
   end
 
   // --------------------------------------------------------------
-  // Partial sums
+  // Second reduction
   // --------------------------------------------------------------
-  logic signed [1:0][32:0] half_q;
-  logic [1:0]              set_s;
+  logic [1:0][WIDTH-1:0] pair;
+  logic [1:0][WIDTH-1:0] pair_q;
+  logic [1:0]            set_s;
+
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(10), .KEEP(2)) u_second (.in(partial_q), .out(pair));
 
   always_ff @(posedge clk) begin
     set_s <= set_p;
-    for (int k = 0; k < 2; k++) begin
-      half_q[k] <= 33'($signed(product_q[4*k])) + 33'($signed(product_q[4*k+1])) + 33'($signed(product_q[4*k+2])) + 33'($signed(product_q[4*k+3]));
-    end
+    pair_q <= pair;
   end
 
   // --------------------------------------------------------------
-  // Round to the output
+  // Sum and rounding to the output
   // --------------------------------------------------------------
-  logic signed [33:0] total;
+  logic [WIDTH-1:0] total;
 
-  always_comb begin
-    total = 34'($signed(half_q[0])) + 34'($signed(half_q[1])) + 34'(1 <<< (SHIFT[set_s] - 1));
-    y = 18'(total >>> SHIFT[set_s]);
+  assign total = pair_q[0] + pair_q[1];
+
+  always_ff @(posedge clk) begin
+    y <= 18'(total >> SHIFT[set_s]);
   end
 
 endmodule

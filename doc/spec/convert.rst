@@ -22,8 +22,9 @@ buffer, and then Y = H B in ``DOT_UNITS`` row dot-product units, which
 read whole rows of H from a transpose buffer. Each unit completes one
 coefficient a cycle, so a macroblock of 384 coefficients takes
 384 / ``DOT_UNITS`` cycles in either pass (128 at the planned three
-units). The column units take 16 terms, which field-DCT macroblocks use
-and the other sets fill with zero coefficients.
+units). A column unit has twelve multiplier slots and a row unit six,
+which is the most that any output coefficient needs once the symmetry of
+the matrices is used (section 5).
 
 2 Matrices
 ----------
@@ -60,8 +61,8 @@ luma matrix.
 
 The luma column matrix of set 0 has only 22 nonzero entries, because the
 even and odd halves of T\ :sub:`8` and D do not mix. The chroma and field
-matrices are dense. The model (``model/xcd_model/convert.py``) derives all
-of them from these definitions, and the coefficient tables of
+matrices are denser. The model (``model/xcd_model/convert.py``) derives
+all of them from these definitions, and the coefficient tables of
 ``xcd_dot_column`` and ``xcd_dot_row`` hold the same values.
 
 3 Number formats
@@ -76,10 +77,10 @@ Quantity                       Bits        Fraction bits
 =============================  ==========  ===============================================
 Input coefficient X            12 signed   0
 Column coefficient             13 signed   10 (sets 0, 1), 11 (sets 2, 3)
-Column sum                     28 signed   as the coefficient
+Column sum                     27 bits     as the coefficient, kept modulo 2\ :sup:`27`
 H                              17 signed   3 (set 0), 2 (set 1), 1 (sets 2, 3)
 Row coefficient                14 signed   11
-Row sum                        34 signed   H fraction + 11
+Row sum                        32 bits     H fraction + 11, kept modulo 2\ :sup:`32`
 Output Y                       18 signed   0
 =============================  ==========  ===============================================
 
@@ -89,6 +90,9 @@ arithmetically (round half up). The shift from the column sum to H is 7,
 and 12 bits. The fraction bits of H are chosen per set so that the worst
 input (every X at +2047 or -2048 with the signs of the coefficients) stays
 inside 17 bits, about 53,600, 52,800 and 41,200 in units of the last bit.
+Because H and Y keep only the bits up to the rounding shift plus their
+own width, the sums are needed only modulo 2\ :sup:`27` and
+2\ :sup:`32`, and the units drop every carry above that.
 
 The output is an integer in the scale of the forward core transform
 without quantization scaling. A DC-only luma block with X(0,0) = 1 gives
@@ -121,26 +125,59 @@ in-range blocks are converted to within one input unit. On random
 in-range blocks, 79% of the outputs equal the rounded target, the RMS
 error is 0.41 and the largest error seen is 3.05.
 
-5 Timing
+5 Dot-product units
+-------------------
+
+The column unit (``xcd_dot_column``) forms one coefficient of H a cycle
+from twelve products. Slots 0 to 3 take the even input rows (u = 0, 2, 4,
+6), slots 4 to 7 the odd rows of the top block and slots 8 to 11 the odd
+rows of the bottom block. In the field sets every even bottom
+coefficient is exactly plus or minus the top coefficient of the same
+row, because the even DCT basis functions of lines r and 7 - r are
+equal. An even slot therefore multiplies the sum or the difference of
+the two input blocks, chosen by the coefficient table for each set and
+row. The frame and chroma sets use at most six slots (the luma rows use
+only the even or only the odd inputs), and the odd bottom slots see zero
+coefficients there.
+
+The row unit (``xcd_dot_row``) forms one output coefficient a cycle from
+six products. Every output column weights term 6 and at most one of
+terms 0, 2 and 4 among the even terms of H, in both the luma and the
+chroma matrix, so slot 0 selects that term, slot 1 takes term 6 and
+slots 2 to 5 take the odd terms.
+
+Both units multiply in radix-4 Booth form. The coefficient digits come
+straight from the constant tables, so no encoder is built. Each partial
+product is stored as its magnitude XOR the digit sign with the top bit
+inverted, and one constant row for each table entry adds the negation
+bits, balances the inverted sign bits and adds the rounding half. The 85
+rows of a column unit (43 of a row unit) are reduced by 3:2 compressors
+to 12 (10) rows in one stage and to two rows in the next, and the carry
+propagate addition and the rounding shift form the last stage. The sums
+are exact, so the results equal the sixteen-term and eight-term sums of
+section 3 bit for bit.
+
+6 Timing
 --------
 
 The array accepts one ``dqrow_t`` a cycle while a bank is free and
 returns one ``cvrow_t`` a cycle at most. In steady state a macroblock
 takes exactly 384 / ``DOT_UNITS`` cycles for frame-DCT and field-DCT
 macroblocks alike. From an idle array, the last row of a macroblock
-leaves 384 / ``DOT_UNITS`` plus 20 to 26 cycles after its last input row
+leaves 384 / ``DOT_UNITS`` plus 22 to 28 cycles after its last input row
 is accepted.
 
 The pipeline stages after issue are listed below.
 
-=====  ===========================================  ==============================================
-Cycle  Column pass                                  Row pass
-=====  ===========================================  ==============================================
-1      Column of X from the buffer, coefficients    Row of H from the transpose buffer, coefficients
-2      Sixteen products                             Eight products
-3      Four sums of four                            Two sums of four
-4      Sum, rounding, write of H                    Sum, rounding, row assembly, output queue
-=====  ===========================================  ==============================================
+=====  ==========================================  ==============================================
+Cycle  Column pass                                 Row pass
+=====  ==========================================  ==============================================
+1      Column of X from the buffer, even sums      Row of H from the transpose buffer, term select
+2      Booth rows, reduction to 12 rows            Booth rows, reduction to 10 rows
+3      Reduction to two rows                       Reduction to two rows
+4      Addition and rounding to H                  Addition and rounding to Y
+5      Write of H                                  Row assembly, output queue
+=====  ==========================================  ==============================================
 
 The row pass issues a group of ``DOT_UNITS`` coefficients only when every
 row of H that it reads is complete, and the column pass only when the
@@ -149,7 +186,7 @@ holds one block (8 rows of H). The output queue holds four rows, and the
 row pass reserves a place before it issues the last coefficient of a
 row, so that ``cv_ready`` stops the row pass rather than the pipeline.
 
-6 Bank schedule
+7 Bank schedule
 ---------------
 
 The coefficient banks are two ping-pong pairs of 256x48 single-port SRAMs
@@ -171,7 +208,7 @@ the writer as soon as its last row has been read, which is some blocks
 before the conversion of that macroblock ends, so the writer can fill it
 while the array still converts.
 
-7 Ports
+8 Ports
 -------
 
 The ports are listed below.
@@ -193,34 +230,32 @@ Port             Dir    Type        Function
 group of coefficients never spans two macroblocks, but it can span two
 rows or two blocks, which the issue logic allows for.
 
-8 Area and timing
+9 Area and timing
 -----------------
 
-The estimates below come from a generic synthesis (Booth multipliers,
-mapping to the slow-corner library, no buffering) and will move with the
-production synthesis.
+The estimates below come from a generic synthesis (mapping to the
+slow-corner library, no buffering) and will move with the production
+synthesis.
 
 ==============  ==============  ==================================================
 Item            Cells           Note
 ==============  ==============  ==================================================
-Array, 3 units  102,200         10,000 flip-flops, the plan's estimate is 45,000
-Array, 2 units  67,300          8,500 flip-flops
-Column unit     14,800          sixteen 12x13 products and their adder tree
-Row unit        9,100           eight 17x14 products and their adder tree
+Array, 3 units  86,800          9,400 flip-flops, the plan's estimate is 45,000
+Array, 2 units  55,700          8,100 flip-flops
+Column unit     11,200          twelve Booth slots, 85 rows
+Row unit        7,000           six Booth slots, 43 rows
 ==============  ==============  ==================================================
 
-Each unit pair costs about 35,000 cells with its share of the buffer
-read multiplexers, so two units (192 cycles a macroblock) are the
-nearest setting to the plan's figure that still meets the budget of 220
-cycles. The enables of the input buffer, the transpose buffer and the
-output queue map to multiplexers here, about 4,800 cells that clock
-gating would remove.
+The units take about 18,000 cells a pair, and the shared buffers about
+32,000 at three units. Most of the shared part is the input buffer of
+four block slots (3,072 flip-flops with their write enables) and its
+read multiplexers, which give each column unit sixteen 32:1 selections
+of 12 bits. The enables of the input buffer, the transpose buffer and
+the output queue map to multiplexers here, which clock gating removes.
 
-The column pipeline stage with the 12x13 products reaches 6.6 ns
-without buffering, about 1.3 ns of which is fanout that buffering will
-cut. The row stage with the 17x14 products reaches 9.7 ns unbuffered and
-about 6.3 ns after allowing for buffering, above the 5.8 ns that the
-period leaves. It must be split into two stages (partial products in
-carry-save form, then the final addition) before timing closure, which
-adds one cycle to the row pass latency and does not change the
-throughput.
+Within the units every stage is at most 5.2 ns of logic at the slow
+corner without buffering (the carry propagate addition of the row unit
+is the longest). The column operand stage reads the input buffer through
+the 32:1 multiplexers and forms the even sums, about 3.7 ns of logic
+behind the fanout tree of the slot and column selects, which buffering
+must keep near 1.5 ns.
