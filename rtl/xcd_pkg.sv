@@ -5,7 +5,7 @@
 package xcd_pkg;
 
   // Sizing
-  localparam int DOT_UNITS    = 3;
+  localparam int DOT_UNITS    = 2;
   localparam int CHANNELS     = 3;
   localparam int MB_WIDTH_MAX = 120;
   localparam int MB_ROWS_MAX  = 68;
