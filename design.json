@@ -54,16 +54,34 @@
   "bench": {
     "top": "xcd_tb",
     "files": [
+      "tb/xcd_tb_pkg.sv",
+      "tb/xcd_ahb_master.sv",
+      "tb/xcd_stream_source.sv",
+      "tb/xcd_stream_sink.sv",
+      "tb/xcd_power_ctrl.sv",
+      "tb/xcd_tb_checker.sv",
       "tb/xcd_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=switching",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=power_cycle",
+      "+test=powerdown_abort",
+      "+test=registers",
+      "+test=malformed"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/spec.rst",
@@ -91,5 +109,8 @@
     "documents": [
       "H.264 baseline encoder on FPGA (thesis): quantizer structure, section 2.1.3; header layering, section 2.1.6"
     ]
-  }
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
 }

@@ -586,7 +586,8 @@ def main(argv):
         print('usage: python3 -m xcd_model.cases OUTDIR')
         return 2
     outdir = argv[1]
-    from . import transcode
+    from . import tables, transcode
+    tables.write_images(os.path.join(outdir, 'tables'))
     for name in CASES:
         path = os.path.join(outdir, name)
         os.makedirs(path, exist_ok=True)

@@ -1,0 +1,199 @@
+==============================
+Medano-XCD top-level testbench
+==============================
+
+.. sectnum::
+
+Design
+======
+
+The self-checking testbench ``xcd_tb`` drives ``medano_xcd`` through its
+ports only, with the design instantiated once as ``dut``. It was written from
+the interface specification and the unit sections of the specification.
+Every run compares the output link word by word with the reference model's
+output in ``tests/cases`` and ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the reason.
+
+The bench is built from the modules below.
+
+========================  ==================================================
+Module                    Function
+========================  ==================================================
+``xcd_tb``                Clocks, resets, boot, the runs and their checks
+``xcd_tb_pkg``            Register map, link word fields, picture scan
+``xcd_ahb_master``        AHB-Lite master, single transfers, idle bus check
+``xcd_stream_source``     Demultiplexer model with gaps on ``si_valid``
+``xcd_stream_sink``       Output receiver with ``so_ready`` stalls, compare
+``xcd_power_ctrl``        Chip power controller, four-phase handshake
+``xcd_tb_checker``        Assertions on the links, clamps and handshake
+========================  ==================================================
+
+The AHB master drives and samples the bus at the falling edge of
+``fabric_clk``, so the bench behaves the same in Verilator and in a
+four-state event simulator. ``core_clk`` takes its period from
+``+period_ns`` (6.17 ns) and ``fabric_clk`` runs at 10 ns with an offset,
+so the two never share an edge. ``core_rst_n`` is asserted and released at
+``core_clk`` edges, and ``core_clk`` is stopped only while it is asserted.
+
+Operation
+=========
+
+Every run boots the block in the same way. The resets are released, the
+seven tables are written through their AHB windows from
+``tests/cases/tables/<table>.hex``, ``PD_TIMEOUT``, ``INT_ENABLE``,
+``CONFIG`` (reset value, level 4.0, QP offset 0) and ``CTRL`` (enable, all
+three channels) are written, ``UPDATE`` is written, and ``pwr_req`` is
+raised. The power-up must give ``pwr_ack`` 35 ``core_clk`` edges after the
+first edge that samples ``pwr_req`` high, one edge later being allowed for
+the synchronizer.
+
+A case is read with ``$readmemh`` from ``tests/cases/<name>/input.hex`` and
+``expected.hex``. The source offers the input words in order, and the sink
+compares each received word (channel, last, keep and data) with the
+expected one. The first differing word is reported with its index. A word
+beyond the expected ones, an output stalled for 40,000 cycles, or a case
+without words fails the run. Where a run holds several cases, a power cycle
+separates them, because every channel must then start from a sequence
+header. After each case the bench waits 500 cycles for stray words, then
+reads ``PIC_COUNT``, ``STATUS`` and, in the workload, ``MB_COUNT``. The
+number of pictures and macroblocks is taken from the input stream itself
+(picture start codes, sequence header and sequence extension).
+
+Runs
+====
+
+The runs are selected by ``+test=NAME``. ``+case=NAME`` replaces the cases
+of a run (a list separated by commas), ``+cases=DIR`` the folder of the case
+files and ``+tables=DIR`` that of the table images. The runs and their
+checks are listed below.
+
+====================  ==================================  ============================================================
+Run                   Cases                               Checks beyond the output comparison
+====================  ==================================  ============================================================
+``workload``          ``workload``                        Throughput figure of section 6, ``MB_COUNT``,
+                                                          ``INT_STATUS.PICTURE``
+``mixed``             ``p_picture``, ``b_picture``,       Skip runs, B pictures, escapes, field DCT and field
+                      ``escapes``, ``field``              prediction, a power cycle between cases
+``switching``         ``three_channels`` twice            Channel switching at access units, ``so_chan`` constant,
+                                                          second pass with channel 1 disabled in ``CTRL`` and its
+                                                          access units dropped from the expected output
+``backpressure``      ``three_channels``, ``b_picture``   30% idle cycles on ``si_valid``, ``so_ready`` low 40% of
+                                                          cycles
+``core_reset``        ``three_channels``                  Two core resets in traffic, after odd and even counts of
+                                                          updates and window accesses, see section 4.1
+``fabric_reset``      ``three_channels``                  Two fabric resets in traffic, after odd and even counts,
+                                                          see section 4.2
+``power_cycle``       ``three_channels`` twice            ``pwr_req`` falls inside the last access unit with
+                                                          ``si_valid`` held high throughout, output drained before
+                                                          ``pwr_ack`` falls, no word taken while off, second pass
+                                                          matches
+``powerdown_abort``   ``i_picture``, first half alone     ``so_ready`` held low, ``pwr_ack`` falls T + 2 edges after
+                                                          ``pwr_req`` (T = 2000), ``STATUS.ABORT``,
+                                                          ``INT_STATUS.ABORT`` and ``ahb_irq``, clean run after
+``registers``         ``i_picture``                       Reset value and access type of every register, ERROR
+                                                          responses, interrupts, read-back of all seven tables,
+                                                          window access with ``core_clk`` stopped
+``malformed``         ``malformed``, ``truncated``        ``ERROR_COUNT`` of 4 and 2, ``INT_STATUS.ERROR`` and
+                                                          ``ahb_irq``, recovery on the next good picture
+====================  ==================================  ============================================================
+
+Resets of one domain
+====================
+
+Core reset
+----------
+
+A power cycle first gives the channels their reset state, the case is
+streamed, and ``core_rst_n`` is asserted once a third of the output has been
+received, with ``pwr_req`` kept high. During the reset ``pwr_ack``
+must be low, window reads and writes must end with ERROR, and ``ID``,
+``CONFIG`` and ``STATUS`` must read normally. A window write is then taken
+in the first ``fabric_clk`` cycle after the release and must end with ERROR
+and leave the table unchanged. The power-up must run again, with
+``pwr_ack`` rising 37 edges after the first edge that samples the release,
+and ``INT_STATUS.UPDATE`` must show the update that the fabric side resends.
+The case is then streamed again from its start and must match in full.
+
+The last window write before each reset stores 0xBEEF in a non-intra weight
+of channel 0 in ``tbl_qmat_in``, which the header parser sets back to 16 at
+the next sequence header. The word must read 0x1010 after the reset, so a
+core side that repeats its last request is seen.
+
+The registers run adds a core reset while a window read waits, which must
+end without hanging, and then stops ``core_clk`` under reset. Window
+accesses must end with ERROR while it is stopped, and register accesses
+must complete.
+
+Fabric reset
+------------
+
+``fabric_rst_n`` is asserted between ``fabric_clk`` edges for six cycles,
+once at a fifth of the output and once at a half. ``ahb_readyout`` must be
+1, ``ahb_resp`` 0 and ``ahb_irq`` 0 while it is asserted. The access taken
+in the first cycle after the release is a read of ``CONFIG`` the first time,
+which must return its reset value, and a window write the second time,
+which must complete. Every RW and RW1C register must then read its reset
+value. The stream must go on matching the model, so the core has kept its
+configuration although ``CTRL.ENABLE`` now reads 0, and word 0 of every
+table and the last written word must hold their boot values, so no window
+write was fired by the reset.
+
+Assertions
+==========
+
+The assertions below are sampled at ``core_clk``. A failure prints
+``BENCH FAIL`` and ends the run.
+
+==================  ============================================================
+Assertion           Rule
+==================  ============================================================
+``so_valid_held``   ``so_valid`` stays high until ``so_ready``, except at a core
+                    reset and after the power-down timeout has expired
+``so_data_stable``  Data, channel, last and keep stable while stalled
+``so_chan_unit``    ``so_chan`` constant from the first word to ``so_last``
+``si_*``            The same three rules for the bench's own input link, the
+                    channel rule being off in the malformed run
+``clamp_closed``    ``so_valid`` and ``si_ready`` are 0 while ``pwr_ack`` is 0
+``reset_closed``    ``so_valid`` and ``si_ready`` are 0 while ``core_rst_n`` is
+                    asserted
+``ack_rise``        ``pwr_ack`` rises only while ``pwr_req`` is high
+``ack_fall``        ``pwr_ack`` falls only while ``pwr_req`` is low, or at a core
+                    reset
+``req_rise``        ``pwr_req`` rises only while ``pwr_ack`` is low
+``req_fall``        ``pwr_req`` falls only while ``pwr_ack`` is high
+``ack_known``       ``pwr_ack``, ``si_ready`` and ``so_valid`` are never unknown
+==================  ============================================================
+
+The AHB master also checks that an idle bus shows ``ahb_readyout`` 1,
+``ahb_resp`` 0 and ``ahb_rdata`` 0, and fails a transfer that waits more
+than 4,000 cycles as a hung bus.
+
+Throughput figure
+=================
+
+The workload case holds four dense I pictures of 96 by 64 pixels (24
+macroblocks) on each of three channels, interleaved by channel, with every
+block coded. The bench records the ``core_clk`` cycle of every ``so_last``
+and prints the mean cycles a macroblock from the end of the first output
+access unit to the end of the last, over the 11 pictures in between
+(264 macroblocks):
+
+``FIGURE mb_cycles N``
+
+The value is rounded up, and a mean above 220 cycles fails the run. The
+same run gives the switching activity for the power analysis. It takes
+about 0.6 ms of simulated time, of which the table load at boot is 0.19 ms,
+so the run also prints ``FIGURE stream_start_ns`` (first input word taken)
+and ``FIGURE stream_end_ns`` (500 cycles after the last output word) to
+bound the window of the power analysis.
+
+Running
+=======
+
+``tests/units/bench_smoke/run`` builds the bench in Verilator with the RTL,
+the kit's cell models and the SRAM models (``-DFUNCTIONAL``) into
+``build/units/bench`` and runs one entry, by default ``+test=registers``.
+Further arguments are passed to the simulation, for example
+``tests/units/bench_smoke/run +test=workload``. The sign-off command runs
+every entry with ``+period_ns=6.17`` added. A run is limited to 4 ms of
+simulated time by a watchdog (``+watchdog_ns``).
