@@ -9,6 +9,7 @@ module xcd_intra_pred (
 
   // Row admission
   input  logic [2:0]               cand_row,
+  input  logic                     cand_chroma,
   output logic                     row_open,
   input  logic                     row_take,
   input  logic [2:0]               row_block,
@@ -19,8 +20,8 @@ module xcd_intra_pred (
   input  logic                     lv_valid,
   input  logic [2:0]               lv_block,
   input  logic [2:0]               lv_row,
-  input  logic                     lv_phase,
-  input  logic signed [15:0]       lv_level [4],
+  input  logic [1:0]               lv_phase,
+  input  logic signed [15:0]       lv_level [3],
   input  logic signed [17:0]       lv_raw,
 
   // Factors of the macroblock in the lanes
@@ -33,6 +34,16 @@ module xcd_intra_pred (
   input  logic [2:0][4:0]          v4,
   input  logic [14:0]              mf8_dc,
   input  logic [14:0]              mf4_dc,
+
+  // DC quantization on the shared lane
+  output logic                     dcq_req,
+  output logic signed [20:0]       dcq_in,
+  output logic [14:0]              dcq_factor,
+  output logic [22:0]              dcq_round,
+  output logic [4:0]               dcq_shift,
+  input  logic                     dcq_grant,
+  input  logic                     dcq_ret,
+  input  logic signed [15:0]       dcq_level,
 
   // DC levels
   output logic                     dc_valid,
@@ -74,6 +85,17 @@ module xcd_intra_pred (
     return 8'((s + 10'(p6) + 10'd2) >> 2);
   endfunction
 
+  // Dequantizer: low 16 bits of ((x f) << s + r) >> 2, which covers
+  // normAdjust8x8 at every QP/6, the chroma AC scaling and the chroma DC
+  function automatic logic signed [15:0] dequant(input logic signed [17:0] value, input logic [5:0] factor,
+                                                 input logic [3:0] shift, input logic round);
+    logic [17:0] product;
+    logic [17:0] scaled;
+    product = 18'(value * $signed({1'b0, factor}));
+    scaled  = (product << shift) + (round ? 18'd2 : 18'd0);
+    return scaled[17:2];
+  endfunction
+
   function automatic logic [7:0] clip_pixel(input logic signed [12:0] v);
     if (v < 0) return 8'd0;
     if (v > 13'sd255) return 8'd255;
@@ -81,21 +103,23 @@ module xcd_intra_pred (
   endfunction
 
   // ------------------------------------------------------------
-  // Row admission and the column pass flag
+  // Row admission
   // ------------------------------------------------------------
-  logic col_busy;
   logic rec_full;
-  logic col_done;
+  logic edge_full;
+  logic chroma_tail;
 
-  assign row_open = !col_busy && !(cand_row == 3'd7 && rec_full);
+  // Row 7 of a block waits for a free record and free edges. A chroma row
+  // may not follow the last row of a chroma block directly, because its
+  // first row pass would meet the second right-column pass.
+  assign row_open = !(cand_row == 3'd7 && (rec_full || (row_intra && edge_full))) &&
+                    !(chroma_tail && cand_chroma);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      col_busy <= 1'b0;
-    end else if (row_take && row_intra && row_row == 3'd7) begin
-      col_busy <= 1'b1;
-    end else if (col_done) begin
-      col_busy <= 1'b0;
+      chroma_tail <= 1'b0;
+    end else begin
+      chroma_tail <= row_take && row_intra && row_block[2] && row_row == 3'd7;
     end
   end
 
@@ -103,11 +127,11 @@ module xcd_intra_pred (
   // Dequantization of intra AC levels
   // ------------------------------------------------------------
   logic                    dq_valid;
-  logic                    dq_phase;
+  logic [1:0]              dq_phase;
   logic [2:0]              dq_row;
   logic                    dq_chroma;
-  logic signed [15:0]      dq [4];
-  logic signed [15:0]      dq_low [4];
+  logic signed [15:0]      dq [3];
+  logic signed [15:0]      dq_hold [6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,17 +145,13 @@ module xcd_intra_pred (
     dq_phase  <= lv_phase;
     dq_row    <= lv_row;
     dq_chroma <= lv_block[2];
-    for (int l = 0; l < 4; l++) begin
-      logic [2:0]         col;
-      logic [5:0]         factor;
-      logic               is_dc;
-      logic signed [23:0] x;
-      logic signed [31:0] wide;
-      logic [15:0]        magnitude;
-      logic [21:0]        product;
-      col = {lv_phase, 2'(l)};
+    for (int l = 0; l < 3; l++) begin
+      logic [2:0] col;
+      logic [5:0] factor;
+      logic       is_dc;
+      col = 3'(3 * lv_phase + l);
       if (lv_block[2]) begin
-        is_dc  = (lv_row[1:0] == 2'd0) && (col[1:0] == 2'd0);
+        is_dc = (lv_row[1:0] == 2'd0) && (col[1:0] == 2'd0);
         if (!lv_row[0] && !col[0]) begin
           factor = 6'(v4[0]);
         end else if (lv_row[0] && col[0]) begin
@@ -140,7 +160,7 @@ module xcd_intra_pred (
           factor = 6'(v4[2]);
         end
       end else begin
-        is_dc  = (lv_row == 3'd0) && (col == 3'd0);
+        is_dc = (lv_row == 3'd0) && (col == 3'd0);
         if (lv_row[1:0] == 2'd0 && col[1:0] == 2'd0) begin
           factor = na8[0];
         end else if (lv_row[0] && col[0]) begin
@@ -155,136 +175,252 @@ module xcd_intra_pred (
           factor = na8[5];
         end
       end
-      magnitude = lv_level[l][15] ? 16'(16'd0 - lv_level[l]) : lv_level[l];
-      product   = 22'(magnitude) * 22'(factor);
-      x = lv_level[l][15] ? 24'(24'd0 - 24'(product)) : 24'(product);
-      if (lv_block[2]) begin
-        wide = 32'(x) <<< qc6;
-      end else if (q6 >= 4'd2) begin
-        wide = 32'(x) <<< (q6 - 4'd2);
-      end else if (q6 == 4'd1) begin
-        wide = (32'(x) + 32'sd1) >>> 1;
-      end else begin
-        wide = (32'(x) + 32'sd2) >>> 2;
-      end
-      dq[l] <= is_dc ? 16'sd0 : wide[15:0];
+      dq[l] <= is_dc ? 16'sd0 : dequant(18'(lv_level[l]), factor, lv_block[2] ? qc6 + 4'd2 : q6, !lv_block[2]);
     end
-    if (dq_valid && !dq_phase) begin
-      dq_low <= dq;
+    if (dq_valid && dq_phase != 2'd2) begin
+      for (int l = 0; l < 3; l++) begin
+        dq_hold[3 * dq_phase + l] <= dq[l];
+      end
     end
   end
 
   // ------------------------------------------------------------
-  // Transpose buffer and the shared one-dimensional transform
+  // Shared one-dimensional transform
   // ------------------------------------------------------------
-  logic signed [15:0]           tbuf [8][8];
-  logic signed [15:0]           tr_in [8];
-  logic signed [15:0]           tr_out [8];
-  logic                         col_active;
-  logic [3:0]                   col_pass;
-  logic                         col_chroma;
-  logic                         col_wait;
-  logic [2:0]                   col_sel;
-  logic                         col_lower;
+  // Rows are transformed as they arrive. Only the edges are needed from the
+  // column transform: the right column comes from one column pass over the
+  // stored column 7, and the bottom row from sums over the rows. The one
+  // rounding shift of the bottom output (a1 >> 2) acts on a sum of rows, so
+  // that sum is kept apart and shifted at the end.
+  logic signed [15:0] tr_in [8];
+  logic signed [15:0] tr_out [8];
+  logic               right_upper;
+  logic               right_lower;
+  logic               right_chroma;
+  logic signed [15:0] col7 [8];
 
   xcd_intra_idct8 u_idct8 (.d(tr_in), .out(tr_out));
-
-  assign col_sel   = !col_chroma ? col_pass[2:0] : (col_pass <= 4'd1) ? 3'd7 : 3'(col_pass - 4'd2);
-  assign col_lower = col_chroma && col_pass != 4'd0;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       tr_in[r] = '0;
     end
-    if (col_active) begin
-      if (col_chroma) begin
-        tr_in[0] = tbuf[col_lower ? 4 : 0][col_sel];
-        tr_in[2] = tbuf[col_lower ? 5 : 1][col_sel];
-        tr_in[4] = tbuf[col_lower ? 6 : 2][col_sel];
-        tr_in[6] = tbuf[col_lower ? 7 : 3][col_sel];
-      end else begin
-        for (int r = 0; r < 8; r++) begin
-          tr_in[r] = tbuf[r][col_sel];
-        end
+    if (right_upper && !right_chroma) begin
+      for (int r = 0; r < 8; r++) begin
+        tr_in[r] = col7[r];
       end
+    end else if (right_upper || right_lower) begin
+      for (int r = 0; r < 4; r++) begin
+        tr_in[2 * r] = col7[right_lower ? r + 4 : r];
+      end
+    end else if (dq_chroma && dq_phase == 2'd1) begin
+      tr_in[0] = dq_hold[0];
+      tr_in[2] = dq_hold[1];
+      tr_in[4] = dq_hold[2];
+      tr_in[6] = dq[0];
     end else if (dq_chroma) begin
-      tr_in[0] = dq[0];
-      tr_in[2] = dq[1];
-      tr_in[4] = dq[2];
-      tr_in[6] = dq[3];
+      tr_in[0] = dq_hold[4];
+      tr_in[2] = dq_hold[5];
+      tr_in[4] = dq[0];
+      tr_in[6] = dq[1];
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        tr_in[c]     = dq_low[c];
-        tr_in[4 + c] = dq[c];
+      for (int c = 0; c < 6; c++) begin
+        tr_in[c] = dq_hold[c];
       end
+      tr_in[6] = dq[0];
+      tr_in[7] = dq[1];
     end
   end
 
   // Row results
+  logic               row_pass;
+  logic               last_row_done;
+  logic signed [15:0] row_out [8];
+
+  assign row_pass      = dq_valid && dq_phase == 2'd2;
+  assign last_row_done = row_pass && dq_row == 3'd7;
+
   always_ff @(posedge clk) begin
-    if (dq_valid && !col_active) begin
-      if (dq_chroma) begin
-        for (int c = 0; c < 4; c++) begin
-          tbuf[dq_row][{dq_phase, 2'(c)}] <= tr_out[c];
-        end
-      end else if (dq_phase) begin
-        tbuf[dq_row] <= tr_out;
+    if (dq_valid && dq_phase == 2'd1 && dq_chroma) begin
+      for (int c = 0; c < 4; c++) begin
+        row_out[c] <= tr_out[c];
       end
+    end
+    if (row_pass) begin
+      for (int c = 0; c < 8; c++) begin
+        if (!dq_chroma) begin
+          row_out[c] <= tr_out[c];
+        end else if (c >= 4) begin
+          row_out[c] <= tr_out[c - 4];
+        end
+      end
+      col7[dq_row] <= dq_chroma ? tr_out[3] : tr_out[7];
     end
   end
 
-  // Column pass
-  logic                    edge_full;
-  logic                    edge_free;
-  logic signed [15:0]      edge_ac [15];
-  logic                    last_row_done;
-  logic [3:0]              col_last;
+  // Bottom-row sums, three columns a cycle after each row
+  logic [2:0]         sum_step;
+  logic [2:0]         bottom_step;
+  logic [2:0]         sum_row;
+  logic               sum_chroma;
+  logic signed [15:0] sum_even [8];
+  logic signed [17:0] sum_odd [8];
 
-  assign last_row_done = dq_valid && dq_phase && dq_row == 3'd7;
-  assign col_last      = col_chroma ? 4'd8 : 4'd7;
-  assign col_done      = col_active && col_pass == col_last;
+  // Weight of one row in a sum: 0 none, 1 x, 2 x/2, 3 1.5 x, and the sign
+  function automatic logic [2:0] weight_even(input logic chroma, input logic [2:0] row);
+    if (chroma) begin
+      case (row)
+        3'd4:    return 3'b001;
+        3'd5:    return 3'b101;
+        3'd6:    return 3'b001;
+        3'd7:    return 3'b110;
+        default: return 3'b000;
+      endcase
+    end
+    case (row)
+      3'd0:    return 3'b001;
+      3'd1:    return 3'b111;
+      3'd2:    return 3'b001;
+      3'd3:    return 3'b101;
+      3'd4:    return 3'b001;
+      3'd5:    return 3'b101;
+      3'd6:    return 3'b010;
+      default: return 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] weight_odd(input logic chroma, input logic [2:0] row);
+    if (chroma) begin
+      return 3'b000;
+    end
+    case (row)
+      3'd3:    return 3'b101;
+      3'd5:    return 3'b001;
+      3'd7:    return 3'b111;
+      default: return 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] weighted(input logic [1:0] weight, input logic signed [17:0] full,
+                                                  input logic signed [17:0] half, input logic signed [17:0] both);
+    case (weight)
+      2'd1:    return full;
+      2'd2:    return half;
+      2'd3:    return both;
+      default: return '0;
+    endcase
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      col_active <= 1'b0;
-      col_wait   <= 1'b0;
-      col_pass   <= '0;
-      col_chroma <= 1'b0;
+      sum_step    <= '0;
+      bottom_step <= '0;
     end else begin
-      if (last_row_done) begin
-        col_wait   <= 1'b1;
-        col_chroma <= dq_chroma;
-      end
-      if (col_wait && !edge_full && !rec_full) begin
-        col_wait   <= 1'b0;
-        col_active <= 1'b1;
-        col_pass   <= '0;
-      end
-      if (col_active) begin
-        col_pass <= col_pass + 4'd1;
-        if (col_done) begin
-          col_active <= 1'b0;
+      sum_step    <= {sum_step[1:0], row_pass};
+      bottom_step <= (sum_row == 3'd7) ? sum_step : 3'd0;
+    end
+  end
+
+  logic [1:0]         sum_group;
+  logic [2:0]         even_weight, odd_weight;
+  logic signed [15:0] even_next [3];
+  logic signed [17:0] odd_next [3];
+
+  assign sum_group   = sum_step[2] ? 2'd2 : sum_step[1] ? 2'd1 : 2'd0;
+  assign even_weight = weight_even(sum_chroma, sum_row);
+  assign odd_weight  = weight_odd(sum_chroma, sum_row);
+
+  logic signed [15:0] bottom_next [3];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [2:0]         c;
+      logic signed [17:0] full, half, both;
+      logic signed [15:0] even_base, even_term;
+      logic signed [17:0] odd_base, odd_term;
+      c         = 3'(3 * sum_group + j);
+      full      = 18'(row_out[c]);
+      half      = 18'(row_out[c] >>> 1);
+      both      = full + half;
+      even_base = (sum_row == 3'd0) ? 16'sd0 : sum_even[c];
+      odd_base  = (sum_row == 3'd0) ? 18'sd0 : sum_odd[c];
+      even_term = 16'(weighted(even_weight[1:0], full, half, both));
+      odd_term  = weighted(odd_weight[1:0], full, half, both);
+      even_next[j]   = even_weight[2] ? even_base - even_term : even_base + even_term;
+      odd_next[j]    = odd_weight[2] ? odd_base - odd_term : odd_base + odd_term;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_pass) begin
+      sum_row    <= dq_row;
+      sum_chroma <= dq_chroma;
+    end
+    if (sum_step != 3'd0) begin
+      for (int j = 0; j < 3; j++) begin
+        if (3 * sum_group + j < 8) begin
+          sum_even[3'(3 * sum_group + j)] <= even_next[j];
+          sum_odd[3'(3 * sum_group + j)]  <= odd_next[j];
         end
       end
     end
   end
 
+  // Right-column passes after the last row, one for luma, two for chroma
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_upper <= 1'b0;
+      right_lower <= 1'b0;
+    end else begin
+      right_upper <= last_row_done;
+      right_lower <= right_upper && right_chroma;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (col_active) begin
-      if (!col_chroma) begin
-        if (col_pass == 4'd7) begin
-          for (int r = 0; r < 8; r++) begin
-            edge_ac[r] <= tr_out[r];
-          end
-        end else begin
-          edge_ac[8 + col_pass] <= tr_out[7];
+    if (last_row_done) begin
+      right_chroma <= dq_chroma;
+    end
+  end
+
+  // Edges: right column in 0..7, bottom row in 8..14
+  logic                    edge_free;
+  logic                    edge_shift;
+  logic signed [15:0]      edge_ac [15];
+
+  // The bottom row leaves the sums a cycle after each group of the last
+  // row, beside the right column, while the edges are free.
+  logic [1:0]         bottom_group;
+
+  assign bottom_group = bottom_step[2] ? 2'd2 : bottom_step[1] ? 2'd1 : 2'd0;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [2:0] c;
+      c = 3'(3 * bottom_group + j);
+      bottom_next[j] = sum_even[c] + 16'(sum_odd[c] >>> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (right_upper && !right_chroma) begin
+      for (int r = 0; r < 8; r++) begin
+        edge_ac[r] <= tr_out[r];
+      end
+    end else if (right_upper || right_lower) begin
+      for (int r = 0; r < 4; r++) begin
+        edge_ac[{1'b0, right_lower, 2'(r)}] <= tr_out[r];
+      end
+    end else if (edge_shift) begin
+      for (int i = 0; i < 12; i++) begin
+        edge_ac[i] <= edge_ac[i + 3];
+      end
+    end
+    if (bottom_step != 3'd0) begin
+      for (int j = 0; j < 3; j++) begin
+        if (3 * bottom_group + j < 7) begin
+          edge_ac[8 + 3 * bottom_group + j] <= bottom_next[j];
         end
-      end else if (col_pass <= 4'd1) begin
-        for (int r = 0; r < 4; r++) begin
-          edge_ac[{col_pass[0], 2'(r)}] <= tr_out[r];
-        end
-      end else begin
-        edge_ac[8 + col_pass - 2] <= tr_out[3];
       end
     end
   end
@@ -292,7 +428,7 @@ module xcd_intra_pred (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_full <= 1'b0;
-    end else if (col_done) begin
+    end else if (bottom_step[2]) begin
       edge_full <= 1'b1;
     end else if (edge_free) begin
       edge_full <= 1'b0;
@@ -324,7 +460,7 @@ module xcd_intra_pred (
 
   always_ff @(posedge clk) begin
     if (lv_valid) begin
-      if (lv_row == 3'd0 && !lv_phase) begin
+      if (lv_row == 3'd0 && lv_phase == 2'd0) begin
         bld_block <= lv_block;
         bld_intra <= mb_intra;
         bld_x     <= mb_x;
@@ -336,13 +472,15 @@ module xcd_intra_pred (
         bld_mf8   <= mf8_dc;
         bld_mf4   <= mf4_dc;
       end
-      if (lv_row[1:0] == 2'd0) begin
-        bld_dc[{lv_row[2], lv_phase}] <= lv_raw;
+      if (lv_row[1:0] == 2'd0 && lv_phase != 2'd2) begin
+        bld_dc[{lv_row[2], lv_phase[0]}] <= lv_raw;
       end
     end
   end
 
-  assign rec_load = bld_intra ? col_done : (lv_valid && lv_phase && lv_row == 3'd7);
+  // An intra record is loaded after its last row pass, and the chain waits
+  // for the edges before it rebuilds pixels.
+  assign rec_load = bld_intra ? last_row_done : (lv_valid && lv_phase == 2'd2 && lv_row == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,7 +513,7 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   typedef enum logic [4:0] {
     C_IDLE, C_MB_START, C_READ, C_WALK, C_NEXT, C_PRED, C_QUANT, C_DEQ, C_REC,
-    C_LINE_R, C_LINE_B, C_CPRED, C_CQUANT, C_CINV, C_CDEQ, C_CREC, C_CSUM,
+    C_LINE_R, C_LINE_B, C_CPRED, C_CQUANT, C_CINV, C_CDEQ, C_CSUM,
     C_WRITE, C_DONE
   } chain_t;
 
@@ -399,7 +537,7 @@ module xcd_intra_pred (
   logic [7:0]        saved_p15;
   logic [127:0]      col_intra;
   logic              avail_a, avail_b, avail_c, avail_d;
-  logic              left_coded, gap_all, new_pic;
+  logic              gap_all, new_pic;
 
   // Above words
   logic [10:0]       b_s0, b_s1;
@@ -483,90 +621,73 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   // DC quantizer and dequantizer
   // ------------------------------------------------------------
-  logic signed [20:0] dcq_in;
-  logic [14:0]        dcq_factor, dcq_round;
+  logic [14:0]        dcq_offset;
   logic [3:0]         dcq_q6;
-  logic signed [15:0] dcq_level;
-  logic [3:0]         dcq_pipe;
+  logic               dcq_sent;
   logic [1:0]         dcq_count;
+  logic [1:0]         deq_index;
   logic [1:0]         dcq_out_count;
-
-  xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_dc_lane (
-    .clk(clk), .coef(dcq_in), .factor(dcq_factor), .round0(dcq_round),
-    .q6(dcq_q6), .qbits16(1'b1), .level(dcq_level));
 
   logic signed [20:0] luma_res;
   logic signed [20:0]      chroma_res [4];
-  logic signed [20:0]      hadamard [4];
-  logic signed [17:0]      inv_hadamard [4];
-  logic signed [17:0]      inv_reg [4];
+  logic signed [20:0]      hadamard;
+  logic signed [17:0]      inv_hadamard;
+
+  // One output of the 2x2 Hadamard transform a cycle
+  function automatic logic signed [20:0] hadamard_term(input logic signed [20:0] v [4], input logic [1:0] k);
+    logic signed [20:0] a, b;
+    a = k[0] ? v[0] - v[1] : v[0] + v[1];
+    b = k[0] ? v[2] - v[3] : v[2] + v[3];
+    return k[1] ? a - b : a + b;
+  endfunction
 
   assign luma_res = 21'(c_dc[0]) - 21'({pred, 6'd0});
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      chroma_res[q] = 21'(c_dc[q]) - 21'({cpred[q], 4'd0});
-    end
-    hadamard[0] = chroma_res[0] + chroma_res[1] + chroma_res[2] + chroma_res[3];
-    hadamard[1] = chroma_res[0] - chroma_res[1] + chroma_res[2] - chroma_res[3];
-    hadamard[2] = chroma_res[0] + chroma_res[1] - chroma_res[2] - chroma_res[3];
-    hadamard[3] = chroma_res[0] - chroma_res[1] - chroma_res[2] + chroma_res[3];
-  end
-
-  logic [1:0] comp_base;
+  logic [1:0]         comp_base;
+  logic signed [20:0] comp_levels [4];
+  logic signed [20:0] hadamard_in [4];
 
   assign comp_base = (c_block == 3'd5) ? 2'd2 : 2'd1;
 
   always_comb begin
-    logic signed [17:0] l0, l1, l2, l3;
-    l0 = 18'(dc_level[{comp_base, 2'd0}]);
-    l1 = 18'(dc_level[{comp_base, 2'd1}]);
-    l2 = 18'(dc_level[{comp_base, 2'd2}]);
-    l3 = 18'(dc_level[{comp_base, 2'd3}]);
-    inv_hadamard[0] = l0 + l1 + l2 + l3;
-    inv_hadamard[1] = l0 - l1 + l2 - l3;
-    inv_hadamard[2] = l0 + l1 - l2 - l3;
-    inv_hadamard[3] = l0 - l1 - l2 + l3;
+    for (int q = 0; q < 4; q++) begin
+      chroma_res[q]  = 21'(c_dc[q]) - 21'({cpred[q], 4'd0});
+      comp_levels[q] = 21'(dc_level[{comp_base, 2'(q)}]);
+    end
+    for (int q = 0; q < 4; q++) begin
+      hadamard_in[q] = (state == C_CDEQ) ? comp_levels[q] : chroma_res[q];
+    end
+    hadamard     = hadamard_term(hadamard_in, (state == C_CDEQ) ? deq_index : dcq_count);
+    inv_hadamard = 18'(hadamard);
   end
 
+  assign dcq_req = (state == C_QUANT || state == C_CQUANT) && !dcq_sent;
+
   always_comb begin
-    dcq_in     = (state == C_CQUANT) ? hadamard[dcq_count] : luma_res;
+    dcq_in     = (state == C_CQUANT) ? hadamard : luma_res;
     dcq_factor = (state == C_CQUANT) ? m_mf4 : m_mf8;
     dcq_q6     = (state == C_CQUANT) ? m_qc6 : m_q6;
     if (state == C_CQUANT) begin
-      dcq_round = m_intra ? 15'h5554 : 15'h2AAA;
+      dcq_offset = m_intra ? 15'h5554 : 15'h2AAA;
     end else begin
-      dcq_round = m_intra ? 15'h5555 : 15'h2AAA;
+      dcq_offset = m_intra ? 15'h5555 : 15'h2AAA;
     end
+    dcq_round = 23'(dcq_offset) << dcq_q6;
+    dcq_shift = 5'd16 + 5'(dcq_q6);
   end
 
   // Dequantizer of one DC value
   logic signed [17:0] deq_value;
   logic signed [15:0] deq_result;
-  logic [1:0]         deq_index;
 
-  assign deq_value = (state == C_CDEQ) ? inv_reg[deq_index] : 18'(dc_level[c_block[1:0]]);
+  assign deq_value = (state == C_CDEQ) ? inv_hadamard : 18'(dc_level[{2'd0, c_block[1:0]}]);
 
   always_comb begin
-    logic signed [24:0] x;
-    logic signed [31:0] wide;
-    logic [17:0]        magnitude;
-    logic [23:0]        product;
-    magnitude = deq_value[17] ? 18'(18'd0 - deq_value) : deq_value;
-    product   = 24'(magnitude) * 24'((state == C_CDEQ) ? 6'(m_v) : m_na);
-    x = deq_value[17] ? 25'(25'd0 - 25'(product)) : 25'(product);
     if (state == C_CDEQ) begin
-      wide = (32'(x) <<< m_qc6) >>> 1;
+      deq_result = dequant(deq_value, 6'(m_v), m_qc6 + 4'd1, 1'b0);
     end else begin
-      if (m_q6 >= 4'd2) begin
-        wide = 32'(x) <<< (m_q6 - 4'd2);
-      end else if (m_q6 == 4'd1) begin
-        wide = (32'(x) + 32'sd1) >>> 1;
-      end else begin
-        wide = (32'(x) + 32'sd2) >>> 2;
-      end
+      deq_result = dequant(deq_value, m_na, m_q6, 1'b1);
     end
-    deq_result = wide[15:0];
   end
 
   // ------------------------------------------------------------
@@ -637,22 +758,26 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   // Edge pixels
   // ------------------------------------------------------------
-  logic [14:0][7:0] pix_next;
+  // Three pixels a cycle from the head of the edge shift register
+  logic [2:0]      rec_step;
+  logic [2:0][7:0] pix_next;
 
   always_comb begin
-    for (int i = 0; i < 15; i++) begin
+    for (int j = 0; j < 3; j++) begin
+      logic [3:0]         i;
       logic [7:0]         p;
       logic signed [15:0] d;
       logic signed [17:0] s;
       logic signed [12:0] v;
+      i = 4'(3 * rec_step + j);
       if (c_block[2]) begin
-        if (i < 4) begin
+        if (i < 4'd4) begin
           p = cpred[1];
           d = cdterm[1];
-        end else if (i < 8) begin
+        end else if (i < 4'd8) begin
           p = cpred[3];
           d = cdterm[3];
-        end else if (i < 12) begin
+        end else if (i < 4'd12) begin
           p = cpred[2];
           d = cdterm[2];
         end else begin
@@ -663,9 +788,9 @@ module xcd_intra_pred (
         p = pred;
         d = dterm;
       end
-      s = 18'(edge_ac[i]) + 18'(d) + 18'sd32;
+      s = 18'(edge_ac[j]) + 18'(d) + 18'sd32;
       v = 13'(s >>> 6) + 13'({1'b0, p});
-      pix_next[i] = clip_pixel(v);
+      pix_next[j] = clip_pixel(v);
     end
   end
 
@@ -684,11 +809,46 @@ module xcd_intra_pred (
 
   assign line_mid = filt_mid(line);
 
+  // One filter of each kind serves both lines of every block
+  logic        first_have;
+  logic [7:0]  first_before;
+  logic        use_first;
+  logic        use_end;
+  logic [10:0] line_sum;
+  logic [10:0] join_sum;
+
+  always_comb begin
+    first_have   = 1'b1;
+    first_before = corner;
+    case ({line_right, c_block[1:0]})
+      3'b100: begin
+        first_have   = avail_b;
+        first_before = b_p7;
+      end
+      3'b111: first_before = n_q7;
+      3'b000: begin
+        first_have   = avail_a;
+        first_before = l_q7;
+      end
+      3'b011: first_before = save7;
+      default: first_before = corner;
+    endcase
+  end
+
+  assign use_first = !(line_right && c_block[1:0] == 2'd1);
+  assign use_end   = line_right || c_block[1:0] == 2'd1;
+  assign line_sum  = line_mid + (use_first ? 11'(filt_first(first_have, first_before, line[0], line[1])) : 11'd0) +
+                     (use_end ? 11'(filt_last(line[6], line[7], 1'b0, 8'd0)) : 11'd0);
+  assign join_sum  = ((c_block[1:0] == 2'd1) ? sum_t2 : mid_b2) + 11'(filt_last(save6, save7, 1'b1, pix[8]));
+
+  assign am_wdata = am_addr[0] ? {24'd0, s_chroma} : {2'd0, s_p15, s_p14, s_p7, s_p1, s_p0, s_s1, s_s0};
+
   // ------------------------------------------------------------
   // Chain sequencer
   // ------------------------------------------------------------
   assign rec_take  = (state == C_IDLE) && rec_full && !dc_valid;
-  assign edge_free = (state == C_REC) || (state == C_CREC);
+  assign edge_shift = (state == C_REC) && edge_full;
+  assign edge_free  = edge_shift && rec_step == 3'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -702,12 +862,12 @@ module xcd_intra_pred (
       ret_valid0    <= 1'b0;
       ret_valid1    <= 1'b0;
       rd_need       <= '0;
-      dcq_pipe      <= '0;
+      dcq_sent      <= 1'b0;
+      rec_step      <= '0;
     end else begin
       ret_valid1 <= ret_valid0;
       ret_kind1  <= ret_kind0;
       ret_valid0 <= 1'b0;
-      dcq_pipe   <= {dcq_pipe[2:0], 1'b0};
 
       if (dc_taken) begin
         dc_valid <= 1'b0;
@@ -759,7 +919,6 @@ module xcd_intra_pred (
 
         C_MB_START: begin
           new_pic    <= np_now;
-          left_coded <= lc_now;
           gap_all    <= ga_now;
           avail_a    <= lc_now && prev_intra && m_intra;
           avail_b    <= m_y != 7'd0 && !np_now && col_intra[m_x] &&
@@ -768,11 +927,19 @@ module xcd_intra_pred (
                         above_kept(prev_x, prev_y, m_x, m_y, 2'd1);
           avail_d    <= m_y != 7'd0 && m_x != 7'd0 && !np_now &&
                         (lc_now ? saved_b : (col_intra[m_x - 7'd1] && above_kept(prev_x, prev_y, m_x, m_y, 2'd2)));
-          if (lc_now) begin
+          if (lc_now && prev_intra) begin
             d_p15 <= saved_p15;
           end
-          rd_need <= {1'b1, 1'b1, (m_x + 7'd1 < mb_width), (m_x != 7'd0 && !lc_now)};
-          state   <= C_READ;
+          rd_need  <= {1'b1, 1'b1, (m_x + 7'd1 < mb_width), (m_x != 7'd0 && !(lc_now && prev_intra))};
+          walk_col <= (np_now || prev_x + 7'd1 >= mb_width) ? 7'd0 : prev_x + 7'd1;
+
+          // An inter macroblock reads nothing, because the remapper may
+          // already have replaced its column and those of its neighbours.
+          if (m_intra && m_y != 7'd0 && !np_now) begin
+            state <= C_READ;
+          end else begin
+            state <= C_WALK;
+          end
         end
 
         C_READ: begin
@@ -782,8 +949,7 @@ module xcd_intra_pred (
             rd_need[rd_kind] <= 1'b0;
             am_en <= 1'b0;
             if (rd_kind == 2'd3) begin
-              walk_col <= (new_pic || prev_x + 7'd1 >= mb_width) ? 7'd0 : prev_x + 7'd1;
-              state    <= C_WALK;
+              state <= C_WALK;
             end
           end else begin
             am_en   <= 1'b1;
@@ -816,12 +982,15 @@ module xcd_intra_pred (
         C_PRED: begin
           pred     <= m_intra ? pred_next : 8'd0;
           state    <= C_QUANT;
-          dcq_pipe <= 4'b0001;
+          dcq_sent <= 1'b0;
         end
 
         C_QUANT: begin
-          if (dcq_pipe[3]) begin
-            dc_level[c_block[1:0]] <= dcq_level;
+          if (dcq_grant) begin
+            dcq_sent <= 1'b1;
+          end
+          if (dcq_ret) begin
+            dc_level[{2'd0, c_block[1:0]}] <= dcq_level;
             state <= m_intra ? C_DEQ : C_NEXT;
           end
         end
@@ -832,24 +1001,27 @@ module xcd_intra_pred (
         end
 
         C_REC: begin
-          pix   <= pix_next;
-          state <= c_block[2] ? C_CSUM : C_LINE_R;
+          if (edge_full) begin
+            pix      <= {pix_next, pix[14:3]};
+            rec_step <= rec_step + 3'd1;
+            if (rec_step == 3'd4) begin
+              rec_step <= 3'd0;
+              state    <= c_block[2] ? C_CSUM : C_LINE_R;
+            end
+          end
         end
 
         C_LINE_R: begin
           case (c_block[1:0])
-            2'd0: sum_l1 <= 11'(filt_first(avail_b, b_p7, pix[0], pix[1])) + line_mid +
-                            11'(filt_last(pix[6], pix[7], 1'b0, 8'd0));
+            2'd0: sum_l1 <= line_sum;
             2'd1: begin
-              n_m0 <= line_mid + 11'(filt_last(pix[6], pix[7], 1'b0, 8'd0));
+              n_m0 <= line_sum;
               n_q0 <= pix[0];
               n_q1 <= pix[1];
               n_q7 <= pix[7];
             end
-            2'd2: sum_l3 <= 11'(filt_first(1'b1, corner, pix[0], pix[1])) + line_mid +
-                            11'(filt_last(pix[6], pix[7], 1'b0, 8'd0));
-            default: n_2 <= 11'(filt_first(1'b1, n_q7, pix[0], pix[1])) + line_mid +
-                            11'(filt_last(pix[6], pix[7], 1'b0, 8'd0));
+            2'd2: sum_l3 <= line_sum;
+            default: n_2 <= line_sum;
           endcase
           state <= C_LINE_B;
         end
@@ -857,15 +1029,14 @@ module xcd_intra_pred (
         C_LINE_B: begin
           case (c_block[1:0])
             2'd0: begin
-              sum_t2 <= 11'(filt_first(avail_a, l_q7, pix[8], pix[9])) + line_mid;
+              sum_t2 <= line_sum;
               save6  <= pix[14];
               save7  <= pix[7];
               corner <= pix[7];
             end
             2'd1: begin
-              sum_t2 <= sum_t2 + 11'(filt_last(save6, save7, 1'b1, pix[8]));
-              sum_t3 <= 11'(filt_first(1'b1, corner, pix[8], pix[9])) + line_mid +
-                        11'(filt_last(pix[14], pix[7], 1'b0, 8'd0));
+              sum_t2 <= join_sum;
+              sum_t3 <= line_sum;
             end
             2'd2: begin
               mid_b2 <= line_mid;
@@ -875,8 +1046,8 @@ module xcd_intra_pred (
               save7  <= pix[7];
             end
             default: begin
-              s_s0  <= mid_b2 + 11'(filt_last(save6, save7, 1'b1, pix[8]));
-              s_s1  <= 11'(filt_first(1'b1, save7, pix[8], pix[9])) + line_mid;
+              s_s0  <= join_sum;
+              s_s1  <= line_sum;
               s_p7  <= save7;
               s_p14 <= pix[14];
               s_p15 <= pix[7];
@@ -889,28 +1060,33 @@ module xcd_intra_pred (
           for (int q = 0; q < 4; q++) begin
             cpred[q] <= m_intra ? cpred_next[q] : 8'd0;
           end
-          dcq_count <= '0;
+          dcq_count     <= '0;
           dcq_out_count <= '0;
-          dcq_pipe  <= 4'b0001;
-          state     <= C_CQUANT;
+          dcq_sent      <= 1'b0;
+          state         <= C_CQUANT;
         end
 
         C_CQUANT: begin
-          if (dcq_count != 2'd3) begin
+          if (dcq_grant) begin
             dcq_count <= dcq_count + 2'd1;
-            dcq_pipe  <= {dcq_pipe[2:0], 1'b1};
+            dcq_sent  <= dcq_count == 2'd3;
           end
-          if (dcq_pipe[3]) begin
+          if (dcq_ret) begin
             dc_level[{comp_base, dcq_out_count}] <= dcq_level;
             dcq_out_count <= dcq_out_count + 2'd1;
             if (dcq_out_count == 2'd3) begin
               state <= m_intra ? C_CINV : C_NEXT;
             end
+
+            // The levels are complete with the last Cr DC, so the writer
+            // may take them while the edges are still being rebuilt.
+            if (dcq_out_count == 2'd3 && c_block == 3'd5) begin
+              dc_valid <= 1'b1;
+            end
           end
         end
 
         C_CINV: begin
-          inv_reg   <= inv_hadamard;
           deq_index <= '0;
           state     <= C_CDEQ;
         end
@@ -951,8 +1127,6 @@ module xcd_intra_pred (
             am_en    <= 1'b1;
             am_we    <= 1'b1;
             am_addr  <= {m_x, wr_count[0]};
-            am_wdata <= wr_count[0] ? {24'd0, s_chroma} :
-                        {2'd0, s_p15, s_p14, s_p7, s_p1, s_p0, s_s1, s_s0};
           end
         end
 
@@ -965,8 +1139,7 @@ module xcd_intra_pred (
             l_q7     <= n_q7;
             l_chroma <= n_chroma;
           end
-          dc_valid <= 1'b1;
-          state    <= C_IDLE;
+          state <= C_IDLE;
         end
       endcase
     end

@@ -155,6 +155,20 @@ module xcd_requant
     endcase
   endfunction
 
+  // Slots of the seven words that hold DC levels, folded at elaboration
+  function automatic logic [6:0][2:0][10:0] build_dc_map();
+    logic [6:0][2:0][10:0] map;
+    for (int k = 0; k < 7; k++) begin
+      for (int l = 0; l < 3; l++) begin
+        map[k][l] = canon(9'(3 * dc_word(3'(k)) + l));
+      end
+    end
+    return map;
+  endfunction
+
+  localparam logic [6:0][2:0][10:0] DC_MAP = build_dc_map();
+
+
   function automatic logic [3:0] div6(input logic [5:0] qp);
     return (qp >= 6'd48) ? 4'd8 : (qp >= 6'd42) ? 4'd7 : (qp >= 6'd36) ? 4'd6 :
            (qp >= 6'd30) ? 4'd5 : (qp >= 6'd24) ? 4'd4 : (qp >= 6'd18) ? 4'd3 :
@@ -168,7 +182,7 @@ module xcd_requant
 
   input_t           in_state;
   logic [3:0]       step;
-  logic [5:0]       qp, qpc;
+  logic [5:0]       qp;
   logic [3:0]       q6, qc6;
   logic [2:0]       qm, qcm;
   logic [5:0][14:0] mf8;
@@ -183,26 +197,41 @@ module xcd_requant
 
   assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
   assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
-  assign q6      = div6(qp);
-  assign qm      = 3'(qp - 6'd6 * 6'(q6));
-  assign qc6     = div6(qpc);
-  assign qcm     = 3'(qpc - 6'd6 * 6'(qc6));
+
+  // The factors stay loaded while QP does not change. The first macroblock
+  // of a picture reads them again, so that a table written between
+  // pictures takes effect.
+  logic        factor_valid;
+  logic [11:0] factor_key;
+  logic [11:0] setup_key;
+  logic        factor_hit;
+
+  assign setup_key  = {pic.q_scale_type, cv_info.qscale_code, cfg.qp_offset};
+  assign factor_hit = factor_valid && factor_key == setup_key && !(cv_info.mb_x == 7'd0 && cv_info.mb_y == 7'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_state  <= S_IDLE;
-      step      <= '0;
-      qout_en   <= 1'b0;
-      qout_addr <= '0;
+      in_state     <= S_IDLE;
+      step         <= '0;
+      qout_en      <= 1'b0;
+      qout_addr    <= '0;
+      factor_valid <= 1'b0;
     end else begin
       qout_en <= 1'b0;
       case (in_state)
         S_IDLE: begin
-          if (cv_valid && cv.mb_first && lane_busy == '0) begin
-            in_state  <= S_SETUP;
-            step      <= '0;
-            qout_en   <= 1'b1;
-            qout_addr <= {2'b00, pic.q_scale_type, cv_info.qscale_code};
+          if (cv_valid && cv.mb_first && lane_busy[1:0] == 2'b00) begin
+            factor_key   <= setup_key;
+            factor_valid <= 1'b1;
+            if (factor_hit) begin
+              in_state <= S_RUN;
+              step     <= 4'd15;
+            end else begin
+              in_state  <= S_SETUP;
+              step      <= '0;
+              qout_en   <= 1'b1;
+              qout_addr <= {2'b00, pic.q_scale_type, cv_info.qscale_code};
+            end
           end
         end
         S_SETUP: begin
@@ -217,11 +246,14 @@ module xcd_requant
             qout_en   <= 1'b1;
             qout_addr <= 8'd100 + 8'd3 * 8'(qcm) + 8'(step - 4'd9);
           end
-          if (step == 4'd14) begin
+          if (step == 4'd11) begin
             in_state <= S_RUN;
           end
         end
         default: begin
+          if (step != 4'd15) begin
+            step <= step + 4'd1;
+          end
           if (cv_valid && cv_ready && cv.mb_last) begin
             in_state <= S_IDLE;
           end
@@ -231,23 +263,27 @@ module xcd_requant
   end
 
   always_ff @(posedge clk) begin
-    if (in_state == S_IDLE && cv_valid && cv.mb_first && lane_busy == '0) begin
+    if (in_state == S_IDLE && cv_valid && cv.mb_first && lane_busy[1:0] == 2'b00) begin
       mb_intra <= cv_info.intra;
       mb_x     <= cv_info.mb_x;
       mb_y     <= cv_info.mb_y;
     end
-    if (in_state == S_SETUP) begin
+    // Chroma factors arrive after the first luma rows have started
+    if (in_state != S_IDLE) begin
       if (step == 4'd2) begin
         qp <= qp_next;
+        q6 <= div6(qp_next);
+        qm <= 3'(qp_next - 6'd6 * 6'(div6(qp_next)));
       end
       if (step == 4'd5) begin
-        qpc <= qout_rdata[5:0];
+        qc6 <= div6(qout_rdata[5:0]);
+        qcm <= 3'(qout_rdata[5:0] - 6'd6 * 6'(div6(qout_rdata[5:0])));
       end
       if (step >= 4'd6 && step <= 4'd11) begin
         mf8[step - 4'd6] <= qout_rdata[14:0];
         na8[step - 4'd6] <= qout_rdata[21:16];
       end
-      if (step >= 4'd12) begin
+      if (step >= 4'd12 && step <= 4'd14) begin
         mf4[step - 4'd12] <= qout_rdata[14:0];
         v4[step - 4'd12]  <= qout_rdata[20:16];
       end
@@ -255,82 +291,112 @@ module xcd_requant
   end
 
   // ------------------------------------------------------------
-  // Row admission, two half rows a row
+  // Row admission, three column groups a row
   // ------------------------------------------------------------
-  logic        phase;
+  logic [1:0]  phase;
   logic        row_go;
   logic        ring_free;
   logic        ip_row_open;
   logic [63:0] occ;
 
   assign ring_free = occ[{cv.row, 3'd0} +: 8] == 8'd0;
-  assign row_go    = (in_state == S_RUN) && cv_valid && !phase && ring_free && ip_row_open;
-  assign cv_ready  = phase;
+  assign row_go    = (in_state == S_RUN) && cv_valid && phase == 2'd0 && ring_free && ip_row_open;
+  assign cv_ready  = phase == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 1'b0;
-    end else if (phase) begin
-      phase <= 1'b0;
+      phase <= 2'd0;
+    end else if (phase != 2'd0) begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     end else if (row_go) begin
-      phase <= 1'b1;
+      phase <= 2'd1;
     end
   end
 
   // ------------------------------------------------------------
   // Quantizer lanes
   // ------------------------------------------------------------
-  logic              lane_valid;
-  logic signed [15:0] level [4];
-  logic [3:0][2:0]   meta_block;
-  logic [3:0][2:0]   meta_row;
-  logic [3:0]        meta_phase;
-  logic [3:0]        meta_last;
-  logic signed [17:0] meta_raw [4];
-  logic              lv_valid;
+  // Lane l takes column 3 phase + l, and lane 2 idles in the last phase.
+  function automatic logic [2:0] class8(input logic [2:0] row, input logic [2:0] col);
+    if (row[1:0] == 2'd0 && col[1:0] == 2'd0) return 3'd0;
+    if (row[0] && col[0]) return 3'd1;
+    if (row[1:0] == 2'd2 && col[1:0] == 2'd2) return 3'd2;
+    if ((row[1:0] == 2'd0 && col[0]) || (row[0] && col[1:0] == 2'd0)) return 3'd3;
+    if ((row[1:0] == 2'd0 && col[1:0] == 2'd2) || (row[1:0] == 2'd2 && col[1:0] == 2'd0)) return 3'd4;
+    return 3'd5;
+  endfunction
 
-  assign lane_valid = row_go || phase;
+  function automatic logic [1:0] class4(input logic [2:0] row, input logic [2:0] col);
+    if (!row[0] && !col[0]) return 2'd0;
+    if (row[0] && col[0]) return 2'd1;
+    return 2'd2;
+  endfunction
 
-  for (genvar l = 0; l < 4; l++) begin : g_lane
+  logic               lane_valid;
+  logic signed [15:0] level [3];
+  logic [2:0][2:0]    meta_block;
+  logic [2:0][2:0]    meta_row;
+  logic [2:0][1:0]    meta_phase;
+  logic [2:0]         meta_last;
+  logic signed [17:0] meta_raw [3];
+  logic               lv_valid;
+  logic [22:0]        round_luma, round_chroma;
+  logic [22:0]        lane_round;
+  logic [4:0]         lane_shift;
+
+  logic [4:0]         shift_luma, shift_chroma;
+
+  assign lane_valid = row_go || phase != 2'd0;
+  assign lane_round = cv.block[2] ? round_chroma : round_luma;
+  assign lane_shift = meta_block[1][2] ? shift_chroma : shift_luma;
+
+  assign round_luma   = 23'(mb_intra ? 15'h5555 : 15'h2AAA) << q6;
+  assign round_chroma = 23'(mb_intra ? 15'h2AAA : 15'h1555) << qc6;
+
+  // Shifts follow QP a cycle later, long before the first row of the
+  // macroblock reaches the last lane stage.
+  always_ff @(posedge clk) begin
+    shift_luma   <= 5'd16 + 5'(q6);
+    shift_chroma <= 5'd15 + 5'(qc6);
+  end
+
+  // Lane 2 also quantizes the DC values of the intra predictor, in cycles
+  // where it has no column of its own.
+  logic               dcq_req, dcq_grant, dcq_ret;
+  logic signed [20:0] dcq_in;
+  logic [14:0]        dcq_factor;
+  logic [22:0]        dcq_round;
+  logic [4:0]         dcq_shift;
+  logic [2:0]         dcq_tag;
+
+  assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
+  assign dcq_ret   = dcq_tag[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcq_tag <= '0;
+    end else begin
+      dcq_tag <= {dcq_tag[1:0], dcq_grant};
+    end
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
     logic [2:0]  col;
     logic [14:0] factor;
-    logic [14:0] round0;
-    logic        chroma;
 
-    assign chroma = cv.block[2];
-    assign col    = {phase, 2'(l)};
+    assign col    = 3'(3 * phase + l);
+    assign factor = cv.block[2] ? mf4[class4(cv.row, col)] : mf8[class8(cv.row, col)];
 
-    always_comb begin
-      if (chroma) begin
-        if (!cv.row[0] && !col[0]) begin
-          factor = mf4[0];
-        end else if (cv.row[0] && col[0]) begin
-          factor = mf4[1];
-        end else begin
-          factor = mf4[2];
-        end
-        round0 = mb_intra ? 15'h2AAA : 15'h1555;
-      end else begin
-        if (cv.row[1:0] == 2'd0 && col[1:0] == 2'd0) begin
-          factor = mf8[0];
-        end else if (cv.row[0] && col[0]) begin
-          factor = mf8[1];
-        end else if (cv.row[1:0] == 2'd2 && col[1:0] == 2'd2) begin
-          factor = mf8[2];
-        end else if ((cv.row[1:0] == 2'd0 && col[0]) || (cv.row[0] && col[1:0] == 2'd0)) begin
-          factor = mf8[3];
-        end else if ((cv.row[1:0] == 2'd0 && col[1:0] == 2'd2) || (cv.row[1:0] == 2'd2 && col[1:0] == 2'd0)) begin
-          factor = mf8[4];
-        end else begin
-          factor = mf8[5];
-        end
-        round0 = mb_intra ? 15'h5555 : 15'h2AAA;
-      end
+    if (l < 2) begin : g_ac
+      xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
+        .clk(clk), .coef(cv.data[3'(3 * phase + l)]), .wide(1'b1), .factor(factor), .round(lane_round),
+        .shift(lane_shift), .level(level[l]));
+    end else begin : g_shared
+      xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
+        .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
+        .factor(dcq_grant ? dcq_factor : factor), .round(dcq_grant ? dcq_round : lane_round),
+        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .level(level[l]));
     end
-
-    xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
-      .clk(clk), .coef(cv.data[col]), .factor(factor), .round0(round0),
-      .q6(chroma ? qc6 : q6), .qbits16(!chroma), .level(level[l]));
   end
 
   // Metadata beside the lanes
@@ -346,8 +412,8 @@ module xcd_requant
     meta_block[0] <= cv.block;
     meta_row[0]   <= cv.row;
     meta_phase[0] <= phase;
-    meta_last[0]  <= cv.mb_last && phase;
-    meta_raw[0]   <= cv.data[{phase, 2'd0}];
+    meta_last[0]  <= cv.mb_last && phase == 2'd2;
+    meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
     for (int s = 1; s < 3; s++) begin
       meta_block[s] <= meta_block[s-1];
       meta_row[s]   <= meta_row[s-1];
@@ -370,22 +436,22 @@ module xcd_requant
 
   always_comb begin
     occ_set = '0;
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 3; l++) begin
       logic [2:0] col;
       logic       is_dc;
-      col   = {meta_phase[2], 2'(l)};
+      col   = 3'(3 * meta_phase[2] + l);
       is_dc = meta_block[2][2] ? (meta_row[2][1:0] == 2'd0 && col[1:0] == 2'd0) :
                                  (meta_row[2] == 3'd0 && col == 3'd0);
-      if (lv_valid && !is_dc) begin
+      if (lv_valid && !is_dc && !(meta_phase[2] == 2'd2 && l == 2)) begin
         occ_set[{meta_row[2], col}] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (lv_valid) begin
-        ring[{meta_row[2], meta_phase[2], 2'(l)}] <= level[l];
+    for (int l = 0; l < 3; l++) begin
+      if (lv_valid && !(meta_phase[2] == 2'd2 && l == 2)) begin
+        ring[{meta_row[2], 3'(3 * meta_phase[2] + l)}] <= level[l];
       end
     end
   end
@@ -405,10 +471,10 @@ module xcd_requant
         logic [7:0] nz_ac_next;
         nz_luma_next = nz_luma;
         nz_ac_next   = nz_ac;
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < 3; l++) begin
           logic [2:0] col;
-          col = {meta_phase[2], 2'(l)};
-          if (occ_set[{meta_row[2], col}] && level[l] != 16'sd0) begin
+          col = 3'(3 * meta_phase[2] + l);
+          if (occ_set[{meta_row[2], col}] && !(meta_phase[2] == 2'd2 && l == 2) && level[l] != 16'sd0) begin
             if (meta_block[2][2]) begin
               nz_ac_next[{meta_block[2][0], meta_row[2][2], col[2]}] = 1'b1;
             end else begin
@@ -438,12 +504,14 @@ module xcd_requant
 
   xcd_intra_pred u_intra_pred (
     .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
-    .cand_row(cv.row), .row_open(ip_row_open),
-    .row_take(phase), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
+    .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
+    .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
     .lv_valid(lv_valid), .lv_block(meta_block[2]), .lv_row(meta_row[2]), .lv_phase(meta_phase[2]),
     .lv_level(level), .lv_raw(meta_raw[2]),
     .mb_intra(mb_intra), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
     .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
+    .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
+    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
     .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
     .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
     .am_gnt(am_gnt), .am_rdata(am_rdata));
@@ -467,13 +535,61 @@ module xcd_requant
   logic               word_has_dc;
   logic signed [15:0] hold [7][3];
   logic [2:0][15:0]   word_levels;
+  logic               word_go;
 
   assign word_now = (wr_state == W_DC) ? dc_word(wr_dc) : wr_word;
+
+  // Scan position of each lane. Luma follows from three levels a word,
+  // chroma AC from a 4x4 scan index and block stepped by three.
+  logic [8:0]      scan_base;
+  logic [2:0][3:0] chroma_k;
+  logic [2:0][1:0] chroma_blk;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      logic [8:0] index;
+      logic [3:0] r4;
+      index = scan_base + 9'(l);
+      r4    = zigzag4(chroma_k[l]);
+      if (wr_state == W_DC) begin
+        lane_map[l] = DC_MAP[wr_dc][l];
+      end else if (index < 9'd256) begin
+        lane_map[l] = {index[5:0] == 6'd0, zigzag8(index[5:0]), 2'd0, index[7:6]};
+      end else if (index < 9'd264) begin
+        lane_map[l] = {1'b1, 6'd0, 4'(index - 9'd252)};
+      end else begin
+        lane_map[l] = {1'b0, chroma_blk[l][1], r4[3:2], chroma_blk[l][0], r4[1:0], 4'd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_base <= '0;
+    end else if (wr_state == W_RESULT) begin
+      scan_base <= '0;
+    end else if (word_go) begin
+      scan_base <= scan_base + 9'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      if (word_go && wr_word == 7'd87) begin
+        chroma_k[l]   <= 4'(l + 1);
+        chroma_blk[l] <= 2'd0;
+      end else if (word_go && chroma_k[l] >= 4'd13) begin
+        chroma_k[l]   <= chroma_k[l] - 4'd12;
+        chroma_blk[l] <= chroma_blk[l] + 2'd1;
+      end else if (word_go) begin
+        chroma_k[l] <= chroma_k[l] + 4'd3;
+      end
+    end
+  end
 
   always_comb begin
     word_has_dc = 1'b0;
     for (int l = 0; l < 3; l++) begin
-      lane_map[l] = canon(9'({word_now, 2'd0} - {2'd0, word_now}) + 9'(l));
       lane_ok[l]  = lane_map[l][10] || occ[lane_map[l][9:4]];
       word_has_dc = word_has_dc | lane_map[l][10];
       if (wr_state == W_DC) begin
@@ -483,8 +599,6 @@ module xcd_requant
       end
     end
   end
-
-  logic word_go;
 
   assign word_go = (wr_state == W_AC) && (lane_ok == 3'b111) && (handed != 3'd4);
 

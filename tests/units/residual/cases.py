@@ -104,6 +104,7 @@ CASES = [
     ("qp_high", 5, 3, [(2, "I", [31]), (2, "P", [31])], 1, 31, 25),
     ("extreme", 6, 2, [(2, "extreme", [1, 31])], 0, 0, 10),
     ("zeros", 7, 3, [(2, "I", [5]), (1, "P", [5])], 0, 4, 40),
+    ("stress", 8, 7, [(3, "P", [2, 9]), (2, "I", [3])], 0, 2, 60),
 ]
 
 
@@ -119,29 +120,48 @@ def run_case(sim, build, case):
             if name == "zeros" and rng.random() < 0.5:
                 conv = [[0] * 64 for _ in range(6)]
             expected.append(coder.code_mb(info, conv))
-            for b in range(6):
-                for r in range(8):
-                    word = 0
-                    for c in range(8):
-                        word |= (conv[b][8 * r + c] & 0x3FFFF) << (18 * c)
-                    word |= r << 144
-                    word |= b << 147
-                    word |= int(b == 5 and r == 7) << 150
-                    word |= int(b == 0 and r == 0) << 151
-                    word |= info["intra"] << 160
-                    word |= info["mb_x"] << 161
-                    word |= info["mb_y"] << 168
-                    word |= info["qscale_code"] << 175
-                    rows.append(word)
+            rows += encode_rows(info, conv)
+    work = write_inputs(build, name, rows)
+    simulate(sim, work, rows, stall, seed, width, qst, offset)
+    return compare(name, work, expected)
+
+
+def encode_rows(info, conv):
+    rows = []
+    for b in range(6):
+        for r in range(8):
+            word = 0
+            for c in range(8):
+                word |= (conv[b][8 * r + c] & 0x3FFFF) << (18 * c)
+            word |= r << 144
+            word |= b << 147
+            word |= int(b == 5 and r == 7) << 150
+            word |= int(b == 0 and r == 0) << 151
+            word |= info["intra"] << 160
+            word |= info["mb_x"] << 161
+            word |= info["mb_y"] << 168
+            word |= info["qscale_code"] << 175
+            rows.append(word)
+    return rows
+
+
+def write_inputs(build, name, rows):
     work = os.path.join(build, name)
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(work, "rows.hex"), "w") as f:
         f.write("\n".join("%048x" % w for w in rows) + "\n")
     with open(os.path.join(work, "table.hex"), "w") as f:
         f.write("\n".join("%08x" % w for w in qmat_out_image()) + "\n")
+    return work
+
+
+def simulate(sim, work, rows, stall, seed, width, qst, offset, extra=()):
     subprocess.run([sim, "+rows=%d" % len(rows), "+stall=%d" % stall, "+seed=%d" % seed,
-                    "+width=%d" % width, "+qst=%d" % qst, "+offset=%d" % (offset & 63)],
+                    "+width=%d" % width, "+qst=%d" % qst, "+offset=%d" % (offset & 63)] + list(extra),
                    cwd=work, check=True, stdout=subprocess.DEVNULL)
+
+
+def compare(name, work, expected):
     got = []
     cycles = 0
     with open(os.path.join(work, "out.txt")) as f:
