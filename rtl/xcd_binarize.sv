@@ -133,6 +133,15 @@ module xcd_binarize
     end
   endfunction
 
+  // Word and lane of a level, three levels a word
+  function automatic logic [4:0] word_of(input logic [6:0] q);
+    word_of = 5'(({6'd0, q} * 13'd43) >> 7);
+  endfunction
+
+  function automatic logic [1:0] lane_of(input logic [6:0] q);
+    lane_of = 2'(q - 7'(3 * word_of(q)));
+  endfunction
+
   function automatic logic [3:0] top_bit(input logic [15:0] value);
     top_bit = 4'd0;
     for (int i = 0; i < 16; i++) begin
@@ -260,7 +269,8 @@ module xcd_binarize
   logic        block_consume;
   logic [65:0] block_map;
   logic [6:0]  block_last;
-  logic [6:0]  fetch_q;
+  logic [4:0]  fetch_word;
+  logic [1:0]  fetch_lane;
   logic [15:0] fetch_level;
   logic [13:0] load_mask;
 
@@ -272,7 +282,7 @@ module xcd_binarize
     .lv_rd_en(lv_rd_en), .lv_rd_slot(lv_rd_slot), .lv_rd_addr(lv_rd_addr),
     .lv_rd_data(lv_rd_data), .lv_release(lv_release),
     .ready(block_ready), .consume(block_consume), .map(block_map), .last_q(block_last),
-    .fetch_q(fetch_q), .fetch_level(fetch_level));
+    .fetch_word(fetch_word), .fetch_lane(fetch_lane), .fetch_level(fetch_level));
 
   // --------------------------------------------------------------
   // Element state
@@ -297,6 +307,8 @@ module xcd_binarize
   logic [2:0]  equal;
   logic        more;
   logic [6:0]  level_q;
+  logic [4:0]  level_word;
+  logic [1:0]  level_lane;
   logic [15:0] level_value;
 
   // Exp-Golomb suffix terms, ready long before the prefix ends
@@ -305,8 +317,10 @@ module xcd_binarize
     eg_n <= top_bit(eg_u - {12'd0, eg_cut} + (16'd1 << eg_k));
   end
 
-  // Levels are fetched one cycle ahead of their first bin
-  assign fetch_q = level_q;
+  // Levels are fetched one cycle ahead of their first bin, at the word
+  // and lane of level_q, which are kept beside it
+  assign fetch_word = level_word;
+  assign fetch_lane = level_lane;
 
   always_ff @(posedge clk) begin
     level_value <= fetch_level;
@@ -440,8 +454,13 @@ module xcd_binarize
     end
   end
 
-  assign lower_q = highest_below(block_map, level_q);
-  assign lower_any = (block_map & ((66'd1 << level_q) - 66'd1)) != 66'd0;
+  // The next level below is found a cycle late. A level takes at least
+  // two bins and the first level follows at least two bins on a ready
+  // map, so level_q and the map have held for a cycle when these are used.
+  always_ff @(posedge clk) begin
+    lower_q   <= highest_below(block_map, level_q);
+    lower_any <= (block_map & ((66'd1 << level_q) - 66'd1)) != 66'd0;
+  end
 
   // --------------------------------------------------------------
   // Header bins
@@ -818,9 +837,13 @@ module xcd_binarize
       qpd_mapped <= (qp_wrap > 8'sd0) ? 6'(2 * qp_wrap - 8'sd1) : 6'(-2 * qp_wrap);
     end
     if ((phase == PH_BLOCK) & ((block_step == BK_SIG) | (block_step == BK_LAST) | (block_step == BK_FLAG))) begin
-      level_q <= block_last;
+      level_q    <= block_last;
+      level_word <= word_of(block_last);
+      level_lane <= lane_of(block_last);
     end else if (advance & emit & (phase == PH_BLOCK) & (block_step == BK_LEVEL) & (eg_step == EG_START)) begin
-      level_q <= lower_q;
+      level_q    <= lower_q;
+      level_word <= word_of(lower_q);
+      level_lane <= lane_of(lower_q);
     end
   end
 

@@ -17,7 +17,8 @@ module xcd_binarize_levels (
   input  logic        consume,
   output logic [65:0] map,
   output logic [6:0]  last_q,
-  input  logic [6:0]  fetch_q,
+  input  logic [4:0]  fetch_word,
+  input  logic [1:0]  fetch_lane,
   output logic [15:0] fetch_level
 );
 
@@ -217,13 +218,9 @@ module xcd_binarize_levels (
   assign map = maps[read_buf];
   assign last_q = lasts[read_buf];
 
-  // Level at a word-aligned position of the block being coded
-  logic [4:0] fetch_word;
-  logic [1:0] fetch_lane;
+  // Level at a word and lane of the block being coded
   logic [47:0] fetch_data;
 
-  assign fetch_word = 5'(({6'd0, fetch_q} * 13'd43) >> 7);
-  assign fetch_lane = 2'(fetch_q - 7'(3 * fetch_word));
   assign fetch_data = words[read_buf][fetch_word];
 
   always_comb begin

@@ -26,8 +26,8 @@ module xcd_cabac_init
 
   logic       reading;
   logic [5:0] qp;
-  logic [1:0] data_valid;
-  logic [7:0] data_addr [2];
+  logic [2:0] data_valid;
+  logic [7:0] data_addr [3];
   logic       wr_last;
 
   // --------------------------------------------------------------
@@ -65,29 +65,35 @@ module xcd_cabac_init
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_valid <= 2'b00;
+      data_valid <= 3'b000;
     end else begin
-      data_valid <= {data_valid[0], ci_en};
+      data_valid <= {data_valid[1:0], ci_en};
     end
   end
 
   always_ff @(posedge clk) begin
     data_addr[0] <= ci_addr;
     data_addr[1] <= data_addr[0];
+    data_addr[2] <= data_addr[1];
   end
 
   // --------------------------------------------------------------
   // preCtxState = Clip3(1, 126, ((m * qp) >> 4) + n)
   // --------------------------------------------------------------
-  function automatic logic [6:0] init_state(input logic [15:0] pair, input logic [5:0] slice_qp);
+  // The sum is registered before the clip, a stage after the table read.
+  function automatic logic signed [10:0] init_sum(input logic [15:0] pair, input logic [5:0] slice_qp);
     logic signed [7:0]  m;
     logic signed [7:0]  n;
     logic signed [14:0] product;
-    logic signed [10:0] pre;
     m = pair[7:0];
     n = pair[15:8];
     product = m * $signed({1'b0, slice_qp});
-    pre = 11'(product >>> 4) + 11'(n);
+    init_sum = 11'(product >>> 4) + 11'(n);
+  endfunction
+
+  function automatic logic [6:0] init_state(input logic signed [10:0] sum);
+    logic signed [10:0] pre;
+    pre = sum;
     if (pre < 11'sd1) begin
       pre = 11'sd1;
     end else if (pre > 11'sd126) begin
@@ -100,21 +106,29 @@ module xcd_cabac_init
     end
   endfunction
 
+  logic signed [10:0] sum_low;
+  logic signed [10:0] sum_high;
+
+  always_ff @(posedge clk) begin
+    sum_low <= init_sum(ci_rdata[15:0], qp);
+    sum_high <= init_sum(ci_rdata[31:16], qp);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
       wr_last <= 1'b0;
       done <= 1'b0;
     end else begin
-      wr_en <= data_valid[1];
-      wr_last <= data_valid[1] & (data_addr[1] == LAST_WORD);
+      wr_en <= data_valid[2];
+      wr_last <= data_valid[2] & (data_addr[2] == LAST_WORD);
       done <= wr_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_addr <= data_addr[1];
-    wr_data <= {16'd0, 1'b0, init_state(ci_rdata[31:16], qp), 1'b0, init_state(ci_rdata[15:0], qp)};
+    wr_addr <= data_addr[2];
+    wr_data <= {16'd0, 1'b0, init_state(sum_high), 1'b0, init_state(sum_low)};
   end
 
 endmodule

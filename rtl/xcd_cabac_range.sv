@@ -166,14 +166,26 @@ module xcd_cabac_range
     endcase
   endfunction
 
+  // Rows after an MPS and after an LPS, forwarded with the updated word
+  function automatic logic [31:0] mps_row(input logic [5:0] p);
+    mps_row = lps_row((p == 6'd62) ? p : p + 6'd1);
+  endfunction
+
+  function automatic logic [31:0] lps_next_row(input logic [5:0] p);
+    lps_next_row = lps_row(next_lps(p));
+  endfunction
+
   // --------------------------------------------------------------
-  // Bin pipeline: P0 reads the state word, P1 waits, EX codes
+  // Bin pipeline: P0 reads the state word, P1 waits, LK selects the
+  // word and looks up its rangeTabLPS row, EX codes
   // --------------------------------------------------------------
   logic       p0_valid;
   logic       p1_valid;
+  logic       lk_valid;
   logic       ex_valid;
   bin_t       p0_bin;
   bin_t       p1_bin;
+  bin_t       lk_bin;
   bin_t       ex_bin;
   logic       ex_regular;
 
@@ -181,18 +193,21 @@ module xcd_cabac_range
     if (!rst_n) begin
       p0_valid <= 1'b0;
       p1_valid <= 1'b0;
+      lk_valid <= 1'b0;
       ex_valid <= 1'b0;
     end else begin
       p0_valid <= in_valid;
       p1_valid <= p0_valid;
-      ex_valid <= p1_valid;
+      lk_valid <= p1_valid;
+      ex_valid <= lk_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     p0_bin <= in_bin;
     p1_bin <= p0_bin;
-    ex_bin <= p1_bin;
+    lk_bin <= p1_bin;
+    ex_bin <= lk_bin;
   end
 
   assign rd_en = p0_valid & (p0_bin.mode == BIN_REGULAR);
@@ -200,11 +215,12 @@ module xcd_cabac_range
   assign ex_regular = ex_valid & (ex_bin.mode == BIN_REGULAR);
 
   // --------------------------------------------------------------
-  // Forwarding of the last three updated words
+  // Forwarding of the last four updated words
   // --------------------------------------------------------------
   // A word written back at cycle t is visible to reads issued from
-  // t+1 on, so reads issued up to the write cycle take the word
-  // from these registers. The selects are compared one stage early.
+  // t+1 on. LK takes the words of the three bins ahead of EX from these
+  // registers, with selects compared one stage early, and EX takes the
+  // word of the bin just ahead from fw0 together with its row.
   logic        fw0_valid;
   logic        fw1_valid;
   logic [7:0]  fw0_addr;
@@ -212,10 +228,13 @@ module xcd_cabac_range
   logic [31:0] fw0_word;
   logic [31:0] fw1_word;
   logic [31:0] fw2_word;
+  logic [31:0] fw0_row;
   logic        sel0;
   logic        sel1;
   logic        sel2;
+  logic        sel_ex;
   logic [31:0] new_word;
+  logic [31:0] next_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,12 +243,14 @@ module xcd_cabac_range
       sel0 <= 1'b0;
       sel1 <= 1'b0;
       sel2 <= 1'b0;
+      sel_ex <= 1'b0;
     end else begin
       fw0_valid <= ex_regular;
       fw1_valid <= fw0_valid;
       sel0 <= ex_regular & (ex_bin.ctx[8:1] == p1_bin.ctx[8:1]);
       sel1 <= fw0_valid & (fw0_addr == p1_bin.ctx[8:1]);
       sel2 <= fw1_valid & (fw1_addr == p1_bin.ctx[8:1]);
+      sel_ex <= ex_regular & (ex_bin.ctx[8:1] == lk_bin.ctx[8:1]);
     end
   end
 
@@ -239,6 +260,7 @@ module xcd_cabac_range
     fw0_word <= new_word;
     fw1_word <= fw0_word;
     fw2_word <= fw1_word;
+    fw0_row <= next_row;
   end
 
   assign wr_en = fw0_valid;
@@ -246,11 +268,39 @@ module xcd_cabac_range
   assign wr_data = fw0_word;
 
   // --------------------------------------------------------------
+  // LK: state word and its row
+  // --------------------------------------------------------------
+  logic [31:0] lk_word;
+  logic [6:0]  lk_state;
+  logic [31:0] ex_word;
+  logic [31:0] ex_row;
+
+  always_comb begin
+    if (sel0) begin
+      lk_word = fw0_word;
+    end else if (sel1) begin
+      lk_word = fw1_word;
+    end else if (sel2) begin
+      lk_word = fw2_word;
+    end else begin
+      lk_word = rd_data;
+    end
+  end
+
+  assign lk_state = lk_bin.ctx[0] ? lk_word[14:8] : lk_word[6:0];
+
+  always_ff @(posedge clk) begin
+    ex_word <= lk_word;
+    ex_row <= lps_row(lk_state[5:0]);
+  end
+
+  // --------------------------------------------------------------
   // Range subdivision and state transition
   // --------------------------------------------------------------
   logic [8:0]  range_q;
   logic [31:0] word;
   logic [6:0]  state;
+  logic [6:0]  other_state;
   logic [5:0]  p_state;
   logic        mps;
   logic [31:0] row;
@@ -268,22 +318,12 @@ module xcd_cabac_range
   logic [2:0]  shift_next;
   logic        flush_next;
 
-  always_comb begin
-    if (sel0) begin
-      word = fw0_word;
-    end else if (sel1) begin
-      word = fw1_word;
-    end else if (sel2) begin
-      word = fw2_word;
-    end else begin
-      word = rd_data;
-    end
-  end
-
+  assign word = sel_ex ? fw0_word : ex_word;
+  assign row = sel_ex ? fw0_row : ex_row;
   assign state = ex_bin.ctx[0] ? word[14:8] : word[6:0];
+  assign other_state = ex_bin.ctx[0] ? word[6:0] : word[14:8];
   assign p_state = state[5:0];
   assign mps = state[6];
-  assign row = lps_row(p_state);
 
   always_comb begin
     case (range_q[7:6])
@@ -328,6 +368,17 @@ module xcd_cabac_range
   end
 
   assign new_word = ex_bin.ctx[0] ? {word[31:15], new_state, word[7:0]} : {word[31:7], new_state};
+
+  // Row of the next bin's half of the updated word, in case it reads it
+  always_comb begin
+    if (lk_bin.ctx[0] != ex_bin.ctx[0]) begin
+      next_row = lps_row(other_state[5:0]);
+    end else if (is_lps) begin
+      next_row = lps_next_row(p_state);
+    end else begin
+      next_row = mps_row(p_state);
+    end
+  end
 
   always_comb begin
     range_next = range_q;

@@ -87,7 +87,22 @@ module xcd_core_ctrl
   end
 
   assign top_next = (pic.temporal_reference > top_start) ? pic.temporal_reference : top_start;
-  assign poc      = {base_next[8:0] + pic.temporal_reference[8:0], 1'b0};
+
+  // The three sums are formed beside the compare that picks one
+  logic [8:0] poc_same;
+  logic [8:0] poc_gop;
+
+  assign poc_same = base[chan][8:0] + pic.temporal_reference[8:0];
+  assign poc_gop  = base[chan][8:0] + top[chan][8:0] + 9'd1 + pic.temporal_reference[8:0];
+
+  always_comb begin
+    if (fresh)
+      poc = {pic.temporal_reference[8:0], 1'b0};
+    else if (new_gop)
+      poc = {poc_gop, 1'b0};
+    else
+      poc = {poc_same, 1'b0};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

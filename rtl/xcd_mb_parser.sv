@@ -66,7 +66,6 @@ module xcd_mb_parser
   logic [15:0] cls;
   logic [31:0] shifted;
   logic [4:0]  index;
-  logic [7:0]  lookup_addr;
   logic [1:0]  lookup_table;
 
   always_comb begin
@@ -241,8 +240,7 @@ module xcd_mb_parser
   end
 
   assign shifted = win << cls[3:0];
-  assign index = shifted[31:27] >> (3'd5 - cls[6:4]);
-  assign lookup_addr = cls[15] ? cls[14:7] + {3'd0, index} : 8'd255;
+  assign index = shifted[31:27];
 
   always_comb begin
     case (elem)
@@ -255,8 +253,11 @@ module xcd_mb_parser
   // --------------------------------------------------------------
   // Table request, data two cycles later
   // --------------------------------------------------------------
-  logic [1:0]  table_q;
-  logic [7:0]  addr_q;
+  logic [2:0]  table_q;
+  logic        class_q;
+  logic [7:0]  base_q;
+  logic [2:0]  count_q;
+  logic [4:0]  index_q;
   logic [15:0] word;
   logic        word_valid;
   logic [4:0]  word_length;
@@ -271,20 +272,31 @@ module xcd_mb_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vlc_en <= '0;
-      addr_q <= '0;
-      table_q <= '0;
+      table_q <= 3'b001;
+      class_q <= 1'b0;
+      base_q <= '0;
+      count_q <= '0;
+      index_q <= '0;
     end else begin
       vlc_en <= '0;
       if (request) begin
         vlc_en[lookup_table] <= 1'b1;
-        addr_q <= lookup_addr;
-        table_q <= lookup_table;
+        table_q <= 3'b001 << lookup_table;
+        class_q <= cls[15];
+        base_q <= cls[14:7];
+        count_q <= cls[6:4];
+        index_q <= index;
       end
     end
   end
 
-  assign vlc_addr = {addr_q, addr_q, addr_q};
-  assign word = vlc_rdata[table_q];
+  // The class offset is added after the register, because the table
+  // address has most of a cycle before the early SRAM clock.
+  logic [7:0] addr;
+
+  assign addr = class_q ? base_q + {3'd0, index_q >> (3'd5 - count_q)} : 8'd255;
+  assign vlc_addr = {addr, addr, addr};
+  assign word = ({16{table_q[0]}} & vlc_rdata[0]) | ({16{table_q[1]}} & vlc_rdata[1]) | ({16{table_q[2]}} & vlc_rdata[2]);
   assign word_valid = word[15];
   assign word_length = word[14:10];
   assign word_value = word[9:0];

@@ -89,102 +89,105 @@ module xcd_nal
   assign b_slice = (slice_q.slice_type == SLICE_B);
   assign i_slice = (slice_q.slice_type == SLICE_I);
 
-  always_comb begin
-    f_kind  = F_BITS;
-    f_len   = 5'd0;
-    f_value = 16'd0;
-    unique case (nal)
+  function automatic logic [23:0] field_of(input logic [1:0] unit, input logic [4:0] index);
+    logic [2:0]  kind;
+    logic [4:0]  len;
+    logic [15:0] value;
+    kind  = F_BITS;
+    len   = 5'd0;
+    value = 16'd0;
+    unique case (unit)
       NAL_SPS: begin
-        unique case (step)
-          5'd0:  begin f_len = 5'd8; f_value = 16'h0067; end
-          5'd1:  begin f_len = 5'd8; f_value = 16'd100; end
-          5'd2:  begin f_len = 5'd8; f_value = 16'd0; end
-          5'd3:  begin f_len = 5'd8; f_value = {8'd0, level_q}; end
-          5'd4:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd5:  begin f_kind = F_UE; f_value = 16'd1; end
-          5'd6:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd7:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd8:  begin f_len = 5'd2; f_value = 16'd0; end
-          5'd9:  begin f_kind = F_UE; f_value = 16'd4; end
-          5'd10: begin f_kind = F_UE; f_value = 16'd0; end
-          5'd11: begin f_kind = F_UE; f_value = 16'd6; end
-          5'd12: begin f_kind = F_UE; f_value = 16'd2; end
-          5'd13: begin f_len = 5'd1; f_value = 16'd0; end
-          5'd14: begin f_kind = F_UE; f_value = {9'd0, width_q - 7'd1}; end
-          5'd15: begin f_kind = F_UE; f_value = {9'd0, height_q - 7'd1}; end
-          5'd16: begin f_len = 5'd4; f_value = 16'b1100; end
-          5'd17: f_kind = F_TRAIL;
-          default: f_kind = F_END;
+        unique case (index)
+          5'd0:  begin len = 5'd8; value = 16'h0067; end
+          5'd1:  begin len = 5'd8; value = 16'd100; end
+          5'd2:  begin len = 5'd8; value = 16'd0; end
+          5'd3:  begin len = 5'd8; value = {8'd0, level_q}; end
+          5'd4:  begin kind = F_UE; value = 16'd0; end
+          5'd5:  begin kind = F_UE; value = 16'd1; end
+          5'd6:  begin kind = F_UE; value = 16'd0; end
+          5'd7:  begin kind = F_UE; value = 16'd0; end
+          5'd8:  begin len = 5'd2; value = 16'd0; end
+          5'd9:  begin kind = F_UE; value = 16'd4; end
+          5'd10: begin kind = F_UE; value = 16'd0; end
+          5'd11: begin kind = F_UE; value = 16'd6; end
+          5'd12: begin kind = F_UE; value = 16'd2; end
+          5'd13: begin len = 5'd1; value = 16'd0; end
+          5'd14: begin kind = F_UE; value = {9'd0, width_q - 7'd1}; end
+          5'd15: begin kind = F_UE; value = {9'd0, height_q - 7'd1}; end
+          5'd16: begin len = 5'd4; value = 16'b1100; end
+          5'd17: kind = F_TRAIL;
+          default: kind = F_END;
         endcase
       end
       NAL_PPS: begin
-        unique case (step)
-          5'd0:  begin f_len = 5'd8; f_value = 16'h0068; end
-          5'd1:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd2:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd3:  begin f_len = 5'd2; f_value = 16'b10; end
-          5'd4:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd5:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd6:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd7:  begin f_len = 5'd3; f_value = 16'd0; end
-          5'd8:  begin f_kind = F_SE; f_value = 16'd0; end
-          5'd9:  begin f_kind = F_SE; f_value = 16'd0; end
-          5'd10: begin f_kind = F_SE; f_value = 16'd0; end
-          5'd11: begin f_len = 5'd5; f_value = 16'b11010; end
-          5'd12: begin f_kind = F_SE; f_value = 16'd0; end
-          5'd13: f_kind = F_TRAIL;
-          default: f_kind = F_END;
+        unique case (index)
+          5'd0:  begin len = 5'd8; value = 16'h0068; end
+          5'd1:  begin kind = F_UE; value = 16'd0; end
+          5'd2:  begin kind = F_UE; value = 16'd0; end
+          5'd3:  begin len = 5'd2; value = 16'b10; end
+          5'd4:  begin kind = F_UE; value = 16'd0; end
+          5'd5:  begin kind = F_UE; value = 16'd0; end
+          5'd6:  begin kind = F_UE; value = 16'd0; end
+          5'd7:  begin len = 5'd3; value = 16'd0; end
+          5'd8:  begin kind = F_SE; value = 16'd0; end
+          5'd9:  begin kind = F_SE; value = 16'd0; end
+          5'd10: begin kind = F_SE; value = 16'd0; end
+          5'd11: begin len = 5'd5; value = 16'b11010; end
+          5'd12: begin kind = F_SE; value = 16'd0; end
+          5'd13: kind = F_TRAIL;
+          default: kind = F_END;
         endcase
       end
       default: begin
-        unique case (step)
+        unique case (index)
           5'd0:  begin
-            f_len = 5'd8;
+            len = 5'd8;
             if (slice_q.idr)
-              f_value = 16'h0065;
+              value = 16'h0065;
             else if (b_slice)
-              f_value = 16'h0001;
+              value = 16'h0001;
             else
-              f_value = 16'h0061;
+              value = 16'h0061;
           end
-          5'd1:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd2:  begin f_kind = F_UE; f_value = {14'd0, slice_q.slice_type}; end
-          5'd3:  begin f_kind = F_UE; f_value = 16'd0; end
-          5'd4:  begin f_len = 5'd8; f_value = {8'd0, slice_q.frame_num}; end
+          5'd1:  begin kind = F_UE; value = 16'd0; end
+          5'd2:  begin kind = F_UE; value = {14'd0, slice_q.slice_type}; end
+          5'd3:  begin kind = F_UE; value = 16'd0; end
+          5'd4:  begin len = 5'd8; value = {8'd0, slice_q.frame_num}; end
           5'd5:  begin
-            f_kind  = slice_q.idr ? F_UE : F_BITS;
-            f_value = {15'd0, idr_id_q};
+            kind  = slice_q.idr ? F_UE : F_BITS;
+            value = {15'd0, idr_id_q};
           end
-          5'd6:  begin f_len = 5'd10; f_value = {6'd0, slice_q.poc_lsb}; end
-          5'd7:  begin f_len = b_slice ? 5'd1 : 5'd0; f_value = 16'd1; end
-          5'd8:  begin f_len = i_slice ? 5'd0 : 5'd2; f_value = 16'd0; end
-          5'd9:  begin f_len = b_slice ? 5'd1 : 5'd0; f_value = 16'd0; end
+          5'd6:  begin len = 5'd10; value = {6'd0, slice_q.poc_lsb}; end
+          5'd7:  begin len = b_slice ? 5'd1 : 5'd0; value = 16'd1; end
+          5'd8:  begin len = i_slice ? 5'd0 : 5'd2; value = 16'd0; end
+          5'd9:  begin len = b_slice ? 5'd1 : 5'd0; value = 16'd0; end
           5'd10: begin
             if (b_slice)
-              f_len = 5'd0;
+              len = 5'd0;
             else if (slice_q.idr)
-              f_len = 5'd2;
+              len = 5'd2;
             else
-              f_len = 5'd1;
-            f_value = 16'd0;
+              len = 5'd1;
+            value = 16'd0;
           end
           5'd11: begin
-            f_kind  = i_slice ? F_BITS : F_UE;
-            f_value = 16'd0;
+            kind  = i_slice ? F_BITS : F_UE;
+            value = 16'd0;
           end
-          5'd12: begin f_kind = F_SE; f_value = {10'd0, slice_q.slice_qp - 6'd26}; end
-          5'd13: begin f_kind = F_UE; f_value = 16'd1; end
-          5'd14: f_kind = F_ALIGN;
-          default: f_kind = F_END;
+          5'd12: begin kind = F_SE; value = {10'd0, slice_q.slice_qp - 6'd26}; end
+          5'd13: begin kind = F_UE; value = 16'd1; end
+          5'd14: kind = F_ALIGN;
+          default: kind = F_END;
         endcase
       end
     endcase
-  end
+  return {kind, len, value};
+  endfunction
 
   // --------------------------------------------------------------
   // Field to bits
   // --------------------------------------------------------------
-  logic [15:0] code_num;
   logic [15:0] code;
   logic [3:0]  code_msb;
   logic [4:0]  put_len;
@@ -192,27 +195,31 @@ module xcd_nal
   logic [2:0]  pad;
 
   // se(v) carries a 6-bit two's complement value here
-  always_comb begin
-    code_num = f_value;
-    if (f_kind == F_SE) begin
-      if (f_value[5])
-        code_num = {9'd0, ~f_value[5:0] + 6'd1, 1'b0};
-      else if (f_value[5:0] != 6'd0)
-        code_num = {9'd0, f_value[5:0], 1'b0} - 16'd1;
+  function automatic logic [19:0] exp_golomb(input logic [23:0] field);
+    logic [2:0]  kind;
+    logic [15:0] value;
+    logic [15:0] number;
+    logic [15:0] coded;
+    logic [3:0]  msb;
+    kind = field[23:21];
+    value = field[15:0];
+    number = value;
+    if (kind == F_SE) begin
+      if (value[5])
+        number = {9'd0, ~value[5:0] + 6'd1, 1'b0};
+      else if (value[5:0] != 6'd0)
+        number = {9'd0, value[5:0], 1'b0} - 16'd1;
       else
-        code_num = 16'd0;
+        number = 16'd0;
     end
-  end
-
-  assign code = code_num + 16'd1;
-
-  always_comb begin
-    code_msb = 4'd0;
+    coded = number + 16'd1;
+    msb = 4'd0;
     for (int i = 0; i < 16; i++) begin
-      if (code[i])
-        code_msb = 4'(i);
+      if (coded[i])
+        msb = 4'(i);
     end
-  end
+    return {coded, msb};
+  endfunction
 
   assign pad = 3'(4'd8 - {1'b0, count[2:0]});
 
@@ -255,6 +262,21 @@ module xcd_nal
   assign emit     = (phase == PH_FIELDS || phase == PH_FLUSH) && (count >= 6'd8) && src_ready;
   assign put      = (phase == PH_FIELDS) && (f_kind != F_END) && (count <= 6'd16);
   assign put_mask = (32'd1 << put_len) - 32'd1;
+
+  // The field of the current step is registered, and loaded from the
+  // next step in the cycle that puts the current one.
+  logic [23:0] field_now;
+  logic [23:0] field_next;
+  logic [23:0] field_load;
+
+  assign field_now  = field_of(nal, step);
+  assign field_next = field_of(nal, step + 5'd1);
+  assign field_load = put ? field_next : field_now;
+
+  always_ff @(posedge clk) begin
+    {f_kind, f_len, f_value} <= field_load;
+    {code, code_msb} <= put ? exp_golomb(field_next) : exp_golomb(field_now);
+  end
 
   always_comb begin
     acc_shifted = acc;

@@ -313,13 +313,21 @@ module xcd_remap
   logic       r1b_v;
   logic       r2_v;
 
-  // Window over the row above: D, B and C of the macroblock in R1
-  logic [2:0]  win_state_d;
+  // Window over the row above: B and C of the macroblock in R1. D is
+  // needed only in place of C, so it is picked when R1 loads.
   logic [2:0]  win_state_b;
   logic [2:0]  win_state_c;
-  logic [1:0][39:0] win_d;
   logic [1:0][39:0] win_b;
   logic [1:0][39:0] win_c;
+
+  // Sign and zero flags of the list 0 vectors, {y < 0, y == 0, x < 0, x == 0}
+  logic [3:0] win_flag_b;
+  logic [3:0] win_flag_c;
+
+  // Column C of the loaded macroblock, or D where C is unavailable
+  logic [2:0]       pick_state_c;
+  logic [1:0][27:0] pick_c;
+  logic [3:0]       pick_flag_c;
 
   logic [6:0]       r1_x;
   logic [6:0]       r1_y;
@@ -329,9 +337,37 @@ module xcd_remap
   logic [1:0]       r1_pred;
   logic [1:0][27:0] r1_mv;
 
+  // Neighbour availability, found when R1 loads
+  logic             r1_avail_a;
+  logic             r1_avail_b;
+  logic             r1_avail_cd;
+
   // Left neighbour as seen by R1
   logic [1:0]       left_pred;
   logic [1:0][27:0] left_mv;
+  logic [3:0]       left_flag;
+
+  function automatic logic [3:0] mv_flags(logic [27:0] mv);
+    return {mv[27], mv[27:14] == 14'd0, mv[13], mv[13:0] == 14'd0};
+  endfunction
+
+  logic [2:0]       next_state_c;
+  logic [1:0][39:0] next_c;
+  logic [3:0]       next_flag_c;
+  logic [6:0]       next_x;
+  logic [6:0]       next_y;
+  logic             next_avail_a;
+  logic             next_avail_b;
+  logic             next_avail_c;
+
+  assign next_state_c = cf_col[cf_rd] ? cf_state[cf_rd] : COL_INTRA;
+  assign next_c       = {cf_w1[cf_rd], cf_w0[cf_rd]};
+  assign next_flag_c  = mv_flags(cf_w0[cf_rd][27:0]);
+  assign next_x       = dq_x[dq_rd[2:0]];
+  assign next_y       = dq_y[dq_rd[2:0]];
+  assign next_avail_a = (next_x != 7'd0);
+  assign next_avail_b = (next_y != 7'd0);
+  assign next_avail_c = next_avail_b && (next_x + 7'd1 < width);
 
   assign advance = (!r2_v || mbh_ready) && (!(r1b_v && pend_v) || push_free);
   assign cf_pop  = advance && (cf_count != 4'd0);
@@ -346,16 +382,23 @@ module xcd_remap
 
   always_ff @(posedge clk) begin
     if (cf_pop) begin
-      win_state_d <= win_state_b;
       win_state_b <= win_state_c;
-      win_state_c <= cf_col[cf_rd] ? cf_state[cf_rd] : COL_INTRA;
-      win_d       <= win_b;
+      win_state_c <= next_state_c;
       win_b       <= win_c;
-      win_c       <= {cf_w1[cf_rd], cf_w0[cf_rd]};
+      win_c       <= next_c;
+      win_flag_b  <= win_flag_c;
+      win_flag_c  <= next_flag_c;
     end
     if (dq_pop) begin
-      r1_x       <= dq_x[dq_rd[2:0]];
-      r1_y       <= dq_y[dq_rd[2:0]];
+      pick_state_c <= next_avail_c ? next_state_c : win_state_b;
+      pick_c[0]    <= next_avail_c ? next_c[0][27:0] : win_b[0][27:0];
+      pick_c[1]    <= next_avail_c ? next_c[1][27:0] : win_b[1][27:0];
+      pick_flag_c  <= next_avail_c ? next_flag_c : win_flag_b;
+      r1_avail_a   <= next_avail_a;
+      r1_avail_b   <= next_avail_b;
+      r1_avail_cd  <= next_avail_c || (next_avail_b && next_avail_a);
+      r1_x       <= next_x;
+      r1_y       <= next_y;
       r1_last    <= dq_last[dq_rd[2:0]];
       r1_skipped <= dq_skipped[dq_rd[2:0]];
       r1_intra   <= dq_intra[dq_rd[2:0]];
@@ -365,40 +408,44 @@ module xcd_remap
     if (advance && r1_v) begin
       left_pred <= r1_pred;
       left_mv   <= r1_mv;
+      left_flag <= mv_flags(r1_mv[0]);
     end
   end
 
   // --------------------------------------------------------------
   // Median prediction and the P skip test
   // --------------------------------------------------------------
-  logic             avail_a;
-  logic             avail_b;
-  logic             avail_c;
-  logic             avail_d;
-  logic [2:0]       state_c;
-  logic [1:0][39:0] word_c;
-  logic             avail_cd;
+  logic avail_a;
+  logic avail_b;
+  logic avail_cd;
 
-  assign avail_a  = (r1_x != 7'd0);
-  assign avail_b  = (r1_y != 7'd0);
-  assign avail_c  = avail_b && (r1_x + 7'd1 < width);
-  assign avail_d  = avail_b && avail_a;
-  assign avail_cd = avail_c || avail_d;
-  assign state_c  = avail_c ? win_state_c : win_state_d;
-  assign word_c   = avail_c ? win_c : win_d;
+  assign avail_a  = r1_avail_a;
+  assign avail_b  = r1_avail_b;
+  assign avail_cd = r1_avail_cd;
 
+  // The three compares run side by side, then one select
   function automatic logic signed [13:0] median3(logic signed [13:0] a, logic signed [13:0] b,
                                                  logic signed [13:0] c);
-    logic signed [13:0] low;
-    logic signed [13:0] high;
-    low  = (a < b) ? a : b;
-    high = (a < b) ? b : a;
-    if (c < low)
-      return low;
-    else if (c > high)
-      return high;
+    logic a_below_b;
+    logic a_below_c;
+    logic b_below_c;
+    a_below_b = a < b;
+    a_below_c = a < c;
+    b_below_c = b < c;
+    if (a_below_b != a_below_c)
+      return a;
+    else if (a_below_b == b_below_c)
+      return b;
     else
       return c;
+  endfunction
+
+  // The median of three components is zero when at most one of them is
+  // below zero and at most one above, so the skip test needs no compare.
+  function automatic logic median_zero(logic [2:0] zero, logic [2:0] neg);
+    logic [2:0] pos;
+    pos = ~zero & ~neg;
+    return (neg & (neg - 3'd1)) == 3'd0 && (pos & (pos - 3'd1)) == 3'd0;
   endfunction
 
   // Reference index 0 and vector of a neighbour column for one list
@@ -430,8 +477,8 @@ module xcd_remap
       mv_a[l]  = ref_a[l] ? left_mv[l] : 28'd0;
       ref_b[l] = avail_b && col_ref(win_state_b, 1'(l));
       mv_b[l]  = (ref_b[l] && win_state_b != COL_PSKIP) ? win_b[l][27:0] : 28'd0;
-      ref_c[l] = avail_cd && col_ref(state_c, 1'(l));
-      mv_c[l]  = (ref_c[l] && state_c != COL_PSKIP) ? word_c[l][27:0] : 28'd0;
+      ref_c[l] = avail_cd && col_ref(pick_state_c, 1'(l));
+      mv_c[l]  = (ref_c[l] && pick_state_c != COL_PSKIP) ? pick_c[l] : 28'd0;
 
       sel_ref = {ref_c[l], ref_b[l]};
       sel_mv  = {mv_c[l], mv_b[l]};
@@ -455,14 +502,57 @@ module xcd_remap
     end
   end
 
-  assign forced_zero = !avail_a || !avail_b || (ref_a[0] && mv_a[0] == 28'd0) || (ref_b[0] && mv_b[0] == 28'd0);
-  assign pskip       = r1_skipped && is_p && (forced_zero || mvp[0] == 28'd0);
+  // Skip test from the flags alone, the same selection as mvp of list 0
+  logic [3:0] flag_a;
+  logic [3:0] flag_b;
+  logic [3:0] flag_c;
+  logic [1:0] sel_ref0;
+  logic [3:0] sel_flag0;
+  logic [3:0] sel_flag1;
+  logic       zero_a;
+  logic       zero_b;
+  logic       mvp_zero;
+
+  always_comb begin
+    flag_a = 4'b0101;
+    if (ref_a[0])
+      flag_a = left_flag;
+    flag_b = 4'b0101;
+    if (ref_b[0] && win_state_b != COL_PSKIP)
+      flag_b = win_flag_b;
+    flag_c = 4'b0101;
+    if (ref_c[0] && pick_state_c != COL_PSKIP)
+      flag_c = pick_flag_c;
+
+    sel_ref0  = {ref_c[0], ref_b[0]};
+    sel_flag0 = flag_b;
+    sel_flag1 = flag_c;
+    if (!avail_b && !avail_cd && avail_a) begin
+      sel_ref0  = {ref_a[0], ref_a[0]};
+      sel_flag0 = flag_a;
+      sel_flag1 = flag_a;
+    end
+
+    unique case ({sel_ref0, ref_a[0]})
+      3'b001:  mvp_zero = flag_a[2] && flag_a[0];
+      3'b010:  mvp_zero = sel_flag0[2] && sel_flag0[0];
+      3'b100:  mvp_zero = sel_flag1[2] && sel_flag1[0];
+      default: mvp_zero = median_zero({sel_flag1[0], sel_flag0[0], flag_a[0]}, {sel_flag1[1], sel_flag0[1], flag_a[1]})
+                          && median_zero({sel_flag1[2], sel_flag0[2], flag_a[2]}, {sel_flag1[3], sel_flag0[3], flag_a[3]});
+    endcase
+  end
+
+  assign zero_a      = flag_a[2] && flag_a[0];
+  assign zero_b      = flag_b[2] && flag_b[0];
+  assign forced_zero = !avail_a || !avail_b || (ref_a[0] && zero_a) || (ref_b[0] && zero_b);
+  assign pskip       = r1_skipped && is_p && (forced_zero || mvp_zero);
 
   // --------------------------------------------------------------
   // R1b: vector differences and their context increments
   // --------------------------------------------------------------
   logic [6:0]       r1b_x;
   logic [6:0]       r1b_y;
+  logic             r1b_avail_a;
   logic             r1b_last;
   logic             r1b_skipped;
   logic             r1b_intra;
@@ -488,6 +578,7 @@ module xcd_remap
     if (advance && r1_v) begin
       r1b_x       <= r1_x;
       r1b_y       <= r1_y;
+      r1b_avail_a <= r1_avail_a;
       r1b_last    <= r1_last;
       r1b_skipped <= r1_skipped;
       r1b_intra   <= r1_intra;
@@ -513,14 +604,19 @@ module xcd_remap
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < 2; c++) begin
         logic [13:0] diff;
-        logic [13:0] magnitude;
+        logic [5:0]  magnitude;
         logic [6:0]  total;
         logic [5:0]  left_part;
         diff = r1b_mv[l][14 * c +: 14] - r1b_mvp[l][14 * c +: 14];
         mvd[l][c] = used[l] ? diff : 14'd0;
-        magnitude = mvd[l][c][13] ? 14'(-mvd[l][c]) : mvd[l][c];
-        abs_m[l][6 * c +: 6] = (magnitude > 14'd33) ? 6'd33 : magnitude[5:0];
-        left_part = (r1b_x != 7'd0) ? left_abs[l][6 * c +: 6] : 6'd0;
+
+        // Only six bits of the magnitude survive the clip at 33
+        magnitude = mvd[l][c][13] ? 6'(-mvd[l][c][5:0]) : mvd[l][c][5:0];
+        if (mvd[l][c][13] ? ($signed(mvd[l][c]) < -14'sd33) : (mvd[l][c] > 14'd33))
+          abs_m[l][6 * c +: 6] = 6'd33;
+        else
+          abs_m[l][6 * c +: 6] = magnitude;
+        left_part = r1b_avail_a ? left_abs[l][6 * c +: 6] : 6'd0;
         total = {1'b0, left_part} + {1'b0, r1b_abs_b[l][6 * c +: 6]};
         if (!used[l] || total < 7'd3)
           inc[l][c] = 2'd0;

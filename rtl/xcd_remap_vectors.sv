@@ -55,6 +55,12 @@ module xcd_remap_vectors
   logic       skip_emit;
   logic       coded_emit;
 
+  // Acceptance of a coded macroblock
+  logic       accept_intra;
+  logic [1:0] accept_lists;
+  logic [1:0] accept_recon;
+  logic       accept_reset;
+
   assign is_p = (pic.coding_type == PIC_P);
   assign is_b = (pic.coding_type == PIC_B);
 
@@ -72,18 +78,25 @@ module xcd_remap_vectors
   // --------------------------------------------------------------
   // One vector component a step
   // --------------------------------------------------------------
+  // The decoded difference of a step depends on the macroblock alone,
+  // so it is formed one cycle ahead, from the waiting macroblock for
+  // step 0 and from the next step after that.
   logic              st_r;
   logic              st_s;
   logic              st_t;
   logic              st_needed;
   logic              st_vfield;
+  logic [2:0]        ahead_step;
+  logic              ahead_load;
   logic [3:0]        f_code;
-  logic [3:0]        r_size;
+  logic [3:0]        ahead_size;
   logic signed [5:0] code;
   logic [4:0]        magnitude;
   logic [7:0]        residual;
   logic [7:0]        res_mask;
   logic [13:0]       delta_mag;
+  logic signed [14:0] ahead_delta;
+  logic [3:0]        r_size;
   logic signed [14:0] delta;
   logic signed [14:0] prediction;
   logic signed [14:0] raw;
@@ -100,8 +113,11 @@ module xcd_remap_vectors
   assign st_needed = m_recon[st_s] && (!st_r || m_field);
   assign st_vfield = (m_field || m_dual) && st_t;
 
+  assign ahead_load = (state == ST_RECON) || mb_ready;
+  assign ahead_step = (state == ST_RECON) ? step + 3'd1 : 3'd0;
+
   always_comb begin
-    unique case ({st_s, st_t})
+    unique case (ahead_step[1:0])
       2'b00:   f_code = pic.f_code_fwd_h;
       2'b01:   f_code = pic.f_code_fwd_v;
       2'b10:   f_code = pic.f_code_bwd_h;
@@ -109,23 +125,58 @@ module xcd_remap_vectors
     endcase
   end
 
-  assign r_size    = f_code - 4'd1;
-  assign code      = {mb_q.motion_code_msb[step], mb_q.motion_code[step]};
-  assign magnitude = code[5] ? 5'(-code) : 5'(code);
-  assign res_mask  = 8'(9'((9'd1 << r_size) - 9'd1));
-  assign residual  = mb_q.motion_residual[step] & res_mask;
-  assign delta_mag = (14'(magnitude - 5'd1) << r_size) + {6'd0, residual} + 14'd1;
-
   always_comb begin
-    if (r_size == 4'd0 || code == 6'sd0)
-      delta = 15'(code);
-    else if (code[5])
-      delta = -$signed({1'b0, delta_mag});
-    else
-      delta = $signed({1'b0, delta_mag});
+    if (state == ST_RECON) begin
+      code     = {mb_q.motion_code_msb[ahead_step], mb_q.motion_code[ahead_step]};
+      residual = mb_q.motion_residual[ahead_step];
+    end else begin
+      code     = {mb.motion_code_msb[0], mb.motion_code[0]};
+      residual = mb.motion_residual[0];
+    end
   end
 
-  assign prediction = st_vfield ? 15'($signed(pmv[st_r][st_s][st_t]) >>> 1) : 15'($signed(pmv[st_r][st_s][st_t]));
+  assign ahead_size = f_code - 4'd1;
+  assign magnitude  = code[5] ? 5'(-code) : 5'(code);
+  assign res_mask   = 8'(9'((9'd1 << ahead_size) - 9'd1));
+  assign delta_mag  = (14'(magnitude - 5'd1) << ahead_size) + {6'd0, residual & res_mask} + 14'd1;
+
+  always_comb begin
+    if (ahead_size == 4'd0 || code == 6'sd0)
+      ahead_delta = 15'(code);
+    else if (code[5])
+      ahead_delta = -$signed({1'b0, delta_mag});
+    else
+      ahead_delta = $signed({1'b0, delta_mag});
+  end
+
+  // The prediction is taken a cycle ahead too. No step reads the vector
+  // that the step before it writes, and a reset on acceptance clears it.
+  logic              ahead_r;
+  logic              ahead_vfield;
+  logic signed [13:0] ahead_pmv;
+  logic signed [14:0] ahead_prediction;
+
+  assign ahead_r      = ahead_step[2];
+  assign ahead_vfield = (m_field || m_dual) && ahead_step[0];
+  assign ahead_pmv    = pmv[ahead_r][ahead_step[1]][ahead_step[0]];
+
+  always_comb begin
+    if (state != ST_RECON && accept_reset)
+      ahead_prediction = 15'sd0;
+    else if (state == ST_RECON && ahead_vfield)
+      ahead_prediction = 15'(ahead_pmv >>> 1);
+    else
+      ahead_prediction = 15'(ahead_pmv);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_load) begin
+      delta      <= ahead_delta;
+      r_size     <= ahead_size;
+      prediction <= ahead_prediction;
+    end
+  end
+
   assign raw        = prediction + delta;
   assign low        = -$signed(15'(16'd16 << r_size));
   assign high       = $signed(15'(16'd16 << r_size)) - 15'sd1;
@@ -186,10 +237,6 @@ module xcd_remap_vectors
   // --------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------
-  logic       accept_intra;
-  logic [1:0] accept_lists;
-  logic [1:0] accept_recon;
-  logic       accept_reset;
 
   always_comb begin
     accept_intra = mb.intra || (pic.coding_type == PIC_I);

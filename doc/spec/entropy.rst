@@ -190,20 +190,25 @@ Bits    Content
 ======  ===========================================
 
 The state is ``preCtxState = Clip3(1, 126, ((m * SliceQP) >> 4) + n)`` with
-``SliceQP`` clipped to 51, as in clause 9.3.1.1. A bank is ready about 225 cycles
+``SliceQP`` clipped to 51, as in clause 9.3.1.1. The sum is registered before
+the clip, so a word is written three cycles after its read. A bank is ready about 225 cycles
 after the slice is accepted. Bins of a slice wait until its bank is ready.
 
 8 Arithmetic coder
 ==================
 
-The coder is a four-stage pipeline. A bin is registered on acceptance (P0),
+The coder is a five-stage pipeline. A bin is registered on acceptance (P0),
 which also addresses the state bank. The state word returns two cycles later,
-in the coding stage (EX), where the range is subdivided with rangeTabLPS,
+in the lookup stage (LK), which registers the word and the rangeTabLPS row of
+its state. In the coding stage (EX) the range is subdivided with that row,
 renormalized and the state updated in one cycle. The updated word is written
 back in the next cycle. Because a write is visible only to reads issued after
-it, the coding stage takes its word from the last three updated words when
-their address matches. The match is compared one stage early, so a bin whose
-context the previous bin updated is coded without a stall.
+it, the lookup stage takes its word from the three updated words before the
+last when their address matches, and the coding stage takes the word of the
+bin just ahead of it. That word travels with the row of the half that the
+next bin reads, looked up from the new state while it is formed. All matches
+are compared one stage early, so a bin whose context the previous bin
+updated is coded without a stall.
 
 The low register stage adds the coding stage's increment, shifts it by the
 renormalization and splits off a byte whenever eight bits are complete. The
@@ -228,8 +233,8 @@ map. The unit test measures the rates in the table below.
 =======================================  ==================================
 Case                                     Measured rate
 =======================================  ==================================
-Coder alone, free-running bins           19,529 bins in 19,550 cycles
-Dense I and B macroblocks, end to end    26,358 bins in 26,650 cycles
+Coder alone, free-running bins           19,529 bins in 19,553 cycles
+Dense I and B macroblocks, end to end    26,358 bins in 26,652 cycles
 =======================================  ==================================
 
 A P_Skip macroblock takes six cycles for its two bins.

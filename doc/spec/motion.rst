@@ -34,8 +34,12 @@ descriptor (position, lists, quarter-pel vectors, skipped, intra) a cycle
 for skipped macroblocks and one after eight cycles of reconstruction for a
 coded one. The fetch stage reads the words of the row above that the
 descriptor needs. The window stage holds the above-left (D), above (B) and
-above-right (C) columns. The prediction stage computes the median
-predictions and the P skip test. The last stage computes the differences and
+above-right (C) columns. Column C, or D where C is unavailable, is picked
+as the macroblock enters the prediction stage, together with its
+neighbours' availability. The prediction stage computes the median
+predictions and the P skip test. The window keeps the sign and zero flags
+of each list 0 vector, so the skip test is decided from the flags without
+waiting for the median. The last stage computes the differences and
 their context increments and drives ``mbh``, which is registered.
 
 2 Vector reconstruction
@@ -47,6 +51,9 @@ the picture's f_codes. Index i of the code arrays is 4r + 2s + t (r the
 vector, s 0 forward and 1 backward, t 0 horizontal and 1 vertical), and bit
 2r + s of ``field_select`` is ``motion_vertical_field_select[r][s]``. The
 predictors PMV[r][s][t] are kept in half-pel units, vertical in frame lines.
+One index is rebuilt a cycle, in index order. Its decoded difference and its
+predictor are registered a cycle ahead, which is safe because no index reads
+the predictor that the index before it writes.
 
 The predictors are reset to zero at the first macroblock of every slice
 (``slice_first``), at an intra macroblock without concealment vectors, at a
