@@ -32,8 +32,8 @@ checked against the design.
      - A skipped macroblock writes nothing to the above row. Two flag bits a
        column in flip-flops stand for it, and the remapper makes at most one
        ``above_mv`` access a macroblock.
-     - Motion unit test, full row of skips in P and B pictures, one retired
-       skip a cycle asserted.
+     - Motion unit test (``tests/units/motion``), full rows of skips in P
+       and B pictures, one retired skip a cycle asserted.
    * - OO-2
      - In B1 after P3, a skipped macroblock with forward vector (8,0) whose
        co-located P3 block is static passes a neighbour-only skip test, but
@@ -42,7 +42,8 @@ checked against the design.
      - serious
      - No skip or direct mode in B slices. Skipped B macroblocks become
        B_L0, B_L1 or B_Bi_16x16 with cbp 0 (12 to 17 bins).
-     - Bench run with mixed I, P and B pictures against the model.
+     - Bench run ``mixed`` (case ``b_picture``) against the model, and the
+       decoder check of the model's output (``tests/model``).
    * - OO-3
      - Interlaced encoders set ``frame_pred_frame_dct = 0`` in every
        picture, so a plan that rejects it produces nothing for 1080i. MBAFF
@@ -53,8 +54,8 @@ checked against the design.
        one product a cycle, so every macroblock converts in 384 /
        ``DOT_UNITS`` cycles. Field-predicted macroblocks get one frame vector
        a list by a stated rule, listed as a prediction mismatch.
-     - Convert unit test with field DCT, bench run with field DCT and field
-       prediction, throughput figure.
+     - Convert unit test with field DCT, bench run ``mixed`` (case
+       ``field``), throughput figure of run ``workload``.
    * - OO-4
      - Intra macroblocks coded as I_16x16 never use the 8x8 conversion that
        the requirements name.
@@ -62,8 +63,8 @@ checked against the design.
      - I_NxN with ``transform_size_8x8_flag = 1`` and Intra_8x8 DC
        prediction, with decoder-exact edge pixels sharing ``above_mv``
        under constrained intra prediction.
-     - Residual unit test against an independent reconstruction, workload
-       run.
+     - Residual unit test against an independent reconstruction, decoder
+       check of the intra cases, bench run ``workload``.
    * - LE-1
      - PD_SW leaves reset 16 cycles before the clamps open. With ``si_ready``
        clamped low, the stream input takes the word that the demultiplexer
@@ -71,8 +72,8 @@ checked against the design.
      - blocking
      - ``sw_port_en`` rises and falls with the clamps, and the links and the
        table requests act only while it is high.
-     - Bench power-cycle run with ``si_valid`` held high, final-netlist
-       power-cycle simulation.
+     - Bench run ``power_cycle`` with ``si_valid`` held high, power-cycle
+       simulation of the final netlist (``tests/gate/power_cycle``).
    * - LE-2
      - The PD_SW reset and clock-gate enable come from sequencer flip-flops
        on an always-on chain, so a shifted 0 clears and stops every PD_SW
@@ -81,7 +82,8 @@ checked against the design.
      - In ``scan_mode`` the PD_SW clock gate is forced on and every
        generated reset is taken from its port. The shift constraints hold
        both by case analysis.
-     - Scan shift simulation through every chain on the final netlist.
+     - Scan shift simulation through every chain on the final netlist
+       (``tests/gate/scan_shift``).
    * - LE-3
      - With the stream stopped mid-picture, "input stops after the current
        picture" never completes and ``pwr_ack`` stays high.
@@ -89,7 +91,8 @@ checked against the design.
      - One timeout from the fall of ``pwr_req`` covers the drain. On expiry
        the picture is abandoned, an abort bit is set, and ``so_valid`` may
        fall without ``so_ready`` only then.
-     - Bench run powering down on a truncated picture with ``so_ready`` low.
+     - Bench run ``powerdown_abort`` on a truncated picture with
+       ``so_ready`` low.
    * - LE-4
      - After an odd number of configuration updates, ``fabric_rst_n`` alone
        returns the toggle to 0 and the core loads reset values mid-picture.
@@ -100,8 +103,9 @@ checked against the design.
        and resynchronizes without acting. Table-window accesses during a
        core reset end with ERROR. After a core reset alone the sequencer
        reruns power-up.
-     - Bench reset runs for each domain after odd and even numbers of
-       updates, with an access in the first cycle after each reset.
+     - Bench runs ``core_reset`` and ``fabric_reset`` after odd and even
+       numbers of updates, with an access in the first cycle after each
+       reset, and the always-on unit test.
    * - LE-5
      - The cell limit of the locked limits allows twice the planned size.
      - minor
@@ -117,8 +121,8 @@ checked against the design.
      - blocking
      - Each macro R0 or MX with its own 60 um channel on its pin edge, open
        toward the array. Bit masks tied where whole words are written.
-     - Floorplan check in CI (orientation, channels), global route overflow
-       at the column.
+     - Floorplan check in CI (``scripts/check_floorplan.tcl``: orientation,
+       channels), global route overflow at the column.
    * - BU-2
      - A first L of 4.61 mm2 equalled the plan's own sum before 0.29 mm2 of
        pin channels and the band, and put the switched domain near 70%.
@@ -153,7 +157,7 @@ checked against the design.
      - Only true P_Skip uses the flags. Other skipped macroblocks queue
        their vectors and differences at retirement and write them to the
        above row while their bins are coded.
-     - Motion unit test with that neighbourhood.
+     - Motion unit test, review case (a).
    * - R2-2
      - With row r-1 intra, the remapper writes the vectors of inter
        macroblock x-1 over the edge pixels of column x-1 before the intra
@@ -162,7 +166,8 @@ checked against the design.
      - The above-row store holds the remapper's writes in a queue and
        commits a column's write only after the intra predictor has read the
        words it needs from that column.
-     - Motion and residual unit tests with that row pattern.
+     - Residual unit test with the real above-row store
+       (``tb_store.sv``) and the motion unit test, review case (b).
    * - R2-3
      - After a core reset alone with ``pwr_req`` high, power-up reruns. The
        controller, which had seen ``pwr_ack`` high, lowers ``pwr_req`` ten
@@ -172,7 +177,8 @@ checked against the design.
      - The controller lowers ``pwr_req`` only while ``pwr_ack`` is high,
        and the sequencer abandons power-up with the clamps on if
        ``pwr_req`` falls during it.
-     - Always-on unit test and bench reset run with that sequence.
+     - Always-on unit test, and the bench's power controller, which lowers
+       ``pwr_req`` only while ``pwr_ack`` is high, in run ``core_reset``.
    * - R2-4
      - An asynchronous assertion of ``core_rst_n`` 50 ps before an SRAM
        clock edge changes a table SRAM's address and enable inside its
@@ -181,7 +187,8 @@ checked against the design.
      - ``core_rst_n`` is asserted synchronously whenever ``core_clk`` runs
        and is timed as an input, including the paths through register
        resets and clamps to the table SRAM pins.
-     - Timing of ``core_rst_n`` in the func constraints.
+     - Input delay on ``core_rst_n`` in the constraints of every mode,
+       timed by sign-off.
    * - R2-5
      - After one table write (fabric toggle 1), ``core_rst_n`` alone clears
        the core end, which then sees 1 against 0 and repeats the old write.
@@ -191,7 +198,8 @@ checked against the design.
      - After its own reset each end copies the incoming toggle without
        acting until its synchronizer has filled, and the fabric end resends
        the configuration when it sees a core reset end.
-     - Always-on unit test and bench reset runs after one and two writes.
+     - Always-on unit test, bench run ``core_reset`` after odd and even
+       counts of writes.
    * - R2-6
      - With the block Off and ``core_clk`` stopped, a table-window access
        holds ``ahb_readyout`` low for ever, because the table port never
@@ -199,7 +207,8 @@ checked against the design.
      - serious
      - ``core_clk`` may stop only while ``core_rst_n`` is asserted, so the
        access ends with the planned ERROR response.
-     - Bench run with the clock stopped under reset and a table access.
+     - Bench run ``registers``, table access with ``core_clk`` stopped
+       under reset.
    * - R3-1
      - With the AHB-Lite slave behind the two-stage synchronizer of
        ``fabric_rst_n``, an access in the first cycle after the release
