@@ -29,6 +29,15 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
 
+# The kit's own cell Liberty, as in synthesis and the timing report.
+# The platform's copy is an older release whose cells are about 5%
+# faster, so repair stopped short of the reported slack.
+CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # Setup is judged at the slow corner, hold at both
 export CORNERS = slow fast
 
@@ -50,22 +59,24 @@ export POST_PDN_TCL       = $(FLOW_SCRIPTS)/supply_taps.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # --------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# --------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------
-export PLACE_DENSITY          = 0.66
+# A denser target than the usual 0.66 shortens the late paths, while
+# 0.78 lengthened them again
+export PLACE_DENSITY          = 0.72
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_prepare.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_global.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/domains_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
-
-# --------------------------------------------------------------
-# Routing layers
-# --------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/fastroute.tcl
 
 # --------------------------------------------------------------
 # Repair margins

@@ -14,7 +14,8 @@ proc add_domain_connections {} {
 
 # add_global_connection -region leaves a region's cells on the first
 # rule's supply without a warning, so each cell is joined here by the
-# region that holds it, and every supply pin is counted.
+# region that holds it, and every supply pin is counted. The pins are
+# marked special, or the DEF leaves them out of its supply nets.
 proc connect_domain_supplies {} {
   set block [ord::get_db_block]
   set vdd    [$block findNet VDD]
@@ -30,9 +31,11 @@ proc connect_domain_supplies {} {
       set type [$iterm getSigType]
       if {$type eq "POWER"} {
         $iterm connect $power
+        $iterm setSpecial
         dict incr count [$power getName]
       } elseif {$type eq "GROUND"} {
         $iterm connect $vss
+        $iterm setSpecial
         dict incr count VSS
       }
     }
@@ -53,86 +56,150 @@ proc connect_domain_supplies {} {
   return $count
 }
 
-# A cell that the flow added (buffer, tie or tree cell) takes the domain
-# of its driver when that is PD_SW. A cell driven from PD_AON or from a
-# port stays in PD_AON if it feeds a PD_AON cell or an output port, and
-# may sit in PD_SW when it feeds only PD_SW cells, since it is then off
-# only when its loads are. Tie cells take the domain of their loads.
-proc join_driver_domains {} {
-  set block [ord::get_db_block]
-  set aon   [$block findRegion PD_AON]
-  set moved_in  0
-  set moved_out 0
-
-  # Repeat so that chains of added cells settle from both ends
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] eq "BLOCK"} continue
-      set name [$inst getName]
-      if {[string match u_core.* $name] || [string match u_aon.* $name]} continue
-      set domain [added_cell_domain $inst]
-      if {$domain eq ""} continue
-      set in_aon [expr {[$inst getRegion] ne "NULL"}]
-      if {$domain eq "AON" && !$in_aon} {
-        $aon addInst $inst
-        incr moved_in
-        set changed 1
-      } elseif {$domain eq "SW" && $in_aon} {
-        $aon removeInst $inst
-        incr moved_out
-        set changed 1
-      }
-    }
-    if {!$changed} break
-  }
-  puts "domains: $moved_in added cells joined PD_AON, $moved_out joined PD_SW"
+# --------------------------------------------------------------
+# Domains of added cells
+# --------------------------------------------------------------
+# Cells of the netlist keep the domain of their name. A cell that the
+# flow added (repair buffer, tie, scan_en tree cell, rebuilt logic)
+# joins PD_SW when any path into it starts in PD_SW, so that every
+# repair buffer takes the domain of its driver. Behind a clamp's output
+# it joins PD_AON. Otherwise it joins PD_AON when it reaches a PD_AON
+# cell or a port, and PD_SW when it feeds PD_SW cells alone, since it
+# is then off only while its loads are.
+proc is_added_cell {inst} {
+  set name [$inst getName]
+  expr {![string match u_core.* $name] && ![string match u_aon.* $name]
+        && [[$inst getMaster] getType] ne "BLOCK"}
 }
 
-proc instance_domain {inst} {
-  if {[$inst getRegion] ne "NULL"} {
-    return AON
-  }
-  return SW
+proc is_clamp {inst} {
+  string match u_aon.u_iso_* [$inst getName]
 }
 
-proc added_cell_domain {inst} {
-  set driver_domain ""
+proc named_domain {inst} {
+  expr {[string match u_core.* [$inst getName]] ? "SW" : "AON"}
+}
+
+# SW, CLAMP, AON or empty (tie cells) for what drives the cell
+proc source_domain {inst} {
+  global domain_source
+  set key [$inst getName]
+  if {[info exists domain_source($key)]} {
+    return $domain_source($key)
+  }
+  set domain_source($key) ""
+  set found ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set driver_domain [instance_domain [$driver getInst]]
+    if {[llength [$net getBTerms]]} {
+      set kind AON
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[is_added_cell $driver_inst]} {
+        set kind [source_domain $driver_inst]
+      } elseif {[is_clamp $driver_inst] && [[$driver getMTerm] getName] eq "X"} {
+        set kind CLAMP
+      } else {
+        set kind [named_domain $driver_inst]
       }
     }
-    if {[llength [$net getBTerms]]} {
-      set driver_domain AON
+    if {$kind eq "SW"} {
+      set found SW
+      break
     }
-    if {$driver_domain eq "SW"} {
-      return SW
+    if {$kind eq "CLAMP" || ($kind eq "AON" && $found eq "")} {
+      set found $kind
     }
   }
-  return [load_domain $inst]
+  set domain_source($key) $found
+  return $found
 }
 
-proc load_domain {inst} {
-  set domain ""
+# Whether the cell's outputs reach a PD_AON cell or a port
+proc reaches_aon {inst} {
+  global domain_reach
+  set key [$inst getName]
+  if {[info exists domain_reach($key)]} {
+    return $domain_reach($key)
+  }
+  set domain_reach($key) 0
+  set reach 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     if {[llength [$net getBTerms]]} {
-      return AON
+      set reach 1
+      break
     }
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
-      set domain [instance_domain [$load getInst]]
-      if {$domain eq "AON"} {
-        return AON
+      set load_inst [$load getInst]
+      if {[is_added_cell $load_inst]} {
+        set reach [reaches_aon $load_inst]
+      } else {
+        set reach [expr {[named_domain $load_inst] eq "AON"}]
       }
+      if {$reach} break
+    }
+    if {$reach} break
+  }
+  set domain_reach($key) $reach
+  return $reach
+}
+
+proc added_cell_domain {inst} {
+  switch [source_domain $inst] {
+    SW      { return SW }
+    CLAMP   { return AON }
+    default { return [expr {[reaches_aon $inst] ? "AON" : "SW"}] }
+  }
+}
+
+proc join_driver_domains {} {
+  global domain_source domain_reach
+  array unset domain_source
+  array unset domain_reach
+  set block [ord::get_db_block]
+  set aon   [$block findRegion PD_AON]
+  set moved_in  0
+  set moved_out 0
+  set added     0
+
+  foreach inst [$block getInsts] {
+    if {![is_added_cell $inst]} continue
+    incr added
+    set in_aon [expr {[$inst getRegion] ne "NULL"}]
+    set domain [added_cell_domain $inst]
+    if {$domain eq "AON" && !$in_aon} {
+      $aon addInst $inst
+      incr moved_in
+    } elseif {$domain eq "SW" && $in_aon} {
+      $aon removeInst $inst
+      incr moved_out
     }
   }
-  return $domain
+  puts "domains: $added added cells, $moved_in joined PD_AON, $moved_out joined PD_SW"
+}
+
+# --------------------------------------------------------------
+# Kit cells of the RTL
+# --------------------------------------------------------------
+# Clamps, the PD_SW clock gate and the reset muxes stay as written:
+# repair may neither size, rebuild nor remove them.
+proc keep_rtl_kit_cells {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_aon.u_iso_*.u_iso $name] || [string match u_aon.u_sw_clock_gate.* $name]
+        || [string match u_aon.u_sw_rst_mux $name] || [string match u_aon.*.u_bypass $name]} {
+      lappend kept $name
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  puts "domains: [llength $kept] kit cells of the RTL kept"
 }

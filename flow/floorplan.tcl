@@ -83,9 +83,11 @@ proc place_stack {pattern x y direction orient channel {gap 0}} {
 place_stack *u_coef_*   20 2000 down R0 60
 place_stack *u_level*   20   20 up   MX 60
 
-# Stream FIFOs beside the link pins at the notch
-place_stack *u_fifo_in*  1095 1030 up   MX 60
-place_stack *u_fifo_out* 2040 1000 down R0 60
+# Stream FIFOs beside the link pins at the notch. Each keeps 60 um of
+# rows between itself and its pins, where the link registers must lie
+# within 50 um of the pins.
+place_stack *u_fifo_in*  1035 1030 up   MX 60
+place_stack *u_fifo_out* 2040  940 down R0 60
 
 # Above-row stores along the outer edges of their arms
 place_stack *u_above_mv*  1013 2000 down R0 60

@@ -38,43 +38,58 @@ proc unit_of {pin_name} {
   return top
 }
 
+# Cells on a path after its startpoint, and those of them that are
+# not buffers or inverters
+proc path_depth {path_end} {
+  set cells 0
+  set logic 0
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} continue
+    set cell [[$pin instance] cell]
+    if {[get_full_name $cell] eq ""} continue
+    incr cells
+    if {![regexp {^sg13g2_(buf|inv|dly|clkbuf|clkinv)} [get_name $cell]]} {
+      incr logic
+    }
+  }
+  list [expr {$cells - 1}] [expr {$logic - 1}]
+}
+
 set out [open $report w]
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
 puts $out "slow corner, func mode, placed, ideal clocks"
-puts $out [format "  WNS  %8.3f ns" $wns]
-puts $out [format "  TNS  %8.3f ns" $tns]
+puts $out [format "  WNS  %8.3f ns" [worst_slack -max]]
+puts $out [format "  TNS  %8.3f ns" [total_negative_slack -max]]
 puts $out [format "  hold %8.3f ns (slow corner only)" [worst_slack -min]]
 
-# The SRAMs are to be clocked from an early tap of the tree, about
-# 0.8 ns ahead of the registers. Their clock pins get that latency here
-# to show what the tree will give; the committed SDC has none.
-set sram_clocks [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
-set_clock_latency -0.8 $sram_clocks
+source flow/sram_clocks.tcl
 puts $out "with the SRAM clock pins 0.8 ns early"
 puts $out [format "  WNS  %8.3f ns" [worst_slack -max]]
 puts $out [format "  TNS  %8.3f ns" [total_negative_slack -max]]
+puts $out [format "  hold %8.3f ns (slow corner only)" [worst_slack -min]]
+set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+puts $out [format "  failing endpoints %d" [llength $failing]]
 puts $out ""
 
 # Worst endpoint of each unit
 set worst [dict create]
 set count [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path_end $failing {
   set endpoint [get_full_name [$path_end pin]]
   set unit     [unit_of $endpoint]
   set slack    [$path_end slack]
   dict incr count $unit
   if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
     set start [get_full_name [[[$path_end path] start_path] pin]]
-    dict set worst $unit [list $slack $start $endpoint]
+    dict set worst $unit [list $slack $start $endpoint {*}[path_depth $path_end]]
   }
 }
 
-puts $out "Failing setup endpoints by unit, SRAM clock pins early"
-puts $out [format "  %-28s %8s %6s  %s" unit "WNS ns" ends "worst path"]
+puts $out "Failing setup endpoints by unit of the endpoint, SRAM clock pins early"
+puts $out [format "  %-24s %8s %6s %6s %6s  %s" unit "WNS ns" ends cells logic "worst path"]
 foreach unit [lsort [dict keys $worst]] {
-  lassign [dict get $worst $unit] slack start endpoint
-  puts $out [format "  %-28s %8.3f %6d  %s -> %s" $unit [expr {$slack * 1e9}] [dict get $count $unit] $start $endpoint]
+  lassign [dict get $worst $unit] slack start endpoint cells logic
+  puts $out [format "  %-24s %8.3f %6d %6d %6d  %s -> %s" $unit [expr {$slack * 1e9}] [dict get $count $unit] \
+    $cells $logic $start $endpoint]
 }
 close $out
 
