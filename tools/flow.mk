@@ -8,19 +8,22 @@ SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= /usr/local/bin/laypnr
 STA_TOOL     ?= openroad
 SIGNOFF      ?= signoff
-FLOW_THREADS ?= 8
 PYTHON_EXE   ?= python3
 
+# Every run takes 8 threads, the machine's share for one flow
+FLOW_THREADS := 8
+
 BUILD_DIR     = $(FLOW_PROJECT)/build
-SYNTH_DIR     = $(BUILD_DIR)/flow/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/medano_xcd.v
 FLOW_WORK     = $(BUILD_DIR)/flow
+SYNTH_DIR     = $(FLOW_WORK)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/medano_xcd.v
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/medano_xcd/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
 PLACED_DEF    = $(FLOW_WORK)/placed.def
 
 RTL_FILES = $(FLOW_PROJECT)/rtl/xcd_pkg.sv \
-            $(filter-out %/xcd_pkg.sv,$(wildcard $(FLOW_PROJECT)/rtl/*.sv))
-SDC_FILES = $(wildcard $(FLOW_PROJECT)/constraints/*.sdc)
+            $(filter-out %/xcd_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
+SDC_FILES = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
 
 # ORFS with the place-and-route tool as its OpenROAD. The netlist and
 # its SDC are given old (-o), so ORFS never runs its own synthesis.
@@ -32,14 +35,37 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-floorplan early flow-clean
+.PHONY: synth floorplan place check-floorplan early flow-clean flow-inputs
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes, not their dates,
+# since checkouts touch dates. Each stamp is checked on every call and
+# rewritten only when its hash differs, so its date moves only then.
+# $(call content_stamp,STAMP,FILES,SETTINGS COMMAND)
+define content_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@cd $(FLOW_PROJECT) && { $(3); sha256sum $(patsubst $(FLOW_PROJECT)/%,%,$(2)); } \
+	  | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
+	  else mv -f $(1).new $(1); echo "$(notdir $(1)): inputs changed, stage reruns"; fi
+endef
+
+flow-inputs:
 
 # --------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) $(FLOW_PROJECT)/tools/synth.tcl $(FLOW_PROJECT)/tools/unit_cells.py
+SYNTH_SETTINGS = $(SYNTH_TOOL) --version; echo $(PDK_ROOT) $(FLOW_THREADS)
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(FLOW_PROJECT)/tools/synth.tcl
+$(FLOW_STAMPS)/synth: flow-inputs
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) tools/synth.tcl $@.tmp constraints/medano_xcd.func.sdc \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
@@ -50,40 +76,67 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(FLOW_PROJECT)/tools/synth.tcl
 # --------------------------------------------------------------
 # Floorplan: macros, pins, grid and scan flops
 # --------------------------------------------------------------
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/, config.mk tracks.tcl fastroute.tcl \
-                    floorplan_stage.tcl floorplan.tcl domains.tcl scan_swap.tcl pins.tcl \
-                    rows.tcl pdn.tcl supply_taps.tcl)
+# The settings above the Placement title of config.mk count for the
+# floorplan, the whole file for placement.
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/, tracks.tcl fastroute.tcl floorplan_stage.tcl \
+                    floorplan.tcl domains.tcl scan_swap.tcl pins.tcl rows.tcl pdn.tcl supply_taps.tcl)
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS)
+FLOORPLAN_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(PDK_ROOT) $(FLOW_THREADS); \
+                     sed '/^\# Placement/,$$d' flow/config.mk
 
-floorplan: $(FLOW_WORK)/floorplan.done
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_WORK)/floorplan.done: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS)
+$(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST) flow-inputs
+	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_WORK)/place.done
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_PROJECT)/constraints/medano_xcd.func.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
-	touch $@
 
 # --------------------------------------------------------------
-# Placement, scan stitching and the placed DEF
+# Placement: global placement with scan stitching, the scan_en
+# and reset trees, then repair, legalization and setup repair
 # --------------------------------------------------------------
-PLACE_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl place_global.tcl scan_stitch.tcl \
-                domains_place.tcl place_repair.tcl domains.tcl report_timing.tcl)
+PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, config.mk place_prepare.tcl channels.tcl sram_clocks.tcl \
+                       place_global.tcl scan_stitch.tcl fanout_trees.tcl pin_registers.tcl domains.tcl)
+PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
+                       sram_clocks.tcl)
+PLACE_SETTINGS       = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS)
 
 place: $(PLACED_DEF)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/floorplan.done $(PLACE_SCRIPTS)
+$(FLOW_STAMPS)/place_global: $(FLOW_RESULTS)/2_floorplan.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/floorplan $(PLACE_GLOBAL_SCRIPTS),$(PLACE_SETTINGS))
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_STAMPS)/place_global
 	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) $@
+
+$(FLOW_STAMPS)/place_detail: $(FLOW_RESULTS)/3_4_place_resized.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/place_global $(PLACE_DETAIL_SCRIPTS),$(PLACE_SETTINGS))
+
+# A change to the repair scripts restarts from the resized database
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place_detail
+	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	$(ORFS) place
 
-$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/tools/write_def.tcl
+REPORT_INPUTS = $(FLOW_PROJECT)/tools/write_def.tcl $(FLOW_PROJECT)/flow/report_timing.tcl \
+                $(FLOW_PROJECT)/flow/sram_clocks.tcl $(SDC_FILES)
+
+$(FLOW_STAMPS)/report: $(FLOW_RESULTS)/3_place.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/place_detail $(REPORT_INPUTS),$(PLACE_SETTINGS))
+
+$(PLACED_DEF): $(FLOW_STAMPS)/report
 	cd $(FLOW_WORK) && LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$@.tmp \
 	  $(PNR_TOOL) -exit -threads $(FLOW_THREADS) $(FLOW_PROJECT)/tools/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
 	mv $@.tmp $@
 	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_WORK) \
 	  $(PNR_TOOL) -exit -threads $(FLOW_THREADS) flow/report_timing.tcl \
 	  > $(FLOW_WORK)/place_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/place_timing.log; exit 1)
-	grep -A3 "^slow corner" $(FLOW_WORK)/place_timing.rpt
+	sed -n '1,/^$$/p' $(FLOW_WORK)/place_timing.rpt
 
 # --------------------------------------------------------------
 # Checks
@@ -95,7 +148,7 @@ check-floorplan: $(PLACED_DEF)
 EARLY_CONFIG = $(if $(wildcard $(FLOW_PROJECT)/signoff/medano_xcd.toml),signoff/medano_xcd.toml,build/draft_medano_xcd.toml)
 
 early: $(PLACED_DEF)
-	cd $(FLOW_PROJECT) && $(SIGNOFF) run $(EARLY_CONFIG) --early build/flow/placed.def
+	cd $(FLOW_PROJECT) && $(SIGNOFF) run $(EARLY_CONFIG) --early $(PLACED_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

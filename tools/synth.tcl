@@ -65,6 +65,11 @@ read_rtl -top medano_xcd {*}$rtl_files
 link_design medano_xcd
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Kit cells that the RTL instantiates (clamps, the PD_SW clock gate and
+# the reset muxes) must reach layout as written, since the clamp check
+# and the power-down mode find them by name and cell.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_*}]
+
 synthesize -effort medium
 
 # --------------------------------------------------------------
