@@ -76,5 +76,59 @@ where the run changed the plan or the flow.
      - n/a
      - n/a
      - 193,257
+   * - D4
+     - f9b6123 flow, RTL of 9:00 with the array stubbed (100,432)
+     - placement
+     - -1.003
+     - -606
+     - n/a
+     - n/a
+     - n/a
+     - 100,432; clamp check 1,570 cells without supply in the DEF
+   * - D5
+     - as D4, domain rules fixed
+     - placement
+     - -0.717
+     - -523
+     - n/a
+     - n/a
+     - n/a
+     - 100,432; clamp check pass
+   * - D8
+     - as D5, kit Liberty in the flow
+     - placement
+     - -0.679
+     - -451
+     - n/a
+     - n/a
+     - n/a
+     - 100,432
+   * - D33
+     - as D8, read and link registers held, two repair rounds
+     - placement
+     - -0.753
+     - -539
+     - +0.185
+     - 0.096
+     - n/a
+     - 118,580 placed; L 70.0%, PD_AON 60.1%, PD_SW 70.4%
+   * - T32
+     - RTL of 9:50 with the array stubbed (92,071)
+     - placement
+     - -1.127
+     - -261
+     - +0.210
+     - 0.097
+     - n/a
+     - 107,398 placed; L 64.7%
+   * - S6
+     - RTL of 9:50, DOT_UNITS 2
+     - synthesis; global placement stopped (113.7%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 166,650
 
-Records: :doc:`size_first_synthesis`.
+Records: :doc:`size_first_synthesis`, :doc:`domain_faults`.
