@@ -63,6 +63,8 @@ module xcd_core
   pic_t        pic;
   logic        pic_valid, pic_ready, pic_end;
   logic        stream_error;
+  logic        pic_keep, pic_drop;
+  logic        in_idle, hdr_idle;
 
   // Quant matrix table, written by the header parser and read by the inverse quantizer
   logic        hdr_qin_we;
@@ -140,7 +142,8 @@ module xcd_core
     .si_valid(si_valid), .si_ready(si_ready), .si_data(si_data),
     .si_chan(si_chan), .si_last(si_last), .si_keep(si_keep),
     .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
-    .word_keep(word_keep), .word_last(word_last), .word_chan(word_chan));
+    .word_keep(word_keep), .word_last(word_last), .word_chan(word_chan),
+    .idle(in_idle));
 
   // --------------------------------------------------------------
   // Header parser
@@ -153,7 +156,7 @@ module xcd_core
     .slice_go(slice_go), .slice_done(slice_done), .slice_mb_y(slice_mb_y), .slice_qscale_code(slice_qscale_code),
     .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(pic_end),
     .qin_we(hdr_qin_we), .qin_addr(hdr_qin_addr), .qin_wdata(hdr_qin_wdata),
-    .stream_error(stream_error));
+    .stream_error(stream_error), .idle(hdr_idle));
 
   // --------------------------------------------------------------
   // Macroblock parser
@@ -220,7 +223,7 @@ module xcd_core
   // Core control
   // --------------------------------------------------------------
   xcd_core_ctrl u_core_ctrl (
-    .clk(clk), .rst_n(rst_n), .cfg(cfg), .drain_req(drain_req),
+    .clk(clk), .rst_n(rst_n), .cfg(cfg),
     .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(pic_end),
     .stream_error(stream_error),
     .slice(slice),
@@ -229,6 +232,7 @@ module xcd_core
     .sl_nal_valid(sl_nal_valid), .sl_nal_ready(sl_nal_ready),
     .mb_retired(mbh_valid & mbh_ready),
     .nal_idle(nal_idle), .nal_pic_done(nal_pic_done),
+    .pic_keep(pic_keep), .pic_drop(pic_drop), .in_idle(in_idle), .hdr_idle(hdr_idle),
     .status(status), .idle(idle));
 
   // --------------------------------------------------------------
@@ -258,6 +262,7 @@ module xcd_core
     .clk(clk), .rst_n(rst_n), .port_en(port_en), .cfg(cfg), .pic(pic),
     .slice(slice), .sl_valid(sl_nal_valid), .sl_ready(sl_nal_ready),
     .byte_valid(cbyte_valid), .byte_ready(cbyte_ready), .byte_data(cbyte_data), .byte_last(cbyte_last),
+    .pic_keep(pic_keep), .pic_drop(pic_drop),
     .so_valid(so_valid), .so_ready(so_ready), .so_data(so_data), .so_chan(so_chan),
     .so_last(so_last), .so_keep(so_keep),
     .idle(nal_idle), .pic_done(nal_pic_done));

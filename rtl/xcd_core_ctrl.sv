@@ -8,7 +8,6 @@ module xcd_core_ctrl
   input  logic    clk,
   input  logic    rst_n,
   input  cfg_t    cfg,
-  input  logic    drain_req,
   input  pic_t    pic,
   input  logic    pic_valid,
   output logic    pic_ready,
@@ -24,6 +23,10 @@ module xcd_core_ctrl
   input  logic    mb_retired,
   input  logic    nal_idle,
   input  logic    nal_pic_done,
+  output logic    pic_keep,
+  output logic    pic_drop,
+  input  logic    in_idle,
+  input  logic    hdr_idle,
   output status_t status,
   output logic    idle
 );
@@ -40,8 +43,10 @@ module xcd_core_ctrl
   logic       busy;
   logic       accept;
 
-  // Ready is a level, because the header parser waits for it before it raises pic_valid
-  assign pic_ready = !busy && !drain_req && cfg.enable;
+  // Ready is a level, because the header parser waits for it before it
+  // raises pic_valid. A drain does not lower it, because every word that
+  // the input has taken must still leave as output.
+  assign pic_ready = !busy && cfg.enable;
   assign accept    = pic_valid && pic_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,6 +56,21 @@ module xcd_core_ctrl
       busy <= 1'b1;
     else if (nal_pic_done)
       busy <= 1'b0;
+  end
+
+  // --------------------------------------------------------------
+  // Verdict for the packer
+  // --------------------------------------------------------------
+  // A picture that failed after its offer is withdrawn by the packer,
+  // which holds the picture's words until this verdict.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_keep <= 1'b0;
+      pic_drop <= 1'b0;
+    end else begin
+      pic_keep <= pic_end && !stream_error;
+      pic_drop <= pic_end && stream_error;
+    end
   end
 
   // --------------------------------------------------------------
@@ -228,7 +248,7 @@ module xcd_core_ctrl
     if (!rst_n)
       idle <= 1'b1;
     else
-      idle <= !busy && !accept && nal_idle && (!pic_valid || drain_req || !cfg.enable);
+      idle <= !busy && !accept && nal_idle && ((in_idle && hdr_idle && !pic_valid) || !cfg.enable);
   end
 
 endmodule

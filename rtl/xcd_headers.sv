@@ -29,7 +29,8 @@ module xcd_headers
   output logic        qin_we,
   output logic [7:0]  qin_addr,
   output logic [15:0] qin_wdata,
-  output logic        stream_error
+  output logic        stream_error,
+  output logic        idle
 );
 
   // --------------------------------------------------------------
@@ -39,7 +40,7 @@ module xcd_headers
     ST_IDLE, ST_SEARCH, ST_CODE, ST_AU_END, ST_SEQ_WAIT, ST_SEQ_A, ST_SEQ_B,
     ST_QFLAG, ST_QLOAD, ST_QDEFAULT, ST_EXT, ST_SEQEXT, ST_SEQCHK, ST_GOP,
     ST_PIC, ST_PICEXT, ST_PICCHK, ST_OFFER, ST_OFFER_WAIT, ST_SLICE, ST_SLICE_B,
-    ST_SLICE_C, ST_GO, ST_WAIT_SLICE, ST_ERROR, ST_DISCARD, ST_RELEASE
+    ST_SLICE_C, ST_GO, ST_WAIT_SLICE, ST_ERROR, ST_FILL, ST_DISCARD, ST_RELEASE
   } state_t;
 
   typedef enum logic [1:0] {
@@ -193,6 +194,7 @@ module xcd_headers
   logic        alt;
   logic        hdr_pending;
   logic        pic_started;
+  logic        pic_sliced;
   logic [6:0]  expected_row;
   logic        pic_complete;
   logic        f_code_bad;
@@ -264,6 +266,8 @@ module xcd_headers
     end
   end
 
+  assign idle = (state == ST_IDLE) & ~au_active;
+
   // --------------------------------------------------------------
   // Take count
   // --------------------------------------------------------------
@@ -306,6 +310,7 @@ module xcd_headers
       code_q <= '0;
       hdr_pending <= 1'b0;
       pic_started <= 1'b0;
+      pic_sliced <= 1'b0;
       expected_row <= '0;
       pic_valid <= 1'b0;
       pic_end <= 1'b0;
@@ -636,6 +641,7 @@ module xcd_headers
           if (pic_ready) begin
             pic_valid <= 1'b0;
             pic_started <= 1'b1;
+            pic_sliced <= 1'b0;
             hdr_pending <= 1'b0;
             expected_row <= 7'd0;
             state <= ST_SLICE;
@@ -666,6 +672,7 @@ module xcd_headers
 
         ST_GO: begin
           slice_go <= 1'b1;
+          pic_sliced <= 1'b1;
           state <= ST_WAIT_SLICE;
         end
 
@@ -683,19 +690,33 @@ module xcd_headers
           end
         end
 
+        // An offered picture is completed by the parser before it ends,
+        // so that the pipeline behind it sees every macroblock.
         ST_ERROR: begin
-          stream_error <= 1'b1;
-          if (pic_started) begin
-            pic_end <= 1'b1;
-          end
-          pic_started <= 1'b0;
           hdr_pending <= 1'b0;
           expect_ext <= EXPECT_NONE;
           if (au_chan != 2'd3) begin
             ch_anchors[ch] <= 2'd0;
             ch_idr[ch] <= 1'b1;
           end
-          state <= ST_DISCARD;
+          if (pic_started) begin
+            slice_go <= 1'b1;
+            slice_mb_y <= {6'd0, pic_sliced};
+            slice_qscale_code <= 5'd0;
+            state <= ST_FILL;
+          end else begin
+            stream_error <= 1'b1;
+            state <= ST_DISCARD;
+          end
+        end
+
+        ST_FILL: begin
+          if (slice_done) begin
+            stream_error <= 1'b1;
+            pic_end <= 1'b1;
+            pic_started <= 1'b0;
+            state <= ST_DISCARD;
+          end
         end
 
         ST_DISCARD: begin

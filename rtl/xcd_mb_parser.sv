@@ -36,7 +36,7 @@ module xcd_mb_parser
   typedef enum logic [4:0] {
     S_IDLE, S_MB, S_LOOK, S_WAIT1, S_WAIT2, S_DATA, S_MTYPE, S_DCT, S_QUANT,
     S_MVSTART, S_MV, S_FSEL, S_RES, S_MVNEXT, S_MARKER, S_CBP, S_EMIT, S_EMPTY,
-    S_BLK, S_DCDIFF, S_COEF, S_ERROR, S_ERROR_TOKEN, S_DONE
+    S_BLK, S_DCDIFF, S_COEF, S_ERROR, S_ERROR_TOKEN, S_DONE, S_FILL_DC, S_FILL_EOB
   } state_t;
 
   typedef enum logic [3:0] {
@@ -45,6 +45,9 @@ module xcd_mb_parser
   } element_t;
 
   localparam logic [15:0] INVALID = {1'b0, 8'd255, 3'd0, 4'd0};
+
+  // Filler macroblocks of a failed picture take this scale code
+  localparam logic [4:0] FILL_QSCALE = 5'd8;
 
   state_t      state;
   element_t    elem;
@@ -338,6 +341,19 @@ module xcd_mb_parser
   logic [1:0]       status;
   logic [3:0]       dc_size;
 
+  // Position after the last record of the picture
+  logic [6:0]       pos_x;
+  logic [6:0]       pos_y;
+  logic             pos_end;
+  logic             filling;
+  logic             fill_req;
+  logic             at_row_end;
+  logic             at_pic_end;
+
+  assign fill_req = slice_go & (slice_qscale_code == 5'd0);
+  assign at_row_end = (mb_x == pic.mb_width - 7'd1);
+  assign at_pic_end = at_row_end & (mb_y == pic.mb_height - 7'd1);
+
   // --------------------------------------------------------------
   // Decode helpers
   // --------------------------------------------------------------
@@ -521,6 +537,10 @@ module xcd_mb_parser
       tokens_sent <= 1'b0;
       status <= '0;
       dc_size <= '0;
+      pos_x <= '0;
+      pos_y <= '0;
+      pos_end <= 1'b0;
+      filling <= 1'b0;
       mb_valid <= 1'b0;
       mbq_valid <= 1'b0;
       coef_valid <= 1'b0;
@@ -546,8 +566,40 @@ module xcd_mb_parser
       end
 
       case (state)
+        // A fill request carries scale code 0, which no slice can have.
+        // Row 0 asks for a whole picture, row 1 for the rest of it.
         S_IDLE: begin
-          if (slice_go) begin
+          if (fill_req) begin
+            intra <= 1'b1;
+            pattern <= 1'b0;
+            fwd <= 1'b0;
+            bwd <= 1'b0;
+            quant <= 1'b0;
+            motion_type <= 2'd2;
+            dct_type <= 1'b0;
+            field_select <= '0;
+            for (int i = 0; i < 8; i++) begin
+              motion_code[i] <= '0;
+              motion_residual[i] <= '0;
+            end
+            cbp <= 6'd63;
+            qscale <= FILL_QSCALE;
+            skip_run <= '0;
+            first <= 1'b1;
+            status <= 2'd2;
+            if (slice_mb_y[0]) begin
+              mb_x <= pos_x;
+              mb_y <= pos_y;
+              filling <= ~pos_end;
+              state <= pos_end ? S_DONE : S_EMIT;
+            end else begin
+              mb_x <= '0;
+              mb_y <= '0;
+              filling <= 1'b1;
+              state <= S_EMIT;
+            end
+          end else if (slice_go) begin
+            pos_end <= 1'b0;
             mb_y <= slice_mb_y;
             qscale <= slice_qscale_code;
             first <= 1'b1;
@@ -828,6 +880,14 @@ module xcd_mb_parser
             mbq.qscale_code <= qscale;
             mbq.slice_first <= first;
             first <= 1'b0;
+            pos_end <= at_pic_end;
+            if (at_row_end) begin
+              pos_x <= '0;
+              pos_y <= at_pic_end ? 7'd0 : mb_y + 7'd1;
+            end else begin
+              pos_x <= mb_x + 7'd1;
+              pos_y <= mb_y;
+            end
             if (!intra) begin
               for (int i = 0; i < 3; i++) begin
                 pred[i] <= dc_reset;
@@ -854,14 +914,25 @@ module xcd_mb_parser
         S_BLK: begin
           if (pending == 6'd0) begin
             in_blocks <= 1'b0;
-            state <= S_MB;
+            if (!filling) begin
+              state <= S_MB;
+            end else if (pos_end) begin
+              filling <= 1'b0;
+              state <= S_DONE;
+            end else begin
+              mb_x <= pos_x;
+              mb_y <= pos_y;
+              state <= S_EMIT;
+            end
           end else begin
             blk <= next_blk;
             blk_last <= (next_pending == 6'd0);
             pending <= next_pending;
             coef_index <= intra ? 7'd1 : 7'd0;
             coef_first <= ~intra;
-            if (intra) begin
+            if (filling) begin
+              state <= S_FILL_DC;
+            end else if (intra) begin
               elem <= (next_blk < 3'd4) ? EL_DC_LUMA : EL_DC_CHROMA;
               state <= S_LOOK;
             end else begin
@@ -916,6 +987,26 @@ module xcd_mb_parser
                       eob: 1'b1, run: 6'd0, level: 12'sd0};
             in_blocks <= 1'b0;
             state <= S_DONE;
+          end
+        end
+
+        // Filler blocks carry the reset DC alone, a mid-grey block
+        S_FILL_DC: begin
+          if (slot_free) begin
+            coef_valid <= 1'b1;
+            coef <= '{mb_start: ~tokens_sent, mb_last: 1'b0, block: blk, dc: 1'b1,
+                      eob: 1'b0, run: 6'd0, level: {1'b0, dc_reset}};
+            tokens_sent <= 1'b1;
+            state <= S_FILL_EOB;
+          end
+        end
+
+        S_FILL_EOB: begin
+          if (slot_free) begin
+            coef_valid <= 1'b1;
+            coef <= '{mb_start: 1'b0, mb_last: blk_last, block: blk, dc: 1'b0,
+                      eob: 1'b1, run: 6'd0, level: 12'sd0};
+            state <= S_BLK;
           end
         end
 

@@ -17,6 +17,8 @@ module xcd_nal
   output logic        byte_ready,
   input  logic [7:0]  byte_data,
   input  logic        byte_last,
+  input  logic        pic_keep,
+  input  logic        pic_drop,
   output logic        so_valid,
   input  logic        so_ready,
   output logic [31:0] so_data,
@@ -65,6 +67,11 @@ module xcd_nal
   logic [2:0]  idr_id;
   logic        idr_id_q;
   logic [1:0]  chan_q;
+
+  // Words of a picture are held in the FIFO until its verdict
+  logic        held;
+  logic        dropping;
+  logic        withdraw;
 
   // Bit accumulator, oldest bit at acc[count-1]
   logic [31:0] acc;
@@ -354,6 +361,10 @@ module xcd_nal
         end
         default: phase <= PH_IDLE;
       endcase
+
+      // A withdrawn picture gives its IDR identifier back
+      if (withdraw && slice_q.idr)
+        idr_id[chan_q] <= idr_id_q;
     end
   end
 
@@ -454,7 +465,7 @@ module xcd_nal
 
   assign fifo_full = (wr_ptr - rd_ptr) == 9'd256;
   assign ep_take   = ep_valid && !fifo_full;
-  assign wr_en     = ep_take && (lane == 2'd3 || ep_end);
+  assign wr_en     = ep_take && (lane == 2'd3 || ep_end) && !dropping;
 
   always_comb begin
     unique case (lane)
@@ -475,15 +486,49 @@ module xcd_nal
     end else begin
       if (ep_take)
         lane <= ep_end ? 2'd0 : lane + 2'd1;
-      if (wr_en)
+      if (withdraw)
+        wr_ptr <= rd_ptr;
+      else if (wr_en)
         wr_ptr <= wr_ptr + 9'd1;
-      if (wr_en && ep_end) begin
+      if (withdraw) begin
+        end_seen <= 1'b0;
+      end else if (wr_en && ep_end) begin
         end_seen  <= 1'b1;
         last_ptr  <= wr_ptr;
         last_keep <= 4'(8'hf0 >> ({1'b0, lane} + 3'd1));
       end else if (pic_done) begin
         end_seen <= 1'b0;
       end
+    end
+  end
+
+  // --------------------------------------------------------------
+  // Hold and withdrawal
+  // --------------------------------------------------------------
+  // The FIFO is empty when a picture starts. Its words stay unread until
+  // the verdict, or until the FIFO fills, after which the picture is sent
+  // whatever the verdict. A withdrawn picture rewinds the write pointer
+  // and its remaining bytes are consumed without being written.
+  logic tail_passed;
+  logic drop_end;
+
+  assign withdraw    = held && pic_drop;
+  assign tail_passed = end_seen || (ep_take && ep_end);
+  assign drop_end    = (withdraw && tail_passed) || (dropping && ep_take && ep_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held     <= 1'b0;
+      dropping <= 1'b0;
+    end else begin
+      if (phase == PH_IDLE && sl_valid)
+        held <= 1'b1;
+      else if (pic_keep || pic_drop || fifo_full)
+        held <= 1'b0;
+      if (withdraw && !tail_passed)
+        dropping <= 1'b1;
+      else if (drop_end)
+        dropping <= 1'b0;
     end
   end
 
@@ -514,7 +559,7 @@ module xcd_nal
     .rd_en(rd_en), .rd_addr(rd_ptr[7:0]), .rd_data(rd_data));
 
   assign in_flight = {2'd0, fly_valid[0]} + {2'd0, fly_valid[1]};
-  assign rd_en     = (rd_ptr != wr_ptr) && ((q_count + in_flight) < 3'd4);
+  assign rd_en     = (rd_ptr != wr_ptr) && !held && ((q_count + in_flight) < 3'd4);
   assign rd_last   = end_seen && (rd_ptr == last_ptr);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -590,7 +635,7 @@ module xcd_nal
       pic_done <= 1'b0;
       idle     <= 1'b1;
     end else begin
-      pic_done <= pop && q_last[0];
+      pic_done <= (pop && q_last[0]) || drop_end;
       idle     <= (phase == PH_IDLE) && !ep_valid && (wr_ptr == rd_ptr) && (in_flight == 3'd0)
                   && (q_count == 3'd0);
     end

@@ -20,7 +20,8 @@ module xcd_stream_in
   output logic [31:0] word_data,
   output logic [3:0]  word_keep,
   output logic        word_last,
-  output logic [1:0]  word_chan
+  output logic [1:0]  word_chan,
+  output logic        idle
 );
 
   localparam int RUNS = 4;
@@ -260,5 +261,8 @@ module xcd_stream_in
       ready_q <= space & ~(drain_req & ~run_next);
     end
   end
+
+  // Nothing taken, nothing held, and the link closed
+  assign idle = ~ready_q & ~in_valid & (wr_ptr == rd_ptr) & (flight_valid == 3'd0) & (out_count == 3'd0);
 
 endmodule

@@ -47,7 +47,11 @@ input fields are registered at the pins. ``si_ready`` is high while the FIFO
 has room for the words that can be in flight (fewer than 252 words stored)
 and fewer than four tag runs are open. While ``drain_req`` is high,
 ``si_ready`` falls after the word that carries ``si_last``, so a run already
-begun is always taken to its end.
+begun is always taken to its end and no new run is begun. Every word taken
+is then parsed and transcoded. The unit reports ``idle`` to core control
+when ``si_ready`` is low and the pin register, the FIFO, its read pipeline
+and its output buffer are empty. The header parser reports ``idle`` in its
+idle state with no access unit open.
 
 A tag run is the sequence of words of one channel that ends with ``si_last``.
 It carries one access unit: a picture with the headers ahead of it. The rules
@@ -163,13 +167,18 @@ first slice is handed to the parser only after the transfer.
 ``pic_end`` is a one-cycle pulse at the end of an offered picture: at the
 first start code after its slices that is not a slice, or at the end of the
 run. ``stream_error`` is a one-cycle pulse for every rejected run. If the
-picture had been offered, ``pic_end`` is pulsed in the same cycle.
+picture had been offered, the parser first completes it with filler
+macroblocks, and ``pic_end`` is then pulsed in the same cycle as
+``stream_error``. The core control has the packer withdraw such a picture
+(core control specification, failed pictures).
 
 Errors
 ~~~~~~
 
-Each error pulses ``stream_error`` once and discards the rest of the run. The
-conditions are listed in the following table.
+Each error pulses ``stream_error`` once and discards the rest of the run,
+and a picture that was already offered is completed with filler macroblocks
+first. ``ERROR_COUNT`` counts these pulses. The conditions are listed in the
+following table.
 
 ========  ======================================================================
 Offered   Condition
@@ -196,6 +205,13 @@ Slice hand-over
 ``slice_done``, a one-cycle pulse in which ``bits_take`` is low and
 ``bits_count`` gives the slice status: 0 when the slice ended on the last
 macroblock of its row, 1 when it ended earlier in the row, 2 on an error.
+
+A ``slice_go`` with ``slice_qscale_code`` 0, which no slice can carry, is a
+fill request for a failed picture. With ``slice_mb_y`` 0 the parser fills
+the whole picture, because no slice of it was started. With ``slice_mb_y`` 1
+it fills from the macroblock after the last record of the picture to the
+end, and does nothing when that record was the last macroblock. The parser
+reads no bits during a fill and ends it with ``slice_done``.
 
 Quant matrix table
 ~~~~~~~~~~~~~~~~~~
@@ -238,6 +254,12 @@ Field                  Rule
 
 Concealment vectors of intra macroblocks are carried in the forward entries
 with ``motion_fwd`` = 0. Dual prime is rejected.
+
+Filler macroblocks complete a failed picture in raster order. Each is intra
+with ``cbp`` 63, ``qscale_code`` 8, ``motion_type`` 2, ``dct_type`` 0,
+``skip_run`` 0 and no motion codes, and only the first has ``slice_first``
+set. Every block carries one intra DC token of ``128 << intra_dc_precision``
+(mid-grey) and an end-of-block token.
 
 Coefficient tokens
 ~~~~~~~~~~~~~~~~~~
@@ -459,7 +481,8 @@ rules of this section, and ``cases`` writes the project's test streams into
 writer, then runs the four units in a testbench with the table memories and
 compares every picture record, macroblock record, row and error event with
 the model, for each stream, once without stalls and once with random gaps on
-the link and on the outputs. The testbench holds ``pic_ready`` low while a
+the link and on the outputs. The filler records of failed pictures are
+compared in the same way, chiefly by the streams with flipped bits. The testbench holds ``pic_ready`` low while a
 picture's rows are still due.
 
 The test streams are also decoded with FFmpeg by ``tests/model/decode_check.py``,

@@ -29,20 +29,66 @@ Module             Plan cells  Synthesis  Storage
 2 Picture sequencing
 --------------------
 
-The core control accepts ``pic_valid`` only when no picture is in flight,
-``drain_req`` is low and ``cfg.enable`` is set. A picture is in flight from
-its acceptance until ``nal_pic_done``, which the packer raises for one cycle
-after the last word of the picture's access unit has passed the link. The
-channel therefore changes only at picture boundaries. In the cycle after the
-acceptance, ``slice`` holds the new record and ``sl_bin_valid``,
-``sl_cabac_valid`` and ``sl_nal_valid`` rise together. Each falls after its
-own transfer, and ``slice`` holds until the next acceptance.
+The core control accepts ``pic_valid`` only when no picture is in flight and
+``cfg.enable`` is set. A picture is in flight from its acceptance until
+``nal_pic_done``, which the packer raises for one cycle after the last word
+of the picture's access unit has passed the link, or after the packer has
+withdrawn the picture (section 2.1). The channel therefore changes only at
+picture boundaries. In the cycle after the acceptance, ``slice`` holds the
+new record and ``sl_bin_valid``, ``sl_cabac_valid`` and ``sl_nal_valid`` rise
+together. Each falls after its own transfer, and ``slice`` holds until the
+next acceptance.
 
-``drain_req`` stops the acceptance of further pictures, while the picture in
-flight completes. ``idle`` is registered and is high when no picture is in
-flight, none is being accepted, the packer is idle (no header or data byte
-pending, FIFO and output queue empty) and no picture is offered unless the
-drain or ``cfg.enable`` holds it back.
+2.1 Failed pictures
+~~~~~~~~~~~~~~~~~~~
+
+A picture that fails after its offer is completed by the parser with filler
+macroblocks (front-end specification, macroblock parser), so the pipeline
+behind it always sees a whole picture. It is then withdrawn, because a
+decoder of the output cannot use it. The rule is as follows.
+
+* The packer keeps every word of the picture in ``u_fifo_out`` without
+  reading it until the verdict. The core control registers ``pic_end`` and
+  ``stream_error`` into ``pic_keep`` (``pic_end`` alone) or ``pic_drop``
+  (both in the same cycle).
+* On ``pic_keep`` the words are released to the link.
+* On ``pic_drop`` the write pointer returns to the read pointer, the rest of
+  the picture's bytes are consumed without being written, and the channel's
+  ``idr_pic_id`` keeps the value it had before the picture. No word of the
+  picture reaches the link.
+* When the FIFO fills before the verdict, the picture is released at once
+  and is sent whole, filler included, whatever the verdict. This happens
+  only for a picture that fails after 1,024 bytes of its output are
+  written. The model leaves such a picture out, so the test streams keep
+  failed pictures below that size.
+
+A withdrawn picture advances neither ``frame_num`` nor the picture order of
+what is sent. After every stream error the header parser sets pending IDR
+and clears the anchors of the channel, so the next picture that reaches the
+pipeline on that channel is an IDR picture with ``frame_num`` 0 and a new
+picture order base. ``frame_num`` is therefore consecutive over the
+reference pictures that are output, and consecutive IDR pictures of a
+channel alternate their ``idr_pic_id``. A picture that fails before its
+offer never enters the pipeline and produces nothing.
+
+2.2 Drain
+~~~~~~~~~
+
+``drain_req`` does not stop the acceptance of pictures. The stream input
+stops taking words at the next access-unit boundary, and every word already
+taken is transcoded and output. ``idle`` is registered and is high when the
+conditions below all hold:
+
+* no picture is in flight and none is being accepted,
+* the packer is idle (no header or data byte pending, FIFO and output queue
+  empty),
+* the stream input is idle (link closed, FIFO, read pipeline and pin
+  register empty) and the header parser is idle with no access unit open,
+  and no picture is offered.
+
+While ``cfg.enable`` is low the third condition is waived, because no
+picture can start and the taken words would hold the drain until its
+timeout. The timeout of the power sequencer still bounds every drain.
 
 3 Slice parameters
 ------------------
@@ -152,15 +198,17 @@ and ``so_valid`` is gated by ``port_en``. A word transfers when ``so_valid``
 and ``so_ready`` are high. Once raised, ``so_valid`` holds with stable data
 until the transfer, except when ``port_en`` falls. No word moves while
 ``port_en`` is low, so a word offered when the clamps close is offered again
-after they open.
+after they open. The words of a picture reach the queue only after its
+verdict or once the FIFO is full (section 2.1).
 
 7 Status
 --------
 
 ``status`` holds ``busy`` (a picture in flight or the packer not idle),
 ``chan`` (the channel of the last slice), ``mb_count`` (macroblock headers
-retired by the remapper), ``pic_count`` (pictures completed) and
-``error_count`` (``stream_error`` pulses). When a live value differs from the
+retired by the remapper, filler included), ``pic_count`` (``nal_pic_done``
+pulses, withdrawn pictures included) and ``error_count`` (``stream_error``
+pulses). When a live value differs from the
 held one, the held values are updated, ``toggle`` inverts in the next cycle,
 and the held values then stay unchanged for at least nine cycles.
 
@@ -175,4 +223,8 @@ zero runs for emulation prevention. It checks every slice record and every
 link word with its framing, that ``so_valid`` holds until ``so_ready``, that
 no picture is accepted before the previous one has left, the status timing
 and counts, and the drain, with the link ready all the time and 25% of the
-time, coder bytes at full and 60% rate, and ``port_en`` pauses.
+time, coder bytes at full and 60% rate, and ``port_en`` pauses. Every
+picture gets its ``pic_end`` once the packer holds its slice. At the end
+``drain_req`` is raised with the front end reported busy, and ``idle`` must
+stay low until the front end reports idle. Withdrawal is checked by the
+top-level testbench (malformed run).

@@ -23,6 +23,9 @@ SLICE_ERROR = 2
 MB_WIDTH_MAX = 120
 MB_HEIGHT_MAX = 68
 
+# Scale code of the filler macroblocks that complete a failed picture
+FILL_QSCALE = 8
+
 
 class StreamError(Exception):
     pass
@@ -344,7 +347,40 @@ class FrontEnd:
         state.idr_pending = True
         if picture is not None:
             picture.error = True
+            self._fill(picture)
             out.append(picture)
+
+    def _fill(self, picture):
+        """Mid-grey intra macroblocks from the one after the last record to the
+        end of the picture, so that the pipeline behind sees a whole picture."""
+        pic = picture.pic
+        width, height = pic['mb_width'], pic['mb_height']
+        x, y = 0, 0
+        if picture.mbs:
+            last = picture.mbs[-1]
+            x, y = last['mb_x'] + 1, last['mb_y']
+            if x == width:
+                x, y = 0, y + 1
+        dc = 128 << pic['intra_dc_precision']
+        first = 1
+        while y < height:
+            tokens = []
+            for block in range(6):
+                tokens.append(_token(int(block == 0), 0, block, 1, 0, 0, dc))
+                tokens.append(_token(0, int(block == 5), block, 0, 1, 0, 0))
+            mb = {
+                'mb_x': x, 'mb_y': y, 'slice_first': first, 'skip_run': 0, 'intra': 1,
+                'motion_fwd': 0, 'motion_bwd': 0, 'pattern': 0, 'motion_type': 2, 'dct_type': 0,
+                'qscale_code': FILL_QSCALE, 'cbp': 63, 'field_select': 0,
+                'motion_code': [0] * 8, 'motion_residual': [0] * 8, 'motion_code_msb': 0,
+                'tokens': tokens,
+            }
+            mb['blocks'] = inverse_quantize(tokens, _mbinfo(pic, mb), pic, self.qmat)
+            picture.mbs.append(mb)
+            first = 0
+            x += 1
+            if x == width:
+                x, y = 0, y + 1
 
     def feed_access_unit(self, chan, data):
         """Pictures delivered from one tag run of channel chan."""

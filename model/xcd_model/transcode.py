@@ -42,7 +42,7 @@ def transcode(words, cfg=None):
         if chan < 3 and not (cfg['chan_enable'] >> chan) & 1:
             continue
         for picture in frontend.feed_access_unit(chan, data):
-            # An abandoned picture produces no output
+            # A picture that failed after its offer is withdrawn by the packer
             if picture.error:
                 continue
             out.extend(_picture_words(m, cfg, packer, channel_state, picture))

@@ -83,7 +83,7 @@ module tb_front;
     .si_valid(si_valid), .si_ready(si_ready), .si_data(si_data),
     .si_chan(si_chan), .si_last(si_last), .si_keep(si_keep),
     .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
-    .word_keep(word_keep), .word_last(word_last), .word_chan(word_chan));
+    .word_keep(word_keep), .word_last(word_last), .word_chan(word_chan), .idle());
 
   xcd_headers u_headers (
     .clk(clk), .rst_n(rst_n), .cfg(cfg),
@@ -93,7 +93,7 @@ module tb_front;
     .slice_go(slice_go), .slice_done(slice_done), .slice_mb_y(slice_mb_y), .slice_qscale_code(slice_qscale_code),
     .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(pic_end),
     .qin_we(hdr_qin_we), .qin_addr(hdr_qin_addr), .qin_wdata(hdr_qin_wdata),
-    .stream_error(stream_error));
+    .stream_error(stream_error), .idle());
 
   xcd_mb_parser u_mb_parser (
     .clk(clk), .rst_n(rst_n), .pic(pic),

@@ -16,6 +16,10 @@ module tb_output;
   logic        pic_valid;
   logic        pic_ready;
   logic        stream_error;
+  logic        pic_end;
+  logic        pic_keep;
+  logic        pic_drop;
+  logic        front_idle;
   slice_t      slice;
   logic        sl_bin_valid;
   logic        sl_bin_ready;
@@ -41,20 +45,21 @@ module tb_output;
   logic [3:0]  so_keep;
 
   xcd_core_ctrl u_ctrl (
-    .clk(clk), .rst_n(rst_n), .cfg(cfg), .drain_req(drain_req),
-    .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(1'b0),
+    .clk(clk), .rst_n(rst_n), .cfg(cfg),
+    .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(pic_end),
     .stream_error(stream_error), .slice(slice),
     .sl_bin_valid(sl_bin_valid), .sl_bin_ready(sl_bin_ready),
     .sl_cabac_valid(sl_cabac_valid), .sl_cabac_ready(sl_cabac_ready),
     .sl_nal_valid(sl_nal_valid), .sl_nal_ready(sl_nal_ready),
     .mb_retired(mb_retired), .nal_idle(nal_idle), .nal_pic_done(nal_pic_done),
+    .pic_keep(pic_keep), .pic_drop(pic_drop), .in_idle(front_idle), .hdr_idle(front_idle),
     .status(status), .idle(idle));
 
   xcd_nal u_nal (
     .clk(clk), .rst_n(rst_n), .port_en(port_en), .cfg(cfg), .pic(pic),
     .slice(slice), .sl_valid(sl_nal_valid), .sl_ready(sl_nal_ready),
     .byte_valid(byte_valid), .byte_ready(byte_ready), .byte_data(byte_data), .byte_last(byte_last),
-    .so_valid(so_valid), .so_ready(so_ready), .so_data(so_data), .so_chan(so_chan),
+    .pic_keep(pic_keep), .pic_drop(pic_drop), .so_valid(so_valid), .so_ready(so_ready), .so_data(so_data), .so_chan(so_chan),
     .so_last(so_last), .so_keep(so_keep), .idle(nal_idle), .pic_done(nal_pic_done));
 
   // --------------------------------------------------------------
@@ -123,13 +128,16 @@ module tb_output;
       sl_cabac_ready <= 1'b0;
       mb_retired     <= 1'b0;
       stream_error   <= 1'b0;
+      pic_end        <= 1'b0;
       so_ready       <= 1'b0;
     end else begin
+      // Every picture passes its parse once the packer holds its slice
+      pic_end        <= sl_nal_valid && sl_nal_ready;
       sl_bin_ready   <= ($urandom % 4) != 0;
       sl_cabac_ready <= ($urandom % 3) != 0;
       so_ready       <= ($urandom % 100) < ready_pct;
       mb_retired     <= !drain_req && (($urandom % 5) == 0);
-      stream_error   <= !drain_req && (($urandom % 400) == 0);
+      stream_error   <= !drain_req && !(sl_nal_valid && sl_nal_ready) && (($urandom % 400) == 0);
       if (mb_retired)
         retired <= retired + 1;
       if (stream_error)
@@ -137,7 +145,7 @@ module tb_output;
       if (pic_valid && pic_ready) begin
         pic_valid <= 1'b0;
         accepted  <= accepted + 1;
-      end else if (!pic_valid && offered < pictures + 1 && nal_taken == offered) begin
+      end else if (!pic_valid && offered < pictures && nal_taken == offered) begin
         // The next picture appears once the packer has its slice
         pic_valid <= 1'b1;
         pic       <= pic_t'(pics[offered % pictures][60:0]);
@@ -261,6 +269,7 @@ module tb_output;
     cfg.chan_enable = 3'b111;
     cfg.level_idc = 8'd40;
     drain_req = 1'b0;
+    front_idle = 1'b0;
     port_en = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -274,11 +283,17 @@ module tb_output;
         port_en <= 1'b1;
       end
     end
-    // A picture on offer during the drain must stay there
+    // Words still held by the front keep the drain from ending
     drain_req <= 1'b1;
     repeat (200) @(posedge clk);
+    if (idle) begin
+      $display("idle rose with the front end still holding words");
+      errors++;
+    end
+    front_idle <= 1'b1;
+    repeat (4) @(posedge clk);
     if (accepted != pictures) begin
-      $display("accepted %0d pictures during the drain", accepted - pictures);
+      $display("accepted %0d pictures of %0d", accepted, pictures);
       errors++;
     end
     if (!idle) begin
