@@ -115,12 +115,20 @@ module xcd_binarize
     end
   endfunction
 
-  function automatic logic [6:0] highest_below(input logic [65:0] bits, input logic [6:0] limit);
-    highest_below = 7'd0;
+  // Bits of a level map below a position
+  function automatic logic [65:0] below(input logic [6:0] limit);
     for (int i = 0; i < 66; i++) begin
-      if (bits[i] && (7'(i) < limit)) begin
-        highest_below = 7'(i);
-      end
+      below[i] = 7'(i) < limit;
+    end
+  endfunction
+
+  // Map without its highest set bit
+  function automatic logic [65:0] drop_top(input logic [65:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 65; i >= 0; i--) begin
+      drop_top[i] = bits[i] & seen;
+      seen = seen | bits[i];
     end
   endfunction
 
@@ -133,13 +141,44 @@ module xcd_binarize
     end
   endfunction
 
-  // Word and lane of a level, three levels a word
-  function automatic logic [4:0] word_of(input logic [6:0] q);
-    word_of = 5'(({6'd0, q} * 13'd43) >> 7);
+  // Offset of a block's first coefficient in its level map
+  function automatic logic [6:0] first_q(input logic [3:0] id);
+    case (id)
+      4'd1: first_q = 7'd1;
+      4'd2: first_q = 7'd2;
+      4'd4: first_q = 7'd1;
+      4'd5: first_q = 7'd2;
+      default: first_q = 7'd0;
+    endcase
   endfunction
 
-  function automatic logic [1:0] lane_of(input logic [6:0] q);
-    lane_of = 2'(q - 7'(3 * word_of(q)));
+  // Word and lane of the highest set bit of a level map
+  function automatic logic [21:0] top_group(input logic [65:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int w = 21; w >= 0; w--) begin
+      top_group[w] = (bits[3 * w +: 3] != 3'd0) & ~seen;
+      seen = seen | (bits[3 * w +: 3] != 3'd0);
+    end
+  endfunction
+
+  function automatic logic [4:0] top_word(input logic [65:0] bits);
+    logic [21:0] group;
+    group = top_group(bits);
+    top_word = 5'd0;
+    for (int w = 0; w < 22; w++) begin
+      top_word = top_word | ({5{group[w]}} & 5'(w));
+    end
+  endfunction
+
+  function automatic logic [1:0] top_lane(input logic [65:0] bits);
+    logic [21:0] group;
+    group = top_group(bits);
+    top_lane = 2'd0;
+    for (int w = 0; w < 22; w++) begin
+      top_lane[1] = top_lane[1] | (group[w] & bits[3 * w + 2]);
+      top_lane[0] = top_lane[0] | (group[w] & ~bits[3 * w + 2] & bits[3 * w + 1]);
+    end
   endfunction
 
   function automatic logic [3:0] top_bit(input logic [15:0] value);
@@ -269,6 +308,8 @@ module xcd_binarize
   logic        block_consume;
   logic [65:0] block_map;
   logic [6:0]  block_last;
+  logic [4:0]  block_last_word;
+  logic [1:0]  block_last_lane;
   logic [4:0]  fetch_word;
   logic [1:0]  fetch_lane;
   logic [15:0] fetch_level;
@@ -282,6 +323,7 @@ module xcd_binarize
     .lv_rd_en(lv_rd_en), .lv_rd_slot(lv_rd_slot), .lv_rd_addr(lv_rd_addr),
     .lv_rd_data(lv_rd_data), .lv_release(lv_release),
     .ready(block_ready), .consume(block_consume), .map(block_map), .last_q(block_last),
+    .last_word(block_last_word), .last_lane(block_last_lane),
     .fetch_word(fetch_word), .fetch_lane(fetch_lane), .fetch_level(fetch_level));
 
   // --------------------------------------------------------------
@@ -306,7 +348,7 @@ module xcd_binarize
   logic [2:0]  greater;
   logic [2:0]  equal;
   logic        more;
-  logic [6:0]  level_q;
+  logic [6:0]  scan_q;
   logic [4:0]  level_word;
   logic [1:0]  level_lane;
   logic [15:0] level_value;
@@ -317,8 +359,7 @@ module xcd_binarize
     eg_n <= top_bit(eg_u - {12'd0, eg_cut} + (16'd1 << eg_k));
   end
 
-  // Levels are fetched one cycle ahead of their first bin, at the word
-  // and lane of level_q, which are kept beside it
+  // Levels are fetched one cycle ahead of their first bin
   assign fetch_word = level_word;
   assign fetch_lane = level_lane;
 
@@ -328,6 +369,8 @@ module xcd_binarize
 
   // mvd component values
   logic signed [13:0] mvd_value;
+  logic [3:0]         mvd_zero;
+  logic               mvd_nonzero;
   logic [1:0]         mvd_inc;
   logic [13:0]        mvd_abs;
   logic [3:0]         mvd_todo;
@@ -354,6 +397,7 @@ module xcd_binarize
   end
 
   assign mvd_abs = mvd_value[13] ? 14'(-mvd_value) : 14'(mvd_value);
+  assign mvd_nonzero = ~mvd_zero[mvd_comp];
 
   always_comb begin
     case (cur.mb_type)
@@ -370,8 +414,6 @@ module xcd_binarize
   // --------------------------------------------------------------
   logic [1:0]  block_cat;
   logic [6:0]  block_count;
-  logic [6:0]  block_off;
-  logic [6:0]  block_q;
   logic        block_coded;
   logic [9:0]  sig_ctx;
   logic [9:0]  last_ctx;
@@ -382,7 +424,10 @@ module xcd_binarize
   logic [3:0]  ac_index;
   logic        flag_a;
   logic        flag_b;
-  logic [6:0]  lower_q;
+  logic [65:0] remain;
+  logic [65:0] rest;
+  logic [4:0]  lower_word;
+  logic [1:0]  lower_lane;
   logic        lower_any;
 
   always_comb begin
@@ -396,16 +441,8 @@ module xcd_binarize
       block_cat = 2'd2;
       block_count = 7'd15;
     end
-    case (block_id)
-      4'd1: block_off = 7'd1;
-      4'd2: block_off = 7'd2;
-      4'd4: block_off = 7'd1;
-      4'd5: block_off = 7'd2;
-      default: block_off = 7'd0;
-    endcase
   end
 
-  assign block_q = {1'b0, position} + block_off;
   assign ac_index = block_id - 4'd6;
 
   always_comb begin
@@ -454,12 +491,15 @@ module xcd_binarize
     end
   end
 
-  // The next level below is found a cycle late. A level takes at least
+  // Levels still to code lie in remain, the map below the level in
+  // flight. The next one is found a cycle late. A level takes at least
   // two bins and the first level follows at least two bins on a ready
-  // map, so level_q and the map have held for a cycle when these are used.
+  // map, so remain has held for a cycle when these are used.
   always_ff @(posedge clk) begin
-    lower_q   <= highest_below(block_map, level_q);
-    lower_any <= (block_map & ((66'd1 << level_q) - 66'd1)) != 66'd0;
+    rest       <= drop_top(remain);
+    lower_word <= top_word(remain);
+    lower_lane <= top_lane(remain);
+    lower_any  <= remain != 66'd0;
   end
 
   // --------------------------------------------------------------
@@ -599,7 +639,7 @@ module xcd_binarize
   assign eg_level = phase == PH_BLOCK;
   assign level_abs = level_value[15] ? 16'(-level_value) : level_value;
   assign start_u = eg_level ? level_abs - 16'd1 : {2'd0, mvd_abs};
-  assign start_nonzero = eg_level ? ((level_value != 16'd1) & (level_value != 16'hffff)) : (mvd_value != 14'sd0);
+  assign start_nonzero = eg_level ? ((level_value != 16'd1) & (level_value != 16'hffff)) : mvd_nonzero;
   assign start_sign = eg_level ? level_value[15] : mvd_value[13];
   assign mvd_base = mvd_comp[0] ? 10'd47 : 10'd40;
 
@@ -707,12 +747,12 @@ module xcd_binarize
           end
           BK_SIG: begin
             emit = block_ready;
-            emit_value = block_map[block_q];
+            emit_value = block_map[scan_q];
             emit_ctx = sig_ctx;
           end
           BK_LAST: begin
             emit = 1'b1;
-            emit_value = block_q == block_last;
+            emit_value = scan_q == block_last;
             emit_ctx = last_ctx;
           end
           default: begin
@@ -819,6 +859,7 @@ module xcd_binarize
   always_ff @(posedge clk) begin
     if (take_mb) begin
       cur <= mbh;
+      mvd_zero <= {mbh.mvd_l1_y == 14'sd0, mbh.mvd_l1_x == 14'sd0, mbh.mvd_l0_y == 14'sd0, mbh.mvd_l0_x == 14'sd0};
       cur_qp <= res.qp;
       if (mbh.residual) begin
         cbp_luma <= res.cbp_luma;
@@ -837,13 +878,13 @@ module xcd_binarize
       qpd_mapped <= (qp_wrap > 8'sd0) ? 6'(2 * qp_wrap - 8'sd1) : 6'(-2 * qp_wrap);
     end
     if ((phase == PH_BLOCK) & ((block_step == BK_SIG) | (block_step == BK_LAST) | (block_step == BK_FLAG))) begin
-      level_q    <= block_last;
-      level_word <= word_of(block_last);
-      level_lane <= lane_of(block_last);
+      remain     <= block_map & below(block_last);
+      level_word <= block_last_word;
+      level_lane <= block_last_lane;
     end else if (advance & emit & (phase == PH_BLOCK) & (block_step == BK_LEVEL) & (eg_step == EG_START)) begin
-      level_q    <= lower_q;
-      level_word <= word_of(lower_q);
-      level_lane <= lane_of(lower_q);
+      remain     <= rest;
+      level_word <= lower_word;
+      level_lane <= lower_lane;
     end
   end
 
@@ -873,6 +914,7 @@ module xcd_binarize
       block_id <= 4'd0;
       block_step <= BK_FLAG;
       position <= 6'd0;
+      scan_q <= 7'd0;
       greater <= 3'd0;
       equal <= 3'd0;
       more <= 1'b0;
@@ -984,6 +1026,7 @@ module xcd_binarize
                   block_id <= lowest_set({{8{cbp_chroma == 2'd2}}, {2{cbp_chroma != 2'd0}}, cbp_luma});
                   block_step <= (cbp_luma != 4'd0) ? BK_SIG : BK_FLAG;
                   position <= 6'd0;
+                  scan_q <= first_q(lowest_set({{8{cbp_chroma == 2'd2}}, {2{cbp_chroma != 2'd0}}, cbp_luma}));
                   greater <= 3'd0;
                   equal <= 3'd0;
                   eg_step <= EG_START;
@@ -997,12 +1040,14 @@ module xcd_binarize
                     if (block_coded) begin
                       block_step <= BK_SIG;
                       position <= 6'd0;
+                      scan_q <= first_q(block_id);
                       greater <= 3'd0;
                       equal <= 3'd0;
                     end else if (walk_next != 14'd0) begin
                       walk <= walk_next;
                       block_id <= lowest_set(walk_next);
                       block_step <= (lowest_set(walk_next) < 4'd4) ? BK_SIG : BK_FLAG;
+                      scan_q <= first_q(lowest_set(walk_next));
                     end else begin
                       phase <= PH_END;
                     end
@@ -1015,6 +1060,7 @@ module xcd_binarize
                       eg_step <= EG_START;
                     end else begin
                       position <= position + 6'd1;
+                      scan_q <= scan_q + 7'd1;
                     end
                   end
                   BK_LAST: begin
@@ -1024,6 +1070,7 @@ module xcd_binarize
                     end else begin
                       block_step <= BK_SIG;
                       position <= position + 6'd1;
+                      scan_q <= scan_q + 7'd1;
                     end
                   end
                   default: begin
@@ -1043,6 +1090,7 @@ module xcd_binarize
                           block_id <= lowest_set(walk_next);
                           block_step <= (lowest_set(walk_next) < 4'd4) ? BK_SIG : BK_FLAG;
                           position <= 6'd0;
+                          scan_q <= first_q(lowest_set(walk_next));
                           greater <= 3'd0;
                           equal <= 3'd0;
                         end else begin

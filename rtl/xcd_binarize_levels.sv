@@ -17,6 +17,8 @@ module xcd_binarize_levels (
   input  logic        consume,
   output logic [65:0] map,
   output logic [6:0]  last_q,
+  output logic [4:0]  last_word,
+  output logic [1:0]  last_lane,
   input  logic [4:0]  fetch_word,
   input  logic [1:0]  fetch_lane,
   output logic [15:0] fetch_level
@@ -154,6 +156,8 @@ module xcd_binarize_levels (
   logic [47:0] words [2][22];
   logic [65:0] maps [2];
   logic [6:0]  lasts [2];
+  logic [4:0]  last_words [2];
+  logic [1:0]  last_lanes [2];
   logic [6:0]  lane_q [3];
   logic [2:0]  lane_nonzero;
   logic [6:0]  low_q;
@@ -182,6 +186,8 @@ module xcd_binarize_levels (
       for (int l = 0; l < 3; l++) begin
         if (lane_nonzero[l]) begin
           lasts[tag_buf[2]] <= lane_q[l];
+          last_words[tag_buf[2]] <= tag_word[2];
+          last_lanes[tag_buf[2]] <= 2'(l);
         end
       end
     end
@@ -217,6 +223,8 @@ module xcd_binarize_levels (
   assign ready = landed[read_buf];
   assign map = maps[read_buf];
   assign last_q = lasts[read_buf];
+  assign last_word = last_words[read_buf];
+  assign last_lane = last_lanes[read_buf];
 
   // Level at a word and lane of the block being coded
   logic [47:0] fetch_data;

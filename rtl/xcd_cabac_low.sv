@@ -29,15 +29,15 @@ module xcd_cabac_low (
 
   logic              step_valid;
   logic              step_pre;
-  logic [8:0]        step_add;
   logic [2:0]        step_shift;
-  logic              step_fix;
-  logic [24:0]       low_in;
-  logic [25:0]       low_pre;
+  logic [25:0]       sum_plain;
+  logic [25:0]       sum_pre;
   logic [25:0]       low_sum;
   logic [24:0]       low_shifted;
+  logic signed [4:0] cnt_base;
   logic signed [4:0] cnt_step;
   logic              take;
+  logic [24:0]       keep_mask;
   logic [8:0]        byte_step;
   logic [24:0]       low_step;
   logic signed [4:0] cnt_next;
@@ -49,19 +49,15 @@ module xcd_cabac_low (
   always_comb begin
     step_valid = 1'b0;
     step_pre = 1'b0;
-    step_add = 9'd0;
     step_shift = 3'd0;
-    step_fix = 1'b0;
     case (phase)
       PH_RUN: begin
         step_valid = op_valid;
         step_pre = op_pre;
-        step_add = op_add;
         step_shift = op_shift;
       end
       PH_STOP: begin
         step_valid = 1'b1;
-        step_fix = 1'b1;
         step_shift = 3'd3;
       end
       default: begin
@@ -74,52 +70,52 @@ module xcd_cabac_low (
   // --------------------------------------------------------------
   // Add, shift and byte extraction
   // --------------------------------------------------------------
-  assign low_in = step_fix ? {low_q[24:8], 1'b1, 7'd0} : low_q;
-  assign low_pre = step_pre ? {low_in, 1'b0} : {1'b0, low_in};
-  assign low_sum = low_pre + {17'd0, step_add};
-  assign low_shifted = low_sum[24:0] << step_shift;
-  assign cnt_step = cnt_q + {4'd0, step_pre} + {2'd0, step_shift};
-  assign take = cnt_step >= 5'sd8;
+  // Both sums are formed from the registers and picked last, so the
+  // bypass select does not lead the carry chain.
+  assign sum_plain = {1'b0, low_q} + {17'd0, op_add};
+  assign sum_pre = {low_q, 1'b0} + {17'd0, op_add};
 
   always_comb begin
-    byte_step = low_shifted[18:10];
-    low_step = low_shifted[24:0];
-    case (cnt_step)
-      5'sd8: begin
-        byte_step = low_shifted[18:10];
-        low_step = {15'd0, low_shifted[9:0]};
-      end
-      5'sd9: begin
-        byte_step = low_shifted[19:11];
-        low_step = {14'd0, low_shifted[10:0]};
-      end
-      5'sd10: begin
-        byte_step = low_shifted[20:12];
-        low_step = {13'd0, low_shifted[11:0]};
-      end
-      5'sd11: begin
-        byte_step = low_shifted[21:13];
-        low_step = {12'd0, low_shifted[12:0]};
-      end
-      5'sd12: begin
-        byte_step = low_shifted[22:14];
-        low_step = {11'd0, low_shifted[13:0]};
-      end
-      5'sd13: begin
-        byte_step = low_shifted[23:15];
-        low_step = {10'd0, low_shifted[14:0]};
-      end
-      5'sd14: begin
-        byte_step = low_shifted[24:16];
-        low_step = {9'd0, low_shifted[15:0]};
-      end
-      default: begin
-        byte_step = low_shifted[18:10];
-        low_step = low_shifted[24:0];
-      end
+    case (phase)
+      PH_RUN: low_sum = op_pre ? sum_pre : sum_plain;
+      PH_STOP: low_sum = {1'b0, low_q[24:8], 1'b1, 7'd0};
+      default: low_sum = {1'b0, low_q};
     endcase
   end
 
+  assign low_shifted = low_sum[24:0] << step_shift;
+  assign cnt_base = cnt_q + {4'd0, step_pre};
+  assign cnt_step = cnt_base + {2'd0, step_shift};
+  assign take = cnt_step >= 5'sd8;
+
+  // A finished byte sits at the same place before and after the shift,
+  // so it is taken from the sum with an index that does not wait for it.
+  // cnt_step never exceeds 14.
+  always_comb begin
+    case (cnt_base)
+      -5'sd1: byte_step = low_sum[9:1];
+      5'sd0: byte_step = low_sum[10:2];
+      5'sd1: byte_step = low_sum[11:3];
+      5'sd2: byte_step = low_sum[12:4];
+      5'sd3: byte_step = low_sum[13:5];
+      5'sd4: byte_step = low_sum[14:6];
+      5'sd5: byte_step = low_sum[15:7];
+      5'sd6: byte_step = low_sum[16:8];
+      5'sd7: byte_step = low_sum[17:9];
+      default: byte_step = low_sum[18:10];
+    endcase
+  end
+
+  always_comb begin
+    keep_mask = 25'h1ffffff;
+    if (take) begin
+      for (int b = 10; b < 25; b++) begin
+        keep_mask[b] = 5'(b - 2) < cnt_step;
+      end
+    end
+  end
+
+  assign low_step = low_shifted & keep_mask;
   assign cnt_next = take ? cnt_step - 5'sd8 : cnt_step;
   assign last_step = (phase == PH_PAD) | ((phase == PH_STOP) & (cnt_step == 5'sd8));
 

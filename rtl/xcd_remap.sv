@@ -63,6 +63,7 @@ module xcd_remap
   // --------------------------------------------------------------
   logic [DQ_DEPTH-1:0][6:0]       dq_x;
   logic [DQ_DEPTH-1:0][6:0]       dq_y;
+  logic [DQ_DEPTH-1:0][13:0]      dq_above;   // row above and column of C
   logic [DQ_DEPTH-1:0]            dq_last;
   logic [DQ_DEPTH-1:0]            dq_skipped;
   logic [DQ_DEPTH-1:0]            dq_intra;
@@ -76,10 +77,14 @@ module xcd_remap
 
   assign v_ready = (dq_wr - dq_rd) != 4'(DQ_DEPTH);
 
+  // The free entry at dq_wr is written whenever there is one, valid or
+  // not, so that the late skip decision drives no write enables. Readers
+  // look only at entries between dq_rd and dq_wr.
   always_ff @(posedge clk) begin
-    if (v_valid && v_ready) begin
+    if (v_ready) begin
       dq_x[dq_wr[2:0]]         <= v_x;
       dq_y[dq_wr[2:0]]         <= v_y;
+      dq_above[dq_wr[2:0]]     <= {v_y - 7'd1, v_x + 7'd1};
       dq_last[dq_wr[2:0]]      <= v_last;
       dq_skipped[dq_wr[2:0]]   <= v_skipped;
       dq_intra[dq_wr[2:0]]     <= v_intra;
@@ -114,6 +119,7 @@ module xcd_remap
   logic       f_avail;
   logic [6:0] f_x;
   logic [6:0] f_y;
+  logic [13:0] f_above;
   logic       two_jobs;
   logic       job_first;
   logic [6:0] job_col;
@@ -157,9 +163,10 @@ module xcd_remap
   assign f_avail   = (dq_fp != dq_wr);
   assign f_x       = dq_x[dq_fp[2:0]];
   assign f_y       = dq_y[dq_fp[2:0]];
+  assign f_above   = dq_above[dq_fp[2:0]];
   assign two_jobs  = (f_y != 7'd0) && (f_x == 7'd0);
   assign job_first = two_jobs && !f_phase;
-  assign job_col   = job_first ? 7'd0 : f_x + 7'd1;
+  assign job_col   = job_first ? 7'd0 : f_above[6:0];
   assign job_desc  = !job_first;
 
   always_comb begin
@@ -168,7 +175,7 @@ module xcd_remap
     else if (job_first)
       job_has_col = 1'b1;
     else
-      job_has_col = (f_x + 7'd1) < width;
+      job_has_col = f_above[6:0] < width;
   end
 
   assign job_need  = (job_first || dq_fetch_all[dq_fp[2:0]]) ? 2'b11 : dq_pred[dq_fp[2:0]];
@@ -181,7 +188,7 @@ module xcd_remap
 
   // A column of the row above is read only after the macroblock that last
   // wrote it has left the write path, because that write may still be pending.
-  assign required = {f_y - 7'd1, job_col};
+  assign required = {f_above[13:7], job_col};
 
   always_comb begin
     if (!job_has_col)

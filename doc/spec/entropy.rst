@@ -152,6 +152,11 @@ let the next block load while the current one is coded. ``lv_release`` is
 pulsed for one cycle when the last word of the macroblock has been received,
 or right after the macroblock is accepted when no block is coded.
 
+Each buffer also keeps the word and lane of its last significant level. The
+binarizer holds the part of the map below the level in flight and finds the
+word and lane of the next level from it one cycle later. A level takes at
+least two bins, so the next one is always ready when its first bin is due.
+
 6 Context-state memory
 ======================
 
@@ -212,6 +217,8 @@ updated is coded without a stall.
 
 The low register stage adds the coding stage's increment, shifts it by the
 renormalization and splits off a byte whenever eight bits are complete. The
+sums for a bypass bin and for any other bin are formed side by side, and the
+byte is taken from the sum before the shift, where it has the same bits. The
 byte stage resolves carries. It holds the latest byte back and counts a run
 of 0xFF bytes behind it, which a carry turns into 0x00 bytes. The flush after
 a terminate bin of 1 appends the last two bits of ``codILow``, the stop bit

@@ -32,7 +32,8 @@ Module                 Plan cells  Synthesis  Storage
 The remapper is a pipeline of five steps. The vector stage emits a
 descriptor (position, lists, quarter-pel vectors, skipped, intra) a cycle
 for skipped macroblocks and one after eight cycles of reconstruction for a
-coded one. The fetch stage reads the words of the row above that the
+coded one. The queue also stores the row above and the column of C with each
+descriptor. The fetch stage reads the words of the row above that the
 descriptor needs. The window stage holds the above-left (D), above (B) and
 above-right (C) columns. Column C, or D where C is unavailable, is picked
 as the macroblock enters the prediction stage, together with its

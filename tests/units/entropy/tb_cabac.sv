@@ -170,7 +170,7 @@ module tb_cabac;
     end
     if (trace && dut.u_low.step_valid) begin
       $display("%0d low %h cnt %0d add %0d shift %0d pre %0d", cycle, dut.u_low.low_q, dut.u_low.cnt_q,
-               dut.u_low.step_add, dut.u_low.step_shift, dut.u_low.step_pre);
+               dut.u_low.op_add, dut.u_low.step_shift, dut.u_low.step_pre);
     end
   end
 
