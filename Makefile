@@ -34,6 +34,7 @@ lint:
 	  1P_256x48_c2_bm_bist.v 1P_256x64_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
 	  1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v) > $(BUILD)/lint.log 2>&1 || true
 	! grep -E '^%Error' $(BUILD)/lint.log
+	python3 -c 'import json,sys; listed=set(json.load(open("design.json"))["files"]); missing=set(sys.argv[1:])-listed; print("design.json lacks", *sorted(missing)) if missing else None; sys.exit(1 if missing else 0)' $(RTL)
 
 # --------------------------------------------------------------
 # Reference model, test cases and unit tests

@@ -6,25 +6,40 @@
     "rtl/xcd_above_store.sv",
     "rtl/xcd_aon.sv",
     "rtl/xcd_binarize.sv",
+    "rtl/xcd_binarize_levels.sv",
     "rtl/xcd_cabac.sv",
+    "rtl/xcd_cabac_bytes.sv",
+    "rtl/xcd_cabac_init.sv",
+    "rtl/xcd_cabac_low.sv",
+    "rtl/xcd_cabac_range.sv",
     "rtl/xcd_clamp.sv",
     "rtl/xcd_clock_gate.sv",
     "rtl/xcd_convert.sv",
     "rtl/xcd_core.sv",
     "rtl/xcd_core_ctrl.sv",
+    "rtl/xcd_cross_core.sv",
+    "rtl/xcd_dot_column.sv",
+    "rtl/xcd_dot_csa.sv",
+    "rtl/xcd_dot_row.sv",
     "rtl/xcd_headers.sv",
+    "rtl/xcd_intra_idct8.sv",
+    "rtl/xcd_intra_pred.sv",
     "rtl/xcd_iq.sv",
     "rtl/xcd_mb_parser.sv",
     "rtl/xcd_nal.sv",
     "rtl/xcd_power_seq.sv",
     "rtl/xcd_regfile.sv",
     "rtl/xcd_remap.sv",
+    "rtl/xcd_remap_vectors.sv",
     "rtl/xcd_requant.sv",
+    "rtl/xcd_requant_lane.sv",
     "rtl/xcd_reset_sync.sv",
     "rtl/xcd_sram_1p.sv",
     "rtl/xcd_sram_2p.sv",
     "rtl/xcd_stream_in.sv",
-    "rtl/xcd_sync.sv"
+    "rtl/xcd_sync.sv",
+    "rtl/xcd_table_port.sv",
+    "rtl/xcd_toggle_sync.sv"
   ],
   "inc": [],
   "clocks": [
