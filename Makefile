@@ -63,7 +63,7 @@ check-lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 signoff: place
 	signoff run $(CONFIG)
