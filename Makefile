@@ -63,7 +63,7 @@ check-lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff: place
 	signoff run $(CONFIG)
