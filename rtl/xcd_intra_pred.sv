@@ -23,6 +23,9 @@ module xcd_intra_pred (
   input  logic [1:0]               lv_phase,
   input  logic signed [15:0]       lv_level [3],
   input  logic signed [17:0]       lv_raw,
+  input  logic [2:0]               pre_block,
+  input  logic [2:0]               pre_row,
+  input  logic [1:0]               pre_phase,
 
   // Factors of the macroblock in the lanes
   input  logic                     mb_intra,
@@ -40,7 +43,7 @@ module xcd_intra_pred (
   output logic signed [20:0]       dcq_in,
   output logic [14:0]              dcq_factor,
   output logic [22:0]              dcq_round,
-  output logic [4:0]               dcq_shift,
+  output logic [3:0]               dcq_shift,
   input  logic                     dcq_grant,
   input  logic                     dcq_ret,
   input  logic signed [15:0]       dcq_level,
@@ -62,15 +65,6 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   // Filter helpers
   // ------------------------------------------------------------
-  function automatic logic [10:0] filt_mid(input logic [7:0][7:0] p);
-    logic [10:0] total;
-    total = '0;
-    for (int i = 1; i < 7; i++) begin
-      total = total + 11'((10'(p[i-1]) + 10'({p[i], 1'b0}) + 10'(p[i+1]) + 10'd2) >> 2);
-    end
-    return total;
-  endfunction
-
   function automatic logic [7:0] filt_first(input logic have, input logic [7:0] a,
                                             input logic [7:0] p0, input logic [7:0] p1);
     logic [9:0] s;
@@ -86,14 +80,20 @@ module xcd_intra_pred (
   endfunction
 
   // Dequantizer: low 16 bits of ((x f) << s + r) >> 2, which covers
-  // normAdjust8x8 at every QP/6, the chroma AC scaling and the chroma DC
+  // normAdjust8x8 at every QP/6, the chroma AC scaling and the chroma DC.
+  // The rounding term r = 2 enters before the shift as 2 >> s.
   function automatic logic signed [15:0] dequant(input logic signed [17:0] value, input logic [5:0] factor,
-                                                 input logic [3:0] shift, input logic round);
+                                                 input logic [3:0] shift, input logic [1:0] bias);
     logic [17:0] product;
     logic [17:0] scaled;
-    product = 18'(value * $signed({1'b0, factor}));
-    scaled  = (product << shift) + (round ? 18'd2 : 18'd0);
+    product = 18'(value * $signed({1'b0, factor}) + 18'(bias));
+    scaled  = product << shift;
     return scaled[17:2];
+  endfunction
+
+  function automatic logic [1:0] round_bias(input logic round, input logic [3:0] shift);
+    if (!round || shift > 4'd1) return 2'd0;
+    return (shift == 4'd0) ? 2'd2 : 2'd1;
   endfunction
 
   function automatic logic [7:0] clip_pixel(input logic signed [12:0] v);
@@ -109,17 +109,31 @@ module xcd_intra_pred (
   logic edge_full;
   logic chroma_tail;
 
-  // Row 7 of a block waits for a free record and free edges. A chroma row
-  // may not follow the last row of a chroma block directly, because its
-  // first row pass would meet the second right-column pass.
-  assign row_open = !(cand_row == 3'd7 && (rec_full || (row_intra && edge_full))) &&
-                    !(chroma_tail && cand_chroma);
+  // Row 7 of a block waits for a free record and for edges that are free
+  // or being drained by the chain, which empties them within six cycles,
+  // before the right column of the new block arrives.
+  //
+  // The right-column passes of an intra block take the transform in the
+  // second (and for chroma the third) cycle after its last row pass. The
+  // next row is held back one cycle after a luma block when it is chroma,
+  // and after a chroma block one cycle, or two when it is chroma, so that
+  // its own passes miss them.
+  logic edge_draining;
+  logic tail_luma;
+  logic tail_chroma;
+
+  assign row_open = !(cand_row == 3'd7 && (rec_full || (row_intra && edge_full && !edge_draining))) &&
+                    !(tail_luma && cand_chroma) && !chroma_tail && !(tail_chroma && cand_chroma);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tail_luma   <= 1'b0;
       chroma_tail <= 1'b0;
+      tail_chroma <= 1'b0;
     end else begin
+      tail_luma   <= row_take && row_intra && !row_block[2] && row_row == 3'd7;
       chroma_tail <= row_take && row_intra && row_block[2] && row_row == 3'd7;
+      tail_chroma <= chroma_tail;
     end
   end
 
@@ -141,41 +155,61 @@ module xcd_intra_pred (
     end
   end
 
+  // Factor and DC mask of each lane, selected a stage ahead of the level
+  logic [2:0][5:0] dq_factor;
+  logic [2:0]      dq_skip;
+  logic [3:0]      dq_shift;
+  logic [1:0]      dq_bias;
+
+  always_ff @(posedge clk) begin
+    dq_shift <= pre_block[2] ? qc6 + 4'd2 : q6;
+    dq_bias  <= pre_block[2] ? 2'd0 : round_bias(1'b1, q6);
+    for (int l = 0; l < 3; l++) begin
+      logic [2:0] col;
+      col = 3'(3 * pre_phase + l);
+      if (pre_block[2]) begin
+        dq_skip[l] <= (pre_row[1:0] == 2'd0) && (col[1:0] == 2'd0);
+        if (!pre_row[0] && !col[0]) begin
+          dq_factor[l] <= 6'(v4[0]);
+        end else if (pre_row[0] && col[0]) begin
+          dq_factor[l] <= 6'(v4[1]);
+        end else begin
+          dq_factor[l] <= 6'(v4[2]);
+        end
+      end else begin
+        dq_skip[l] <= (pre_row == 3'd0) && (col == 3'd0);
+        if (pre_row[1:0] == 2'd0 && col[1:0] == 2'd0) begin
+          dq_factor[l] <= na8[0];
+        end else if (pre_row[0] && col[0]) begin
+          dq_factor[l] <= na8[1];
+        end else if (pre_row[1:0] == 2'd2 && col[1:0] == 2'd2) begin
+          dq_factor[l] <= na8[2];
+        end else if ((pre_row[1:0] == 2'd0 && col[0]) || (pre_row[0] && col[1:0] == 2'd0)) begin
+          dq_factor[l] <= na8[3];
+        end else if ((pre_row[1:0] == 2'd0 && col[1:0] == 2'd2) || (pre_row[1:0] == 2'd2 && col[1:0] == 2'd0)) begin
+          dq_factor[l] <= na8[4];
+        end else begin
+          dq_factor[l] <= na8[5];
+        end
+      end
+    end
+  end
+
+  // Row passes of an intra row, decoded apart from dq_chroma for the
+  // transform input select
+  logic dq_left;
+  logic dq_right;
+  logic dq_luma;
+
   always_ff @(posedge clk) begin
     dq_phase  <= lv_phase;
     dq_row    <= lv_row;
     dq_chroma <= lv_block[2];
+    dq_left   <= lv_valid && mb_intra && lv_block[2] && lv_phase == 2'd1;
+    dq_right  <= lv_valid && mb_intra && lv_block[2] && lv_phase == 2'd2;
+    dq_luma   <= lv_valid && mb_intra && !lv_block[2] && lv_phase == 2'd2;
     for (int l = 0; l < 3; l++) begin
-      logic [2:0] col;
-      logic [5:0] factor;
-      logic       is_dc;
-      col = 3'(3 * lv_phase + l);
-      if (lv_block[2]) begin
-        is_dc = (lv_row[1:0] == 2'd0) && (col[1:0] == 2'd0);
-        if (!lv_row[0] && !col[0]) begin
-          factor = 6'(v4[0]);
-        end else if (lv_row[0] && col[0]) begin
-          factor = 6'(v4[1]);
-        end else begin
-          factor = 6'(v4[2]);
-        end
-      end else begin
-        is_dc = (lv_row == 3'd0) && (col == 3'd0);
-        if (lv_row[1:0] == 2'd0 && col[1:0] == 2'd0) begin
-          factor = na8[0];
-        end else if (lv_row[0] && col[0]) begin
-          factor = na8[1];
-        end else if (lv_row[1:0] == 2'd2 && col[1:0] == 2'd2) begin
-          factor = na8[2];
-        end else if ((lv_row[1:0] == 2'd0 && col[0]) || (lv_row[0] && col[1:0] == 2'd0)) begin
-          factor = na8[3];
-        end else if ((lv_row[1:0] == 2'd0 && col[1:0] == 2'd2) || (lv_row[1:0] == 2'd2 && col[1:0] == 2'd0)) begin
-          factor = na8[4];
-        end else begin
-          factor = na8[5];
-        end
-      end
-      dq[l] <= is_dc ? 16'sd0 : dequant(18'(lv_level[l]), factor, lv_block[2] ? qc6 + 4'd2 : q6, !lv_block[2]);
+      dq[l] <= dq_skip[l] ? 16'sd0 : dequant(18'(lv_level[l]), dq_factor[l], dq_shift, dq_bias);
     end
     if (dq_valid && dq_phase != 2'd2) begin
       for (int l = 0; l < 3; l++) begin
@@ -192,44 +226,43 @@ module xcd_intra_pred (
   // stored column 7, and the bottom row from sums over the rows. The one
   // rounding shift of the bottom output (a1 >> 2) acts on a sum of rows, so
   // that sum is kept apart and shifted at the end.
-  logic signed [15:0] tr_in [8];
+  logic signed [15:0] tr_next [8];
   logic signed [15:0] tr_out [8];
   logic               right_upper;
   logic               right_lower;
   logic               right_chroma;
   logic signed [15:0] col7 [8];
 
-  xcd_intra_idct8 u_idct8 (.d(tr_in), .out(tr_out));
+  // The transform registers its first stage, so the kind of pass is
+  // registered beside it and the results are written a cycle later.
+  logic               tr_first;
+  logic               tr_row_pass;
+  logic               tr_right;
+  logic               tr_lower;
+  logic               tr_chroma;
+  logic               tr_right_chroma;
+  logic [2:0]         tr_row;
+
+  xcd_intra_idct8 u_idct8 (.clk(clk), .d(tr_next), .out(tr_out));
+
+  // The passes never meet, so their inputs are merged by AND-OR
+  logic right_all;
+  logic right_low;
+
+  assign right_all = right_upper && !right_chroma;
+  assign right_low = right_upper && right_chroma;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      tr_in[r] = '0;
+      tr_next[r] = (right_all ? col7[r] : 16'sd0) | (dq_luma && r < 6 ? dq_hold[r % 6] : 16'sd0);
     end
-    if (right_upper && !right_chroma) begin
-      for (int r = 0; r < 8; r++) begin
-        tr_in[r] = col7[r];
-      end
-    end else if (right_upper || right_lower) begin
-      for (int r = 0; r < 4; r++) begin
-        tr_in[2 * r] = col7[right_lower ? r + 4 : r];
-      end
-    end else if (dq_chroma && dq_phase == 2'd1) begin
-      tr_in[0] = dq_hold[0];
-      tr_in[2] = dq_hold[1];
-      tr_in[4] = dq_hold[2];
-      tr_in[6] = dq[0];
-    end else if (dq_chroma) begin
-      tr_in[0] = dq_hold[4];
-      tr_in[2] = dq_hold[5];
-      tr_in[4] = dq[0];
-      tr_in[6] = dq[1];
-    end else begin
-      for (int c = 0; c < 6; c++) begin
-        tr_in[c] = dq_hold[c];
-      end
-      tr_in[6] = dq[0];
-      tr_in[7] = dq[1];
+    for (int i = 0; i < 4; i++) begin
+      tr_next[2 * i] = tr_next[2 * i] | (right_low ? col7[i] : 16'sd0) | (right_lower ? col7[i + 4] : 16'sd0) |
+                       (dq_left ? ((i < 3) ? dq_hold[i] : dq[0]) : 16'sd0) |
+                       (dq_right ? ((i < 2) ? dq_hold[i + 4] : dq[i - 2]) : 16'sd0);
     end
+    tr_next[6] = tr_next[6] | (dq_luma ? dq[0] : 16'sd0);
+    tr_next[7] = tr_next[7] | (dq_luma ? dq[1] : 16'sd0);
   end
 
   // Row results
@@ -240,21 +273,40 @@ module xcd_intra_pred (
   assign row_pass      = dq_valid && dq_phase == 2'd2;
   assign last_row_done = row_pass && dq_row == 3'd7;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tr_first    <= 1'b0;
+      tr_row_pass <= 1'b0;
+      tr_right    <= 1'b0;
+    end else begin
+      tr_first    <= dq_valid && dq_phase == 2'd1 && dq_chroma;
+      tr_row_pass <= row_pass;
+      tr_right    <= right_upper || right_lower;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (dq_valid && dq_phase == 2'd1 && dq_chroma) begin
+    tr_lower  <= right_lower;
+    tr_chroma       <= dq_chroma;
+    tr_right_chroma <= right_chroma;
+    tr_row    <= dq_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tr_first) begin
       for (int c = 0; c < 4; c++) begin
         row_out[c] <= tr_out[c];
       end
     end
-    if (row_pass) begin
+    if (tr_row_pass) begin
       for (int c = 0; c < 8; c++) begin
-        if (!dq_chroma) begin
+        if (!tr_chroma) begin
           row_out[c] <= tr_out[c];
         end else if (c >= 4) begin
           row_out[c] <= tr_out[c - 4];
         end
       end
-      col7[dq_row] <= dq_chroma ? tr_out[3] : tr_out[7];
+      col7[tr_row] <= tr_chroma ? tr_out[3] : tr_out[7];
     end
   end
 
@@ -263,8 +315,8 @@ module xcd_intra_pred (
   logic [2:0]         bottom_step;
   logic [2:0]         sum_row;
   logic               sum_chroma;
-  logic signed [15:0] sum_even [8];
-  logic signed [17:0] sum_odd [8];
+  logic signed [15:0] sum_even [9];
+  logic signed [17:0] sum_odd [9];
 
   // Weight of one row in a sum: 0 none, 1 x, 2 x/2, 3 1.5 x, and the sign
   function automatic logic [2:0] weight_even(input logic chroma, input logic [2:0] row);
@@ -311,13 +363,25 @@ module xcd_intra_pred (
     endcase
   endfunction
 
+  // Weighted terms of a group of three columns are registered, and added
+  // to the sums in the next cycle. The sums rotate by three columns with
+  // every group (column 8 is a spare), so the group being summed is always
+  // in entries 0 to 2 and its new sums land in entries 6 to 8.
+  logic [2:0]         acc_step;
+  logic [2:0]         acc_row;
+  logic               acc_even_sub, acc_odd_sub;
+  logic signed [15:0] acc_even [3];
+  logic signed [17:0] acc_odd [3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_step    <= '0;
+      acc_step    <= '0;
       bottom_step <= '0;
     end else begin
-      sum_step    <= {sum_step[1:0], row_pass};
-      bottom_step <= (sum_row == 3'd7) ? sum_step : 3'd0;
+      sum_step    <= {sum_step[1:0], tr_row_pass};
+      acc_step    <= sum_step;
+      bottom_step <= (acc_row == 3'd7) ? acc_step : 3'd0;
     end
   end
 
@@ -332,48 +396,61 @@ module xcd_intra_pred (
 
   logic signed [15:0] bottom_next [3];
 
+  always_ff @(posedge clk) begin
+    acc_row      <= sum_row;
+    acc_even_sub <= even_weight[2];
+    acc_odd_sub  <= odd_weight[2];
+    for (int j = 0; j < 3; j++) begin
+      logic signed [17:0] full, half, both;
+      full        = 18'(row_out[3'(3 * sum_group + j)]);
+      half        = 18'(row_out[3'(3 * sum_group + j)] >>> 1);
+      both        = full + half;
+      acc_even[j] <= 16'(weighted(even_weight[1:0], full, half, both));
+      acc_odd[j]  <= weighted(odd_weight[1:0], full, half, both);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [2:0]         c;
-      logic signed [17:0] full, half, both;
-      logic signed [15:0] even_base, even_term;
-      logic signed [17:0] odd_base, odd_term;
-      c         = 3'(3 * sum_group + j);
-      full      = 18'(row_out[c]);
-      half      = 18'(row_out[c] >>> 1);
-      both      = full + half;
-      even_base = (sum_row == 3'd0) ? 16'sd0 : sum_even[c];
-      odd_base  = (sum_row == 3'd0) ? 18'sd0 : sum_odd[c];
-      even_term = 16'(weighted(even_weight[1:0], full, half, both));
-      odd_term  = weighted(odd_weight[1:0], full, half, both);
-      even_next[j]   = even_weight[2] ? even_base - even_term : even_base + even_term;
-      odd_next[j]    = odd_weight[2] ? odd_base - odd_term : odd_base + odd_term;
+      logic signed [15:0] even_base;
+      logic signed [17:0] odd_base;
+      even_base    = (acc_row == 3'd0) ? 16'sd0 : sum_even[j];
+      odd_base     = (acc_row == 3'd0) ? 18'sd0 : sum_odd[j];
+      even_next[j] = acc_even_sub ? even_base - acc_even[j] : even_base + acc_even[j];
+      odd_next[j]  = acc_odd_sub ? odd_base - acc_odd[j] : odd_base + acc_odd[j];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_pass) begin
-      sum_row    <= dq_row;
-      sum_chroma <= dq_chroma;
+    if (tr_row_pass) begin
+      sum_row    <= tr_row;
+      sum_chroma <= tr_chroma;
     end
-    if (sum_step != 3'd0) begin
+    if (acc_step != 3'd0) begin
+      for (int i = 0; i < 6; i++) begin
+        sum_even[i] <= sum_even[i + 3];
+        sum_odd[i]  <= sum_odd[i + 3];
+      end
       for (int j = 0; j < 3; j++) begin
-        if (3 * sum_group + j < 8) begin
-          sum_even[3'(3 * sum_group + j)] <= even_next[j];
-          sum_odd[3'(3 * sum_group + j)]  <= odd_next[j];
-        end
+        sum_even[6 + j] <= even_next[j];
+        sum_odd[6 + j]  <= odd_next[j];
       end
     end
   end
 
-  // Right-column passes after the last row, one for luma, two for chroma
+  // Right-column passes two cycles after the last row pass, once column 7
+  // holds its last value, one for luma and two for chroma
+  logic last_row_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      right_upper <= 1'b0;
-      right_lower <= 1'b0;
+      last_row_wait <= 1'b0;
+      right_upper   <= 1'b0;
+      right_lower   <= 1'b0;
     end else begin
-      right_upper <= last_row_done;
-      right_lower <= right_upper && right_chroma;
+      last_row_wait <= last_row_done;
+      right_upper   <= last_row_wait;
+      right_lower   <= right_upper && right_chroma;
     end
   end
 
@@ -396,20 +473,18 @@ module xcd_intra_pred (
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [2:0] c;
-      c = 3'(3 * bottom_group + j);
-      bottom_next[j] = sum_even[c] + 16'(sum_odd[c] >>> 2);
+      bottom_next[j] = sum_even[6 + j] + 16'(sum_odd[6 + j] >>> 2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (right_upper && !right_chroma) begin
+    if (tr_right && !tr_right_chroma) begin
       for (int r = 0; r < 8; r++) begin
         edge_ac[r] <= tr_out[r];
       end
-    end else if (right_upper || right_lower) begin
+    end else if (tr_right) begin
       for (int r = 0; r < 4; r++) begin
-        edge_ac[{1'b0, right_lower, 2'(r)}] <= tr_out[r];
+        edge_ac[{1'b0, tr_lower, 2'(r)}] <= tr_out[r];
       end
     end else if (edge_shift) begin
       for (int i = 0; i < 12; i++) begin
@@ -440,20 +515,10 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   logic signed [17:0]      bld_dc [4];
   logic                    bld_intra;
-  logic [6:0]              bld_x, bld_y;
-  logic [3:0]              bld_q6, bld_qc6;
-  logic [5:0]              bld_na;
-  logic [4:0]              bld_v;
-  logic [14:0]             bld_mf8, bld_mf4;
   logic [2:0]              bld_block;
 
   logic signed [17:0]      rec_dc [4];
   logic                    rec_intra;
-  logic [6:0]              rec_x, rec_y;
-  logic [3:0]              rec_q6, rec_qc6;
-  logic [5:0]              rec_na;
-  logic [4:0]              rec_v;
-  logic [14:0]             rec_mf8, rec_mf4;
   logic [2:0]              rec_block;
   logic                    rec_take;
   logic                    rec_load;
@@ -463,14 +528,6 @@ module xcd_intra_pred (
       if (lv_row == 3'd0 && lv_phase == 2'd0) begin
         bld_block <= lv_block;
         bld_intra <= mb_intra;
-        bld_x     <= mb_x;
-        bld_y     <= mb_y;
-        bld_q6    <= q6;
-        bld_qc6   <= qc6;
-        bld_na    <= na8[0];
-        bld_v     <= v4[0];
-        bld_mf8   <= mf8_dc;
-        bld_mf4   <= mf4_dc;
       end
       if (lv_row[1:0] == 2'd0 && lv_phase != 2'd2) begin
         bld_dc[{lv_row[2], lv_phase[0]}] <= lv_raw;
@@ -497,14 +554,6 @@ module xcd_intra_pred (
       rec_dc    <= bld_dc;
       rec_block <= bld_block;
       rec_intra <= bld_intra;
-      rec_x     <= bld_x;
-      rec_y     <= bld_y;
-      rec_q6    <= bld_q6;
-      rec_qc6   <= bld_qc6;
-      rec_na    <= bld_na;
-      rec_v     <= bld_v;
-      rec_mf8   <= bld_mf8;
-      rec_mf4   <= bld_mf4;
     end
   end
 
@@ -519,15 +568,19 @@ module xcd_intra_pred (
 
   chain_t state;
 
+  assign edge_draining = state == C_DEQ || state == C_REC;
+
   // Macroblock context
   logic              m_intra;
   logic [6:0]        m_x, m_y;
+  logic [6:0]        m_x_left, m_x_right;
   logic [3:0]        m_q6, m_qc6;
   logic [5:0]        m_na;
   logic [4:0]        m_v;
   logic [14:0]       m_mf8, m_mf4;
   logic [2:0]        c_block;
-  logic signed [17:0]      c_dc [4];
+  logic signed [18:0]      c_dc [4];
+  logic                    c_cr;
 
   // Neighbours
   logic              prev_valid;
@@ -563,9 +616,10 @@ module xcd_intra_pred (
   logic [7:0]        save6, save7, corner;
 
   // Block values
-  logic [7:0]        pred;
+  logic [7:0]        pred_now;
+  logic              pred_intra;
+  logic [3:0][7:0]   cpred_now;
   logic [3:0][7:0]   cpred;
-  logic signed [15:0] dterm;
   logic signed [15:0]      cdterm [4];
   logic [14:0][7:0]  pix;
 
@@ -632,6 +686,8 @@ module xcd_intra_pred (
   logic signed [20:0]      chroma_res [4];
   logic signed [20:0]      hadamard;
   logic signed [17:0]      inv_hadamard;
+  logic signed [17:0]      deq_value;
+  logic [1:0]              deq_next;
 
   // One output of the 2x2 Hadamard transform a cycle
   function automatic logic signed [20:0] hadamard_term(input logic signed [20:0] v [4], input logic [1:0] k);
@@ -641,68 +697,110 @@ module xcd_intra_pred (
     return k[1] ? a - b : a + b;
   endfunction
 
-  assign luma_res = 21'(c_dc[0]) - 21'({pred, 6'd0});
+  assign luma_res = 21'(c_dc[0]) - 21'({pred_now, 6'd0});
 
   logic [1:0]         comp_base;
   logic signed [20:0] comp_levels [4];
-  logic signed [20:0] hadamard_in [4];
+  logic signed [20:0] chroma_dc [4];
 
-  assign comp_base = (c_block == 3'd5) ? 2'd2 : 2'd1;
+  assign comp_base = c_cr ? 2'd2 : 2'd1;
 
+  // The residual DCs replace the chroma DCs before the forward Hadamard
+  // transform, and the levels of the component feed the inverse one.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      chroma_res[q]  = 21'(c_dc[q]) - 21'({cpred[q], 4'd0});
+      chroma_res[q]  = 21'(c_dc[q]) - 21'({cpred_now[q], 4'd0});
+      chroma_dc[q]   = 21'(c_dc[q]);
       comp_levels[q] = 21'(dc_level[{comp_base, 2'(q)}]);
     end
-    for (int q = 0; q < 4; q++) begin
-      hadamard_in[q] = (state == C_CDEQ) ? comp_levels[q] : chroma_res[q];
-    end
-    hadamard     = hadamard_term(hadamard_in, (state == C_CDEQ) ? deq_index : dcq_count);
-    inv_hadamard = 18'(hadamard);
+    hadamard     = hadamard_term(chroma_dc, dcq_count);
+    inv_hadamard = 18'(hadamard_term(comp_levels, deq_next));
   end
 
-  assign dcq_req = (state == C_QUANT || state == C_CQUANT) && !dcq_sent;
+  // The next DC value for the shared lane waits in a register, so that the
+  // lane's magnitude stage starts from flip-flops.
+  logic dcq_load;
+  logic dcq_full;
+
+  assign dcq_req  = dcq_full;
+  assign dcq_load = state == C_PRED || (!dcq_sent && state == C_CQUANT && (!dcq_full || dcq_grant));
+  assign dcq_q6   = (state == C_CQUANT) ? m_qc6 : m_q6;
 
   always_comb begin
-    dcq_in     = (state == C_CQUANT) ? hadamard : luma_res;
-    dcq_factor = (state == C_CQUANT) ? m_mf4 : m_mf8;
-    dcq_q6     = (state == C_CQUANT) ? m_qc6 : m_q6;
     if (state == C_CQUANT) begin
       dcq_offset = m_intra ? 15'h5554 : 15'h2AAA;
     end else begin
       dcq_offset = m_intra ? 15'h5555 : 15'h2AAA;
     end
-    dcq_round = 23'(dcq_offset) << dcq_q6;
-    dcq_shift = 5'd16 + 5'(dcq_q6);
   end
 
-  // Dequantizer of one DC value
-  logic signed [17:0] deq_value;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcq_full <= 1'b0;
+    end else if (dcq_load) begin
+      dcq_full <= 1'b1;
+    end else if (dcq_grant) begin
+      dcq_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dcq_load) begin
+      dcq_in     <= (state == C_CQUANT) ? hadamard : luma_res;
+      dcq_factor <= (state == C_CQUANT) ? m_mf4 : m_mf8;
+      dcq_round  <= 23'(dcq_offset) << dcq_q6;
+      dcq_shift  <= 4'd1 + dcq_q6;
+    end
+  end
+
+  // Dequantizer of one DC value, from a registered level or inverse
+  // Hadamard output
   logic signed [15:0] deq_result;
 
-  assign deq_value = (state == C_CDEQ) ? inv_hadamard : 18'(dc_level[{2'd0, c_block[1:0]}]);
+  assign deq_next = (state == C_CINV) ? 2'd0 : deq_index + 2'd1;
 
-  always_comb begin
-    if (state == C_CDEQ) begin
-      deq_result = dequant(deq_value, 6'(m_v), m_qc6 + 4'd1, 1'b0);
-    end else begin
-      deq_result = dequant(deq_value, m_na, m_q6, 1'b1);
-    end
+  logic [5:0] deq_factor;
+  logic [3:0] deq_shift;
+  logic [1:0] deq_bias;
+
+  assign deq_result = dequant(deq_value, deq_factor, deq_shift, deq_bias);
+
+  // Factor of the DC dequantizer, set with each value
+  always_ff @(posedge clk) begin
+    deq_factor <= c_block[2] ? 6'(m_v) : m_na;
+    deq_shift  <= c_block[2] ? m_qc6 + 4'd1 : m_q6;
+    deq_bias   <= c_block[2] ? 2'd0 : round_bias(1'b1, m_q6);
   end
 
   // ------------------------------------------------------------
   // Prediction of a luma block
   // ------------------------------------------------------------
-  logic [10:0] pt, pl;
-  logic        has_t, has_l;
+  // The sums of the top and left references are registered a cycle ahead
+  // of C_PRED, in C_IDLE for blocks 1 to 3 and in the last C_WALK cycle
+  // for block 0.
+  logic [10:0] pt, pl, pt_held, pl_held;
+  logic        has_t, has_l, has_t_held, has_l_held;
+  logic [1:0]  pred_block;
   logic [7:0]  pred_next;
+
+  assign pred_block = (state == C_IDLE) ? rec_block[1:0] : c_block[1:0];
+
+  // Copy of m_intra for the predictions, a cycle behind it and long before
+  // C_PRED
+  always_ff @(posedge clk) begin
+    pred_intra <= m_intra;
+    pt_held    <= pt;
+    pl_held    <= pl;
+    has_t_held <= has_t;
+    has_l_held <= has_l;
+  end
 
   always_comb begin
     pt    = '0;
     pl    = '0;
     has_t = 1'b1;
     has_l = 1'b1;
-    case (c_block[1:0])
+    case (pred_block)
       2'd0: begin
         pt    = b_s0 + 11'(filt_first(avail_d, d_p15, b_p0, b_p1));
         pl    = l_m0 + 11'(filt_first(avail_d, d_p15, l_q0, l_q1));
@@ -724,16 +822,21 @@ module xcd_intra_pred (
         pl = sum_l3;
       end
     endcase
-    if (has_t && has_l) begin
-      pred_next = 8'((12'(pt) + 12'(pl) + 12'd8) >> 4);
-    end else if (has_l) begin
-      pred_next = 8'((pl + 11'd4) >> 3);
-    end else if (has_t) begin
-      pred_next = 8'((pt + 11'd4) >> 3);
+  end
+
+  always_comb begin
+    if (has_t_held && has_l_held) begin
+      pred_next = 8'((12'(pt_held) + 12'(pl_held) + 12'd8) >> 4);
+    end else if (has_l_held) begin
+      pred_next = 8'((pl_held + 11'd4) >> 3);
+    end else if (has_t_held) begin
+      pred_next = 8'((pt_held + 11'd4) >> 3);
     end else begin
       pred_next = 8'd128;
     end
   end
+
+  assign pred_now = pred_intra ? pred_next : 8'd0;
 
   // Chroma predictions
   logic [3:0][7:0] cpred_next;
@@ -753,12 +856,16 @@ module xcd_intra_pred (
     cpred_next[2] = left ? 8'((sl1 + 10'd2) >> 2) : top ? 8'((st0 + 10'd2) >> 2) : 8'd128;
     cpred_next[3] = (top && left) ? 8'((11'(st1) + 11'(sl1) + 11'd4) >> 3) :
                     left ? 8'((sl1 + 10'd2) >> 2) : top ? 8'((st1 + 10'd2) >> 2) : 8'd128;
+    for (int q = 0; q < 4; q++) begin
+      cpred_now[q] = pred_intra ? cpred_next[q] : 8'd0;
+    end
   end
 
   // ------------------------------------------------------------
   // Edge pixels
   // ------------------------------------------------------------
-  // Three pixels a cycle from the head of the edge shift register
+  // Three pixels a cycle from the head of the edge shift register. A luma
+  // block loads its one prediction and DC term into every chroma slot.
   logic [2:0]      rec_step;
   logic [2:0][7:0] pix_next;
 
@@ -770,23 +877,18 @@ module xcd_intra_pred (
       logic signed [17:0] s;
       logic signed [12:0] v;
       i = 4'(3 * rec_step + j);
-      if (c_block[2]) begin
-        if (i < 4'd4) begin
-          p = cpred[1];
-          d = cdterm[1];
-        end else if (i < 4'd8) begin
-          p = cpred[3];
-          d = cdterm[3];
-        end else if (i < 4'd12) begin
-          p = cpred[2];
-          d = cdterm[2];
-        end else begin
-          p = cpred[3];
-          d = cdterm[3];
-        end
+      if (i < 4'd4) begin
+        p = cpred[1];
+        d = cdterm[1];
+      end else if (i < 4'd8) begin
+        p = cpred[3];
+        d = cdterm[3];
+      end else if (i < 4'd12) begin
+        p = cpred[2];
+        d = cdterm[2];
       end else begin
-        p = pred;
-        d = dterm;
+        p = cpred[3];
+        d = cdterm[3];
       end
       s = 18'(edge_ac[j]) + 18'(d) + 18'sd32;
       v = 13'(s >>> 6) + 13'({1'b0, p});
@@ -794,20 +896,19 @@ module xcd_intra_pred (
     end
   end
 
-  // Line sums
+  // Line sums, filter terms in C_LINE_R and C_LINE_B and their sums a
+  // cycle later
   logic [7:0][7:0] line;
-  logic [10:0]     line_mid;
   logic            line_right;
-
-  assign line_right = (state == C_LINE_R);
+  logic [7:0][7:0] line_terms;
+  logic [7:0]      join_term;
+  logic [10:0]     line_mid;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       line[i] = line_right ? pix[i] : ((i == 7) ? pix[7] : pix[8 + i]);
     end
   end
-
-  assign line_mid = filt_mid(line);
 
   // One filter of each kind serves both lines of every block
   logic        first_have;
@@ -837,9 +938,25 @@ module xcd_intra_pred (
 
   assign use_first = !(line_right && c_block[1:0] == 2'd1);
   assign use_end   = line_right || c_block[1:0] == 2'd1;
-  assign line_sum  = line_mid + (use_first ? 11'(filt_first(first_have, first_before, line[0], line[1])) : 11'd0) +
-                     (use_end ? 11'(filt_last(line[6], line[7], 1'b0, 8'd0)) : 11'd0);
-  assign join_sum  = ((c_block[1:0] == 2'd1) ? sum_t2 : mid_b2) + 11'(filt_last(save6, save7, 1'b1, pix[8]));
+
+  always_ff @(posedge clk) begin
+    line_terms[0] <= use_first ? filt_first(first_have, first_before, line[0], line[1]) : 8'd0;
+    for (int i = 1; i < 7; i++) begin
+      line_terms[i] <= 8'((10'(line[i-1]) + 10'({line[i], 1'b0}) + 10'(line[i+1]) + 10'd2) >> 2);
+    end
+    line_terms[7] <= use_end ? filt_last(line[6], line[7], 1'b0, 8'd0) : 8'd0;
+    join_term     <= filt_last(save6, save7, 1'b1, pix[8]);
+  end
+
+  always_comb begin
+    line_mid = '0;
+    for (int i = 1; i < 7; i++) begin
+      line_mid = line_mid + 11'(line_terms[i]);
+    end
+  end
+
+  assign line_sum = line_mid + 11'(line_terms[0]) + 11'(line_terms[7]);
+  assign join_sum = ((c_block[1:0] == 2'd1) ? sum_t2 : mid_b2) + 11'(join_term);
 
   assign am_wdata = am_addr[0] ? {24'd0, s_chroma} : {2'd0, s_p15, s_p14, s_p7, s_p1, s_p0, s_s1, s_s0};
 
@@ -864,6 +981,7 @@ module xcd_intra_pred (
       rd_need       <= '0;
       dcq_sent      <= 1'b0;
       rec_step      <= '0;
+      line_right    <= 1'b0;
     end else begin
       ret_valid1 <= ret_valid0;
       ret_kind1  <= ret_kind0;
@@ -898,18 +1016,25 @@ module xcd_intra_pred (
       case (state)
         C_IDLE: begin
           if (rec_full && !dc_valid) begin
-            c_dc    <= rec_dc;
+            for (int q = 0; q < 4; q++) begin
+              c_dc[q] <= 19'(rec_dc[q]);
+            end
+            c_cr    <= rec_block == 3'd5;
             c_block <= rec_block;
             if (rec_block == 3'd0) begin
+              // The lanes still hold this macroblock, because row 7 of
+              // block 1 waits for this record to be taken.
               m_intra <= rec_intra;
-              m_x     <= rec_x;
-              m_y     <= rec_y;
-              m_q6    <= rec_q6;
-              m_qc6   <= rec_qc6;
-              m_na    <= rec_na;
-              m_v     <= rec_v;
-              m_mf8   <= rec_mf8;
-              m_mf4   <= rec_mf4;
+              m_x     <= mb_x;
+              m_x_left  <= mb_x - 7'd1;
+              m_x_right <= mb_x + 7'd1;
+              m_y     <= mb_y;
+              m_q6    <= q6;
+              m_qc6   <= qc6;
+              m_na    <= na8[0];
+              m_v     <= v4[0];
+              m_mf8   <= mf8_dc;
+              m_mf4   <= mf4_dc;
               state   <= C_MB_START;
             end else begin
               state <= rec_block[2] ? C_CPRED : C_PRED;
@@ -923,14 +1048,14 @@ module xcd_intra_pred (
           avail_a    <= lc_now && prev_intra && m_intra;
           avail_b    <= m_y != 7'd0 && !np_now && col_intra[m_x] &&
                         above_kept(prev_x, prev_y, m_x, m_y, 2'd0);
-          avail_c    <= m_y != 7'd0 && !np_now && (m_x + 7'd1 < mb_width) && col_intra[m_x + 7'd1] &&
+          avail_c    <= m_y != 7'd0 && !np_now && (m_x_right < mb_width) && col_intra[m_x_right] &&
                         above_kept(prev_x, prev_y, m_x, m_y, 2'd1);
           avail_d    <= m_y != 7'd0 && m_x != 7'd0 && !np_now &&
-                        (lc_now ? saved_b : (col_intra[m_x - 7'd1] && above_kept(prev_x, prev_y, m_x, m_y, 2'd2)));
+                        (lc_now ? saved_b : (col_intra[m_x_left] && above_kept(prev_x, prev_y, m_x, m_y, 2'd2)));
           if (lc_now && prev_intra) begin
             d_p15 <= saved_p15;
           end
-          rd_need  <= {1'b1, 1'b1, (m_x + 7'd1 < mb_width), (m_x != 7'd0 && !(lc_now && prev_intra))};
+          rd_need  <= {1'b1, 1'b1, (m_x_right < mb_width), (m_x != 7'd0 && !(lc_now && prev_intra))};
           walk_col <= (np_now || prev_x + 7'd1 >= mb_width) ? 7'd0 : prev_x + 7'd1;
 
           // An inter macroblock reads nothing, because the remapper may
@@ -980,23 +1105,24 @@ module xcd_intra_pred (
         end
 
         C_PRED: begin
-          pred     <= m_intra ? pred_next : 8'd0;
-          state    <= C_QUANT;
-          dcq_sent <= 1'b0;
+          for (int q = 0; q < 4; q++) begin
+            cpred[q] <= pred_now;
+          end
+          state <= C_QUANT;
         end
 
         C_QUANT: begin
-          if (dcq_grant) begin
-            dcq_sent <= 1'b1;
-          end
           if (dcq_ret) begin
             dc_level[{2'd0, c_block[1:0]}] <= dcq_level;
+            deq_value <= 18'(dcq_level);
             state <= m_intra ? C_DEQ : C_NEXT;
           end
         end
 
         C_DEQ: begin
-          dterm <= deq_result;
+          for (int q = 0; q < 4; q++) begin
+            cdterm[q] <= deq_result;
+          end
           state <= C_REC;
         end
 
@@ -1005,52 +1131,49 @@ module xcd_intra_pred (
             pix      <= {pix_next, pix[14:3]};
             rec_step <= rec_step + 3'd1;
             if (rec_step == 3'd4) begin
-              rec_step <= 3'd0;
-              state    <= c_block[2] ? C_CSUM : C_LINE_R;
+              rec_step   <= 3'd0;
+              line_right <= !c_block[2];
+              state      <= c_block[2] ? C_CSUM : C_LINE_R;
             end
           end
         end
 
         C_LINE_R: begin
-          case (c_block[1:0])
-            2'd0: sum_l1 <= line_sum;
-            2'd1: begin
-              n_m0 <= line_sum;
-              n_q0 <= pix[0];
-              n_q1 <= pix[1];
-              n_q7 <= pix[7];
-            end
-            2'd2: sum_l3 <= line_sum;
-            default: n_2 <= line_sum;
-          endcase
-          state <= C_LINE_B;
+          if (c_block[1:0] == 2'd1) begin
+            n_q0 <= pix[0];
+            n_q1 <= pix[1];
+            n_q7 <= pix[7];
+          end
+          line_right <= 1'b0;
+          state      <= C_LINE_B;
         end
 
+        // Sums of the right line
         C_LINE_B: begin
           case (c_block[1:0])
+            2'd0:    sum_l1 <= line_sum;
+            2'd1:    n_m0   <= line_sum;
+            2'd2:    sum_l3 <= line_sum;
+            default: n_2    <= line_sum;
+          endcase
+          case (c_block[1:0])
             2'd0: begin
-              sum_t2 <= line_sum;
               save6  <= pix[14];
               save7  <= pix[7];
               corner <= pix[7];
             end
-            2'd1: begin
-              sum_t2 <= join_sum;
-              sum_t3 <= line_sum;
-            end
             2'd2: begin
-              mid_b2 <= line_mid;
               s_p0   <= pix[8];
               s_p1   <= pix[9];
               save6  <= pix[14];
               save7  <= pix[7];
             end
-            default: begin
-              s_s0  <= join_sum;
-              s_s1  <= line_sum;
+            2'd3: begin
               s_p7  <= save7;
               s_p14 <= pix[14];
               s_p15 <= pix[7];
+            end
+            default: begin
             end
           endcase
           state <= C_NEXT;
@@ -1058,7 +1181,8 @@ module xcd_intra_pred (
 
         C_CPRED: begin
           for (int q = 0; q < 4; q++) begin
-            cpred[q] <= m_intra ? cpred_next[q] : 8'd0;
+            cpred[q] <= cpred_now[q];
+            c_dc[q]  <= 19'(chroma_res[q]);
           end
           dcq_count     <= '0;
           dcq_out_count <= '0;
@@ -1067,7 +1191,7 @@ module xcd_intra_pred (
         end
 
         C_CQUANT: begin
-          if (dcq_grant) begin
+          if (dcq_load) begin
             dcq_count <= dcq_count + 2'd1;
             dcq_sent  <= dcq_count == 2'd3;
           end
@@ -1087,12 +1211,14 @@ module xcd_intra_pred (
         end
 
         C_CINV: begin
+          deq_value <= inv_hadamard;
           deq_index <= '0;
           state     <= C_CDEQ;
         end
 
         C_CDEQ: begin
           cdterm[deq_index] <= deq_result;
+          deq_value <= inv_hadamard;
           deq_index <= deq_index + 2'd1;
           if (deq_index == 2'd3) begin
             state <= C_REC;
@@ -1107,7 +1233,22 @@ module xcd_intra_pred (
           state <= C_NEXT;
         end
 
+        // Sums of the bottom line of a luma block
         C_NEXT: begin
+          if (!c_block[2]) begin
+            case (c_block[1:0])
+              2'd0: sum_t2 <= line_sum;
+              2'd1: begin
+                sum_t2 <= join_sum;
+                sum_t3 <= line_sum;
+              end
+              2'd2: mid_b2 <= line_mid;
+              default: begin
+                s_s0 <= join_sum;
+                s_s1 <= line_sum;
+              end
+            endcase
+          end
           if (c_block == 3'd5) begin
             wr_count <= '0;
             state    <= m_intra ? C_WRITE : C_DONE;

@@ -125,24 +125,6 @@ module xcd_requant
     endcase
   endfunction
 
-  // Canonical level index to buffer slot, DC flag and DC number
-  function automatic logic [10:0] canon(input logic [8:0] index);
-    logic [6:0] j, k;
-    logic [1:0] q;
-    logic [3:0] pos, r4;
-    if (index < 9'd256) begin
-      return {index[5:0] == 6'd0, zigzag8(index[5:0]), 2'd0, index[7:6]};
-    end else if (index < 9'd264) begin
-      return {1'b1, 6'd0, 4'(index - 9'd252)};
-    end
-    j = 7'(index - 9'd264);
-    k = (j >= 7'd60) ? j - 7'd60 : j;
-    q = (k >= 7'd45) ? 2'd3 : (k >= 7'd30) ? 2'd2 : (k >= 7'd15) ? 2'd1 : 2'd0;
-    pos = 4'(k - 7'd15 * 7'(q)) + 4'd1;
-    r4  = zigzag4(pos);
-    return {1'b0, q[1], r4[3:2], q[0], r4[1:0], 4'd0};
-  endfunction
-
   function automatic logic [6:0] dc_word(input logic [2:0] k);
     case (k)
       3'd0:    return 7'd0;
@@ -155,19 +137,151 @@ module xcd_requant
     endcase
   endfunction
 
-  // Slots of the seven words that hold DC levels, folded at elaboration
-  function automatic logic [6:0][2:0][10:0] build_dc_map();
-    logic [6:0][2:0][10:0] map;
+  // ------------------------------------------------------------
+  // Level buffer slots
+  // ------------------------------------------------------------
+  // The buffer has three banks of 21 entries. Scan position k of a luma
+  // block and AC index j of a chroma component (15 x block + scan - 1) go
+  // to bank k % 3 and j % 3, so the three levels of a word come from three
+  // different banks. Within a bank a luma and a chroma position share an
+  // entry, paired where one lane produces both. A slot entry holds the
+  // raster position of its luma level and of its chroma level, each with
+  // a valid bit.
+  function automatic logic [1:0] lane_of(input logic [2:0] col);
+    return (col >= 3'd6) ? 2'(col - 3'd6) : (col >= 3'd3) ? 2'(col - 3'd3) : col[1:0];
+  endfunction
+
+  function automatic logic [1:0] phase_of(input logic [2:0] col);
+    return (col >= 3'd6) ? 2'd2 : (col >= 3'd3) ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [5:0] chroma_pos(input int j);
+    logic [3:0] p;
+    int         q;
+    q = j / 15;
+    p = zigzag4(4'(j % 15 + 1));
+    return {1'(q >> 1), p[3:2], 1'(q & 1), p[1:0]};
+  endfunction
+
+  // Rows whose levels may still be in the lanes when the other row is
+  // admitted: luma rows 6 and 7 before chroma rows 0 and 1 (block 3, Cb)
+  // and chroma rows 6 and 7 before luma rows 0 and 1 (Cr, block 0). Such
+  // rows must not share an entry, because the admission check sees only
+  // the levels that have arrived.
+  function automatic logic rows_clash(input logic [2:0] luma_row, input logic [2:0] chroma_row);
+    return (luma_row == 3'd7 && chroma_row <= 3'd1) || (luma_row == 3'd6 && chroma_row == 3'd0) ||
+           (chroma_row == 3'd7 && luma_row <= 3'd1) || (chroma_row == 3'd6 && luma_row == 3'd0);
+  endfunction
+
+  // Free chroma position of bank m with the lowest row for a luma
+  // position, optionally from the same lane
+  function automatic int nearest_chroma(input int m, input logic [5:0] lp, input logic [63:0] used,
+                                        input logic same_lane);
+    logic [5:0] cp;
+    int         best, cost, best_cost;
+    best      = -1;
+    best_cost = 99;
+    for (int j = 0; j < 60; j++) begin
+      cp   = chroma_pos(j);
+      cost = int'(cp[5:3]);
+      if (j % 3 == m && !used[j] && (!same_lane || lane_of(lp[2:0]) == lane_of(cp[2:0])) &&
+          !rows_clash(lp[5:3], cp[5:3]) && cost < best_cost) begin
+        best      = j;
+        best_cost = cost;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic logic [2:0][20:0][13:0] pair_slots();
+    logic [2:0][20:0][13:0] slot;
+    logic [63:0]            luma_used, chroma_used;
+    logic [5:0]             lp;
+    int                     n, j;
+    slot        = '0;
+    luma_used   = '0;
+    chroma_used = '0;
+    for (int m = 0; m < 3; m++) begin
+      n = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 1; k < 64; k++) begin
+          lp = zigzag8(6'(k));
+          if (k % 3 == m && !luma_used[k]) begin
+            j = nearest_chroma(m, lp, chroma_used, pass == 0);
+            if (j >= 0) begin
+              slot[m][n]     = {1'b1, lp, 1'b1, chroma_pos(j)};
+              chroma_used[j] = 1'b1;
+            end else begin
+              slot[m][n] = {1'b1, lp, 7'd0};
+            end
+            if (j >= 0 || pass == 1) begin
+              luma_used[k] = 1'b1;
+              n++;
+            end
+          end
+        end
+      end
+    end
+    return slot;
+  endfunction
+
+  localparam logic [2:0][20:0][13:0] SLOT = pair_slots();
+
+  // Entry of luma scan position k and of chroma AC index j in its bank
+  function automatic logic [63:0][4:0] luma_entries();
+    logic [63:0][4:0] entry;
+    entry = '0;
+    for (int k = 1; k < 64; k++) begin
+      for (int a = 0; a < 21; a++) begin
+        if (SLOT[k % 3][a][13] && SLOT[k % 3][a][12:7] == zigzag8(6'(k))) begin
+          entry[k] = 5'(a);
+        end
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [59:0][4:0] chroma_entries();
+    logic [59:0][4:0] entry;
+    entry = '0;
+    for (int j = 0; j < 60; j++) begin
+      for (int a = 0; a < 21; a++) begin
+        if (SLOT[j % 3][a][6] && SLOT[j % 3][a][5:0] == chroma_pos(j)) begin
+          entry[j] = 5'(a);
+        end
+      end
+    end
+    return entry;
+  endfunction
+
+  localparam logic [63:0][4:0] LUMA_ENTRY   = luma_entries();
+  localparam logic [59:0][4:0] CHROMA_ENTRY = chroma_entries();
+
+  // Source of one level of a word: hold, DC, bank and DC number
+  function automatic logic [7:0] lane_source(input logic [8:0] index, input logic [1:0] lane);
+    if (index < 9'd256) begin
+      return {1'b0, index[5:0] == 6'd0, 2'(index[5:0] % 6'd3), 2'd0, index[7:6]};
+    end else if (index < 9'd264) begin
+      return {2'b01, 2'd0, 4'(index - 9'd252)};
+    end
+    return {2'b00, lane, 4'd0};
+  endfunction
+
+  // Slots of the seven words that hold DC levels, folded at elaboration,
+  // with the AC levels marked as held
+  function automatic logic [6:0][2:0][7:0] build_dc_map();
+    logic [6:0][2:0][7:0] map;
+    logic [7:0]           source;
     for (int k = 0; k < 7; k++) begin
       for (int l = 0; l < 3; l++) begin
-        map[k][l] = canon(9'(3 * dc_word(3'(k)) + l));
+        source    = lane_source(9'(3 * dc_word(3'(k)) + l), 2'(l));
+        map[k][l] = source[6] ? source : 8'h80;
       end
     end
     return map;
   endfunction
 
-  localparam logic [6:0][2:0][10:0] DC_MAP = build_dc_map();
-
+  localparam logic [6:0][2:0][7:0] DC_MAP = build_dc_map();
 
   function automatic logic [3:0] div6(input logic [5:0] qp);
     return (qp >= 6'd48) ? 4'd8 : (qp >= 6'd42) ? 4'd7 : (qp >= 6'd36) ? 4'd6 :
@@ -193,7 +307,7 @@ module xcd_requant
   logic [6:0]       mb_x, mb_y;
   logic signed [7:0] qp_sum;
   logic [5:0]       qp_next;
-  logic [2:0]       lane_busy;
+  logic [3:0]       lane_busy;
 
   assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
   assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
@@ -297,9 +411,20 @@ module xcd_requant
   logic        row_go;
   logic        ring_free;
   logic        ip_row_open;
-  logic [63:0] occ;
+  logic [2:0][20:0] occ;
 
-  assign ring_free = occ[{cv.row, 3'd0} +: 8] == 8'd0;
+  // A row enters when every entry it writes is free
+  always_comb begin
+    ring_free = 1'b1;
+    for (int m = 0; m < 3; m++) begin
+      for (int a = 0; a < 21; a++) begin
+        if (occ[m][a] && ((SLOT[m][a][13] && !cv.block[2] && SLOT[m][a][12:10] == cv.row) ||
+                          (SLOT[m][a][6] && cv.block[2] && SLOT[m][a][5:3] == cv.row))) begin
+          ring_free = 1'b0;
+        end
+      end
+    end
+  end
   assign row_go    = (in_state == S_RUN) && cv_valid && phase == 2'd0 && ring_free && ip_row_open;
   assign cv_ready  = phase == 2'd2;
 
@@ -334,30 +459,34 @@ module xcd_requant
 
   logic               lane_valid;
   logic signed [15:0] level [3];
-  logic [2:0][2:0]    meta_block;
-  logic [2:0][2:0]    meta_row;
-  logic [2:0][1:0]    meta_phase;
-  logic [2:0]         meta_last;
-  logic signed [17:0] meta_raw [3];
+  logic [3:0][2:0]    meta_block;
+  logic [3:0][2:0]    meta_row;
+  logic [3:0][1:0]    meta_phase;
+  logic [3:0]         meta_last;
+  logic [3:0]         meta_intra;
+  logic signed [17:0] meta_raw [4];
   logic               lv_valid;
   logic [22:0]        round_luma, round_chroma;
   logic [22:0]        lane_round;
-  logic [4:0]         lane_shift;
-
-  logic [4:0]         shift_luma, shift_chroma;
+  logic [3:0]         lane_shift;
+  logic [3:0]         shift_luma, shift_chroma;
 
   assign lane_valid = row_go || phase != 2'd0;
-  assign lane_round = cv.block[2] ? round_chroma : round_luma;
-  assign lane_shift = meta_block[1][2] ? shift_chroma : shift_luma;
+  assign lane_round = meta_block[0][2] ? round_chroma : round_luma;
+  assign lane_shift = meta_block[2][2] ? shift_chroma : shift_luma;
 
-  assign round_luma   = 23'(mb_intra ? 15'h5555 : 15'h2AAA) << q6;
-  assign round_chroma = 23'(mb_intra ? 15'h2AAA : 15'h1555) << qc6;
-
-  // Shifts follow QP a cycle later, long before the first row of the
-  // macroblock reaches the last lane stage.
+  // Rounding offsets enter at the second lane stage, where a new
+  // macroblock's values arrive only after the last row of the previous one.
   always_ff @(posedge clk) begin
-    shift_luma   <= 5'd16 + 5'(q6);
-    shift_chroma <= 5'd15 + 5'(qc6);
+    round_luma   <= 23'(mb_intra ? 15'h5555 : 15'h2AAA) << q6;
+    round_chroma <= 23'(mb_intra ? 15'h2AAA : 15'h1555) << qc6;
+  end
+
+  // Shifts beyond 15 follow QP a cycle later, long before the first row
+  // of the macroblock reaches the last lane stage.
+  always_ff @(posedge clk) begin
+    shift_luma   <= 4'd1 + q6;
+    shift_chroma <= qc6;
   end
 
   // Lane 2 also quantizes the DC values of the intra predictor, in cycles
@@ -366,17 +495,17 @@ module xcd_requant
   logic signed [20:0] dcq_in;
   logic [14:0]        dcq_factor;
   logic [22:0]        dcq_round;
-  logic [4:0]         dcq_shift;
-  logic [2:0]         dcq_tag;
+  logic [3:0]         dcq_shift;
+  logic [3:0]         dcq_tag;
 
   assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
-  assign dcq_ret   = dcq_tag[2];
+  assign dcq_ret   = dcq_tag[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dcq_tag <= '0;
     end else begin
-      dcq_tag <= {dcq_tag[1:0], dcq_grant};
+      dcq_tag <= {dcq_tag[2:0], dcq_grant};
     end
   end
 
@@ -394,8 +523,8 @@ module xcd_requant
     end else begin : g_shared
       xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
         .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
-        .factor(dcq_grant ? dcq_factor : factor), .round(dcq_grant ? dcq_round : lane_round),
-        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .level(level[l]));
+        .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
+        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
     end
   end
 
@@ -404,7 +533,7 @@ module xcd_requant
     if (!rst_n) begin
       lane_busy <= '0;
     end else begin
-      lane_busy <= {lane_busy[1:0], lane_valid};
+      lane_busy <= {lane_busy[2:0], lane_valid};
     end
   end
 
@@ -413,45 +542,62 @@ module xcd_requant
     meta_row[0]   <= cv.row;
     meta_phase[0] <= phase;
     meta_last[0]  <= cv.mb_last && phase == 2'd2;
+    meta_intra[0] <= mb_intra;
     meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       meta_block[s] <= meta_block[s-1];
       meta_row[s]   <= meta_row[s-1];
       meta_phase[s] <= meta_phase[s-1];
       meta_last[s]  <= meta_last[s-1];
+      meta_intra[s] <= meta_intra[s-1];
       meta_raw[s]   <= meta_raw[s-1];
     end
   end
 
-  assign lv_valid = lane_busy[2];
+  assign lv_valid = lane_busy[3];
 
   // ------------------------------------------------------------
-  // Level buffer, raster order of one 8x8 block
+  // Level buffer
   // ------------------------------------------------------------
-  logic signed [15:0] ring [64];
-  logic [63:0]        occ_set, occ_clear;
+  logic signed [15:0] ring [3][21];
+  logic [2:0][20:0]   occ_set, occ_clear;
+  logic [2:0]         lane_store;
   logic [3:0]         nz_luma, nz_luma_done;
   logic [7:0]         nz_ac, nz_ac_done;
   logic [5:0]         qp_done;
 
   always_comb begin
-    occ_set = '0;
     for (int l = 0; l < 3; l++) begin
       logic [2:0] col;
       logic       is_dc;
-      col   = 3'(3 * meta_phase[2] + l);
-      is_dc = meta_block[2][2] ? (meta_row[2][1:0] == 2'd0 && col[1:0] == 2'd0) :
-                                 (meta_row[2] == 3'd0 && col == 3'd0);
-      if (lv_valid && !is_dc && !(meta_phase[2] == 2'd2 && l == 2)) begin
-        occ_set[{meta_row[2], col}] = 1'b1;
+      col   = 3'(3 * meta_phase[3] + l);
+      is_dc = meta_block[3][2] ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) :
+                                 (meta_row[3] == 3'd0 && col == 3'd0);
+      lane_store[l] = lv_valid && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
+    end
+  end
+
+  // Each entry takes its level from a fixed lane in a fixed phase and row
+  logic [2:0][20:0] slot_luma;
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      for (int a = 0; a < 21; a++) begin
+        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
+                          meta_phase[3] == phase_of(SLOT[m][a][9:7]);
+        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
+                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
+                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 3; l++) begin
-      if (lv_valid && !(meta_phase[2] == 2'd2 && l == 2)) begin
-        ring[{meta_row[2], 3'(3 * meta_phase[2] + l)}] <= level[l];
+    for (int m = 0; m < 3; m++) begin
+      for (int a = 0; a < 21; a++) begin
+        if (occ_set[m][a]) begin
+          ring[m][a] <= slot_luma[m][a] ? level[lane_of(SLOT[m][a][9:7])] : level[lane_of(SLOT[m][a][2:0])];
+        end
       end
     end
   end
@@ -473,16 +619,16 @@ module xcd_requant
         nz_ac_next   = nz_ac;
         for (int l = 0; l < 3; l++) begin
           logic [2:0] col;
-          col = 3'(3 * meta_phase[2] + l);
-          if (occ_set[{meta_row[2], col}] && !(meta_phase[2] == 2'd2 && l == 2) && level[l] != 16'sd0) begin
-            if (meta_block[2][2]) begin
-              nz_ac_next[{meta_block[2][0], meta_row[2][2], col[2]}] = 1'b1;
+          col = 3'(3 * meta_phase[3] + l);
+          if (lane_store[l] && level[l] != 16'sd0) begin
+            if (meta_block[3][2]) begin
+              nz_ac_next[{meta_block[3][0], meta_row[3][2], col[2]}] = 1'b1;
             end else begin
-              nz_luma_next[meta_block[2][1:0]] = 1'b1;
+              nz_luma_next[meta_block[3][1:0]] = 1'b1;
             end
           end
         end
-        if (meta_last[2]) begin
+        if (meta_last[3]) begin
           nz_luma_done <= nz_luma_next;
           nz_ac_done   <= nz_ac_next;
           qp_done      <= qp;
@@ -506,9 +652,10 @@ module xcd_requant
     .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
     .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
     .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
-    .lv_valid(lv_valid), .lv_block(meta_block[2]), .lv_row(meta_row[2]), .lv_phase(meta_phase[2]),
-    .lv_level(level), .lv_raw(meta_raw[2]),
-    .mb_intra(mb_intra), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
+    .lv_valid(lv_valid), .lv_block(meta_block[3]), .lv_row(meta_row[3]), .lv_phase(meta_phase[3]),
+    .lv_level(level), .lv_raw(meta_raw[3]),
+    .pre_block(meta_block[2]), .pre_row(meta_row[2]), .pre_phase(meta_phase[2]),
+    .mb_intra(meta_intra[3]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
     .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
     .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
     .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
@@ -530,7 +677,8 @@ module xcd_requant
   logic [7:0]         wr_addr;
   logic [47:0]        wr_data;
   logic [6:0]         word_now;
-  logic [2:0][10:0]   lane_map;
+  logic [2:0][7:0]    lane_map;
+  logic [2:0][5:0]    bank_map;
   logic [2:0]         lane_ok;
   logic               word_has_dc;
   logic signed [15:0] hold [7][3];
@@ -539,63 +687,87 @@ module xcd_requant
 
   assign word_now = (wr_state == W_DC) ? dc_word(wr_dc) : wr_word;
 
-  // Scan position of each lane. Luma follows from three levels a word,
-  // chroma AC from a 4x4 scan index and block stepped by three.
-  logic [8:0]      scan_base;
-  logic [2:0][3:0] chroma_k;
-  logic [2:0][1:0] chroma_blk;
+  // Sources of the next word, one word ahead. Each lane has a hold, DC,
+  // bank and DC number field (lane_map), and each bank an enable and entry
+  // (bank_map). Luma entries follow from the scan position, chroma entries
+  // from the word count within the component, where lane l reads bank l.
+  // Both are registered, so the bank reads start from flip-flops.
+  logic [8:0]       ahead_base;
+  logic [4:0]       ahead_chroma;
+  logic [2:0][7:0]  ahead_lane;
+  logic [2:0][5:0]  ahead_bank;
+  logic             map_first;
+
+  localparam logic [2:0][7:0] FIRST_LANE = {lane_source(9'd2, 2'd2), lane_source(9'd1, 2'd1), lane_source(9'd0, 2'd0)};
+  localparam logic [2:0][5:0] FIRST_BANK = {1'b1, LUMA_ENTRY[2], 1'b1, LUMA_ENTRY[1], 6'd0};
 
   always_comb begin
+    ahead_bank = '0;
     for (int l = 0; l < 3; l++) begin
       logic [8:0] index;
-      logic [3:0] r4;
-      index = scan_base + 9'(l);
-      r4    = zigzag4(chroma_k[l]);
-      if (wr_state == W_DC) begin
-        lane_map[l] = DC_MAP[wr_dc][l];
-      end else if (index < 9'd256) begin
-        lane_map[l] = {index[5:0] == 6'd0, zigzag8(index[5:0]), 2'd0, index[7:6]};
-      end else if (index < 9'd264) begin
-        lane_map[l] = {1'b1, 6'd0, 4'(index - 9'd252)};
-      end else begin
-        lane_map[l] = {1'b0, chroma_blk[l][1], r4[3:2], chroma_blk[l][0], r4[1:0], 4'd0};
+      logic [4:0] entry;
+      index         = ahead_base + 9'(l);
+      ahead_lane[l] = lane_source(index, 2'(l));
+      entry         = (index < 9'd256) ? LUMA_ENTRY[index[5:0]] : CHROMA_ENTRY[6'(3 * ahead_chroma + 5'(l))];
+      if (!ahead_lane[l][6]) begin
+        ahead_bank[ahead_lane[l][5:4]] = {1'b1, entry};
       end
     end
   end
 
+  assign map_first = wr_state == W_RESULT && !res_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_base <= '0;
-    end else if (wr_state == W_RESULT) begin
-      scan_base <= '0;
+      ahead_base <= 9'd3;
+      lane_map   <= FIRST_LANE;
+      bank_map   <= FIRST_BANK;
+    end else if (map_first) begin
+      ahead_base <= 9'd3;
+      lane_map   <= FIRST_LANE;
+      bank_map   <= FIRST_BANK;
     end else if (word_go) begin
-      scan_base <= scan_base + 9'd3;
+      ahead_base <= ahead_base + 9'd3;
+      lane_map   <= ahead_lane;
+      bank_map   <= ahead_bank;
+    end else if (wr_state == W_WAIT_DC) begin
+      lane_map   <= DC_MAP[0];
+      bank_map   <= '0;
+    end else if (wr_state == W_DC && wr_dc != 3'd6) begin
+      lane_map   <= DC_MAP[wr_dc + 3'd1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 3; l++) begin
-      if (word_go && wr_word == 7'd87) begin
-        chroma_k[l]   <= 4'(l + 1);
-        chroma_blk[l] <= 2'd0;
-      end else if (word_go && chroma_k[l] >= 4'd13) begin
-        chroma_k[l]   <= chroma_k[l] - 4'd12;
-        chroma_blk[l] <= chroma_blk[l] + 2'd1;
-      end else if (word_go) begin
-        chroma_k[l] <= chroma_k[l] + 4'd3;
-      end
+    if (word_go && (ahead_base == 9'd261 || ahead_chroma == 5'd19)) begin
+      ahead_chroma <= '0;
+    end else if (word_go) begin
+      ahead_chroma <= ahead_chroma + 5'd1;
+    end
+  end
+
+  // Bank reads, then a rotation to the word lanes
+  logic signed [15:0] bank_level [3];
+  logic [2:0]         bank_full;
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      bank_level[m] = ring[m][bank_map[m][4:0]];
+      bank_full[m]  = occ[m][bank_map[m][4:0]];
     end
   end
 
   always_comb begin
     word_has_dc = 1'b0;
     for (int l = 0; l < 3; l++) begin
-      lane_ok[l]  = lane_map[l][10] || occ[lane_map[l][9:4]];
-      word_has_dc = word_has_dc | lane_map[l][10];
-      if (wr_state == W_DC) begin
-        word_levels[l] = lane_map[l][10] ? dc_level[lane_map[l][3:0]] : hold[wr_dc][l];
+      lane_ok[l]  = lane_map[l][6] || bank_full[lane_map[l][5:4]];
+      word_has_dc = word_has_dc | lane_map[l][6];
+      if (lane_map[l][6]) begin
+        word_levels[l] = dc_level[lane_map[l][3:0]];
+      end else if (lane_map[l][7]) begin
+        word_levels[l] = hold[wr_dc][l];
       end else begin
-        word_levels[l] = ring[lane_map[l][9:4]];
+        word_levels[l] = bank_level[lane_map[l][5:4]];
       end
     end
   end
@@ -604,22 +776,32 @@ module xcd_requant
 
   always_comb begin
     occ_clear = '0;
-    if (word_go) begin
-      for (int l = 0; l < 3; l++) begin
-        if (!lane_map[l][10]) begin
-          occ_clear[lane_map[l][9:4]] = 1'b1;
-        end
+    for (int m = 0; m < 3; m++) begin
+      if (word_go && bank_map[m][5]) begin
+        occ_clear[m][bank_map[m][4:0]] = 1'b1;
+      end
+    end
+  end
+
+  // The AC levels of a DC word are held from the registered word a cycle
+  // later, which keeps the buffer read off the hold enables.
+  logic [6:0] hold_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_we <= '0;
+    end else begin
+      for (int k = 0; k < 7; k++) begin
+        hold_we[k] <= word_go && word_has_dc && dc_word(3'(k)) == wr_word;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_go && word_has_dc) begin
-      for (int k = 0; k < 7; k++) begin
-        if (dc_word(3'(k)) == wr_word) begin
-          for (int l = 0; l < 3; l++) begin
-            hold[k][l] <= word_levels[l];
-          end
+    for (int k = 0; k < 7; k++) begin
+      if (hold_we[k]) begin
+        for (int l = 0; l < 3; l++) begin
+          hold[k][l] <= wr_data[16 * l +: 16];
         end
       end
     end

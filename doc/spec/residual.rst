@@ -21,21 +21,50 @@ predict from.
 
 Three quantizer lanes take columns 0 to 2, 3 to 5 and 6 to 7 of a row in
 three consecutive cycles, so a row is accepted every third cycle. Each lane
-is three stages: magnitude (with the class factor and the shifted rounding
-offset registered beside it), product plus offset, and shift with
-saturation. Lane 2 has no column in the third cycle of a row, and the DC
-values of the intra predictor are quantized in that slot or whenever no
-row is in progress. This lane saturates its magnitude at 2^18 - 1 for DC
-values and at 2^17 - 1 for AC values.
+has the four stages listed in the following table, and a level leaves it
+four cycles after its column enters.
 
-Levels land in a 64-entry buffer in raster order of one 8x8 block, and the
-writer drains it in canonical order, three levels a word, one word a cycle.
-Each of the three levels of a word finds its buffer entry from its scan
-index, through the 8x8 zig-zag table for luma and through a 4x4 scan index
-and block number, stepped by three a word, for chroma. The seven words that
-hold DC levels
-(0, 21, 42, 64, 85, 86, 87) are held back and written last, once the last
-Cr DC level of the macroblock is known.
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+1      Magnitude and saturation, with the class factor beside it
+2      Fifteen partial products and the rounding offset, reduced to
+       two rows by carry-save adders
+3      Carry-propagate sum
+4      Shift by Q + QP/6 (section 3), saturation and sign
+=====  ==============================================================
+
+The rounding offset and the shift are not carried through the lane. They
+are selected at stages 2 and 4 from the block type of the value in that
+stage, which is exact because a new macroblock's QP and type reach those
+registers only after the last row of the previous macroblock has passed.
+Lane 2 has no column in the third cycle of a row, and the DC values of the
+intra predictor are quantized in that slot or whenever no row is in
+progress. This lane saturates its magnitude at 2^18 - 1 for DC values and
+at 2^17 - 1 for AC values.
+
+Levels land in a buffer of three banks of 21 entries, and the writer drains
+it in canonical order, three levels a word, one word a cycle. A luma level
+at scan position k goes to bank k % 3, and a chroma AC level with index j =
+15 b + s - 1 (4x4 block b, scan position s) to bank j % 3, so the three
+levels of a word always come from three different banks and every bank
+needs one 21:1 read. Within a bank, a luma position and a chroma position
+share an entry, so that 50 of the 63 entries take their level from one
+fixed lane and 13 from one of two. The pairs are chosen at elaboration:
+each luma position, in scan order, takes the free chroma position of its
+bank with the lowest row, from the same lane where one is left. A row is
+admitted when every entry that it writes is free. That check sees only
+levels that have left the lanes, so rows that may be in the lanes together
+never share an entry: luma rows 6 and 7 with chroma rows 0 and 1 (block 3
+followed by Cb) and chroma rows 6 and 7 with luma rows 0 and 1 (Cr followed
+by block 0). The entries of the next word are computed a word ahead and
+registered, so the bank reads start from flip-flops. The seven words that
+hold DC levels (0, 21, 42, 64, 85, 86, 87) are held back and written last,
+once the last Cr DC level of the macroblock is known. Their AC levels are
+kept in hold registers, which are loaded from the registered word a cycle
+after it is formed. The luma DC (k = 0) never enters the buffer, which
+keeps the two levels of a word that straddles two luma blocks in different
+banks.
 
 The submodules are listed below.
 
@@ -46,7 +75,7 @@ Module                    Function
 ``xcd_requant_lane``      One forward quantizer lane
 ``xcd_intra_pred``        Intra prediction, DC chain, edges, above row
 ``xcd_intra_idct8``       Eight-point inverse transform (four-point in the
-                          even half)
+                          even half), first stage registered
 ========================  ==================================================
 
 2 QP and the quantizer table
@@ -147,7 +176,10 @@ x + x/2. The bottom output of column c is E[c] + (O[c] >> 2), taken to 16
 bits, which equals the last output of the eight-point (or four-point)
 column transform, because O[c] is the only term that is shifted after
 summation. Three columns are summed a cycle, in the three cycles after each
-row.
+row. The weighted terms of a group of three columns are registered first and
+added to the sums in the next cycle. The sums rotate by three columns with
+every group (a ninth entry is a spare), so the group being summed is always
+in entries 0 to 2 and its new sums land in entries 6 to 8.
 
 These give the AC part A of the right column and the bottom row (15 values
 for a luma block, 15 for the chroma edges). The DC term enters the inverse
@@ -158,9 +190,57 @@ transform only through additions, so each edge pixel is
 where d is the dequantized DC (luma) or the DC after the inverse Hadamard
 transform and scaling (chroma). Three pixels are rebuilt a cycle. The
 chain from one block's DC level to the next block's prediction takes about
-15 cycles when the edges are ready. Dequantized values and transform
+17 cycles when the edges are ready. Dequantized values and transform
 outputs are kept to 16 bits, the range that a conformant stream never
 leaves.
+
+The AC path is pipelined as shown in the following table, for the last row
+of an intra block admitted in cycle a (its three column groups enter the
+lanes in cycles a to a + 2). Each entry is the cycle at whose end the
+result is registered. The eight-point transform registers its first stage
+(the sums a0 to a7), so a pass started in cycle t is written at the end of
+cycle t + 1.
+
+==========================================  ==========================
+Step                                        Registered at end of cycle
+==========================================  ==========================
+Level of column group p                     a + 3 + p
+Dequantized level of column group p         a + 4 + p
+Dequantizer factor and shift                a + 3 + p (a stage ahead)
+Row pass, left half of a chroma row         a + 6 (first stage),
+                                            a + 7 (row results)
+Row pass, whole row                         a + 7 (first stage),
+                                            a + 8 (row results)
+Block record loaded                         a + 7
+Weighted terms of group g                   a + 9 + g
+Sums of group g                             a + 10 + g
+Bottom outputs of group g                   a + 11 + g
+Edges full                                  a + 13
+Right column (luma, upper chroma half)      a + 10
+Right column, lower chroma half             a + 11
+==========================================  ==========================
+
+The right-column passes take the transform in the second and third
+cycles after the last row pass, once column 7 holds its last value. The
+next row must not use the transform in those cycles, so after the last row
+of an intra block it is held back as the following table gives. Row 7 of a
+block is also held while the block record is full, or while the edges are
+full and the chain is not draining them (states C_DEQ and C_REC, which
+empty them within six cycles, before the right column of the new block
+arrives).
+
+=====================  ==========================  =======
+Last row of            Next row                    Delay
+=====================  ==========================  =======
+Intra luma block       Luma                        0
+Intra luma block       Chroma                      1
+Intra chroma block     Luma                        1
+Intra chroma block     Chroma                      2
+=====================  ==========================  =======
+
+The DC value for the shared lane is registered before it is offered, and
+the DC dequantizer takes a registered level (luma) or a registered inverse
+Hadamard output (chroma) with its factor and shift set a cycle ahead.
 
 5 Edge storage and above-row access
 -----------------------------------
@@ -239,21 +319,23 @@ cycles, and after 4 cycles when they are kept. The level writer needs
 128 + 7 words a macroblock and runs beside the input. It takes the DC
 levels as soon as the last Cr DC level is known, while the intra predictor
 still rebuilds the Cr edges. An intra block holds only row 7 of the next
-block, while the intra predictor has not yet taken the record or the edges
-of the previous block, and a chroma row waits one cycle after the last row
-of an intra chroma block.
+block, while the intra predictor has not yet taken the record of the
+previous block or its edges are full and not being drained, and the row
+after the last row of an intra block waits as section 4 gives.
 
-The unit testbench measures the figures in the following table, with the
-interval between results in steady state and the total including its own
-fill and drain. Backpressure is the percentage of cycles in which the row
-source, the result handshake and the level reader each hold off.
+The unit testbench measures the figures in the following table. The steady
+state is the difference in cycles between pictures of 9 and 3 macroblock
+rows of the case, divided by the extra macroblocks, and the total is the
+case itself, fill and drain included. Backpressure is the percentage of
+cycles in which the row source, the result handshake and the level reader
+each hold off.
 
 ==========================  ============  ==================  ============
 Case                        Backpressure  Steady state        Total
 ==========================  ============  ==================  ============
-Intra picture (``intra``)   None          180                 193
-Intra picture               20 percent    185
-Intra picture               40 percent    199
-Mixed picture (``mixed``)   30 percent    184                 201
-Mostly empty (``zeros``)    40 percent    188                 211
+Intra picture (``intra``)   None          185                 199
+Intra picture               20 percent    190
+Intra picture               40 percent    200
+Mixed picture (``mixed``)   30 percent    166                 207
+Mostly empty (``zeros``)    40 percent    199                 223
 ==========================  ============  ==================  ============

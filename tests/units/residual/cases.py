@@ -203,6 +203,33 @@ def compare(name, work, expected):
     return errors == 0
 
 
+# Steady-state interval of dense intra pictures: the difference between
+# pictures of 9 and 3 macroblock rows, four macroblocks wide
+STEADY = [("steady", 1, 4, "I", [3, 6, 10], 0), ("steady", 1, 4, "I", [3, 6, 10], 20)]
+
+
+def steady_state(sim, build, entry):
+    name, seed, width, kind, qcodes, stall = entry
+    cycles = []
+    ok = True
+    for height in (3, 9):
+        rng = random.Random(seed)
+        rows = []
+        expected = []
+        coder = ResidualCoder({"q_scale_type": 0, "mb_width": width}, {"qp_offset": 0})
+        for info, conv in picture(rng, width, height, kind, qcodes):
+            expected.append(coder.code_mb(info, conv))
+            rows += encode_rows(info, conv)
+        work = write_inputs(build, "%s_%d_%d" % (name, stall, height), rows)
+        simulate(sim, work, rows, stall, seed, width, 0, 0)
+        with open(os.path.join(work, "out.txt")) as f:
+            cycles.append(int(f.read().split("CYCLES")[1].split()[0]))
+        ok = compare("%s_%d" % (name, height), work, expected) and ok
+    print("steady   intra pictures, %2d percent backpressure: %.1f cycles a macroblock" %
+          (stall, (cycles[1] - cycles[0]) / (6.0 * width)))
+    return ok
+
+
 def main():
     sim, build = sys.argv[1], sys.argv[2]
     only = sys.argv[3:] or None
@@ -211,6 +238,9 @@ def main():
         if only and case[0] not in only:
             continue
         ok = run_case(sim, build, case) and ok
+    if not only:
+        for entry in STEADY:
+            ok = steady_state(sim, build, entry) and ok
     return 0 if ok else 1
 
 

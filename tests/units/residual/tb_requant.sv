@@ -150,7 +150,7 @@ module tb_requant;
     end
     if (debug && dut.u_intra_pred.state == dut.u_intra_pred.C_DEQ) begin
       $display("%0d chain mb %0d,%0d block %0d pred %0d abcd %b%b%b%b", cycles, dut.u_intra_pred.m_x,
-               dut.u_intra_pred.m_y, dut.u_intra_pred.c_block, dut.u_intra_pred.pred,
+               dut.u_intra_pred.m_y, dut.u_intra_pred.c_block, dut.u_intra_pred.cpred[1],
                dut.u_intra_pred.avail_a, dut.u_intra_pred.avail_b, dut.u_intra_pred.avail_c, dut.u_intra_pred.avail_d);
     end
   end
