@@ -19,10 +19,23 @@ module xcd_convert
   output mbinfo_t     cv_info
 );
 
-  localparam int UNITS      = DOT_UNITS;
-  localparam int MB_TASKS   = 384;
-  localparam int OUT_DEPTH  = 4;
-  localparam int DEPTH      = 4;
+  localparam int         UNITS     = DOT_UNITS;
+  localparam int         MB_TASKS  = 384;
+  localparam int         DEPTH     = 4;
+
+  // A group of lanes starts on a multiple of UNITS. Where UNITS divides
+  // eight, the low bits of a lane's column are its lane number, so each
+  // lane reads and writes only its own columns.
+  localparam bit         ALIGNED   = (8 % UNITS) == 0;
+  localparam int         LANE_BITS = ALIGNED ? $clog2(UNITS) : 0;
+  localparam logic [8:0] LANE_MASK = 9'((1 << LANE_BITS) - 1);
+
+  // Buffer depths that keep the rate at each unit count
+  localparam int         HROWS     = (UNITS <= 2) ? 4 : 8;
+  localparam int         HBITS     = $clog2(HROWS);
+  localparam int         OUT_DEPTH = (UNITS <= 2) ? 2 : 4;
+  localparam int         OUT_BITS  = $clog2(OUT_DEPTH);
+  localparam int         LANE_SEL  = (UNITS > 1) ? $clog2(UNITS) : 1;
 
   // ==============================================================
   // Bank write side
@@ -52,19 +65,22 @@ module xcd_convert
   // ==============================================================
   // Bank read side (loader)
   // ==============================================================
-  // Field-DCT macroblocks are read in block order 0, 2, 1, 3, 4, 5 so
-  // that each field pair sits in two neighbouring buffer slots.
+  // The buffer has two pairs of slots, and output block k reads pair
+  // k mod 2. A frame or chroma block fills the top slot of its pair. A
+  // field pair fills both, the bottom-field block first, because the
+  // bottom slot is free while the chroma block of the previous
+  // macroblock still holds the top slot.
   logic          read_bank;
   logic [2:0]    load_index;
   logic [2:0]    load_row;
-  logic [3:0]    load_blocks;
-  logic [3:0]    ready_blocks;
-  logic [3:0]    released_blocks;
   logic [2:0]    load_block;
-  logic [3:0]    ring_used;
+  logic [1:0]    load_slot;
   logic          load_start;
   logic          load_go;
   logic          load_field;
+  logic [3:0]    slot_busy;
+  logic [3:0]    slot_ready;
+  logic [3:0]    slot_release;
 
   logic          rd_en;
   logic          rd_bank;
@@ -79,21 +95,19 @@ module xcd_convert
   logic          info1_pop;
 
   assign load_field = bank_info[read_bank].dct_type;
-  assign ring_used = load_blocks - released_blocks;
   assign load_start = (load_index == 3'd0) && (load_row == 3'd0);
 
+  // Field order 2, 0, 3, 1, 4, 5
   always_comb begin
     load_block = load_index;
-    if (load_field && (load_index == 3'd1)) begin
-      load_block = 3'd2;
+    if (load_field && (load_index < 3'd4)) begin
+      load_block = {1'b0, ~load_index[0], load_index[1]};
     end
-    if (load_field && (load_index == 3'd2)) begin
-      load_block = 3'd1;
-    end
+    load_slot = {load_block[0], load_field && (load_block[2:1] == 2'b01)};
   end
 
   always_comb begin
-    load_go = bank_full[read_bank] && (ring_used < 4'd4);
+    load_go = bank_full[read_bank] && ((load_row != 3'd0) || !slot_busy[load_slot]);
     if (load_start && info1_full) begin
       load_go = 1'b0;
     end
@@ -114,7 +128,6 @@ module xcd_convert
       rd_addr <= 6'd0;
       load_index <= 3'd0;
       load_row <= 3'd0;
-      load_blocks <= 4'd0;
     end else begin
       wr_en <= dq_take;
       wr_bank <= write_bank;
@@ -128,7 +141,6 @@ module xcd_convert
       if (load_go) begin
         load_row <= load_row + 3'd1;
         if (load_row == 3'd7) begin
-          load_blocks <= load_blocks + 4'd1;
           load_index <= (load_index == 3'd5) ? 3'd0 : load_index + 3'd1;
           if (load_index == 3'd5) begin
             read_bank <= ~read_bank;
@@ -151,17 +163,27 @@ module xcd_convert
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 3'b000;
-      ready_blocks <= 4'd0;
+      slot_busy <= 4'b0000;
+      slot_ready <= 4'b0000;
     end else begin
       tag_valid <= {tag_valid[1:0], load_go};
-      if (tag_valid[2] && (tag_row[2] == 3'd7)) begin
-        ready_blocks <= ready_blocks + 4'd1;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (load_go && (load_row == 3'd0) && (load_slot == 2'(slot))) begin
+          slot_busy[slot] <= 1'b1;
+        end
+        if (tag_valid[2] && (tag_row[2] == 3'd7) && (tag_slot[2] == 2'(slot))) begin
+          slot_ready[slot] <= 1'b1;
+        end
+        if (slot_release[slot]) begin
+          slot_busy[slot] <= 1'b0;
+          slot_ready[slot] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_slot[0] <= load_blocks[1:0];
+    tag_slot[0] <= load_slot;
     tag_row[0] <= load_row;
     for (int s = 1; s < 3; s++) begin
       tag_slot[s] <= tag_slot[s-1];
@@ -190,25 +212,51 @@ module xcd_convert
   xcd_sram_1p #(.BITS(48)) u_coef_b0 (.clk(clk), .en(bank_en[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(wr_data[47:0]), .rdata(bank_rdata[1][0]));
   xcd_sram_1p #(.BITS(48)) u_coef_b1 (.clk(clk), .en(bank_en[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(wr_data[95:48]), .rdata(bank_rdata[1][1]));
 
-  // The bank of a returning read is two cycles behind the request
-  logic [1:0] rdata_bank;
+  // The bank of a returning read is two cycles behind the request. Each
+  // pair of coefficients has its own copy of the bank select.
+  logic        request_bank;
+  logic [95:0] buffer_row;
 
   always_ff @(posedge clk) begin
-    rdata_bank <= {rdata_bank[0], rd_bank};
+    request_bank <= rd_bank;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_return
+    logic return_bank;
+
+    (* keep *) always_ff @(posedge clk) begin
+      return_bank <= request_bank;
+    end
+
+    assign buffer_row[24*c +: 24] = return_bank ? bank_rdata[1][c/2][24*(c%2) +: 24] : bank_rdata[0][c/2][24*(c%2) +: 24];
   end
 
   // ==============================================================
-  // Input buffer, four block slots of eight rows
+  // Input buffer, two pairs of block slots
   // ==============================================================
-  logic [95:0] buffer_row;
-  logic [11:0] xbuf [4][8][8];
+  // The row enables are decoded one stage ahead, in three copies that
+  // each serve up to three coefficients of the row.
+  logic [2:0][3:0][7:0]       load_enable;
+  logic [3:0][7:0][7:0][11:0] xbuf;
 
-  assign buffer_row = {bank_rdata[rdata_bank[1]][1], bank_rdata[rdata_bank[1]][0]};
+  for (genvar g = 0; g < 3; g++) begin : g_load
+    (* keep *) always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int r = 0; r < 8; r++) begin
+          load_enable[g][slot][r] <= tag_valid[1] && (tag_slot[1] == 2'(slot)) && (tag_row[1] == 3'(r));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[2]) begin
-      for (int c = 0; c < 8; c++) begin
-        xbuf[tag_slot[2]][tag_row[2]][c] <= buffer_row[12*c +: 12];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (load_enable[c/3][slot][r]) begin
+            xbuf[slot][r][c] <= buffer_row[12*c +: 12];
+          end
+        end
       end
     end
   end
@@ -227,6 +275,8 @@ module xcd_convert
   logic [1:0]  info2_count;
   logic        info2_push;
   logic        info2_pop;
+  logic        info2_take;
+  logic        info2_slot;
 
   assign info1_full = info1_count[1];
 
@@ -234,9 +284,17 @@ module xcd_convert
     if (info1_push) begin
       info1[info1_wr] <= bank_info[read_bank];
     end
-    if (info2_push) begin
-      info2[info2_wr] <= info1[info1_rd];
+    if (info2_take) begin
+      info2[info2_slot] <= info1[info1_rd];
     end
+  end
+
+  // The copy into the second queue follows its push by one cycle, which
+  // takes the issue decision off the enables of the copy. The first
+  // queue pops only at the end of the macroblock, so the entry is still
+  // there.
+  always_ff @(posedge clk) begin
+    info2_slot <= info2_wr;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,6 +305,7 @@ module xcd_convert
       info2_wr <= 1'b0;
       info2_rd <= 1'b0;
       info2_count <= 2'd0;
+      info2_take <= 1'b0;
     end else begin
       if (info1_push) begin
         info1_wr <= ~info1_wr;
@@ -255,6 +314,7 @@ module xcd_convert
         info1_rd <= ~info1_rd;
       end
       info1_count <= info1_count + 2'(info1_push) - 2'(info1_pop);
+      info2_take <= info2_push;
       if (info2_push) begin
         info2_wr <= ~info2_wr;
       end
@@ -270,50 +330,43 @@ module xcd_convert
   // ==============================================================
   logic [8:0]    col_task;
   logic [9:0]    col_total;
-  logic [3:0]    col_base;
   logic [9:0]    row_total;
   logic [9:0]    written_total;
   logic          col_field;
   logic          col_go;
-  logic [2:0]    col_last_block;
   logic [3:0]    col_need;
+  logic [3:0]    col_release;
   logic [6:0]    col_ring_gap;
-  logic [3:0]    col_ready_gap;
-  logic [1:0]    col_release;
 
   logic [8:0]    lane_task  [UNITS];
   logic [1:0]    lane_set   [UNITS];
-  logic [1:0]    lane_top   [UNITS];
-  logic [1:0]    lane_bottom[UNITS];
+  logic          lane_pair  [UNITS];
 
   assign col_field = info1[info1_rd].dct_type;
-  assign col_last_block = 3'((col_task + 9'(UNITS - 1)) >> 6);
-  assign col_ready_gap = ready_blocks - col_base;
   assign col_ring_gap = 7'((col_total + 10'(UNITS - 1)) >> 3) - 7'(row_total >> 3);
 
   always_comb begin
-    col_need = 4'(col_last_block) + 4'd1;
-    if (col_field && (col_last_block < 3'd4)) begin
-      col_need = (col_last_block == 3'd0) ? 4'd2 : 4'd4;
-    end
-  end
-
-  always_comb begin
-    col_go = (info1_count != 2'd0) && (col_ready_gap >= col_need) && (col_ring_gap <= 7'd7);
+    col_go = (info1_count != 2'd0) && ((slot_ready & col_need) == col_need) && (col_ring_gap <= 7'(HROWS - 1));
     if ((col_task == 9'd0) && info2_count[1]) begin
       col_go = 1'b0;
     end
   end
 
   assign info2_push = col_go && (col_task == 9'd0);
+  assign slot_release = col_go ? col_release : 4'b0000;
   assign info1_pop = col_go && (col_task == 9'(MB_TASKS - UNITS));
 
-  // Lane decode: block, set and buffer slots of each task
+  // Lane decode: block, set, buffer slots needed and slots released
   always_comb begin
-    col_release = 2'd0;
+    col_need = 4'b0000;
+    col_release = 4'b0000;
     for (int d = 0; d < UNITS; d++) begin
       logic [2:0] block;
-      lane_task[d] = col_task + 9'(d);
+      if (ALIGNED) begin
+        lane_task[d] = (col_task & ~LANE_MASK) | 9'(d);
+      end else begin
+        lane_task[d] = col_task + 9'(d);
+      end
       block = lane_task[d][8:6];
       if (block >= 3'd4) begin
         lane_set[d] = 2'd1;
@@ -322,37 +375,43 @@ module xcd_convert
       end else begin
         lane_set[d] = 2'd0;
       end
+      lane_pair[d] = block[0];
+      col_need[{block[0], 1'b0}] = 1'b1;
       if (col_field && (block < 3'd4)) begin
-        lane_top[d] = col_base[1:0] + {block[0], 1'b0};
-        lane_bottom[d] = col_base[1:0] + {block[0], 1'b1};
-      end else begin
-        lane_top[d] = col_base[1:0] + block[1:0];
-        lane_bottom[d] = lane_top[d];
+        col_need[{block[0], 1'b1}] = 1'b1;
       end
-      if (lane_task[d][5:0] == 6'd63) begin
-        if (!col_field || (block >= 3'd4)) begin
-          col_release = 2'd1;
-        end else if (block >= 3'd2) begin
-          col_release = 2'd2;
-        end
+      if ((lane_task[d][5:0] == 6'd63) && (!col_field || (block >= 3'd2))) begin
+        col_release[{block[0], 1'b0}] = 1'b1;
+        col_release[{block[0], 1'b1}] = col_field && (block < 3'd4);
       end
     end
   end
 
-  // Issue registers
+  // Issue registers. The column units take the set and row straight from
+  // the lane decode and register them beside their table lookups. These
+  // copies for the tags are reset, so that synthesis cannot merge the
+  // units' copies into them.
   logic          col_valid;
   logic [1:0]    col_set    [UNITS];
-  logic [1:0]    col_top    [UNITS];
-  logic [1:0]    col_bottom [UNITS];
   logic [2:0]    col_row    [UNITS];
   logic [2:0]    col_column [UNITS];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < UNITS; d++) begin
+        col_set[d] <= 2'd0;
+        col_row[d] <= 3'd0;
+      end
+    end else begin
+      for (int d = 0; d < UNITS; d++) begin
+        col_set[d] <= lane_set[d];
+        col_row[d] <= lane_task[d][5:3];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < UNITS; d++) begin
-      col_set[d] <= lane_set[d];
-      col_top[d] <= lane_top[d];
-      col_bottom[d] <= lane_bottom[d];
-      col_row[d] <= lane_task[d][5:3];
       col_column[d] <= lane_task[d][2:0];
     end
   end
@@ -362,16 +421,12 @@ module xcd_convert
       col_valid <= 1'b0;
       col_task <= 9'd0;
       col_total <= 10'd0;
-      col_base <= 4'd0;
-      released_blocks <= 4'd0;
     end else begin
       col_valid <= col_go;
       if (col_go) begin
         col_total <= col_total + 10'(UNITS);
-        released_blocks <= released_blocks + 4'(col_release);
         if (col_task == 9'(MB_TASKS - UNITS)) begin
           col_task <= 9'd0;
-          col_base <= col_base + 4'd6;
         end else begin
           col_task <= col_task + 9'(UNITS);
         end
@@ -385,18 +440,28 @@ module xcd_convert
   logic signed [15:0][11:0] col_x [UNITS];
   logic signed [16:0]       col_h [UNITS];
 
-  always_comb begin
-    for (int d = 0; d < UNITS; d++) begin
-      for (int u = 0; u < 8; u++) begin
-        col_x[d][u] = xbuf[col_top[d]][u][col_column[d]];
-        col_x[d][u+8] = xbuf[col_bottom[d]][u][col_column[d]];
+  // Each coefficient of the column has its own copy of the pair and
+  // column selects, to keep every select net near 50 loads. The copies
+  // are marked to keep, because synthesis would merge them again.
+  for (genvar d = 0; d < UNITS; d++) begin : g_select
+    for (genvar u = 0; u < 16; u++) begin : g_copy
+      logic                 pair;
+      logic [2-LANE_BITS:0] high;
+      logic [2:0]           column;
+
+      (* keep *) always_ff @(posedge clk) begin
+        pair <= lane_pair[d];
+        high <= lane_task[d][2:LANE_BITS];
       end
+
+      assign column = (3'(high) << LANE_BITS) | (ALIGNED ? 3'(d) : 3'd0);
+      assign col_x[d][u] = xbuf[{pair, u >= 8}][u % 8][column];
     end
   end
 
   for (genvar d = 0; d < UNITS; d++) begin : g_column
     xcd_dot_column u_dot (
-      .clk(clk), .set(col_set[d]), .row(col_row[d]), .x(col_x[d]), .h(col_h[d]));
+      .clk(clk), .set(lane_set[d]), .row(lane_task[d][5:3]), .x(col_x[d]), .h(col_h[d]));
   end
 
   // Tags beside the column pipeline
@@ -433,14 +498,20 @@ module xcd_convert
   // ==============================================================
   // Transpose buffer between the passes
   // ==============================================================
-  logic signed [7:0][16:0] hbuf [8];
-  logic [1:0]              hbuf_set [8];
+  logic [HROWS-1:0][7:0][16:0] hbuf;
+  logic [HROWS-1:0][1:0]       hbuf_set;
 
   always_ff @(posedge clk) begin
-    if (ctag_valid[DEPTH-1]) begin
+    for (int r = 0; r < HROWS; r++) begin
       for (int d = 0; d < UNITS; d++) begin
-        hbuf[ctag_row[DEPTH-1][d]][ctag_column[DEPTH-1][d]] <= col_h[d];
-        hbuf_set[ctag_row[DEPTH-1][d]] <= ctag_set[DEPTH-1][d];
+        if (ctag_valid[DEPTH-1] && (ctag_row[DEPTH-1][d][HBITS-1:0] == HBITS'(r))) begin
+          for (int j = 0; j < 8; j++) begin
+            if (ctag_column[DEPTH-1][d] == 3'(j)) begin
+              hbuf[r][j] <= col_h[d];
+            end
+          end
+          hbuf_set[r] <= ctag_set[DEPTH-1][d];
+        end
       end
     end
   end
@@ -464,7 +535,11 @@ module xcd_convert
     row_done_task = 9'd0;
     row_tail = '0;
     for (int d = 0; d < UNITS; d++) begin
-      rlane_task[d] = row_task + 9'(d);
+      if (ALIGNED) begin
+        rlane_task[d] = (row_task & ~LANE_MASK) | 9'(d);
+      end else begin
+        rlane_task[d] = row_task + 9'(d);
+      end
     end
     for (int d = UNITS - 1; d >= 0; d--) begin
       if (rlane_task[d][2:0] == 3'd7) begin
@@ -487,14 +562,12 @@ module xcd_convert
   logic          row_complete;
   logic [UNITS-1:0] row_tail_q;
   logic [8:0]    row_done_q;
-  logic [2:0]    row_row    [UNITS];
   logic [2:0]    row_column [UNITS];
 
   always_ff @(posedge clk) begin
     row_tail_q <= row_tail;
     row_done_q <= row_done_task;
     for (int d = 0; d < UNITS; d++) begin
-      row_row[d] <= rlane_task[d][5:3];
       row_column[d] <= rlane_task[d][2:0];
     end
   end
@@ -522,12 +595,30 @@ module xcd_convert
   // ==============================================================
   // Row dot-product units
   // ==============================================================
-  logic signed [17:0] row_y [UNITS];
+  // Each term of H and the set have their own copy of the row select.
+  logic signed [7:0][16:0] row_h   [UNITS];
+  logic [1:0]              row_set [UNITS];
+  logic signed [17:0]      row_y   [UNITS];
+
+  for (genvar d = 0; d < UNITS; d++) begin : g_line
+    for (genvar v = 0; v < 9; v++) begin : g_copy
+      logic [HBITS-1:0] line;
+
+      (* keep *) always_ff @(posedge clk) begin
+        line <= rlane_task[d][3 +: HBITS];
+      end
+
+      if (v < 8) begin : g_term
+        assign row_h[d][v] = hbuf[line][v];
+      end else begin : g_set
+        assign row_set[d] = hbuf_set[line];
+      end
+    end
+  end
 
   for (genvar d = 0; d < UNITS; d++) begin : g_row
     xcd_dot_row u_dot (
-      .clk(clk), .set(hbuf_set[row_row[d]]), .column(row_column[d]),
-      .h(hbuf[row_row[d]]), .y(row_y[d]));
+      .clk(clk), .set(row_set[d]), .column(row_column[d]), .h(row_h[d]), .y(row_y[d]));
   end
 
   // Tags beside the row pipeline
@@ -565,24 +656,48 @@ module xcd_convert
   // ==============================================================
   // Row assembly
   // ==============================================================
-  // Lanes past the completing task already belong to the next row, so
-  // only tail lanes overwrite the row that is pushed out.
+  // The lane and the enables of each output column are registered one
+  // stage ahead of the results. Lanes past the completing task already
+  // belong to the next row, so only tail lanes go straight into the row
+  // that is pushed out. With aligned lanes, column j always comes from
+  // lane j mod UNITS, and the last group of a row is always the tail.
+  logic [7:0]              column_take;
+  logic [7:0]              column_tail;
+  logic [LANE_SEL-1:0]     column_lane [8];
+  logic [LANE_SEL-1:0]     source      [8];
   logic signed [7:0][17:0] assembly;
   logic signed [7:0][17:0] finished;
 
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      column_take[j] <= 1'b0;
+      column_tail[j] <= 1'b0;
+      column_lane[j] <= '0;
+      for (int d = 0; d < UNITS; d++) begin
+        if (rtag_valid[DEPTH-2] && (rtag_column[DEPTH-2][d] == 3'(j))) begin
+          column_take[j] <= 1'b1;
+          column_tail[j] <= rtag_tail[DEPTH-2][d];
+          column_lane[j] <= LANE_SEL'(d);
+        end
+      end
+    end
+  end
+
   always_comb begin
-    finished = assembly;
-    for (int d = 0; d < UNITS; d++) begin
-      if (rtag_tail[DEPTH-1][d]) begin
-        finished[rtag_column[DEPTH-1][d]] = row_y[d];
+    for (int j = 0; j < 8; j++) begin
+      source[j] = ALIGNED ? LANE_SEL'(j % UNITS) : column_lane[j];
+      if (ALIGNED && (j >= 8 - UNITS)) begin
+        finished[j] = row_y[source[j]];
+      end else begin
+        finished[j] = column_tail[j] ? row_y[source[j]] : assembly[j];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rtag_valid[DEPTH-1]) begin
-      for (int d = 0; d < UNITS; d++) begin
-        assembly[rtag_column[DEPTH-1][d]] <= row_y[d];
+    for (int j = 0; j < 8; j++) begin
+      if (column_take[j]) begin
+        assembly[j] <= row_y[source[j]];
       end
     end
   end
@@ -590,12 +705,17 @@ module xcd_convert
   // ==============================================================
   // Output queue
   // ==============================================================
-  cvrow_t      out_mem [OUT_DEPTH];
-  logic [1:0]  out_wr;
-  logic [1:0]  out_rd;
-  logic [2:0]  out_count;
-  logic        out_push;
-  cvrow_t      out_row;
+  // The row is written and read in six groups of bits, each with its
+  // own copy of the queue pointers.
+  localparam int ROW_BITS = $bits(cvrow_t);
+  localparam int GROUPS   = 6;
+  localparam int GROUP    = (ROW_BITS + GROUPS - 1) / GROUPS;
+
+  logic [OUT_DEPTH-1:0][ROW_BITS-1:0] out_mem;
+  logic [2:0]                         out_count;
+  logic                               out_push;
+  cvrow_t                             out_row;
+  logic [ROW_BITS-1:0]                out_read;
 
   assign out_push = rtag_complete[DEPTH-1];
   assign out_pop = cv_valid && cv_ready;
@@ -608,24 +728,49 @@ module xcd_convert
     out_row.data = finished;
   end
 
-  always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_mem[out_wr] <= out_row;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_out
+    localparam int LOW  = GROUP * g;
+    localparam int BITS = (LOW + GROUP > ROW_BITS) ? ROW_BITS - LOW : GROUP;
+
+    logic [OUT_BITS-1:0]  wr;
+    logic [OUT_BITS-1:0]  rd;
+    logic [OUT_DEPTH-1:0] take;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wr <= '0;
+        rd <= '0;
+      end else begin
+        if (out_push) begin
+          wr <= wr + OUT_BITS'(1);
+        end
+        if (out_pop) begin
+          rd <= rd + OUT_BITS'(1);
+        end
+      end
     end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < OUT_DEPTH; e++) begin
+        take[e] <= rtag_complete[DEPTH-2] && ((wr + OUT_BITS'(out_push)) == OUT_BITS'(e));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < OUT_DEPTH; e++) begin
+        if (take[e]) begin
+          out_mem[e][LOW +: BITS] <= out_row[LOW +: BITS];
+        end
+      end
+    end
+
+    assign out_read[LOW +: BITS] = out_mem[rd][LOW +: BITS];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_wr <= 2'd0;
-      out_rd <= 2'd0;
       out_count <= 3'd0;
     end else begin
-      if (out_push) begin
-        out_wr <= out_wr + 2'd1;
-      end
-      if (out_pop) begin
-        out_rd <= out_rd + 2'd1;
-      end
       out_count <= out_count + 3'(out_push) - 3'(out_pop);
     end
   end
@@ -633,7 +778,7 @@ module xcd_convert
   assign info2_pop = out_pop && cv.mb_last;
 
   assign cv_valid = out_count != 3'd0;
-  assign cv = out_mem[out_rd];
+  assign cv = cvrow_t'(out_read);
   assign cv_info = info2[info2_rd];
 
 endmodule

@@ -108,6 +108,33 @@ module xcd_dot_column (
   localparam logic [31:0][WIDTH-1:0] OFFSET = offset_table();
 
   // --------------------------------------------------------------
+  // Selection
+  // --------------------------------------------------------------
+  // The set and row arrive one cycle ahead of the column. Every three
+  // slots have their own copy of them for the table lookup, and the even
+  // sums are decoded here, so that the adders see registered controls.
+  localparam int GROUPS = 4;
+
+  logic [1:0] set_g [GROUPS];
+  logic [2:0] row_g [GROUPS];
+  logic [3:0] use_bottom;
+  logic [3:0] subtract;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_table
+    (* keep *) always_ff @(posedge clk) begin
+      set_g[g] <= set;
+      row_g[g] <= row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      use_bottom[k] <= COEF[set][row][2*k+8] != 13'sd0;
+      subtract[k] <= COEF[set][row][2*k+8] != COEF[set][row][2*k];
+    end
+  end
+
+  // --------------------------------------------------------------
   // Operands
   // --------------------------------------------------------------
   logic signed [12:0]            data_q [SLOTS];
@@ -116,22 +143,20 @@ module xcd_dot_column (
   logic [2:0]                    row_q;
 
   always_ff @(posedge clk) begin
-    set_q <= set;
-    row_q <= row;
+    set_q <= set_g[0];
+    row_q <= row_g[0];
     for (int slot = 0; slot < SLOTS; slot++) begin
-      coef_q[slot] <= 14'(COEF[set][row][slot_term(slot)]);
+      coef_q[slot] <= 14'(COEF[set_g[slot/3]][row_g[slot/3]][slot_term(slot)]);
     end
     for (int k = 0; k < 4; k++) begin
-      logic signed [11:0] top;
-      logic signed [11:0] bottom;
-      top = $signed(x[2*k]);
-      bottom = $signed(x[2*k+8]);
-      if (COEF[set][row][2*k+8] == 13'sd0) begin
-        data_q[k] <= 13'(top);
-      end else if (COEF[set][row][2*k+8] == COEF[set][row][2*k]) begin
-        data_q[k] <= 13'(top) + 13'(bottom);
+      logic signed [12:0] top;
+      logic signed [12:0] bottom;
+      top = 13'($signed(x[2*k]));
+      bottom = use_bottom[k] ? 13'($signed(x[2*k+8])) : 13'sd0;
+      if (subtract[k]) begin
+        data_q[k] <= top - bottom;
       end else begin
-        data_q[k] <= 13'(top) - 13'(bottom);
+        data_q[k] <= top + bottom;
       end
     end
     for (int k = 0; k < 4; k++) begin

@@ -116,17 +116,51 @@ module xcd_dot_row (
   // --------------------------------------------------------------
   // Operands
   // --------------------------------------------------------------
-  logic signed [16:0] data_q [SLOTS];
-  logic [13:0]        coef_q [SLOTS];
-  logic [1:0]         set_q;
-  logic [2:0]         column_q;
+  // The Booth digits are decoded from the table before the register, in
+  // one copy for each half of the row, so that each control drives about
+  // nine bits. The copies are marked to keep, because synthesis would
+  // merge them again.
+  logic signed [16:0]                    data_q [SLOTS];
+  logic [1:0][SLOTS-1:0][DIGITS-1:0][8:0] value_half;
+  logic [1:0]                            set_q;
+  logic [2:0]                            column_q;
+
+  for (genvar half = 0; half < 2; half++) begin : g_digits
+    logic [SLOTS-1:0][DIGITS-1:0] one;
+    logic [SLOTS-1:0][DIGITS-1:0] two;
+    logic [SLOTS-1:0][DIGITS-1:0] negative;
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [13:0] c;
+        logic [2:0]  digit;
+        c = SLOT_COEF[{set == 2'd1, column}][slot];
+        for (int k = 0; k < DIGITS; k++) begin
+          digit = {c[2*k+1], c[2*k], (k == 0) ? 1'b0 : c[2*k-1]};
+          one[slot][k] <= digit[1] ^ digit[0];
+          two[slot][k] <= (digit == 3'b011) || (digit == 3'b100);
+          negative[slot][k] <= digit[2];
+        end
+      end
+    end
+
+    // Booth bits of this half
+    always_comb begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [18:0] wide;
+        wide = 19'(data_q[slot]) << 1;
+        for (int k = 0; k < DIGITS; k++) begin
+          for (int b = 0; b < 9; b++) begin
+            value_half[half][slot][k][b] = ((one[slot][k] & wide[9*half+b+1]) | (two[slot][k] & wide[9*half+b])) ^ negative[slot][k];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     set_q <= set;
     column_q <= column;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      coef_q[slot] <= SLOT_COEF[{set == 2'd1, column}][slot];
-    end
     data_q[0] <= h[EVEN[{set == 2'd1, column}]];
     data_q[1] <= h[6];
     for (int k = 0; k < 4; k++) begin
@@ -142,32 +176,22 @@ module xcd_dot_row (
   localparam int ROWS = SLOTS * DIGITS + 1;
 
   logic [ROWS-1:0][WIDTH-1:0] booth_rows;
-  logic [9:0][WIDTH-1:0]      partial;
-  logic [9:0][WIDTH-1:0]      partial_q;
+  logic [6:0][WIDTH-1:0]      partial;
+  logic [6:0][WIDTH-1:0]      partial_q;
   logic [1:0]                 set_p;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [13:0] c;
-      logic [17:0] magnitude;
       logic [17:0] value;
-      logic [2:0]  digit;
-      c = coef_q[slot];
       for (int k = 0; k < DIGITS; k++) begin
-        digit = {c[2*k+1], c[2*k], (k == 0) ? 1'b0 : c[2*k-1]};
-        case (digit)
-          3'b001, 3'b010, 3'b101, 3'b110: magnitude = 18'(data_q[slot]);
-          3'b011, 3'b100:                 magnitude = 18'(data_q[slot]) << 1;
-          default:                        magnitude = '0;
-        endcase
-        value = magnitude ^ {18{digit[2]}};
+        value = {value_half[1][slot][k], value_half[0][slot][k]};
         booth_rows[slot*DIGITS+k] = WIDTH'({~value[17], value[16:0]}) << (2 * k);
       end
     end
     booth_rows[ROWS-1] = OFFSET[{set_q, column_q}];
   end
 
-  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(ROWS), .KEEP(10)) u_first (.in(booth_rows), .out(partial));
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(ROWS), .KEEP(7)) u_first (.in(booth_rows), .out(partial));
 
   always_ff @(posedge clk) begin
     set_p <= set_q;
@@ -181,7 +205,7 @@ module xcd_dot_row (
   logic [1:0][WIDTH-1:0] pair_q;
   logic [1:0]            set_s;
 
-  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(10), .KEEP(2)) u_second (.in(partial_q), .out(pair));
+  xcd_dot_csa #(.WIDTH(WIDTH), .ROWS(7), .KEEP(2)) u_second (.in(partial_q), .out(pair));
 
   always_ff @(posedge clk) begin
     set_s <= set_p;

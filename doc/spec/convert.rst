@@ -21,8 +21,7 @@ column dot-product units, which read the columns of X from an input
 buffer, and then Y = H B in ``DOT_UNITS`` row dot-product units, which
 read whole rows of H from a transpose buffer. Each unit completes one
 coefficient a cycle, so a macroblock of 384 coefficients takes
-384 / ``DOT_UNITS`` cycles in either pass (128 at the planned three
-units). A column unit has twelve multiplier slots and a row unit six,
+384 / ``DOT_UNITS`` cycles in either pass (192 at two units). A column unit has twelve multiplier slots and a row unit six,
 which is the most that any output coefficient needs once the symmetry of
 the matrices is used (section 5).
 
@@ -140,6 +139,12 @@ row. The frame and chroma sets use at most six slots (the luma rows use
 only the even or only the odd inputs), and the odd bottom slots see zero
 coefficients there.
 
+The unit takes the set and the row one cycle ahead of the
+column of X. It registers them beside its table lookups, and it decodes
+there whether each even slot takes the top block alone, the sum or the
+difference, so that the adders of the operand stage see registered
+controls.
+
 The row unit (``xcd_dot_row``) forms one output coefficient a cycle from
 six products. Every output column weights term 6 and at most one of
 terms 0, 2 and 4 among the even terms of H, in both the luma and the
@@ -147,12 +152,13 @@ chroma matrix, so slot 0 selects that term, slot 1 takes term 6 and
 slots 2 to 5 take the odd terms.
 
 Both units multiply in radix-4 Booth form. The coefficient digits come
-straight from the constant tables, so no encoder is built. Each partial
-product is stored as its magnitude XOR the digit sign with the top bit
+straight from the constant tables, so no encoder is built. The row unit
+registers each digit already decoded (one, two and negative), once for
+each half of the row. Each partial product is stored as its magnitude XOR the digit sign with the top bit
 inverted, and one constant row for each table entry adds the negation
 bits, balances the inverted sign bits and adds the rounding half. The 85
 rows of a column unit (43 of a row unit) are reduced by 3:2 compressors
-to 12 (10) rows in one stage and to two rows in the next, and the carry
+to 12 (7) rows in one stage and to two rows in the next, and the carry
 propagate addition and the rounding shift form the last stage. The sums
 are exact, so the results equal the sixteen-term and eight-term sums of
 section 3 bit for bit.
@@ -172,8 +178,9 @@ The pipeline stages after issue are listed below.
 =====  ==========================================  ==============================================
 Cycle  Column pass                                 Row pass
 =====  ==========================================  ==============================================
+0      Set and row into the unit, even-sum decode  Issue
 1      Column of X from the buffer, even sums      Row of H from the transpose buffer, term select
-2      Booth rows, reduction to 12 rows            Booth rows, reduction to 10 rows
+2      Booth rows, reduction to 12 rows            Booth rows, reduction to 7 rows
 3      Reduction to two rows                       Reduction to two rows
 4      Addition and rounding to H                  Addition and rounding to Y
 5      Write of H                                  Row assembly, output queue
@@ -181,10 +188,24 @@ Cycle  Column pass                                 Row pass
 
 The row pass issues a group of ``DOT_UNITS`` coefficients only when every
 row of H that it reads is complete, and the column pass only when the
-transpose buffer row that it writes has been read. The transpose buffer
-holds one block (8 rows of H). The output queue holds four rows, and the
-row pass reserves a place before it issues the last coefficient of a
+transpose buffer row that it writes has been read. The row pass reserves
+a place in the output queue before it issues the last coefficient of a
 row, so that ``cv_ready`` stops the row pass rather than the pipeline.
+The depths of both buffers follow the unit count, as listed below, and
+keep the rate at every count.
+
+============  ==================  ============
+Units         Transpose buffer    Output queue
+============  ==================  ============
+1 and 2       4 rows of H         2 rows
+3 and 4       8 rows of H         4 rows
+============  ==================  ============
+
+Where ``DOT_UNITS`` divides eight (1, 2 and 4), a group of coefficients
+starts on a multiple of ``DOT_UNITS``, so unit d only ever reads and
+writes the columns j with j mod ``DOT_UNITS`` = d. The issue logic states
+this alignment explicitly, and synthesis drops the multiplexers for the
+other columns.
 
 7 Bank schedule
 ---------------
@@ -197,16 +218,29 @@ Rows of a macroblock are written into one bank until the row with
 ``mb_last``, and the banks alternate. ``mbinfo_t`` is taken with the
 first row.
 
-The loader reads a full bank one row a cycle into an input buffer of four
-block slots (8 rows of 8 coefficients each), used as a ring. Frame-DCT
-macroblocks are read in block order. Field-DCT macroblocks are read in
-the order 0, 2, 1, 3, 4, 5, so that each field pair occupies two
-neighbouring slots and serves both output blocks of its half without a
-second read. A slot is released when the column pass has issued its last
-task, after output block 3 for the field pairs. The bank is released to
-the writer as soon as its last row has been read, which is some blocks
-before the conversion of that macroblock ends, so the writer can fill it
-while the array still converts.
+The loader reads a full bank one row a cycle into an input buffer of two
+pairs of block slots (8 rows of 8 coefficients each), a top slot and a
+bottom slot in each pair. Output block k always reads pair k mod 2, so
+the top operands of a column unit come from one of two slots and the
+bottom operands from one of the other two. A frame-DCT or chroma block
+fills the top slot of its pair, and the bottom slot is unused. A field
+pair fills both slots of its pair, the top-field block in the top slot,
+and serves both output blocks of its half without a second read.
+Field-DCT macroblocks are read in the order 2, 0, 3, 1, 4, 5. The
+bottom-field block comes first because its slot is already free while
+the chroma block of the previous macroblock still holds the top slot of
+the same pair, which four units need to keep the rate.
+
+Every slot has a busy flag, set when the loader starts to fill it, and a
+ready flag, set when its last row has arrived. The loader waits while the
+slot of the next block is busy, and the column pass waits while a slot
+that it reads is not ready. The column pass clears both flags of a slot
+when it issues the last task that reads the slot, which is the end of
+the output block for frame and chroma blocks and the end of output block
+2 or 3 for the field pairs. The bank is released to the writer as soon
+as its last row has been read, which is some blocks before the
+conversion of that macroblock ends, so the writer can fill it while the
+array still converts.
 
 8 Ports
 -------
@@ -240,22 +274,31 @@ synthesis.
 ==============  ==============  ==================================================
 Item            Cells           Note
 ==============  ==============  ==================================================
-Array, 3 units  86,800          9,400 flip-flops, the plan's estimate is 45,000
-Array, 2 units  55,700          8,100 flip-flops
-Column unit     11,200          twelve Booth slots, 85 rows
-Row unit        7,000           six Booth slots, 43 rows
+Array, 2 units  48,900          7,350 flip-flops
+Array, 3 units  79,000          10,110 flip-flops
+Column unit     11,100          twelve Booth slots, 85 rows
+Row unit        6,700           six Booth slots, 43 rows
 ==============  ==============  ==================================================
 
-The units take about 18,000 cells a pair, and the shared buffers about
-32,000 at three units. Most of the shared part is the input buffer of
-four block slots (3,072 flip-flops with their write enables) and its
-read multiplexers, which give each column unit sixteen 32:1 selections
-of 12 bits. The enables of the input buffer, the transpose buffer and
-the output queue map to multiplexers here, which clock gating removes.
+The units take about 17,800 cells a pair, and the shared part about
+13,200 at two units. The shared part is mainly the input buffer (3,072
+flip-flops with their write enables), its 8:1 read multiplexers (two
+slots of four columns for each operand), the transpose buffer of four
+rows and the output queue. The enables of these buffers map to
+multiplexers here, which clock gating removes.
 
-Within the units every stage is at most 5.2 ns of logic at the slow
-corner without buffering (the carry propagate addition of the row unit
-is the longest). The column operand stage reads the input buffer through
-the 32:1 multiplexers and forms the even sums, about 3.7 ns of logic
-behind the fanout tree of the slot and column selects, which buffering
-must keep near 1.5 ns.
+Select and enable registers are copied so that no register drives more
+than about 64 loads in this synthesis. The copies are marked to keep,
+because synthesis would merge them again. Each operand of a column unit
+has its own copy of the pair and column selects, each term of H read by
+a row unit its own copy of the row select, and the row enables of the
+input buffer and the pointers of the output queue are registered in
+three and six copies.
+
+At the slow corner without buffering, every stage ends within 5.7 ns of
+the clock edge, clock-to-output included, and the largest load on a
+register at two units is 72 pins (a row enable of the input buffer). The longest
+path is the column operand stage: a select copy, the 8:1 read
+multiplexer and the 13-bit even sum, about 4.4 ns of logic behind
+1.35 ns of clock-to-output. The first Booth and reduction stage of the
+column unit follows at about 5.6 ns.
