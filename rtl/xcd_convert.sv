@@ -33,7 +33,8 @@ module xcd_convert
   // Buffer depths that keep the rate at each unit count
   localparam int         HROWS     = (UNITS <= 2) ? 4 : 8;
   localparam int         HBITS     = $clog2(HROWS);
-  localparam int         OUT_DEPTH = (UNITS <= 2) ? 2 : 4;
+  // Four rows at every size, because two stall the requantizer at 220 cycles a macroblock
+  localparam int         OUT_DEPTH = 4;
   localparam int         OUT_BITS  = $clog2(OUT_DEPTH);
   localparam int         LANE_SEL  = (UNITS > 1) ? $clog2(UNITS) : 1;
 

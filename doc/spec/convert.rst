@@ -191,13 +191,15 @@ row of H that it reads is complete, and the column pass only when the
 transpose buffer row that it writes has been read. The row pass reserves
 a place in the output queue before it issues the last coefficient of a
 row, so that ``cv_ready`` stops the row pass rather than the pipeline.
-The depths of both buffers follow the unit count, as listed below, and
-keep the rate at every count.
+The depth of the transpose buffer follows the unit count, as listed below.
+The output queue holds four rows at every count. With two rows at two
+units, the requantizer's stalls reached back into the array and the
+workload took 242 cycles a macroblock instead of 213.
 
 ============  ==================  ============
 Units         Transpose buffer    Output queue
 ============  ==================  ============
-1 and 2       4 rows of H         2 rows
+1 and 2       4 rows of H         4 rows
 3 and 4       8 rows of H         4 rows
 ============  ==================  ============
 
