@@ -70,17 +70,20 @@ checks are listed below.
 ====================  ==================================  ============================================================
 Run                   Cases                               Checks beyond the output comparison
 ====================  ==================================  ============================================================
-``workload``          ``workload``                        Throughput figure of section 6, ``MB_COUNT``,
+``workload``          ``workload``                        Throughput figure of section 7, ``MB_COUNT``,
                                                           ``INT_STATUS.PICTURE``
 ``mixed``             ``p_picture``, ``b_picture``,       Skip runs, B pictures, escapes, field DCT and field
-                      ``escapes``, ``field``              prediction, a power cycle between cases
+                      ``escapes``, ``field``, then        prediction, a power cycle between cases, a picture that
+                      ``p_picture`` with a failed copy    fails at its first macroblock, see section 5
 ``switching``         ``three_channels`` twice            Channel switching at access units, ``so_chan`` constant,
                                                           second pass with channel 1 disabled in ``CTRL`` and its
-                                                          access units dropped from the expected output
+                                                          access units dropped from the expected output, and a
+                                                          new GOP at an I picture of channel 2, see section 5
 ``backpressure``      ``three_channels``, ``b_picture``   30% idle cycles on ``si_valid``, ``so_ready`` low 40% of
                                                           cycles
-``core_reset``        ``three_channels``                  Two core resets in traffic, after odd and even counts of
-                                                          updates and window accesses, see section 4.1
+``core_reset``        ``three_channels``, ``i_picture``   Two core resets in traffic, after odd and even counts of
+                                                          updates and window accesses, see section 4.1, then a
+                                                          core reset in scan mode, see section 4.3
 ``fabric_reset``      ``three_channels``                  Two fabric resets in traffic, after odd and even counts,
                                                           see section 4.2
 ``power_cycle``       ``three_channels`` twice            ``pwr_req`` falls inside the last access unit with
@@ -137,6 +140,40 @@ value. The stream must go on matching the model, so the core has kept its
 configuration although ``CTRL.ENABLE`` now reads 0, and word 0 of every
 table and the last written word must hold their boot values, so no window
 write was fired by the reset.
+
+Reset in scan mode
+------------------
+
+In ``scan_mode`` the PD_SW reset is taken from ``core_rst_n`` and the clamps
+are held open. The core reset run streams ``i_picture`` with ``so_ready``
+held low until a word is offered, raises ``scan_mode`` with ``scan_en`` at 0
+and asserts ``core_rst_n``. ``so_valid`` must stay high while only
+``scan_mode`` has risen, and ``so_valid`` and ``si_ready`` must be 0 four
+edges after the reset. ``scan_mode`` then falls under reset, the power-up
+reruns after the release, and ``i_picture`` must match in full, with
+``PIC_COUNT`` and ``MB_COUNT`` counted from the reset.
+
+Edited streams
+==============
+
+Two runs edit a case in the bench, in ways that leave the expected output
+unchanged.
+
+In the second pass of the switching run, every picture of channel 2 after
+its first one takes a ``temporal_reference`` one lower, so the pictures
+I0 I1 P2 become I0 I0 P1. The second I picture now opens a new GOP, whose
+picture order base is the largest ``temporal_reference`` of the old GOP
+plus one, which is 1. Every ``pic_order_cnt_lsb`` therefore stays as the
+model coded it, while a core that misses a new GOP at an I picture codes 0
+for that picture.
+
+At the end of the mixed run, ``p_picture`` is sent once more with a copy of
+its last access unit appended. In the copy the first slice keeps its start
+code and ``quantiser_scale_code``, and every later bit of the access unit is
+cleared, so the slice fails at its first macroblock after the slice was
+started. The parser must fill the whole picture and the packer must withdraw
+it, so the output equals the expected one. ``STATUS.BUSY`` must then fall
+within 10,000 cycles, and ``ERROR_COUNT`` must read 1.
 
 Assertions
 ==========

@@ -615,7 +615,126 @@ module xcd_tb;
   task automatic run_mixed();
     boot();
     run_cases(case_name == "" ? "p_picture,b_picture,escapes,field" : case_name, 1'b0);
+    power_down();
+    failed_picture_case("p_picture");
   endtask
+
+  // ==============================================================
+  // Picture that fails at its first macroblock
+  // ==============================================================
+  // The last access unit of the case is sent again with its first slice
+  // cut off after the slice header, so the slice fails before any
+  // macroblock record. The parser must fill the whole picture, the packer
+  // withdraws it, and the output stays as expected with one stream error.
+  task automatic failed_picture_case(input string name);
+    int          units;
+    int          first_word;
+    int          copied;
+    int          places [$];
+    logic [23:0] history;
+    logic [7:0]  value_byte;
+    logic [31:0] value;
+    int          cut;
+
+    repeat (100) @(posedge core_clk);
+    power_up();
+    open_case(name);
+    units      = scan.unit_end_word.size();
+    first_word = units > 1 ? scan.unit_end_word[units - 2] + 1 : 0;
+    copied     = input_words - first_word;
+    for (int i = 0; i < copied; i++) begin
+      u_source.words[input_words + i] = u_source.words[first_word + i];
+      if (word_chan(u_source.words[first_word + i]) != word_chan(u_source.words[first_word]))
+        fail("the last access unit of the case mixes channels");
+      for (int k = 0; k < 4; k++)
+        if (byte_kept(u_source.words[first_word + i], k))
+          places.push_back(4 * (input_words + i) + k);
+    end
+
+    // Slice start code and scale code kept, macroblock bits cleared
+    history = 24'hFFFFFF;
+    cut     = -1;
+    foreach (places[n]) begin
+      value_byte = source_byte(places[n]);
+      if (cut >= 0)
+        set_source_byte(places[n], n == cut ? {value_byte[7:3], 3'b000} : 8'h00);
+      else if (history == 24'h000001 && value_byte >= 8'h01 && value_byte <= 8'hAF)
+        cut = n + 1;
+      history = {history[15:0], value_byte};
+    end
+    if (cut < 0)
+      fail($sformatf("case %s: no slice in its last access unit", name));
+    input_words += copied;
+
+    stream_case();
+
+    // The filler macroblocks take a while after the last output word
+    for (int tries = 0; tries < 40; tries++) begin
+      repeat (250) @(posedge core_clk);
+      check_output();
+      reg_read(REG_STATUS, value);
+      if ((value & STATUS_BUSY) == 0)
+        break;
+    end
+    if ((value & STATUS_BUSY) != 0 || power_state(value) != POWER_ON)
+      fail($sformatf("STATUS reads %08h after the failed picture, idle and On expected", value));
+    reg_read(REG_ERROR_COUNT, value);
+    if (value !== 32'd1)
+      fail($sformatf("ERROR_COUNT reads %0d after a picture cut at its first slice, 1 expected", value));
+    reg_write(REG_INT_STATUS, INT_ERROR);
+  endtask
+
+  // Every picture of the channel after its first one loses 1 from its
+  // temporal_reference. The second picture must be an I picture with 1, which
+  // then reads 0 and opens a new GOP with base 1. Every picture order count
+  // stays as it was, so the expected output is unchanged, while a design that
+  // misses the new GOP at an I picture codes a different pic_order_cnt_lsb.
+  task automatic restart_gop(input int chan);
+    int          places [$];
+    logic [23:0] history;
+    int          pictures;
+    int          at;
+    logic [7:0]  high_byte;
+    logic [7:0]  low_byte;
+    logic [9:0]  reference;
+
+    for (int i = 0; i < input_words; i++)
+      if (word_chan(u_source.words[i]) == 2'(chan))
+        for (int k = 0; k < 4; k++)
+          if (byte_kept(u_source.words[i], k))
+            places.push_back(4 * i + k);
+
+    history  = 24'hFFFFFF;
+    pictures = 0;
+    for (int n = 0; n + 2 < places.size(); n++) begin
+      high_byte = source_byte(places[n]);
+      if (history == 24'h000001 && high_byte == 8'h00) begin
+        pictures++;
+        if (pictures > 1) begin
+          at        = n + 1;
+          high_byte = source_byte(places[at]);
+          low_byte  = source_byte(places[at + 1]);
+          reference = {high_byte, low_byte[7:6]};
+          if (pictures == 2 && (low_byte[5:3] != 3'd1 || reference != 10'd1))
+            fail($sformatf("channel %0d: second picture is not an I picture with temporal_reference 1", chan));
+          reference = reference - 10'd1;
+          set_source_byte(places[at], reference[9:2]);
+          set_source_byte(places[at + 1], {reference[1:0], low_byte[5:0]});
+        end
+      end
+      history = {history[15:0], source_byte(places[n])};
+    end
+    if (pictures < 2)
+      fail($sformatf("channel %0d holds %0d pictures, two or more needed", chan, pictures));
+  endtask
+
+  function automatic logic [7:0] source_byte(int place);
+    return word_byte(u_source.words[place / 4], place % 4);
+  endfunction
+
+  function automatic void set_source_byte(int place, logic [7:0] value);
+    u_source.words[place / 4][31 - 8 * (place % 4) -: 8] = value;
+  endfunction
 
   // The second pass runs with channel 1 disabled, whose access units must
   // then be discarded while the other two channels code as before
@@ -633,6 +752,7 @@ module xcd_tb;
     repeat (100) @(posedge core_clk);
     power_up();
     open_case(name);
+    restart_gop(2);
     u_sink.drop_channel(2'd1);
     output_words = u_sink.expected_count;
     pictures = 0;
@@ -770,6 +890,56 @@ module xcd_tb;
     core_reset_in_traffic(41);
 
     verify_table(TBL_QMAT_OUT);
+    scan_mode_reset();
+  endtask
+
+  // ==============================================================
+  // Core reset in scan mode
+  // ==============================================================
+  // In scan_mode the PD_SW reset is taken from core_rst_n, although the
+  // clamps are open. A word held on the stalled output link must therefore
+  // be withdrawn as soon as the reset is asserted.
+  task automatic scan_mode_reset();
+    int waited;
+    bit ok;
+
+    // A word offered and stalled
+    open_case("i_picture");
+    u_sink.hold_low = 1'b1;
+    u_sink.discard  = 1'b1;
+    u_source.push_range(0, input_words);
+    waited = 0;
+    while (so_valid !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 40000)
+        fail("no output word offered before the scan-mode reset");
+    end
+
+    // Scan mode alone changes nothing while the sequencer is On
+    scan_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    if (so_valid !== 1'b1)
+      fail("so_valid fell when scan_mode rose with the block On");
+    core_rst_n <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    if (so_valid !== 1'b0 || si_ready !== 1'b0)
+      fail($sformatf("so_valid %b si_ready %b under core reset in scan mode, PD_SW not reset from the port",
+                     so_valid, si_ready));
+    u_source.clear();
+    scan_mode = 1'b0;
+    repeat (8) @(posedge core_clk);
+
+    // Back to func mode, then the case again from its start
+    u_sink.hold_low = 1'b0;
+    release_core_reset();
+    u_power.wait_ack(1'b1, ok);
+    if (!ok)
+      fail("power-up did not rerun after the core reset in scan mode");
+    repeat (40) @(posedge core_clk);
+    u_sink.discard = 1'b0;
+    stream_case();
+    check_counters(scan.picture_mbs.size(), scan.total_mbs());
   endtask
 
   // ==============================================================
