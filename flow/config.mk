@@ -44,9 +44,27 @@ export CORNERS = slow fast
 # --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# L outline: the 3030 x 2020 um box less the notch from x 1818, y 1010
-export DIE_AREA  = 0 0  3030 0  3030 1010  1818 1010  1818 2020  0 2020
-export CORE_AREA = 10 10  3020 10  3020 1000  1808 1000  1808 2010  10 2010
+# The outline is a 3:2 box less its notch, the upper-right 40% of the
+# width and half the height. Box width and height are set here, and all
+# coordinates of the floorplan follow from them (outline.tcl). The box
+# is provisional until RTL freeze, when it is set for 62% utilization.
+export DIE_WIDTH  = 3600
+export DIE_HEIGHT = 2400
+
+# The always-on region has its own size, from its cells and table SRAMs,
+# and its upper edge on the notch's lower edge, reaching AON_REACH past
+# the notch's inner corner into the lower arm.
+export AON_WIDTH  = 900
+export AON_HEIGHT = 560
+export AON_REACH  = 200
+
+NOTCH_X := $(shell awk 'BEGIN { print $(DIE_WIDTH) * 0.6 }')
+NOTCH_Y := $(shell awk 'BEGIN { print $(DIE_HEIGHT) * 0.5 }')
+L_POINTS = $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) -v x=$(NOTCH_X) -v y=$(NOTCH_Y) -v m=$(1) \
+             'BEGIN { print m, m, w - m, m, w - m, y - m, x - m, y - m, x - m, h - m, m, h - m }')
+
+export DIE_AREA  = $(call L_POINTS,0)
+export CORE_AREA = $(call L_POINTS,10)
 
 export MAKE_TRACKS        = $(FLOW_SCRIPTS)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_stage.tcl
@@ -83,3 +101,39 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 # --------------------------------------------------------------
 # Hold into the IHP SRAMs needs a margin beyond the SDC's
 export HOLD_SLACK_MARGIN = 0.1
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree too. The tree builder
+# spends skew on timing unless it is bounded. The SRAM clock pins leave
+# the tree while it is built and take early taps after it
+# (cts_finish.tcl), which also repairs timing once the port budgets
+# follow the tree, so the stage's own repair is skipped.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25 -no_gate_clones -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+# Repairs at global route would put buffers outside their domain, so
+# timing is repaired on the tree only. Antennas are repaired after
+# global route by route_antennas.tcl, which also puts the diodes in
+# their domain and connects their supplies.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_antennas.tcl
+
+# --------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------
+# Decap cells break Metal1 spacing at sign-off, so only fill cells go
+# in. Fill cells in the always-on rows join its region before the
+# supplies are connected by domain (final_supplies.tcl).
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_supplies.tcl

@@ -2,7 +2,14 @@
 # pins.tcl   Ports on the notch's inner edges
 # ==============================================================
 
+source [file join [file dirname [info script]] outline.tcl]
+
 set block [ord::get_db_block]
+
+# First track at or beyond a coordinate
+proc track_after {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
 
 # Ports whose names match the patterns, in pattern order, bus bits rising
 proc ports_matching {patterns} {
@@ -23,10 +30,10 @@ proc ports_matching {patterns} {
 # --------------------------------------------------------------
 # Vertical edge: stream input
 # --------------------------------------------------------------
-# The die lies left of x = 1818 here. Metal3 runs across the edge; pins
-# sit on every sixth track from the corner upward.
-set edge_x   1818.0
-set y        1020.6
+# The die lies left of the notch's vertical edge. Metal3 runs across
+# the edge; pins sit on every sixth track from the corner upward.
+set edge_x   $outline::notch_x
+set y        [track_after [expr {$outline::notch_y + 10}] 0.42]
 set y_pitch  2.52
 set in_pins  [ports_matching {si_valid si_ready si_last si_chan* si_keep* si_data*}]
 
@@ -39,13 +46,27 @@ puts "pins: [llength $in_pins] on the vertical edge, up to y = $y"
 # --------------------------------------------------------------
 # Horizontal edge: control, AHB-Lite, stream output, scan
 # --------------------------------------------------------------
-# The die lies below y = 1010 here. Metal2 runs across the edge; pins
-# sit on every fourth track from the corner rightward. The clocks,
-# resets and handshake come first, above the always-on region; the
-# stream output follows where that region meets the output logic.
-set edge_y   1010.0
-set x        1824.0
-set x_pitch  1.92
+# The die lies below the notch's horizontal edge. Metal2 runs across
+# the edge; pins sit on every sixth track from the corner rightward.
+# The clocks, resets and handshake come first, above the always-on
+# region; the stream output follows where that region meets the output
+# logic.
+set edge_y   $outline::notch_y
+set x_start  [expr {$outline::notch_x + 6}]
+
+# The pins start past any macro that lies right under the edge, since
+# its obstructions leave their wires only the gap above it; the corner
+# overflowed in global routing where they did not.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] >= ($edge_y - 30) * $dbu && [$box xMax] > $outline::notch_x * $dbu} {
+    set x_start [expr {max($x_start, [$box xMax] / double($dbu) + 20)}]
+  }
+}
+set x        [track_after $x_start 0.48]
+set x_pitch  2.88
 set groups {
   {core_clk core_rst_n fabric_clk fabric_rst_n pwr_req pwr_ack}
   {ahb_sel ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_ready ahb_addr* ahb_wdata*

@@ -100,19 +100,27 @@ puts "supply_taps: $bridges VSS rail bridges across the band"
 # Taps
 # --------------------------------------------------------------
 # VDD enters at four taps over the always-on region and VDD_SW at three
-# on each arm. A VSS tap sits on the next VSS strap beside each.
-set taps {
-  VDD     1300  600
-  VDD     1300  900
-  VDD     1850  600
-  VDD     1850  900
-  VDD_SW   400 1515
-  VDD_SW  1000 1515
-  VDD_SW  1600 1515
-  VDD_SW   500  505
-  VDD_SW  1568  220
-  VDD_SW  2550  505
-}
+# on each arm. A VSS tap sits on the next VSS strap beside each. Each
+# tap takes the strap of its net nearest the point given here.
+source [file join [file dirname [info script]] outline.tcl]
+lassign $outline::aon_box aon_x aon_y aon_x_high aon_y_high
+set aon_dx [expr {$aon_x_high - $aon_x}]
+set aon_dy [expr {$aon_y_high - $aon_y}]
+set upper_y [expr {($outline::notch_y + $outline::height) / 2}]
+set lower_y [expr {$outline::notch_y / 2}]
+
+set taps [list \
+  VDD    [expr {$aon_x + 0.2 * $aon_dx}]     [expr {$aon_y + 0.27 * $aon_dy}] \
+  VDD    [expr {$aon_x + 0.2 * $aon_dx}]     [expr {$aon_y + 0.8 * $aon_dy}] \
+  VDD    [expr {$aon_x + 0.8 * $aon_dx}]     [expr {$aon_y + 0.27 * $aon_dy}] \
+  VDD    [expr {$aon_x + 0.8 * $aon_dx}]     [expr {$aon_y + 0.8 * $aon_dy}] \
+  VDD_SW [expr {$outline::notch_x / 6}]      $upper_y \
+  VDD_SW [expr {$outline::notch_x / 2}]      $upper_y \
+  VDD_SW [expr {$outline::notch_x * 5 / 6}]  $upper_y \
+  VDD_SW [expr {$outline::width / 6}]        $lower_y \
+  VDD_SW [expr {($aon_x + $aon_x_high) / 2}] [expr {$aon_y / 2}] \
+  VDD_SW [expr {$outline::width * 5 / 6}]    $lower_y \
+]
 
 foreach {net_name x y} $taps {
   set strap_y [add_tap $net_name $x $y]

@@ -15,8 +15,6 @@ set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set util_target     62.0
 set util_limit_l    63.0
 set util_limit_dom  70.0
-set notch           {1818 1010 3030 2020}
-set aon_box         {1118 450 2018 1010}
 set band            10.0
 set macro_halo      10.0
 set column_channel  60.0
@@ -32,6 +30,14 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
+
+# Notch and always-on region follow from the box's settings, as in the flow
+foreach name {DIE_WIDTH DIE_HEIGHT AON_WIDTH AON_HEIGHT AON_REACH} {
+  set ::env($name) [dict get $settings $name]
+}
+source flow/outline.tcl
+set notch   $outline::notch
+set aon_box $outline::aon_box
 
 # --------------------------------------------------------------
 # Design
@@ -86,12 +92,28 @@ if {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} {
   fail "flow's top signal layer is [dict get $settings MAX_ROUTING_LAYER], not Metal5"
 }
 
-set die_points [lmap value [dict get $settings DIE_AREA] {expr {$value}}]
-set expected   {0 0 3030 0 3030 1010 1818 1010 1818 2020 0 2020}
-if {$die_points eq $expected} {
-  pass "flow's outline is the L"
+# The DEF's outline against the L of the settings, corner by corner
+proc corner_set {points} {
+  lsort -unique [lmap {x y} $points {format "%.3f %.3f" $x $y}]
+}
+set def_channel [open $def_file]
+set die_points {}
+while {[gets $def_channel line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+  if {[string match "DIEAREA *" $line]} {
+    set die_points [lmap value [regexp -all -inline {\-?\d+} $line] {expr {$value / double($def_units)}}]
+    break
+  }
+}
+close $def_channel
+if {abs($outline::width - 1.5 * $outline::height) > 0.01} {
+  fail [format "box of %g x %g um is not 3:2" $outline::width $outline::height]
+}
+if {[corner_set $die_points] eq [corner_set $outline::die_points]} {
+  pass [format "outline is the L of the %g x %g um box, notch from x %g, y %g" \
+    $outline::width $outline::height $outline::notch_x $outline::notch_y]
 } else {
-  fail "flow's outline $die_points is not the L $expected"
+  fail "outline $die_points is not the L $outline::die_points"
 }
 
 # --------------------------------------------------------------
@@ -408,6 +430,9 @@ puts [format "      utilization: L %.1f %%, PD_AON %.1f %%, PD_SW %.1f %% (targe
   $util_l [expr {100.0 * [dict get $used AON] / [dict get $free AON]}] \
   [expr {100.0 * [dict get $used SW] / [dict get $free SW]}] $util_target]
 puts [format "      cell area %.0f um2 over free area %.0f um2" [expr {$total_used / $dbu / $dbu}] [expr {$total_free / $dbu / $dbu}]]
+puts [format "      PD_AON %.0f um2 over %.0f um2, PD_SW %.0f um2 over %.0f um2" \
+  [expr {[dict get $used AON] / $dbu / $dbu}] [expr {[dict get $free AON] / $dbu / $dbu}] \
+  [expr {[dict get $used SW] / $dbu / $dbu}] [expr {[dict get $free SW] / $dbu / $dbu}]]
 if {$util_l <= $util_limit_l} {
   pass [format "L utilization %.1f %% within %.0f %%" $util_l $util_limit_l]
 } else {

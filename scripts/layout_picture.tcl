@@ -13,5 +13,12 @@ foreach macro {1P_256x16_c2_bm_bist 1P_256x32_c2_bm_bist 1P_256x48_c2_bm_bist 1P
 }
 read_def $::env(LAYOUT_DEF)
 
+# Grid and fill hidden, so that cells, macros and signal wires show
+set hidden {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+
 # Picture
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE)

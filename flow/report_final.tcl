@@ -1,0 +1,51 @@
+# ==============================================================
+# report_final.tcl   Routed timing at the slow and fast corners
+# ==============================================================
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set report   $::env(FLOW_REPORTS)/final_timing.rpt
+
+# --------------------------------------------------------------
+# Corners and views
+# --------------------------------------------------------------
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro {1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32} {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# --------------------------------------------------------------
+# Constraints on the built tree, routed parasitics
+# --------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc constraints/medano_xcd.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# --------------------------------------------------------------
+# Report
+# --------------------------------------------------------------
+set out [open $report w]
+puts $out "func mode, routed, propagated clocks, extracted with the platform's rules"
+foreach corner {slow fast} {
+  puts $out [format "  %-4s  WNS %8.3f ns  TNS %9.3f ns  hold %8.3f ns  hold TNS %8.3f ns" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+close $out
+
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded
+  report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded
+}
