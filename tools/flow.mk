@@ -20,6 +20,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/medano_xcd.v
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/medano_xcd/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 PLACED_DEF    = $(FLOW_WORK)/placed.def
+FINAL_DIR     = $(FLOW_WORK)/final
 
 RTL_FILES = $(FLOW_PROJECT)/rtl/xcd_pkg.sv \
             $(filter-out %/xcd_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
@@ -35,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-floorplan early flow-clean flow-inputs
+.PHONY: synth floorplan place cts route final check-floorplan early flow-clean flow-inputs
 
 # --------------------------------------------------------------
 # Content stamps
@@ -76,13 +77,15 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
 # --------------------------------------------------------------
 # Floorplan: macros, pins, grid and scan flops
 # --------------------------------------------------------------
-# The settings above the Placement title of config.mk count for the
-# floorplan, the whole file for placement.
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/, tracks.tcl fastroute.tcl floorplan_stage.tcl \
+# Each stage counts the settings of config.mk up to the title of the
+# stage after it, so that a later stage's setting reruns no earlier one.
+# $(call settings_until,TITLE)
+settings_until = sed '/^\# $(1)$$/,$$d' flow/config.mk
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/, tracks.tcl fastroute.tcl floorplan_stage.tcl outline.tcl \
                     floorplan.tcl domains.tcl scan_swap.tcl pins.tcl rows.tcl pdn.tcl supply_taps.tcl)
 FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS)
 FLOORPLAN_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(PDK_ROOT) $(FLOW_THREADS); \
-                     sed '/^\# Placement/,$$d' flow/config.mk
+                     $(call settings_until,Placement)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -100,11 +103,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 # Placement: global placement with scan stitching, the scan_en
 # and reset trees, then repair, legalization and setup repair
 # --------------------------------------------------------------
-PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, config.mk place_prepare.tcl channels.tcl sram_clocks.tcl \
+PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl sram_clocks.tcl \
                        place_global.tcl scan_stitch.tcl fanout_trees.tcl pin_registers.tcl domains.tcl)
 PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
                        sram_clocks.tcl)
-PLACE_SETTINGS       = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS)
+PLACE_SETTINGS       = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Clock tree)
 
 place: $(PLACED_DEF)
 
@@ -137,6 +140,68 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 	  $(PNR_TOOL) -exit -threads $(FLOW_THREADS) flow/report_timing.tcl \
 	  > $(FLOW_WORK)/place_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/place_timing.log; exit 1)
 	sed -n '1,/^$$/p' $(FLOW_WORK)/place_timing.rpt
+
+# --------------------------------------------------------------
+# Clock tree: register trees, SRAM taps, repair on the tree
+# --------------------------------------------------------------
+# From here on ORFS takes the last stage's database as old (-o), so
+# that it never reruns a stage that its stamp has passed.
+CTS_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl)
+CTS_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Routing)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_STAMPS)/cts: $(FLOW_RESULTS)/3_place.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/place_detail $(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc cts
+
+# --------------------------------------------------------------
+# Routing: global route, antenna diodes, detailed route, fill
+# --------------------------------------------------------------
+ROUTE_INPUTS   = $(addprefix $(FLOW_PROJECT)/flow/, fastroute.tcl route_antennas.tcl domains.tcl)
+ROUTE_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Finishing)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_STAMPS)/route: $(FLOW_RESULTS)/4_cts.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/cts $(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+# Detailed routing starts only from a global route without overflow,
+# read from the last line of the router's congestion table.
+GRT_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/5_1_grt.log
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc grt
+	@overflow=$$(sed -n '/GRT-0096/,/GRT-0018/p' $(GRT_LOG) | awk '$$1 == "Total" {print $$NF}'); \
+	  echo "global route overflow: $$overflow"; \
+	  if [ "$$overflow" != "0" ]; then echo "route: global route overflows, detailed routing not started"; exit 1; fi
+	$(ORFS) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc route
+
+# --------------------------------------------------------------
+# Final: supplies by domain, reports, GDS merge
+# --------------------------------------------------------------
+FINAL_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, config.mk final_supplies.tcl domains.tcl report_final.tcl)
+FINAL_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS) $(PDK_ROOT)
+
+final: $(FINAL_DIR)/medano_xcd.gds
+
+$(FLOW_STAMPS)/final: $(FLOW_RESULTS)/5_route.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/route $(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RESULTS)/5_route.sdc finish
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/medano_xcd.def
+	cp $(FLOW_RESULTS)/6_final.gds $@
+	cd $(FLOW_PROJECT) && LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def FLOW_REPORTS=$(FLOW_WORK) \
+	  $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_final.tcl \
+	  > $(FLOW_WORK)/final_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/final_timing.log; exit 1)
+	cat $(FLOW_WORK)/final_timing.rpt
 
 # --------------------------------------------------------------
 # Checks
