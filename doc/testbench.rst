@@ -84,8 +84,9 @@ Run                   Cases                               Checks beyond the outp
 ``core_reset``        ``three_channels``, ``i_picture``   Two core resets in traffic, after odd and even counts of
                                                           updates and window accesses, see section 4.1, then a
                                                           core reset in scan mode, see section 4.3
-``fabric_reset``      ``three_channels``                  Two fabric resets in traffic, after odd and even counts,
-                                                          see section 4.2
+``fabric_reset``      ``three_channels`` twice            Two fabric resets in traffic, after odd and even counts,
+                                                          then fabric resets under window reads that wait on a
+                                                          context load, see section 4.2
 ``power_cycle``       ``three_channels`` twice            ``pwr_req`` falls inside the last access unit with
                                                           ``si_valid`` held high throughout, output drained before
                                                           ``pwr_ack`` falls, no word taken while off, second pass
@@ -140,6 +141,15 @@ value. The stream must go on matching the model, so the core has kept its
 configuration although ``CTRL.ENABLE`` now reads 0, and word 0 of every
 table and the last written word must hold their boot values, so no window
 write was fired by the reset.
+
+The case is then streamed a second time, after a power cycle, while window
+reads of the two CABAC context tables follow each other. The context load
+at every slice start reads one of these tables for 218 cycles, and a window
+read of it waits meanwhile. A read that shows 12 wait states (a free table
+gives 8 or 9) is taken to wait there, and ``fabric_rst_n`` is asserted for
+two cycles under it. A read of another word of the same table is taken in
+the first cycle after the release and must return that word. The run fails
+if no read met a context load.
 
 Reset in scan mode
 ------------------

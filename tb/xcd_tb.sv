@@ -196,8 +196,9 @@ module xcd_tb;
   string  case_name   = "";
   longint watchdog_ns = 4_000_000;
 
-  localparam int TBL_QMAT_IN  = 5;
-  localparam int TBL_QMAT_OUT = 6;
+  localparam int TBL_CTX_INIT_I = 3;
+  localparam int TBL_QMAT_IN    = 5;
+  localparam int TBL_QMAT_OUT   = 6;
 
   logic [31:0] table_image [TABLES][TABLE_WORDS];
   logic [32:0] load_buffer [TABLE_WORDS];
@@ -999,6 +1000,106 @@ module xcd_tb;
     write_config();
   endtask
 
+  // ==============================================================
+  // Fabric reset while a window access waits on its table
+  // ==============================================================
+  // The context load at every slice start reads one of the two CABAC
+  // tables for 218 cycles, during which a window access to that table
+  // waits. A read that shows more wait states than a free table gives is
+  // taken to wait there, and the fabric reset is asserted under it. A
+  // read of another word of the same table, taken in the first cycle
+  // after the release, must then return its own word.
+  localparam int RACE_WAITS = 12;
+
+  task automatic window_race_attempt(input int table_index, input int first_word, input int second_word,
+                                     output bit met);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic        error;
+    int          waits;
+
+    met = 1'b0;
+    u_ahb.sync();
+    fork
+      u_ahb.transfer(1'b0, table_addr(table_index, first_word), 32'h0, unused, error);
+      begin
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        waits = 0;
+        while (ahb_readyout !== 1'b1 && waits < RACE_WAITS) begin
+          @(negedge fabric_clk);
+          waits++;
+        end
+        if (waits >= RACE_WAITS) begin
+          #1.1;
+          fabric_rst_n = 1'b0;
+          met = 1'b1;
+        end
+      end
+    join
+    if (!met) begin
+      if (error || unused !== table_image[table_index][first_word])
+        fail($sformatf("table %s word %0d reads %08h%s, expected %08h", table_name(table_index), first_word,
+                       unused, error ? " with ERROR" : "", table_image[table_index][first_word]));
+      return;
+    end
+
+    // Short reset, so that the first read still waits at the release
+    repeat (2) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    u_ahb.read_word(table_addr(table_index, second_word), value, error);
+    ahb_check("window read in the first cycle after a fabric reset", table_addr(table_index, second_word), error);
+    table_accesses++;
+    if (value !== table_image[table_index][second_word])
+      fail($sformatf("table %s word %0d reads %08h in the first cycle after a fabric reset that met a waiting read of word %0d, expected %08h (word %0d holds %08h)",
+                     table_name(table_index), second_word, value, first_word,
+                     table_image[table_index][second_word], first_word, table_image[table_index][first_word]));
+    write_config();
+  endtask
+
+  task automatic window_race_in_traffic();
+    int  words [2][2];
+    int  found;
+    int  attempts;
+    int  races;
+    int  table_index;
+    bit  met;
+
+    // Two words of each CABAC table with different contents
+    for (int k = 0; k < 2; k++) begin
+      found = 0;
+      for (int i = 0; i < TABLE_WORDS && found < 2; i++)
+        if (table_image[TBL_CTX_INIT_I + k][i] != 0 &&
+            (found == 0 || table_image[TBL_CTX_INIT_I + k][i] != table_image[TBL_CTX_INIT_I + k][words[k][0]])) begin
+          words[k][found] = i;
+          found++;
+        end
+      if (found < 2)
+        fail($sformatf("table %s holds fewer than two different words", table_name(TBL_CTX_INIT_I + k)));
+    end
+
+    // The case from its start, with window reads until its output ends
+    power_down();
+    repeat (20) @(posedge core_clk);
+    power_up();
+    u_sink.rewind();
+    u_source.push_range(0, input_words);
+    races    = 0;
+    attempts = 0;
+    while (!u_sink.done()) begin
+      table_index = TBL_CTX_INIT_I + attempts % 2;
+      window_race_attempt(table_index, words[attempts % 2][0], words[attempts % 2][1], met);
+      attempts++;
+      races += met;
+      repeat (3 + attempts % 5) @(posedge fabric_clk);
+    end
+    if (races == 0)
+      fail($sformatf("none of %0d window reads met a context load", attempts));
+    $display("%0d of %0d window reads met a context load", races, attempts);
+    finish_case();
+  endtask
+
   task automatic run_fabric_reset();
     boot();
     open_case(case_name == "" ? "three_channels" : case_name);
@@ -1023,6 +1124,7 @@ module xcd_tb;
 
     finish_case();
     check_counters(scan.picture_mbs.size(), -1);
+    window_race_in_traffic();
   endtask
 
   // ==============================================================
