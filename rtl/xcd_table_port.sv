@@ -67,7 +67,10 @@ module xcd_table_port
     end else begin
       issued  <= |grant;
       capture <= issued;
-      if (|grant) begin
+
+      // A fabric reset abandons a request still waiting for its table, so
+      // that the first access after the reset is never answered with it
+      if ((|grant) || !link_act) begin
         pending <= 1'b0;
       end
       if (capture) begin
