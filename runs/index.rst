@@ -130,5 +130,14 @@ where the run changed the plan or the flow.
      - n/a
      - n/a
      - 166,650
+   * - F1
+     - 41701c1, full RTL, clean checkout through CI
+     - placement with repair, floorplan check, early sign-off
+     - +0.246 (-0.471 ideal clocks)
+     - 0
+     - +0.175 (slow)
+     - 0.097 (placement)
+     - n/a
+     - 151,601 synthesized; L 62.5%, PD_AON 61.5%, PD_SW 62.6% on the 3600 x 2400 um box
 
-Records: :doc:`size_first_synthesis`, :doc:`domain_faults`.
+Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`.
