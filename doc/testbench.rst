@@ -73,8 +73,9 @@ Run                   Cases                               Checks beyond the outp
 ``workload``          ``workload``                        Throughput figure of section 7, ``MB_COUNT``,
                                                           ``INT_STATUS.PICTURE``
 ``mixed``             ``p_picture``, ``b_picture``,       Skip runs, B pictures, escapes, field DCT and field
-                      ``escapes``, ``field``, then        prediction, a power cycle between cases, a picture that
-                      ``p_picture`` with a failed copy    fails at its first macroblock, see section 5
+                      ``escapes``, ``field``,             prediction, above-row sharing between intra and inter
+                      ``neighbours``, then ``p_picture``  macroblocks (section 8), a power cycle between cases, a
+                      with a failed copy                  picture that fails at its first macroblock (section 5)
 ``switching``         ``three_channels`` twice            Channel switching at access units, ``so_chan`` constant,
                                                           second pass with channel 1 disabled in ``CTRL`` and its
                                                           access units dropped from the expected output, and a
@@ -233,6 +234,27 @@ about 0.6 ms of simulated time, of which the table load at boot is 0.19 ms,
 so the run also prints ``FIGURE stream_start_ns`` (first input word taken)
 and ``FIGURE stream_end_ns`` (500 cycles after the last output word) to
 bound the window of the power analysis.
+
+Above-row sharing
+=================
+
+The ``neighbours`` case holds two channels whose pictures mix intra and
+inter macroblocks, so that the intra predictor and the remapper meet in
+the above-row store. Both are checked through the output comparison.
+
+On channel 0 (96 by 96 pixels) the first row of a P picture is intra
+with flat blocks whose level changes from column to column. Below it,
+inter macroblocks alternate with intra ones. Every intra macroblock of the
+second row has an inter left neighbour, so it must read its above-left
+pixel from word 2x-2 of the store, and a wrong word changes its DC
+prediction.
+
+Channel 1 is one macroblock wide, with a B picture in which every third
+row is intra and the others are bidirectional with no coded blocks. The
+remapper then queues the list 1 word of the macroblock below an intra one
+in the same cycle in which the intra predictor writes that word. The
+queued word is newer and must be kept, or the next macroblock takes its
+vector context from the intra edges.
 
 Running
 =======

@@ -615,7 +615,7 @@ module xcd_tb;
 
   task automatic run_mixed();
     boot();
-    run_cases(case_name == "" ? "p_picture,b_picture,escapes,field" : case_name, 1'b0);
+    run_cases(case_name == "" ? "p_picture,b_picture,escapes,field,neighbours" : case_name, 1'b0);
     power_down();
     failed_picture_case("p_picture");
   endtask

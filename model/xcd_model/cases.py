@@ -556,6 +556,66 @@ def case_workload():
     return out
 
 
+def case_neighbours():
+    content = Content(9)
+    w = 6
+    f_code = [[3, 2], [15, 15]]
+
+    # Flat intra macroblocks whose bottom pixels alternate between columns
+    def flat_mb(x, level):
+        mb = content.intra_mb(x, max_coefs=1)
+        for block in mb['blocks']:
+            block['dc'] = level
+            block['coefs'] = []
+        return mb
+
+    def dense_mb(x):
+        return content.intra_mb(x, max_coefs=DENSE_COEFS, dc_spread=DENSE_DC_SPREAD)
+
+    def moving_mb(x):
+        return content.inter_mb(x, 'fwd', f_code, cbp=0)
+
+    # Intra macroblocks right of an inter one take the above-left edge
+    # from the store, under a row with different bottom pixels a column
+    rows = [
+        [flat_mb(x, (40, 215, 120)[x % 3]) for x in range(w)],
+        [moving_mb(x) if x % 2 == 0 else dense_mb(x) for x in range(w)],
+        [dense_mb(x) for x in range(w)],
+        [moving_mb(x) for x in range(w)],
+        [moving_mb(x) if x % 3 else flat_mb(x, (30, 225)[x % 2]) for x in range(w)],
+        [moving_mb(x) if x % 2 == 0 else dense_mb(x) for x in range(w)],
+    ]
+    slices = [{'mb_y': y, 'qscale_code': 6, 'mbs': mbs} for y, mbs in enumerate(rows)]
+    desc = {'width': 16 * w, 'height': 16 * len(rows), 'pictures': [
+        picture('I', 0, intra_slices(content, w, len(rows), max_coefs=2), gop={'closed': 1}),
+        picture('P', 1, slices),
+    ]}
+    wide = write_units(desc)
+
+    # One macroblock wide, so that the remapper queues the list 1 word of a
+    # bidirectional macroblock in the cycle in which the intra macroblock
+    # above writes the same word
+    f_back = [[2, 3], [4, 1]]
+    rows = []
+    for y in range(24):
+        if y % 3 == 0:
+            rows.append([dense_mb(0)])
+        else:
+            rows.append([content.inter_mb(0, 'bi', f_back, cbp=0)])
+    slices = [{'mb_y': y, 'qscale_code': 6, 'mbs': mbs} for y, mbs in enumerate(rows)]
+    anchors = [{'mb_y': y, 'qscale_code': 6, 'mbs': [moving_mb(0)]} for y in range(len(rows))]
+    desc = {'width': 16, 'height': 16 * len(rows), 'pictures': [
+        picture('I', 0, intra_slices(content, 1, len(rows), max_coefs=2), gop={'closed': 1}),
+        picture('P', 2, anchors),
+        picture('B', 1, slices),
+    ]}
+    narrow = write_units(desc)
+    out = []
+    for n in range(max(len(wide), len(narrow))):
+        out.extend((chan, units[n]) for chan, units in ((0, wide), (1, narrow)) if n < len(units))
+    return out
+
+
 CASES = {
     'i_picture': case_i_picture,
     'p_picture': case_p_picture,
@@ -566,6 +626,7 @@ CASES = {
     'truncated': case_truncated,
     'malformed': case_malformed,
     'workload': case_workload,
+    'neighbours': case_neighbours,
 }
 
 
