@@ -256,6 +256,28 @@ in the same cycle in which the intra predictor writes that word. The
 queued word is newer and must be kept, or the next macroblock takes its
 vector context from the intra edges.
 
+Surviving mutants
+=================
+
+The sign-off mutant check at commit 50b5942 with the ``neighbours`` case
+caught 26 of 30 mutants over all modules and 16 of 20 in control logic.
+The four survivors of the first group are listed below with the reason no
+check catches them. None has been proved equivalent by the tool.
+
+=======================================  ==================================================
+Mutant                                   Reason
+=======================================  ==================================================
+Table port, request fields captured      The fields stay stable while a request waits, so
+again while a request waits              capturing them again changes no access
+Inverse quantizer, end marker written    The write lands after row 0 of the previous block
+into raster position 0                   has left the buffer, because the array stops taking
+                                         rows only at a macroblock's last row
+Coder, slice ready ignores the context   A slice reaches the coder only after the previous
+load                                     slice's bins, which wait for that load
+Coder, keep mask of bit 21 of low        Bit 21 holds only bits of a byte already sent, and
+                                         carries move upward, so the output never sees it
+=======================================  ==================================================
+
 Running
 =======
 
