@@ -53,10 +53,13 @@ export DIE_HEIGHT = 2400
 
 # The always-on region has its own size, from its cells and table SRAMs,
 # and its upper edge on the notch's lower edge, reaching AON_REACH past
-# the notch's inner corner into the lower arm.
+# the notch's inner corner into the lower arm. It reaches far enough
+# that the clock, reset and AHB pins lie above it, so that their port
+# buffers sit beside them; at 200 um the last AHB pins were 130 um away
+# and five of their nets broke the antenna rule.
 export AON_WIDTH  = 900
 export AON_HEIGHT = 560
-export AON_REACH  = 200
+export AON_REACH  = 350
 
 NOTCH_X := $(shell awk 'BEGIN { print $(DIE_WIDTH) * 0.6 }')
 NOTCH_Y := $(shell awk 'BEGIN { print $(DIE_HEIGHT) * 0.5 }')
@@ -127,6 +130,7 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_antennas.tcl
 
 # --------------------------------------------------------------

@@ -56,7 +56,7 @@ proc tap_cell {master name x y loads} {
   set cell [odb::dbInst_create $block $master $name]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$cell findITerm X] connect $net
   foreach load $loads {

@@ -34,3 +34,24 @@ dict for {net pins} $::sram_clock_sources {
 # cts_finish.tcl holds it again.
 keep_rtl_kit_cells
 unset_dont_touch [get_cells u_aon.u_sw_clock_gate.*]
+
+# --------------------------------------------------------------
+# Register side of the PD_SW clock held back
+# --------------------------------------------------------------
+# The far SRAM column lies 2.5 mm from the PD_SW clock gate, so even a
+# strong branch reaches it barely ahead of the registers. A delay cell
+# between the gate and the register tree holds every register back by
+# some 0.5 ns, while the SRAM branches start before it at the gate. The
+# tree balances the PD_AON registers against it too.
+set gate_inst [lindex [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] u_aon.u_sw_clock_gate.*] 0]
+set gate_output [[[ord::get_db_block] findInst $gate_inst] findITerm GCLK]
+set gate_net_name [[$gate_output getNet] getName]
+insert_buffer -net [get_nets $gate_net_name] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name sw_clock_hold -net_name sw_clock_held
+
+# The SRAM branches start at the gate, on whichever net it now drives
+set gate_net_now [[$gate_output getNet] getName]
+if {$gate_net_now ne $gate_net_name && [dict exists $::sram_clock_sources $gate_net_name]} {
+  dict set ::sram_clock_sources $gate_net_now [dict get $::sram_clock_sources $gate_net_name]
+  dict unset ::sram_clock_sources $gate_net_name
+}
+puts "cts_prepare: PD_SW register clock held back, SRAM branches start on $gate_net_now"

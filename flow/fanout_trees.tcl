@@ -93,7 +93,9 @@ proc add_buffer {master name points} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since a netlist cannot hold an
+  # instance and a net of one name
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $net
   foreach point $points {
     [lindex $point 0] connect $net
@@ -141,7 +143,7 @@ set port_buffer [odb::dbInst_create $block $::branch_buffer scan_en_port]
 $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(5 * [$block getDbUnitsPerMicron])}]
 $port_buffer setPlacementStatus PLACED
 [$port_buffer findITerm A] connect $scan_en_net
-set port_net [odb::dbNet_create $block scan_en_port]
+set port_net [odb::dbNet_create $block scan_en_port_net]
 [$port_buffer findITerm X] connect $port_net
 foreach root $roots {
   [lindex $root 0] connect $port_net

@@ -27,6 +27,11 @@ proc ports_matching {patterns} {
   return $found
 }
 
+# The router takes the notch as an obstruction, so a pin that touches
+# its edge is a short. Every pin keeps 0.3 um, more than the spacing of
+# Metal2 and Metal3, from the notch.
+set edge_clearance 0.3
+
 # --------------------------------------------------------------
 # Vertical edge: stream input
 # --------------------------------------------------------------
@@ -38,7 +43,7 @@ set y_pitch  2.52
 set in_pins  [ports_matching {si_valid si_ready si_last si_chan* si_keep* si_data*}]
 
 foreach port $in_pins {
-  place_pin -pin_name $port -layer Metal3 -location [list [expr {$edge_x - 0.5}] $y] -pin_size {1.0 0.26}
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$edge_x - 0.5 - $edge_clearance}] $y] -pin_size {1.0 0.26}
   set y [expr {$y + $y_pitch}]
 }
 puts "pins: [llength $in_pins] on the vertical edge, up to y = $y"
@@ -75,10 +80,18 @@ set groups {
   {scan_en scan_mode scan_in* scan_out*}
 }
 
+# The stream output starts past the always-on region and its band, so
+# that its link registers, which are PD_SW, can lie under their pins.
+set aon_box [lindex [[$block findRegion PD_AON] getBoundaries] 0]
+set output_start [expr {[$aon_box xMax] / double($dbu) + 25}]
+
 set placed 0
 foreach group $groups {
+  if {[lindex $group 0] eq "so_valid"} {
+    set x [track_after [expr {max($x, $output_start)}] 0.48]
+  }
   foreach port [ports_matching $group] {
-    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$edge_y - 0.5}]] -pin_size {0.26 1.0}
+    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$edge_y - 0.5 - $edge_clearance}]] -pin_size {0.26 1.0}
     set x [expr {$x + $x_pitch}]
     incr placed
   }

@@ -43,6 +43,15 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
+
+# SRAM clock pins against the registers' mean arrival
+set register_mean [mean_clock_arrival core_clk slow]
+puts $out [format "core_clk registers' mean arrival %.3f ns at the slow corner" $register_mean]
+puts $out "SRAM clock pins, late rising arrival at the slow corner"
+foreach pin [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}] {
+  set arrival [get_property $pin arrival_max_rise]
+  puts $out [format "  %-62s %.3f ns, %.3f ns ahead" [get_full_name $pin] $arrival [expr {$register_mean - $arrival}]]
+}
 close $out
 
 foreach corner {slow fast} {

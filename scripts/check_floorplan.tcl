@@ -19,6 +19,7 @@ set band            10.0
 set macro_halo      10.0
 set column_channel  60.0
 set other_channel   40.0
+set pin_clearance   0.5
 set chain_targets   {{SW core_clk 16} {AON core_clk 2} {AON fabric_clk 2}}
 
 # Flow settings, read from the flow's configuration
@@ -343,9 +344,11 @@ foreach bterm [$block getBTerms] {
         lappend wrong_side "$name on $layer"
       }
       if {[string match si_* $name]} {
-        set on_edge [expr {abs([um [$box xMax]] - $notch_x) < 0.01 && $y >= $notch_y && $y <= $notch_y_high}]
+        set on_edge [expr {$notch_x - [um [$box xMax]] >= 0.0 && $notch_x - [um [$box xMax]] <= $pin_clearance
+                           && $y >= $notch_y && $y <= $notch_y_high}]
       } else {
-        set on_edge [expr {abs([um [$box yMax]] - $notch_y) < 0.01 && $x >= $notch_x && $x <= $notch_x_high}]
+        set on_edge [expr {$notch_y - [um [$box yMax]] >= 0.0 && $notch_y - [um [$box yMax]] <= $pin_clearance
+                           && $x >= $notch_x && $x <= $notch_x_high}]
       }
       if {!$on_edge} {
         lappend wrong_side "$name at $x $y"
