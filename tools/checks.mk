@@ -19,7 +19,7 @@ KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # override the choice.
 CHECKS_FLOW_RESULTS = $(CHECKS_PROJECT)/build/flow/results/ihp-sg13g2/medano_xcd/base
 CHECKS_PLACED_DEF   = $(CHECKS_PROJECT)/build/flow/placed.def
-CHECKS_SYNTH        = $(CHECKS_PROJECT)/build/synth/medano_xcd.v
+CHECKS_SYNTH        = $(CHECKS_PROJECT)/build/flow/synth/medano_xcd.v
 CHECKS_PLACED_V     = $(CHECKS_DIR)/placed/medano_xcd.v
 
 CHECK_DEF ?= $(firstword $(wildcard $(CHECKS_FLOW_RESULTS)/6_final.def) $(wildcard $(CHECKS_PLACED_DEF)))

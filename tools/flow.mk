@@ -161,7 +161,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
 # --------------------------------------------------------------
 # Routing: global route, antenna diodes, detailed route, fill
 # --------------------------------------------------------------
-ROUTE_INPUTS   = $(addprefix $(FLOW_PROJECT)/flow/, fastroute.tcl route_antennas.tcl domains.tcl)
+ROUTE_INPUTS   = $(addprefix $(FLOW_PROJECT)/flow/, route_layers.tcl route_antennas.tcl domains.tcl)
 ROUTE_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Finishing)
 
 route: $(FLOW_RESULTS)/5_route.odb
