@@ -255,9 +255,33 @@ Floorplan
 
 The outline is an L cut from a 3:2 box, first drawn at 3030 by 2020 um. The
 demultiplexer takes the notch, the upper-right 40% of the width and half the
-height (x from 1818 um, y from 1010 um). The notch holds no row, wire or grid
-shape of this block. The L covers 4.90 mm2. The outline is re-derived at RTL
-freeze for the utilization target.
+height (x from 1818 um, y from 1010 um on the first box). The notch holds no
+row, wire or grid shape of this block. The L covers 0.8 of the box. The box's
+width and height are the flow's settings, and the notch, the always-on
+region's place at the notch's inner corner, the macro column, the pins and
+the supply taps follow from them. The outline is fixed at RTL freeze for
+the utilization target.
+
+The first synthesis at full size gave 151,601 cells, which the first box
+could not hold, so the box was re-derived from it as below. It stays
+provisional until RTL freeze.
+
+=============================================  ==================================
+Quantity                                       Value
+=============================================  ==================================
+Box, L                                         3600 x 2400 um, L 6.912 mm2
+SRAMs (21)                                     1.399 mm2
+Free area of the L (rows outside macros,       4.601 mm2 (PD_AON 0.120,
+halos, pin channels, band and margin)          PD_SW 4.481)
+Standard-cell area after synthesis             about 2.40 mm2
+Cell area after placement (scan, ties,         2.861 mm2
+trees, repair, about 20% more)
+Utilization                                    L 62.2%, PD_AON 62.3%, PD_SW 62.2%
+=============================================  ==================================
+
+The free area follows 0.8 W H - 2.31 mm2 for a box of width W and height H
+= W / 1.5, so the box at freeze is the one whose free area is the placed
+cell area divided by 0.62.
 
 ==============  =================================  ==============================================
 Region          First box (um)                     Contents
