@@ -139,5 +139,41 @@ where the run changed the plan or the flow.
      - 0.097 (placement)
      - n/a
      - 151,601 synthesized; L 62.5%, PD_AON 61.5%, PD_SW 62.6% on the 3600 x 2400 um box
+   * - R1
+     - route stage on 153,154 cells
+     - global route, stopped before detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 219
+     - n/a
+     - hot spots at the pin corner, the FIFO edge and the SRAM column
+   * - R5
+     - 151,601 cells
+     - final (GDS)
+     - 0.000 (slow)
+     - n/a
+     - -0.419 slow, -0.159 fast
+     - 0
+     - 228
+     - every pin touched the notch; 5 AHB antenna nets
+   * - R10
+     - 151,601 cells
+     - final (GDS)
+     - -0.093 (slow)
+     - -0.383
+     - -0.518 slow, -0.236 fast
+     - 0
+     - 0
+     - L 62.4%, PD_AON 61.2%, PD_SW 62.4%
+   * - R11
+     - 150,746 cells, RTL of 61ece13
+     - final (GDS)
+     - -0.310 (slow), +2.091 (fast)
+     - -10.60
+     - -0.741 slow, -0.335 fast
+     - 0
+     - 0
+     - L 62.2%, PD_AON 62.3%, PD_SW 62.2%; 9.42 m of wire
 
-Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`.
+Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`.
