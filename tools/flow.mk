@@ -24,7 +24,10 @@ FINAL_DIR     = $(FLOW_WORK)/final
 
 RTL_FILES = $(FLOW_PROJECT)/rtl/xcd_pkg.sv \
             $(filter-out %/xcd_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
-SDC_FILES = $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
+# The flow times the func mode only: its SDC and the files it sources.
+# The shift and powerdown SDCs are read by sign-off alone, so a change
+# to them reruns no stage.
+SDC_FILES = $(addprefix $(FLOW_PROJECT)/constraints/medano_xcd., func.sdc common.sdc ports.sdc)
 
 # ORFS with the place-and-route tool as its OpenROAD. The netlist and
 # its SDC are given old (-o), so ORFS never runs its own synthesis.
