@@ -3,6 +3,7 @@
 # ==============================================================
 
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+comma := ,
 
 SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= /usr/local/bin/laypnr
@@ -37,9 +38,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        OPENROAD_EXE=$(PNR_TOOL) \
        NUM_CORES=$(FLOW_THREADS) \
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+       TREE_BALANCE_TCL=$(FLOW_PROJECT)/tools/tree_balance.tcl \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final check-floorplan early flow-clean flow-inputs
+.PHONY: synth floorplan place cts route final equiv check-floorplan early flow-clean flow-inputs
 
 # --------------------------------------------------------------
 # Content stamps
@@ -149,7 +151,8 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 # --------------------------------------------------------------
 # From here on ORFS takes the last stage's database as old (-o), so
 # that it never reruns a stage that its stamp has passed.
-CTS_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl)
+CTS_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
+               $(FLOW_PROJECT)/tools/tree_balance.tcl
 CTS_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Routing)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -205,6 +208,57 @@ $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 	  $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_final.tcl \
 	  > $(FLOW_WORK)/final_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/final_timing.log; exit 1)
 	cat $(FLOW_WORK)/final_timing.rpt
+
+# --------------------------------------------------------------
+# Equivalence: the flow's last netlist against the RTL
+# --------------------------------------------------------------
+# eqcheck proves the final netlist equal to the RTL, with the SRAMs
+# compared at their pins, guided by the stages that synthesis wrote.
+# Scan is held off (scan_en at 0), and the scan outputs, which carry
+# the chains' last flops only in the netlist, are taken off both sides.
+# The golden's x values (default branches) may take any value. eqcheck
+# refuses inputs in its own folder and paths through a link, so it runs
+# in the real flow folder with its inputs in folders below.
+EQUIV_WORK    = $(realpath $(BUILD_DIR))/flow
+EQUIV_DIR     = $(EQUIV_WORK)/equiv
+EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
+EQUIV_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+EQUIV_WALL_S  = 1800
+
+equiv: $(EQUIV_DIR)/verdict.txt
+
+$(FLOW_STAMPS)/equiv: $(FINAL_DIR)/medano_xcd.gds flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/scripts/drop_output_port.py,eqcheck --version; gatesyn --version; echo $(EQUIV_WALL_S))
+
+$(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/out
+	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) ref --top medano_xcd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/ref/medano_xcd.ref.v --findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1)
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/drop_output_port.py $(EQUIV_NETLIST) medano_xcd scan_out $(EQUIV_DIR)/net/medano_xcd.v
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv/ref/medano_xcd.ref.v', 'equiv/ref/medano_xcd.ref.v.boxes']"; \
+	  echo "  - ['equiv/net/medano_xcd.v', 'equiv/ref/medano_xcd.ref.v.boxes']"; \
+	  echo "verilog_design1_top: medano_xcd"; \
+	  echo "verilog_design2_top: medano_xcd"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['synth/equiv/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: equiv/out/report.json"; \
+	  echo "log_file: equiv/out/eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_WORK) && eqcheck --config equiv/job.yaml > $(EQUIV_DIR)/out/stdout.txt 2>&1; status=$$?; \
+	  grep -h "Verdict:" $(EQUIV_DIR)/out/stdout.txt | sed 's/^.*Verdict:/Verdict:/' > $@.tmp; cat $@.tmp; \
+	  if [ $$status -ne 0 ]; then echo "equiv: FAIL, eqcheck exit $$status"; rm -f $@.tmp; exit 1; fi
+	mv $@.tmp $@
 
 # --------------------------------------------------------------
 # Checks

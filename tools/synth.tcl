@@ -70,7 +70,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # and the power-down mode find them by name and cell.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_*}]
 
-synthesize -effort medium
+# The stages, with their hints.lec, guide the equivalence check of the
+# layout's netlist; they do not change the netlist.
+set equiv_dir [file join [file dirname $netlist] equiv]
+file delete -force $equiv_dir
+file mkdir $equiv_dir
+synthesize -effort medium -stages [file join $equiv_dir stages]
 
 # --------------------------------------------------------------
 # Results
