@@ -28,6 +28,58 @@ proc clock_arrival {pin_name} {
   return ""
 }
 
+# Mean clock arrival at the slow corner of the registers that an SRAM
+# talks to: those that drive its inputs and those that capture its read
+# data, at most 64 of them, sampled evenly. Empty when none is found.
+proc sram_register_mean {inst_name} {
+  if {[dict exists $::sram_means $inst_name]} {
+    return [dict get $::sram_means $inst_name]
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set lib_name [get_property $pin lib_pin_name]
+    if {[string match *_CLK $lib_name]} continue
+    switch [get_property $pin direction] {
+      input  { lappend inputs $pin }
+      output { lappend outputs $pin }
+    }
+  }
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+  }
+  set clock_pins {}
+  foreach cell $cells {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend clock_pins [get_full_name $clock_pin]
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set step [expr {max(1, [llength $clock_pins] / 64)}]
+  set arrivals {}
+  for {set index 0} {$index < [llength $clock_pins]} {incr index $step} {
+    set arrival [clock_arrival [lindex $clock_pins $index]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}]
+  dict set ::sram_means $inst_name $mean
+  if {$mean ne ""} {
+    puts [format "cts_finish: %s talks to %d registers, %d timed, mean arrival %.3f ns" \
+      $inst_name [llength $clock_pins] [llength $arrivals] $mean]
+  } else {
+    puts "cts_finish: $inst_name talks to no register on core_clk"
+  }
+  return $mean
+}
+set ::sram_means [dict create]
+
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
   list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -95,6 +147,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # --------------------------------------------------------------
+# Register tree evened out
+# --------------------------------------------------------------
+# The tree builder balances the gated PD_SW branch against the free
+# always-on branch only coarsely, and sign-off found always-on
+# registers on port paths 0.74 ns from the mean arrival (first whole
+# sign-off run). The place-and-route tool's own step that evens out a
+# standing tree is named by the flow include (TREE_BALANCE_TCL); the
+# SRAM clock pins are off the tree while it runs.
+if {[info exists ::env(TREE_BALANCE_TCL)] && $::env(TREE_BALANCE_TCL) ne ""} {
+  source $::env(TREE_BALANCE_TCL)
+  join_driver_domains
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------
 # Early taps of the SRAM clock pins
 # --------------------------------------------------------------
 # A read takes 5.0 to 5.4 ns at the slow corner, so the SRAM clock pins
@@ -107,9 +175,23 @@ estimate_parasitics -placement
 # buffers 300 um apart took 0.55 ns a millimetre, which left the far
 # SRAM column late. Delay cells in front of the leaf then bring each
 # branch to the aim.
-set register_mean [mean_clock_arrival core_clk [slow_scene]]
-set tap_aim [expr {$register_mean - 0.8}]
-puts [format "cts_finish: registers' mean arrival %.3f ns, SRAM tap aim %.3f ns" $register_mean $tap_aim]
+#
+# Each SRAM is aimed 0.8 ns ahead of the registers it talks to rather
+# than of all registers: the table SRAMs talk to always-on registers,
+# which the PD_SW delay cell does not hold back, and with one aim for
+# all they clocked later than their drivers and missed hold (first
+# routing record).
+set ::register_mean [mean_clock_arrival core_clk [slow_scene]]
+set ::sram_lead 0.8
+puts [format "cts_finish: registers' mean arrival %.3f ns" $::register_mean]
+proc branch_aim {loads} {
+  set aims {}
+  foreach load $loads {
+    set mean [sram_register_mean [[$load getInst] getName]]
+    lappend aims [expr {($mean eq "" ? $::register_mean : $mean) - $::sram_lead}]
+  }
+  expr {[tcl::mathop::+ {*}$aims] / [llength $aims]}
+}
 
 set dbu       [$block getDbUnitsPerMicron]
 set step      [expr {600 * $dbu}]
@@ -198,8 +280,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign $branch leaf loads
     set arrivals [lmap load $loads {clock_arrival [[$load getInst] getName]/[[$load getMTerm] getName]}]
     set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set tap_aim [branch_aim $loads]
     set error [expr {$arrival - $tap_aim}]
-    puts [format "cts_finish: round %d, %s at %.3f ns" $round [$leaf getName] $arrival]
+    puts [format "cts_finish: round %d, %s at %.3f ns, aim %.3f ns" $round [$leaf getName] $arrival $tap_aim]
     if {$round == $rounds || abs($error) <= 0.1} continue
 
     set input [$leaf findITerm A]
@@ -265,13 +348,17 @@ check_placement -verbose
 # Report
 # --------------------------------------------------------------
 estimate_parasitics -placement
+set ::sram_means [dict create]
 set register_mean [mean_clock_arrival core_clk [slow_scene]]
 puts [format "cts_finish: registers' mean arrival %.3f ns at the slow corner" $register_mean]
 foreach pin [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}] {
   set name [get_full_name $pin]
   set arrival [clock_arrival $name]
   if {$arrival ne ""} {
-    puts [format "cts_finish: %-60s %.3f ns, %.3f ns ahead" $name $arrival [expr {$register_mean - $arrival}]]
+    set own [sram_register_mean [get_full_name [get_cells -of_objects $pin]]]
+    if {$own eq ""} { set own $register_mean }
+    puts [format "cts_finish: %-60s %.3f ns, %.3f ns ahead of all, %.3f ns ahead of its own registers" \
+      $name $arrival [expr {$register_mean - $arrival}] [expr {$own - $arrival}]]
   }
 }
 report_worst_slack -max
