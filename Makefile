@@ -8,9 +8,10 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route clean
 
-all: place
+# The hand-off views need every stage of the flow, GDS included
+all: views
 
 # --------------------------------------------------------------
 # Tool-specific steps (synthesis, layout, simulation, equivalence)
@@ -65,8 +66,27 @@ check-lock:
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-signoff: place
+# The whole sign-off: the flow from a clean checkout to GDS, the views,
+# the equivalence check, the project's own checks and the command
+signoff: views equiv own-checks
 	signoff run $(CONFIG)
+
+# --------------------------------------------------------------
+# Own checks of the layout and the final netlist
+# --------------------------------------------------------------
+# Each runs through run_listed.sh: a failing check passes only while
+# signoff/pending lists it.
+ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/5_2_route.log
+
+check-route: final
+	python3 scripts/check_route.py $(ROUTE_LOG) $(FLOW_WORK)/final_timing.rpt signoff/pending
+
+OWN_CHECKS = check-floorplan check-route check-clamps check-xreset check-scan check-power-cycle check-selftests
+
+own-checks: final
+	@status=0; for check in $(OWN_CHECKS); do \
+	  scripts/run_listed.sh $$check -- $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/$$check.log; done; exit $$status
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -74,7 +94,9 @@ signoff: place
 model-check: $(PYTHON_VENV)
 	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases
 
-ci: lint units model-check bench-signoff place check-floorplan early
+# CI runs the flow at full size through detailed routing and GDS, then
+# the equivalence check of the final netlist and the routed-layout gate
+ci: lint units model-check bench-signoff final check-floorplan early equiv check-route
 
 clean:
 	rm -rf $(BUILD)/*
