@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        TREE_BALANCE_TCL=$(FLOW_PROJECT)/tools/tree_balance.tcl \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final equiv check-floorplan early flow-clean flow-inputs
+.PHONY: synth floorplan place cts route final equiv views check-floorplan early flow-clean flow-inputs
 
 # --------------------------------------------------------------
 # Content stamps
@@ -208,6 +208,30 @@ $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 	  $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_final.tcl \
 	  > $(FLOW_WORK)/final_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/final_timing.log; exit 1)
 	cat $(FLOW_WORK)/final_timing.rpt
+
+# --------------------------------------------------------------
+# Hand-off views: GDS, abstract LEF of the L, Liberty for each corner,
+# netlist, SPEF, SDC and UPF of the routed block
+# --------------------------------------------------------------
+VIEWS_DIR     = $(BUILD_DIR)/views
+VIEWS_CORNERS = slow typ fast
+
+views: $(VIEWS_DIR)/stamp
+
+$(FLOW_STAMPS)/views: $(FINAL_DIR)/medano_xcd.gds flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
+
+$(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
+	  cd $(FLOW_PROJECT) && LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
+	    $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/medano_xcd.gds $(FLOW_PROJECT)/constraints/medano_xcd.upf $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+	touch $@
 
 # --------------------------------------------------------------
 # Equivalence: the flow's last netlist against the RTL
