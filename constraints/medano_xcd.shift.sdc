@@ -63,4 +63,4 @@ set_output_delay {*}$fabric_outside -min 0.0           $fabric_outputs
 # shift budget of 10 ns alone broke it. The wire from the port to the
 # first stage keeps the 6 ns after the port's own budget.
 set_max_delay [expr {$crossing_bound + $shift_budget}] -ignore_clock_latency \
-  -from [get_ports core_rst_n] -to [get_pins u_aon.u_regfile.u_core_rst_sync.stage1/D]
+  -from [get_ports core_rst_n] -to [get_pins {u_aon.u_regfile.u_core_rst_sync.stage1*/D}]
