@@ -39,6 +39,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        NUM_CORES=$(FLOW_THREADS) \
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
        TREE_BALANCE_TCL=$(FLOW_PROJECT)/tools/tree_balance.tcl \
+       ROUTED_REPAIR_TCL=$(FLOW_PROJECT)/tools/routed_repair.tcl \
+       ESTIMATE_RULES_TCL=$(FLOW_PROJECT)/tools/estimate_rules.tcl \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final equiv views check-floorplan early flow-clean flow-inputs
@@ -108,9 +110,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 # Placement: global placement with scan stitching, the scan_en
 # and reset trees, then repair, legalization and setup repair
 # --------------------------------------------------------------
-PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl sram_clocks.tcl \
+# Wire estimates from the kit's extraction rules, in every stage after the floorplan
+ESTIMATE_FILES = $(FLOW_PROJECT)/flow/estimates.tcl $(FLOW_PROJECT)/tools/estimate_rules.tcl
+PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl sram_clocks.tcl \
                        place_global.tcl scan_stitch.tcl fanout_trees.tcl pin_registers.tcl domains.tcl)
-PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
+PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
                        sram_clocks.tcl)
 PLACE_SETTINGS       = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Clock tree)
 
@@ -131,7 +135,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place_detail
 	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	$(ORFS) place
 
-REPORT_INPUTS = $(FLOW_PROJECT)/tools/write_def.tcl $(FLOW_PROJECT)/flow/report_timing.tcl \
+REPORT_INPUTS = $(ESTIMATE_FILES) $(FLOW_PROJECT)/tools/write_def.tcl $(FLOW_PROJECT)/flow/report_timing.tcl \
                 $(FLOW_PROJECT)/flow/sram_clocks.tcl $(SDC_FILES)
 
 $(FLOW_STAMPS)/report: $(FLOW_RESULTS)/3_place.odb flow-inputs
@@ -151,7 +155,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 # --------------------------------------------------------------
 # From here on ORFS takes the last stage's database as old (-o), so
 # that it never reruns a stage that its stamp has passed.
-CTS_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
+CTS_INPUTS   = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
                $(FLOW_PROJECT)/tools/tree_balance.tcl
 CTS_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Routing)
 
@@ -167,7 +171,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
 # --------------------------------------------------------------
 # Routing: global route, antenna diodes, detailed route, fill
 # --------------------------------------------------------------
-ROUTE_INPUTS   = $(addprefix $(FLOW_PROJECT)/flow/, route_layers.tcl route_antennas.tcl domains.tcl)
+ROUTE_INPUTS   = $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, route_layers.tcl route_antennas.tcl route_finish.tcl via_rc.tcl port_buffers.tcl domains.tcl) \
+                 $(FLOW_PROJECT)/tools/routed_repair.tcl
 ROUTE_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Finishing)
 
 route: $(FLOW_RESULTS)/5_route.odb
