@@ -95,6 +95,7 @@ export PLACE_DENSITY          = 0.72
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_prepare.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/estimates.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_global.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/domains_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
@@ -132,6 +133,11 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_antennas.tcl
+
+# Timing and limits are repaired once more on extracted wires after
+# detailed routing (route_finish.tcl), since the estimates missed a long
+# table read path by 0.5 ns.
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_finish.tcl
 
 # --------------------------------------------------------------
 # Finishing

@@ -169,6 +169,7 @@ proc join_driver_domains {} {
   set moved_in  0
   set moved_out 0
   set added     0
+  set moved     {}
 
   foreach inst [$block getInsts] {
     if {![is_added_cell $inst]} continue
@@ -178,12 +179,15 @@ proc join_driver_domains {} {
     if {$domain eq "AON" && !$in_aon} {
       $aon addInst $inst
       incr moved_in
+      lappend moved $inst
     } elseif {$domain eq "SW" && $in_aon} {
       $aon removeInst $inst
       incr moved_out
+      lappend moved $inst
     }
   }
   puts "domains: $added added cells, $moved_in joined PD_AON, $moved_out joined PD_SW"
+  return $moved
 }
 
 # --------------------------------------------------------------

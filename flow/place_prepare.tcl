@@ -2,6 +2,7 @@
 # place_prepare.tcl   Hook before the first global placement
 # ==============================================================
 
+source [file join [file dirname [info script]] estimates.tcl]
 set flow_dir [file dirname [info script]]
 
 source [file join $flow_dir channels.tcl]

@@ -9,9 +9,14 @@ set report   $::env(FLOW_REPORTS)/final_timing.rpt
 # --------------------------------------------------------------
 # Corners and views
 # --------------------------------------------------------------
+# The views and the extraction rules are those that sign-off reads: the
+# platform's cell Liberty and the kit's extraction rules. With the
+# platform's rules and the kit's Liberty this report put the register
+# tree 1 ns earlier than sign-off did, and showed hold misses into the
+# SRAMs that sign-off does not find (first routing on the per-SRAM taps).
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro {1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32} {
   read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_fast_1p32V_m55C.lib
@@ -31,13 +36,13 @@ set ::clock_tree_built 1
 read_sdc constraints/medano_xcd.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # --------------------------------------------------------------
 # Report
 # --------------------------------------------------------------
 set out [open $report w]
-puts $out "func mode, routed, propagated clocks, extracted with the platform's rules"
+puts $out "func mode, routed, propagated clocks, extracted with the kit's rules"
 foreach corner {slow fast} {
   puts $out [format "  %-4s  WNS %8.3f ns  TNS %9.3f ns  hold %8.3f ns  hold TNS %8.3f ns" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \

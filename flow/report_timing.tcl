@@ -2,6 +2,7 @@
 # report_timing.tcl   Placement timing at the slow corner by unit
 # ==============================================================
 
+source [file join [file dirname [info script]] estimates.tcl]
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results  $::env(FLOW_RESULTS)
 set report   $::env(FLOW_REPORTS)/place_timing.rpt

@@ -15,12 +15,15 @@ source [file join [file dirname [info script]] domains.tcl]
 # move and the clock tree stays, so the SRAM taps keep their lead; new
 # cells join their driver's domain before they are legalized.
 keep_rtl_kit_cells
+source [file join [file dirname [info script]] via_rc.tcl]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
 repair_timing -setup -skip_cell_moves
-join_driver_domains
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports
+join_driver_domains
 detailed_placement
 global_route -end_incremental
 connect_domain_supplies

@@ -2,6 +2,8 @@
 # route_layers.tcl   Layer adjustment for global routing
 # ==============================================================
 
+source [file join [file dirname [info script]] estimates.tcl]
+
 # The placer keeps its own adjustment from the floorplan. Global routing
 # holds nothing back, since the die uses a fifth of its tracks and every
 # overflow at adjustments of 0.05 to 0.3 lay at the notch's corner and
