@@ -6,10 +6,15 @@ include  = "signoff/medano_xcd.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's results; a run on a saved copy sets -D layout=FOLDER, with
+# the synthesized netlist and the final DEF and GDS in it
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/medano_xcd.v"
-def   = "build/flow/final/medano_xcd.def"
-gds   = "build/flow/final/medano_xcd.gds"
+synth = "$layout/synth/medano_xcd.v"
+def   = "$layout/final/medano_xcd.def"
+gds   = "$layout/final/medano_xcd.gds"
 
 # --------------------------------------------------------------
 # Modes
