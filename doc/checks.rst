@@ -219,8 +219,38 @@ fails with the message given below.
    * - ``power_cycle_bad``
      - The ``si_ready`` clamp bypassed as in ``clamps_bad``
      - ``si_ready`` unknown while PD_SW is off
+   * - ``route_bad``
+     - A router log whose last count is 2 violations, a routed timing
+       report with an unlisted hold miss and a listed setup miss
+     - The violations and the hold miss fail, the listed setup miss does not
+   * - ``drop_port_bad``
+     - A netlist without the port to be taken off
+     - The port is not in the top module's port list
 
-8 Limits
+8 Routed layout gate and equivalence
+=====================================
+
+``scripts/check_route.py`` (make ``check-route``) reads the detailed
+router's log and the flow's routed timing report
+(``flow/report_final.tcl``, the platform's cell Liberty and the kit's
+extraction rules, as sign-off reads them). It fails on router violations
+left at the end of the log, and on a negative setup or hold slack at the
+slow or fast corner in func mode, unless ``signoff/pending`` lists it: the
+router's count under the key ``route_drc``, a slack under the sign-off key
+of the same item (``medano_xcd:slack:setup/func/slow`` and so on). A log
+without a count or a report without a corner's line fails. Sign-off's own
+slack check, in every mode and at every corner, stays the judge; this gate
+gives CI a routed check in minutes.
+
+``make equiv`` proves the flow's final netlist equal to the RTL with the
+equivalence checker (``tools/flow.mk``): the SRAMs are compared at their
+pins, ``scan_en`` is held at 0, and the scan outputs, which carry the
+chains' last flops only in the netlist, are taken off both sides by
+``scripts/drop_output_port.py``. Registers are free (not paired), an x of
+the RTL may take any value, and glitches on clocks and resets are not
+looked for. Only the checker's exit 0 passes.
+
+9 Limits
 ========
 
 The checks leave the following unchecked.

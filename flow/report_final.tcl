@@ -35,8 +35,22 @@ read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/medano_xcd.func.sdc
 set_propagated_clock [all_clocks]
+# The extraction is written as SPEF and read back, with a process
+# corner defined, as sign-off does. Annotated directly, it put the
+# register tree 0.78 ns earlier on the layout of run R13 (mean arrival
+# 1.914 against 2.691 ns) and showed hold misses of 0.38 ns that
+# sign-off does not find; read back, hold came out at +0.322 and
+# +0.121 ns, against sign-off's +0.358 and +0.118 ns on run R12.
 source $platform/setRC.tcl
+foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef $::env(FLOW_REPORTS)/final.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 # --------------------------------------------------------------
 # Report

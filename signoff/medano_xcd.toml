@@ -59,6 +59,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # --------------------------------------------------------------
+# Inputs that the design does not read
+# --------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the AHB-Lite slave handles every beat as a single transfer, so HBURST and HPROT are ignored and HTRANS[0], which tells SEQ from NONSEQ, is not needed (interface specification, AHB-Lite port table)"
+
+# --------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------
 [[crossing]]
