@@ -74,6 +74,54 @@ scheme = "synchroniser"
 from   = ["pwr_req"]
 reason = "power handshake request from the chip's power controller"
 
+# Toggle crossings between core_clk and fabric_clk (specification,
+# clocks, resets and modes): each toggle, acknowledge and settle flag
+# enters a two-stage synchronizer on the other clock
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aon.u_cross_core.cfg_ack", "u_aon.u_cross_core.rep_toggle", "u_aon.u_cross_core.settle[3]",
+          "u_aon.u_regfile.cfg_toggle", "u_aon.u_regfile.rep_ack", "u_aon.u_regfile.settle[3]",
+          "u_aon.u_regfile.win_toggle", "u_aon.u_table_port.req_seen"]
+reason = "toggles, acknowledges and settle flags of the configuration, report and table-window crossings, each into a two-stage synchronizer"
+
+# The fabric side samples core_rst_n through its own synchronizer, so
+# that it sees a core reset alone (interface specification)
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_aon.u_regfile.u_core_rst_sync.stage1"]
+modes  = ["func", "powerdown"]
+reason = "core reset seen by the fabric side through a two-stage synchronizer on fabric_clk"
+
+# Words held by one side while its toggle crosses, taken by the other
+# side only when the synchronized toggle changes
+[[crossing]]
+scheme = "qualified"
+from   = ["u_aon.u_regfile.win_write", "u_aon.u_regfile.win_wdata", "u_aon.u_regfile.win_table",
+          "u_aon.u_regfile.win_index"]
+to     = ["u_aon.u_table_port.write", "u_aon.u_table_port.wdata", "u_aon.u_table_port.sel",
+          "u_aon.u_table_port.index"]
+reason = "table-window request, held from the window toggle until the table port's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_aon.u_table_port.win_rdata"]
+to     = ["u_aon.u_regfile.ahb_rdata"]
+reason = "table-window read data, held from the table port's acknowledge until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_aon.u_cross_core.rep_chan", "u_aon.u_cross_core.rep_busy", "u_aon.u_cross_core.rep_mb_count",
+          "u_aon.u_cross_core.rep_state", "u_aon.u_cross_core.rep_abort", "u_aon.u_cross_core.rep_pic_count",
+          "u_aon.u_cross_core.rep_fresh", "u_aon.u_cross_core.rep_error_count"]
+reason = "status report of the core side, held from the report toggle until the fabric side's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_aon.u_regfile.timeout_hold", "u_aon.u_regfile.cfg_hold"]
+to     = ["u_aon.u_cross_core.timeout", "u_aon.u_cross_core.cfg"]
+reason = "configuration words of the fabric side, held from the configuration toggle until the core side's acknowledge"
+
 # --------------------------------------------------------------
 # Budgets of the ports that the specification leaves open
 # --------------------------------------------------------------
