@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -70,6 +70,14 @@ bench-signoff:
 # the equivalence check, the project's own checks and the command
 signoff: views equiv own-checks
 	signoff run $(CONFIG)
+
+# --------------------------------------------------------------
+# Layout picture of the README, made from the final DEF
+# --------------------------------------------------------------
+picture: final
+	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def IMAGE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=6 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/picture.log; exit 1)
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist
