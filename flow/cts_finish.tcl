@@ -163,6 +163,83 @@ if {[info exists ::env(TREE_BALANCE_TCL)] && $::env(TREE_BALANCE_TCL) ne ""} {
 }
 
 # --------------------------------------------------------------
+# Port registers held near the mean arrival
+# --------------------------------------------------------------
+# Sign-off wants the registers on port paths within 0.5 ns of the mean
+# arrival, which the PD_SW registers set behind their delay cell. Eight
+# always-on registers of core_clk came 0.95 ns early (run R12). A delay
+# cell in front of the whole always-on branch brought them in, but made
+# the PD_SW reset's recovery path 0.43 ns late (run R14), so only the
+# early port registers are held back now: each group of them on one
+# leaf net gets a delay cell of its own, chosen by how early they are.
+proc port_registers {} {
+  set cells {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in {core_clk fabric_clk}} continue
+    lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+  }
+  foreach port [all_outputs] {
+    lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  set names {}
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne ""} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  lsort -unique $names
+}
+
+set port_mean [mean_clock_arrival core_clk [slow_scene]]
+set early_leaves [dict create]
+set counted 0
+foreach pin_name [port_registers] {
+  set arrival [clock_arrival $pin_name]
+  if {$arrival eq ""} continue
+  incr counted
+  if {$port_mean - $arrival <= 0.3} continue
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "cts_finish: no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  dict lappend early_leaves [[$iterm getNet] getName] [list $iterm [expr {$port_mean - $arrival}]]
+}
+set held 0
+dict for {net_name entries} $early_leaves {
+  set lead [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set master ""
+  foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.2} {
+    if {$delay <= $lead - 0.1} {
+      set master $candidate
+      break
+    }
+  }
+  if {$master eq ""} { set master sg13g2_dlygate4sd1_1 }
+  set loads [lmap entry $entries {lindex $entry 0}]
+  lassign [centre [lmap load $loads {iterm_point $load}]] x y
+  foreach load $loads {
+    $load disconnect
+  }
+  set cell [tap_cell [$db findMaster $master] port_hold_$held $x $y $loads]
+  [$cell findITerm A] connect [$block findNet $net_name]
+  incr held
+  puts [format "cts_finish: %d port registers on %s held back by %s, %.3f ns early" [llength $loads] $net_name $master $lead]
+}
+puts [format "cts_finish: %d port registers timed against the mean %.3f ns, %d groups held back" $counted $port_mean $held]
+if {$held} {
+  join_driver_domains
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------
 # Early taps of the SRAM clock pins
 # --------------------------------------------------------------
 # A read takes 5.0 to 5.4 ns at the slow corner, so the SRAM clock pins
