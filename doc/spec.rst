@@ -263,8 +263,7 @@ the supply taps follow from them. The outline is fixed at RTL freeze for
 the utilization target.
 
 The first synthesis at full size gave 151,601 cells, which the first box
-could not hold, so the box was re-derived from it as below. It stays
-provisional until RTL freeze.
+could not hold, so the box was re-derived from it as below.
 
 =============================================  ==================================
 Quantity                                       Value
@@ -282,6 +281,21 @@ Utilization                                    L 62.2%, PD_AON 62.3%, PD_SW 62.2
 The free area follows 0.8 W H - 2.31 mm2 for a box of width W and height H
 = W / 1.5, so the box at freeze is the one whose free area is the placed
 cell area divided by 0.62.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50b5942 (150,746 synthesized cells with the
+registers kept). Its placed standard-cell area, with scan flops, ties, the
+``scan_en`` tree and placement repair, is 2.861 mm2 (run R12). The box for
+exactly 62% would be 3603 by 2402 um (free area 4.614 mm2), but at that box,
+as at 3606 by 2404 um, the always-on region's left edge leaves a strip of
+rows one site wide that no grid strap reaches, and the grid is not built
+(PDN-0179). The outline is therefore fixed at the 3600 by 2400 um box,
+whose notch and region edges fall on whole microns: utilization 62.2% of
+the L (PD_AON 62.3%, PD_SW 62.2%), a die box of 8.640 mm2 and an L of
+6.912 mm2. From the freeze on, an RTL change names in its commit the report,
+review finding or failing test that calls for it.
 
 ==============  =================================  ==============================================
 Region          First box (um)                     Contents
