@@ -22,14 +22,6 @@ set_output_delay {*}$core_outside -min 0.0          $stream_outputs
 set_input_delay  {*}$core_outside -max $link_budget [get_ports core_rst_n]
 set_input_delay  {*}$core_outside -min 0.0          [get_ports core_rst_n]
 
-# core_rst_n also enters the fabric side's two-stage synchronizer
-# (u_core_rst_sync), a crossing that the common constraints bound to
-# 6 ns from core_clk. The port's budget counts against that bound and
-# left the wire 1 ns short after placement (first routing record), so
-# the wire keeps the 6 ns after the budget.
-set_max_delay [expr {$crossing_bound + $link_budget}] -ignore_clock_latency \
-  -from [get_ports core_rst_n] -to [get_pins {u_aon.u_regfile.u_core_rst_sync.stage1*/D}]
-
 # Scan ports of the core_clk chains
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]

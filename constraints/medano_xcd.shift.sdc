@@ -53,14 +53,3 @@ set_input_delay  {*}$fabric_outside -max $shift_budget $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0.0           $fabric_inputs
 set_output_delay {*}$fabric_outside -max $shift_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0           $fabric_outputs
-
-# --------------------------------------------------------------
-# Core reset into the fabric side's synchronizer
-# --------------------------------------------------------------
-# core_rst_n also enters a two-stage synchronizer on fabric_clk
-# (u_core_rst_sync), a crossing that the common constraints bound to
-# 6 ns from core_clk. Its input delay counts against that bound, so the
-# shift budget of 10 ns alone broke it. The wire from the port to the
-# first stage keeps the 6 ns after the port's own budget.
-set_max_delay [expr {$crossing_bound + $shift_budget}] -ignore_clock_latency \
-  -from [get_ports core_rst_n] -to [get_pins {u_aon.u_regfile.u_core_rst_sync.stage1*/D}]

@@ -426,9 +426,12 @@ cases below.
 * A table-window access that is waiting when the fabric side sees
   ``core_rst_n`` asserted.
 
-The fabric side sees ``core_rst_n`` through a two-stage synchronizer on
-``fabric_clk``, so it sees an assertion or a release two or three
-``fabric_clk`` edges after the port changes. Writes to read-only registers
+The fabric side sees the core side's synchronized reset through a
+two-stage synchronizer on ``fabric_clk``. It sees an assertion two or three
+``fabric_clk`` edges after ``core_rst_n`` falls, since the core side's
+synchronizer clears at once, and a release two or three ``fabric_clk`` edges
+after the core side's reset ends, two ``core_clk`` edges after the port
+rises. Writes to read-only registers
 and reads of write-only registers are not errors (section 5).
 
 5 Registers

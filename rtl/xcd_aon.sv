@@ -179,7 +179,7 @@ module xcd_aon
     .fabric_clk      (fabric_clk),
     .bus_rst_n       (fabric_rst_n),
     .fabric_rst_n    (fabric_rst_sync_n),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_sync_n),
     .ahb_sel         (ahb_sel),
     .ahb_addr        (ahb_addr),
     .ahb_trans       (ahb_trans),

@@ -8,7 +8,7 @@ module xcd_regfile
   input  logic        fabric_clk,
   input  logic        bus_rst_n,
   input  logic        fabric_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_rst_n,       // the core side's synchronized reset
 
   // AHB-Lite slave
   input  logic        ahb_sel,
@@ -142,7 +142,9 @@ module xcd_regfile
   // Synchronizers
   // --------------------------------------------------------------
   // Reads as out of reset until filled, so that a window access after a
-  // fabric reset waits for the core end instead of failing
+  // fabric reset waits for the core end instead of failing. It samples
+  // the core side's synchronized reset, a core_clk register, and not the
+  // port, whose budget a crossing bound of 6 ns could not hold.
   xcd_sync #(.RESET_VALUE(1'b1)) u_core_rst_sync (
     .clk(fabric_clk), .rst_n(fabric_rst_n), .din(core_rst_n), .dout(core_up));
 

@@ -84,14 +84,14 @@ from   = ["u_aon.u_cross_core.cfg_ack", "u_aon.u_cross_core.rep_toggle", "u_aon.
           "u_aon.u_regfile.win_toggle", "u_aon.u_table_port.req_seen"]
 reason = "toggles, acknowledges and settle flags of the configuration, report and table-window crossings, each into a two-stage synchronizer"
 
-# The fabric side samples core_rst_n through its own synchronizer, so
-# that it sees a core reset alone (interface specification)
+# The fabric side samples the core side's synchronized reset through its
+# own synchronizer, so that it sees a core reset alone (interface
+# specification)
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
+scheme = "synchroniser"
+from   = ["u_aon.u_core_rst_sync.u_sync.dout"]
 to     = ["u_aon.u_regfile.u_core_rst_sync.stage1"]
-modes  = ["func", "powerdown"]
-reason = "core reset seen by the fabric side through a two-stage synchronizer on fabric_clk"
+reason = "core side's synchronized reset seen by the fabric side through a two-stage synchronizer on fabric_clk"
 
 # Words held by one side while its toggle crosses, taken by the other
 # side only when the synchronized toggle changes
