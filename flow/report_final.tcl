@@ -45,12 +45,17 @@ source $platform/setRC.tcl
 foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
+# The kit's rules are nominal only; sign-off takes the slow corner's
+# capacitance 1.12 times and the fast corner's 0.88 times theirs, and so
+# does this report, one SPEF for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef $::env(FLOW_REPORTS)/final.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(FLOW_REPORTS)/final_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(FLOW_REPORTS)/final_fast.spef
+read_spef -corner slow $::env(FLOW_REPORTS)/final_slow.spef
+read_spef -corner fast $::env(FLOW_REPORTS)/final_fast.spef
 
 # --------------------------------------------------------------
 # Report
