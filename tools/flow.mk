@@ -245,7 +245,9 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 # compared at their pins, guided by the stages that synthesis wrote.
 # Scan is held off (scan_en at 0), and the scan outputs, which carry
 # the chains' last flops only in the netlist, are taken off both sides.
-# The golden's x values (default branches) may take any value. eqcheck
+# The golden's x values (default branches) may take any value. Both
+# resets are held for four ticks: without them no relation between the
+# final netlist's registers and the RTL's was found (exit 2). eqcheck
 # refuses inputs in its own folder and paths through a link, so it runs
 # in the real flow folder with its inputs in folders below.
 EQUIV_WORK    = $(realpath $(BUILD_DIR))/flow
@@ -280,6 +282,8 @@ $(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
 	  echo "clock: [core_clk, fabric_clk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, fabric_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['synth/equiv/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: equiv/out/report.json"; \
