@@ -176,4 +176,45 @@ where the run changed the plan or the flow.
      - 0
      - L 62.2%, PD_AON 62.3%, PD_SW 62.2%; 9.42 m of wire
 
-Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`.
+   * - R12
+     - eaf9108, RTL of 50b5942, clean build
+     - final (GDS); sign-off's slack, electrical, clocks
+     - -0.028 (flow); -1.557 (sign-off)
+     - -15.49 (sign-off)
+     - +0.358 slow, +0.118 fast (sign-off)
+     - 0
+     - 0
+     - 150,746 synthesized; L 62.2%, PD_AON 62.3%, PD_SW 62.2%
+   * - R13
+     - 52e8acd
+     - final (GDS); whole sign-off S2, stopped by memory
+     - +0.141 (routed repair); -0.248 (sign-off)
+     - -18.61 (sign-off, recovery)
+     - +0.322 slow, +0.121 fast (flow)
+     - 0
+     - 0
+     - routed repair and port buffers in
+   * - R14
+     - R13 with a delay cell on the always-on branch (reverted)
+     - final (GDS)
+     - -0.430 (flow)
+     - -169.6
+     - +0.353 slow, +0.126 fast (flow)
+     - 0
+     - 0
+     - PD_SW reset recovery late by the always-on delay
+   * - R15
+     - c80d552
+     - final (GDS)
+     - +0.155 (flow, sign-off's factors)
+     - 0
+     - +0.366 slow, +0.098 fast (flow)
+     - 0
+     - 0
+     - early port registers held back, 10 on 7 leaves
+
+Figures marked flow are the routed report of ``flow/report_final.tcl``;
+from R15 on it takes sign-off's capacitance factors for each corner.
+
+Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
+:doc:`routed_signoff`.
