@@ -17,6 +17,15 @@ def   = "$layout/final/medano_xcd.def"
 gds   = "$layout/final/medano_xcd.gds"
 
 # --------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------
+# The kit's extra DRC rules are left out, as a release run leaves them
+# out above 10,000 cells. With them the deck had not ended after 45
+# minutes, and the whole run ran out of memory (run S2).
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------
 [[mode]]
