@@ -241,27 +241,41 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 # --------------------------------------------------------------
 # Equivalence: the flow's last netlist against the RTL
 # --------------------------------------------------------------
-# eqcheck proves the final netlist equal to the RTL, with the SRAMs
-# compared at their pins, guided by the stages that synthesis wrote.
-# Scan is held off (scan_en at 0), and the scan outputs, which carry
-# the chains' last flops only in the netlist, are taken off both sides.
-# The golden's x values (default branches) may take any value. Both
-# resets are held for four ticks: without them no relation between the
-# final netlist's registers and the RTL's was found (exit 2). eqcheck
-# refuses inputs in its own folder and paths through a link, so it runs
-# in the real flow folder with its inputs in folders below.
+# Two proofs with eqcheck, which together give the final netlist equal to
+# the RTL. First the synthesized netlist against the RTL, guided by the
+# stages that synthesis wrote: registers free (not paired), both resets
+# held for four ticks, the golden's x values (default branches) free to
+# take any value. Then the final netlist against the synthesized one,
+# register by register, since the layout keeps every register's name.
+# Both take the SRAMs at their pins and hold scan_en at 0, and the scan
+# outputs, which carry the chains' last flops only in the final netlist,
+# are taken off every side. Glitches on clocks and resets are not looked
+# for. One proof from the RTL to the final netlist directly found no
+# relation between the registers without a reset (exit 2), and had not
+# ended after 16 minutes with one, where these take about three.
+# eqcheck refuses inputs in its own folder and paths through a link, so
+# it runs in the real flow folder with its inputs in folders below.
 EQUIV_WORK    = $(realpath $(BUILD_DIR))/flow
 EQUIV_DIR     = $(EQUIV_WORK)/equiv
 EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
 EQUIV_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+EQUIV_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 EQUIV_WALL_S  = 1800
+
+# $(call equiv_run,JOB,VERDICT)
+define equiv_run
+	cd $(EQUIV_WORK) && eqcheck --config $(1) > $(2).log 2>&1; status=$$?; \
+	  grep -h "Verdict:" $(2).log | sed 's/^.*Verdict:/Verdict:/' > $(2).tmp; cat $(2).tmp; \
+	  if [ $$status -ne 0 ]; then echo "equiv: FAIL, eqcheck exit $$status (see $(2).log)"; rm -f $(2).tmp; exit 1; fi
+	mv $(2).tmp $(2)
+endef
 
 equiv: $(EQUIV_DIR)/verdict.txt
 
 $(FLOW_STAMPS)/equiv: $(FINAL_DIR)/medano_xcd.gds flow-inputs
-	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/scripts/drop_output_port.py,eqcheck --version; gatesyn --version; echo $(EQUIV_WALL_S))
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/scripts/drop_output_port.py,eqcheck --version; gatesyn --version; echo $(EQUIV_WALL_S) 2)
 
 $(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
 	rm -rf $(EQUIV_DIR)
@@ -269,13 +283,14 @@ $(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
 	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) ref --top medano_xcd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/ref/medano_xcd.ref.v --findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1)
-	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/drop_output_port.py $(EQUIV_NETLIST) medano_xcd scan_out $(EQUIV_DIR)/net/medano_xcd.v
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/drop_output_port.py $(SYNTH_NETLIST) medano_xcd scan_out $(EQUIV_DIR)/net/synth.v
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/drop_output_port.py $(EQUIV_NETLIST) medano_xcd scan_out $(EQUIV_DIR)/net/final.v
 	{ echo "input_paths:"; \
 	  echo "  - ['equiv/ref/medano_xcd.ref.v', 'equiv/ref/medano_xcd.ref.v.boxes']"; \
-	  echo "  - ['equiv/net/medano_xcd.v', 'equiv/ref/medano_xcd.ref.v.boxes']"; \
+	  echo "  - ['equiv/net/synth.v', 'equiv/ref/medano_xcd.ref.v.boxes']"; \
 	  echo "verilog_design1_top: medano_xcd"; \
 	  echo "verilog_design2_top: medano_xcd"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: $(EQUIV_LIB_LIST)"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
@@ -286,12 +301,22 @@ $(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
 	  echo "reset_cycles: 4"; \
 	  echo "hints: ['synth/equiv/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: equiv/out/report.json"; \
-	  echo "log_file: equiv/out/eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_WORK) && eqcheck --config equiv/job.yaml > $(EQUIV_DIR)/out/stdout.txt 2>&1; status=$$?; \
-	  grep -h "Verdict:" $(EQUIV_DIR)/out/stdout.txt | sed 's/^.*Verdict:/Verdict:/' > $@.tmp; cat $@.tmp; \
-	  if [ $$status -ne 0 ]; then echo "equiv: FAIL, eqcheck exit $$status"; rm -f $@.tmp; exit 1; fi
-	mv $@.tmp $@
+	  echo "report_json: equiv/out/rtl_synth.json"; \
+	  echo "log_file: equiv/out/rtl_synth_eqcheck.log"; } > $(EQUIV_DIR)/rtl_synth.yaml
+	{ echo "input_paths: [equiv/net/synth.v, equiv/net/final.v]"; \
+	  echo "verilog_design1_top: medano_xcd"; \
+	  echo "verilog_design2_top: medano_xcd"; \
+	  echo "liberty_files: $(EQUIV_LIB_LIST)"; \
+	  echo "registers: paired"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: equiv/out/synth_final.json"; \
+	  echo "log_file: equiv/out/synth_final_eqcheck.log"; } > $(EQUIV_DIR)/synth_final.yaml
+	$(call equiv_run,equiv/rtl_synth.yaml,$(EQUIV_DIR)/out/rtl_synth.verdict)
+	$(call equiv_run,equiv/synth_final.yaml,$(EQUIV_DIR)/out/synth_final.verdict)
+	cat $(EQUIV_DIR)/out/rtl_synth.verdict $(EQUIV_DIR)/out/synth_final.verdict > $@
 
 # --------------------------------------------------------------
 # Checks
