@@ -24,14 +24,14 @@ include tools/checks.mk
 # --------------------------------------------------------------
 RTL := rtl/xcd_pkg.sv $(filter-out rtl/xcd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+LINT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LINT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 lint:
 	mkdir -p $(BUILD)
 	verilator --lint-only -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME -DFUNCTIONAL \
-	  --top-module $(TOP) $(RTL) $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v \
-	  $(addprefix $(KIT_SRAM_MODELS)/RM_IHPSG13_, 1P_256x16_c2_bm_bist.v 1P_256x32_c2_bm_bist.v \
+	  --top-module $(TOP) $(RTL) $(LINT_CELL_MODELS)/sg13g2_stdcell.v $(LINT_CELL_MODELS)/sg13g2_udp.v \
+	  $(addprefix $(LINT_SRAM_MODELS)/RM_IHPSG13_, 1P_256x16_c2_bm_bist.v 1P_256x32_c2_bm_bist.v \
 	  1P_256x48_c2_bm_bist.v 1P_256x64_c2_bm_bist.v 2P_256x32_c2_bm_bist.v \
 	  1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v) > $(BUILD)/lint.log 2>&1 || true
 	! grep -E '^%Error' $(BUILD)/lint.log
