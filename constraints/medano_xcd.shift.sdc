@@ -25,6 +25,13 @@ set_case_analysis 1 [get_ports scan_en]
 # every generated reset from its port, so shifting cannot stop a chain.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets released while it shifts, or the chains
+# would not move. With the reset synchronizers bypassed, core_rst_n
+# would otherwise reach the fabric side's synchronizer straight from
+# its port, a crossing that no shift happens on (whole run S3).
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports fabric_rst_n]
+
 source [file join $constraint_dir medano_xcd.common.sdc]
 
 # --------------------------------------------------------------

@@ -68,6 +68,19 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # --------------------------------------------------------------
+# Registers that do not pair one to one with the RTL's
+# --------------------------------------------------------------
+# Sign-off's register check found 51 registers of these two units whose
+# next states differ from their namesakes' and 46 without a partner
+# (whole run S3). Synthesis joins and re-encodes registers there, and the
+# project's equivalence check proves the synthesized netlist equal to
+# the RTL with registers free, and the final netlist equal to the
+# synthesized one register by register (make equiv).
+[[retimed]]
+registers = ["u_core.u_headers.*", "u_core.u_requant.u_intra_pred.*"]
+reason    = "synthesis joins and re-encodes these units' registers; the two-step equivalence check proves the final netlist equal to the RTL"
+
+# --------------------------------------------------------------
 # Inputs that the design does not read
 # --------------------------------------------------------------
 [[allow]]
