@@ -212,6 +212,15 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - early port registers held back, 10 on 7 leaves
+   * - R16
+     - CI on a clean checkout of 1d9a29f, RTL of 3d75ac6
+     - final (GDS), equivalence, own checks; whole sign-off S3
+     - +0.094 (flow); func met at sign-off
+     - 0 (func)
+     - +0.359 slow, +0.090 fast (flow); -0.163 powerdown (sign-off)
+     - 0
+     - 0
+     - 150,972 synthesized; L 62.1%, PD_AON 60.9%, PD_SW 62.1%
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.

@@ -134,3 +134,73 @@ mode. What followed from it:
 * Open: the PD_SW reset, released by one always-on flop while the PD_SW
   clock runs, crosses the die in about 6 ns, and its recovery check misses.
 * The whole run must have the machine to itself.
+
+R16: the layout that CI builds
+==============================
+
+CI on a clean checkout of commit 1d9a29f (RTL of commit 3d75ac6, in which
+the fabric side samples the core side's synchronized reset) built the flow
+from synthesis to GDS: 150,972 cells after synthesis, 62.1% of the L after
+placement (PD_AON 60.9%, PD_SW 62.1%), no global-route overflow, no router
+violation, the routed repair from -0.251 ns to +0.079 ns in its own
+extraction. The floorplan check and the early sign-off passed; the
+equivalence check as first written (one proof from the RTL) had not ended
+after 16 minutes and was stopped; the two-step proof of commit 01597a1 ran
+in the same build in about three minutes and passed, and so did the
+routed-layout gate:
+
+.. code-block:: text
+
+   func mode, routed, propagated clocks, extracted with the kit's rules
+     slow  WNS    0.094 ns  TNS     0.000 ns  hold    0.359 ns
+     fast  WNS    2.120 ns  TNS     0.000 ns  hold    0.090 ns
+
+The project's own checks (``make own-checks``) then ran on its final
+netlist and DEF: floorplan, routed-layout gate, clamps, four-state reset,
+scan shift through all 20 chains (24,647 flops, longest 1,499), the power
+cycle with the ``i_picture`` case and every self-test, all passing. The
+placed report, on the kit's extraction rules since R13, reads -0.909 ns
+with the SRAM clock modelled 0.8 ns early, against -0.019 ns for R12 on
+the platform's wire values; the routed layout meets setup in func mode.
+
+S3: whole sign-off run on R16
+=============================
+
+``signoff run signoff/medano_xcd.toml`` on a copy of R16's netlist, DEF and
+GDS, while the last steps of that CI run and the own checks ran beside it,
+in 57 minutes:
+
+.. code-block:: text
+
+   PASS  lock design size bench structure coverage antenna equiv placement
+         mutants gatesim crossings grid power parasitics electrical corners
+         ir macros exceptions constrained sdc routing lvs drc goals
+   FAIL  rtl      registers: 97 of 24993 registers' next states differ from the RTL
+                  (u_core.u_headers, u_core.u_requant.u_intra_pred)
+   FAIL  slack    setup/shift/slow: -8.43 ns, core_rst_n to
+                  u_regfile.u_core_rst_sync.stage1/D
+                  removal/powerdown/slow: -0.19073 ns, core_rst_n to
+                  u_core_rst_sync.u_sync.stage1 RESET_B; 2 endpoints
+                  hold/powerdown/slow: -0.16327 ns, scan_in[17] to
+                  u_tbl_qmat_in.rdata[0] SCD; 1 endpoint
+   FAIL  clocks   port_skew/func/slow/core_clk: 0.63251 ns (at most 0.5),
+                  u_cross_core.cfg[13] at 2.442, mean 3.074; 4 of 239 over
+                  port_skew/powerdown/slow/core_clk: 0.57351 ns; 3 of 7 over
+   ERROR record   runs/signoff.csv has no row for medano_xcd
+   figures: synth_cells=150970 die_area_um2=8.64e6 cell_area_um2=2.969e6
+            wire_length_um=9.634e6 power_mw=159.59 bench_mb_cycles=213
+   SIGNOFF FAIL medano_xcd (not signed off): 26 passed; failed: rtl, slack,
+   clocks, record
+
+The static drop was 0.13% on VDD, 0.44% on VDD_SW and 0.52% on VSS, fed
+over the supply taps on TopMetal2. DRC ran without the kit's extra rules,
+as a release run does above 10,000 cells; density was not checked. Func
+mode met setup, hold, recovery and removal at every corner.
+
+In shift mode the bypassed reset synchronizers put core_rst_n straight
+into the fabric side's synchronizer; the tester holds both resets
+released while it shifts, and the shift constraints now say so. The
+registers that the rtl check could not pair lie in two units that
+synthesis re-encodes, and the two-step equivalence check proves the final
+netlist equal to the RTL: they are listed under ``[[retimed]]``. The
+powerdown misses and the port skew stand in ``signoff/pending``.
