@@ -170,9 +170,14 @@ Name              Kind         Value and notes
 
 The PD_SW clock passes one clock gate in PD_AON, enabled by the sequencer.
 Clock gates inside PD_SW are inferred for power. SRAM clock pins are taken
-from an early tap of the tree, about 0.8 ns ahead of the registers' mean
-arrival, because a 256-word macro needs 5.0 to 5.4 ns from clock to read data
-at the slow corner.
+from an early tap of the tree, about 0.8 ns ahead of the mean arrival of the
+registers that drive the SRAM and capture its read data, because a 256-word
+macro needs 5.0 to 5.4 ns from clock to read data at the slow corner, and
+its inputs need about 1 ns of hold there. The PD_SW registers sit behind a
+delay cell after the clock gate, so that the SRAM branches, which leave the
+gate ahead of it, can reach the far SRAM column early enough. Registers on
+port paths must arrive within 0.5 ns of the mean; those that the tree leaves
+earlier get a delay cell of their own.
 
 Every crossing lies in PD_AON. The fabric side reaches PD_SW only through
 configuration shadows that load on a synchronized update toggle, and through
