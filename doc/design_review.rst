@@ -187,8 +187,10 @@ checked against the design.
      - ``core_rst_n`` is asserted synchronously whenever ``core_clk`` runs
        and is timed as an input, including the paths through register
        resets and clamps to the table SRAM pins.
-     - Input delay on ``core_rst_n`` in the constraints of every mode,
-       timed by sign-off.
+     - Input delay on ``core_rst_n`` in the func and powerdown constraints,
+       timed by sign-off: its paths met at every corner in func mode in the
+       whole run S3. In shift mode the tester holds the resets released,
+       and the shift constraints hold them so.
    * - R2-5
      - After one table write (fabric toggle 1), ``core_rst_n`` alone clears
        the core end, which then sees 1 against 0 and repeats the old write.
