@@ -226,6 +226,10 @@ fails with the message given below.
    * - ``drop_port_bad``
      - A netlist without the port to be taken off
      - The port is not in the top module's port list
+   * - ``lef_clip_bad``
+     - A rectangular outline where the abstract LEF's obstructions are to be
+       clipped to the L
+     - The outline is not the six points of an L
 
 8 Routed layout gate and equivalence
 =====================================

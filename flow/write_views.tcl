@@ -4,7 +4,10 @@
 # Run once for each corner in a session of its own (VIEW_CORNER slow,
 # typ or fast): with several corners loaded, the fast timing view would
 # take the slow corner's delays. The slow session also writes the
-# abstract LEF, the netlist, the SPEF and the SDC.
+# abstract LEF, the netlist, the SPEF and the SDC. The abstract's
+# obstructions cover the whole box, notch included, and are clipped to
+# the L afterwards (scripts/lef_clip_notch.py), so that the notch stays
+# free for the block that fills it.
 #   LAYOUT_DEF  routed DEF       VIEWS_DIR  output folder
 #   VIEW_CORNER slow|typ|fast
 
