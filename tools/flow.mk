@@ -224,7 +224,7 @@ VIEWS_CORNERS = slow typ fast
 views: $(VIEWS_DIR)/stamp
 
 $(FLOW_STAMPS)/views: $(FINAL_DIR)/medano_xcd.gds flow-inputs
-	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
 
 $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	rm -rf $(VIEWS_DIR)
@@ -234,6 +234,8 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	    $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(VIEWS_DIR)/medano_xcd.lef $(FINAL_DIR)/medano_xcd.def \
+	  $(VIEWS_DIR)/medano_xcd.lef.tmp && mv $(VIEWS_DIR)/medano_xcd.lef.tmp $(VIEWS_DIR)/medano_xcd.lef
 	cp $(FINAL_DIR)/medano_xcd.gds $(FLOW_PROJECT)/constraints/medano_xcd.upf $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 	touch $@
