@@ -221,7 +221,15 @@ powerdown and port-skew misses stand in ``signoff/pending``, run with
    OPEN  slack   removal/powerdown: -0.19073 ns slow, -0.11661 typ, -0.11703 fast
                  hold/powerdown: -0.16327 ns slow, -0.10212 typ, -0.11804 fast
    OPEN  clocks  port_skew/func and port_skew/powerdown, as in S3
-   (rtl, goals and record: no verdict yet; rtl was still running 70
-    minutes after the run began, when this record was written)
+   PASS  rtl     7 of 7 items passed, with the two units under [[retimed]]
+   PASS  goals
+   N/A   record  (this run writes runs/signoff.csv)
+   figures: setup_slack_ns=0.093753 hold_slack_ns=-0.19073 power_mw=159.59
+   SIGNOFF OPEN medano_xcd (not signed off): 27 passed; open: slack, clocks
 
-Shift mode now meets every check at every corner.
+Shift mode now meets every check at every corner, and every miss of the
+run stands in ``signoff/pending``. The run took 83 minutes; its rtl
+check, with the two units listed, ended last. Setup at the slow corner in
+func mode, +0.094 ns, equals the flow's routed report of R16.
+``runs/signoff.csv`` holds the run's figures, written by the command's
+``--record``.
