@@ -83,3 +83,13 @@ load_ff   = 20
 [[goal]]
 figure = "bench_mb_cycles"
 max    = 220
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+# Fixed at RTL freeze: the 3:2 box of 3600 by 2400 um whose L (the box
+# less the demultiplexer's upper-right 40 % by 50 %) places the
+# synthesized cells at 62 % utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 8640000
