@@ -33,6 +33,7 @@
     "rtl/xcd_remap_vectors.sv",
     "rtl/xcd_requant.sv",
     "rtl/xcd_requant_lane.sv",
+    "rtl/xcd_reset_release.sv",
     "rtl/xcd_reset_sync.sv",
     "rtl/xcd_sram_1p.sv",
     "rtl/xcd_sram_2p.sv",

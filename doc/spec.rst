@@ -202,6 +202,19 @@ hold window. In ``scan_mode`` the PD_SW clock gate's test enable is on and
 every generated reset is taken from its port, so shifting can neither reset
 nor stop a chain.
 
+The PD_SW reset ``sw_rst_n`` leaves one sequencer register in PD_AON. It
+does not reach the domain's registers directly: each of the twelve units of
+``xcd_core`` has a release register (``xcd_reset_release``) that the reset
+clears asynchronously and that sets one cycle after the release. Its output
+resets that unit's registers, so that every unit leaves reset in the same
+cycle, one cycle after ``sw_rst_n`` rises and 15 cycles before the clamps
+open. A release that crossed the die to every PD_SW register in one cycle
+took about 6 ns at the slow corner and missed its recovery check on two of
+three routed layouts (runs R13 and R14). Now the long wire carries the
+release into twelve registers only, and each unit's own reset tree starts
+among its loads. In ``scan_mode`` each release register is bypassed as the
+synchronizers are.
+
 Power domains
 =============
 
@@ -301,6 +314,17 @@ whose notch and region edges fall on whole microns: utilization 62.2% of
 the L (PD_AON 62.3%, PD_SW 62.2%), a die box of 8.640 mm2 and an L of
 6.912 mm2. From the freeze on, an RTL change names in its commit the report,
 review finding or failing test that calls for it.
+
+The changes after the freeze are listed below with their reasons.
+
+=======  ===============================================  ==========================================
+Commit   Change                                           Reason
+=======  ===============================================  ==========================================
+3d75ac6  The fabric side's reset synchronizer samples     The crossing bound of ``core_rst_n`` broke
+         the core side's synchronized reset               the 6 ns limit (whole run S3)
+pending  A release register for each unit of PD_SW        Recovery of the PD_SW reset missed on runs
+         (``xcd_reset_release``)                          R13 and R14 (-0.248 and -0.430 ns)
+=======  ===============================================  ==========================================
 
 ==============  =================================  ==============================================
 Region          First box (um)                     Contents

@@ -132,6 +132,7 @@ module medano_xcd (
   xcd_core u_core (
     .clk        (sw_clk),
     .rst_n      (sw_rst_n),
+    .scan_mode  (scan_mode),
     .port_en    (sw_port_en),
     .drain_req  (sw_drain_req),
     .cfg        (sw_cfg),

@@ -7,6 +7,7 @@ module xcd_core
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_mode,
   input  logic                    port_en,
   input  logic                    drain_req,
   input  cfg_t                    cfg,
@@ -135,10 +136,27 @@ module xcd_core
   logic        nal_idle, nal_pic_done;
 
   // --------------------------------------------------------------
+  // Reset release by unit
+  // --------------------------------------------------------------
+  // The switched domain's reset leaves one always-on register and would
+  // reach every register of the domain in the same cycle, across the
+  // die. Each unit instead leaves reset one cycle later from a register
+  // of its own, placed among its loads, so that the long wire carries
+  // only the release into these twelve registers.
+  localparam int UNITS = 12;
+
+  logic [UNITS-1:0] unit_rst_n;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_release
+    xcd_reset_release u_release (
+      .clk(clk), .rst_n(rst_n), .scan_mode(scan_mode), .unit_rst_n(unit_rst_n[unit]));
+  end
+
+  // --------------------------------------------------------------
   // Stream input
   // --------------------------------------------------------------
   xcd_stream_in u_stream_in (
-    .clk(clk), .rst_n(rst_n), .port_en(port_en), .drain_req(drain_req),
+    .clk(clk), .rst_n(unit_rst_n[0]), .port_en(port_en), .drain_req(drain_req),
     .si_valid(si_valid), .si_ready(si_ready), .si_data(si_data),
     .si_chan(si_chan), .si_last(si_last), .si_keep(si_keep),
     .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
@@ -149,7 +167,7 @@ module xcd_core
   // Header parser
   // --------------------------------------------------------------
   xcd_headers u_headers (
-    .clk(clk), .rst_n(rst_n), .cfg(cfg),
+    .clk(clk), .rst_n(unit_rst_n[1]), .cfg(cfg),
     .word_valid(word_valid), .word_ready(word_ready), .word_data(word_data),
     .word_keep(word_keep), .word_last(word_last), .word_chan(word_chan),
     .bits_window(bits_window), .bits_avail(bits_avail), .bits_take(bits_take), .bits_count(bits_count),
@@ -162,7 +180,7 @@ module xcd_core
   // Macroblock parser
   // --------------------------------------------------------------
   xcd_mb_parser u_mb_parser (
-    .clk(clk), .rst_n(rst_n), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[2]), .pic(pic),
     .bits_window(bits_window), .bits_avail(bits_avail), .bits_take(bits_take), .bits_count(bits_count),
     .slice_go(slice_go), .slice_done(slice_done), .slice_mb_y(slice_mb_y), .slice_qscale_code(slice_qscale_code),
     .vlc_en(vlc_en), .vlc_addr(vlc_addr),
@@ -175,7 +193,7 @@ module xcd_core
   // Inverse quantizer
   // --------------------------------------------------------------
   xcd_iq u_iq (
-    .clk(clk), .rst_n(rst_n), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[3]), .pic(pic),
     .mbq_valid(mbq_valid), .mbq_ready(mbq_ready), .mbq(mbq),
     .coef_valid(coef_valid), .coef_ready(coef_ready), .coef(coef),
     .qin_en(iq_qin_en), .qin_addr(iq_qin_addr), .qin_rdata(tbl_rdata[TBL_QMAT_IN][15:0]),
@@ -185,7 +203,7 @@ module xcd_core
   // Conversion array
   // --------------------------------------------------------------
   xcd_convert #(.DOT_UNITS(DOT_UNITS)) u_convert (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(unit_rst_n[4]),
     .dq_valid(dq_valid), .dq_ready(dq_ready), .dq(dq), .dq_info(dq_info),
     .cv_valid(cv_valid), .cv_ready(cv_ready), .cv(cv), .cv_info(cv_info));
 
@@ -193,7 +211,7 @@ module xcd_core
   // Requantizer with the intra predictor behind it
   // --------------------------------------------------------------
   xcd_requant u_requant (
-    .clk(clk), .rst_n(rst_n), .pic(pic), .cfg(cfg),
+    .clk(clk), .rst_n(unit_rst_n[5]), .pic(pic), .cfg(cfg),
     .cv_valid(cv_valid), .cv_ready(cv_ready), .cv(cv), .cv_info(cv_info),
     .qout_en(rq_qout_en), .qout_addr(rq_qout_addr), .qout_rdata(tbl_rdata[TBL_QMAT_OUT]),
     .am_en(am_ip_en), .am_we(am_ip_we), .am_addr(am_ip_addr), .am_wdata(am_ip_wdata),
@@ -206,14 +224,14 @@ module xcd_core
   // Vector remapper and the above row
   // --------------------------------------------------------------
   xcd_remap u_remap (
-    .clk(clk), .rst_n(rst_n), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[6]), .pic(pic),
     .mb_valid(mb_valid), .mb_ready(mb_ready), .mb(mb),
     .am_en(am_rm_en), .am_we(am_rm_we), .am_addr(am_rm_addr), .am_wdata(am_rm_wdata),
     .am_gnt(am_rm_gnt), .am_rdata(am_rm_rdata),
     .mbh_valid(mbh_valid), .mbh_ready(mbh_ready), .mbh(mbh));
 
   xcd_above_store u_above_store (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(unit_rst_n[7]),
     .rm_en(am_rm_en), .rm_we(am_rm_we), .rm_addr(am_rm_addr), .rm_wdata(am_rm_wdata),
     .rm_gnt(am_rm_gnt), .rm_rdata(am_rm_rdata),
     .ip_en(am_ip_en), .ip_we(am_ip_we), .ip_addr(am_ip_addr), .ip_wdata(am_ip_wdata),
@@ -223,7 +241,7 @@ module xcd_core
   // Core control
   // --------------------------------------------------------------
   xcd_core_ctrl u_core_ctrl (
-    .clk(clk), .rst_n(rst_n), .cfg(cfg),
+    .clk(clk), .rst_n(unit_rst_n[8]), .cfg(cfg),
     .pic(pic), .pic_valid(pic_valid), .pic_ready(pic_ready), .pic_end(pic_end),
     .stream_error(stream_error),
     .slice(slice),
@@ -239,7 +257,7 @@ module xcd_core
   // Binarizer and arithmetic coder
   // --------------------------------------------------------------
   xcd_binarize u_binarize (
-    .clk(clk), .rst_n(rst_n), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[9]), .pic(pic),
     .slice(slice), .sl_valid(sl_bin_valid), .sl_ready(sl_bin_ready),
     .mbh_valid(mbh_valid), .mbh_ready(mbh_ready), .mbh(mbh),
     .res_valid(res_valid), .res_ready(res_ready), .res(res),
@@ -248,7 +266,7 @@ module xcd_core
     .bin_valid(bin_valid), .bin_ready(bin_ready), .bin(bin));
 
   xcd_cabac u_cabac (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(unit_rst_n[10]),
     .slice(slice), .sl_valid(sl_cabac_valid), .sl_ready(sl_cabac_ready),
     .ci_en(ci_en), .ci_pb(ci_pb), .ci_addr(ci_addr),
     .ci_rdata(ci_pb ? tbl_rdata[TBL_CTX_INIT_PB] : tbl_rdata[TBL_CTX_INIT_I]),
@@ -259,7 +277,7 @@ module xcd_core
   // NAL packer and stream output
   // --------------------------------------------------------------
   xcd_nal u_nal (
-    .clk(clk), .rst_n(rst_n), .port_en(port_en), .cfg(cfg), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[11]), .port_en(port_en), .cfg(cfg), .pic(pic),
     .slice(slice), .sl_valid(sl_nal_valid), .sl_ready(sl_nal_ready),
     .byte_valid(cbyte_valid), .byte_ready(cbyte_ready), .byte_data(cbyte_data), .byte_last(cbyte_last),
     .pic_keep(pic_keep), .pic_drop(pic_drop),
