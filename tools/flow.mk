@@ -41,6 +41,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        TREE_BALANCE_TCL=$(FLOW_PROJECT)/tools/tree_balance.tcl \
        ROUTED_REPAIR_TCL=$(FLOW_PROJECT)/tools/routed_repair.tcl \
        ESTIMATE_RULES_TCL=$(FLOW_PROJECT)/tools/estimate_rules.tcl \
+       NET_LAYERS_TCL=$(FLOW_PROJECT)/tools/net_layers.tcl \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final equiv views check-floorplan early flow-clean flow-inputs
@@ -156,7 +157,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 # From here on ORFS takes the last stage's database as old (-o), so
 # that it never reruns a stage that its stamp has passed.
 CTS_INPUTS   = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
-               $(FLOW_PROJECT)/tools/tree_balance.tcl
+               $(FLOW_PROJECT)/tools/tree_balance.tcl $(FLOW_PROJECT)/tools/net_layers.tcl
 CTS_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Routing)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
