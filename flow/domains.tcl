@@ -200,7 +200,8 @@ proc keep_rtl_kit_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[string match u_aon.u_iso_*.u_iso $name] || [string match u_aon.u_sw_clock_gate.* $name]
-        || [string match u_aon.u_sw_rst_mux $name] || [string match u_aon.*.u_bypass $name]} {
+        || [string match u_aon.u_sw_rst_mux $name] || [string match u_aon.*.u_bypass $name]
+        || [string match u_core.g_release*.u_bypass $name]} {
       lappend kept $name
     }
   }

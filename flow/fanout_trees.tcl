@@ -150,12 +150,13 @@ foreach root $roots {
 }
 
 # --------------------------------------------------------------
-# PD_SW reset
+# PD_SW resets
 # --------------------------------------------------------------
-# The reset of the PD_SW registers, left to repair, became a chain of
-# some 25 buffers, so it gets a balanced tree like scan_en. Its source
-# is found from the reset pin that most PD_SW registers share, back
-# through the buffers that placement added.
+# Each unit of the switched domain takes its reset from a release
+# register of its own. Left to repair, such a net became a chain of
+# some 25 buffers, so each gets a balanced tree like scan_en. The
+# sources are the nets that drive the reset pins of 64 or more PD_SW
+# registers, found back through the buffers that placement added.
 set reset_count [dict create]
 foreach inst [$block getInsts] {
   if {![string match u_core.* [$inst getName]]} continue
@@ -163,16 +164,32 @@ foreach inst [$block getInsts] {
   if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} continue
   dict incr reset_count [[$reset_pin getNet] getName]
 }
-set reset_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_count] 0]]
-while {1} {
-  set driver [$reset_net getFirstOutput]
-  if {$driver eq "NULL"} break
-  set driver_inst [$driver getInst]
-  set name [$driver_inst getName]
-  if {[string match u_core.* $name] || [string match u_aon.* $name]
-      || ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
-  set reset_net [[$driver_inst findITerm A] getNet]
+set reset_sources {}
+dict for {name count} $reset_count {
+  if {$count < 64} continue
+  set reset_net [$block findNet $name]
+  while {1} {
+    set driver [$reset_net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    set driver_name [$driver_inst getName]
+    if {[string match u_core.* $driver_name] || [string match u_aon.* $driver_name]
+        || ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+    set reset_net [[$driver_inst findITerm A] getNet]
+  }
+  if {[$reset_net getName] ni $reset_sources} {
+    lappend reset_sources [$reset_net getName]
+  }
 }
-foreach root [build_trees sw_rst [collect_loads $reset_net 0]] {
-  [lindex $root 0] connect $reset_net
+if {![llength $reset_sources]} {
+  error "fanout_trees: no PD_SW reset net found"
 }
+set index 0
+foreach name $reset_sources {
+  set reset_net [$block findNet $name]
+  foreach root [build_trees sw_rst_$index [collect_loads $reset_net 0]] {
+    [lindex $root 0] connect $reset_net
+  }
+  incr index
+}
+puts "fanout_trees: $index PD_SW reset trees"
