@@ -163,15 +163,15 @@ if {[info exists ::env(TREE_BALANCE_TCL)] && $::env(TREE_BALANCE_TCL) ne ""} {
 }
 
 # --------------------------------------------------------------
-# Port registers held near the mean arrival
+# Always-on branch balanced against the PD_SW branch
 # --------------------------------------------------------------
-# Sign-off wants the registers on port paths within 0.5 ns of the mean
-# arrival, which the PD_SW registers set behind their delay cell. Eight
-# always-on registers of core_clk came 0.95 ns early (run R12). A delay
-# cell in front of the whole always-on branch brought them in, but made
-# the PD_SW reset's recovery path 0.43 ns late (run R14), so only the
-# early port registers are held back now: each group of them on one
-# leaf net gets a delay cell of its own, chosen by how early they are.
+# Sign-off wants the registers on port paths within 0.5 ns of their mean
+# arrival in func mode, where both domains run, and in powerdown mode,
+# where only PD_AON does. Both hold if the two branches under the root
+# bring their port registers in at one time, so the always-on branch is
+# trimmed as a whole in front of aon_clock_hold, never leaf by leaf.
+# Delay cells added per leaf made the core reset synchronizer late in
+# powerdown mode (whole run S3).
 proc port_registers {} {
   set cells {}
   foreach port [all_inputs] {
@@ -184,56 +184,76 @@ proc port_registers {} {
   set names {}
   foreach cell $cells {
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$pin ne ""} {
+    if {$pin ne "" && [get_property $pin clocks] ne ""
+        && [get_full_name [get_property $pin clocks]] eq "core_clk"} {
       lappend names [get_full_name $pin]
     }
   }
   lsort -unique $names
 }
 
-set port_mean [mean_clock_arrival core_clk [slow_scene]]
-set early_leaves [dict create]
-set counted 0
-foreach pin_name [port_registers] {
-  set arrival [clock_arrival $pin_name]
-  if {$arrival eq ""} continue
-  incr counted
-  if {$port_mean - $arrival <= 0.3} continue
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+proc domain_means {pins} {
+  set sums [dict create AON {0 0} SW {0 0}]
+  foreach pin_name $pins {
+    set arrival [clock_arrival $pin_name]
+    if {$arrival eq ""} continue
+    set domain [expr {[string match u_core.* $pin_name] ? "SW" : "AON"}]
+    lassign [dict get $sums $domain] sum count
+    dict set sums $domain [list [expr {$sum + $arrival}] [incr count]]
   }
-  if {$inst eq "NULL"} {
-    error "cts_finish: no instance $inst_name in the database"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  dict lappend early_leaves [[$iterm getNet] getName] [list $iterm [expr {$port_mean - $arrival}]]
-}
-set held 0
-dict for {net_name entries} $early_leaves {
-  set lead [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-  set master ""
-  foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.2} {
-    if {$delay <= $lead - 0.1} {
-      set master $candidate
-      break
+  set means {}
+  foreach domain {AON SW} {
+    lassign [dict get $sums $domain] sum count
+    if {!$count} {
+      error "cts_finish: no $domain port register of core_clk is timed"
     }
+    lappend means [expr {$sum / $count}]
   }
-  if {$master eq ""} { set master sg13g2_dlygate4sd1_1 }
-  set loads [lmap entry $entries {lindex $entry 0}]
-  lassign [centre [lmap load $loads {iterm_point $load}]] x y
-  foreach load $loads {
-    $load disconnect
-  }
-  set cell [tap_cell [$db findMaster $master] port_hold_$held $x $y $loads]
-  [$cell findITerm A] connect [$block findNet $net_name]
-  incr held
-  puts [format "cts_finish: %d port registers on %s held back by %s, %.3f ns early" [llength $loads] $net_name $master $lead]
+  return $means
 }
-puts [format "cts_finish: %d port registers timed against the mean %.3f ns, %d groups held back" $counted $port_mean $held]
-if {$held} {
+
+set ::port_pins [port_registers]
+set hold_inst [$block findInst aon_clock_hold]
+if {$hold_inst eq "NULL"} {
+  error "cts_finish: aon_clock_hold is missing"
+}
+set trim_cells {}
+foreach {master delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_8 0.08} {
+  lappend trim_cells [$db findMaster $master] $delay
+}
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [domain_means $::port_pins] aon_mean sw_mean
+  set lead [expr {$sw_mean - $aon_mean}]
+  puts [format "cts_finish: round %d, port registers' mean arrival PD_AON %.3f ns, PD_SW %.3f ns, lead %.3f ns" \
+    $round $aon_mean $sw_mean $lead]
+  if {abs($lead) <= 0.05 || $round == 6} break
+  set input [$hold_inst findITerm A]
+  set upstream [$input getNet]
+  if {$lead > 0} {
+    set master ""
+    foreach {candidate delay} $trim_cells {
+      if {$delay <= $lead + 0.03} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} break
+    lassign [iterm_point $input] - x y
+    $input disconnect
+    set trim [tap_cell $master aon_clock_trim_$round $x $y [list $input]]
+    [$trim findITerm A] connect $upstream
+    puts "cts_finish: [$master getName] put in front of aon_clock_hold"
+  } else {
+    set previous [$upstream getFirstOutput]
+    if {$previous eq "NULL" || ![string match aon_clock_trim_* [[$previous getInst] getName]]} break
+    set previous_inst [$previous getInst]
+    set before [[$previous_inst findITerm A] getNet]
+    puts "cts_finish: [$previous_inst getName] taken out again"
+    $input disconnect
+    $input connect $before
+    odb::dbInst_destroy $previous_inst
+    odb::dbNet_destroy $upstream
+  }
   join_driver_domains
   detailed_placement
   estimate_parasitics -placement
@@ -332,8 +352,14 @@ dict for {net_name pins} $::sram_clock_sources {
 }
 
 # The chains run on Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's, or the far SRAM column stays late at 0.5 ns a millimetre
-set_net_routing -layers Metal4-Metal5 [get_nets $branch_nets]
+# Metal2's, or the far SRAM column stays late at 0.5 ns a millimetre.
+# The place-and-route tool's own command for a net's layers is named by
+# the flow include (NET_LAYERS_TCL).
+if {![info exists ::env(NET_LAYERS_TCL)] || $::env(NET_LAYERS_TCL) eq ""} {
+  error "cts_finish: NET_LAYERS_TCL names no hook for the SRAM clock branches' layers"
+}
+source $::env(NET_LAYERS_TCL)
+route_nets_on_layers $branch_nets Metal4-Metal5
 
 # Delay cells by the time they add at the slow corner, largest first
 set delay_cells {}

@@ -55,3 +55,23 @@ if {$gate_net_now ne $gate_net_name && [dict exists $::sram_clock_sources $gate_
   dict unset ::sram_clock_sources $gate_net_name
 }
 puts "cts_prepare: PD_SW register clock held back, SRAM branches start on $gate_net_now"
+
+# --------------------------------------------------------------
+# Register side of the always-on clock held back alike
+# --------------------------------------------------------------
+# The always-on registers of core_clk hang behind a delay cell of the
+# same kind, so that both domains' registers sit behind one cell each
+# under the root and the tree balances the two branches against each
+# other. Hung on the root beside the gate, they came 0.6 ns ahead of the
+# PD_SW registers, and the port budgets count from the mean of both.
+set root_net [[ord::get_db_block] findNet core_clk]
+set aon_clock_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match u_aon.* [$inst getName]] || [$iterm getMTerm] eq "NULL"} continue
+  if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  lappend aon_clock_pins [$inst getName]/CLK
+}
+insert_buffer -net [get_nets core_clk] -load_pins [get_pins $aon_clock_pins] \
+  -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name aon_clock_hold -net_name aon_clock_held
+puts "cts_prepare: [llength $aon_clock_pins] PD_AON registers of core_clk held back behind aon_clock_hold"
