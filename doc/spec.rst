@@ -322,7 +322,7 @@ Commit   Change                                           Reason
 =======  ===============================================  ==========================================
 3d75ac6  The fabric side's reset synchronizer samples     The crossing bound of ``core_rst_n`` broke
          the core side's synchronized reset               the 6 ns limit (whole run S3)
-pending  A release register for each unit of PD_SW        Recovery of the PD_SW reset missed on runs
+26d0a14  A release register for each unit of PD_SW        Recovery of the PD_SW reset missed on runs
          (``xcd_reset_release``)                          R13 and R14 (-0.248 and -0.430 ns)
 =======  ===============================================  ==========================================
 
