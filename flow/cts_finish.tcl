@@ -213,9 +213,15 @@ proc domain_means {pins} {
 }
 
 set ::port_pins [port_registers]
-set hold_inst [$block findInst aon_clock_hold]
-if {$hold_inst eq "NULL"} {
-  error "cts_finish: aon_clock_hold is missing"
+set hold_inst ""
+foreach inst [$block getInsts] {
+  if {[string match aon_clock_hold* [$inst getName]]} {
+    set hold_inst $inst
+    break
+  }
+}
+if {$hold_inst eq ""} {
+  error "cts_finish: the always-on branch's delay cell aon_clock_hold is missing"
 }
 set trim_cells {}
 foreach {master delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_8 0.08} {
@@ -438,8 +444,11 @@ while {$removed} {
 connect_domain_supplies
 
 # --------------------------------------------------------------
-# Repair on the tree
+# Repair on the tree, in every mode
 # --------------------------------------------------------------
+source [file join $flow_dir modes.tcl]
+time_every_mode $::env(FLOW_SDC_FILE) {estimate_parasitics -placement}
+report_every_scene "cts_finish: before repair"
 repair_timing_helper
 join_driver_domains
 keep_rtl_kit_cells
@@ -464,6 +473,5 @@ foreach pin [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}] {
       $name $arrival [expr {$register_mean - $arrival}] [expr {$own - $arrival}]]
   }
 }
-report_worst_slack -max
-report_worst_slack -min
+report_every_scene "cts_finish: after repair"
 report_tns

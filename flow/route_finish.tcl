@@ -9,6 +9,7 @@
 # as sign-off uses them. The place-and-route tool's own routed repair is
 # named by the flow include (ROUTED_REPAIR_TCL).
 #
+# The repair times the func, powerdown and shift modes at both corners.
 # Cells that the repair adds join their driver's domain, and ports that
 # it left without a buffer get one again. Those cells are legalized and
 # their nets routed again.
@@ -17,6 +18,8 @@ source [file join [file dirname [info script]] domains.tcl]
 
 keep_rtl_kit_cells
 source [file join [file dirname [info script]] via_rc.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+time_every_mode $::env(FLOW_SDC_FILE) {estimate_parasitics -placement}
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
   source $::env(ROUTED_REPAIR_TCL)
 }
