@@ -84,10 +84,12 @@ picture: final
 # --------------------------------------------------------------
 # Each runs through run_listed.sh: a failing check passes only while
 # signoff/pending lists it.
-ROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/5_2_route.log
+# The router's last count of violations is the ECO's, where it routed
+ROUTE_LOGS = $(addprefix $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/, 5_2_route.log 5_5_eco.log)
 
 check-route: final
-	python3 scripts/check_route.py $(ROUTE_LOG) $(FLOW_WORK)/final_timing.rpt signoff/pending
+	cat $(ROUTE_LOGS) > $(FLOW_WORK)/route_logs.txt
+	python3 scripts/check_route.py $(FLOW_WORK)/route_logs.txt $(FLOW_WORK)/final_timing.rpt signoff/pending
 
 OWN_CHECKS = check-floorplan check-route check-clamps check-xreset check-scan check-power-cycle check-selftests
 

@@ -1,10 +1,9 @@
 # ==============================================================
-# report_final.tcl   Routed timing at the slow and fast corners
+# report_final.tcl   Routed timing of one mode at two corners
 # ==============================================================
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set report   $::env(FLOW_REPORTS)/final_timing.rpt
 
 # --------------------------------------------------------------
 # Corners and views
@@ -32,8 +31,11 @@ read_def $::env(LAYOUT_DEF)
 # --------------------------------------------------------------
 # Constraints on the built tree, routed parasitics
 # --------------------------------------------------------------
+# One session for each mode, as sign-off times them. The func session
+# extracts and writes the SPEF of each corner, which the others read.
+set mode $::env(REPORT_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/medano_xcd.func.sdc
+read_sdc constraints/medano_xcd.$mode.sdc
 set_propagated_clock [all_clocks]
 # The extraction is written as SPEF and read back, with a process
 # corner defined, as sign-off does. Annotated directly, it put the
@@ -41,44 +43,61 @@ set_propagated_clock [all_clocks]
 # 1.914 against 2.691 ns) and showed hold misses of 0.38 ns that
 # sign-off does not find; read back, hold came out at +0.322 and
 # +0.121 ns, against sign-off's +0.358 and +0.118 ns on run R12.
-source $platform/setRC.tcl
-foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+if {$mode eq "func"} {
+  source $platform/setRC.tcl
+  foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  # The kit's rules are nominal only; sign-off takes the slow corner's
+  # capacitance 1.12 times and the fast corner's 0.88 times theirs, and so
+  # does this report, one SPEF for each corner.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(FLOW_REPORTS)/final_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $::env(FLOW_REPORTS)/final_fast.spef
 }
-# The kit's rules are nominal only; sign-off takes the slow corner's
-# capacitance 1.12 times and the fast corner's 0.88 times theirs, and so
-# does this report, one SPEF for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(FLOW_REPORTS)/final_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(FLOW_REPORTS)/final_fast.spef
 read_spef -corner slow $::env(FLOW_REPORTS)/final_slow.spef
 read_spef -corner fast $::env(FLOW_REPORTS)/final_fast.spef
 
 # --------------------------------------------------------------
 # Report
 # --------------------------------------------------------------
-set out [open $report w]
-puts $out "func mode, routed, propagated clocks, extracted with the kit's rules"
+proc group_slack {corner side group} {
+  with_output_to_variable text [list report_checks -corner $corner -path_delay $side -path_group $group \
+    -format slack_only]
+  if {[regexp "\n$group\\s+(\\S+)" $text -> slack] && [string is double -strict $slack]} {
+    return [format %.3f $slack]
+  }
+  return "none"
+}
+
+set out [open $::env(FLOW_REPORTS)/final_timing_$mode.rpt w]
+puts $out "$mode mode, routed, propagated clocks, extracted with the kit's rules"
 foreach corner {slow fast} {
   puts $out [format "  %-4s  WNS %8.3f ns  TNS %9.3f ns  hold %8.3f ns  hold TNS %8.3f ns" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  puts $out [format "  %-4s  recovery %s ns  removal %s ns" $corner \
+    [group_slack $corner max asynchronous] [group_slack $corner min asynchronous]]
 }
 
-# SRAM clock pins against the registers' mean arrival
+# Clock arrival of the registers by domain, and of the SRAM clock pins
 set register_mean [mean_clock_arrival core_clk slow]
 puts $out [format "core_clk registers' mean arrival %.3f ns at the slow corner" $register_mean]
-puts $out "SRAM clock pins, late rising arrival at the slow corner"
-foreach pin [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}] {
-  set arrival [get_property $pin arrival_max_rise]
-  puts $out [format "  %-62s %.3f ns, %.3f ns ahead" [get_full_name $pin] $arrival [expr {$register_mean - $arrival}]]
+if {$mode eq "func"} {
+  puts $out "SRAM clock pins, late rising arrival at the slow corner"
+  foreach pin [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $out [format "  %-62s %.3f ns, %.3f ns ahead" [get_full_name $pin] $arrival [expr {$register_mean - $arrival}]]
+  }
 }
 close $out
 
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded
   report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded
+  report_checks -corner $corner -path_delay max -path_group asynchronous -group_path_count 3
+  report_checks -corner $corner -path_delay min -path_group asynchronous -group_path_count 3
 }

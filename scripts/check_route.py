@@ -5,13 +5,15 @@ Usage: check_route.py ROUTE_LOG TIMING_REPORT PENDING
 
 ROUTE_LOG is the detailed router's log, whose last line 'Number of
 violations = N' gives the violations left. TIMING_REPORT is the flow's
-routed timing report (flow/report_final.tcl), with a line for each of
-the slow and fast corners. A router violation, or a negative setup or
-hold slack, fails unless PENDING lists it: the router's violations under
-the project's own key route_drc, slack under the sign-off key of the
-same item (medano_xcd:slack:setup/func/slow, with * as sign-off allows).
-A log or report that is missing or has no such line fails. Exit 0 only
-if nothing fails.
+routed timing report (flow/report_final.tcl), with a section for each of
+the func, powerdown and shift modes and in it a slack line and a
+recovery and removal line for each of the slow and fast corners. A
+router violation, or a negative setup, hold, recovery or removal slack,
+fails unless PENDING lists it: the router's violations under the
+project's own key route_drc, slack under the sign-off key of the same
+item (medano_xcd:slack:setup/powerdown/slow, with * as sign-off allows).
+A log or report that is missing, or lacks a mode, a corner or a line,
+fails. Exit 0 only if nothing fails.
 """
 import fnmatch
 import re
@@ -62,22 +64,40 @@ def main():
         count = int(counts[-1])
         judge(count == 0, f"router violations: {count}", "route_drc")
 
-    corners = {}
+    modes = ("func", "powerdown", "shift")
+    found = {}
+    mode = None
     try:
         for line in open(timing_report):
-            match = re.match(r"\s*(slow|fast)\s+WNS\s+(\S+) ns\s+TNS\s+(\S+) ns\s+hold\s+(\S+) ns", line)
-            if match:
-                corners[match.group(1)] = (float(match.group(2)), float(match.group(4)))
+            header = re.match(r"(\w+) mode, routed", line)
+            if header:
+                mode = header.group(1)
+                continue
+            slack = re.match(r"\s*(slow|fast)\s+WNS\s+(\S+) ns\s+TNS\s+(\S+) ns\s+hold\s+(\S+) ns", line)
+            if slack and mode:
+                found[(mode, slack.group(1), "setup")] = float(slack.group(2))
+                found[(mode, slack.group(1), "hold")] = float(slack.group(4))
+            reset = re.match(r"\s*(slow|fast)\s+recovery\s+(\S+) ns\s+removal\s+(\S+) ns", line)
+            if reset and mode:
+                for kind, text in (("recovery", reset.group(2)), ("removal", reset.group(3))):
+                    # A mode without reset paths reports none
+                    found[(mode, reset.group(1), kind)] = None if text == "none" else float(text)
     except (FileNotFoundError, ValueError):
         pass
-    for corner in ("slow", "fast"):
-        if corner not in corners:
-            print(f"FAIL    no {corner} corner line in {timing_report}")
-            failures += 1
-            continue
-        setup, hold = corners[corner]
-        judge(setup >= 0, f"setup WNS {setup:.3f} ns at {corner}", f"medano_xcd:slack:setup/func/{corner}")
-        judge(hold >= 0, f"hold WNS {hold:.3f} ns at {corner}", f"medano_xcd:slack:hold/func/{corner}")
+    for mode in modes:
+        for corner in ("slow", "fast"):
+            for kind in ("setup", "hold", "recovery", "removal"):
+                key = (mode, corner, kind)
+                if key not in found:
+                    print(f"FAIL    no {kind} figure of {mode} mode at {corner} in {timing_report}")
+                    failures += 1
+                    continue
+                value = found[key]
+                if value is None:
+                    print(f"ok      {kind} in {mode} mode at {corner}: no such path")
+                    continue
+                judge(value >= 0, f"{kind} WNS {value:.3f} ns in {mode} mode at {corner}",
+                      f"medano_xcd:slack:{kind}/{mode}/{corner}")
 
     print("check_route: " + ("pass" if failures == 0 else f"FAIL, {failures} unlisted"))
     sys.exit(1 if failures else 0)
