@@ -25,10 +25,12 @@ FINAL_DIR     = $(FLOW_WORK)/final
 
 RTL_FILES = $(FLOW_PROJECT)/rtl/xcd_pkg.sv \
             $(filter-out %/xcd_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
-# The flow times the func mode only: its SDC and the files it sources.
-# The shift and powerdown SDCs are read by sign-off alone, so a change
-# to them reruns no stage.
-SDC_FILES = $(addprefix $(FLOW_PROJECT)/constraints/medano_xcd., func.sdc common.sdc ports.sdc)
+# Placement times the func mode: its SDC and the files it sources. The
+# repairs on the tree and on the routed wires, and the routed report,
+# time the powerdown and shift modes too (flow/modes.tcl).
+SDC_FILES      = $(addprefix $(FLOW_PROJECT)/constraints/medano_xcd., func.sdc common.sdc ports.sdc)
+MODE_SDC_FILES = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/constraints/medano_xcd., powerdown.sdc shift.sdc) \
+                 $(FLOW_PROJECT)/flow/modes.tcl
 
 # ORFS with the place-and-route tool as its OpenROAD. The netlist and
 # its SDC are given old (-o), so ORFS never runs its own synthesis.
@@ -44,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        NET_LAYERS_TCL=$(FLOW_PROJECT)/tools/net_layers.tcl \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final equiv views check-floorplan early flow-clean flow-inputs
+.PHONY: synth floorplan place cts route eco final equiv views check-floorplan early flow-clean flow-inputs
 
 # --------------------------------------------------------------
 # Content stamps
@@ -156,7 +158,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 # --------------------------------------------------------------
 # From here on ORFS takes the last stage's database as old (-o), so
 # that it never reruns a stage that its stamp has passed.
-CTS_INPUTS   = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
+CTS_INPUTS   = $(MODE_SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, cts_prepare.tcl cts_finish.tcl domains.tcl) \
                $(FLOW_PROJECT)/tools/tree_balance.tcl $(FLOW_PROJECT)/tools/net_layers.tcl
 CTS_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Routing)
 
@@ -172,11 +174,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts
 # --------------------------------------------------------------
 # Routing: global route, antenna diodes, detailed route, fill
 # --------------------------------------------------------------
-ROUTE_INPUTS   = $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, route_layers.tcl route_antennas.tcl route_finish.tcl via_rc.tcl port_buffers.tcl domains.tcl) \
+ROUTE_INPUTS   = $(MODE_SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, route_layers.tcl route_antennas.tcl route_finish.tcl via_rc.tcl port_buffers.tcl domains.tcl) \
                  $(FLOW_PROJECT)/tools/routed_repair.tcl
 ROUTE_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS); $(call settings_until,Finishing)
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_4_routed.odb
 
 $(FLOW_STAMPS)/route: $(FLOW_RESULTS)/4_cts.odb flow-inputs
 	$(call content_stamp,$@,$(FLOW_STAMPS)/cts $(ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -185,24 +187,46 @@ $(FLOW_STAMPS)/route: $(FLOW_RESULTS)/4_cts.odb flow-inputs
 # read from the last line of the router's congestion table.
 GRT_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/5_1_grt.log
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route
+$(FLOW_RESULTS)/5_4_routed.odb: $(FLOW_STAMPS)/route
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc grt
 	@overflow=$$(sed -n '/GRT-0096/,/GRT-0018/p' $(GRT_LOG) | awk '$$1 == "Total" {print $$NF}'); \
 	  echo "global route overflow: $$overflow"; \
 	  if [ "$$overflow" != "0" ]; then echo "route: global route overflows, detailed routing not started"; exit 1; fi
 	$(ORFS) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc route
+	mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb
+	mv $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_routed.sdc
+
+# --------------------------------------------------------------
+# ECO: the last repairs on the routed database (flow/eco.tcl)
+# --------------------------------------------------------------
+ECO_INPUTS   = $(MODE_SDC_FILES) $(ESTIMATE_FILES) $(FLOW_PROJECT)/tools/routed_repair.tcl \
+               $(addprefix $(FLOW_PROJECT)/flow/, eco.tcl domains.tcl via_rc.tcl port_buffers.tcl)
+ECO_LOG      = $(FLOW_WORK)/logs/ihp-sg13g2/medano_xcd/base/5_5_eco.log
+
+eco: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_STAMPS)/eco: $(FLOW_RESULTS)/5_4_routed.odb flow-inputs
+	$(call content_stamp,$@,$(FLOW_STAMPS)/route $(ECO_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco
+	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	grep -q '^eco: written 5_5_eco.odb' $(ECO_LOG)
+	grep '^eco: ' $(ECO_LOG)
+	cp -p $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp -p $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # --------------------------------------------------------------
 # Final: supplies by domain, reports, GDS merge
 # --------------------------------------------------------------
-FINAL_INPUTS   = $(SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, config.mk final_supplies.tcl domains.tcl report_final.tcl)
+FINAL_INPUTS   = $(MODE_SDC_FILES) $(addprefix $(FLOW_PROJECT)/flow/, config.mk final_supplies.tcl domains.tcl report_final.tcl)
 FINAL_SETTINGS = $(PNR_TOOL) -version; echo $(FLOW_HOME) $(FLOW_THREADS) $(PDK_ROOT)
 
 final: $(FINAL_DIR)/medano_xcd.gds
 
 $(FLOW_STAMPS)/final: $(FLOW_RESULTS)/5_route.odb flow-inputs
-	$(call content_stamp,$@,$(FLOW_STAMPS)/route $(FINAL_INPUTS),$(FINAL_SETTINGS))
+	$(call content_stamp,$@,$(FLOW_STAMPS)/eco $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 	rm -f $(FLOW_RESULTS)/6_*
@@ -210,9 +234,16 @@ $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/medano_xcd.def
 	cp $(FLOW_RESULTS)/6_final.gds $@
-	cd $(FLOW_PROJECT) && LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def FLOW_REPORTS=$(FLOW_WORK) \
+	rm -f $(FLOW_WORK)/final_timing*.rpt
+	cd $(FLOW_PROJECT) && LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def FLOW_REPORTS=$(FLOW_WORK) REPORT_MODE=func \
 	  $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_final.tcl \
-	  > $(FLOW_WORK)/final_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/final_timing.log; exit 1)
+	  > $(FLOW_WORK)/final_timing_func.log 2>&1 || (tail -20 $(FLOW_WORK)/final_timing_func.log; exit 1)
+	cd $(FLOW_PROJECT) && for mode in powerdown shift; do \
+	  LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def FLOW_REPORTS=$(FLOW_WORK) REPORT_MODE=$$mode \
+	    $(STA_TOOL) -exit -no_init -threads 4 flow/report_final.tcl > $(FLOW_WORK)/final_timing_$$mode.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  [ $$status -eq 0 ] || { tail -20 $(FLOW_WORK)/final_timing_powerdown.log $(FLOW_WORK)/final_timing_shift.log; exit 1; }
+	cat $(addprefix $(FLOW_WORK)/final_timing_, func.rpt powerdown.rpt shift.rpt) > $(FLOW_WORK)/final_timing.rpt
 	cat $(FLOW_WORK)/final_timing.rpt
 
 # --------------------------------------------------------------
