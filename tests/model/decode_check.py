@@ -144,13 +144,27 @@ def main():
     parser.add_argument("cases", type=Path)
     parser.add_argument("--least", type=float, default=None,
                         help="least luma PSNR for every case, in dB")
+    parser.add_argument("--case", action="append", default=[],
+                        help="check only this case (may be repeated)")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="leave this case out (may be repeated)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     # PyAV keeps the decoders' log closed unless a level is set
     av.logging.set_level(av.logging.WARNING)
 
     failures = 0
-    for case in sorted(path for path in args.cases.iterdir() if (path / "expected.hex").exists()):
+    found = sorted(path for path in args.cases.iterdir() if (path / "expected.hex").exists())
+    missing = set(args.case) - {path.name for path in found}
+    if missing:
+        print(f"FAIL no case {' '.join(sorted(missing))} in {args.cases}")
+        return 1
+    selected = [path for path in found if (not args.case or path.name in args.case)
+                and path.name not in args.exclude]
+    if not selected:
+        print(f"FAIL no case to check in {args.cases}")
+        return 1
+    for case in selected:
         inputs, dropped, fields = accepted_input(case / "input.hex")
         outputs = read_link(case / "expected.hex")
         least = args.least if args.least is not None else CASE_LEAST.get(case.name, DEFAULT_LEAST)
