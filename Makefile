@@ -99,8 +99,13 @@ own-checks: final
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
+# The escapes case runs under keys of its own, so that its listed miss
+# hides no failure of another case
 model-check: $(PYTHON_VENV)
-	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases
+	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --exclude escapes
+	scripts/run_listed.sh model_decode_escapes -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --case escapes
+	scripts/run_listed.sh model_range -- python3 tests/model/range_check.py tests/cases --exclude escapes
+	scripts/run_listed.sh model_range_escapes -- python3 tests/model/range_check.py tests/cases --case escapes
 
 # CI runs the flow at full size through detailed routing and GDS, then
 # the equivalence check of the final netlist and the routed-layout gate

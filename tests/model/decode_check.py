@@ -22,11 +22,6 @@ CASE_LEAST = {
     # 24 pixels apart), so those macroblocks are far off. Measured 15.9 dB,
     # and 29.2 dB for the B picture without its own field macroblocks.
     "field": 15.0,
-    # One block holds levels of +-2047 that saturate. FFmpeg's MPEG-2
-    # decoder skips saturation and the H.264 8x8 transform of that block
-    # exceeds 16 bits, and the intra DC chain carries the difference along
-    # the row. Measured 24.9 dB, 28.0 dB with the block clamped.
-    "escapes": 24.0,
 }
 DEFAULT_LEAST = 30.0
 
