@@ -490,9 +490,17 @@ so ``cases`` keeps them inside what the MPEG-2 standard allows and what that
 decoder reproduces:
 
 * Generated levels are clamped so that no coefficient exceeds 1023 after
-  inverse quantization. FFmpeg skips the saturation step, and coefficients
-  near the saturation bound overflow the H.264 8x8 transform. Only the
-  full-range block of the escapes case (marked ``saturate``) is left as drawn.
+  inverse quantization, because FFmpeg skips the saturation step. Only the
+  full-range block of the escapes case (marked ``saturate``) is left as
+  drawn. FFmpeg returns that block (macroblock (0, 0), block 0 of the I
+  picture) as all zero, where the saturated coefficients give an edge from
+  0 to 255 along its diagonal. Against a floating-point inverse DCT of the
+  saturated block, that block alone limits the I picture to 29.9 dB, below
+  the 30 dB of the decode check. The clamp does not keep a block with
+  several coefficients near 1023 inside the range of the H.264 inverse
+  transforms either (Requantizer and intra predictor, section 8). The
+  escapes case fails both checks, and both misses are listed in
+  ``signoff/pending``.
 * Motion codes whose vectors point outside the reference picture are
   rewritten with the nearest vector inside it, with the predictors of
   clause 7.6.3. In B pictures a vector must also suit the skipped

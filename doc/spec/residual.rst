@@ -192,7 +192,8 @@ transform and scaling (chroma). Three pixels are rebuilt a cycle. The
 chain from one block's DC level to the next block's prediction takes about
 17 cycles when the edges are ready. Dequantized values and transform
 outputs are kept to 16 bits, the range that a conformant stream never
-leaves.
+leaves. Where the levels of a block leave it (section 8), the edges
+follow this wrap, which a decoder need not share.
 
 The AC path is pipelined as shown in the following table, for the last row
 of an intra block admitted in cycle a (its three column groups enter the
@@ -339,3 +340,52 @@ Intra picture               40 percent    200
 Mixed picture (``mixed``)   30 percent    166                 207
 Mostly empty (``zeros``)    40 percent    199                 223
 ==========================  ============  ==================  ============
+
+8 Decoder range
+---------------
+
+An H.264 decoder scales every level and runs the inverse transforms in
+16-bit arithmetic at 8-bit depth. The standard's clauses on the scaling
+and transformation processes for residual 4x4 and 8x8 blocks forbid a
+stream in which a scaled coefficient, a value formed inside either pass
+of the inverse transform or a pass's output leaves -32768 to 32767, and
+the chroma DC values after the inverse Hadamard transform and scaling
+are bound in the same way.
+
+The unit has no rule that keeps a converted block inside this range.
+MPEG-2 allows blocks whose inverse DCT lies far outside the pixel range
+before the decoder clips the pixels, for example blocks with several
+coefficients near 1000 or with saturated coefficients. Their residuals
+are carried over in full, so their H.264 inverse transforms leave the
+range.
+
+A per-coefficient bound cannot close the gap. The eight-point inverse
+transform weights its inputs by magnitudes that add up to 7.375 for every
+output (1, 1, 1 and 1/2 on the even inputs, 3/2, 5/4, 3/4 and 3/8 on the
+odd ones, in some order), so its two passes have a worst-case gain of
+7.375^2 = 54.4. A bound that keeps every block in range is therefore
+32767 / 54.4 = 602 on each scaled coefficient, while a flat residual of
+255 alone needs a DC of 64 x 255 = 16,320. A rule has to judge the block
+as a whole, before its levels are committed.
+
+The range check (``tests/model/range_check.py``, run by ``make
+model-check``) takes the model's levels of every macroblock of every case,
+scales them as the decoder does, and runs both passes of the inverse
+transforms, rows first. It fails a case in which any value leaves the
+range. The following table gives its results on the cases of this
+revision.
+
+==================  ======  =================  ======================
+Case                Blocks  Largest magnitude  Outside the range
+==================  ======  =================  ======================
+``escapes``         1204    64,272             34 (14 luma 8x8,
+                                               20 chroma 4x4)
+``neighbours``      2016    30,785             0
+``three_channels``  1288    28,461             0
+``field``           602     26,231             0
+Each other case             23,058 or less     0
+==================  ======  =================  ======================
+
+All 34 blocks lie in the I picture of ``escapes``, and the case fails
+the check as a listed miss.
+
