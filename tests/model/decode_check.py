@@ -22,11 +22,6 @@ CASE_LEAST = {
     # 24 pixels apart), so those macroblocks are far off. Measured 15.9 dB,
     # and 29.2 dB for the B picture without its own field macroblocks.
     "field": 15.0,
-    # One block holds levels of +-2047 that saturate. FFmpeg's MPEG-2
-    # decoder skips saturation and the H.264 8x8 transform of that block
-    # exceeds 16 bits, and the intra DC chain carries the difference along
-    # the row. Measured 24.9 dB, 28.0 dB with the block clamped.
-    "escapes": 24.0,
 }
 DEFAULT_LEAST = 30.0
 
@@ -144,13 +139,27 @@ def main():
     parser.add_argument("cases", type=Path)
     parser.add_argument("--least", type=float, default=None,
                         help="least luma PSNR for every case, in dB")
+    parser.add_argument("--case", action="append", default=[],
+                        help="check only this case (may be repeated)")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="leave this case out (may be repeated)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     # PyAV keeps the decoders' log closed unless a level is set
     av.logging.set_level(av.logging.WARNING)
 
     failures = 0
-    for case in sorted(path for path in args.cases.iterdir() if (path / "expected.hex").exists()):
+    found = sorted(path for path in args.cases.iterdir() if (path / "expected.hex").exists())
+    missing = set(args.case) - {path.name for path in found}
+    if missing:
+        print(f"FAIL no case {' '.join(sorted(missing))} in {args.cases}")
+        return 1
+    selected = [path for path in found if (not args.case or path.name in args.case)
+                and path.name not in args.exclude]
+    if not selected:
+        print(f"FAIL no case to check in {args.cases}")
+        return 1
+    for case in selected:
         inputs, dropped, fields = accepted_input(case / "input.hex")
         outputs = read_link(case / "expected.hex")
         least = args.least if args.least is not None else CASE_LEAST.get(case.name, DEFAULT_LEAST)
