@@ -8,6 +8,8 @@ set db    [ord::get_db]
 # The hook runs inside a procedure, so the tree settings are global
 set ::leaf_buffer   [$db findMaster sg13g2_buf_2]
 set ::branch_buffer [$db findMaster sg13g2_buf_4]
+set ::trunk_buffer  [$db findMaster sg13g2_buf_8]
+set ::root_buffer   [$db findMaster sg13g2_buf_16]
 set ::tree_fanout   8
 
 # Every load of a net, through the repeaters that placement already put
@@ -114,7 +116,7 @@ proc build_trees {prefix loads} {
     set name ${prefix}_[string tolower $domain]
     set level 0
     while {[llength $points] > $::tree_fanout} {
-      set master [expr {$level == 0 ? $::leaf_buffer : $::branch_buffer}]
+      set master [lindex [list $::leaf_buffer $::branch_buffer $::trunk_buffer] [expr {min($level, 2)}]]
       set next {}
       set index 0
       foreach group [split_groups $points $::tree_fanout] {
@@ -125,7 +127,7 @@ proc build_trees {prefix loads} {
       set points $next
       incr level
     }
-    lappend roots [add_buffer $::branch_buffer ${name}_root $points]
+    lappend roots [add_buffer $::root_buffer ${name}_root $points]
   }
   return $roots
 }
@@ -164,9 +166,8 @@ foreach inst [$block getInsts] {
   if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} continue
   dict incr reset_count [[$reset_pin getNet] getName]
 }
-set reset_sources {}
+set source_count [dict create]
 dict for {name count} $reset_count {
-  if {$count < 64} continue
   set reset_net [$block findNet $name]
   while {1} {
     set driver [$reset_net getFirstOutput]
@@ -177,8 +178,12 @@ dict for {name count} $reset_count {
         || ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
     set reset_net [[$driver_inst findITerm A] getNet]
   }
-  if {[$reset_net getName] ni $reset_sources} {
-    lappend reset_sources [$reset_net getName]
+  dict incr source_count [$reset_net getName] $count
+}
+set reset_sources {}
+dict for {name count} $source_count {
+  if {$count >= 64} {
+    lappend reset_sources $name
   }
 }
 if {![llength $reset_sources]} {
@@ -193,3 +198,11 @@ foreach name $reset_sources {
   incr index
 }
 puts "fanout_trees: $index PD_SW reset trees"
+
+# The later repairs had chained a tree's leaf buffers one behind another,
+# twelve deep, and a unit's release took 4.3 ns (layout of commit
+# 0b2c6b9). The reset trees are therefore kept as built.
+set tree_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sw_rst_*]
+set_dont_touch [get_cells $tree_cells]
+set_dont_touch [get_nets [lmap cell $tree_cells {string cat $cell _net}]]
+puts "fanout_trees: [llength $tree_cells] reset tree buffers and their nets kept"

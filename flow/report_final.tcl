@@ -83,6 +83,18 @@ foreach corner {slow fast} {
     [group_slack $corner max asynchronous] [group_slack $corner min asynchronous]]
 }
 
+# The PD_SW reset's release, from the units' release registers to every
+# PD_SW register, against its aim of 1 ns in hand at the slow corner
+if {$mode eq "func"} {
+  set reset_pins [get_pins -quiet u_core.*/RESET_B]
+  foreach side {max min} name {recovery removal} {
+    with_output_to_variable text [list report_checks -corner slow -path_delay $side -to $reset_pins -format slack_only]
+    set slack none
+    regexp {\n\S+\s+([-0-9.]+)} $text -> slack
+    puts $out [format "  slow  PD_SW reset %s %s ns over %d pins" $name $slack [llength $reset_pins]]
+  }
+}
+
 # Clock arrival of the registers by domain, and of the SRAM clock pins
 set register_mean [mean_clock_arrival core_clk slow]
 puts $out [format "core_clk registers' mean arrival %.3f ns at the slow corner" $register_mean]
