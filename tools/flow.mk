@@ -320,6 +320,9 @@ $(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
 	$(call equiv_run,equiv/synth_final.yaml,$(EQUIV_DIR)/out/synth_final.verdict)
 	cat $(EQUIV_DIR)/out/rtl_synth.verdict $(EQUIV_DIR)/out/synth_final.verdict > $@
 
+# Proofs of surviving mutants, unit by unit
+include $(FLOW_PROJECT)/tools/mutants.mk
+
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------
