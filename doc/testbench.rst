@@ -259,24 +259,59 @@ vector context from the intra edges.
 Surviving mutants
 =================
 
-The sign-off mutant check at commit 50b5942 with the ``neighbours`` case
-caught 26 of 30 mutants over all modules and 16 of 20 in control logic.
-The four survivors of the first group are listed below with the reason no
-check catches them. None has been proved equivalent by the tool.
+The sign-off mutant check on commit a302655 (``signoff run`` with
+``--only lock,design,bench,mutants``) caught 26 of 30 mutants over all
+modules and 16 of 20 in control logic. The check's own proof, which works
+on the whole design, proved none of the four survivors of the first group
+equal. Each survivor was then taken to the equivalence
+checker at its unit, the mutated unit being compared from reset with the
+original under free inputs (``make mutant-proof MUTANT=N``, Tools,
+section 2). The survivors are listed below.
 
-=======================================  ==================================================
-Mutant                                   Reason
-=======================================  ==================================================
-Table port, request fields captured      The fields stay stable while a request waits, so
-again while a request waits              capturing them again changes no access
-Inverse quantizer, end marker written    The write lands after row 0 of the previous block
-into raster position 0                   has left the buffer, because the array stops taking
-                                         rows only at a macroblock's last row
-Coder, slice ready ignores the context   A slice reaches the coder only after the previous
-load                                     slice's bins, which wait for that load
-Coder, keep mask of bit 21 of low        Bit 21 holds only bits of a byte already sent, and
-                                         carries move upward, so the output never sees it
-=======================================  ==================================================
+======  ============================  ==============================  ===============
+Mutant  Place                         Change                          Unit proof
+======  ============================  ==============================  ===============
+29      ``xcd_cabac_low``, line 113   Keep mask bit 21 cleared after  Equal
+                                      every byte
+3       ``xcd_table_port``, line 90   Request fields captured again   Differs at a
+                                      while a request waits           table SRAM's
+                                                                      data pin
+4       ``xcd_iq``, line 141          The end marker of a macroblock  Differs at
+                                      without coded blocks also       ``dq``
+                                      writes raster position 0
+28      ``xcd_cabac``, line 44        Slice ready ignores the         Differs at
+                                      context load                    ``sl_ready``
+======  ============================  ==============================  ===============
+
+Mutant 29 is proved harmless. The byte taken from the low register reads
+its sum at bit 18 at most, and the add and the shift only move bits
+upward, so bits 19 and up never reach an output. Note that the width cast
+in the mask makes ``5'(b - 2)`` negative for bits 18 and up, so the
+original keeps those bits after a byte is taken. They lie above the carry
+slot and leave at the top of the register, which the proof covers too.
+
+The other three stay open as weaknesses of the testbench. Each changes its
+unit's outputs, but only under inputs that the rest of the design never
+gives, so no run at the ports can catch it.
+
+* Mutant 3 needs new request fields while the table port still holds a
+  request. The fabric side changes the fields only together with the
+  request toggle, after the acknowledge or after a fabric reset. A fabric
+  reset keeps ``fabric_live`` low for eight ``fabric_clk`` cycles after its
+  release, which the core side sees as ``link_act`` low, and that abandons
+  the waiting request. This holds as long as ``core_clk`` runs, and
+  ``core_clk`` may stop only while ``core_rst_n`` is asserted (Medano-XCD
+  Interface Specification, section 8.1).
+* Mutant 4 writes the marker's level, which the parser always sets to 0,
+  with the valid bit at raster position 0. That matters only while the
+  block in the buffer still holds its row 0, but the write arrives at least
+  two cycles after that row of the previous macroblock's last block has left. The
+  conversion array lowers ``dq_ready`` only after a macroblock's last row,
+  when its bank is full, so the row never waits.
+* Mutant 28 lets a slice start while the previous slice's context load
+  runs. The picture sequencer offers the next slice only after the packer
+  has ended the picture, which takes the coder's last byte, and the coder
+  takes no bin of a slice before its load is done.
 
 Running
 =======
