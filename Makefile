@@ -111,7 +111,7 @@ model-check: $(PYTHON_VENV)
 
 # CI runs the flow at full size through detailed routing and GDS, then
 # the equivalence check of the final netlist and the routed-layout gate
-ci: lint units model-check bench-signoff final check-floorplan early equiv check-route
+ci: lint units model-check bench-signoff mutant-proofs final check-floorplan early equiv check-route
 
 clean:
 	rm -rf $(BUILD)/*
