@@ -8,7 +8,8 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
+        block-tables clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -78,6 +79,16 @@ picture: final
 	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def IMAGE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=6 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
+
+# --------------------------------------------------------------
+# Tables of the integration notes: scan chains and supply taps
+# --------------------------------------------------------------
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+block-tables: final
+	python3 scripts/scan_chains.py $(FLOW_RESULTS)/6_final.v $(CELL_LEF) constraints/medano_xcd.shift.sdc \
+	  $(FLOW_WORK)/scan_chains.txt
+	python3 scripts/supply_taps.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/supply_taps.txt
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist
