@@ -9,7 +9,7 @@ BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
 .PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
-        block-tables clean
+        block-tables ir-pictures clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -89,6 +89,23 @@ block-tables: final
 	python3 scripts/scan_chains.py $(FLOW_RESULTS)/6_final.v $(CELL_LEF) constraints/medano_xcd.shift.sdc \
 	  $(FLOW_WORK)/scan_chains.txt
 	python3 scripts/supply_taps.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/supply_taps.txt
+
+# --------------------------------------------------------------
+# Static IR-drop pictures from a sign-off run's ir results
+# --------------------------------------------------------------
+# make ir-pictures SIGNOFF_OUT=FOLDER IR_RUN="whole run S5"
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+IR_RUN      ?=
+PLOT_PYTHON  = $(BUILD)/venv_plot/bin/python
+
+# Plotting only, from PyPI
+$(PLOT_PYTHON):
+	python3 -m venv $(BUILD)/venv_plot
+	$(BUILD)/venv_plot/bin/pip install -q matplotlib==3.11.2 numpy==2.4.6
+
+ir-pictures: $(PLOT_PYTHON)
+	@if [ -z "$(IR_RUN)" ]; then echo "ir-pictures: name the sign-off run, IR_RUN=..."; exit 1; fi
+	$(PLOT_PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) constraints/medano_xcd.upf "$(IR_RUN)" doc/images
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist
