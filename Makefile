@@ -73,14 +73,6 @@ signoff: views equiv own-checks
 	signoff run $(CONFIG)
 
 # --------------------------------------------------------------
-# Layout picture of the README, made from the final DEF
-# --------------------------------------------------------------
-picture: final
-	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def IMAGE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=6 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/picture.log; exit 1)
-
-# --------------------------------------------------------------
 # Tables of the integration notes: scan chains and supply taps
 # --------------------------------------------------------------
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -91,17 +83,28 @@ block-tables: final
 	python3 scripts/supply_taps.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/supply_taps.txt
 
 # --------------------------------------------------------------
-# Static IR-drop pictures from a sign-off run's ir results
+# Pictures: the README's layout, static IR drop of each rail
 # --------------------------------------------------------------
-# make ir-pictures SIGNOFF_OUT=FOLDER IR_RUN="whole run S5"
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-IR_RUN      ?=
-PLOT_PYTHON  = $(BUILD)/venv_plot/bin/python
+PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
 
 # Plotting only, from PyPI
 $(PLOT_PYTHON):
 	python3 -m venv $(BUILD)/venv_plot
 	$(BUILD)/venv_plot/bin/pip install -q matplotlib==3.11.2 numpy==2.4.6
+
+# make picture LAYOUT_NAME="layout R17"
+LAYOUT_NAME  ?= routed layout
+SRAM_LEF_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS  = $(CELL_LEF) $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
+                  $(SRAM_LEF_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+
+picture: final $(PLOT_PYTHON)
+	$(PLOT_PYTHON) scripts/layout_picture.py $(FINAL_DIR)/medano_xcd.def doc/images/layout.png "$(LAYOUT_NAME)" \
+	  $(PICTURE_LEFS)
+
+# make ir-pictures SIGNOFF_OUT=FOLDER IR_RUN="whole run S5"
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+IR_RUN      ?=
 
 ir-pictures: $(PLOT_PYTHON)
 	@if [ -z "$(IR_RUN)" ]; then echo "ir-pictures: name the sign-off run, IR_RUN=..."; exit 1; fi
