@@ -41,6 +41,102 @@ demultiplexer placed against the notch. The AHB-Lite ports are budgeted at
 5.5 ns for a bridge across the die. The port list, the link framing and the
 registers are given in the interface specification.
 
+Port budgets
+------------
+
+The budgets below are those of the func-mode constraints, counted from the
+mean clock arrival at the registers. Their slack columns are placeholders
+and will be filled from the sign-off timing of the release run. In shift
+mode every clocked scan and data port has 10.0 ns at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 8 14 10 10
+
+   * - Ports
+     - Clock
+     - Direction
+     - Budget (ns)
+     - Setup slack
+     - Hold slack
+   * - Stream inputs ``si_valid``, ``si_data``, ``si_chan``, ``si_last``, ``si_keep`` and ``so_ready``
+     - core_clk
+     - in
+     - 2.4 max, 0 min
+     - *release*
+     - *release*
+   * - Stream outputs ``si_ready``, ``so_valid``, ``so_data``, ``so_chan``, ``so_last`` and ``so_keep``
+     - core_clk
+     - out
+     - 2.4 max, 0 min
+     - *release*
+     - *release*
+   * - ``core_rst_n``
+     - core_clk
+     - in
+     - 2.4 max, 0 min
+     - *release*
+     - *release*
+   * - ``scan_in[17:0]``
+     - core_clk
+     - in
+     - 2.4 max, 0 min
+     - *release*
+     - *release*
+   * - ``scan_out[17:0]``
+     - core_clk
+     - out
+     - 2.4 max, 0 min
+     - *release*
+     - *release*
+   * - AHB-Lite inputs ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_burst``, ``ahb_prot``, ``ahb_wdata`` and ``ahb_ready``
+     - fabric_clk
+     - in
+     - 5.5 max, 0 min
+     - *release*
+     - *release*
+   * - AHB-Lite outputs ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` and ``ahb_irq``
+     - fabric_clk
+     - out
+     - 5.5 max, 0 min
+     - *release*
+     - *release*
+   * - ``fabric_rst_n``
+     - fabric_clk
+     - in
+     - 5.5 max, 0 min
+     - *release*
+     - *release*
+   * - ``scan_in[19:18]``
+     - fabric_clk
+     - in
+     - 5.5 max, 0 min
+     - *release*
+     - *release*
+   * - ``scan_out[19:18]``
+     - fabric_clk
+     - out
+     - 5.5 max, 0 min
+     - *release*
+     - *release*
+   * - ``pwr_req``
+     - none
+     - in
+     - 6.0 wire
+     - *release*
+     - not timed
+   * - ``pwr_ack``
+     - none
+     - out
+     - 6.0 wire
+     - *release*
+     - not timed
+
+*release*: to be filled from the release run. ``pwr_req`` enters a
+synchronizer and ``pwr_ack`` leaves a sequencer flop, so each is bounded by
+its wire delay alone. ``scan_en`` and ``scan_mode`` are constant in each
+mode and are not timed.
+
 Clocks and resets
 =================
 
@@ -71,11 +167,83 @@ VDD feeds the always-on domain and VDD_SW the switched domain, both at
 VDD taps over the always-on region and six VDD_SW taps, three on each arm,
 each with a VSS tap beside it. The chip's grid must reach every tap.
 
+Supplies and taps
+-----------------
+
+The supplies of the block are listed below. The tap places that follow were
+read from the final DEF of layout R16 rebuilt at commit a302655
+(``make block-tables``). Every tap is a TopMetal2 pin of 20 by 6 um, and
+each VSS tap lies 25 um above the VDD or VDD_SW tap it serves.
+
+======  ======  ========  ====  ================================================
+Supply  Domain  Voltage   Taps  Use
+======  ======  ========  ====  ================================================
+VDD     PD_AON  1.2 V     4     Always-on cells, clamps, the seven table SRAMs
+VDD_SW  PD_SW   1.2, off  6     Pipeline cells and the fourteen switched SRAMs
+VSS     both    0 V       10    Shared ground
+======  ======  ========  ====  ================================================
+
+======  ==========  ==========  =================================
+Supply  x (um)      y (um)      Place
+======  ==========  ==========  =================================
+VDD     1790.0      790.0       always-on region
+VDD     2330.0      790.0       always-on region
+VDD     1790.0      1090.0      always-on region
+VDD     2330.0      1090.0      always-on region
+VDD_SW  360.0       1811.3      upper arm
+VDD_SW  1080.0      1811.3      upper arm
+VDD_SW  1800.0      1811.3      upper arm
+VDD_SW  600.0       611.3       lower arm
+VDD_SW  2060.0      311.3       lower arm
+VDD_SW  3000.0      611.3       lower arm
+VSS     1790.0      815.0       always-on region
+VSS     2330.0      815.0       always-on region
+VSS     1790.0      1115.0      always-on region
+VSS     2330.0      1115.0      always-on region
+VSS     360.0       1836.3      upper arm
+VSS     1080.0      1836.3      upper arm
+VSS     1800.0      1836.3      upper arm
+VSS     600.0       636.3       lower arm
+VSS     2060.0      336.3       lower arm
+VSS     3000.0      636.3       lower arm
+======  ==========  ==========  =================================
+
+The places are the centres of the pins, from the lower-left corner of the
+bounding box. The upper arm is the part of the L beside the notch, and the
+lower arm runs along the full width below it.
+
+Static drop
+-----------
+
 The block's static drop target is 2% of each rail at 1.25 times the peak
-load, at its taps. The drop of the chip's grid from the package to the taps
-is the integrator's share and comes on top. The tap currents of the
-workload are given in the sign-off record once the block has a routed
-layout.
+load, at its taps. Static drop is linear in current, so the target is 1.6%
+at the workload itself. The drop of the chip's grid from the package to the
+taps is the integrator's share and comes on top. The figures of the table
+below are placeholders and will be filled from the release run's sign-off.
+
+======  ================  ==================  ====================
+Rail    Target            Drop at workload    Drop at 1.25 times
+======  ================  ==================  ====================
+VDD     2% at 1.25 times  *release*           *release*
+VDD_SW  2% at 1.25 times  *release*           *release*
+VSS     2% at 1.25 times  *release*           *release*
+======  ================  ==================  ====================
+
+The maps below were drawn by ``make ir-pictures`` from the static drop
+results of whole run S4, on an older copy of the same layout, and show
+where the drop collects on each rail. The release run will redraw them.
+
+.. image:: images/ir_VDD.png
+   :width: 640
+
+.. image:: images/ir_VDD_SW.png
+   :width: 640
+
+.. image:: images/ir_VSS.png
+   :width: 640
+
+Switching
+---------
 
 The chip's power controller switches VDD_SW with the four-phase handshake on
 ``pwr_req`` and ``pwr_ack``:
@@ -102,3 +270,33 @@ Shift runs at 25 MHz with ``scan_en`` and ``scan_mode`` high. In
 forced on and every internal reset is taken from its port, so the chip's
 test controller drives ``core_rst_n`` and ``fabric_rst_n`` high during
 shift. The switched-domain chains can only be shifted while VDD_SW is on.
+
+The chains below were traced through the final netlist of layout R16
+rebuilt at commit a302655 (``make block-tables``), and the shift frequency
+is that of the shift-mode constraints. Every scan flop of the block lies
+on exactly one chain, 24,647 in all.
+
+====== ================ ================= ======= =========== ======  ==========
+Chain  Input            Output            Domain  Clock       Flops   Shift
+====== ================ ================= ======= =========== ======  ==========
+0      ``scan_in[0]``   ``scan_out[0]``   PD_SW   core_clk      1498  25 MHz
+1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1498  25 MHz
+2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1498  25 MHz
+3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1498  25 MHz
+4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1498  25 MHz
+5      ``scan_in[5]``   ``scan_out[5]``   PD_SW   core_clk      1499  25 MHz
+6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1498  25 MHz
+7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1498  25 MHz
+8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1498  25 MHz
+9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1498  25 MHz
+10     ``scan_in[10]``  ``scan_out[10]``  PD_SW   core_clk      1499  25 MHz
+11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1498  25 MHz
+12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1498  25 MHz
+13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1498  25 MHz
+14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1498  25 MHz
+15     ``scan_in[15]``  ``scan_out[15]``  PD_SW   core_clk      1499  25 MHz
+16     ``scan_in[16]``  ``scan_out[16]``  PD_AON  core_clk       201  25 MHz
+17     ``scan_in[17]``  ``scan_out[17]``  PD_AON  core_clk       201  25 MHz
+18     ``scan_in[18]``  ``scan_out[18]``  PD_AON  fabric_clk     137  25 MHz
+19     ``scan_in[19]``  ``scan_out[19]``  PD_AON  fabric_clk     137  25 MHz
+====== ================ ================= ======= =========== ======  ==========
