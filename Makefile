@@ -9,7 +9,7 @@ BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
 .PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
-        block-tables ir-pictures clean
+        clock-report block-tables ir-pictures clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -71,6 +71,36 @@ bench-signoff:
 # the equivalence check, the project's own checks and the command
 signoff: views equiv own-checks
 	signoff run $(CONFIG)
+
+# --------------------------------------------------------------
+# Clock report: insertion delay and skew of the routed layout
+# --------------------------------------------------------------
+# The layout is extracted once here at the three corners, and each mode
+# and corner is then timed in a session of its own, as sign-off does.
+CLOCK_MODES   := func powerdown
+CLOCK_CORNERS := slow typ fast
+CLOCK_THREADS := 2
+CLOCK_DIR      = $(BUILD)/clock
+CLOCK_REPORT   = $(FLOW_WORK)/clock_report.txt
+
+$(CLOCK_DIR)/spef.stamp: $(FINAL_DIR)/medano_xcd.def scripts/extract_corners.tcl
+	mkdir -p $(CLOCK_DIR)
+	rm -f $@ $(CLOCK_DIR)/*.spef
+	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def SPEF_DIR=$(CLOCK_DIR) \
+	  openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/extract_corners.tcl > $(CLOCK_DIR)/extract.log 2>&1 \
+	  || (tail -20 $(CLOCK_DIR)/extract.log; exit 1)
+	touch $@
+
+clock-report: final $(CLOCK_DIR)/spef.stamp
+	rm -f $(CLOCK_DIR)/*.rows
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def SPEF=$(CLOCK_DIR)/final_$$corner.spef \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ROWS=$(CLOCK_DIR)/$${mode}_$$corner.rows \
+	    openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_table.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/final_timing.rpt $(CLOCK_REPORT) \
+	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).rows))
 
 # --------------------------------------------------------------
 # Tables of the integration notes: scan chains and supply taps
