@@ -79,8 +79,7 @@ def place_of(x, y, outline, regions):
     for name, (x0, y0, x1, y1) in regions.items():
         if x0 <= x <= x1 and y0 <= y <= y1:
             return f"{name} region"
-    # The L's notch corner is the outline point that is neither on the
-    # bounding box's left nor bottom edge and lies inside it.
+    # The notch's inner corner is the one outline point inside the box
     xs = [point[0] for point in outline]
     ys = [point[1] for point in outline]
     inner = [p for p in outline if min(xs) < p[0] < max(xs) and min(ys) < p[1] < max(ys)]
