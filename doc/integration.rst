@@ -159,6 +159,91 @@ Inside the block the SRAM clock pins are taken from an early tap of the
 block's Liberty views include this, and the chip's tree needs no allowance
 for it.
 
+Insertion delay and skew
+------------------------
+
+The tables below give the insertion delay from each clock port to the
+register and SRAM clock pins of layout R16 rebuilt at commit a302655, as
+measured by ``make clock-report`` on its own extraction at each corner. A
+sink's arrival is taken midway between its early and late arrival, and
+skew is the latest sink less the earliest, all in ns. The SRAM rows are
+early on purpose, so the skew over all sinks includes that lead. Port
+registers have a timed path from an input or to an output whose delay is
+set against the clock.
+
+core_clk in func mode, with both domains running:
+
+=======  ===============  ======  ======  ======  ======  ======
+Corner   Sinks            Count   Min     Mean    Max     Skew
+=======  ===============  ======  ======  ======  ======  ======
+slow     All sinks         24398   1.387   3.073   3.248   1.861
+slow     Registers         24373   2.137   3.074   3.248   1.111
+slow     SRAM clock pins      25   1.387   1.932   2.253   0.867
+slow     PD_AON              409   1.387   2.213   2.816   1.430
+slow     PD_SW             23989   1.915   3.088   3.248   1.333
+slow     Port registers      239   2.442   3.107   3.175   0.734
+typical  All sinks         24398   0.863   1.970   2.063   1.200
+typical  Registers         24373   1.336   1.971   2.063   0.727
+typical  SRAM clock pins      25   0.863   1.255   1.492   0.629
+typical  PD_AON              409   0.863   1.384   1.768   0.905
+typical  PD_SW             23989   1.279   1.980   2.063   0.784
+typical  Port registers      239   1.530   1.990   2.051   0.521
+fast     All sinks         24398   0.570   1.337   1.408   0.838
+fast     Registers         24373   0.891   1.338   1.408   0.517
+fast     SRAM clock pins      25   0.570   0.860   1.042   0.472
+fast     PD_AON              409   0.570   0.923   1.184   0.614
+fast     PD_SW             23989   0.880   1.344   1.408   0.529
+fast     Port registers      239   1.022   1.351   1.407   0.385
+=======  ===============  ======  ======  ======  ======  ======
+
+The port registers of core_clk lie at most 0.633, 0.441 and 0.316 ns from
+the registers' mean arrival at the slow, typical and fast corners, which
+the port budgets count from. In powerdown mode the PD_SW clock is stopped
+at the always-on gate, so only the always-on sinks of core_clk remain:
+
+=======  ===============  ======  ======  ======  ======  ======
+Corner   Sinks            Count   Min     Mean    Max     Skew
+=======  ===============  ======  ======  ======  ======  ======
+slow     All sinks           409   1.387   2.213   2.816   1.430
+slow     Registers           402   2.137   2.226   2.816   0.679
+slow     SRAM clock pins       7   1.387   1.451   1.522   0.136
+slow     PD_AON              409   1.387   2.213   2.816   1.430
+slow     Port registers        7   2.442   2.627   2.800   0.358
+typical  All sinks           409   0.863   1.384   1.768   0.905
+typical  Registers           402   1.336   1.392   1.768   0.431
+typical  SRAM clock pins       7   0.863   0.910   0.959   0.097
+typical  PD_AON              409   0.863   1.384   1.768   0.905
+typical  Port registers        7   1.530   1.647   1.760   0.230
+fast     All sinks           409   0.570   0.923   1.184   0.614
+fast     Registers           402   0.891   0.929   1.184   0.293
+fast     SRAM clock pins       7   0.570   0.605   0.639   0.069
+fast     PD_AON              409   0.570   0.923   1.184   0.614
+fast     Port registers        7   1.022   1.102   1.182   0.160
+=======  ===============  ======  ======  ======  ======  ======
+
+There the port registers lie at most 0.574, 0.367 and 0.253 ns from the
+always-on registers' mean. Every sink of fabric_clk is in PD_AON, and its
+figures are the same in both modes:
+
+=======  ===============  ======  ======  ======  ======  ======
+Corner   Sinks            Count   Min     Mean    Max     Skew
+=======  ===============  ======  ======  ======  ======  ======
+slow     All sinks           274   0.855   0.944   1.053   0.198
+slow     Registers           274   0.855   0.944   1.053   0.198
+slow     PD_AON              274   0.855   0.944   1.053   0.198
+slow     Port registers      138   0.855   0.948   1.053   0.198
+typical  All sinks           274   0.528   0.608   0.701   0.173
+typical  Registers           274   0.528   0.608   0.701   0.173
+typical  PD_AON              274   0.528   0.608   0.701   0.173
+typical  Port registers      138   0.528   0.609   0.701   0.173
+fast     All sinks           274   0.342   0.421   0.501   0.159
+fast     Registers           274   0.342   0.421   0.501   0.159
+fast     PD_AON              274   0.342   0.421   0.501   0.159
+fast     Port registers      138   0.342   0.420   0.501   0.159
+=======  ===============  ======  ======  ======  ======  ======
+
+Its port registers lie at most 0.109, 0.093 and 0.080 ns from the mean.
+
 Power
 =====
 

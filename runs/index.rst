@@ -226,4 +226,4 @@ Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
 
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
-:doc:`routed_signoff`.
+:doc:`routed_signoff`, :doc:`clock_report`.
