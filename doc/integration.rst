@@ -122,13 +122,13 @@ mode every clocked scan and data port has 10.0 ns at 25 MHz.
    * - ``pwr_req``
      - none
      - in
-     - 6.0 wire
+     - 6.0 max delay
      - *release*
      - not timed
    * - ``pwr_ack``
      - none
      - out
-     - 6.0 wire
+     - 6.0 max delay
      - *release*
      - not timed
 
@@ -302,9 +302,11 @@ Static drop
 
 The block's static drop target is 2% of each rail at 1.25 times the peak
 load, at its taps. Static drop is linear in current, so the target is 1.6%
-at the workload itself. The drop of the chip's grid from the package to the
-taps is the integrator's share and comes on top. The figures of the table
-below are placeholders and will be filled from the release run's sign-off.
+at the workload's own load. The drop of the chip's grid from the package to
+the taps is the integrator's share and comes on top. The tap currents of the
+workload are given in the sign-off record once the block has a routed
+layout. The figures of the table below are placeholders and will be filled
+from the release run's sign-off.
 
 ======  ================  ==================  ====================
 Rail    Target            Drop at workload    Drop at 1.25 times
