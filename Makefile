@@ -8,7 +8,8 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
+        clock-report block-tables ir-pictures clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -72,12 +73,72 @@ signoff: views equiv own-checks
 	signoff run $(CONFIG)
 
 # --------------------------------------------------------------
-# Layout picture of the README, made from the final DEF
+# Clock report: insertion delay and skew of the routed layout
 # --------------------------------------------------------------
-picture: final
-	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def IMAGE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=6 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/picture.log; exit 1)
+# The layout is extracted once here at the three corners, and each mode
+# and corner is then timed in a session of its own, as sign-off does.
+CLOCK_MODES   := func powerdown
+CLOCK_CORNERS := slow typ fast
+CLOCK_THREADS := 2
+CLOCK_DIR      = $(BUILD)/clock
+CLOCK_REPORT   = $(FLOW_WORK)/clock_report.txt
+
+$(CLOCK_DIR)/spef.stamp: $(FINAL_DIR)/medano_xcd.def scripts/extract_corners.tcl
+	mkdir -p $(CLOCK_DIR)
+	rm -f $@ $(CLOCK_DIR)/*.spef
+	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def SPEF_DIR=$(CLOCK_DIR) \
+	  openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/extract_corners.tcl > $(CLOCK_DIR)/extract.log 2>&1 \
+	  || (tail -20 $(CLOCK_DIR)/extract.log; exit 1)
+	touch $@
+
+clock-report: final $(CLOCK_DIR)/spef.stamp
+	rm -f $(CLOCK_DIR)/*.rows
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def SPEF=$(CLOCK_DIR)/final_$$corner.spef \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ROWS=$(CLOCK_DIR)/$${mode}_$$corner.rows \
+	    openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_table.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/final_timing.rpt $(CLOCK_REPORT) \
+	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).rows))
+
+# --------------------------------------------------------------
+# Tables of the integration notes: scan chains and supply taps
+# --------------------------------------------------------------
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+block-tables: final
+	python3 scripts/scan_chains.py $(FLOW_RESULTS)/6_final.v $(CELL_LEF) constraints/medano_xcd.shift.sdc \
+	  $(FLOW_WORK)/scan_chains.txt
+	python3 scripts/supply_taps.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/supply_taps.txt
+
+# --------------------------------------------------------------
+# Pictures: the README's layout, static IR drop of each rail
+# --------------------------------------------------------------
+PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
+
+# Plotting only, from PyPI
+$(PLOT_PYTHON):
+	python3 -m venv $(BUILD)/venv_plot
+	$(BUILD)/venv_plot/bin/pip install -q matplotlib==3.11.2 numpy==2.4.6
+
+# make picture LAYOUT_NAME="layout R17"
+LAYOUT_NAME  ?= routed layout
+SRAM_LEF_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS  = $(CELL_LEF) $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
+                  $(SRAM_LEF_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+
+picture: final $(PLOT_PYTHON)
+	$(PLOT_PYTHON) scripts/layout_picture.py $(FINAL_DIR)/medano_xcd.def doc/images/layout.png "$(LAYOUT_NAME)" \
+	  $(PICTURE_LEFS)
+
+# make ir-pictures SIGNOFF_OUT=FOLDER IR_RUN="whole run S5"
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+IR_RUN      ?=
+
+ir-pictures: $(PLOT_PYTHON)
+	@if [ -z "$(IR_RUN)" ]; then echo "ir-pictures: name the sign-off run, IR_RUN=..."; exit 1; fi
+	$(PLOT_PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) constraints/medano_xcd.upf "$(IR_RUN)" doc/images
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist
