@@ -27,6 +27,12 @@ proc connect_domain_supplies {} {
   foreach inst [$block getInsts] {
     set in_aon [expr {[$inst getRegion] ne "NULL" && [[$inst getRegion] getName] eq "PD_AON"}]
     set power  [expr {$in_aon ? $vdd : $vdd_sw}]
+    # The database refuses new connections on cells kept from repair, so
+    # their hold is lifted while the supply pins are joined
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+      $inst setDoNotTouch 0
+    }
     foreach iterm [$inst getITerms] {
       set type [$iterm getSigType]
       if {$type eq "POWER"} {
@@ -38,6 +44,9 @@ proc connect_domain_supplies {} {
         $iterm setSpecial
         dict incr count VSS
       }
+    }
+    if {$kept} {
+      $inst setDoNotTouch 1
     }
   }
 

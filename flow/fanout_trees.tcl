@@ -201,8 +201,9 @@ puts "fanout_trees: $index PD_SW reset trees"
 
 # The later repairs had chained a tree's leaf buffers one behind another,
 # twelve deep, and a unit's release took 4.3 ns (layout of commit
-# 0b2c6b9). The reset trees are therefore kept as built.
+# 0b2c6b9). The reset trees' buffers are therefore kept as built; their
+# nets stay open to repair, which may still buffer a slow wire and put
+# antenna diodes on it.
 set tree_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sw_rst_*]
 set_dont_touch [get_cells $tree_cells]
-set_dont_touch [get_nets [lmap cell $tree_cells {string cat $cell _net}]]
-puts "fanout_trees: [llength $tree_cells] reset tree buffers and their nets kept"
+puts "fanout_trees: [llength $tree_cells] reset tree buffers kept"
