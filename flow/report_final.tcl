@@ -55,7 +55,8 @@ if {$mode eq "func"} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(FLOW_REPORTS)/final_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  # Each adjust_rc scales the extraction as made, not the last scaling
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(FLOW_REPORTS)/final_fast.spef
 }
 read_spef -corner slow $::env(FLOW_REPORTS)/final_slow.spef
