@@ -80,8 +80,9 @@ foreach corner {slow fast} {
   puts $out [format "  %-4s  WNS %8.3f ns  TNS %9.3f ns  hold %8.3f ns  hold TNS %8.3f ns" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  puts $out [format "  %-4s  recovery %s ns  removal %s ns" $corner \
-    [group_slack $corner max asynchronous] [group_slack $corner min asynchronous]]
+  set reset_slack($corner,max) [group_slack $corner max asynchronous]
+  set reset_slack($corner,min) [group_slack $corner min asynchronous]
+  puts $out [format "  %-4s  recovery %s ns  removal %s ns" $corner $reset_slack($corner,max) $reset_slack($corner,min)]
 }
 
 # The PD_SW reset's release, from the units' release registers to every
@@ -111,6 +112,10 @@ close $out
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded
   report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded
-  report_checks -corner $corner -path_delay max -path_group asynchronous -group_path_count 3
-  report_checks -corner $corner -path_delay min -path_group asynchronous -group_path_count 3
+  # Shift mode holds both resets, so it has no such paths
+  foreach side {max min} {
+    if {$reset_slack($corner,$side) ne "none"} {
+      report_checks -corner $corner -path_delay $side -path_group asynchronous -group_path_count 3
+    }
+  }
 }
