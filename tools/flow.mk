@@ -242,7 +242,7 @@ $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 	  LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def FLOW_REPORTS=$(FLOW_WORK) REPORT_MODE=$$mode \
 	    $(STA_TOOL) -exit -no_init -threads 4 flow/report_final.tcl > $(FLOW_WORK)/final_timing_$$mode.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	  [ $$status -eq 0 ] || { tail -20 $(FLOW_WORK)/final_timing_powerdown.log $(FLOW_WORK)/final_timing_shift.log; exit 1; }
+	  [ $$status -eq 0 ] || { tail -n 20 $(FLOW_WORK)/final_timing_powerdown.log $(FLOW_WORK)/final_timing_shift.log; exit 1; }
 	cat $(addprefix $(FLOW_WORK)/final_timing_, func.rpt powerdown.rpt shift.rpt) > $(FLOW_WORK)/final_timing.rpt
 	cat $(FLOW_WORK)/final_timing.rpt
 
