@@ -30,6 +30,10 @@ RTL_FILES = $(FLOW_PROJECT)/rtl/xcd_pkg.sv \
 # to them reruns no stage.
 SDC_FILES = $(addprefix $(FLOW_PROJECT)/constraints/medano_xcd., func.sdc common.sdc ports.sdc)
 
+# The place-and-route tool's step that has estimates foretell the kit's
+# extraction, for the stages and for every timing session on estimates
+ESTIMATE_RULES_TCL = $(FLOW_PROJECT)/tools/estimate_rules.tcl
+
 # ORFS with the place-and-route tool as its OpenROAD. The netlist and
 # its SDC are given old (-o), so ORFS never runs its own synthesis.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile \
@@ -40,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) -f $(FLOW_HOME)/Makefile 
        SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
        TREE_BALANCE_TCL=$(FLOW_PROJECT)/tools/tree_balance.tcl \
        ROUTED_REPAIR_TCL=$(FLOW_PROJECT)/tools/routed_repair.tcl \
-       ESTIMATE_RULES_TCL=$(FLOW_PROJECT)/tools/estimate_rules.tcl \
+       ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final equiv views check-floorplan early flow-clean flow-inputs
@@ -111,7 +115,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 # and reset trees, then repair, legalization and setup repair
 # --------------------------------------------------------------
 # Wire estimates from the kit's extraction rules, in every stage after the floorplan
-ESTIMATE_FILES = $(FLOW_PROJECT)/flow/estimates.tcl $(FLOW_PROJECT)/tools/estimate_rules.tcl
+ESTIMATE_FILES = $(FLOW_PROJECT)/flow/estimates.tcl $(ESTIMATE_RULES_TCL)
 PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl sram_clocks.tcl \
                        place_global.tcl scan_stitch.tcl fanout_trees.tcl pin_registers.tcl domains.tcl)
 PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
@@ -145,7 +149,7 @@ $(PLACED_DEF): $(FLOW_STAMPS)/report
 	cd $(FLOW_WORK) && LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$@.tmp \
 	  $(PNR_TOOL) -exit -threads $(FLOW_THREADS) $(FLOW_PROJECT)/tools/write_def.tcl > $(FLOW_WORK)/write_def.log 2>&1
 	mv $@.tmp $@
-	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_WORK) \
+	cd $(FLOW_PROJECT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_WORK) ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) \
 	  $(PNR_TOOL) -exit -threads $(FLOW_THREADS) flow/report_timing.tcl \
 	  > $(FLOW_WORK)/place_timing.log 2>&1 || (tail -20 $(FLOW_WORK)/place_timing.log; exit 1)
 	sed -n '1,/^$$/p' $(FLOW_WORK)/place_timing.rpt
