@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture correlation clean
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -78,6 +78,27 @@ picture: final
 	LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def IMAGE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=6 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
+
+# --------------------------------------------------------------
+# Estimates of each stage against the routed result
+# --------------------------------------------------------------
+# The 20 worst routed endpoints, timed on the saved databases of the
+# last build: placed, after the tree, global route and routed (the slow
+# SPEF of the routed report). The routed stage runs first, since it
+# picks the endpoints.
+CORRELATION_DIR    = $(FLOW_WORK)/correlation
+CORRELATION_STAGES = routed placed cts grt
+
+correlation:
+	mkdir -p $(CORRELATION_DIR)
+	@for stage in $(CORRELATION_STAGES); do \
+	  CORRELATION_STAGE=$$stage CORRELATION_DIR=$(CORRELATION_DIR) FLOW_RESULTS=$(FLOW_RESULTS) \
+	    FLOW_REPORTS=$(FLOW_WORK) ESTIMATE_RULES_TCL=$(ESTIMATE_RULES_TCL) \
+	    $(PNR_TOOL) -exit -threads $(FLOW_THREADS) scripts/correlation.tcl > $(CORRELATION_DIR)/$$stage.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/$$stage.log; exit 1; }; \
+	  grep '^correlation:' $(CORRELATION_DIR)/$$stage.log; done
+	$(PYTHON_EXE) scripts/correlation_table.py $(CORRELATION_DIR) > $(CORRELATION_DIR)/correlation.rst
+	cat $(CORRELATION_DIR)/correlation.rst
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist
