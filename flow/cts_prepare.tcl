@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir domains.tcl]
+source [file join $flow_dir estimates.tcl]
 
 # --------------------------------------------------------------
 # SRAM clock pins off the tree

@@ -2,18 +2,19 @@
 # report_timing.tcl   Placement timing at the slow corner by unit
 # ==============================================================
 
-source [file join [file dirname [info script]] estimates.tcl]
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(FLOW_RESULTS)
 set report   $::env(FLOW_REPORTS)/place_timing.rpt
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_*_256x*_slow_1p08V_125C.lib] {
-  read_liberty $lib
+# Sign-off's views, as in the routed report: the platform's cell Liberty
+# at the slow corner, about 5% faster than the kit's that repair reads
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
 # The placed database, or a placed DEF where one is named
 if {[info exists ::env(PLACED_DEF)]} {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] {
@@ -24,7 +25,7 @@ if {[info exists ::env(PLACED_DEF)]} {
   read_db $results/3_place.odb
 }
 read_sdc constraints/medano_xcd.func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/estimates.tcl
 estimate_parasitics -placement
 
 # Unit of a pin: the first two levels below the top, by name
@@ -63,7 +64,7 @@ puts $out [format "  TNS  %8.3f ns" [total_negative_slack -max]]
 puts $out [format "  hold %8.3f ns (slow corner only)" [worst_slack -min]]
 
 source flow/sram_clocks.tcl
-puts $out "with the SRAM clock pins 0.8 ns early"
+puts $out "with the clock model of the tree (PD_AON registers 0.9 ns, SRAM taps 0.8 ns ahead)"
 puts $out [format "  WNS  %8.3f ns" [worst_slack -max]]
 puts $out [format "  TNS  %8.3f ns" [total_negative_slack -max]]
 puts $out [format "  hold %8.3f ns (slow corner only)" [worst_slack -min]]
@@ -85,7 +86,7 @@ foreach path_end $failing {
   }
 }
 
-puts $out "Failing setup endpoints by unit of the endpoint, SRAM clock pins early"
+puts $out "Failing setup endpoints by unit of the endpoint, clock model of the tree"
 puts $out [format "  %-24s %8s %6s %6s %6s  %s" unit "WNS ns" ends cells logic "worst path"]
 foreach unit [lsort [dict keys $worst]] {
   lassign [dict get $worst $unit] slack start endpoint cells logic
