@@ -14,12 +14,12 @@
 # outside the flow's stages, and the placed report of R16 timed them
 # (-0.909 ns, against -0.18 ns on the rules). A session without the
 # variable stops, because its estimates would not be the stages' own.
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
-source $platform_dir/setRC.tcl
-
 if {![info exists ::env(ESTIMATE_RULES_TCL)]} {
   error "estimates: ESTIMATE_RULES_TCL is not set; the flow include names the rules step"
 }
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+source $platform_dir/setRC.tcl
 if {$::env(ESTIMATE_RULES_TCL) ne ""} {
   source $::env(ESTIMATE_RULES_TCL)
 }

@@ -17,9 +17,9 @@
 # that it talks to share little of its path, and the derates part their
 # early and late arrivals: the early arrival, which captures the address
 # and write data, is taken 0.15 ns before the late one, which launches
-# the read data. With one latency for both, the placed estimates read
-# the address paths into the table SRAMs 0.7 to 1.1 ns better than the
-# routed layout.
+# the read data. With the SRAM pins alone 0.8 ns early, the placed
+# estimates of R16 read the address paths into the table SRAMs 0.7 to
+# 1.4 ns better than its routed layout.
 set aon_clock_lead   0.9
 set sram_tap_lead    0.8
 set sram_early_shift 0.15
