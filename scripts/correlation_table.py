@@ -54,7 +54,6 @@ def main():
             errors[key].append(error)
             cells.append(("%.3f" % slack if key == "routed" else "%.3f (%+.3f)" % (slack, error)).rjust(15))
         lines.append("  ".join(cells))
-    lines.append(rule)
     for label, measure in (("largest error", lambda e: max(e, key=abs)), ("mean error", lambda e: sum(e) / len(e))):
         cells = [label.ljust(width)]
         for key, _ in STAGES:
