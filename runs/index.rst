@@ -5,7 +5,8 @@ Medano-XCD: run table
 Each run that decided something is listed below with the stage it reached.
 Timing is at the slow corner in func mode with 5% OCV and 0.18 ns
 uncertainty, from the placed database with ideal clocks and the SRAM clock
-pins modelled 0.8 ns early. Utilization is cell area over the L's core area
+pins modelled 0.8 ns early (from C1 on, with the clock model of the tree
+that the correlation record describes). Utilization is cell area over the L's core area
 outside the macros, halos and pin channels. A run record of its own is kept
 where the run changed the plan or the flow.
 
@@ -221,9 +222,18 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - 150,972 synthesized; L 62.1%, PD_AON 60.9%, PD_SW 62.1%
+   * - C1
+     - R16's netlist and floorplan, estimates of 1b0593b (branch h_corr)
+     - final (GDS), routed-layout gate
+     - +0.050 (placed); +0.234 (flow)
+     - 0
+     - +0.250 slow, +0.095 fast (flow)
+     - 0
+     - 0
+     - 150,972 synthesized; kit's rules, vias and a clock model in the estimates
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
 
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
-:doc:`routed_signoff`.
+:doc:`routed_signoff`, :doc:`correlation`.
