@@ -115,7 +115,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 # and reset trees, then repair, legalization and setup repair
 # --------------------------------------------------------------
 # Wire estimates from the kit's extraction rules, in every stage after the floorplan
-ESTIMATE_FILES = $(FLOW_PROJECT)/flow/estimates.tcl $(ESTIMATE_RULES_TCL)
+ESTIMATE_FILES = $(FLOW_PROJECT)/flow/estimates.tcl $(FLOW_PROJECT)/flow/via_rc.tcl $(ESTIMATE_RULES_TCL)
 PLACE_GLOBAL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, place_prepare.tcl channels.tcl sram_clocks.tcl \
                        place_global.tcl scan_stitch.tcl fanout_trees.tcl pin_registers.tcl domains.tcl)
 PLACE_DETAIL_SCRIPTS = $(SDC_FILES) $(ESTIMATE_FILES) $(addprefix $(FLOW_PROJECT)/flow/, domains_place.tcl place_repair.tcl domains.tcl pin_registers.tcl \
