@@ -14,15 +14,16 @@
 # Each SRAM is clocked from an early tap 0.8 ns ahead of its own
 # domain's registers, because a read takes 5.0 to 5.4 ns at the slow
 # corner. Its branch leaves the tree near the root, so the registers
-# that it talks to share little of its path, and the derates part their
-# early and late arrivals: the early arrival, which captures the address
-# and write data, is taken 0.15 ns before the late one, which launches
-# the read data. With the SRAM pins alone 0.8 ns early, the placed
-# estimates of R16 read the address paths into the table SRAMs 0.7 to
-# 1.4 ns better than its routed layout.
-set aon_clock_lead   0.9
-set sram_tap_lead    0.8
-set sram_early_shift 0.15
+# that it talks to share little of its path, and the 5% derates on the
+# branch and on the registers' tree (about 2 and 3 ns) are not given
+# back: the late arrival, which launches the read data, is taken 0.2 ns
+# after the tap and the early one, which captures the address and write
+# data, 0.2 ns before it. With the SRAM pins alone 0.8 ns early, the
+# placed estimates of R16 read the address paths into the table SRAMs
+# 0.7 to 1.4 ns better than its routed layout.
+set aon_clock_lead       0.9
+set sram_tap_lead        0.8
+set sram_derate_spread   0.2
 
 # Registers on port paths
 set port_registers [dict create]
@@ -52,9 +53,9 @@ set_clock_latency [expr {-$aon_clock_lead}] $aon_clock_pins
 set sram_clock_pins [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 foreach pin $sram_clock_pins {
   set domain_latency [expr {[string match u_core.* [get_full_name $pin]] ? 0.0 : -$aon_clock_lead}]
-  set late [expr {$domain_latency - $sram_tap_lead}]
-  set_clock_latency -max $late $pin
-  set_clock_latency -min [expr {$late - $sram_early_shift}] $pin
+  set tap [expr {$domain_latency - $sram_tap_lead}]
+  set_clock_latency -max [expr {$tap + $sram_derate_spread}] $pin
+  set_clock_latency -min [expr {$tap - $sram_derate_spread}] $pin
 }
 puts [format "sram_clocks: %d PD_AON register clock pins at %.2f ns, %d SRAM clock pins %.2f ns ahead of their domain" \
   [llength $aon_clock_pins] -$aon_clock_lead [llength $sram_clock_pins] $sram_tap_lead]
