@@ -16,7 +16,7 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-STA = os.environ.get("STA_TOOL", "openroad")
+STA = os.environ.get("VIEW_STA", "sta")
 
 failures = []
 
@@ -56,20 +56,20 @@ def read_mode(mode, sdc, netlist, spef, log_dir):
         ok(f"{mode}: {os.path.basename(sdc)} reads cleanly, {clocks.group(1) if clocks else '?'} clocks")
 
     if spef:
-        if "view_sdc: parasitics read" not in text:
+        summary = re.search(r"view_sdc: parasitics read, (\d+) loaded drivers without them, (\d+) drivers without load", text)
+        if not summary:
             fail(f"{mode}: {spef} did not read (see {log_path})")
             return
         part = text.split(f"view_sdc: reading {spef}", 1)[1]
         spef_warnings = [line.strip() for line in part.split("\n") if re.search(r"WARNING|Warning", line)]
         for line in spef_warnings[:10]:
             fail(f"SPEF: {line}")
-        unannotated = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", part)]
-        if not unannotated:
-            fail(f"SPEF: no annotation report in {log_path}")
-        elif sum(unannotated):
-            fail(f"SPEF: {sum(unannotated)} drivers without full parasitics (see {log_path})")
+        if int(summary.group(1)):
+            first = re.findall(r"view_sdc: no parasitics on the loaded driver (\S+)", part)[:4]
+            fail(f"SPEF: {summary.group(1)} drivers with loads have no parasitics, first {', '.join(first)}")
         elif not spef_warnings:
-            ok(f"SPEF: {os.path.basename(spef)} reads cleanly, every driver annotated")
+            ok(f"SPEF: {os.path.basename(spef)} reads cleanly, every driver with a load annotated "
+               f"({summary.group(2)} drivers without load)")
 
 
 def main():

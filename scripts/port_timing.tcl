@@ -13,11 +13,17 @@
 #   PORT_SPEF     SPEF of the corner, or empty to extract
 #   PORT_TABLE    output, one line a port and figure
 #   PORT_CLOCKS   the ports to time, one "port clock" a line
+#   PORT_SETUP    signoff (the default), or views to time the layout as
+#                 flow/write_views.tcl does, as a control of this script
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner   $::env(PORT_CORNER)
 set table    $::env(PORT_TABLE)
+set setup    [expr {[info exists ::env(PORT_SETUP)] ? $::env(PORT_SETUP) : "signoff"}]
+if {$setup ni {signoff views}} {
+  error "port_timing: PORT_SETUP is $setup, not signoff or views"
+}
 
 # --------------------------------------------------------------
 # Views of the corner
@@ -29,7 +35,11 @@ set cell_lib [dict get {
 } $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
-read_liberty $platform/lib/$cell_lib.lib
+if {$setup eq "views"} {
+  read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+} else {
+  read_liberty $platform/lib/$cell_lib.lib
+}
 foreach macro {1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_${sram_corner}.lib
 }
@@ -46,7 +56,8 @@ read_def $::env(LAYOUT_DEF)
 # The budgets are set against a register's clock arrival, which the
 # port figures must not contain, and such a delay cannot be replaced in
 # one session. The driving cell of the inputs is left out as well,
-# since a timing view leaves the driver to the chip's own timing.
+# since a timing view leaves the driver to the chip's own timing; the
+# views set-up keeps it and sets a drive of 0, as the views are written.
 set constraints [file normalize constraints]
 set source [open $constraints/medano_xcd.func.sdc]
 set text [read $source]
@@ -56,7 +67,9 @@ regsub -all {\[file dirname \[info script\]\]} $text $constraints text
 set common_file [open $constraints/medano_xcd.common.sdc]
 set common [read $common_file]
 close $common_file
-regsub -all -line {^set_driving_cell .*$} $common {} common
+if {$setup eq "signoff"} {
+  regsub -all -line {^set_driving_cell .*$} $common {} common
+}
 regsub -all -line {^source .*medano_xcd\.common\.sdc.*$} $text {} text
 set sdc_copy [file rootname $table].sdc
 set sdc_out [open $sdc_copy w]
@@ -69,6 +82,9 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 unset_timing_derate
+if {$setup eq "views"} {
+  set_drive 0 [all_inputs]
+}
 
 # --------------------------------------------------------------
 # Parasitics of the corner
@@ -76,7 +92,11 @@ unset_timing_derate
 # Without a SPEF the kit's rules are taken at nominal capacitance, with
 # the via resistances of the flow's routed report, and written out and
 # read back as that report does.
-if {$::env(PORT_SPEF) eq ""} {
+if {$setup eq "views"} {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef "none, extracted with the platform's rules and annotated directly"
+} elseif {$::env(PORT_SPEF) eq ""} {
   source $platform/setRC.tcl
   foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
@@ -85,10 +105,11 @@ if {$::env(PORT_SPEF) eq ""} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set spef [file rootname $table].spef
   write_spef $spef
+  read_spef $spef
 } else {
   set spef $::env(PORT_SPEF)
+  read_spef $spef
 }
-read_spef $spef
 
 # --------------------------------------------------------------
 # Port figures
@@ -118,7 +139,7 @@ foreach line [split [read $listing] "\n"] {
 close $listing
 
 set out [open $table w]
-puts $out "# corner $corner, SPEF $spef"
+puts $out "# corner $corner, set-up $setup, SPEF $spef"
 puts $out "# port kind clock value_ns"
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
