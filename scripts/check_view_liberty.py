@@ -80,11 +80,15 @@ def port_domains(netlist_path, def_path):
     for problem in problems[:10]:
         fail(f"netlist: {problem}")
 
-    # The first cells on each port's net: its load or driver
+    # The first cells on each port's net, its load or driver; antenna
+    # diodes have no output and no part in the port's supply
+    diodes = {master for master, cell in cells.items()
+              if not any(direction in ("OUTPUT", "INOUT") for direction in cell["pins"].values())}
+
     def ends(bit, toward):
         found = set()
         for instance, _ in (loads if toward == "load" else drivers)[nets.find(bit)]:
-            if instance != "port":
+            if instance != "port" and netlist.instances[instance][0] not in diodes:
                 found.add(domains.get(instance, "?"))
         return found
 

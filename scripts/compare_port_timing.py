@@ -171,7 +171,8 @@ def compare(args):
     for corner in order:
         lib, routed_path = corners[corner]
         view[corner] = liberty_figures(lib, loads, 1.0)
-        routed[corner], headers[corner] = routed_figures(routed_path)
+        routed[corner], header = routed_figures(routed_path)
+        headers[corner] = re.sub(r"SPEF (/\S+)", lambda match: "SPEF " + os.path.basename(match.group(1)), header)
 
     # One row a port and figure, the port's clock from the constraints
     rows = []
