@@ -8,7 +8,8 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean
+.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture clean \
+        check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
 
 # The hand-off views need every stage of the flow, GDS included
 all: views
@@ -91,12 +92,79 @@ check-route: final
 	cat $(ROUTE_LOGS) > $(FLOW_WORK)/route_logs.txt
 	python3 scripts/check_route.py $(FLOW_WORK)/route_logs.txt $(FLOW_WORK)/final_timing.rpt signoff/pending
 
-OWN_CHECKS = check-floorplan check-route check-clamps check-xreset check-scan check-power-cycle check-selftests
+OWN_CHECKS = check-floorplan check-route check-clamps check-xreset check-scan check-power-cycle check-selftests \
+             check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
 
 own-checks: final
 	@status=0; for check in $(OWN_CHECKS); do \
 	  scripts/run_listed.sh $$check -- $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/$$check.log; done; exit $$status
+
+# --------------------------------------------------------------
+# Read-back of the hand-off views
+# --------------------------------------------------------------
+# Each view is read back against the layout it was written from: the
+# final DEF and GDS, the flow's final netlist and its routed SPEF.
+VIEW_CHECKS  = $(BUILD)/view_checks
+VIEW_MODES   = func shift powerdown
+VIEW_CORNERS = slow typ fast
+LAYER_MAP    = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+VIEW_TIMING_TABLE ?= $(VIEW_CHECKS)/port_timing.rst
+VIEW_TIMING_RUN   ?= the flow's final layout
+
+# The layout of a saved run can be given as VIEW_LAYOUT (a folder with
+# final/medano_xcd.def, 6_final.v and the routed report's SPEF), with
+# its views already written into VIEWS_DIR; the flow is then not run.
+ifdef VIEW_LAYOUT
+VIEW_DEF          = $(VIEW_LAYOUT)/final/medano_xcd.def
+VIEW_FLOW_NETLIST = $(VIEW_LAYOUT)/6_final.v
+VIEW_SPEF_DIR     = $(VIEW_LAYOUT)
+VIEW_BUILT        =
+else
+VIEW_DEF          = $(FINAL_DIR)/medano_xcd.def
+VIEW_FLOW_NETLIST = $(FLOW_RESULTS)/6_final.v
+VIEW_SPEF_DIR     = $(FLOW_WORK)
+VIEW_BUILT        = views
+endif
+
+check-views: check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
+
+check-view-lef: $(VIEW_BUILT)
+	$(PYTHON_EXE) scripts/check_view_lef.py $(VIEWS_DIR)/medano_xcd.lef $(VIEW_DEF) \
+	  --gds $(VIEWS_DIR)/medano_xcd.gds --map $(LAYER_MAP)
+
+check-view-liberty: $(VIEW_BUILT)
+	$(PYTHON_EXE) scripts/check_view_liberty.py --netlist $(VIEWS_DIR)/medano_xcd.v --def $(VIEW_DEF) \
+	  --sdc $(VIEWS_DIR)/medano_xcd.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/medano_xcd.$(corner).lib)
+
+# One timing session a corner, as the views are written. The slow and
+# fast corners read the routed report's SPEF, the typical corner is
+# extracted by the script itself.
+check-view-timing: $(VIEW_BUILT)
+	mkdir -p $(VIEW_CHECKS)
+	$(PYTHON_EXE) scripts/compare_port_timing.py clocks $(VIEWS_DIR)/medano_xcd.sdc > $(VIEW_CHECKS)/port_clocks.txt
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  spef=$(VIEW_SPEF_DIR)/final_$$corner.spef; [ $$corner = typ ] && spef=""; \
+	  LAYOUT_DEF=$(VIEW_DEF) PORT_CORNER=$$corner PORT_SPEF=$$spef \
+	    PORT_TABLE=$(abspath $(VIEW_CHECKS))/routed_$$corner.txt PORT_CLOCKS=$(abspath $(VIEW_CHECKS))/port_clocks.txt \
+	    openroad -exit -no_init -threads 1 scripts/port_timing.tcl > $(VIEW_CHECKS)/routed_$$corner.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  [ $$status -eq 0 ] || { echo "check-view-timing: FAIL, a routed timing session failed (see $(VIEW_CHECKS)/routed_*.log)"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_port_timing.py compare --sdc $(VIEWS_DIR)/medano_xcd.sdc --run "$(VIEW_TIMING_RUN)" \
+	  --out $(VIEW_TIMING_TABLE) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/medano_xcd.$(corner).lib,$(VIEW_CHECKS)/routed_$(corner).txt)
+
+check-view-netlist: $(VIEW_BUILT)
+	$(PYTHON_EXE) scripts/check_view_netlist.py $(VIEWS_DIR)/medano_xcd.v $(VIEW_FLOW_NETLIST) $(VIEW_DEF)
+
+# The views' own SDC of each mode, then the project's constraints of
+# each mode, all on the netlist view; the func mode's SDC view is
+# written as medano_xcd.sdc
+check-view-sdc: $(VIEW_BUILT)
+	$(PYTHON_EXE) scripts/check_view_sdc.py --netlist $(VIEWS_DIR)/medano_xcd.v --spef $(VIEWS_DIR)/medano_xcd.spef \
+	  --log-dir $(VIEW_CHECKS) func=$(VIEWS_DIR)/medano_xcd.sdc \
+	  $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(mode)=$(VIEWS_DIR)/medano_xcd.$(mode).sdc) \
+	  $(foreach mode,$(VIEW_MODES),$(mode)-constraints=constraints/medano_xcd.$(mode).sdc)
 
 # --------------------------------------------------------------
 # Continuous integration
