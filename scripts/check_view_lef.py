@@ -56,14 +56,11 @@ def read_lef(path):
     pin = None
     layer = None
     section = None
-    tokens_of = lambda line: line.replace(";", " ; ").split()
-    text = open(path).read()
-    statement = []
-    for raw in text.split("\n"):
+    for raw in open(path).read().split("\n"):
         line = raw.split("#")[0].strip()
         if not line:
             continue
-        words = tokens_of(line)
+        words = line.replace(";", " ; ").split()
         head = words[0]
         if head == "MACRO":
             macro["name"] = words[1]

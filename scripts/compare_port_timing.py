@@ -17,6 +17,7 @@ import bisect
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_read  # noqa: E402
@@ -87,7 +88,7 @@ def interpolate(index, values, point):
     return y0 + (y1 - y0) * (point - x0) / (x1 - x0)
 
 
-def liberty_figures(path, loads, time_scale):
+def liberty_figures(path, loads):
     library = liberty_read.read(path)
     unit = library.attrs.get("time_unit", "1ns")
     scale = {"1ns": 1.0, "1ps": 1e-3, "10ps": 1e-2, "100ps": 0.1}.get(unit)
@@ -170,7 +171,7 @@ def compare(args):
     headers = {}
     for corner in order:
         lib, routed_path = corners[corner]
-        view[corner] = liberty_figures(lib, loads, 1.0)
+        view[corner] = liberty_figures(lib, loads)
         routed[corner], header = routed_figures(routed_path)
         headers[corner] = re.sub(r"SPEF (/\S+)", lambda match: "SPEF " + os.path.basename(match.group(1)), header)
 
@@ -229,25 +230,29 @@ def compare(args):
         "Comparison",
         "==========",
         "",
-        f"The port timing of the Liberty views is set against the routed layout's own timing of the same "
-        f"port paths at each corner, on the layout of {args.run}. A figure is flagged where the two differ "
-        f"by more than {LIMIT_PS:.0f} ps or where one side has none.",
+        *textwrap.wrap(
+            f"The port timing of the Liberty views is set against the routed layout's own timing of the "
+            f"same port paths at each corner, on the layout of {args.run}. A figure is flagged where the "
+            f"two differ by more than {LIMIT_PS:.0f} ps or where one side has none.", 76),
         "",
-        "The routed figures are timed by ``scripts/port_timing.tcl`` in one session a corner, as the flow's "
-        "routed report times the layout: the platform's cell Liberty, the kit's SRAM views and the SPEF "
-        "of the corner, the constraints of the func mode with their derating, without clock uncertainty "
-        "and without the inputs' driving cell. Setup and hold are given at the registers of the port's "
-        "clock, relative to the clock edge at the clock port, and clock-to-output is the latest arrival at "
-        "the output with the load of the constraints, from which the Liberty table is also read.",
+        *textwrap.wrap(
+            "The routed figures are timed by ``scripts/port_timing.tcl`` in one session a corner, as the "
+            "flow's routed report times the layout: the platform's cell Liberty, the kit's SRAM views and "
+            "the SPEF of the corner, with the constraints of the func mode. Clock uncertainty, derating "
+            "and the inputs' driving cell are left out, as a timing view leaves them to the chip's own "
+            "timing. Setup and hold are given at the registers of the port's clock, relative to the "
+            "clock edge at the clock port, and clock-to-output is the latest arrival at the output with "
+            "the load of the constraints, at which the Liberty table is also read.", 76),
         "",
     ]
     for corner in order:
         lines.append(f"* {corner}: {headers[corner]}")
-    lines += ["", "Summary", "=======", "", "The largest difference and the number of flagged figures are given "
-              "below for each corner and figure.", ""]
+    lines += ["", "Summary", "=======", "", *textwrap.wrap(
+        "The largest difference and the number of flagged figures are given below for each corner and "
+        "figure.", 76), ""]
     lines += rst_table(["Corner", "Figure", "Ports", "Largest (ps)", "Flagged"], summary)
-    lines += ["", "Ports", "=====", "", "Each port's figures are given below in ns, the difference "
-              "(Liberty less routed) in ps.", ""]
+    lines += ["", "Ports", "=====", "", *textwrap.wrap(
+        "Each port's figures are given below in ns, the difference (Liberty less routed) in ps.", 76), ""]
     header = ["Port", "Figure"]
     for corner in order:
         header += [f"{corner} Liberty", f"{corner} routed", "diff"]
