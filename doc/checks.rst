@@ -62,6 +62,9 @@ The targets are listed below. Each exits non-zero on a failure.
        on its faulty input for the expected reason.
    * - ``checks-netlist``
      - Shows which netlist and DEF the checks would take.
+   * - ``check-views``
+     - The read-back of the hand-off views of section 9 (in the top
+       ``Makefile``).
 
 3 Clamp check
 =============
@@ -230,6 +233,27 @@ fails with the message given below.
      - A rectangular outline where the abstract LEF's obstructions are to be
        clipped to the L
      - The outline is not the six points of an L
+   * - ``view_lef_bad``
+     - Small views of an L (``tests/checks/view_fixture.py``) with
+       ``si_valid`` on the horizontal edge, an obstruction in the notch and
+       the GDS label of ``so_valid`` taken away
+     - ``si_valid`` is not on the vertical edge, and the other two faults
+       are reported
+   * - ``view_liberty_bad``
+     - The same views without ``related_power_pin`` on ``si_valid`` and with
+       the fast view written with the slow view's delays
+     - ``si_valid`` lacks its supply, and the fast view does not hold its
+       own delays
+   * - ``view_timing_bad``
+     - The slow view's setup of ``si_valid`` 25 ps above the routed figure
+     - One setup figure differs by more than 10 ps
+   * - ``view_netlist_bad``
+     - The netlist view's flop fed from ``si_valid`` instead of its buffer
+     - The flop's D pin is on another net than in the flow's netlist
+   * - ``view_sdc_bad``
+     - An output delay on a port that the netlist lacks, and no SDC of the
+       shift mode
+     - The port query matches nothing, and the shift mode has no SDC
 
 8 Routed layout gate and equivalence
 =====================================
@@ -254,8 +278,71 @@ chains' last flops only in the netlist, are taken off both sides by
 the RTL may take any value, and glitches on clocks and resets are not
 looked for. Only the checker's exit 0 passes.
 
-9 Limits
-========
+9 Hand-off views
+================
+
+The hand-off views (GDS, abstract LEF, Liberty at three corners, netlist,
+SPEF, SDC and UPF) are written by ``make views`` from the final DEF. Each
+is read back by one of the targets below, which ``check-views`` runs
+together. They run among the own checks of ``make signoff``. With
+``VIEW_LAYOUT`` set to the folder of a saved layout, the targets read that
+layout and the views already in ``build/views`` without running the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Requirement
+   * - ``check-view-lef``
+     - The macro is the DEF's box with the L as its outline, given by an
+       OVERLAP shape or by obstructions that cover the L to within 20 um of
+       its outer edges and leave the notch free. Every signal pin lies
+       where the DEF has it, on the notch's vertical edge for ``si_*`` and
+       on its horizontal edge for every other port, within 2 um of the
+       edge. VDD has four TopMetal2 taps over the PD_AON region, VDD_SW
+       three on each arm, and VSS one within 50 um of each of them. No pin
+       shape lies under an obstruction of its own layer. Every pin of the
+       LEF has a label in the GDS on one of its shapes, drawn as a pin
+       shape on the same layer, and every label names a pin of the LEF.
+   * - ``check-view-liberty``
+     - Each corner's view is at its corner's voltage and temperature, has
+       the pg_pin groups VDD, VDD_SW and VSS, and every port of the netlist
+       view with its direction. Each pin relates to VSS and to the supply
+       of the cells that drive or load its net in the DEF, VDD where these
+       are in both domains. Each port with an input or output delay in
+       the SDC view has its setup and hold, or clock-to-output, arcs to
+       that clock, unless no cell loads or drives it. Antenna diodes are
+       no part of a port's supply. The clock-to-output delays of the fast
+       view lie below the typical view's, and those below the slow view's.
+   * - ``check-view-timing``
+     - The Liberty figures of each port are compared with the routed
+       timing of the same port paths at each corner
+       (``scripts/port_timing.tcl``: the platform's cell Liberty and the
+       routed report's SPEF, or the kit's extraction at nominal
+       capacitance for the typical corner). Uncertainty, derating and the
+       inputs' driving cell are left out of the routed figures, as a timing
+       view leaves them to the chip's own timing. The table is written by
+       ``scripts/compare_port_timing.py``, and a difference above 10 ps,
+       or a figure on one side only, fails the target.
+   * - ``check-view-netlist``
+     - The netlist view holds every logic cell and connection of the
+       flow's final netlist, which the equivalence check reads, and of the
+       final DEF, which sign-off reads. Cells without an output pin (fill,
+       tap, decap, antenna diodes) may be on one side only.
+   * - ``check-view-sdc``
+     - The SDC view of each mode and the project's constraints of each
+       mode read onto the netlist view without an error, a warning or an
+       object query that matches nothing, ``-quiet`` queries included. The
+       SPEF view reads onto it without a warning and leaves no driver
+       that has a load without parasitics.
+
+The views of run R16 fail four of the five targets, each listed in
+``signoff/pending``, as the run record "Read-back of the hand-off views
+of run R16" gives.
+
+10 Limits
+=========
 
 The checks leave the following unchecked.
 
