@@ -68,9 +68,10 @@ Port timing
 ===========
 
 ``scripts/port_timing.tcl`` timed each port on the routed DEF as the flow's
-routed report does, and ``scripts/compare_port_timing.py`` wrote the table "Medano-XCD: Liberty
-port timing against routed timing", which is kept beside this record. The largest differences are given below for
-the views as written, for the same script run on the set-up of the views
+routed report does, and ``scripts/compare_port_timing.py`` wrote the table
+"Medano-XCD: Liberty port timing against routed timing", which is kept
+beside this record. The largest differences are given below for the views
+as written, for the same script run on the set-up of the views
 (``PORT_SETUP=views``) as a control, and for a slow view written by a copy
 of ``flow/write_views.tcl`` that reads the platform's cell Liberty and the
 routed report's slow SPEF, with constraints without ``set_driving_cell``.
@@ -105,16 +106,15 @@ that ``set_drive 0`` leaves in every arc.
 In the rewritten view setup and hold match the routed timing to the
 picosecond. Clock-to-output still differs, from -804 ps (``ahb_readyout``)
 to +96 ps with a median of -80 ps, because the timing model's delay table
-runs over the driver's whole load, the block's own wire to the pin
-included, while the chip reads it at its own load alone. The outputs with
-long wires inside the block (``ahb_readyout``, ``ahb_resp`` and
-``ahb_rdata``) lose the most.
+runs over the driver's whole load, the wire and loads inside the block
+included, while the chip reads it at its own load alone. The AHB outputs
+(``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata``) lose the most.
 
 The views are to be written from the routed report's SPEF of each corner
 (the typical one extracted at nominal capacitance), with the platform's
 cell Liberty and constraints without ``set_driving_cell``. Clock-to-output
-needs a register or buffer at each output pin, so that the wire inside
-the block is short, or a delay table shifted by the wire's capacitance.
+needs a buffer at each output pin that drives nothing else, so that the
+load inside the block is small, or a delay table shifted by that load.
 
 Netlist, SDC and SPEF
 =====================
@@ -132,7 +132,11 @@ that has a load annotated.
 Not checked
 ===========
 
-The UPF view is copied from the constraints and was not read back. The GDS
+The UPF view is copied from the constraints and was not read back:
+OpenROAD's ``read_upf`` stops at its first command (``upf_version``), and
+no other UPF reader is installed. Note that it gives PD_SW as the element
+``u_core``, while the netlist view is flat, with no instance of that name
+and the flow's added cells outside ``u_core`` on either supply. The GDS
 was read for its pin shapes and labels only. The views were not read into
 a chip-level flow, so the pin access fault is inferred from the
 obstructions, not seen in a router. The typical corner's routed figures
