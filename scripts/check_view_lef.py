@@ -7,6 +7,7 @@
 Runs with the klayout module ($PYTHON_EXE). Exits 1 on any failure.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -412,6 +413,10 @@ def main():
     args = parser.parse_args()
     if bool(args.gds) != bool(args.map):
         sys.exit("check_view_lef: --gds needs --map")
+    for path in [args.lef, args.def_file] + ([args.gds, args.map] if args.gds else []):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            print(f"check-view-lef: FAIL, input {path} is missing or empty")
+            sys.exit(1)
 
     macro = read_lef(args.lef)
     block = read_def(args.def_file)
