@@ -72,9 +72,10 @@ routed report does, and ``scripts/compare_port_timing.py`` wrote the table
 "Medano-XCD: Liberty port timing against routed timing", which is kept
 beside this record. The largest differences are given below for the views
 as written, for the same script run on the set-up of the views
-(``PORT_SETUP=views``) as a control, and for a slow view written by a copy
-of ``flow/write_views.tcl`` that reads the platform's cell Liberty and the
-routed report's slow SPEF, with constraints without ``set_driving_cell``.
+(``PORT_SETUP=views``) as a control, and for views rewritten by a copy of
+``flow/write_views.tcl`` that reads the platform's cell Liberty and the
+corner's SPEF (the routed report's at slow and fast, this script's
+extraction at typical), with constraints without ``set_driving_cell``.
 
 =======  ============  ==========  ==========  ===============
 Corner   Figure        Views (ps)  Control     Rewritten view
@@ -83,12 +84,12 @@ Corner   Figure        Views (ps)  Control     Rewritten view
 slow     setup         930         0           0
 slow     hold          851         0           0
 slow     clock to out  1886        0           804
-typ      setup         637         not run     not run
-typ      hold          546         not run     not run
-typ      clock to out  1114        not run     not run
-fast     setup         418         0           not run
-fast     hold          358         0           not run
-fast     clock to out  597         0           not run
+typ      setup         637         not run     0
+typ      hold          546         not run     0
+typ      clock to out  1114        not run     463
+fast     setup         418         0           0
+fast     hold          358         0           0
+fast     clock to out  597         0           238
 =======  ============  ==========  ==========  ===============
 
 The control reproduces every figure of the views exactly, so the
@@ -103,9 +104,10 @@ cell differed from the views in every figure at the slow corner, by more
 than 10 ps and at most 66 ps, which is the driving cell of ``core_clk``
 that ``set_drive 0`` leaves in every arc.
 
-In the rewritten view setup and hold match the routed timing to the
-picosecond. Clock-to-output still differs, from -804 ps (``ahb_readyout``)
-to +96 ps with a median of -80 ps, because the timing model's delay table
+In the rewritten views setup and hold match the routed timing to the
+picosecond at every corner. Clock-to-output still differs, at the slow
+corner from -804 ps (``ahb_readyout``) to +96 ps with a median of -80 ps,
+because the timing model's delay table
 runs over the driver's whole load, the wire and loads inside the block
 included, while the chip reads it at its own load alone. The AHB outputs
 (``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata``) lose the most.
