@@ -72,13 +72,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # --------------------------------------------------------------
 # Sign-off's register check found 51 registers of these two units whose
 # next states differ from their namesakes' and 46 without a partner
-# (whole run S3). Synthesis joins and re-encodes registers there, and the
-# project's equivalence check proves the synthesized netlist equal to
-# the RTL with registers free, and the final netlist equal to the
-# synthesized one register by register (make equiv).
+# (whole run S3). Synthesis keeps every register by name; the pairs differ
+# because synthesis and the check read arrays and a write past an array's
+# end differently. Synthesis options that read them as the check does
+# removed the listing on a trial netlist, but the first equivalence step
+# then ended undecided, so they are not taken (runs/closure.rst).
 [[retimed]]
 registers = ["u_core.u_headers.*", "u_core.u_requant.u_intra_pred.*"]
-reason    = "synthesis joins and re-encodes these units' registers; the two-step equivalence check proves the final netlist equal to the RTL"
+reason    = "synthesis names an unpacked array's bits by element where the check's reading of the RTL numbers them over the whole array with element 0 on top, so rows 0 and 2 of the three-entry arrays of u_headers pair crosswise, and it drops the write past the end of dq_hold in u_intra_pred (xcd_intra_pred.sv line 216, dq_phase 3) that the check's reader wraps; the two-step equivalence check proves the final netlist equal to the RTL (runs/closure.rst, section 4)"
 
 # --------------------------------------------------------------
 # Inputs that the design does not read
