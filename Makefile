@@ -70,8 +70,11 @@ bench-signoff:
 
 # The whole sign-off: the flow from a clean checkout to GDS, the views,
 # the equivalence check, the project's own checks and the command
+# A recorded run writes its figures to runs/signoff.csv (SIGNOFF_FLAGS=--record)
+SIGNOFF_FLAGS ?=
+
 signoff: views equiv own-checks
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 # --------------------------------------------------------------
 # Clock report: insertion delay and skew of the routed layout
