@@ -231,9 +231,37 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - 150,972 synthesized; kit's rules, vias and a clock model in the estimates
+   * - R17
+     - 0b2c6b9: unit reset release, balanced clock branches, repairs in every mode
+     - ECO stage; final report not made
+     - -0.032 (flow, before the ECO)
+     - -0.032
+     - +0.344 slow (flow, every mode)
+     - 0
+     - 0
+     - tree skew 99 ps; PD_SW reset recovery +0.94 (chained leaf buffers)
+   * - R18
+     - flow of 4ad4477 (reset tree buffers kept)
+     - final (GDS); sign-off slack, clocks, electrical
+     - +0.070 (flow and sign-off)
+     - 0
+     - +0.355 slow, +0.123 fast (sign-off)
+     - 0
+     - 0
+     - port skew 0.101 ns; PD_SW reset recovery +1.42
+   * - R19
+     - 9d89d8d (estimates of the correlation run)
+     - final (GDS); rebuilt by the closing whole run S5
+     - +0.171 (flow)
+     - 0
+     - +0.278 slow, +0.110 fast (flow, every mode)
+     - 0
+     - 0
+     - 151,351 synthesized; PD_SW reset recovery +0.24
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
 
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
-:doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`.
+:doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
+:doc:`views_readback`.
