@@ -170,7 +170,54 @@ repairs: the read port of ``u_cabac.u_ctx_state0`` (``B_CLK``) is about
 put it 0.72 ns ahead of its own registers; routing then made its branch
 about 0.24 ns later and the register tree 0.16 ns later.
 
-4 Not checked
+4 On layout R19
+===============
+
+R19 (commit 9d89d8d) carries these estimates with the balanced clock
+branches of ``runs/closure.rst``, the PD_SW units' reset trees and the ECO
+stage. ``make correlation`` on it (generated table below, routed column
+after the ECO stage) gives a global route within 0.007 ns on average of
+the routing, but the placed and tree stages 0.6 ns optimistic on
+average:
+
+.. code-block:: text
+
+   ==========================================================  ===============  ===============  ===============  ===============
+   Endpoint                                                             Placed             Tree     Global route           Routed
+   ==========================================================  ===============  ===============  ===============  ===============
+   u_aon.u_table_port.u_tbl_vlc_coef0.g_w16.u_macro/A_WEN       1.047 (+0.876)   0.871 (+0.700)  -0.222 (-0.393)            0.171
+   u_aon.u_table_port.u_tbl_vlc_coef0.g_w16.u_macro/A_ADDR[6]   0.899 (+0.706)   0.858 (+0.664)   0.399 (+0.205)            0.194
+   u_core.u_iq.dq_info[21]$_DFFE_PN0P_/RESET_B                  1.606 (+1.368)   1.264 (+1.026)   0.265 (+0.027)            0.238
+   u_core.u_iq.dq_info[23]$_DFFE_PN0P_/RESET_B                  1.604 (+1.361)   1.268 (+1.025)   0.267 (+0.024)            0.243
+   u_core.u_iq.dq_info[3]$_DFFE_PN0P_/RESET_B                   1.604 (+1.361)   1.268 (+1.025)   0.267 (+0.024)            0.243
+   u_core.u_iq.dq_info[2]$_DFFE_PN0P_/RESET_B                   1.605 (+1.362)   1.268 (+1.025)   0.267 (+0.024)            0.243
+   u_core.u_nal.q_data[1]$_DFFE_PP_/D                           0.571 (+0.319)   0.595 (+0.343)   0.295 (+0.042)            0.253
+   u_core.u_remap.rq_addr[0]$_DFFE_PP_/D                        0.867 (+0.609)   0.797 (+0.539)   0.065 (-0.193)            0.258
+   u_aon.u_table_port.u_tbl_vlc_coef0.g_w16.u_macro/A_ADDR[7]   1.022 (+0.762)   0.727 (+0.467)   0.116 (-0.144)            0.260
+   u_core.u_binarize.scan_q[5]$_DFFE_PN0P_/D                    0.655 (+0.385)   0.552 (+0.281)   0.029 (-0.241)            0.270
+   u_core.u_mb_parser.coef[4]$_DFFE_PN0P_/D                     0.714 (+0.439)   0.716 (+0.440)   0.457 (+0.181)            0.276
+   u_core.u_mb_parser.state[1]$_DFFE_PN0P_/D                    0.520 (+0.244)   0.677 (+0.401)   0.442 (+0.165)            0.276
+   u_core.u_headers.buffer[28]$_DFF_PN0_/D                      0.663 (+0.386)   0.781 (+0.504)   0.394 (+0.117)            0.277
+   u_core.u_mb_parser.state[0]$_DFFE_PN0P_/D                    0.509 (+0.227)   0.644 (+0.363)   0.434 (+0.153)            0.281
+   u_core.u_remap.rq_list$_DFFE_PP_/D                           0.887 (+0.603)   0.848 (+0.564)   0.101 (-0.183)            0.284
+   u_core.u_nal.q_data[4]$_DFFE_PP_/D                           0.515 (+0.223)   0.960 (+0.668)   0.429 (+0.138)            0.292
+   u_core.u_binarize.eg_u[12]$_DFFE_PP_/D                       0.564 (+0.270)   0.931 (+0.637)   0.211 (-0.083)            0.294
+   u_core.u_headers.buffer[17]$_DFF_PN0_/D                      0.718 (+0.409)   0.809 (+0.500)   0.450 (+0.141)            0.309
+   u_core.u_headers.buffer[18]$_DFF_PN0_/D                      0.745 (+0.436)   0.827 (+0.518)   0.438 (+0.129)            0.309
+   u_core.u_headers.buffer[44]$_DFF_PN0_/D                      0.687 (+0.377)   0.664 (+0.355)   0.323 (+0.013)            0.310
+   largest error                                                        +1.368           +1.026           -0.393                 
+   mean error                                                           +0.636           +0.602           +0.007                 
+   ==========================================================  ===============  ===============  ===============  ===============
+
+Four of the 20 endpoints are PD_SW reset pins of the inverse quantizer,
+1.37 ns better at placement than routed: the reset trees are built after
+global placement, and placement's slew repair later strung small buffers
+on their upper nets. Most of the others were repaired again on routed
+wires and by the ECO stage, so their routed slack is not what the placed
+estimate foretold for the same logic. The aim of 0.15 ns is met at the
+global route and not at placement or after the tree on this layout.
+
+5 Not checked
 =============
 
 The sign-off command did not run on C1, so its slack, hold, port skew,
