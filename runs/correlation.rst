@@ -6,9 +6,9 @@ The placed report of R16 read -0.909 ns at the slow corner in func mode,
 while the routed layout met with +0.094 ns, so the figures that steer
 placement repair looked about 1 ns off. This record compares, for the 20
 worst routed endpoints, the slack that each stage's estimates give with
-the routed slack, finds why they differ, and gives the run C1, built in
-this branch with the changed estimates from R16's netlist. All figures
-are at the slow corner in func mode, timed on sign-off's views (the
+the routed slack, finds why they differ, and gives the runs C1 and C2,
+built in this branch with the changed estimates from R16's netlist. All
+figures are at the slow corner in func mode, timed on sign-off's views (the
 platform's cell Liberty). The table comes from ``make correlation``
 (``scripts/correlation.tcl``), which times the placed, tree and
 global-route databases with their stage's estimates and the routed layout
@@ -30,8 +30,8 @@ Its worst path ran through a net of 0.52 pF, about 3 mm, priced at the
 platform's mean resistance of Metal2 and Metal3 (1.76 ns on one stage).
 On the same database and the kit's Liberty, which the report then read,
 the kit's rules give -0.18 ns with ideal clocks and +0.50 ns with the
-SRAM pins 0.8 ns early. The tree stage did not read the rules
-either, and every stage kept the platform's 2 ohm vias under the rules,
+SRAM pins 0.8 ns early. The tree stage did not read the rules either,
+and every stage kept the platform's 2 ohm vias under the rules,
 where the kit has 20 ohm: on R16's global route these vias made the 20
 worst endpoints 0.065 ns better on average.
 
@@ -49,9 +49,9 @@ The rest is not in the estimates. Paths whose netlist changed after a
 stage differ by up to 2 ns: ``so_valid`` and ``u_requant.qcm[2]`` got
 hold delay cells in the routed repair, and ``so_valid`` a second port
 buffer after it. One net of R16 across the top of the always-on
-region (``net61328``, 922 um apart) was routed over 2,050 um of Metal4 and
-Metal5 around the congestion there, which the global route foresees
-and placement cannot.
+region (``net61328``, pins 922 um apart) was routed over 2,050 um of
+Metal4 and Metal5 around the congestion there, which the global route
+foresees and placement cannot.
 
 2 Fix
 =====
@@ -63,29 +63,63 @@ stage and the placed report source it, and the flow include passes the
 variable to the report. Before the tree, ``flow/sram_clocks.tcl``
 models the tree: the PD_AON registers of core_clk 0.9 ns ahead of the
 PD_SW registers, registers on port paths at 0, and each SRAM tap 0.8 ns
-ahead of its own domain's registers, with its early arrival 0.15 ns
-before its late one. The placed report reads sign-off's cell Liberty, as
-the routed report does; the stages still repair on the kit's, which is
-about 5% slower.
+ahead of its own domain's registers, with its late arrival 0.2 ns after
+the tap and its early one 0.2 ns before it, for the derates that the
+SRAM's branch does not share with its registers. The placed report reads
+sign-off's cell Liberty, as the routed report does; the stages still
+repair on the kit's, which is about 5% slower.
 
 3 Results
 =========
 
-The table gives the mean and the largest error against the routed slack
-of the 20 worst routed endpoints (ns), by stage and estimate.
+Two layouts were built from R16's floorplan at 4 threads, to GDS: C1
+with the estimates of commit 1b0593b, whose SRAM spread lay on the
+capture side alone (0.15 ns), and C2 with those of commit 5496b82, the
+branch's. Both ended global routing without overflow and the router
+without violation, and both pass the routed-layout gate. The table gives
+their figures at the slow corner in func mode.
 
-=======================================  ================  ================  ================
-Layout and estimates                     Placed            Tree              Global route
-=======================================  ================  ================  ================
-R16, estimates of commit a302655         +0.901, +1.979    +0.390, +0.968    +0.135, +0.902
-R16 databases, changed estimates         +0.460, +2.583    +0.503, +1.234    +0.070, +0.902
-C1, changed estimates                    +0.288, +0.504    +0.103, +0.465    +0.066, -0.123
-=======================================  ================  ================  ================
+==========================  ============  ============  ============  =============
+Figure                      R16           C1            C2            Source
+==========================  ============  ============  ============  =============
+Placed report, WNS (ns)     -0.909        +0.050        +0.196        placed report
+Routed repair, start (ns)   -0.251        +0.259        -0.201        its extraction
+Routed report, WNS (ns)     +0.094        +0.234        +0.119        routed report
+Routed report, hold (ns)    +0.359        +0.250        +0.339        routed report
+Sign-off, setup (ns)        +0.094        +0.241        +0.119        sign-off
+==========================  ============  ============  ============  =============
+
+R16's placed report read the kit's Liberty and the platform's values.
+``signoff run --only slack,electrical`` on C1 passed every setup, hold,
+recovery and removal item in all three modes and corners (the least
+margin +0.029 ns, removal in powerdown at the fast corner) and every
+electrical item, and ``--only slack`` on C2 every slack item (least
+margin +0.021 ns, the same removal); the only failure of both is that
+nothing fails any more under the two pending powerdown rows. One layout
+of each kind does not tell whether C2 routes worse than C1 because of
+the change or by the spread of placement.
+
+The next table gives the mean and the largest error against the routed
+slack (ns) of the 20 worst routed endpoints, and the mean of the 200
+worst where it was measured.
+
+=========================================  ================  ================  ================
+Layout and estimates                       Placed            Tree              Global route
+=========================================  ================  ================  ================
+R16, estimates of a302655 as built         +0.901, +1.979    +0.390, +0.968    +0.135, +0.902
+R16, estimates of 1b0593b                  +0.460, +2.583    +0.503, +1.234    +0.070, +0.902
+C1, estimates of 1b0593b                   +0.288, +0.504    +0.103, +0.465    +0.066, -0.123
+C1, estimates of 5496b82                   +0.098, +0.504    +0.103, +0.465    +0.066, -0.123
+C1, estimates of 5496b82, 200 endpoints    +0.080            +0.017            +0.034
+C2, estimates of 5496b82                   +0.445, +0.776    +0.045, +0.390    -0.003, +0.261
+C2, estimates of 5496b82, 200 endpoints    +0.179            -0.043            +0.019
+=========================================  ================  ================  ================
 
 The first row takes each stage as it was built: placed and global route
 on the rules with the platform's vias, the tree on the platform's values.
 The placed report's own view of R16 (platform's values) is worse still,
-+0.642 ns mean. The table before the change, on R16:
++0.642 ns mean. Each layout has its own 20 worst endpoints. The table
+before the change, on R16:
 
 ==========================================================  ===============  ===============  ===============  ===============
 Endpoint                                                             Placed             Tree     Global route           Routed
@@ -114,73 +148,70 @@ largest error                                                        +1.979     
 mean error                                                           +0.901           +0.390           +0.135                 
 ==========================================================  ===============  ===============  ===============  ===============
 
-C1 is the flow of commit 1b0593b (the estimates of this branch) at 4
-threads from R16's floorplan, to GDS. Global routing ended without overflow, the router without violation,
-the routed repair's own extraction started at +0.259 ns where R16's had
-started at -0.251 ns, and the routed-layout gate passes. The routed report
-reads:
+The table after the change, on C2 (``make correlation`` at the branch's
+head):
 
-.. code-block:: text
+======================================================  ===============  ===============  ===============  ===============
+Endpoint                                                         Placed             Tree     Global route           Routed
+======================================================  ===============  ===============  ===============  ===============
+u_core.u_binarize.eg_u[11]$_DFFE_PP_/D                   0.846 (+0.726)   0.438 (+0.318)   0.094 (-0.026)            0.120
+u_core.u_binarize.eg_u[13]$_DFFE_PP_/D                   0.922 (+0.776)   0.522 (+0.375)   0.126 (-0.021)            0.147
+u_core.u_binarize.eg_u[12]$_DFFE_PP_/D                   0.780 (+0.621)   0.380 (+0.222)   0.122 (-0.036)            0.159
+u_core.u_remap.dq_fp[3]$_DFFE_PN0P_/D                    0.770 (+0.531)  -0.015 (-0.254)   0.184 (-0.055)            0.239
+u_core.u_remap.dq_fp[1]$_DFFE_PN0P_/D                    0.797 (+0.555)   0.010 (-0.231)   0.195 (-0.047)            0.242
+u_core.u_remap.dq_fp[2]$_DFFE_PN0P_/D                    0.794 (+0.536)   0.020 (-0.237)   0.203 (-0.055)            0.257
+u_core.u_remap.rq_read$_DFFE_PP_/D                       0.818 (+0.546)   0.128 (-0.144)   0.241 (-0.031)            0.272
+u_core.u_remap.f_phase$_DFFE_PN0P_/D                     0.845 (+0.562)   0.229 (-0.053)   0.235 (-0.047)            0.282
+u_core.u_mb_parser.coef[14]$_DFFE_PN0P_/D                0.772 (+0.467)   0.637 (+0.332)   0.566 (+0.261)            0.305
+u_core.u_remap.dq_fp[0]$_DFFE_PN0P_/D                    0.833 (+0.527)   0.052 (-0.255)   0.252 (-0.054)            0.306
+u_aon.u_table_port.u_tbl_vlc_coef0.rdata[14]$_DFF_P_/D   0.695 (+0.378)   0.616 (+0.299)   0.171 (-0.146)            0.317
+u_core.u_requant.u_level0.rdata[29]$_DFF_P_/D            0.475 (+0.157)   0.350 (+0.032)   0.404 (+0.086)            0.318
+u_core.u_convert.u_coef_a1.rdata[5]$_DFF_P_/D            0.523 (+0.204)   0.284 (-0.036)   0.405 (+0.085)            0.320
+u_core.u_remap.rq_end$_DFFE_PP_/D                        0.854 (+0.528)   0.153 (-0.173)   0.289 (-0.036)            0.326
+u_core.u_convert.u_coef_a1.rdata[2]$_DFF_P_/D            0.514 (+0.183)   0.409 (+0.078)   0.387 (+0.055)            0.331
+u_core.u_convert.u_coef_a1.rdata[4]$_DFF_P_/D            0.525 (+0.191)   0.384 (+0.050)   0.398 (+0.064)            0.334
+u_core.u_convert.u_coef_a1.rdata[3]$_DFF_P_/D            0.519 (+0.185)   0.260 (-0.075)   0.389 (+0.055)            0.334
+u_core.u_requant.u_intra_pred.s_chroma[38]$_DFFE_PP_/D   0.898 (+0.559)   0.729 (+0.390)   0.169 (-0.171)            0.340
+u_core.u_requant.u_level0.rdata[10]$_DFF_P_/D            0.540 (+0.192)   0.294 (-0.054)   0.419 (+0.071)            0.348
+u_core.u_binarize.bin[3]$_DFFE_PN0P_/D                   0.829 (+0.479)   0.669 (+0.319)   0.332 (-0.018)            0.350
+largest error                                                    +0.776           +0.390           +0.261                 
+mean error                                                       +0.445           +0.045           -0.003                 
+======================================================  ===============  ===============  ===============  ===============
 
-   func mode, routed, propagated clocks, extracted with the kit's rules
-     slow  WNS    0.234 ns  TNS     0.000 ns  hold    0.250 ns  hold TNS    0.000 ns
-     fast  WNS    2.336 ns  TNS     0.000 ns  hold    0.095 ns  hold TNS    0.000 ns
-
-The placed report of C1 reads +0.050 ns with the clock model (-0.748 ns
-with ideal clocks and no latency), against -0.909 ns for R16. The table
-after the change, on C1, whose 20 worst routed endpoints are others than
-R16's (the second row of the summary keeps R16's):
-
-=================================================  ===============  ===============  ===============  ===============
-Endpoint                                                    Placed             Tree     Global route           Routed
-=================================================  ===============  ===============  ===============  ===============
-u_core.u_nal.q_data[5]$_DFFE_PP_/D                  0.709 (+0.504)   0.670 (+0.465)   0.082 (-0.123)            0.205
-u_core.u_cabac.u_ctx_state0.rd_data[16]$_DFF_P_/D   0.666 (+0.367)   0.408 (+0.109)   0.376 (+0.077)            0.299
-u_core.u_cabac.u_ctx_state0.rd_data[3]$_DFF_P_/D    0.574 (+0.244)   0.416 (+0.086)   0.406 (+0.076)            0.329
-u_core.u_cabac.u_ctx_state0.rd_data[17]$_DFF_P_/D   0.691 (+0.359)   0.429 (+0.097)   0.408 (+0.076)            0.332
-u_core.u_cabac.u_ctx_state0.rd_data[4]$_DFF_P_/D    0.675 (+0.342)   0.404 (+0.071)   0.411 (+0.079)            0.333
-u_core.u_cabac.u_ctx_state0.rd_data[19]$_DFF_P_/D   0.707 (+0.368)   0.441 (+0.102)   0.397 (+0.058)            0.339
-u_core.u_cabac.u_ctx_state0.rd_data[5]$_DFF_P_/D    0.583 (+0.244)   0.405 (+0.065)   0.410 (+0.070)            0.340
-u_core.u_cabac.u_ctx_state0.rd_data[2]$_DFF_P_/D    0.597 (+0.253)   0.424 (+0.080)   0.423 (+0.079)            0.344
-u_core.u_cabac.u_ctx_state0.rd_data[10]$_DFF_P_/D   0.626 (+0.272)   0.437 (+0.083)   0.430 (+0.076)            0.354
-u_core.u_cabac.u_ctx_state0.rd_data[6]$_DFF_P_/D    0.628 (+0.273)   0.440 (+0.085)   0.441 (+0.086)            0.355
-u_core.u_cabac.u_ctx_state0.rd_data[20]$_DFF_P_/D   0.628 (+0.270)   0.454 (+0.096)   0.442 (+0.084)            0.358
-u_core.u_cabac.u_ctx_state0.rd_data[18]$_DFF_P_/D   0.708 (+0.349)   0.443 (+0.084)   0.412 (+0.053)            0.359
-u_core.u_cabac.u_ctx_state0.rd_data[0]$_DFF_P_/D    0.603 (+0.241)   0.420 (+0.058)   0.443 (+0.080)            0.362
-u_core.u_cabac.u_ctx_state0.rd_data[1]$_DFF_P_/D    0.597 (+0.234)   0.422 (+0.060)   0.431 (+0.069)            0.363
-u_core.u_convert.u_coef_b0.rdata[27]$_DFF_P_/D      0.679 (+0.316)   0.429 (+0.066)   0.475 (+0.112)            0.363
-u_core.u_cabac.u_ctx_state0.rd_data[7]$_DFF_P_/D    0.644 (+0.280)   0.454 (+0.090)   0.446 (+0.082)            0.364
-u_core.u_cabac.u_ctx_state0.rd_data[9]$_DFF_P_/D    0.563 (+0.188)   0.459 (+0.083)   0.451 (+0.075)            0.376
-u_core.u_convert.u_coef_b0.rdata[5]$_DFF_P_/D       0.624 (+0.247)   0.493 (+0.116)   0.433 (+0.056)            0.377
-u_core.u_cabac.u_ctx_state0.rd_data[13]$_DFF_P_/D   0.592 (+0.214)   0.461 (+0.084)   0.460 (+0.082)            0.378
-u_core.u_cabac.u_ctx_state0.rd_data[11]$_DFF_P_/D   0.575 (+0.197)   0.459 (+0.081)   0.452 (+0.074)            0.378
-largest error                                               +0.504           +0.465           -0.123                 
-mean error                                                  +0.288           +0.103           +0.066                 
-=================================================  ===============  ===============  ===============  ===============
-
-The global route is now within 0.15 ns on every endpoint, and the tree on
-19 of 20; the logic of ``q_data[5]`` (from ``so_ready``) was rebuilt by
-the repair on the global route. The placed stage remains 0.19 to 0.50 ns
-optimistic. Timed on C1's final netlist with the placed estimates, the
-error stays at
-+0.24 to +0.37 ns, so it lies in the clock model, not in the later
-repairs: the read port of ``u_cabac.u_ctx_state0`` (``B_CLK``) is about
-0.55 ns ahead of the registers' mean on the routed tree, against the
-0.8 ns that the tap aims at and that the model assumes. The tree stage
-put it 0.72 ns ahead of its own registers; routing then made its branch
-about 0.24 ns later and the register tree 0.16 ns later.
+The global route is now within 0.15 ns on every endpoint of C1 and on 18
+of C2's, and the tree on 19 of C1's and 8 of C2's. The placed estimates
+are within 0.15 ns on 16 of C1's endpoints but on none of C2's. What
+they miss at placement is the tree itself and what later repairs do. On
+C2, 13 of the 20 worst routed endpoints are register paths whose capture
+clock arrives 0.29 to 0.44 ns before the launch clock on the routed tree,
+of which the shared part of the tree gives back 0.17 to 0.30 ns; the tree
+stage sees this skew within 0.07 ns of the routing (0.16 ns on one), and
+placement cannot. Their logic changed after placement as well: the worst
+routed path into ``u_binarize.eg_u[11]`` runs through 16 cells that the
+placed one does not have, and its launch register was sized down. On C1
+the read port of ``u_cabac.u_ctx_state0`` (``B_CLK``) landed about 0.55 ns
+ahead of the registers' mean instead of the 0.8 ns that its tap aims at,
+because routing made its branch about 0.24 ns later and the register tree
+0.16 ns later than the tree stage had estimated. Paths whose logic later
+repairs rebuild (``q_data[5]`` on C1, rebuilt on the global route) differ
+by up to 0.5 ns. Because the worst routed endpoints are chosen by these
+misses, the placed estimates are optimistic on them, by about 0.1 ns on
+average on C1 and 0.45 ns on C2.
 
 4 Not checked
 =============
 
-The sign-off command did not run on C1, so its slack, hold, port skew,
-electrical and DRC checks on this layout are open; the equivalence check,
-the own checks and the hand-off views were not run on it either. Only
-the slow corner in func mode was compared; hold and the fast corner
-appear only in the routed report above. The clock model's offsets are
-read off R16's routed tree and were not checked against another layout
-than C1. The routed column is the place-and-route tool's timer reading
-the routed report's SPEF, which gave +0.092 ns on R16 and +0.205 ns on C1
-against the report's +0.094 and +0.234 ns; the 0.03 ns on C1 was not
-traced. Placement repair still runs on the kit's slower Liberty, so its
-figures stay about 0.1 to 0.2 ns below these.
+The sign-off command's whole run did not run on C1 or C2, nor did its
+electrical check on C2; the equivalence check, the own checks and the
+hand-off views were not run on either, and the pending powerdown rows
+were left as they are, since R16 is the layout that CI builds. Only the
+slow corner in func mode was compared; hold and the fast corner appear
+only in the routed report and in sign-off's slack on C1 and C2. The
+clock model's offsets are read off R16's routed tree and checked only
+against C1 and C2. R16's build folder was rebuilt for other work
+meanwhile, so the change of commit 5496b82 was measured on C1 and C2
+alone. The routed column is the place-and-route tool's timer reading the
+routed report's SPEF, which gave +0.092 ns on R16, +0.205 ns on C1 and
++0.120 ns on C2 against the report's +0.094, +0.234 and +0.119 ns; the
+0.03 ns on C1 was not traced. Placement repair still runs on the kit's
+slower Liberty, so its figures stay about 0.1 to 0.2 ns below these.

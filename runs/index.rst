@@ -225,12 +225,21 @@ where the run changed the plan or the flow.
    * - C1
      - R16's netlist and floorplan, estimates of 1b0593b (branch h_corr)
      - final (GDS), routed-layout gate
-     - +0.050 (placed); +0.234 (flow)
+     - +0.050 (placed); +0.234 (flow); +0.241 (sign-off)
      - 0
      - +0.250 slow, +0.095 fast (flow)
      - 0
      - 0
      - 150,972 synthesized; kit's rules, vias and a clock model in the estimates
+   * - C2
+     - as C1, estimates of 5496b82 (SRAM derate spread on both sides)
+     - final (GDS), routed-layout gate
+     - +0.196 (placed); +0.119 (flow); +0.119 (sign-off)
+     - 0
+     - +0.339 slow, +0.108 fast (flow)
+     - 0
+     - 0
+     - 150,972 synthesized
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
