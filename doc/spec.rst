@@ -366,13 +366,17 @@ costs 12 to 17 bins. The coder takes one bin a cycle, so the workload is set
 at about 80 coded MPEG-2 bits a macroblock (about 20 Mbit/s a channel) with
 every block coded.
 
-The conversion array scales at about 15,000 cells a unit. The plan's unit
-estimates add to about 121,000 cells at ``DOT_UNITS = 3``. The first synthesis
-sets ``DOT_UNITS`` within 2 to 4 to come nearest 105,000 cells, and the design
-must stay below about 150,000 synthesized cells in one level. The first full
-synthesis gave 231,344 cells at 3, with the array at 118,104, so
-``DOT_UNITS`` is 2. Conversion then takes 192 cycles a macroblock, within the
-220 of the throughput target.
+The plan estimated every unit at ``DOT_UNITS = 3``, with the conversion array
+at about 15,000 cells a unit (Architecture, section 2). The estimates add to
+about 121,000 cells at 3 and 106,000 at 2, which is the first estimate of
+about 105,000 cells that the Requirements give for the block. The first
+synthesis sets ``DOT_UNITS`` within 2 to 4 to come nearest 105,000 cells, and
+the design must stay below about 150,000 synthesized cells in one level. The
+first full synthesis gave 231,344 cells at 3, with the array at 118,104, so
+``DOT_UNITS`` is 2, the smallest value that meets the throughput target
+(Architecture, section 10). Conversion then takes 192 cycles a macroblock,
+within the 220 of that target. The measured size at 2 replaces the first
+estimate, as given under `Corrected size`_.
 
 Utilization is the standard-cell area divided by the L's core area outside
 the macros, their halos and pin channels, 62% at RTL freeze. The always-on
@@ -390,6 +394,77 @@ The static drop limit is 2% for each rail at 1.25 times the workload's load.
 Static drop is linear in current, so this is 1.6% (19 mV at 1.2 V) at the
 workload's own power, which is the figure that sign-off reads. The drop of
 the chip's grid from the package to the taps is the integrator's share.
+
+Corrected size
+--------------
+
+The corrected size estimate of the block is its measured size at
+``DOT_UNITS = 2``, and about 105,000 cells remains the plan's first estimate.
+The following table gives the standard cells of the synthesized netlist of
+run R19 (RTL of commit 26d0a14) by unit, as ``tools/unit_cells.py`` counts
+them from the instance names, beside the plan's estimates at two units. The
+shares are of the 151,330 standard cells, and the 21 SRAM macros bring the
+netlist to 151,351 cells.
+
+=============================  ==========================  ===========  =======  ======  =====
+Unit                           Instance                    Plan         R19      Share   SRAMs
+=============================  ==========================  ===========  =======  ======  =====
+Stream input                   ``u_core.u_stream_in``      1,500        1,477    1.0%    1
+Header parser                  ``u_core.u_headers``        7,000        3,286    2.2%
+Macroblock parser              ``u_core.u_mb_parser``      8,000        3,543    2.3%
+Inverse quantizer              ``u_core.u_iq``             5,000        7,018    4.6%
+Conversion array               ``u_core.u_convert``        30,000       52,804   34.9%   4
+Requantizer, intra predictor   ``u_core.u_requant``        16,000       39,467   26.1%   4
+Vector remapper                ``u_core.u_remap``          10,000       16,094   10.6%
+Above-row store                ``u_core.u_above_store``    in remapper  1,810    1.2%    1
+Binarizer                      ``u_core.u_binarize``       9,000        13,910   9.2%    1
+Arithmetic coder               ``u_core.u_cabac``          5,000        4,352    2.9%    2
+NAL packer                     ``u_core.u_nal``            5,000        2,679    1.8%    1
+Core control                   ``u_core.u_core_ctrl``      2,500        1,332    0.9%
+Reset release, glue logic      ``u_core``, ``g_release``   none         700      0.5%
+PD_SW total                                                99,000       148,472  98.1%   14
+Register file                  ``u_aon.u_regfile``         4,000        1,046    0.7%
+Table port                     ``u_aon.u_table_port``      2,000        908      0.6%    7
+Clamps                         ``u_aon.u_iso_*``           500          206      0.1%
+Sequencer, crossings           ``u_aon.u_power_seq``       500          160      0.1%
+Glue logic                     ``u_aon``, top level        none         538      0.4%
+PD_AON total                                               7,000        2,858    1.9%    7
+Total                                                      106,000      151,330  100%    21
+=============================  ==========================  ===========  =======  ======  =====
+
+The sequencer row also holds ``u_cross_core``, the two reset synchronizers
+and the PD_SW clock gate.
+
+The block lies 43% above the plan at two units and 0.9% above the 150,000
+cells of one level. From the first full synthesis at 231,344 cells, the
+array was rebuilt on the even and odd symmetry of its matrices, the
+requantizer was cut to three lanes and ``DOT_UNITS`` was set to 2.
+``DOT_UNITS = 1`` would miss the throughput target, so the size is not cut
+further. The parsers, the coder, the NAL packer and the always-on units come
+in below their estimates. The units above theirs are listed below, with
+flip-flop and submodule counts taken from the same netlist.
+
+=============================  =========  ===================================================
+Unit                           Over plan  Cause
+=============================  =========  ===================================================
+Requantizer, intra predictor   23,467     The intra predictor takes 21,554 cells against
+                                          7,000. Its edge terms, DC levels and bottom-row
+                                          sums take 2,817 flip-flops and its eight-point
+                                          transform 2,478 cells. The level buffer of the
+                                          requantizer holds 1,008 flip-flops with 21:1 reads.
+Conversion array               22,804     A row and column unit pair takes about 19,200
+                                          cells against 15,000. The input buffer (3,072
+                                          flip-flops), the transpose buffer and the output
+                                          queue take another 14,400, for which the plan's
+                                          15,000 cells a unit leave no room.
+Vector remapper                6,094      The descriptor queue, the column FIFO and the
+                                          column states take 1,424 of its 3,031 flip-flops.
+Binarizer                      4,910      The two level block buffers of 22 words of 48 bits
+                                          are 2,112 flip-flops.
+Inverse quantizer              2,018      The 64 x 12-bit block buffer and the token queue
+                                          are 960 flip-flops.
+Above-row store                1,810      The plan counted it with the remapper.
+=============================  =========  ===================================================
 
 Verification
 ============
