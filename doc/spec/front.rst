@@ -20,15 +20,16 @@ coefficient tokens (``coef_t``) of every macroblock that MPEG-2 codes.
 macroblock. Skipped macroblocks produce no record of their own and are
 carried by ``skip_run`` of the next record.
 
-The units and their synthesized sizes are listed in the following table.
+The units and their synthesized sizes in run R19 are listed in the
+following table.
 
 =================  ==========  =========  ==================================
 Module             Plan cells  Synthesis  Storage
 =================  ==========  =========  ==================================
-``xcd_stream_in``  1,500       1,395      ``u_fifo_in`` (2P 256x32), 4 runs
-``xcd_headers``    7,000       2,725      64-bit bit buffer, 3 channel states
-``xcd_mb_parser``  8,000       2,803      Macroblock and token registers
-``xcd_iq``         5,000       7,006      One 64 x 12-bit block buffer,
+``xcd_stream_in``  1,500       1,477      ``u_fifo_in`` (2P 256x32), 4 runs
+``xcd_headers``    7,000       3,286      64-bit bit buffer, 3 channel states
+``xcd_mb_parser``  8,000       3,543      Macroblock and token registers
+``xcd_iq``         5,000       7,018      One 64 x 12-bit block buffer,
                                           8-token queue
 =================  ==========  =========  ==================================
 

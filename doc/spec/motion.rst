@@ -17,15 +17,15 @@ differences, and writes the vectors back for the next row.
 ``xcd_above_store`` owns ``u_above_mv`` and arbitrates the remapper and the
 intra predictor.
 
-The modules and their synthesized sizes (Yosys ``synth``, SG13G2 slow
-library) are listed in the following table.
+The modules and their synthesized sizes in run R19 are listed in the
+following table.
 
 =====================  ==========  =========  ===============================
 Module                 Plan cells  Synthesis  Storage
 =====================  ==========  =========  ===============================
-``xcd_remap``          10,000      13,300     Descriptor queue (8), column
+``xcd_remap``          10,000      16,094     Descriptor queue (8), column
 (with vectors)                                FIFO (6), 120 column states
-``xcd_above_store``    (in above)  1,300      ``u_above_mv`` (1P 256x64),
+``xcd_above_store``    (in above)  1,810      ``u_above_mv`` (1P 256x64),
                                               4-entry write queue
 =====================  ==========  =========  ===============================
 

@@ -14,15 +14,15 @@ pipeline, derives its slice parameters and keeps the status counters.
 coder's slice data, applies emulation prevention, and sends the Annex B byte
 stream through ``u_fifo_out`` to the ``so_`` link.
 
-The modules and their synthesized sizes (Yosys ``synth``, SG13G2 slow
-library) are listed in the following table.
+The modules and their synthesized sizes in run R19 are listed in the
+following table.
 
 =================  ==========  =========  =====================================
 Module             Plan cells  Synthesis  Storage
 =================  ==========  =========  =====================================
-``xcd_core_ctrl``  2,500       1,100      Slice record, 3 channel states,
+``xcd_core_ctrl``  2,500       1,332      Slice record, 3 channel states,
                                           counters and status snapshot
-``xcd_nal``        5,000       2,000      ``u_fifo_out`` (2P 256x32), 32-bit
+``xcd_nal``        5,000       2,679      ``u_fifo_out`` (2P 256x32), 32-bit
                                           bit accumulator, 4-word output queue
 =================  ==========  =========  =====================================
 
