@@ -31,8 +31,9 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW_RESULTS)/6_final.v) \
 SCAN_NETLIST ?= $(firstword $(wildcard $(CHECKS_FLOW_RESULTS)/6_final.v) \
                   $(if $(wildcard $(CHECKS_PLACED_DEF)),$(CHECKS_PLACED_V)))
 
-# Power cycle on the final netlist only
+# Power cycle on the final netlist only, with the DEF beside it
 FINAL_NETLIST ?= $(wildcard $(CHECKS_FLOW_RESULTS)/6_final.v)
+FINAL_DEF     ?= $(wildcard $(FINAL_NETLIST:.v=.def))
 
 CHECK_CASE ?= i_picture
 
@@ -126,7 +127,7 @@ POWER_DIR = $(CHECKS_DIR)/power_cycle
 check-power-cycle:
 	@test -n "$(FINAL_NETLIST)" || (echo "check-power-cycle: FAIL, no final netlist"; exit 1)
 	$(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/tools/checks.mk power-cycle-run \
-	  POWER_NETLIST=$(FINAL_NETLIST) POWER_DEF=$(wildcard $(CHECKS_FLOW_RESULTS)/6_final.def) POWER_RUN=$(POWER_DIR)
+	  POWER_NETLIST=$(FINAL_NETLIST) POWER_DEF=$(FINAL_DEF) POWER_RUN=$(POWER_DIR)
 
 # Any netlist, for development and the self-test
 POWER_CASE_DIR   ?= $(CHECKS_PROJECT)/tests/cases/$(CHECK_CASE)
