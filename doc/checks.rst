@@ -14,7 +14,7 @@ module, with the data on pin A and the enable on pin B.
 
 Four checks run on the gate-level netlist that the flow writes. They cover
 what sign-off does not: the clamps, the state after a reset from X, the scan
-chains and a power cycle of PD_SW with the domain unknown while it is off.
+chains and two power cycles of PD_SW with the domain unknown while it is off.
 Each check fails when it cannot run, and each has been seen to fail on a
 faulty copy of the netlist (section 7).
 
@@ -23,7 +23,9 @@ faulty copy of the netlist (section 7).
 
 The checks are make targets in ``tools/checks.mk``. They take the newest
 result of the flow, as listed below, unless ``CHECK_NETLIST``,
-``CHECK_DEF`` or ``SCAN_NETLIST`` is given on the command line.
+``CHECK_DEF`` or ``SCAN_NETLIST`` is given on the command line. The
+power-cycle check takes ``FINAL_NETLIST`` and the DEF of the same name
+beside it (``FINAL_DEF``).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,13 @@ X, so a chain that is shorter than traced also fails.
 ===================
 
 The power-cycle check runs on the final netlist. The domain of each net
-driver is taken from the final DEF. The testbench runs the steps below.
+driver is taken from the final DEF. The testbench runs two power cycles.
+The first powers down an idle PD_SW, the second powers down in mid-picture
+with words waiting on both links, so that the power-down ends by the
+timeout. After each, PD_SW is powered up from the unknown state and the
+case must come out again. ``pwr_req`` changes on a falling edge of
+``core_clk``, and edge n of a power-down is the n-th rising edge after the
+fall of ``pwr_req``. The steps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -163,32 +171,83 @@ driver is taken from the final DEF. The testbench runs the steps below.
      - Action
    * - 1
      - Both resets from X, then ``CTRL`` = 0x71, ``CONFIG`` = 0x28,
-       ``PD_TIMEOUT`` = 0x1000 and an update. Word 0 of ``tbl_vlc_mb`` is
-       written, so that the table port's request registers hold known values.
+       ``PD_TIMEOUT`` = 0x1000, ``INT_ENABLE`` = 0x4 (``ABORT``) and an
+       update. Word 0 of ``tbl_vlc_mb`` is written, so that the table
+       port's request registers hold known values.
    * - 2
-     - Power-up and, 50 cycles later, power-down through the handshake.
+     - Power-up and, 50 cycles later, power-down of the idle domain.
+       ``pwr_ack`` must fall from edge 7 on and before the timeout.
    * - 3
      - When ``pwr_ack`` falls, every net driven by a PD_SW cell is forced to
-       X. The seven tables are loaded through the AHB windows from
-       ``tests/cases/tables/`` (``tbl_<name>.hex`` or ``<name>.hex``, 256
-       words each) and the first and last word of each are read back.
+       X. ``STATUS.ABORT`` and ``INT_STATUS.ABORT`` must read 0 once
+       ``STATUS`` shows state Off, and ``ahb_irq`` must be low. The seven
+       tables are loaded through the AHB windows from ``tests/cases/tables/``
+       (``tbl_<name>.hex`` or ``<name>.hex``, 256 words each) and the first
+       and last word of each are read back.
    * - 4
      - ``pwr_req`` rises. The combinational nets of PD_SW are released at
        once, the nets driven by flops, latches, clock gates and SRAMs after 8
        ``core_clk`` edges, by which PD_SW has had clock edges under reset.
-       Registers without a reset therefore come up X.
+       Registers without a reset therefore come up X. The release falls in
+       the Clock step, so the check does not depend on the cycle in which
+       the PD_SW units leave reset in the Release step.
    * - 5
-     - After ``pwr_ack`` rises, the words of ``tests/cases/<case>/input.hex``
-       are sent with ``so_ready`` held high. The output must equal
+     - The first word of ``tests/cases/<case>/input.hex`` is offered in the
+       first ``core_clk`` cycle after ``pwr_ack`` rises, and ``STATUS`` is
+       read with its address phase in the first ``fabric_clk`` cycle after
+       it. The read must take one wait state and show ``ABORT`` = 0 and
+       ``POWER_STATE`` Clock, Release or On, and On within 50 reads. The
+       words are sent with ``so_ready`` held high. The output must equal
        ``expected.hex`` word for word within 400,000 cycles, with
        ``so_data`` compared in the bytes that ``keep`` marks. No word may
        follow in the next 2,000 cycles.
+   * - 6
+     - ``PD_TIMEOUT`` = 24 and an update. With ``so_ready`` low, the case is
+       sent twice, the second copy stopping after half its words until
+       ``so_valid`` rises. The remaining words are then offered back to back
+       and ``pwr_req`` falls.
+   * - 7
+     - ``so_valid`` must fall without ``so_ready`` at edge 24 or 25 and
+       ``pwr_ack`` at edge 26 or 27, with a word of the second copy still
+       held on ``si_*``. PD_SW is forced to X as in step 3 with that word
+       still offered. ``STATUS.ABORT`` and ``INT_STATUS.ABORT`` must read 1
+       and ``ahb_irq`` must be high, and writing 1 to ``INT_STATUS.ABORT``
+       must clear both.
+   * - 8
+     - Power-up as in steps 4 and 5, the first word of the case replacing
+       the held one in the first cycle after ``pwr_ack`` rises, and with
+       ``so_ready`` low in a random quarter of the cycles. The output must
+       again equal ``expected.hex``.
 
-Throughout step 3, on every falling edge of ``core_clk``, the clamp outputs,
-every input of the table SRAMs, every output pin and ``pwr_ack`` must be
-known, and ``si_ready`` and ``so_valid`` must be 0. The case is
-``i_picture`` unless ``CHECK_CASE`` names another. A missing or empty
-``expected.hex`` or a missing table image fails the check.
+From the end of step 1, the pins are sampled on every falling edge of
+``core_clk`` and must meet the rules below. T is ``PD_TIMEOUT`` as last
+loaded, and the clamps count as on while ``pwr_ack`` is low and from edge
+max(T, 5) + 1 of a power-down until ``pwr_ack`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - When
+     - Requirement
+   * - Always
+     - ``si_ready``, ``so_valid``, ``pwr_ack``, ``ahb_readyout``,
+       ``ahb_resp`` and ``ahb_irq`` known. While ``so_valid`` is 1,
+       ``so_chan``, ``so_last``, ``so_keep`` and the bytes of ``so_data``
+       that ``so_keep`` marks known.
+   * - Clamps on
+     - The clamp outputs, every input of the table SRAMs and every output
+       pin known, ``si_ready`` and ``so_valid`` 0.
+   * - ``so_valid`` waiting
+     - Once ``so_valid`` is 1 without ``so_ready``, it stays 1 with
+       ``so_data``, ``so_chan``, ``so_last`` and ``so_keep`` unchanged
+       until the transfer. It may fall only at edge max(T, 5) of a
+       power-down or one edge later, where the timeout closes the clamps.
+
+The case is ``i_picture`` unless ``CHECK_CASE`` names another. A missing or
+empty ``expected.hex`` or a missing table image fails the check, as does a
+case whose output starts so late in step 6 that fewer than T + 8 words of
+the second copy remain.
 
 7 Self-tests
 ============
@@ -218,7 +277,8 @@ fails with the message given below.
      - Mismatches on chain 5 in the shift simulation
    * - ``power_cycle_bad``
      - The ``si_ready`` clamp bypassed as in ``clamps_bad``
-     - ``si_ready`` unknown while PD_SW is off
+     - ``si_ready`` high while the clamps are on in the first power-up
+       (or unknown while PD_SW is off)
    * - ``route_bad``
      - A router log whose last count is 2 violations, a routed timing
        report with an unlisted hold miss and a listed setup miss
@@ -271,5 +331,9 @@ The checks leave the following unchecked.
   either fully on or every PD_SW net is X.
 * The scan check shifts only. Capture cycles, the ``scan_mode`` paths of
   the resets and the chain order against the placement are not checked.
-* The power-cycle check sends one case, on one channel, with no
-  back-pressure, and a power-down with traffic in flight is not covered.
+* The power-cycle check sends one case on one channel. Its power-down with
+  traffic in flight always ends by the timeout, so a drain that closes the
+  input at the end of an access unit and empties the output is run only
+  on the RTL, by the bench run ``power_cycle`` (Medano-XCD top-level
+  testbench, section 2).
+* ``STATUS.BUSY`` and the counters are not checked after a power-down.

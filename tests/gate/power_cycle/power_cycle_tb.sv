@@ -1,5 +1,5 @@
 // ==============================================================
-// power_cycle_tb.sv   PD_SW off as X, then a stream after power-up
+// power_cycle_tb.sv   Two power cycles of PD_SW with the domain X
 // ==============================================================
 
 `timescale 1ns/10ps
@@ -17,9 +17,19 @@ module power_cycle_tb;
   localparam logic [15:0] REG_PD_TIMEOUT = 16'h000C;
   localparam logic [15:0] REG_UPDATE     = 16'h0010;
   localparam logic [15:0] REG_STATUS     = 16'h0014;
+  localparam logic [15:0] REG_INT_STATUS = 16'h0018;
+  localparam logic [15:0] REG_INT_ENABLE = 16'h001C;
 
+  localparam logic [31:0] STATUS_ABORT          = 32'h0000_1000;
   localparam logic [31:0] STATUS_UPDATE_PENDING = 32'h0001_0000;
   localparam logic [31:0] STATUS_CORE_READY     = 32'h0002_0000;
+  localparam logic [31:0] INT_ABORT             = 32'h0000_0004;
+
+  localparam int POWER_OFF     = 0;
+  localparam int POWER_CLOCK   = 1;
+  localparam int POWER_ON      = 3;
+  localparam int BOOT_TIMEOUT  = 16'h1000;
+  localparam int ABORT_TIMEOUT = 24;
 
   // ==============================================================
   // Clocks and ports
@@ -118,6 +128,8 @@ module power_cycle_tb;
   // ==============================================================
   // AHB-Lite single transfers
   // ==============================================================
+  int ahb_waits;
+
   // Outputs change just after the rising edge and the slave is read
   // just before it, since the bus and the slave share fabric_clk.
   task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
@@ -146,6 +158,7 @@ module power_cycle_tb;
       if (waited > 2000)
         fail($sformatf("AHB access to %04h hangs", address));
     end while (ahb_readyout !== 1'b1);
+    ahb_waits = waited - 1;
     rdata = ahb_rdata;
     error = ahb_resp;
     @(posedge fabric_clk);
@@ -235,21 +248,60 @@ module power_cycle_tb;
   // ==============================================================
   // Power handshake
   // ==============================================================
+  // pwr_req changes on a falling edge, so the next rising edge is edge 1
+  // of a power-down
+  longint core_edge      = 0;
+  longint req_fall_edge  = -1;
+  int     timeout_cycles = BOOT_TIMEOUT;
+  bit     valid_dropped  = 1'b0;
+
+  always @(posedge core_clk)
+    core_edge++;
+
+  function automatic longint drain_edges();
+    if (pwr_req !== 1'b0 || req_fall_edge < 0)
+      return -1;
+    return core_edge - req_fall_edge;
+  endfunction
+
+  // Edge at which a power-down times out, max(T, 5); the synchronizer may
+  // move it one edge later
+  function automatic longint timeout_edge();
+    return timeout_cycles > 5 ? timeout_cycles : 5;
+  endfunction
+
   task automatic wait_ack(input logic level);
     int waited = 0;
     while (pwr_ack !== level) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
       if (waited > 20_000)
         fail($sformatf("pwr_ack did not go to %b", level));
     end
   endtask
 
+  task automatic wait_update();
+    logic [31:0] status;
+    int          reads = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (++reads > 50)
+        fail("STATUS.UPDATE_PENDING did not clear");
+    end while ((status & STATUS_UPDATE_PENDING) != 0);
+  endtask
+
   // ==============================================================
-  // Boundary while PD_SW is off
+  // Boundary while the clamps are on
   // ==============================================================
+  bit booted = 1'b0;
   bit sw_off = 1'b0;
-  int off_samples = 0;
+  int clamped_samples = 0;
+
+  function automatic bit clamps_closed();
+    if (pwr_ack === 1'b0)
+      return 1'b1;
+    return drain_edges() >= timeout_edge() + 1;
+  endfunction
 
   task automatic report_unknowns();
     for (int i = 0; i < BOUNDARY_PROBES; i++)
@@ -263,17 +315,28 @@ module power_cycle_tb;
                ahb_readyout, ahb_resp, ahb_rdata, ahb_irq);
   endtask
 
+  function automatic logic [31:0] keep_mask(input logic [3:0] keep);
+    return {{8{keep[3]}}, {8{keep[2]}}, {8{keep[1]}}, {8{keep[0]}}};
+  endfunction
+
   always @(negedge core_clk) begin
-    if (sw_off) begin
-      off_samples++;
-      if ($isunknown(boundary_value) ||
-          $isunknown({si_ready, so_valid, so_data, so_chan, so_last, so_keep, scan_out, pwr_ack}) ||
-          $isunknown({ahb_readyout, ahb_resp, ahb_rdata, ahb_irq})) begin
+    if (booted) begin
+      if ($isunknown({si_ready, so_valid, pwr_ack, ahb_readyout, ahb_resp, ahb_irq}) ||
+          (so_valid === 1'b1 && $isunknown({so_chan, so_last, so_keep, so_data & keep_mask(so_keep)}))) begin
         report_unknowns();
-        fail("an unknown value passes the clamps while PD_SW is off");
+        fail("an unknown value at the pins");
       end
-      if (si_ready !== 1'b0 || so_valid !== 1'b0)
-        fail($sformatf("si_ready %b and so_valid %b while PD_SW is off", si_ready, so_valid));
+      if (clamps_closed()) begin
+        clamped_samples++;
+        if ($isunknown(boundary_value) ||
+            $isunknown({si_ready, so_valid, so_data, so_chan, so_last, so_keep, scan_out, pwr_ack}) ||
+            $isunknown({ahb_readyout, ahb_resp, ahb_rdata, ahb_irq})) begin
+          report_unknowns();
+          fail($sformatf("an unknown value passes the clamps (PD_SW %s)", sw_off ? "off" : "on"));
+        end
+        if (si_ready !== 1'b0 || so_valid !== 1'b0)
+          fail($sformatf("si_ready %b and so_valid %b while the clamps are on", si_ready, so_valid));
+      end
     end
   end
 
@@ -284,10 +347,18 @@ module power_cycle_tb;
   logic [39:0] expected_words [MAX_WORDS];
   int          input_count;
   int          expected_count;
-  int          sent     = 0;
-  int          received = 0;
+  int          sent       = 0;
+  int          received   = 0;
   int          mismatches = 0;
-  bit          streaming = 1'b0;
+  bit          streaming  = 1'b0;
+  bit          armed      = 1'b0;
+  bit          hold_input = 1'b0;
+  bit          checking   = 1'b0;
+  int          offer_limit;
+  bit          stalled    = 1'b0;
+  bit          backpressure = 1'b0;
+  longint      first_offer_edge;
+  longint      first_taken_edge;
 
   function automatic int read_words(input string path, ref logic [39:0] words [MAX_WORDS]);
     int file;
@@ -306,11 +377,35 @@ module power_cycle_tb;
   endfunction
 
   // Transfers are decided just before the rising edge
+  logic [38:0] held_output;
+  bit          output_waiting = 1'b0;
+
   always @(negedge core_clk) begin
     #(CORE_HALF - 0.3);
-    if (streaming && si_valid === 1'b1 && si_ready === 1'b1)
+    if (streaming && si_valid === 1'b1 && si_ready === 1'b1) begin
+      if (sent == 0)
+        first_taken_edge = core_edge + 1;
       sent++;
-    if (streaming && so_valid === 1'b1 && so_ready === 1'b1) begin
+    end
+
+    // so_valid holds its word until so_ready, except where a power-down times out
+    if (booted && output_waiting) begin
+      if (so_valid !== 1'b1) begin
+        if (drain_edges() < timeout_edge() || drain_edges() > timeout_edge() + 1)
+          fail($sformatf("so_valid fell without so_ready, %0d edges into the power-down (T %0d)",
+                         drain_edges(), timeout_cycles));
+        valid_dropped = 1'b1;
+        $display("power_cycle: so_valid fell without so_ready at edge %0d of the power-down (T %0d)",
+                 drain_edges(), timeout_cycles);
+      end else if ({so_chan, so_last, so_keep, so_data} !== held_output) begin
+        fail($sformatf("so_* changed from %h to %h while so_valid waited for so_ready", held_output,
+                       {so_chan, so_last, so_keep, so_data}));
+      end
+    end
+    output_waiting = (so_valid === 1'b1 && so_ready !== 1'b1);
+    held_output = {so_chan, so_last, so_keep, so_data};
+
+    if (checking && so_valid === 1'b1 && so_ready === 1'b1) begin
       logic [39:0] expected;
       logic [31:0] mask;
       if (received >= expected_count) begin
@@ -320,7 +415,7 @@ module power_cycle_tb;
                    so_keep, so_data);
       end else begin
         expected = expected_words[received];
-        mask = {{8{expected[35]}}, {8{expected[34]}}, {8{expected[33]}}, {8{expected[32]}}};
+        mask = keep_mask(expected[35:32]);
         if ({so_chan, so_last, so_keep} !== expected[38:32] || (so_data & mask) !== (expected[31:0] & mask)) begin
           mismatches++;
           if (mismatches <= 10)
@@ -333,18 +428,161 @@ module power_cycle_tb;
     end
   end
 
+  // An armed stream starts in the first cycle with pwr_ack high. Its
+  // first word replaces whatever was left waiting at si_*.
   always @(posedge core_clk) begin
     #0.5;
-    if (streaming && sent < input_count) begin
+    if (armed && pwr_ack === 1'b1) begin
+      armed            = 1'b0;
+      hold_input       = 1'b0;
+      streaming        = 1'b1;
+      first_offer_edge = core_edge + 1;
+    end
+    if (streaming && sent < offer_limit) begin
       si_valid = 1'b1;
-      si_chan  = input_words[sent][38:37];
-      si_last  = input_words[sent][36];
-      si_keep  = input_words[sent][35:32];
-      si_data  = input_words[sent][31:0];
-    end else begin
+      si_chan  = input_words[sent % input_count][38:37];
+      si_last  = input_words[sent % input_count][36];
+      si_keep  = input_words[sent % input_count][35:32];
+      si_data  = input_words[sent % input_count][31:0];
+    end else if (!hold_input) begin
       si_valid = 1'b0;
     end
+
+    if (stalled)
+      so_ready = 1'b0;
+    else if (backpressure)
+      so_ready = ($urandom_range(3) != 0);
+    else
+      so_ready = 1'b1;
   end
+
+  task automatic start_stream(input bit compare);
+    sent        = 0;
+    received    = 0;
+    mismatches  = 0;
+    checking    = compare;
+    offer_limit = input_count;
+  endtask
+
+  task automatic finish_stream(input string label);
+    longint waited = 0;
+    while ((sent < input_count || received < expected_count) && waited < stream_limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (2000) @(posedge core_clk);
+    streaming = 1'b0;
+    checking  = 1'b0;
+    $display("power_cycle: %s stream: %0d of %0d words sent, %0d received, %0d expected, %0d wrong",
+             label, sent, input_count, received, expected_count, mismatches);
+    if (sent < input_count)
+      fail($sformatf("the design took %0d of %0d input words", sent, input_count));
+    if (received != expected_count || mismatches > 0)
+      fail($sformatf("the %s output stream differs from the reference model's", label));
+  endtask
+
+  // ==============================================================
+  // Power steps
+  // ==============================================================
+  task automatic power_down(input bit timeout_expected);
+    longint fall_edge;
+    @(negedge core_clk);
+    pwr_req = 1'b0;
+    req_fall_edge = core_edge;
+    valid_dropped = 1'b0;
+    wait_ack(1'b0);
+    fall_edge = core_edge - req_fall_edge;
+    $display("power_cycle: pwr_ack fell at edge %0d of the power-down (T %0d)", fall_edge, timeout_cycles);
+
+    // pwr_ack falls two edges after the clamps close
+    if (timeout_expected && (fall_edge < timeout_edge() + 2 || fall_edge > timeout_edge() + 3))
+      fail($sformatf("pwr_ack fell at edge %0d of a power-down that times out at edge %0d", fall_edge,
+                     timeout_edge()));
+    if (!timeout_expected && (fall_edge < 7 || fall_edge >= timeout_edge() + 2))
+      fail($sformatf("pwr_ack fell at edge %0d of a power-down of an idle PD_SW", fall_edge));
+  endtask
+
+  task automatic switch_off();
+    force_sw_combinational();
+    force_sw_state();
+    sw_off = 1'b1;
+    $display("power_cycle: PD_SW off, %0d combinational and %0d state nets unknown",
+             SW_COMBINATIONAL_NETS, SW_STATE_NETS);
+  endtask
+
+  // ABORT is read once the report of state Off has crossed
+  task automatic check_abort(input bit expected);
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    int          reads = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (++reads > 50)
+        fail($sformatf("STATUS reads %08h, POWER_STATE not Off after the power-down", status));
+    end while (status[10:8] != 3'(POWER_OFF));
+    reg_read(REG_INT_STATUS, interrupts);
+    $display("power_cycle: in Off, STATUS %08h, INT_STATUS %08h", status, interrupts);
+    if (((status & STATUS_ABORT) != 0) != expected)
+      fail($sformatf("STATUS.ABORT reads %0d after a power-down %s", (status & STATUS_ABORT) != 0,
+                     expected ? "that timed out" : "of an idle PD_SW"));
+    if (((interrupts & INT_ABORT) != 0) != expected)
+      fail($sformatf("INT_STATUS.ABORT reads %0d after a power-down %s", (interrupts & INT_ABORT) != 0,
+                     expected ? "that timed out" : "of an idle PD_SW"));
+    @(posedge fabric_clk);
+    if (ahb_irq !== expected)
+      fail($sformatf("ahb_irq %b with INT_STATUS.ABORT %0d and enabled", ahb_irq, expected));
+    if (expected) begin
+      reg_write(REG_INT_STATUS, INT_ABORT);
+      reg_read(REG_INT_STATUS, interrupts);
+      repeat (2) @(posedge fabric_clk);
+      if ((interrupts & INT_ABORT) != 0 || ahb_irq !== 1'b0)
+        fail($sformatf("INT_STATUS reads %08h and ahb_irq %b after writing 1 to ABORT", interrupts, ahb_irq));
+    end
+  endtask
+
+  // Power-up from the unknown state. The combinational nets follow their
+  // inputs again at once; the state nets keep X until PD_SW has had clock
+  // edges under reset, so that registers without a reset come up unknown.
+  // A stream armed here starts in the first cycle after pwr_ack rises, and
+  // STATUS is read in the first fabric_clk cycle after it.
+  task automatic power_up_from_off();
+    logic [31:0] status;
+    int          waited = 0;
+    int          reads = 1;
+    @(negedge core_clk);
+    sw_off = 1'b0;
+    pwr_req = 1'b1;
+    req_fall_edge = -1;
+    armed = 1'b1;
+    release_sw_combinational();
+    repeat (8) @(posedge core_clk);
+    release_sw_state();
+    while (pwr_ack !== 1'b1) begin
+      @(pwr_ack or posedge core_clk);
+      if (++waited > 40_000)
+        fail("pwr_ack did not rise");
+    end
+
+    reg_read(REG_STATUS, status);
+    $display("power_cycle: PD_SW on again, STATUS %08h read in the first fabric_clk cycle, %0d wait state(s)",
+             status, ahb_waits);
+    if (ahb_waits != 1)
+      fail($sformatf("the first STATUS read after pwr_ack rose took %0d wait states", ahb_waits));
+    if ((status & STATUS_ABORT) != 0)
+      fail($sformatf("STATUS reads %08h after pwr_ack rose, ABORT not cleared by the power-up", status));
+    if (status[10:8] < 3'(POWER_CLOCK) || status[10:8] > 3'(POWER_ON))
+      fail($sformatf("STATUS reads %08h after pwr_ack rose, POWER_STATE not a power-up state", status));
+    while (status[10:8] != 3'(POWER_ON)) begin
+      reg_read(REG_STATUS, status);
+      if (++reads > 50)
+        fail($sformatf("STATUS reads %08h, POWER_STATE not On after the power-up", status));
+    end
+  endtask
+
+  task automatic report_first_word();
+    $display("power_cycle: first word offered in the first cycle after pwr_ack rose, taken at its edge %0d",
+             first_taken_edge - first_offer_edge + 1);
+  endtask
 
   // ==============================================================
   // Sequence
@@ -381,59 +619,78 @@ module power_cycle_tb;
 
     // Boot: configuration and the first table word, so that the table
     // port's request registers hold known values from here on
-    reg_write(REG_PD_TIMEOUT, 32'h0000_1000);
+    reg_write(REG_PD_TIMEOUT, BOOT_TIMEOUT);
     reg_write(REG_CONFIG, 32'h0000_0028);
     reg_write(REG_CTRL, 32'h0000_0071);
+    reg_write(REG_INT_ENABLE, INT_ABORT);
     reg_write(REG_UPDATE, 32'h1);
     reg_write(table_address(0, 0), table_image[0][0]);
+    wait_update();
+    booted = 1'b1;
 
-    // First power-up and power-down, with PD_SW from reset
+    // Cycle 1: up from reset, down while idle, tables loaded while off
+    @(negedge core_clk);
     pwr_req = 1'b1;
     wait_ack(1'b1);
     repeat (50) @(posedge core_clk);
-    pwr_req = 1'b0;
-    wait_ack(1'b0);
-
-    // Off: VDD_SW cut, every PD_SW net unknown
-    force_sw_combinational();
-    force_sw_state();
-    sw_off = 1'b1;
-    $display("power_cycle: PD_SW off, %0d combinational and %0d state nets unknown",
-             SW_COMBINATIONAL_NETS, SW_STATE_NETS);
-
+    power_down(1'b0);
+    switch_off();
+    check_abort(1'b0);
     load_tables();
     verify_tables();
     repeat (100) @(posedge core_clk);
-    $display("power_cycle: %0d core_clk samples while off, tables loaded", off_samples);
+    $display("power_cycle: %0d core_clk samples with the clamps on, tables loaded", clamped_samples);
 
-    // Power-up. Combinational nets follow their inputs again at once;
-    // the state nets keep X until PD_SW has had clock edges under reset,
-    // so that registers without a reset come up unknown.
-    @(negedge core_clk);
-    sw_off = 1'b0;
-    pwr_req = 1'b1;
-    release_sw_combinational();
-    repeat (8) @(posedge core_clk);
-    release_sw_state();
-    wait_ack(1'b1);
-    $display("power_cycle: PD_SW on again");
+    start_stream(1'b1);
+    power_up_from_off();
+    finish_stream("first");
+    report_first_word();
 
-    // Stream
+    // Cycle 2: a short timeout and the case twice with so_ready low. The
+    // second copy stops halfway until the first picture's output waits;
+    // pwr_req then falls with the rest offered back to back, so that a
+    // word still waits at si_* when the clamps close.
+    reg_write(REG_PD_TIMEOUT, ABORT_TIMEOUT);
+    reg_write(REG_UPDATE, 32'h1);
+    wait_update();
+    timeout_cycles = ABORT_TIMEOUT;
+
+    stalled = 1'b1;
+    start_stream(1'b0);
+    offer_limit = input_count + input_count / 2;
     streaming = 1'b1;
     waited = 0;
-    while ((sent < input_count || received < expected_count) && waited < stream_limit_cycles) begin
-      @(posedge core_clk);
-      waited++;
+    while (so_valid !== 1'b1) begin
+      @(negedge core_clk);
+      if (++waited > stream_limit_cycles)
+        fail("no output word in the second stream");
     end
-    repeat (2000) @(posedge core_clk);
-    streaming = 1'b0;
+    $display("power_cycle: an output word waits with %0d of %0d input words taken", sent, 2 * input_count);
+    if (sent + ABORT_TIMEOUT + 8 > 2 * input_count)
+      fail($sformatf("%0d of %0d input words taken, too many for a power-down in mid-picture", sent,
+                     2 * input_count));
+    offer_limit = 2 * input_count;
+    power_down(1'b1);
+    streaming  = 1'b0;
+    hold_input = 1'b1;
+    $display("power_cycle: %0d of %0d input words taken before the clamps closed", sent, 2 * input_count);
+    if (si_valid !== 1'b1 || sent >= 2 * input_count)
+      fail("no word waits at si_* after the power-down");
+    if (!valid_dropped)
+      fail("the waiting output word was not abandoned at the timeout");
+    switch_off();
+    check_abort(1'b1);
+    repeat (100) @(posedge core_clk);
 
-    $display("power_cycle: %0d of %0d words sent, %0d received, %0d expected, %0d wrong",
-             sent, input_count, received, expected_count, mismatches);
-    if (sent < input_count)
-      fail($sformatf("the design took %0d of %0d input words", sent, input_count));
-    if (received != expected_count || mismatches > 0)
-      fail("the output stream differs from the reference model's");
+    // Cycle 2 power-up: the case again from its start, with back-pressure
+    stalled      = 1'b0;
+    backpressure = 1'b1;
+    start_stream(1'b1);
+    power_up_from_off();
+    finish_stream("second");
+    report_first_word();
+
+    $display("power_cycle: %0d core_clk samples with the clamps on", clamped_samples);
     $display("power_cycle: PASS");
     $finish;
   end
