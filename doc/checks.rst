@@ -279,6 +279,10 @@ fails with the message given below.
      - The ``si_ready`` clamp bypassed as in ``clamps_bad``
      - ``si_ready`` high while the clamps are on in the first power-up
        (or unknown while PD_SW is off)
+   * - ``power_cycle_abort``
+     - The data input of the sequencer's abort flag tied low
+     - ``STATUS.ABORT`` reads 0 after the power-down that timed out, in the
+       second cycle
    * - ``route_bad``
      - A router log whose last count is 2 violations, a routed timing
        report with an unlisted hold miss and a listed setup miss
@@ -337,3 +341,8 @@ The checks leave the following unchecked.
   on the RTL, by the bench run ``power_cycle`` (Medano-XCD top-level
   testbench, section 2).
 * ``STATUS.BUSY`` and the counters are not checked after a power-down.
+  After the timed-out power-down, ``STATUS`` reads 0x00021001 in state Off
+  on the final netlist of run R16, with ``BUSY`` = 1, because a report
+  keeps the last PD_SW status while the ports are closed. The interface
+  specification gives ``BUSY`` as a picture in flight and ``STATUS`` as
+  the last report, and does not settle which holds while PD_SW is off.

@@ -64,11 +64,13 @@ def driver_flop(netlist, nets, drivers, port):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes a netlist copy with one fault.")
-    parser.add_argument("fault", choices=("bypass-clamp", "drop-reset", "cut-chain", "hold-flop"))
+    parser.add_argument("fault", choices=("bypass-clamp", "drop-reset", "tie-data", "cut-chain", "hold-flop"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--clamp", default="u_aon.u_iso_si_ready.g_bit[0].g_and.u_iso")
     parser.add_argument("--port", default="pwr_ack")
+    parser.add_argument("--net", default="u_aon.u_power_seq.abort")
+    parser.add_argument("--value", default="1'b0")
     parser.add_argument("--chain", type=int, default=3)
     args = parser.parse_args()
 
@@ -91,6 +93,11 @@ def main():
         flop = driver_flop(netlist, nets, drivers, args.port)
         set_pin(lines, flop, "RESET_B", "1'b1")
         print(f"netlist_edit: reset of {flop}, which drives {args.port}, tied off")
+
+    elif args.fault == "tie-data":
+        flop = driver_flop(netlist, nets, drivers, args.net)
+        set_pin(lines, flop, "D", args.value)
+        print(f"netlist_edit: data input of {flop}, which drives {args.net}, tied to {args.value}")
 
     else:
         # Chain cut at its middle flop, or that flop kept out of shift
