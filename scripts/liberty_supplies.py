@@ -4,9 +4,9 @@
 # ==============================================================
 """Usage: liberty_supplies.py VIEW.lib PORTS OUT.lib
 
-PORTS has one line a port: name, direction, supply (VDD or VDD_SW) and
-the load inside the block on an output's net in pF, as
-flow/write_views.tcl writes it. Exits 1 on a pin without a line, a
+PORTS has one line a port: name, direction, supply (VDD or VDD_SW), and
+on an output's net the load inside the block and the constraints' load
+outside it in pF, as flow/write_views.tcl writes it. Exits 1 on a pin without a line, a
 supply that is not known or a table that cannot be read.
 """
 import bisect
@@ -31,9 +31,9 @@ def read_ports(path):
         words = line.split()
         if not words:
             continue
-        if len(words) != 4 or words[1] not in ("input", "output") or words[2] not in SUPPLIES:
+        if len(words) != 5 or words[1] not in ("input", "output") or words[2] not in SUPPLIES:
             fail(f"cannot read '{line.strip()}' in {path}")
-        ports[words[0]] = (words[1], words[2], float(words[3]))
+        ports[words[0]] = (words[1], words[2], float(words[3]), float(words[4]))
     if not ports:
         fail(f"no ports in {path}")
     return ports
@@ -55,20 +55,20 @@ def at(axis, values, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def shifted(axis, values, inside):
-    """The table over the load outside the block, given one over the whole load.
+def shifted(axis, values, shift):
+    """The table moved down its load axis by shift.
 
-    The breakpoints move down by the inside load and keep their values, so
-    the table reads exactly as before at the whole load. The first point
-    stays where it was, and two points are kept at least.
+    The breakpoints keep their values, so that the table reads as before
+    at each moved load. The first point stays where it was, and two
+    points are kept at least.
     """
-    points = [axis[0]] + [load - inside for load in axis if load - inside > axis[0]]
+    points = [axis[0]] + [load - shift for load in axis if load - shift > axis[0]]
     if len(points) < 2:
         points.append(axis[-1])
-    return points, [at(axis, values, load + inside) for load in points]
+    return points, [at(axis, values, load + shift) for load in points]
 
 
-def shift_tables(block, inside, name):
+def shift_tables(block, shift, name):
     out = []
     number = 0
     while number < len(block):
@@ -88,7 +88,7 @@ def shift_tables(block, inside, name):
                 fail(f"cannot read the table of pin {name}")
             if len(axis) != len(numbers) or len(axis) < 2:
                 fail(f"table of pin {name} is not one row over its load")
-            points, moved = shifted(axis, numbers, inside)
+            points, moved = shifted(axis, numbers, shift)
             out.append(f'{index.group(1)}index_1("{", ".join(f"{value:.6f}" for value in points)}");')
             out.append(f'{values.group(1)}values("{",".join(f"{value:.5f}" for value in moved)}");')
             number += 2
@@ -147,13 +147,19 @@ def main():
             continue
         if name not in ports:
             fail(f"pin {name} of {lib_path} has no line in {ports_path}")
-        direction, supply, inside = ports[name]
+        direction, supply, inside, outside = ports[name]
         seen.add(name)
         related = [f'{indent}  related_power_pin : "{supply}";', f'{indent}  related_ground_pin : "{GROUND}";']
         place = next((i for i, text in enumerate(block) if re.match(r"^\s*direction\s*:", text)), 0)
         block = block[:place + 1] + related + block[place + 1:]
+        # The timing model gives an output's table over the load of the
+        # block and the chip together, and its pin the inside load as
+        # capacitance. Its delay at the inside load alone is the routed
+        # arrival, which already holds the constraints' port load, so the
+        # table moves by the inside load less that. The chip then reads it
+        # at its own load, and the pin has no capacitance.
         if direction == "output" and inside > 0:
-            block = shift_tables(block, inside, name)
+            block = shift_tables(block, inside - outside, name)
         out.extend(block)
 
     if voltage is None:
@@ -162,7 +168,7 @@ def main():
     if missing:
         fail(f"{len(missing)} ports have no pin in {lib_path}, first {', '.join(missing[:4])}")
     open(out_path, "w").write("\n".join(out))
-    moved = sum(1 for direction, _, inside in ports.values() if direction == "output" and inside > 0)
+    moved = sum(1 for direction, _, inside, _ in ports.values() if direction == "output" and inside > 0)
     print(f"liberty_supplies: {len(seen)} pins related to their supplies, {moved} output tables moved by their inside load")
 
 
