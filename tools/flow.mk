@@ -256,11 +256,12 @@ $(FINAL_DIR)/medano_xcd.gds: $(FLOW_STAMPS)/final
 # --------------------------------------------------------------
 VIEWS_DIR     = $(BUILD_DIR)/views
 VIEWS_CORNERS = slow typ fast
+VIEWS_MODES   = shift powerdown
 
 views: $(VIEWS_DIR)/stamp
 
 $(FLOW_STAMPS)/views: $(FINAL_DIR)/medano_xcd.gds flow-inputs
-	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(FLOW_PROJECT)/scripts/liberty_supplies.py $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
 
 $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	rm -rf $(VIEWS_DIR)
@@ -270,8 +271,20 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	    $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEWS_MODES); do \
+	  cd $(FLOW_PROJECT) && LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_MODE=$$mode \
+	    $(STA_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON_EXE) $(FLOW_PROJECT)/scripts/liberty_supplies.py $(VIEWS_DIR)/medano_xcd.$$corner.lib \
+	    $(VIEWS_DIR)/medano_xcd.$$corner.ports $(VIEWS_DIR)/medano_xcd.$$corner.lib.tmp || exit 1; \
+	  mv $(VIEWS_DIR)/medano_xcd.$$corner.lib.tmp $(VIEWS_DIR)/medano_xcd.$$corner.lib; \
+	  rm $(VIEWS_DIR)/medano_xcd.$$corner.ports; \
+	done
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(VIEWS_DIR)/medano_xcd.lef $(FINAL_DIR)/medano_xcd.def \
-	  $(VIEWS_DIR)/medano_xcd.lef.tmp && mv $(VIEWS_DIR)/medano_xcd.lef.tmp $(VIEWS_DIR)/medano_xcd.lef
+	  $(VIEWS_DIR)/medano_xcd.lef.tmp --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  && mv $(VIEWS_DIR)/medano_xcd.lef.tmp $(VIEWS_DIR)/medano_xcd.lef
 	cp $(FINAL_DIR)/medano_xcd.gds $(FLOW_PROJECT)/constraints/medano_xcd.upf $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 	touch $@
