@@ -243,7 +243,7 @@ check-view-netlist: $(VIEW_BUILT)
 # each mode, all on the netlist view; the func mode's SDC view is
 # written as medano_xcd.sdc
 check-view-sdc: $(VIEW_BUILT)
-	$(PYTHON_EXE) scripts/check_view_sdc.py --netlist $(VIEWS_DIR)/medano_xcd.v --spef $(VIEWS_DIR)/medano_xcd.spef \
+	$(PYTHON_EXE) scripts/check_view_sdc.py --netlist $(VIEWS_DIR)/medano_xcd.v --spef $(VIEWS_DIR)/medano_xcd.slow.spef \
 	  --log-dir $(VIEW_CHECKS) func=$(VIEWS_DIR)/medano_xcd.sdc \
 	  $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(mode)=$(VIEWS_DIR)/medano_xcd.$(mode).sdc) \
 	  $(foreach mode,$(VIEW_MODES),$(mode)-constraints=constraints/medano_xcd.$(mode).sdc)

@@ -24,10 +24,17 @@ GDS             Layout of the block, with the kit's cells and SRAMs merged
 LEF             Abstract of the L: pins, obstructions, supply taps
 Liberty         Timing views at the slow, typical and fast corners
 Netlist         Final Verilog netlist, scan stitched
-SPEF            Parasitics at the slow and fast corners
+SPEF            Parasitics at the slow, typical and fast corners
 SDC             Constraints of the modes func, shift and powerdown
 UPF             Domains PD_AON and PD_SW with their supplies
 ==============  =============================================================
+
+Each Liberty view gives the supplies VDD, VDD_SW and VSS as pg_pin groups,
+and every pin relates to VSS and to the supply of the cells that drive or
+load it. The table of an output runs over the chip's own load on the pin.
+The block's wire and pins on that net are already in its delays, so the
+output pins have no capacitance. The abstract's obstructions leave one
+routing pitch free around every pin and supply tap.
 
 Pins
 ====
