@@ -334,12 +334,13 @@ layout and the views already in ``build/views`` without running the flow.
      - The SDC view of each mode and the project's constraints of each
        mode read onto the netlist view without an error, a warning or an
        object query that matches nothing, ``-quiet`` queries included. The
-       SPEF view reads onto it without a warning and leaves no driver
-       that has a load without parasitics.
+       slow corner's SPEF view reads onto it without a warning and leaves
+       no driver that has a load without parasitics.
 
-The views of run R16 fail four of the five targets, each listed in
-``signoff/pending``, as the run record "Read-back of the hand-off views
-of run R16" gives.
+The views first written from run R16 failed four of the five targets
+(run record "Read-back of the hand-off views of run R16"). Written again
+by the mended views script, they pass all five (run record "Read-back of
+the mended hand-off views of run R16").
 
 10 Limits
 =========
