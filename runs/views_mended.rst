@@ -35,7 +35,8 @@ check-view-sdc        FAIL            PASS, SDC views of func, shift and
                                       powerdown
 ====================  ==============  ===========================================
 
-The self-tests of the five checks and of the clipping step pass.
+The self-tests of the five checks, of the clipping step and of the Liberty
+step pass.
 
 Port timing
 ===========
@@ -75,15 +76,15 @@ timing" that is kept beside this record.
 =======  ============  =====  ==============  ============
 Corner   Figure        Ports  R16 views (ps)  Mended (ps)
 =======  ============  =====  ==============  ============
-slow     setup         118    930            0
-slow     hold          118    851            0
-slow     clock to out  96     1886           0
-typ      setup         118    637            0
-typ      hold          118    546            0
-typ      clock to out  96     1114           0
-fast     setup         118    418            0
-fast     hold          118    358            0
-fast     clock to out  96     597            0
+slow     setup         118    930             0
+slow     hold          118    851             0
+slow     clock to out  96     1886            0
+typ      setup         118    637             0
+typ      hold          118    546             0
+typ      clock to out  96     1114            0
+fast     setup         118    418             0
+fast     hold          118    358             0
+fast     clock to out  96     597             0
 =======  ============  =====  ==============  ============
 
 Two residuals stay. The figures meet at the constraints' load only, and
