@@ -25,8 +25,8 @@ set top      medano_xcd
 # Libraries and layout
 # --------------------------------------------------------------
 # The platform's cell Liberty, which sign-off and the routed report
-# read. The kit's own gave every port figure 0.4 to 0.9 ns apart from
-# the routed timing at the slow corner.
+# read. With the kit's own and the platform's extraction rules, the port
+# figures of R16 were up to 0.93 ns off the routed timing.
 set cell_lib [dict get {
   slow sg13g2_stdcell_slow_1p08V_125C
   typ  sg13g2_stdcell_typ_1p20V_25C
