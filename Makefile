@@ -9,7 +9,7 @@ BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
 .PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
-        clock-report block-tables ir-pictures correlation clean \
+        clock-report block-tables ir-pictures ir-rows correlation clean \
         check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
 
 # The hand-off views need every stage of the flow, GDS included
@@ -143,6 +143,12 @@ IR_RUN      ?=
 ir-pictures: $(PLOT_PYTHON)
 	@if [ -z "$(IR_RUN)" ]; then echo "ir-pictures: name the sign-off run, IR_RUN=..."; exit 1; fi
 	$(PLOT_PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) constraints/medano_xcd.upf "$(IR_RUN)" doc/images
+
+# Rows of the static drop table from the same results
+# make ir-rows SIGNOFF_OUT=FOLDER IR_RUN="whole run S5"
+ir-rows:
+	@if [ -z "$(IR_RUN)" ]; then echo "ir-rows: name the sign-off run, IR_RUN=..."; exit 1; fi
+	python3 scripts/ir_rows.py $(SIGNOFF_OUT) constraints/medano_xcd.upf "$(IR_RUN)"
 
 # --------------------------------------------------------------
 # Estimates of each stage against the routed result
