@@ -256,7 +256,7 @@ Supplies and taps
 -----------------
 
 The supplies of the block are listed below. The tap places that follow were
-read from the final DEF of layout R16 rebuilt at commit a302655
+read from the final DEF of layout R19 of commit 9d89d8d
 (``make block-tables``). Every tap is a TopMetal2 pin of 20 by 6 um, and
 each VSS tap lies 25 um above the VDD or VDD_SW tap it serves.
 
@@ -358,29 +358,29 @@ forced on and every internal reset is taken from its port, so the chip's
 test controller drives ``core_rst_n`` and ``fabric_rst_n`` high during
 shift. The switched-domain chains can only be shifted while VDD_SW is on.
 
-The chains below were traced through the final netlist of layout R16
-rebuilt at commit a302655 (``make block-tables``), and the shift frequency
-is that of the shift-mode constraints. Every scan flop of the block lies
-on exactly one chain, 24,647 in all.
+The chains below were traced through the final netlist of layout R19 of
+commit 9d89d8d (``make block-tables``), and the shift frequency is that of
+the shift-mode constraints. Every scan flop of the block lies on exactly
+one chain, 24,659 in all.
 
 ====== ================ ================= ======= =========== ======  ==========
 Chain  Input            Output            Domain  Clock       Flops   Shift
 ====== ================ ================= ======= =========== ======  ==========
 0      ``scan_in[0]``   ``scan_out[0]``   PD_SW   core_clk      1498  25 MHz
-1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1498  25 MHz
-2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1498  25 MHz
-3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1498  25 MHz
-4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1498  25 MHz
+1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1499  25 MHz
+2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1499  25 MHz
+3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1499  25 MHz
+4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1499  25 MHz
 5      ``scan_in[5]``   ``scan_out[5]``   PD_SW   core_clk      1499  25 MHz
-6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1498  25 MHz
-7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1498  25 MHz
-8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1498  25 MHz
-9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1498  25 MHz
+6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1499  25 MHz
+7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1499  25 MHz
+8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1499  25 MHz
+9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1499  25 MHz
 10     ``scan_in[10]``  ``scan_out[10]``  PD_SW   core_clk      1499  25 MHz
-11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1498  25 MHz
-12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1498  25 MHz
-13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1498  25 MHz
-14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1498  25 MHz
+11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1499  25 MHz
+12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1499  25 MHz
+13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1499  25 MHz
+14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1499  25 MHz
 15     ``scan_in[15]``  ``scan_out[15]``  PD_SW   core_clk      1499  25 MHz
 16     ``scan_in[16]``  ``scan_out[16]``  PD_AON  core_clk       201  25 MHz
 17     ``scan_in[17]``  ``scan_out[17]``  PD_AON  core_clk       201  25 MHz
