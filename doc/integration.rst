@@ -306,15 +306,18 @@ at the workload's own load. The drop of the chip's grid from the package to
 the taps is the integrator's share and comes on top. The tap currents of the
 workload are given in the sign-off record once the block has a routed
 layout. The figures of the table below are placeholders and will be filled
-from the release run's sign-off.
+from the release run's sign-off. Each drop is the worst node of the rail,
+as a share of 1.2 V, and the last column is what remains of 2% for the
+chip's grid. ``make ir-rows`` prints the rows from the results of a
+sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
 
-======  ================  ==================  ====================
-Rail    Target            Drop at workload    Drop at 1.25 times
-======  ================  ==================  ====================
-VDD     2% at 1.25 times  *release*           *release*
-VDD_SW  2% at 1.25 times  *release*           *release*
-VSS     2% at 1.25 times  *release*           *release*
-======  ================  ==================  ====================
+======  ================  ==================  ====================  ========================
+Rail    Target            Drop at workload    Drop at 1.25 times    Left for the chip's grid
+======  ================  ==================  ====================  ========================
+VDD     2% at 1.25 times  *release*           *release*             *release*
+VDD_SW  2% at 1.25 times  *release*           *release*             *release*
+VSS     2% at 1.25 times  *release*           *release*             *release*
+======  ================  ==================  ====================  ========================
 
 The maps below were drawn by ``make ir-pictures`` from the static drop
 results of whole run S4, on an older copy of the same layout, and show
