@@ -163,8 +163,8 @@ Insertion delay and skew
 ------------------------
 
 The tables below give the insertion delay from each clock port to the
-register and SRAM clock pins of layout R16 rebuilt at commit a302655, as
-measured by ``make clock-report`` on its own extraction at each corner. A
+register and SRAM clock pins of layout R19 of commit 9d89d8d, as measured
+by ``make clock-report`` on its own extraction at each corner. A
 sink's arrival is taken midway between its early and late arrival, and
 skew is the latest sink less the earliest, all in ns. The SRAM rows are
 early on purpose, so the skew over all sinks includes that lead. Port
@@ -176,27 +176,27 @@ core_clk in func mode, with both domains running:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks         24398   1.387   3.073   3.248   1.861
-slow     Registers         24373   2.137   3.074   3.248   1.111
-slow     SRAM clock pins      25   1.387   1.932   2.253   0.867
-slow     PD_AON              409   1.387   2.213   2.816   1.430
-slow     PD_SW             23989   1.915   3.088   3.248   1.333
-slow     Port registers      239   2.442   3.107   3.175   0.734
-typical  All sinks         24398   0.863   1.970   2.063   1.200
-typical  Registers         24373   1.336   1.971   2.063   0.727
-typical  SRAM clock pins      25   0.863   1.255   1.492   0.629
-typical  PD_AON              409   0.863   1.384   1.768   0.905
-typical  PD_SW             23989   1.279   1.980   2.063   0.784
-typical  Port registers      239   1.530   1.990   2.051   0.521
-fast     All sinks         24398   0.570   1.337   1.408   0.838
-fast     Registers         24373   0.891   1.338   1.408   0.517
-fast     SRAM clock pins      25   0.570   0.860   1.042   0.472
-fast     PD_AON              409   0.570   0.923   1.184   0.614
-fast     PD_SW             23989   0.880   1.344   1.408   0.529
-fast     Port registers      239   1.022   1.351   1.407   0.385
+slow     All sinks         24410   1.782   3.038   3.159   1.377
+slow     Registers         24385   2.966   3.039   3.159   0.194
+slow     SRAM clock pins      25   1.782   2.107   2.307   0.525
+slow     PD_AON              409   1.782   2.988   3.081   1.299
+slow     PD_SW             24001   2.088   3.039   3.159   1.071
+slow     Port registers      240   2.975   3.051   3.124   0.149
+typical  All sinks         24410   1.113   1.946   2.056   0.944
+typical  Registers         24385   1.828   1.947   2.056   0.228
+typical  SRAM clock pins      25   1.113   1.362   1.521   0.408
+typical  PD_AON              409   1.113   1.843   1.905   0.793
+typical  PD_SW             24001   1.332   1.948   2.056   0.724
+typical  Port registers      240   1.835   1.947   1.989   0.154
+fast     All sinks         24410   0.740   1.318   1.422   0.682
+fast     Registers         24385   1.192   1.319   1.422   0.230
+fast     SRAM clock pins      25   0.740   0.931   1.063   0.323
+fast     PD_AON              409   0.740   1.207   1.251   0.511
+fast     PD_SW             24001   0.896   1.320   1.422   0.526
+fast     Port registers      240   1.199   1.313   1.356   0.157
 =======  ===============  ======  ======  ======  ======  ======
 
-The port registers of core_clk lie at most 0.633, 0.441 and 0.316 ns from
+The port registers of core_clk lie at most 0.085, 0.112 and 0.119 ns from
 the registers' mean arrival at the slow, typical and fast corners, which
 the port budgets count from. In powerdown mode the PD_SW clock is stopped
 at the always-on gate, so only the always-on sinks of core_clk remain:
@@ -204,45 +204,45 @@ at the always-on gate, so only the always-on sinks of core_clk remain:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           409   1.387   2.213   2.816   1.430
-slow     Registers           402   2.137   2.226   2.816   0.679
-slow     SRAM clock pins       7   1.387   1.451   1.522   0.136
-slow     PD_AON              409   1.387   2.213   2.816   1.430
-slow     Port registers        7   2.442   2.627   2.800   0.358
-typical  All sinks           409   0.863   1.384   1.768   0.905
-typical  Registers           402   1.336   1.392   1.768   0.431
-typical  SRAM clock pins       7   0.863   0.910   0.959   0.097
-typical  PD_AON              409   0.863   1.384   1.768   0.905
-typical  Port registers        7   1.530   1.647   1.760   0.230
-fast     All sinks           409   0.570   0.923   1.184   0.614
-fast     Registers           402   0.891   0.929   1.184   0.293
-fast     SRAM clock pins       7   0.570   0.605   0.639   0.069
-fast     PD_AON              409   0.570   0.923   1.184   0.614
-fast     Port registers        7   1.022   1.102   1.182   0.160
+slow     All sinks           409   1.782   2.988   3.081   1.299
+slow     Registers           402   2.966   3.008   3.081   0.116
+slow     SRAM clock pins       7   1.782   1.851   1.916   0.133
+slow     PD_AON              409   1.782   2.988   3.081   1.299
+slow     Port registers        7   2.975   3.026   3.072   0.097
+typical  All sinks           409   1.113   1.843   1.905   0.793
+typical  Registers           402   1.828   1.855   1.905   0.077
+typical  SRAM clock pins       7   1.113   1.164   1.210   0.098
+typical  PD_AON              409   1.113   1.843   1.905   0.793
+typical  Port registers        7   1.835   1.866   1.899   0.064
+fast     All sinks           409   0.740   1.207   1.251   0.511
+fast     Registers           402   1.192   1.214   1.251   0.059
+fast     SRAM clock pins       7   0.740   0.779   0.812   0.072
+fast     PD_AON              409   0.740   1.207   1.251   0.511
+fast     Port registers        7   1.199   1.221   1.246   0.047
 =======  ===============  ======  ======  ======  ======  ======
 
-There the port registers lie at most 0.574, 0.367 and 0.253 ns from the
+There the port registers lie at most 0.065, 0.044 and 0.032 ns from the
 always-on registers' mean. Every sink of fabric_clk is in PD_AON, and its
 figures are the same in both modes:
 
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           274   0.855   0.944   1.053   0.198
-slow     Registers           274   0.855   0.944   1.053   0.198
-slow     PD_AON              274   0.855   0.944   1.053   0.198
-slow     Port registers      138   0.855   0.948   1.053   0.198
-typical  All sinks           274   0.528   0.608   0.701   0.173
-typical  Registers           274   0.528   0.608   0.701   0.173
-typical  PD_AON              274   0.528   0.608   0.701   0.173
-typical  Port registers      138   0.528   0.609   0.701   0.173
-fast     All sinks           274   0.342   0.421   0.501   0.159
-fast     Registers           274   0.342   0.421   0.501   0.159
-fast     PD_AON              274   0.342   0.421   0.501   0.159
-fast     Port registers      138   0.342   0.420   0.501   0.159
+slow     All sinks           274   0.900   0.916   0.953   0.053
+slow     Registers           274   0.900   0.916   0.953   0.053
+slow     PD_AON              274   0.900   0.916   0.953   0.053
+slow     Port registers      138   0.900   0.915   0.953   0.053
+typical  All sinks           274   0.568   0.578   0.598   0.031
+typical  Registers           274   0.568   0.578   0.598   0.031
+typical  PD_AON              274   0.568   0.578   0.598   0.031
+typical  Port registers      138   0.568   0.578   0.598   0.030
+fast     All sinks           274   0.382   0.390   0.400   0.018
+fast     Registers           274   0.382   0.390   0.400   0.018
+fast     PD_AON              274   0.382   0.390   0.400   0.018
+fast     Port registers      138   0.383   0.390   0.400   0.017
 =======  ===============  ======  ======  ======  ======  ======
 
-Its port registers lie at most 0.109, 0.093 and 0.080 ns from the mean.
+Its port registers lie at most 0.036, 0.020 and 0.010 ns from the mean.
 
 Power
 =====
