@@ -9,7 +9,7 @@ BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
 .PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
-        clock-report block-tables ir-pictures ir-rows correlation clean \
+        clock-report port-slack block-tables ir-pictures ir-rows correlation clean \
         check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
 
 # The hand-off views need every stage of the flow, GDS included
@@ -105,6 +105,31 @@ clock-report: final $(CLOCK_DIR)/spef.stamp
 	done; done
 	python3 scripts/clock_table.py $(FINAL_DIR)/medano_xcd.def $(FLOW_WORK)/final_timing.rpt $(CLOCK_REPORT) \
 	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).rows))
+
+# --------------------------------------------------------------
+# Port slack: worst setup and hold of each port group
+# --------------------------------------------------------------
+# One session a mode and corner on the routed report's SPEF, as the
+# routed report times the layout. The SPEFs of a saved run can be
+# given as SLACK_SPEF_DIR.
+SLACK_MODES    := func powerdown
+SLACK_CORNERS  := slow fast
+SLACK_THREADS  := 2
+SLACK_DIR       = $(BUILD)/port_slack
+SLACK_SPEF_DIR ?= $(FLOW_WORK)
+SLACK_TABLE     = $(FLOW_WORK)/port_slack.txt
+
+port-slack: final
+	mkdir -p $(SLACK_DIR)
+	rm -f $(SLACK_DIR)/*.rows
+	for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
+	  LAYOUT_DEF=$(FINAL_DIR)/medano_xcd.def SLACK_SPEF=$(SLACK_SPEF_DIR)/final_$$corner.spef \
+	    SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_ROWS=$(SLACK_DIR)/$${mode}_$$corner.rows \
+	    openroad -exit -no_init -threads $(SLACK_THREADS) scripts/port_slack.tcl > $(SLACK_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(SLACK_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/port_slack_table.py $(FINAL_DIR)/medano_xcd.def $(SLACK_TABLE) \
+	  $(foreach mode,$(SLACK_MODES),$(foreach corner,$(SLACK_CORNERS),$(SLACK_DIR)/$(mode)_$(corner).rows))
 
 # --------------------------------------------------------------
 # Tables of the integration notes: scan chains and supply taps
