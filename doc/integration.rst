@@ -45,13 +45,16 @@ Port budgets
 ------------
 
 The budgets below are those of the func-mode constraints, counted from the
-mean clock arrival at the registers. Their slack columns are placeholders
-and will be filled from the sign-off timing of the release run. In shift
-mode every clocked scan and data port has 10.0 ns at 25 MHz.
+mean clock arrival at the registers. The slack columns give the worst slack
+over each row's ports on layout R19 of commit 9d89d8d in func mode, at the
+slow and the fast corner (slow / fast, in ns), as timed by ``make
+port-slack`` on the routed parasitics of each corner. The reset rows are
+recovery and removal checks. In shift mode every clocked scan and data
+port has 10.0 ns at 25 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 8 14 10 10
+   :widths: 40 11 8 13 14 14
 
    * - Ports
      - Clock
@@ -63,79 +66,97 @@ mode every clocked scan and data port has 10.0 ns at 25 MHz.
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.232 / +2.240
+     - +0.473 / +0.175
    * - Stream outputs ``si_ready``, ``so_valid``, ``so_data``, ``so_chan``, ``so_last`` and ``so_keep``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.974 / +2.714
+     - +0.813 / +0.265
    * - ``core_rst_n``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +2.222 / +2.936
+     - +0.596 / +0.303
    * - ``scan_in[17:0]``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +1.221 / +2.376
+     - +0.609 / +0.269
    * - ``scan_out[17:0]``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.636 / +2.546
+     - +1.150 / +0.385
    * - AHB-Lite inputs ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_burst``, ``ahb_prot``, ``ahb_wdata`` and ``ahb_ready``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +2.000 / +3.330
+     - +0.356 / +0.109
    * - AHB-Lite outputs ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` and ``ahb_irq``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.007 / +3.759
+     - +0.501 / +0.170
    * - ``fabric_rst_n``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +2.970 / +3.670
+     - +0.530 / +0.187
    * - ``scan_in[19:18]``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.102 / +3.774
+     - +0.614 / +0.202
    * - ``scan_out[19:18]``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.182 / +3.797
+     - +0.614 / +0.211
    * - ``pwr_req``
      - none
      - in
      - 6.0 max delay
-     - *release*
+     - +5.466 / +5.793
      - not timed
    * - ``pwr_ack``
      - none
      - out
      - 6.0 max delay
-     - *release*
+     - +4.928 / +5.610
      - not timed
 
-*release*: to be filled from the release run. ``pwr_req`` enters a
-synchronizer and ``pwr_ack`` leaves a sequencer flop, so each is bounded by
-its wire delay alone. ``scan_en`` and ``scan_mode`` are constant in each
-mode and are not timed.
+``pwr_req`` enters a synchronizer and ``pwr_ack`` leaves a sequencer flop,
+so each is bounded by its wire delay alone. ``scan_en`` and ``scan_mode``
+are constant in each mode and are not timed. The figures are the flow's
+timing of the layout, and the release run's sign-off times the same layout
+again.
+
+In powerdown mode the PD_SW clock is stopped, so only the always-on
+registers and the clamps time the core_clk ports. The stream inputs then
+have no timed path, and the stream outputs are timed from the sequencer's
+flop ``sw_port_en`` through their clamps. The table gives the core_clk rows
+of the same run in powerdown mode. The fabric_clk ports and the power
+handshake keep their func-mode figures, since all their registers are
+always on.
+
+=================================  ================  ================
+Ports, powerdown mode              Setup slack (ns)  Hold slack (ns)
+=================================  ================  ================
+Stream outputs, clamped            +1.320 / +2.681   +1.902 / +0.727
+``core_rst_n``                     +2.255 / +3.044   +0.566 / +0.205
+``scan_in[17:0]``                  +2.119 / +3.012   +0.579 / +0.196
+``scan_out[17:0]``                 +1.304 / +2.766   +1.716 / +0.620
+=================================  ================  ================
 
 Clocks and resets
 =================
