@@ -176,9 +176,9 @@ which the block relies on:
   to ``fabric_clk``.
 
 Inside the block the SRAM clock pins are taken from an early tap of the
-``core_clk`` tree, about 0.8 ns ahead of the registers' mean arrival. The
-block's Liberty views include this, and the chip's tree needs no allowance
-for it.
+``core_clk`` tree, on average 0.93 ns ahead of the registers' mean arrival
+at the slow corner and 0.39 ns at the fast corner. The block's Liberty
+views include this, and the chip's tree needs no allowance for it.
 
 Insertion delay and skew
 ------------------------
