@@ -52,13 +52,16 @@ Port budgets
 ------------
 
 The budgets below are those of the func-mode constraints, counted from the
-mean clock arrival at the registers. Their slack columns are placeholders
-and will be filled from the sign-off timing of the release run. In shift
-mode every clocked scan and data port has 10.0 ns at 25 MHz.
+mean clock arrival at the registers. The slack columns give the worst slack
+over each row's ports on layout R19 of commit 9d89d8d in func mode, at the
+slow and the fast corner (slow / fast, in ns), as timed by ``make
+port-slack`` on the routed parasitics of each corner. The reset rows are
+recovery and removal checks. In shift mode every clocked scan and data
+port has 10.0 ns at 25 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 8 14 10 10
+   :widths: 40 11 8 13 14 14
 
    * - Ports
      - Clock
@@ -70,79 +73,97 @@ mode every clocked scan and data port has 10.0 ns at 25 MHz.
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.232 / +2.240
+     - +0.473 / +0.175
    * - Stream outputs ``si_ready``, ``so_valid``, ``so_data``, ``so_chan``, ``so_last`` and ``so_keep``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.974 / +2.714
+     - +0.813 / +0.265
    * - ``core_rst_n``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +2.222 / +2.936
+     - +0.596 / +0.303
    * - ``scan_in[17:0]``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +1.221 / +2.376
+     - +0.609 / +0.269
    * - ``scan_out[17:0]``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - *release*
-     - *release*
+     - +0.636 / +2.546
+     - +1.150 / +0.385
    * - AHB-Lite inputs ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_burst``, ``ahb_prot``, ``ahb_wdata`` and ``ahb_ready``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +2.000 / +3.330
+     - +0.356 / +0.109
    * - AHB-Lite outputs ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` and ``ahb_irq``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.007 / +3.759
+     - +0.501 / +0.170
    * - ``fabric_rst_n``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +2.970 / +3.670
+     - +0.530 / +0.187
    * - ``scan_in[19:18]``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.102 / +3.774
+     - +0.614 / +0.202
    * - ``scan_out[19:18]``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - *release*
-     - *release*
+     - +3.182 / +3.797
+     - +0.614 / +0.211
    * - ``pwr_req``
      - none
      - in
      - 6.0 max delay
-     - *release*
+     - +5.466 / +5.793
      - not timed
    * - ``pwr_ack``
      - none
      - out
      - 6.0 max delay
-     - *release*
+     - +4.928 / +5.610
      - not timed
 
-*release*: to be filled from the release run. ``pwr_req`` enters a
-synchronizer and ``pwr_ack`` leaves a sequencer flop, so each is bounded by
-its wire delay alone. ``scan_en`` and ``scan_mode`` are constant in each
-mode and are not timed.
+``pwr_req`` enters a synchronizer and ``pwr_ack`` leaves a sequencer flop,
+so each is bounded by its wire delay alone. ``scan_en`` and ``scan_mode``
+are constant in each mode and are not timed. The figures are the flow's
+timing of the layout, and the release run's sign-off times the same layout
+again.
+
+In powerdown mode the PD_SW clock is stopped, so only the always-on
+registers and the clamps time the core_clk ports. The stream inputs then
+have no timed path, and the stream outputs are timed from the sequencer's
+flop ``sw_port_en`` through their clamps. The table gives the core_clk rows
+of the same run in powerdown mode. The fabric_clk ports and the power
+handshake keep their func-mode figures, since all their registers are
+always on.
+
+=================================  ================  ================
+Ports, powerdown mode              Setup slack (ns)  Hold slack (ns)
+=================================  ================  ================
+Stream outputs, clamped            +1.320 / +2.681   +1.902 / +0.727
+``core_rst_n``                     +2.255 / +3.044   +0.566 / +0.205
+``scan_in[17:0]``                  +2.119 / +3.012   +0.579 / +0.196
+``scan_out[17:0]``                 +1.304 / +2.766   +1.716 / +0.620
+=================================  ================  ================
 
 Clocks and resets
 =================
@@ -162,16 +183,16 @@ which the block relies on:
   to ``fabric_clk``.
 
 Inside the block the SRAM clock pins are taken from an early tap of the
-``core_clk`` tree, about 0.8 ns ahead of the registers' mean arrival. The
-block's Liberty views include this, and the chip's tree needs no allowance
-for it.
+``core_clk`` tree, on average 0.93 ns ahead of the registers' mean arrival
+at the slow corner and 0.39 ns at the fast corner. The block's Liberty
+views include this, and the chip's tree needs no allowance for it.
 
 Insertion delay and skew
 ------------------------
 
 The tables below give the insertion delay from each clock port to the
-register and SRAM clock pins of layout R16 rebuilt at commit a302655, as
-measured by ``make clock-report`` on its own extraction at each corner. A
+register and SRAM clock pins of layout R19 of commit 9d89d8d, as measured
+by ``make clock-report`` on its own extraction at each corner. A
 sink's arrival is taken midway between its early and late arrival, and
 skew is the latest sink less the earliest, all in ns. The SRAM rows are
 early on purpose, so the skew over all sinks includes that lead. Port
@@ -183,27 +204,27 @@ core_clk in func mode, with both domains running:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks         24398   1.387   3.073   3.248   1.861
-slow     Registers         24373   2.137   3.074   3.248   1.111
-slow     SRAM clock pins      25   1.387   1.932   2.253   0.867
-slow     PD_AON              409   1.387   2.213   2.816   1.430
-slow     PD_SW             23989   1.915   3.088   3.248   1.333
-slow     Port registers      239   2.442   3.107   3.175   0.734
-typical  All sinks         24398   0.863   1.970   2.063   1.200
-typical  Registers         24373   1.336   1.971   2.063   0.727
-typical  SRAM clock pins      25   0.863   1.255   1.492   0.629
-typical  PD_AON              409   0.863   1.384   1.768   0.905
-typical  PD_SW             23989   1.279   1.980   2.063   0.784
-typical  Port registers      239   1.530   1.990   2.051   0.521
-fast     All sinks         24398   0.570   1.337   1.408   0.838
-fast     Registers         24373   0.891   1.338   1.408   0.517
-fast     SRAM clock pins      25   0.570   0.860   1.042   0.472
-fast     PD_AON              409   0.570   0.923   1.184   0.614
-fast     PD_SW             23989   0.880   1.344   1.408   0.529
-fast     Port registers      239   1.022   1.351   1.407   0.385
+slow     All sinks         24410   1.782   3.038   3.159   1.377
+slow     Registers         24385   2.966   3.039   3.159   0.194
+slow     SRAM clock pins      25   1.782   2.107   2.307   0.525
+slow     PD_AON              409   1.782   2.988   3.081   1.299
+slow     PD_SW             24001   2.088   3.039   3.159   1.071
+slow     Port registers      240   2.975   3.051   3.124   0.149
+typical  All sinks         24410   1.113   1.946   2.056   0.944
+typical  Registers         24385   1.828   1.947   2.056   0.228
+typical  SRAM clock pins      25   1.113   1.362   1.521   0.408
+typical  PD_AON              409   1.113   1.843   1.905   0.793
+typical  PD_SW             24001   1.332   1.948   2.056   0.724
+typical  Port registers      240   1.835   1.947   1.989   0.154
+fast     All sinks         24410   0.740   1.318   1.422   0.682
+fast     Registers         24385   1.192   1.319   1.422   0.230
+fast     SRAM clock pins      25   0.740   0.931   1.063   0.323
+fast     PD_AON              409   0.740   1.207   1.251   0.511
+fast     PD_SW             24001   0.896   1.320   1.422   0.526
+fast     Port registers      240   1.199   1.313   1.356   0.157
 =======  ===============  ======  ======  ======  ======  ======
 
-The port registers of core_clk lie at most 0.633, 0.441 and 0.316 ns from
+The port registers of core_clk lie at most 0.085, 0.112 and 0.119 ns from
 the registers' mean arrival at the slow, typical and fast corners, which
 the port budgets count from. In powerdown mode the PD_SW clock is stopped
 at the always-on gate, so only the always-on sinks of core_clk remain:
@@ -211,45 +232,45 @@ at the always-on gate, so only the always-on sinks of core_clk remain:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           409   1.387   2.213   2.816   1.430
-slow     Registers           402   2.137   2.226   2.816   0.679
-slow     SRAM clock pins       7   1.387   1.451   1.522   0.136
-slow     PD_AON              409   1.387   2.213   2.816   1.430
-slow     Port registers        7   2.442   2.627   2.800   0.358
-typical  All sinks           409   0.863   1.384   1.768   0.905
-typical  Registers           402   1.336   1.392   1.768   0.431
-typical  SRAM clock pins       7   0.863   0.910   0.959   0.097
-typical  PD_AON              409   0.863   1.384   1.768   0.905
-typical  Port registers        7   1.530   1.647   1.760   0.230
-fast     All sinks           409   0.570   0.923   1.184   0.614
-fast     Registers           402   0.891   0.929   1.184   0.293
-fast     SRAM clock pins       7   0.570   0.605   0.639   0.069
-fast     PD_AON              409   0.570   0.923   1.184   0.614
-fast     Port registers        7   1.022   1.102   1.182   0.160
+slow     All sinks           409   1.782   2.988   3.081   1.299
+slow     Registers           402   2.966   3.008   3.081   0.116
+slow     SRAM clock pins       7   1.782   1.851   1.916   0.133
+slow     PD_AON              409   1.782   2.988   3.081   1.299
+slow     Port registers        7   2.975   3.026   3.072   0.097
+typical  All sinks           409   1.113   1.843   1.905   0.793
+typical  Registers           402   1.828   1.855   1.905   0.077
+typical  SRAM clock pins       7   1.113   1.164   1.210   0.098
+typical  PD_AON              409   1.113   1.843   1.905   0.793
+typical  Port registers        7   1.835   1.866   1.899   0.064
+fast     All sinks           409   0.740   1.207   1.251   0.511
+fast     Registers           402   1.192   1.214   1.251   0.059
+fast     SRAM clock pins       7   0.740   0.779   0.812   0.072
+fast     PD_AON              409   0.740   1.207   1.251   0.511
+fast     Port registers        7   1.199   1.221   1.246   0.047
 =======  ===============  ======  ======  ======  ======  ======
 
-There the port registers lie at most 0.574, 0.367 and 0.253 ns from the
+There the port registers lie at most 0.065, 0.044 and 0.032 ns from the
 always-on registers' mean. Every sink of fabric_clk is in PD_AON, and its
 figures are the same in both modes:
 
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           274   0.855   0.944   1.053   0.198
-slow     Registers           274   0.855   0.944   1.053   0.198
-slow     PD_AON              274   0.855   0.944   1.053   0.198
-slow     Port registers      138   0.855   0.948   1.053   0.198
-typical  All sinks           274   0.528   0.608   0.701   0.173
-typical  Registers           274   0.528   0.608   0.701   0.173
-typical  PD_AON              274   0.528   0.608   0.701   0.173
-typical  Port registers      138   0.528   0.609   0.701   0.173
-fast     All sinks           274   0.342   0.421   0.501   0.159
-fast     Registers           274   0.342   0.421   0.501   0.159
-fast     PD_AON              274   0.342   0.421   0.501   0.159
-fast     Port registers      138   0.342   0.420   0.501   0.159
+slow     All sinks           274   0.900   0.916   0.953   0.053
+slow     Registers           274   0.900   0.916   0.953   0.053
+slow     PD_AON              274   0.900   0.916   0.953   0.053
+slow     Port registers      138   0.900   0.915   0.953   0.053
+typical  All sinks           274   0.568   0.578   0.598   0.031
+typical  Registers           274   0.568   0.578   0.598   0.031
+typical  PD_AON              274   0.568   0.578   0.598   0.031
+typical  Port registers      138   0.568   0.578   0.598   0.030
+fast     All sinks           274   0.382   0.390   0.400   0.018
+fast     Registers           274   0.382   0.390   0.400   0.018
+fast     PD_AON              274   0.382   0.390   0.400   0.018
+fast     Port registers      138   0.383   0.390   0.400   0.017
 =======  ===============  ======  ======  ======  ======  ======
 
-Its port registers lie at most 0.109, 0.093 and 0.080 ns from the mean.
+Its port registers lie at most 0.036, 0.020 and 0.010 ns from the mean.
 
 Power
 =====
@@ -263,7 +284,7 @@ Supplies and taps
 -----------------
 
 The supplies of the block are listed below. The tap places that follow were
-read from the final DEF of layout R16 rebuilt at commit a302655
+read from the final DEF of layout R19 of commit 9d89d8d
 (``make block-tables``). Every tap is a TopMetal2 pin of 20 by 6 um, and
 each VSS tap lies 25 um above the VDD or VDD_SW tap it serves.
 
@@ -313,15 +334,18 @@ at the workload's own load. The drop of the chip's grid from the package to
 the taps is the integrator's share and comes on top. The tap currents of the
 workload are given in the sign-off record once the block has a routed
 layout. The figures of the table below are placeholders and will be filled
-from the release run's sign-off.
+from the release run's sign-off. Each drop is the worst node of the rail,
+as a share of 1.2 V, and the last column is what remains of 2% for the
+chip's grid. ``make ir-rows`` prints the rows from the results of a
+sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
 
-======  ================  ==================  ====================
-Rail    Target            Drop at workload    Drop at 1.25 times
-======  ================  ==================  ====================
-VDD     2% at 1.25 times  *release*           *release*
-VDD_SW  2% at 1.25 times  *release*           *release*
-VSS     2% at 1.25 times  *release*           *release*
-======  ================  ==================  ====================
+======  ================  ==================  ====================  ========================
+Rail    Target            Drop at workload    Drop at 1.25 times    Left for the chip's grid
+======  ================  ==================  ====================  ========================
+VDD     2% at 1.25 times  *release*           *release*             *release*
+VDD_SW  2% at 1.25 times  *release*           *release*             *release*
+VSS     2% at 1.25 times  *release*           *release*             *release*
+======  ================  ==================  ====================  ========================
 
 The maps below were drawn by ``make ir-pictures`` from the static drop
 results of whole run S4, on an older copy of the same layout, and show
@@ -365,29 +389,29 @@ forced on and every internal reset is taken from its port, so the chip's
 test controller drives ``core_rst_n`` and ``fabric_rst_n`` high during
 shift. The switched-domain chains can only be shifted while VDD_SW is on.
 
-The chains below were traced through the final netlist of layout R16
-rebuilt at commit a302655 (``make block-tables``), and the shift frequency
-is that of the shift-mode constraints. Every scan flop of the block lies
-on exactly one chain, 24,647 in all.
+The chains below were traced through the final netlist of layout R19 of
+commit 9d89d8d (``make block-tables``), and the shift frequency is that of
+the shift-mode constraints. Every scan flop of the block lies on exactly
+one chain, 24,659 in all.
 
 ====== ================ ================= ======= =========== ======  ==========
 Chain  Input            Output            Domain  Clock       Flops   Shift
 ====== ================ ================= ======= =========== ======  ==========
 0      ``scan_in[0]``   ``scan_out[0]``   PD_SW   core_clk      1498  25 MHz
-1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1498  25 MHz
-2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1498  25 MHz
-3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1498  25 MHz
-4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1498  25 MHz
+1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1499  25 MHz
+2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1499  25 MHz
+3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1499  25 MHz
+4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1499  25 MHz
 5      ``scan_in[5]``   ``scan_out[5]``   PD_SW   core_clk      1499  25 MHz
-6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1498  25 MHz
-7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1498  25 MHz
-8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1498  25 MHz
-9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1498  25 MHz
+6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1499  25 MHz
+7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1499  25 MHz
+8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1499  25 MHz
+9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1499  25 MHz
 10     ``scan_in[10]``  ``scan_out[10]``  PD_SW   core_clk      1499  25 MHz
-11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1498  25 MHz
-12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1498  25 MHz
-13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1498  25 MHz
-14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1498  25 MHz
+11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1499  25 MHz
+12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1499  25 MHz
+13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1499  25 MHz
+14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1499  25 MHz
 15     ``scan_in[15]``  ``scan_out[15]``  PD_SW   core_clk      1499  25 MHz
 16     ``scan_in[16]``  ``scan_out[16]``  PD_AON  core_clk       201  25 MHz
 17     ``scan_in[17]``  ``scan_out[17]``  PD_AON  core_clk       201  25 MHz
