@@ -165,7 +165,7 @@ report).
 ========================================  ==================  ==================  ==================
 Item                                      S4 on R16           R18                 R19 (flow)
 ========================================  ==================  ==================  ==================
-Port skew of core_clk, func               0.633 ns            0.101 ns            not measured
+Port skew of core_clk, func               0.633 ns            0.101 ns            0.085 ns (clock report)
 Port registers' means, func - powerdown   about 0.6 ns        4 ps (flow)         31 ps
 Removal in powerdown, slow                -0.191 ns           met                 +0.540 ns
 Hold in powerdown, slow                   -0.163 ns           met                 +0.373 ns
