@@ -27,7 +27,7 @@ DEF
 dcfcc18                                GDS, Liberty, port timing, netlist, SDC
 ``make check-selftests`` at commit     every own check on its bad input           15 of 15 fail as
 8b32fe3                                                                           expected
-clock report, port slack and block   the integration notes' tables              see
+clock report, port slack and block     the integration notes' tables              see
 tables at commit 8b32fe3                                                          ``doc/integration.rst``
 =====================================  =========================================  ==================
 
