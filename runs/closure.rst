@@ -165,7 +165,7 @@ report).
 ========================================  ==================  ==================  ==================
 Item                                      S4 on R16           R18                 R19 (flow)
 ========================================  ==================  ==================  ==================
-Port skew of core_clk, func               0.633 ns            0.101 ns            0.085 ns (clock report)
+Port skew of core_clk, func               0.633 ns            0.101 ns            0.119 ns (S5)
 Port registers' means, func - powerdown   about 0.6 ns        4 ps (flow)         31 ps
 Removal in powerdown, slow                -0.191 ns           met                 +0.540 ns
 Hold in powerdown, slow                   -0.163 ns           met                 +0.373 ns
@@ -173,6 +173,27 @@ PD_SW reset recovery, slow                met                 +1.42 ns (flow)   
 Setup in func, slow                       +0.094 ns           +0.070 ns           +0.171 ns
 Hold at fast                              +0.118 ns           +0.123 ns           +0.110 ns
 ========================================  ==================  ==================  ==================
+
+S5: whole run on a clean checkout
+=================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+08128ce rebuilt R19 to the last digit of its routed report, wrote the
+views, proved the final netlist equal to the RTL, ran the own checks and
+then the whole sign-off, which took 105 minutes with the machine nearly to
+itself:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   figures: setup_slack_ns=0.17107 hold_slack_ns=0.10909 power_mw=154.43
+   SIGNOFF PASS medano_xcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its port skew is 0.119 ns, setup +0.171 ns (func, slow) and hold
++0.109 ns (fast, every mode); the flow's routed report had +0.171 and
++0.110 ns. ``runs/release_1_0.rst`` gives the rest.
 
 4 Registers under [[retimed]]
 =============================
@@ -199,7 +220,7 @@ no write comes while ``dq_phase`` is 3, which has not been proved.
 5 Not checked here
 ==================
 
-Sign-off's own figures for R19 come from the whole run S5. The PD_SW
+The PD_SW
 reset's recovery of R19 is below the 1 ns aim: the kept buffers did not
 stop placement's slew repair from stringing small buffers on the trees'
 upper nets, and routing those nets on Metal4 and Metal5 or keeping them

@@ -267,6 +267,15 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - 151,351 synthesized; PD_SW reset recovery +0.24
+   * - S5
+     - make signoff on a clean checkout of 08128ce (layout R19)
+     - whole sign-off, --record: SIGNOFF PASS
+     - +0.171 (sign-off)
+     - 0
+     - +0.109 fast, every mode (sign-off)
+     - 0
+     - 0
+     - 29 checks passed; port skew 0.119 ns; 154.4 mW
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
