@@ -76,9 +76,10 @@ lines and 95.3% of branches; the mutant check caught 26 of 30 and 16 of
 
 ``signoff run signoff/medano_xcd.toml --release`` was not run: a whole run
 takes well over an hour with the machine to itself, and it did not fit
-after S5 in this session. The release bars count every open item, and
+after S5 in this session. At a release an open item fails, and
 ``signoff/pending`` lists the escapes case's decoder and range checks,
-which are the project's own misses. The own checks of S5 ran with the
+which are the project's own misses; whether the release bars count such
+rows was not tried. The own checks of S5 ran with the
 checks of commit 08128ce: its power-cycle check had one power cycle, and
 its view checks read the views before they were mended (listed misses
 then); the later runs on R19 in the table cover both. The UPF view was not
