@@ -306,8 +306,13 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 # ended after 16 minutes with one, where these take about three.
 # eqcheck refuses inputs in its own folder and paths through a link, so
 # it runs in the real flow folder with its inputs in folders below.
+# EQUIV_WORK resolves the link, and make expands it only inside recipes,
+# once the build folder exists; the verdict's target is named through the
+# build folder itself, so that a fresh clone (no build folder when make
+# reads this file) still gets the right path.
 EQUIV_WORK    = $(realpath $(BUILD_DIR))/flow
 EQUIV_DIR     = $(EQUIV_WORK)/equiv
+EQUIV_VERDICT = $(BUILD_DIR)/flow/equiv/verdict.txt
 EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
 EQUIV_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
@@ -323,12 +328,12 @@ define equiv_run
 	mv $(2).tmp $(2)
 endef
 
-equiv: $(EQUIV_DIR)/verdict.txt
+equiv: $(EQUIV_VERDICT)
 
 $(FLOW_STAMPS)/equiv: $(FINAL_DIR)/medano_xcd.gds flow-inputs
 	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(FLOW_STAMPS)/synth $(FLOW_PROJECT)/scripts/drop_output_port.py,eqcheck --version; gatesyn --version; echo $(EQUIV_WALL_S) 2)
 
-$(EQUIV_DIR)/verdict.txt: $(FLOW_STAMPS)/equiv
+$(EQUIV_VERDICT): $(FLOW_STAMPS)/equiv
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/out
 	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) ref --top medano_xcd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
