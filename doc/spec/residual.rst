@@ -344,6 +344,9 @@ Mostly empty (``zeros``)    40 percent    199                 223
 8 Decoder range
 ---------------
 
+8.1 The range
+^^^^^^^^^^^^^
+
 An H.264 decoder scales every level and runs the inverse transforms in
 16-bit arithmetic at 8-bit depth. The standard's clauses on the scaling
 and transformation processes for residual 4x4 and 8x8 blocks forbid a
@@ -352,28 +355,170 @@ of the inverse transform or a pass's output leaves -32768 to 32767, and
 the chroma DC values after the inverse Hadamard transform and scaling
 are bound in the same way.
 
-The unit has no rule that keeps a converted block inside this range.
 MPEG-2 allows blocks whose inverse DCT lies far outside the pixel range
 before the decoder clips the pixels, for example blocks with several
 coefficients near 1000 or with saturated coefficients. Their residuals
-are carried over in full, so their H.264 inverse transforms leave the
+are carried over in full, so their H.264 inverse transforms can leave the
+range. Release 1.0 has no rule against this, and 34 blocks of the
+``escapes`` case leave the range (section 8.6). From release 1.1 (ECO 1)
+the requantizer keeps every block inside it by the block budget of
+section 8.3.
+
+8.2 A bound on the block
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each input of the eight-point inverse pass enters every value formed in
+that pass with a weight of at most 1 (even inputs) or 1.5 (odd inputs).
+Rows are transformed first, so every value of both passes of an 8x8 block
+is at most
+
+   B8 = sum over r, c of m[r] m[c] \|d[r][c]\|,   m = 1, 1.5, 1, 1.5, 1, 1.5, 1, 1.5
+
+in magnitude, where d are the scaled coefficients. Every weight of the
+four-point pass is at most 1, so a 4x4 block is bound by the plain sum
+B4 of its scaled coefficients, the chroma DC value included. A block with
+B8 or B4 of at most 32767, less the rounding of the passes' shifts, never
+leaves the range. Over every case of this revision the bound is at most
+2.3 times the largest value that the block really forms.
+
+A per-coefficient bound cannot close the gap. The weights of one output of
+the eight-point pass add up to 7.375, so a bound on each coefficient alone
+would be 32767 / 7.375^2 = 602, while a flat residual of 255 alone needs a
+DC of 64 x 255 = 16,320. The rule has to judge the block as a whole.
+
+8.3 Block budget
+^^^^^^^^^^^^^^^^
+
+Every level is charged a cost, and each block keeps the sum of the costs
+of its levels within a budget. The cost of a level l at position (r, c)
+is formed from the product P = \|l\| f, where f is the decoder's scaling
+factor of that position (16 times normAdjust8x8 or normAdjust4x4 of the
+QP in use and the position's class). D(P) applies the decoder's shift to
+P in place of the product of level and factor:
+
+================  ==========================  =============================
+Block             QP/6 at or above            Otherwise
+================  ==========================  =============================
+Luma 8x8          P << (QP/6 - 6), QP >= 36   (P + 2^(5 - QP/6)) >> (6 - QP/6)
+Chroma 4x4        P << (QPc/6 - 4), QPc >= 24 (P + 2^(3 - QPc/6)) >> (4 - QPc/6)
+Chroma DC         (P << (QPc/6)) >> 5
+================  ==========================  =============================
+
+The cost is C = W D(P), with W = 4 m[r] m[c] (4, 6 or 9) for luma AC
+levels and W = 4 for every other level, so that costs and budgets are
+integers four times the bound's units. A level is judged against the
+remaining budget by a clamp: s is the smallest shift from 0 to 15 for
+which the running sum S plus C >> s stays within the budget, the level
+becomes sign(l) (\|l\| >> s) and S grows by C >> s. A level for which no
+shift fits becomes 0 and costs nothing. With s = 0 the level is kept as
+it is, which is the case for every level of every block whose bound is in
 range.
 
-A per-coefficient bound cannot close the gap. The eight-point inverse
-transform weights its inputs by magnitudes that add up to 7.375 for every
-output (1, 1, 1 and 1/2 on the even inputs, 3/2, 5/4, 3/4 and 3/8 on the
-odd ones, in some order), so its two passes have a worst-case gain of
-7.375^2 = 54.4. A bound that keeps every block in range is therefore
-32767 / 54.4 = 602 on each scaled coefficient, while a flat residual of
-255 alone needs a DC of 64 x 255 = 16,320. A rule has to judge the block
-as a whole, before its levels are committed.
+The limit is L = 32767 - 512 and the DC floor is F = 4096. The levels are
+judged in two steps.
+
+1. AC levels first. Each 8x8 luma block and each 4x4 chroma block has its
+   own sum, which starts at 0, and a budget of 4 (L - F). The AC levels
+   are judged in the order in which the lanes give them: rows in order,
+   and within a row the columns 0, 3, 6, 1, 4, 7, 2 and 5 (three cycles,
+   lanes 0 to 2 within a cycle). Columns 0 to 3 of a chroma row belong to
+   one 4x4 block and columns 4 to 7 to its right neighbour.
+2. Then the DC. The luma DC level of a block (after subtracting the
+   Intra_8x8 DC prediction in an intra macroblock) is clamped against a
+   budget of 4 L, with S starting at the block's final AC sum. The four
+   chroma DC levels of a component, the Hadamard inputs, are clamped in
+   order 0 to 3 with one running sum that starts at 0, against 4 L less
+   the largest final AC sum of the component's four blocks. Every chroma
+   DC value after the inverse Hadamard transform and scaling is at most
+   the chroma DC cost of the sum of the four magnitudes.
+
+Every AC sum stays within 4 (L - F), so a DC always has a budget of at
+least 4 F, in which a level of 1 fits at every QP. A non-zero DC level
+therefore stays non-zero, while an AC level may become 0. Everything after
+the clamp uses the clamped levels, exactly as a decoder sees them: the
+level store, the coded-block pattern and flags, and, in an intra
+macroblock, the dequantization, the edge pixels and the prediction of the
+next blocks.
+
+The cost of a shifted level, C >> s, may fall short of the cost of the
+shifted level itself by less than W for each clamped level (the decoder's
+rounding offset is not shifted), which is less than 9 units of four, so
+at most 142 over a block. Together with the rounding of the transform's
+shifts this lies well within the margin of 512, so a block that the
+budget passes never leaves the range.
+
+8.4 Rules compared
+^^^^^^^^^^^^^^^^^^
+
+Several rules were tried in the model before the block budget was chosen.
+The following table gives, for each, the least luma PSNR of the
+``escapes`` case against the MPEG-2 reference decoder and what the rule
+needs in hardware. Every rule listed keeps the case inside the range,
+except release 1.0.
+
+=========================================  =========  ===============================================
+Rule                                       escapes    Needs
+=========================================  =========  ===============================================
+None (release 1.0)                         24.9 dB    Nothing; 34 blocks out of range
+Exact detection, AC halved                 25.8 dB    The whole inverse transform of every block
+Exact detection, block in 15/16 steps      29.9 dB    The whole inverse transform of every block
+Intra rebuild from clipped pixels          29.6 dB    A second transform array
+Bound, block halved                        23.9 dB    The block's levels held until it is judged
+Bound, block in 1/16 steps                 27.8 dB    The block's levels held until it is judged
+Bound, AC of a changed block dropped       16.8 dB    The block's levels held until it is judged
+Budget, DC share of 16384 taken first      18.1 dB    Lanes only; b_picture falls to 28.7 dB
+Budget split over the three lanes          14.5 dB    Lanes only
+Budget, a quarter of the rest per cycle    13.1 dB    Lanes only
+Budget, AC first, DC floor 1024            21.7 dB    Lanes, DC after its block
+Budget, AC first, DC floor 4096            22.5 dB    Lanes, DC after its block (chosen)
+=========================================  =========  ===============================================
+
+The first four figures come from the work on release 1.0. The others
+come from model trials of this revision on every case, and the figure of
+the chosen rule is replaced by that of the model as released in section
+8.6. Any rule that judges a block before it commits its levels needs
+either the whole inverse transform or the levels of two blocks in flight
+held back (2 x 64 levels of 16 bits, 2,048 flip-flops) and the intra
+chain delayed by a block, or a replay of the changed block that also
+holds back the next one. That is not a change that the released layout
+can take. The block budget judges each level as it leaves its lane, so
+the intra predictor and the level store only ever see final levels, and
+it needs no cycle for any block. Its AC-first order keeps every ordinary
+case unchanged but for five blocks of ``field`` and ``neighbours``,
+whose least PSNR stays within their limits, where a DC share taken first
+cut two ordinary cases below 30 dB. The price is the quality of the
+pathological blocks of ``escapes``, which fall below release 1.0's
+figure. Release 1.0's figure rests on a decoder that wraps the values
+out of range, which a conformant decoder need not do.
+
+8.5 Cost
+^^^^^^^^
+
+No block waits for the rule. The clamp of an AC level lies in the lane's
+path to the level buffer and the intra predictor, and the DC of a block is
+clamped once its last AC level is judged. In an intra macroblock the DC
+chain therefore starts a block's DC only after that block's last AC level
+has left the lanes. The chain takes about 17 cycles from a DC level to the
+next block's prediction, against the 24 cycles of a block's rows, so the
+intra picture keeps its rate. The input link sees no more back-pressure
+than in release 1.0.
+
+The estimate before the RTL was written is about 4,000 cells and 150
+flip-flops, all in PD_SW within ``u_core.u_requant``: a multiplier of the
+level by its factor, a shift by QP/6 and the weight, and the shift search
+in each of the three lanes, the block sums, and the DC clamps. The 90
+percent of the requantizer's cells in the released layout lie in a box of
+1,900 by 1,700 um, which holds 0.78 mm2 of filler cells (layout R19), so
+the new cells can be placed beside the logic that they join.
+
+8.6 Range check
+^^^^^^^^^^^^^^^
 
 The range check (``tests/model/range_check.py``, run by ``make
 model-check``) takes the model's levels of every macroblock of every case,
 scales them as the decoder does, and runs both passes of the inverse
 transforms, rows first. It fails a case in which any value leaves the
-range. The following table gives its results on the cases of this
-revision.
+range. The following table gives its results on the cases of release 1.0.
 
 ==================  ======  =================  ======================
 Case                Blocks  Largest magnitude  Outside the range
@@ -386,6 +531,4 @@ Case                Blocks  Largest magnitude  Outside the range
 Each other case             23,058 or less     0
 ==================  ======  =================  ======================
 
-All 34 blocks lie in the I picture of ``escapes``, and the case fails
-the check as a listed miss.
-
+All 34 blocks lie in the I picture of ``escapes``.
