@@ -192,8 +192,9 @@ transform and scaling (chroma). Three pixels are rebuilt a cycle. The
 chain from one block's DC level to the next block's prediction takes about
 17 cycles when the edges are ready. Dequantized values and transform
 outputs are kept to 16 bits, the range that a conformant stream never
-leaves. Where the levels of a block leave it (section 8), the edges
-follow this wrap, which a decoder need not share.
+leaves. From release 1.1 no block leaves it (section 8). In release 1.0
+the edges of a block that leaves it follow this wrap, which a decoder
+need not share.
 
 The AC path is pipelined as shown in the following table, for the last row
 of an intra block admitted in cycle a (its three column groups enter the
@@ -404,15 +405,16 @@ Chroma 4x4        P << (QPc/6 - 4), QPc >= 24 (P + 2^(3 - QPc/6)) >> (4 - QPc/6)
 Chroma DC         (P << (QPc/6)) >> 5
 ================  ==========================  =============================
 
-The cost is C = W D(P), with W = 4 m[r] m[c] (4, 6 or 9) for luma AC
-levels and W = 4 for every other level, so that costs and budgets are
-integers four times the bound's units. A level is judged against the
-remaining budget by a clamp: s is the smallest shift from 0 to 15 for
-which the running sum S plus C >> s stays within the budget, the level
-becomes sign(l) (\|l\| >> s) and S grows by C >> s. A level for which no
-shift fits becomes 0 and costs nothing. With s = 0 the level is kept as
-it is, which is the case for every level of every block whose bound is in
-range.
+The costs are formed from the scaling of the stream as written: flat
+scaling lists (no scaling matrix in the SPS or PPS) and both chroma QP
+index offsets 0, so that Cb and Cr take the same QPc (section 2). The
+cost is C = W D(P), with W = 4 m[r] m[c] (4, 6 or 9) for luma AC levels
+and W = 4 for every other level, so that costs and budgets are integers
+four times the bound's units. A level is judged against the remaining
+budget by a clamp: s is the smallest shift from 0 to 15 for which the
+running sum S plus C >> s is at most the budget, the level becomes
+sign(l) (\|l\| >> s) and S grows by C >> s, also where the shifted level
+is 0. A level for which no shift fits becomes 0 and costs nothing.
 
 The limit is L = 32767 - 512 and the DC floor is F = 4096. The levels are
 judged in two steps.
@@ -433,19 +435,39 @@ judged in two steps.
    the chroma DC cost of the sum of the four magnitudes.
 
 Every AC sum stays within 4 (L - F), so a DC always has a budget of at
-least 4 F, in which a level of 1 fits at every QP. A non-zero DC level
-therefore stays non-zero, while an AC level may become 0. Everything after
-the clamp uses the clamped levels, exactly as a decoder sees them: the
-level store, the coded-block pattern and flags, and, in an intra
-macroblock, the dequantization, the edge pixels and the prediction of the
-next blocks.
+least 4 F, in which a level of 1 fits at every QP. A non-zero luma DC
+level and the first non-zero chroma DC level of a component therefore
+stay non-zero, while an AC level and a later chroma DC level may become
+0. Everything after the clamp uses the clamped levels, exactly as a
+decoder sees them: the level store, the coded-block pattern and flags,
+and, in an intra macroblock, the dequantization, the edge pixels and the
+prediction of the next blocks.
+
+A block is left unchanged when its AC levels alone are within L - F of
+the bound and all its levels within L. The bound is only sufficient, so
+a block that exceeds it is changed even where its largest value would
+have stayed inside the range, for example a block that reaches exactly
+32767. The AC levels are judged first, so the DC takes the cut when a
+block has a large DC and a large AC part. The lanes give the levels of
+a row in the order of their columns' lanes, not by frequency, so within
+a changed row the columns 0, 3 and 6 are judged before 1, 4 and 7.
+
+The sums and the chroma DC's running sum start from 0 at a block's or
+component's first level, whatever they held before. The factors and
+shifts that the costs use are those that the quantizer loads for the
+macroblock (section 2). They are read for the first macroblock of every
+picture, and a power-down ends the picture in progress and holds PD_SW
+in reset (specification, Power domains), so after power-up no cost is
+formed from factors of before the power-down.
 
 The cost of a shifted level, C >> s, may fall short of the cost of the
 shifted level itself by less than W for each clamped level (the decoder's
-rounding offset is not shifted), which is less than 9 units of four, so
-at most 142 over a block. Together with the rounding of the transform's
-shifts this lies well within the margin of 512, so a block that the
-budget passes never leaves the range.
+rounding offset is not shifted), so by less than 99 bound units over the
+63 AC levels of a block. The floors of the transform's shifts add about
+21 to the largest value of a block, and the chroma DC scaling, which
+rounds a negative Hadamard output away from zero and is charged level by
+level, about 4. The total stays below 170, within the margin of 512, so
+a block that the budget passes never leaves the range.
 
 8.4 Rules compared
 ^^^^^^^^^^^^^^^^^^
