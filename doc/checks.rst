@@ -318,6 +318,16 @@ fails with the message given below.
      - An output delay on a port that the netlist lacks, and no SDC of the
        shift mode
      - The port query matches nothing, and the shift mode has no SDC
+   * - ``view_upf_bad``
+     - The project's UPF on a block of three PD_SW cells and two clamps
+       (``tests/checks/upf_fixture.py``), one case a fault: the
+       ``so_valid`` clamp taken out, a buffer on VDD_SW named outside
+       ``u_core``, PD_SW renamed, isolation strategies added without the
+       one over the whole of PD_SW, the UPF missing, and a retention
+       strategy, a power switch and no off state of VDD_SW together
+     - Each case fails for its fault, the retention strategy as an unread
+       statement. The UPF unchanged, and with strategies that match the
+       clamps, passes.
 
 8 Routed layout gate and equivalence
 =====================================
@@ -348,9 +358,11 @@ looked for. Only the checker's exit 0 passes.
 The hand-off views (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC and UPF) are written by ``make views`` from the final DEF. Each
 is read back by one of the targets below, which ``check-views`` runs
-together. They run among the own checks of ``make signoff``. With
-``VIEW_LAYOUT`` set to the folder of a saved layout, the targets read that
-layout and the views already in ``build/views`` without running the flow.
+together. All but ``check-view-upf`` run among the own checks of ``make
+signoff``. With ``VIEW_LAYOUT`` set to the folder of a saved layout, the
+targets read that layout and the views already in ``build/views`` without
+running the flow. ``CHECK_VIEWS_DIR`` names another folder of views, which
+are then read as they are and not written.
 
 .. list-table::
    :header-rows: 1
@@ -400,11 +412,40 @@ layout and the views already in ``build/views`` without running the flow.
        object query that matches nothing, ``-quiet`` queries included. The
        slow corner's SPEF view reads onto it without a warning and leaves
        no driver that has a load without parasitics.
+   * - ``check-view-upf``
+     - Every statement of the UPF is read, and a command or option that
+       the check does not know fails it. The domains are PD_AON (the top
+       scope) and PD_SW (``u_core``), with the supply ports and nets VDD,
+       VDD_SW and VSS and each domain's primary nets. There is no power
+       switch, since VDD_SW is switched off the block, and no level
+       shifter. VDD is on at 1.2 V, VDD_SW at 1.2 V or off and VSS at 0 V,
+       and the power state table has one state with VDD_SW on and one with
+       it off. An isolation strategy must be on PD_SW's outputs, with
+       ``u_aon/iso_en`` active high and the clamp value of its cells, and
+       each clamp group must be under exactly one strategy. Without a
+       strategy the clamp cells stand for it. Every net that leaves PD_SW
+       reaches PD_AON cells and ports only through clamps, every clamp
+       takes its data from PD_SW, and all clamps share one enable. Each
+       cell with an output lies on the DEF's supply of its UPF domain. The
+       netlist view is flat, so ``u_core`` is taken as a prefix of cell
+       names.
 
 The views first written from run R16 failed four of the five targets
 (run record "Read-back of the hand-off views of run R16"). Written again
 by the mended views script, they pass all five (run record "Read-back of
 the mended hand-off views of run R16").
+
+``check-view-upf`` fails on the views of release 1.0 (``make
+check-view-upf CHECK_VIEWS_DIR=... VIEW_LAYOUT=...`` on layout R19, at
+commit 8458684). Of the 175,540 cells with an output, 28,285 lie on
+VDD_SW in the DEF under names outside ``u_core``, so the UPF places them in
+PD_AON.
+They are the flow's repair buffers and inverters (13,615 ``rebuffer``),
+the scan-enable, clock and PD_SW reset trees, fanout and hold cells. The
+UPF's domains, supplies, states and power state table pass, as do the
+206 clamps on the 182 nets that leave PD_SW (with the DEF's domains) and
+their one enable. The UPF gives no isolation strategy, since the
+clamps are instantiated in the RTL.
 
 10 Limits
 =========
