@@ -4,7 +4,8 @@
 
 """H.264 forward quantization of converted macroblocks, chroma DC
 transform, coded-block pattern and the decoder-exact intra DC
-prediction of the requantizer (xcd_requant, xcd_intra_pred)."""
+prediction of the requantizer (xcd_requant, xcd_intra_pred), with the
+block budget of ECO 1 behind cfg range_rule."""
 
 from . import tables_residual as tr
 
@@ -23,6 +24,14 @@ ROUND4 = {True: 0x2AAA, False: 0x1555}
 AC_MAG_MAX = (1 << 17) - 1
 DC_MAG_MAX = (1 << 18) - 1
 LEVEL_MAX = 32767
+
+# Block budget of ECO 1 (cfg range_rule = 1), costs in quarters
+RULE_LIMIT = 32767 - 512
+RULE_FLOOR = 4096
+AC_BUDGET = 4 * (RULE_LIMIT - RULE_FLOOR)
+DC_BUDGET = 4 * RULE_LIMIT
+LANE_COLUMNS = (0, 3, 6, 1, 4, 7, 2, 5)
+WEIGHT8 = ((4, 6), (6, 9))
 
 
 # --------------------------------------------------------------
@@ -99,6 +108,40 @@ def hadamard2(v):
             v[0] + v[1] - v[2] - v[3], v[0] - v[1] - v[2] + v[3]]
 
 
+# --------------------------------------------------------------
+# Block budget
+# --------------------------------------------------------------
+def scaled8(magnitude, factor, q6):
+    product = magnitude * factor
+    if q6 >= 6:
+        return product << (q6 - 6)
+    return (product + (1 << (5 - q6))) >> (6 - q6)
+
+
+def scaled4(magnitude, factor, qc6):
+    product = magnitude * factor
+    if qc6 >= 4:
+        return product << (qc6 - 4)
+    return (product + (1 << (3 - qc6))) >> (4 - qc6)
+
+
+def scaled_chroma_dc(magnitude, factor, qc6):
+    return ((magnitude * factor) << qc6) >> 5
+
+
+def clamp_by_shift(level, cost, total, budget):
+    """Level and running sum after the clamp by shift.
+
+    The sum takes the cost shifted, not the cost of the shifted level,
+    because that is what the hardware adds. The 512 of margin in
+    RULE_LIMIT covers the difference."""
+    for shift in range(16):
+        if total + (cost >> shift) <= budget:
+            magnitude = abs(level) >> shift
+            return (-magnitude if level < 0 else magnitude), total + (cost >> shift)
+    return 0, total
+
+
 def clip_pixel(value):
     return min(max(value, 0), 255)
 
@@ -164,6 +207,7 @@ class ResidualCoder:
         self.q_scale_type = int(pic.get("q_scale_type", 0))
         self.mb_width = int(pic["mb_width"])
         self.qp_offset = int(cfg.get("qp_offset", 0)) if cfg else 0
+        self.range_rule = int(cfg.get("range_rule", 0)) if cfg else 0
         self.image = tr.qmat_out_image()
         self.edges = {}
 
@@ -189,6 +233,13 @@ class ResidualCoder:
                 lv[pos] = quant(converted[b][pos], tr.MF8[m][cls], 16, ROUND8[intra], q6, AC_MAG_MAX)
             luma.append(lv)
 
+        # Budget of the luma AC levels
+        clamped = {}
+        luma_sums = [0] * 4
+        if self.range_rule:
+            for b in range(4):
+                luma_sums[b] = self._clamp_luma_ac(luma[b], m, q6, clamped, f"luma {b}")
+
         # Chroma AC
         chroma = []
         for comp in range(2):
@@ -204,6 +255,14 @@ class ResidualCoder:
                 blocks.append(lv)
             chroma.append(blocks)
 
+        # Budget of the chroma AC levels
+        chroma_sums = [[0] * 4 for _ in range(2)]
+        if self.range_rule:
+            for comp in range(2):
+                for blk in range(4):
+                    chroma_sums[comp][blk] = self._clamp_chroma_ac(chroma[comp][blk], blk & 1, mc, qc6, clamped,
+                                                                   f"chroma {comp} block {blk}")
+
         # Luma DC, with the intra chain
         preds = [0] * 12
         recon = None
@@ -216,10 +275,14 @@ class ResidualCoder:
                 preds[b] = pred
                 coef = converted[b][0] - 64 * pred
                 luma[b][0] = quant(coef, tr.MF8[m][0], 16, ROUND8[True], q6, DC_MAG_MAX)
+                if self.range_rule:
+                    self._clamp_luma_dc(luma[b], luma_sums[b], m, q6, clamped, f"luma {b}")
                 recon[b] = self._luma_edges(luma[b], pred, m, q6)
         else:
             for b in range(4):
                 luma[b][0] = quant(converted[b][0], tr.MF8[m][0], 16, ROUND8[False], q6, DC_MAG_MAX)
+                if self.range_rule:
+                    self._clamp_luma_dc(luma[b], luma_sums[b], m, q6, clamped, f"luma {b}")
 
         # Chroma DC
         chroma_recon = []
@@ -238,6 +301,8 @@ class ResidualCoder:
                 dcs.append(converted[4 + comp][raster] - 16 * cp[blk])
             dc_levels = [quant(v, tr.MF4[mc][0], 16, ROUND4[intra] << 1, qc6, DC_MAG_MAX)
                          for v in hadamard2(dcs)]
+            if self.range_rule:
+                self._clamp_chroma_dc(dc_levels, max(chroma_sums[comp]), mc, qc6, clamped, f"chroma {comp} DC")
             for blk in range(4):
                 chroma[comp][blk][0] = dc_levels[blk]
             if intra:
@@ -279,7 +344,62 @@ class ResidualCoder:
 
         return {"levels": levels, "qp": qp, "cbp_luma": cbp_luma, "cbp_chroma": cbp_chroma,
                 "cbf_chroma_dc": cbf_dc, "cbf_chroma_ac": cbf_ac, "pred": preds,
-                "edges": self.edges.get((x, y))}
+                "edges": self.edges.get((x, y)), "clamped": clamped}
+
+    # ----------------------------------------------------------
+    # Block budget
+    # ----------------------------------------------------------
+    @staticmethod
+    def _note(clamped, name, before, after):
+        if before != after:
+            clamped[name] = clamped.get(name, 0) + 1
+
+    def _clamp_luma_ac(self, lv, m, q6, clamped, name):
+        total = 0
+        for r in range(8):
+            for c in LANE_COLUMNS:
+                pos = 8 * r + c
+                if pos == 0:
+                    continue
+                factor = 16 * tr.NA8[m][tr.class8(r, c)]
+                cost = WEIGHT8[r & 1][c & 1] * scaled8(abs(lv[pos]), factor, q6)
+                level, total = clamp_by_shift(lv[pos], cost, total, AC_BUDGET)
+                self._note(clamped, name, lv[pos], level)
+                lv[pos] = level
+        return total
+
+    def _clamp_chroma_ac(self, lv, half, mc, qc6, clamped, name):
+        """Judged in the lane order of the chroma row, so the right
+        block takes its columns in the order 2, 0, 3, 1."""
+        total = 0
+        for r in range(4):
+            for column in LANE_COLUMNS:
+                if column >> 2 != half:
+                    continue
+                c = column & 3
+                pos = 4 * r + c
+                if pos == 0:
+                    continue
+                cost = 4 * scaled4(abs(lv[pos]), 16 * tr.V4[mc][tr.class4(r, c)], qc6)
+                level, total = clamp_by_shift(lv[pos], cost, total, AC_BUDGET)
+                self._note(clamped, name, lv[pos], level)
+                lv[pos] = level
+        return total
+
+    def _clamp_luma_dc(self, lv, ac_sum, m, q6, clamped, name):
+        cost = 4 * scaled8(abs(lv[0]), 16 * tr.NA8[m][0], q6)
+        level, _ = clamp_by_shift(lv[0], cost, ac_sum, DC_BUDGET)
+        self._note(clamped, name, lv[0], level)
+        lv[0] = level
+
+    def _clamp_chroma_dc(self, dc_levels, ac_sum, mc, qc6, clamped, name):
+        total = 0
+        factor = 16 * tr.V4[mc][0]
+        for k in range(4):
+            cost = 4 * scaled_chroma_dc(abs(dc_levels[k]), factor, qc6)
+            level, total = clamp_by_shift(dc_levels[k], cost, total, DC_BUDGET - ac_sum)
+            self._note(clamped, name, dc_levels[k], level)
+            dc_levels[k] = level
 
     # ----------------------------------------------------------
     # Intra helpers

@@ -15,7 +15,8 @@ class ModelMissing(Exception):
     pass
 
 
-DEFAULT_CFG = {'enable': 1, 'chan_enable': 7, 'level_idc': 40, 'qp_offset': 0}
+# range_rule 1 turns on the block budget of ECO 1, 0 is release 1.0
+DEFAULT_CFG = {'enable': 1, 'chan_enable': 7, 'level_idc': 40, 'qp_offset': 0, 'range_rule': 0}
 
 
 def _module(name):
