@@ -134,7 +134,7 @@ def clamp_by_shift(level, cost, total, budget):
 
     The sum takes the cost shifted, not the cost of the shifted level,
     because that is what the hardware adds. The 512 of margin in
-    RULE_LIMIT covers the difference."""
+    RULE_LIMIT covers it, with the floors of the transform shifts."""
     for shift in range(16):
         if total + (cost >> shift) <= budget:
             magnitude = abs(level) >> shift

@@ -100,22 +100,27 @@ def chroma_blocks(levels, qpc):
             yield f"chroma {comp} block {blk}", d, 4
 
 
-def check_case(path):
-    """Counts of blocks and the blocks that leave the range."""
+def check_case(path, rule=0):
+    """Counts of blocks, of blocks and levels that the rule changed, and
+    the blocks that leave the range."""
     frontend = model_front.FrontEnd()
     blocks = 0
     peak = 0
     outside = []
     pictures = 0
+    changed_blocks = 0
+    changed_levels = 0
     for chan, data, _ended in model_cases.words_to_runs(model_cases.read_hex(path)):
         for picture in frontend.feed_access_unit(chan, data):
             if picture.error:
                 continue
             pic = picture.pic
-            coder = model_residual.ResidualCoder(pic, {})
+            coder = model_residual.ResidualCoder(pic, {"range_rule": rule})
             for mb in picture.mbs:
                 converted = model_convert.convert_mb(mb["blocks"], mb["dct_type"])
                 result = coder.code_mb(model_front.mbinfo(pic, mb), converted)
+                changed_blocks += len(result["clamped"])
+                changed_levels += sum(result["clamped"].values())
                 qp = result["qp"]
                 qpc = coder.image[tables.QPC_BASE + qp] & 63
                 found = list(luma_blocks(result["levels"], qp)) + list(chroma_blocks(result["levels"], qpc))
@@ -128,7 +133,7 @@ def check_case(path):
                         outside.append(f"picture {pictures} channel {chan} macroblock "
                                        f"({mb['mb_x']}, {mb['mb_y']}) {name}: {min(values)} to {max(values)}")
             pictures += 1
-    return blocks, peak, outside
+    return blocks, peak, outside, changed_blocks, changed_levels
 
 
 def main():
@@ -138,6 +143,8 @@ def main():
                         help="check only this case (may be repeated)")
     parser.add_argument("--exclude", action="append", default=[],
                         help="leave this case out (may be repeated)")
+    parser.add_argument("--rule", type=int, choices=(0, 1), default=0,
+                        help="range rule of the model: 0 release 1.0, 1 ECO 1")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -154,10 +161,11 @@ def main():
 
     failures = 0
     for case in selected:
-        blocks, peak, outside = check_case(case / "input.hex")
+        blocks, peak, outside, changed_blocks, changed_levels = check_case(case / "input.hex", args.rule)
         verdict = "FAIL" if outside or not blocks else "PASS"
         failures += verdict == "FAIL"
-        print(f"{verdict} {case.name}: {blocks} blocks, largest magnitude {peak}, "
+        changes = f", rule changed {changed_blocks} blocks and {changed_levels} levels" if args.rule else ""
+        print(f"{verdict} {case.name}: {blocks} blocks{changes}, largest magnitude {peak}, "
               f"{len(outside)} outside {LOW} to {HIGH}")
         for line in outside if args.verbose else outside[:3]:
             print(f"     {line}")
