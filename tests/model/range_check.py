@@ -101,16 +101,22 @@ def chroma_blocks(levels, qpc):
 
 
 def check_case(path, rule=0):
-    """Counts of blocks, of blocks and levels that the rule changed, and
-    the blocks that leave the range."""
+    return check_words(model_cases.read_hex(path), rule)
+
+
+def check_words(words, rule=0):
+    """Figures of one case: blocks, the blocks and levels that the rule
+    changed, the lowest and highest value, and the blocks that leave the
+    range."""
     frontend = model_front.FrontEnd()
     blocks = 0
-    peak = 0
+    lowest = 0
+    highest = 0
     outside = []
     pictures = 0
     changed_blocks = 0
     changed_levels = 0
-    for chan, data, _ended in model_cases.words_to_runs(model_cases.read_hex(path)):
+    for chan, data, _ended in model_cases.words_to_runs(words):
         for picture in frontend.feed_access_unit(chan, data):
             if picture.error:
                 continue
@@ -126,14 +132,15 @@ def check_case(path, rule=0):
                 found = list(luma_blocks(result["levels"], qp)) + list(chroma_blocks(result["levels"], qpc))
                 for name, d, size in found:
                     values = block_values(d, size) if size else d
-                    largest = max(abs(value) for value in values)
                     blocks += 1
-                    peak = max(peak, largest)
+                    lowest = min(lowest, min(values))
+                    highest = max(highest, max(values))
                     if min(values) < LOW or max(values) > HIGH:
                         outside.append(f"picture {pictures} channel {chan} macroblock "
                                        f"({mb['mb_x']}, {mb['mb_y']}) {name}: {min(values)} to {max(values)}")
             pictures += 1
-    return blocks, peak, outside, changed_blocks, changed_levels
+    return {"blocks": blocks, "changed_blocks": changed_blocks, "changed_levels": changed_levels,
+            "lowest": lowest, "highest": highest, "outside": outside}
 
 
 def main():
@@ -161,12 +168,15 @@ def main():
 
     failures = 0
     for case in selected:
-        blocks, peak, outside, changed_blocks, changed_levels = check_case(case / "input.hex", args.rule)
-        verdict = "FAIL" if outside or not blocks else "PASS"
+        found = check_case(case / "input.hex", args.rule)
+        outside = found["outside"]
+        verdict = "FAIL" if outside or not found["blocks"] else "PASS"
         failures += verdict == "FAIL"
-        changes = f", rule changed {changed_blocks} blocks and {changed_levels} levels" if args.rule else ""
-        print(f"{verdict} {case.name}: {blocks} blocks{changes}, largest magnitude {peak}, "
-              f"{len(outside)} outside {LOW} to {HIGH}")
+        changes = (f", rule changed {found['changed_blocks']} blocks and {found['changed_levels']} levels"
+                   if args.rule else "")
+        largest = max(-found["lowest"], found["highest"])
+        print(f"{verdict} {case.name}: {found['blocks']} blocks{changes}, values {found['lowest']} to "
+              f"{found['highest']}, largest magnitude {largest}, {len(outside)} outside {LOW} to {HIGH}")
         for line in outside if args.verbose else outside[:3]:
             print(f"     {line}")
 
