@@ -2,8 +2,9 @@
 # cases.py   Test streams of the project in the link format
 # ==============================================================
 
-"""python3 -m xcd_model.cases OUTDIR writes OUTDIR/<name>/input.hex for
-every case, and expected.hex where the whole model chain runs."""
+"""python3 -m xcd_model.cases OUTDIR [CASE ...] writes OUTDIR/<name>/input.hex
+for every case, or the cases named, and expected.hex where the whole model
+chain runs. The tables are written only with every case."""
 
 import os
 import random
@@ -296,7 +297,7 @@ class Content:
         mb['motion_type'] = 1 if field else 2
 
     def inter_mb(self, x, kind, f_code, cbp=None, field=False, dct_type=0, quant=None,
-                 max_coefs=3):
+                 max_coefs=3, big=0.05):
         rng = self.rng
         mb = {'mb_x': x}
         directions = {'fwd': [0], 'bwd': [1], 'bi': [0, 1], 'none': []}[kind]
@@ -314,7 +315,7 @@ class Content:
             mb['pattern'] = 1
             mb['cbp'] = cbp
             mb['dct_type'] = dct_type
-            mb['blocks'] = [random_block(rng, False, max_coefs) for _ in range(6)]
+            mb['blocks'] = [random_block(rng, False, max_coefs, big=big) for _ in range(6)]
         if quant and cbp:
             mb['quant'] = 1
             mb['qscale_code'] = quant
@@ -345,7 +346,7 @@ def picture(kind, tr, slices, **fields):
 
 
 def p_slices(content, mb_width, mb_height, f_code, skip_every=None, field=False,
-             frame_pred_frame_dct=1, kinds=('fwd', 'none'), qscale=10):
+             frame_pred_frame_dct=1, kinds=('fwd', 'none'), qscale=10, big=0.05):
     rng = content.rng
     slices = []
     for y in range(mb_height):
@@ -369,7 +370,7 @@ def p_slices(content, mb_width, mb_height, f_code, skip_every=None, field=False,
             use_field = field and rng.random() < 0.6
             dct = 0 if frame_pred_frame_dct else rng.randint(0, 1)
             quant = rng.choice([None, None, None, rng.randint(1, 31)])
-            mbs.append(content.inter_mb(x, kind, f_code, field=use_field, dct_type=dct, quant=quant))
+            mbs.append(content.inter_mb(x, kind, f_code, field=use_field, dct_type=dct, quant=quant, big=big))
         slices.append({'mb_y': y, 'qscale_code': qscale, 'mbs': mbs})
     return slices
 
@@ -616,6 +617,82 @@ def case_neighbours():
     return out
 
 
+# --------------------------------------------------------------
+# Blocks at the edge of the decoder's range
+# --------------------------------------------------------------
+# Levels by scan index of one block of macroblock (0, 0) at the finest
+# step, q_scale_type 1 and quantiser_scale_code 1 (QP 4). Release 1.0
+# gives the block the value 'edge' in the range check, and one more on
+# the control level takes it beyond the range. The levels are found by
+# tests/model/range_edges.py.
+EDGE_BLOCKS = {
+    'luma_intra': {'dc': 255, 'control': 1, 'edge': 32767,
+                   'levels': {1: 947, 2: 320, 3: 240, 4: 240, 5: 320, 9: -3, 14: -1, 20: -1}},
+    'luma_inter': {'control': 0, 'edge': -32768,
+                   'levels': {0: -837, 1: -660, 2: -660, 3: -440, 4: -440, 9: -2, 14: -3, 20: -2}},
+    'chroma_intra': {'dc': 0, 'control': 1, 'edge': -32768,
+                     'levels': {1: -942, 2: -400, 3: -400, 4: -300, 9: -3, 14: -3, 20: -2}},
+    'chroma_inter': {'control': 0, 'edge': 32767,
+                     'levels': {0: 801, 1: 880, 2: 880, 3: 660, 4: -3, 12: -3, 24: 1}},
+}
+
+EDGE_F_CODE = [[3, 2], [15, 15]]
+
+
+def scan_coefs(levels, intra):
+    """(run, level) pairs of levels given by scan index."""
+    coefs = []
+    previous = 0 if intra else -1
+    for index in sorted(levels):
+        if levels[index]:
+            coefs.append((index - previous - 1, levels[index]))
+            previous = index
+    return coefs
+
+
+def edge_units(kind, levels, dc=None, seed=30):
+    """Access units of a range-edge case: an I picture of 3 by 2
+    macroblocks, and for inter kinds a P picture, whose macroblock
+    (0, 0) carries the block."""
+    intra = kind.endswith('intra')
+    index = 0 if kind.startswith('luma') else 4
+    content = Content(seed)
+    islices = intra_slices(content, 3, 2, qscale=1)
+    pictures = [picture('I', 0, islices, gop={'closed': 1}, q_scale_type=1)]
+    block = {'coefs': scan_coefs(levels, intra)}
+    if intra:
+        block['dc'] = dc
+        islices[0]['mbs'][0]['blocks'][index] = block
+    else:
+        pslices = p_slices(content, 3, 2, EDGE_F_CODE, qscale=1)
+        mb = content.inter_mb(0, 'fwd', EDGE_F_CODE, cbp=1 << (5 - index))
+        mb['motion_code'] = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+        mb['motion_residual'] = [[[0, 0], [0, 0]], [[0, 0], [0, 0]]]
+        mb['blocks'][index] = block
+        pslices[0]['mbs'][0] = mb
+        pictures.append(picture('P', 1, pslices, q_scale_type=1))
+    return write_units({'width': 48, 'height': 32, 'pictures': pictures})
+
+
+def edge_case(kind, beyond):
+    edge = EDGE_BLOCKS[kind]
+    levels = dict(edge['levels'])
+    control = edge['control']
+    if beyond:
+        levels[control] += 1 if levels[control] > 0 else -1
+    return [(0, au) for au in edge_units(kind, levels, edge.get('dc'))]
+
+
+def case_large_levels():
+    content = Content(31)
+    f_code = [[3, 2], [15, 15]]
+    desc = {'width': 64, 'height': 48, 'pictures': [
+        picture('I', 0, intra_slices(content, 4, 3, qscale=4, max_coefs=8, big=0.5), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 4, 3, f_code, qscale=4, big=0.5)),
+    ]}
+    return [(0, au) for au in write_units(desc)]
+
+
 CASES = {
     'i_picture': case_i_picture,
     'p_picture': case_p_picture,
@@ -627,7 +704,11 @@ CASES = {
     'malformed': case_malformed,
     'workload': case_workload,
     'neighbours': case_neighbours,
+    'large_levels': case_large_levels,
 }
+for _kind in EDGE_BLOCKS:
+    CASES['edge_' + _kind] = lambda kind=_kind: edge_case(kind, False)
+    CASES['beyond_' + _kind] = lambda kind=_kind: edge_case(kind, True)
 
 
 def case_words(name):
@@ -643,13 +724,14 @@ def case_words(name):
 
 
 def main(argv):
-    if len(argv) != 2:
-        print('usage: python3 -m xcd_model.cases OUTDIR')
+    if len(argv) < 2 or any(name not in CASES for name in argv[2:]):
+        print('usage: python3 -m xcd_model.cases OUTDIR [CASE ...]')
         return 2
     outdir = argv[1]
     from . import tables, transcode
-    tables.write_images(os.path.join(outdir, 'tables'))
-    for name in CASES:
+    if len(argv) == 2:
+        tables.write_images(os.path.join(outdir, 'tables'))
+    for name in argv[2:] or CASES:
         path = os.path.join(outdir, name)
         os.makedirs(path, exist_ok=True)
         words = case_words(name)
@@ -660,10 +742,10 @@ def main(argv):
         except transcode.ModelMissing as missing:
             if os.path.exists(expected):
                 os.remove(expected)
-            print('%-16s %5d words in, no expected output (%s)' % (name, len(words), missing))
+            print('%-20s %5d words in, no expected output (%s)' % (name, len(words), missing))
             continue
         write_hex(expected, out)
-        print('%-16s %5d words in, %5d words out' % (name, len(words), len(out)))
+        print('%-20s %5d words in, %5d words out' % (name, len(words), len(out)))
     return 0
 
 
