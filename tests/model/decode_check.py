@@ -11,7 +11,8 @@ import av
 import av.logging
 import numpy
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
 from xcd_model import cases as model_cases  # noqa: E402
 from xcd_model import front as model_front  # noqa: E402
 
@@ -143,6 +144,10 @@ def main():
                         help="check only this case (may be repeated)")
     parser.add_argument("--exclude", action="append", default=[],
                         help="leave this case out (may be repeated)")
+    parser.add_argument("--rule", type=int, choices=(0, 1), default=0,
+                        help="range rule of the expected outputs: 0 release 1.0, 1 ECO 1")
+    parser.add_argument("--eco-cases", type=Path, default=ROOT / "eco" / "cases",
+                        help="ECO 1 outputs of the cases whose output differs from 1.0")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     # PyAV keeps the decoders' log closed unless a level is set
@@ -161,7 +166,11 @@ def main():
         return 1
     for case in selected:
         inputs, dropped, fields = accepted_input(case / "input.hex")
-        outputs = read_link(case / "expected.hex")
+        # With the rule, a case without an ECO 1 output keeps its 1.0 output
+        expected = case / "expected.hex"
+        if args.rule and (args.eco_cases / case.name / "expected.hex").exists():
+            expected = args.eco_cases / case.name / "expected.hex"
+        outputs = read_link(expected)
         least = args.least if args.least is not None else CASE_LEAST.get(case.name, DEFAULT_LEAST)
         for chan, nal_bytes in sorted(outputs.items()):
             try:
@@ -173,6 +182,8 @@ def main():
             verdict = "FAIL" if problems else "PASS"
             failures += bool(problems)
             note = f", {dropped[chan]} runs without a picture" if dropped.get(chan) else ""
+            if args.rule:
+                note += ", ECO 1 output" if expected.parent != case else ", same as 1.0"
             print(f"{verdict} {case.name} channel {chan}: {len(figures)} frames{note}, "
                   f"luma PSNR [{frames}] dB")
             for problem in problems:
