@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
 
-.PHONY: all ci lint units cases model-check check-lock bench-signoff signoff own-checks check-route picture \
+.PHONY: all ci lint units cases model-check model-check-eco1 check-lock bench-signoff signoff own-checks check-route picture \
         clock-report port-slack block-tables ir-pictures ir-rows correlation clean \
         check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
 
@@ -285,13 +285,37 @@ check-view-sdc: $(VIEW_BUILT)
 # --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
-# The escapes case runs under keys of its own, so that its listed miss
-# hides no failure of another case
+# The escapes case and the range cases run under keys of their own, so
+# that their listed misses hide no failure of another case. The beyond_
+# cases and large_levels leave the decoder's range under release 1.0 by
+# design.
+RANGE_CASES = large_levels $(foreach kind,luma_intra luma_inter chroma_intra chroma_inter,edge_$(kind) beyond_$(kind))
+
 model-check: $(PYTHON_VENV)
-	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --exclude escapes
+	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
+	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	scripts/run_listed.sh model_decode_escapes -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --case escapes
-	scripts/run_listed.sh model_range -- python3 tests/model/range_check.py tests/cases --exclude escapes
+	scripts/run_listed.sh model_range -- python3 tests/model/range_check.py tests/cases \
+	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	scripts/run_listed.sh model_range_escapes -- python3 tests/model/range_check.py tests/cases --case escapes
+	@status=0; for case in $(RANGE_CASES); do \
+	  scripts/run_listed.sh model_decode_$$case -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --case $$case \
+	    || status=1; \
+	  scripts/run_listed.sh model_range_$$case -- python3 tests/model/range_check.py tests/cases --case $$case \
+	    || status=1; \
+	done; exit $$status
+
+# ECO 1 model: its outputs in eco/cases must be the model's, and every
+# case, escapes included, must stay inside the decoder's range
+model-check-eco1: $(PYTHON_VENV)
+	scripts/run_listed.sh model_eco1_outputs -- python3 eco/make_cases.py --check
+	scripts/run_listed.sh model_range_eco1 -- python3 tests/model/range_check.py tests/cases --rule 1
+	scripts/run_listed.sh model_decode_eco1 -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
+	  $(addprefix --exclude ,escapes $(RANGE_CASES))
+	@status=0; for case in escapes $(RANGE_CASES); do \
+	  scripts/run_listed.sh model_decode_eco1_$$case -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
+	    --rule 1 --case $$case || status=1; \
+	done; exit $$status
 
 # CI runs the flow at full size through detailed routing and GDS, then
 # the equivalence check of the final netlist and the routed-layout gate
