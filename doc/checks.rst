@@ -318,6 +318,15 @@ fails with the message given below.
      - An output delay on a port that the netlist lacks, and no SDC of the
        shift mode
      - The port query matches nothing, and the shift mode has no SDC
+   * - ``range_rule_bad``
+     - The model's range check with the range rule off on the four
+       ``beyond_`` cases
+     - One block outside -32768 to 32767 in each case, which the same cases
+       do not have with the rule on
+   * - ``eco_outputs_bad``
+     - A copy of ``eco/cases`` with one word of ``neighbours`` changed,
+       ``field`` removed and the 1.0 output of ``i_picture`` added
+     - Each of the three is reported by ``eco/make_cases.py --check``
 
 8 Routed layout gate and equivalence
 =====================================
