@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================
-# make_cases.py   Writes the generated ECO 1 expected outputs
+# make_cases.py   Generates eco/cases/*/expected.hex from the model
 # ==============================================================
 
 import argparse
