@@ -397,13 +397,13 @@ factor of that position (16 times normAdjust8x8 or normAdjust4x4 of the
 QP in use and the position's class). D(P) applies the decoder's shift to
 P in place of the product of level and factor:
 
-================  ==========================  =============================
-Block             QP/6 at or above            Otherwise
-================  ==========================  =============================
-Luma 8x8          P << (QP/6 - 6), QP >= 36   (P + 2^(5 - QP/6)) >> (6 - QP/6)
-Chroma 4x4        P << (QPc/6 - 4), QPc >= 24 (P + 2^(3 - QPc/6)) >> (4 - QPc/6)
-Chroma DC         (P << (QPc/6)) >> 5
-================  ==========================  =============================
+==========  ==============================  ======================================
+Block       QP at least 36 (QPc 24)         Otherwise
+==========  ==============================  ======================================
+Luma 8x8    P << (QP/6 - 6)                 (P + 2^(5 - QP/6)) >> (6 - QP/6)
+Chroma 4x4  P << (QPc/6 - 4)                (P + 2^(3 - QPc/6)) >> (4 - QPc/6)
+Chroma DC   (P << (QPc/6)) >> 5             (P << (QPc/6)) >> 5
+==========  ==============================  ======================================
 
 The costs are formed from the scaling of the stream as written: flat
 scaling lists (no scaling matrix in the SPS or PPS) and both chroma QP
@@ -492,13 +492,12 @@ Budget, DC share of 16384 taken first      18.1 dB    Lanes only; b_picture fall
 Budget split over the three lanes          14.5 dB    Lanes only
 Budget, a quarter of the rest per cycle    13.1 dB    Lanes only
 Budget, AC first, DC floor 1024            21.7 dB    Lanes, DC after its block
-Budget, AC first, DC floor 4096            22.5 dB    Lanes, DC after its block (chosen)
+Budget, AC first, DC floor 4096            22.3 dB    Lanes, DC after its block (chosen)
 =========================================  =========  ===============================================
 
 The first four figures come from the work on release 1.0. The others
 come from model trials of this revision on every case, and the figure of
-the chosen rule is replaced by that of the model as released in section
-8.6. Any rule that judges a block before it commits its levels needs
+the chosen rule is that of the model as released (section 8.6). Any rule that judges a block before it commits its levels needs
 either the whole inverse transform or the levels of two blocks in flight
 held back (2 x 64 levels of 16 bits, 2,048 flip-flops) and the intra
 chain delayed by a block, or a replay of the changed block that also
@@ -507,8 +506,8 @@ can take. The block budget judges each level as it leaves its lane, so
 the intra predictor and the level store only ever see final levels, and
 it needs no cycle for any block. Its AC-first order keeps every ordinary
 case unchanged but for five blocks of ``field`` and ``neighbours``,
-whose least PSNR stays within their limits, where a DC share taken first
-cut two ordinary cases below 30 dB. The price is the quality of the
+whose least PSNR stays within their limits (15 and 30 dB), where a DC
+share taken first cut two ordinary cases below 30 dB. The price is the quality of the
 pathological blocks of ``escapes``, which fall below release 1.0's
 figure. Release 1.0's figure rests on a decoder that wraps the values
 out of range, which a conformant decoder need not do.
@@ -536,21 +535,43 @@ the new cells can be placed beside the logic that they join.
 8.6 Range check
 ^^^^^^^^^^^^^^^
 
-The range check (``tests/model/range_check.py``, run by ``make
-model-check``) takes the model's levels of every macroblock of every case,
-scales them as the decoder does, and runs both passes of the inverse
-transforms, rows first. It fails a case in which any value leaves the
-range. The following table gives its results on the cases of release 1.0.
+The range check (``tests/model/range_check.py``) takes the model's levels
+of every macroblock of every case, scales them as the decoder does, and
+runs both passes of the inverse transforms, rows first. It fails a case in
+which any value leaves the range. ``make model-check`` runs it on the
+model of release 1.0 and ``make model-check-eco1`` with the block budget
+(``--rule 1``), beside the decoder check of each case. The following
+table gives both on the cases of this revision. The four ``edge_`` cases
+hold one block whose largest value under release 1.0 is exactly -32768 or
+32767, and the ``beyond_`` cases the same block one level step further,
+for a luma 8x8 and a chroma 4x4 block in an intra and an inter
+macroblock. ``large_levels`` holds random large levels from a fixed seed.
 
-==================  ======  =================  ======================
-Case                Blocks  Largest magnitude  Outside the range
-==================  ======  =================  ======================
-``escapes``         1204    64,272             34 (14 luma 8x8,
-                                               20 chroma 4x4)
-``neighbours``      2016    30,785             0
-``three_channels``  1288    28,461             0
-``field``           602     26,231             0
-Each other case             23,058 or less     0
-==================  ======  =================  ======================
+=======================  ======  ==============  ============  ==============  ============  ============  ==============
+Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  Changed, 1.1  Largest, 1.1  PSNR, 1.1 (dB)
+=======================  ======  ==============  ============  ==============  ============  ============  ==============
+``escapes``              1204    64,272          34            24.9            111           31,376        22.3
+``large_levels``         336     53,145          25            19.0            69            31,648        15.3
+``neighbours``           2016    30,785          0             40.6            1             30,911        40.6
+``field``                602     26,231          0             15.9            4             22,478        16.0
+``edge_luma_intra``      84      32,767          0             31.9            1             28,703        26.8
+``beyond_luma_intra``    84      32,775          1             31.9            1             28,711        26.8
+``edge_luma_inter``      168     32,768          0             41.7            1             29,088        28.5
+``beyond_luma_inter``    168     32,777          1             41.7            1             29,096        28.5
+``edge_chroma_intra``    84      32,768          0             59.2            1             28,872        59.2
+``beyond_chroma_intra``  84      32,776          1             59.2            1             28,880        59.2
+``edge_chroma_inter``    168     32,767          0             41.7            1             27,983        41.7
+``beyond_chroma_inter``  168     32,775          1             41.7            1             27,991        41.7
+Each other case                  23,058 or less  0             33.0 or more    0             unchanged     unchanged
+=======================  ======  ==============  ============  ==============  ============  ============  ==============
 
-All 34 blocks lie in the I picture of ``escapes``.
+PSNR is the least luma PSNR of the case against the MPEG-2 reference
+decoder, judged at 30 dB (15 dB for ``field``). With the block budget the
+range check passes on every case. The decoder check stays below 30 dB
+on ``escapes`` and ``large_levels``, whose blocks the budget cuts, and on
+the two luma pairs, whose block lies inside the range under release 1.0
+but outside the bound, so the budget halves its DC. These are listed
+misses. In ``escapes`` the MPEG-2 reference decoder also returns the
+saturated block of macroblock (0, 0) as all zero, an error that alone
+holds the frame at 29.9 dB whatever the rule. The chroma pairs are not
+judged by the check, which reads luma only.
