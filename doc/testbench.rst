@@ -290,28 +290,150 @@ in the mask makes ``5'(b - 2)`` negative for bits 18 and up, so the
 original keeps those bits after a byte is taken. They lie above the carry
 slot and leave at the top of the register, which the proof covers too.
 
-The other three stay open as weaknesses of the testbench. Each changes its
-unit's outputs, but only under inputs that the rest of the design never
-gives, so no run at the ports can catch it.
+The other three change what their unit passes on only under inputs that
+the rest of the design never gives, so no run at the ports of
+``medano_xcd`` can catch them. The reason for each is given below, with the runs that looked for an
+exception and the unit bench that catches the mutant where one does. The
+sign-off check counts only the top-level bench, so all three remain
+survivors there, and no run was added to the bench.
 
-* Mutant 3 needs new request fields while the table port still holds a
-  request. The fabric side changes the fields only together with the
-  request toggle, after the acknowledge or after a fabric reset. A fabric
-  reset keeps ``fabric_live`` low for eight ``fabric_clk`` cycles after its
-  release, which the core side sees as ``link_act`` low, and that abandons
-  the waiting request. This holds as long as ``core_clk`` runs, and
-  ``core_clk`` may stop only while ``core_rst_n`` is asserted (Medano-XCD
-  Interface Specification, section 8.1).
-* Mutant 4 writes the marker's level, which the parser always sets to 0,
-  with the valid bit at raster position 0. That matters only while the
-  block in the buffer still holds its row 0, but the write arrives at least
-  two cycles after that row of the previous macroblock's last block has left. The
-  conversion array lowers ``dq_ready`` only after a macroblock's last row,
-  when its bank is full, so the row never waits.
-* Mutant 28 lets a slice start while the previous slice's context load
-  runs. The picture sequencer offers the next slice only after the packer
-  has ended the picture, which takes the coder's last byte, and the coder
-  takes no bin of a slice before its load is done.
+Probe runs
+----------
+
+``tests/mutants/run`` builds the top-level bench with monitors bound to
+``xcd_table_port``, ``xcd_iq`` and ``xcd_cabac`` and runs the ten entries of
+the sign-off bench. ``tests/mutants/run N`` does the same on a copy of the
+RTL under ``build/mutants/probe`` into which ``tools/mutants/mutate.py`` has
+put mutant N back. Each monitor counts the cycles in which its mutant could
+act and keeps a running sum of its unit's outputs over every cycle, so two
+runs with equal sums gave the same outputs cycle by cycle. The monitors are
+not part of the sign-off bench, and ``make ci`` does not run them.
+
+The counts of ``tests/mutants/run`` on the design, summed over the ten
+entries, are listed below.
+
+==================================================  ======
+Event                                                Count
+==================================================  ======
+Cycles with a window request waiting for its table  22,565
+Of these, cycles in which mutant 3 captures again   22,556
+Of these, cycles with fields unlike the held copy        0
+Marker tokens taken by the inverse quantizer           259
+Markers whose write lands on a waiting row 0             0
+Markers whose write lands in an empty buffer            42
+Fewest edges from row 0 leaving to the write             2
+Markers with a nonzero level                             0
+Cycles with a slice offered to the coder               129
+Of these, cycles during a load or the first cycle        0
+Cycles with ``sl_ready`` high during a load              0
+==================================================  ======
+
+Every entry passed on each of the three mutated copies, and every output sum
+equals the design's, entry by entry. The coder's sum takes ``sl_ready`` only
+together with ``sl_valid``, as the picture sequencer does. With mutant 28
+``sl_ready`` was high in 28,122 cycles of context loads over the ten
+entries, and in some in each entry.
+
+Mutant 3
+--------
+
+The mutant captures the request fields again while a request waits for its
+table. That changes the unit only if ``win_table``, ``win_index``,
+``win_write`` or ``win_wdata`` differ from the held copy in such a cycle.
+The fabric side changes them only in the cycle in which it inverts
+``win_toggle``, which needs the acknowledge to equal the toggle. While a
+request waits, the core side keeps ``req_seen`` unlike the synchronized
+toggle, so the next inversion comes only after the access, when ``pending``
+is already low, or after a fabric reset has cleared ``win_toggle``. After a
+fabric reset a new request starts only once ``fabric_live`` is high again,
+at least eight ``fabric_clk`` cycles after the synchronized release.
+``fabric_live`` falls at the assertion itself, and the core side sees
+``link_act`` low within three ``core_clk`` edges, which clears ``pending``.
+``core_clk`` runs whenever ``core_rst_n`` is released (Medano-XCD Interface
+Specification, section 8.1), and a core reset clears ``pending`` as well.
+
+The mutant's registers therefore take the values that they already hold,
+and the mutant has the design's state in every cycle, inside the unit as
+well as at its ports. No test of the block can catch it, bound assertions
+included. The probe runs cover the fabric reset run's window reads that wait
+on a context load with ``fabric_rst_n`` asserted under them, and the
+registers run's core reset under a waiting read. The unit bench of the
+always-on domain (``tests/units/aon/run``), which holds window accesses off
+with PD_SW reads in every cycle, prints the same lines on the mutant as on
+the design and passes. Only a bench that drives the table port alone and
+changes the fields while the toggle differs could catch it, and the held
+data of the window crossing (Medano-XCD Interface Specification, section
+6.3) exclude that.
+
+Mutant 4
+--------
+
+The mutant turns the marker token of a macroblock without coded blocks into
+a buffer write of the marker's level at raster position 0, four edges after
+the token leaves the queue. The parser always sets that level to 0. The
+marker enters the first stage at least three cycles after the previous
+macroblock's last block was closed there, so the write lands at least two
+edges after row 0 of that block has left, as long as row 0 leaves at once.
+It does, because the conversion array lowers ``dq_ready`` only after a
+macroblock's last row, when its bank is full, never between the rows of
+block 5. The write then sets a valid bit in a buffer whose row 0 has gone,
+or in an empty buffer, where a stored 0 reads the same as an invalid entry.
+The probe runs saw this for all 259 markers.
+
+At the inverse quantizer's own ports the receiver may hold ``dq_ready`` low
+for any time, and there the mutant is caught. The front-end unit bench
+(``tests/units/front/run``) now also runs ``b_picture`` (seed 3) and
+``three_channels`` (seed 6) with ``dq_ready`` low in 90% of the cycles.
+Both pass on the design, with all 44 runs of the bench. On a copy of the
+tree with the RTL from ``tools/mutants/mutate.py 4`` both fail, each at row
+0 of a Cr block that an uncoded macroblock follows. The results are listed
+below.
+
+==================  ======  ============  =============  ======
+Run                 Record  Model [0][0]  Mutant [0][0]  Result
+==================  ======  ============  =============  ======
+``b_picture``       2104    1072          0              FAIL
+``three_channels``  4360    832           0              FAIL
+==================  ======  ============  =============  ======
+
+Over seeds 1 to 6 with ``dq_ready`` low in 70%, 80% and 90% of the cycles,
+``b_picture`` failed on the mutant in 9 of 18 runs and at 90% in all six,
+and the design passed all 72 runs of ``b_picture``, ``three_channels``,
+``p_picture`` and ``i_picture``.
+
+Mutant 28
+---------
+
+The mutant raises the coder's ``sl_ready`` in the first cycle after reset
+and while a context load runs. The picture sequencer raises its slice offer
+only when it accepts a picture, and it accepts the next picture only after
+the packer has ended the previous one. That needs the coder's last
+byte, which follows the slice's terminate bin, and the coder takes no bin
+before the slice's bank is loaded. The sequencer leaves reset in the same
+cycle as the coder and makes its first offer only after a picture header.
+
+The coder's unit bench (``tests/units/entropy/run``) already catches the
+mutant, because it offers the slices back to back. On the mutated copy the
+second slice is taken during the first slice's load, which restarts the
+load. Each of the four coder runs ends with 1 of 4 slices and a time-out,
+and each of the four runs of binarizer and coder with 3 of 4 pictures. The
+unit bench passes on the design.
+
+Assertions bound to a unit
+--------------------------
+
+An assertion bound to ``xcd_cabac`` that ``sl_ready`` is low while
+``ci_en`` is high would catch mutant 28 in every entry of the bench, as the
+probe counts show. It follows from the specification, because every
+accepted slice has words 0 to 217 of its table read one a cycle (Entropy
+coding: binarizer and CABAC coder, section 7), which a slice taken during a
+load would cut short. It was not added, because the sign-off check cannot
+run it. The check simulates its mutants on a flattened netlist of
+``medano_xcd`` written by Yosys, which holds no instance of ``xcd_cabac``
+for a bind to attach to, and the sign-off rules keep the bench from
+reaching inside ``dut``. Mutants 3 and 4 leave their unit's outputs
+unchanged in every entry, so no assertion on their interfaces could catch
+them.
 
 Running
 =======
