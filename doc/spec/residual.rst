@@ -496,8 +496,9 @@ Budget, AC first, DC floor 4096            22.3 dB    Lanes, DC after its block 
 =========================================  =========  ===============================================
 
 The first four figures come from the work on release 1.0. The others
-come from model trials of this revision on every case, and the figure of
-the chosen rule is that of the model as released (section 8.6). Any rule that judges a block before it commits its levels needs
+come from model trials of this revision, which ``tests/model/rule_trials.py``
+repeats, and the figure of the chosen rule is that of the model as
+released (section 8.6). Any rule that judges a block before it commits its levels needs
 either the whole inverse transform or the levels of two blocks in flight
 held back (2 x 64 levels of 16 bits, 2,048 flip-flops) and the intra
 chain delayed by a block, or a replay of the changed block that also
