@@ -328,6 +328,7 @@ model-check: $(PYTHON_VENV)
 model-check-eco1: $(PYTHON_VENV)
 	scripts/run_listed.sh model_eco1_outputs -- python3 eco/make_cases.py --check
 	scripts/run_listed.sh model_range_eco1 -- python3 tests/model/range_check.py tests/cases --rule 1
+	scripts/run_listed.sh model_rule_random -- python3 tests/model/rule_random.py
 	scripts/run_listed.sh model_decode_eco1 -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
 	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	@status=0; for case in escapes $(RANGE_CASES); do \
@@ -337,7 +338,7 @@ model-check-eco1: $(PYTHON_VENV)
 
 # CI runs the flow at full size through detailed routing and GDS, then
 # the equivalence check of the final netlist and the routed-layout gate
-ci: lint units model-check bench-signoff mutant-proofs final check-floorplan early equiv check-route
+ci: lint units model-check model-check-eco1 bench-signoff mutant-proofs final check-floorplan early equiv check-route
 
 clean:
 	rm -rf $(BUILD)/*

@@ -337,6 +337,12 @@ fails with the message given below.
      - A copy of ``eco/cases`` with one word of ``neighbours`` changed,
        ``field`` removed and the 1.0 output of ``i_picture`` added
      - Each of the three is reported by ``eco/make_cases.py --check``
+   * - ``rule_random_bad``
+     - ``tests/model/rule_random.py`` with the block budget left out, on
+       random luma blocks and chroma components at every QP
+     - Blocks outside -32768 to 32767, which the same blocks do not have
+       with the budget (``make model-check-eco1``: 10,400 blocks, largest
+       magnitude 32,184)
 
 8 Routed layout gate and equivalence
 =====================================
