@@ -11,6 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import range_check  # noqa: E402
+from xcd_model import nal  # noqa: E402
 from xcd_model import residual  # noqa: E402
 from xcd_model import tables_residual as tables  # noqa: E402
 
@@ -73,12 +74,85 @@ def chroma_values(coder, blocks, dc_levels, qpc, clamp):
     return values
 
 
+# --------------------------------------------------------------
+# Scaling that the costs assume, as the parameter sets give it
+# --------------------------------------------------------------
+class Bits:
+    def __init__(self, data):
+        self.data = data
+        self.position = 0
+
+    def u(self, count):
+        value = 0
+        for _ in range(count):
+            byte = self.data[self.position >> 3]
+            value = (value << 1) | ((byte >> (7 - (self.position & 7))) & 1)
+            self.position += 1
+        return value
+
+    def ue(self):
+        zeros = 0
+        while self.u(1) == 0:
+            zeros += 1
+        return (1 << zeros) - 1 + self.u(zeros)
+
+    def se(self):
+        code = self.ue()
+        return (code + 1) // 2 if code & 1 else -(code // 2)
+
+
+def parameter_sets():
+    """Problems of the SPS and PPS against the flat scaling of the costs."""
+    problems = []
+    sps = Bits(nal.sps({"mb_width": 4, "mb_height": 3}, 40))
+    profile = sps.u(8)
+    sps.u(16)
+    sps.ue()
+    chroma_format = sps.ue() if profile in (100, 110, 122, 244) else 1
+    if profile in (100, 110, 122, 244):
+        sps.ue()
+        sps.ue()
+        sps.u(1)
+        if sps.u(1):
+            problems.append("the SPS carries scaling matrices")
+    if chroma_format != 1:
+        problems.append(f"chroma_format_idc {chroma_format}")
+    pps = Bits(nal.pps())
+    pps.ue()
+    pps.ue()
+    pps.u(1)
+    pps.u(1)
+    if pps.ue():
+        problems.append("slice groups in the PPS")
+    pps.ue()
+    pps.ue()
+    pps.u(1)
+    pps.u(2)
+    pps.se()
+    pps.se()
+    first_offset = pps.se()
+    pps.u(3)
+    pps.u(1)
+    if pps.u(1):
+        problems.append("the PPS carries scaling matrices")
+    second_offset = pps.se()
+    if first_offset or second_offset:
+        problems.append(f"chroma QP index offsets {first_offset} and {second_offset}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--blocks", type=int, default=100, help="blocks of each kind at each QP")
     parser.add_argument("--no-clamp", action="store_true", help="leave the budget out (self-test)")
     args = parser.parse_args()
+
+    problems = parameter_sets()
+    for problem in problems:
+        print(f"FAIL parameter sets: {problem}")
+    if not problems:
+        print("PASS parameter sets: flat scaling, chroma QP index offsets 0, as the costs assume")
 
     rng = random.Random(args.seed)
     coder = residual.ResidualCoder({"mb_width": 1}, {"range_rule": 1})
@@ -109,7 +183,7 @@ def main():
                 if low < LOW or high > HIGH:
                     outside += 1
                     first = first or f"QP {qp} {kind} block {index}: {low} to {high}"
-    verdict = "FAIL" if outside or not checked else "PASS"
+    verdict = "FAIL" if outside or not checked or problems else "PASS"
     print(f"{verdict} {checked} random blocks at QP 0 to 51 (seed {args.seed}), largest magnitude {peak}, "
           f"{outside} outside {LOW} to {HIGH}")
     if first:
