@@ -422,9 +422,10 @@ judged in two steps.
 1. AC levels first. Each 8x8 luma block and each 4x4 chroma block has its
    own sum, which starts at 0, and a budget of 4 (L - F). The AC levels
    are judged in the order in which the lanes give them: rows in order,
-   and within a row the columns 0, 3, 6, 1, 4, 7, 2 and 5 (three cycles,
-   lanes 0 to 2 within a cycle). Columns 0 to 3 of a chroma row belong to
-   one 4x4 block and columns 4 to 7 to its right neighbour.
+   and within a row the columns in order (columns 0 to 2, 3 to 5 and 6
+   to 7 in three cycles, lanes 0 to 2 within a cycle). Columns 0 to 3 of
+   a chroma row belong to one 4x4 block and columns 4 to 7 to its right
+   neighbour.
 2. Then the DC. The luma DC level of a block (after subtracting the
    Intra_8x8 DC prediction in an intra macroblock) is clamped against a
    budget of 4 L, with S starting at the block's final AC sum. The four
@@ -448,9 +449,9 @@ the bound and all its levels within L. The bound is only sufficient, so
 a block that exceeds it is changed even where its largest value would
 have stayed inside the range, for example a block that reaches exactly
 32767. The AC levels are judged first, so the DC takes the cut when a
-block has a large DC and a large AC part. The lanes give the levels of
-a row in the order of their columns' lanes, not by frequency, so within
-a changed row the columns 0, 3 and 6 are judged before 1, 4 and 7.
+block has a large DC and a large AC part. Within a block, lower rows and,
+within a row, lower columns are judged first, so the budget keeps the
+lower frequencies of a changed block.
 
 The sums and the chroma DC's running sum start from 0 at a block's or
 component's first level, whatever they held before. The factors and
@@ -488,11 +489,11 @@ Intra rebuild from clipped pixels          29.6 dB    A second transform array
 Bound, block halved                        23.9 dB    The block's levels held until it is judged
 Bound, block in 1/16 steps                 27.8 dB    The block's levels held until it is judged
 Bound, AC of a changed block dropped       16.8 dB    The block's levels held until it is judged
-Budget, DC share of 16384 taken first      18.1 dB    Lanes only; b_picture falls to 28.7 dB
-Budget split over the three lanes          14.5 dB    Lanes only
+Budget, DC share of 16384 taken first      18.2 dB    Lanes only; b_picture falls to 28.7 dB
+Budget split over the three lanes          14.6 dB    Lanes only
 Budget, a quarter of the rest per cycle    13.1 dB    Lanes only
-Budget, AC first, DC floor 1024            21.7 dB    Lanes, DC after its block
-Budget, AC first, DC floor 4096            22.3 dB    Lanes, DC after its block (chosen)
+Budget, AC first, DC floor 1024            21.9 dB    Lanes, DC after its block
+Budget, AC first, DC floor 4096            22.5 dB    Lanes, DC after its block (chosen)
 =========================================  =========  ===============================================
 
 The first four figures come from the work on release 1.0. The others
@@ -551,8 +552,8 @@ macroblock. ``large_levels`` holds random large levels from a fixed seed.
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
 Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  Changed, 1.1  Largest, 1.1  PSNR, 1.1 (dB)
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
-``escapes``              1204    64,272          34            24.9            111           31,376        22.3
-``large_levels``         336     53,145          25            19.0            69            31,648        15.3
+``escapes``              1204    64,272          34            24.9            111           31,584        22.5
+``large_levels``         336     53,145          25            19.0            69            31,648        15.1
 ``neighbours``           2016    30,785          0             40.6            1             30,911        40.6
 ``field``                602     26,231          0             15.9            4             22,478        16.0
 ``edge_luma_intra``      84      32,767          0             31.9            1             28,703        26.8

@@ -30,7 +30,7 @@ RULE_LIMIT = 32767 - 512
 RULE_FLOOR = 4096
 AC_BUDGET = 4 * (RULE_LIMIT - RULE_FLOOR)
 DC_BUDGET = 4 * RULE_LIMIT
-LANE_COLUMNS = (0, 3, 6, 1, 4, 7, 2, 5)
+LANE_COLUMNS = (0, 1, 2, 3, 4, 5, 6, 7)
 WEIGHT8 = ((4, 6), (6, 9))
 
 
@@ -369,8 +369,6 @@ class ResidualCoder:
         return total
 
     def _clamp_chroma_ac(self, lv, half, mc, qc6, clamped, name):
-        """Judged in the lane order of the chroma row, so the right
-        block takes its columns in the order 2, 0, 3, 1."""
         total = 0
         for r in range(4):
             for column in LANE_COLUMNS:

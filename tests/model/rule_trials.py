@@ -28,8 +28,8 @@ LIMIT = 32767 - 64
 WEIGHTS = (2, 3, 2, 3, 2, 3, 2, 3)
 
 # Columns of each lane, and its share of the split budget
-SPLIT_COLUMNS = ((0, 1, 2), (3, 4, 5), (6, 7))
-SPLIT_SHARES = (0.5, 0.3, 0.2)
+SPLIT_COLUMNS = ((0, 3, 6), (1, 4, 7), (2, 5))
+SPLIT_SHARES = (0.4, 0.35, 0.25)
 
 
 @dataclass(frozen=True)

@@ -83,1112 +83,1097 @@
 0f1e9dd897
 0f6893ce56
 0f31203369
-0fb5a6bb06
-0f57626fe1
-0fded9cee4
-0f0e2631af
-0f1ab8d91b
-0f5e6a1747
-0f5d2b14ae
-0fcc2d72b8
-0fa75fe332
-0ff0b855ad
-0f48f0cf0a
-0f265f26ed
-0fff8c7839
-0fca2f160b
-0f570e1975
-0f1c770a2d
-0fbb8caad9
-0f0df1a0a6
-0f2bb331ee
-0f44381a83
-0fa5c5f1b5
-0f334276fc
-0fc17d8471
-0f81030934
-0fe6c99c7e
-0fecb09229
-0f11563433
-0f2b9eb112
-0ffb428384
-0f4af96256
-0f7f7e64a8
-0f36b2e64d
-0f11290631
-0f885e1e23
-0f09b422cd
-0f05202e9e
-0fd1311a7d
-0fca75fbfa
-0f9b3b71e3
-0f0600d067
-0f02feebf8
-0f894de8dc
-0f1836b23c
-0f6dbdb3c9
-0f3825e004
-0ff95c4d39
-0fac43cdbc
-0f17575f54
-0fe2916ec2
-0ff9d1f727
-0fdc9e3905
-0fa127c1cc
-0f48c073d8
-0fdb0fd543
-0f1be0bb5b
-0f59801674
-0f98ccb639
-0f7b630959
-0f471f7476
-0f61ea6f73
-0f0d836fa2
-0f79a0e6b6
-0f03e458c8
-0f1ee49414
-0f4bc74bee
-0f637db2da
-0f9411836a
-0fd65182fa
-0f24c31806
-0f78108d14
-0fa21f01cf
-0f383812b1
-0f0f0fb798
-0f64a0e995
-0fe31d06dc
-0f8646b8b9
-0f305a6d32
-0f7490997a
-0f743e803f
-0fcd1e6518
-0f14cb0f9d
-0f16a58dc0
-0fe2153a95
-0fe9656806
-0f81249cc3
-0fc171d704
-0fb2b70c8f
-0fd8068558
-0f116fff2c
-0f6348e3b1
-0f60d8dd38
-0ffede8fa0
-0fab150bd8
-0f235ed321
-0f73eeeee2
-0f24d07c56
-0fdf666925
-0f5034bcd7
-0f47f0690a
-0f05725605
-0fea172ff8
-0fdfee6739
-0f821909f8
-0f135d818b
-0f0a54ef3a
-0f50e194be
-0f5efce382
-0f6014e6e5
-0f899bee19
-0f3951e857
-0f9301f17b
-0f8af519a8
-0f9f0b5cdb
-0f37b16423
-0f52fa8039
-0fecb911dc
-0f1de1eb0b
-0f10dc9ae4
-0ff2587e71
-0f45ddabdd
-0fc9fd7abe
-0f18ceeb07
-0f2c750748
-0f072388b6
-0fd6a67540
-0fb60acf5e
-0f656daa2c
-0f280bb377
-0f51fd3428
-0faa4e5f94
-0f1180d534
-0f6cdfbca1
-0fcf2d5214
-0f7bb88c83
-0f2ee44083
-0f8557a32e
-0f9a673387
-0f5e9de0be
-0f9041a867
-0f58210f0a
-0fb6af46d3
-0f21ecdd46
-0fabae2299
-0f5ca9fbe4
-0fdb140fab
-0f6da0b2bf
-0f63c15b6d
-0f7c677baf
-0fce2f58ea
-0fe6ee56d1
-0fb4745d2c
-0f5a059ab2
-0f3acfa393
-0fba702667
-0fe8b18ba4
-0f485e2e20
-0fd068ccc5
-0f9a58b161
-0feeb3ce7e
-0ffd579a67
-0f26089b1a
-0f1e0a625a
-0f44b54606
-0f3eadc831
-0fcccf84c5
-0f38e99242
-0f717bfa6a
-0f41108397
-0ffd54e227
-0f1f0b7c06
-0f6583741c
-0f98700f38
-0f807201fe
-0f8c3dee75
-0f798b1a34
-0f000742dc
-0f1d7c17d2
-0fc48b30e6
-0ff9a29299
-0f9261beeb
-0fb058f5a2
-0f287fd5be
-0f5ce20655
-0f58320664
-0fec3f63e1
-0fb0d85762
-0f167fa76a
-0fd3856033
-0fd26e941a
-0fc5d4140f
-0f1c06853f
-0f436e63b9
-0f105efd06
-0f75f1c5ba
-0fec1ac957
-0f511c3b7d
-0f76b63096
-0fafae5db3
-0f2359b0f0
-0fd0efc2f0
-0f10c9930d
-0f47e50a36
-0f1b0c60a8
-0f8d752894
-0f28ac8ce7
-0f625f20a8
-0f5d3a6fb2
-0fe3d65afb
-0fa5912c7e
-0fc26e6ff3
-0f88a086ae
-0fd007b56a
-0f87b99d1c
-0f8aaeed3c
-0f4e08b0ff
-0f3444447c
-0fdeea3767
-0f0262868a
-0f3479b017
-0f9bfd2904
-0fc4e91ddf
-0f9ef9f9f8
-0f90a6b1ed
-0f59ab863f
-0fa86a8462
-0faeee6dd8
-0f01fe1bc5
-0f20a6b47c
-0fc04fc774
-0ffe79c26a
-0fe7accbd8
-0f68a896be
-0f17fbd9a9
-0f136430a3
-0f01b28864
-0fe659dab5
-0f531a4ddd
-0f27673792
-0f4aa535c8
-0fbf949563
-0f8579672c
-0f4881d547
-0ff172406c
-0fc7c34207
-0fc1812ee5
-0f0268ad58
-0f8f81516e
-0f6bc7a101
-0f78a9cff7
-0f290c944a
-0f2ba71537
-0ff0b93b48
-0f9558c30d
-0f59586ac5
-0f7e224f57
-0f1c254ef3
-0fa01b98bf
-0f5e16eb28
-0f1142c202
-0f3158c15e
-0fb7847fea
-0f15789c7a
-0f3b5fb96e
-0f8124f355
-0fd12605fc
-0f9162f49f
-0f7d8bcd77
-0ff5b19bc0
-0f96009727
-0ff254f598
-0fcc3aa56f
-0fe561bf45
-0ffb948a49
-0f21abdfa8
-0f1cf6f6d1
-0f1b3c2732
-0f0da6fc45
-0f329fdcf5
-0f9132d859
-0f7b0b72b8
-0fdb2fbb9b
-0fa82abef7
-0fbdb81406
-0fbc196383
-0fedae5d5f
-0fb67b8ca6
-0fb90fd35c
-0f4ade4357
-0fa13eda0c
-0faaed9364
-0f78a41ea9
-0f179bf705
-0fbfe845af
-0f2b7c6f1f
-0f3f51841a
-0ff47e4793
-0f00a00f89
-0f2987d303
-0f5fc37771
-0fcaddc2e7
-0fdcc6cc7e
-0f790ff656
-0fcec3b84e
-0fc7974f68
-0fda6090e9
-0f2442c0f6
-0fbae94794
-0f564d3979
-0f3f55f212
-0f4f2e89f3
-0f6c023dd6
-0fdc77093e
-0f0cb6b7c9
-0f8eb1ee8e
-0fbaac1f38
-0fd771afd2
-0f877e4214
-0fad3a01a1
-0fd137d26f
-0fbaf25ddb
-0f5daf52c8
-0fbb67cb5d
-0f1a4ecdc1
-0f3b417158
-0f8ec0831b
-0f05ea57e7
-0f74f42d95
-0f378bd464
-0fd260ac09
-0fb5fbb12e
-0f589434f9
-0f6d308e1c
-0f036b089b
-0fbaeaaf75
-0f8812a40d
-0f8ee29946
-0f13e00a02
-0f7dbf3b91
-0f3f027e1d
-0f0a237863
-0f68869add
-0f58b2c940
-0fdbd265b4
-0f54bef415
-0f24a380d1
-0f9f5d11ea
-0f882b35d8
-0fac15b3c8
-0f8ae5586e
-0fc5814b0c
-0fd763e675
-0ffbca3d9d
-0fbb2239fa
-0f7a383a6e
-0f60dec509
-0f0de0c033
-0f26a285c7
-0fefe1817f
-0fd921dddd
-0f803e3023
-0fcb2de81d
-0f32e10378
-0f50b0f485
-0f6b7686ee
-0f5decfcbc
-0f244bd748
-0f2fa8b639
-0fbc7ae2e2
-0fa47c8f14
-0f37a837af
-0ffa02cf3f
-0f93ab6f86
-0f7fca4ade
-0fdaceac2d
-0fbfee4434
-0fdb82d491
-0fb33101de
-0f458b350e
-0fbb14dd6a
-0f02d2758e
-0f9af3588c
-0fb6bdc48b
-0fb0dfc666
-0f58a6a784
-0fd0ad36eb
-0f02e86a4f
-0f0345b3c5
-0f1a568eeb
-0fda9714ff
-0f75b0ad30
-0f2f748501
-0fd8c53b5c
-0f12b02a8c
-0f283a3c6d
-0f5b36b872
-0fcb1b17bb
-0f4892e5a4
-0fb3142914
-0f096a65a4
-0fb58ca188
-0faef7fa0d
-0f27811261
-0fb893aa9a
-0f4db5ec90
-0fe4469cf4
-0f9cb019d9
-0fca218b12
-0faddcfcea
-0f513644c9
-0fb01b9c46
-0f6418f56f
-0f3988eceb
-0f57a51b9c
-0f26938dd4
-0f248d024a
-0f6e724a1f
-0f7d08c5d2
-0fbf4d72e3
-0f5cf5e9df
-0f08a1779b
-0f8d34234f
-0f2deb44cf
-0f3ae6617c
-0ffca01df7
-0f0591443f
-0f4d592f1a
-0f3c99cc9a
-0f82728403
-0f5d615658
-0f4434bc8e
-0f27628980
-0f78b18a95
-0f65a1c72a
-0f5dedd582
-0fee772546
-0f4398cb45
-0f5459fb8c
-0f6f901e8a
-0f76feaa1e
-0fd5e8f28a
-0f4d071720
-0f3d673c6b
-0ffc669270
-0f3bf06f49
-0f70b13070
-0f2dd10b1a
-0f122d3c31
-0f814d2a8d
-0f490ff480
-0f2675de81
-0f181e7f50
-0fba93fa64
-0f026ec3ef
-0f1441abd2
-0fb3656ba4
-0f49c80b87
-0fb0f3e975
-0f9a0a889e
-0fc52f60e6
-0f0edd0d86
-0f9d50352d
-0f3c95d000
-0f3ae42d88
-0fd2e797d4
-0f70c50454
-0fbe30b16a
-0f46601d4a
-0fabdb39a8
-0f80bd95bd
-0fd5109a55
-0f6cb6e409
-0f3a904749
-0fcbdf033e
-0f1b60a1d8
-0f3c2d7e77
-0ffc2ba13b
-0fecd3489a
-0fa58ae26e
-0f57e9c13c
-0fc995516a
-0f32c6dde9
-0f0eb3cc48
-0fbc0d539e
-0f2b0ab89d
-0f00a7476b
-0ff4def6ab
-0fa65868f2
-0f1e7b026d
-0faa51840c
-0f1d8611c5
-0f32bc1df2
-0f2fc0abad
-0fcfae23a0
-0f9291d771
-0fdec6a66d
-0f771d4512
-0f4c40291f
-0feedab365
-0ff7e66d1e
-0fc67b83bd
-0fafc730d8
-0f490c33e5
-0f73171953
-0f95d4c83f
-0f882a15d7
-0fc11aa538
-0f3fe5fc1c
-0f2fa38e12
-0f1afe9983
-0f9210aa2e
-0f038f84a4
-0fd6b15e85
-0f7e3c0639
-0f689c477b
-0fc121b12c
-0ffad5ba53
-0f829c3d8d
-0f75ce7dd1
-0f3223af58
-0f5b0fb762
-0f4325c1b3
-0ff2ee17cb
-0f1e6e5c25
-0f41750011
-0f149dcc85
-0f4b75fbb1
-0f5a5872f9
-0f04ede056
-0f16ad4099
-0f3072c15c
-0f3d180499
-0ff1c3dba0
-0fba344d93
-0f07496464
-0fc7d6a33f
-0f811c5537
-0fcc393644
-0f37aec277
-0f113cc4a7
-0f98ff0e22
-0f89e71cd7
-0f4984a430
-0f51113e1e
-0fcecec120
-0f904e2894
-0f1bfbf2a8
-0f5580458f
-0fb4cea84d
-0fa6cc8173
-0f32fb51d8
-0ff75aa519
-0f19d0e7ba
-0f0b37fe13
-0fafd5d42c
-0f558a64d4
-0faa11b257
-0f56cae718
-0f2e0dadea
-0f57ad64d7
-0f9e3fee16
-0fde52772c
-0f5f80f991
-0f76d5ae14
-0f71e81da0
-0fd9eb8d56
-0ff5da9ffb
-0f37690e18
-0f07895ba0
-0f123a761e
-0fa733f8e4
-0f8d80902d
-0f09d0d041
-0f65fd360f
-0f1aca54c3
-0f88e49111
-0fb965a146
-0f7b1cc022
-0fe33b3b1a
-0fd9d3c444
-0fe9ba5c2c
-0fda6c20ae
-0fbb97b765
-0f179b3413
-0fe95e5a79
-0fe0096245
-0f2b9b1db2
-0f2ca65a06
-0f8d1fd83c
-0ff5354cb0
-0f32b787f1
-0ff076958d
-0f683784b5
-0fd8957419
-0fe860ea87
-0fc4248ea7
-0fb37036e1
-0fea7e7854
-0fd02480e4
-0f95a7d993
-0f04381cd3
-0fc902735d
-0f91c0fc5c
-0f294363cc
-0f5d23ae6e
-0f8f688026
-0fdb914097
-0f2f99a396
-0f0de14fc4
-0f888ca4ba
-0f61d777b3
-0f4acd7b08
-0f207cc951
-0fe69e194b
-0f6ea760b8
-0f78321760
-0f7a05d747
-0f05dbf502
-0f8f1bbb17
-0f7c43a5a1
-0f5f6f379e
-0fd262ee98
-0f030549c2
-0fbb16bae6
-0f3970ba3c
-0fe28a6052
-0f59db0d84
-0f9f0c1400
-0fe7c9ecc7
-0ff447f513
-0fe9a2a8b5
-0fc47d19eb
-0f4c83787d
-0f84e5f667
-0fe51b6174
-0fb9134f24
-0f06a9a075
-0fb91377b2
-0fb53f0c1f
-0f1e252419
-0fb032ef87
-0f48dcc2c1
-0fe8a5cbd2
-0f05f8e706
-0f1ecfbedb
-0f199e1ca4
-0fd7ddb44c
-0f764e936b
-0f8d10e94d
-0f676417df
-0f2c0ce394
-0feef5c77b
-0fc42fe930
-0f6edde7ad
-0fb2b8265f
-0fb71f73cd
-0f243ae66f
-0f63b3caa2
-0f16a4fc7a
-0f24bedc8a
-0f8c431faa
-0f43fd5702
-0f58a35e81
-0ff6151c56
-0f4071f02c
-0fb8b17314
-0fa0e56dd6
-0fa1de2772
-0fb9ccea07
-0f50629186
-0f01284b30
-0f67599126
-0f2c2cdf0d
-0f16ae28e6
-0fd4372917
-0ff144a020
-0f2ca84ebf
-0fd029245c
-0f0450e502
-0f223778ae
-0ffe88b2ab
-0ff32187a6
-0f36050a4c
-0ff3ddc7bd
-0fb08295e0
-0f49ef5557
-0fc2aa4b0a
-0f54976ee3
-0ffa35a5a4
-0fccac1ee9
-0f0ba609ce
-0fc1050ddf
-0f56b6f113
-0fb4ade9e4
-0fa7a1416c
-0f29a9e27c
-0f830f8563
-0fa00c2515
-0f707bda41
-0fa8ff1f54
-0f3e416082
-0fc3a35603
-0fca8d7352
-0fd75454b1
-0f0f63b765
-0f86960b43
-0f1af62f2e
-0fcc43fe2b
-0f2ff4ab4f
-0f995e8768
-0f703b7777
-0f76ae8158
-0f134122b1
-0fc4a0d64a
-0f687ba1c9
-0f8faa4fce
-0f5f5bd102
-0f90bce9b8
-0f7be3a463
-0fe1903cdf
-0fc48f3649
-0f1f89681f
-0f4d20e9c7
-0f4de3a6bd
-0fa440cba6
-0f5106edd9
-0f10da5a60
-0fe593f228
-0fbc421484
-0fc42b2ed4
-0ffe79abbc
-0fd30091b6
-0fda30bcb8
-0f1e8bd4ea
-0fff3dba2e
-0fff836ecb
-0fb7f0bbf4
-0ff5201334
-0f99905bc0
-0fdd81e99a
-0ff21883ef
-0f95f421fc
-0f23bbf2f7
-0f31e06583
-0f341a7a90
-0ffbf138dc
-0f272f55fb
-0f9a620b56
-0f74cceb48
-0f4221cf36
-0f0a50da15
-0f700f8267
-0f39828a9f
-0f656830d0
-0fee69ee53
-0f497e01d5
-0f22087f0f
-0f64771e00
-0f380c27be
-0f6c7dd835
-0fe4e07ebc
-0f5ab037a5
-0f7250f44b
-0f1a7ea4d4
-0f4344e2b2
-0f18988e73
-0f5ad09beb
-0fc17833f4
-0fa2fb8b46
-0f8ade9218
-0f3f6a18e3
-0fc8ef6c16
-0fdb36c78e
-0fedcf3189
-0f9cbef61a
-0f0bb6aff8
-0ffbb26fc1
-0fed5c6255
-0f05d53326
-0fbf880bc8
-0f0de70df9
-0f9d6213b5
-0f4f7ed4fc
-0f604a3a0f
-0f5c5d3b1c
-0f16942c65
-0fd0326b4f
-0fca1f4659
-0fe3830f42
-0fd1e68471
-0f99a99ee8
-0f4fac3053
-0f2f746726
-0f8924dc9b
-0f0dab9f5c
-0fafb0c2b8
-0fbce52b12
-0f7511f001
-0f1ba3c050
-0f3a755163
-0f74f29b1f
-0fdb272381
-0f460dfa6f
-0f664cb8a1
-0ffbcd3628
-0ffb2a5739
-0fa4f1ace6
-0f3580efbe
-0f0eb096b3
-0fd7aca956
-0fd6d92e3c
-0f19d6d024
-0f0a7a8036
-0f85baf573
-0fa294cd7f
-0f765c8ced
-0f9be73eb9
-0f1b8956c6
-0fd8b7f0b8
-0f1fe19a85
-0f09d5c6be
-0f31ce2cb4
-0ffd6b3778
-0f28a9939e
-0f70c8b775
-0f5a006ee2
-0fe1462db7
-0f65983c1c
-0fe96fe0f1
-0fae668c39
-0f90311e70
-0f7a0849dc
-0f7e9456e8
-0f97a911d7
-0f64628704
-0f4f067f3c
-0f17f2176e
-0faa2cc307
-0f3c4b6b2e
-0f5fbf9636
-0f4ad6a729
-0ff6d3b7fe
-0f4de40d0b
-0f36aab514
-0f5c73a86d
-0f8bc41b13
-0f3f025062
-0f65bc6cfc
-0fc0e3643b
-0f9637074f
-0f3e6a0e61
-0f16b028da
-0fd7b1b15a
-0fcc5006f2
-0f3c403d43
-0f8af7fd23
-0f24484276
-0f003729e0
-0ff16ab95f
-0f934c7e90
-0fc8365208
-0f04e2c7cc
-0ffa79dc15
-0f1b1b334c
-0fc91ee064
-0f0c6175f3
-0f1e13ab43
-0fb8d969ca
-0f55921281
-0f047f9983
-0fd8698fe2
-0f068ec5ce
-0f7961909a
-0fde13d346
-0fed3dd93f
-0fbcbcd07d
-0fbd3e28b2
-0f61ade093
-0fe4c5c2d6
-0f0cbabacf
-0f3a3da28e
-0ff7361550
-0f48f0b714
-0f830501e3
-0f6ef0ddd4
-0f30fcdd62
-0f038ab7b2
-0f822a5bd6
-0f156fc665
-0fc35f8d5c
-0fbc7bb336
-0f9227f70b
-0f754cd2e6
-0fba02b6ac
-0f0c1691bb
-0f7b451fd9
-0f08edf89f
-0f8f9fe01f
-0fbf1d5ed9
-0f0885d097
-0fbce6b72c
-0fbf3c8a01
-0f3cfffd71
-0f35670bbc
-0fcff7f000
-0f721446fe
-0f6cd11b6b
-0ff47bc951
-0ffd02a351
-0f43342494
-0f845ef6ca
-0f00f81e66
-0f3c821d00
-0f0a9b2b40
-0febd22cb9
-0fc477a200
-0ff37f81ba
-0f1aa0d7bc
-0f290fd5a2
-0f6ab7465e
-0f65c4aa7f
-0f8422db82
-0f19b9242e
-0fc0f302b2
-0f8abfc7a0
-0fc733e7db
-0f4ac9c6b6
-0f122e75f3
-0f1a7ec1c0
-0f9ba90366
-0fe5d9b22a
-0f10e408cf
-0f95341570
-0f59198923
-0f1c5a0c45
-0f35557a81
-0ffea086cf
-0fd5c8561e
-0fa58f1b64
-0fbde7af0a
-0ffdb2a41d
-0f87334529
-0f3d819b84
-0f40fdc02c
-0f1f8b5131
-0f13fb149e
-0f4155f63e
-0f7bafa710
-0f24caa780
-0faca64f7c
-0f98e0c555
-0fbcef7a17
-0f7b20726a
-0f755bcbec
-0f94acdf3c
-0f45da6e0c
-0f6fe6400f
-0f4b838e7c
-0fe9d40013
-0fcd41df22
-0feb4b81c1
-0f8f28ca39
-0f8737058a
-0f8eb500a0
-0f6046d8b2
-0f98e96ae0
-0f2c9af6ef
-0f7bce7b22
-0f39a05026
-0f0a245b36
-0f93c3c19d
-0f0e1ff2c0
-0f1238a880
-0f0bf41ff1
-0fab5091b1
-0f4dc4bce4
-0f96b59428
-0fcc1dd442
-0fe8cfb72c
-0ff6f81003
-0f87d11ca6
-0f9cbb2774
-0f21cdaff4
-0f968d83d0
-0f40767ded
-0f3f1ae3dd
-0f972abdab
-0f9d523abf
-0f6d2076b6
-0f5fd01836
-0f3841039c
-0f6f06bb32
-0fe1a9904f
-0feedf9193
-0fc441137f
-0f7eee3af3
-0fdec2a2ec
-0f82b3ca8b
-0f74d97dd7
-0f1e8e56a7
-0fe01edc4c
-0f18679ebc
-0f63a75e28
-0f8ec9ef24
-0f1e037669
-0faafbe204
-0f305580f1
-0f0255c862
-0fa44980a5
-0f3250cee1
-0f8310d277
-0f96185778
-0fae05c87b
-0f5a957a5f
-0f500ec23b
-0f2a16809a
-0f4e42b373
-0fb52033ed
-0ff16e5775
-0ffd078e63
-0fc19265bb
-0f7664477b
-0f4c908253
-0ff56dd5da
-0f117889c4
-0fb7c96295
-0f0adb71b4
-0fc61efa4f
-0fb61bbdf6
-0f41e46b1c
-0f77641a62
-0fc9e75c4e
-0fad47b679
-0fe3d47c22
-0f469d6d89
-0f45088a0f
-0f6f4b8735
-0f884ce482
-0f042e3fb5
-0fb7624839
-0f58f10f48
-0f515a2515
-0f5012e76f
-0f582513d4
-0fcca0122e
-0f3e46fbc7
-0f814ef2e0
-0f166a4f0d
-0f0efe543c
-0faf227bbb
-0f6182d33f
-0f4e32511e
-0ffd65ce10
-0f714866b0
-0f508d329f
-0fc6835fca
-0fefd4abc5
-0fcd4d1dce
-0f9ff5818a
-0f9beb8d04
-0fc84f466f
-0f7154b4f6
-0f4ba6e8b9
-0ff220a335
-0ff4484514
-0f7a6d3e1f
-0fa603c65f
-0f304e76a8
-0f5d10f05d
-0f97fa6132
-0f52410d0a
-0fdc32a76a
-0f0c1a5ed1
-0ff5607211
-0fd0aae68e
-0f0d85cb4c
-0ffc9bdff4
-0fe053e879
-0f01321268
-0f56d20a3f
-0f95b1d2bc
-0f80d44e82
-0f9007240a
-0f80bd0830
-0fca7a557c
-0f4108e6f3
-0f7227bee7
-0f57756df6
-0f95babe3b
-0fddc99395
-0fb7eb798c
-0f678d14ad
-0f123376c0
-0f449810ae
-0fda978c2a
-0f757fc253
-0fb7543359
-0f080439a0
-0f4c32e759
-0fc4172c70
-0fa53ce18d
-0f8e129fe4
-0f2f1b1450
-0fe8b1516c
-0f8a39829e
-0f0ccbba64
-18f0000000
+0fb5a87a4e
+0fddf16697
+0fd139f1a0
+0f98c6bc6a
+0fe3646d79
+0fa85d1d74
+0fac52bb30
+0fb5cae29d
+0f7f8ccbc2
+0fe156b523
+0fc33c20f8
+0f01bb75c6
+0fcd879238
+0fb79dd234
+0f56204c25
+0fbe64d604
+0f7c12ef8f
+0f0648dfca
+0f20f5255e
+0f36decc17
+0fd6743c68
+0f7909d8bc
+0f5eb01633
+0f32212bd7
+0f2e8079f6
+0f3fcd9d0f
+0fad41ceb1
+0f12fb4283
+0f844af962
+0f567f7e64
+0fa84be8f3
+0fa0c33b93
+0fa5b87d04
+0f26d08b34
+0f1cba641f
+0f12a4ad11
+0f669f7c88
+0f6dec448c
+0fba0d0011
+0f3393b162
+0f669ef8bf
+0f78d79773
+0ff625d638
+0f1c5ffd41
+0f5baf8260
+0f4519b48b
+0fef17163b
+0f96b06260
+0f2b0747dc
+0f9fd07ce4
+0f1684300e
+0ff57fee4d
+0f436c1c1e
+0f8637c176
+0f82b98016
+0f7498c6fd
+0f057974b5
+0fe8a38fba
+0f3b1d2f63
+0f1d0563ba
+0ff2766ea6
+0ff31a1112
+0f71e10e53
+0f791cb805
+0f763b7db2
+0fda941141
+0fcd538ce5
+0ff4498624
+0f05ad86c8
+0f73462142
+0f8cace04a
+0fc43c3ee0
+0f3abb00d2
+0fd78c7419
+0f9e98d3e3
+0fa25517ed
+0f3fc5195f
+0fa1b0ea71
+0f39e60efb
+0f9f703838
+0fbc5a9637
+0f553454ea
+0f57aaccc0
+0f1d7282f3
+0f0f05ebbf
+0f7da17f50
+0f3857b949
+0f60fc9b5b
+0f72daa0dc
+0fc64a01ba
+0f775f6b23
+0f47a15035
+0fb44841a5
+0fc2411e8a
+0fe6d6d100
+0f0dbeccd2
+0f4aa06a79
+0fae8fe0d2
+0f165b94ac
+0f0bd43ea0
+0f776c11f0
+0f82b0ed1b
+0f6bf9aeb5
+0f66352a77
+0f9d287048
+0f5f217dfb
+0fc1098b33
+0f560ecdbf
+0f9e06d361
+0f99e27ff1
+0f928f6a22
+0f7855d6fe
+0f80bc92b3
+0f5dcf1470
+0f5c563636
+0fc309b1e7
+0fc0b5bd6d
+0f458fe97e
+0fbd5f0c64
+0f77621b76
+0f88d7e00d
+0f64292d24
+0fcd12b744
+0f362f8ca1
+0f95161405
+0fe9bba8fe
+0f9b945527
+0f35ca08c0
+0f9a9a3651
+0f06e18ebb
+0f0e5f7fc9
+0f3456eb21
+0ffc0113c9
+0f1a23f1e8
+0f5bf68873
+0fc31790ef
+0f71e81740
+0f4c5a476c
+0f045c3e42
+0f3e9f6a93
+0f592b983b
+0febae9c50
+0f3eadb642
+0fcafd8f05
+0f6d94b19d
+0feeafe100
+0f6a83a24d
+0f55391475
+0f4e66d2f1
+0fa018ec32
+0f617cc851
+0ff33f458c
+0f5d2244f1
+0f71068646
+0f662cdac5
+0f8b0ff59e
+0f739a284b
+0fad5c6ee1
+0f8f2904c9
+0f3e584e4f
+0f5173dca9
+0f1279505e
+0f75ec4648
+0f7681d10e
+0fd934ef9f
+0fda2c1680
+0f2c2c1ba6
+0f0ad38079
+0fc403900f
+0ff461ef77
+0fd5c058d1
+0f3968fa84
+0f0cdd74dc
+0ffe5e6963
+0ff7cd1494
+0fcc930df7
+0f5d33d4f4
+0fe603fead
+0ff2e71032
+0faabd8943
+0f4ac4918f
+0f86c3615d
+0f8859fe9d
+0fab6e1580
+0fcf5de0ec
+0f0f8406b8
+0ff4f602a0
+0f9a07ab22
+0f624806be
+0f3c5f2605
+0fd884dfee
+0fad51b2f3
+0fa492315b
+0fd421c0f0
+0f5e63958d
+0fe8d8cc03
+0fa098037d
+0fb6b4a146
+0fc3618c15
+0f0ebf2512
+0f8515917d
+0f308f121e
+0f7191acd7
+0fce3d641c
+0fedf18c9f
+0ffe291b08
+0f03d8e513
+0f6df71aff
+0fc490480c
+0f5761b6bd
+0f9fc90585
+0f3f324fe6
+0fb471ec9f
+0f1cf1a6a2
+0fbd1002c5
+0f688224ca
+0fcb989607
+0ffcfc4853
+0f58f6963b
+0f77d3ae62
+0f8d6872be
+0f3ac18519
+0faf5fc43b
+0fc64a6ce2
+0fff910941
+0fbe1f41b9
+0f377dfa32
+0ff6636645
+0fd5496bd6
+0ff1bb7879
+0f92e93e47
+0f8c7165b1
+0fac99d595
+0ffcb8a3a5
+0f37125b35
+0fb908bf49
+0f4167369b
+0f1ac024f2
+0fb45bb2c5
+0f5ac51b5a
+0f28cdd730
+0fec15b7b8
+0fe280322b
+0f7ce45214
+0f7819f03b
+0fb0f6a7a3
+0fd476e1bc
+0fe9f7bf2f
+0fb9a62218
+0ffaebb121
+0f1232ddc5
+0f0e94c320
+0f80a919f7
+0fc26a5e05
+0f723c0f75
+0f7548e8da
+0ff490b5ab
+0fa10c247c
+0f3b830d57
+0fb569f7a3
+0fa47623c6
+0f16ef0f42
+0f0d2c074e
+0f76a3c410
+0f4eadf126
+0f013136a2
+0fa74c2727
+0ff50fb589
+0fac8d5fae
+0f4987d4df
+0fdd0686d2
+0f7fb91a6b
+0f1b4e7f9d
+0f411549b6
+0fbb454d03
+0fbcc0baf1
+0fc2615851
+0fad818be2
+0ff34f207b
+0fd0e75855
+0fae20d15b
+0f768c57c9
+0f677918f2
+0f3bd49cbc
+0faebf975a
+0fe76601b9
+0f49d1f71f
+0fac7cfa86
+0f9bc52aab
+0f102428f2
+0f99272026
+0ffb6a2dfa
+0ff2adbfa8
+0f2321f466
+0fb7cac186
+0f8dc96172
+0fa78054ea
+0f572290e9
+0f14fdd74a
+0f8c4334b4
+0f55e4fd5c
+0fec494464
+0fca884f9a
+0ff2a33389
+0fa4a706f6
+0f3bf0a843
+0f28bdab2f
+0f7be25714
+0f7ed84e08
+0f0dce0c3a
+0fa046dd12
+0fc87baf25
+0fddba3c52
+0f5835167c
+0f6763f797
+0f06d3b378
+0f1b88ec08
+0f31b13ea5
+0f7e775232
+0fd95378b6
+0fea4d260a
+0fd29b6c53
+0fe877a6de
+0faa4dbe74
+0f5e9fb497
+0f1e7d71ac
+0ff758e338
+0fcea8f065
+0f64f5752f
+0f7b495ab9
+0f91d96985
+0f16e2c0bf
+0f5cebe700
+0ffcb059ca
+0f0ea9f349
+0f96d2101d
+0f1054a02a
+0f9272d513
+0fec9043d7
+0f0f0eb04d
+0f418d9e71
+0f93ccaa34
+0f3714be1f
+0f34236d73
+0f12e940e1
+0feda7a383
+0fa825d4ec
+0f5095de0c
+0f13326a28
+0f5c7f0067
+0f2bc4066d
+0f895803e2
+0fd93cb2df
+0f4fd32e10
+0f3d850b0f
+0f60567781
+0f54d1ca71
+0fb058c03b
+0f4e19dd52
+0fa092be0c
+0f0874e323
+0f78a1af21
+0fbd7bd016
+0f7a151d5b
+0f6b88b9e2
+0f5ae550e8
+0f0deeba9a
+0fc6c7cbe9
+0f4397d2c3
+0f806a0331
+0f976294f1
+0fcd238a00
+0ff4c6e3d6
+0fb9ac1588
+0f400cf83e
+0f62d8ea5e
+0f3796fabb
+0f60b85c8f
+0f7d18a7f5
+0f287b7957
+0f1a207d41
+0fdd6c227b
+0f7aee90a0
+0f3b18c76d
+0f5bd60551
+0f8507878d
+0fac473297
+0f1addd17b
+0fb4892e5a
+0f4b31a28d
+0fa096a65a
+0f4b748c9d
+0f37487fa0
+0fee9574a9
+0f00298754
+0fd4da3364
+0f872234e7
+0fa3c577ce
+0fce510c58
+0fc56ee79f
+0fb55ecf72
+0fc290dde2
+0f32533746
+0f0963d757
+0f56a51c5f
+0f2ae80644
+0f665df650
+0f3fb0ab07
+0feef6c6dd
+0f2bf4d72b
+0f561dafb0
+0fe8afbabc
+0f1d76b00c
+0f426f59f6
+0fa177fba5
+0fa00cd943
+0fb82c42e2
+0fae89133e
+0ffb308e4e
+0f32320a62
+0f4c9b9e88
+0fc221a5e4
+0f713b17e1
+0fcd258c84
+0fd246552f
+0f5f4fb758
+0f0ba08271
+0fe60e066f
+0fdf69230b
+0f91b69901
+0fcf24a889
+0fe1fa547e
+0f09bbd31b
+0fe10b8025
+0fece52b22
+0fcb7c706f
+0fc96fde46
+0f6d7af528
+0f621325e4
+0f79c18d66
+0fd695c99d
+0fe1264d73
+0f41544d35
+0f5494657a
+0f98bcce1b
+0f35b106af
+0f4a29edae
+0f9120e6d3
+0fcd58a1ad
+0fd6682a22
+0f7b1e38b2
+0ff9867c23
+0f7250106a
+0f1e315404
+0f804a9d5b
+0ff26276f1
+0f90d6d4f4
+0f0f75bfb7
+0fca62840b
+0fd7929d9c
+0fd4405eca
+0fdeea884d
+0f2ab65b72
+0f0546fc7a
+0f10342ae8
+0f77067050
+0febba16bf
+0f3bfe15d0
+0f9df56ca4
+0f4d52c58f
+0f3c2bf4e0
+0f9e64caa8
+0fb4e9636e
+0ff48759e2
+0fa45e06aa
+0f4ea1f5dc
+0f4e8053a9
+0fb5fa6f7b
+0f55d2e834
+0f790f3d81
+0f35132156
+0f860ec308
+0fe2997a2a
+0ff32fe055
+0f5653dcb7
+0fece989e5
+0f4c649bfa
+0fb8bb8ea2
+0f88881814
+0f8ff76d59
+0fb2fbf336
+0f8f633dc1
+0fded7e398
+0f6db5d64d
+0fb2b98b8c
+0fa9caea64
+0f1fc4150a
+0febe08d52
+0f9c1ff2fd
+0fc31252c7
+0feca54cec
+0fc1c90855
+0f1781d791
+0fb8df41d2
+0f5f93ee5e
+0f4e71620b
+0f0286af64
+0f53a5941d
+0f9cba5d6f
+0fda6fb3da
+0f8363fc87
+0f876ec2c6
+0fd4a89109
+0fdfe54175
+0f0011149d
+0fcc854b75
+0fb80eab3e
+0f0727f166
+0ffacfe6d0
+0f44c3580b
+0fb9407625
+0f30005b38
+0f2ad2805a
+0ff865a168
+0f042438cd
+0fa8680659
+0ff29be577
+0f22d5eeb6
+0f36abf54d
+0f62849d9a
+0fb8ddb439
+0f14d74984
+0fa42377f4
+0fbdc7da69
+0ffd20904e
+0f28942453
+0ffa84ef97
+0f03e2abbc
+0f92cd4054
+0f43a0e542
+0f08ff27ac
+0fd8dc30a9
+0fee82cdff
+0f84ebf574
+0f4388779a
+0f25b2e9f2
+0f06ea6d77
+0fcbb24f72
+0f0792f5ab
+0f9af3c80f
+0f29911ff6
+0fe5cbb9f2
+0fbbe779e8
+0fc4241a6e
+0fe49950fd
+0f3cdfbb05
+0fa765e05d
+0fb4577456
+0f6c865a49
+0f4a99583d
+0f63b81ccd
+0f05de6bc3
+0f040588fe
+0f923f2084
+0f4170d5fb
+0f6e3b9659
+0fc467b33c
+0f022e33a7
+0fa9ad9d36
+0ffca2c325
+0fc2cd0b42
+0f0aebb97b
+0f765179b3
+0f413e9720
+0f638d9096
+0f245190a0
+0f427e8a13
+0f8fc347f6
+0f0da8ccbf
+0fe5f3b750
+0f577c1da5
+0f63573895
+0f02222d4c
+0f067a183a
+0fa2150923
+0fa5cb5ce3
+0fec39b79e
+0f0d3407e0
+0f388567f4
+0ff390cfc4
+0f08f224d9
+0f57647034
+0f72b4bef0
+0f7f8ba475
+0fcdd15910
+0f04c5b228
+0f12e58334
+0f72c1bc2a
+0f3ed11194
+0f994c3aee
+0ff66959af
+0f642fe302
+0fc531f077
+0fe2df70a2
+0f5bb135bf
+0f080ff632
+0f36d1975e
+0fce7bcf29
+0f3b018f57
+0f5e65c936
+0f80776edb
+0f2e3b3301
+0f391bf24a
+0f0fc70a2a
+0f17d535a6
+0faa70a22e
+0f9964a6f5
+0f102fc4bf
+0f26b47955
+0f4bb8b411
+0f3899228a
+0fc64b7808
+0f4e5f6770
+0fa5b9f0ac
+0f566d72cb
+0fc63684c9
+0f1a97c5aa
+0ff9f87b28
+0f76751101
+0f19b49bbb
+0f3e8388ad
+0f910b948b
+0f7bbdb2c3
+0f262a5b19
+0f9e1ca539
+0f66a900ec
+0f9c624eed
+0f10e94d67
+0f6417df2c
+0f2f681397
+0f870b3f0c
+0f17f562d4
+0f9b4785b1
+0f6404cfd0
+0ff376464d
+0fd2602cf8
+0f4bc56a19
+0f5213ebce
+0f960e4556
+0f314fd521
+0ffeab812c
+0f51af40fb
+0f0a8945a0
+0f38f8165c
+0f58b98a50
+0f72ba3a70
+0fef13b95c
+0fe67bc954
+0fafb7dbc9
+0f9f199828
+0f5275befa
+0ff7e48f36
+0fe4707d1d
+0fb3e6899e
+0f86b2c359
+0f28beafa2
+0f3548b808
+0fa0591204
+0f6ef15dfd
+0f11655816
+0f4310c264
+0f86b2294b
+0fbb8f7b35
+0f052bc093
+0fdeaaaf88
+0fd650f4c3
+0f2eddc7f4
+0f6b4b4999
+0f583dd217
+0f4c139d82
+0f0a1bbeac
+0fe66df5ad
+0f53d3c4fc
+0f7282e56a
+0f31f867b5
+0f7b5d4665
+0f271d1bd0
+0fb19a0d47
+0ff8fa9e2d
+0f00a05448
+0fea0cae54
+0ff0d2b438
+0f593c33df
+0f64bde606
+0fe41196ba
+0f8ef2ecc4
+0f3fe2b2ff
+0f4a904fe9
+0f789a0b67
+0f5143c0cd
+0fff38b5b5
+0f596c7106
+0ff57deaa0
+0ff96e1795
+0f27e72fad
+0fe881485e
+0f74dc3df1
+0fd231f0c8
+0f1e6fe247
+0f9b248fc4
+0fac0fa690
+0f74e3a6f0
+0f8b5e7a90
+0fd2be70cc
+0f07c60bb9
+0f8efa2f5e
+0ff3f228bc
+0f421484c6
+0f8a7902af
+0fdc986874
+0f601236de
+0f30eeeec5
+0f684a4937
+0f6df26eeb
+0f58bce091
+0fbf85dda7
+0fa90099a4
+0fcc82de04
+0ff80f4cd7
+0f90c41f7c
+0fafa10fe1
+0f1de1c625
+0fa78dc059
+0f73a7a90f
+0fbf138dc2
+0f72f55fb9
+0fa58a5137
+0fb12a5e71
+0f6a95b360
+0fa50da071
+0f40f82673
+0f9821c182
+0f56830d0e
+0fee9ee534
+0f97e01d52
+0f2087f0f6
+0f4771e003
+0f80c27be6
+0fc7dd835e
+0f4e07ec49
+0f5856a2d0
+0ff5abea58
+0fd3f526a2
+0f1a271014
+0f99b11ce6
+0fb5a137d7
+0f63bde99f
+0fc077168d
+0f15beb480
+0fa01cfd8e
+0f96c8ff1c
+0f9463c776
+0fe798bb74
+0f8b938347
+0fa604579f
+0fcd4935e5
+0fd71557f5
+0f166adb37
+0f076616f3
+0f86fcceb1
+0f09daa7bf
+0f6a7e3025
+0f1d07ae2e
+0f9d8e0b4a
+0f1632e819
+0f35a7e50f
+0fa32cf1c1
+0f88d53742
+0fd84d8c91
+0fc853ac10
+0f1ae294bd
+0f9628f439
+0f78cb69d7
+0fb6193716
+0f31d4a3ee
+0f43f453a8
+0f8f8008dd
+0f1e0255b1
+0f708d9bb2
+0f810afee7
+0f9604ae9f
+0f9d3eeb32
+0f65c50fde
+0f69b147d9
+0f52b9cd27
+0f8d6731ac
+0f077df075
+0f84b59ebd
+0f657583d5
+0f5c39d826
+0f208240aa
+0f6802945b
+0faf573fc0
+0fd8d695fc
+0f1a594c4a
+0f5e3731bb
+0f22827094
+0f7d92f139
+0f30ab5a12
+0facffae87
+0fde1fa197
+0f04e6a945
+0f4c9cf386
+0f45bbaad0
+0f0377170a
+0f316f6362
+0f3bba075a
+0f89cd60ee
+0f0be96041
+0f0be09e70
+0f4dc771fa
+0f515ba25e
+0fa4475d92
+0ffc1c113c
+0f19fcf05f
+0fc85dbaa8
+0fb30c1b4d
+0f80777884
+0ffd5277b4
+0fb40f9846
+0f9dbfc620
+0fb9748bb1
+0f0781f41a
+0f23bbd62f
+0f1072fb35
+0fd4aaa44b
+0f6e5f3038
+0fd90ee58d
+0fc1d3cf9a
+0f8398480e
+0f028dad7b
+0f19d72365
+0f73160fbd
+0f43d43837
+0f23d8fbc0
+0f8d276003
+0f719e0f16
+0fab95a734
+0fc7923d7e
+0f64f20a2a
+0fb4028eca
+0f4a7c15c2
+0fa6aaf9e3
+0fc3ac8ff3
+0f3ae0c612
+0f6cef3a14
+0f7d3b0b2a
+0f4250208f
+0ff3307b0d
+0f33503375
+0fda51c59d
+0f0ef21bda
+0fc668e177
+0f1b27f797
+0f9a0fa013
+0faecdd0d2
+0f378d08df
+0f955d5ea1
+0faca42e61
+0f13b1c565
+0f0aa82478
+0f5b8a4182
+0f80f1b778
+0f6eea187f
+0f6eb1862f
+0f0607c91c
+0f7ce838d1
+0f1304005e
+0fca6f44d8
+0fd81b6621
+0fee16ea99
+0fa5c8e644
+0f20076cfe
+0f6b164acc
+0fd25908f1
+0f3fb2d1b3
+0fc040f24c
+0f35d00a96
+0fb1e2bce6
+0fb72cbf3c
+0f8a013d00
+0fc5713567
+0f80bcd001
+0fba951d5f
+0f998ab27f
+0f45af41bf
+0f39192652
+0f03514334
+0f2494845e
+0ff8ca00f8
+0f1e663c82
+0f1d000a9b
+0f434104e8
+0fdff9b31a
+0f529ba268
+0f62e9eb97
+0f82a5ce94
+0f47ea755c
+0f65cbccb8
+0f954fd14d
+0f1f304337
+0f24700ab5
+0f8f4cf792
+0f6f811647
+0fcbb71ec6
+0fb3ca3ac5
+0f7ef269d0
+0ff620143f
+0fd85340ec
+0ffdbdec44
+0f4a65977b
+0fe3720f2f
+0f0cddfdb5
+0f31776f10
+0ffbfb5fae
+0f5b21f40c
+0f064e634d
+0fff7e4edc
+0f3d2c958a
+0f1179373c
+0fc617648d
+0fca93b29b
+0fd9dac533
+0f9d5ab453
+0f8c03b831
+0f5b7f1215
+0fbcf7c990
+0f604d5bce
+0ff7a20c78
+0fd4e8d930
+0f549fc745
+0f34f9d195
+0f49e16a33
+0fa33e7172
+0f522c1219
+0f7e5020ca
+0fb02329cc
+0f3d1114c1
+0f66b9350b
+0ff97d3fc0
+0f83573f30
+0f10aa4c49
+0f789a722b
+0ffa0d6cb8
+0f9a99ac29
+0f65d992c2
+0f8cc11dbe
+0f14e878c6
+0f0194a390
+0fbfd3e224
+0f9901f6e2
+0f45b9f459
+0f9a3d69d3
+0f198083b9
+0f7442e8cd
+0fdcd4cde6
+0f858cfefe
+0f2d9e390c
+0f7b3741f7
+0f86df0a5a
+0f360f40d9
+0fd9b09554
+0f79e73901
+0f55ed5cee
+0fbdcdcec7
+0fe397f1de
+0f80801044
+0fb42ad52a
+0faa4e5704
+0f55eafc1e
+0f15b668cf
+0fe56529b4
+0f73a55e13
+0f3f2ec82b
+0f3ca8b94d
+0f981d0471
+0fc5d2b01a
+0f18d43288
+0f9f878c74
+0febc513d9
+0f3de903c0
+0f6ecd3559
+0f2440a9a1
+0f6087526f
+0f8095a567
+0f2034dacd
+0fa34f1a5a
+0f31f43d3e
+0f13d9a6be
+0f56526068
+0f0ece3b2a
+0f1679324c
+0f413fe995
+0fc06bdbe3
+0f8ec4fc84
+0fc7996441
+0f93cafaec
+0fcb7c6533
+0f058f7286
+0f1115534c
+0f361b2e0a
+0fc217245b
+0fdb8da630
+0f78f3955f
+0fce126764
+0fefae39b6
+0f41a629a4
+0f439395a8
+0ff6ce8dbf
+0f45d58664
+0fb4845142
+0f2283dbb5
+0ff06fab62
+0f9a93c789
+0f9001ae2c
+0f1d872b1e
+0f21e96116
+0f63696a01
+0f3b5019e8
+0f9de8060c
+0f07dbc7e4
+0fca0583ad
+0f7cb8054e
+0fb64acb7c
+0fbf85c40c
+0f9ca6d7c9
+0f6edca25b
+0f760a237b
+0fa4661128
+0fde4ff2c9
+0f4a166459
+0f29707b99
+0f1bd10197
+0f64a861b8
+0fdcc54df5
+0f83e9ac30
+0f38cf8964
+0f806a4833
+0f0389f890
+0f519af9a9
+0f09948909
+0f5318a749
+0f6f9a33e1
+0fe74bff9d
+0f20047c14
+0ff7ed620c
+0f11845cfd
+0ff175fbba
+0f60cc7e23
+0ffbabd0af
+0fca9cd764
+0f48ccfc9b
+0fd4a7989e
+0f9ad2a617
+0f1abcb8a9
+0f4c1b7fd6
+0f62d60347
+0f43c85593
+0f936b1a69
+0f906194ea
+0f2b322cd1
+0fcde8644f
+0f7dceaeea
+0fdbee029a
+0ffd7fc7ce
+0f9094aa48
+0f765fea4c
+0feb0c86d7
+0fa8d31b80
+0fdcfaf1ef
+0f9700fefb
+0f07c9849f
+0f3a38d7b2
+0f665d2051
+0fece20b96
+0f3813e1fa
+0f933cead1
+0f454bb18b
+0f229413b5
+0f1484477c
+1c0ff00000
 0f00000001
 0f61e02010
 0fd7cdfcd0

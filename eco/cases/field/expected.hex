@@ -168,100 +168,100 @@
 0f1c60eb14
 0f144eccf9
 0ffbd482eb
-0f6d14baba
-0fbd58a0c7
-0f49aec66f
-0f61d84834
-0fc2d0fc4e
-0f19851f39
-0f573ecf71
-0f8394b819
-0fcf573175
-0fdf83b9e4
-0f52ae97e3
-0f86efaf82
-0f982edfc5
-0f1d4bec79
-0f7d9376c8
-0fce618c56
-0fdf16034b
-0f01f70cd5
-0f6fe39968
-0f0b6f2b39
-0f478d3bdf
-0fcdc0aaa6
-0fe6e70840
-0f2419e566
-0f77b3873d
-0f8e39edf6
-0f096dcc2b
-0fea832e06
-0fd3fcbaea
-0f51232858
-0f2e1c6241
-0ffe05449e
-0f3272784b
-0f79790b49
-0f8fec115d
-0f9ac61fb5
-0f94217a86
-0f667060d0
-0fd43517f6
-0f74f91823
-0f25942464
-0f7510b003
-0fc39c5d0c
-0faa773866
-0f26dc53cf
-0f25a2aad0
-0ff742df9f
-0f5b3e1af2
-0fa3e776f1
-0f63b7dd78
-0f1ea180b7
-0fc8777019
-0f3d75ad2a
-0f6f581d4d
-0fe8c0182e
-0f23620ce8
-0f4bb42ca4
-0fe56acb08
-0fa9663a39
-0fb54fcfbd
-0fbfae5145
-0f3b0284d9
-0f224e4f88
-0f2ad3832d
-0f513bba27
-0fed22e9ee
-0fc9b09fad
-0f27e796f4
-0ffb9f08df
-0f4b2d6001
-0f39e7dda6
-0fa12f6ae9
-0fd21e8efa
-0f6aec75d3
-0f5f32486d
-0f68a6d06e
-0fc17e8074
-0f602b5da3
-0f2ae5536b
-0f9770c90a
-0f0992c372
-0fd359aee1
-0f6f6ddb56
-0fcb16a9bd
-0fb395a9ce
-0f9234ec9f
-0f8b3911ed
-0f68788b93
-0f8a8b8139
-0ff274a787
-0fa0bc7cae
-0f17fe85f4
-0f91c65a9d
-1fdbe61d5c
+0f6ae7e966
+0fefdea3fd
+0f29283ec7
+0f6c9da176
+0f1e520359
+0f2b59cabf
+0fd746061c
+0f1ca5c0ce
+0f7ab98b63
+0fb8241cc0
+0fb4dc0655
+0f6f2cebf2
+0f922cae28
+0fea5f63cb
+0fec9bb643
+0f61cc6336
+0ff95514cd
+0f9a2d996e
+0ffef39660
+0fb6f2b31b
+0f78d3bdfc
+0fdc0aaa6e
+0f6e708402
+0f419e5667
+0f7b3873d8
+0fe39edf60
+0f96dcc2be
+0fa832e06d
+0f3fcbaea5
+0f12328582
+0fa92bdf3b
+0f2b735b8c
+0f00f7c25b
+0fcbb5c536
+0ff97879d5
+0fccb928fd
+0f46459740
+0fc66010f9
+0f38560f04
+0ffbe4608c
+0f964ed301
+0fd442c00f
+0f0e717432
+0fa9dce198
+0f9b714f3c
+0f968aab43
+0fdd0b7e7d
+0f6cf86bca
+0f8f9ddb97
+0f57daab4e
+0f2f587ff3
+0f0a0a72c2
+0f7aeb5a51
+0fdeb03a9b
+0fd176305c
+0f46c419d0
+0f97685949
+0fcad59611
+0f52cc7473
+0f6a9f9f7b
+0f7f5c61c4
+0fa60509b2
+0f449c9f10
+0f55a7065a
+0fa277744f
+0fda45d3dd
+0f93ad4f5a
+0f4fcf2de9
+0ff73e11be
+0f965ac002
+0f6bcebccd
+0f425ed5d3
+0fa43d1df4
+0fd5d8eba6
+0fbe6490da
+0fd14da0dd
+0f82ed5fa2
+0f4df90a3e
+0f6834a6d7
+0f2ee19214
+0f132586e5
+0fa6b35dc2
+0fdedbb6ad
+0f962d537a
+0f672b539d
+0f2469d933
+0f967223da
+0fd0f11727
+0f1516f273
+0fe4e94f0f
+0f4178f95c
+0f2ffd0be9
+0f238cb53b
+1fb7cc3ab8
 0f00000001
 0f61e02030
 0fd7c85686
