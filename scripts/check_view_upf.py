@@ -7,6 +7,7 @@
 Exits 1 on any failure, an unread statement or a missing file included.
 """
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -18,6 +19,7 @@ import check_clamps  # noqa: E402
 
 TOP = "medano_xcd"
 SHOWN = 10
+SEPARATOR = re.compile(r"[./]")
 
 # --------------------------------------------------------------
 # Design facts (interface specification, section 1; notes for chip
@@ -44,6 +46,8 @@ PORT_GROUPS = {"qin_wdata": "qin_data"}
 # --------------------------------------------------------------
 FLAG, VALUE, REPEAT = "flag", "value", "repeat"
 BARE_WORD = re.compile(r"\S+")
+BRACE_MARK = re.compile(r"\\.|[{}]")
+COMMAND_MARK = re.compile(r"[{};]")
 
 COMMANDS = {
     "upf_version": ({}, ()),
@@ -62,6 +66,8 @@ COMMANDS = {
                       ("-domain",)),
     "set_isolation_control": ({"-domain": VALUE, "-isolation_signal": VALUE, "-isolation_sense": VALUE,
                                "-location": VALUE}, ("-domain", "-isolation_signal")),
+    "use_interface_cell": ({"-domain": VALUE, "-strategy": VALUE, "-lib_cells": VALUE},
+                           ("-domain", "-strategy", "-lib_cells")),
     "create_power_switch": ({"-domain": VALUE, "-output_supply_port": VALUE, "-input_supply_port": REPEAT,
                              "-control_port": REPEAT, "-ack_port": REPEAT, "-on_state": REPEAT,
                              "-off_state": REPEAT}, ("-domain",)),
@@ -104,17 +110,14 @@ def split_words(text):
         if char == "{":
             depth = 0
             start = position
-            while position < len(text):
-                if text[position] == "\\":
-                    position += 2
-                    continue
-                if text[position] == "{":
+            for mark in BRACE_MARK.finditer(text, position):
+                if mark.group(0) == "{":
                     depth += 1
-                elif text[position] == "}":
+                elif mark.group(0) == "}":
                     depth -= 1
                     if depth == 0:
+                        position = mark.start()
                         break
-                position += 1
             if depth:
                 raise Unread("unclosed brace")
             words.append(text[start + 1:position])
@@ -144,13 +147,22 @@ def commands(path):
     number = 0
     while number < len(lines):
         first = number + 1
-        text = lines[number]
+        line = lines[number]
         number += 1
-        if text.strip().startswith("#"):
+        if line.strip().startswith("#"):
             continue
-        while (text.count("{") > text.count("}") or text.endswith("\\")) and number < len(lines):
-            text = (text[:-1] if text.endswith("\\") else text) + " " + lines[number]
+        # A statement runs on while a brace is open or a line ends in a backslash
+        parts = []
+        depth = 0
+        while True:
+            depth += line.count("{") - line.count("}")
+            continued = line.endswith("\\")
+            parts.append(line[:-1] if continued else line)
+            if not (depth > 0 or continued) or number >= len(lines):
+                break
+            line = lines[number]
             number += 1
+        text = " ".join(parts)
         stripped = text.strip()
         if not stripped or stripped.startswith("#"):
             continue
@@ -168,14 +180,15 @@ def split_commands(text):
     parts = []
     depth = 0
     start = 0
-    for position, char in enumerate(text):
+    for mark in COMMAND_MARK.finditer(text):
+        char = mark.group(0)
         if char == "{":
             depth += 1
         elif char == "}":
             depth -= 1
-        elif char == ";" and depth == 0:
-            parts.append(text[start:position])
-            start = position + 1
+        elif depth == 0:
+            parts.append(text[start:mark.start()])
+            start = mark.end()
     parts.append(text[start:])
     return [part for part in parts if part.strip() and not part.strip().startswith("#")]
 
@@ -233,6 +246,7 @@ class Intent:
         self.states = defaultdict(dict)
         self.tables = {}
         self.strategies = {}
+        self.interface_cells = {}
         self.switches = []
         self.shifters = []
         self.statements = 0
@@ -348,6 +362,16 @@ def apply_command(intent, line, name, target, given):
         strategy["sense"] = given.get("-isolation_sense", "high")
         strategy["location"] = given.get("-location", strategy["location"])
 
+    elif name == "use_interface_cell":
+        for strategy_name in split_words(given["-strategy"]):
+            strategy = intent.strategies.get(strategy_name)
+            if strategy is None or strategy["domain"] != given["-domain"]:
+                raise Unread(f"interface cells {target} for strategy {strategy_name} in {given['-domain']}, "
+                             f"which is not created there before")
+            if strategy_name in intent.interface_cells:
+                raise Unread(f"interface cells of {strategy_name} given twice")
+            intent.interface_cells[strategy_name] = set(split_words(given["-lib_cells"]))
+
     elif name == "create_power_switch":
         intent.switches.append((line, target, given["-domain"]))
 
@@ -364,9 +388,16 @@ def check_domains(intent):
     if always_on and (not always_on["scope"] or always_on["elements"]):
         fail(f"{ALWAYS_ON} is not the top scope alone (-include_scope {always_on['scope']}, "
              f"elements {always_on['elements']})")
+    # Cells that the layout adds outside u_core on VDD_SW may follow by
+    # name; the netlist view and the DEF decide on them
     switched = intent.domains.get(SWITCHED)
-    if switched and (switched["scope"] or switched["elements"] != SWITCHED_ELEMENTS):
-        fail(f"{SWITCHED} has elements {switched['elements']}, where the block has {SWITCHED_ELEMENTS}")
+    named = []
+    if switched:
+        named = [element for element in switched["elements"] if element not in SWITCHED_ELEMENTS]
+        if switched["scope"] or any(element not in switched["elements"] for element in SWITCHED_ELEMENTS):
+            shown = switched["elements"][:len(SWITCHED_ELEMENTS) + 3]
+            fail(f"{SWITCHED} has elements {shown}{' ...' if len(switched['elements']) > len(shown) else ''}, "
+                 f"where the block has {SWITCHED_ELEMENTS} and cells added outside them")
     scoped = [name for name, domain in intent.domains.items() if domain["scope"]]
     if len(scoped) > 1:
         fail(f"the top scope is in several domains: {scoped}")
@@ -374,11 +405,14 @@ def check_domains(intent):
     for name, domain in intent.domains.items():
         for element in domain["elements"]:
             owners[element].append(name)
-    for element, domains in owners.items():
-        if len(domains) > 1:
-            fail(f"element {element} is in several domains: {domains}")
+    repeated = [(element, domains) for element, domains in owners.items() if len(domains) > 1]
+    for element, domains in repeated[:SHOWN]:
+        fail(f"element {element} is given {len(domains)} times, in {sorted(set(domains))}")
+    if len(repeated) > SHOWN:
+        fail(f"{len(repeated) - SHOWN} more elements are given several times")
     if len(failures) == before:
-        ok(f"domains: {ALWAYS_ON} the top scope, {SWITCHED} the elements {' '.join(SWITCHED_ELEMENTS)}")
+        ok(f"domains: {ALWAYS_ON} the top scope, {SWITCHED} the elements {' '.join(SWITCHED_ELEMENTS)}"
+           + (f" and {len(named)} cells by name" if named else ""))
 
 
 def check_supplies(intent):
@@ -487,39 +521,41 @@ def check_strategies(intent):
             continue
         if strategy["clamp"] not in CLAMP_VALUES.values():
             fail(f"{where} clamps to {strategy['clamp']}, where the clamp cells give 0 or 1")
-        signal = (strategy["signal"] or "").replace(".", "/")
-        if signal != ISOLATION_SIGNAL:
-            fail(f"{where} has isolation signal {strategy['signal']}, where the clamps take {ISOLATION_SIGNAL}")
-        if strategy["sense"] != ISOLATION_SENSE:
-            fail(f"{where} has sense {strategy['sense']}, where {ISOLATION_SIGNAL} high closes the clamps")
+        if not strategy["signal"]:
+            fail(f"{where} has no isolation signal")
         if strategy["location"] not in ISOLATION_LOCATIONS:
             fail(f"{where} has location {strategy['location']}, where the clamps lie in {ALWAYS_ON}")
         supplies = (strategy["power"] or "VDD", strategy["ground"] or "VSS")
         if supplies != PRIMARY_NETS[ALWAYS_ON]:
             fail(f"{where} has isolation supplies {supplies}, where the clamps are on {PRIMARY_NETS[ALWAYS_ON]}")
     if intent.strategies and len(failures) == before:
-        ok(f"isolation strategies {sorted(intent.strategies)}: {SWITCHED} outputs, "
-           f"signal {ISOLATION_SIGNAL} active {ISOLATION_SENSE}, clamps in {ALWAYS_ON}")
+        ok(f"isolation strategies {sorted(intent.strategies)}: {SWITCHED} outputs, clamps in {ALWAYS_ON}")
 
 
 # --------------------------------------------------------------
 # Netlist and layout
 # --------------------------------------------------------------
-def read_cells():
+def kit_lefs():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] \
         + sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")))
     for path in lefs:
         if not os.path.isfile(path):
             raise check_clamps.ParseError(f"kit LEF {path} is missing")
-    return check_clamps.read_lef_pins(lefs)
+    return lefs
+
+
+def read_cells():
+    return check_clamps.read_lef_pins(kit_lefs())
 
 
 def element_of(name, elements):
-    for element in elements:
-        if name == element or name.startswith(element + ".") or name.startswith(element + "/"):
-            return element
-    return None
+    """The element that holds a flat cell name: the name itself or its
+    shortest prefix that ends before a separator."""
+    for separator in SEPARATOR.finditer(name):
+        if name[:separator.start()] in elements:
+            return name[:separator.start()]
+    return name if name in elements else None
 
 
 def name_group(name):
@@ -538,12 +574,24 @@ def check_elements(intent, netlist):
         domain = elements[element] if element else scope
         domain_of[name] = domain
         counts[element] += 1
+    # u_core is a prefix; every other element must be one cell of its own
+    unnamed = []
+    inside = []
     for element, domain in sorted(elements.items()):
-        if not counts[element]:
-            fail(f"element {element} of {domain} names no cell of the netlist view")
+        if element in SWITCHED_ELEMENTS:
+            if not counts[element]:
+                fail(f"element {element} of {domain} names no cell of the netlist view")
+            elif element not in netlist.instances:
+                note(f"element {element} of {domain} is no instance of the flat netlist view; "
+                     f"taken as the prefix of {counts[element]} cell names")
         elif element not in netlist.instances:
-            note(f"element {element} of {domain} is no instance of the flat netlist view; "
-                 f"taken as the prefix of {counts[element]} cell names")
+            unnamed.append(f"{element} ({domain})")
+        elif element_of(element, elements) != element:
+            inside.append(f"{element} ({domain}, inside {element_of(element, elements)})")
+    for what, found in (("name no cell of the netlist view", unnamed),
+                        ("lie inside another element", inside)):
+        if found:
+            fail(f"{len(found)} elements {what}, e.g. {', '.join(found[:3])}")
     if scope is None and counts[None]:
         fail(f"{counts[None]} cells are in no domain, and no domain holds the top scope")
     summary = Counter(domain_of.values())
@@ -553,32 +601,190 @@ def check_elements(intent, netlist):
 
 
 def check_layout(domain_of, layout_domains, cells, netlist):
-    """Every cell with an output lies on the primary supply of its UPF domain."""
+    """Every cell lies on the primary supply of its UPF domain: logic
+    cells, and apart from them fill and other cells without outputs."""
     supply = {"SW": "VDD_SW", "AON": "VDD"}
-    wrong = Counter()
+    wrong = {"logic": Counter(), "without outputs": Counter()}
+    totals = Counter()
     examples = {}
-    logic = 0
     for name, (master, _) in netlist.instances.items():
         pins = cells.get(master, {}).get("pins", {})
-        if not any(direction in ("OUTPUT", "INOUT") for direction in pins.values()):
-            continue
-        logic += 1
+        kind = "logic" if any(direction in ("OUTPUT", "INOUT") for direction in pins.values()) else "without outputs"
+        totals[kind] += 1
         placed = supply.get(layout_domains.get(name))
         wanted = PRIMARY_NETS.get(domain_of[name], (None,))[0]
         if placed != wanted:
             key = (domain_of[name], placed, name_group(name))
-            wrong[key] += 1
+            wrong[kind][key] += 1
             examples.setdefault(key, f"{name} ({master})")
-    if not wrong:
-        ok(f"layout: each of {logic} logic cells lies on the supply of its UPF domain")
+    for kind in ("logic", "without outputs"):
+        what = "logic cells" if kind == "logic" else "cells without outputs (fill)"
+        if not wrong[kind]:
+            ok(f"layout: each of {totals[kind]} {what} lies on the supply of its UPF domain")
+            continue
+        fail(f"{sum(wrong[kind].values())} of {totals[kind]} {what} lie on another supply in the DEF "
+             f"than their UPF domain's")
+        for (domain, placed, group), count in wrong[kind].most_common(SHOWN):
+            print(f"          {count:7d}  {group:32} UPF {domain}, DEF {placed}, "
+                  f"e.g. {examples[(domain, placed, group)]}")
+        if len(wrong[kind]) > SHOWN:
+            print(f"          {sum(count for _, count in wrong[kind].most_common()[SHOWN:]):7d}  in "
+                  f"{len(wrong[kind]) - SHOWN} more name groups")
+
+
+# --------------------------------------------------------------
+# Regions of the domains in the DEF
+# --------------------------------------------------------------
+def read_sizes(paths):
+    sizes = {}
+    macro = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+                    macro = None
+    return sizes
+
+
+def read_regions(path):
+    """Rectangles of each region, and the place, orientation and
+    region of each component, in DEF units."""
+    units = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+                break
+            if words and words[0] == "COMPONENTS":
+                break
+    if units is None:
+        raise check_clamps.ParseError(f"DEF {path} gives no UNITS DISTANCE MICRONS before its components")
+
+    regions = {}
+    components = {}
+    groups = {}
+    for section, number, text in check_clamps.def_statements(path, ("REGIONS", "COMPONENTS", "GROUPS")):
+        words = text.replace(";", " ").split()
+        if section == "REGIONS":
+            points = [int(value) for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text) for value in pair]
+            if not points or len(points) % 4:
+                raise check_clamps.ParseError(f"DEF line {number}: region {words[1]} has no rectangles")
+            rectangles = []
+            for index in range(0, len(points), 4):
+                x1, y1, x2, y2 = points[index:index + 4]
+                rectangles.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            kind = words[words.index("TYPE") + 1] if "TYPE" in words else "FENCE"
+            regions[check_clamps.plain(words[1])] = {"rectangles": rectangles, "type": kind}
+        elif section == "COMPONENTS":
+            name = check_clamps.plain(words[1])
+            place = None
+            for status in ("PLACED", "FIXED", "COVER"):
+                if status in words:
+                    index = words.index(status)
+                    place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            region = words[words.index("REGION") + 1] if "REGION" in words else None
+            components[name] = {"master": words[2], "place": place, "region": region}
+        elif section == "GROUPS":
+            members = []
+            for word in words[2:]:
+                if word == "+":
+                    break
+                members.append(check_clamps.plain(word))
+            region = words[words.index("REGION") + 1] if "REGION" in words else None
+            groups[check_clamps.plain(words[1])] = {"members": members, "region": region}
+    return units, regions, components, groups
+
+
+def group_regions(groups, components):
+    """Region of each component that a group names, members given as
+    names or patterns with * and ?."""
+    found = {}
+    for group, info in groups.items():
+        region = info["region"] or group
+        for member in info["members"]:
+            if any(char in member for char in "*?"):
+                pattern = re.compile(fnmatch.translate(member))
+                for name in components:
+                    if pattern.match(name):
+                        found[name] = region
+            elif member in components:
+                found[member] = region
+    return found
+
+
+def check_regions(domain_of, path, sizes):
+    """Where the DEF has a region for a domain (named after it, or a
+    group's region of that name), every cell of the domain is in the
+    region and inside its rectangles, and no cell of the other domain
+    is in it or overlaps it."""
+    units, regions, components, groups = read_regions(path)
+    domains = [domain for domain in (SWITCHED, ALWAYS_ON) if domain in regions]
+    if not domains:
+        note(f"the DEF has no region named {SWITCHED} or {ALWAYS_ON}; placement by domain not checked")
         return
-    total = sum(wrong.values())
-    fail(f"{total} of {logic} logic cells lie on another supply in the DEF than their UPF domain's")
-    for (domain, placed, group), count in wrong.most_common(SHOWN):
-        print(f"          {count:7d}  {group:32} UPF {domain}, DEF {placed}, e.g. {examples[(domain, placed, group)]}")
-    if len(wrong) > SHOWN:
-        print(f"          {sum(count for _, count in wrong.most_common()[SHOWN:]):7d}  in "
-              f"{len(wrong) - SHOWN} more name groups")
+    member_of = group_regions(groups, components)
+    for name, info in components.items():
+        if info["region"]:
+            member_of[name] = info["region"]
+
+    unplaced = [name for name, info in components.items() if info["place"] is None]
+    if unplaced:
+        fail(f"{len(unplaced)} components of the DEF are not placed, e.g. {unplaced[0]}")
+    unsized = sorted({info["master"] for info in components.values() if info["master"] not in sizes})
+    if unsized:
+        fail(f"the kit's LEF gives no size of {len(unsized)} masters of the DEF, e.g. {unsized[0]}")
+        return
+
+    def box(info):
+        x, y, orientation = info["place"]
+        width, height = (round(value * units) for value in sizes[info["master"]])
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+    for domain in domains:
+        before = len(failures)
+        rectangles = regions[domain]["rectangles"]
+        outside = Counter()
+        stray = Counter()
+        examples = {}
+        total = 0
+        for name, info in components.items():
+            if info["place"] is None:
+                continue
+            left, bottom, right, top = box(info)
+            if domain_of.get(name) == domain:
+                total += 1
+                corners = ((left, bottom), (right, bottom), (left, top), (right, top))
+                inside = all(any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in rectangles)
+                             for x, y in corners)
+                for fault, found in (("not in the region", member_of.get(name) != domain),
+                                     ("outside its rectangles", not inside)):
+                    if found:
+                        outside[fault] += 1
+                        examples.setdefault(("own", fault), name)
+            else:
+                overlaps = any(left < x2 and right > x1 and bottom < y2 and top > y1
+                               for x1, y1, x2, y2 in rectangles)
+                for fault, found in (("in the region", member_of.get(name) == domain),
+                                     ("overlapping its rectangles", overlaps)):
+                    if found:
+                        stray[fault] += 1
+                        examples.setdefault(("other", fault), f"{name} ({domain_of.get(name)})")
+        for fault, count in sorted(outside.items()):
+            fail(f"{count} of {total} {domain} cells are {fault} ({regions[domain]['type']} {domain}), "
+                 f"e.g. {examples[('own', fault)]}")
+        for fault, count in sorted(stray.items()):
+            fail(f"{count} cells of the other domain are {fault} ({regions[domain]['type']} {domain}), "
+                 f"e.g. {examples[('other', fault)]}")
+        if len(failures) == before:
+            ok(f"region {domain} ({regions[domain]['type']}, {len(rectangles)} rectangles): all {total} "
+               f"{domain} cells in it and inside it, no other cell in it or over it")
 
 
 def check_clamps_against(intent, netlist, cells, domain_of, crossing_domain, source):
@@ -618,14 +824,29 @@ def check_clamps_against(intent, netlist, cells, domain_of, crossing_domain, sou
     if undriven:
         fail(f"{len(undriven)} clamps take an enable that no single {ALWAYS_ON} cell drives, "
              f"e.g. {sorted(undriven)[0]}")
+    # Polarity 0: the net is high while the clamps hold, as iso_en is
+    enable = None
     if len(enables) == 1:
-        (root, _), = enables
-        ok(f"one enable for all {len(clamps)} clamps (net {root}, through {ALWAYS_ON} buffers and inverters); "
-           f"its name in the RTL ({ISOLATION_SIGNAL}) is not in the netlist view")
+        (root, polarity), = enables
+        enable = (root, "high" if polarity == 0 else "low")
+        ok(f"one enable for all {len(clamps)} clamps (net {root}, active {enable[1]}, through {ALWAYS_ON} "
+           f"buffers and inverters); its name in the RTL ({ISOLATION_SIGNAL}) is not in the netlist view")
     else:
         fail(f"the clamps take {len(enables)} enables: " +
-             ", ".join(f"{root}{' inverted' if polarity == 0 else ''} ({len(names)})"
+             ", ".join(f"{root}{' inverted' if polarity == 1 else ''} ({len(names)})"
                        for (root, polarity), names in sorted(enables.items(), key=str)))
+
+    # Crossing of each clamp: u_core's port, or the output pin of a PD_SW
+    # cell outside u_core that the layout put in between
+    for name, clamp in clamps.items():
+        sources = [driver for driver in drivers.get(nets.find(netlist.instances[name][1]["A"][0]), [])
+                   if driver[0] != "port" and crossing_domain(driver[0]) == SWITCHED]
+        if len(sources) != 1:
+            clamp["crossing"] = None
+        elif element_of(sources[0][0], SWITCHED_ELEMENTS):
+            clamp["crossing"] = ("port", clamp["group"])
+        else:
+            clamp["crossing"] = ("pin", "/".join(sources[0]))
 
     # Every net leaving PD_SW through clamps, and every clamp on such a net
     clamp_inputs = defaultdict(list)
@@ -662,59 +883,94 @@ def check_clamps_against(intent, netlist, cells, domain_of, crossing_domain, sou
         ok(f"clamps ({source}): {crossing} nets leave {SWITCHED}, each only into clamps, "
            f"{len(clamps)} clamps in {len(groups)} groups on them ({shared} nets feed several clamps)")
 
-    check_isolation(intent, clamps, groups)
+    check_isolation(intent, netlist, clamps, enable)
 
 
-def check_isolation(intent, clamps, groups):
-    counts = Counter(clamp["group"] for clamp in clamps.values())
+def crossing_of(element):
+    """Crossing that a strategy element names: a port of u_core, by its
+    clamp group, or a cell's pin."""
+    match = re.match(rf"^({'|'.join(SWITCHED_ELEMENTS)})[./](\w+)$", element)
+    if match:
+        return ("port", PORT_GROUPS.get(match.group(2), match.group(2)))
+    if "/" in element:
+        return ("pin", element)
+    return ("other", element)
+
+
+def check_isolation(intent, netlist, clamps, enable):
     if not intent.strategies:
         kinds = Counter(clamp["kind"] for clamp in clamps.values())
         note(f"the UPF gives no isolation strategy; the netlist's {len(clamps)} clamp cells "
              f"({kinds['and']} and2 to 0, {kinds['or']} or2 to 1) stand for it, as the UPF's comment states")
         return
-
     before = len(failures)
+
+    # Enable by its RTL name, or the netlist view's net with its sense
+    for name, strategy in sorted(intent.strategies.items()):
+        if strategy["none"] or not strategy["signal"]:
+            continue
+        signal, sense = strategy["signal"], strategy["sense"]
+        by_rtl = signal.replace(".", "/") == ISOLATION_SIGNAL and sense == ISOLATION_SENSE
+        if not by_rtl and (signal, sense) != enable:
+            netlist_name = f"net {enable[0]} active {enable[1]}, or " if enable else ""
+            fail(f"isolation strategy {name} has isolation signal {signal} active {sense}, where the clamps take "
+                 f"{netlist_name}{ISOLATION_SIGNAL} active {ISOLATION_SENSE} by its RTL name")
+
+    crossings = {clamp["crossing"] for clamp in clamps.values()}
     named = defaultdict(list)
     wide = None
     for name, strategy in intent.strategies.items():
         if not strategy["elements"]:
             wide = name
         for element in strategy["elements"]:
-            match = re.match(rf"^({'|'.join(SWITCHED_ELEMENTS)})[./](\w+)$", element)
-            group = PORT_GROUPS.get(match.group(2), match.group(2)) if match else None
-            if group not in groups:
-                fail(f"isolation strategy {name} names {element}, which has no clamp group in the netlist view")
+            crossing = crossing_of(element)
+            if crossing not in crossings:
+                fail(f"isolation strategy {name} names {element}, where no clamp's data leaves {SWITCHED}")
                 continue
-            named[group].append(name)
+            named[crossing].append(name)
+
+    issues = Counter()
     used = set()
-    for group in sorted(groups):
-        chosen = named.get(group, [])
+    for clamp_name, clamp in sorted(clamps.items()):
+        group = clamp["group"]
+        chosen = named.get(clamp["crossing"], [])
         if len(chosen) > 1:
-            fail(f"clamp group {group} is named by several isolation strategies: {chosen}")
+            issues[(group, f"is named by several isolation strategies: {chosen}")] += 1
             continue
         strategy_name = chosen[0] if chosen else wide
         if strategy_name is None:
-            fail(f"clamp group {group} ({counts[group]} cells) is under no isolation strategy")
+            issues[(group, "is under no isolation strategy")] += 1
             continue
         used.add(strategy_name)
         strategy = intent.strategies[strategy_name]
-        kind = next(iter(groups[group]))
+        master = netlist.instances[clamp_name][0]
         if strategy["none"]:
-            fail(f"clamp group {group} ({counts[group]} cells) is under {strategy_name}, which has -no_isolation")
-        elif strategy["clamp"] != CLAMP_VALUES[kind]:
-            fail(f"clamp group {group} ({counts[group]} {kind}2 cells) clamps to {CLAMP_VALUES[kind]}, "
-                 f"where {strategy_name} gives {strategy['clamp']}")
+            issues[(group, f"is under {strategy_name}, which has -no_isolation")] += 1
+        elif strategy["clamp"] != CLAMP_VALUES[clamp["kind"]]:
+            issues[(group, f"clamps to {CLAMP_VALUES[clamp['kind']]} ({master}), "
+                           f"where {strategy_name} gives {strategy['clamp']}")] += 1
+        interface = intent.interface_cells.get(strategy_name)
+        if interface is not None and master not in interface:
+            issues[(group, f"is of {master}, where {strategy_name} is mapped to {sorted(interface)}")] += 1
+    for (group, issue), count in sorted(issues.items()):
+        fail(f"clamp group {group} ({count} cells) {issue}")
     for name in sorted(set(intent.strategies) - used):
         fail(f"isolation strategy {name} covers no clamp of the netlist view")
+    unmapped = sorted(used - set(intent.interface_cells))
+    if unmapped and intent.interface_cells:
+        fail(f"isolation strategies {unmapped} name no interface cells, where the others name the clamps' cells")
     if len(failures) == before:
-        ok(f"isolation strategies cover the {len(groups)} clamp groups, each with the clamp value of its cells")
+        groups = {clamp["group"] for clamp in clamps.values()}
+        mapped = ", mapped to the clamps' kit cells" if intent.interface_cells else ""
+        ok(f"isolation strategies cover the {len(groups)} clamp groups at their crossings, each with the clamp "
+           f"value of its cells{mapped}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Reads the UPF view back against the netlist view.")
     parser.add_argument("upf")
     parser.add_argument("netlist")
-    parser.add_argument("--def", dest="layout", help="final DEF, for the supply of each cell")
+    parser.add_argument("--def", dest="layout", help="final DEF, for the supply and region of each cell")
     args = parser.parse_args()
 
     for path in [args.upf, args.netlist] + ([args.layout] if args.layout else []):
@@ -744,6 +1000,10 @@ def main():
         _, layout_domains, layout_source = layout
         print(f"read    {args.layout}: {layout_source}")
         check_layout(domain_of, layout_domains, cells, netlist)
+        try:
+            check_regions(domain_of, args.layout, read_sizes(kit_lefs()))
+        except check_clamps.ParseError as error:
+            fail(f"regions: unparsed DEF, {error}")
         names = {"SW": SWITCHED, "AON": ALWAYS_ON}
 
         def crossing_domain(name):

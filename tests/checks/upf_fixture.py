@@ -20,6 +20,9 @@ CHANGES = {
     "no_off_state": "the off state of VDD_SW taken away",
     "bypass": "the so_valid clamp taken out, its PD_SW buffer on the port",
     "added_cell": "a buffer on VDD_SW named outside u_core, as the flow adds them",
+    "added_fill": "a fill cell on VDD_SW outside the PD_AON region",
+    "idle_buffer": "a buffer on VDD_SW outside u_core between u_core's idle output and its clamp",
+    "sw_in_region": "a PD_SW buffer placed inside the PD_AON region",
 }
 
 STRATEGIES = """
@@ -46,7 +49,7 @@ CELLS = [
     ("u_aon.u_iso_idle.g_bit[0].g_or.u_iso", "sg13g2_or2_1", {"A": "core_idle", "B": "iso_en", "X": "iso_idle"}, "VDD"),
     ("u_aon.idle_reg", "sg13g2_dfrbpq_1", {"CLK": "core_clk", "D": "iso_idle", "RESET_B": "n_rb", "Q": "pwr_ack"},
      "VDD"),
-    ("FILLER_0_1", "sg13g2_fill_2", {}, "VDD_SW"),
+    ("FILLER_0_1", "sg13g2_fill_2", {}, "VDD"),
 ]
 PORTS = [("core_clk", "input"), ("si_valid", "input"), ("so_valid", "output"), ("pwr_ack", "output")]
 
@@ -88,6 +91,13 @@ def cells_of(changes):
         for cell in cells:
             if cell[0] == "u_core.out_buf":
                 cell[2] = dict(cell[2], A="n_mid")
+    if "added_fill" in changes:
+        cells.append(["FILLER_1_1", "sg13g2_fill_2", {}, "VDD_SW"])
+    if "idle_buffer" in changes:
+        cells.append(["rebuffer9", "sg13g2_buf_1", {"A": "core_idle", "X": "core_idle_late"}, "VDD_SW"])
+        for cell in cells:
+            if cell[0] == "u_aon.u_iso_idle.g_bit[0].g_or.u_iso":
+                cell[2] = dict(cell[2], A="core_idle_late")
     return cells
 
 
@@ -104,12 +114,23 @@ def write_netlist(folder, cells):
         out.write("\n".join(lines) + "\n")
 
 
-def write_def(folder, cells):
+# PD_AON cells in a row inside the region, PD_SW cells in a row below it
+REGION = "    - PD_AON ( 0 30000 ) ( 400000 60000 ) + TYPE FENCE ;"
+
+
+def write_def(folder, cells, changes):
     def escaped(name):
         return name.replace("[", "\\[").replace("]", "\\]")
 
-    components = [f"    - {escaped(name)} {master} + PLACED ( {2000 * index} 4000 ) N ;"
-                  for index, (name, master, _, _) in enumerate(cells)]
+    components = []
+    for index, (name, master, _, supply) in enumerate(cells):
+        if supply == "VDD":
+            components.append(f"    - {escaped(name)} {master} + PLACED ( {20000 * index} 40000 ) N "
+                              f"+ REGION PD_AON ;")
+        elif name == "u_core.out_buf" and "sw_in_region" in changes:
+            components.append(f"    - {escaped(name)} {master} + PLACED ( {20000 * index} 30000 ) N ;")
+        else:
+            components.append(f"    - {escaped(name)} {master} + PLACED ( {20000 * index} 4000 ) N ;")
     supplies = []
     for supply in ("VDD", "VDD_SW"):
         members = " ".join(f"( {escaped(name)} VDD )" for name, _, _, net in cells if net == supply)
@@ -117,8 +138,8 @@ def write_def(folder, cells):
     supplies.append("    - VSS ( PIN VSS ) ( * VSS ) + USE GROUND ;")
     text = "\n".join([
         "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN medano_xcd ;",
-        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 30000 20000 ) ;",
-        "REGIONS 1 ;", "    - PD_AON ( 12000 4000 ) ( 17000 10000 ) + TYPE FENCE ;", "END REGIONS",
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 400000 60000 ) ;",
+        "REGIONS 1 ;", REGION, "END REGIONS",
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"SPECIALNETS {len(supplies)} ;", *supplies, "END SPECIALNETS", "END DESIGN", ""])
     with open(os.path.join(folder, "medano_xcd.def"), "w") as out:
@@ -139,7 +160,7 @@ def main():
     write_upf(source, folder, changes)
     cells = cells_of(changes)
     write_netlist(folder, cells)
-    write_def(folder, cells)
+    write_def(folder, cells, changes)
     for change in changes:
         print(f"upf_fixture: {CHANGES[change]}")
 
