@@ -21,6 +21,7 @@ all: views
 # --------------------------------------------------------------
 include tools/flow.mk
 include tools/checks.mk
+include eco/views.mk
 
 # --------------------------------------------------------------
 # Sources
