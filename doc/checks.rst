@@ -320,14 +320,21 @@ fails with the message given below.
      - The port query matches nothing, and the shift mode has no SDC
    * - ``view_upf_bad``
      - The project's UPF on a block of three PD_SW cells and two clamps
-       (``tests/checks/upf_fixture.py``), one case a fault: the
-       ``so_valid`` clamp taken out, a buffer on VDD_SW named outside
-       ``u_core``, PD_SW renamed, isolation strategies added without the
-       one over the whole of PD_SW, the UPF missing, and a retention
-       strategy, a power switch and no off state of VDD_SW together
+       (``tests/checks/upf_fixture.py``), each cell placed by its domain,
+       one case a fault: the ``so_valid`` clamp taken out, a buffer on
+       VDD_SW named outside ``u_core``, a buffer between ``u_core``'s
+       ``idle`` and its clamp under a strategy that names ``u_core/idle``,
+       a PD_SW cell placed in the PD_AON region, PD_SW renamed, isolation
+       strategies added without the one over the whole of PD_SW, the UPF
+       missing, and a retention strategy, a power switch and no off state
+       of VDD_SW together. The UPF that ``eco/view_upf.py`` writes for the
+       block with added cells, each of four edits a fault: a fill cell
+       left out of PD_SW, a cell that does not exist named in it, the
+       enable's sense turned, and the ``or2`` strategy mapped to the
+       ``and2`` cell.
      - Each case fails for its fault, the retention strategy as an unread
-       statement. The UPF unchanged, and with strategies that match the
-       clamps, passes.
+       statement. The UPF unchanged, with strategies that match the
+       clamps, and as written for the block with added cells, passes.
 
 8 Routed layout gate and equivalence
 =====================================
@@ -415,20 +422,32 @@ are then read as they are and not written.
    * - ``check-view-upf``
      - Every statement of the UPF is read, and a command or option that
        the check does not know fails it. The domains are PD_AON (the top
-       scope) and PD_SW (``u_core``), with the supply ports and nets VDD,
-       VDD_SW and VSS and each domain's primary nets. There is no power
-       switch, since VDD_SW is switched off the block, and no level
-       shifter. VDD is on at 1.2 V, VDD_SW at 1.2 V or off and VSS at 0 V,
-       and the power state table has one state with VDD_SW on and one with
-       it off. An isolation strategy must be on PD_SW's outputs, with
-       ``u_aon/iso_en`` active high and the clamp value of its cells, and
-       each clamp group must be under exactly one strategy. Without a
-       strategy the clamp cells stand for it. Every net that leaves PD_SW
-       reaches PD_AON cells and ports only through clamps, every clamp
-       takes its data from PD_SW, and all clamps share one enable. Each
-       cell with an output lies on the DEF's supply of its UPF domain. The
-       netlist view is flat, so ``u_core`` is taken as a prefix of cell
-       names.
+       scope) and PD_SW (``u_core``, and any other cells by name), with the
+       supply ports and nets VDD, VDD_SW and VSS and each domain's primary
+       nets. The netlist view is flat, so ``u_core`` is taken as a prefix
+       of cell names, and every other element must be one cell of the
+       netlist view outside ``u_core``. There is no power switch, since
+       VDD_SW is switched off the block, and no level shifter. VDD is on at
+       1.2 V, VDD_SW at 1.2 V or off and VSS at 0 V, and the power state
+       table has one state with VDD_SW on and one with it off.
+
+       An isolation strategy must be on PD_SW's outputs with the clamp
+       value of its cells. Its enable is ``u_aon/iso_en`` active high, or
+       the net of the netlist view that all clamps take, with the sense
+       that closes them there. Each clamp must be under exactly one
+       strategy at its crossing: the strategy that names the crossing
+       (``u_core``'s port, or the output pin of a PD_SW cell outside
+       ``u_core`` that drives the clamp), else the one over the whole of
+       PD_SW. Where ``use_interface_cell`` maps a strategy to cells, each
+       of its clamps must be one of them. Without a strategy the clamp
+       cells stand for it. Every net that leaves PD_SW reaches PD_AON
+       cells and ports only through clamps, every clamp takes its data from
+       PD_SW, and all clamps share one enable.
+
+       With the DEF, every cell lies on the supply of its UPF domain, fill
+       included. Where the DEF has a region named after a domain, every
+       cell of that domain belongs to it and lies inside its rectangles,
+       and no cell of the other domain belongs to it or overlaps it.
 
 The views first written from run R16 failed four of the five targets
 (run record "Read-back of the hand-off views of run R16"). Written again
@@ -445,7 +464,45 @@ the scan-enable, clock and PD_SW reset trees, fanout and hold cells. The
 UPF's domains, supplies, states and power state table pass, as do the
 206 clamps on the 182 nets that leave PD_SW (with the DEF's domains) and
 their one enable. The UPF gives no isolation strategy, since the
-clamps are instantiated in the RTL.
+clamps are instantiated in the RTL. Under the rules added for release 1.1
+the same views also fail on 567,481 fill cells and on the PD_AON region,
+because the UPF leaves those cells in PD_AON while they lie outside its
+region (four failures in all).
+
+Release 1.1's views take their UPF from ``eco/view_upf.py`` (``make
+eco-views``), which starts from the project's UPF and the layout's DEF
+and netlist view. PD_SW holds ``u_core`` and every other cell that the
+DEF puts on VDD_SW, listed by name. A list is read alike by every
+reader, where ``find_objects`` would need a command substitution, which
+the check does not read. On the release 1.0 layout that is 595,766
+cells, of which 28,285 are logic cells and 567,481 fill. The clamps are stated as two isolation strategies on
+PD_SW's outputs, located in the parent (PD_AON): clamp value 0 over the
+whole domain and 1 at the crossing of ``idle``, the only ``or2`` group.
+Their enable is the net that every clamp takes in the netlist view
+(``u_aon._0292_`` on that layout, active high), since ``u_aon/iso_en``
+is not a name of the flat netlist. ``use_interface_cell`` maps each
+strategy to its kit cell (``sg13g2_and2_1``, ``sg13g2_or2_1``), so that
+the clamps are read as the implementation and no isolation cell is asked
+for. ``-no_isolation`` was not chosen, because it declares the outputs
+unisolated and carries no clamp value. ``use_interface_cell`` is a UPF 2.1
+command, and OpenROAD's ``read_upf`` (26Q2) takes it, but it takes neither
+``-no_isolation`` nor the supply and state commands of the project's UPF,
+so the check of this section is the only full reader here.
+
+``make eco-views ECO_VIEWS_LAYOUT=release
+ECO_VIEWS_RELEASE=/var/cache/medano_build/flow`` wrote the views from the
+release 1.0 layout (R19) as a stand-in for the ECO layout, in 12 minutes on
+4 threads. All views but the UPF are byte for byte the released ones, the
+SPEF but for its date. ``make eco-check-views`` with the same settings
+passes all six targets, ``check-view-upf`` among them::
+
+  ok      layout: each of 175540 logic cells lies on the supply of its UPF domain
+  ok      layout: each of 594360 cells without outputs (fill) lies on the supply of its UPF domain
+  ok      region PD_AON (FENCE, 1 rectangles): all 31625 PD_AON cells in it and inside it, no other cell in it or over it
+  ok      isolation strategies cover the 13 clamp groups at their crossings, each with the clamp value of its cells, mapped to the clamps' kit cells
+  check-view-upf: PASS
+
+The ECO's own layout was not yet built, so its views were not written.
 
 10 Limits
 =========
