@@ -410,11 +410,14 @@ scaling lists (no scaling matrix in the SPS or PPS) and both chroma QP
 index offsets 0, so that Cb and Cr take the same QPc (section 2). The
 cost is C = W D(P), with W = 4 m[r] m[c] (4, 6 or 9) for luma AC levels
 and W = 4 for every other level, so that costs and budgets are integers
-four times the bound's units. A level is judged against the remaining
-budget by a clamp: s is the smallest shift from 0 to 15 for which the
-running sum S plus C >> s is at most the budget, the level becomes
-sign(l) (\|l\| >> s) and S grows by C >> s, also where the shifted level
-is 0. A level for which no shift fits becomes 0 and costs nothing.
+four times the bound's units. The levels of one block that leave the
+lanes in the same cycle form a group, and a group is judged against the
+remaining budget by a clamp on the sum C of its costs: s is the smallest
+shift from 0 to 15 for which the running sum S plus C >> s is at most the
+budget, every level l of the group becomes sign(l) (\|l\| >> s) and S
+grows by C >> s, also where a shifted level is 0. The levels of a group
+for which no shift fits become 0 and cost nothing. A single level, such as
+a DC level, is a group of its own.
 
 The limit is L = 32767 - 512 and the DC floor is F = 4096. The levels are
 judged in two steps.
@@ -422,10 +425,11 @@ judged in two steps.
 1. AC levels first. Each 8x8 luma block and each 4x4 chroma block has its
    own sum, which starts at 0, and a budget of 4 (L - F). The AC levels
    are judged in the order in which the lanes give them: rows in order,
-   and within a row the columns in order (columns 0 to 2, 3 to 5 and 6
-   to 7 in three cycles, lanes 0 to 2 within a cycle). Columns 0 to 3 of
-   a chroma row belong to one 4x4 block and columns 4 to 7 to its right
-   neighbour.
+   and within a row the groups of columns 0 to 2, 3 to 5 and 6 and 7 (one
+   cycle each). Columns 0 to 3 of a chroma row belong to one 4x4 block and
+   columns 4 to 7 to its right neighbour, so in the second cycle of a
+   chroma row column 3 forms a group of the left block and columns 4 and
+   5 one of the right block.
 2. Then the DC. The luma DC level of a block (after subtracting the
    Intra_8x8 DC prediction in an intra macroblock) is clamped against a
    budget of 4 L, with S starting at the block's final AC sum. The four
@@ -461,8 +465,9 @@ picture, and a power-down ends the picture in progress and holds PD_SW
 in reset (specification, Power domains), so after power-up no cost is
 formed from factors of before the power-down.
 
-The cost of a shifted level, C >> s, may fall short of the cost of the
-shifted level itself by less than W for each clamped level (the decoder's
+The sum of the shifted costs of a group's levels is at most C >> s. The
+cost of a shifted level may fall short of the cost of the shifted level
+itself by less than W for each clamped level (the decoder's
 rounding offset is not shifted), so by less than 99 bound units over the
 63 AC levels of a block. The floors of the transform's shifts add about
 21 to the largest value of a block, and the chroma DC scaling, which
@@ -493,7 +498,7 @@ Budget, DC share of 16384 taken first      18.2 dB    Lanes only; b_picture fall
 Budget split over the three lanes          14.6 dB    Lanes only
 Budget, a quarter of the rest per cycle    13.1 dB    Lanes only
 Budget, AC first, DC floor 1024            21.9 dB    Lanes, DC after its block
-Budget, AC first, DC floor 4096            22.5 dB    Lanes, DC after its block (chosen)
+Budget, AC first, DC floor 4096            22.8 dB    Lanes, DC after its block (chosen)
 =========================================  =========  ===============================================
 
 The first four figures come from the work on release 1.0. The others
@@ -552,10 +557,10 @@ macroblock. ``large_levels`` holds random large levels from a fixed seed.
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
 Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  Changed, 1.1  Largest, 1.1  PSNR, 1.1 (dB)
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
-``escapes``              1204    64,272          34            24.9            111           31,584        22.5
-``large_levels``         336     53,145          25            19.0            69            31,648        15.1
+``escapes``              1204    64,272          34            24.9            111           31,584        22.8
+``large_levels``         336     53,145          25            19.0            69            31,328        15.7
 ``neighbours``           2016    30,785          0             40.6            1             30,911        40.6
-``field``                602     26,231          0             15.9            4             22,478        16.0
+``field``                602     26,231          0             15.9            4             24,016        16.0
 ``edge_luma_intra``      84      32,767          0             31.9            1             28,703        26.8
 ``beyond_luma_intra``    84      32,775          1             31.9            1             28,711        26.8
 ``edge_luma_inter``      168     32,768          0             41.7            1             29,088        28.5

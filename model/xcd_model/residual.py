@@ -30,7 +30,7 @@ RULE_LIMIT = 32767 - 512
 RULE_FLOOR = 4096
 AC_BUDGET = 4 * (RULE_LIMIT - RULE_FLOOR)
 DC_BUDGET = 4 * RULE_LIMIT
-LANE_COLUMNS = (0, 1, 2, 3, 4, 5, 6, 7)
+LANE_GROUPS = ((0, 1, 2), (3, 4, 5), (6, 7))
 WEIGHT8 = ((4, 6), (6, 9))
 
 
@@ -357,31 +357,38 @@ class ResidualCoder:
     def _clamp_luma_ac(self, lv, m, q6, clamped, name):
         total = 0
         for r in range(8):
-            for c in LANE_COLUMNS:
-                pos = 8 * r + c
-                if pos == 0:
-                    continue
-                factor = 16 * tr.NA8[m][tr.class8(r, c)]
-                cost = WEIGHT8[r & 1][c & 1] * scaled8(abs(lv[pos]), factor, q6)
-                level, total = clamp_by_shift(lv[pos], cost, total, AC_BUDGET)
-                self._note(clamped, name, lv[pos], level)
-                lv[pos] = level
+            for group in LANE_GROUPS:
+                positions = [8 * r + c for c in group if 8 * r + c]
+                costs = [WEIGHT8[r & 1][p & 1] * scaled8(abs(lv[p]), 16 * tr.NA8[m][tr.class8(r, p & 7)], q6)
+                         for p in positions]
+                total = self._clamp_group(lv, positions, sum(costs), total, AC_BUDGET, clamped, name)
         return total
 
     def _clamp_chroma_ac(self, lv, half, mc, qc6, clamped, name):
         total = 0
         for r in range(4):
-            for column in LANE_COLUMNS:
-                if column >> 2 != half:
-                    continue
-                c = column & 3
-                pos = 4 * r + c
-                if pos == 0:
-                    continue
-                cost = 4 * scaled4(abs(lv[pos]), 16 * tr.V4[mc][tr.class4(r, c)], qc6)
-                level, total = clamp_by_shift(lv[pos], cost, total, AC_BUDGET)
-                self._note(clamped, name, lv[pos], level)
-                lv[pos] = level
+            for group in LANE_GROUPS:
+                positions = [4 * r + (c & 3) for c in group if c >> 2 == half and (r or c & 3)]
+                costs = [4 * scaled4(abs(lv[p]), 16 * tr.V4[mc][tr.class4(r, p & 3)], qc6) for p in positions]
+                total = self._clamp_group(lv, positions, sum(costs), total, AC_BUDGET, clamped, name)
+        return total
+
+    def _clamp_group(self, lv, positions, cost, total, budget, clamped, name):
+        """The levels of a block that leave the lanes in one cycle share
+        one shift, judged on the sum of their costs."""
+        if not positions:
+            return total
+        for shift in range(16):
+            if total + (cost >> shift) <= budget:
+                for p in positions:
+                    level = lv[p]
+                    magnitude = abs(level) >> shift
+                    self._note(clamped, name, level, -magnitude if level < 0 else magnitude)
+                    lv[p] = -magnitude if level < 0 else magnitude
+                return total + (cost >> shift)
+        for p in positions:
+            self._note(clamped, name, lv[p], 0)
+            lv[p] = 0
         return total
 
     def _clamp_luma_dc(self, lv, ac_sum, m, q6, clamped, name):

@@ -27,6 +27,9 @@ LIMIT = 32767 - 64
 # Bound weights 1 and 1.5, doubled
 WEIGHTS = (2, 3, 2, 3, 2, 3, 2, 3)
 
+# Columns in the order the lanes give them
+LANE_COLUMNS = (0, 1, 2, 3, 4, 5, 6, 7)
+
 # Columns of each lane, and its share of the split budget
 SPLIT_COLUMNS = ((0, 3, 6), (1, 4, 7), (2, 5))
 SPLIT_SHARES = (0.4, 0.35, 0.25)
@@ -109,7 +112,7 @@ def clamp_level(levels, pos, cost, room, search=shift_search):
 def budget_shared(lv, qp, budget):
     total = 0
     for row in range(8):
-        for column in model_residual.LANE_COLUMNS:
+        for column in LANE_COLUMNS:
             if row or column:
                 total += clamp_level(lv, 8 * row + column, luma_cost(qp, row, column), budget - total)
     return total
@@ -136,7 +139,7 @@ def budget_quarter(lv, qp, budget):
         for cycle in range(3):
             room = (budget - total) >> 2
             total += sum(clamp_level(lv, 8 * row + column, luma_cost(qp, row, column), room)
-                         for column in model_residual.LANE_COLUMNS[3 * cycle:3 * cycle + 3] if row or column)
+                         for column in LANE_COLUMNS[3 * cycle:3 * cycle + 3] if row or column)
     return total
 
 

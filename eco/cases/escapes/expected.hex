@@ -76,1104 +76,1117 @@
 0f70b75be2
 0f4c3f98dc
 0f049998f4
-0fff47062e
-0f0b08c01c
-0fba40989d
-0f4879be3b
-0f1e9dd897
-0f6893ce56
-0f31203369
-0fb5a87a4e
-0fddf16697
-0fd139f1a0
-0f98c6bc6a
-0fe3646d79
-0fa85d1d74
-0fac52bb30
-0fb5cae29d
-0f7f8ccbc2
-0fe156b523
-0fc33c20f8
-0f01bb75c6
-0fcd879238
-0fb79dd234
-0f56204c25
-0fbe64d604
-0f7c12ef8f
-0f0648dfca
-0f20f5255e
-0f36decc17
-0fd6743c68
-0f7909d8bc
-0f5eb01633
-0f32212bd7
-0f2e8079f6
-0f3fcd9d0f
-0fad41ceb1
-0f12fb4283
-0f844af962
-0f567f7e64
-0fa84be8f3
-0fa0c33b93
-0fa5b87d04
-0f26d08b34
-0f1cba641f
-0f12a4ad11
-0f669f7c88
-0f6dec448c
-0fba0d0011
-0f3393b162
-0f669ef8bf
-0f78d79773
-0ff625d638
-0f1c5ffd41
-0f5baf8260
-0f4519b48b
-0fef17163b
-0f96b06260
-0f2b0747dc
-0f9fd07ce4
-0f1684300e
-0ff57fee4d
-0f436c1c1e
-0f8637c176
-0f82b98016
-0f7498c6fd
-0f057974b5
-0fe8a38fba
-0f3b1d2f63
-0f1d0563ba
-0ff2766ea6
-0ff31a1112
-0f71e10e53
-0f791cb805
-0f763b7db2
-0fda941141
-0fcd538ce5
-0ff4498624
-0f05ad86c8
-0f73462142
-0f8cace04a
-0fc43c3ee0
-0f3abb00d2
-0fd78c7419
-0f9e98d3e3
-0fa25517ed
-0f3fc5195f
-0fa1b0ea71
-0f39e60efb
-0f9f703838
-0fbc5a9637
-0f553454ea
-0f57aaccc0
-0f1d7282f3
-0f0f05ebbf
-0f7da17f50
-0f3857b949
-0f60fc9b5b
-0f72daa0dc
-0fc64a01ba
-0f775f6b23
-0f47a15035
-0fb44841a5
-0fc2411e8a
-0fe6d6d100
-0f0dbeccd2
-0f4aa06a79
-0fae8fe0d2
-0f165b94ac
-0f0bd43ea0
-0f776c11f0
-0f82b0ed1b
-0f6bf9aeb5
-0f66352a77
-0f9d287048
-0f5f217dfb
-0fc1098b33
-0f560ecdbf
-0f9e06d361
-0f99e27ff1
-0f928f6a22
-0f7855d6fe
-0f80bc92b3
-0f5dcf1470
-0f5c563636
-0fc309b1e7
-0fc0b5bd6d
-0f458fe97e
-0fbd5f0c64
-0f77621b76
-0f88d7e00d
-0f64292d24
-0fcd12b744
-0f362f8ca1
-0f95161405
-0fe9bba8fe
-0f9b945527
-0f35ca08c0
-0f9a9a3651
-0f06e18ebb
-0f0e5f7fc9
-0f3456eb21
-0ffc0113c9
-0f1a23f1e8
-0f5bf68873
-0fc31790ef
-0f71e81740
-0f4c5a476c
-0f045c3e42
-0f3e9f6a93
-0f592b983b
-0febae9c50
-0f3eadb642
-0fcafd8f05
-0f6d94b19d
-0feeafe100
-0f6a83a24d
-0f55391475
-0f4e66d2f1
-0fa018ec32
-0f617cc851
-0ff33f458c
-0f5d2244f1
-0f71068646
-0f662cdac5
-0f8b0ff59e
-0f739a284b
-0fad5c6ee1
-0f8f2904c9
-0f3e584e4f
-0f5173dca9
-0f1279505e
-0f75ec4648
-0f7681d10e
-0fd934ef9f
-0fda2c1680
-0f2c2c1ba6
-0f0ad38079
-0fc403900f
-0ff461ef77
-0fd5c058d1
-0f3968fa84
-0f0cdd74dc
-0ffe5e6963
-0ff7cd1494
-0fcc930df7
-0f5d33d4f4
-0fe603fead
-0ff2e71032
-0faabd8943
-0f4ac4918f
-0f86c3615d
-0f8859fe9d
-0fab6e1580
-0fcf5de0ec
-0f0f8406b8
-0ff4f602a0
-0f9a07ab22
-0f624806be
-0f3c5f2605
-0fd884dfee
-0fad51b2f3
-0fa492315b
-0fd421c0f0
-0f5e63958d
-0fe8d8cc03
-0fa098037d
-0fb6b4a146
-0fc3618c15
-0f0ebf2512
-0f8515917d
-0f308f121e
-0f7191acd7
-0fce3d641c
-0fedf18c9f
-0ffe291b08
-0f03d8e513
-0f6df71aff
-0fc490480c
-0f5761b6bd
-0f9fc90585
-0f3f324fe6
-0fb471ec9f
-0f1cf1a6a2
-0fbd1002c5
-0f688224ca
-0fcb989607
-0ffcfc4853
-0f58f6963b
-0f77d3ae62
-0f8d6872be
-0f3ac18519
-0faf5fc43b
-0fc64a6ce2
-0fff910941
-0fbe1f41b9
-0f377dfa32
-0ff6636645
-0fd5496bd6
-0ff1bb7879
-0f92e93e47
-0f8c7165b1
-0fac99d595
-0ffcb8a3a5
-0f37125b35
-0fb908bf49
-0f4167369b
-0f1ac024f2
-0fb45bb2c5
-0f5ac51b5a
-0f28cdd730
-0fec15b7b8
-0fe280322b
-0f7ce45214
-0f7819f03b
-0fb0f6a7a3
-0fd476e1bc
-0fe9f7bf2f
-0fb9a62218
-0ffaebb121
-0f1232ddc5
-0f0e94c320
-0f80a919f7
-0fc26a5e05
-0f723c0f75
-0f7548e8da
-0ff490b5ab
-0fa10c247c
-0f3b830d57
-0fb569f7a3
-0fa47623c6
-0f16ef0f42
-0f0d2c074e
-0f76a3c410
-0f4eadf126
-0f013136a2
-0fa74c2727
-0ff50fb589
-0fac8d5fae
-0f4987d4df
-0fdd0686d2
-0f7fb91a6b
-0f1b4e7f9d
-0f411549b6
-0fbb454d03
-0fbcc0baf1
-0fc2615851
-0fad818be2
-0ff34f207b
-0fd0e75855
-0fae20d15b
-0f768c57c9
-0f677918f2
-0f3bd49cbc
-0faebf975a
-0fe76601b9
-0f49d1f71f
-0fac7cfa86
-0f9bc52aab
-0f102428f2
-0f99272026
-0ffb6a2dfa
-0ff2adbfa8
-0f2321f466
-0fb7cac186
-0f8dc96172
-0fa78054ea
-0f572290e9
-0f14fdd74a
-0f8c4334b4
-0f55e4fd5c
-0fec494464
-0fca884f9a
-0ff2a33389
-0fa4a706f6
-0f3bf0a843
-0f28bdab2f
-0f7be25714
-0f7ed84e08
-0f0dce0c3a
-0fa046dd12
-0fc87baf25
-0fddba3c52
-0f5835167c
-0f6763f797
-0f06d3b378
-0f1b88ec08
-0f31b13ea5
-0f7e775232
-0fd95378b6
-0fea4d260a
-0fd29b6c53
-0fe877a6de
-0faa4dbe74
-0f5e9fb497
-0f1e7d71ac
-0ff758e338
-0fcea8f065
-0f64f5752f
-0f7b495ab9
-0f91d96985
-0f16e2c0bf
-0f5cebe700
-0ffcb059ca
-0f0ea9f349
-0f96d2101d
-0f1054a02a
-0f9272d513
-0fec9043d7
-0f0f0eb04d
-0f418d9e71
-0f93ccaa34
-0f3714be1f
-0f34236d73
-0f12e940e1
-0feda7a383
-0fa825d4ec
-0f5095de0c
-0f13326a28
-0f5c7f0067
-0f2bc4066d
-0f895803e2
-0fd93cb2df
-0f4fd32e10
-0f3d850b0f
-0f60567781
-0f54d1ca71
-0fb058c03b
-0f4e19dd52
-0fa092be0c
-0f0874e323
-0f78a1af21
-0fbd7bd016
-0f7a151d5b
-0f6b88b9e2
-0f5ae550e8
-0f0deeba9a
-0fc6c7cbe9
-0f4397d2c3
-0f806a0331
-0f976294f1
-0fcd238a00
-0ff4c6e3d6
-0fb9ac1588
-0f400cf83e
-0f62d8ea5e
-0f3796fabb
-0f60b85c8f
-0f7d18a7f5
-0f287b7957
-0f1a207d41
-0fdd6c227b
-0f7aee90a0
-0f3b18c76d
-0f5bd60551
-0f8507878d
-0fac473297
-0f1addd17b
-0fb4892e5a
-0f4b31a28d
-0fa096a65a
-0f4b748c9d
-0f37487fa0
-0fee9574a9
-0f00298754
-0fd4da3364
-0f872234e7
-0fa3c577ce
-0fce510c58
-0fc56ee79f
-0fb55ecf72
-0fc290dde2
-0f32533746
-0f0963d757
-0f56a51c5f
-0f2ae80644
-0f665df650
-0f3fb0ab07
-0feef6c6dd
-0f2bf4d72b
-0f561dafb0
-0fe8afbabc
-0f1d76b00c
-0f426f59f6
-0fa177fba5
-0fa00cd943
-0fb82c42e2
-0fae89133e
-0ffb308e4e
-0f32320a62
-0f4c9b9e88
-0fc221a5e4
-0f713b17e1
-0fcd258c84
-0fd246552f
-0f5f4fb758
-0f0ba08271
-0fe60e066f
-0fdf69230b
-0f91b69901
-0fcf24a889
-0fe1fa547e
-0f09bbd31b
-0fe10b8025
-0fece52b22
-0fcb7c706f
-0fc96fde46
-0f6d7af528
-0f621325e4
-0f79c18d66
-0fd695c99d
-0fe1264d73
-0f41544d35
-0f5494657a
-0f98bcce1b
-0f35b106af
-0f4a29edae
-0f9120e6d3
-0fcd58a1ad
-0fd6682a22
-0f7b1e38b2
-0ff9867c23
-0f7250106a
-0f1e315404
-0f804a9d5b
-0ff26276f1
-0f90d6d4f4
-0f0f75bfb7
-0fca62840b
-0fd7929d9c
-0fd4405eca
-0fdeea884d
-0f2ab65b72
-0f0546fc7a
-0f10342ae8
-0f77067050
-0febba16bf
-0f3bfe15d0
-0f9df56ca4
-0f4d52c58f
-0f3c2bf4e0
+0ffc87d855
+0f3a161180
+0f3974813d
+0f58476f9e
+0f6c7a7762
+0f5da1b1c0
+0fee52995a
+0f4aa459d2
+0faa95865c
+0fbb67afac
+0f33cd4682
+0f631af1ab
+0f8d91b5e6
+0fa17475d2
+0fb14aecc2
+0fd72b8a75
+0ffe332f0b
+0f855ad48f
+0f0cf0a265
+0ff26f3934
+0f5a510563
+0f90031c05
+0ff6f587f5
+0f0950f9d6
+0f27b64957
+0fb6038a9e
+0fdc5b910e
+0f068f8447
+0f00ef2166
+0f157cc0cd
+0f8fb5d8af
+0f2102cfbd
+0f6b0d3480
+0fb96222ac
+0f6866573d
+0f6225f685
+0f070895f2
+0fc4acfefc
+0fc979c61f
+0f2b513ae1
+0f0e2a0a98
+0f4b8a0d14
+0f8e1f4109
+0fb422cd1b
+0ff45c0a43
+0ff5577c21
+0faa4c5552
+0f90e7de25
+0f0dcfd574
+0fac5fe2e7
+0f320b35e0
+0fdac3481e
+0f79cec741
+0fc22d6b7a
+0fce1ca126
+0fce7ea709
+0fa72c772d
+0f60c4d33f
+0fce882e62
+0fcf71c82d
+0f1321c9eb
+0f00370e60
+0fae43dc26
+0f6f82ef7b
+0f2f0059d2
+0f63b99415
+0fe5d28ea2
+0f8e3ee8ec
+0f5b1b8c05
+0fc81df1ae
+0f30b226d2
+0fcd64720f
+0f6fef991d
+0f033d0ffb
+0f7c78259d
+0fd4d9b0d4
+0f2403397d
+0f126443bb
+0f3b786c82
+0f168b0de9
+0f848dabec
+0f084015ce
+0f400f7d54
+0f3edffeb0
+0f0df8a8b9
+0feab05d5c
+0f5e7443d3
+0f61d4e273
+0f802fb467
+0f758fdff2
+0f98ae3428
+0f1e7b8f1f
+0f3936e011
+0f71a37f72
+0ff9d90229
+0fd77bcd31
+0fbfd3fa75
+0f371bf4c9
+0fbe1b89b8
+0fd0e374ee
+0ff858254b
+0fa1442f6a
+0fc9db40e2
+0f20948ae6
+0fd57ee9c8
+0ff8815514
+0fc05ef9ae
+0f8fe0c318
+0fc498d449
+0f583e9a31
+0fc051f254
+0fcb353f52
+0ff35d8188
+0f6a54ef3a
+0fbde198a1
+0f28daaa4d
+0f8c599ab0
+0f7675fcf0
+0f365f6c5b
+0f139e79bd
+0ff6a228fc
+0f7c5c5afc
+0f0fd39aee
+0f78a382e2
+0fb1b1b618
+0f4d8f1dfa
+0fde8e93cd
+0f3ed64811
+0fba04bfb0
+0fbb329f77
+0f4a006f8b
+0fc6e92668
+0f95ba1f19
+0f95f29579
+0f2e590b50
+0f73c824cb
+0f66b63e2e
+0f504604d4
+0fd1b28837
+0f0c77a79f
+0f81fbd5b0
+0fbe7a3860
+0f1bed2bcc
+0fd7c6ea63
+0fef9515c7
+0f8b7e5b24
+0f3c3228ed
+0fbde65900
+0f02c5ed9d
+0f0b1aa55b
+0f1283b473
+0fe1b6281f
+0f56d9b965
+0f7ec78298
+0fc5c50c13
+0f9cfb2d63
+0f98b1e969
+0f795147ac
+0fad54366a
+0ff5def2dc
+0facb3536f
+0f52c9a811
+0fe653257a
+0f050c8ccc
+0f4bb58b15
+0f5feb3cbd
+0ffc942377
+0f667e57c4
+0f241f59c8
+0f1721cbb8
+0fa660f408
+0f663ab0ce
+0f512b565d
+0f4f84d30e
+0f13630602
+0f19224c1a
+0feb413ab0
+0fbf858374
+0fd15a700f
+0f3881269b
+0ff52d3def
+0f18798b1a
+0f17279a19
+0fbabaf82f
+0fa5891661
+0fff734525
+0f3324c37d
+0fd75e9b60
+0fd180ffab
+0f7cb9c40c
+0faab06ade
+0fa0ea1a75
+0f053249ce
+0f4f09f3f1
+0fd1518956
+0f6bb392ca
+0f0d62ea0a
+0f078e0342
+0f9fa18211
+0f14a9c66d
+0fe981a76b
+0f9a45b498
+0f87600eac
+0f1398cc22
+0fce1da498
+0f76c77b82
+0f7a4cee55
+0fec531e5c
+0f3d2d66ae
+0f2b75705c
+0f7de2c318
+0f2a184882
+0f14b4553e
+0fbd8cb35d
+0f292ba74d
+0ff65c7ac8
+0f39d3a63e
+0fab0dc2b3
+0f4ad9eaf8
+0f8b34c9b4
+0fd6706f2b
+0f7354f1ce
+0f704e7d8d
+0f2c64ff63
+0ffd96f515
+0fc2f78829
+0f0f06ca08
+0f928e3ed5
+0fb9e254c3
+0f59f959f5
+0f165cb8b2
+0fa477d685
+0f1ada73fa
+0fa070c157
+0ff6aa4ab0
+0fbdb03b2b
+0fc7dfb2c4
+0f51f88af2
+0f24181a9c
+0fcbdbec11
+0fdee5017f
+0f7733c933
+0f49fcf86a
+0f42e26f09
+0f264c5cb7
+0f07f1c5ea
+0fe0389229
+0f0869703b
+0f9b91d1ed
+0f76e422fd
+0f25059cc3
+0fec716c85
+0fdbebd7e5
+0f8ab58220
+0f9cdbf75c
+0f4a4ac75d
+0feb8a00c8
+0fadf74b38
+0fb1056ccf
+0f4b0a81b8
+0f0527e987
+0fde30d177
+0f371b2712
+0f5e1b9597
+0fda2deba8
+0f05d276b4
+0f6697320b
+0f41d5540e
+0fd12cf040
+0f05a3f351
+0f0cd11a3a
+0fca975714
+0f6b979e92
+0f17182ce8
+0f2114b6a4
+0f4f6476bf
+0fc955d9a8
+0f15146fc1
+0fd8502030
+0f8411ecda
+0f5feee043
+0fe1e953ff
+0fab2c236b
+0f95f3b10e
+0f67aa2985
+0ff9b806e9
+0f608fccfc
+0fd360acfb
+0f0b316143
+0fdd5adf2c
+0f59bf6b2b
+0ff126bac8
+0f65715474
+0f3d196c2c
+0f448277f4
+0feea6f471
+0f0e758396
+0ffab59c07
+0fe4cebcc2
+0fd479dcba
+0f0f3c8be2
+0f396cfe66
+0f116d136e
+0fb4e644bd
+0f1de94ec2
+0f88ce37b8
+0f2fa83e0b
+0ffa65fbaf
+0f066bdd03
+0fc707b103
+0f7d97ac01
+0f5e8ae560
+0fc345f2f5
+0fb73fdadd
+0fb4e26a9c
+0f11605d74
+0fa3ca09a0
+0f34a3b3d2
+0f1323d0a8
+0f037f0639
+0fb3a953e2
+0f68986e5c
+0fd325636a
+0f67474a27
+0f39f700f6
+0f3e7d6c9e
+0f06d94ebb
+0fa4a35d79
+0fa717eebc
+0f9776d639
+0f6a59176c
+0ff8b8d7b9
+0fd89b5277
+0f2fdd88ec
+0f0830c183
+0f9408c883
+0f28b822c0
+0fdc2a5378
+0fb9be60b9
+0f4e8b8073
+0f5bbab58f
+0f398ea0fa
+0fb61bbc66
+0f4feda4ed
+0facbfd1e5
+0f1243bb05
+0f8ed17dfb
+0f097863ee
+0f85ab6b98
+0f72d4125f
+0fd9668c12
+0f0b111a09
+0f1bc3970b
+0f6a0a5094
+0f9780027a
+0f7ff8b1cf
+0fae1d4d60
+0fa6db8d9e
+0f69b5bc38
+0fbdac3358
+0fc31ed8e8
+0f57dc789e
+0feda95adf
+0f0fd37abf
+0f3c518677
+0f82d50ac5
+0fbaa5c30a
+0f19caf101
+0f9b746d74
+0f491c15c2
+0f497e34cb
+0f84088942
+0fc3d8158a
+0fa3d89e28
+0fc08f9078
+0feaf9c3aa
+0f10839446
+0ffbf0242b
+0f021d06ff
+0fc6cd600e
+0f166523f3
+0fab70f29b
+0f9495bdb5
+0f9d58d754
+0f4ef13452
+0f48dc08e0
+0fa0b9c7f9
+0fcc5ec7e3
+0f4d222c45
+0f18860bd6
+0fbe04e5f5
+0fb6e4f83e
+0f3f5ef4b2
+0f18ec80b4
+0f10542931
+0f00088f04
+0fa337020c
+0f1a434e9f
+0f34a9f5b3
+0f14d71cd7
+0f8ae4b14d
+0f7cc3e891
+0fd3247422
+0fbe812a35
+0fd54c672e
+0ff7dc8da8
+0ff883d484
+0f7b41d580
+0fbcec2e1a
+0f553a9886
+0f4a524ba4
+0fb3841d52
+0f505e2a92
+0f1c88d39e
+0f8f15f69b
+0f39443163
+0f15bbba5a
+0faaf67b96
+0f1486ef17
+0f95593a30
+0f4b1ebaba
+0ff586a2f9
+0f573d00db
+0fba767721
+0f69d76623
+0f818a82af
+0f3e99f01c
+0fb2006a3f
+0f209523de
+0f91c53d21
+0f8fe8f8c0
+0f0d6835b6
+0f80361222
+0f4da6805f
+0fa6bd9f25
+0f04447271
+0f9190531a
+0f69613558
+0f0461abff
+0fa8fe7260
+0f1ca35105
+0f02d871ca
+0f977b7580
+0fba08271e
+0f60e066fd
+0ff69230b9
+0f1bf668c4
+0ff24a88b7
+0f2fcd47e0
+0f9b421051
+0f8de8185b
+0f518cd26e
+0f078e0df9
+0f2dfbcb3e
+0f5282fc31
+0f4245a78b
+0f89631b07
+0f89206c18
+0f1b8bf957
+0f8ee1adba
+0f85d6902f
+0fa099bb14
+0f1c5106af
+0f4a2b195d
+0f5b67c123
+0f9ab1435b
+0facd05444
+0ff63c7165
+0ff30cf846
+0fd8900a3c
+0fc09bd5d9
+0f806c7e88
+0f72841de3
+0f21adaa1a
+0fb2231a8e
+0f5f198a2b
+0fd1d8f8a1
+0f89f28376
+0fbdd5109a
+0f556cb6e4
+0f0a8df8f4
+0f2086443a
+0f3cdb7050
+0febef4853
+0f2afe15c0
+0f7d7569a4
+0f4d52c554
+0f546bf4e0
 0f9e64caa8
 0fb4e9636e
 0ff48759e2
 0fa45e06aa
 0f4ea1f5dc
-0f4e8053a9
-0fb5fa6f7b
-0f55d2e834
-0f790f3d81
-0f35132156
-0f860ec308
+0f4e7e4fa9
+0fb5fbfb2a
+0f37912a4f
+0f738f3d81
+0f35003d85
+0f560ec308
 0fe2997a2a
-0ff32fe055
-0f5653dcb7
-0fece989e5
-0f4c649bfa
-0fb8bb8ea2
-0f88881814
+0ff32fe056
+0f2de7b96f
+0fd9d3bf48
+0f9f80aa1c
+0f4eb28ea2
+0f890e5914
 0f8ff76d59
 0fb2fbf336
 0f8f633dc1
-0fded7e398
-0f6db5d64d
-0fb2b98b8c
-0fa9caea64
-0f1fc4150a
-0febe08d52
-0f9c1ff2fd
-0fc31252c7
-0feca54cec
-0fc1c90855
-0f1781d791
-0fb8df41d2
-0f5f93ee5e
-0f4e71620b
-0f0286af64
-0f53a5941d
-0f9cba5d6f
-0fda6fb3da
-0f8363fc87
-0f876ec2c6
-0fd4a89109
-0fdfe54175
-0f0011149d
-0fcc854b75
-0fb80eab3e
-0f0727f166
-0ffacfe6d0
-0f44c3580b
-0fb9407625
-0f30005b38
-0f2ad2805a
-0ff865a168
-0f042438cd
-0fa8680659
-0ff29be577
-0f22d5eeb6
-0f36abf54d
-0f62849d9a
-0fb8ddb439
-0f14d74984
-0fa42377f4
-0fbdc7da69
-0ffd20904e
-0f28942453
-0ffa84ef97
-0f03e2abbc
-0f92cd4054
-0f43a0e542
-0f08ff27ac
-0fd8dc30a9
-0fee82cdff
-0f84ebf574
-0f4388779a
-0f25b2e9f2
-0f06ea6d77
-0fcbb24f72
-0f0792f5ab
-0f9af3c80f
-0f29911ff6
-0fe5cbb9f2
-0fbbe779e8
-0fc4241a6e
-0fe49950fd
-0f3cdfbb05
-0fa765e05d
-0fb4577456
-0f6c865a49
-0f4a99583d
-0f63b81ccd
-0f05de6bc3
-0f040588fe
-0f923f2084
-0f4170d5fb
-0f6e3b9659
-0fc467b33c
-0f022e33a7
-0fa9ad9d36
-0ffca2c325
-0fc2cd0b42
-0f0aebb97b
-0f765179b3
-0f413e9720
-0f638d9096
-0f245190a0
-0f427e8a13
-0f8fc347f6
-0f0da8ccbf
-0fe5f3b750
-0f577c1da5
-0f63573895
-0f02222d4c
-0f067a183a
-0fa2150923
-0fa5cb5ce3
-0fec39b79e
-0f0d3407e0
-0f388567f4
-0ff390cfc4
-0f08f224d9
-0f57647034
-0f72b4bef0
-0f7f8ba475
-0fcdd15910
-0f04c5b228
-0f12e58334
-0f72c1bc2a
-0f3ed11194
-0f994c3aee
-0ff66959af
-0f642fe302
-0fc531f077
-0fe2df70a2
-0f5bb135bf
-0f080ff632
-0f36d1975e
-0fce7bcf29
-0f3b018f57
-0f5e65c936
-0f80776edb
-0f2e3b3301
-0f391bf24a
-0f0fc70a2a
-0f17d535a6
-0faa70a22e
-0f9964a6f5
-0f102fc4bf
-0f26b47955
-0f4bb8b411
-0f3899228a
-0fc64b7808
-0f4e5f6770
-0fa5b9f0ac
-0f566d72cb
-0fc63684c9
-0f1a97c5aa
-0ff9f87b28
-0f76751101
-0f19b49bbb
-0f3e8388ad
-0f910b948b
-0f7bbdb2c3
-0f262a5b19
-0f9e1ca539
-0f66a900ec
-0f9c624eed
-0f10e94d67
-0f6417df2c
-0f2f681397
-0f870b3f0c
-0f17f562d4
-0f9b4785b1
-0f6404cfd0
-0ff376464d
-0fd2602cf8
-0f4bc56a19
-0f5213ebce
-0f960e4556
-0f314fd521
-0ffeab812c
-0f51af40fb
-0f0a8945a0
-0f38f8165c
-0f58b98a50
-0f72ba3a70
-0fef13b95c
-0fe67bc954
-0fafb7dbc9
-0f9f199828
-0f5275befa
-0ff7e48f36
-0fe4707d1d
-0fb3e6899e
-0f86b2c359
-0f28beafa2
-0f3548b808
-0fa0591204
-0f6ef15dfd
-0f11655816
-0f4310c264
-0f86b2294b
-0fbb8f7b35
-0f052bc093
-0fdeaaaf88
-0fd650f4c3
-0f2eddc7f4
-0f6b4b4999
-0f583dd217
-0f4c139d82
-0f0a1bbeac
-0fe66df5ad
-0f53d3c4fc
-0f7282e56a
-0f31f867b5
-0f7b5d4665
-0f271d1bd0
-0fb19a0d47
-0ff8fa9e2d
-0f00a05448
-0fea0cae54
-0ff0d2b438
-0f593c33df
-0f64bde606
-0fe41196ba
-0f8ef2ecc4
-0f3fe2b2ff
-0f4a904fe9
-0f789a0b67
-0f5143c0cd
-0fff38b5b5
-0f596c7106
-0ff57deaa0
-0ff96e1795
-0f27e72fad
-0fe881485e
-0f74dc3df1
-0fd231f0c8
-0f1e6fe247
-0f9b248fc4
-0fac0fa690
-0f74e3a6f0
-0f8b5e7a90
-0fd2be70cc
-0f07c60bb9
-0f8efa2f5e
-0ff3f228bc
-0f421484c6
-0f8a7902af
-0fdc986874
-0f601236de
-0f30eeeec5
-0f684a4937
-0f6df26eeb
-0f58bce091
-0fbf85dda7
-0fa90099a4
-0fcc82de04
-0ff80f4cd7
-0f90c41f7c
-0fafa10fe1
-0f1de1c625
-0fa78dc059
-0f73a7a90f
-0fbf138dc2
-0f72f55fb9
-0fa58a5137
-0fb12a5e71
-0f6a95b360
-0fa50da071
-0f40f82673
-0f9821c182
-0f56830d0e
-0fee9ee534
-0f97e01d52
-0f2087f0f6
-0f4771e003
-0f80c27be6
-0fc7dd835e
-0f4e07ec49
-0f5856a2d0
-0ff5abea58
-0fd3f526a2
-0f1a271014
-0f99b11ce6
-0fb5a137d7
-0f63bde99f
-0fc077168d
-0f15beb480
-0fa01cfd8e
-0f96c8ff1c
-0f9463c776
-0fe798bb74
-0f8b938347
-0fa604579f
-0fcd4935e5
-0fd71557f5
-0f166adb37
-0f076616f3
-0f86fcceb1
-0f09daa7bf
-0f6a7e3025
-0f1d07ae2e
-0f9d8e0b4a
-0f1632e819
-0f35a7e50f
-0fa32cf1c1
-0f88d53742
-0fd84d8c91
-0fc853ac10
-0f1ae294bd
-0f9628f439
-0f78cb69d7
-0fb6193716
-0f31d4a3ee
-0f43f453a8
-0f8f8008dd
-0f1e0255b1
-0f708d9bb2
-0f810afee7
-0f9604ae9f
-0f9d3eeb32
-0f65c50fde
-0f69b147d9
-0f52b9cd27
-0f8d6731ac
-0f077df075
-0f84b59ebd
-0f657583d5
-0f5c39d826
-0f208240aa
-0f6802945b
-0faf573fc0
-0fd8d695fc
-0f1a594c4a
-0f5e3731bb
-0f22827094
-0f7d92f139
-0f30ab5a12
-0facffae87
-0fde1fa197
-0f04e6a945
-0f4c9cf386
-0f45bbaad0
-0f0377170a
-0f316f6362
-0f3bba075a
-0f89cd60ee
-0f0be96041
-0f0be09e70
-0f4dc771fa
-0f515ba25e
-0fa4475d92
-0ffc1c113c
-0f19fcf05f
-0fc85dbaa8
-0fb30c1b4d
-0f80777884
-0ffd5277b4
-0fb40f9846
-0f9dbfc620
-0fb9748bb1
-0f0781f41a
-0f23bbd62f
-0f1072fb35
-0fd4aaa44b
-0f6e5f3038
-0fd90ee58d
-0fc1d3cf9a
-0f8398480e
-0f028dad7b
-0f19d72365
-0f73160fbd
-0f43d43837
-0f23d8fbc0
-0f8d276003
-0f719e0f16
-0fab95a734
-0fc7923d7e
-0f64f20a2a
-0fb4028eca
-0f4a7c15c2
-0fa6aaf9e3
-0fc3ac8ff3
-0f3ae0c612
-0f6cef3a14
-0f7d3b0b2a
-0f4250208f
-0ff3307b0d
-0f33503375
-0fda51c59d
-0f0ef21bda
-0fc668e177
-0f1b27f797
-0f9a0fa013
-0faecdd0d2
-0f378d08df
-0f955d5ea1
-0faca42e61
-0f13b1c565
-0f0aa82478
-0f5b8a4182
-0f80f1b778
-0f6eea187f
-0f6eb1862f
-0f0607c91c
-0f7ce838d1
-0f1304005e
-0fca6f44d8
-0fd81b6621
-0fee16ea99
-0fa5c8e644
-0f20076cfe
-0f6b164acc
-0fd25908f1
-0f3fb2d1b3
-0fc040f24c
-0f35d00a96
-0fb1e2bce6
-0fb72cbf3c
-0f8a013d00
-0fc5713567
-0f80bcd001
-0fba951d5f
-0f998ab27f
-0f45af41bf
-0f39192652
-0f03514334
-0f2494845e
-0ff8ca00f8
-0f1e663c82
-0f1d000a9b
-0f434104e8
-0fdff9b31a
-0f529ba268
-0f62e9eb97
-0f82a5ce94
-0f47ea755c
-0f65cbccb8
-0f954fd14d
-0f1f304337
-0f24700ab5
-0f8f4cf792
-0f6f811647
-0fcbb71ec6
-0fb3ca3ac5
-0f7ef269d0
-0ff620143f
-0fd85340ec
-0ffdbdec44
-0f4a65977b
-0fe3720f2f
-0f0cddfdb5
-0f31776f10
-0ffbfb5fae
-0f5b21f40c
-0f064e634d
-0fff7e4edc
-0f3d2c958a
-0f1179373c
-0fc617648d
-0fca93b29b
-0fd9dac533
-0f9d5ab453
-0f8c03b831
-0f5b7f1215
-0fbcf7c990
-0f604d5bce
-0ff7a20c78
-0fd4e8d930
-0f549fc745
-0f34f9d195
-0f49e16a33
-0fa33e7172
-0f522c1219
-0f7e5020ca
-0fb02329cc
-0f3d1114c1
-0f66b9350b
-0ff97d3fc0
-0f83573f30
-0f10aa4c49
-0f789a722b
-0ffa0d6cb8
-0f9a99ac29
-0f65d992c2
-0f8cc11dbe
-0f14e878c6
-0f0194a390
-0fbfd3e224
-0f9901f6e2
-0f45b9f459
-0f9a3d69d3
-0f198083b9
-0f7442e8cd
-0fdcd4cde6
-0f858cfefe
-0f2d9e390c
-0f7b3741f7
-0f86df0a5a
-0f360f40d9
-0fd9b09554
-0f79e73901
-0f55ed5cee
-0fbdcdcec7
-0fe397f1de
-0f80801044
-0fb42ad52a
-0faa4e5704
-0f55eafc1e
-0f15b668cf
-0fe56529b4
-0f73a55e13
-0f3f2ec82b
-0f3ca8b94d
-0f981d0471
-0fc5d2b01a
-0f18d43288
-0f9f878c74
-0febc513d9
-0f3de903c0
-0f6ecd3559
-0f2440a9a1
-0f6087526f
-0f8095a567
-0f2034dacd
-0fa34f1a5a
-0f31f43d3e
-0f13d9a6be
-0f56526068
-0f0ece3b2a
-0f1679324c
-0f413fe995
-0fc06bdbe3
-0f8ec4fc84
-0fc7996441
-0f93cafaec
-0fcb7c6533
-0f058f7286
-0f1115534c
-0f361b2e0a
-0fc217245b
-0fdb8da630
-0f78f3955f
-0fce126764
-0fefae39b6
-0f41a629a4
-0f439395a8
-0ff6ce8dbf
-0f45d58664
-0fb4845142
-0f2283dbb5
-0ff06fab62
-0f9a93c789
-0f9001ae2c
-0f1d872b1e
-0f21e96116
-0f63696a01
-0f3b5019e8
-0f9de8060c
-0f07dbc7e4
-0fca0583ad
-0f7cb8054e
-0fb64acb7c
-0fbf85c40c
-0f9ca6d7c9
-0f6edca25b
-0f760a237b
-0fa4661128
-0fde4ff2c9
-0f4a166459
-0f29707b99
-0f1bd10197
-0f64a861b8
-0fdcc54df5
-0f83e9ac30
-0f38cf8964
-0f806a4833
-0f0389f890
-0f519af9a9
-0f09948909
-0f5318a749
-0f6f9a33e1
-0fe74bff9d
-0f20047c14
-0ff7ed620c
-0f11845cfd
-0ff175fbba
-0f60cc7e23
-0ffbabd0af
-0fca9cd764
-0f48ccfc9b
-0fd4a7989e
-0f9ad2a617
-0f1abcb8a9
-0f4c1b7fd6
-0f62d60347
-0f43c85593
-0f936b1a69
-0f906194ea
-0f2b322cd1
-0fcde8644f
-0f7dceaeea
-0fdbee029a
-0ffd7fc7ce
-0f9094aa48
-0f765fea4c
-0feb0c86d7
-0fa8d31b80
-0fdcfaf1ef
-0f9700fefb
-0f07c9849f
-0f3a38d7b2
-0f665d2051
-0fece20b96
-0f3813e1fa
-0f933cead1
-0f454bb18b
-0f229413b5
-0f1484477c
-1c0ff00000
+0fded7e397
+0f189bf0e6
+0f95857445
+0f1ccac2e9
+0f3ae34b81
+0f107d33e7
+0f07fd2662
+0f6d9e6c4c
+0f30a4d729
+0f9547ec28
+0ff8faf237
+0f1be83a4b
+0f2c677f3c
+0f261ff47c
+0f6e6ffd8b
+0f9eb3bbb4
+0f2602bbcc
+0ff46314fd
+0fc71d7757
+0f06400038
+0f5aa61b48
+0fb456f63a
+0f60b03402
+0f112013c7
+0f39f782a4
+0f2463bbff
+0f0c1e4202
+0fdeb6e229
+0ffca606d9
+0f4ea3b648
+0fbd3f8a7b
+0f910d8bc2
+0f8dbcb026
+0f22444fdc
+0feed38da5
+0f89e57722
+0fd5eeb636
+0fabe24d62
+0f849d9ab8
+0fddb47f1c
+0fd74984a4
+0f235cf4bd
+0fc7da69fd
+0f20904e28
+0f942453fa
+0f84ef9a12
+0f10af6973
+0f0eb095e1
+0fc543a803
+0fe36efbfc
+0f1f9f6270
+0ff74166ff
+0fc275faba
+0f1d143bcd
+0f12d974f9
+0f03760f39
+0f532d8c3a
+0f80b84f78
+0fbd9aa1fd
+0fe7901e53
+0f22013de1
+0fcd4e4063
+0f7da79a3d
+0fc360d59c
+0f1a385e73
+0f6f5d3b2c
+0f4769a7f0
+0fc099f25c
+0fff6d934c
+0f63938d0f
+0fd7c1cc9f
+0f84ce1a39
+0ffad642aa
+0fc6ed67e6
+0f00a6a284
+0ff2991e36
+0fdb34f804
+0f5c676653
+0f5b2e8c77
+0fb50788d4
+0f92131aeb
+0faee5a522
+0f3599b3a5
+0fd2e3133c
+0fee04b122
+0f99078b0b
+0f66fe5db7
+0fe1a3fb03
+0f0c7f795a
+0f44b6c51e
+0f34dc6cd8
+0ff220a7b5
+0fb87be53e
+0f9cea7cad
+0f3674f39c
+0fcf393162
+0fb0e91e78
+0f54d02480
+0fe495a7d9
+0fee433f10
+0f23c84365
+0f5d91c0cd
+0fcad2fbc2
+0f70121ec5
+0f3b481888
+0f62d97f70
+0faf9c1700
+0fee249f47
+0f961c59f3
+0f5a4308db
+0fbaf7c8e0
+0fc832520f
+0f780d981d
+0f5ff8069e
+0fac3974ef
+0fbc6a88c4
+0f2b5fcfe3
+0f626db387
+0fd1a18aae
+0fdaa5635e
+0f01ec9bd6
+0f85634756
+0fda244b99
+0f96382b23
+0f57472fbd
+0f73b9a268
+0fd97b9c1f
+0f65a7df23
+0fc317d949
+0f4ec9b751
+0faf33002b
+0f932272ef
+0fb1f1c002
+0f1ec089ff
+0fd5acf2cd
+0f84e4fe05
+0fd53bfbd6
+0f19c5b4b1
+0f7b3b42e4
+0f63581efc
+0f833f3406
+0fc0f6f77a
+0f48c2210e
+0f1f2c9dd3
+0fdd269d9e
+0f83aee876
+0f9fc89759
+0f5d2226b2
+0f39e81570
+0f7f29011c
+0fb9b83b1d
+0fe537a828
+0f4b4f8447
+0fc9a4fec9
+0f374981bf
+0fe12f18a8
+0f65494faf
+0f3a583898
+0f853f5487
+0ffaae04b1
+0f46bd03e6
+0f4245a1f4
+0f5cfa71ab
+0f9773132e
+0f5d695d7a
+0fbc833769
+0f1650f221
+0ffb95317a
+0f8883c66e
+0f98eb7df5
+0fefc9c827
+0f42561829
+0f641c77a8
+0f2cd131ac
+0f945f57d6
+0f19745c03
+0f4c5c8902
+0f3778aefe
+0f88b2ac4b
+0f219b8e4e
+0ff6fc60ed
+0fd14c4b3a
+0f7ce6dea3
+0faa1bb572
+0f4d94a5b9
+0f7402e3fa
+0f35a5a4e8
+0fac1ef29e
+0fbac497f9
+0f02e0ed21
+0f2dd5ffe5
+0f72d16c6d
+0fccc9db20
+0fa2dfab22
+0f4584fd31
+0fa220721b
+0f2a74c9c2
+0f4c8afe90
+0f502a2475
+0f771e546b
+0f9a96ab0a
+0f1993cc79
+0fef60d69b
+0f5abe66f7
+0fbcbb310f
+0ff8acc43c
+0f6f80efcb
+0f1b4696c4
+0f8fdaeae7
+0f9a4266cd
+0f9548a1f1
+0f7deaa0f9
+0f6e179527
+0fdf322ae0
+0f62642f3a
+0f6e16f6ce
+0fce13ac20
+0fc439d243
+0f6a4251c0
+0f29e14738
+0f771ee6e7
+0f9ad8e541
+0f7795106e
+0fdd910da5
+0fa60e593f
+0f228bc421
+0f484cb9ef
+0f06a6b4f7
+0fa76a4c02
+0f46dbcd84
+0ff9703d1b
+0feff6ff3d
+0fb93dac8e
+0f3450d4b8
+0f61aac386
+0f10d81e6a
+0f2e51c122
+0fe9db7e0d
+0fc67b2fd0
+0f84187240
+0feec5c815
+0f55356337
+0f3d487df8
+0f9c6e1397
+0faafdcd30
+0fe5e9bd89
+0f52f38bb4
+0fa5ff0cf3
+0f3e21f907
+0fc1339cc1
+0f46dc12b4
+0f18687768
+0f97256921
+0f00ea9104
+0f3f87b23c
+0fef001c06
+0f11094497
+0f861af270
+0f3f4aa2f7
+0fcc85d127
+0f31015a73
+0f509f646c
+0fcffa5bdc
+0f2e25cfb5
+0f1ae34308
+0f9337febc
+0f89a1c923
+0f1426c00e
+0f63d0a457
+0ff82a19b5
+0f0167ce8f
+0f136bf8c3
+0f2898752e
+0fb9581ea2
+0fe560094b
+0f597747cd
+0f3ed55bb1
+0f519672d1
+0f60e286c4
+0fceb109da
+0fa7bf68aa
+0f30251d07
+0fae216eaa
+0f4c8a134d
+0f46b53429
+0fa4784196
+0f78e0c471
+0f8b782182
+0fec28fe68
+0fc94d3892
+0f06def5d4
+0f9993108b
+0f0e4cffe3
+0fcac9463b
+0fc717a2f2
+0f9060d98c
+0fcb5ad137
+0faa7c2462
+0fec2fe8f9
+0fc0b03e50
+0f9e00edfa
+0f05863ff8
+0fa1fbcd36
+0f2a7b2a57
+0f39a0d9b9
+0f15f580ef
+0fbe0eb096
+0fb89c77cf
+0fdcb2a5ee
+0f0141d4e1
+0f441fc2a3
+0facb75870
+0fc24cf9de
+0f6ffcf9b5
+0fb37ce7bc
+0f85708d04
+0fe128fb25
+0fe27262f7
+0fad89838d
+0f8e310a16
+0fa07c139a
+0fa5153273
+0fe83816ee
+0fab400ddc
+0f5c28c5b4
+0f615024fd
+0f421b02d4
+0f18e548d7
+0f7698934c
+0f84ccceb6
+0fd817130f
+0f555f375d
+0f765b7a1c
+0f113c0820
+0f7238a7e0
+0f3ce8b307
+0f47ee35a8
+0fc7a17ead
+0f13bf817d
+0f854d47f2
+0faff3f822
+0f83e7e726
+0fa740c12d
+0fa2d5d1bd
+0fca9812c0
+0f9f41f969
+0fd2d11ed4
+0fa5b7074f
+0f3e6a0e61
+0f15048051
+0fb5af7865
+0fa4449e8c
+0fe15e287a
+0f8bd5effa
+0f5f650f9e
+0fd858168d
+0ff30967f1
+0f5f2198ce
+0f442fccd4
+0f11464fcf
+0f95f4f3b8
+0f314a3699
+0fe6bfe7e6
+0f98ff0a87
+0f988a4d9d
+0ff7635da7
+0f61cda7b0
+0f6c7575b8
+0fb04867f2
+0f9034786e
+0f5e6691fc
+0f95e314cb
+0f7d7587ee
+0f9b62d9f3
+0f41f07a4d
+0faac981e3
+0f15dd5630
+0f16b05506
+0f9793d6f5
+0f77810cf5
+0f77df7a61
+0fa38bd1bc
+0f3a30a470
+0f6f228b28
+0f8c00105a
+0fb4f2f923
+0f82a41222
+0f3c0aeca8
+0f98d07766
+0fb99b14eb
+0ff0b179f9
+0f1ccbbc47
+0f2ccdd7b0
+0f48201c8e
+0fe479b93f
+0f8fc9e01d
+0f515f884f
+0f367d385d
+0fbce6b72c
+0fbf3c8a01
+0f3cfffd71
+0f33530bbc
+0fcff7effe
+0f0eb556cc
+0fccff468b
+0ff2c5c052
+0f01e2ad12
+0f43342a6d
+0f3085d2ab
+0f3fdd9304
+0f3e0062e8
+0f054da1a0
+0f7364c1eb
+0fe1fc8d43
+0f51343174
+0ff5cbc159
+0f2c661134
+0f6cfd14e5
+0fe65c4aa7
+0fe5362db8
+0f219b90af
+0f7e079815
+0f9455fea1
+0fad5af3bc
+0f221f6419
+0fc5ca7b61
+0f940fb6da
+0f86c5fc90
+0f83398066
+0f467f03b0
+0f8fb527fb
+0f3456f632
+0f3ee19bbf
+0fb4ad1378
+0f998639e1
+0f5f96ab2f
+0f564d256e
+0f17c3bde7
+0f83c45922
+0f36dc239b
+0fb8d8936f
+0fb3ca1048
+0f6f676b14
+0fccf80e09
+0fe3c7e7b6
+0fc56dfc48
+0f56f3df26
+0f41a59ceb
+0f325cc7d3
+0f13bfb0bf
+0f6bb2abdf
+0f761b08ca
+0fa4f0b549
+0fcae455b6
+0f322c1220
+0fd1e082fb
+0f30b64518
+0f2b689fcf
+0fd4887667
+0f45a89003
+0f586a7a7c
+0ff73a7264
+0fec59c14f
+0fe9cdab49
+0f21f13161
+0fb928ec35
+0f8ec1967e
+0f14e8789e
+0f5107d3a2
+0feed3e224
+0f9901fdc6
+0f66c42970
+0ffa6e7590
+0fa9815ac3
+0f6f0ba335
+0f0adcd534
+0f2c67f6f5
+0f10fb855b
+0fb1a3da0d
+0f7586aa1c
+0f0c1ab82c
+0f57daaf68
+0f2ff87c77
+0fbb61682f
+0f88fcd0fa
+0f28665f14
+0fcc2a6056
+0f82ad4810
+0fd5ac4bda
+0f645ec1f3
+0fb5826e10
+0f32d15f4d
+0fce95784c
+0ffcbb20ac
+0ff2a2e536
+0f5ff371c7
+0f174ac068
+0f634fc808
+0f9baf18e9
+0fd78a27b2
+0f7bdaff78
+0fa17e8e2f
+0f0882b110
+0f70870c75
+0fa018ab5c
+0f80d36b36
+0f8d3c6965
+0f194f759d
+0f50581604
+0f44a47770
+0f351ef554
+0f2adf3a1b
+0f24bbeed1
+0fb99cdba4
+0f8573320b
+0f1e659106
+0f4ff3ea7f
+0f01155a20
+0f944a7af8
+0f7c494d30
+0fd86cb81d
+0f0287a841
+0fce6e4b93
+0f6a7fef36
+0fef7d9012
+0f26b8e6d9
+0f0698b0ad
+0fd81656a3
+0fdb427eeb
+0f90561992
+0f6c69a4b7
+0faf7f039d
+0f439ac426
+0f7240faa7
+0ff0bb3a8f
+0f001cac78
+0f87a58459
+0f8da5a804
+0fed3de997
+0f17a01830
+0f2b6f1f93
+0f28160eb5
+0fee90118a
+0f49a930bd
+0f320c0ff2
+0f72a16182
+0fd33f4e32
+0f511efd65
+0fdecc2251
+0fbc9fe592
+0f9e4fc683
+0f5fcaefd4
+0fc3c5cd4d
+0f1dcea9f3
+0fb98a9beb
+0f07d3324d
+0ff0428c8e
+0f75c66ec2
+0f1822e4bb
+0f6d0af0e8
+0f2a28f680
+0fc1c61d1b
+0fc36bc6c8
+0f7d47be00
+0f7eb5c2b4
+0fc264a482
+0f1a15b865
+0f4ed41834
+0fbda3eac0
+0fe41ba15a
+0fec10887d
+0f5699f937
+0f97d2e3dd
+0f35bbe8b7
+0f94a07d0e
+0f983cf074
+0fc5ac069b
+0f29d0ab25
+0f11f5453b
+0ff1d95491
+0f2be20847
+0f37a1913d
+0fe33abbab
+0f6fb807f8
+0f2dff7aa6
+0f4e4da090
+0fea9496b4
+0fa62ca238
+0f76d328e1
+0f08d0d4bc
+0f61cac06a
+0ff005d50c
+0fd642010e
+0f68026950
+0f7ab6241c
+0fe381cad7
+0fd71d8c9c
+0f368fef0a
+0fbb4bc8a4
+0fdcceeb61
+0f5cc2c03a
+181e000000
 0f00000001
 0f61e02010
 0fd7cdfcd0

@@ -158,110 +158,111 @@
 0fa75fa991
 0feccbbb87
 0f650b4dbb
-0f98213389
-0fd36eff21
-0fb0e078f3
-0fa5c6a999
-0fae5eeb08
-0f45c2edb8
-0f89495cab
-0f1c60eb14
-0f144eccf9
-0ffbd482eb
-0f6ae7e966
-0fefdea3fd
-0f29283ec7
-0f6c9da176
-0f1e520359
-0f2b59cabf
-0fd746061c
-0f1ca5c0ce
-0f7ab98b63
-0fb8241cc0
-0fb4dc0655
-0f6f2cebf2
-0f922cae28
-0fea5f63cb
-0fec9bb643
-0f61cc6336
-0ff95514cd
-0f9a2d996e
-0ffef39660
-0fb6f2b31b
-0f78d3bdfc
-0fdc0aaa6e
-0f6e708402
-0f419e5667
-0f7b3873d8
-0fe39edf60
-0f96dcc2be
-0fa832e06d
-0f3fcbaea5
-0f12328582
-0fa92bdf3b
-0f2b735b8c
-0f00f7c25b
-0fcbb5c536
-0ff97879d5
-0fccb928fd
-0f46459740
-0fc66010f9
-0f38560f04
-0ffbe4608c
-0f964ed301
-0fd442c00f
-0f0e717432
-0fa9dce198
-0f9b714f3c
-0f968aab43
-0fdd0b7e7d
-0f6cf86bca
-0f8f9ddb97
-0f57daab4e
-0f2f587ff3
-0f0a0a72c2
-0f7aeb5a51
-0fdeb03a9b
-0fd176305c
-0f46c419d0
-0f97685949
-0fcad59611
-0f52cc7473
-0f6a9f9f7b
-0f7f5c61c4
-0fa60509b2
-0f449c9f10
-0f55a7065a
-0fa277744f
-0fda45d3dd
-0f93ad4f5a
-0f4fcf2de9
-0ff73e11be
-0f965ac002
-0f6bcebccd
-0f425ed5d3
-0fa43d1df4
-0fd5d8eba6
-0fbe6490da
-0fd14da0dd
-0f82ed5fa2
-0f4df90a3e
-0f6834a6d7
-0f2ee19214
-0f132586e5
-0fa6b35dc2
-0fdedbb6ad
-0f962d537a
-0f672b539d
-0f2469d933
-0f967223da
-0fd0f11727
-0f1516f273
-0fe4e94f0f
-0f4178f95c
-0f2ffd0be9
-0f238cb53b
-1fb7cc3ab8
+0f9853e713
+0fa6ddfe43
+0f61c0f1e7
+0f4b8d5333
+0f5cbdd610
+0f8b85db71
+0f1292b7ff
+0f597df814
+0f289d99f3
+0ff7a905d6
+0fda2979ca
+0ff562831d
+0f26bb19bd
+0f876120d3
+0f0b44753c
+0f19851f39
+0f573ecf71
+0f8394b819
+0fcf573175
+0fdf83b4e4
+0f52ae97e3
+0f86efaf82
+0f982ab945
+0f1d4bec79
+0f7d9376c8
+0fce618c3b
+0fa126d129
+0f9b34439a
+0fadf9cd05
+0f525fb088
+0fc963227b
+0fe37f91ba
+0f21e5bb67
+0f0120cf2b
+0f33bd9c39
+0fec71cf6f
+0fb04b6e61
+0f5f541970
+0f369fe5d7
+0f52891942
+0fc170e312
+0f0f7bdec5
+0fc9ba61e9
+0f4387476d
+0f148fe84f
+0f9114e081
+0ffd464597
+0f40e9c183
+0f4319b45f
+0fd9d3e460
+0f8c965091
+0f91d442c0
+0f0f0e7174
+0f32a9dce1
+0f989b714f
+0f3c968aab
+0f43dd0b7e
+0f7d6cf86b
+0fca8f9ddb
+0fc58edf75
+0fe07a8602
+0fdf21ddc0
+0f64f5d6b4
+0fa9bd6075
+0f37a30060
+0fb88d8833
+0fa12ed0b2
+0f9395ab2c
+0f22a598e8
+0fe6d53f3e
+0ff6feb945
+0f14ec0a13
+0f6489393e
+0f20ab4e0c
+0fb544eee8
+0f9fb44d27
+0fbb26c27e
+0fb49f9e5b
+0fd3ee7c24
+0f5eecb580
+0f04e79f76
+0f9a84bdab
+0fa7487a3b
+0fe9abb1d7
+0f4d7cc921
+0fb5a29b41
+0fbb05fa01
+0fd180ad76
+0f8cab954d
+0fae5dc324
+0f28264b0d
+0fcb4d66bb
+0f85bdb76d
+0f5da25aa6
+0ff6ce56a7
+0f3a48d3b2
+0f7e2ce447
+0fb5a1e22e
+0f4e2a2e04
+0fe7c9d29e
+0f1e82f1f2
+0fb85ffa17
+0fd247196a
+0f776f9875
+1870000000
 0f00000001
 0f61e02030
 0fd7c85686
@@ -282,36 +283,37 @@
 0fe7c0f8e9
 0fcd5afd94
 0ff2ebab97
-0f9104c10f
-0f96bcf36c
-0f5b258e4a
-0fa212a6f8
-0f1511f90e
-0fc29be5f6
-0f788eb78a
-0f7c1b9e0d
-0fcbb18b59
-0f081dd9eb
-0f3a6e2820
-0f1f3dc005
-0fbe9860f1
-0f076cc50b
-0f32a116a6
-0f758625d7
-0f49afd328
-0fd05df602
-0f16b6f97a
-0f491efa56
-0fa2f522c5
-0f815cdee3
-0f66901a1a
-0f60530543
-0fcaf90b48
-0ff10194f2
-0f4d0f65a7
-0f6163e18b
-0f7833c5f3
-1f4b454492
+0f91047357
+0f75d0b188
+0f15729897
+0f024d54b9
+0f084a7af0
+0f5a59335e
+0f39075bc5
+0f3e7e67a9
+0ffe60b08d
+0f808ac7e2
+0fcb23b80f
+0f1f3dc006
+0f98b99501
+0f880d1e5f
+0f2f28944d
+0f4af953b0
+0fb7b7e9d6
+0f857efb01
+0f0b5b7cbd
+0f248f7d2b
+0f517bb22a
+0f458b0b0e
+0ffb480ce5
+0f4aa9c8a9
+0f295f64d2
+0f3cd0d93c
+0f9343d969
+0fd858f862
+0fde0cf17c
+0fd2d15124
+1880000000
 0f00000001
 0f01a81005
 0f1afd8a21

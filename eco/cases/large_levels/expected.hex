@@ -9,380 +9,392 @@
 0f8e7ffc24
 0f800469f5
 0f8f497b33
-0faae292c5
-0fcaaf912f
-0fe210b953
-0fda85e386
-0f6199cb0a
-0f6b196994
-0fe32e68aa
-0f1ca8c87c
-0f9102a851
-0ff532747a
-0f46105df2
-0f6b3a9670
-0fb301c3fd
-0f346da881
-0facb3fc46
-0f9fe5d554
-0f45939ba2
-0fbd725b19
-0f7ca4797c
-0f72d046cc
-0f30215302
-0f367d51cf
-0fb73acd42
-0fd722091d
-0f7f0ad485
-0f3eb41427
-0f6d04a382
-0fc424db9c
-0f57a7ab7d
-0f1ddc1d4c
-0f8ac35c66
-0f920ed8c3
-0f954a118a
-0f66c2f47b
-0ff10e1845
-0fef76d7f9
-0f80089bc6
-0f53f9ffbe
-0f55505697
-0f2eebcd18
-0fcf8a3cd2
-0f2ae1ff38
-0f78206114
-0f4d46d443
-0f4081d727
-0fe0c05865
-0f527874d1
-0f926ecbf5
-0f9f5f6330
-0fcef2117b
-0f05bbf45c
-0ffdc1dd51
-0f29fa9e7c
-0fcab5d2f7
-0f1ec206c5
-0f93dfb4f3
-0f64aa0adc
-0fb0b38d0e
-0fd2ac7b99
-0f868169fb
-0f596422d8
-0f854712f6
-0f244ddf58
-0f52ccba72
-0fd5aa4b0b
-0f15f29491
-0fd95b4e76
-0f063e5e67
-0f213b907a
-0f4b337b6b
-0f7e5cee90
-0f4e9d4fe8
-0f1de7434f
-0f9b534490
-0fd823a590
-0f83c59cb8
-0f0de97306
-0f99f07e13
-0ff4cee1ca
-0f6e020a15
-0f7f09dba6
-0faa3a24bb
-0f4263e7f3
-0fedd8d28e
-0fed68a73d
-0f328111c4
-0f0d5fc9bb
-0fed7c5b46
-0f8efbff9d
-0f27b5f793
-0f93771295
-0f7110b355
-0f1f050055
-0facf1062b
-0fdf9359b5
-0f25a08e17
-0f5dd57e29
-0ff23c69c4
-0f920dc820
-0f6d14807e
-0f54013440
-0fe1fed0d3
-0f5341f578
-0f4cd35301
-0fd5d6f480
-0f4f22b89f
-0ff55a7e03
-0f7901b9a2
-0fad76ad3a
-0fed49ddf1
-0fbf363118
-0fc240236c
-0f38e00d25
-0f49629cfd
-0f0f07a47f
-0fcca17b84
-0f2a7a1286
-0f95be8809
-0f6f8a8753
-0fa394219b
-0f3041d518
-0f39e86a9c
-0f9962b97f
-0f768c3555
-0f4ed2cf76
-0f77347664
-0f8d77b8d2
-0f716bae8b
-0f27e19c04
-0f184c2aba
-0f266480d4
-0fe6813b44
-0f86e3d594
-0f56cd4f45
-0f6e5872d8
-0f33b449a2
-0fbd22abfb
-0fd704b7f5
-0fa7815b75
-0f012e3cf7
-0f0f34e24c
-0f69aa68fb
-0f04a8aee1
-0fbdc24a76
-0fffe7d893
-0f90c92a74
-0f16ab7111
-0faa58f703
-0fba1b9ed5
-0fc1639d52
-0f8c007604
-0f742f85cd
-0f20e9951e
-0f872ea7af
-0f10a04d62
-0fcb20b75a
-0f974d65f5
-0fb1f2de94
-0f9db1632f
-0f8776708d
-0fbdc50aaf
-0f160528ad
-0f895ebafc
-0f56f11633
-0f20c1965b
-0fbf667928
-0f6d68cac7
-0f0f669e58
-0f72e2cd27
-0fb9dccfc4
-0fa99f6fc7
-0f3ffbef78
-0f2cfbc849
-0f4e81b8a2
-0f8e6d40cf
-0f9071995d
-0fd345f572
-0ff9dbf5c8
-0f71e2af8c
-0f512085a3
-0fc25198d0
-0f7a6d71f2
-0f5a35254b
-0f53fb02e7
-0f581e5c82
-0f8b5591a9
-0fff87a2a9
-0f122b4497
-0fee62fca6
-0ff4e4bcb9
-0f4fce4a29
-0f413ecf90
-0feb76d2a7
-0f09caa2aa
-0f7321ad9c
-0fd189bcc0
-0f9e508240
-0f8e0acebd
-0fffadc76d
-0fd403f227
-0f163415f7
-0f449d19ad
-0f3dc967c1
-0f41903c45
-0fb0865bd4
-0ff6b67b6e
-0f2e5ddf24
-0fd4d22151
-0f86a6d56f
-0fc1cbb9da
-0ff6c3c518
-0ffa7360ec
-0fdc2e9102
-0f1e6faf2e
-0f9e559332
-0f91fa48c7
-0f8dd59e33
-0faeca34f7
-0f7dd556f1
-0f31d74dd4
-0f1b120390
-0fc2c4e542
-0f0513c9a1
-0f919349ee
-0fc88e8af7
-0f7033df6a
-0f68ff789e
-0f779a1738
-0f7eef53b2
-0fc665f9bb
-0ff8249585
-0f6e894977
-0faa596008
-0f1c7320ab
-0f5762a19e
-0ff46f6328
-0fae5cf1ea
-0f47c86192
-0ff884c2b3
-0f7d710917
-0f86890f5d
-0fa1ab13c5
-0f9f78a38b
-0f51544f7f
-0f0e567659
-0f9c52eac2
-0fd4a6b57e
-0f2e346750
-0f67e3e10e
-0f2e318d98
-0f3c85fe3f
-0f5c915911
-0f20af92a2
-0fe6c56ec9
-0fe0c88da0
-0ff060d231
-0f56e5c96c
-0f2ba77b4d
-0fe7df6ce5
-0f49c35971
-0f51118287
-0ff43dc803
-0fcfff56ba
-0f7fc37fce
-0f1f7701ef
-0f3349b709
-0f6fe83a02
-0f6881b7be
-0f5048474b
-0f73db694c
-0f0e67fb50
-0f0b7f1a49
-0f76632d9e
-0f780dc3ad
-0f6336d66d
-0f0bb951aa
-0f9b5d5df1
-0f8b1e9b5b
-0f267228ab
-0f935111dd
-0f4f57afcd
-0fb4511c03
-0f589cf6d2
-0fa62016a0
-0f53f628f9
-0f1583e180
-0fd84deba5
-0fa9c950b0
-0f251262c3
-0f2f8a5037
-0f3512671a
-0f4a66aab8
-0fe58781a7
-0f83552cfb
-0fd1fe690f
-0f14393b29
-0f515f438d
-0f839e550e
-0fc8a80df1
-0fbc47ae67
-0fed2b5a7a
-0f8c128684
-0f5d3728cb
-0f6f4dec0a
-0fcbcc6389
-0f80562bba
-0fac450cb6
-0fa7fd086b
-0fbf58ad18
-0f9e41437e
-0f4e75b8ee
-0f9ef0e798
-0f226df472
-0f61bdd4e4
-0fad7dc216
-1fdf8f8f7b
+0faae292c4
+0ff03dfe30
+0f9a22386b
+0f4a730e65
+0f431d914e
+0f40cc0e31
+0fa4b9a2a8
+0f72a321f2
+0f440aa147
+0fd46cd3dc
+0f4f34a50e
+0f257cd3ea
+0f45f02aee
+0fa64447f9
+0f06231290
+0fc660fc73
+0f3705904d
+0f33dc72b3
+0fed6b69cc
+0f500b0cc7
+0f3f0a806f
+0fe11b3eb1
+0f65c140d1
+0f2e09b112
+0fdfd3b079
+0f6d1721ba
+0fe659090b
+0f52c2028c
+0f0e2bd3d5
+0fbe8d520a
+0f89c45de3
+0f46e9e195
+0f9873904a
+0f857a3d1f
+0f13a0acc5
+0fa1047b91
+0fbfb58211
+0f7543481d
+0f9077c54f
+0ffa72d5f2
+0fd933f2fd
+0fe28a0732
+0fdf61c51e
+0f08ea0bdf
+0ffeb61842
+0f7c3edb4a
+0f00f3776c
+0fd1d2beae
+0f53c16e9f
+0f7b26ed77
+0fba8dd57f
+0f241f1883
+0f3035f719
+0ff63a209a
+0f4bc0c31e
+0f437320f6
+0f96bee50e
+0f8d934fc1
+0f20c68d53
+0f5137a5a3
+0f61a471a1
+0f880296f5
+0f71a1f216
+0f881648cc
+0f40d5823d
+0ff3fe81ab
+0f8d53053a
+0f510867a5
+0fa400b08a
+0f51831a00
+0f1107462b
+0f5c8267fe
+0f6dca3bb5
+0ffadb531c
+0f96f33e9f
+0ff4c8dc90
+0fc6529f3c
+0f51b5a640
+0ff002c141
+0fa314ed97
+0ffc84de31
+0f92e0ad00
+0fae4755b4
+0fadb25ade
+0f0998d0a8
+0f70e22ff3
+0f13737976
+0f9dc028e4
+0fa5a4d43e
+0f0fdbd3a3
+0f4a514ca3
+0fbdcf6efa
+0f8b318379
+0f41438682
+0f413bdafb
+0fc9c9d170
+0f6a55064c
+0fb7946bbf
+0f1675a2a4
+0f688ee0fd
+0f35ac8df0
+0fe842e4d4
+0f3e8eb44d
+0f8213a9a8
+0f046faaae
+0f329243db
+0f21f68f6b
+0fc8a557b5
+0fb7ab44ca
+0f8676d593
+0fbf57af97
+0fd66cca2c
+0f0337a15e
+0f20329e07
+0f41788b3a
+0f698cf4d0
+0f0605206e
+0f1dddd09c
+0f01c96a86
+0f9257bb80
+0f1404a33b
+0febd323a8
+0f51fc3330
+0f6cd23205
+0f3c4932a7
+0f87205d29
+0fd714e5c9
+0f86979170
+0f82b5d079
+0fa986288f
+0fad107877
+0f751747d9
+0f9db4bb08
+0f695284f4
+0f4e0e8d27
+0f16bdad47
+0fb82121f4
+0fd898b58a
+0fd18c1e92
+0f76c75cce
+0f14871020
+0f604c53b5
+0f803918b8
+0fcd8483f5
+0f1149bb2c
+0f5bd6a4f0
+0f2b6ea025
+0fc79ee1a1
+0f9c4994dd
+0fffcb9887
+0f3756b53b
+0f058f4047
+0f44d09085
+0f680ce0c0
+0f092f9ccd
+0f8d1ebaa0
+0f19ed5c16
+0f15e46cd6
+0f001c4b0b
+0f8034f43a
+0f2033115d
+0f6eda15b3
+0f8ff4a56a
+0f319e1f5b
+0f2509d1ba
+0feec96c83
+0fc2526639
+0f9276c025
+0fb33a91c8
+0f536036ad
+0ff9157eeb
+0f2133998c
+0fc6d0dccb
+0f92ca1b5a
+0f5171f5db
+0fcfbb16f1
+0faa4958cf
+0f30630478
+0fe1eef5e5
+0f8022af92
+0fca9083ef
+0faeceab02
+0f959ce4e5
+0f13da3e97
+0f61725113
+0f702a15b9
+0fbfdb2822
+0f367dca3b
+0f58e0d942
+0f04068cb1
+0f1f918df5
+0fde336981
+0f9fd92fd7
+0f124421a1
+0ff163d81b
+0fabe91824
+0f24705f6e
+0f7ba0b43c
+0f620d044a
+0f8177c769
+0f8bd36ddf
+0f52857d96
+0f3e758e58
+0f32d5b38b
+0fae90ac76
+0f59a66c0b
+0fffa33fbe
+0f8849d941
+0fd195fe3a
+0f2e6f8c8e
+0fadfb7fc1
+0fde224809
+0f80b476f9
+0fa6d3a85e
+0fc03cf26f
+0f602f455e
+0fdc514554
+0faae807eb
+0fd70eb3f5
+0fb5806242
+0f813ed6cd
+0f802b9237
+0f66a02aa0
+0f4952e5f4
+0f1ab7b839
+0fe38d98a5
+0fe97b8042
+0f3e0a98a6
+0f499db24a
+0fadd5ef57
+0f2615f51a
+0ff1743d68
+0fc796e6b0
+0f5148832c
+0fc6cf12d8
+0fc0f9a707
+0f6dfc8c5f
+0f2dd3794a
+0fad75b39c
+0fa4d3cb69
+0fc993947d
+0f268f4379
+0f77144c98
+0ff79a72de
+0f83257075
+0fc649ad89
+0f72fd99c5
+0fa3108537
+0f46620c7c
+0f83d163de
+0fab72d462
+0f9adf42fa
+0fd0f9dfc8
+0f191be529
+0fda349c6d
+0fed04ecb3
+0f38a5d585
+0fa950979d
+0ff23af080
+0fbcfda86c
+0f29223e90
+0f699a43b4
+0fc19c8a18
+0f26be6108
+0f3612cc6d
+0f32446e7b
+0f68927702
+0f1ea342e7
+0f53f00e5d
+0f942858cc
+0f689241f6
+0f1d42eb09
+0f1b64a584
+0f6228e210
+0fd7811d1e
+0f843b2770
+0f19ee2d99
+0f047823eb
+0fe49134fb
+0f002a94c5
+0fc57c804a
+0f5a1d2db4
+0f300bca36
+0f3a0f6b5d
+0f2c2ca051
+0f05ab3155
+0ffd7c7381
+0fb8c35dcb
+0ffc755d52
+0f0c14f3fa
+0fa17d252f
+0ff27ac52f
+0f59ee61d3
+0f76fdf61c
+0f8174c5b6
+0f3b094f9d
+0f13906507
+0f9455e7bd
+0fd1d796a8
+0f226f91ad
+0fab057194
+0fb0debca8
+0f3d2dc098
+0f23e1ad66
+0f7753c8ea
+0f00e016c6
+0f5e809ca5
+0f6a4dce93
+0fc00319dc
+0f85c2d70c
+0f50a1a4dc
+0faa22724e
+0fd29d3c2f
+0fa6081b0e
+0f8de58c5b
+0fbbb6317e
+0fb2f89251
+0ff89e2c5b
+0f7bdf1b01
+0fe7b187ee
+0f6e900d76
+0f9175cffc
+0f5b74a8e6
+0f331954a9
+0ff26f80cc
+0f0c763a64
+1f41cb5d7b
 0f00000001
 0f61e02010
 0fd7ac4c4e
 0fc0feb28f
-0fa4899e26
-0f417fd168
-0f7301c797
-0f0b16db00
-0f2383fa3d
-0fe03de63e
-0f7cfe0aa8
-0fbd8ee7d8
-0f2200928b
-0fdb8f7841
-0f905c89a0
-0f1591fd74
-0fe379d556
-0f36012529
-0fc16a5b7a
-0f9b0adc8a
-0f2d479e88
-0f5a5e3a4c
-0fd4e3e9a1
-0f7adf9105
-0f3acf3f88
-0fdb8e30a6
-0fa969bc07
-0f9a9b3056
-0fe9ee9efc
-0f45a954e6
-0f4428e400
-0fce3fba26
-0f416504cd
-0f2ca0a32a
-0fa7e2af88
-0f2ed5febf
-0f0a610ba0
-0fc2f3e07e
-0fbda08152
-0f365fd624
-0fcc96e4c4
-0f84bd10fd
-0fc4fec0fb
-0f38293353
-0f4059928d
-0fb820cced
-0f69c4b140
-0f16d9b143
-0fc3e95e13
-0ffde77b35
-0f8c1801b2
-0fc5e4a72f
-0f4224aa85
-0ffc5cebf3
-0fa67c2e5e
-0f993d31f0
-0f93b099e5
-0fa6cff3e3
-0fcdb7dbbf
-0fd084e65b
-1f7dd51487
+0fa46ee87b
+0f687fe250
+0f782224b0
+0fb9a3f5e9
+0f649efd1b
+0f281ef319
+0ffe7f0554
+0f5ec773ec
+0f11004945
+0fedc7bc20
+0fc82e44d0
+0f0ac8feba
+0f71bceaab
+0f1b009294
+0fe0b52dbd
+0f4d856e45
+0f16a3cf44
+0f2d2f1d26
+0f6a71f4d0
+0fbd6fdc7f
+0f50108fc3
+0ffc6ff129
+0fc0da24c7
+0fe08b3c15
+0fba7ba7bf
+0f116a5539
+0f910a3900
+0f338fee89
+0f90594133
+0f4b2828d4
+0fcf788bf1
+0f05da978f
+0fdbbd5f4e
+0f8ed12021
+0f2f68085b
+0f9d8dc1c9
+0fe66df138
+0f425e887e
+0fe27f607d
+0f9c1499a9
+0fa02cc946
+0fdc106676
+0fb4e258a0
+0f0b6cd8a1
+0fe1f4af09
+0ffef3bdbb
+0f420ca1d0
+0fdade4c01
+0fa1125542
+0ffdf94027
+0f75ee74af
+0f4c9e98f8
+0f49d84cf2
+0fd367f962
+0f06dbeddf
+0fe842732d
+0fbeea8a43
+1880000000
