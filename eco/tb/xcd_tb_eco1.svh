@@ -226,10 +226,8 @@
     if (si_valid !== 1'b1 || u_source.sent - sent_base != input_end + 1)
       fail("the offered word was taken while powered down");
 
-    u_sink.rewind();
     power_up();
-    finish_case();
-    check_counters(scan.picture_mbs.size(), -1);
+    clean_pass(name);
   endtask
 
   // ==============================================================
@@ -238,12 +236,34 @@
   // Each case is streamed once on a clean link and once with output
   // stalls over its changed units, a power cycle before each pass. The
   // first case of the list then takes a power-down in its first changed
-  // picture.
-  task automatic run_changed(input string names, input bit power_cut);
-    string  name;
-    string  first_name;
-    int     start;
+  // picture. The range cases fit whole in the input and output FIFOs, so
+  // their holds cannot reach the requantizer and are not required to.
+  // Cycles in which the input link refused an offered word
+  longint input_waits = 0;
+
+  always @(posedge core_clk)
+    if (si_valid && !si_ready && pwr_ack)
+      input_waits <= input_waits + 1;
+
+  // The words of the case may already wait on the link
+  task automatic clean_pass(input string name);
     longint started;
+    longint waits;
+    started = u_sink.cycle;
+    waits   = input_waits;
+    if (u_source.pending() == 0)
+      u_source.push_range(0, input_words);
+    u_sink.rewind();
+    finish_case();
+    $display("case %s: %0d macroblocks in %0d cycles, fill and drain included, input refused in %0d", name,
+             scan.total_mbs(), u_sink.cycle - started, input_waits - waits);
+    check_counters(scan.picture_mbs.size(), scan.total_mbs());
+  endtask
+
+  task automatic run_changed(input string names, input bit need_backup, input bit power_cut);
+    string name;
+    string first_name;
+    int    start;
     start      = 0;
     first_name = "";
     backups    = 0;
@@ -252,33 +272,32 @@
       if (k == names.len() || names[k] == ",") begin
         name  = names.substr(start, k - 1);
         start = k + 1;
-        if (first_name == "")
-          first_name = name;
-
-        // Clean link
         if (pwr_ack !== 1'b1) begin
           repeat (100) @(posedge core_clk);
           power_up();
         end
         open_case(name);
         find_changes(name);
-        started = u_sink.cycle;
-        stream_case();
-        $display("case %s: %0d macroblocks in %0d cycles, fill and drain included", name,
-                 scan.total_mbs(), u_sink.cycle - started);
-        check_counters(scan.picture_mbs.size(), scan.total_mbs());
+
+        // Clean link, except for the case of the power-down, which ends
+        // with a clean pass of its own
+        if (first_name != "" || !power_cut) begin
+          clean_pass(name);
+          power_down();
+          repeat (100) @(posedge core_clk);
+          power_up();
+        end
+        if (first_name == "")
+          first_name = name;
 
         // Stalled output
-        power_down();
-        repeat (100) @(posedge core_clk);
-        power_up();
         stream_with_stalls(name);
         check_counters(scan.picture_mbs.size(), -1);
         power_down();
       end
     end
 
-    if (backups == 0)
+    if (need_backup && backups == 0)
       fail("no output hold reached the input link with words offered");
 
     if (power_cut) begin
@@ -289,9 +308,9 @@
   endtask
 
   task automatic run_escapes();
-    run_changed(case_name == "" ? "escapes,large_levels" : case_name, 1'b1);
+    run_changed(case_name == "" ? "escapes,large_levels" : case_name, 1'b1, 1'b1);
   endtask
 
   task automatic run_range_edges();
-    run_changed(case_name == "" ? "edge_luma_intra,beyond_luma_intra,edge_luma_inter,beyond_luma_inter,edge_chroma_intra,beyond_chroma_intra,edge_chroma_inter,beyond_chroma_inter" : case_name, 1'b0);
+    run_changed(case_name == "" ? "edge_luma_intra,beyond_luma_intra,edge_luma_inter,beyond_luma_inter,edge_chroma_intra,beyond_chroma_intra,edge_chroma_inter,beyond_chroma_inter" : case_name, 1'b0, 1'b0);
   endtask
