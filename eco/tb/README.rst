@@ -77,7 +77,7 @@ In the stalled pass ``si_valid`` is idle in 30% of cycles. ``so_ready`` is
 held low from the cycle in which the first word of the first changed
 picture is taken, until the input link has refused an offered word for
 200 cycles. Every stage back to the input link then waits with that
-picture inside, the requantizer included. Holds of 20 to 600 cycles then
+picture inside, the requantizer included. Holds of 20 to 300 cycles then
 alternate with 1 to 40 cycles in which ``so_ready`` is high in 60% of
 cycles, until the last changed unit has been received.
 

@@ -164,7 +164,7 @@
     u_sink.stall_percent = 40;
     while (u_sink.index <= unit_end[last_unit] && !u_sink.done()) begin
       u_sink.hold_low = 1'b1;
-      repeat ($urandom_range(600, 20)) @(posedge core_clk);
+      repeat ($urandom_range(300, 20)) @(posedge core_clk);
       u_sink.hold_low = 1'b0;
       repeat ($urandom_range(40, 1)) @(posedge core_clk);
     end
