@@ -63,9 +63,10 @@ design,bench``). Both passed (14 and 16 items), with this note:
 
 The holds of the stalled pass were then shortened from at most 600 to at
 most 300 cycles, and both checks passed again (``bench`` in 63 s with the
-build) without the note. The verdicts of the first table are those of
-this bench, except the release 1.0 column, which was taken with the holds
-of at most 600 cycles. No release 1.0 run fails in a stalled pass.
+build) without the note. The release 1.0 column of the first table was
+taken with the holds of at most 600 cycles. A failing run stops at the
+first word that differs from the expected output, which the holds do not
+move.
 
 2 Rate
 ======
