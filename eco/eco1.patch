@@ -252,15 +252,29 @@
    logic [22:0]        round_luma, round_chroma;
    logic [22:0]        lane_round;
    logic [3:0]         lane_shift;
-@@ -489,6 +493,21 @@
+@@ -473,7 +477,7 @@
+ 
+   assign lane_valid = row_go || phase != 2'd0;
+   assign lane_round = meta_block[0][2] ? round_chroma : round_luma;
+-  assign lane_shift = meta_block[2][2] ? shift_chroma : shift_luma;
++  assign lane_shift = meta_block[1][2] ? shift_chroma : shift_luma;
+ 
+   // Rounding offsets enter at the second lane stage, where a new
+   // macroblock's values arrive only after the last row of the previous one.
+@@ -483,12 +487,22 @@
+   end
+ 
+   // Shifts beyond 15 follow QP a cycle later, long before the first row
+-  // of the macroblock reaches the last lane stage.
++  // of the macroblock reaches the third lane stage.
+   always_ff @(posedge clk) begin
+     shift_luma   <= 4'd1 + q6;
      shift_chroma <= qc6;
    end
  
 +  // Cost of a level, as the decoder scales it: ((m f + bias) << shift) >> 2
 +  logic [3:0] cost_shift_luma, cost_shift_chroma;
 +  logic [1:0] cost_bias_luma;
-+  logic [3:0] lane_cost_shift;
-+  logic [1:0] lane_cost_bias;
 +
 +  always_ff @(posedge clk) begin
 +    cost_shift_luma   <= q6;
@@ -268,13 +282,10 @@
 +    cost_shift_chroma <= qc6 + 4'd2;
 +  end
 +
-+  assign lane_cost_shift = meta_block[2][2] ? cost_shift_chroma : cost_shift_luma;
-+  assign lane_cost_bias  = meta_block[2][2] ? 2'd0 : cost_bias_luma;
-+
    // Lane 2 also quantizes the DC values of the intra predictor, in cycles
    // where it has no column of its own.
    logic               dcq_req, dcq_grant, dcq_ret;
-@@ -497,6 +516,9 @@
+@@ -497,6 +511,9 @@
    logic [22:0]        dcq_round;
    logic [3:0]         dcq_shift;
    logic [3:0]         dcq_tag;
@@ -284,25 +295,43 @@
  
    assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
    assign dcq_ret   = dcq_tag[3];
-@@ -512,19 +534,35 @@
+@@ -512,19 +529,50 @@
    for (genvar l = 0; l < 3; l++) begin : g_lane
      logic [2:0]  col;
      logic [14:0] factor;
 +    logic [2:0]  cost_col;
 +    logic [5:0]  cost_factor;
 +    logic [1:0]  cost_weight;
++    logic [3:0]  cost_shift;
++    logic [1:0]  cost_bias;
  
 -    assign col    = 3'(3 * phase + l);
 +    assign col    = 3'(3 * l) + 3'(phase);
      assign factor = cv.block[2] ? mf4[class4(cv.row, col)] : mf8[class8(cv.row, col)];
  
-+    // Factor and weight of the value in the last stage. The weight codes
-+    // 4, 6 and 9 for luma rows and columns both even, one odd, both odd.
-+    assign cost_col    = 3'(3 * l) + 3'(meta_phase[2]);
-+    assign cost_factor = meta_block[2][2] ? 6'(v4[class4(meta_row[2], cost_col)]) :
-+                                            na8[class8(meta_row[2], cost_col)];
-+    assign cost_weight = meta_block[2][2] ? 2'd0 :
-+                         {meta_row[2][0] & cost_col[0], meta_row[2][0] ^ cost_col[0]};
++    // Cost terms of the value in the last stage, registered a stage ahead.
++    // The weight codes 4, 6 and 9 for luma rows and columns both even, one
++    // odd, both odd. Lane 2 takes the DC's terms from the intra predictor.
++    assign cost_col = 3'(3 * l) + 3'(meta_phase[1]);
++
++    always_ff @(posedge clk) begin
++      if (l == 2 && dcq_tag[1]) begin
++        cost_factor <= dcq_cost_factor;
++        cost_weight <= 2'd0;
++        cost_shift  <= dcq_cost_shift;
++        cost_bias   <= dcq_cost_bias;
++      end else if (meta_block[1][2]) begin
++        cost_factor <= 6'(v4[class4(meta_row[1], cost_col)]);
++        cost_weight <= 2'd0;
++        cost_shift  <= cost_shift_chroma;
++        cost_bias   <= 2'd0;
++      end else begin
++        cost_factor <= na8[class8(meta_row[1], cost_col)];
++        cost_weight <= {meta_row[1][0] & cost_col[0], meta_row[1][0] ^ cost_col[0]};
++        cost_shift  <= cost_shift_luma;
++        cost_bias   <= cost_bias_luma;
++      end
++    end
 +
      if (l < 2) begin : g_ac
        xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
@@ -310,22 +339,19 @@
 -        .shift(lane_shift), .level(level[l]));
 +        .clk(clk), .coef(cv.data[col]), .wide(1'b1), .factor(factor), .round(lane_round),
 +        .shift(lane_shift), .cost_factor(cost_factor), .cost_weight(cost_weight),
-+        .cost_shift(lane_cost_shift), .cost_bias(lane_cost_bias), .level(level[l]), .cost(cost[l]));
++        .cost_shift(cost_shift), .cost_bias(cost_bias), .level(level[l]), .cost(cost[l]));
      end else begin : g_shared
        xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
 -        .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
 +        .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[col]))), .wide(dcq_grant),
          .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
 -        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
-+        .shift(dcq_tag[2] ? dcq_shift : lane_shift),
-+        .cost_factor(dcq_tag[2] ? dcq_cost_factor : cost_factor),
-+        .cost_weight(dcq_tag[2] ? 2'd0 : cost_weight),
-+        .cost_shift(dcq_tag[2] ? dcq_cost_shift : lane_cost_shift),
-+        .cost_bias(dcq_tag[2] ? dcq_cost_bias : lane_cost_bias), .level(level[l]), .cost(cost[l]));
++        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor), .cost_weight(cost_weight),
++        .cost_shift(cost_shift), .cost_bias(cost_bias), .level(level[l]), .cost(cost[l]));
      end
    end
  
-@@ -533,7 +571,7 @@
+@@ -533,7 +581,7 @@
      if (!rst_n) begin
        lane_busy <= '0;
      end else begin
@@ -334,7 +360,7 @@
      end
    end
  
-@@ -544,7 +582,7 @@
+@@ -544,7 +592,7 @@
      meta_last[0]  <= cv.mb_last && phase == 2'd2;
      meta_intra[0] <= mb_intra;
      meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
@@ -343,7 +369,7 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +592,133 @@
+@@ -554,7 +602,133 @@
      end
    end
  
@@ -478,7 +504,7 @@
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,10 +734,10 @@
+@@ -570,10 +744,10 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -493,7 +519,7 @@
      end
    end
  
-@@ -583,11 +747,11 @@
+@@ -583,11 +757,11 @@
    always_comb begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
@@ -509,7 +535,7 @@
        end
      end
    end
-@@ -596,7 +760,7 @@
+@@ -596,7 +770,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
          if (occ_set[m][a]) begin
@@ -518,7 +544,7 @@
          end
        end
      end
-@@ -619,16 +783,16 @@
+@@ -619,16 +793,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -541,7 +567,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +816,15 @@
+@@ -652,13 +826,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -578,32 +604,59 @@
  );
  
    localparam int SUM_BITS = MAG_BITS + 16;
-@@ -46,6 +51,9 @@
+@@ -42,10 +47,13 @@
+   word_t                tree4 [4];
+   word_t                tree5 [3];
+   word_t                save2, carry2;
+-  word_t                sum3;
++  word_t                sum;
    logic [TOP_BITS-1:0]  top;
    logic [TOP_BITS-1:0]  shifted;
-   logic [15:0]          magnitude;
+-  logic [15:0]          magnitude;
++  logic [14:0]          mag3;
 +  logic [20:0]          scaled;
 +  logic [28:0]          widened;
 +  logic [26:0]          dequantized;
  
    // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
    assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
-@@ -116,4 +124,18 @@
-     level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
+@@ -101,19 +109,32 @@
+     carry2 <= csa_carry(tree5[0], tree5[1], tree5[2]);
    end
  
-+  // Cost of the level for the block budget: the decoder's scaling of the
-+  // magnitude, ((m f + bias) << shift) >> 2, times the weight 4, 6 or 9
-+  assign scaled      = 21'(magnitude[14:0]) * 21'(cost_factor) + 21'(cost_bias);
+-  // Stage 3: carry-propagate sum
++  // Stage 3: carry-propagate sum, shift by 15 plus shift and saturation
++  assign sum     = save2 + carry2;
++  assign top     = sum[SUM_BITS-1:15];
++  assign shifted = top >> shift;
++
+   always_ff @(posedge clk) begin
+     sign3 <= sign2;
+-    sum3  <= save2 + carry2;
++    mag3  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
++  end
++
++  // Stage 4: sign, and the cost of the level for the block budget, the
++  // decoder's scaling ((m f + bias) << shift) >> 2 times the weight 4, 6 or 9
++  always_ff @(posedge clk) begin
++    level <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
+   end
+ 
+-  // Stage 4: shift by 15 plus shift, saturation and sign
+-  assign top       = sum3[SUM_BITS-1:15];
+-  assign shifted   = top >> shift;
+-  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
++  assign scaled      = 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
 +  assign widened     = 29'(scaled) << cost_shift;
 +  assign dequantized = widened[28:2];
-+
-+  always_ff @(posedge clk) begin
+ 
+   always_ff @(posedge clk) begin
+-    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
 +    case (cost_weight)
 +      2'd1:    cost <= 31'({dequantized, 2'b00}) + 31'({dequantized, 1'b0});
 +      2'd2:    cost <= 31'({dequantized, 3'b000}) + 31'(dequantized);
 +      default: cost <= 31'({dequantized, 2'b00});
 +    endcase
-+  end
-+
+   end
+ 
  endmodule
