@@ -126,7 +126,7 @@
    logic                    rec_intra;
    logic [2:0]              rec_block;
    logic                    rec_take;
-@@ -532,6 +561,9 @@
+@@ -532,12 +561,15 @@
        if (lv_row[1:0] == 2'd0 && lv_phase != 2'd2) begin
          bld_dc[{lv_row[2], lv_phase[0]}] <= lv_raw;
        end
@@ -136,11 +136,20 @@
      end
    end
  
+-  // An intra record is loaded after its last row pass, and the chain waits
+-  // for the edges before it rebuilds pixels.
+-  assign rec_load = bld_intra ? last_row_done : (lv_valid && lv_phase == 2'd2 && lv_row == 3'd7);
++  // A record is loaded with the block's last levels, and an intra chain
++  // waits for the edges before it rebuilds pixels.
++  assign rec_load = lv_valid && lv_phase == 2'd2 && lv_row == 3'd7;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 @@ -552,6 +584,7 @@
    always_ff @(posedge clk) begin
      if (rec_load) begin
        rec_dc    <= bld_dc;
-+      rec_room  <= bld_intra ? bld_room : lv_room;
++      rec_room  <= lv_room;
        rec_block <= bld_block;
        rec_intra <= bld_intra;
      end
