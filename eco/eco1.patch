@@ -115,24 +115,15 @@
          end
        end
        col7[tr_row] <= tr_chroma ? tr_out[3] : tr_out[7];
-@@ -516,8 +543,10 @@
-   logic signed [17:0]      bld_dc [4];
-   logic                    bld_intra;
+@@ -518,6 +545,7 @@
    logic [2:0]              bld_block;
-+  logic [16:0]             bld_room;
  
    logic signed [17:0]      rec_dc [4];
 +  logic [16:0]             rec_room;
    logic                    rec_intra;
    logic [2:0]              rec_block;
    logic                    rec_take;
-@@ -532,12 +561,15 @@
-       if (lv_row[1:0] == 2'd0 && lv_phase != 2'd2) begin
-         bld_dc[{lv_row[2], lv_phase[0]}] <= lv_raw;
-       end
-+      if (lv_row == 3'd7 && lv_phase == 2'd2) begin
-+        bld_room <= lv_room;
-+      end
+@@ -535,9 +563,9 @@
      end
    end
  
@@ -145,7 +136,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -552,6 +584,7 @@
+@@ -552,6 +580,7 @@
    always_ff @(posedge clk) begin
      if (rec_load) begin
        rec_dc    <= bld_dc;
@@ -153,7 +144,7 @@
        rec_block <= bld_block;
        rec_intra <= bld_intra;
      end
-@@ -580,6 +613,7 @@
+@@ -580,6 +609,7 @@
    logic [14:0]       m_mf8, m_mf4;
    logic [2:0]        c_block;
    logic signed [18:0]      c_dc [4];
@@ -161,7 +152,7 @@
    logic                    c_cr;
  
    // Neighbours
-@@ -704,6 +738,7 @@
+@@ -704,6 +734,7 @@
    logic signed [20:0] chroma_dc [4];
  
    assign comp_base = c_cr ? 2'd2 : 2'd1;
@@ -169,7 +160,7 @@
  
    // The residual DCs replace the chroma DCs before the forward Hadamard
    // transform, and the levels of the component feed the inverse one.
-@@ -750,6 +785,9 @@
+@@ -750,6 +781,9 @@
        dcq_factor <= (state == C_CQUANT) ? m_mf4 : m_mf8;
        dcq_round  <= 23'(dcq_offset) << dcq_q6;
        dcq_shift  <= 4'd1 + dcq_q6;
@@ -179,7 +170,7 @@
      end
    end
  
-@@ -982,6 +1020,7 @@
+@@ -982,6 +1016,7 @@
        dcq_sent      <= 1'b0;
        rec_step      <= '0;
        line_right    <= 1'b0;
@@ -187,7 +178,7 @@
      end else begin
        ret_valid1 <= ret_valid0;
        ret_kind1  <= ret_kind0;
-@@ -1019,6 +1058,7 @@
+@@ -1019,6 +1054,7 @@
              for (int q = 0; q < 4; q++) begin
                c_dc[q] <= 19'(rec_dc[q]);
              end
@@ -195,7 +186,7 @@
              c_cr    <= rec_block == 3'd5;
              c_block <= rec_block;
              if (rec_block == 3'd0) begin
-@@ -1197,6 +1237,7 @@
+@@ -1197,6 +1233,7 @@
            end
            if (dcq_ret) begin
              dc_level[{comp_base, dcq_out_count}] <= dcq_level;
