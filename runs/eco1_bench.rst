@@ -113,7 +113,18 @@ cannot reach the requantizer.
 (50,862 on release 1.0) with the picture's 1,191 output words passed, and
 the whole case then matched after the power-up.
 
-4 Not run
+4 Later patch
+=============
+
+The patch of commit 75f180a, which loads an intra block's record with its
+last levels, was run with ``make eco-bench`` on the same bench. Every
+entry passed, ``workload`` gave 210 cycles a macroblock, and every clean
+pass of the rate table took the same or one cycle fewer than with the
+patch of 39f5d5d (``escapes`` 59,784, ``large_levels`` 21,130). The
+power-down of ``escapes`` again came 48,232 edges after ``pwr_req`` fell.
+The sign-off checks of section 1 were not repeated on this patch.
+
+5 Not run
 =========
 
 The bench was not run on a synthesized or routed netlist, and sign-off's
