@@ -122,7 +122,8 @@ entry passed, ``workload`` gave 210 cycles a macroblock, and every clean
 pass of the rate table took the same or one cycle fewer than with the
 patch of 39f5d5d (``escapes`` 59,784, ``large_levels`` 21,130). The
 power-down of ``escapes`` again came 48,232 edges after ``pwr_req`` fell.
-The sign-off checks of section 1 were not repeated on this patch.
+Sign-off's design and bench checks, run as in section 1, passed again
+(14 and 16 items, ``bench_mb_cycles`` 210) without a note on the time.
 
 5 Not run
 =========
