@@ -24,6 +24,11 @@ include tools/checks.mk
 include eco/views.mk
 
 # --------------------------------------------------------------
+# ECO 1
+# --------------------------------------------------------------
+include eco/bench.mk
+
+# --------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------
 RTL := rtl/xcd_pkg.sv $(filter-out rtl/xcd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -60,6 +65,11 @@ units:
 $(PYTHON_VENV):
 	python3 -m venv $(BUILD)/venv
 	$(BUILD)/venv/bin/pip install -q av==18.1.1 numpy==2.4.6
+
+# --------------------------------------------------------------
+# ECO 1, delivered as a patch to the released RTL
+# --------------------------------------------------------------
+include eco/eco.mk
 
 # --------------------------------------------------------------
 # Sign-off
