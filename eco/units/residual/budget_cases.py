@@ -170,7 +170,31 @@ def heavy_mb(rng, intra):
     return blocks
 
 
-def budget_picture(rng, width, height, kind, qcodes, offset):
+def saturated_mb(rng, intra):
+    """Every coefficient at full scale, so that every AC level is large."""
+    top = residual.AC_MAG_MAX
+    return [[rng.choice([top, -top]) for _ in range(64)] for _ in range(6)]
+
+
+def chroma_dc_mb(rng, intra):
+    """Smooth blocks whose chroma DC values are all large."""
+    blocks = cases.converted_mb(rng, intra, 0)
+    for comp in range(4, 6):
+        for blk in range(4):
+            raster = 8 * 4 * (blk >> 1) + 4 * (blk & 1)
+            blocks[comp][raster] = rng.choice([1, -1]) * rng.randrange(60000, 131072)
+    return blocks
+
+
+def block0_mb(rng, intra):
+    """Smooth blocks but for luma block 0, whose AC levels pass the budget."""
+    blocks = cases.converted_mb(rng, intra, 0)
+    for pos in range(1, 64):
+        blocks[0][pos] = rng.choice([1, -1]) * rng.randrange(20000, 131072)
+    return blocks
+
+
+def budget_picture(rng, width, height, kind, qcodes, offset, fill="random"):
     mbs = []
     for y in range(height):
         for x in range(width):
@@ -180,9 +204,17 @@ def budget_picture(rng, width, height, kind, qcodes, offset):
                     "chan": 0, "dct_type": 0, "cbp": 63, "slice_first": int(x == 0)}
             qp = min(max(tr.qp_base(0, code) + offset, 0), 51)
             roll = rng.random()
-            if roll < 0.4 and qp >= 12:
+            if fill == "edge" and qp >= 12:
                 conv = edge_mb(rng, intra, qp, tr.qpc_of(qp))
-            elif roll < 0.8:
+            elif fill == "saturated":
+                conv = saturated_mb(rng, intra)
+            elif fill == "chroma_dc":
+                conv = chroma_dc_mb(rng, intra)
+            elif fill == "block0":
+                conv = block0_mb(rng, intra)
+            elif fill == "random" and roll < 0.4 and qp >= 12:
+                conv = edge_mb(rng, intra, qp, tr.qpc_of(qp))
+            elif fill == "random" and roll < 0.8:
                 conv = heavy_mb(rng, intra)
             else:
                 conv = cases.converted_mb(rng, intra, 10)
@@ -194,13 +226,18 @@ def budget_picture(rng, width, height, kind, qcodes, offset):
 # Cases of blocks that the budget changes
 # --------------------------------------------------------------
 BUDGET_CASES = [
-    # name, seed, width, pictures (height, kind, codes), qp_offset, stall
-    ("b_intra", 21, 3, [(3, "I", [2, 4, 8])], 0, 0),
-    ("b_inter", 22, 3, [(3, "P", [3, 6, 12])], 0, 20),
-    ("b_mixed", 23, 4, [(3, "mixed", [2, 5, 9, 16])], 0, 40),
-    ("b_fine", 24, 3, [(2, "mixed", [1, 2])], -10, 30),
-    ("b_coarse", 25, 3, [(2, "mixed", [20, 31])], 12, 30),
-    ("b_stall", 26, 5, [(3, "mixed", [3, 7])], 0, 60),
+    # name, seed, width, pictures (height, kind, codes, fill), qp_offset, stall
+    ("b_intra", 21, 3, [(3, "I", [2, 4, 8], "random")], 0, 0),
+    ("b_inter", 22, 3, [(3, "P", [3, 6, 12], "random")], 0, 20),
+    ("b_mixed", 23, 4, [(3, "mixed", [2, 5, 9, 16], "random")], 0, 40),
+    ("b_fine", 24, 3, [(2, "mixed", [1, 2], "random")], -10, 30),
+    ("b_coarse", 25, 3, [(2, "mixed", [20, 31], "random")], 12, 30),
+    ("b_stall", 26, 5, [(3, "mixed", [3, 7], "random")], 0, 60),
+    ("b_edge", 27, 3, [(2, "mixed", [2, 4, 8, 12], "edge")], 0, 20),
+    ("b_full", 28, 3, [(2, "mixed", [1, 6, 20, 31], "saturated")], 0, 10),
+    ("b_cdc", 29, 3, [(2, "mixed", [2, 6, 12], "chroma_dc")], 0, 10),
+    ("b_block0", 30, 4, [(3, "I", [2, 5, 9], "block0")], 0, 0),
+    ("b_held", 31, 4, [(3, "I", [2, 5, 9], "block0")], 0, 40),
 ]
 
 
@@ -209,21 +246,48 @@ def run_budget_case(sim, build, case):
     rng = random.Random(seed)
     rows = []
     expected = []
-    changed = 0
-    for height, kind, qcodes in pics:
+    changed = {}
+    for height, kind, qcodes, fill in pics:
         coder = BudgetCoder({"q_scale_type": 0, "mb_width": width}, {"qp_offset": offset})
-        for info, conv in budget_picture(rng, width, height, kind, qcodes, offset):
+        for info, conv in budget_picture(rng, width, height, kind, qcodes, offset, fill):
             result = coder.code_mb(info, conv)
-            changed += sum(result.get("clamped", {}).values())
+            for block, count in result.get("clamped", {}).items():
+                changed[block] = changed.get(block, 0) + count
             expected.append(result)
             rows += cases.encode_rows(info, conv)
     work = cases.write_inputs(build, name, rows)
     cases.simulate(sim, work, rows, stall, seed, width, 0, offset)
     ok = cases.compare(name, work, expected)
-    print("%-8s %d levels changed by the budget" % (name, changed))
-    if changed == 0:
+    total = sum(changed.values())
+    dc = sum(count for block, count in changed.items() if "DC" in block)
+    print("%-8s %d levels changed by the budget, %d of them chroma DC" % (name, total, dc))
+    if total == 0:
         print("%s: the budget changed no level, so the case tests nothing of it" % name)
         ok = False
+    return ok
+
+
+# Steady-state interval of intra pictures whose block 0 the budget changes
+# in every macroblock, as cases.STEADY measures it
+def steady_block0(sim, build, stall, check=True):
+    cycles = []
+    ok = True
+    for height in (3, 9):
+        rng = random.Random(41)
+        rows = []
+        expected = []
+        coder = BudgetCoder({"q_scale_type": 0, "mb_width": 4}, {"qp_offset": 0})
+        for info, conv in budget_picture(rng, 4, height, "I", [3, 6, 10], 0, "block0"):
+            expected.append(coder.code_mb(info, conv))
+            rows += cases.encode_rows(info, conv)
+        work = cases.write_inputs(build, "steady_block0_%d_%d" % (stall, height), rows)
+        cases.simulate(sim, work, rows, stall, 1, 4, 0, 0)
+        with open(os.path.join(work, "out.txt")) as f:
+            cycles.append(int(f.read().split("CYCLES")[1].split()[0]))
+        if check:
+            ok = cases.compare("block0_%d" % height, work, expected) and ok
+    print("steady   intra pictures, block 0 changed, %2d percent backpressure: %.1f cycles a macroblock" %
+          (stall, (cycles[1] - cycles[0]) / 24.0))
     return ok
 
 
@@ -257,6 +321,10 @@ def main():
     only = sys.argv[4:] or None
     if what == "store":
         return run_store(sim, build)
+    if what == "cycles":
+        for stall in (0, 20):
+            steady_block0(sim, build, stall, check=False)
+        return 0
     ok = True
     for case in cases.CASES:
         if not only or case[0] in only:
@@ -267,6 +335,8 @@ def main():
     if not only:
         for entry in cases.STEADY:
             ok = cases.steady_state(sim, build, entry) and ok
+        for stall in (0, 20):
+            ok = steady_block0(sim, build, stall) and ok
     return 0 if ok else 1
 
 
