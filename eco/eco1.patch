@@ -29,36 +29,36 @@
        for (int l = 0; l < 3; l++) begin
          dq_hold[3 * dq_phase + l] <= dq[l];
        end
-@@ -516,8 +522,10 @@
-   logic signed [17:0]      bld_dc [4];
-   logic                    bld_intra;
+@@ -518,6 +524,7 @@
    logic [2:0]              bld_block;
-+  logic [16:0]             bld_room;
  
    logic signed [17:0]      rec_dc [4];
 +  logic [16:0]             rec_room;
    logic                    rec_intra;
    logic [2:0]              rec_block;
    logic                    rec_take;
-@@ -532,6 +540,9 @@
-       if (lv_row[1:0] == 2'd0 && lv_phase != 2'd2) begin
-         bld_dc[{lv_row[2], lv_phase[0]}] <= lv_raw;
-       end
-+      if (lv_row == 3'd7 && lv_phase == 2'd2) begin
-+        bld_room <= lv_room;
-+      end
+@@ -535,9 +542,9 @@
      end
    end
  
-@@ -552,6 +563,7 @@
+-  // An intra record is loaded after its last row pass, and the chain waits
+-  // for the edges before it rebuilds pixels.
+-  assign rec_load = bld_intra ? last_row_done : (lv_valid && lv_phase == 2'd2 && lv_row == 3'd7);
++  // A record is loaded with the block's last levels, and an intra chain
++  // waits for the edges before it rebuilds pixels.
++  assign rec_load = lv_valid && lv_phase == 2'd2 && lv_row == 3'd7;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -552,6 +559,7 @@
    always_ff @(posedge clk) begin
      if (rec_load) begin
        rec_dc    <= bld_dc;
-+      rec_room  <= bld_intra ? bld_room : lv_room;
++      rec_room  <= lv_room;
        rec_block <= bld_block;
        rec_intra <= bld_intra;
      end
-@@ -580,6 +592,7 @@
+@@ -580,6 +588,7 @@
    logic [14:0]       m_mf8, m_mf4;
    logic [2:0]        c_block;
    logic signed [18:0]      c_dc [4];
@@ -66,7 +66,7 @@
    logic                    c_cr;
  
    // Neighbours
-@@ -704,6 +717,7 @@
+@@ -704,6 +713,7 @@
    logic signed [20:0] chroma_dc [4];
  
    assign comp_base = c_cr ? 2'd2 : 2'd1;
@@ -74,7 +74,7 @@
  
    // The residual DCs replace the chroma DCs before the forward Hadamard
    // transform, and the levels of the component feed the inverse one.
-@@ -750,6 +764,9 @@
+@@ -750,6 +760,9 @@
        dcq_factor <= (state == C_CQUANT) ? m_mf4 : m_mf8;
        dcq_round  <= 23'(dcq_offset) << dcq_q6;
        dcq_shift  <= 4'd1 + dcq_q6;
@@ -84,7 +84,7 @@
      end
    end
  
-@@ -982,6 +999,7 @@
+@@ -982,6 +995,7 @@
        dcq_sent      <= 1'b0;
        rec_step      <= '0;
        line_right    <= 1'b0;
@@ -92,7 +92,7 @@
      end else begin
        ret_valid1 <= ret_valid0;
        ret_kind1  <= ret_kind0;
-@@ -1019,6 +1037,7 @@
+@@ -1019,6 +1033,7 @@
              for (int q = 0; q < 4; q++) begin
                c_dc[q] <= 19'(rec_dc[q]);
              end
@@ -100,7 +100,7 @@
              c_cr    <= rec_block == 3'd5;
              c_block <= rec_block;
              if (rec_block == 3'd0) begin
-@@ -1197,6 +1216,7 @@
+@@ -1197,6 +1212,7 @@
            end
            if (dcq_ret) begin
              dc_level[{comp_base, dcq_out_count}] <= dcq_level;
@@ -115,7 +115,7 @@
    logic signed [7:0] qp_sum;
    logic [5:0]       qp_next;
 -  logic [3:0]       lane_busy;
-+  logic [5:0]       lane_busy;
++  logic [4:0]       lane_busy;
  
    assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
    assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
@@ -129,94 +129,59 @@
 -  logic [3:0]         meta_last;
 -  logic [3:0]         meta_intra;
 -  logic signed [17:0] meta_raw [4];
-+  logic [5:0][2:0]    meta_block;
-+  logic [5:0][2:0]    meta_row;
-+  logic [5:0][1:0]    meta_phase;
-+  logic [5:0]         meta_last;
-+  logic [5:0]         meta_intra;
-+  logic signed [17:0] meta_raw [6];
++  logic [4:0][2:0]    meta_block;
++  logic [4:0][2:0]    meta_row;
++  logic [4:0][1:0]    meta_phase;
++  logic [4:0]         meta_last;
++  logic [4:0]         meta_intra;
++  logic signed [17:0] meta_raw [5];
    logic               lv_valid;
 +  logic signed [15:0] lv_level [3];
    logic [22:0]        round_luma, round_chroma;
    logic [22:0]        lane_round;
    logic [3:0]         lane_shift;
-@@ -496,16 +497,19 @@
-   logic [14:0]        dcq_factor;
+@@ -473,7 +474,7 @@
+ 
+   assign lane_valid = row_go || phase != 2'd0;
+   assign lane_round = meta_block[0][2] ? round_chroma : round_luma;
+-  assign lane_shift = meta_block[2][2] ? shift_chroma : shift_luma;
++  assign lane_shift = meta_block[1][2] ? shift_chroma : shift_luma;
+ 
+   // Rounding offsets enter at the second lane stage, where a new
+   // macroblock's values arrive only after the last row of the previous one.
+@@ -483,7 +484,7 @@
+   end
+ 
+   // Shifts beyond 15 follow QP a cycle later, long before the first row
+-  // of the macroblock reaches the last lane stage.
++  // of the macroblock reaches the third lane stage.
+   always_ff @(posedge clk) begin
+     shift_luma   <= 4'd1 + q6;
+     shift_chroma <= qc6;
+@@ -497,6 +498,9 @@
    logic [22:0]        dcq_round;
    logic [3:0]         dcq_shift;
--  logic [3:0]         dcq_tag;
-+  logic [4:0]         dcq_tag;
+   logic [3:0]         dcq_tag;
 +  logic [5:0]         dcq_cost_factor;
 +  logic [3:0]         dcq_cost_shift;
 +  logic [1:0]         dcq_cost_bias;
  
    assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
--  assign dcq_ret   = dcq_tag[3];
-+  assign dcq_ret   = dcq_tag[4];
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       dcq_tag <= '0;
-     end else begin
--      dcq_tag <= {dcq_tag[2:0], dcq_grant};
-+      dcq_tag <= {dcq_tag[3:0], dcq_grant};
+   assign dcq_ret   = dcq_tag[3];
+@@ -509,6 +513,46 @@
      end
    end
  
-@@ -533,7 +537,7 @@
-     if (!rst_n) begin
-       lane_busy <= '0;
-     end else begin
--      lane_busy <= {lane_busy[2:0], lane_valid};
-+      lane_busy <= {lane_busy[4:0], lane_valid};
-     end
-   end
- 
-@@ -544,7 +548,7 @@
-     meta_last[0]  <= cv.mb_last && phase == 2'd2;
-     meta_intra[0] <= mb_intra;
-     meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
--    for (int s = 1; s < 4; s++) begin
-+    for (int s = 1; s < 6; s++) begin
-       meta_block[s] <= meta_block[s-1];
-       meta_row[s]   <= meta_row[s-1];
-       meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +558,189 @@
-     end
-   end
- 
--  assign lv_valid = lane_busy[3];
-+  assign lv_valid = lane_busy[5];
-+
-+  // ------------------------------------------------------------
-+  // Block budget
-+  // ------------------------------------------------------------
-+  // Cost of each level a stage after the lanes, as the decoder scales it:
-+  // W ((m f + bias) << shift) >> 2, with the weight W = 4, 6 or 9 coded
-+  // 0, 1 and 2. Lane 2 returns the DC levels with the factors of the
-+  // intra predictor.
-+  function automatic logic [30:0] level_cost(input logic signed [15:0] value, input logic [5:0] factor,
-+                                             input logic [3:0] shift, input logic [1:0] bias,
-+                                             input logic [1:0] weight);
-+    logic [14:0] magnitude;
-+    logic [20:0] scaled;
-+    logic [28:0] widened;
-+    logic [26:0] dequantized;
-+    magnitude   = value[15] ? 15'(16'd0 - value) : value[14:0];
-+    scaled      = 21'(magnitude) * 21'(factor) + 21'(bias);
-+    widened     = 29'(scaled) << shift;
-+    dequantized = widened[28:2];
-+    case (weight)
-+      2'd1:    return 31'({dequantized, 2'b00}) + 31'({dequantized, 1'b0});
-+      2'd2:    return 31'({dequantized, 3'b000}) + 31'(dequantized);
-+      default: return 31'({dequantized, 2'b00});
-+    endcase
-+  endfunction
-+
-+  logic [3:0]         cost_shift_luma, cost_shift_chroma;
-+  logic [1:0]         cost_bias_luma;
-+  logic [30:0]        cost [3];
-+  logic signed [15:0] cost_level [3];
++  // Cost terms of the value in the last lane stage, registered a stage
++  // ahead. The weight codes 4, 6 and 9 for luma rows and columns both
++  // even, one odd, both odd.
++  logic [3:0]      cost_shift_luma, cost_shift_chroma;
++  logic [1:0]      cost_bias_luma;
++  logic [2:0][5:0] cost_factor;
++  logic [2:0][1:0] cost_weight;
++  logic [2:0][3:0] cost_shift;
++  logic [2:0][1:0] cost_bias;
++  logic [30:0]     cost [3];
 +
 +  always_ff @(posedge clk) begin
 +    cost_shift_luma   <= q6;
@@ -227,152 +192,205 @@
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
-+      logic [5:0] factor;
-+      logic [3:0] shift;
-+      logic [1:0] bias;
-+      logic [1:0] weight;
-+      col    = 3'(3 * meta_phase[3] + l);
-+      factor = meta_block[3][2] ? 6'(v4[class4(meta_row[3], col)]) : na8[class8(meta_row[3], col)];
-+      shift  = meta_block[3][2] ? cost_shift_chroma : cost_shift_luma;
-+      bias   = meta_block[3][2] ? 2'd0 : cost_bias_luma;
-+      weight = meta_block[3][2] ? 2'd0 : {meta_row[3][0] & col[0], meta_row[3][0] ^ col[0]};
-+      if (l == 2 && dcq_tag[3]) begin
-+        factor = dcq_cost_factor;
-+        shift  = dcq_cost_shift;
-+        bias   = dcq_cost_bias;
-+        weight = 2'd0;
++      col = 3'(3 * meta_phase[1] + l);
++      if (l == 2 && dcq_tag[1]) begin
++        cost_factor[l] <= dcq_cost_factor;
++        cost_weight[l] <= 2'd0;
++        cost_shift[l]  <= dcq_cost_shift;
++        cost_bias[l]   <= dcq_cost_bias;
++      end else if (meta_block[1][2]) begin
++        cost_factor[l] <= 6'(v4[class4(meta_row[1], col)]);
++        cost_weight[l] <= 2'd0;
++        cost_shift[l]  <= cost_shift_chroma;
++        cost_bias[l]   <= 2'd0;
++      end else begin
++        cost_factor[l] <= na8[class8(meta_row[1], col)];
++        cost_weight[l] <= {meta_row[1][0] & col[0], meta_row[1][0] ^ col[0]};
++        cost_shift[l]  <= cost_shift_luma;
++        cost_bias[l]   <= cost_bias_luma;
 +      end
-+      cost[l]       <= level_cost(level[l], factor, shift, bias, weight);
-+      cost_level[l] <= level[l];
 +    end
 +  end
 +
-+  // Each AC level is judged against the room left in its block's budget:
-+  // the smallest shift s whose cost C >> s still fits is applied to the
-+  // level and taken from the room, and a level that fits at no shift up
-+  // to 15 becomes 0. Room counts down from 4 (32767 - 512 - 4096).
+   for (genvar l = 0; l < 3; l++) begin : g_lane
+     logic [2:0]  col;
+     logic [14:0] factor;
+@@ -519,12 +563,14 @@
+     if (l < 2) begin : g_ac
+       xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
+         .clk(clk), .coef(cv.data[3'(3 * phase + l)]), .wide(1'b1), .factor(factor), .round(lane_round),
+-        .shift(lane_shift), .level(level[l]));
++        .shift(lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
+     end else begin : g_shared
+       xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
+         .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
+         .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
+-        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
++        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
+     end
+   end
+ 
+@@ -533,7 +579,7 @@
+     if (!rst_n) begin
+       lane_busy <= '0;
+     end else begin
+-      lane_busy <= {lane_busy[2:0], lane_valid};
++      lane_busy <= {lane_busy[3:0], lane_valid};
+     end
+   end
+ 
+@@ -544,7 +590,7 @@
+     meta_last[0]  <= cv.mb_last && phase == 2'd2;
+     meta_intra[0] <= mb_intra;
+     meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
+-    for (int s = 1; s < 4; s++) begin
++    for (int s = 1; s < 5; s++) begin
+       meta_block[s] <= meta_block[s-1];
+       meta_row[s]   <= meta_row[s-1];
+       meta_phase[s] <= meta_phase[s-1];
+@@ -554,7 +600,138 @@
+     end
+   end
+ 
+-  assign lv_valid = lane_busy[3];
++  assign lv_valid = lane_busy[4];
++
++  // ------------------------------------------------------------
++  // Block budget
++  // ------------------------------------------------------------
++  // A group is judged against the room left in its block's budget. The
++  // smallest shift s whose summed cost C >> s still fits is applied to
++  // every level of the group and taken from the room, and a group that
++  // fits at no shift up to 15 becomes 0. Room counts down from
++  // 4 (32767 - 512 - 4096).
 +  localparam logic [16:0] AC_ROOM = 17'd112636;
 +
 +  typedef struct packed {
-+    logic [16:0]        room;
-+    logic signed [15:0] level;
++    logic [16:0]      room;
++    logic [2:0][15:0] level;
 +  } judged_t;
 +
-+  function automatic judged_t judge(input logic [16:0] room, input logic [30:0] charge,
-+                                    input logic signed [15:0] value, input logic active);
++  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge,
++                                    input logic [2:0][15:0] value, input logic [2:0] member);
 +    logic [15:0] fits;
 +    logic [15:0] first;
 +    logic [16:0] left [16];
-+    logic [14:0] magnitude;
-+    logic [14:0] kept;
-+    logic [16:0] room_out;
 +    judged_t     judged;
-+    magnitude = value[15] ? 15'(16'd0 - value) : value[14:0];
 +    for (int s = 0; s < 16; s++) begin
 +      logic [17:0] difference;
 +      difference = {1'b0, room} - {1'b0, 17'(charge >> s)};
-+      fits[s]    = (charge >> (17 + s)) == 31'd0 && !difference[17];
++      fits[s]    = (charge >> (17 + s)) == 33'd0 && !difference[17];
 +      left[s]    = difference[16:0];
 +    end
 +
 +    // The fit only improves with the shift, so the first one is one-hot
-+    first    = fits & ~{fits[14:0], 1'b0};
-+    room_out = fits[15] ? 17'd0 : room;
-+    kept     = '0;
++    first       = fits & ~{fits[14:0], 1'b0};
++    judged.room = fits[15] ? 17'd0 : room;
 +    for (int s = 0; s < 16; s++) begin
-+      room_out = room_out | (first[s] ? left[s] : 17'd0);
-+      kept     = kept | (first[s] ? magnitude >> s : 15'd0);
++      judged.room = judged.room | (first[s] ? left[s] : 17'd0);
 +    end
-+    if (active) begin
-+      judged.room  = room_out;
-+      judged.level = value[15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
-+    end else begin
-+      judged.room  = room;
-+      judged.level = value;
++    for (int l = 0; l < 3; l++) begin
++      logic [14:0] magnitude;
++      logic [14:0] kept;
++      magnitude = value[l][15] ? 15'(16'd0 - value[l]) : value[l][14:0];
++      kept      = '0;
++      for (int s = 0; s < 16; s++) begin
++        kept = kept | (first[s] ? magnitude >> s : 15'd0);
++      end
++      judged.level[l] = !member[l] ? value[l] : value[l][15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
 +    end
 +    return judged;
 +  endfunction
 +
-+  // Levels are judged in column order, lanes 0, 1, 2 within a cycle. A
-+  // chroma row holds two 4x4 blocks: the left one (columns 0 to 3) is
-+  // judged against room_a in the first cycle and by lane 0 in the
-+  // second, the right one against room_b by lanes 1 and 2 in the second
-+  // and lanes 0 and 1 in the third.
-+  logic [16:0] room_a, room_b, room_low;
-+  logic [16:0] room_in [3];
-+  logic [2:0]  judge_active;
-+  logic        judge_chroma;
-+  logic        judge_top;
-+  judged_t     judged [3];
++  // The AC levels of a block that leave the lanes in one cycle form a
++  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
++  // 3) judged against room_a and the right one against room_b, so the
++  // second cycle judges lane 0 for the left block and lanes 1 and 2 for
++  // the right one.
++  logic [16:0]      room_a, room_b, room_low;
++  logic [16:0]      room_in_a, room_in_b;
++  logic [2:0]       member_a, member_b;
++  logic [32:0]      charge_a, charge_b;
++  logic [2:0][15:0] judge_level;
++  logic             judge_chroma;
++  logic             judge_top;
++  judged_t          judged_a, judged_b;
 +
 +  always_comb begin
-+    judge_chroma = meta_block[4][2];
-+    judge_top    = judge_chroma ? meta_row[4][1:0] == 2'd0 : meta_row[4] == 3'd0;
++    judge_chroma = meta_block[3][2];
++    judge_top    = judge_chroma ? meta_row[3][1:0] == 2'd0 : meta_row[3] == 3'd0;
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
-+      logic       is_dc;
-+      col   = 3'(3 * meta_phase[4] + l);
-+      is_dc = judge_chroma ? (meta_row[4][1:0] == 2'd0 && col[1:0] == 2'd0) : (meta_row[4] == 3'd0 && col == 3'd0);
-+      judge_active[l] = lane_busy[4] && !is_dc && !(meta_phase[4] == 2'd2 && l == 2);
++      logic       is_ac;
++      col         = 3'(3 * meta_phase[3] + l);
++      is_ac       = lane_busy[3] && !(judge_top && (judge_chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
++                    !(meta_phase[3] == 2'd2 && l == 2);
++      member_b[l] = is_ac && judge_chroma && meta_phase[3] == 2'd1 && l != 0;
++      member_a[l] = is_ac && !member_b[l];
++      judge_level[l] = level[l];
 +    end
 +
-+    room_in[0] = (judge_chroma && meta_phase[4] == 2'd2) ? room_b :
-+                 (judge_top && meta_phase[4] == 2'd0) ? AC_ROOM : room_a;
-+    judged[0]  = judge(room_in[0], cost[0], cost_level[0], judge_active[0]);
-+    room_in[1] = !(judge_chroma && meta_phase[4] == 2'd1) ? judged[0].room : judge_top ? AC_ROOM : room_b;
-+    judged[1]  = judge(room_in[1], cost[1], cost_level[1], judge_active[1]);
-+    room_in[2] = judged[1].room;
-+    judged[2]  = judge(room_in[2], cost[2], cost_level[2], judge_active[2]);
++    charge_a = (member_a[0] ? 33'(cost[0]) : 33'd0) + (member_a[1] ? 33'(cost[1]) : 33'd0) +
++               (member_a[2] ? 33'(cost[2]) : 33'd0);
++    charge_b = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
++
++    room_in_a = (judge_chroma && meta_phase[3] == 2'd2) ? room_b :
++                (judge_top && meta_phase[3] == 2'd0) ? AC_ROOM : room_a;
++    room_in_b = judge_top ? AC_ROOM : room_b;
++    judged_a  = judge(room_in_a, charge_a, judge_level, member_a);
++    judged_b  = judge(room_in_b, charge_b, judge_level, member_b);
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_a <= AC_ROOM;
 +      room_b <= AC_ROOM;
-+    end else if (lane_busy[4]) begin
-+      if (!judge_chroma || meta_phase[4] == 2'd0) begin
-+        room_a <= judged[2].room;
-+      end else if (meta_phase[4] == 2'd1) begin
-+        room_a <= judged[0].room;
-+        room_b <= judged[2].room;
++    end else if (lane_busy[3]) begin
++      if (judge_chroma && meta_phase[3] == 2'd2) begin
++        room_b <= judged_a.room;
 +      end else begin
-+        room_b <= judged[2].room;
++        room_a <= judged_a.room;
++      end
++      if (judge_chroma && meta_phase[3] == 2'd1) begin
++        room_b <= judged_b.room;
 +      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
-+      lv_level[l] <= judged[l].level;
++      lv_level[l] <= member_b[l] ? judged_b.level[l] : judged_a.level[l];
 +    end
 +  end
 +
-+  // Room left for the DC: the luma block's, or the least of the four
-+  // chroma blocks of a component, valid with the block's last levels
++  // Room left for the DC with the block's last levels: the luma block's,
++  // or the least of the four chroma blocks of a component
 +  logic [16:0] lv_room;
 +  logic [16:0] band_low;
 +
 +  assign band_low = (room_a < room_b) ? room_a : room_b;
-+  assign lv_room  = !meta_block[5][2] ? room_a : (band_low < room_low) ? band_low : room_low;
++  assign lv_room  = !meta_block[4][2] ? room_a : (band_low < room_low) ? band_low : room_low;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_low <= AC_ROOM;
-+    end else if (lv_valid && meta_block[5][2] && meta_row[5] == 3'd3 && meta_phase[5] == 2'd2) begin
++    end else if (lv_valid && meta_block[4][2] && meta_row[4] == 3'd3 && meta_phase[4] == 2'd2) begin
 +      room_low <= band_low;
 +    end
 +  end
 +
-+  // A DC level is judged as it returns, against the room that the intra
-+  // predictor keeps for its block or component
++  // A DC level is judged as it returns from lane 2, against the room that
++  // the intra predictor keeps for its block or component
 +  logic [16:0] dc_room;
 +  judged_t     dc_judged;
 +
-+  assign dc_judged = judge(dc_room, cost[2], cost_level[2], 1'b1);
++  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, 3'b100);
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,10 +756,10 @@
+@@ -570,10 +747,10 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -380,30 +398,30 @@
 -      is_dc = meta_block[3][2] ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) :
 -                                 (meta_row[3] == 3'd0 && col == 3'd0);
 -      lane_store[l] = lv_valid && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
-+      col   = 3'(3 * meta_phase[5] + l);
-+      is_dc = meta_block[5][2] ? (meta_row[5][1:0] == 2'd0 && col[1:0] == 2'd0) :
-+                                 (meta_row[5] == 3'd0 && col == 3'd0);
-+      lane_store[l] = lv_valid && !is_dc && !(meta_phase[5] == 2'd2 && l == 2);
++      col   = 3'(3 * meta_phase[4] + l);
++      is_dc = meta_block[4][2] ? (meta_row[4][1:0] == 2'd0 && col[1:0] == 2'd0) :
++                                 (meta_row[4] == 3'd0 && col == 3'd0);
++      lane_store[l] = lv_valid && !is_dc && !(meta_phase[4] == 2'd2 && l == 2);
      end
    end
  
-@@ -583,11 +769,11 @@
+@@ -583,11 +760,11 @@
    always_comb begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
 -        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
 -                          meta_phase[3] == phase_of(SLOT[m][a][9:7]);
-+        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[5][2] && meta_row[5] == SLOT[m][a][12:10] &&
-+                          meta_phase[5] == phase_of(SLOT[m][a][9:7]);
++        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[4][2] && meta_row[4] == SLOT[m][a][12:10] &&
++                          meta_phase[4] == phase_of(SLOT[m][a][9:7]);
          occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
 -                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
 -                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
-+                          (SLOT[m][a][6] && meta_block[5][2] && meta_row[5] == SLOT[m][a][5:3] &&
-+                           meta_phase[5] == phase_of(SLOT[m][a][2:0])));
++                          (SLOT[m][a][6] && meta_block[4][2] && meta_row[4] == SLOT[m][a][5:3] &&
++                           meta_phase[4] == phase_of(SLOT[m][a][2:0])));
        end
      end
    end
-@@ -596,7 +782,7 @@
+@@ -596,7 +773,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
          if (occ_set[m][a]) begin
@@ -412,7 +430,7 @@
          end
        end
      end
-@@ -619,16 +805,16 @@
+@@ -619,16 +796,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -420,22 +438,22 @@
 -          if (lane_store[l] && level[l] != 16'sd0) begin
 -            if (meta_block[3][2]) begin
 -              nz_ac_next[{meta_block[3][0], meta_row[3][2], col[2]}] = 1'b1;
-+          col = 3'(3 * meta_phase[5] + l);
++          col = 3'(3 * meta_phase[4] + l);
 +          if (lane_store[l] && lv_level[l] != 16'sd0) begin
-+            if (meta_block[5][2]) begin
-+              nz_ac_next[{meta_block[5][0], meta_row[5][2], col[2]}] = 1'b1;
++            if (meta_block[4][2]) begin
++              nz_ac_next[{meta_block[4][0], meta_row[4][2], col[2]}] = 1'b1;
              end else begin
 -              nz_luma_next[meta_block[3][1:0]] = 1'b1;
-+              nz_luma_next[meta_block[5][1:0]] = 1'b1;
++              nz_luma_next[meta_block[4][1:0]] = 1'b1;
              end
            end
          end
 -        if (meta_last[3]) begin
-+        if (meta_last[5]) begin
++        if (meta_last[4]) begin
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +838,15 @@
+@@ -652,13 +829,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -443,16 +461,85 @@
 -    .lv_level(level), .lv_raw(meta_raw[3]),
 -    .pre_block(meta_block[2]), .pre_row(meta_row[2]), .pre_phase(meta_phase[2]),
 -    .mb_intra(meta_intra[3]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
-+    .lv_valid(lv_valid), .lv_block(meta_block[5]), .lv_row(meta_row[5]), .lv_phase(meta_phase[5]),
-+    .lv_level(lv_level), .lv_raw(meta_raw[5]), .lv_room(lv_room),
-+    .pre_block(meta_block[4]), .pre_row(meta_row[4]), .pre_phase(meta_phase[4]),
-+    .mb_intra(meta_intra[5]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
++    .lv_valid(lv_valid), .lv_block(meta_block[4]), .lv_row(meta_row[4]), .lv_phase(meta_phase[4]),
++    .lv_level(lv_level), .lv_raw(meta_raw[4]), .lv_room(lv_room),
++    .pre_block(meta_block[3]), .pre_row(meta_row[3]), .pre_phase(meta_phase[3]),
++    .mb_intra(meta_intra[4]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
      .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
      .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
 -    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
-+    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged.level),
++    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged.level[2]),
 +    .dcq_room(dc_judged.room), .dc_room(dc_room), .dcq_cost_factor(dcq_cost_factor),
 +    .dcq_cost_shift(dcq_cost_shift), .dcq_cost_bias(dcq_cost_bias),
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
+--- a/rtl/xcd_requant_lane.sv
++++ b/rtl/xcd_requant_lane.sv
+@@ -12,7 +12,12 @@
+   input  logic        [14:0]         factor,
+   input  logic        [22:0]         round,
+   input  logic        [3:0]          shift,
+-  output logic signed [15:0]         level
++  input  logic        [5:0]          cost_factor,
++  input  logic        [1:0]          cost_weight,
++  input  logic        [3:0]          cost_shift,
++  input  logic        [1:0]          cost_bias,
++  output logic signed [15:0]         level,
++  output logic        [30:0]         cost
+ );
+ 
+   localparam int SUM_BITS = MAG_BITS + 16;
+@@ -42,10 +47,13 @@
+   word_t                tree4 [4];
+   word_t                tree5 [3];
+   word_t                save2, carry2;
+-  word_t                sum3;
++  word_t                sum;
+   logic [TOP_BITS-1:0]  top;
+   logic [TOP_BITS-1:0]  shifted;
+-  logic [15:0]          magnitude;
++  logic [14:0]          mag3;
++  logic [20:0]          scaled;
++  logic [28:0]          widened;
++  logic [26:0]          dequantized;
+ 
+   // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
+   assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
+@@ -101,19 +109,29 @@
+     carry2 <= csa_carry(tree5[0], tree5[1], tree5[2]);
+   end
+ 
+-  // Stage 3: carry-propagate sum
++  // Stage 3: carry-propagate sum, shift by 15 plus shift and saturation
++  assign sum     = save2 + carry2;
++  assign top     = sum[SUM_BITS-1:15];
++  assign shifted = top >> shift;
++
+   always_ff @(posedge clk) begin
+     sign3 <= sign2;
+-    sum3  <= save2 + carry2;
++    mag3  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
+   end
+ 
+-  // Stage 4: shift by 15 plus shift, saturation and sign
+-  assign top       = sum3[SUM_BITS-1:15];
+-  assign shifted   = top >> shift;
+-  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
++  // Stage 4: sign, and the cost of the level for the block budget, the
++  // decoder's scaling ((m f + bias) << shift) >> 2 times the weight 4, 6 or 9
++  assign scaled      = 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
++  assign widened     = 29'(scaled) << cost_shift;
++  assign dequantized = widened[28:2];
+ 
+   always_ff @(posedge clk) begin
+-    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
++    level <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
++    case (cost_weight)
++      2'd1:    cost <= 31'({dequantized, 2'b00}) + 31'({dequantized, 1'b0});
++      2'd2:    cost <= 31'({dequantized, 3'b000}) + 31'(dequantized);
++      default: cost <= 31'({dequantized, 2'b00});
++    endcase
+   end
+ 
+ endmodule

@@ -65,60 +65,71 @@ def chroma_cost(level, row, col, mc, qc6):
     return 4 * residual.scaled4(abs(level), 16 * tr.V4[mc][tr.class4(row, col)], qc6)
 
 
-def judge_order(size, half=0):
-    """Positions of a block's AC levels in the order the lanes give them."""
-    order = []
+def judge_groups(size, half=0):
+    """A block's AC positions in the groups the lanes give them, in order."""
+    groups = []
     for row in range(size):
-        for column in residual.LANE_COLUMNS:
-            if size == 4 and column >> 2 != half:
-                continue
-            col = column & (size - 1)
-            if row or col:
-                order.append((row, col))
-    return order
+        for group in residual.LANE_GROUPS:
+            members = []
+            for column in group:
+                if size == 4 and column >> 2 != half:
+                    continue
+                col = column & (size - 1)
+                if row or col:
+                    members.append((row, col))
+            if members:
+                groups.append(members)
+    return groups
 
 
 def edge_levels(rng, size, half, cost_of, level_max, beyond):
-    """Levels whose running cost meets the AC budget exactly at one level,
-    after a shift of 0 to 15, or passes it by one unit of that level's
-    cost, with levels after it. Costs are linear in the level here (luma
-    QP 12 and above, chroma)."""
-    order = judge_order(size, half)
+    """Levels whose running cost meets the AC budget exactly at one group,
+    after a shift of 0 to 15, or passes it by one unit of the cost of one
+    of its levels, with levels after it. Costs are linear in the level here
+    (luma QP 12 and above, chroma)."""
+    groups = judge_groups(size, half)
     budget = residual.AC_BUDGET
     for _ in range(600):
-        stop = rng.randrange(len(order) // 3, len(order) - 2)
-        row, col = order[stop]
+        stop = rng.randrange(len(groups) // 3, len(groups) - 1)
+        earlier = [pos for group in groups[:stop] for pos in group]
+        row, col = rng.choice(groups[stop])
         unit = cost_of(1, row, col)
         share = rng.uniform(0.5, 0.98) * budget
         mags = {}
         total = 0
-        for r, c in order[:stop]:
-            limit = min(int(share / stop / cost_of(1, r, c)), level_max(r, c))
+        for r, c in earlier:
+            limit = min(int(share / len(earlier) / cost_of(1, r, c)), level_max(r, c))
             mags[(r, c)] = rng.randrange(limit + 1)
             total += cost_of(mags[(r, c)], r, c)
         room = budget - total
 
+        # The other levels of the group add a little of their own
+        others = {pos: rng.choice([0, 0, 1, 2, 5, 30]) for pos in groups[stop] if pos != (row, col)}
+        extra = sum(cost_of(mag, r, c) for (r, c), mag in others.items())
+
         # One earlier level takes up the remainder modulo the unit
-        for r, c in rng.sample(order[:stop], stop):
+        for r, c in rng.sample(earlier, len(earlier)):
             step = cost_of(1, r, c)
-            delta = next((d for d in range(unit) if (room - d * step) % unit == 0), None)
+            delta = next((d for d in range(unit) if (room - extra - d * step) % unit == 0), None)
             if delta is not None and mags[(r, c)] + delta <= level_max(r, c) and room - delta * step >= 2 * unit:
                 mags[(r, c)] += delta
                 room -= delta * step
                 break
         level = None
         for shift in range(16):
-            guess = -(-(room << shift) // unit)
-            if (guess * unit) >> shift == room and guess + 1 <= level_max(row, col):
+            guess = max(1, -(-((room << shift) - extra) // unit))
+            if (extra + guess * unit) >> shift == room and guess + 1 <= level_max(row, col):
                 level = guess + (1 if beyond else 0)
                 break
         if level is None or room <= 0 or cost_of(level, row, col) != level * unit:
             continue
+        mags.update(others)
         levels = {pos: (mag if rng.random() < 0.5 else -mag) for pos, mag in mags.items()}
         levels[(row, col)] = level if rng.random() < 0.5 else -level
-        for r, c in order[stop + 1:]:
-            levels[(r, c)] = rng.choice([0, 1, -1, 3, 40, -200, 3000, -30000])
-            levels[(r, c)] = max(-level_max(r, c), min(level_max(r, c), levels[(r, c)]))
+        for group in groups[stop + 1:]:
+            for r, c in group:
+                levels[(r, c)] = rng.choice([0, 1, -1, 3, 40, -200, 3000, -30000])
+                levels[(r, c)] = max(-level_max(r, c), min(level_max(r, c), levels[(r, c)]))
         return levels
     return None
 
@@ -291,6 +302,40 @@ def steady_block0(sim, build, stall, check=True):
     return ok
 
 
+# A reset while the lanes hold a macroblock that the budget changes, and
+# a new picture after it whose first block the budget changes too
+RESET_POINTS = (200, 290)
+
+
+def reset_case(sim, build, reset_at):
+    rng = random.Random(51)
+    before = [cases.encode_rows(info, conv) for info, conv in budget_picture(rng, 4, 1, "I", [2, 5, 9], 0, "block0")]
+    rows = [row for mb in before for row in mb]
+    restart = len(rows)
+    coder = BudgetCoder({"q_scale_type": 0, "mb_width": 4}, {"qp_offset": 0})
+    expected = []
+    changed = 0
+    for info, conv in budget_picture(rng, 4, 2, "mixed", [2, 5, 9], 0, "block0"):
+        result = coder.code_mb(info, conv)
+        changed += sum(result["clamped"].values())
+        expected.append(result)
+        rows += cases.encode_rows(info, conv)
+    name = "reset_%d" % reset_at
+    work = cases.write_inputs(build, name, rows)
+    cases.simulate(sim, work, rows, 20, 5, 4, 0, 0, ["+reset_at=%d" % reset_at, "+restart=%d" % restart])
+    with open(os.path.join(work, "out.txt")) as f:
+        lines = f.readlines()
+    marks = [n for n, line in enumerate(lines) if line.startswith("RESET")]
+    if not marks:
+        print("%s: no reset in the run" % name)
+        return False
+    with open(os.path.join(work, "out.txt"), "w") as f:
+        f.writelines(lines[marks[-1] + 1:])
+    print("%-8s reset at cycle %s, %d macroblocks out before it, %d levels changed after it" %
+          (name, lines[marks[-1]].split()[1], sum(line.startswith("MB") for line in lines[:marks[-1]]), changed))
+    return cases.compare(name, work, expected) and changed > 0
+
+
 def decoder_budget(name, seed, width, height, kind, qcodes, offset):
     rng = random.Random(seed)
     coder = BudgetCoder({"q_scale_type": 0, "mb_width": width}, {"qp_offset": offset})
@@ -321,6 +366,11 @@ def main():
     only = sys.argv[4:] or None
     if what == "store":
         return run_store(sim, build)
+    if what == "reset":
+        ok = True
+        for point in RESET_POINTS:
+            ok = reset_case(sim, build, point) and ok
+        return 0 if ok else 1
     if what == "cycles":
         for stall in (0, 20):
             steady_block0(sim, build, stall, check=False)
