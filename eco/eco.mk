@@ -9,7 +9,7 @@ ECO_SV     = $(ECO_RTL)/xcd_pkg.sv $(filter-out $(ECO_RTL)/xcd_pkg.sv,$(sort $(w
 
 .PHONY: eco-rtl eco-inputs eco-lint eco-units
 
-# Synthesis of the requantizer alone, both sides (eco-synth)
+# Synthesis of the requantizer alone, both sides (eco-unit-synth)
 include tools/unit_synth.mk
 
 # --------------------------------------------------------------

@@ -20,102 +20,16 @@
  
    // DC levels
    output logic                     dc_valid,
-@@ -166,7 +172,7 @@
-     dq_bias  <= pre_block[2] ? 2'd0 : round_bias(1'b1, q6);
-     for (int l = 0; l < 3; l++) begin
-       logic [2:0] col;
--      col = 3'(3 * pre_phase + l);
-+      col = 3'(3 * l) + 3'(pre_phase);
-       if (pre_block[2]) begin
-         dq_skip[l] <= (pre_row[1:0] == 2'd0) && (col[1:0] == 2'd0);
-         if (!pre_row[0] && !col[0]) begin
-@@ -197,9 +203,10 @@
- 
-   // Row passes of an intra row, decoded apart from dq_chroma for the
-   // transform input select
--  logic dq_left;
--  logic dq_right;
--  logic dq_luma;
-+  logic               dq_left;
-+  logic               dq_right;
-+  logic               dq_luma;
-+  logic signed [15:0] left_d2;
- 
-   always_ff @(posedge clk) begin
-     dq_phase  <= lv_phase;
-@@ -211,11 +218,22 @@
+@@ -211,7 +217,7 @@
      for (int l = 0; l < 3; l++) begin
        dq[l] <= dq_skip[l] ? 16'sd0 : dequant(18'(lv_level[l]), dq_factor[l], dq_shift, dq_bias);
      end
 -    if (dq_valid && dq_phase != 2'd2) begin
-+
-+    // Columns 0, 3, 6 and then 1, 4, 7 wait for the row pass. Only phases
-+    // 0 and 1 write, so no index passes the end of dq_hold.
-+    if (dq_valid && dq_phase == 2'd0) begin
-+      for (int l = 0; l < 3; l++) begin
-+        dq_hold[l] <= dq[l];
-+      end
-+    end
-+    if (dq_valid && dq_phase == 2'd1) begin
++    if (dq_valid && dq_phase < 2'd2) begin
        for (int l = 0; l < 3; l++) begin
--        dq_hold[3 * dq_phase + l] <= dq[l];
-+        dq_hold[3 + l] <= dq[l];
+         dq_hold[3 * dq_phase + l] <= dq[l];
        end
-     end
-+    if (dq_right) begin
-+      left_d2 <= dq[0];
-+    end
-   end
- 
-   // ------------------------------------------------------------
-@@ -246,23 +264,28 @@
-   xcd_intra_idct8 u_idct8 (.clk(clk), .d(tr_next), .out(tr_out));
- 
-   // The passes never meet, so their inputs are merged by AND-OR
--  logic right_all;
--  logic right_low;
-+  logic               right_all;
-+  logic               right_low;
-+  logic signed [15:0] row_cols [8];
-+  logic signed [15:0] left_cols [4];
- 
-   assign right_all = right_upper && !right_chroma;
-   assign right_low = right_upper && right_chroma;
- 
-+  // Columns of the row in its last phase. The left chroma pass runs a
-+  // phase earlier without column 2, which enters the four-point transform
-+  // only as +d2, -d2, -d2, +d2 and is added to its results afterwards.
-+  assign row_cols  = '{dq_hold[0], dq_hold[3], dq[0], dq_hold[1], dq_hold[4], dq[1], dq_hold[2], dq_hold[5]};
-+  assign left_cols = '{dq_hold[0], dq[0], 16'sd0, dq_hold[1]};
-+
-   always_comb begin
-     for (int r = 0; r < 8; r++) begin
--      tr_next[r] = (right_all ? col7[r] : 16'sd0) | (dq_luma && r < 6 ? dq_hold[r % 6] : 16'sd0);
-+      tr_next[r] = (right_all ? col7[r] : 16'sd0) | (dq_luma ? row_cols[r] : 16'sd0);
-     end
-     for (int i = 0; i < 4; i++) begin
-       tr_next[2 * i] = tr_next[2 * i] | (right_low ? col7[i] : 16'sd0) | (right_lower ? col7[i + 4] : 16'sd0) |
--                       (dq_left ? ((i < 3) ? dq_hold[i] : dq[0]) : 16'sd0) |
--                       (dq_right ? ((i < 2) ? dq_hold[i + 4] : dq[i - 2]) : 16'sd0);
-+                       (dq_left ? left_cols[i] : 16'sd0) | (dq_right ? row_cols[i + 4] : 16'sd0);
-     end
--    tr_next[6] = tr_next[6] | (dq_luma ? dq[0] : 16'sd0);
--    tr_next[7] = tr_next[7] | (dq_luma ? dq[1] : 16'sd0);
-   end
- 
-   // Row results
-@@ -304,6 +327,10 @@
-           row_out[c] <= tr_out[c];
-         end else if (c >= 4) begin
-           row_out[c] <= tr_out[c - 4];
-+        end else if (c == 0 || c == 3) begin
-+          row_out[c] <= row_out[c] + left_d2;
-+        end else begin
-+          row_out[c] <= row_out[c] - left_d2;
-         end
-       end
-       col7[tr_row] <= tr_chroma ? tr_out[3] : tr_out[7];
-@@ -518,6 +545,7 @@
+@@ -518,6 +524,7 @@
    logic [2:0]              bld_block;
  
    logic signed [17:0]      rec_dc [4];
@@ -123,7 +37,7 @@
    logic                    rec_intra;
    logic [2:0]              rec_block;
    logic                    rec_take;
-@@ -535,9 +563,9 @@
+@@ -535,9 +542,9 @@
      end
    end
  
@@ -136,7 +50,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -552,6 +580,7 @@
+@@ -552,6 +559,7 @@
    always_ff @(posedge clk) begin
      if (rec_load) begin
        rec_dc    <= bld_dc;
@@ -144,7 +58,7 @@
        rec_block <= bld_block;
        rec_intra <= bld_intra;
      end
-@@ -580,6 +609,7 @@
+@@ -580,6 +588,7 @@
    logic [14:0]       m_mf8, m_mf4;
    logic [2:0]        c_block;
    logic signed [18:0]      c_dc [4];
@@ -152,7 +66,7 @@
    logic                    c_cr;
  
    // Neighbours
-@@ -704,6 +734,7 @@
+@@ -704,6 +713,7 @@
    logic signed [20:0] chroma_dc [4];
  
    assign comp_base = c_cr ? 2'd2 : 2'd1;
@@ -160,7 +74,7 @@
  
    // The residual DCs replace the chroma DCs before the forward Hadamard
    // transform, and the levels of the component feed the inverse one.
-@@ -750,6 +781,9 @@
+@@ -750,6 +760,9 @@
        dcq_factor <= (state == C_CQUANT) ? m_mf4 : m_mf8;
        dcq_round  <= 23'(dcq_offset) << dcq_q6;
        dcq_shift  <= 4'd1 + dcq_q6;
@@ -170,7 +84,7 @@
      end
    end
  
-@@ -982,6 +1016,7 @@
+@@ -982,6 +995,7 @@
        dcq_sent      <= 1'b0;
        rec_step      <= '0;
        line_right    <= 1'b0;
@@ -178,7 +92,7 @@
      end else begin
        ret_valid1 <= ret_valid0;
        ret_kind1  <= ret_kind0;
-@@ -1019,6 +1054,7 @@
+@@ -1019,6 +1033,7 @@
              for (int q = 0; q < 4; q++) begin
                c_dc[q] <= 19'(rec_dc[q]);
              end
@@ -186,7 +100,7 @@
              c_cr    <= rec_block == 3'd5;
              c_block <= rec_block;
              if (rec_block == 3'd0) begin
-@@ -1197,6 +1233,7 @@
+@@ -1197,6 +1212,7 @@
            end
            if (dcq_ret) begin
              dc_level[{comp_base, dcq_out_count}] <= dcq_level;
@@ -196,20 +110,6 @@
                state <= m_intra ? C_CINV : C_NEXT;
 --- a/rtl/xcd_requant.sv
 +++ b/rtl/xcd_requant.sv
-@@ -148,11 +148,11 @@
-   // raster position of its luma level and of its chroma level, each with
-   // a valid bit.
-   function automatic logic [1:0] lane_of(input logic [2:0] col);
--    return (col >= 3'd6) ? 2'(col - 3'd6) : (col >= 3'd3) ? 2'(col - 3'd3) : col[1:0];
-+    return (col >= 3'd6) ? 2'd2 : (col >= 3'd3) ? 2'd1 : 2'd0;
-   endfunction
- 
-   function automatic logic [1:0] phase_of(input logic [2:0] col);
--    return (col >= 3'd6) ? 2'd2 : (col >= 3'd3) ? 2'd1 : 2'd0;
-+    return (col >= 3'd6) ? 2'(col - 3'd6) : (col >= 3'd3) ? 2'(col - 3'd3) : col[1:0];
-   endfunction
- 
-   function automatic logic [5:0] chroma_pos(input int j);
 @@ -307,7 +307,7 @@
    logic [6:0]       mb_x, mb_y;
    logic signed [7:0] qp_sum;
@@ -219,18 +119,7 @@
  
    assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
    assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
-@@ -441,7 +441,9 @@
-   // ------------------------------------------------------------
-   // Quantizer lanes
-   // ------------------------------------------------------------
--  // Lane l takes column 3 phase + l, and lane 2 idles in the last phase.
-+  // Lane l takes column 3 l + phase, and lane 2 idles in the last phase.
-+  // A row's levels thus leave the lanes in the order 0, 3, 6, 1, 4, 7, 2,
-+  // 5, which is the order in which the block budget judges them.
-   function automatic logic [2:0] class8(input logic [2:0] row, input logic [2:0] col);
-     if (row[1:0] == 2'd0 && col[1:0] == 2'd0) return 3'd0;
-     if (row[0] && col[0]) return 3'd1;
-@@ -459,13 +461,15 @@
+@@ -459,13 +459,14 @@
  
    logic               lane_valid;
    logic signed [15:0] level [3];
@@ -240,7 +129,6 @@
 -  logic [3:0]         meta_last;
 -  logic [3:0]         meta_intra;
 -  logic signed [17:0] meta_raw [4];
-+  logic [30:0]        cost [3];
 +  logic [4:0][2:0]    meta_block;
 +  logic [4:0][2:0]    meta_row;
 +  logic [4:0][1:0]    meta_phase;
@@ -252,7 +140,7 @@
    logic [22:0]        round_luma, round_chroma;
    logic [22:0]        lane_round;
    logic [3:0]         lane_shift;
-@@ -473,7 +477,7 @@
+@@ -473,7 +474,7 @@
  
    assign lane_valid = row_go || phase != 2'd0;
    assign lane_round = meta_block[0][2] ? round_chroma : round_luma;
@@ -261,7 +149,7 @@
  
    // Rounding offsets enter at the second lane stage, where a new
    // macroblock's values arrive only after the last row of the previous one.
-@@ -483,12 +487,22 @@
+@@ -483,7 +484,7 @@
    end
  
    // Shifts beyond 15 follow QP a cycle later, long before the first row
@@ -270,22 +158,7 @@
    always_ff @(posedge clk) begin
      shift_luma   <= 4'd1 + q6;
      shift_chroma <= qc6;
-   end
- 
-+  // Cost of a level, as the decoder scales it: ((m f + bias) << shift) >> 2
-+  logic [3:0] cost_shift_luma, cost_shift_chroma;
-+  logic [1:0] cost_bias_luma;
-+
-+  always_ff @(posedge clk) begin
-+    cost_shift_luma   <= q6;
-+    cost_bias_luma    <= (q6 == 4'd0) ? 2'd2 : (q6 == 4'd1) ? 2'd1 : 2'd0;
-+    cost_shift_chroma <= qc6 + 4'd2;
-+  end
-+
-   // Lane 2 also quantizes the DC values of the intra predictor, in cycles
-   // where it has no column of its own.
-   logic               dcq_req, dcq_grant, dcq_ret;
-@@ -497,6 +511,9 @@
+@@ -497,6 +498,9 @@
    logic [22:0]        dcq_round;
    logic [3:0]         dcq_shift;
    logic [3:0]         dcq_tag;
@@ -295,63 +168,71 @@
  
    assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
    assign dcq_ret   = dcq_tag[3];
-@@ -512,19 +529,50 @@
-   for (genvar l = 0; l < 3; l++) begin : g_lane
-     logic [2:0]  col;
-     logic [14:0] factor;
-+    logic [2:0]  cost_col;
-+    logic [5:0]  cost_factor;
-+    logic [1:0]  cost_weight;
-+    logic [3:0]  cost_shift;
-+    logic [1:0]  cost_bias;
- 
--    assign col    = 3'(3 * phase + l);
-+    assign col    = 3'(3 * l) + 3'(phase);
-     assign factor = cv.block[2] ? mf4[class4(cv.row, col)] : mf8[class8(cv.row, col)];
- 
-+    // Cost terms of the value in the last stage, registered a stage ahead.
-+    // The weight codes 4, 6 and 9 for luma rows and columns both even, one
-+    // odd, both odd. Lane 2 takes the DC's terms from the intra predictor.
-+    assign cost_col = 3'(3 * l) + 3'(meta_phase[1]);
-+
-+    always_ff @(posedge clk) begin
-+      if (l == 2 && dcq_tag[1]) begin
-+        cost_factor <= dcq_cost_factor;
-+        cost_weight <= 2'd0;
-+        cost_shift  <= dcq_cost_shift;
-+        cost_bias   <= dcq_cost_bias;
-+      end else if (meta_block[1][2]) begin
-+        cost_factor <= 6'(v4[class4(meta_row[1], cost_col)]);
-+        cost_weight <= 2'd0;
-+        cost_shift  <= cost_shift_chroma;
-+        cost_bias   <= 2'd0;
-+      end else begin
-+        cost_factor <= na8[class8(meta_row[1], cost_col)];
-+        cost_weight <= {meta_row[1][0] & cost_col[0], meta_row[1][0] ^ cost_col[0]};
-+        cost_shift  <= cost_shift_luma;
-+        cost_bias   <= cost_bias_luma;
-+      end
-+    end
-+
-     if (l < 2) begin : g_ac
-       xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
--        .clk(clk), .coef(cv.data[3'(3 * phase + l)]), .wide(1'b1), .factor(factor), .round(lane_round),
--        .shift(lane_shift), .level(level[l]));
-+        .clk(clk), .coef(cv.data[col]), .wide(1'b1), .factor(factor), .round(lane_round),
-+        .shift(lane_shift), .cost_factor(cost_factor), .cost_weight(cost_weight),
-+        .cost_shift(cost_shift), .cost_bias(cost_bias), .level(level[l]), .cost(cost[l]));
-     end else begin : g_shared
-       xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
--        .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
-+        .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[col]))), .wide(dcq_grant),
-         .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
--        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
-+        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor), .cost_weight(cost_weight),
-+        .cost_shift(cost_shift), .cost_bias(cost_bias), .level(level[l]), .cost(cost[l]));
+@@ -509,6 +513,46 @@
      end
    end
  
-@@ -533,7 +581,7 @@
++  // Cost terms of the value in the last lane stage, registered a stage
++  // ahead. The weight codes 4, 6 and 9 for luma rows and columns both
++  // even, one odd, both odd.
++  logic [3:0]      cost_shift_luma, cost_shift_chroma;
++  logic [1:0]      cost_bias_luma;
++  logic [2:0][5:0] cost_factor;
++  logic [2:0][1:0] cost_weight;
++  logic [2:0][3:0] cost_shift;
++  logic [2:0][1:0] cost_bias;
++  logic [30:0]     cost [3];
++
++  always_ff @(posedge clk) begin
++    cost_shift_luma   <= q6;
++    cost_bias_luma    <= (q6 == 4'd0) ? 2'd2 : (q6 == 4'd1) ? 2'd1 : 2'd0;
++    cost_shift_chroma <= qc6 + 4'd2;
++  end
++
++  always_ff @(posedge clk) begin
++    for (int l = 0; l < 3; l++) begin
++      logic [2:0] col;
++      col = 3'(3 * meta_phase[1] + l);
++      if (l == 2 && dcq_tag[1]) begin
++        cost_factor[l] <= dcq_cost_factor;
++        cost_weight[l] <= 2'd0;
++        cost_shift[l]  <= dcq_cost_shift;
++        cost_bias[l]   <= dcq_cost_bias;
++      end else if (meta_block[1][2]) begin
++        cost_factor[l] <= 6'(v4[class4(meta_row[1], col)]);
++        cost_weight[l] <= 2'd0;
++        cost_shift[l]  <= cost_shift_chroma;
++        cost_bias[l]   <= 2'd0;
++      end else begin
++        cost_factor[l] <= na8[class8(meta_row[1], col)];
++        cost_weight[l] <= {meta_row[1][0] & col[0], meta_row[1][0] ^ col[0]};
++        cost_shift[l]  <= cost_shift_luma;
++        cost_bias[l]   <= cost_bias_luma;
++      end
++    end
++  end
++
+   for (genvar l = 0; l < 3; l++) begin : g_lane
+     logic [2:0]  col;
+     logic [14:0] factor;
+@@ -519,12 +563,14 @@
+     if (l < 2) begin : g_ac
+       xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
+         .clk(clk), .coef(cv.data[3'(3 * phase + l)]), .wide(1'b1), .factor(factor), .round(lane_round),
+-        .shift(lane_shift), .level(level[l]));
++        .shift(lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
+     end else begin : g_shared
+       xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
+         .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
+         .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
+-        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
++        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
+     end
+   end
+ 
+@@ -533,7 +579,7 @@
      if (!rst_n) begin
        lane_busy <= '0;
      end else begin
@@ -360,7 +241,7 @@
      end
    end
  
-@@ -544,7 +592,7 @@
+@@ -544,7 +590,7 @@
      meta_last[0]  <= cv.mb_last && phase == 2'd2;
      meta_intra[0] <= mb_intra;
      meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
@@ -369,89 +250,97 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +602,133 @@
+@@ -554,7 +600,138 @@
      end
    end
  
 -  assign lv_valid = lane_busy[3];
++  assign lv_valid = lane_busy[4];
++
 +  // ------------------------------------------------------------
 +  // Block budget
 +  // ------------------------------------------------------------
-+  // Each AC level is judged in the cycle after it leaves its lane, against
-+  // the room left in its block's budget: the smallest shift s whose cost
-+  // C >> s still fits is applied to the level and taken from the room,
-+  // and a level that fits at no shift up to 15 becomes 0. Room counts
-+  // down from 4 (32767 - 512 - 4096) in quarters. A chroma row judges its
-+  // left 4x4 block against room_a and its right one against room_b. The
-+  // judged levels are registered, one stage after the lanes.
++  // A group is judged against the room left in its block's budget. The
++  // smallest shift s whose summed cost C >> s still fits is applied to
++  // every level of the group and taken from the room, and a group that
++  // fits at no shift up to 15 becomes 0. Room counts down from
++  // 4 (32767 - 512 - 4096).
 +  localparam logic [16:0] AC_ROOM = 17'd112636;
 +
 +  typedef struct packed {
-+    logic [16:0]        room;
-+    logic signed [15:0] level;
++    logic [16:0]      room;
++    logic [2:0][15:0] level;
 +  } judged_t;
 +
-+  function automatic judged_t judge(input logic [16:0] room, input logic [30:0] charge,
-+                                    input logic signed [15:0] value, input logic active);
-+    logic [15:0]     fits;
-+    logic [15:0]     first;
-+    logic [16:0]     left [16];
-+    logic [14:0]     magnitude;
-+    logic [14:0]     kept;
-+    logic [16:0]     room_out;
-+    judged_t         judged;
-+    magnitude = value[15] ? 15'(16'd0 - value) : value[14:0];
++  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge,
++                                    input logic [2:0][15:0] value, input logic [2:0] member);
++    logic [15:0] fits;
++    logic [15:0] first;
++    logic [16:0] left [16];
++    judged_t     judged;
 +    for (int s = 0; s < 16; s++) begin
 +      logic [17:0] difference;
 +      difference = {1'b0, room} - {1'b0, 17'(charge >> s)};
-+      fits[s]    = (charge >> (17 + s)) == 31'd0 && !difference[17];
++      fits[s]    = (charge >> (17 + s)) == 33'd0 && !difference[17];
 +      left[s]    = difference[16:0];
 +    end
 +
 +    // The fit only improves with the shift, so the first one is one-hot
-+    first = fits & ~{fits[14:0], 1'b0};
-+    room_out = fits[15] ? 17'd0 : room;
-+    kept     = '0;
++    first       = fits & ~{fits[14:0], 1'b0};
++    judged.room = fits[15] ? 17'd0 : room;
 +    for (int s = 0; s < 16; s++) begin
-+      room_out = room_out | (first[s] ? left[s] : 17'd0);
-+      kept     = kept | (first[s] ? magnitude >> s : 15'd0);
++      judged.room = judged.room | (first[s] ? left[s] : 17'd0);
 +    end
-+    if (active) begin
-+      judged.room  = room_out;
-+      judged.level = value[15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
-+    end else begin
-+      judged.room  = room;
-+      judged.level = value;
++    for (int l = 0; l < 3; l++) begin
++      logic [14:0] magnitude;
++      logic [14:0] kept;
++      magnitude = value[l][15] ? 15'(16'd0 - value[l]) : value[l][14:0];
++      kept      = '0;
++      for (int s = 0; s < 16; s++) begin
++        kept = kept | (first[s] ? magnitude >> s : 15'd0);
++      end
++      judged.level[l] = !member[l] ? value[l] : value[l][15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
 +    end
 +    return judged;
 +  endfunction
 +
-+  logic [16:0] room_a, room_b, room_low;
-+  logic [16:0] room_in [3];
-+  logic [2:0]  judge_active;
-+  logic        judge_chroma;
-+  logic        judge_start;
-+  judged_t     judged [3];
++  // The AC levels of a block that leave the lanes in one cycle form a
++  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
++  // 3) judged against room_a and the right one against room_b, so the
++  // second cycle judges lane 0 for the left block and lanes 1 and 2 for
++  // the right one.
++  logic [16:0]      room_a, room_b, room_low;
++  logic [16:0]      room_in_a, room_in_b;
++  logic [2:0]       member_a, member_b;
++  logic [32:0]      charge_a, charge_b;
++  logic [2:0][15:0] judge_level;
++  logic             judge_chroma;
++  logic             judge_top;
++  judged_t          judged_a, judged_b;
 +
 +  always_comb begin
 +    judge_chroma = meta_block[3][2];
-+    judge_start  = meta_phase[3] == 2'd0 && (judge_chroma ? meta_row[3][1:0] == 2'd0 : meta_row[3] == 3'd0);
++    judge_top    = judge_chroma ? meta_row[3][1:0] == 2'd0 : meta_row[3] == 3'd0;
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
-+      logic       is_dc;
-+      col   = 3'(3 * l) + 3'(meta_phase[3]);
-+      is_dc = judge_chroma ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) : (meta_row[3] == 3'd0 && col == 3'd0);
-+      judge_active[l] = lane_busy[3] && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
++      logic       is_ac;
++      col         = 3'(3 * meta_phase[3] + l);
++      is_ac       = lane_busy[3] && !(judge_top && (judge_chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
++                    !(meta_phase[3] == 2'd2 && l == 2);
++      member_b[l] = is_ac && judge_chroma && meta_phase[3] == 2'd1 && l != 0;
++      member_a[l] = is_ac && !member_b[l];
++      judge_level[l] = level[l];
 +    end
 +
-+    // Luma runs lanes 0, 1, 2 on one room. Chroma columns 0 to 3 fall to
-+    // lanes 0 and 1 in the first cycle and to lane 0 after it.
-+    room_in[0] = judge_start ? AC_ROOM : room_a;
-+    judged[0]  = judge(room_in[0], cost[0], level[0], judge_active[0]);
-+    room_in[1] = (judge_chroma && meta_phase[3] != 2'd0) ? room_b : judged[0].room;
-+    judged[1]  = judge(room_in[1], cost[1], level[1], judge_active[1]);
-+    room_in[2] = (judge_chroma && meta_phase[3] == 2'd0) ? (judge_start ? AC_ROOM : room_b) : judged[1].room;
-+    judged[2]  = judge(room_in[2], cost[2], level[2], judge_active[2]);
++    charge_a = (member_a[0] ? 33'(cost[0]) : 33'd0) + (member_a[1] ? 33'(cost[1]) : 33'd0) +
++               (member_a[2] ? 33'(cost[2]) : 33'd0);
++    charge_b = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
++
++    room_in_a = (judge_chroma && meta_phase[3] == 2'd2) ? room_b :
++                (judge_top && meta_phase[3] == 2'd0) ? AC_ROOM : room_a;
++    room_in_b = judge_top ? AC_ROOM : room_b;
++    judged_a  = judge(room_in_a, charge_a, judge_level, member_a);
++    judged_b  = judge(room_in_b, charge_b, judge_level, member_b);
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -459,26 +348,25 @@
 +      room_a <= AC_ROOM;
 +      room_b <= AC_ROOM;
 +    end else if (lane_busy[3]) begin
-+      if (!judge_chroma) begin
-+        room_a <= judged[2].room;
-+      end else if (meta_phase[3] == 2'd0) begin
-+        room_a <= judged[1].room;
-+        room_b <= judged[2].room;
++      if (judge_chroma && meta_phase[3] == 2'd2) begin
++        room_b <= judged_a.room;
 +      end else begin
-+        room_a <= judged[0].room;
-+        room_b <= (meta_phase[3] == 2'd1) ? judged[2].room : judged[1].room;
++        room_a <= judged_a.room;
++      end
++      if (judge_chroma && meta_phase[3] == 2'd1) begin
++        room_b <= judged_b.room;
 +      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
-+      lv_level[l] <= judged[l].level;
++      lv_level[l] <= member_b[l] ? judged_b.level[l] : judged_a.level[l];
 +    end
 +  end
 +
-+  // Room left for the DC: the luma block's, or the least of the four
-+  // chroma blocks of a component, valid with the block's last levels
++  // Room left for the DC with the block's last levels: the luma block's,
++  // or the least of the four chroma blocks of a component
 +  logic [16:0] lv_room;
 +  logic [16:0] band_low;
 +
@@ -493,18 +381,16 @@
 +    end
 +  end
 +
-+  assign lv_valid = lane_busy[4];
-+
-+  // The DC on the shared lane is judged as it returns, against the room
-+  // that the intra predictor keeps for its block or component
++  // A DC level is judged as it returns from lane 2, against the room that
++  // the intra predictor keeps for its block or component
 +  logic [16:0] dc_room;
 +  judged_t     dc_judged;
 +
-+  assign dc_judged = judge(dc_room, cost[2], level[2], 1'b1);
++  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, 3'b100);
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,10 +744,10 @@
+@@ -570,10 +747,10 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -512,14 +398,14 @@
 -      is_dc = meta_block[3][2] ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) :
 -                                 (meta_row[3] == 3'd0 && col == 3'd0);
 -      lane_store[l] = lv_valid && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
-+      col   = 3'(3 * l) + 3'(meta_phase[4]);
++      col   = 3'(3 * meta_phase[4] + l);
 +      is_dc = meta_block[4][2] ? (meta_row[4][1:0] == 2'd0 && col[1:0] == 2'd0) :
 +                                 (meta_row[4] == 3'd0 && col == 3'd0);
 +      lane_store[l] = lv_valid && !is_dc && !(meta_phase[4] == 2'd2 && l == 2);
      end
    end
  
-@@ -583,11 +757,11 @@
+@@ -583,11 +760,11 @@
    always_comb begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
@@ -535,7 +421,7 @@
        end
      end
    end
-@@ -596,7 +770,7 @@
+@@ -596,7 +773,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
          if (occ_set[m][a]) begin
@@ -544,7 +430,7 @@
          end
        end
      end
-@@ -619,16 +793,16 @@
+@@ -619,16 +796,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -552,7 +438,7 @@
 -          if (lane_store[l] && level[l] != 16'sd0) begin
 -            if (meta_block[3][2]) begin
 -              nz_ac_next[{meta_block[3][0], meta_row[3][2], col[2]}] = 1'b1;
-+          col = 3'(3 * l) + 3'(meta_phase[4]);
++          col = 3'(3 * meta_phase[4] + l);
 +          if (lane_store[l] && lv_level[l] != 16'sd0) begin
 +            if (meta_block[4][2]) begin
 +              nz_ac_next[{meta_block[4][0], meta_row[4][2], col[2]}] = 1'b1;
@@ -567,7 +453,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +826,15 @@
+@@ -652,13 +829,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -582,9 +468,9 @@
      .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
      .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
 -    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
-+    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged.level),
-+    .dcq_room(dc_judged.room), .dc_room(dc_room), .dcq_cost_factor(dcq_cost_factor), .dcq_cost_shift(dcq_cost_shift),
-+    .dcq_cost_bias(dcq_cost_bias),
++    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged.level[2]),
++    .dcq_room(dc_judged.room), .dc_room(dc_room), .dcq_cost_factor(dcq_cost_factor),
++    .dcq_cost_shift(dcq_cost_shift), .dcq_cost_bias(dcq_cost_bias),
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
@@ -620,7 +506,7 @@
  
    // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
    assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
-@@ -101,19 +109,32 @@
+@@ -101,19 +109,29 @@
      carry2 <= csa_carry(tree5[0], tree5[1], tree5[2]);
    end
  
@@ -634,24 +520,21 @@
      sign3 <= sign2;
 -    sum3  <= save2 + carry2;
 +    mag3  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
-+  end
-+
-+  // Stage 4: sign, and the cost of the level for the block budget, the
-+  // decoder's scaling ((m f + bias) << shift) >> 2 times the weight 4, 6 or 9
-+  always_ff @(posedge clk) begin
-+    level <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
    end
  
 -  // Stage 4: shift by 15 plus shift, saturation and sign
 -  assign top       = sum3[SUM_BITS-1:15];
 -  assign shifted   = top >> shift;
 -  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
++  // Stage 4: sign, and the cost of the level for the block budget, the
++  // decoder's scaling ((m f + bias) << shift) >> 2 times the weight 4, 6 or 9
 +  assign scaled      = 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
 +  assign widened     = 29'(scaled) << cost_shift;
 +  assign dequantized = widened[28:2];
  
    always_ff @(posedge clk) begin
 -    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
++    level <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
 +    case (cost_weight)
 +      2'd1:    cost <= 31'({dequantized, 2'b00}) + 31'({dequantized, 1'b0});
 +      2'd2:    cost <= 31'({dequantized, 3'b000}) + 31'(dequantized);

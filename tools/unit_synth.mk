@@ -5,11 +5,11 @@
 UNIT_SYNTH_DIR   = $(BUILD_DIR)/eco/synth
 UNIT_SYNTH_FILES = xcd_pkg.sv xcd_sram_1p.sv xcd_requant.sv xcd_requant_lane.sv xcd_intra_pred.sv xcd_intra_idct8.sv
 
-.PHONY: eco-synth
+.PHONY: eco-unit-synth
 
 # Both sides with the same script, options and clock; the summary lines
 # give cells, registers and the estimate against the clock.
-eco-synth: eco-rtl
+eco-unit-synth: eco-rtl
 	mkdir -p $(UNIT_SYNTH_DIR)
 	for side in release eco; do \
 	  dir=$(FLOW_PROJECT)/rtl; [ $$side = eco ] && dir=$(abspath $(ECO_RTL)); \

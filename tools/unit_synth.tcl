@@ -1,5 +1,5 @@
 # ==============================================================
-# unit_synth.tcl   One unit alone, with the settings of synth.tcl
+# unit_synth.tcl   One unit alone with the settings of synth.tcl
 # ==============================================================
 
 lassign $argv netlist top sdc_file
@@ -15,10 +15,10 @@ set sram_macros {
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 
-set_thread_count 4
+set_thread_count 2
 
 # --------------------------------------------------------------
-# Libraries and layout estimate, as synth.tcl
+# Libraries and layout estimate
 # --------------------------------------------------------------
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $sram_macros {
@@ -32,7 +32,7 @@ foreach macro $sram_macros {
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2}
 
 # --------------------------------------------------------------
-# Design rules and register policy, as synth.tcl
+# Design rules and register policy
 # --------------------------------------------------------------
 set_design_rules -same_polarity -keep_cells -keep_macros
 set_register_policy keep
@@ -55,7 +55,8 @@ synthesize -effort medium
 write_netlist -flat $netlist
 report_cell_usage -flat
 report_design_area
+report_estimate -path_count 4
 report_wns -max
 report_tns -max
-report_checks -path_count 40 -format end
-report_checks -path_count 3
+report_checks -path_count 60 -format end
+report_checks -path_count 1
