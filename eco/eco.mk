@@ -9,6 +9,9 @@ ECO_SV     = $(ECO_RTL)/xcd_pkg.sv $(filter-out $(ECO_RTL)/xcd_pkg.sv,$(sort $(w
 
 .PHONY: eco-rtl eco-inputs eco-lint eco-units
 
+# Synthesis of the requantizer alone, both sides (eco-synth)
+include tools/unit_synth.mk
+
 # --------------------------------------------------------------
 # Patched copy of rtl/
 # --------------------------------------------------------------
