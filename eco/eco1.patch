@@ -250,7 +250,7 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +600,138 @@
+@@ -554,7 +600,148 @@
      end
    end
  
@@ -308,39 +308,49 @@
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
 +  // 3) judged against room_a and the right one against room_b, so the
 +  // second cycle judges lane 0 for the left block and lanes 1 and 2 for
-+  // the right one.
++  // the right one. Members and rooms are picked a stage ahead.
 +  logic [16:0]      room_a, room_b, room_low;
 +  logic [16:0]      room_in_a, room_in_b;
 +  logic [2:0]       member_a, member_b;
++  logic             right_a, fresh_a, fresh_b;
 +  logic [32:0]      charge_a, charge_b;
 +  logic [2:0][15:0] judge_level;
-+  logic             judge_chroma;
-+  logic             judge_top;
++  logic [2:0][15:0] judged_level;
 +  judged_t          judged_a, judged_b;
 +
-+  always_comb begin
-+    judge_chroma = meta_block[3][2];
-+    judge_top    = judge_chroma ? meta_row[3][1:0] == 2'd0 : meta_row[3] == 3'd0;
++  always_ff @(posedge clk) begin
++    logic chroma;
++    logic top;
++    chroma = meta_block[2][2];
++    top    = chroma ? meta_row[2][1:0] == 2'd0 : meta_row[2] == 3'd0;
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
 +      logic       is_ac;
-+      col         = 3'(3 * meta_phase[3] + l);
-+      is_ac       = lane_busy[3] && !(judge_top && (judge_chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
-+                    !(meta_phase[3] == 2'd2 && l == 2);
-+      member_b[l] = is_ac && judge_chroma && meta_phase[3] == 2'd1 && l != 0;
-+      member_a[l] = is_ac && !member_b[l];
++      col   = 3'(3 * meta_phase[2] + l);
++      is_ac = lane_busy[2] && !(top && (chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
++              !(meta_phase[2] == 2'd2 && l == 2);
++      member_b[l] <= is_ac && chroma && meta_phase[2] == 2'd1 && l != 0;
++      member_a[l] <= is_ac && !(chroma && meta_phase[2] == 2'd1 && l != 0);
++    end
++    right_a <= chroma && meta_phase[2] == 2'd2;
++    fresh_a <= top && meta_phase[2] == 2'd0;
++    fresh_b <= top;
++  end
++
++  always_comb begin
++    for (int l = 0; l < 3; l++) begin
 +      judge_level[l] = level[l];
 +    end
-+
-+    charge_a = (member_a[0] ? 33'(cost[0]) : 33'd0) + (member_a[1] ? 33'(cost[1]) : 33'd0) +
-+               (member_a[2] ? 33'(cost[2]) : 33'd0);
-+    charge_b = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
-+
-+    room_in_a = (judge_chroma && meta_phase[3] == 2'd2) ? room_b :
-+                (judge_top && meta_phase[3] == 2'd0) ? AC_ROOM : room_a;
-+    room_in_b = judge_top ? AC_ROOM : room_b;
++    charge_a  = (member_a[0] ? 33'(cost[0]) : 33'd0) + (member_a[1] ? 33'(cost[1]) : 33'd0) +
++                (member_a[2] ? 33'(cost[2]) : 33'd0);
++    charge_b  = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
++    room_in_a = right_a ? room_b : fresh_a ? AC_ROOM : room_a;
++    room_in_b = fresh_b ? AC_ROOM : room_b;
 +    judged_a  = judge(room_in_a, charge_a, judge_level, member_a);
 +    judged_b  = judge(room_in_b, charge_b, judge_level, member_b);
++    for (int l = 0; l < 3; l++) begin
++      judged_level[l] = member_b[l] ? judged_b.level[l] : judged_a.level[l];
++    end
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -348,12 +358,12 @@
 +      room_a <= AC_ROOM;
 +      room_b <= AC_ROOM;
 +    end else if (lane_busy[3]) begin
-+      if (judge_chroma && meta_phase[3] == 2'd2) begin
++      if (right_a) begin
 +        room_b <= judged_a.room;
 +      end else begin
 +        room_a <= judged_a.room;
 +      end
-+      if (judge_chroma && meta_phase[3] == 2'd1) begin
++      if (member_b != 3'b000) begin
 +        room_b <= judged_b.room;
 +      end
 +    end
@@ -361,7 +371,7 @@
 +
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
-+      lv_level[l] <= member_b[l] ? judged_b.level[l] : judged_a.level[l];
++      lv_level[l] <= judged_level[l];
 +    end
 +  end
 +
@@ -390,7 +400,7 @@
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,10 +747,10 @@
+@@ -570,14 +757,16 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -405,32 +415,32 @@
      end
    end
  
-@@ -583,11 +760,11 @@
+-  // Each entry takes its level from a fixed lane in a fixed phase and row
++  // Each entry takes its level from a fixed lane in a fixed phase and row.
++  // The entries are written from the judges, a stage ahead of the flags,
++  // so that the ring turns over as fast as in release 1.0.
+   logic [2:0][20:0] slot_luma;
+ 
    always_comb begin
-     for (int m = 0; m < 3; m++) begin
+@@ -585,7 +774,7 @@
        for (int a = 0; a < 21; a++) begin
--        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
--                          meta_phase[3] == phase_of(SLOT[m][a][9:7]);
-+        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[4][2] && meta_row[4] == SLOT[m][a][12:10] &&
-+                          meta_phase[4] == phase_of(SLOT[m][a][9:7]);
-         occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
--                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
--                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
-+                          (SLOT[m][a][6] && meta_block[4][2] && meta_row[4] == SLOT[m][a][5:3] &&
-+                           meta_phase[4] == phase_of(SLOT[m][a][2:0])));
+         slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
+                           meta_phase[3] == phase_of(SLOT[m][a][9:7]);
+-        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
++        occ_set[m][a]   = lane_busy[3] && (slot_luma[m][a] ||
+                           (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
+                            meta_phase[3] == phase_of(SLOT[m][a][2:0])));
        end
-     end
-   end
-@@ -596,7 +773,7 @@
+@@ -596,7 +785,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
          if (occ_set[m][a]) begin
 -          ring[m][a] <= slot_luma[m][a] ? level[lane_of(SLOT[m][a][9:7])] : level[lane_of(SLOT[m][a][2:0])];
-+          ring[m][a] <= slot_luma[m][a] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
++          ring[m][a] <= slot_luma[m][a] ? judged_level[lane_of(SLOT[m][a][9:7])] : judged_level[lane_of(SLOT[m][a][2:0])];
          end
        end
      end
-@@ -619,16 +796,16 @@
+@@ -619,16 +808,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -453,7 +463,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +829,15 @@
+@@ -652,13 +841,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
