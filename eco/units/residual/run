@@ -36,6 +36,13 @@ verilator $flags --top-module tb_requant --Mdir "$build/obj" -o tb_requant \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo FAIL; exit 1; }
 python3 "$here/budget_cases.py" requant "$build/obj/tb_requant" "$build" || status=1
 
+# Reset in the middle of a changed macroblock
+verilator $flags --top-module tb_reset --Mdir "$build/obj_reset" -o tb_reset \
+  "$rtl/xcd_pkg.sv" "$rtl/xcd_sram_1p.sv" "$rtl"/xcd_requant*.sv "$rtl"/xcd_intra*.sv \
+  $models "$here/tb_reset.sv" \
+  > "$build/build_reset.log" 2>&1 || { tail -30 "$build/build_reset.log"; echo FAIL; exit 1; }
+python3 "$here/budget_cases.py" reset "$build/obj_reset/tb_reset" "$build" || status=1
+
 # Intra edges through the above-row store
 verilator $flags --top-module tb_store --Mdir "$build/obj_store" -o tb_store \
   "$rtl/xcd_pkg.sv" "$rtl/xcd_sram_1p.sv" "$rtl/xcd_above_store.sv" "$rtl"/xcd_requant*.sv "$rtl"/xcd_intra*.sv \
