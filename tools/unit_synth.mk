@@ -21,6 +21,6 @@ eco-synth: eco-rtl
 	  $(SYNTH_TOOL) $(FLOW_PROJECT)/tools/unit_synth.tcl $(UNIT_SYNTH_DIR)/requant_$$side.v xcd_requant \
 	    $(FLOW_PROJECT)/eco/$$sdc.sdc $(addprefix $$dir/,$(UNIT_SYNTH_FILES)) > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
-	  echo "$$side: $$(grep -h 'FLOW-040' $$log | sed 's/^.*FLOW-040\] //')"; \
+	  echo "$$side: $$(grep -h '\[FLOW-040\]' $$log | sed 's/^.*FLOW-040\] //')"; \
 	  grep -h -m 4 '^Path from' $$log | sed 's/^/  /'; \
 	done
