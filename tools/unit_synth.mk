@@ -7,14 +7,20 @@ UNIT_SYNTH_FILES = xcd_pkg.sv xcd_sram_1p.sv xcd_requant.sv xcd_requant_lane.sv 
 
 .PHONY: eco-unit-synth
 
-# Both sides with the same script, options and clock; the summary lines
-# give cells, registers and the estimate against the clock.
+# Three runs of tools/unit_synth.tcl: the 1.0 and the patched RTL at the
+# core clock, and the patched RTL with its new paths held 0.5 ns early
+# (eco/requant_margin.sdc). Each prints its FLOW-040 line (cells,
+# registers, the layout estimate against the clock) and the latest
+# estimated path. The margin run meets its clock only if every new path
+# keeps 0.5 ns.
 eco-unit-synth: eco-rtl
-	mkdir -p $(UNIT_SYNTH_DIR)
-	for side in release eco; do \
-	  dir=$(FLOW_PROJECT)/rtl; [ $$side = eco ] && dir=$(abspath $(ECO_RTL)); \
+	@mkdir -p $(UNIT_SYNTH_DIR)
+	@for run in release:rtl:requant_unit eco:$(ECO_RTL):requant_unit margin:$(ECO_RTL):requant_margin; do \
+	  side=$${run%%:*}; rest=$${run#*:}; dir=$$(cd $${rest%%:*} && pwd); sdc=$${rest#*:}; \
+	  log=$(UNIT_SYNTH_DIR)/requant_$$side.log; \
 	  $(SYNTH_TOOL) $(FLOW_PROJECT)/tools/unit_synth.tcl $(UNIT_SYNTH_DIR)/requant_$$side.v xcd_requant \
-	    $(FLOW_PROJECT)/eco/requant_unit.sdc $(addprefix $$dir/,$(UNIT_SYNTH_FILES)) \
-	    > $(UNIT_SYNTH_DIR)/requant_$$side.log 2>&1 || { tail -20 $(UNIT_SYNTH_DIR)/requant_$$side.log; exit 1; }; \
-	  echo "$$side: $$(grep -h 'FLOW-040' $(UNIT_SYNTH_DIR)/requant_$$side.log | sed 's/^.*FLOW-040\] //')"; \
-	  grep -h '^wns' $(UNIT_SYNTH_DIR)/requant_$$side.log; done
+	    $(FLOW_PROJECT)/eco/$$sdc.sdc $(addprefix $$dir/,$(UNIT_SYNTH_FILES)) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  echo "$$side: $$(grep -h '\[FLOW-040\]' $$log | sed 's/^.*FLOW-040\] //')"; \
+	  grep -h -m 4 '^Path from' $$log | sed 's/^/  /'; \
+	done
