@@ -20,6 +20,8 @@ all: views
 # --------------------------------------------------------------
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
+-include eco/eco.mk
 
 # --------------------------------------------------------------
 # Sources
