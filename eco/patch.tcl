@@ -1,0 +1,654 @@
+# ==============================================================
+# patch.tcl   Edits of a routed database for a netlist patch
+# ==============================================================
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow port_buffers.tcl]
+
+set ::touched [dict create]
+set ::reset_pending {}
+set ::joined [dict create]
+
+# --------------------------------------------------------------
+# Names
+# --------------------------------------------------------------
+# The database keeps the brackets of an escaped netlist name escaped,
+# which tells them from a bus index.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  string map {[ \\[ ] \\]} $name
+}
+
+proc plain_name {name} {
+  string map {\\[ [ \\] ]} $name
+}
+
+# A register's name without the suffix of its kind ($_DFFE_PP_ and so on)
+proc plain_base {name} {
+  set name [plain_name $name]
+  regexp {^(.*?)\$_[A-Z0-9_]+$} $name -> name
+  return $name
+}
+
+proc scan_twin {master} {
+  set twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  }
+  if {![dict exists $twins $master]} {
+    error "patch: $master has no scan twin"
+  }
+  dict get $twins $master
+}
+
+proc is_register {inst} {
+  expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
+}
+
+set ::register_of [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_register $inst]} {
+    dict set ::register_of [plain_base [$inst getName]] $inst
+  }
+}
+
+# --------------------------------------------------------------
+# Connections
+# --------------------------------------------------------------
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "patch: [$inst getName] has no pin $pin"
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc create_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# The port's lone buffer, or empty
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set cells [port_net_cells $net]
+  if {![lone_buffer $cells]} {
+    return ""
+  }
+  [lindex $cells 0] getInst
+}
+
+# A net of the patch: a new one, or one that the layout already has
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      return [create_net [db_name $name]]
+    }
+    reg {
+      if {![dict exists $::register_of $name]} {
+        error "patch: register $name is not in the layout"
+      }
+      set iterm [[dict get $::register_of $name] findITerm Q]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [create_net [db_name $name]]
+      }
+      return [$iterm getNet]
+    }
+    in {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "patch: port $name is not in the layout"
+      }
+      set buffer [port_buffer $bterm]
+      if {$buffer ne ""} {
+        return [[$buffer findITerm X] getNet]
+      }
+      return [$bterm getNet]
+    }
+    db {
+      foreach candidate [list [db_name $name] $name] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+          return $net
+        }
+      }
+      error "patch: net $name is not in the layout"
+    }
+    box {
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "patch: $name is not in the layout"
+      }
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [create_net "[db_name $name]_$pin"]
+      }
+      return [$iterm getNet]
+    }
+  }
+  error "patch: unknown reference $reference"
+}
+
+# A multiplexer that holds the register while its new enable is low
+proc hold_mux {inst data select index} {
+  set block [ord::get_db_block]
+  set path [file rootname [plain_base [$inst getName]]]
+  set name [db_name "$path.eco1_hold_$index"]
+  set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_1] $name]
+  set q_net [patch_net [list reg [plain_base [$inst getName]]]]
+  connect_pin $mux A0 $q_net
+  connect_pin $mux A1 $data
+  connect_pin $mux S $select
+  set net [create_net ${name}_net]
+  connect_pin $mux X $net
+  return $net
+}
+
+# --------------------------------------------------------------
+# Dead logic
+# --------------------------------------------------------------
+proc is_diode {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* [$master getName]]}
+}
+
+proc live_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_sweepable {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  expr {[$master getType] eq "CORE" && ![$inst isDoNotTouch] && [$master findMTerm CLK] eq "NULL"
+        && [$master findMTerm GATE] eq "NULL" && ![string match sg13g2_fill* $name]
+        && ![string match sg13g2_decap* $name]}
+}
+
+proc drop_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_diode $iterm]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Cells whose outputs nothing reads go, back along their inputs, as do
+# the nets left with nothing on them and their antenna diodes
+proc sweep_dead_logic {} {
+  set block [ord::get_db_block]
+  set removed {}
+  set pending [dict keys $::touched]
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [live_loads $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      drop_net $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {![is_sweepable $inst]} continue
+    set dead 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+        set dead 0
+      }
+    }
+    if {!$dead} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $input_net
+      } else {
+        lappend pending [$input_net getName]
+        touch $input_net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+      drop_net $output
+    }
+  }
+  return $removed
+}
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Each cell moves to the mean of the cells and pins that it connects
+# to, new cells at their last place, until the places settle. Nets of
+# more than 32 pins (trees, enables) do not pull.
+proc place_near_connections {insts} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst $insts {
+    dict set new $inst 1
+  }
+  foreach inst $insts {
+    set fixed($inst) {}
+    set links($inst) {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $new $other_inst]} {
+          lappend links($inst) $other_inst
+        } elseif {[$other_inst isPlaced]} {
+          lappend fixed($inst) [inst_centre $other_inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend fixed($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    foreach inst $insts {
+      set points $fixed($inst)
+      foreach other $links($inst) {
+        if {[info exists place($other)]} {
+          lappend points $place($other)
+        }
+      }
+      if {![llength $points]} continue
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      set place($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+  set known [array names place]
+  if {![llength $known]} {
+    error "patch: no new cell connects to the layout"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $known {
+    set sum_x [expr {$sum_x + [lindex $place($inst) 0]}]
+    set sum_y [expr {$sum_y + [lindex $place($inst) 1]}]
+  }
+  set middle [list [expr {$sum_x / [llength $known]}] [expr {$sum_y / [llength $known]}]]
+
+  set aon [lindex [[$block findRegion PD_AON] getBoundaries] 0]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  foreach inst $insts {
+    lassign [expr {[info exists place($inst)] ? $place($inst) : $middle}] x y
+    set inside [expr {$x > [$aon xMin] && $x < [$aon xMax] && $y > [$aon yMin] && $y < [$aon yMax]}]
+    if {[named_domain $inst] eq "AON"} {
+      set x [expr {min(max($x, [$aon xMin] + $margin), [$aon xMax] - $margin)}]
+      set y [expr {min(max($y, [$aon yMin] + $margin), [$aon yMax] - $margin)}]
+      [$block findRegion PD_AON] addInst $inst
+    } elseif {$inside} {
+      set moves [list [list [expr {$x - [$aon xMin]}] [expr {[$aon xMin] - $margin}] $y] \
+                      [list [expr {[$aon xMax] - $x}] [expr {[$aon xMax] + $margin}] $y] \
+                      [list [expr {$y - [$aon yMin]}] $x [expr {[$aon yMin] - $margin}]] \
+                      [list [expr {[$aon yMax] - $y}] $x [expr {[$aon yMax] + $margin}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Fillers stand in runs between the cells of a row. Whole runs go
+# around each 20 um bin of new cells, nearest first, until the bin has
+# half as much room again as its new cells take and one run is as wide
+# as its widest cell, so that each new cell finds a gap near its place.
+proc make_room {insts} {
+  set block [ord::get_db_block]
+  set bucket [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend row([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+  }
+  set index 0
+  foreach y [array names row] {
+    set run {}
+    foreach filler [lsort -integer -index 0 $row($y)] {
+      lassign $filler x_low x_high inst
+      if {[llength $run] && [lindex $run 1] == $x_low} {
+        lset run 1 $x_high
+        lset run 2 [concat [lindex $run 2] [list $inst]]
+        continue
+      }
+      if {[llength $run]} {
+        set runs([incr index]) [concat $run $y]
+        lappend near([expr {([lindex $run 0] + [lindex $run 1]) / 2 / $bucket}],[expr {$y / $bucket}]) $index
+      }
+      set run [list $x_low $x_high [list $inst]]
+    }
+    if {[llength $run]} {
+      set runs([incr index]) [concat $run $y]
+      lappend near([expr {([lindex $run 0] + [lindex $run 1]) / 2 / $bucket}],[expr {$y / $bucket}]) $index
+    }
+  }
+  array unset row
+
+  set demand [dict create]
+  set widest [dict create]
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    set master [$inst getMaster]
+    set bin "[expr {$x / $bucket}] [expr {$y / $bucket}]"
+    dict incr demand $bin [expr {[$master getWidth] * [$master getHeight]}]
+    if {![dict exists $widest $bin] || [dict get $widest $bin] < [$master getWidth]} {
+      dict set widest $bin [$master getWidth]
+    }
+  }
+  set removed 0
+  dict for {bin need} $demand {
+    lassign $bin i j
+    set centre [list [expr {($i + 0.5) * $bucket}] [expr {($j + 0.5) * $bucket}]]
+    set freed 0
+    set wide 0
+    for {set ring 0} {($freed < 1.5 * $need || $wide < [dict get $widest $bin]) && $ring < 20} {incr ring} {
+      set candidates {}
+      for {set a [expr {$i - $ring}]} {$a <= $i + $ring} {incr a} {
+        for {set b [expr {$j - $ring}]} {$b <= $j + $ring} {incr b} {
+          if {max(abs($a - $i), abs($b - $j)) != $ring || ![info exists near($a,$b)]} continue
+          foreach number $near($a,$b) {
+            if {![info exists runs($number)]} continue
+            lassign $runs($number) x_low x_high - y
+            lappend candidates [list [distance $centre [list [expr {($x_low + $x_high) / 2}] $y]] $number]
+          }
+        }
+      }
+      foreach entry [lsort -real -index 0 $candidates] {
+        if {$freed >= 1.5 * $need && $wide >= [dict get $widest $bin]} break
+        set number [lindex $entry 1]
+        lassign $runs($number) x_low x_high fillers y
+        foreach filler $fillers {
+          odb::dbInst_destroy $filler
+          incr removed
+        }
+        set freed [expr {$freed + ($x_high - $x_low) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        set wide [expr {max($wide, $x_high - $x_low)}]
+        unset runs($number)
+      }
+    }
+  }
+  return $removed
+}
+
+# Cells of the release are LOCKED; their names are returned
+proc lock_all_but {insts} {
+  set free [dict create]
+  foreach inst $insts {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
+
+proc unlock {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc legalize_only {insts} {
+  set locked [lock_all_but $insts]
+  detailed_placement
+  unlock $locked
+}
+
+proc check_domains {insts} {
+  set aon [lindex [[[ord::get_db_block] findRegion PD_AON] getBoundaries] 0]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$aon xMin] && [$box xMax] <= [$aon xMax]
+                      && [$box yMin] >= [$aon yMin] && [$box yMax] <= [$aon yMax]}]
+    set apart [expr {[$box xMax] <= [$aon xMin] || [$box xMin] >= [$aon xMax]
+                     || [$box yMax] <= [$aon yMin] || [$box yMin] >= [$aon yMax]}]
+    if {([named_domain $inst] eq "AON" && !$inside) || ([named_domain $inst] eq "SW" && !$apart)} {
+      error "patch: [$inst getName] lies outside its domain PD_[named_domain $inst]"
+    }
+  }
+}
+
+# --------------------------------------------------------------
+# Trees: clock, reset and scan enable
+# --------------------------------------------------------------
+proc class_members {classes index} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach name [dict get $classes $index] {
+    set inst [$block findInst [db_name $name]]
+    if {$inst ne "NULL"} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc domain_scan_flops {} {
+  set flops [dict create SW {} AON {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [[$inst findITerm SCE] getNet] ne "NULL"} {
+      dict lappend flops [named_domain $inst] $inst
+    }
+  }
+  return $flops
+}
+
+proc nearest_inst {inst candidates} {
+  set here [inst_centre $inst]
+  set best ""
+  foreach candidate $candidates {
+    if {$candidate eq $inst} continue
+    set d [distance $here [inst_centre $candidate]]
+    if {$best eq "" || $d < $best_distance} {
+      set best $candidate
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no candidate near [$inst getName]"
+  }
+  return $best
+}
+
+proc scan_members {members} {
+  lmap inst $members {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}
+}
+
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The pin joins the net of the same pin of the nearest member that has
+# fewer than 8 sinks within 80 um, else a new buffer beside it, split
+# off the nearest member's net. Returns the new buffer, if any.
+proc join_tree {iterm members pin} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set here [inst_centre $inst]
+  set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+  set ranked {}
+  foreach member [concat $members [expr {[dict exists $::joined $pin] ? [dict get $::joined $pin] : {}}]] {
+    if {$member eq $inst} continue
+    set net [[$member findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    lappend ranked [list [distance $here [inst_centre $member]] $member $net]
+  }
+  if {![llength $ranked]} {
+    error "patch: no $pin net to join for [$inst getName]"
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  dict lappend ::joined $pin $inst
+  foreach entry [lrange $ranked 0 19] {
+    lassign $entry d member net
+    if {$d > $reach} break
+    if {[sink_count $net] < 8} {
+      connect_pin $inst $pin $net
+      return {}
+    }
+  }
+
+  lassign [lindex $ranked 0] - member net
+  set driver [$net getFirstOutput]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set master [[$driver getInst] getMaster]
+  }
+  set path [file rootname [plain_base [$inst getName]]]
+  set index 1
+  while {[$block findInst [db_name "$path.eco1_[string tolower $pin]_leaf_$index"]] ne "NULL"} {
+    incr index
+  }
+  set name [db_name "$path.eco1_[string tolower $pin]_leaf_$index"]
+  set leaf [odb::dbInst_create $block $master $name]
+  set leaf_net [create_net ${name}_net]
+  $leaf_net setSigType [$net getSigType]
+  connect_pin $leaf A $net
+  connect_pin $leaf X $leaf_net
+  connect_pin $inst $pin $leaf_net
+  lassign [$inst getLocation] x y
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+
+  # The split net keeps at most 8 sinks: its nearest sink moves over
+  if {[sink_count $net] > 8} {
+    set closest ""
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal] || [$other getInst] eq $leaf || [is_diode $other]} continue
+      set d [distance $here [inst_centre [$other getInst]]]
+      if {$closest eq "" || $d < $closest_distance} {
+        set closest $other
+        set closest_distance $d
+      }
+    }
+    connect_pin [$closest getInst] [[$closest getMTerm] getName] $leaf_net
+  }
+  return [list $leaf]
+}
+
+# --------------------------------------------------------------
+# Changes
+# --------------------------------------------------------------
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill* $master]} continue
+    dict set cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    dict set nets [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]
+  }
+  list $cells $nets
+}
+
+proc write_changes {before after path} {
+  lassign $before old_cells old_nets
+  lassign $after new_cells new_nets
+  set counts [dict create added 0 removed 0 resized 0 moved 0 rerouted 0]
+  set out [open $path w]
+  dict for {name state} $new_cells {
+    lassign $state master place orient
+    if {![dict exists $old_cells $name]} {
+      puts $out "added     $name $master"
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $old_cells $name] old_master old_place old_orient
+    if {$old_master ne $master} {
+      puts $out "resized   $name $old_master -> $master"
+      dict incr counts resized
+    }
+    if {$old_place ne $place || $old_orient ne $orient} {
+      puts $out "moved     $name $old_place $old_orient -> $place $orient"
+      dict incr counts moved
+    }
+  }
+  dict for {name state} $old_cells {
+    if {![dict exists $new_cells $name]} {
+      puts $out "removed   $name [lindex $state 0]"
+      dict incr counts removed
+    }
+  }
+  dict for {name wires} $new_nets {
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $wires} {
+      puts $out "rerouted  $name"
+      dict incr counts rerouted
+    }
+  }
+  set summary "[dict get $counts added] cells added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts rerouted] nets rerouted"
+  puts $out "# $summary"
+  close $out
+  puts "eco1: $summary"
+}
