@@ -8,8 +8,8 @@ ECO_WORK      = $(BUILD_DIR)/eco
 ECO_FLOW      = $(ECO_WORK)/flow
 ECO_STAMPS    = $(ECO_FLOW)/stamps
 ECO_NETLIST   = $(ECO_FLOW)/synth/medano_xcd.v
-ECO_RESULTS   = $(ECO_FLOW)/results/ihp-sg13g2/medano_xcd/base
-ECO_LOGS      = $(ECO_FLOW)/logs/ihp-sg13g2/medano_xcd/base
+ECO_RESULTS   = $(ECO_FLOW)/results/ihp-sg13g2/medano_xcd/eco1
+ECO_LOGS      = $(ECO_FLOW)/logs/ihp-sg13g2/medano_xcd/eco1
 ECO_FINAL_DIR = $(ECO_WORK)/final
 
 # The patched RTL comes from eco-rtl (eco/eco.mk). Another copy can be
@@ -47,7 +47,7 @@ $(ECO_STAMPS)/layout: eco-synth final flow-inputs
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
-	$(ORFS) WORK_HOME=$(ECO_FLOW) ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	$(ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco1 ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	  ECO_OLD_NETLIST=$(SYNTH_NETLIST) ECO_NEW_NETLIST=$(ECO_NETLIST) \
 	  run RUN_SCRIPT=$(FLOW_PROJECT)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_eco1
 	grep -q '^eco1: written 5_eco1.odb' $(ECO_LAYOUT_LOG)
@@ -69,7 +69,7 @@ $(ECO_STAMPS)/final: $(ECO_RESULTS)/5_route.odb flow-inputs
 
 $(ECO_FINAL_DIR)/medano_xcd.gds: $(ECO_STAMPS)/final
 	rm -f $(ECO_RESULTS)/6_* $(ECO_FINAL_DIR)/*
-	$(ORFS) WORK_HOME=$(ECO_FLOW) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc finish
+	$(ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco1 -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc finish
 	mkdir -p $(ECO_FINAL_DIR)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DIR)/medano_xcd.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/medano_xcd.v
