@@ -199,7 +199,7 @@ check_domains $new_insts
 # --------------------------------------------------------------
 # Each pin joins the nearest leaf of its own tree with room under the
 # fanout limit of 8, or a new leaf buffer beside it, split off the
-# nearest leaf.
+# nearest leaf. A tied reset pin takes a tie cell of its own.
 set tree_cells {}
 foreach entry $reclocked {
   lassign $entry inst class
@@ -220,7 +220,7 @@ if {[llength $tree_cells]} {
   legalize_only $tree_cells
   lappend new_insts {*}$tree_cells
 }
-puts "eco1: [llength $tree_cells] leaf buffers added for clock, reset and scan enable"
+puts "eco1: [llength $tree_cells] leaf buffers and ties added for clock, reset and scan enable"
 
 # --------------------------------------------------------------
 # Scan chains

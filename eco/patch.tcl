@@ -527,7 +527,8 @@ proc sink_count {net} {
 
 # The pin joins the net of the same pin of the nearest member that has
 # fewer than 8 sinks within 80 um, else a new buffer beside it, split
-# off the nearest member's net. Returns the new buffer, if any.
+# off the nearest member's net, or a tie cell of its own where that net
+# is tied. Returns the new cell, if any.
 proc join_tree {iterm members pin} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
@@ -556,11 +557,30 @@ proc join_tree {iterm members pin} {
 
   lassign [lindex $ranked 0] - member net
   set driver [$net getFirstOutput]
+  set path [file rootname [plain_base [$inst getName]]]
+
+  # A tied pin takes a tie cell of its own
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    set tie_master [[$driver getInst] getMaster]
+    set index 1
+    while {[$block findInst [db_name "$path.eco1_[string tolower $pin]_tie_$index"]] ne "NULL"} {
+      incr index
+    }
+    set name [db_name "$path.eco1_[string tolower $pin]_tie_$index"]
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set tie_net [create_net ${name}_net]
+    connect_pin $tie [[$driver getMTerm] getName] $tie_net
+    connect_pin $inst $pin $tie_net
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    return [list $tie]
+  }
+
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set master [[$driver getInst] getMaster]
   }
-  set path [file rootname [plain_base [$inst getName]]]
   set index 1
   while {[$block findInst [db_name "$path.eco1_[string tolower $pin]_leaf_$index"]] ne "NULL"} {
     incr index

@@ -24,12 +24,17 @@ gds   = "$layout/final/medano_xcd.gds"
 # Ports, pins, outline and the place of every release cell stay, and so
 # do the supply grid's wires and vias on the two top metals. The cells
 # of the old cones that the patch replaces are removed, which the
-# placement comparison counts.
+# placement comparison counts. They are the removed cells of the ECO's
+# list of changes (5_eco1_changes.txt), here those of the trial on the
+# stand-in patch (runs/eco1_trial.rst), and are listed anew from that
+# file for each patch.
 [frozen]
 start  = "build/flow/final/medano_xcd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
-except = []
+except = ["u_core.u_requant.g_lane*.u_lane._*",
+          "hold64425", "rebuffer31605", "rebuffer35231", "rebuffer35232", "rebuffer35233", "rebuffer35234",
+          "rebuffer35236", "rebuffer35943", "rebuffer35944", "rebuffer43029", "rebuffer45249"]
 reason = "ECO 1 replaces the cones of the changed registers, and the cells of the old cones that nothing else reads are removed"
 
 # Placeholders until the patch's size is estimated
