@@ -21,6 +21,7 @@ all: views
 include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
+include eco/check.mk
 -include eco/eco.mk
 
 # --------------------------------------------------------------

@@ -260,12 +260,10 @@ def find_kept(netlist, library):
 def simulate(netlist, library, held):
     """Value of every data net; None on nets that carry a clock."""
     value = {"const0": 0, "const1": MASK}
-    kinds = {}
     for port in netlist.inputs:
         value[port] = held[port] if port in held else draw("in:" + port)
     for name, (master, pins) in netlist.cells.items():
         cell = library[master]
-        kinds[name] = cell.kind
         if cell.kind in ("flop", "latch"):
             match = REGISTER.match(name)
             base = match.group(1) if match else name
@@ -294,7 +292,7 @@ def simulate(netlist, library, held):
         cell = library[master]
         if cell.kind != "comb" or is_kept(name, cell):
             continue
-        unknown = {pins[pin] for pin in cell.inputs() if pins.get(pin) not in value}
+        unknown = {pins[pin] for pin in cell.inputs() if pin in pins and pins[pin] not in value}
         for net in unknown:
             readers[net].append(name)
         waiting[name] = len(unknown)
@@ -540,7 +538,6 @@ def main():
                 reuse[value], rank[value] = net, buffered
     cones = Cones(new, library, registers_of(new, library), new_values, reuse)
     rewired, added, removed, ports, boxes = [], [], [], [], []
-    notes = []
 
     def clocking(base, register):
         """Clock class and, where the gate is new, the net that selects the data."""

@@ -512,17 +512,13 @@ proc nearest_inst {inst candidates} {
 }
 
 proc scan_members {members} {
-  lmap inst $members {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}
-}
-
-proc sink_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
-      incr count
+  set flops {}
+  foreach inst $members {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
     }
   }
-  return $count
+  return $flops
 }
 
 # The pin joins the net of the same pin of the nearest member that has
@@ -549,7 +545,7 @@ proc join_tree {iterm members pin} {
   foreach entry [lrange $ranked 0 19] {
     lassign $entry d member net
     if {$d > $reach} break
-    if {[sink_count $net] < 8} {
+    if {[live_loads $net] < 8} {
       connect_pin $inst $pin $net
       return {}
     }
@@ -597,7 +593,7 @@ proc join_tree {iterm members pin} {
   $leaf setPlacementStatus PLACED
 
   # The split net keeps at most 8 sinks: its nearest sink moves over
-  if {[sink_count $net] > 8} {
+  if {[live_loads $net] > 8} {
     set closest ""
     foreach other [$net getITerms] {
       if {![$other isInputSignal] || [$other getInst] eq $leaf || [is_diode $other]} continue
