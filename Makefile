@@ -27,6 +27,8 @@ include eco/views.mk
 # ECO 1
 # --------------------------------------------------------------
 include eco/bench.mk
+include tools/eco.mk
+include eco/check.mk
 
 # --------------------------------------------------------------
 # Sources
