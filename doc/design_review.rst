@@ -220,3 +220,143 @@ checked against the design.
        release synchronous to ``fabric_clk`` as on the bus. The crossing
        ends keep the synchronized copy.
      - Always-on unit test, access in the first cycle after each reset.
+
+Review of ECO 1
+===============
+
+The changed plan of ECO 1 (Requantizer and intra predictor, section 8,
+the block budget) was reviewed before its RTL was written, by a reviewer
+who was given only the requirements and the changed plan. The cases
+worked were a block one step inside the range and one step outside, a
+saturated block, a chroma DC at its bound, a changed block of an intra
+macroblock whose edges feed the next blocks, back-pressure while a changed
+block is pending, and a power-down in the middle of such a macroblock. The
+table keeps each finding with its fix and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1-1
+     - A block one step inside the range is changed: its bound, not its
+       value, is judged, and the AC part gets only L - F. A block that
+       reaches exactly 32767 with a DC of 1020 has its DC halved.
+     - defect (text)
+     - The plan no longer says that a block in range is kept. It states
+       when a block is left unchanged (AC bound within L - F, whole bound
+       within L) and that blocks inside the range can be changed.
+     - Cases ``edge_luma_intra``, ``edge_luma_inter`` and their chroma
+       pair (``make model-check-eco1``, listed misses of the decoder
+       check); ECO unit cases at the budget's edge.
+   * - E1-2
+     - A block one step outside the range: handled, with the same result
+       as one step inside.
+     - none
+     - None needed.
+     - Cases ``beyond_*`` (range check fails under release 1.0 and passes
+       with the budget; self-test ``range_rule_bad``); ECO unit cases one
+       unit beyond the budget.
+   * - E1-3
+     - A saturated block keeps the levels judged first, and a level
+       shifted to 0 is still charged.
+     - note
+     - The plan states the charge of a level shifted to 0 and the order.
+       The order was then changed to the released lanes' column order, so
+       a changed row keeps its lower frequencies.
+     - Case ``escapes`` (saturated block of macroblock (0, 0)) in the
+       model, the ECO unit bench and the ECO bench run ``escapes``; ECO
+       unit case of a saturated block.
+   * - E1-4
+     - The four chroma DC levels of a component share one budget, so only
+       the first non-zero one is sure to stay non-zero, and the chroma DC
+       rounding was not counted in the margin.
+     - defect (text)
+     - The plan says which DC levels stay non-zero and counts the chroma
+       DC rounding in the margin.
+     - ECO unit case with large chroma DC levels; random components at
+       every QP (``tests/model/rule_random.py``).
+   * - E1-5
+     - The costs assume flat scaling and one chroma QP; scaling matrices
+       or a second chroma QP offset in the parameter sets would break them.
+     - ambiguity
+     - The plan states the assumption; the block writes no scaling matrix
+       and both offsets 0.
+     - ``tests/model/rule_random.py`` reads the model's SPS and PPS and
+       fails otherwise (``make model-check-eco1``); the bench compares the
+       block's parameter sets with the model's byte for byte.
+   * - E1-6
+     - The clamp needs a multiply, a shift, a weight and a shift search
+       after the lane, and three lanes are judged in one cycle; the
+       plan's stages and timing were not restated.
+     - defect
+     - The levels of a lane cycle are judged as one group with one shift
+       (no chain of three in a cycle), the cost is registered beside the
+       level in the lane's last stage, and one judge stage is added after
+       the lanes (section 8.5).
+     - ``make eco-unit-synth``: the patched requantizer alone meets
+       6.17 ns in the layout estimate, and its run with the new paths
+       held 0.5 ns early misses by 0.22 ns, so the worst new path keeps
+       0.28 ns; the ECO layout's routed timing in every mode.
+   * - E1-7
+     - The DC clamp lies in the loop from one intra block's DC to the next
+       block's prediction; "no cycle" was not shown.
+     - ambiguity
+     - An intra block's record is loaded with its last levels, so the
+       added stage does not lengthen the DC chain (section 8.5).
+     - ECO unit bench (``make eco-units``): intra steady state 185.4
+       cycles a macroblock as in release 1.0, also with block 0 of every
+       macroblock changed (185.2) and at 20 percent back-pressure; bench
+       run ``workload`` (``make eco-bench``).
+   * - E1-8
+     - Back-pressure while a changed block is pending: handled; the clamp
+       lies before the level store.
+     - none
+     - None needed.
+     - ECO unit cases held off 40 percent; ECO bench run with the output
+       stalled while changed blocks are pending.
+   * - E1-9
+     - The new state had no reset rule, and costs formed from stale
+       factors after power-up would pass every level.
+     - ambiguity
+     - The plan says that the sums start from 0 at a block's first level
+       and that factors are read for the first macroblock of every
+       picture, which a power-down ends.
+     - ECO unit bench ``tb_reset.sv``: resets at cycles 200 and 290 while
+       an intra macroblock with block 0 changed is in flight, then a
+       changed first block; ECO bench run ``escapes`` with a power-down in
+       the middle of its changed I picture; power-cycle simulation of the
+       ECO's final netlist.
+   * - E1-10
+     - The margin's terms: the shifted cost, the transform's floors and
+       the chroma DC rounding add to less than 170 of the 512.
+     - note
+     - The plan lists the terms.
+     - ``tests/model/rule_random.py``: 10,400 random blocks at every QP,
+       half near the limit, none outside (self-test ``rule_random_bad``).
+   * - E1-11
+     - No figures of release 1.1 in the plan.
+     - defect
+     - Section 8.6 gives the range and decoder checks of every case under
+       both releases.
+     - ``make model-check`` and ``make model-check-eco1``.
+   * - E1-12
+     - The cost estimate lacked a breakdown, and its flip-flop count was
+       likely low.
+     - note
+     - Section 8.5 gives the synthesized count, which is far above the
+       estimate (the patched requantizer alone: 48,884 cells against
+       34,035, 5,765 flip-flops against 5,447).
+     - ``make eco-unit-synth``; the ECO's change list.
+   * - E1-13
+     - Sections 4 and 7 still described release 1.0, and a comparison of
+       rules is not a deliverable of the requirements.
+     - note
+     - Sections 4 and 7 are brought up to date. The comparison stays,
+       because the change request asks for the rules tried with their
+       figures.
+     - None needed.
