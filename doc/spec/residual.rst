@@ -34,6 +34,10 @@ Stage  Work
 4      Shift by Q + QP/6 (section 3), saturation and sign
 =====  ==============================================================
 
+From release 1.1, stage 3 also shifts and saturates, and stage 4 forms
+the sign and the level's cost for the block budget (section 8), which a
+judge stage after the lanes applies.
+
 The rounding offset and the shift are not carried through the lane. They
 are selected at stages 2 and 4 from the block type of the value in that
 stage, which is exact because a new macroblock's QP and type reach those
@@ -221,6 +225,10 @@ Edges full                                  a + 13
 Right column (luma, upper chroma half)      a + 10
 Right column, lower chroma half             a + 11
 ==========================================  ==========================
+
+In release 1.1 the intra predictor takes each level from the judge stage
+after the lanes, so every entry of the table from the dequantized level on
+is one cycle later.
 
 The right-column passes take the transform in the second and third
 cycles after the last row pass, once column 7 holds its last value. The
@@ -522,22 +530,38 @@ out of range, which a conformant decoder need not do.
 8.5 Cost
 ^^^^^^^^
 
-No block waits for the rule. The clamp of an AC level lies in the lane's
-path to the level buffer and the intra predictor, and the DC of a block is
-clamped once its last AC level is judged. In an intra macroblock the DC
-chain therefore starts a block's DC only after that block's last AC level
-has left the lanes. The chain takes about 17 cycles from a DC level to the
-next block's prediction, against the 24 cycles of a block's rows, so the
-intra picture keeps its rate. The input link sees no more back-pressure
-than in release 1.0.
+The lanes keep their four stages. Stage 3 also shifts and saturates, and
+stage 4 registers the level's cost beside its sign: the magnitude times
+normAdjust, shifted for QP/6 and weighted by 4, 6 or 9. One judge stage
+follows the lanes. A luma row gives one group a cycle and a chroma row at
+most two, its left and right blocks, each judged by 16 comparisons of
+C >> s against the room. The level ring of the buffer is written from the
+judges in the same cycle as in release 1.0, and the intra predictor takes
+the judged levels one cycle later. An intra block's record is loaded with
+its last levels, as an inter block's is, so the DC chain starts no later
+than in release 1.0, and the DC of a block is judged as it returns from
+the shared lane.
 
-The estimate before the RTL was written is about 4,000 cells and 150
-flip-flops, all in PD_SW within ``u_core.u_requant``: a multiplier of the
-level by its factor, a shift by QP/6 and the weight, and the shift search
-in each of the three lanes, the block sums, and the DC clamps. The 90
-percent of the requantizer's cells in the released layout lie in a box of
-1,900 by 1,700 um, which holds 0.78 mm2 of filler cells (layout R19), so
-the new cells can be placed beside the logic that they join.
+No block waits for the rule. The unit testbench (``make eco-units``) gives
+the figures of section 7 unchanged, intra steady state 185.4 cycles with
+no back-pressure and 189.8 at 20 percent, also for an intra picture in
+which block 0 of every macroblock is changed (185.2 and 190.4), and the
+input link sees no more back-pressure than in release 1.0.
+
+The estimate before the RTL was written was about 4,000 cells and 150
+flip-flops. The synthesis of the requantizer alone (``make
+eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 48,884
+cells and 5,765 flip-flops against 34,035 and 5,447 in release 1.0, so
+the change is nearly four times the estimate. Most of it lies in the
+three judges, each with 16 subtractions and a shift of every member
+level, and in the three cost multipliers. Every new cell is in PD_SW
+within ``u_core.u_requant``. The 90 percent of the requantizer's cells in
+the released layout lie in a box of 1,900 by 1,700 um, which holds
+0.78 mm2 of filler cells (layout R19). The synthesis meets 6.17 ns in its
+estimate of the layout, and a run with the new paths held 0.5 ns early
+misses by 0.22 ns, so the worst new path, the cost in stage 4, keeps
+0.28 ns. The ECO's own figures on the released layout are given in its
+run record.
 
 8.6 Range check
 ^^^^^^^^^^^^^^^
