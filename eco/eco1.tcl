@@ -53,11 +53,16 @@ set new_insts {}
 foreach entry $eco_new_registers {
   lassign $entry name master q_net
   set twin [odb::dbInst_create $block [$db findMaster [scan_twin $master]] [db_name $name]]
-  set net [$block findNet [db_name $q_net]]
-  if {$net ne "NULL"} {
-    error "eco1: net $q_net of new register $name is already in the layout"
+  # Synthesis numbers its nets afresh, so a new register's output net can
+  # carry the name of a layout net; it then takes the patch's prefix.
+  set q_name [db_name $q_net]
+  if {[$block findNet $q_name] ne "NULL"} {
+    set q_name [db_name [regsub {([^.]*)$} $q_net {eco1_q_\1}]]
   }
-  connect_pin $twin Q [odb::dbNet_create $block [db_name $q_net]]
+  if {[$block findNet $q_name] ne "NULL"} {
+    error "eco1: net $q_name of new register $name is already in the layout"
+  }
+  connect_pin $twin Q [odb::dbNet_create $block $q_name]
   dict set ::register_of [plain_base $name] $twin
   lappend new_insts $twin
 }
@@ -185,13 +190,26 @@ puts "eco1: [llength $eco_removed_registers] registers removed"
 # Placement of the new cells
 # --------------------------------------------------------------
 # Each new cell starts at the mean of what it connects to, outside the
-# always-on region for PD_SW cells, and only the fillers around it go.
-# Every other cell is LOCKED while the new ones are legalized.
+# always-on region for PD_SW cells. A patch of this size packed into the
+# fillers beside its connections overflowed the global route by far
+# (GRT-0232), so every filler goes and the new cells are spread by a
+# global placement of their own, with every other cell LOCKED, at a
+# density that leaves their wires room; fill returns after the repair.
 set new_insts [lsort -unique $new_insts]
 place_near_connections $new_insts
-set fillers_removed [make_room $new_insts]
-puts "eco1: $fillers_removed fillers taken out around [llength $new_insts] new cells"
-legalize_only $new_insts
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    incr fillers_removed
+  }
+}
+remove_fillers
+puts "eco1: $fillers_removed fillers taken out, [llength $new_insts] new cells to place"
+set locked [lock_all_but $new_insts]
+set place_density 0.75
+global_placement -skip_initial_place -routability_driven -density $place_density
+detailed_placement
+unlock $locked
 check_domains $new_insts
 
 # --------------------------------------------------------------
