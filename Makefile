@@ -29,6 +29,7 @@ include eco/views.mk
 include eco/bench.mk
 include tools/eco.mk
 include eco/check.mk
+include eco/signoff.mk
 
 # --------------------------------------------------------------
 # Sources
@@ -350,8 +351,10 @@ model-check-eco1: $(PYTHON_VENV)
 	done; exit $$status
 
 # CI runs the flow at full size through detailed routing and GDS, then
-# the equivalence check of the final netlist and the routed-layout gate
-ci: lint units model-check model-check-eco1 bench-signoff mutant-proofs final check-floorplan early equiv check-route
+# the equivalence check of the final netlist and the routed-layout gate.
+# Of ECO 1 it runs the model checks, the patched RTL's lint and its bench,
+# not the ECO layout, which the time limit leaves out.
+ci: lint units model-check model-check-eco1 eco-lint eco-bench bench-signoff mutant-proofs final check-floorplan early equiv check-route
 
 clean:
 	rm -rf $(BUILD)/*
