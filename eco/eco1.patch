@@ -400,7 +400,7 @@
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,14 +757,16 @@
+@@ -570,24 +757,38 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -415,32 +415,52 @@
      end
    end
  
--  // Each entry takes its level from a fixed lane in a fixed phase and row
-+  // Each entry takes its level from a fixed lane in a fixed phase and row.
-+  // The entries are written from the judges, a stage ahead of the flags,
-+  // so that the ring turns over as fast as in release 1.0.
-   logic [2:0][20:0] slot_luma;
+   // Each entry takes its level from a fixed lane in a fixed phase and row
+-  logic [2:0][20:0] slot_luma;
++  function automatic logic [1:0] slot_hit(input logic [13:0] slot, input logic [2:0] block,
++                                          input logic [2:0] row, input logic [1:0] phase);
++    logic [1:0] hit;
++    hit[0] = slot[13] && !block[2] && row == slot[12:10] && phase == phase_of(slot[9:7]);
++    hit[1] = slot[6] && block[2] && row == slot[5:3] && phase == phase_of(slot[2:0]);
++    return hit;
++  endfunction
++
++  // The flags are set as the judges decide, and each entry is written a
++  // cycle later from lv_level. A read in that cycle takes the level from
++  // lv_level, so the ring turns over as in release 1.0.
++  logic [2:0][20:0]   ring_we;
++  logic signed [15:0] ring_in [3][21];
  
    always_comb begin
-@@ -585,7 +774,7 @@
-       for (int a = 0; a < 21; a++) begin
-         slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
-                           meta_phase[3] == phase_of(SLOT[m][a][9:7]);
--        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
-+        occ_set[m][a]   = lane_busy[3] && (slot_luma[m][a] ||
-                           (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
-                            meta_phase[3] == phase_of(SLOT[m][a][2:0])));
-       end
-@@ -596,7 +785,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
-         if (occ_set[m][a]) begin
+-        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
+-                          meta_phase[3] == phase_of(SLOT[m][a][9:7]);
+-        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
+-                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
+-                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
++        logic [1:0] ahead;
++        logic [1:0] late;
++        ahead           = slot_hit(SLOT[m][a], meta_block[3], meta_row[3], meta_phase[3]);
++        late            = slot_hit(SLOT[m][a], meta_block[4], meta_row[4], meta_phase[4]);
++        occ_set[m][a]   = lane_busy[3] && ahead != 2'b00;
++        ring_we[m][a]   = lv_valid && late != 2'b00;
++        ring_in[m][a]   = late[0] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
+       end
+     end
+   end
+@@ -595,8 +796,8 @@
+   always_ff @(posedge clk) begin
+     for (int m = 0; m < 3; m++) begin
+       for (int a = 0; a < 21; a++) begin
+-        if (occ_set[m][a]) begin
 -          ring[m][a] <= slot_luma[m][a] ? level[lane_of(SLOT[m][a][9:7])] : level[lane_of(SLOT[m][a][2:0])];
-+          ring[m][a] <= slot_luma[m][a] ? judged_level[lane_of(SLOT[m][a][9:7])] : judged_level[lane_of(SLOT[m][a][2:0])];
++        if (ring_we[m][a]) begin
++          ring[m][a] <= ring_in[m][a];
          end
        end
      end
-@@ -619,16 +808,16 @@
+@@ -619,16 +820,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -463,7 +483,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +841,15 @@
+@@ -652,13 +853,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -484,6 +504,15 @@
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
+@@ -752,7 +955,7 @@
+ 
+   always_comb begin
+     for (int m = 0; m < 3; m++) begin
+-      bank_level[m] = ring[m][bank_map[m][4:0]];
++      bank_level[m] = ring_we[m][bank_map[m][4:0]] ? ring_in[m][bank_map[m][4:0]] : ring[m][bank_map[m][4:0]];
+       bank_full[m]  = occ[m][bank_map[m][4:0]];
+     end
+   end
 --- a/rtl/xcd_requant_lane.sv
 +++ b/rtl/xcd_requant_lane.sv
 @@ -12,7 +12,12 @@
