@@ -250,7 +250,7 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +600,148 @@
+@@ -554,7 +600,163 @@
      end
    end
  
@@ -272,8 +272,11 @@
 +    logic [2:0][15:0] level;
 +  } judged_t;
 +
++  typedef logic [2:0][15:0][15:0] shifted_t;
++
 +  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge,
-+                                    input logic [2:0][15:0] value, input logic [2:0] member);
++                                    input logic [2:0][15:0] value, input shifted_t shifted,
++                                    input logic [2:0] member);
 +    logic [15:0] fits;
 +    logic [15:0] first;
 +    logic [16:0] left [16];
@@ -292,17 +295,29 @@
 +      judged.room = judged.room | (first[s] ? left[s] : 17'd0);
 +    end
 +    for (int l = 0; l < 3; l++) begin
-+      logic [14:0] magnitude;
-+      logic [14:0] kept;
-+      magnitude = value[l][15] ? 15'(16'd0 - value[l]) : value[l][14:0];
-+      kept      = '0;
++      logic [15:0] kept;
++      kept = '0;
 +      for (int s = 0; s < 16; s++) begin
-+        kept = kept | (first[s] ? magnitude >> s : 15'd0);
++        kept = kept | (first[s] ? shifted[l][s] : 16'd0);
 +      end
-+      judged.level[l] = !member[l] ? value[l] : value[l][15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
++      judged.level[l] = member[l] ? kept : value[l];
 +    end
 +    return judged;
 +  endfunction
++
++  // Every lane's level shifted by 0 to 15 with its sign, ready before
++  // the judges pick a shift. The negations stay off the judge's path.
++  shifted_t level_shifted;
++
++  always_comb begin
++    for (int l = 0; l < 3; l++) begin
++      logic [14:0] magnitude;
++      magnitude = level[l][15] ? 15'(16'd0 - level[l]) : level[l][14:0];
++      for (int s = 0; s < 16; s++) begin
++        level_shifted[l][s] = level[l][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
++      end
++    end
++  end
 +
 +  // The AC levels of a block that leave the lanes in one cycle form a
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
@@ -346,8 +361,8 @@
 +    charge_b  = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
 +    room_in_a = right_a ? room_b : fresh_a ? AC_ROOM : room_a;
 +    room_in_b = fresh_b ? AC_ROOM : room_b;
-+    judged_a  = judge(room_in_a, charge_a, judge_level, member_a);
-+    judged_b  = judge(room_in_b, charge_b, judge_level, member_b);
++    judged_a  = judge(room_in_a, charge_a, judge_level, level_shifted, member_a);
++    judged_b  = judge(room_in_b, charge_b, judge_level, level_shifted, member_b);
 +    for (int l = 0; l < 3; l++) begin
 +      judged_level[l] = member_b[l] ? judged_b.level[l] : judged_a.level[l];
 +    end
@@ -396,11 +411,11 @@
 +  logic [16:0] dc_room;
 +  judged_t     dc_judged;
 +
-+  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, 3'b100);
++  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, level_shifted, 3'b100);
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,24 +757,38 @@
+@@ -570,24 +772,38 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -449,7 +464,7 @@
        end
      end
    end
-@@ -595,8 +796,8 @@
+@@ -595,8 +811,8 @@
    always_ff @(posedge clk) begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
@@ -460,7 +475,7 @@
          end
        end
      end
-@@ -619,16 +820,16 @@
+@@ -619,16 +835,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -483,7 +498,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +853,15 @@
+@@ -652,13 +868,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -504,7 +519,7 @@
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
-@@ -752,7 +955,7 @@
+@@ -752,7 +970,7 @@
  
    always_comb begin
      for (int m = 0; m < 3; m++) begin
