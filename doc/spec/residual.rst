@@ -535,9 +535,12 @@ stage 4 registers the level's cost beside its sign: the magnitude times
 normAdjust, shifted for QP/6 and weighted by 4, 6 or 9. One judge stage
 follows the lanes. A luma row gives one group a cycle and a chroma row at
 most two, its left and right blocks, each judged by 16 comparisons of
-C >> s against the room. The level ring of the buffer is written from the
-judges in the same cycle as in release 1.0, and the intra predictor takes
-the judged levels one cycle later. An intra block's record is loaded with
+C >> s against the room. The judged levels are registered once, and the
+level ring, the coded-block flags and the intra predictor all take them
+from that register. The ring's entries are marked full in the judges'
+cycle, as in release 1.0, and each entry is written a cycle later. A read
+in that cycle takes its level from the register, so the ring turns over as fast
+as in release 1.0. An intra block's record is loaded with
 its last levels, as an inter block's is, so the DC chain starts no later
 than in release 1.0, and the DC of a block is judged as it returns from
 the shared lane.
@@ -550,7 +553,7 @@ input link sees no more back-pressure than in release 1.0.
 
 The estimate before the RTL was written was about 4,000 cells and 150
 flip-flops. The synthesis of the requantizer alone (``make
-eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 48,884
+eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 48,061
 cells and 5,765 flip-flops against 34,035 and 5,447 in release 1.0, so
 the change is nearly four times the estimate. Most of it lies in the
 three judges, each with 16 subtractions and a shift of every member
@@ -558,9 +561,11 @@ level, and in the three cost multipliers. Every new cell is in PD_SW
 within ``u_core.u_requant``. The 90 percent of the requantizer's cells in
 the released layout lie in a box of 1,900 by 1,700 um, which holds
 0.78 mm2 of filler cells (layout R19). The synthesis meets 6.17 ns in its
-estimate of the layout, and a run with the new paths held 0.5 ns early
-misses by 0.22 ns, so the worst new path, the cost in stage 4, keeps
-0.28 ns. The ECO's own figures on the released layout are given in its
+estimate of the layout with 0.06 ns to spare, and a run with the new
+paths held 0.5 ns early misses by 0.009 ns, so the worst new path, the
+cost in stage 4, keeps 0.49 ns. The whole chip's synthesis of the patched
+RTL meets 6.17 ns with 0.10 ns to spare, against 0.18 ns in release 1.0,
+and its latest path is that cost. The ECO's own figures on the released layout are given in its
 run record.
 
 8.6 Range check
