@@ -250,7 +250,7 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +600,148 @@
+@@ -554,7 +600,163 @@
      end
    end
  
@@ -272,8 +272,11 @@
 +    logic [2:0][15:0] level;
 +  } judged_t;
 +
++  typedef logic [2:0][15:0][15:0] shifted_t;
++
 +  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge,
-+                                    input logic [2:0][15:0] value, input logic [2:0] member);
++                                    input logic [2:0][15:0] value, input shifted_t shifted,
++                                    input logic [2:0] member);
 +    logic [15:0] fits;
 +    logic [15:0] first;
 +    logic [16:0] left [16];
@@ -292,17 +295,29 @@
 +      judged.room = judged.room | (first[s] ? left[s] : 17'd0);
 +    end
 +    for (int l = 0; l < 3; l++) begin
-+      logic [14:0] magnitude;
-+      logic [14:0] kept;
-+      magnitude = value[l][15] ? 15'(16'd0 - value[l]) : value[l][14:0];
-+      kept      = '0;
++      logic [15:0] kept;
++      kept = '0;
 +      for (int s = 0; s < 16; s++) begin
-+        kept = kept | (first[s] ? magnitude >> s : 15'd0);
++        kept = kept | (first[s] ? shifted[l][s] : 16'd0);
 +      end
-+      judged.level[l] = !member[l] ? value[l] : value[l][15] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
++      judged.level[l] = member[l] ? kept : value[l];
 +    end
 +    return judged;
 +  endfunction
++
++  // Every lane's level shifted by 0 to 15 with its sign, ready before
++  // the judges pick a shift. The negations stay off the judge's path.
++  shifted_t level_shifted;
++
++  always_comb begin
++    for (int l = 0; l < 3; l++) begin
++      logic [14:0] magnitude;
++      magnitude = level[l][15] ? 15'(16'd0 - level[l]) : level[l][14:0];
++      for (int s = 0; s < 16; s++) begin
++        level_shifted[l][s] = level[l][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
++      end
++    end
++  end
 +
 +  // The AC levels of a block that leave the lanes in one cycle form a
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
@@ -346,8 +361,8 @@
 +    charge_b  = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
 +    room_in_a = right_a ? room_b : fresh_a ? AC_ROOM : room_a;
 +    room_in_b = fresh_b ? AC_ROOM : room_b;
-+    judged_a  = judge(room_in_a, charge_a, judge_level, member_a);
-+    judged_b  = judge(room_in_b, charge_b, judge_level, member_b);
++    judged_a  = judge(room_in_a, charge_a, judge_level, level_shifted, member_a);
++    judged_b  = judge(room_in_b, charge_b, judge_level, level_shifted, member_b);
 +    for (int l = 0; l < 3; l++) begin
 +      judged_level[l] = member_b[l] ? judged_b.level[l] : judged_a.level[l];
 +    end
@@ -396,11 +411,11 @@
 +  logic [16:0] dc_room;
 +  judged_t     dc_judged;
 +
-+  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, 3'b100);
++  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, level_shifted, 3'b100);
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,14 +757,16 @@
+@@ -570,24 +772,38 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -415,32 +430,52 @@
      end
    end
  
--  // Each entry takes its level from a fixed lane in a fixed phase and row
-+  // Each entry takes its level from a fixed lane in a fixed phase and row.
-+  // The entries are written from the judges, a stage ahead of the flags,
-+  // so that the ring turns over as fast as in release 1.0.
-   logic [2:0][20:0] slot_luma;
+   // Each entry takes its level from a fixed lane in a fixed phase and row
+-  logic [2:0][20:0] slot_luma;
++  function automatic logic [1:0] slot_hit(input logic [13:0] slot, input logic [2:0] block,
++                                          input logic [2:0] row, input logic [1:0] phase);
++    logic [1:0] hit;
++    hit[0] = slot[13] && !block[2] && row == slot[12:10] && phase == phase_of(slot[9:7]);
++    hit[1] = slot[6] && block[2] && row == slot[5:3] && phase == phase_of(slot[2:0]);
++    return hit;
++  endfunction
++
++  // The flags are set as the judges decide, and each entry is written a
++  // cycle later from lv_level. A read in that cycle takes the level from
++  // lv_level, so the ring turns over as in release 1.0.
++  logic [2:0][20:0]   ring_we;
++  logic signed [15:0] ring_in [3][21];
  
    always_comb begin
-@@ -585,7 +774,7 @@
-       for (int a = 0; a < 21; a++) begin
-         slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
-                           meta_phase[3] == phase_of(SLOT[m][a][9:7]);
--        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
-+        occ_set[m][a]   = lane_busy[3] && (slot_luma[m][a] ||
-                           (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
-                            meta_phase[3] == phase_of(SLOT[m][a][2:0])));
-       end
-@@ -596,7 +785,7 @@
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
-         if (occ_set[m][a]) begin
+-        slot_luma[m][a] = SLOT[m][a][13] && !meta_block[3][2] && meta_row[3] == SLOT[m][a][12:10] &&
+-                          meta_phase[3] == phase_of(SLOT[m][a][9:7]);
+-        occ_set[m][a]   = lv_valid && (slot_luma[m][a] ||
+-                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
+-                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
++        logic [1:0] ahead;
++        logic [1:0] late;
++        ahead           = slot_hit(SLOT[m][a], meta_block[3], meta_row[3], meta_phase[3]);
++        late            = slot_hit(SLOT[m][a], meta_block[4], meta_row[4], meta_phase[4]);
++        occ_set[m][a]   = lane_busy[3] && ahead != 2'b00;
++        ring_we[m][a]   = lv_valid && late != 2'b00;
++        ring_in[m][a]   = late[0] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
+       end
+     end
+   end
+@@ -595,8 +811,8 @@
+   always_ff @(posedge clk) begin
+     for (int m = 0; m < 3; m++) begin
+       for (int a = 0; a < 21; a++) begin
+-        if (occ_set[m][a]) begin
 -          ring[m][a] <= slot_luma[m][a] ? level[lane_of(SLOT[m][a][9:7])] : level[lane_of(SLOT[m][a][2:0])];
-+          ring[m][a] <= slot_luma[m][a] ? judged_level[lane_of(SLOT[m][a][9:7])] : judged_level[lane_of(SLOT[m][a][2:0])];
++        if (ring_we[m][a]) begin
++          ring[m][a] <= ring_in[m][a];
          end
        end
      end
-@@ -619,16 +808,16 @@
+@@ -619,16 +835,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -463,7 +498,7 @@
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +841,15 @@
+@@ -652,13 +868,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -484,6 +519,15 @@
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
+@@ -752,7 +970,7 @@
+ 
+   always_comb begin
+     for (int m = 0; m < 3; m++) begin
+-      bank_level[m] = ring[m][bank_map[m][4:0]];
++      bank_level[m] = ring_we[m][bank_map[m][4:0]] ? ring_in[m][bank_map[m][4:0]] : ring[m][bank_map[m][4:0]];
+       bank_full[m]  = occ[m][bank_map[m][4:0]];
+     end
+   end
 --- a/rtl/xcd_requant_lane.sv
 +++ b/rtl/xcd_requant_lane.sv
 @@ -12,7 +12,12 @@
