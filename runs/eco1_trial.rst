@@ -100,12 +100,31 @@ The 229 placement changes are exactly the swept old-cone cells, which
 ``frozen.except`` now lists. Ports, pins, pin order, outline and the
 TopMetal1 and TopMetal2 grid were unchanged. E2 differs from E1 only in
 the five tied reset pins of new flops, which now take tie cells of
-their own. The result of the same run on E2 is given in section 6.
+their own. The same run on E2 (``--out build/so_eco_final``) ended
+SIGNOFF PARTIAL with all three groups passed:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 600 s
+         note: placement: frozen.except allows 229 changes
+   PASS  slack        57 of 57 items passed, 1240 s
+   PASS  routing      6 of 6 items passed, 2301 s
+   figures: setup_slack_ns=0.16175 hold_slack_ns=0.10909
+            cells_added=313 cells_removed=264 cells_resized=0 cells_moved=0 nets_rerouted=798
+
+No cell of the release was resized or moved. Sign-off counts 264
+removed cells where the ECO's list and the netlists that the frozen
+check writes have 229 signal cells gone; the other 35 were not
+identified.
 
 5 Stage times
 =============
 
 Each stage ran on 8 threads. The times are those of the make targets.
+A rerun of ``eco-layout``, ``eco-final`` and ``eco-check`` at commit
+e20bc9c took 235, 745 and 29 s and wrote the same DEF and netlist as E2,
+byte for byte; the GDS holds the date it was written and was not
+compared.
 
 ===============  ==========  ======================================
 Target           Time        Run
@@ -120,10 +139,9 @@ Target           Time        Run
 6 Not run or open
 =================
 
-The sign-off run on E2 is listed here once it has ended. Equivalence,
-the rtl, structure, crossings, clocks and electrical checks, DRC and
-LVS were not run on the ECO, nor the project's own scan, clamp and
-power-cycle checks. ``make eco-check`` compares the ECO's final netlist
+Equivalence, the rtl, structure, crossings, clocks and electrical
+checks, DRC and LVS were not run on the ECO, nor the project's own
+scan, clamp and power-cycle checks, nor the bench on the patched RTL. ``make eco-check`` compares the ECO's final netlist
 with the patched one on random words only, which is no proof. The
 frozen goals are placeholders (cells_added at most 5,000, nets_rerouted
 at most 20,000).
