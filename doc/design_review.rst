@@ -300,8 +300,10 @@ table keeps each finding with its fix and the test that covers it.
        the lanes (section 8.5).
      - ``make eco-unit-synth``: the patched requantizer alone meets
        6.17 ns in the layout estimate, and its run with the new paths
-       held 0.5 ns early misses by 0.22 ns, so the worst new path keeps
-       0.28 ns; the ECO layout's routed timing in every mode.
+       held 0.5 ns early misses by 0.009 ns, so the worst new path keeps
+       0.49 ns; the whole chip's synthesis meets with 0.10 ns; the ECO
+       layout's routed timing in every mode (not yet met, see the ECO's
+       run record).
    * - E1-7
      - The DC clamp lies in the loop from one intra block's DC to the next
        block's prediction; "no cycle" was not shown.
@@ -349,8 +351,9 @@ table keeps each finding with its fix and the test that covers it.
        likely low.
      - note
      - Section 8.5 gives the synthesized count, which is far above the
-       estimate (the patched requantizer alone: 48,884 cells against
-       34,035, 5,765 flip-flops against 5,447).
+       estimate (the patched requantizer alone: 48,061 cells against
+       34,035, 5,765 flip-flops against 5,447; 23,772 cells added by the
+       ECO's first run).
      - ``make eco-unit-synth``; the ECO's change list.
    * - E1-13
      - Sections 4 and 7 still described release 1.0, and a comparison of

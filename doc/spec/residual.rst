@@ -565,8 +565,17 @@ estimate of the layout with 0.06 ns to spare, and a run with the new
 paths held 0.5 ns early misses by 0.009 ns, so the worst new path, the
 cost in stage 4, keeps 0.49 ns. The whole chip's synthesis of the patched
 RTL meets 6.17 ns with 0.10 ns to spare, against 0.18 ns in release 1.0,
-and its latest path is that cost. The ECO's own figures on the released layout are given in its
-run record.
+and its latest path is that cost.
+
+On the released layout the patch is larger still, because the ECO copies
+the whole fan-in cone of every register whose next state changes, up to
+registers and to nets of the layout that carry the same function. The
+whole chip's synthesis of the patched RTL has 167,570 cells against
+151,351 in release 1.0. The ECO's first run on layout R19 changed 1,534
+registers, added 373 and removed 55, and copied 22,656 cells, with
+23,772 cells added in all, 5,825 removed and 32,366 nets routed again.
+The ECO is therefore held to at most 25,000 cells added and 35,000 nets
+routed again. Its own figures are given in its run record.
 
 8.6 Range check
 ^^^^^^^^^^^^^^^
