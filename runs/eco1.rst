@@ -1,0 +1,136 @@
+==========================================
+ECO 1: block budget on the released layout
+==========================================
+
+ECO 1 keeps every block that the transcoder writes inside the range that
+an H.264 decoder's scaling and inverse transforms need (Requantizer and
+intra predictor, section 8). It is made the way a functional change is
+made after layout freeze: release 1.0's RTL, constraints and flow stay as
+they are, so that ``make final`` rebuilds layout R19, and the change is a
+patch (``eco/eco1.patch``) that make applies to a copy of the RTL, with a
+script (``eco/eco1.tcl``) that carries it into R19's final database. This
+record gives the rule, the patch, the layout runs and what is still open.
+
+1 Release 1.0 from a fresh clone
+================================
+
+A fresh clone of commit b8a44d8 with no build folder ran ``make equiv``
+(run F1). It built R19 from synthesis to GDS and ended with both
+equivalence steps proved, where before the fix the verdict file's path
+lost the build folder. The routed report and the final DEF of F1 are
+byte for byte those of the project's R19 build::
+
+   func mode, routed, propagated clocks, extracted with the kit's rules
+     slow  WNS    0.171 ns  TNS     0.000 ns  hold    0.278 ns  hold TNS    0.000 ns
+     fast  WNS    2.271 ns  TNS     0.000 ns  hold    0.110 ns  hold TNS    0.000 ns
+   Verdict: EQUIVALENT (exit 0) ... register by register ... boxes, compared at their pins alone: 21
+
+The whole ``make signoff`` of a fresh clone was not run in this session.
+
+2 Rule
+======
+
+The rule is the block budget of section 8.3 of the specification: each
+block's levels are charged the decoder's scaled value times the bound's
+weight, the AC levels first in the lanes' order, one shift for the levels
+of a block that leave the lanes in one cycle, and the DC gets what the AC
+left, with at least 4,096. The rules tried, with their figures and
+hardware needs, are in section 8.4; ``tests/model/rule_trials.py``
+repeats the trials of this revision. The chosen rule was changed twice
+after its first statement, each time before RTL was written for it: the
+AC levels are taken in column order, as the released lanes give them
+(the first text had 0, 3, 6, 1, 4, 7, 2, 5), and a cycle's levels share
+one shift (a chain of three judgements in one cycle missed the clock by
+2.5 ns in the requantizer's own synthesis).
+
+``make model-check-eco1`` passes the range check on every case, escapes
+included, and on 10,400 random blocks at every QP
+(``tests/model/rule_random.py``). The decoder check of escapes is 22.8 dB
+against 24.9 dB under release 1.0, judged at the ordinary 30 dB, and
+stays a listed miss, with ``large_levels`` and the two luma pairs at the
+range's edge (specification, section 8.6).
+
+3 Patch
+=======
+
+The patch changes ``xcd_requant``, ``xcd_requant_lane`` and
+``xcd_intra_pred``, all in PD_SW. The lanes register each level's cost
+beside it, one judge stage follows the lanes, the level ring is written
+from the registered judged levels with a bypass for a read in the same
+cycle, an intra block's record is loaded with its last levels, and the
+write past the end of ``dq_hold`` is bounded to phases 0 and 1. The
+versions and their figures are given below (requantizer alone,
+``make eco-unit-synth``; whole chip, the release's synthesis rule;
+cycles from ``make eco-units``).
+
+=====================  ==============  ====================  ===============
+Version                Requantizer     Chip synthesis        Intra steady
+                       alone (cells)   against 6.17 ns       state (cycles)
+=====================  ==============  ====================  ===============
+Release 1.0            34,035          met, 0.18 ns spare    185.4
+Level by level chain   50,959          (not run)             194.8
+Group judge, ring      48,884          missed by 0.45 ns     185.4
+from the judges
+Group judge, ring      48,061          met, 0.10 ns spare    185.4
+from registered levels
+=====================  ==============  ====================  ===============
+
+The last version is the one in ``eco/eco1.patch``. ``make eco-units``
+passes every release unit case and the budget cases (blocks at the
+budget's edge and beyond, saturated blocks, large chroma DC levels, an
+intra macroblock whose block 0 is changed, 40 percent hold-off, and
+resets in a changed macroblock). ``make eco-bench`` passes all 12 runs
+of the top-level bench on the patched RTL, the new ``escapes`` and
+``range_edges`` among them (``runs/eco1_bench.rst``), and the workload
+takes 212.8 cycles a macroblock (213 under release 1.0). ``make
+eco-bench-unpatched`` shows the new runs failing on release 1.0's RTL.
+
+4 Layout
+========
+
+The script compares the release's synthesized netlist with the patched
+one register by register, copies the changed cones into the database by
+name, sweeps the old ones, places the new cells with every release cell
+locked, stitches the new flops into their domain's chains, joins them to
+the clock, reset and scan-enable trees, routes the changed nets again,
+repairs in every mode at both corners, fills and writes the list of
+changes (``5_eco1_changes.txt``). Trial E2 on a small stand-in patch
+passed sign-off's frozen, slack and routing groups (``runs/eco1_trial.rst``).
+
+Run E3 took the group-judge patch with the ring written from the judges.
+Its cones were far larger than the trial's: 1,534 registers changed, 373
+new, 55 removed, 22,656 copied cells. Placed beside their connections in
+the fillers, they overflowed the global route (GRT-0232, 324,865 over
+capacity). With every filler out and the new cells spread by a global
+placement of their own at a density of 0.75, the incremental route left
+492 of overflow and detailed routing ran. The figures are in the table.
+
+========================  ==============  ==============
+Figure                    Release 1.0     E3
+                          (R19)
+========================  ==============  ==============
+Setup, func, slow         +0.171 ns       -4.338 ns
+Setup, func, fast         +2.271 ns       +2.207 ns
+Hold, func, fast          +0.110 ns       +0.033 ns
+Setup, powerdown, slow    +0.745 ns       +0.747 ns
+Setup, shift, slow        +3.080 ns       +3.080 ns
+PD_SW reset recovery      +0.24 ns        +0.14 ns
+Cells added, removed      n/a             23,772, 5,825
+Nets routed again         n/a             32,366
+========================  ==============  ==============
+
+The worst path of E3 runs from a lane's new cost register to a judge's
+room register through 30 small cells as synthesized (8.6 ns), and the
+new register's clock arrives at 4.005 ns against the capture register's
+2.965 ns: the new flops joined the nearest leaves of the clock tree,
+which left them about 1 ns late. The routed repair added hold buffers
+and left setup as it was.
+
+5 Not run
+=========
+
+The whole sign-off of the ECO configuration, its release bars, the views
+of release 1.1 on the ECO layout, and the own checks on the ECO's final
+netlist (clamps, four-state reset, scan shift, power cycle) were not run,
+because no ECO layout has met timing yet. Sign-off's equivalence and rtl
+checks have not been run on the ECO.
