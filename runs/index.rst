@@ -276,10 +276,38 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - 29 checks passed; port skew 0.119 ns; 154.4 mW
+   * - F1
+     - make equiv on a fresh clone of b8a44d8, no build folder
+     - final (GDS) and equivalence proved
+     - +0.171 (flow)
+     - 0
+     - +0.278 slow, +0.110 fast (flow)
+     - 0
+     - 0
+     - routed report and final DEF byte for byte R19's
+   * - E2
+     - ECO script on R19 with a stand-in patch (76e7960)
+     - ECO final (GDS); sign-off frozen, slack, routing
+     - +0.162 (sign-off)
+     - 0
+     - +0.109 fast (sign-off)
+     - 0
+     - 0
+     - 313 cells added, 264 removed, 798 nets rerouted
+   * - E3
+     - ECO script on R19 with the group-judge patch (d480f7c, 35041fc)
+     - ECO final (GDS), routed report
+     - -4.338 (flow)
+     - -4,271
+     - +0.155 slow, +0.033 fast (flow)
+     - 492 (incremental)
+     - n/a
+     - 23,772 cells added, 5,825 removed, 32,366 nets rerouted
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
 
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
 :doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
-:doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`.
+:doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`,
+:doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1`.
