@@ -117,6 +117,8 @@ Setup, shift, slow        +3.080 ns       +3.080 ns
 PD_SW reset recovery      +0.24 ns        +0.14 ns
 Cells added, removed      n/a             23,772, 5,825
 Nets routed again         n/a             32,366
+Router violations         0               1 (VDD_SW to VDD short
+                                          on Metal1)
 ========================  ==============  ==============
 
 The worst path of E3 runs from a lane's new cost register to a judge's

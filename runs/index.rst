@@ -301,7 +301,7 @@ where the run changed the plan or the flow.
      - -4,271
      - +0.155 slow, +0.033 fast (flow)
      - 492 (incremental)
-     - n/a
+     - 1 (VDD_SW to VDD short, Metal1)
      - 23,772 cells added, 5,825 removed, 32,366 nets rerouted
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
