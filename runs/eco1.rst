@@ -105,21 +105,19 @@ capacity). With every filler out and the new cells spread by a global
 placement of their own at a density of 0.75, the incremental route left
 492 of overflow and detailed routing ran. The figures are in the table.
 
-========================  ==============  ==============
-Figure                    Release 1.0     E3
-                          (R19)
-========================  ==============  ==============
-Setup, func, slow         +0.171 ns       -4.338 ns
-Setup, func, fast         +2.271 ns       +2.207 ns
-Hold, func, fast          +0.110 ns       +0.033 ns
-Setup, powerdown, slow    +0.745 ns       +0.747 ns
-Setup, shift, slow        +3.080 ns       +3.080 ns
-PD_SW reset recovery      +0.24 ns        +0.14 ns
-Cells added, removed      n/a             23,772, 5,825
-Nets routed again         n/a             32,366
-Router violations         0               1 (VDD_SW to VDD short
-                                          on Metal1)
-========================  ==============  ==============
+======================  =================  =================================
+Figure                  Release 1.0 (R19)  E3
+======================  =================  =================================
+Setup, func, slow       +0.171 ns          -4.338 ns
+Setup, func, fast       +2.271 ns          +2.207 ns
+Hold, func, fast        +0.110 ns          +0.033 ns
+Setup, powerdown, slow  +0.745 ns          +0.747 ns
+Setup, shift, slow      +3.080 ns          +3.080 ns
+PD_SW reset recovery    +0.24 ns           +0.14 ns
+Cells added, removed    n/a                23,772, 5,825
+Nets routed again       n/a                32,366
+Router violations       0                  1 (VDD_SW to VDD short on Metal1)
+======================  =================  =================================
 
 The worst path of E3 runs from a lane's new cost register to a judge's
 room register through 30 small cells as synthesized (8.6 ns), and the
