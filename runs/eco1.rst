@@ -69,10 +69,10 @@ Version                Requantizer     Chip synthesis        Intra steady
 =====================  ==============  ====================  ===============
 Release 1.0            34,035          met, 0.18 ns spare    185.4
 Level by level chain   50,959          (not run)             194.8
-Group judge, ring      48,884          missed by 0.45 ns     185.4
-from the judges
-Group judge, ring      48,061          met, 0.10 ns spare    185.4
-from registered levels
+Groups, ring from      48,884          missed by 0.45 ns     185.4
+the judges
+Groups, ring from      48,061          met, 0.10 ns spare    185.4
+the judged levels
 =====================  ==============  ====================  ===============
 
 The last version is the one in ``eco/eco1.patch``. ``make eco-units``
