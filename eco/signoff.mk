@@ -36,3 +36,14 @@ eco-own-checks: eco-final
 # views read back, the own checks and the command.
 signoff-eco1: eco-tb eco-cases eco-final eco-check-views eco-own-checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# --------------------------------------------------------------
+# Picture of the ECO layout, the patch's cells in a colour of their own
+# --------------------------------------------------------------
+# make eco-picture ECO_LAYOUT_NAME="ECO 1, run E4"
+ECO_LAYOUT_NAME ?= ECO 1 layout
+
+.PHONY: eco-picture
+eco-picture: eco-final $(PLOT_PYTHON)
+	$(PLOT_PYTHON) scripts/layout_picture.py --new eco1_ $(ECO_FINAL_DIR)/medano_xcd.def doc/images/layout_eco1.png \
+	  "$(ECO_LAYOUT_NAME)" $(PICTURE_LEFS)

@@ -4,7 +4,10 @@
 # ==============================================================
 """Draw a routed DEF: standard cells coloured by region, SRAMs outlined, signal wires faint.
 
-usage: layout_picture.py DEF IMAGE TITLE LEF...
+usage: layout_picture.py [--new TEXT] DEF IMAGE TITLE LEF...
+
+With --new, cells whose name holds TEXT (an ECO's new cells) are drawn in
+a colour of their own.
 """
 
 import re
@@ -21,6 +24,7 @@ WIDTH_PX = 1000
 BACKGROUND = np.array([0.09, 0.10, 0.12])
 NOTCH = "#d8d8d8"
 DOMAIN_COLOURS = {"PD_SW": np.array([0.25, 0.56, 0.85]), "PD_AON": np.array([0.96, 0.62, 0.16])}
+NEW_COLOUR = np.array([0.90, 0.20, 0.25])
 WIRE_COLOUR = np.array([0.85, 0.85, 0.85])
 # Physical-only cells carry no logic and would fill every row
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tap)")
@@ -100,7 +104,7 @@ def read_layout(path):
                     continue
                 region = re.search(r"\+\s+REGION\s+(\S+)", line)
                 components.append((words[2], int(place.group(1)), int(place.group(2)), place.group(3),
-                                   region.group(1) if region else ""))
+                                   region.group(1) if region else "", words[1]))
             elif section == "nets":
                 if line.startswith("END NETS"):
                     break
@@ -147,10 +151,15 @@ def smooth(values, reach=1):
 
 
 def main():
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    new_text = None
+    if arguments[:1] == ["--new"]:
+        new_text, arguments = arguments[1], arguments[2:]
+        DOMAIN_COLOURS["new"] = NEW_COLOUR
+    if len(arguments) < 4:
         sys.exit(__doc__)
-    def_path, image, title = sys.argv[1:4]
-    sizes, blocks = macro_sizes(sys.argv[4:])
+    def_path, image, title = arguments[:3]
+    sizes, blocks = macro_sizes(arguments[3:])
     units, outline, regions, components, horizontal, vertical = read_layout(def_path)
 
     width_um = max(x for x, _ in outline) / units
@@ -164,7 +173,8 @@ def main():
     cells = {domain: [] for domain in DOMAIN_COLOURS}
     macros = []
     missing = set()
-    for master, x, y, orient, region in components:
+    new_cells = 0
+    for master, x, y, orient, region, name in components:
         if master not in sizes:
             missing.add(master)
             continue
@@ -177,6 +187,9 @@ def main():
         if PHYSICAL.match(master):
             continue
         domain = "PD_AON" if region == "PD_AON" else "PD_SW"
+        if new_text and new_text in name:
+            domain = "new"
+            new_cells += 1
         cells[domain].append((x / units, y / units, cell_width, cell_height))
     if missing:
         fail(f"no LEF size for {len(missing)} masters, such as {sorted(missing)[0]}")
@@ -236,7 +249,9 @@ def main():
               Patch(color=DOMAIN_COLOURS["PD_AON"], label="PD_AON cells"),
               Patch(facecolor="#4a4f57", edgecolor="black", label=f"SRAM ({len(macros)})"),
               Patch(color="#9a9a9a", label="signal wires")]
-    figure.legend(handles=legend, loc="lower left", ncol=4, frameon=False, fontsize=10,
+    if new_text:
+        legend.insert(2, Patch(color=NEW_COLOUR, label=f"ECO cells ({new_cells})"))
+    figure.legend(handles=legend, loc="lower left", ncol=len(legend), frameon=False, fontsize=10,
                   bbox_to_anchor=(0.0, 0.0))
     figure.text(0.99, 0.02, f"{title}, {width_um:.0f} x {height_um:.0f} um\ndrawn by scripts/layout_picture.py",
                 ha="right", va="bottom", fontsize=9, color="#333333")
