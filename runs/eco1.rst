@@ -126,11 +126,49 @@ new register's clock arrives at 4.005 ns against the capture register's
 which left them about 1 ns late. The routed repair added hold buffers
 and left setup as it was.
 
+Run E4 took the final patch (ring written from the judged levels) with
+the same script: 23,674 cells added, 6,645 removed, 32,169 nets routed
+again, func setup -3.762 ns at the slow corner after the routed repair,
+hold +0.067 ns at the fast corner, powerdown and shift met. The
+project's own checks ran on E4's final netlist (``make
+eco-own-checks``): the clamp check and the four-state reset check pass,
+and the scan shift check fails, because chain 5 stops after 432 flops
+at the net of ``u_core.u_requant.g_lane[0].g_ac.u_lane.carry2[29]``, a
+register of a lane stage that the patch rewrites; the script is meant to
+carry each chain past every register that it removes, and why it did
+not here is not yet traced. [POWERCYCLE]
+
+.. image:: ../doc/images/layout_eco1.png
+   :width: 640
+
+The picture is run E4's final DEF, drawn by ``make eco-picture``: the
+22,837 cells that carry the patch's prefix (red) are spread over about
+1 mm around the requantizer's old place, and the 373 new registers,
+which keep their RTL names, are drawn with PD_SW.
+
+Runs E5 to E8 (``runs/eco1_layout.rst``, where they are named E3 to E6)
+changed the script: a new clock leaf hangs off the net above its
+neighbour's leaf, so that new flops are clocked within 0.13 ns of their
+neighbours, and the placed patch is repaired for slew and setup on
+estimated wires before routing. E7 reached -1.601 ns of setup in func
+mode at the slow corner after routing, with hold +0.073 ns at the fast
+corner, no router violation, 26,312 cells added and 36,024 nets routed
+again, above the limits of 25,000 and 35,000. Its placed repair also
+buffered the release's PD_SW reset net, into which new flops' resets
+had joined, and the reset's recovery misses by 0.900 ns. The late paths
+now run from the judges' member registers to their room and level
+registers, both ends new, through wires up to eight times the distance
+between their ends: the new cells are placed for wire length alone.
+
 5 Not run
 =========
 
-The whole sign-off of the ECO configuration, its release bars, the views
-of release 1.1 on the ECO layout, and the own checks on the ECO's final
-netlist (clamps, four-state reset, scan shift, power cycle) were not run,
-because no ECO layout has met timing yet. Sign-off's equivalence and rtl
-checks have not been run on the ECO.
+The whole sign-off of the ECO configuration, its release bars and the
+views of release 1.1 on the ECO layout were not run, because no ECO
+layout has met timing yet; the own checks ran on E4 only. Sign-off's
+equivalence and rtl checks have not been run on the ECO. The next steps
+are a timing-driven placement of the judges' cones as clusters, a
+repair that keeps off the release's reset and scan-enable nets, the
+scan chains carried past every removed register, and a smaller patch:
+the ECO copies whole cones, 22,656 cells for a change that the
+requantizer's own synthesis puts at 14,000.

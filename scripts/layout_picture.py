@@ -251,7 +251,7 @@ def main():
               Patch(color="#9a9a9a", label="signal wires")]
     if new_text:
         legend.insert(2, Patch(color=NEW_COLOUR, label=f"ECO cells ({new_cells})"))
-    figure.legend(handles=legend, loc="lower left", ncol=len(legend), frameon=False, fontsize=10,
+    figure.legend(handles=legend, loc="lower left", ncol=4 if len(legend) <= 4 else 3, frameon=False, fontsize=10,
                   bbox_to_anchor=(0.0, 0.0))
     figure.text(0.99, 0.02, f"{title}, {width_um:.0f} x {height_um:.0f} um\ndrawn by scripts/layout_picture.py",
                 ha="right", va="bottom", fontsize=9, color="#333333")
