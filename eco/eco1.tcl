@@ -192,9 +192,11 @@ puts "eco1: [llength $eco_removed_registers] registers removed"
 # Each new cell starts at the mean of what it connects to, outside the
 # always-on region for PD_SW cells. A patch of this size packed into the
 # fillers beside its connections overflowed the global route by far
-# (GRT-0232), so every filler goes and the new cells are spread by a
-# global placement of their own, with every other cell LOCKED, at a
-# density that leaves their wires room; fill returns after the repair.
+# (GRT-0232), so every filler goes and the new cells are placed by a
+# global placement of their own, with every other cell LOCKED; fill
+# returns after the repair. A denser placement (0.9, with the initial
+# placement solved anew) shortened the new wires by 6 % only, and its
+# legalization left the repair 7 ns short, so the density stays 0.75.
 set new_insts [lsort -unique $new_insts]
 place_near_connections $new_insts
 set fillers_removed 0
@@ -258,6 +260,36 @@ foreach entry $eco_new_registers {
 puts "eco1: $stitched new flops stitched into the chains"
 
 # --------------------------------------------------------------
+# Repair of the placed patch on estimated wires
+# --------------------------------------------------------------
+# The patch's cells keep the small sizes of synthesis, which left the
+# routed patch 4.3 ns short, and routed repair gains little on a miss
+# that large. Slew and setup are repaired here as in the flow's
+# placement repair. Release cells are LOCKED and held from sizing, so
+# that only the patch's cells change and the repair's own cells join.
+time_every_mode $::env(FLOW_SDC_FILE) {estimate_parasitics -placement}
+report_clock_joins $reclocked $eco_clock_classes
+report_every_scene "eco1: placed"
+set locked [lock_all_but $new_insts]
+set held [hold_cells [lmap name $locked {$block findInst $name}]]
+repair_design
+repair_timing -setup -repair_tns 100
+join_driver_domains
+detailed_placement
+release_cells $held
+unlock $locked
+keep_rtl_kit_cells
+
+set new_insts [added_since $before]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+estimate_parasitics -placement
+report_every_scene "eco1: placed and repaired"
+
+# --------------------------------------------------------------
 # Domains and supplies
 # --------------------------------------------------------------
 # Cells of the patch carry their domain in their name. Fillers are
@@ -294,7 +326,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter 6
 # repair's own cells move. The repair may add cells anywhere, so the
 # fillers go for it and come back where room is left, which changes
 # them only where cells went.
-time_every_mode $::env(FLOW_SDC_FILE) {estimate_parasitics -placement}
+estimate_parasitics -placement
 report_every_scene "eco1: before repair"
 remove_fillers
 set locked [lock_all_but $new_insts]

@@ -522,9 +522,8 @@ proc scan_members {members} {
 }
 
 # The pin joins the net of the same pin of the nearest member that has
-# fewer than 8 sinks within 80 um, else a new buffer beside it, split
-# off the nearest member's net, or a tie cell of its own where that net
-# is tied. Returns the new cell, if any.
+# fewer than 8 sinks within 80 um, else a new leaf buffer, or a tie cell
+# of its own where that net is tied. Returns the new cell, if any.
 proc join_tree {iterm members pin} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
@@ -573,9 +572,15 @@ proc join_tree {iterm members pin} {
     return [list $tie]
   }
 
+  # A new leaf buffer hangs off the net that drives the nearest member's
+  # leaf buffer, so that its flops see the latency of their neighbours.
+  # A buffer below the leaf net added a stage, and one below another new
+  # leaf a further stage, which made new flops about 1 ns late.
   set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set source $net
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set master [[$driver getInst] getMaster]
+    set source [[[$driver getInst] findITerm A] getNet]
   }
   set index 1
   while {[$block findInst [db_name "$path.eco1_[string tolower $pin]_leaf_$index"]] ne "NULL"} {
@@ -585,15 +590,15 @@ proc join_tree {iterm members pin} {
   set leaf [odb::dbInst_create $block $master $name]
   set leaf_net [create_net ${name}_net]
   $leaf_net setSigType [$net getSigType]
-  connect_pin $leaf A $net
+  connect_pin $leaf A $source
   connect_pin $leaf X $leaf_net
   connect_pin $inst $pin $leaf_net
   lassign [$inst getLocation] x y
   $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
 
-  # The split net keeps at most 8 sinks: its nearest sink moves over
-  if {[live_loads $net] > 8} {
+  # A split leaf net keeps at most 8 sinks: its nearest sink moves over
+  if {$source eq $net && [live_loads $net] > 8} {
     set closest ""
     foreach other [$net getITerms] {
       if {![$other isInputSignal] || [$other getInst] eq $leaf || [is_diode $other]} continue
@@ -606,6 +611,91 @@ proc join_tree {iterm members pin} {
     connect_pin [$closest getInst] [[$closest getMTerm] getName] $leaf_net
   }
   return [list $leaf]
+}
+
+# Clock arrival of each joined flop against the nearest member of its
+# class that the patch did not join
+proc report_clock_joins {entries classes} {
+  set joined [dict create]
+  foreach entry $entries {
+    dict set joined [lindex $entry 0] 1
+  }
+  set late 0
+  set early 0
+  set worst ""
+  set unread 0
+  foreach entry $entries {
+    lassign $entry inst class
+    set neighbours {}
+    foreach member [class_members $classes $class] {
+      if {![dict exists $joined $member]} {
+        lappend neighbours $member
+      }
+    }
+    if {![llength $neighbours]} continue
+    set neighbour [nearest_inst $inst $neighbours]
+    set here  [get_pins -quiet "[$inst getName]/CLK"]
+    set there [get_pins -quiet "[$neighbour getName]/CLK"]
+    if {![llength $here] || ![llength $there]} {
+      incr unread
+      continue
+    }
+    set arrival   [get_property $here arrival_max_rise]
+    set reference [get_property $there arrival_max_rise]
+    if {![string is double -strict $arrival] || ![string is double -strict $reference]} {
+      incr unread
+      continue
+    }
+    set lag [expr {$arrival - $reference}]
+    if {$lag > 0.1} {
+      incr late
+    } elseif {$lag < -0.1} {
+      incr early
+    }
+    if {$worst eq "" || $lag > [lindex $worst 0]} {
+      set worst [list $lag [$inst getName] $arrival $reference]
+    }
+  }
+  if {$worst ne ""} {
+    lassign $worst lag name arrival reference
+    puts [format "eco1: clock joins: %d flops, %d later and %d earlier than their neighbour by over 0.1 ns, %d unread; latest %s at %.3f ns against %.3f ns" \
+      [llength $entries] $late $early $unread $name $arrival $reference]
+  }
+}
+
+# Cells that a layout state does not hold
+proc added_since {state} {
+  set cells [lindex $state 0]
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    if {![dict exists $cells [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# Cells held from sizing and removal; returns those that were not held
+proc hold_cells {insts} {
+  set held {}
+  foreach inst $insts {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held [$inst getName]
+    }
+  }
+  return $held
+}
+
+proc release_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
 }
 
 # --------------------------------------------------------------
