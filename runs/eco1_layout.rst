@@ -124,9 +124,16 @@ of the judges' cones, not the release, sets its wire.
 * Timing does not close. Func mode misses setup at the slow corner by
   1.601 ns on the routed report of E5, and the routed repair ends on
   RCX-0970 (setup too far from its target for new wires to pay).
-* The PD_SW reset recovery misses by 0.900 ns. The release's nets should
-  be held during the repair of the placed patch as its cells are, so
-  that only the patch's own nets are buffered. This was not run.
+* The PD_SW reset recovery misses by 0.900 ns. Run E6 held every
+  release net from buffering during the repair of the placed patch. The
+  repair then gained nothing (-4.459 ns placed and repaired, -3.619 ns
+  after routed repair, 24,137 cells added, 32,515 nets rerouted),
+  because the late paths take release nets into the new cones, so E6
+  was stopped before its routed report and the change was not kept.
+  Holding only the PD_SW reset and scan-enable chains is left to try.
+* The build folder holds E5's final results (``build/eco/final``),
+  while the ECO's database and logs there are those of E6, so make
+  reruns the ECO layout.
 * The new cells are placed for wire length alone. A timing-driven
   placement of the new cells once their clocks are joined, or a
   placement of each judge's cone as one cluster, was not tried.
