@@ -7,7 +7,7 @@ current patch (``eco/eco1.patch``, in which the judges no longer drive
 the level ring and pick among pre-shifted levels). Synthesis of the
 patched RTL (``make eco-synth``, 43 s) gives 167,570 cells and meets
 6.17 ns with 0.10 ns to spare by its own estimate of the layout, its
-latest path the shared lane's cost. Runs E3 to E5 were made on this
+latest path the shared lane's cost. Runs E3 to E6 were made on this
 netlist. Figures are from the ECO's log (``5_eco1.log``) and, for E5,
 from its routed report (``build/eco/final/final_timing.rpt``).
 
