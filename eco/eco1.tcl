@@ -165,9 +165,12 @@ foreach name $eco_removed_registers {
 set swept [sweep_dead_logic]
 puts "eco1: [llength $swept] cells of the old cones swept"
 
-# The chain runs on past each removed register
+# The chain runs on past each removed register. Its scan input is read
+# again here, because a removed neighbour earlier in the chain has just
+# handed it its own.
 foreach entry $removed_registers {
-  lassign $entry inst scan_in q_net
+  lassign $entry inst - q_net
+  set scan_in [[$inst findITerm SCD] getNet]
   foreach iterm [$q_net getITerms] {
     if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
       set load_inst [$iterm getInst]
