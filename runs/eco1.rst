@@ -146,7 +146,7 @@ The picture is run E4's final DEF, drawn by ``make eco-picture``: the
 1 mm around the requantizer's old place, and the 373 new registers,
 which keep their RTL names, are drawn with PD_SW.
 
-Runs E5 to E8 (``runs/eco1_layout.rst``, where they are named E3 to E6)
+Runs E5 to E8 (``runs/eco1_layout.rst``)
 changed the script: a new clock leaf hangs off the net above its
 neighbour's leaf, so that new flops are clocked within 0.13 ns of their
 neighbours, and the placed patch is repaired for slew and setup on

@@ -7,14 +7,14 @@ current patch (``eco/eco1.patch``, in which the judges no longer drive
 the level ring and pick among pre-shifted levels). Synthesis of the
 patched RTL (``make eco-synth``, 43 s) gives 167,570 cells and meets
 6.17 ns with 0.10 ns to spare by its own estimate of the layout, its
-latest path the shared lane's cost. Runs E3 to E6 were made on this
-netlist. Figures are from the ECO's log (``5_eco1.log``) and, for E5,
+latest path the shared lane's cost. Runs E5 to E8 were made on this
+netlist (the ECO record, ``runs/eco1.rst``, numbers every ECO run). Figures are from the ECO's log (``5_eco1.log``) and, for E7,
 from its routed report (``build/eco/final/final_timing.rpt``).
 
 1 Cause
 =======
 
-The earlier patch, laid out by the script of commit 35041fc, missed
+The earlier patch, laid out by the script of commit 35041fc (run E3), missed
 setup in func mode at the slow corner by 4.338 ns after routing. Two
 causes were read off its paths:
 
@@ -39,7 +39,7 @@ and setup on the placed patch (``repair_design`` and ``repair_timing
 is LOCKED and held from sizing, legalizes, and hands the new cells and
 the repair's own cells to the routing and routed repair as before.
 
-The clock join of E3 and E5 reads as follows:
+The clock join of E5 and E7 reads as follows:
 
 .. code-block:: text
 
@@ -54,7 +54,7 @@ The three runs are compared in the table below. Slack is the worst of
 func mode at the slow corner (setup) and the fast corner (hold).
 
 ====================================  ============  ============  ============
-Figure                                E3            E4            E5
+Figure                                E5            E6            E7
 ====================================  ============  ============  ============
 Placement density of the new cells    0.75          0.9           0.75
 Initial placement of the new cells    kept          solved anew   kept
@@ -68,20 +68,20 @@ Nets rerouted                         36,024        n/a           36,024
 ``eco-layout`` time                   578 s         stopped       about 580 s
 ====================================  ============  ============  ============
 
-E4 placed the new cells at 0.9 with the initial placement solved anew.
+E6 placed the new cells at 0.9 with the initial placement solved anew.
 The estimated wire of the new nets fell by 6 % only (1,076,558 against
 1,147,154 um), and the setup repair on that placement ended 7.0 ns
-short, so E4 was stopped before routing and E5 reran the script of E3.
+short, so E6 was stopped before routing and E7 reran the script of E5.
 
-4 Routed report of E5
+4 Routed report of E7
 =====================
 
-``make eco-layout eco-final`` on E5 took 1,247 s on 8 threads. Its
+``make eco-layout eco-final`` on E7 took 1,247 s on 8 threads. Its
 routed report is compared with that of the release in the table below.
 The router ended with no violations and no antenna faults.
 
 ==========================  ==================  ==================
-Figure (ns)                 Release R19         ECO E5
+Figure (ns)                 Release R19         ECO E7
 ==========================  ==================  ==================
 func setup, slow / fast     +0.171 / +2.271     -1.601 / +2.047
 func TNS, slow              0                   -456.726
@@ -105,7 +105,7 @@ reset pins had joined.
 5 Latest paths
 ==============
 
-In E3 the placed and repaired database was timed again at the slow
+In E5 the placed and repaired database was timed again at the slow
 corner, in a session of its own with the release's constraints and
 estimated wires. The latest path runs from ``u_core.u_requant.member_b[1]`` to
 ``lv_level[2][3]`` through 45 cells, and misses by 1.614 ns. Of the
@@ -122,17 +122,17 @@ of the judges' cones, not the release, sets its wire.
 =================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  1.601 ns on the routed report of E5, and the routed repair ends on
+  1.601 ns on the routed report of E7, and the routed repair ends on
   RCX-0970 (setup too far from its target for new wires to pay).
-* The PD_SW reset recovery misses by 0.900 ns. Run E6 held every
+* The PD_SW reset recovery misses by 0.900 ns. Run E8 held every
   release net from buffering during the repair of the placed patch. The
   repair then gained nothing (-4.459 ns placed and repaired, -3.619 ns
   after routed repair, 24,137 cells added, 32,515 nets rerouted),
-  because the late paths take release nets into the new cones, so E6
+  because the late paths take release nets into the new cones, so E8
   was stopped before its routed report and the change was not kept.
   Holding only the PD_SW reset and scan-enable chains is left to try.
-* The build folder holds E5's final results (``build/eco/final``),
-  while the ECO's database and logs there are those of E6, so make
+* The build folder holds E7's final results (``build/eco/final``),
+  while the ECO's database and logs there are those of E8, so make
   reruns the ECO layout.
 * The new cells are placed for wire length alone. A timing-driven
   placement of the new cells once their clocks are joined, or a
