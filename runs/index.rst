@@ -303,6 +303,24 @@ where the run changed the plan or the flow.
      - 492 (incremental)
      - 1 (VDD_SW to VDD short, Metal1)
      - 23,772 cells added, 5,825 removed, 32,366 nets rerouted
+   * - E4
+     - ECO script of 35041fc with the final patch (cb925cb)
+     - ECO final (GDS), routed report; own checks
+     - -3.762 (flow)
+     - -1,468
+     - +0.252 slow, +0.067 fast (flow)
+     - n/a
+     - n/a
+     - 23,674 cells added, 6,645 removed; scan shift check fails (chain 5)
+   * - E7
+     - ECO script of 37e4b92 (clock leaves at the neighbour's level, placed repair)
+     - ECO final (GDS), routed report
+     - -1.601 (flow)
+     - -457
+     - +0.267 slow, +0.073 fast (flow)
+     - n/a
+     - 0
+     - 26,312 cells added, 36,024 nets rerouted; PD_SW reset recovery -0.900
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
@@ -310,4 +328,4 @@ from R15 on it takes sign-off's capacitance factors for each corner.
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
 :doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
 :doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`,
-:doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1`.
+:doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1_layout`, :doc:`eco1`.
