@@ -135,8 +135,10 @@ eco-own-checks``): the clamp check and the four-state reset check pass,
 and the scan shift check fails, because chain 5 stops after 432 flops
 at the net of ``u_core.u_requant.g_lane[0].g_ac.u_lane.carry2[29]``, a
 register of a lane stage that the patch rewrites; the script is meant to
-carry each chain past every register that it removes, and why it did
-not here is not yet traced. [POWERCYCLE]
+carry each chain past every register that it removes, and it did not
+where two removed registers followed each other in a chain, since each
+handed on the scan input recorded before the other had gone. The
+power-cycle check was stopped unfinished on E4.
 
 .. image:: ../doc/images/layout_eco1.png
    :width: 640
@@ -160,12 +162,24 @@ now run from the judges' member registers to their room and level
 registers, both ends new, through wires up to eight times the distance
 between their ends: the new cells are placed for wire length alone.
 
+Run E9 is the committed script (the closure work of E5 to E8 and the
+scan fix of commit after 2712fcb) with the final patch: 26,250 cells
+added, 6,645 removed, 36,082 nets routed again, no router violation.
+Its routed report reads func setup -1.384 ns at the slow corner and
++2.048 ns at the fast corner, hold +0.262 and +0.084 ns, powerdown setup
++0.755 ns, and a PD_SW reset recovery of -0.960 ns. On its final
+netlist the project's own checks ran (``make eco-own-checks``): the
+clamp check, the four-state reset check, the scan shift simulation
+through every chain and the power-cycle simulation with both its cycles
+pass, and the routed gate (``scripts/check_route.py``) fails on the two
+unlisted misses, setup and recovery.
+
 5 Not run
 =========
 
 The whole sign-off of the ECO configuration, its release bars and the
 views of release 1.1 on the ECO layout were not run, because no ECO
-layout has met timing yet; the own checks ran on E4 only. Sign-off's
+layout has met timing yet; the own checks ran on E4 and E9. Sign-off's
 equivalence and rtl checks have not been run on the ECO. The next steps
 are a timing-driven placement of the judges' cones as clusters, a
 repair that keeps off the release's reset and scan-enable nets, the

@@ -321,6 +321,15 @@ where the run changed the plan or the flow.
      - n/a
      - 0
      - 26,312 cells added, 36,024 nets rerouted; PD_SW reset recovery -0.900
+   * - E9
+     - ECO script with the scan fix (after 2712fcb), final patch
+     - ECO final (GDS), routed report; own checks
+     - -1.384 (flow)
+     - -390
+     - +0.262 slow, +0.084 fast (flow)
+     - n/a
+     - 0
+     - 26,250 cells added; clamps, reset, scan shift, power cycle pass; recovery -0.960
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
