@@ -223,26 +223,8 @@ check_domains $new_insts
 # Each pin joins the nearest leaf of its own tree with room under the
 # fanout limit of 8, or a new leaf buffer beside it, split off the
 # nearest leaf. A tied reset pin takes a tie cell of its own.
-set tree_cells {}
-foreach entry $reclocked {
-  lassign $entry inst class
-  lappend tree_cells {*}[join_tree [$inst findITerm CLK] [class_members $eco_clock_classes $class] CLK]
-}
-foreach entry $::reset_pending {
-  lassign $entry inst class
-  lappend tree_cells {*}[join_tree [$inst findITerm RESET_B] [class_members $eco_reset_classes $class] RESET_B]
-}
-set scan_flops [domain_scan_flops]
-foreach entry $eco_new_registers {
-  set inst [$block findInst [db_name [lindex $entry 0]]]
-  lappend tree_cells {*}[join_tree [$inst findITerm SCE] [dict get $scan_flops [named_domain $inst]] SCE]
-}
-if {[llength $tree_cells]} {
-  place_near_connections $tree_cells
-  incr fillers_removed [make_room $tree_cells]
-  legalize_only $tree_cells
-  lappend new_insts {*}$tree_cells
-}
+set tree_cells [join_trees $reclocked $::reset_pending $eco_new_registers $eco_clock_classes $eco_reset_classes]
+lappend new_insts {*}$tree_cells
 puts "eco1: [llength $tree_cells] leaf buffers and ties added for clock, reset and scan enable"
 
 # --------------------------------------------------------------
@@ -275,6 +257,42 @@ report_clock_joins $reclocked $eco_clock_classes
 report_every_scene "eco1: placed"
 set locked [lock_all_but $new_insts]
 set held [hold_cells [lmap name $locked {$block findInst $name}]]
+set held_nets [hold_nets [concat [tree_nets {RESET_B SCE}] [port_nets scan_out*] [untouched_nets $new_insts]]]
+puts "eco1: [llength $held_nets] nets held: the reset and scan-enable trees, the scan outputs and the release's untouched nets"
+
+# The first placement could not see the new flops' clocks, so the judges'
+# cones were spread for wire length alone (run E9: a late path's wire ran
+# 2.79 mm between ends 0.35 mm apart). Now that the flops are clocked,
+# the new cells are placed again from where they stand, weighted by
+# timing, with the release still LOCKED and held.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+detailed_placement
+
+# That placement moves the joined flops away from the leaves that they
+# joined where they first stood, which made 95 of them over 0.1 ns later
+# than their neighbours and lengthened the release's leaf nets that they
+# joined (run E11). They leave their trees and join again where they now
+# stand; leaves and ties that lose all their sinks go.
+release_nets $held_nets
+release_cells $held
+set dropped [leave_trees $reclocked $::reset_pending $eco_new_registers $tree_cells]
+set kept {}
+foreach inst $new_insts {
+  if {$inst ni $dropped} {
+    lappend kept $inst
+  }
+}
+set new_insts $kept
+set tree_cells [join_trees $reclocked $::reset_pending $eco_new_registers $eco_clock_classes $eco_reset_classes]
+puts "eco1: trees joined again: [llength $dropped] leaves and ties dropped, [llength $tree_cells] added"
+lappend new_insts {*}$tree_cells
+set held [hold_cells [lmap name $locked {$block findInst $name}]]
+set held_nets [hold_nets [concat [tree_nets {RESET_B SCE}] [port_nets scan_out*] [untouched_nets $new_insts]]]
+detailed_placement
+estimate_parasitics -placement
+report_clock_joins $reclocked $eco_clock_classes
+report_every_scene "eco1: placed for timing"
+
 repair_design
 repair_timing -setup -repair_tns 100
 join_driver_domains
@@ -337,6 +355,7 @@ if {![info exists ::env(ROUTED_REPAIR_TCL)] || $::env(ROUTED_REPAIR_TCL) eq ""} 
   error "eco1: ROUTED_REPAIR_TCL names no routed repair"
 }
 source $::env(ROUTED_REPAIR_TCL)
+release_nets $held_nets
 report_every_scene "eco1: after repair"
 
 # Ports that lost their buffer, and cells that the repair added, in

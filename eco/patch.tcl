@@ -472,6 +472,113 @@ proc check_domains {insts} {
 # --------------------------------------------------------------
 # Trees: clock, reset and scan enable
 # --------------------------------------------------------------
+# Nets of the trees that drive a pin of every register, from the pins up
+# through the standard cells before them (buffers, inverters and the
+# reset bypass multiplexers) to the registers and ports at their roots.
+# The repairs leave them alone: a reset tree that they rebuffered for the
+# new flops' loads made the PD_SW reset miss recovery (run E9, -0.96 ns;
+# run E10, which held only the nets below the bypass multiplexers and
+# only before routing, -0.41 ns).
+proc tree_nets {pins} {
+  set todo {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst]} continue
+    foreach pin $pins {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend todo $net
+      }
+    }
+  }
+  fanin_nets $todo
+}
+
+# Nets from the registers to the output ports whose names match, such as
+# the scan outputs. A func-mode repair that put a small buffer on the
+# last flop of a chain to shield its other loads left scan_out[16] 1.96 ns
+# short in powerdown mode (run E10).
+proc port_nets {pattern} {
+  set todo {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend todo [$bterm getNet]
+    }
+  }
+  fanin_nets $todo
+}
+
+# The given nets and those before them through standard cells, up to
+# the outputs of registers, blocks and ports
+proc fanin_nets {todo} {
+  set nets [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[is_register $cell] || [[$cell getMaster] getType] ne "CORE"} continue
+    foreach iterm [$cell getITerms] {
+      set upper [$iterm getNet]
+      if {[$iterm isInputSignal] && $upper ne "NULL" && [$upper getSigType] ni {POWER GROUND CLOCK}} {
+        lappend todo $upper
+      }
+    }
+  }
+  dict keys $nets
+}
+
+# Signal nets of the release that the patch leaves as they were: no pin
+# changed and no new cell on them. Repairs of the patch have no cause to
+# change them, and in func mode they rebuffered the release's table write
+# data with small buffers that left powerdown mode 0.92 ns short at an
+# SRAM's data input (run E11).
+proc untouched_nets {new_insts} {
+  set new [dict create]
+  foreach inst $new_insts {
+    dict set new $inst 1
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $::touched [$net getName]]} continue
+    set mine 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new [$iterm getInst]]} {
+        set mine 1
+        break
+      }
+    }
+    if {!$mine} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Held nets are kept by name, since a leaf net of the patch may be
+# removed while it is held
+proc hold_nets {nets} {
+  set held {}
+  foreach net $nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+    }
+  }
+  return $held
+}
+
+proc release_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 proc class_members {classes index} {
   set block [ord::get_db_block]
   set members {}
@@ -611,6 +718,86 @@ proc join_tree {iterm members pin} {
     connect_pin [$closest getInst] [[$closest getMTerm] getName] $leaf_net
   }
   return [list $leaf]
+}
+
+# Clock, reset and scan-enable pins of the new and reclocked flops join
+# their trees: each pin joins the nearest leaf of its own tree with room
+# under the fanout limit of 8, or a new leaf buffer beside it, split off
+# the nearest leaf. A tied reset pin takes a tie cell of its own. The
+# new cells are placed beside their sinks and legalized; they are
+# returned.
+proc join_trees {reclocked reset_pending new_registers clock_classes reset_classes} {
+  set block [ord::get_db_block]
+  set tree_cells {}
+  foreach entry $reclocked {
+    lassign $entry inst class
+    lappend tree_cells {*}[join_tree [$inst findITerm CLK] [class_members $clock_classes $class] CLK]
+  }
+  foreach entry $reset_pending {
+    lassign $entry inst class
+    lappend tree_cells {*}[join_tree [$inst findITerm RESET_B] [class_members $reset_classes $class] RESET_B]
+  }
+  set scan_flops [domain_scan_flops]
+  foreach entry $new_registers {
+    set inst [$block findInst [db_name [lindex $entry 0]]]
+    lappend tree_cells {*}[join_tree [$inst findITerm SCE] [dict get $scan_flops [named_domain $inst]] SCE]
+  }
+  if {[llength $tree_cells]} {
+    place_near_connections $tree_cells
+    make_room $tree_cells
+    legalize_only $tree_cells
+  }
+  return $tree_cells
+}
+
+# The same pins leave their trees; the given leaves and ties that are
+# left without sinks are removed, and returned.
+proc leave_trees {reclocked reset_pending new_registers tree_cells} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach entry $reclocked {
+    lappend pins [[lindex $entry 0] findITerm CLK]
+  }
+  foreach entry $reset_pending {
+    lappend pins [[lindex $entry 0] findITerm RESET_B]
+  }
+  foreach entry $new_registers {
+    lappend pins [[$block findInst [db_name [lindex $entry 0]]] findITerm SCE]
+  }
+  foreach iterm $pins {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  set ::joined [dict create]
+  set dropped {}
+  foreach cell $tree_cells {
+    set loads 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set loads [live_loads $net]
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+      set net ""
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      lappend dropped $cell
+      odb::dbInst_destroy $cell
+      if {$net ne ""} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return $dropped
 }
 
 # Clock arrival of each joined flop against the nearest member of its
