@@ -7,6 +7,8 @@ TOP    := medano_xcd
 CONFIG := signoff/$(TOP).toml
 BUILD  := build
 PYTHON_VENV ?= $(BUILD)/venv/bin/python
+# Defined before the includes, whose rules name it as a prerequisite
+PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
 
 .PHONY: all ci lint units cases model-check model-check-eco1 check-lock bench-signoff signoff own-checks check-route picture \
         clock-report port-slack block-tables ir-pictures ir-rows correlation clean \
@@ -159,7 +161,6 @@ block-tables: final
 # --------------------------------------------------------------
 # Pictures: the README's layout, static IR drop of each rail
 # --------------------------------------------------------------
-PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
 
 # Plotting only, from PyPI
 $(PLOT_PYTHON):
