@@ -7,9 +7,10 @@ current patch (``eco/eco1.patch``, in which the judges no longer drive
 the level ring and pick among pre-shifted levels). Synthesis of the
 patched RTL (``make eco-synth``, 43 s) gives 167,570 cells and meets
 6.17 ns with 0.10 ns to spare by its own estimate of the layout, its
-latest path the shared lane's cost. Runs E5 to E8 were made on this
-netlist (the ECO record, ``runs/eco1.rst``, numbers every ECO run). Figures are from the ECO's log (``5_eco1.log``) and, for E7,
-from its routed report (``build/eco/final/final_timing.rpt``).
+latest path the shared lane's cost. Runs E5 to E12 were made on this
+netlist (the ECO record, ``runs/eco1.rst``, numbers every ECO run).
+Figures are from the ECO's log (``5_eco1.log``) and, for E7 and E10 to
+E12, from their routed reports (``build/eco/final/final_timing.rpt``).
 
 1 Cause
 =======
@@ -118,26 +119,146 @@ straightest route. The registers at both ends of these paths are new,
 so the whole path lies in cells that the ECO placed, and the placement
 of the judges' cones, not the release, sets its wire.
 
-6 Not run or open
+6 Runs E10 to E12
+=================
+
+E9 (``runs/eco1.rst``) left three causes, each read off its paths: the
+new cells were placed before their flops had clocks, so for wire length
+alone; the placed repair rebuffered the PD_SW reset tree, into which new
+flops' resets had joined; and the new flops joined leaves that the later
+steps left behind. Runs E10 to E12 took them in turn, each on the same
+patch and the same rebuilt R19, with 8 threads. Trials B, C, D, F and G
+were stopped after the placed repair, where ideas are judged; E10 to
+E12 were built to GDS with ``make eco-final``. Setup is func mode at the
+slow corner; the routed figures are the routed report's
+(``build/eco/final/final_timing.rpt``), the others the script's log.
+
+==========================================  ========  ========  ========
+Figure                                      E10       E11       E12
+==========================================  ========  ========  ========
+Setup, placed (ns)                          -4.394    -4.394    -4.394
+Setup, placed again for timing (ns)         -1.372    -1.376    -1.445
+Setup, placed and repaired (ns)             -1.049    -1.376    -1.161
+Routed: setup, func slow (ns)               -1.042    -1.165    -1.120
+Routed: TNS, func slow (ns)                 -208.1    -291.0    -275.1
+Routed: hold, func fast (ns)                +0.075    +0.083    +0.077
+Routed: PD_SW reset recovery (ns)           -0.41     +0.10     +0.12
+Routed: setup, powerdown slow (ns)          -1.042    -0.921    +0.742
+Routed: setup, shift slow (ns)              n/a       n/a       +3.080
+Flops over 0.1 ns off their neighbours'     n/a       95, 18    3, 3
+clock after the timing-driven placement
+(later, earlier)
+Cells added                                 25,760    26,398    25,421
+Nets rerouted                               36,212    36,843    34,368
+==========================================  ========  ========  ========
+
+E10 held the nets of the reset and scan-enable trees (from the
+registers' pins up through buffers, inverters and delay cells) during
+the placed repair, and placed the new cells a second time, timing-driven
+and incremental, once their flops were clocked. The second placement
+took setup from -4.394 to -1.372 ns. The recovery miss fell to
+-0.41 ns: the path from ``u_core.g_release[3].u_release.released`` now
+held the release's buffers, but a buffer that the placed repair put
+ahead of the reset bypass multiplexer (``rebuffer67161``), where the
+trace stopped, and four that the routed repair put on the tree after
+the hold ended (``load_slew83409``, ``load_slew83412``,
+``load_slew83413``, ``wire83457``) added 0.65 ns. Powerdown mode missed
+by 1.042 ns at one end.
+
+Trials on E10's script, stopped after the placed repair:
+
+* B, with the new cells placed at a density of 0.9 in both placements:
+  -2.139 ns after the second placement, -2.138 ns after repair.
+* C, with the router's repair at its high effort, area priced at 20 %
+  for 1 % of period and ends within reach closed (settings that only
+  the router takes; the trial's copy was not committed): -1.450 ns
+  after the second placement, -1.175 ns after a repair of about
+  15 minutes.
+* D, the same area price without the high effort: -1.325 ns.
+
+None reached E10's -1.049 ns, so none was kept.
+
+E11 traced the trees through every standard cell up to their registers,
+held them through the routed repair as well, held the nets to the scan
+outputs, and moved each new leaf buffer to the middle of its sinks. The
+recovery came to +0.10 ns. Its placed repair was taken back whole by the
+tool (timed in full, it ended worse than it began), so the routed repair
+started from -1.376 ns. Powerdown mode missed by 0.921 ns from
+``u_aon.u_table_port.wdata[4]`` to the data input of
+``u_tbl_vlc_coef0``: the routed repair, working in func mode, had
+rebuffered that release net with four small buffers (``rebuffer70799``,
+``rebuffer68727``, ``rebuffer70854``, ``rebuffer70855``), which reach
+a slew of 1.23 ns. The clock report after the second placement showed
+95 joined flops over 0.1 ns later than their neighbours: the placement
+moves the flops away from the leaves that they joined where they first
+stood, and a moved leaf buffer does not help a flop that joined a
+release leaf.
+
+E12 holds every release net that the patch does not touch (no pin
+changed, no new cell on it), 161,184 nets, besides the trees and the
+scan outputs, from the second placement to the end of the routed
+repair, and after the second placement lets the joined flops leave
+their trees and join again where they stand (119 leaves and ties
+dropped, 120 added). Unlike run E8, which held every release net and
+whose repair then gained nothing (-3.619 ns after the routed repair),
+nets into and out of the new cones stay free. Powerdown and shift mode are back at the release's
+figures (+0.742 and +3.080 ns against +0.745 and +3.080 ns), the flops'
+clocks are within 0.1 ns of their neighbours but for six, and the nets
+rerouted fall within the goal of 35,000. E12 is the committed script
+(commit 5643389).
+
+Trials on E12's script, stopped after the placed repair:
+
+* F, the second placement with nets weighted harder by timing
+  (``-timing_driven_net_weight_max 20 -timing_driven_nets_percentage
+  30`` against 5 and 10): -1.969 ns placed, -2.096 ns after repair.
+* G, a second round of timing-driven placement and repair after the
+  first repair: -2.441 ns after the placement, -1.530 ns after repair.
+
+Neither was kept.
+
+7 Latest paths of E12
+=====================
+
+The routed database of E12, timed at the slow corner in a session of
+the router with the routed SPEF and the release's func
+constraints, reads -1.35 ns, 0.23 ns below the routed report, which
+reads the DEF in the sign-off's way. Its worst ends by register:
+
+==================================  ======  =====  =====  =====  ======  ========
+Path (u_core.u_requant.)            Slack   Logic  Wire   Skew   Best    Length /
+                                    (ns)    (ns)   (ns)   (ns)   wire    distance
+                                                                 (ns)    (um)
+==================================  ======  =====  =====  =====  ======  ========
+member_b to lv_level[2]             -1.355  3.87   1.05   -0.28  0.12    1660/743
+cost_factor to g_lane[1] cost       -1.306  4.49   1.05   -0.31  0.06    804/388
+g_lane[2] mag3 to g_lane[2] cost    -1.296  4.65   1.48   -0.29  0.04    1304/265
+member_b to room_b                  -1.255  4.43   1.36   -0.24  0.06    1387/363
+member_a to room_a                  -1.166  4.15   1.24   -0.17  0.05    1323/323
+==================================  ======  =====  =====  =====  ======  ========
+
+Every one runs between new registers through new cells, and its wire
+takes 9 to 37 times what the straightest wire would. The new cells
+fill the room among the release's locked cells over about 1.4 by 1.1 mm
+(the picture in ``runs/eco1.rst``), so that a chain of 30 cells runs
+over one to two millimetres. The placer's timing weights did not draw
+them closer (trials F and G).
+
+8 Not run or open
 =================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  1.601 ns on the routed report of E7, and the routed repair ends on
-  RCX-0970 (setup too far from its target for new wires to pay).
-* The PD_SW reset recovery misses by 0.900 ns. Run E8 held every
-  release net from buffering during the repair of the placed patch. The
-  repair then gained nothing (-4.459 ns placed and repaired, -3.619 ns
-  after routed repair, 24,137 cells added, 32,515 nets rerouted),
-  because the late paths take release nets into the new cones, so E8
-  was stopped before its routed report and the change was not kept.
-  Holding only the PD_SW reset and scan-enable chains is left to try.
-* The build folder holds E7's final results (``build/eco/final``),
-  while the ECO's database and logs there are those of E8, so make
-  reruns the ECO layout.
-* The new cells are placed for wire length alone. A timing-driven
-  placement of the new cells once their clocks are joined, or a
-  placement of each judge's cone as one cluster, was not tried.
-* The ECO adds 26,312 cells and reroutes 36,024 nets, above the
-  specification's estimate of at most 25,000 and 35,000.
-* Sign-off (``--only frozen,slack``) was not run, because timing does
-  not close.
+  1.120 ns on the routed report of E12 (TNS -275 ns). What is left to
+  try is a placement that keeps each judge's and lane's cone together:
+  a region or cluster of its own in the free room beside the
+  requantizer, into which the cone is placed as a block, or a patch
+  with a pipeline stage in the judges' and lanes' late paths, which is
+  an RTL change with its own cost in cycles.
+* The PD_SW reset recovery is +0.12 ns against the release's +0.24 ns
+  (0.12 ns worse), and hold at the fast corner +0.077 ns against
+  +0.110 ns (0.033 ns worse). The new flops' resets join the release's
+  reset leaves, whose loads grow, and the new hold buffers are the
+  repair's; neither was read path by path.
+* The ECO adds 25,421 cells against the specification's estimate of at
+  most 25,000.
+

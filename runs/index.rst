@@ -330,6 +330,33 @@ where the run changed the plan or the flow.
      - n/a
      - 0
      - 26,250 cells added; clamps, reset, scan shift, power cycle pass; recovery -0.960
+   * - E10
+     - ECO script of ae9d2c7 with the reset and scan-enable trees held and a timing-driven second placement
+     - ECO final (GDS), routed report
+     - -1.042 (flow)
+     - -208
+     - +0.075 fast (flow)
+     - n/a
+     - 0
+     - 25,760 cells added, 36,212 nets rerouted; recovery -0.41, powerdown -1.042
+   * - E11
+     - E10 with the trees held through the routed repair, scan outputs held, leaves moved to their sinks
+     - ECO final (GDS), routed report
+     - -1.165 (flow)
+     - -291
+     - +0.083 fast (flow)
+     - n/a
+     - 0
+     - 26,398 cells added, 36,843 nets rerouted; recovery +0.10, powerdown -0.921
+   * - E12
+     - ECO script of 5643389 (untouched release nets held, trees joined again after the second placement)
+     - ECO final (GDS), routed report; own checks, views, whole sign-off
+     - -1.120 (flow)
+     - -275
+     - +0.248 slow, +0.077 fast (flow)
+     - n/a
+     - 0
+     - 25,421 cells added, 34,368 nets rerouted; recovery +0.12; clamps, reset, scan shift, power cycle pass
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
