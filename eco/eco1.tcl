@@ -293,8 +293,19 @@ estimate_parasitics -placement
 report_clock_joins $reclocked $eco_clock_classes
 report_every_scene "eco1: placed for timing"
 
+# The setup repair gives up on a miss of over 10 % of the period, which
+# left E13's placed patch at -1.696 ns. It is aimed instead at 0.3 ns
+# above the slack that it starts from, round after round, until a round
+# gains under 0.01 ns (trial H: -1.321 ns from the same placement).
 repair_design
-repair_timing -setup -repair_tns 100
+for {set round 1} {$round <= 6} {incr round} {
+  set start_slack [worst_slack -max]
+  if {$start_slack >= 0} break
+  set aim [expr {min(0.0, $start_slack + 0.3)}]
+  repair_timing -setup -repair_tns 100 -setup_margin $aim
+  puts [format "eco1: setup repair round %d, aimed at %.3f ns, reached %.3f ns" $round $aim [worst_slack -max]]
+  if {[worst_slack -max] < $start_slack + 0.01} break
+}
 join_driver_domains
 detailed_placement
 release_cells $held

@@ -630,14 +630,19 @@ proc scan_members {members} {
 
 # The pin joins the net of the same pin of the nearest member that has
 # fewer than 8 sinks within 80 um, else a new leaf buffer, or a tie cell
-# of its own where that net is tied. Returns the new cell, if any.
-proc join_tree {iterm members pin} {
+# of its own where that net is tied. Flops joined before count as members
+# of their own group alone: shared across groups, a new flop's reset
+# joined the tie of a neighbour without reset, and 69 new registers lost
+# their reset (run E12, sign-off's equivalence check). Returns the new
+# cell, if any.
+proc join_tree {iterm members pin group} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   set here [inst_centre $inst]
   set reach [expr {80 * [$block getDbUnitsPerMicron]}]
   set ranked {}
-  foreach member [concat $members [expr {[dict exists $::joined $pin] ? [dict get $::joined $pin] : {}}]] {
+  set key "$pin/$group"
+  foreach member [concat $members [expr {[dict exists $::joined $key] ? [dict get $::joined $key] : {}}]] {
     if {$member eq $inst} continue
     set net [[$member findITerm $pin] getNet]
     if {$net eq "NULL"} continue
@@ -647,7 +652,7 @@ proc join_tree {iterm members pin} {
     error "patch: no $pin net to join for [$inst getName]"
   }
   set ranked [lsort -integer -index 0 $ranked]
-  dict lappend ::joined $pin $inst
+  dict lappend ::joined $key $inst
   foreach entry [lrange $ranked 0 19] {
     lassign $entry d member net
     if {$d > $reach} break
@@ -683,11 +688,27 @@ proc join_tree {iterm members pin} {
   # leaf buffer, so that its flops see the latency of their neighbours.
   # A buffer below the leaf net added a stage, and one below another new
   # leaf a further stage, which made new flops about 1 ns late.
+  # The net above must stay within the fanout limit of 8 too: leaves hung
+  # on full nets left five clock buffers of E12 with 9 and 10 sinks. The
+  # nearest member whose leaf's upper net has room is taken instead.
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set source $net
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set master [[$driver getInst] getMaster]
     set source [[[$driver getInst] findITerm A] getNet]
+    foreach entry $ranked {
+      lassign $entry - - candidate
+      set upper_driver [$candidate getFirstOutput]
+      if {$upper_driver eq "NULL" || ![string match sg13g2_buf_* [[[$upper_driver getInst] getMaster] getName]]} continue
+      set upper [[[$upper_driver getInst] findITerm A] getNet]
+      if {$upper ne "NULL" && [live_loads $upper] < 8} {
+        set net $candidate
+        set driver $upper_driver
+        set master [[$upper_driver getInst] getMaster]
+        set source $upper
+        break
+      }
+    }
   }
   set index 1
   while {[$block findInst [db_name "$path.eco1_[string tolower $pin]_leaf_$index"]] ne "NULL"} {
@@ -731,16 +752,16 @@ proc join_trees {reclocked reset_pending new_registers clock_classes reset_class
   set tree_cells {}
   foreach entry $reclocked {
     lassign $entry inst class
-    lappend tree_cells {*}[join_tree [$inst findITerm CLK] [class_members $clock_classes $class] CLK]
+    lappend tree_cells {*}[join_tree [$inst findITerm CLK] [class_members $clock_classes $class] CLK $class]
   }
   foreach entry $reset_pending {
     lassign $entry inst class
-    lappend tree_cells {*}[join_tree [$inst findITerm RESET_B] [class_members $reset_classes $class] RESET_B]
+    lappend tree_cells {*}[join_tree [$inst findITerm RESET_B] [class_members $reset_classes $class] RESET_B $class]
   }
   set scan_flops [domain_scan_flops]
   foreach entry $new_registers {
     set inst [$block findInst [db_name [lindex $entry 0]]]
-    lappend tree_cells {*}[join_tree [$inst findITerm SCE] [dict get $scan_flops [named_domain $inst]] SCE]
+    lappend tree_cells {*}[join_tree [$inst findITerm SCE] [dict get $scan_flops [named_domain $inst]] SCE [named_domain $inst]]
   }
   if {[llength $tree_cells]} {
     place_near_connections $tree_cells
