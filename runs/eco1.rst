@@ -143,10 +143,11 @@ power-cycle check was stopped unfinished on E4.
 .. image:: ../doc/images/layout_eco1.png
    :width: 640
 
-The picture is run E4's final DEF, drawn by ``make eco-picture``: the
-22,837 cells that carry the patch's prefix (red) are spread over about
-1 mm around the requantizer's old place, and the 373 new registers,
-which keep their RTL names, are drawn with PD_SW.
+The picture is run E12's final DEF, drawn by ``make eco-picture``: the
+19,073 cells that carry the patch's prefix (red) are spread over about
+1.4 by 1.1 mm around the requantizer's old place, and the 373 new
+registers, which keep their RTL names, and the repair's cells are drawn
+with PD_SW.
 
 Runs E5 to E8 (``runs/eco1_layout.rst``)
 changed the script: a new clock leaf hangs off the net above its
@@ -174,15 +175,101 @@ through every chain and the power-cycle simulation with both its cycles
 pass, and the routed gate (``scripts/check_route.py``) fails on the two
 unlisted misses, setup and recovery.
 
-5 Not run
-=========
+Runs E10 to E12 (``runs/eco1_layout.rst``, script of commit 5643389
+for E12) place the new cells a second time, timing-driven, once their
+flops are clocked, join the flops to their trees again where that
+placement left them, and hold from every repair the reset and
+scan-enable trees, the nets to the scan outputs and each release net
+that the patch does not touch. E12's routed report reads func setup
+-1.120 ns (TNS -275.1 ns) and +2.279 ns at the slow and fast corners,
+hold +0.248 and +0.077 ns, PD_SW reset recovery +0.12 ns, powerdown
+setup +0.742 ns and shift setup +3.080 ns; it adds 25,421 cells,
+removes 6,645 and reroutes 34,368 nets, with no router violation. The
+late paths still run between new registers over wires 9 to 37 times
+the straightest. On E12's final netlist the clamp check, the four-state
+reset check, the scan shift simulation and the power-cycle simulation
+with both its cycles pass, the routed gate fails on the setup miss, and
+``make eco-check-views`` writes the views of release 1.1 from E12 and
+reads each back, the UPF included.
 
-The whole sign-off of the ECO configuration, its release bars and the
-views of release 1.1 on the ECO layout were not run, because no ECO
-layout has met timing yet; the own checks ran on E4 and E9. Sign-off's
-equivalence and rtl checks have not been run on the ECO. The next steps
-are a timing-driven placement of the judges' cones as clusters, a
-repair that keeps off the release's reset and scan-enable nets, the
-scan chains carried past every removed register, and a smaller patch:
-the ECO copies whole cones, 22,656 cells for a change that the
-requantizer's own synthesis puts at 14,000.
+5 Whole sign-off of runs E12 and E14
+====================================
+
+``signoff run signoff/medano_xcd_eco1.toml --record`` ran on E12 with
+the machine to itself (commit f443dea, 53 minutes). It ended SIGNOFF
+FAIL with 23 checks passed, among them frozen, lvs, drc, routing,
+antenna, ir, power and coverage. The failed checks:
+
+.. code-block:: text
+
+   FAIL  mutants      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   FAIL  equiv        fail registers: 69 of 24978 registers' next states differ from the synthesised netlist:
+                      u_core.u_requant.lane_busy[4], u_core.u_requant.room_a[0], ...
+   FAIL  rtl          fail registers: 182 of 21766 registers' next states differ from the RTL
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -1.1196 ns (at least 0)
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 185.43 ps (at most 150); 14 of 24977 pins over
+   FAIL  electrical   fail fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_9_159__f__313_/X 10 (at most 8)
+   FAIL  goals        fail cells_added: 25421 (at most 25000)
+                      fail nets_rerouted: 41338 (at most 35000)
+   SIGNOFF FAIL medano_xcd-eco1 (not signed off): 23 passed; failed: mutants, equiv, rtl, slack, clocks, electrical, goals
+
+The equivalence failure is a fault of the ECO script. The 69 registers
+(``room_a``, ``room_b``, ``room_low``, ``u_intra_pred.c_room`` and
+``lane_busy[4]``) had their reset pins joined to the tie of a
+neighbouring register without reset (``room_a[0]`` to ``net3013``, a
+tie-high cell of ``u_binarize.u_levels``), because a flop joined earlier
+was offered as a neighbour to flops of every reset class. The rtl
+check's misses start at the same registers. Two of the five clock
+buffers over the fanout limit carry new leaf buffers that were hung on
+their nets when these were already full. Sign-off counts 41,338 nets
+rerouted where the script's list counts 34,368; the difference was not
+traced. The mutant check had
+not been run on the patched design before; of its survivors, 2
+(``dcq_room``) and 12 (a lane's cost) lie in the patch's logic.
+
+Runs E13 and E14 (``runs/eco1_layout.rst``, script of commit 6dee89d
+for E14) keep each joined flop to its own class and pin, hang new
+leaves only on upper nets with room, and aim the placed setup repair in
+steps. The whole run on E14, ``signoff run signoff/medano_xcd_eco1.toml
+--record`` with the machine to itself (56 minutes), ended SIGNOFF FAIL
+with 26 checks passed. Equivalence, clocks and electrical now pass:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  frozen       8 of 8 items passed
+         note: placement: frozen.except allows 6645 changes
+   FAIL  mutants      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -1.3534 ns (at least 0),
+                      u_core.u_requant.lv_level[1][5]$_DFF_P_/Q to u_core.u_requant.wr_data[21]$_DFF_P_/D;
+                      561 of 51408 endpoints miss, by 365.4 ns in all
+   ERROR rtl          0 of 1 items passed, 3372 s
+   FAIL  goals        fail nets_rerouted: 40537 (at most 35000)
+   SIGNOFF FAIL medano_xcd-eco1 (not signed off): 26 passed; failed: mutants, rtl, slack, goals
+
+The rtl check ended in an error: nothing behind the ``[[retimed]]``
+registers changed in its random cycles (``u_core.u_mb_parser.coef`` and
+32 more). It passed on release 1.0 with the same listing, and on E12 it
+ran to its comparison; the cause on E14 was not found. The four
+failures stand in ``signoff/pending`` under ``medano_xcd-eco1`` with
+their figures. Cells added pass their goal of at most 25,000 (24,566
+by the script's list).
+
+6 Not run or open
+=================
+
+* Setup in func mode at the slow corner, -1.353 ns on E14. The next
+  step is a placement that keeps each judge's and lane's cone together
+  in the free room beside the requantizer, or a pipeline stage in the
+  patch's late paths, which is an RTL change with a cost in cycles.
+* The mutant check on the patched design, 24 of 30 against 26; the
+  survivors in the patch's logic (2 and 12) need bench cases that put a
+  block's budget within a few units of its edge.
+* The rtl check's error on E14, whose cause was not found.
+* Nets rerouted, 40,537 by sign-off's count against 35,000.
+* A whole ``make signoff-eco1`` on a fresh clone was not run; the
+  release 1.0 build from a fresh clone was shown by run F1 (section 1).
+* The ECO copies whole cones, 22,704 cells for a change that the
+  requantizer's own synthesis puts at 14,000.

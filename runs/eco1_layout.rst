@@ -119,7 +119,7 @@ straightest route. The registers at both ends of these paths are new,
 so the whole path lies in cells that the ECO placed, and the placement
 of the judges' cones, not the release, sets its wire.
 
-6 Runs E10 to E12
+6 Runs E10 to E14
 =================
 
 E9 (``runs/eco1.rst``) left three causes, each read off its paths: the
@@ -217,6 +217,44 @@ Trials on E12's script, stopped after the placed repair:
 
 Neither was kept.
 
+Sign-off's whole run on E12 (``runs/eco1.rst``, section 5) then found
+that 69 new registers had lost their reset: a flop joined earlier was
+offered as a neighbour to flops of every class, so some new resets
+joined the tie of a register without reset. It also found five clock
+buffers over the fanout limit of 8, where new leaves had been hung on
+full upper nets. E13 keeps joined flops to their own class and pin and
+hangs a new leaf only on an upper net with room; sign-off's equivalence
+check passes on it (``--only equiv``, 6 of 6). The first placement
+changed with the joins (127 new leaves and ties against 124), and setup
+came out at -1.820 ns routed: the placed repair ended at -1.696 ns,
+having given up on a miss of over 10 % of the period (RSZ-9960).
+
+Trial H aimed the setup repair at 0.3 ns above the slack it started
+from, round after round, as the tool's own message advises: the first
+round reached -1.321 ns from E13's placement, the second gained
+nothing. E14 is E13 with that repair (commit 6dee89d):
+
+==========================================  ========  ========
+Figure                                      E13       E14
+==========================================  ========  ========
+Setup, placed again for timing (ns)         -1.758    -1.758
+Setup, placed and repaired (ns)             -1.696    -1.321
+Routed: setup, func slow (ns)               -1.820    -1.353
+Routed: TNS, func slow (ns)                 -390.7    -365.4
+Routed: hold, func fast (ns)                +0.077    +0.068
+Routed: PD_SW reset recovery (ns)           +0.13     +0.12
+Routed: setup, powerdown slow (ns)          +0.744    +0.745
+Routed: setup, shift slow (ns)              n/a       +3.080
+Cells added                                 25,436    24,566
+Nets rerouted (script's list)               34,506    33,553
+==========================================  ========  ========
+
+E14 is the layout of release 1.1 in this record. Its setup is 0.23 ns
+worse than E12's, whose reset fault rules it out: each change to the
+first joins moves every later step, and the spread between runs of one
+method (E10 to E14, -1.04 to -1.82 ns) is larger than what any single
+change gained.
+
 7 Latest paths of E12
 =====================
 
@@ -248,17 +286,18 @@ them closer (trials F and G).
 =================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  1.120 ns on the routed report of E12 (TNS -275 ns). What is left to
+  1.353 ns on the routed report of E14 (TNS -365 ns), and by 1.120 ns
+  on E12, the best run, whose resets were wrong. What is left to
   try is a placement that keeps each judge's and lane's cone together:
   a region or cluster of its own in the free room beside the
   requantizer, into which the cone is placed as a block, or a patch
   with a pipeline stage in the judges' and lanes' late paths, which is
   an RTL change with its own cost in cycles.
-* The PD_SW reset recovery is +0.12 ns against the release's +0.24 ns
-  (0.12 ns worse), and hold at the fast corner +0.077 ns against
-  +0.110 ns (0.033 ns worse). The new flops' resets join the release's
+* The PD_SW reset recovery is +0.12 ns on E14 against the release's
+  +0.24 ns (0.12 ns worse), and hold at the fast corner +0.068 ns
+  against +0.110 ns (0.042 ns worse). The new flops' resets join the release's
   reset leaves, whose loads grow, and the new hold buffers are the
   repair's; neither was read path by path.
-* The ECO adds 25,421 cells against the specification's estimate of at
-  most 25,000.
+* E12 added 25,421 cells against the specification's estimate of at
+  most 25,000; E14 adds 24,566 by the script's list.
 

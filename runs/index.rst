@@ -350,13 +350,31 @@ where the run changed the plan or the flow.
      - 26,398 cells added, 36,843 nets rerouted; recovery +0.10, powerdown -0.921
    * - E12
      - ECO script of 5643389 (untouched release nets held, trees joined again after the second placement)
-     - ECO final (GDS), routed report; own checks, views, whole sign-off
+     - ECO final (GDS), routed report; own checks, views, whole sign-off (FAIL, resets lost)
      - -1.120 (flow)
      - -275
      - +0.248 slow, +0.077 fast (flow)
      - n/a
      - 0
      - 25,421 cells added, 34,368 nets rerouted; recovery +0.12; clamps, reset, scan shift, power cycle pass
+   * - E13
+     - E12 with trees joined within their class and leaves only on upper nets with room
+     - ECO final (GDS), routed report; sign-off equivalence
+     - -1.820 (flow)
+     - -391
+     - +0.250 slow, +0.077 fast (flow)
+     - n/a
+     - 0
+     - 25,436 cells added; equivalence passes (E12's failed on 69 registers)
+   * - E14
+     - ECO script of 6dee89d (E13 with the setup repair aimed in steps)
+     - ECO final (GDS), routed report; whole sign-off
+     - -1.353 (flow)
+     - -365
+     - +0.247 slow, +0.068 fast (flow)
+     - n/a
+     - 0
+     - 24,566 cells added, 33,553 nets rerouted (script's list); recovery +0.12
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
