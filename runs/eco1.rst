@@ -143,8 +143,8 @@ power-cycle check was stopped unfinished on E4.
 .. image:: ../doc/images/layout_eco1.png
    :width: 640
 
-The picture is run E12's final DEF, drawn by ``make eco-picture``: the
-19,073 cells that carry the patch's prefix (red) are spread over about
+The picture is run E14's final DEF, drawn by ``make eco-picture``: the
+20,203 cells that carry the patch's prefix (red) are spread over about
 1.4 by 1.1 mm around the requantizer's old place, and the 373 new
 registers, which keep their RTL names, and the repair's cells are drawn
 with PD_SW.
@@ -232,7 +232,11 @@ for E14) keep each joined flop to its own class and pin, hang new
 leaves only on upper nets with room, and aim the placed setup repair in
 steps. The whole run on E14, ``signoff run signoff/medano_xcd_eco1.toml
 --record`` with the machine to itself (56 minutes), ended SIGNOFF FAIL
-with 26 checks passed. Equivalence, clocks and electrical now pass:
+with 26 checks passed. On E14's final netlist the clamp check, the
+four-state reset check, the scan shift simulation and the power-cycle
+simulation with both its cycles pass (``make eco-own-checks``), and
+``make eco-check-views`` reads back every view of release 1.1 written
+from E14, the UPF included. Equivalence, clocks and electrical now pass:
 
 .. code-block:: text
 
