@@ -382,4 +382,5 @@ from R15 on it takes sign-off's capacitance factors for each corner.
 Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement`, :doc:`first_route`,
 :doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
 :doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`,
-:doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1_layout`, :doc:`eco1`.
+:doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1_layout`, :doc:`eco1`,
+:doc:`release_1_1`.
