@@ -24,9 +24,18 @@ ECO_RTL_PATH  = $(abspath $(ECO_RTL_DIR))
 # The release's own synthesis rule runs in a folder of its own on the
 # patched files, in the release's order (package first, then by name),
 # so that script, options and restart are exactly the release's.
+#
+# Its constraints are eco/synth.sdc, which sources the func constraints
+# from its own folder, since gatesyn reads an SDC's sources only from the
+# folder of the SDC that it is given (or one named to it). Make copies
+# them into one folder under the build folder at every call.
+ECO_SYNTH_SDC_DIR = $(abspath $(ECO_WORK))/synth_sdc
+
 eco-synth: $(ECO_RTL_RULE)
 	@test -f $(ECO_RTL_PATH)/xcd_pkg.sv || { echo "eco-synth: no patched RTL in $(ECO_RTL_PATH)"; exit 1; }
-	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) synth FLOW_WORK=$(ECO_FLOW) \
+	@rm -rf $(ECO_SYNTH_SDC_DIR) && mkdir -p $(ECO_SYNTH_SDC_DIR)
+	@cp $(SDC_FILES) $(FLOW_PROJECT)/eco/synth.sdc $(ECO_SYNTH_SDC_DIR)/
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) synth FLOW_WORK=$(ECO_FLOW) SYNTH_SDC=$(ECO_SYNTH_SDC_DIR)/synth.sdc \
 	  RTL_FILES="$(ECO_RTL_PATH)/xcd_pkg.sv $$(ls $(ECO_RTL_PATH)/*.sv | grep -v '/xcd_pkg\.sv$$' | LC_ALL=C sort | tr '\n' ' ')"
 
 # --------------------------------------------------------------

@@ -72,7 +72,11 @@ flow-inputs:
 # --------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------
-SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) $(FLOW_PROJECT)/tools/synth.tcl $(FLOW_PROJECT)/tools/unit_cells.py
+# Synthesis reads the func constraints; another file, which sources them
+# and adds its own, can be given as SYNTH_SDC (the ECO's synthesis does)
+SYNTH_SDC     ?= $(FLOW_PROJECT)/constraints/medano_xcd.func.sdc
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) $(filter-out $(SDC_FILES),$(SYNTH_SDC)) \
+                 $(FLOW_PROJECT)/tools/synth.tcl $(FLOW_PROJECT)/tools/unit_cells.py
 SYNTH_SETTINGS = $(SYNTH_TOOL) --version; echo $(PDK_ROOT) $(FLOW_THREADS)
 
 synth: $(SYNTH_NETLIST)
@@ -82,7 +86,7 @@ $(FLOW_STAMPS)/synth: flow-inputs
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
-	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) tools/synth.tcl $@.tmp constraints/medano_xcd.func.sdc \
+	cd $(FLOW_PROJECT) && $(SYNTH_TOOL) tools/synth.tcl $@.tmp $(patsubst $(FLOW_PROJECT)/%,%,$(SYNTH_SDC)) \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON_EXE) $(FLOW_PROJECT)/tools/unit_cells.py $@.tmp > $(SYNTH_DIR)/unit_cells.txt
 	mv $@.tmp $@
