@@ -115,10 +115,28 @@
    logic signed [7:0] qp_sum;
    logic [5:0]       qp_next;
 -  logic [3:0]       lane_busy;
-+  logic [4:0]       lane_busy;
++  logic [5:0]       lane_busy;
  
    assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
    assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
+@@ -334,7 +334,7 @@
+       qout_en <= 1'b0;
+       case (in_state)
+         S_IDLE: begin
+-          if (cv_valid && cv.mb_first && lane_busy[1:0] == 2'b00) begin
++          if (cv_valid && cv.mb_first && lane_busy[2:0] == 3'b000) begin
+             factor_key   <= setup_key;
+             factor_valid <= 1'b1;
+             if (factor_hit) begin
+@@ -377,7 +377,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (in_state == S_IDLE && cv_valid && cv.mb_first && lane_busy[1:0] == 2'b00) begin
++    if (in_state == S_IDLE && cv_valid && cv.mb_first && lane_busy[2:0] == 3'b000) begin
+       mb_intra <= cv_info.intra;
+       mb_x     <= cv_info.mb_x;
+       mb_y     <= cv_info.mb_y;
 @@ -459,13 +459,14 @@
  
    logic               lane_valid;
@@ -129,12 +147,12 @@
 -  logic [3:0]         meta_last;
 -  logic [3:0]         meta_intra;
 -  logic signed [17:0] meta_raw [4];
-+  logic [4:0][2:0]    meta_block;
-+  logic [4:0][2:0]    meta_row;
-+  logic [4:0][1:0]    meta_phase;
-+  logic [4:0]         meta_last;
-+  logic [4:0]         meta_intra;
-+  logic signed [17:0] meta_raw [5];
++  logic [5:0][2:0]    meta_block;
++  logic [5:0][2:0]    meta_row;
++  logic [5:0][1:0]    meta_phase;
++  logic [5:0]         meta_last;
++  logic [5:0]         meta_intra;
++  logic signed [17:0] meta_raw [6];
    logic               lv_valid;
 +  logic signed [15:0] lv_level [3];
    logic [22:0]        round_luma, round_chroma;
@@ -168,7 +186,7 @@
  
    assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
    assign dcq_ret   = dcq_tag[3];
-@@ -509,6 +513,46 @@
+@@ -509,6 +513,47 @@
      end
    end
  
@@ -181,7 +199,8 @@
 +  logic [2:0][1:0] cost_weight;
 +  logic [2:0][3:0] cost_shift;
 +  logic [2:0][1:0] cost_bias;
-+  logic [30:0]     cost [3];
++  logic [29:0]     cost_high [3];
++  logic [27:0]     cost_low [3];
 +
 +  always_ff @(posedge clk) begin
 +    cost_shift_luma   <= q6;
@@ -215,47 +234,49 @@
    for (genvar l = 0; l < 3; l++) begin : g_lane
      logic [2:0]  col;
      logic [14:0] factor;
-@@ -519,12 +563,14 @@
+@@ -519,12 +564,16 @@
      if (l < 2) begin : g_ac
        xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
          .clk(clk), .coef(cv.data[3'(3 * phase + l)]), .wide(1'b1), .factor(factor), .round(lane_round),
 -        .shift(lane_shift), .level(level[l]));
 +        .shift(lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
-+        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]),
++        .cost_high(cost_high[l]), .cost_low(cost_low[l]));
      end else begin : g_shared
        xcd_requant_lane #(.IN_BITS(21), .MAG_BITS(18)) u_lane (
          .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
          .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
 -        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
 +        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
-+        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]), .cost(cost[l]));
++        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]),
++        .cost_high(cost_high[l]), .cost_low(cost_low[l]));
      end
    end
  
-@@ -533,7 +579,7 @@
+@@ -533,7 +582,7 @@
      if (!rst_n) begin
        lane_busy <= '0;
      end else begin
 -      lane_busy <= {lane_busy[2:0], lane_valid};
-+      lane_busy <= {lane_busy[3:0], lane_valid};
++      lane_busy <= {lane_busy[4:0], lane_valid};
      end
    end
  
-@@ -544,7 +590,7 @@
+@@ -544,7 +593,7 @@
      meta_last[0]  <= cv.mb_last && phase == 2'd2;
      meta_intra[0] <= mb_intra;
      meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
 -    for (int s = 1; s < 4; s++) begin
-+    for (int s = 1; s < 5; s++) begin
++    for (int s = 1; s < 6; s++) begin
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +600,163 @@
+@@ -554,7 +603,229 @@
      end
    end
  
 -  assign lv_valid = lane_busy[3];
-+  assign lv_valid = lane_busy[4];
++  assign lv_valid = lane_busy[5];
 +
 +  // ------------------------------------------------------------
 +  // Block budget
@@ -307,14 +328,15 @@
 +
 +  // Every lane's level shifted by 0 to 15 with its sign, ready before
 +  // the judges pick a shift. The negations stay off the judge's path.
-+  shifted_t level_shifted;
++  logic signed [15:0] level5 [3];
++  shifted_t           level_shifted;
 +
 +  always_comb begin
 +    for (int l = 0; l < 3; l++) begin
 +      logic [14:0] magnitude;
-+      magnitude = level[l][15] ? 15'(16'd0 - level[l]) : level[l][14:0];
++      magnitude = level5[l][15] ? 15'(16'd0 - level5[l]) : level5[l][14:0];
 +      for (int s = 0; s < 16; s++) begin
-+        level_shifted[l][s] = level[l][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
++        level_shifted[l][s] = level5[l][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
 +      end
 +    end
 +  end
@@ -323,11 +345,12 @@
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
 +  // 3) judged against room_a and the right one against room_b, so the
 +  // second cycle judges lane 0 for the left block and lanes 1 and 2 for
-+  // the right one. Members and rooms are picked a stage ahead.
++  // the right one. Members and rooms are picked two stages ahead, and
++  // each group's cost is summed in the stage before its judge.
 +  logic [16:0]      room_a, room_b, room_low;
 +  logic [16:0]      room_in_a, room_in_b;
-+  logic [2:0]       member_a, member_b;
-+  logic             right_a, fresh_a, fresh_b;
++  logic [2:0]       member_a, member_b, member_a5, member_b5;
++  logic             right_a, fresh_a, fresh_b, right_a5, fresh_a5, fresh_b5;
 +  logic [32:0]      charge_a, charge_b;
 +  logic [2:0][15:0] judge_level;
 +  logic [2:0][15:0] judged_level;
@@ -352,19 +375,72 @@
 +    fresh_b <= top;
 +  end
 +
++  // Cost stage: each lane gives its cost as two terms, and a group's six
++  // (or four) are reduced in carry-save to two rows and summed. Both sums
++  // are registered beside the levels, so that the judge starts from a
++  // registered charge.
++  typedef logic [32:0] charge_t;
++
++  function automatic charge_t csa_sum(input charge_t a, input charge_t b, input charge_t c);
++    return a ^ b ^ c;
++  endfunction
++
++  function automatic charge_t csa_carry(input charge_t a, input charge_t b, input charge_t c);
++    return {(a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]), 1'b0};
++  endfunction
++
++  charge_t term_a [6];
++  charge_t term_b [4];
++  charge_t save_a1, carry_a1, save_a2, carry_a2, save_a3, carry_a3, save_a4, carry_a4;
++  charge_t save_b1, carry_b1, save_b2, carry_b2;
++
 +  always_comb begin
 +    for (int l = 0; l < 3; l++) begin
-+      judge_level[l] = level[l];
++      term_a[2 * l]     = member_a[l] ? 33'(cost_high[l]) : 33'd0;
++      term_a[2 * l + 1] = member_a[l] ? 33'(cost_low[l]) : 33'd0;
 +    end
-+    charge_a  = (member_a[0] ? 33'(cost[0]) : 33'd0) + (member_a[1] ? 33'(cost[1]) : 33'd0) +
-+                (member_a[2] ? 33'(cost[2]) : 33'd0);
-+    charge_b  = (member_b[1] ? 33'(cost[1]) : 33'd0) + (member_b[2] ? 33'(cost[2]) : 33'd0);
-+    room_in_a = right_a ? room_b : fresh_a ? AC_ROOM : room_a;
-+    room_in_b = fresh_b ? AC_ROOM : room_b;
-+    judged_a  = judge(room_in_a, charge_a, judge_level, level_shifted, member_a);
-+    judged_b  = judge(room_in_b, charge_b, judge_level, level_shifted, member_b);
++    for (int l = 1; l < 3; l++) begin
++      term_b[2 * l - 2] = member_b[l] ? 33'(cost_high[l]) : 33'd0;
++      term_b[2 * l - 1] = member_b[l] ? 33'(cost_low[l]) : 33'd0;
++    end
++    save_a1  = csa_sum(term_a[0], term_a[1], term_a[2]);
++    carry_a1 = csa_carry(term_a[0], term_a[1], term_a[2]);
++    save_a2  = csa_sum(term_a[3], term_a[4], term_a[5]);
++    carry_a2 = csa_carry(term_a[3], term_a[4], term_a[5]);
++    save_a3  = csa_sum(save_a1, carry_a1, save_a2);
++    carry_a3 = csa_carry(save_a1, carry_a1, save_a2);
++    save_a4  = csa_sum(save_a3, carry_a3, carry_a2);
++    carry_a4 = csa_carry(save_a3, carry_a3, carry_a2);
++    save_b1  = csa_sum(term_b[0], term_b[1], term_b[2]);
++    carry_b1 = csa_carry(term_b[0], term_b[1], term_b[2]);
++    save_b2  = csa_sum(save_b1, carry_b1, term_b[3]);
++    carry_b2 = csa_carry(save_b1, carry_b1, term_b[3]);
++  end
++
++  always_ff @(posedge clk) begin
++    charge_a  <= save_a4 + carry_a4;
++    charge_b  <= save_b2 + carry_b2;
 +    for (int l = 0; l < 3; l++) begin
-+      judged_level[l] = member_b[l] ? judged_b.level[l] : judged_a.level[l];
++      level5[l] <= level[l];
++    end
++    member_a5 <= member_a;
++    member_b5 <= member_b;
++    right_a5  <= right_a;
++    fresh_a5  <= fresh_a;
++    fresh_b5  <= fresh_b;
++  end
++
++  // Judge stage
++  always_comb begin
++    for (int l = 0; l < 3; l++) begin
++      judge_level[l] = level5[l];
++    end
++    room_in_a = right_a5 ? room_b : fresh_a5 ? AC_ROOM : room_a;
++    room_in_b = fresh_b5 ? AC_ROOM : room_b;
++    judged_a  = judge(room_in_a, charge_a, judge_level, level_shifted, member_a5);
++    judged_b  = judge(room_in_b, charge_b, judge_level, level_shifted, member_b5);
++    for (int l = 0; l < 3; l++) begin
++      judged_level[l] = member_b5[l] ? judged_b.level[l] : judged_a.level[l];
 +    end
 +  end
 +
@@ -372,13 +448,13 @@
 +    if (!rst_n) begin
 +      room_a <= AC_ROOM;
 +      room_b <= AC_ROOM;
-+    end else if (lane_busy[3]) begin
-+      if (right_a) begin
++    end else if (lane_busy[4]) begin
++      if (right_a5) begin
 +        room_b <= judged_a.room;
 +      end else begin
 +        room_a <= judged_a.room;
 +      end
-+      if (member_b != 3'b000) begin
++      if (member_b5 != 3'b000) begin
 +        room_b <= judged_b.room;
 +      end
 +    end
@@ -396,26 +472,37 @@
 +  logic [16:0] band_low;
 +
 +  assign band_low = (room_a < room_b) ? room_a : room_b;
-+  assign lv_room  = !meta_block[4][2] ? room_a : (band_low < room_low) ? band_low : room_low;
++  assign lv_room  = !meta_block[5][2] ? room_a : (band_low < room_low) ? band_low : room_low;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_low <= AC_ROOM;
-+    end else if (lv_valid && meta_block[4][2] && meta_row[4] == 3'd3 && meta_phase[4] == 2'd2) begin
++    end else if (lv_valid && meta_block[5][2] && meta_row[5] == 3'd3 && meta_phase[5] == 2'd2) begin
 +      room_low <= band_low;
 +    end
 +  end
 +
-+  // A DC level is judged as it returns from lane 2, against the room that
-+  // the intra predictor keeps for its block or component
++  // A DC level is judged as it returns from lane 2, a stage before the AC
++  // judges, against the room that the intra predictor keeps for its block
++  // or component. Its weight is 4, so its cost is the high term alone.
 +  logic [16:0] dc_room;
++  shifted_t    dc_shifted;
 +  judged_t     dc_judged;
 +
-+  assign dc_judged = judge(dc_room, 33'(cost[2]), {level[2], 32'd0}, level_shifted, 3'b100);
++  always_comb begin
++    logic [14:0] magnitude;
++    dc_shifted = '0;
++    magnitude  = level[2][15] ? 15'(16'd0 - level[2]) : level[2][14:0];
++    for (int s = 0; s < 16; s++) begin
++      dc_shifted[2][s] = level[2][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
++    end
++  end
++
++  assign dc_judged = judge(dc_room, 33'(cost_high[2]), {level[2], 32'd0}, dc_shifted, 3'b100);
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,24 +772,38 @@
+@@ -570,24 +841,38 @@
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -423,10 +510,10 @@
 -      is_dc = meta_block[3][2] ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) :
 -                                 (meta_row[3] == 3'd0 && col == 3'd0);
 -      lane_store[l] = lv_valid && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
-+      col   = 3'(3 * meta_phase[4] + l);
-+      is_dc = meta_block[4][2] ? (meta_row[4][1:0] == 2'd0 && col[1:0] == 2'd0) :
-+                                 (meta_row[4] == 3'd0 && col == 3'd0);
-+      lane_store[l] = lv_valid && !is_dc && !(meta_phase[4] == 2'd2 && l == 2);
++      col   = 3'(3 * meta_phase[5] + l);
++      is_dc = meta_block[5][2] ? (meta_row[5][1:0] == 2'd0 && col[1:0] == 2'd0) :
++                                 (meta_row[5] == 3'd0 && col == 3'd0);
++      lane_store[l] = lv_valid && !is_dc && !(meta_phase[5] == 2'd2 && l == 2);
      end
    end
  
@@ -456,15 +543,15 @@
 -                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
 +        logic [1:0] ahead;
 +        logic [1:0] late;
-+        ahead           = slot_hit(SLOT[m][a], meta_block[3], meta_row[3], meta_phase[3]);
-+        late            = slot_hit(SLOT[m][a], meta_block[4], meta_row[4], meta_phase[4]);
-+        occ_set[m][a]   = lane_busy[3] && ahead != 2'b00;
++        ahead           = slot_hit(SLOT[m][a], meta_block[4], meta_row[4], meta_phase[4]);
++        late            = slot_hit(SLOT[m][a], meta_block[5], meta_row[5], meta_phase[5]);
++        occ_set[m][a]   = lane_busy[4] && ahead != 2'b00;
 +        ring_we[m][a]   = lv_valid && late != 2'b00;
 +        ring_in[m][a]   = late[0] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
        end
      end
    end
-@@ -595,8 +811,8 @@
+@@ -595,8 +880,8 @@
    always_ff @(posedge clk) begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
@@ -475,7 +562,7 @@
          end
        end
      end
-@@ -619,16 +835,16 @@
+@@ -619,16 +904,16 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -483,22 +570,22 @@
 -          if (lane_store[l] && level[l] != 16'sd0) begin
 -            if (meta_block[3][2]) begin
 -              nz_ac_next[{meta_block[3][0], meta_row[3][2], col[2]}] = 1'b1;
-+          col = 3'(3 * meta_phase[4] + l);
++          col = 3'(3 * meta_phase[5] + l);
 +          if (lane_store[l] && lv_level[l] != 16'sd0) begin
-+            if (meta_block[4][2]) begin
-+              nz_ac_next[{meta_block[4][0], meta_row[4][2], col[2]}] = 1'b1;
++            if (meta_block[5][2]) begin
++              nz_ac_next[{meta_block[5][0], meta_row[5][2], col[2]}] = 1'b1;
              end else begin
 -              nz_luma_next[meta_block[3][1:0]] = 1'b1;
-+              nz_luma_next[meta_block[4][1:0]] = 1'b1;
++              nz_luma_next[meta_block[5][1:0]] = 1'b1;
              end
            end
          end
 -        if (meta_last[3]) begin
-+        if (meta_last[4]) begin
++        if (meta_last[5]) begin
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
            qp_done      <= qp;
-@@ -652,13 +868,15 @@
+@@ -652,13 +937,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -506,10 +593,10 @@
 -    .lv_level(level), .lv_raw(meta_raw[3]),
 -    .pre_block(meta_block[2]), .pre_row(meta_row[2]), .pre_phase(meta_phase[2]),
 -    .mb_intra(meta_intra[3]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
-+    .lv_valid(lv_valid), .lv_block(meta_block[4]), .lv_row(meta_row[4]), .lv_phase(meta_phase[4]),
-+    .lv_level(lv_level), .lv_raw(meta_raw[4]), .lv_room(lv_room),
-+    .pre_block(meta_block[3]), .pre_row(meta_row[3]), .pre_phase(meta_phase[3]),
-+    .mb_intra(meta_intra[4]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
++    .lv_valid(lv_valid), .lv_block(meta_block[5]), .lv_row(meta_row[5]), .lv_phase(meta_phase[5]),
++    .lv_level(lv_level), .lv_raw(meta_raw[5]), .lv_room(lv_room),
++    .pre_block(meta_block[4]), .pre_row(meta_row[4]), .pre_phase(meta_phase[4]),
++    .mb_intra(meta_intra[5]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
      .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
      .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
 -    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
@@ -519,7 +606,7 @@
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
-@@ -752,7 +970,7 @@
+@@ -752,7 +1039,7 @@
  
    always_comb begin
      for (int m = 0; m < 3; m++) begin
@@ -530,7 +617,14 @@
    end
 --- a/rtl/xcd_requant_lane.sv
 +++ b/rtl/xcd_requant_lane.sv
-@@ -12,7 +12,12 @@
+@@ -1,5 +1,5 @@
+ // ==============================================================
+-// xcd_requant_lane.sv   Forward quantizer lane, four stages
++// xcd_requant_lane.sv   Forward quantizer lane, four stages and a cost stage
+ // ==============================================================
+ 
+ module xcd_requant_lane #(
+@@ -12,7 +12,13 @@
    input  logic        [14:0]         factor,
    input  logic        [22:0]         round,
    input  logic        [3:0]          shift,
@@ -540,11 +634,12 @@
 +  input  logic        [3:0]          cost_shift,
 +  input  logic        [1:0]          cost_bias,
 +  output logic signed [15:0]         level,
-+  output logic        [30:0]         cost
++  output logic        [29:0]         cost_high,
++  output logic        [27:0]         cost_low
  );
  
    localparam int SUM_BITS = MAG_BITS + 16;
-@@ -42,10 +47,13 @@
+@@ -42,10 +48,15 @@
    word_t                tree4 [4];
    word_t                tree5 [3];
    word_t                save2, carry2;
@@ -555,12 +650,14 @@
 -  logic [15:0]          magnitude;
 +  logic [14:0]          mag3;
 +  logic [20:0]          scaled;
++  logic [3:0]           cost_shift4;
++  logic [1:0]           cost_weight4;
 +  logic [28:0]          widened;
 +  logic [26:0]          dequantized;
  
    // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
    assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
-@@ -101,19 +109,29 @@
+@@ -101,19 +112,32 @@
      carry2 <= csa_carry(tree5[0], tree5[1], tree5[2]);
    end
  
@@ -580,20 +677,24 @@
 -  assign top       = sum3[SUM_BITS-1:15];
 -  assign shifted   = top >> shift;
 -  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
-+  // Stage 4: sign, and the cost of the level for the block budget, the
-+  // decoder's scaling ((m f + bias) << shift) >> 2 times the weight 4, 6 or 9
-+  assign scaled      = 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
-+  assign widened     = 29'(scaled) << cost_shift;
-+  assign dequantized = widened[28:2];
- 
+-
++  // Stage 4: sign, and the first half of the level's cost for the block
++  // budget, the decoder's scaling (m f + bias) before its shift
    always_ff @(posedge clk) begin
 -    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
-+    level <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
-+    case (cost_weight)
-+      2'd1:    cost <= 31'({dequantized, 2'b00}) + 31'({dequantized, 1'b0});
-+      2'd2:    cost <= 31'({dequantized, 3'b000}) + 31'(dequantized);
-+      default: cost <= 31'({dequantized, 2'b00});
-+    endcase
++    level        <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
++    scaled       <= 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
++    cost_shift4  <= cost_shift;
++    cost_weight4 <= cost_weight;
    end
  
++  // The rest of the cost, ((m f + bias) << shift) >> 2 times the weight 4,
++  // 6 or 9, is left as two terms whose sum the requantizer forms with the
++  // other lanes' terms in its own stage
++  assign widened     = 29'(scaled) << cost_shift4;
++  assign dequantized = widened[28:2];
++  assign cost_high   = (cost_weight4 == 2'd2) ? {dequantized, 3'b000} : {1'b0, dequantized, 2'b00};
++  assign cost_low    = (cost_weight4 == 2'd1) ? {dequantized, 1'b0} :
++                       (cost_weight4 == 2'd2) ? {1'b0, dequantized} : 28'd0;
++
  endmodule
