@@ -378,11 +378,61 @@ def describe(netlist, library, value):
 
 
 # --------------------------------------------------------------
+# Registers, ports and boxes that a net reads through logic
+# --------------------------------------------------------------
+# Random patterns miss a change that shows only in a rare combination
+# of inputs, such as a wide condition that gains one more term (run E15:
+# in_state[1] took lane_busy[2] as well and kept the release's cone).
+# Two nets are taken as the same only if they also read the same sources.
+class Support:
+    def __init__(self, netlist, library):
+        self.netlist, self.library = netlist, library
+        self.memo = {}
+
+    def of(self, net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in self.memo:
+                pending.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None or current in ("const0", "const1"):
+                self.memo[current] = frozenset()
+                pending.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                self.memo[current] = frozenset(["in:" + pin])
+                pending.pop()
+                continue
+            master, pins = self.netlist.cells[name]
+            cell = self.library[master]
+            if cell.kind in ("flop", "latch"):
+                match = REGISTER.match(name)
+                self.memo[current] = frozenset(["reg:" + (match.group(1) if match else name)])
+            elif cell.kind == "macro" or is_kept(name, cell):
+                self.memo[current] = frozenset([f"box:{name}/{pin}"])
+            elif cell.kind != "comb":
+                self.memo[current] = frozenset()
+            else:
+                inputs = [pins[item] for item in cell.inputs() if item in pins]
+                missing = [item for item in inputs if item not in self.memo]
+                if missing:
+                    pending.extend(missing)
+                    continue
+                self.memo[current] = frozenset().union(*(self.memo[item] for item in inputs))
+            pending.pop()
+        return self.memo[net]
+
+
+# --------------------------------------------------------------
 # Cones of the patched netlist
 # --------------------------------------------------------------
 class Cones:
-    def __init__(self, netlist, library, registers, values, reuse):
+    def __init__(self, netlist, library, registers, values, reuse, supports=None):
         self.netlist, self.library, self.values, self.reuse = netlist, library, values, reuse
+        self.supports = supports
         self.register_of = {}
         for base, name in registers.items():
             self.register_of[name] = base
@@ -395,6 +445,10 @@ class Cones:
         if not self.reuse or value in (None, 0, MASK) or not reader.startswith("u_core."):
             return ""
         found = self.reuse.get(value, "")
+        if found and self.supports:
+            mine, theirs = self.supports
+            if mine.of(net) != theirs.of(found):
+                return ""
         if found:
             self.reused.add(found)
         return found
@@ -536,7 +590,10 @@ def main():
             buffered = int(cell.kind == "comb" and cell.function.get(driver[1]) == "A")
             if value not in reuse or buffered < rank[value]:
                 reuse[value], rank[value] = net, buffered
-    cones = Cones(new, library, registers_of(new, library), new_values, reuse)
+    new_support = Support(new, library)
+    old_support = Support(old, library)
+    cones = Cones(new, library, registers_of(new, library), new_values, reuse,
+                  (new_support, Support(layout, library)) if args.layout else None)
     rewired, added, removed, ports, boxes = [], [], [], [], []
 
     def clocking(base, register):
@@ -559,6 +616,18 @@ def main():
         pins = new.cells[register["name"]][1]
         return cones.take(pins["RESET_B"], register["name"])
 
+    # Units with a register whose next state changes; in these, a register
+    # whose data reads other sources than in the release counts as changed
+    changed_units = {base.rpartition(".")[0] for base, register in now.items()
+                     if base not in was or was[base]["next"] != register["next"]}
+
+    def same_sources(base, register):
+        if base.rpartition(".")[0] not in changed_units:
+            return True
+        old_pins = old.cells[was[base]["name"]][1]
+        new_pins = new.cells[register["name"]][1]
+        return old_support.of(old_pins["D"]) == new_support.of(new_pins["D"])
+
     for base, register in sorted(now.items()):
         pins = new.cells[register["name"]][1]
         if base not in was:
@@ -568,7 +637,7 @@ def main():
         before = was[base]
         if before["root"] != register["root"]:
             raise SystemExit(f"cones: register {base} changes its clock port; not handled")
-        same_next = before["next"] == register["next"]
+        same_next = before["next"] == register["next"] and same_sources(base, register)
         same_reset = before["reset"] == register["reset"]
         if same_next and same_reset:
             continue
