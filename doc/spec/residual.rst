@@ -631,6 +631,7 @@ Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  C
 ``beyond_chroma_intra``  84      32,776          1             59.2            1             28,880        59.2
 ``edge_chroma_inter``    168     32,767          0             41.7            1             27,983        41.7
 ``beyond_chroma_inter``  168     32,775          1             41.7            1             27,991        41.7
+``dc_room_edge``         84      32,739          0             59.2            1             28,843        59.2
 Each other case                  23,058 or less  0             33.0 or more    0             unchanged     unchanged
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
 
@@ -643,4 +644,7 @@ but outside the bound, so the budget halves its DC. These are listed
 misses. In ``escapes`` the MPEG-2 reference decoder also returns the
 saturated block of macroblock (0, 0) as all zero, an error that alone
 holds the frame at 29.9 dB whatever the rule. The chroma pairs are not
-judged by the check, which reads luma only.
+judged by the check, which reads luma only. In ``dc_room_edge`` the
+chroma DC levels of one component use up their budget, so that the last
+one, shifted, costs exactly the room left (``tests/model/dc_room_edge.py``
+finds it); a judge that loses one unit of room changes that level.

@@ -62,8 +62,15 @@ Run              Cases                               Checks beyond the output co
                                                      picture of ``escapes``
 ``range_edges``  ``edge_`` and ``beyond_`` cases     ``PIC_COUNT`` and ``MB_COUNT`` after the
                  of luma and chroma, intra and       clean pass, output stalls over changed
-                 inter                               units
+                 inter, ``dc_room_edge``             units
 ===============  ==================================  ==========================================
+
+``dc_room_edge`` holds one intra Cb block whose chroma DC levels use up
+the component's DC budget. DC 1 is halved and DC 2 shifted by 5, which
+leaves an odd room of 195, and the cost of DC 3 shifted by 6 is exactly
+195. A judge that loses one unit of that room shifts DC 3 once more
+(level 3 in place of 6), so the case fails. The stream is found by
+``tests/model/dc_room_edge.py``.
 
 ``+case=NAME`` replaces the cases of a run with a list separated by
 commas. The clean pass prints the cycles that the case took, from the
