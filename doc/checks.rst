@@ -361,7 +361,8 @@ extraction rules, as sign-off reads them). It fails on router violations
 left at the end of the log, and on a negative setup or hold slack at the
 slow or fast corner in func mode, unless ``signoff/pending`` lists it: the
 router's count under the key ``route_drc``, a slack under the sign-off key
-of the same item (``medano_xcd:slack:setup/func/slow`` and so on). A log
+of the same item (``medano_xcd:slack:setup/func/slow`` and so on, or
+with the corner's full name; ``medano_xcd-eco1`` for the ECO's layout). A log
 without a count or a report without a corner's line fails. Sign-off's own
 slack check, in every mode and at every corner, stays the judge; this gate
 gives CI a routed check in minutes.

@@ -16,7 +16,7 @@ ECO_OWN_CHECKS = check-clamps check-xreset check-scan check-power-cycle
 
 eco-check-route: eco-final
 	cat $(ECO_LAYOUT_LOG) > $(ECO_FINAL_DIR)/route_logs.txt
-	python3 scripts/check_route.py $(ECO_FINAL_DIR)/route_logs.txt $(ECO_FINAL_DIR)/final_timing.rpt signoff/pending
+	python3 scripts/check_route.py $(ECO_FINAL_DIR)/route_logs.txt $(ECO_FINAL_DIR)/final_timing.rpt signoff/pending medano_xcd-eco1
 
 eco-own-checks: eco-final
 	@mkdir -p $(BUILD)/eco/checks

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Routed-layout gate of CI: router violations and routed slack.
 
-Usage: check_route.py ROUTE_LOG TIMING_REPORT PENDING
+Usage: check_route.py ROUTE_LOG TIMING_REPORT PENDING [DESIGN]
 
 ROUTE_LOG is the detailed router's log, whose last line 'Number of
 violations = N' gives the violations left. TIMING_REPORT is the flow's
@@ -11,7 +11,10 @@ recovery and removal line for each of the slow and fast corners. A
 router violation, or a negative setup, hold, recovery or removal slack,
 fails unless PENDING lists it: the router's violations under the
 project's own key route_drc, slack under the sign-off key of the same
-item (medano_xcd:slack:setup/powerdown/slow, with * as sign-off allows).
+item (medano_xcd:slack:setup/powerdown/slow, with * as sign-off allows,
+or with the corner's full name, slow_1p08V_125C). DESIGN is the sign-off
+configuration's name, medano_xcd unless given (medano_xcd-eco1 for the
+ECO's layout).
 A log or report that is missing, or lacks a mode, a corner or a line,
 fails. Exit 0 only if nothing fails.
 """
@@ -33,13 +36,15 @@ def pending_keys(path):
 
 
 def listed(key, keys):
-    return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
+    return any(fnmatch.fnmatchcase(key, pattern) or fnmatch.fnmatchcase(pattern, key + "_*")
+               for pattern in keys)
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    route_log, timing_report, pending = sys.argv[1:]
+    route_log, timing_report, pending = sys.argv[1:4]
+    design = sys.argv[4] if len(sys.argv) == 5 else "medano_xcd"
     keys = pending_keys(pending)
     failures = 0
 
@@ -97,7 +102,7 @@ def main():
                     print(f"ok      {kind} in {mode} mode at {corner}: no such path")
                     continue
                 judge(value >= 0, f"{kind} WNS {value:.3f} ns in {mode} mode at {corner}",
-                      f"medano_xcd:slack:{kind}/{mode}/{corner}")
+                      f"{design}:slack:{kind}/{mode}/{corner}")
 
     print("check_route: " + ("pass" if failures == 0 else f"FAIL, {failures} unlisted"))
     sys.exit(1 if failures else 0)
