@@ -282,22 +282,106 @@ fill the room among the release's locked cells over about 1.4 by 1.1 mm
 over one to two millimetres. The placer's timing weights did not draw
 them closer (trials F and G).
 
-8 Not run or open
+8 Runs E15 to E17: a cost stage
+===============================
+
+The paths of E12 and E14 need 3.9 to 4.7 ns of logic from new register
+to new register, so that the 1.0 to 1.5 ns that their wires and buffers
+take leave no slack. Synthesis had sized these cones to just meet the
+clock in its estimate of a fresh placement. Two changes were made for
+E15 (commit 8ea7a63). The patch gained a cost stage: the lane's last
+stage registers the product of the magnitude and normAdjust, and a new
+stage shifts it, weights it and sums each group's cost in carry-save
+adders into a registered charge, so the judge starts from a register
+(specification, Requantizer and intra predictor, section 8.5). The
+ECO's synthesis holds the paths into and out of the new and rebuilt
+registers 1.5 ns inside the clock (``eco/synth.sdc``). The cost stage
+costs an intra macroblock about 4.6 cycles (intra steady state 190.0
+against 185.4), and the bench run ``workload`` gives 214 cycles a
+macroblock.
+
+E16 added a slew target of 0.5 ns for the new nets ahead of the placed
+repair, since E15's paths showed small drivers on long nets (an inv_1
+driving 0.15 pF with a slew of 0.78 ns). The placed repair then buffered
+1,034 nets and left only 16 ends failing before its setup rounds, but
+the routed repair ended at -1.118 ns against E15's -1.084 ns, with
+27,850 cells added, so the target was taken out again. E16 was not
+finished to GDS.
+
+Sign-off's equivalence check failed on E15 at two registers,
+``u_core.u_requant.in_state[1]`` and
+``u_core.u_requant.u_intra_pred.dc_level[79]``. Their next state
+changes only in a rare combination of inputs (in_state[1] also waits
+for ``lane_busy[2]``), which the 16,384 random patterns of the cone
+search never reached, so the script kept the release's cones. The cone
+search now also compares the registers, ports and boxes that a
+register's data reads, in every unit with a changed register, and reuses
+a layout net only if it reads the same sources (commit 0c8e6b1).
+This adds 34 registers to the changed set. E17 is E15 with that search,
+and sign-off's equivalence check passes on it (6 of 6).
+
+==========================================  ========  ========  ========
+Figure                                      E15       E16       E17
+==========================================  ========  ========  ========
+Setup, placed again for timing (ns)         -1.498    -1.498    -1.268
+Setup, placed and repaired (ns)             -1.177    -1.239    -1.119
+Setup after routed repair (ns)              -1.084    -1.118    -1.062
+Routed: setup, func slow (ns)               -0.937    n/a       -1.130
+Routed: TNS, func slow (ns)                 -234.4    n/a       -201.6
+Routed: hold, func fast (ns)                +0.071    n/a       +0.071
+Routed: PD_SW reset recovery (ns)           +0.11     n/a       +0.13
+Routed: setup, powerdown slow (ns)          +0.743    n/a       +0.747
+Routed: setup, shift slow (ns)              +3.079    n/a       +3.080
+Registers changed, new, removed             1686,     1686,     1720,
+                                            513, 55   513, 55   513, 55
+Cells added (script's list)                 25,470    27,850    25,593
+Nets rerouted (script's list)               34,005    36,454    34,906
+Equivalence (sign-off, --only equiv)        2 fail    n/a       pass
+==========================================  ========  ========  ========
+
+The latest paths of E15, timed in a session of the router with the
+routed SPEF (which reads about 0.24 ns below the routed report), are
+given below. Logic still takes 3 to 5.3 ns, and wires and buffers 2 to
+3 ns, on paths whose ends lie 300 to 950 um apart.
+
+====================================================  ======  =====  ======  =====
+Path (u_core.u_requant.)                              Slack   Logic  Buffer  Wire
+                                                      (ns)    (ns)   (ns)    (ns)
+====================================================  ======  =====  ======  =====
+g_lane[0] cost_shift4 to charge_a (cost stage)        -1.181  4.19   0.55    1.39
+right_a5 to lv_level[0] (judge)                       -1.170  3.17   1.72    1.33
+g_lane[2] save2 to mag3 (lane stage 3)                -1.133  5.30   0.00    1.01
+g_lane[2] cost_shift4 to u_intra_pred.c_room (DC)     -1.029  3.19   1.83    1.03
+room_b to room_b (judge's room)                       -0.985  3.00   1.42    1.58
+====================================================  ======  =====  ======  =====
+
+The cost stage took the judges' paths from -1.35 to about -1.17 ns in
+this reading, and each stage now misses by about the same: the lane's
+third stage, which the patch gave the shift and saturation of the
+release's fourth, the cost stage, the judges and the DC judge, whose
+loops through ``room_a``, ``room_b`` and ``c_room`` no stage can split.
+Their cones are spread over the free room as before, so wires and
+buffers take as long as the logic's slack.
+
+9 Not run or open
 =================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  1.353 ns on the routed report of E14 (TNS -365 ns), and by 1.120 ns
-  on E12, the best run, whose resets were wrong. What is left to
-  try is a placement that keeps each judge's and lane's cone together:
-  a region or cluster of its own in the free room beside the
-  requantizer, into which the cone is placed as a block, or a patch
-  with a pipeline stage in the judges' and lanes' late paths, which is
-  an RTL change with its own cost in cycles.
-* The PD_SW reset recovery is +0.12 ns on E14 against the release's
-  +0.24 ns (0.12 ns worse), and hold at the fast corner +0.068 ns
-  against +0.110 ns (0.042 ns worse). The new flops' resets join the release's
-  reset leaves, whose loads grow, and the new hold buffers are the
-  repair's; neither was read path by path.
-* E12 added 25,421 cells against the specification's estimate of at
-  most 25,000; E14 adds 24,566 by the script's list.
-
+  1.130 ns on the routed report of E17 (TNS -201.6 ns, 447 ends), which
+  sign-off reads alike, from ``right_a5`` to ``room_b[14]``. The cost
+  stage moved the miss from the judges' adders into every stage
+  about equally. What is left to try is a placement that keeps the
+  judges' and the DC judge's loops together, a region of their own in
+  the free room beside the requantizer, and the release's split of the
+  lane's third and fourth stages, which would cost the intra chain
+  another cycle a block.
+* The first placement, the joins and the repairs spread runs of one
+  method by 0.2 to 0.5 ns (E15 -0.937 ns, E17 -1.130 ns on the same
+  patch), more than some of the changes gained.
+* Hold at the fast corner is +0.071 ns on E17 against the release's
+  +0.110 ns (0.039 ns worse), and the PD_SW reset recovery +0.13 ns
+  against +0.24 ns (0.11 ns worse). The new flops' resets join the
+  release's reset leaves, whose loads grow, and the new hold buffers
+  are the repair's; neither was read path by path.
+* E17 adds 25,593 cells against the specification's estimate of at
+  most 25,000, which was made before the cost stage.
