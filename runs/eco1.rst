@@ -73,17 +73,26 @@ Groups, ring from      48,884          missed by 0.45 ns     185.4
 the judges
 Groups, ring from      48,061          met, 0.10 ns spare    185.4
 the judged levels
+Cost stage (commit     47,565          new paths 1.5 ns      190.0
+8ea7a63)                               early: missed by
+                                       0.35 ns
 =====================  ==============  ====================  ===============
 
-The last version is the one in ``eco/eco1.patch``. ``make eco-units``
-passes every release unit case and the budget cases (blocks at the
-budget's edge and beyond, saturated blocks, large chroma DC levels, an
-intra macroblock whose block 0 is changed, 40 percent hold-off, and
-resets in a changed macroblock). ``make eco-bench`` passes all 12 runs
-of the top-level bench on the patched RTL, the new ``escapes`` and
-``range_edges`` among them (``runs/eco1_bench.rst``), and the workload
-takes 212.8 cycles a macroblock (213 under release 1.0). ``make
-eco-bench-unpatched`` shows the new runs failing on release 1.0's RTL.
+The last version is the one in ``eco/eco1.patch``. It adds a cost stage
+between the lanes and the judges, after the layouts of the version
+before it missed setup by 1.0 to 1.8 ns (``runs/eco1_layout.rst``,
+section 8), and its chip synthesis holds the new paths 1.5 ns inside
+the clock (``eco/synth.sdc``). ``make eco-units`` passes every release
+unit case and the budget cases (blocks at the budget's edge and beyond,
+saturated blocks, large chroma DC levels, an intra macroblock whose
+block 0 is changed, 40 percent hold-off, and resets in a changed
+macroblock). ``make eco-bench`` passes all 12 runs of the top-level
+bench on the patched RTL, the new ``escapes`` and ``range_edges`` among
+them, and the workload takes 214 cycles a macroblock (213 under release
+1.0; commit e2a7126, with the case ``dc_room_edge`` in ``range_edges``).
+``make eco-bench-unpatched`` showed the new runs failing on release
+1.0's RTL (``runs/eco1_bench.rst``); it was not run again for the new
+case.
 
 4 Layout
 ========
@@ -143,9 +152,9 @@ power-cycle check was stopped unfinished on E4.
 .. image:: ../doc/images/layout_eco1.png
    :width: 640
 
-The picture is run E14's final DEF, drawn by ``make eco-picture``: the
-20,203 cells that carry the patch's prefix (red) are spread over about
-1.4 by 1.1 mm around the requantizer's old place, and the 373 new
+The picture is run E17's final DEF, drawn by ``make eco-picture``: the
+21,317 cells that carry the patch's prefix (red) are spread over about
+1.4 by 1.2 mm around the requantizer's old place, and the 513 new
 registers, which keep their RTL names, and the repair's cells are drawn
 with PD_SW.
 
@@ -192,8 +201,36 @@ with both its cycles pass, the routed gate fails on the setup miss, and
 ``make eco-check-views`` writes the views of release 1.1 from E12 and
 reads each back, the UPF included.
 
-5 Whole sign-off of runs E12 and E14
-====================================
+Runs E15 to E17 (``runs/eco1_layout.rst``, section 8) take the patch
+with its cost stage and the ECO's synthesis with the new paths 1.5 ns
+inside the clock. E15 routed at -0.937 ns of func setup at the slow
+corner, but sign-off's equivalence check failed at two registers whose
+change random patterns had not shown, so the script kept their release
+cones. The cone search now also compares the sources that each
+register's data reads (commit 0c8e6b1). E17 is the ECO on that script:
+1,720 registers changed, 513 new and 55 removed, 25,593 cells added,
+7,234 removed and 34,906 nets routed again by the script's list, no
+router violation. Its routed report reads:
+
+.. code-block:: text
+
+   func mode, routed, propagated clocks, extracted with the kit's rules
+     slow  WNS   -1.130 ns  TNS  -201.644 ns  hold    0.302 ns  hold TNS    0.000 ns
+     slow  recovery 0.130 ns  removal 0.540 ns
+     fast  WNS    2.275 ns  TNS     0.000 ns  hold    0.071 ns  hold TNS    0.000 ns
+     slow  PD_SW reset recovery 0.13 ns over 24441 pins
+   powerdown mode ... slow  WNS    0.747 ns ... fast hold 0.116 ns
+   shift mode     ... slow  WNS    3.080 ns ... fast hold 0.071 ns
+
+On E17's final netlist the clamp check, the four-state reset check, the
+scan shift simulation through every chain and the power-cycle
+simulation with both its cycles pass (``make eco-own-checks``), the
+routed gate fails on the setup miss, and ``make eco-check-views``
+reads back all six views of release 1.1, the UPF included. Sign-off's
+equivalence check passes on it (``--only equiv``, 6 of 6).
+
+5 Whole sign-off of runs E12, E14 and E17
+=========================================
 
 ``signoff run signoff/medano_xcd_eco1.toml --record`` ran on E12 with
 the machine to itself (commit f443dea, 53 minutes). It ended SIGNOFF
@@ -261,19 +298,56 @@ failures stand in ``signoff/pending`` under ``medano_xcd-eco1`` with
 their figures. Cells added pass their goal of at most 25,000 (24,566
 by the script's list).
 
+The whole run on E17, ``signoff run signoff/medano_xcd_eco1.toml
+--record`` (64 minutes), ended SIGNOFF FAIL with 26 checks passed. A
+first start of it was stopped by the kernel's out-of-memory killer
+while two other jobs shared the machine; the run that counts had the
+machine to itself. Its lines:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  frozen       8 of 8 items passed, 1209 s
+         note: placement: frozen.except allows 7234 changes
+   PASS  clocks       24 of 24 items passed   (core_clk port skew 0.128 ns at the fast corner)
+   PASS  ir           3 of 3 items passed     (VDD 0.09 %, VDD_SW 0.44 %, VSS 0.39 %)
+   PASS  drc, lvs, routing, antenna, electrical, coverage, gatesim
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -1.1299 ns (at least 0),
+                      u_core.u_requant.right_a5$_DFF_P_/Q to u_core.u_requant.room_b[14]$_DFFE_PN0P_/D;
+                      447 of 51686 endpoints miss, by 201.6 ns in all
+   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   ERROR rtl          error run: nothing behind [[retimed]] changed in the random cycles
+                      (u_core.u_mb_parser.coef[0], ... and 27 more)
+   OPEN  goals        fail cells_added: 25593 (at most 25000)
+                      fail nets_rerouted: 42511 (at most 35000)
+   SIGNOFF FAIL medano_xcd-eco1 (not signed off): 26 passed; failed: rtl; open: mutants, slack, goals
+
+The rtl check ends in the same error as on E14. On E15, whose netlist
+differed from the patched RTL at two registers, it ran to its
+comparison and failed there; on release 1.0 it passes with the same
+``[[retimed]]`` listing. Its cause on E17 was not found, and it is
+listed again. Against release 1.0, hold at the fast corner is 0.039 ns
+worse (+0.071 ns), the PD_SW reset recovery 0.11 ns worse (+0.13 ns),
+and core_clk's port skew 0.009 ns worse (0.128 ns against 0.119 ns);
+each rail's static drop stays within its limit of 1.6 %.
+
 6 Not run or open
 =================
 
-* Setup in func mode at the slow corner, -1.353 ns on E14. The next
-  step is a placement that keeps each judge's and lane's cone together
-  in the free room beside the requantizer, or a pipeline stage in the
-  patch's late paths, which is an RTL change with a cost in cycles.
-* The mutant check on the patched design, 24 of 30 against 26; the
-  survivors in the patch's logic (2 and 12) need bench cases that put a
-  block's budget within a few units of its edge.
-* The rtl check's error on E14, whose cause was not found.
-* Nets rerouted, 40,537 by sign-off's count against 35,000.
+* Setup in func mode at the slow corner, -1.130 ns on E17. The cost
+  stage took the judges' adders off the late paths, and every stage
+  now misses by about as much, on cones spread over the room among the
+  locked cells (``runs/eco1_layout.rst``, sections 8 and 9).
+* The mutant check on the patched design, 25 of 30 against 26. The
+  case ``dc_room_edge`` catches survivor 2's fault at a shift of 5, but
+  the mutant acts at a shift of 14, which no legal stream reaches by the
+  bound in ``signoff/pending``; that bound rests on the model's
+  arithmetic and was not proved. Survivors 4, 5, 28 and 29 lie in
+  release logic.
+* Cells added, 25,593 on E17, and nets rerouted by sign-off's count,
+  both above the specification's estimates, which were made before the
+  cost stage and from the script's own count of nets.
+* The release bars (``--release``) were run on E14 only, not on E17.
 * A whole ``make signoff-eco1`` on a fresh clone was not run; the
   release 1.0 build from a fresh clone was shown by run F1 (section 1).
-* The ECO copies whole cones, 22,704 cells for a change that the
-  requantizer's own synthesis puts at 14,000.
+* The ECO copies whole cones, 24,167 cells for E17.
