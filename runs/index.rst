@@ -375,6 +375,33 @@ where the run changed the plan or the flow.
      - n/a
      - 0
      - 24,566 cells added, 33,553 nets rerouted (script's list); recovery +0.12
+   * - E15
+     - Patch of 8ea7a63 (cost stage), ECO synthesis with new paths 1.5 ns early, script of 6dee89d
+     - ECO final (GDS), routed report; views; sign-off equivalence, rtl
+     - -0.937 (flow)
+     - -234
+     - +0.276 slow, +0.071 fast (flow)
+     - n/a
+     - 0
+     - 25,470 cells added; equivalence fails on in_state[1] and dc_level[79] (cones kept by the search)
+   * - E16
+     - E15 with a slew target of 0.5 ns on the new nets before the placed repair
+     - ECO layout only, stopped before GDS
+     - -1.118 (routed repair's own timing)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 27,850 cells added; not kept
+   * - E17
+     - E15 with the cone search of 0c8e6b1 (sources compared)
+     - ECO final (GDS), routed report; own checks, views, whole sign-off, release bars
+     - -1.130 (flow)
+     - -202
+     - +0.302 slow, +0.071 fast (flow)
+     - n/a
+     - 0
+     - 25,593 cells added, 34,906 nets rerouted (script's list); recovery +0.13; equivalence passes
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
