@@ -347,7 +347,8 @@ each rail's static drop stays within its limit of 1.6 %.
 * Cells added, 25,593 on E17, and nets rerouted by sign-off's count,
   both above the specification's estimates, which were made before the
   cost stage and from the script's own count of nets.
-* The release bars (``--release``) were run on E14 only, not on E17.
+* The release bars (``--release``) ran to the end on E14 only; the run
+  on E17 was stopped by the out-of-memory killer before its verdict.
 * A whole ``make signoff-eco1`` on a fresh clone was not run; the
   release 1.0 build from a fresh clone was shown by run F1 (section 1).
 * The ECO copies whole cones, 24,167 cells for E17.

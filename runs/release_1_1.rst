@@ -5,10 +5,12 @@ Release 1.1
 Release 1.1 of ``medano_xcd`` is release 1.0 with ECO 1, which keeps
 every block that the transcoder writes inside the H.264 decoder's
 16-bit range (specification, Requantizer and intra predictor, section
-8). Its layout is run E14, built by ``make eco-final`` with the ECO
-script of commit 6dee89d on layout R19 as make rebuilds it. Release 1.1
-is not signed off: the whole sign-off of the ECO configuration on E14
-ended SIGNOFF FAIL, and its release bars fail as given below.
+8). Its layout is now run E17 (patch of commit 8ea7a63 with its cost
+stage, ECO script and cone search of commit 0c8e6b1), whose whole
+sign-off ended SIGNOFF FAIL (``runs/eco1.rst``, section 5). The release
+bars ran to the end once, on the earlier layout E14 (sections 1 to 3).
+A run of the release bars on E17 did not finish (section 4). Release
+1.1 is not signed off.
 
 1 Runs
 ======
@@ -86,3 +88,27 @@ cycles a macroblock, as under release 1.0.
   steps ran in this build folder.
 * The escapes case and the other decoder checks listed in
   ``signoff/pending`` stay misses of the block budget itself.
+
+4 Release bars on E17
+=====================
+
+``signoff run signoff/medano_xcd_eco1.toml --release`` was started on
+E17 at commit f6a04ba with the machine to itself. After 23 checks had
+passed and two had failed, the kernel's out-of-memory killer stopped it
+at about 45 minutes, in a Python process of 20 GB, while the checks
+that were left (lvs, drc, routing, rtl and the record) ran. The
+recorded whole run on E17 had finished with a peak of about 44 GB of
+the machine's 47. The two failures are the listed items, which fail at
+the release bars:
+
+.. code-block:: text
+
+   FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: ...]
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -1.1299 ns (at least 0),
+                      u_core.u_requant.right_a5$_DFF_P_/Q to u_core.u_requant.room_b[14]$_DFFE_PN0P_/D;
+                      447 of 51686 endpoints miss, by 201.6 ns in all [open: ...]
+
+The run gave no verdict, so the release bars of E17 stand as not run.
+A rerun with fewer cores (``-j``), which holds fewer checks in memory at
+once, is the next step.
+
