@@ -395,7 +395,7 @@ where the run changed the plan or the flow.
      - 27,850 cells added; not kept
    * - E17
      - E15 with the cone search of 0c8e6b1 (sources compared)
-     - ECO final (GDS), routed report; own checks, views, whole sign-off, release bars
+     - ECO final (GDS), routed report; own checks, views, whole sign-off; release bars stopped (out of memory)
      - -1.130 (flow)
      - -202
      - +0.302 slow, +0.071 fast (flow)
