@@ -115,7 +115,7 @@
    logic signed [7:0] qp_sum;
    logic [5:0]       qp_next;
 -  logic [3:0]       lane_busy;
-+  logic [5:0]       lane_busy;
++  logic [7:0]       lane_busy;
  
    assign qp_sum  = 8'(qout_rdata[5:0]) + 8'(cfg.qp_offset);
    assign qp_next = (qp_sum < 0) ? 6'd0 : (qp_sum > 8'sd51) ? 6'd51 : qp_sum[5:0];
@@ -147,49 +147,49 @@
 -  logic [3:0]         meta_last;
 -  logic [3:0]         meta_intra;
 -  logic signed [17:0] meta_raw [4];
-+  logic [5:0][2:0]    meta_block;
-+  logic [5:0][2:0]    meta_row;
-+  logic [5:0][1:0]    meta_phase;
-+  logic [5:0]         meta_last;
-+  logic [5:0]         meta_intra;
-+  logic signed [17:0] meta_raw [6];
++  logic [7:0][2:0]    meta_block;
++  logic [7:0][2:0]    meta_row;
++  logic [7:0][1:0]    meta_phase;
++  logic [7:0]         meta_last;
++  logic [7:0]         meta_intra;
++  logic signed [17:0] meta_raw [8];
    logic               lv_valid;
 +  logic signed [15:0] lv_level [3];
    logic [22:0]        round_luma, round_chroma;
    logic [22:0]        lane_round;
    logic [3:0]         lane_shift;
-@@ -473,7 +474,7 @@
- 
-   assign lane_valid = row_go || phase != 2'd0;
-   assign lane_round = meta_block[0][2] ? round_chroma : round_luma;
--  assign lane_shift = meta_block[2][2] ? shift_chroma : shift_luma;
-+  assign lane_shift = meta_block[1][2] ? shift_chroma : shift_luma;
- 
-   // Rounding offsets enter at the second lane stage, where a new
-   // macroblock's values arrive only after the last row of the previous one.
 @@ -483,7 +484,7 @@
    end
  
    // Shifts beyond 15 follow QP a cycle later, long before the first row
 -  // of the macroblock reaches the last lane stage.
-+  // of the macroblock reaches the third lane stage.
++  // of the macroblock reaches the fourth lane stage.
    always_ff @(posedge clk) begin
      shift_luma   <= 4'd1 + q6;
      shift_chroma <= qc6;
-@@ -497,6 +498,9 @@
+@@ -496,16 +497,60 @@
+   logic [14:0]        dcq_factor;
    logic [22:0]        dcq_round;
    logic [3:0]         dcq_shift;
-   logic [3:0]         dcq_tag;
+-  logic [3:0]         dcq_tag;
++  logic [4:0]         dcq_tag;
 +  logic [5:0]         dcq_cost_factor;
 +  logic [3:0]         dcq_cost_shift;
 +  logic [1:0]         dcq_cost_bias;
  
    assign dcq_grant = dcq_req && !(lane_valid && phase != 2'd2);
-   assign dcq_ret   = dcq_tag[3];
-@@ -509,6 +513,47 @@
-     end
-   end
+-  assign dcq_ret   = dcq_tag[3];
++  assign dcq_ret   = dcq_tag[4];
  
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       dcq_tag <= '0;
+     end else begin
+-      dcq_tag <= {dcq_tag[2:0], dcq_grant};
++      dcq_tag <= {dcq_tag[3:0], dcq_grant};
++    end
++  end
++
 +  // Cost terms of the value in the last lane stage, registered a stage
 +  // ahead. The weight codes 4, 6 and 9 for luma rows and columns both
 +  // even, one odd, both odd.
@@ -211,29 +211,26 @@
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
-+      col = 3'(3 * meta_phase[1] + l);
-+      if (l == 2 && dcq_tag[1]) begin
++      col = 3'(3 * meta_phase[2] + l);
++      if (l == 2 && dcq_tag[2]) begin
 +        cost_factor[l] <= dcq_cost_factor;
 +        cost_weight[l] <= 2'd0;
 +        cost_shift[l]  <= dcq_cost_shift;
 +        cost_bias[l]   <= dcq_cost_bias;
-+      end else if (meta_block[1][2]) begin
-+        cost_factor[l] <= 6'(v4[class4(meta_row[1], col)]);
++      end else if (meta_block[2][2]) begin
++        cost_factor[l] <= 6'(v4[class4(meta_row[2], col)]);
 +        cost_weight[l] <= 2'd0;
 +        cost_shift[l]  <= cost_shift_chroma;
 +        cost_bias[l]   <= 2'd0;
 +      end else begin
-+        cost_factor[l] <= na8[class8(meta_row[1], col)];
-+        cost_weight[l] <= {meta_row[1][0] & col[0], meta_row[1][0] ^ col[0]};
++        cost_factor[l] <= na8[class8(meta_row[2], col)];
++        cost_weight[l] <= {meta_row[2][0] & col[0], meta_row[2][0] ^ col[0]};
 +        cost_shift[l]  <= cost_shift_luma;
 +        cost_bias[l]   <= cost_bias_luma;
 +      end
-+    end
-+  end
-+
-   for (genvar l = 0; l < 3; l++) begin : g_lane
-     logic [2:0]  col;
-     logic [14:0] factor;
+     end
+   end
+ 
 @@ -519,12 +564,16 @@
      if (l < 2) begin : g_ac
        xcd_requant_lane #(.IN_BITS(18), .MAG_BITS(17)) u_lane (
@@ -247,7 +244,7 @@
          .clk(clk), .coef(dcq_grant ? dcq_in : 21'($signed(cv.data[3'(3 * phase + l)]))), .wide(dcq_grant),
          .factor(dcq_grant ? dcq_factor : factor), .round(dcq_tag[0] ? dcq_round : lane_round),
 -        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .level(level[l]));
-+        .shift(dcq_tag[1] ? dcq_shift : lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
++        .shift(dcq_tag[2] ? dcq_shift : lane_shift), .cost_factor(cost_factor[l]), .cost_weight(cost_weight[l]),
 +        .cost_shift(cost_shift[l]), .cost_bias(cost_bias[l]), .level(level[l]),
 +        .cost_high(cost_high[l]), .cost_low(cost_low[l]));
      end
@@ -258,7 +255,7 @@
        lane_busy <= '0;
      end else begin
 -      lane_busy <= {lane_busy[2:0], lane_valid};
-+      lane_busy <= {lane_busy[4:0], lane_valid};
++      lane_busy <= {lane_busy[6:0], lane_valid};
      end
    end
  
@@ -267,16 +264,16 @@
      meta_intra[0] <= mb_intra;
      meta_raw[0]   <= cv.data[(phase == 2'd1) ? 3'd4 : 3'd0];
 -    for (int s = 1; s < 4; s++) begin
-+    for (int s = 1; s < 6; s++) begin
++    for (int s = 1; s < 8; s++) begin
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +603,229 @@
+@@ -554,7 +603,233 @@
      end
    end
  
 -  assign lv_valid = lane_busy[3];
-+  assign lv_valid = lane_busy[5];
++  assign lv_valid = lane_busy[7];
 +
 +  // ------------------------------------------------------------
 +  // Block budget
@@ -289,17 +286,14 @@
 +  localparam logic [16:0] AC_ROOM = 17'd112636;
 +
 +  typedef struct packed {
-+    logic [16:0]      room;
-+    logic [2:0][15:0] level;
++    logic [16:0] room;
++    logic [15:0] pick;
 +  } judged_t;
 +
-+  typedef logic [2:0][15:0][15:0] shifted_t;
++  typedef logic [15:0][15:0] shifted_t;
 +
-+  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge,
-+                                    input logic [2:0][15:0] value, input shifted_t shifted,
-+                                    input logic [2:0] member);
++  function automatic judged_t judge(input logic [16:0] room, input logic [32:0] charge);
 +    logic [15:0] fits;
-+    logic [15:0] first;
 +    logic [16:0] left [16];
 +    judged_t     judged;
 +    for (int s = 0; s < 16; s++) begin
@@ -310,68 +304,69 @@
 +    end
 +
 +    // The fit only improves with the shift, so the first one is one-hot
-+    first       = fits & ~{fits[14:0], 1'b0};
++    judged.pick = fits & ~{fits[14:0], 1'b0};
 +    judged.room = fits[15] ? 17'd0 : room;
 +    for (int s = 0; s < 16; s++) begin
-+      judged.room = judged.room | (first[s] ? left[s] : 17'd0);
-+    end
-+    for (int l = 0; l < 3; l++) begin
-+      logic [15:0] kept;
-+      kept = '0;
-+      for (int s = 0; s < 16; s++) begin
-+        kept = kept | (first[s] ? shifted[l][s] : 16'd0);
-+      end
-+      judged.level[l] = member[l] ? kept : value[l];
++      judged.room = judged.room | (judged.pick[s] ? left[s] : 17'd0);
 +    end
 +    return judged;
 +  endfunction
 +
-+  // Every lane's level shifted by 0 to 15 with its sign, ready before
-+  // the judges pick a shift. The negations stay off the judge's path.
-+  logic signed [15:0] level5 [3];
-+  shifted_t           level_shifted;
-+
-+  always_comb begin
-+    for (int l = 0; l < 3; l++) begin
-+      logic [14:0] magnitude;
-+      magnitude = level5[l][15] ? 15'(16'd0 - level5[l]) : level5[l][14:0];
-+      for (int s = 0; s < 16; s++) begin
-+        level_shifted[l][s] = level5[l][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
-+      end
++  // A level shifted by the picked shift with its sign, 0 if none was picked
++  function automatic logic [15:0] picked(input logic [15:0] pick, input shifted_t shifted);
++    logic [15:0] kept;
++    kept = '0;
++    for (int s = 0; s < 16; s++) begin
++      kept = kept | (pick[s] ? shifted[s] : 16'd0);
 +    end
-+  end
++    return kept;
++  endfunction
++
++  function automatic shifted_t shift_all(input logic signed [15:0] value);
++    logic [14:0] magnitude;
++    shifted_t    shifted;
++    magnitude = value[15] ? 15'(16'd0 - value) : value[14:0];
++    for (int s = 0; s < 16; s++) begin
++      shifted[s] = value[15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
++    end
++    return shifted;
++  endfunction
++
++  logic signed [15:0] level6 [3];
++  logic signed [15:0] level7 [3];
 +
 +  // The AC levels of a block that leave the lanes in one cycle form a
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
 +  // 3) judged against room_a and the right one against room_b, so the
 +  // second cycle judges lane 0 for the left block and lanes 1 and 2 for
 +  // the right one. Members and rooms are picked two stages ahead, and
-+  // each group's cost is summed in the stage before its judge.
++  // each group's cost is summed in the stage before its judge. The judges
++  // register the picked shift, and the levels are shifted a stage later.
 +  logic [16:0]      room_a, room_b, room_low;
++  logic [16:0]      room_a7, room_b7;
 +  logic [16:0]      room_in_a, room_in_b;
-+  logic [2:0]       member_a, member_b, member_a5, member_b5;
-+  logic             right_a, fresh_a, fresh_b, right_a5, fresh_a5, fresh_b5;
++  logic [2:0]       member_a, member_b, member_a6, member_b6, member_a7, member_b7;
++  logic             right_a, fresh_a, fresh_b, right_a6, fresh_a6, fresh_b6;
 +  logic [32:0]      charge_a, charge_b;
-+  logic [2:0][15:0] judge_level;
-+  logic [2:0][15:0] judged_level;
++  logic [15:0]      pick_a7, pick_b7;
 +  judged_t          judged_a, judged_b;
 +
 +  always_ff @(posedge clk) begin
 +    logic chroma;
 +    logic top;
-+    chroma = meta_block[2][2];
-+    top    = chroma ? meta_row[2][1:0] == 2'd0 : meta_row[2] == 3'd0;
++    chroma = meta_block[3][2];
++    top    = chroma ? meta_row[3][1:0] == 2'd0 : meta_row[3] == 3'd0;
 +    for (int l = 0; l < 3; l++) begin
 +      logic [2:0] col;
 +      logic       is_ac;
-+      col   = 3'(3 * meta_phase[2] + l);
-+      is_ac = lane_busy[2] && !(top && (chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
-+              !(meta_phase[2] == 2'd2 && l == 2);
-+      member_b[l] <= is_ac && chroma && meta_phase[2] == 2'd1 && l != 0;
-+      member_a[l] <= is_ac && !(chroma && meta_phase[2] == 2'd1 && l != 0);
++      col   = 3'(3 * meta_phase[3] + l);
++      is_ac = lane_busy[3] && !(top && (chroma ? col[1:0] == 2'd0 : col == 3'd0)) &&
++              !(meta_phase[3] == 2'd2 && l == 2);
++      member_b[l] <= is_ac && chroma && meta_phase[3] == 2'd1 && l != 0;
++      member_a[l] <= is_ac && !(chroma && meta_phase[3] == 2'd1 && l != 0);
 +    end
-+    right_a <= chroma && meta_phase[2] == 2'd2;
-+    fresh_a <= top && meta_phase[2] == 2'd0;
++    right_a <= chroma && meta_phase[3] == 2'd2;
++    fresh_a <= top && meta_phase[3] == 2'd0;
 +    fresh_b <= top;
 +  end
 +
@@ -421,63 +416,77 @@
 +    charge_a  <= save_a4 + carry_a4;
 +    charge_b  <= save_b2 + carry_b2;
 +    for (int l = 0; l < 3; l++) begin
-+      level5[l] <= level[l];
++      level6[l] <= level[l];
 +    end
-+    member_a5 <= member_a;
-+    member_b5 <= member_b;
-+    right_a5  <= right_a;
-+    fresh_a5  <= fresh_a;
-+    fresh_b5  <= fresh_b;
++    member_a6 <= member_a;
++    member_b6 <= member_b;
++    right_a6  <= right_a;
++    fresh_a6  <= fresh_a;
++    fresh_b6  <= fresh_b;
 +  end
 +
 +  // Judge stage
 +  always_comb begin
-+    for (int l = 0; l < 3; l++) begin
-+      judge_level[l] = level5[l];
-+    end
-+    room_in_a = right_a5 ? room_b : fresh_a5 ? AC_ROOM : room_a;
-+    room_in_b = fresh_b5 ? AC_ROOM : room_b;
-+    judged_a  = judge(room_in_a, charge_a, judge_level, level_shifted, member_a5);
-+    judged_b  = judge(room_in_b, charge_b, judge_level, level_shifted, member_b5);
-+    for (int l = 0; l < 3; l++) begin
-+      judged_level[l] = member_b5[l] ? judged_b.level[l] : judged_a.level[l];
-+    end
++    room_in_a = right_a6 ? room_b : fresh_a6 ? AC_ROOM : room_a;
++    room_in_b = fresh_b6 ? AC_ROOM : room_b;
++    judged_a  = judge(room_in_a, charge_a);
++    judged_b  = judge(room_in_b, charge_b);
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_a <= AC_ROOM;
 +      room_b <= AC_ROOM;
-+    end else if (lane_busy[4]) begin
-+      if (right_a5) begin
++    end else if (lane_busy[5]) begin
++      if (right_a6) begin
 +        room_b <= judged_a.room;
 +      end else begin
 +        room_a <= judged_a.room;
 +      end
-+      if (member_b5 != 3'b000) begin
++      if (member_b6 != 3'b000) begin
 +        room_b <= judged_b.room;
 +      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
++    pick_a7   <= judged_a.pick;
++    pick_b7   <= judged_b.pick;
++    member_a7 <= member_a6;
++    member_b7 <= member_b6;
++    room_a7   <= room_a;
++    room_b7   <= room_b;
 +    for (int l = 0; l < 3; l++) begin
-+      lv_level[l] <= judged_level[l];
++      level7[l] <= level6[l];
++    end
++  end
++
++  // Level stage
++  always_ff @(posedge clk) begin
++    for (int l = 0; l < 3; l++) begin
++      if (member_b7[l]) begin
++        lv_level[l] <= picked(pick_b7, shift_all(level7[l]));
++      end else if (member_a7[l]) begin
++        lv_level[l] <= picked(pick_a7, shift_all(level7[l]));
++      end else begin
++        lv_level[l] <= level7[l];
++      end
 +    end
 +  end
 +
 +  // Room left for the DC with the block's last levels: the luma block's,
-+  // or the least of the four chroma blocks of a component
++  // or the least of the four chroma blocks of a component. The rooms are
++  // a stage older here than the judges' own.
 +  logic [16:0] lv_room;
 +  logic [16:0] band_low;
 +
-+  assign band_low = (room_a < room_b) ? room_a : room_b;
-+  assign lv_room  = !meta_block[5][2] ? room_a : (band_low < room_low) ? band_low : room_low;
++  assign band_low = (room_a7 < room_b7) ? room_a7 : room_b7;
++  assign lv_room  = !meta_block[7][2] ? room_a7 : (band_low < room_low) ? band_low : room_low;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_low <= AC_ROOM;
-+    end else if (lv_valid && meta_block[5][2] && meta_row[5] == 3'd3 && meta_phase[5] == 2'd2) begin
++    end else if (lv_valid && meta_block[7][2] && meta_row[7] == 3'd3 && meta_phase[7] == 2'd2) begin
 +      room_low <= band_low;
 +    end
 +  end
@@ -486,23 +495,30 @@
 +  // judges, against the room that the intra predictor keeps for its block
 +  // or component. Its weight is 4, so its cost is the high term alone.
 +  logic [16:0] dc_room;
-+  shifted_t    dc_shifted;
++  logic [15:0] dc_judged_level;
 +  judged_t     dc_judged;
 +
-+  always_comb begin
-+    logic [14:0] magnitude;
-+    dc_shifted = '0;
-+    magnitude  = level[2][15] ? 15'(16'd0 - level[2]) : level[2][14:0];
-+    for (int s = 0; s < 16; s++) begin
-+      dc_shifted[2][s] = level[2][15] ? 16'(16'd0 - {1'b0, magnitude >> s}) : {1'b0, magnitude >> s};
-+    end
-+  end
-+
-+  assign dc_judged = judge(dc_room, 33'(cost_high[2]), {level[2], 32'd0}, dc_shifted, 3'b100);
++  assign dc_judged = judge(dc_room, 33'(cost_high[2]));
++  assign dc_judged_level = picked(dc_judged.pick, shift_all(level[2]));
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -570,24 +841,38 @@
+@@ -565,38 +840,75 @@
+   logic [3:0]         nz_luma, nz_luma_done;
+   logic [7:0]         nz_ac, nz_ac_done;
+   logic [5:0]         qp_done;
++  logic [5:0]         qp_last;
++
++  // The macroblock's QP is taken as its last row leaves the lanes, since
++  // the next macroblock's setup can change it before the row reaches the
++  // level register.
++  always_ff @(posedge clk) begin
++    if (meta_last[4]) begin
++      qp_last <= qp;
++    end
++  end
+ 
+   always_comb begin
      for (int l = 0; l < 3; l++) begin
        logic [2:0] col;
        logic       is_dc;
@@ -510,10 +526,10 @@
 -      is_dc = meta_block[3][2] ? (meta_row[3][1:0] == 2'd0 && col[1:0] == 2'd0) :
 -                                 (meta_row[3] == 3'd0 && col == 3'd0);
 -      lane_store[l] = lv_valid && !is_dc && !(meta_phase[3] == 2'd2 && l == 2);
-+      col   = 3'(3 * meta_phase[5] + l);
-+      is_dc = meta_block[5][2] ? (meta_row[5][1:0] == 2'd0 && col[1:0] == 2'd0) :
-+                                 (meta_row[5] == 3'd0 && col == 3'd0);
-+      lane_store[l] = lv_valid && !is_dc && !(meta_phase[5] == 2'd2 && l == 2);
++      col   = 3'(3 * meta_phase[7] + l);
++      is_dc = meta_block[7][2] ? (meta_row[7][1:0] == 2'd0 && col[1:0] == 2'd0) :
++                                 (meta_row[7] == 3'd0 && col == 3'd0);
++      lane_store[l] = lv_valid && !is_dc && !(meta_phase[7] == 2'd2 && l == 2);
      end
    end
  
@@ -527,10 +543,13 @@
 +    return hit;
 +  endfunction
 +
-+  // The flags are set as the judges decide, and each entry is written a
-+  // cycle later from lv_level. A read in that cycle takes the level from
-+  // lv_level, so the ring turns over as in release 1.0.
++  // The flags are set while the levels are shifted, and each entry is
++  // written a cycle later from lv_level. A read in that cycle takes the
++  // level from lv_level, so the ring turns over as in release 1.0. The
++  // write enables are the flags' hits registered, off the read path.
 +  logic [2:0][20:0]   ring_we;
++  logic [2:0][20:0]   ring_luma;
++  logic [2:0][20:0]   luma_set;
 +  logic signed [15:0] ring_in [3][21];
  
    always_comb begin
@@ -542,16 +561,26 @@
 -                          (SLOT[m][a][6] && meta_block[3][2] && meta_row[3] == SLOT[m][a][5:3] &&
 -                           meta_phase[3] == phase_of(SLOT[m][a][2:0])));
 +        logic [1:0] ahead;
-+        logic [1:0] late;
-+        ahead           = slot_hit(SLOT[m][a], meta_block[4], meta_row[4], meta_phase[4]);
-+        late            = slot_hit(SLOT[m][a], meta_block[5], meta_row[5], meta_phase[5]);
-+        occ_set[m][a]   = lane_busy[4] && ahead != 2'b00;
-+        ring_we[m][a]   = lv_valid && late != 2'b00;
-+        ring_in[m][a]   = late[0] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
++        ahead           = slot_hit(SLOT[m][a], meta_block[6], meta_row[6], meta_phase[6]);
++        occ_set[m][a]   = lane_busy[6] && ahead != 2'b00;
++        luma_set[m][a]  = ahead[0];
++        ring_in[m][a]   = ring_luma[m][a] ? lv_level[lane_of(SLOT[m][a][9:7])] : lv_level[lane_of(SLOT[m][a][2:0])];
        end
      end
    end
-@@ -595,8 +880,8 @@
+ 
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ring_we <= '0;
++    end else begin
++      ring_we <= occ_set;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    ring_luma <= luma_set;
++  end
++
    always_ff @(posedge clk) begin
      for (int m = 0; m < 3; m++) begin
        for (int a = 0; a < 21; a++) begin
@@ -562,7 +591,7 @@
          end
        end
      end
-@@ -619,16 +904,16 @@
+@@ -619,19 +931,19 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -570,22 +599,26 @@
 -          if (lane_store[l] && level[l] != 16'sd0) begin
 -            if (meta_block[3][2]) begin
 -              nz_ac_next[{meta_block[3][0], meta_row[3][2], col[2]}] = 1'b1;
-+          col = 3'(3 * meta_phase[5] + l);
++          col = 3'(3 * meta_phase[7] + l);
 +          if (lane_store[l] && lv_level[l] != 16'sd0) begin
-+            if (meta_block[5][2]) begin
-+              nz_ac_next[{meta_block[5][0], meta_row[5][2], col[2]}] = 1'b1;
++            if (meta_block[7][2]) begin
++              nz_ac_next[{meta_block[7][0], meta_row[7][2], col[2]}] = 1'b1;
              end else begin
 -              nz_luma_next[meta_block[3][1:0]] = 1'b1;
-+              nz_luma_next[meta_block[5][1:0]] = 1'b1;
++              nz_luma_next[meta_block[7][1:0]] = 1'b1;
              end
            end
          end
 -        if (meta_last[3]) begin
-+        if (meta_last[5]) begin
++        if (meta_last[7]) begin
            nz_luma_done <= nz_luma_next;
            nz_ac_done   <= nz_ac_next;
-           qp_done      <= qp;
-@@ -652,13 +937,15 @@
+-          qp_done      <= qp;
++          qp_done      <= qp_last;
+           nz_luma      <= '0;
+           nz_ac        <= '0;
+         end else begin
+@@ -652,13 +964,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -593,20 +626,20 @@
 -    .lv_level(level), .lv_raw(meta_raw[3]),
 -    .pre_block(meta_block[2]), .pre_row(meta_row[2]), .pre_phase(meta_phase[2]),
 -    .mb_intra(meta_intra[3]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
-+    .lv_valid(lv_valid), .lv_block(meta_block[5]), .lv_row(meta_row[5]), .lv_phase(meta_phase[5]),
-+    .lv_level(lv_level), .lv_raw(meta_raw[5]), .lv_room(lv_room),
-+    .pre_block(meta_block[4]), .pre_row(meta_row[4]), .pre_phase(meta_phase[4]),
-+    .mb_intra(meta_intra[5]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
++    .lv_valid(lv_valid), .lv_block(meta_block[7]), .lv_row(meta_row[7]), .lv_phase(meta_phase[7]),
++    .lv_level(lv_level), .lv_raw(meta_raw[7]), .lv_room(lv_room),
++    .pre_block(meta_block[6]), .pre_row(meta_row[6]), .pre_phase(meta_phase[6]),
++    .mb_intra(meta_intra[7]), .mb_x(mb_x), .mb_y(mb_y), .q6(q6), .qc6(qc6), .na8(na8), .v4(v4),
      .mf8_dc(mf8[0]), .mf4_dc(mf4[0]),
      .dcq_req(dcq_req), .dcq_in(dcq_in), .dcq_factor(dcq_factor), .dcq_round(dcq_round),
 -    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(level[2]),
-+    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged.level[2]),
++    .dcq_shift(dcq_shift), .dcq_grant(dcq_grant), .dcq_ret(dcq_ret), .dcq_level(dc_judged_level),
 +    .dcq_room(dc_judged.room), .dc_room(dc_room), .dcq_cost_factor(dcq_cost_factor),
 +    .dcq_cost_shift(dcq_cost_shift), .dcq_cost_bias(dcq_cost_bias),
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
-@@ -752,7 +1039,7 @@
+@@ -752,7 +1066,7 @@
  
    always_comb begin
      for (int m = 0; m < 3; m++) begin
@@ -620,7 +653,7 @@
 @@ -1,5 +1,5 @@
  // ==============================================================
 -// xcd_requant_lane.sv   Forward quantizer lane, four stages
-+// xcd_requant_lane.sv   Forward quantizer lane, four stages and a cost stage
++// xcd_requant_lane.sv   Forward quantizer lane, five stages and a cost stage
  // ==============================================================
  
  module xcd_requant_lane #(
@@ -639,62 +672,61 @@
  );
  
    localparam int SUM_BITS = MAG_BITS + 16;
-@@ -42,10 +48,15 @@
-   word_t                tree4 [4];
-   word_t                tree5 [3];
-   word_t                save2, carry2;
--  word_t                sum3;
-+  word_t                sum;
+@@ -32,7 +38,7 @@
+ 
+   logic [MAG_BITS-1:0]  limit;
+   logic [IN_BITS-1:0]   abs_value;
+-  logic                 sign1, sign2, sign3;
++  logic                 sign1, sign2, sign3, sign4;
+   logic [MAG_BITS-1:0]  mag1;
+   logic [14:0]          factor1;
+   word_t                rows [16];
+@@ -45,7 +51,11 @@
+   word_t                sum3;
    logic [TOP_BITS-1:0]  top;
    logic [TOP_BITS-1:0]  shifted;
 -  logic [15:0]          magnitude;
-+  logic [14:0]          mag3;
++  logic [14:0]          mag4;
 +  logic [20:0]          scaled;
-+  logic [3:0]           cost_shift4;
-+  logic [1:0]           cost_weight4;
 +  logic [28:0]          widened;
 +  logic [26:0]          dequantized;
++  logic [1:0]           cost_weight5;
  
    // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
    assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
-@@ -101,19 +112,32 @@
-     carry2 <= csa_carry(tree5[0], tree5[1], tree5[2]);
-   end
- 
--  // Stage 3: carry-propagate sum
-+  // Stage 3: carry-propagate sum, shift by 15 plus shift and saturation
-+  assign sum     = save2 + carry2;
-+  assign top     = sum[SUM_BITS-1:15];
-+  assign shifted = top >> shift;
-+
-   always_ff @(posedge clk) begin
-     sign3 <= sign2;
--    sum3  <= save2 + carry2;
-+    mag3  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
+@@ -107,13 +117,30 @@
+     sum3  <= save2 + carry2;
    end
  
 -  // Stage 4: shift by 15 plus shift, saturation and sign
 -  assign top       = sum3[SUM_BITS-1:15];
 -  assign shifted   = top >> shift;
 -  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
--
-+  // Stage 4: sign, and the first half of the level's cost for the block
-+  // budget, the decoder's scaling (m f + bias) before its shift
++  // Stage 4: shift by 15 plus shift, and saturation
++  assign top     = sum3[SUM_BITS-1:15];
++  assign shifted = top >> shift;
+ 
    always_ff @(posedge clk) begin
 -    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
-+    level        <= sign3 ? 16'(16'd0 - {1'b0, mag3}) : {1'b0, mag3};
-+    scaled       <= 21'(mag3) * 21'(cost_factor) + 21'(cost_bias);
-+    cost_shift4  <= cost_shift;
-+    cost_weight4 <= cost_weight;
++    sign4 <= sign3;
++    mag4  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
    end
  
-+  // The rest of the cost, ((m f + bias) << shift) >> 2 times the weight 4,
-+  // 6 or 9, is left as two terms whose sum the requantizer forms with the
-+  // other lanes' terms in its own stage
-+  assign widened     = 29'(scaled) << cost_shift4;
-+  assign dequantized = widened[28:2];
-+  assign cost_high   = (cost_weight4 == 2'd2) ? {dequantized, 3'b000} : {1'b0, dequantized, 2'b00};
-+  assign cost_low    = (cost_weight4 == 2'd1) ? {dequantized, 1'b0} :
-+                       (cost_weight4 == 2'd2) ? {1'b0, dequantized} : 28'd0;
++  // Stage 5: sign, and the level's cost for the block budget before its
++  // weight, the decoder's scaling ((m f + bias) << shift) >> 2
++  assign scaled  = 21'(mag4) * 21'(cost_factor) + 21'(cost_bias);
++  assign widened = 29'(scaled) << cost_shift;
++
++  always_ff @(posedge clk) begin
++    level        <= sign4 ? 16'(16'd0 - {1'b0, mag4}) : {1'b0, mag4};
++    dequantized  <= widened[28:2];
++    cost_weight5 <= cost_weight;
++  end
++
++  // The weight 4, 6 or 9 is left as two terms whose sum the requantizer
++  // forms with the other lanes' terms in its own stage
++  assign cost_high   = (cost_weight5 == 2'd2) ? {dequantized, 3'b000} : {1'b0, dequantized, 2'b00};
++  assign cost_low    = (cost_weight5 == 2'd1) ? {dequantized, 1'b0} :
++                       (cost_weight5 == 2'd2) ? {1'b0, dequantized} : 28'd0;
 +
  endmodule
