@@ -18,9 +18,10 @@ source [file join [file dirname [info script]] medano_xcd.func.sdc]
 set eco_margin_ns 1.5
 set eco_rq u_core/u_requant
 set eco_registers [get_cells [list \
-  $eco_rq/lv_level* $eco_rq/room_* $eco_rq/charge_* $eco_rq/level5* $eco_rq/member_* \
-  $eco_rq/right_a* $eco_rq/fresh_* $eco_rq/cost_* \
-  $eco_rq/g_lane*u_lane/scaled* $eco_rq/g_lane*u_lane/cost_* $eco_rq/g_lane*u_lane/mag3* \
+  $eco_rq/lv_level* $eco_rq/room_* $eco_rq/charge_* $eco_rq/level6* $eco_rq/level7* \
+  $eco_rq/pick_* $eco_rq/member_* $eco_rq/right_a* $eco_rq/fresh_* $eco_rq/cost_* \
+  $eco_rq/ring_we* $eco_rq/ring_luma* $eco_rq/qp_last* \
+  $eco_rq/g_lane*u_lane/dequantized* $eco_rq/g_lane*u_lane/cost_* $eco_rq/g_lane*u_lane/mag4* \
   $eco_rq/g_lane*u_lane/level* \
   $eco_rq/u_intra_pred/c_room* $eco_rq/u_intra_pred/rec_room* $eco_rq/u_intra_pred/dc_level* \
   $eco_rq/u_intra_pred/deq_value* $eco_rq/u_intra_pred/dcq_cost_*]]
