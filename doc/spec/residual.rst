@@ -530,63 +530,73 @@ out of range, which a conformant decoder need not do.
 8.5 Cost
 ^^^^^^^^
 
-The lanes keep their four stages. Stage 3 also shifts and saturates, and
-stage 4 registers the first half of the level's cost beside its sign: the
-magnitude times normAdjust, plus the decoder's rounding for small QP. A
-cost stage follows the lanes. It shifts each product for QP/6, forms the
-weight 4, 6 or 9 as two terms, and sums the terms of each group in
-carry-save adders into a registered charge. One judge stage follows. A
-luma row gives one group a cycle and a chroma row at most two, its left
-and right blocks, each judged by 16 comparisons of C >> s against the
-room. The judged levels are registered once, and the level ring, the
-coded-block flags and the intra predictor all take them from that
-register. The ring's entries are marked full in the judges' cycle and
-written a cycle later. A read in that cycle takes its level from the
-register. A row enters only when the entries that it writes are free,
-and the same entries come round again no sooner than 12 cycles later, so
-the deeper pipeline cannot overwrite a level in flight. A DC level is
-judged as it returns from the shared lane, a stage ahead of the AC
-judges, from the lane's product shifted for QP/6. Its weight is 4, so it
-needs no sum, and the DC chain takes as many cycles as in the first
-revision of the rule.
+The lanes gain a fifth stage. Stages 3 and 4 are those of release 1.0,
+the carry-propagate sum and then the shift and saturation, and stage 5
+registers the level's sign beside its cost before the weight: the
+magnitude times normAdjust, plus the decoder's rounding for small QP,
+shifted for QP/6. A cost stage follows the lanes. It forms the weight 4,
+6 or 9 as two terms and sums the terms of each group in carry-save adders
+into a registered charge. The judge stage follows. A luma row gives one
+group a cycle and a chroma row at most two, its left and right blocks,
+each judged by 16 comparisons of C >> s against the room. The judges
+register the new room and the picked shift, and the levels are shifted
+by it in a level stage. Its register is the only copy of the judged
+levels, and the level ring, the coded-block flags and the intra
+predictor all take them from it. The ring's entries are marked full in
+the level stage and written a cycle later, with the marks registered as
+write enables. A read in that cycle takes its level from the register.
+A row enters only when the entries that it writes are free, and the same
+entries come round again no sooner than 12 cycles later, so the deeper
+pipeline cannot overwrite a level in flight. A DC level is judged as it
+returns from the shared lane, a stage ahead of the AC judges, from the
+lane's cost. Its weight is 4, so it needs no sum. The macroblock's QP
+for its header is taken as its last row leaves the lanes, because the
+next macroblock's setup can change it before the row reaches the level
+register.
 
 The cost stage was added after the first layouts of the rule missed setup
-by 1.0 to 1.8 ns (ECO run record, runs E5 to E14). It costs cycles only
-where the intra chain waits. An intra block's record is loaded with its
-last levels, which now leave the judges a cycle later, so an intra
-macroblock takes about 4.6 cycles more, whether the rule changes its
-blocks or not. A new macroblock also waits until the previous one has
-left the first three lane stages, one more than in release 1.0, so that
-its parameters change at the same point of the pipeline as before. The
-unit testbench (``make eco-units``, commit 8ea7a63) gives intra steady
-state 190.0 cycles a macroblock with no back-pressure and 194.5 at
-20 percent (185.4 and 189.8 in release 1.0), and 190.0 and 195.0 for an
-intra picture in which block 0 of every macroblock is changed. The bench
-run ``workload`` gives 214 cycles a macroblock (213 in release 1.0),
-within the 220 of the throughput target, and the input link sees
-back-pressure only where the intra chain is slower than before.
+by 1.0 to 1.8 ns (ECO run record, runs E5 to E14). The fifth lane stage
+and the level stage followed run E17, whose latest paths were the lane's
+third stage (5.3 ns of logic) and the judged levels (3.2 to 3.5 ns of
+buffers on the judges' picks). The stages cost cycles only where the
+intra chain waits. An intra block's record is loaded with its last
+levels, which leave the level register four cycles later than the
+lanes of release 1.0 left them, so an intra macroblock takes about 17
+cycles more, whether the rule changes its blocks or not. A new macroblock
+also waits until the previous one has left the first three lane stages,
+one more than in release 1.0, so that its parameters change at the same
+point of the pipeline as before. The unit testbench (``make eco-units``,
+commit 8b088a3) gives intra steady state 202.4 cycles a macroblock with
+no back-pressure and 206.8 at 20 percent (185.4 and 189.8 in release
+1.0), and 202.2 and 207.3 for an intra picture in which block 0 of every
+macroblock is changed. The bench run ``workload`` gives 217 cycles a
+macroblock (213 in release 1.0), within the 220 of the throughput target,
+and the input link sees back-pressure only where the intra chain is
+slower than before.
 
 The estimate before the RTL was written was about 4,000 cells and 150
 flip-flops. The synthesis of the requantizer alone (``make
-eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 47,565
-cells and 5,905 flip-flops with the cost stage (48,061 and 5,765 before
-it) against 34,035 and 5,447 in release 1.0, so the change is nearly
-four times the estimate. Most of it lies in the
+eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 47,847
+cells and 6,229 flip-flops with the stages of commit 8b088a3 (47,565 and
+5,905 with the cost stage alone, 48,061 and 5,765 before it) against
+34,035 and 5,447 in release 1.0, so the change is nearly four times the
+estimate. Most of it lies in the
 three judges, each with 16 subtractions and a shift of every member
 level, and in the three cost multipliers. Every new cell is in PD_SW
 within ``u_core.u_requant``. The 90 percent of the requantizer's cells in
 the released layout lie in a box of 1,900 by 1,700 um, which holds
 0.78 mm2 of filler cells (layout R19). The synthesis meets 6.17 ns in its
-estimate of the layout with 0.13 ns to spare, and a run with the new
-paths held 0.5 ns early meets with 0.05 ns, so every new path keeps at
+estimate of the layout with 0.12 ns to spare, and a run with the new
+paths held 0.5 ns early meets with 0.02 ns, so every new path keeps at
 least 0.5 ns. The ECO places its cells in the room left among the
 release's locked cells, where the late paths of runs E5 to E14 took 1.0
 to 1.5 ns more in wires and buffers than the estimate. The whole chip's
 synthesis for the ECO (``eco/synth.sdc``) therefore holds the paths into
-and out of the new and rebuilt registers 1.5 ns inside the clock. It
-gives 168,886 cells, and its latest path, from a lane's shift code
-through the cost stage, misses that target by 0.35 ns, so the new paths
-keep about 1.15 ns in its estimate.
+and out of the new and rebuilt registers 1.5 ns inside the clock. With
+the stages of commit 8b088a3 it gives 168,593 cells, and its latest path,
+from the intra predictor's component select to its dequantized DC, misses
+that target by 0.44 ns, so the new paths keep about 1.06 ns in its
+estimate.
 
 On the released layout the patch is larger still, because the ECO copies
 the whole fan-in cone of every register whose next state changes, up to
