@@ -297,11 +297,13 @@ table keeps each finding with its fix and the test that covers it.
      - The levels of a lane cycle are judged as one group with one shift
        (no chain of three in a cycle), and one judge stage is added after
        the lanes. After the first layouts missed setup, the cost was split:
-       the lane's last stage registers the product, and a cost stage sums
-       each group's cost into a registered charge (section 8.5).
+       a cost stage sums each group's cost into a registered charge. After
+       run E17 the lane's sum was registered again ahead of its shift, the
+       cost product became a fifth lane stage, and the judges register
+       their pick, with the levels shifted in a level stage (section 8.5).
      - ``make eco-unit-synth``: the patched requantizer alone meets
        6.17 ns in the layout estimate, and its run with the new paths
-       held 0.5 ns early meets with 0.05 ns, so every new path keeps
+       held 0.5 ns early meets with 0.02 ns, so every new path keeps
        0.5 ns; the ECO layout's routed timing in every mode (not yet met,
        see the ECO's run record).
    * - E1-7
@@ -309,14 +311,14 @@ table keeps each finding with its fix and the test that covers it.
        block's prediction; "no cycle" was not shown.
      - ambiguity
      - An intra block's record is loaded with its last levels, so the
-       judge stage does not lengthen the DC chain. The later cost stage
-       does, by a cycle for each intra block, about 4.6 cycles an intra
-       macroblock (section 8.5).
-     - ECO unit bench (``make eco-units``): intra steady state 190.0
-       cycles a macroblock with the cost stage (185.4 in release 1.0), also
-       with block 0 of every macroblock changed (190.0) and at 20 percent
-       back-pressure; bench run ``workload`` (``make eco-bench``), 214
-       cycles a macroblock.
+       judge stage does not lengthen the DC chain. The later stages do,
+       by four cycles for each intra block's record, about 17 cycles an
+       intra macroblock (section 8.5).
+     - ECO unit bench (``make eco-units``): intra steady state 202.4
+       cycles a macroblock (185.4 in release 1.0), also with block 0 of
+       every macroblock changed (202.2) and at 20 percent back-pressure;
+       bench run ``workload`` (``make eco-bench``), 217 cycles a
+       macroblock.
    * - E1-8
      - Back-pressure while a changed block is pending: handled; the clamp
        lies before the level store.
