@@ -272,9 +272,13 @@ detailed_placement
 # joined where they first stood, which made 95 of them over 0.1 ns later
 # than their neighbours and lengthened the release's leaf nets that they
 # joined (run E11). They leave their trees and join again where they now
-# stand; leaves and ties that lose all their sinks go.
+# stand; leaves and ties that lose all their sinks go. Clock pins now
+# join leaves within 0.08 ns of the mean arrival where one is near.
 release_nets $held_nets
 release_cells $held
+set ::clock_target [flop_clock_mean core_clk]
+set ::clock_window 0.08
+puts [format "eco1: new flops join clock leaves within %.2f ns of the mean arrival, %.3f ns" $::clock_window $::clock_target]
 set dropped [leave_trees $reclocked $::reset_pending $eco_new_registers $tree_cells]
 set kept {}
 foreach inst $new_insts {
@@ -296,15 +300,20 @@ report_every_scene "eco1: placed for timing"
 # The setup repair gives up on a miss of over 10 % of the period, which
 # left E13's placed patch at -1.696 ns. It is aimed instead at 0.3 ns
 # above the slack that it starts from, round after round, until a round
-# gains under 0.01 ns (trial H: -1.321 ns from the same placement).
+# gains under 0.01 ns (trial H: -1.321 ns from the same placement). Each
+# round sets aside the ends that it cannot mend (mask_unfixable).
 repair_design
 for {set round 1} {$round <= 6} {incr round} {
   set start_slack [worst_slack -max]
   if {$start_slack >= 0} break
+  set masked [mask_unfixable]
+  set start_slack [worst_slack -max]
   set aim [expr {min(0.0, $start_slack + 0.3)}]
   repair_timing -setup -repair_tns 100 -setup_margin $aim
-  puts [format "eco1: setup repair round %d, aimed at %.3f ns, reached %.3f ns" $round $aim [worst_slack -max]]
-  if {[worst_slack -max] < $start_slack + 0.01} break
+  set reached [worst_slack -max]
+  unmask $masked
+  puts [format "eco1: setup repair round %d, aimed at %.3f ns, reached %.3f ns (%.3f ns with every end)" $round $aim $reached [worst_slack -max]]
+  if {$reached < $start_slack + 0.01} break
 }
 join_driver_domains
 detailed_placement

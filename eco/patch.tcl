@@ -652,6 +652,22 @@ proc join_tree {iterm members pin group} {
     error "patch: no $pin net to join for [$inst getName]"
   }
   set ranked [lsort -integer -index 0 $ranked]
+
+  # Once clocks are timed, a clock pin joins only leaves whose latency
+  # lies near the mean, where there is one: joined at random latencies,
+  # two flops of a judge's loop stood 0.54 ns apart (trial L).
+  if {$pin eq "CLK" && [info exists ::clock_target]} {
+    set near {}
+    foreach entry [lrange $ranked 0 39] {
+      set member [lindex $entry 1]
+      if {[dict exists $::clock_arrival $member] && abs([dict get $::clock_arrival $member] - $::clock_target) <= $::clock_window} {
+        lappend near $entry
+      }
+    }
+    if {[llength $near]} {
+      set ranked $near
+    }
+  }
   dict lappend ::joined $key $inst
   foreach entry [lrange $ranked 0 19] {
     lassign $entry d member net
@@ -965,4 +981,82 @@ proc write_changes {before after path} {
   puts $out "# $summary"
   close $out
   puts "eco1: $summary"
+}
+
+# --------------------------------------------------------------
+# Setup ends that the repair cannot mend
+# --------------------------------------------------------------
+# On estimated wires some of the release's own paths read up to 0.8 ns
+# worse than routed (long held nets such as the reset release's), and
+# the repair, which goes by the worst end, stops at them and takes its
+# steps back (trials on run E17's script). An end whose latest path has
+# no cell or net that the repair may change is set false for the round.
+proc mask_unfixable {} {
+  set masked [dict create]
+  foreach mode {powerdown shift func} {
+    set_mode $mode
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200000 -endpoint_path_count 1] {
+      set fixable 0
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_register_clock]} break
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+          set fixable 1
+          break
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          set db_net [sta::sta_to_db_net $net]
+          if {$db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] ne "CLOCK"} {
+            set fixable 1
+            break
+          }
+        }
+      }
+      if {!$fixable} {
+        lappend ends [$path_end pin]
+      }
+    }
+    if {[llength $ends]} {
+      set_false_path -setup -to $ends
+    }
+    dict set masked $mode $ends
+  }
+  set_mode func
+  puts "eco1: ends that no repair can mend, set false for the round: [join [lmap {m e} $masked {format "%s %d" $m [llength $e]}] {, }]"
+  return $masked
+}
+
+proc unmask {masked} {
+  dict for {mode ends} $masked {
+    set_mode $mode
+    if {[llength $ends]} {
+      unset_path_exceptions -setup -to $ends
+    }
+  }
+  set_mode func
+}
+
+# Clock arrival that new flops should share: the mean over the
+# registers of the given clock at the slow corner. Each register's own
+# arrival is kept, since a join changes the tree and would have the timer
+# propagate the clock again at every query.
+proc flop_clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  set ::clock_arrival [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "name==CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+      dict set ::clock_arrival [sta::sta_to_db_inst [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  if {!$count} {
+    error "patch: no register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
 }
