@@ -268,7 +268,7 @@
        meta_block[s] <= meta_block[s-1];
        meta_row[s]   <= meta_row[s-1];
        meta_phase[s] <= meta_phase[s-1];
-@@ -554,7 +603,233 @@
+@@ -554,7 +603,246 @@
      end
    end
  
@@ -332,8 +332,19 @@
 +    return shifted;
 +  endfunction
 +
++  // The picked shift of a magnitude, 0 if none was picked
++  function automatic logic [14:0] picked_magnitude(input logic [15:0] pick, input logic [14:0] magnitude);
++    logic [14:0] kept;
++    kept = '0;
++    for (int s = 0; s < 16; s++) begin
++      kept = kept | (pick[s] ? magnitude >> s : 15'd0);
++    end
++    return kept;
++  endfunction
++
 +  logic signed [15:0] level6 [3];
-+  logic signed [15:0] level7 [3];
++  logic [2:0]         sign7;
++  logic [14:0]        magnitude7 [3];
 +
 +  // The AC levels of a block that leave the lanes in one cycle form a
 +  // group. A chroma row holds two 4x4 blocks, the left one (columns 0 to
@@ -343,7 +354,7 @@
 +  // each group's cost is summed in the stage before its judge. The judges
 +  // register the picked shift, and the levels are shifted a stage later.
 +  logic [16:0]      room_a, room_b, room_low;
-+  logic [16:0]      room_a7, room_b7;
++  logic [16:0]      room_a7, band7;
 +  logic [16:0]      room_in_a, room_in_b;
 +  logic [2:0]       member_a, member_b, member_a6, member_b6, member_a7, member_b7;
 +  logic             right_a, fresh_a, fresh_b, right_a6, fresh_a6, fresh_b6;
@@ -455,22 +466,26 @@
 +    member_a7 <= member_a6;
 +    member_b7 <= member_b6;
 +    room_a7   <= room_a;
-+    room_b7   <= room_b;
++    band7     <= (room_a < room_b) ? room_a : room_b;
 +    for (int l = 0; l < 3; l++) begin
-+      level7[l] <= level6[l];
++      sign7[l]      <= level6[l][15];
++      magnitude7[l] <= level6[l][15] ? 15'(16'd0 - level6[l]) : level6[l][14:0];
 +    end
 +  end
 +
-+  // Level stage
++  // Level stage: the lanes' levels keep their magnitude below 32768, so
++  // sign and magnitude give them back whole
 +  always_ff @(posedge clk) begin
 +    for (int l = 0; l < 3; l++) begin
++      logic [14:0] kept;
 +      if (member_b7[l]) begin
-+        lv_level[l] <= picked(pick_b7, shift_all(level7[l]));
++        kept = picked_magnitude(pick_b7, magnitude7[l]);
 +      end else if (member_a7[l]) begin
-+        lv_level[l] <= picked(pick_a7, shift_all(level7[l]));
++        kept = picked_magnitude(pick_a7, magnitude7[l]);
 +      end else begin
-+        lv_level[l] <= level7[l];
++        kept = magnitude7[l];
 +      end
++      lv_level[l] <= sign7[l] ? 16'(16'd0 - {1'b0, kept}) : {1'b0, kept};
 +    end
 +  end
 +
@@ -478,16 +493,14 @@
 +  // or the least of the four chroma blocks of a component. The rooms are
 +  // a stage older here than the judges' own.
 +  logic [16:0] lv_room;
-+  logic [16:0] band_low;
 +
-+  assign band_low = (room_a7 < room_b7) ? room_a7 : room_b7;
-+  assign lv_room  = !meta_block[7][2] ? room_a7 : (band_low < room_low) ? band_low : room_low;
++  assign lv_room = !meta_block[7][2] ? room_a7 : (band7 < room_low) ? band7 : room_low;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      room_low <= AC_ROOM;
 +    end else if (lv_valid && meta_block[7][2] && meta_row[7] == 3'd3 && meta_phase[7] == 2'd2) begin
-+      room_low <= band_low;
++      room_low <= band7;
 +    end
 +  end
 +
@@ -503,7 +516,7 @@
  
    // ------------------------------------------------------------
    // Level buffer
-@@ -565,38 +840,75 @@
+@@ -565,38 +853,75 @@
    logic [3:0]         nz_luma, nz_luma_done;
    logic [7:0]         nz_ac, nz_ac_done;
    logic [5:0]         qp_done;
@@ -591,7 +604,7 @@
          end
        end
      end
-@@ -619,19 +931,19 @@
+@@ -619,19 +944,19 @@
          nz_ac_next   = nz_ac;
          for (int l = 0; l < 3; l++) begin
            logic [2:0] col;
@@ -618,7 +631,7 @@
            nz_luma      <= '0;
            nz_ac        <= '0;
          end else begin
-@@ -652,13 +964,15 @@
+@@ -652,13 +977,15 @@
      .clk(clk), .rst_n(rst_n), .mb_width(pic.mb_width),
      .cand_row(cv.row), .cand_chroma(cv.block[2]), .row_open(ip_row_open),
      .row_take(phase == 2'd2), .row_block(cv.block), .row_row(cv.row), .row_intra(mb_intra),
@@ -639,7 +652,7 @@
      .dc_valid(dc_valid), .dc_level(dc_level), .dc_taken(dc_taken),
      .am_en(am_en), .am_we(am_we), .am_addr(am_addr), .am_wdata(am_wdata),
      .am_gnt(am_gnt), .am_rdata(am_rdata));
-@@ -752,7 +1066,7 @@
+@@ -752,7 +1079,7 @@
  
    always_comb begin
      for (int m = 0; m < 3; m++) begin
