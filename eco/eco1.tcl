@@ -146,6 +146,11 @@ foreach entry $eco_pins {
   $inst setDoNotTouch $kept
 }
 
+# New gates that read a reset or scan-enable net of the release
+set shields [shield_new_loads [tree_nets {RESET_B SCE}] $new_insts]
+lappend new_insts {*}$shields
+puts "eco1: [llength $shields] buffers put between the release's reset and scan-enable trees and the new gates that read them"
+
 # --------------------------------------------------------------
 # Registers that the patch removes, and the dead cones
 # --------------------------------------------------------------
@@ -272,8 +277,8 @@ detailed_placement
 # joined where they first stood, which made 95 of them over 0.1 ns later
 # than their neighbours and lengthened the release's leaf nets that they
 # joined (run E11). They leave their trees and join again where they now
-# stand; leaves and ties that lose all their sinks go. Clock pins now
-# join leaves within 0.08 ns of the mean arrival where one is near.
+# stand; leaves and ties that lose all their sinks go. Clock pins first
+# try the leaves within 0.08 ns of the mean arrival.
 release_nets $held_nets
 release_cells $held
 set ::clock_target [flop_clock_mean core_clk]

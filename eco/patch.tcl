@@ -653,22 +653,24 @@ proc join_tree {iterm members pin group} {
   }
   set ranked [lsort -integer -index 0 $ranked]
 
-  # Once clocks are timed, a clock pin joins only leaves whose latency
-  # lies near the mean, where there is one: joined at random latencies,
-  # two flops of a judge's loop stood 0.54 ns apart (trial L).
+  dict lappend ::joined $key $inst
+
+  # Once clocks are timed, a clock pin first tries the leaves within reach
+  # whose latency lies near the mean: joined at random latencies, two
+  # flops of a judge's loop stood 0.54 ns apart (trial L). Only this first
+  # try is narrowed, since new leaves hung near the mean alone left 22
+  # upper clock nets of run E18 with 9 to 16 sinks.
   if {$pin eq "CLK" && [info exists ::clock_target]} {
-    set near {}
     foreach entry [lrange $ranked 0 39] {
-      set member [lindex $entry 1]
-      if {[dict exists $::clock_arrival $member] && abs([dict get $::clock_arrival $member] - $::clock_target) <= $::clock_window} {
-        lappend near $entry
+      lassign $entry d member net
+      if {$d > $reach} break
+      if {[dict exists $::clock_arrival $member] && abs([dict get $::clock_arrival $member] - $::clock_target) <= $::clock_window
+          && [live_loads $net] < 8} {
+        connect_pin $inst $pin $net
+        return {}
       }
     }
-    if {[llength $near]} {
-      set ranked $near
-    }
   }
-  dict lappend ::joined $key $inst
   foreach entry [lrange $ranked 0 19] {
     lassign $entry d member net
     if {$d > $reach} break
@@ -1059,4 +1061,48 @@ proc flop_clock_mean {clock} {
     error "patch: no register of $clock has a clock arrival"
   }
   return [expr {$sum / $count}]
+}
+
+# --------------------------------------------------------------
+# New loads on the release's tree nets
+# --------------------------------------------------------------
+# A copied cone that reads the reset as data stops at the release's own
+# reset net, which the repairs hold. On E18 that put 17 new gates on the
+# PD_SW reset bypass multiplexer of the intra predictor (fanout 18 against
+# 8), and the reset's recovery fell from +0.13 to -0.16 ns. The new loads
+# of each such net take a buffer of their own; the new buffers are
+# returned.
+proc shield_new_loads {nets new_insts} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst $new_insts {
+    dict set new $inst 1
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffers {}
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $new [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set path [file rootname [plain_base [[[lindex $loads 0] getInst] getName]]]
+    set index 1
+    while {[$block findInst [db_name "$path.eco1_shield_$index"]] ne "NULL"} {
+      incr index
+    }
+    set name [db_name "$path.eco1_shield_$index"]
+    set buffer [odb::dbInst_create $block $master $name]
+    set shielded [create_net ${name}_net]
+    connect_pin $buffer A $net
+    connect_pin $buffer X $shielded
+    foreach iterm $loads {
+      connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $shielded
+    }
+    touch $net
+    lappend buffers $buffer
+  }
+  return $buffers
 }
