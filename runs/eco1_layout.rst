@@ -363,25 +363,121 @@ loops through ``room_a``, ``room_b`` and ``c_room`` no stage can split.
 Their cones are spread over the free room as before, so wires and
 buffers take as long as the logic's slack.
 
-9 Not run or open
-=================
+9 Runs E18 and E19: deeper stages and a repair that sets held ends aside
+========================================================================
+
+E17's paths were timed again in a session of the router with the routed
+SPEF. Its worst ends by register and the placed repair of its log gave
+three causes:
+
+* The lane's third stage (sum, shift and saturation) takes 5.2 to 5.3 ns
+  of logic, and the placed repair goes by the worst end. Trial K set
+  those ends aside and the repair reached -0.677 ns on the others,
+  against -1.159 ns with them (trial J).
+* The judged levels took 3.2 to 3.5 ns of buffers: the judges' picks
+  drove both the room and 48 level multiplexers.
+* Two flops of a judge's loop were clocked 0.54 ns apart (trial L,
+  ``room_b[4]`` at 3.250 ns and ``room_a[8]`` at 2.710 ns), because new
+  flops join whichever leaf is nearest.
+
+The patch of commit 8b088a3 registers the lane's sum again ahead of the
+shift and saturation and makes the cost product a fifth lane stage, and
+the judges register their pick, with the levels shifted in a level stage
+(specification, Requantizer and intra predictor, section 8.5). The
+script of commit 57d900b onwards sets aside, round by round of the
+placed repair, the ends whose latest path has no cell or net that the
+repair may change, and joins new flops to clock leaves within 0.08 ns of
+the mean arrival where it can. Trials J to P were stopped after the
+placed repair; E18 and E19 were built to GDS with ``make eco-final``.
+
+The trials are listed below with the patch and script that each ran.
+"Fixable" is the worst slack over the ends that the repair may change,
+and "every end" the worst slack of func mode at the slow corner.
+
+=====  =================================  ==================================  ========  =========
+Trial  Patch                              Script                              Fixable   Every end
+                                                                                        (ns)
+=====  =================================  ==================================  ========  =========
+J      E17's                              E17's, ends that no new cell        n/a       -1.159
+                                          reaches set false
+K      E17's                              J, lane stage 3 ends set false      -0.677    -2.416
+L      fifth lane stage only              E17's                               n/a       -0.971
+M      commit 8b088a3 before its QP fix   E17's                               n/a       -0.842
+O      as M                               held ends set aside each round      -0.739    -0.739
+N      commit 8b088a3, margins 57d900b    O, leaves near the mean latency     -0.577    -0.983
+P      commit bb50f25                     N, shields, any upper net           -0.825    -0.825
+=====  =================================  ==================================  ========  =========
+
+Trial N is E18 up to its placed repair. In P the narrowed joins took
+their upper net from any member, which added 379 new leaves (E18: 364)
+and left 87 flops over 0.1 ns later than their neighbours, so E19 keeps
+E18's fallback and narrows only the first try.
+
+E18 routed at -0.668 ns (TNS -70.4 ns), but two faults showed. Its
+narrowed clock joins hung new leaves on 22 full upper clock nets (9 to
+16 sinks), and 17 new gates that read the reset as data were joined to
+the intra predictor's PD_SW reset bypass multiplexer (fanout 18), whose
+slower edge took the PD_SW reset recovery to -0.16 ns. Its latest paths
+were the level stage (two negations, 3.2 ns) and the record's room (two
+comparisons in series). For E19 the patch registers each level's sign
+and magnitude and the lesser room (commit bb50f25), new gates on a
+release reset or scan-enable net take a buffer of their own, and the
+narrowed join is only a first try among leaves within reach that have
+room (commit 0b371d8).
+
+==========================================  ========  ========  ========
+Figure                                      E17       E18       E19
+==========================================  ========  ========  ========
+Registers changed, new, removed             1720,     1721,     1719,
+                                            513, 55   782, 0    782, 0
+Copied cone cells                           24,167    23,399    22,053
+Setup, placed again for timing (ns)         -1.268    -1.518    -2.107
+Setup, placed and repaired, fixable (ns)    n/a       -0.577    -0.538
+Setup, placed and repaired (ns)             -1.119    -0.983    -0.710
+Setup after routed repair (ns)              -1.062    -0.546    -0.466
+Routed: setup, func slow (ns)               -1.130    -0.668    -0.517
+Routed: TNS, func slow (ns)                 -201.6    -70.4     -8.0
+Routed: hold, func fast (ns)                +0.071    +0.070    +0.069
+Routed: PD_SW reset recovery (ns)           +0.13     -0.16     +0.13
+Routed: setup, powerdown slow (ns)          +0.747    +0.746    +0.744
+Routed: setup, shift slow (ns)              +3.080    +3.079    +3.079
+Pins over a limit after routed repair       0         34        0
+Cells added (script's list)                 25,593    25,328    24,079
+Cells removed                               7,234     6,878     6,821
+Nets rerouted (script's list)               34,906    34,635    33,145
+==========================================  ========  ========  ========
+
+Sign-off's equivalence and frozen checks pass on E19 (``signoff run
+signoff/medano_xcd_eco1.toml --only equiv,frozen``, 6 of 6 and 8 of 8).
+E19's latest paths, timed in a session of the router with the routed
+SPEF (about 0.15 ns below the routed report), are listed below. 18
+register groups miss, the judges' room loops first.
+
+====================================================  ======  =====  ======  =====
+Path (u_core.u_requant.)                              Slack   Logic  Buffer  Wire
+                                                      (ns)    (ns)   (ns)    (ns)
+====================================================  ======  =====  ======  =====
+charge_a to room_a (judge)                            -0.666  2.45   1.02    2.19
+fresh_a6 to room_b (judge)                            -0.625  2.98   0.79    1.68
+u_intra_pred c_cr to deq_value (DC dequantizer)       -0.490  4.28   0.66    0.54
+g_lane[1] mag4 to dequantized (lane stage 5)          -0.446  3.25   1.04    1.19
+g_lane[2] cost_factor to dequantized (lane stage 5)   -0.380  3.75   0.00    1.53
+====================================================  ======  =====  ======  =====
+
+10 Not run or open
+==================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  1.130 ns on the routed report of E17 (TNS -201.6 ns, 447 ends), which
-  sign-off reads alike, from ``right_a5`` to ``room_b[14]``. The cost
-  stage moved the miss from the judges' adders into every stage
-  about equally. What is left to try is a placement that keeps the
-  judges' and the DC judge's loops together, a region of their own in
-  the free room beside the requantizer, and the release's split of the
-  lane's third and fourth stages, which would cost the intra chain
-  another cycle a block.
+  0.517 ns on the routed report of E19 (TNS -8.0 ns), from the judges'
+  room loops, the intra predictor's DC dequantizer and the lane's fifth
+  stage. The routed repair gains little on the crowded wires. What is
+  left to try is a region that keeps the judges' loops together, and a
+  further stage in the lane's cost product, which would cost no intra
+  cycle.
 * The first placement, the joins and the repairs spread runs of one
-  method by 0.2 to 0.5 ns (E15 -0.937 ns, E17 -1.130 ns on the same
-  patch), more than some of the changes gained.
-* Hold at the fast corner is +0.071 ns on E17 against the release's
-  +0.110 ns (0.039 ns worse), and the PD_SW reset recovery +0.13 ns
+  method by 0.2 to 0.5 ns, more than some of the changes gained.
+* Hold at the fast corner is +0.069 ns on E19 against the release's
+  +0.110 ns (0.041 ns worse), and the PD_SW reset recovery +0.13 ns
   against +0.24 ns (0.11 ns worse). The new flops' resets join the
   release's reset leaves, whose loads grow, and the new hold buffers
   are the repair's; neither was read path by path.
-* E17 adds 25,593 cells against the specification's estimate of at
-  most 25,000, which was made before the cost stage.
