@@ -384,7 +384,7 @@ The patch of commit 8b088a3 registers the lane's sum again ahead of the
 shift and saturation and makes the cost product a fifth lane stage, and
 the judges register their pick, with the levels shifted in a level stage
 (specification, Requantizer and intra predictor, section 8.5). The
-script of commit 57d900b onwards sets aside, round by round of the
+script of commit 9312967 sets aside, round by round of the
 placed repair, the ends whose latest path has no cell or net that the
 repair may change, and joins new flops to clock leaves within 0.08 ns of
 the mean arrival where it can. Trials J to P were stopped after the

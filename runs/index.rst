@@ -402,6 +402,33 @@ where the run changed the plan or the flow.
      - n/a
      - 0
      - 25,593 cells added, 34,906 nets rerouted (script's list); recovery +0.13; equivalence passes
+   * - J to P
+     - Trials on E17's netlist (J, K), the stage patches (L, M, O) and the patches of 8b088a3 and bb50f25 (N, P); ECO layout record, section 9
+     - ECO layout only, stopped after the placed repair
+     - -0.577 to -1.159 (placed repair's estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept; N is E18 up to its placed repair
+   * - E18
+     - Patch of 8b088a3 (fifth lane stage, level stage), margins of 57d900b, script of 9312967 (held ends set aside, leaves near the mean latency)
+     - ECO final (GDS), routed report
+     - -0.668 (flow)
+     - -70
+     - +0.293 slow, +0.070 fast (flow)
+     - n/a
+     - 0
+     - 25,328 cells added; recovery -0.16 (17 new gates on a reset bypass multiplexer); 22 upper clock nets over the fanout limit; not kept
+   * - E19
+     - Patch of bb50f25 (sign and magnitude, lesser room), script of 0b371d8 (reset shields, narrowed first try)
+     - ECO final (GDS), routed report; sign-off equivalence and frozen; own checks; whole sign-off
+     - -0.517 (flow)
+     - -8
+     - +0.301 slow, +0.069 fast (flow)
+     - n/a
+     - 0
+     - 24,079 cells added, 6,821 removed, 33,145 nets rerouted (script's list); recovery +0.13; equivalence passes
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
