@@ -1,3 +1,37 @@
+--- a/rtl/xcd_headers.sv
++++ b/rtl/xcd_headers.sv
+@@ -154,14 +154,14 @@
+   // --------------------------------------------------------------
+   // Per-channel state
+   // --------------------------------------------------------------
+-  logic [6:0] ch_mb_width  [3];
+-  logic [6:0] ch_mb_height [3];
+-  logic       ch_seq_valid [3];
+-  logic [1:0] ch_anchors   [3];
+-  logic       ch_idr       [3];
+-  logic       ch_closed    [3];
+-  logic [7:0] ch_frame_num [3];
+-  logic       ch_seq_start [3];
++  logic [6:0] ch_mb_width  [2:0];
++  logic [6:0] ch_mb_height [2:0];
++  logic       ch_seq_valid [2:0];
++  logic [1:0] ch_anchors   [2:0];
++  logic       ch_idr       [2:0];
++  logic       ch_closed    [2:0];
++  logic [7:0] ch_frame_num [2:0];
++  logic       ch_seq_start [2:0];
+   logic [1:0] ch;
+ 
+   assign ch = (au_chan == 2'd3) ? 2'd0 : au_chan;
+@@ -184,7 +184,7 @@
+   logic [7:0]  qhold;
+   logic [9:0]  temporal_reference;
+   logic [2:0]  coding_type;
+-  logic [3:0]  f_code [4];
++  logic [3:0]  f_code [3:0];
+   logic [1:0]  dc_precision;
+   logic [1:0]  structure;
+   logic        fpfd;
 --- a/rtl/xcd_intra_pred.sv
 +++ b/rtl/xcd_intra_pred.sv
 @@ -23,6 +23,7 @@
@@ -108,6 +142,36 @@
              dcq_out_count <= dcq_out_count + 2'd1;
              if (dcq_out_count == 2'd3) begin
                state <= m_intra ? C_CINV : C_NEXT;
+--- a/rtl/xcd_mb_parser.sv
++++ b/rtl/xcd_mb_parser.sv
+@@ -324,13 +324,13 @@
+   logic [4:0]       qscale;
+   logic [5:0]       cbp;
+   logic [3:0]       field_select;
+-  logic [5:0]       motion_code [8];
+-  logic [7:0]       motion_residual [8];
++  logic [5:0]       motion_code [7:0];
++  logic [7:0]       motion_residual [7:0];
+   logic             mv_s;
+   logic             mv_r;
+   logic             mv_t;
+   logic [6:0]       mb_y;
+-  logic [10:0]      pred [3];
++  logic [10:0]      pred [2:0];
+   logic [5:0]       pending;
+   logic [2:0]       blk;
+   logic             blk_last;
+@@ -946,7 +946,9 @@
+             if ((dc_value < 13'sd0) | (dc_value > $signed({2'b00, dc_max}))) begin
+               state <= S_ERROR;
+             end else begin
+-              pred[dc_cc] <= dc_value[10:0];
++              if (dc_cc != 2'd3) begin
++                pred[dc_cc] <= dc_value[10:0];
++              end
+               coef_valid <= 1'b1;
+               coef <= '{mb_start: ~tokens_sent, mb_last: 1'b0, block: blk, dc: 1'b1,
+                         eob: 1'b0, run: 6'd0, level: dc_value[11:0]};
 --- a/rtl/xcd_requant.sv
 +++ b/rtl/xcd_requant.sv
 @@ -307,7 +307,7 @@
