@@ -54,7 +54,8 @@ range's edge (specification, section 8.6).
 =======
 
 The patch changes ``xcd_requant``, ``xcd_requant_lane`` and
-``xcd_intra_pred``, all in PD_SW. The lanes register each level's cost
+``xcd_intra_pred``, all in PD_SW, and for the rtl check the array ranges
+of ``xcd_headers`` and ``xcd_mb_parser``. The lanes register each level's cost
 beside it, one judge stage follows the lanes, the level ring is written
 from the registered judged levels with a bypass for a read in the same
 cycle, an intra block's record is loaded with its last levels, and the
@@ -76,20 +77,50 @@ the judged levels
 Cost stage (commit     47,565          new paths 1.5 ns      190.0
 8ea7a63)                               early: missed by
                                        0.35 ns
+Fifth lane stage and   47,847          new paths 1.5 ns      202.4
+level stage (commits                   early: missed by
+8b088a3, bb50f25,                      0.001 ns
+array ranges)
 =====================  ==============  ====================  ===============
 
-The last version is the one in ``eco/eco1.patch``. It adds a cost stage
-between the lanes and the judges, after the layouts of the version
-before it missed setup by 1.0 to 1.8 ns (``runs/eco1_layout.rst``,
-section 8), and its chip synthesis holds the new paths 1.5 ns inside
-the clock (``eco/synth.sdc``). ``make eco-units`` passes every release
+The last version is the one in ``eco/eco1.patch``. The cost stage came
+between the lanes and the judges after the layouts of the version before
+it missed setup by 1.0 to 1.8 ns (``runs/eco1_layout.rst``, section 8).
+After run E17 the lane's sum was registered again ahead of its shift,
+the cost product became a fifth lane stage, and the judges register
+their pick, with each level's sign and magnitude, so that a level stage
+shifts and negates once (section 9 there; the requantizer alone's cell
+count is that of commit 8b088a3). Its chip synthesis holds the new
+paths 1.5 ns inside the clock (``eco/synth.sdc``).
+
+Sign-off's rtl check ended in an error on E14 and E17: nothing behind
+the ``[[retimed]]`` units changed in its random cycles. The points that
+the check leaves to random cycles are those that differ only through
+registers without a partner. Once the patch bounded the write past the
+end of ``dq_hold``, the intra predictor's registers paired and the lane
+behind it was proved, so what was left were the macroblock parser's
+``coef``, ``coef_valid``, ``elem`` and ``state``. These differ only
+through rows 0 and 2 of its three-entry ``pred`` array, which the check
+reads with element 0 on top where synthesis names bits by element, and
+through a write of ``pred[dc_cc]`` at ``dc_cc`` = 3, past its end. The
+parser leaves its idle state only after a whole picture header, which
+random inputs never give, so those points never moved. On release 1.0
+the check passed only because 19 points of the shared lane, behind the
+unpaired intra predictor, did move. The patch therefore gives the
+parser's and the header unit's unpacked arrays descending ranges and
+bounds the write of ``pred`` to its three entries, and the ECO's
+configuration has no ``[[retimed]]`` entry. Run on E17's netlist with
+that RTL, the rtl check passed: 25,016 of 25,502 registers proved and
+no difference in 64 random runs of 20,000 cycles. The change leaves
+every index as it was, and the bounded write is one that synthesis
+already drops. ``make eco-units`` passes every release
 unit case and the budget cases (blocks at the budget's edge and beyond,
 saturated blocks, large chroma DC levels, an intra macroblock whose
 block 0 is changed, 40 percent hold-off, and resets in a changed
 macroblock). ``make eco-bench`` passes all 12 runs of the top-level
 bench on the patched RTL, the new ``escapes`` and ``range_edges`` among
-them, and the workload takes 214 cycles a macroblock (213 under release
-1.0; commit e2a7126, with the case ``dc_room_edge`` in ``range_edges``).
+them, and the workload takes 217 cycles a macroblock (213 under release
+1.0; commit bb50f25, with the case ``dc_room_edge`` in ``range_edges``).
 ``make eco-bench-unpatched`` showed the new runs failing on release
 1.0's RTL (``runs/eco1_bench.rst``); it was not run again for the new
 case.
@@ -228,6 +259,32 @@ simulation with both its cycles pass (``make eco-own-checks``), the
 routed gate fails on the setup miss, and ``make eco-check-views``
 reads back all six views of release 1.1, the UPF included. Sign-off's
 equivalence check passes on it (``--only equiv``, 6 of 6).
+
+Runs E18 and E19 (``runs/eco1_layout.rst``, section 9) take a deeper
+patch: the lane's sum is registered again ahead of its shift, the cost
+product is a fifth lane stage, and the judges register their pick, with
+the levels shifted and negated once in a level stage (commits 8b088a3
+and bb50f25, 217 cycles a macroblock on the bench run ``workload``). The
+script sets aside, in each round of the placed repair, the ends that no
+repair can mend, joins new flops to clock leaves near the mean latency
+where it can, and gives new gates that read a release reset net a buffer
+of their own (commits 9312967 and 0b371d8). E19 is the ECO on that
+script: 1,719 registers changed, 782 new and none removed, 24,079 cells
+added, 6,821 removed and 33,145 nets routed again by the script's list,
+no router violation. Its routed report reads:
+
+.. code-block:: text
+
+   func mode, routed, propagated clocks, extracted with the kit's rules
+     slow  WNS   -0.517 ns  TNS    -7.982 ns  hold    0.301 ns  hold TNS    0.000 ns
+     slow  recovery 0.130 ns  removal 0.550 ns
+     fast  WNS    2.276 ns  TNS     0.000 ns  hold    0.069 ns  hold TNS    0.000 ns
+     slow  PD_SW reset recovery 0.13 ns over 24765 pins
+   powerdown mode ... slow  WNS    0.744 ns ... fast hold 0.117 ns
+   shift mode     ... slow  WNS    3.079 ns ... fast hold 0.069 ns
+
+Sign-off's equivalence and frozen checks pass on E19 (``--only
+equiv,frozen``, 6 of 6 and 8 of 8).
 
 5 Whole sign-off of runs E12, E14 and E17
 =========================================
