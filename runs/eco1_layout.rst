@@ -425,30 +425,39 @@ release reset or scan-enable net take a buffer of their own, and the
 narrowed join is only a first try among leaves within reach that have
 room (commit 0b371d8).
 
-==========================================  ========  ========  ========
-Figure                                      E17       E18       E19
-==========================================  ========  ========  ========
-Registers changed, new, removed             1720,     1721,     1719,
-                                            513, 55   782, 0    782, 0
-Copied cone cells                           24,167    23,399    22,053
-Setup, placed again for timing (ns)         -1.268    -1.518    -2.107
-Setup, placed and repaired, fixable (ns)    n/a       -0.577    -0.538
-Setup, placed and repaired (ns)             -1.119    -0.983    -0.710
-Setup after routed repair (ns)              -1.062    -0.546    -0.466
-Routed: setup, func slow (ns)               -1.130    -0.668    -0.517
-Routed: TNS, func slow (ns)                 -201.6    -70.4     -8.0
-Routed: hold, func fast (ns)                +0.071    +0.070    +0.069
-Routed: PD_SW reset recovery (ns)           +0.13     -0.16     +0.13
-Routed: setup, powerdown slow (ns)          +0.747    +0.746    +0.744
-Routed: setup, shift slow (ns)              +3.080    +3.079    +3.079
-Pins over a limit after routed repair       0         34        0
-Cells added (script's list)                 25,593    25,328    24,079
-Cells removed                               7,234     6,878     6,821
-Nets rerouted (script's list)               34,906    34,635    33,145
-==========================================  ========  ========  ========
+E20 is E19's script on the patch of commit a7d119c, which changes the
+array ranges of the header unit and the macroblock parser for sign-off's
+rtl check (``runs/eco1.rst``, section 3). Those units' registers keep
+their function, so the ECO copies no cone of theirs, but the synthesized
+netlist differs in its names and by 29 cells, and every later step of the
+layout with it.
+
+==========================================  ========  ========  ========  ========
+Figure                                      E17       E18       E19       E20
+==========================================  ========  ========  ========  ========
+Registers changed, new, removed             1720,     1721,     1719,     1714,
+                                            513, 55   782, 0    782, 0    782, 0
+Copied cone cells                           24,167    23,399    22,053    22,091
+Setup, placed again for timing (ns)         -1.268    -1.518    -2.107    -1.650
+Setup, placed and repaired, fixable (ns)    n/a       -0.577    -0.538    -0.586
+Setup, placed and repaired (ns)             -1.119    -0.983    -0.710    -0.710
+Setup after routed repair (ns)              -1.062    -0.546    -0.466    -0.494
+Routed: setup, func slow (ns)               -1.130    -0.668    -0.517    -0.298
+Routed: TNS, func slow (ns)                 -201.6    -70.4     -8.0      -3.6
+Routed: hold, func fast (ns)                +0.071    +0.070    +0.069    +0.038
+Routed: PD_SW reset recovery (ns)           +0.13     -0.16     +0.13     +0.10
+Routed: setup, powerdown slow (ns)          +0.747    +0.746    +0.744    +0.744
+Routed: setup, shift slow (ns)              +3.080    +3.079    +3.079    +3.078
+Pins over a limit after routed repair       0         34        0         0
+Cells added (script's list)                 25,593    25,328    24,079    24,196
+Cells removed                               7,234     6,878     6,821     6,775
+Nets rerouted (script's list)               34,906    34,635    33,145    33,185
+==========================================  ========  ========  ========  ========
 
 Sign-off's equivalence and frozen checks pass on E19 (``signoff run
-signoff/medano_xcd_eco1.toml --only equiv,frozen``, 6 of 6 and 8 of 8).
+signoff/medano_xcd_eco1.toml --only equiv,frozen``, 6 of 6 and 8 of 8),
+and the equivalence check on E20 (6 of 6). E20 is the layout of release
+1.1 in this record.
 E19's latest paths, timed in a session of the router with the routed
 SPEF (about 0.15 ns below the routed report), are listed below. 18
 register groups miss, the judges' room loops first.
@@ -468,16 +477,17 @@ g_lane[2] cost_factor to dequantized (lane stage 5)   -0.380  3.75   0.00    1.5
 ==================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  0.517 ns on the routed report of E19 (TNS -8.0 ns), from the judges'
-  room loops, the intra predictor's DC dequantizer and the lane's fifth
-  stage. The routed repair gains little on the crowded wires. What is
+  0.298 ns on the routed report of E20 (TNS -3.6 ns; E19 -0.517 ns), the
+  latest paths of E19 being the judges' room loops, the intra
+  predictor's DC dequantizer and the lane's fifth stage; E20's paths
+  were not read one by one. The routed repair gains little on the crowded wires. What is
   left to try is a region that keeps the judges' loops together, and a
   further stage in the lane's cost product, which would cost no intra
   cycle.
 * The first placement, the joins and the repairs spread runs of one
   method by 0.2 to 0.5 ns, more than some of the changes gained.
-* Hold at the fast corner is +0.069 ns on E19 against the release's
-  +0.110 ns (0.041 ns worse), and the PD_SW reset recovery +0.13 ns
-  against +0.24 ns (0.11 ns worse). The new flops' resets join the
+* Hold at the fast corner is +0.038 ns on E20 against the release's
+  +0.110 ns (0.072 ns worse), and the PD_SW reset recovery +0.10 ns
+  against +0.24 ns (0.14 ns worse). The new flops' resets join the
   release's reset leaves, whose loads grow, and the new hold buffers
   are the repair's; neither was read path by path.

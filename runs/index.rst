@@ -422,13 +422,22 @@ where the run changed the plan or the flow.
      - 25,328 cells added; recovery -0.16 (17 new gates on a reset bypass multiplexer); 22 upper clock nets over the fanout limit; not kept
    * - E19
      - Patch of bb50f25 (sign and magnitude, lesser room), script of 0b371d8 (reset shields, narrowed first try)
-     - ECO final (GDS), routed report; sign-off equivalence and frozen; own checks; whole sign-off
+     - ECO final (GDS), routed report; sign-off equivalence and frozen; own checks
      - -0.517 (flow)
      - -8
      - +0.301 slow, +0.069 fast (flow)
      - n/a
      - 0
      - 24,079 cells added, 6,821 removed, 33,145 nets rerouted (script's list); recovery +0.13; equivalence passes
+   * - E20
+     - E19's script on the patch of a7d119c (array ranges of the header unit and the parser for the rtl check)
+     - ECO final (GDS), routed report; sign-off equivalence; whole sign-off
+     - -0.298 (flow)
+     - -4
+     - +0.240 slow, +0.038 fast (flow)
+     - n/a
+     - 0
+     - 24,196 cells added, 6,775 removed, 33,185 nets rerouted (script's list); recovery +0.10; equivalence passes; layout of release 1.1
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
