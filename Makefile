@@ -320,9 +320,10 @@ check-view-upf: $(VIEW_BUILT)
 # --------------------------------------------------------------
 # The escapes case and the range cases run under keys of their own, so
 # that their listed misses hide no failure of another case. The beyond_
-# cases and large_levels leave the decoder's range under release 1.0 by
-# design.
-RANGE_CASES = large_levels $(foreach kind,luma_intra luma_inter chroma_intra chroma_inter,edge_$(kind) beyond_$(kind))
+# cases, large_levels and right_block_charge leave the decoder's range
+# under release 1.0 by design.
+RANGE_CASES = large_levels $(foreach kind,luma_intra luma_inter chroma_intra chroma_inter,edge_$(kind) beyond_$(kind)) \
+              right_block_charge
 
 model-check: $(PYTHON_VENV)
 	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \

@@ -642,6 +642,7 @@ Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  C
 ``edge_chroma_inter``    168     32,767          0             41.7            1             27,983        41.7
 ``beyond_chroma_inter``  168     32,775          1             41.7            1             27,991        41.7
 ``dc_room_edge``         84      32,739          0             59.2            1             28,843        59.2
+``right_block_charge``   84      107,588         4             59.2            5             26,709        59.2
 Each other case                  23,058 or less  0             33.0 or more    0             unchanged     unchanged
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
 
@@ -657,4 +658,9 @@ holds the frame at 29.9 dB whatever the rule. The chroma pairs are not
 judged by the check, which reads luma only. In ``dc_room_edge`` the
 chroma DC levels of one component use up their budget, so that the last
 one, shifted, costs exactly the room left (``tests/model/dc_room_edge.py``
-finds it); a judge that loses one unit of room changes that level.
+finds it); a judge that loses one unit of room changes that level. In
+``right_block_charge`` two levels of the right Cb block that leave the
+lanes in one cycle cost 131,440 and 165,900, so bit 18 of the save row
+of their sum is set (``tests/model/right_block_charge.py`` finds it). No
+block that sets that bit stays inside the range under release 1.0, so
+its range check there is a listed miss.

@@ -62,7 +62,8 @@ Run              Cases                               Checks beyond the output co
                                                      picture of ``escapes``
 ``range_edges``  ``edge_`` and ``beyond_`` cases     ``PIC_COUNT`` and ``MB_COUNT`` after the
                  of luma and chroma, intra and       clean pass, output stalls over changed
-                 inter, ``dc_room_edge``             units
+                 inter, ``dc_room_edge``,            units
+                 ``right_block_charge``
 ===============  ==================================  ==========================================
 
 ``dc_room_edge`` holds one intra Cb block whose chroma DC levels use up
@@ -71,6 +72,14 @@ leaves an odd room of 195, and the cost of DC 3 shifted by 6 is exactly
 195. A judge that loses one unit of that room shifts DC 3 once more
 (level 3 in place of 6), so the case fails. The stream is found by
 ``tests/model/dc_room_edge.py``.
+
+``right_block_charge`` holds one intra Cb block whose right 4x4 block
+carries levels 1643 and 1659 in columns 0 and 1 of row 1, which leave the
+lanes together on lanes 1 and 2. Both costs (131,440 and 165,900) have bit
+17 set, so bit 18 of the save row ``save_b2`` is set and the charge of
+297,340 takes a shift of 2. A judge that loses that bit sees 35,196 and
+keeps both levels whole, so the case fails. The stream is found by
+``tests/model/right_block_charge.py``.
 
 ``+case=NAME`` replaces the cases of a run with a list separated by
 commas. The clean pass prints the cycles that the case took, from the

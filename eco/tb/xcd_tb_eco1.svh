@@ -312,5 +312,5 @@
   endtask
 
   task automatic run_range_edges();
-    run_changed(case_name == "" ? "edge_luma_intra,beyond_luma_intra,edge_luma_inter,beyond_luma_inter,edge_chroma_intra,beyond_chroma_intra,edge_chroma_inter,beyond_chroma_inter,dc_room_edge" : case_name, 1'b0, 1'b0);
+    run_changed(case_name == "" ? "edge_luma_intra,beyond_luma_intra,edge_luma_inter,beyond_luma_inter,edge_chroma_intra,beyond_chroma_intra,edge_chroma_inter,beyond_chroma_inter,dc_room_edge,right_block_charge" : case_name, 1'b0, 1'b0);
   endtask
