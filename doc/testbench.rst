@@ -435,6 +435,46 @@ reaching inside ``dut``. Mutants 3 and 4 leave their unit's outputs
 unchanged in every entry, so no assertion on their interfaces could catch
 them.
 
+Save row of the right chroma cost (ECO 1)
+-----------------------------------------
+
+The mutant check of the patched RTL left a survivor in the block budget of
+the requantizer, bit 18 of ``save_b2`` held at 0. ``save_b2`` is the save
+row of the carry-save sum that gives ``charge_b``, the cost of the right
+chroma 4x4 block's group in the second cycle of a chroma row (lanes 1 and
+2, columns 0 and 1 of the block), which is judged against ``room_b``. The
+bit is set only when a scaled level of the group reaches 32768 in
+magnitude, so every case that can catch the mutant leaves the decoder's
+range under release 1.0, and its range check there is a listed miss
+(Requantizer and intra predictor, section 8.6).
+
+The case ``right_block_charge`` of the ECO 1 bench's ``range_edges`` run
+holds an intra Cb block in macroblock (0, 0) at QP 4. Its right block
+carries levels 1643 and 1659 in columns 0 and 1 of row 1, with costs of
+131,440 and 165,900 quarters. Both have bit 17 set, so the carry of the
+first adder sets bit 18 of the save row, and the charge of 297,340 takes a
+shift of 2. With the bit held at 0 the charge is 35,196, both levels are
+kept whole, and the later groups of the block are judged against another
+room. The case is found by ``tests/model/right_block_charge.py``, whose
+model of the mutant gives the same first wrong word as the mutated RTL.
+
+The mutant was put by hand into a copy of ``build/eco/rtl``, with
+``save_b2[18] = 1'b0;`` after the line that forms ``save_b2``, and the run
+was made on that copy with::
+
+    python3 eco/bench.py --bench eco/tb/bench.json --rtl MUTANT_RTL --out OUT_FOLDER --only test=range_edges
+
+On the patched RTL it was made by ``make eco-bench``, in which all twelve
+runs pass. The results are given in the following table.
+
+=================  ======================  ===================================================
+RTL                ``right_block_charge``  Result
+=================  ======================  ===================================================
+With the mutant    Not in the run          ``BENCH PASS``, the mutant survives
+With the mutant    In the run              ``BENCH FAIL`` at output word 32 of the new case
+Patched            In the run              ``BENCH PASS``
+=================  ======================  ===================================================
+
 Running
 =======
 
