@@ -320,6 +320,10 @@ for {set round 1} {$round <= 6} {incr round} {
   puts [format "eco1: setup repair round %d, aimed at %.3f ns, reached %.3f ns (%.3f ns with every end)" $round $aim $reached [worst_slack -max]]
   if {$reached < $start_slack + 0.01} break
 }
+
+# Clock leaves of the patch that the joins strung out
+set widened [widen_long_leaves $tree_cells 150]
+puts "eco1: [llength $widened] clock leaves over 150 um widened to buf_8: $widened"
 join_driver_domains
 detailed_placement
 release_cells $held

@@ -839,6 +839,36 @@ proc leave_trees {reclocked reset_pending new_registers tree_cells} {
   return $dropped
 }
 
+# A leaf buffer copies the size of the leaf beside it, and joins may
+# string its flops out along a row: E20's eco1_clk_leaf_56 (buf_2) drove
+# eight flops over 437 um at a typical-corner slew of 199 ps against the
+# limit of 150. Leaves of the patch whose net spans more than the given
+# length take the strongest leaf size; they are returned.
+proc widen_long_leaves {cells span_um} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set limit [expr {$span_um * [$block getDbUnitsPerMicron]}]
+  set widened {}
+  foreach cell $cells {
+    if {[$cell isDoNotTouch] || ![string match *eco1_clk_leaf_* [$cell getName]]} continue
+    set net [[$cell findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $limit && [[$cell getMaster] getName] ne "sg13g2_buf_8"} {
+      $cell swapMaster $strong
+      lappend widened [list [$cell getName] [expr {$span / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  return $widened
+}
+
 # Clock arrival of each joined flop against the nearest member of its
 # class that the patch did not join
 proc report_clock_joins {entries classes} {
