@@ -157,7 +157,7 @@
    logic             mv_t;
    logic [6:0]       mb_y;
 -  logic [10:0]      pred [3];
-+  logic [10:0]      pred [2:0];
++  logic [2:0][10:0] pred;
    logic [5:0]       pending;
    logic [2:0]       blk;
    logic             blk_last;
