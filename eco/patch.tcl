@@ -628,9 +628,22 @@ proc scan_members {members} {
   return $flops
 }
 
+# A clock leaf takes a new flop only near its driver. Joined beside a
+# neighbouring flop alone, new flops of E21 hung on three release leaves
+# of the binarizer 196 to 270 um from their buffers, and each leaf's
+# eighth sink broke the typical-corner clock slew limit of 150 ps.
+proc driver_within {net here reach} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  expr {[distance $here [inst_centre [$driver getInst]]] <= $reach}
+}
+
 # The pin joins the net of the same pin of the nearest member that has
-# fewer than 8 sinks within 80 um, else a new leaf buffer, or a tie cell
-# of its own where that net is tied. Flops joined before count as members
+# fewer than 8 sinks within 80 um (for a clock pin, with the net's driver
+# within 80 um too), else a new leaf buffer, or a tie cell of its own
+# where that net is tied. Flops joined before count as members
 # of their own group alone: shared across groups, a new flop's reset
 # joined the tie of a neighbour without reset, and 69 new registers lost
 # their reset (run E12, sign-off's equivalence check). Returns the new
@@ -665,7 +678,7 @@ proc join_tree {iterm members pin group} {
       lassign $entry d member net
       if {$d > $reach} break
       if {[dict exists $::clock_arrival $member] && abs([dict get $::clock_arrival $member] - $::clock_target) <= $::clock_window
-          && [live_loads $net] < 8} {
+          && [live_loads $net] < 8 && [driver_within $net $here $reach]} {
         connect_pin $inst $pin $net
         return {}
       }
@@ -674,7 +687,7 @@ proc join_tree {iterm members pin group} {
   foreach entry [lrange $ranked 0 19] {
     lassign $entry d member net
     if {$d > $reach} break
-    if {[live_loads $net] < 8} {
+    if {[live_loads $net] < 8 && ($pin ne "CLK" || [driver_within $net $here $reach])} {
       connect_pin $inst $pin $net
       return {}
     }
