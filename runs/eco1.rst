@@ -55,7 +55,7 @@ range's edge (specification, section 8.6).
 
 The patch changes ``xcd_requant``, ``xcd_requant_lane`` and
 ``xcd_intra_pred``, all in PD_SW, and for the rtl check the array ranges
-of ``xcd_headers`` and ``xcd_mb_parser``. The lanes register each level's cost
+of ``xcd_headers`` and the declaration of ``pred`` in ``xcd_mb_parser``. The lanes register each level's cost
 beside it, one judge stage follows the lanes, the level ring is written
 from the registered judged levels with a bypass for a read in the same
 cycle, an intra block's record is loaded with its last levels, and the
@@ -113,7 +113,19 @@ configuration has no ``[[retimed]]`` entry. Run on E17's netlist with
 that RTL, the rtl check passed: 25,016 of 25,502 registers proved and
 no difference in 64 random runs of 20,000 cycles. The change leaves
 every index as it was, and the bounded write is one that synthesis
-already drops. ``make eco-units`` passes every release
+already drops. The whole runs on E20 and E21 failed the check all the
+same, with 33 registers of the parser (``coef``, ``coef_valid``,
+``elem``, ``state``) differing from the RTL. Its list of points showed
+why. The check's reader turns ``pred`` into one 33-bit vector and pairs
+row 1 of the layout's ``pred[row][bit]`` registers, but leaves rows 0
+and 2 without a partner on both sides (the RTL's ``pred[0]`` to
+``pred[10]`` and ``pred[22]`` to ``pred[32]``), and the differences all
+come through them. The header unit's arrays pair. The patch now
+declares ``pred`` as a packed array (``logic [2:0][10:0]``), whose bits
+synthesis names ``pred[0]`` to ``pred[32]`` as the check reads them.
+The release's 33 ``pred`` registers are then not found in the patched
+netlist, so the ECO removes them and adds the new ones with their cones
+(run E22). ``make eco-units`` passes every release
 unit case and the budget cases (blocks at the budget's edge and beyond,
 saturated blocks, large chroma DC levels, an intra macroblock whose
 block 0 is changed, 40 percent hold-off, and resets in a changed
@@ -286,8 +298,17 @@ no router violation. Its routed report reads:
 Sign-off's equivalence and frozen checks pass on E19 (``--only
 equiv,frozen``, 6 of 6 and 8 of 8).
 
-5 Whole sign-off of runs E12, E14 and E17
-=========================================
+E20 is E19's script on the patch of commit a7d119c, and E21 the same
+patch with clock leaves of over 150 um widened to buf_8 (commit
+49e114b). E21 was built by one ``make eco-final`` from an empty build
+folder on a replaced machine, which rebuilt R19 first with the same
+routed report (run F2). E22 takes the packed ``pred`` of section 3 and
+joins a new flop's clock pin to a leaf only with the leaf's buffer
+within 80 um (commits 38619d3 and a04d2a4). The runs' routed reports
+are compared in ``runs/eco1_layout.rst``, section 9.
+
+5 Whole sign-off of the ECO runs
+================================
 
 ``signoff run signoff/medano_xcd_eco1.toml --record`` ran on E12 with
 the machine to itself (commit f443dea, 53 minutes). It ended SIGNOFF
@@ -388,24 +409,78 @@ worse (+0.071 ns), the PD_SW reset recovery 0.11 ns worse (+0.13 ns),
 and core_clk's port skew 0.009 ns worse (0.128 ns against 0.119 ns);
 each rail's static drop stays within its limit of 1.6 %.
 
+The whole run on E20, with the configuration of commit 21fdab8 and the
+machine to itself (46 minutes), ended SIGNOFF FAIL with 25 checks
+passed. Its log was lost with the machine that ran it, and its figures
+are those that ``signoff/pending`` took from it at commit e0f535b: setup
+-0.298 ns (open), the clock slew at the typical corner 199.27 ps at
+``room_a[11]`` against 150 ps, the rtl check with 33 of the parser's
+registers differing from the RTL, 25 of 30 mutants with survivor 7 (bit
+18 of ``save_b2`` held at 0), and 40,265 nets rerouted. Cells added
+passed their goal (24,196).
+
+The whole run on E21 (commit e0f535b, ``signoff run
+signoff/medano_xcd_eco1.toml --record`` with the machine to itself,
+42 minutes, peak 23.5 GB in the command's own process) ended SIGNOFF
+FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed
+                      fail pending/all: nothing fails under the pending row medano_xcd-eco1:mutants:all: remove the row
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.3109 ns (at least 0), u_core.u_requant.right_a6$_DFF_P_/Q
+                      to u_core.u_requant.room_b[16]$_DFFE_PN1P_/D; 57 of 52334 endpoints miss, by 6.346 ns in all
+   OPEN  clocks       fail slew/func/typ_1p20V_25C: 168.75 ps (at most 150), u_core.u_requant.charge_a[19]$_DFF_P_/CLK;
+                      23 of 25441 pins over
+   FAIL  rtl          fail registers: 33 of 25437 registers' next states differ from the RTL:
+                      u_core.u_mb_parser.coef[0], u_core.u_mb_parser.coef[10], ... and 28 more
+                      note: 40 registers of the RTL have no partner: ... u_core.u_mb_parser.pred[32], u_core.u_mb_parser.pred[3] ...
+                      note: 22 registers of the final netlist have no partner: u_core.u_mb_parser.pred[0][0], ...
+   OPEN  goals        fail nets_rerouted: 40287 (at most 35000)
+   SIGNOFF FAIL medano_xcd-eco1 (not signed off): 25 passed; failed: mutants, rtl; open: slack, clocks, goals
+
+The mutant check passed on E21 with the case ``right_block_charge``,
+which catches survivor 7 (``doc/testbench.rst``, Surviving mutants),
+so its pending row had to go. The clock slew and the rtl check led to
+E22 (section 4, and ``runs/eco1_layout.rst``, section 9).
+
+The whole run on E22 (commit 0a83f96, ``signoff run
+signoff/medano_xcd_eco1.toml --record -j 4`` with the machine to
+itself and a 24 GB swap file, 157 minutes) ended SIGNOFF OPEN with 28
+checks passed, rtl, clocks, mutants, frozen and equiv among them:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 4188 s
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.40352 ns (at least 0), u_core.u_binarize.level_word[2]$_DFFE_PP_/Q
+                      to u_core.u_binarize.level_value[13]$_DFF_P_/D; 32 of 52334 endpoints miss, by 3.659 ns in all
+   OPEN  goals        3 of 4 items passed
+   SIGNOFF OPEN medano_xcd-eco1 (not signed off): 28 passed; open: slack, goals; not applicable: rebuilt, levels, faults, record
+
+The own checks and the views were not run on E22 in this stop.
+
 6 Not run or open
 =================
 
-* Setup in func mode at the slow corner, -1.130 ns on E17. The cost
-  stage took the judges' adders off the late paths, and every stage
-  now misses by about as much, on cones spread over the room among the
-  locked cells (``runs/eco1_layout.rst``, sections 8 and 9).
-* The mutant check on the patched design, 25 of 30 against 26. The
-  case ``dc_room_edge`` catches survivor 2's fault at a shift of 5, but
-  the mutant acts at a shift of 14, which no legal stream reaches by the
-  bound in ``signoff/pending``; that bound rests on the model's
-  arithmetic and was not proved. Survivors 4, 5, 28 and 29 lie in
-  release logic.
-* Cells added, 25,593 on E17, and nets rerouted by sign-off's count,
-  both above the specification's estimates, which were made before the
-  cost stage and from the script's own count of nets.
-* The release bars (``--release``) ran to the end on E14 only; the run
-  on E17 was stopped by the out-of-memory killer before its verdict.
-* A whole ``make signoff-eco1`` on a fresh clone was not run; the
-  release 1.0 build from a fresh clone was shown by run F1 (section 1).
-* The ECO copies whole cones, 24,167 cells for E17.
+* Setup in func mode at the slow corner, -0.404 ns on E22 (sign-off,
+  32 of 52,334 ends, TNS -3.7 ns). Its latest path is a release path
+  of the binarizer's level store, and the judges' room loops follow at
+  -0.32 ns (``runs/eco1_layout.rst``, section 10).
+* Nets rerouted by sign-off's count stay above the specification's
+  estimate of 35,000, which was taken from the script's own list
+  (34,043 on E22). Sign-off also counts the nets of removed cells and
+  the nets whose wires the router moved.
+* Hold at the fast corner (+0.073 ns on E22's routed report) and the
+  PD_SW reset recovery (+0.10 ns) end more than 20 ps worse than release
+  1.0's; the causes read on the paths are in ``runs/eco1_layout.rst``,
+  section 10.
+* The release bars (``--release``) ran to the end on E14 only. Two
+  whole runs on E22 were stopped by the kernel's out-of-memory killer
+  (at 27 minutes with every core, and at 36 minutes with ``-j 8``); the
+  recorded run used ``-j 4`` with a 24 GB swap file. No release run on
+  E22 fitted in the time left.
+* A whole ``make signoff-eco1`` on a fresh clone was not run. Run F2
+  rebuilt R19 and the ECO from an empty build folder on a replaced
+  machine, and the release 1.0 build from a fresh clone was shown by
+  run F1 (section 1).
+* The ECO copies whole cones, 22,385 cells for E22.

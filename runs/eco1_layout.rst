@@ -432,32 +432,55 @@ their function, so the ECO copies no cone of theirs, but the synthesized
 netlist differs in its names and by 29 cells, and every later step of the
 layout with it.
 
-==========================================  ========  ========  ========  ========
-Figure                                      E17       E18       E19       E20
-==========================================  ========  ========  ========  ========
-Registers changed, new, removed             1720,     1721,     1719,     1714,
-                                            513, 55   782, 0    782, 0    782, 0
-Copied cone cells                           24,167    23,399    22,053    22,091
-Setup, placed again for timing (ns)         -1.268    -1.518    -2.107    -1.650
-Setup, placed and repaired, fixable (ns)    n/a       -0.577    -0.538    -0.586
-Setup, placed and repaired (ns)             -1.119    -0.983    -0.710    -0.710
-Setup after routed repair (ns)              -1.062    -0.546    -0.466    -0.494
-Routed: setup, func slow (ns)               -1.130    -0.668    -0.517    -0.298
-Routed: TNS, func slow (ns)                 -201.6    -70.4     -8.0      -3.6
-Routed: hold, func fast (ns)                +0.071    +0.070    +0.069    +0.038
-Routed: PD_SW reset recovery (ns)           +0.13     -0.16     +0.13     +0.10
-Routed: setup, powerdown slow (ns)          +0.747    +0.746    +0.744    +0.744
-Routed: setup, shift slow (ns)              +3.080    +3.079    +3.079    +3.078
-Pins over a limit after routed repair       0         34        0         0
-Cells added (script's list)                 25,593    25,328    24,079    24,196
-Cells removed                               7,234     6,878     6,821     6,775
-Nets rerouted (script's list)               34,906    34,635    33,145    33,185
-==========================================  ========  ========  ========  ========
+==========================================  ========  ========  ========  ========  ========  ========
+Figure                                      E17       E18       E19       E20       E21       E22
+==========================================  ========  ========  ========  ========  ========  ========
+Registers changed, new, removed             1720,     1721,     1719,     1714,     1714,     1753,
+                                            513, 55   782, 0    782, 0    782, 0    782, 0    815, 33
+Copied cone cells                           24,167    23,399    22,053    22,091    22,091    22,385
+Setup, placed again for timing (ns)         -1.268    -1.518    -2.107    -1.650    -1.650    -1.896
+Setup, placed and repaired, fixable (ns)    n/a       -0.577    -0.538    -0.586    -0.586    -0.537
+Setup, placed and repaired (ns)             -1.119    -0.983    -0.710    -0.710    -0.710    -0.710
+Setup after routed repair (ns)              -1.062    -0.546    -0.466    -0.494    -0.498    -0.236
+Routed: setup, func slow (ns)               -1.130    -0.668    -0.517    -0.298    -0.311    -0.404
+Routed: TNS, func slow (ns)                 -201.6    -70.4     -8.0      -3.6      -6.3      -3.7
+Routed: hold, func fast (ns)                +0.071    +0.070    +0.069    +0.038    +0.042    +0.073
+Routed: PD_SW reset recovery (ns)           +0.13     -0.16     +0.13     +0.10     +0.11     +0.10
+Routed: setup, powerdown slow (ns)          +0.747    +0.746    +0.744    +0.744    +0.744    +0.741
+Routed: setup, shift slow (ns)              +3.080    +3.079    +3.079    +3.078    +3.078    +3.079
+Pins over a limit after routed repair       0         34        0         0         0         0
+Cells added (script's list)                 25,593    25,328    24,079    24,196    24,196    24,468
+Cells removed                               7,234     6,878     6,821     6,775     6,775     7,166
+Nets rerouted (script's list)               34,906    34,635    33,145    33,185    33,204    34,043
+==========================================  ========  ========  ========  ========  ========  ========
 
 Sign-off's equivalence and frozen checks pass on E19 (``signoff run
 signoff/medano_xcd_eco1.toml --only equiv,frozen``, 6 of 6 and 8 of 8),
-and the equivalence check on E20 (6 of 6). E20 is the layout of release
-1.1 in this record.
+and the equivalence check on E20 (6 of 6). The whole sign-off of E20
+failed the typical-corner clock slew at 199 ps against 150 ps: the new
+leaf ``eco1_clk_leaf_56``, a buf_2 copied from the leaf beside it, drove
+eight flops over 437 um, because a flop may join a leaf within reach of
+another flop on it, which strings the leaf's flops out along a row. E21
+(script of commit 49e114b) gives every leaf of the patch whose net spans
+more than 150 um a buf_8 after the placed repair, 32 leaves from 153 to
+355 um, and is otherwise E20 rebuilt on a replaced machine (run F2 in the
+run table rebuilt R19 first). Its setup is 0.013 ns worse than E20's and
+its hold 0.004 ns better. The whole sign-off of E21 still failed the
+clock slew, at 168.75 ps on 23 pins. Every pin over the limit sat on
+one of three release leaves of the binarizer's level store
+(``clkbuf_leaf_2293``, ``2305`` and ``2414``), each with its seven
+release flops and one new flop of the judges (``room_a[2]``,
+``room_a[5]``, ``charge_a[19]``) as an eighth sink, 196 to 270 um from
+the leaf's buffer. The flop had joined beside a release flop of the
+leaf within reach, far from its buffer. On R19 the worst clock slew at
+the typical corner is 115.1 ps (``signoff run signoff/medano_xcd.toml
+--only clocks``). E22 (script of commit a04d2a4) joins a clock pin to
+a leaf only with the leaf's buffer within 80 um as well. The same three
+leaves then take a new flop 18 to 47 um from their buffers. E22 also
+takes the patch's packed ``pred`` (commit 38619d3), so the ECO removes
+the parser's 33 release ``pred`` registers with three clock leaves that
+drove only them, and adds 33 registers of the new names with their
+cones. E22 is the layout of release 1.1 in this record.
 E19's latest paths, timed in a session of the router with the routed
 SPEF (about 0.15 ns below the routed report), are listed below. 18
 register groups miss, the judges' room loops first.
@@ -477,17 +500,37 @@ g_lane[2] cost_factor to dequantized (lane stage 5)   -0.380  3.75   0.00    1.5
 ==================
 
 * Timing does not close. Func mode misses setup at the slow corner by
-  0.298 ns on the routed report of E20 (TNS -3.6 ns; E19 -0.517 ns), the
-  latest paths of E19 being the judges' room loops, the intra
-  predictor's DC dequantizer and the lane's fifth stage; E20's paths
-  were not read one by one. The routed repair gains little on the crowded wires. What is
-  left to try is a region that keeps the judges' loops together, and a
-  further stage in the lane's cost product, which would cost no intra
-  cycle.
+  0.404 ns on the routed report of E22 (TNS -3.7 ns; E21 -0.311 ns, E20
+  -0.298 ns). Its latest path is a release path of the binarizer's level
+  store, ``level_word[2]`` to ``level_value[13]`` at -0.40 ns, and the
+  next two are the judges' room loops (``fresh_b6`` to ``room_b[10]``
+  at -0.32 ns, ``fresh_a6`` to ``room_a[5]`` at -0.28 ns). Every net of
+  the binarizer path keeps its release wires but one, which keeps its
+  length, so the loss lies in its clocks or in the coupling of the new
+  wires beside it; it was not traced further. The routed repair gains
+  little on the crowded wires. What is left to try is a region that
+  keeps the judges' loops together, judges that work on both rooms at
+  once and pick at the end, and a further stage in the lane's cost
+  product, which would cost no intra cycle.
 * The first placement, the joins and the repairs spread runs of one
   method by 0.2 to 0.5 ns, more than some of the changes gained.
-* Hold at the fast corner is +0.038 ns on E20 against the release's
-  +0.110 ns (0.072 ns worse), and the PD_SW reset recovery +0.10 ns
-  against +0.24 ns (0.14 ns worse). The new flops' resets join the
-  release's reset leaves, whose loads grow, and the new hold buffers
-  are the repair's; neither was read path by path.
+* Hold at the fast corner is +0.073 ns on E22 against the release's
+  +0.110 ns (0.037 ns worse; +0.042 ns on E21). On both runs the worst
+  hold path is a scan stitch from a new flop with no gate before the
+  next flop's SCD: on E21 ``mag4[0]`` to ``mag4[10]`` of lane 0, whose
+  launch leaf (``clkbuf_leaf_93``) arrives at 1.26 ns and capture leaf
+  (``clkbuf_leaf_2888``) at 1.52 ns, on E22 ``u_intra_pred.dcq_cost_shift[2]``
+  to ``mf8[63]``, launched at 1.26 ns by the new leaf
+  ``u_intra_pred.eco1_clk_leaf_3`` and captured at 1.51 ns. The
+  release's hold paths were repaired with the flow's margin of 0.1 ns
+  (``HOLD_SLACK_MARGIN``), while the patch's new stitches are mended
+  only by the routed repair, whose margin is 0.05 ns.
+* The PD_SW reset recovery is +0.10 ns on E22 and +0.11 ns on E21
+  against +0.24 ns (0.14 ns worse). On both runs the path is the same
+  as on R19, from ``g_release[3].u_release.released`` through unit 5's
+  reset chain of 32 buffers to ``u_iq.dq_info[21]``, with the same
+  capture clock. The data arrives 0.12 and 0.13 ns later (8.73 and 8.74
+  against 8.61 ns), spread over the chain at 0 to 0.04 ns a stage (read
+  on E21). The chain's leaves carry the
+  new flops' reset pins and the wires beside it were rerouted; which of
+  the two adds the delay was not separated.

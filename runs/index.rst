@@ -437,7 +437,34 @@ where the run changed the plan or the flow.
      - +0.240 slow, +0.038 fast (flow)
      - n/a
      - 0
-     - 24,196 cells added, 6,775 removed, 33,185 nets rerouted (script's list); recovery +0.10; equivalence passes; layout of release 1.1
+     - 24,196 cells added, 6,775 removed, 33,185 nets rerouted (script's list); recovery +0.10; equivalence passes; whole sign-off FAIL (rtl, clocks slew 199 ps, goals), no longer kept
+   * - F2
+     - make eco-final on a replaced machine from an empty build folder, release flow as in 64fea98
+     - final (GDS) of R19, and the same make went on to E21
+     - +0.171 (flow)
+     - 0
+     - +0.278 slow, +0.110 fast (flow)
+     - 0
+     - 0
+     - WNS, TNS, hold and recovery of every mode in the routed report equal R19's (recovery +0.24); 30 minutes for R19 and E21 together
+   * - E21
+     - Script of 49e114b (patch leaves over 150 um take buf_8) on the patch of a7d119c, from F2
+     - ECO final (GDS), routed report; whole sign-off
+     - -0.311 (flow)
+     - -6
+     - +0.240 slow, +0.042 fast (flow)
+     - n/a
+     - 0
+     - 24,196 cells added, 6,775 removed, 33,204 nets rerouted (script's list), 32 leaves widened; recovery +0.11; whole sign-off FAIL (rtl, mutants row unneeded; slack, clock slew 168.75 ps and nets rerouted open)
+   * - E22
+     - Patch of 38619d3 (packed pred), script of a04d2a4 (clock joins near the leaf's buffer)
+     - ECO final (GDS), routed report; whole sign-off
+     - -0.404 (flow)
+     - -4
+     - +0.294 slow, +0.073 fast (flow)
+     - n/a
+     - 0
+     - 24,468 cells added, 7,166 removed (33 registers), 34,043 nets rerouted (script's list), 17 leaves widened; recovery +0.10; layout of release 1.1
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.

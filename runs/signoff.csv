@@ -15,19 +15,19 @@ medano_xcd,setup_slack_ns,0.171066
 medano_xcd,synth_cells,151330
 medano_xcd,timed_endpoints,107038
 medano_xcd,wire_length_um,9.53359e+06
-medano_xcd-eco1,bench_mb_cycles,214
-medano_xcd-eco1,bench_stream_end_ns,572505
+medano_xcd-eco1,bench_mb_cycles,217
+medano_xcd-eco1,bench_stream_end_ns,577836
 medano_xcd-eco1,bench_stream_start_ns,189478
-medano_xcd-eco1,cell_area_um2,3.14382e+06
+medano_xcd-eco1,cell_area_um2,3.15772e+06
 medano_xcd-eco1,core_area_um2,8.5115e+06
 medano_xcd-eco1,die_area_um2,8.64e+06
 medano_xcd-eco1,excepted_endpoints,1198
 medano_xcd-eco1,exceptions,18
-medano_xcd-eco1,hold_slack_ns,0.070908
+medano_xcd-eco1,hold_slack_ns,0.072516
 medano_xcd-eco1,max_delays_ns,6
 medano_xcd-eco1,period_ns,6.17
-medano_xcd-eco1,power_mw,158.914
-medano_xcd-eco1,setup_slack_ns,-1.1299
-medano_xcd-eco1,synth_cells,168865
-medano_xcd-eco1,timed_endpoints,108934
-medano_xcd-eco1,wire_length_um,1.07701e+07
+medano_xcd-eco1,power_mw,161.578
+medano_xcd-eco1,setup_slack_ns,-0.403522
+medano_xcd-eco1,synth_cells,167576
+medano_xcd-eco1,timed_endpoints,110296
+medano_xcd-eco1,wire_length_um,1.07975e+07
