@@ -154,14 +154,14 @@ module xcd_headers
   // --------------------------------------------------------------
   // Per-channel state
   // --------------------------------------------------------------
-  logic [6:0] ch_mb_width  [3];
-  logic [6:0] ch_mb_height [3];
-  logic       ch_seq_valid [3];
-  logic [1:0] ch_anchors   [3];
-  logic       ch_idr       [3];
-  logic       ch_closed    [3];
-  logic [7:0] ch_frame_num [3];
-  logic       ch_seq_start [3];
+  logic [6:0] ch_mb_width  [2:0];
+  logic [6:0] ch_mb_height [2:0];
+  logic       ch_seq_valid [2:0];
+  logic [1:0] ch_anchors   [2:0];
+  logic       ch_idr       [2:0];
+  logic       ch_closed    [2:0];
+  logic [7:0] ch_frame_num [2:0];
+  logic       ch_seq_start [2:0];
   logic [1:0] ch;
 
   assign ch = (au_chan == 2'd3) ? 2'd0 : au_chan;
@@ -184,7 +184,7 @@ module xcd_headers
   logic [7:0]  qhold;
   logic [9:0]  temporal_reference;
   logic [2:0]  coding_type;
-  logic [3:0]  f_code [4];
+  logic [3:0]  f_code [3:0];
   logic [1:0]  dc_precision;
   logic [1:0]  structure;
   logic        fpfd;

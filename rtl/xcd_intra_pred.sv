@@ -23,6 +23,7 @@ module xcd_intra_pred (
   input  logic [1:0]               lv_phase,
   input  logic signed [15:0]       lv_level [3],
   input  logic signed [17:0]       lv_raw,
+  input  logic [16:0]              lv_room,
   input  logic [2:0]               pre_block,
   input  logic [2:0]               pre_row,
   input  logic [1:0]               pre_phase,
@@ -47,6 +48,11 @@ module xcd_intra_pred (
   input  logic                     dcq_grant,
   input  logic                     dcq_ret,
   input  logic signed [15:0]       dcq_level,
+  input  logic [16:0]              dcq_room,
+  output logic [16:0]              dc_room,
+  output logic [5:0]               dcq_cost_factor,
+  output logic [3:0]               dcq_cost_shift,
+  output logic [1:0]               dcq_cost_bias,
 
   // DC levels
   output logic                     dc_valid,
@@ -211,7 +217,7 @@ module xcd_intra_pred (
     for (int l = 0; l < 3; l++) begin
       dq[l] <= dq_skip[l] ? 16'sd0 : dequant(18'(lv_level[l]), dq_factor[l], dq_shift, dq_bias);
     end
-    if (dq_valid && dq_phase != 2'd2) begin
+    if (dq_valid && dq_phase < 2'd2) begin
       for (int l = 0; l < 3; l++) begin
         dq_hold[3 * dq_phase + l] <= dq[l];
       end
@@ -518,6 +524,7 @@ module xcd_intra_pred (
   logic [2:0]              bld_block;
 
   logic signed [17:0]      rec_dc [4];
+  logic [16:0]             rec_room;
   logic                    rec_intra;
   logic [2:0]              rec_block;
   logic                    rec_take;
@@ -535,9 +542,9 @@ module xcd_intra_pred (
     end
   end
 
-  // An intra record is loaded after its last row pass, and the chain waits
-  // for the edges before it rebuilds pixels.
-  assign rec_load = bld_intra ? last_row_done : (lv_valid && lv_phase == 2'd2 && lv_row == 3'd7);
+  // A record is loaded with the block's last levels, and an intra chain
+  // waits for the edges before it rebuilds pixels.
+  assign rec_load = lv_valid && lv_phase == 2'd2 && lv_row == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -552,6 +559,7 @@ module xcd_intra_pred (
   always_ff @(posedge clk) begin
     if (rec_load) begin
       rec_dc    <= bld_dc;
+      rec_room  <= lv_room;
       rec_block <= bld_block;
       rec_intra <= bld_intra;
     end
@@ -580,6 +588,7 @@ module xcd_intra_pred (
   logic [14:0]       m_mf8, m_mf4;
   logic [2:0]        c_block;
   logic signed [18:0]      c_dc [4];
+  logic [16:0]             c_room;
   logic                    c_cr;
 
   // Neighbours
@@ -704,6 +713,7 @@ module xcd_intra_pred (
   logic signed [20:0] chroma_dc [4];
 
   assign comp_base = c_cr ? 2'd2 : 2'd1;
+  assign dc_room   = c_room;
 
   // The residual DCs replace the chroma DCs before the forward Hadamard
   // transform, and the levels of the component feed the inverse one.
@@ -750,6 +760,9 @@ module xcd_intra_pred (
       dcq_factor <= (state == C_CQUANT) ? m_mf4 : m_mf8;
       dcq_round  <= 23'(dcq_offset) << dcq_q6;
       dcq_shift  <= 4'd1 + dcq_q6;
+      dcq_cost_factor <= (state == C_CQUANT) ? 6'(m_v) : m_na;
+      dcq_cost_shift  <= (state == C_CQUANT) ? m_qc6 + 4'd1 : m_q6;
+      dcq_cost_bias   <= (state == C_CQUANT) ? 2'd0 : round_bias(1'b1, m_q6);
     end
   end
 
@@ -982,6 +995,7 @@ module xcd_intra_pred (
       dcq_sent      <= 1'b0;
       rec_step      <= '0;
       line_right    <= 1'b0;
+      c_room        <= '0;
     end else begin
       ret_valid1 <= ret_valid0;
       ret_kind1  <= ret_kind0;
@@ -1019,6 +1033,7 @@ module xcd_intra_pred (
             for (int q = 0; q < 4; q++) begin
               c_dc[q] <= 19'(rec_dc[q]);
             end
+            c_room  <= rec_room + 17'd16384;
             c_cr    <= rec_block == 3'd5;
             c_block <= rec_block;
             if (rec_block == 3'd0) begin
@@ -1197,6 +1212,7 @@ module xcd_intra_pred (
           end
           if (dcq_ret) begin
             dc_level[{comp_base, dcq_out_count}] <= dcq_level;
+            c_room        <= dcq_room;
             dcq_out_count <= dcq_out_count + 2'd1;
             if (dcq_out_count == 2'd3) begin
               state <= m_intra ? C_CINV : C_NEXT;

@@ -324,13 +324,13 @@ module xcd_mb_parser
   logic [4:0]       qscale;
   logic [5:0]       cbp;
   logic [3:0]       field_select;
-  logic [5:0]       motion_code [8];
-  logic [7:0]       motion_residual [8];
+  logic [5:0]       motion_code [7:0];
+  logic [7:0]       motion_residual [7:0];
   logic             mv_s;
   logic             mv_r;
   logic             mv_t;
   logic [6:0]       mb_y;
-  logic [10:0]      pred [3];
+  logic [2:0][10:0] pred;
   logic [5:0]       pending;
   logic [2:0]       blk;
   logic             blk_last;
@@ -946,7 +946,9 @@ module xcd_mb_parser
             if ((dc_value < 13'sd0) | (dc_value > $signed({2'b00, dc_max}))) begin
               state <= S_ERROR;
             end else begin
-              pred[dc_cc] <= dc_value[10:0];
+              if (dc_cc != 2'd3) begin
+                pred[dc_cc] <= dc_value[10:0];
+              end
               coef_valid <= 1'b1;
               coef <= '{mb_start: ~tokens_sent, mb_last: 1'b0, block: blk, dc: 1'b1,
                         eob: 1'b0, run: 6'd0, level: dc_value[11:0]};

@@ -1,5 +1,5 @@
 // ==============================================================
-// xcd_requant_lane.sv   Forward quantizer lane, four stages
+// xcd_requant_lane.sv   Forward quantizer lane, five stages and a cost stage
 // ==============================================================
 
 module xcd_requant_lane #(
@@ -12,7 +12,13 @@ module xcd_requant_lane #(
   input  logic        [14:0]         factor,
   input  logic        [22:0]         round,
   input  logic        [3:0]          shift,
-  output logic signed [15:0]         level
+  input  logic        [5:0]          cost_factor,
+  input  logic        [1:0]          cost_weight,
+  input  logic        [3:0]          cost_shift,
+  input  logic        [1:0]          cost_bias,
+  output logic signed [15:0]         level,
+  output logic        [29:0]         cost_high,
+  output logic        [27:0]         cost_low
 );
 
   localparam int SUM_BITS = MAG_BITS + 16;
@@ -32,7 +38,7 @@ module xcd_requant_lane #(
 
   logic [MAG_BITS-1:0]  limit;
   logic [IN_BITS-1:0]   abs_value;
-  logic                 sign1, sign2, sign3;
+  logic                 sign1, sign2, sign3, sign4;
   logic [MAG_BITS-1:0]  mag1;
   logic [14:0]          factor1;
   word_t                rows [16];
@@ -45,7 +51,11 @@ module xcd_requant_lane #(
   word_t                sum3;
   logic [TOP_BITS-1:0]  top;
   logic [TOP_BITS-1:0]  shifted;
-  logic [15:0]          magnitude;
+  logic [14:0]          mag4;
+  logic [20:0]          scaled;
+  logic [28:0]          widened;
+  logic [26:0]          dequantized;
+  logic [1:0]           cost_weight5;
 
   // Stage 1: magnitude, saturated at MAG_BITS bits or one bit less
   assign abs_value = coef[IN_BITS-1] ? IN_BITS'(-coef) : IN_BITS'(coef);
@@ -107,13 +117,30 @@ module xcd_requant_lane #(
     sum3  <= save2 + carry2;
   end
 
-  // Stage 4: shift by 15 plus shift, saturation and sign
-  assign top       = sum3[SUM_BITS-1:15];
-  assign shifted   = top >> shift;
-  assign magnitude = (shifted > TOP_BITS'(32767)) ? 16'd32767 : shifted[15:0];
+  // Stage 4: shift by 15 plus shift, and saturation
+  assign top     = sum3[SUM_BITS-1:15];
+  assign shifted = top >> shift;
 
   always_ff @(posedge clk) begin
-    level <= sign3 ? 16'(16'd0 - magnitude) : magnitude;
+    sign4 <= sign3;
+    mag4  <= (shifted > TOP_BITS'(32767)) ? 15'd32767 : shifted[14:0];
   end
+
+  // Stage 5: sign, and the level's cost for the block budget before its
+  // weight, the decoder's scaling ((m f + bias) << shift) >> 2
+  assign scaled  = 21'(mag4) * 21'(cost_factor) + 21'(cost_bias);
+  assign widened = 29'(scaled) << cost_shift;
+
+  always_ff @(posedge clk) begin
+    level        <= sign4 ? 16'(16'd0 - {1'b0, mag4}) : {1'b0, mag4};
+    dequantized  <= widened[28:2];
+    cost_weight5 <= cost_weight;
+  end
+
+  // The weight 4, 6 or 9 is left as two terms whose sum the requantizer
+  // forms with the other lanes' terms in its own stage
+  assign cost_high   = (cost_weight5 == 2'd2) ? {dequantized, 3'b000} : {1'b0, dequantized, 2'b00};
+  assign cost_low    = (cost_weight5 == 2'd1) ? {dequantized, 1'b0} :
+                       (cost_weight5 == 2'd2) ? {1'b0, dequantized} : 28'd0;
 
 endmodule
