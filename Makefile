@@ -10,7 +10,7 @@ PYTHON_VENV ?= $(BUILD)/venv/bin/python
 # Defined before the includes, whose rules name it as a prerequisite
 PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
 
-.PHONY: all ci lint units cases model-check model-check-eco1 check-lock bench-signoff signoff own-checks check-route picture \
+.PHONY: all ci lint units cases bench-cases bench model-check model-check-rule check-lock bench-signoff signoff own-checks check-route picture \
         clock-report port-slack block-tables ir-pictures ir-rows correlation clean \
         check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc \
         check-view-upf
@@ -23,15 +23,6 @@ all: views
 # --------------------------------------------------------------
 include tools/flow.mk
 include tools/checks.mk
-include eco/views.mk
-
-# --------------------------------------------------------------
-# ECO 1
-# --------------------------------------------------------------
-include eco/bench.mk
-include tools/eco.mk
-include eco/check.mk
-include eco/signoff.mk
 
 # --------------------------------------------------------------
 # Sources
@@ -72,9 +63,25 @@ $(PYTHON_VENV):
 	$(BUILD)/venv/bin/pip install -q av==18.1.1 numpy==2.4.6
 
 # --------------------------------------------------------------
-# ECO 1, delivered as a patch to the released RTL
+# Bench cases and runs
 # --------------------------------------------------------------
-include eco/eco.mk
+# The bench reads tests/cases with the outputs that the block budget
+# changes taken from tests/cases_rule. The copy is redone on every call,
+# so that a case dropped from tests/cases_rule cannot linger in it.
+BENCH_CASES := $(BUILD)/cases
+
+bench-cases:
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)
+	cp -r tests/cases/. $(BENCH_CASES)/
+	@for folder in $(wildcard tests/cases_rule/*/); do \
+	  name=$$(basename $$folder); \
+	  [ -d tests/cases/$$name ] || { echo "bench-cases: $$name is not a case of tests/cases"; exit 1; }; \
+	  cp $$folder/* $(BENCH_CASES)/$$name/; done
+
+# Every entry of the bench, as sign-off runs them
+bench: bench-cases
+	python3 scripts/bench.py --bench design.json --rtl rtl --out $(BUILD)/bench
 
 # --------------------------------------------------------------
 # Sign-off
@@ -82,7 +89,7 @@ include eco/eco.mk
 check-lock:
 	signoff lock
 
-bench-signoff:
+bench-signoff: bench-cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # The whole sign-off: the flow from a clean checkout to GDS, the views,
@@ -90,7 +97,7 @@ bench-signoff:
 # A recorded run writes its figures to runs/signoff.csv (SIGNOFF_FLAGS=--record)
 SIGNOFF_FLAGS ?=
 
-signoff: views equiv own-checks
+signoff: bench-cases views equiv own-checks
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 # --------------------------------------------------------------
@@ -339,10 +346,10 @@ model-check: $(PYTHON_VENV)
 	    || status=1; \
 	done; exit $$status
 
-# ECO 1 model: its outputs in eco/cases must be the model's, and every
-# case, escapes included, must stay inside the decoder's range
-model-check-eco1: $(PYTHON_VENV)
-	scripts/run_listed.sh model_eco1_outputs -- python3 eco/make_cases.py --check
+# Model with the block budget: its outputs in tests/cases_rule must be the
+# model's, and every case, escapes included, must stay inside the decoder's range
+model-check-rule: $(PYTHON_VENV)
+	scripts/run_listed.sh model_eco1_outputs -- python3 tests/model/rule_cases.py --check
 	scripts/run_listed.sh model_range_eco1 -- python3 tests/model/range_check.py tests/cases --rule 1
 	scripts/run_listed.sh model_rule_random -- python3 tests/model/rule_random.py
 	scripts/run_listed.sh model_decode_eco1 -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
@@ -352,11 +359,10 @@ model-check-eco1: $(PYTHON_VENV)
 	    --rule 1 --case $$case || status=1; \
 	done; exit $$status
 
-# CI runs the flow at full size through detailed routing and GDS, then
-# the equivalence check of the final netlist and the routed-layout gate.
-# Of ECO 1 it runs the model checks, the patched RTL's lint and its bench,
-# not the ECO layout, which the time limit leaves out.
-ci: lint units model-check model-check-eco1 eco-lint eco-bench bench-signoff mutant-proofs final check-floorplan early equiv check-route
+# CI runs the model checks, the unit tests, the bench with its coverage
+# and mutants, the flow at full size through detailed routing and GDS,
+# then the equivalence check of the final netlist and the routed-layout gate.
+ci: lint units model-check model-check-rule bench-signoff mutant-proofs final check-floorplan early equiv check-route
 
 clean:
 	rm -rf $(BUILD)/*

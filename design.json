@@ -76,24 +76,30 @@
       "tb/xcd_stream_sink.sv",
       "tb/xcd_power_ctrl.sv",
       "tb/xcd_tb_checker.sv",
+      "tb/xcd_tb_drain_checker.sv",
       "tb/xcd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
+      "build/cases",
       "tests/cases"
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=mixed",
-      "+test=switching",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=power_cycle",
-      "+test=powerdown_abort",
-      "+test=registers",
-      "+test=malformed"
+      "+test=workload +cases=build/cases",
+      "+test=mixed +cases=build/cases",
+      "+test=switching +cases=build/cases",
+      "+test=backpressure +cases=build/cases",
+      "+test=core_reset +cases=build/cases",
+      "+test=fabric_reset +cases=build/cases",
+      "+test=power_cycle +cases=build/cases",
+      "+test=powerdown_abort +cases=build/cases",
+      "+test=registers +cases=build/cases",
+      "+test=malformed +cases=build/cases",
+      "+test=escapes +cases=build/cases",
+      "+test=range_edges +cases=build/cases"
     ],
     "timescale": "1ns/1ps",
     "defines": [

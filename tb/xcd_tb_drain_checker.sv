@@ -1,8 +1,8 @@
 // ==============================================================
-// xcd_tb_eco1_checker.sv   Power-down drain assertions at the links
+// xcd_tb_drain_checker.sv   Power-down drain assertions at the links
 // ==============================================================
 
-module xcd_tb_eco1_checker (
+module xcd_tb_drain_checker (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic pwr_req,

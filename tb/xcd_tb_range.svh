@@ -1,11 +1,11 @@
 // ==============================================================
-// xcd_tb_eco1.svh   Runs of ECO 1 on blocks the rule changes
+// xcd_tb_range.svh   Runs on blocks that the block budget changes
 // ==============================================================
 
   // ==============================================================
   // Port rules of the power-down drain
   // ==============================================================
-  xcd_tb_eco1_checker u_eco1_checker (
+  xcd_tb_drain_checker u_drain_checker (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .pwr_req       (pwr_req),
@@ -21,13 +21,13 @@
   );
 
   always @(posedge core_clk)
-    if (u_eco1_checker.failures > 0)
+    if (u_drain_checker.failures > 0)
       fail("assertion failed");
 
   // ==============================================================
-  // Output units that differ from release 1.0
+  // Output units that the block budget changes
   // ==============================================================
-  // The release 1.0 output of each case stays in tests/cases, and the
+  // The output of each case without the budget stays in tests/cases, and the
   // words where it differs from the expected output mark the units that
   // carry changed blocks.
   string base_dir = "tests/cases";
@@ -51,7 +51,7 @@
     while (base_count < CASE_WORDS && base_words[base_count][39] !== 1'b1)
       base_count++;
     if (base_count == 0)
-      fail($sformatf("case %s has no release 1.0 output in %s", name, base_dir));
+      fail($sformatf("case %s has no output without the budget in %s", name, base_dir));
 
     unit_first.delete();
     unit_end.delete();
@@ -69,7 +69,7 @@
         start = i + 1;
       end
     if (unit_end.size() != base_units || unit_end.size() != scan.unit_end_word.size() || start != output_words)
-      fail($sformatf("case %s: %0d output units against %0d in release 1.0 and %0d input units, or a unit left open",
+      fail($sformatf("case %s: %0d output units against %0d without the budget and %0d input units, or a unit left open",
                      name, unit_end.size(), base_units, scan.unit_end_word.size()));
 
     // Units are compared in order, word by word

@@ -3,7 +3,7 @@
 # bench.py   Build the top-level bench and run its entries
 # ==============================================================
 
-"""python3 eco/bench.py --bench eco/tb/bench.json --rtl build/eco/rtl --out build/eco/bench
+"""python3 scripts/bench.py --bench design.json --rtl rtl --out build/bench
 
 Builds the bench of a design description's bench section in Verilator with
 the RTL of one folder, then runs every plusargs entry from the project's
