@@ -1430,10 +1430,14 @@ module xcd_tb;
   endtask
 
   `include "xcd_tb_range.svh"
+  `include "xcd_tb_stream_cases.svh"
+  `include "xcd_tb_control_cases.svh"
 
   // ==============================================================
   // Main
   // ==============================================================
+  bit known_test;
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -1469,7 +1473,13 @@ module xcd_tb;
       "malformed":       run_malformed();
       "escapes":         run_escapes();
       "range_edges":     run_range_edges();
-      default:           fail($sformatf("unknown test %s", test));
+      default: begin
+        run_stream_case(test, known_test);
+        if (!known_test)
+          run_control_case(test, known_test);
+        if (!known_test)
+          fail($sformatf("unknown test %s", test));
+      end
     endcase
 
     if (u_checker.failures > 0 || u_ahb.failures > 0)
