@@ -28,24 +28,25 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # --------------------------------------------------------------
-# Power sequencer outputs
+# Clamps and PD_SW clock gate
 # --------------------------------------------------------------
-# The layout is read flat, so the sequencer's outputs are taken at the
-# Q pins of its registers, found by name.
-set iso_en_pins    [get_pins -quiet u_aon.u_power_seq.iso_en*/Q]
-set sw_clk_en_pins [get_pins -quiet u_aon.u_power_seq.sw_clk_en*/Q]
-
-# Clamps closed: every signal leaving PD_SW holds its clamp value. Where
-# synthesis has folded the output to a constant, no case is needed.
-if {[llength $iso_en_pins]} {
-  set_case_analysis 1 $iso_en_pins
+# The cases sit on the pins of the instantiated clamp gates and of the
+# PD_SW clock gate, whose names survive synthesis. The sequencer's
+# iso_en register is stored inverted (it resets to 1 and the kit has no
+# set flop), so a case on its Q pin would open the clamps.
+set and_clamp_pins [get_pins -quiet u_aon.u_iso_*.g_bit*.g_and.u_iso/B]
+set or_clamp_pins  [get_pins -quiet u_aon.u_iso_*.g_bit*.g_or.u_iso/B]
+set sw_gate_pins   [get_pins -quiet u_aon.u_sw_clock_gate.u_icg/GATE]
+if {[llength $and_clamp_pins] == 0 || [llength $or_clamp_pins] == 0 || [llength $sw_gate_pins] != 1} {
+  error "powerdown.sdc: clamp or PD_SW clock gate pins not found"
 }
 
-# PD_SW clock stopped at the always-on gate. Where synthesis has folded
-# the enable to a constant, no case is needed.
-if {[llength $sw_clk_en_pins]} {
-  set_case_analysis 0 $sw_clk_en_pins
-}
+# Clamps closed: the AND clamps pass ~iso_en and the OR clamps iso_en
+set_case_analysis 0 $and_clamp_pins
+set_case_analysis 1 $or_clamp_pins
+
+# PD_SW clock stopped at the always-on gate
+set_case_analysis 0 $sw_gate_pins
 
 # --------------------------------------------------------------
 # Shared parts and port budgets
