@@ -97,6 +97,18 @@ if {$mode eq "func"} {
   }
 }
 
+# Clamp outputs held by the powerdown mode's cases, against all clamps
+if {$mode eq "powerdown"} {
+  set clamp_outputs [get_pins -quiet u_aon.u_iso_*.g_bit*.u_iso/X]
+  set held 0
+  foreach pin $clamp_outputs {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+    }
+  }
+  puts $out [format "  clamps closed: %d of %d clamp outputs constant" $held [llength $clamp_outputs]]
+}
+
 # Clock arrival of the registers by domain, and of the SRAM clock pins
 set register_mean [mean_clock_arrival core_clk slow]
 puts $out [format "core_clk registers' mean arrival %.3f ns at the slow corner" $register_mean]

@@ -7,7 +7,9 @@ ROUTE_LOG is the detailed router's log, whose last line 'Number of
 violations = N' gives the violations left. TIMING_REPORT is the flow's
 routed timing report (flow/report_final.tcl), with a section for each of
 the func, powerdown and shift modes and in it a slack line and a
-recovery and removal line for each of the slow and fast corners. A
+recovery and removal line for each of the slow and fast corners, and in
+the powerdown section a line giving how many clamp outputs its cases
+hold constant. A clamp output left open in powerdown mode, a
 router violation, or a negative setup, hold, recovery or removal slack,
 fails unless PENDING lists it: the router's violations under the
 project's own key route_drc, slack under the sign-off key of the same
@@ -82,6 +84,9 @@ def main():
             if slack and mode:
                 found[(mode, slack.group(1), "setup")] = float(slack.group(2))
                 found[(mode, slack.group(1), "hold")] = float(slack.group(4))
+            clamps = re.match(r"\s*clamps closed: (\d+) of (\d+) clamp outputs constant", line)
+            if clamps and mode:
+                found[(mode, "clamps")] = (int(clamps.group(1)), int(clamps.group(2)))
             reset = re.match(r"\s*(slow|fast)\s+recovery\s+(\S+) ns\s+removal\s+(\S+) ns", line)
             if reset and mode:
                 for kind, text in (("recovery", reset.group(2)), ("removal", reset.group(3))):
@@ -103,6 +108,16 @@ def main():
                     continue
                 judge(value >= 0, f"{kind} WNS {value:.3f} ns in {mode} mode at {corner}",
                       f"{design}:slack:{kind}/{mode}/{corner}")
+
+    # The powerdown mode is timed with every clamp closed
+    clamps = found.get(("powerdown", "clamps"))
+    if clamps is None:
+        print(f"FAIL    no clamp line of powerdown mode in {timing_report}")
+        failures += 1
+    else:
+        held, total = clamps
+        judge(total > 0 and held == total, f"clamps closed in powerdown mode: {held} of {total} outputs constant",
+              f"{design}:clamps/powerdown")
 
     print("check_route: " + ("pass" if failures == 0 else f"FAIL, {failures} unlisted"))
     sys.exit(1 if failures else 0)
