@@ -853,11 +853,16 @@ last loaded into its shadow.
      - Event
    * - 3
      - State Drain. ``drain_req`` rises in PD_SW, which stops taking input
-       after the access unit in progress and empties its output.
+       after the access unit in progress and empties its output. A run whose
+       first word is taken at edge 4, the first edge after ``drain_req``
+       rises, is still taken to its end.
    * - E
      - State Clamp. The clamps close and ``sw_port_en`` falls. E is the
        first edge from edge 5 on at which PD_SW reports idle, or edge
        max(T, 5) if it has not. On the timeout, ``STATUS.ABORT`` is set.
+       A PD_SW that is idle when ``drain_req`` rises reports idle at edge 6,
+       so with T below 6 every power-down ends by the timeout and sets
+       ``STATUS.ABORT``.
    * - E+1
      - State Stop. The PD_SW clock gate is disabled, so E+1 is the last
        PD_SW clock edge.

@@ -31,6 +31,7 @@ Core clock ``core_clk``    162 MHz (6.17 ns), six times 27 MHz
 Fabric clock               100 MHz, asynchronous to ``core_clk``
 Channels                   3, switched at picture boundaries
 Throughput                 3 x 1080i30, at most 220 cycles a macroblock
+                           at the workload (`Sizes and margins`_)
 Sizing parameter           ``DOT_UNITS`` = 2 (accepted 1 to 4)
 SRAMs                      21 macros of 256 words
 Supplies                   VDD (always on), VDD_SW (switched), VSS
@@ -365,6 +366,10 @@ cycle. A skipped P macroblock retires in one cycle, and a skipped B macroblock
 costs 12 to 17 bins. The coder takes one bin a cycle, so the workload is set
 at about 80 coded MPEG-2 bits a macroblock (about 20 Mbit/s a channel) with
 every block coded.
+The figure of at most 220 cycles a macroblock holds for this workload.
+Because no macroblock takes fewer cycles than it has bins, streams whose
+macroblocks need more bins take longer, for example intra pictures with
+large DC changes between blocks.
 
 The plan estimated every unit at ``DOT_UNITS = 3``, with the conversion array
 at about 15,000 cells a unit (Architecture, section 2). The estimates add to

@@ -46,9 +46,10 @@ A word is taken from the link in a cycle where ``si_valid``, ``si_ready`` and
 ``port_en`` are all high. ``si_ready`` comes straight from a register and the
 input fields are registered at the pins. ``si_ready`` is high while the FIFO
 has room for the words that can be in flight (fewer than 252 words stored)
-and fewer than four tag runs are open. While ``drain_req`` is high,
-``si_ready`` falls after the word that carries ``si_last``, so a run already
-begun is always taken to its end and no new run is begun. Every word taken
+and fewer than four tag runs are open. ``si_ready`` follows ``drain_req``
+one cycle late, and from then on it falls after the word that carries
+``si_last``, so a run already begun is always taken to its end and no new run
+is begun. Every word taken
 is then parsed and transcoded. The unit reports ``idle`` to core control
 when ``si_ready`` is low and the pin register, the FIFO, its read pipeline
 and its output buffer are empty. The header parser reports ``idle`` in its
@@ -118,7 +119,9 @@ for B pictures) must lie in 1 to 9. Slices of a picture must come in row
 order: a slice starts on the row after the last complete row, and a row
 whose slice ended before its last macroblock continues in the next slice.
 The first macroblock of such a continuing slice is not checked against the
-end of the previous one. A slice header with ``quantiser_scale_code`` = 0 is rejected. Vertical sizes
+end of the previous one. When such a slice starts past the next column, the
+columns in between have unspecified content and the picture keeps its size.
+A slice header with ``quantiser_scale_code`` = 0 is rejected. Vertical sizes
 above 2800 lines, and so ``slice_vertical_position_extension``, are outside
 the accepted sizes.
 
@@ -153,6 +156,9 @@ channel was closed and 1 otherwise. Every other I or P picture adds one
 (saturating at 2). A P picture with no anchor and a B picture with fewer
 than two are dropped without an error: the rest of the run is discarded and
 nothing is offered.
+The drop is decided once the picture coding extension has been read and
+checked, so an error found up to that point is counted, and none is counted
+in the rest of the run, slices included.
 
 Picture hand-over
 ~~~~~~~~~~~~~~~~~
@@ -168,10 +174,13 @@ first slice is handed to the parser only after the transfer.
 ``pic_end`` is a one-cycle pulse at the end of an offered picture: at the
 first start code after its slices that is not a slice, or at the end of the
 run. ``stream_error`` is a one-cycle pulse for every rejected run. If the
-picture had been offered, the parser first completes it with filler
-macroblocks, and ``pic_end`` is then pulsed in the same cycle as
+picture had been offered and not yet ended, the parser first completes it
+with filler macroblocks, and ``pic_end`` is then pulsed in the same cycle as
 ``stream_error``. The core control has the packer withdraw such a picture
 (core control specification, failed pictures).
+A start code that ends a picture with all its rows ends it normally, even
+when the run is then rejected. ``pic_end`` is pulsed alone in that case, the
+picture is kept, and the error is still counted.
 
 Errors
 ~~~~~~
@@ -191,12 +200,15 @@ Never     Extension id other than 1, 2, 4, 7 and 8, or id 1 or 8 out of place
 Never     Picture header without a valid sequence, coding type other than I, P
           or B, field picture, ``f_code`` out of range
 Never     Picture coding extension missing, picture header without slices, run
-          ending in the headers
+          ending in a picture's headers
 Possibly  Start code B0, B1, B4, B6 or above B8
 Possibly  Slice out of row order, slice ``quantiser_scale_code`` = 0
 Yes       Slice error reported by the parser
 Yes       Picture ended before its last row
 ========  ======================================================================
+
+A run of sequence and GOP headers without a picture header is not an error,
+and its headers take effect.
 
 Slice hand-over
 ~~~~~~~~~~~~~~~
