@@ -173,9 +173,12 @@ other. Every crossing lies inside the block. The chip must keep these rules,
 which the block relies on:
 
 * ``core_rst_n`` is asserted and released synchronously to ``core_clk``
-  whenever ``core_clk`` runs. It is timed as an input, because an
-  asynchronous assertion could disturb the table SRAMs, which keep their
-  contents through a core reset.
+  whenever ``core_clk`` runs. The port is timed into the core reset
+  synchronizer only. Its assertion reaches the table SRAMs' pins through
+  asynchronous clear arcs that no timing run bounds, and misses their setup
+  by up to 10.1 ns when those arcs are timed (interface specification,
+  section 8.1), so the tables must be loaded again after a core reset taken
+  while ``core_clk`` runs.
 * ``core_clk`` may stop only while ``core_rst_n`` is asserted. A table
   window access during a core reset ends with an ERROR response, so the bus
   never waits for a stopped clock.

@@ -884,10 +884,17 @@ the power-down still completes, and the power-up then follows from Off.
 
 ``core_rst_n`` resets the power sequencer, the PD_SW reset and clock gate,
 the core side of every crossing and the table port. It must be asserted
-synchronously to ``core_clk`` whenever ``core_clk`` runs, and it is timed as
-an input of ``core_clk``. An asynchronous assertion could change the enable
-and address pins of a table SRAM inside its setup and hold window and corrupt
-the tables loaded at boot. ``core_clk`` may stop only while ``core_rst_n`` is
+synchronously to ``core_clk`` whenever ``core_clk`` runs. The port is timed
+as an input of ``core_clk`` into the core reset synchronizer (recovery and
+removal). From there the assertion reaches the enable, write-enable, address
+and data pins of the table SRAMs only through asynchronous clear and preset
+arcs, which the block's timing does not bound. Timed through those arcs on
+layout M0 at the slow corner, it misses the SRAMs' setup by 5.2 ns through
+the clamps and by 10.1 ns through the PD_SW reset and the pipeline, so a core
+reset taken while ``core_clk`` runs can change these pins inside the SRAMs'
+setup and hold window. The tables are therefore not guaranteed after such a
+reset, and software must load them again (section 6.3) before it sets
+``ENABLE``. ``core_clk`` may stop only while ``core_rst_n`` is
 asserted, so that a table-window access always finds either a running core
 side or an asserted reset. A core reset acts as follows.
 
