@@ -175,8 +175,9 @@ class SliceParser:
                         mb['motion_residual'][index] = self.r.get(f_code[t] - 1)
                 mb['motion_code'][index] = code
 
-    def parse(self, mb_y, qscale_code):
-        """Parse one slice; returns the slice-done status."""
+    def parse(self, mb_y, qscale_code, first_x=0):
+        """Parse one slice; returns the slice-done status. A slice that
+        continues a row must start past first_x - 1, the last column coded."""
         pic = self.pic
         r = self.r
         mb_width = pic['mb_width']
@@ -200,6 +201,8 @@ class SliceParser:
             new_x = inc - 1 if first else mb_x + inc
             if new_x >= mb_width:
                 raise StreamError('macroblock address beyond the row')
+            if first and new_x < first_x:
+                raise StreamError('continuing slice restarts at a coded column')
             skip_run = 0 if first else inc - 1
             if skip_run:
                 pred = [reset] * 3
@@ -488,8 +491,11 @@ class FrontEnd:
 
         parser = SliceParser(r, pic, emit)
         first = len(picture.mbs)
+        first_x = 0
+        if picture.mbs and picture.mbs[-1]['mb_y'] == mb_y:
+            first_x = picture.mbs[-1]['mb_x'] + 1
         try:
-            return parser.parse(mb_y, qscale_code)
+            return parser.parse(mb_y, qscale_code, first_x)
         finally:
             for mb in picture.mbs[first:]:
                 mb['blocks'] = inverse_quantize(mb['tokens'], _mbinfo(pic, mb), pic, self.qmat)
