@@ -146,8 +146,8 @@ def clip_pixel(value):
     return min(max(value, 0), 255)
 
 
-def pixel(pred, ac_part, dc_term):
-    return clip_pixel(pred + ((ac_part + dc_term + 32) >> 6))
+def pixel(pred, value):
+    return clip_pixel(pred + ((value + 32) >> 6))
 
 
 # --------------------------------------------------------------
@@ -443,13 +443,12 @@ class ResidualCoder:
 
     @staticmethod
     def _luma_edges(lv, pred, m, q6):
-        d = [0] * 64
-        for pos in range(1, 64):
-            d[pos] = dequant8(lv[pos], tr.NA8[m][tr.class8(pos >> 3, pos & 7)], q6)
-        ac = inverse_2d(d, 8)
-        dc = dequant8(lv[0], tr.NA8[m][0], q6)
-        return {"right": [pixel(pred, ac[8 * r + 7], dc) for r in range(8)],
-                "bottom": [pixel(pred, ac[56 + c], dc) for c in range(8)]}
+        # The DC enters the transform, as in a decoder, so that an AC part
+        # beyond 16 bits that the DC brings back is not wrapped
+        d = [dequant8(lv[pos], tr.NA8[m][tr.class8(pos >> 3, pos & 7)], q6) for pos in range(64)]
+        out = inverse_2d(d, 8)
+        return {"right": [pixel(pred, out[8 * r + 7]) for r in range(8)],
+                "bottom": [pixel(pred, out[56 + c]) for c in range(8)]}
 
     @staticmethod
     def _chroma_edges(blocks, preds, mc, qc6):
@@ -459,14 +458,13 @@ class ResidualCoder:
         right = [0] * 8
         bottom = [0] * 8
         for blk in range(4):
-            d = [0] * 16
-            for pos in range(1, 16):
-                d[pos] = dequant4(blocks[blk][pos], v[tr.class4(pos >> 2, pos & 3)], qc6)
-            ac = inverse_2d(d, 4)
+            d = [dcs[blk]] + [dequant4(blocks[blk][pos], v[tr.class4(pos >> 2, pos & 3)], qc6)
+                              for pos in range(1, 16)]
+            out = inverse_2d(d, 4)
             if blk & 1:
                 for r in range(4):
-                    right[4 * (blk >> 1) + r] = pixel(preds[blk], ac[4 * r + 3], dcs[blk])
+                    right[4 * (blk >> 1) + r] = pixel(preds[blk], out[4 * r + 3])
             if blk >> 1:
                 for c in range(4):
-                    bottom[4 * (blk & 1) + c] = pixel(preds[blk], ac[12 + c], dcs[blk])
+                    bottom[4 * (blk & 1) + c] = pixel(preds[blk], out[12 + c])
         return {"right": right, "bottom": bottom}
