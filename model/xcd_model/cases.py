@@ -711,6 +711,140 @@ for _kind in EDGE_BLOCKS:
     CASES['beyond_' + _kind] = lambda kind=_kind: edge_case(kind, True)
 
 
+
+# --------------------------------------------------------------
+# Front-end rules and above-row order
+# --------------------------------------------------------------
+def _dc_extremes(mb, luma, chroma):
+    for i, dc in enumerate(luma + chroma):
+        mb['blocks'][i]['dc'] = dc
+
+
+def case_dc_size11():
+    """Intra DC differentials of dct_dc_size 11 at intra_dc_precision 3,
+    negative and positive, in luma and chroma."""
+    single = Content(40, precision=3)
+    mb = single.intra_mb(0, max_coefs=3)
+    _dc_extremes(mb, [0, 2047, 0, 1024], [0, 2047])
+    first = {'width': 16, 'height': 16, 'pictures': [
+        picture('I', 0, [{'mb_y': 0, 'qscale_code': 8, 'mbs': [mb]}], gop={'closed': 1}, intra_dc_precision=3),
+    ]}
+
+    # Every later differential of a slice lies in -2047 to -1024 or 1024 to 2047
+    content = Content(41, precision=3)
+    slices = intra_slices(content, 3, 3, max_coefs=3)
+    for sl in slices:
+        for mb in sl['mbs']:
+            low = 3 + mb['mb_x'] + 4 * sl['mb_y']
+            high = 2044 - mb['mb_x'] - 4 * sl['mb_y']
+            flip = mb['mb_x'] & 1
+            _dc_extremes(mb, [low, high, low, high], [high, low] if flip else [low, high])
+    larger = {'width': 48, 'height': 48, 'pictures': [
+        picture('I', 0, slices, gop={'closed': 1}, intra_dc_precision=3),
+        picture('P', 1, p_slices(content, 3, 3, [[3, 2], [15, 15]], skip_every=2)),
+    ]}
+    return [(0, au) for au in write_units(first)] + [(1, au) for au in write_units(larger)]
+
+
+def _restarted_row(content, mb_width, row):
+    """Intra slices of a picture whose row is in two slices, the second
+    starting at column 0 again."""
+    slices = intra_slices(content, mb_width, 3)
+    slices[row:row + 1] = [{'mb_y': row, 'qscale_code': 8, 'mbs': [content.intra_mb(0)]},
+                           {'mb_y': row, 'qscale_code': 8, 'mbs': [content.intra_mb(x) for x in range(mb_width)]}]
+    return slices
+
+
+def _two_pictures(seed, width, height):
+    content = Content(seed)
+    fp = [[3, 2], [15, 15]]
+    return write_units({'width': width, 'height': height, 'pictures': [
+        picture('I', 0, intra_slices(content, width // 16, height // 16), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, width // 16, height // 16, fp, skip_every=2)),
+    ]})
+
+
+def case_slice_restart_a():
+    """Channel 1 restarts row 1 of an I picture at column 0, then opens a
+    closed GOP; channels 0 and 2 send pictures around it."""
+    content = Content(42)
+    fp = [[3, 2], [15, 15]]
+    damaged = {'width': 32, 'height': 48, 'pictures': [
+        picture('I', 0, intra_slices(content, 2, 3), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 2, 3, fp, skip_every=2)),
+        picture('I', 2, _restarted_row(content, 2, 1), sequence_header=False),
+        picture('I', 0, intra_slices(content, 2, 3), sequence_header=False, gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 2, 3, fp, skip_every=2), sequence_header=False),
+    ]}
+    units = write_units(damaged)
+    other = {0: _two_pictures(43, 48, 32), 2: _two_pictures(44, 32, 32)}
+    return [(1, units[0]), (1, units[1]), (0, other[0][0]), (1, units[2]), (2, other[2][0]),
+            (0, other[0][1]), (1, units[3]), (2, other[2][1]), (1, units[4])]
+
+
+def case_slice_restart_b():
+    """Row 1 of an I picture restarts at column 0 in a slice whose first
+    macroblock holds a coefficient code with no table entry after its DC,
+    where the run ends; then an IDR picture."""
+    content = Content(45)
+    fb = [[2, 3], [4, 1]]
+    fp = [[3, 2], [15, 15]]
+    slices = intra_slices(content, 2, 2)
+    # Address increment 1, intra, DC size 0, then 16 bits outside table B-14
+    slices[1:2] = [{'mb_y': 1, 'qscale_code': 8, 'mbs': [content.intra_mb(0)]},
+                   {'mb_y': 1, 'qscale_code': 8, 'mbs': [{'raw': '1' + '1' + '100' + '0000000000000001'}]}]
+    desc = {'width': 32, 'height': 32, 'pictures': [
+        picture('I', 0, intra_slices(content, 2, 2), gop={'closed': 1}),
+        picture('P', 2, p_slices(content, 2, 2, fp, skip_every=2)),
+        picture('B', 1, p_slices(content, 2, 2, fb, skip_every=2, kinds=('fwd', 'bwd', 'bi'))),
+        picture('I', 3, slices, sequence_header=False),
+        picture('I', 0, intra_slices(content, 2, 2), sequence_header=False, gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 2, 2, fp, skip_every=2), sequence_header=False),
+    ]}
+    units = write_units(desc)
+    other = _two_pictures(46, 32, 32)
+    return [(0, au) for au in units[:5]] + [(2, other[0]), (0, units[5]), (2, other[1])]
+
+
+def _long_skip_row(content, kind, f_code, mb_width):
+    """Row 0 forward in every column with motion codes -3 to 3; row 1
+    forward at column 0, skipped up to the intra macroblock at
+    mb_width - 2, and forward at the last column."""
+    rng = content.rng
+
+    def forward(x):
+        mb = content.inter_mb(x, 'fwd', f_code)
+        for t in range(2):
+            mb['motion_code'][0][0][t] = rng.randint(-3, 3)
+        return mb
+
+    top = [forward(x) for x in range(mb_width)]
+    bottom = [forward(0), content.intra_mb(mb_width - 2, max_coefs=4), forward(mb_width - 1)]
+    return picture(kind, {'P': 2, 'B': 1}[kind],
+                   [{'mb_y': 0, 'qscale_code': 6, 'mbs': top}, {'mb_y': 1, 'qscale_code': 6, 'mbs': bottom}],
+                   f_code=f_code, sequence_header=False)
+
+
+SKIP_RUN_F_CODE = {'P': [[3, 2], [15, 15]], 'B': [[2, 3], [4, 1]]}
+
+
+def skip_run_units(seed, kinds):
+    content = Content(seed)
+    width = 40
+    pictures = [picture('I', 0, intra_slices(content, width, 2, max_coefs=2), gop={'closed': 1})]
+    pictures += [_long_skip_row(content, kind, SKIP_RUN_F_CODE[kind], width) for kind in kinds]
+    return [(0, au) for au in write_units({'width': 16 * width, 'height': 32, 'pictures': pictures})]
+
+
+CASES.update({
+    'dc_size11': case_dc_size11,
+    'slice_restart_a': case_slice_restart_a,
+    'slice_restart_b': case_slice_restart_b,
+    'skip_run_p': lambda: skip_run_units(51, ('P',)),
+    'skip_run_b': lambda: skip_run_units(47, ('P', 'B')),
+})
+
+
 def case_words(name):
     words = []
     for chan, data, *rest in CASES[name]():
