@@ -206,6 +206,24 @@ module tb_requant;
     end
   end
 
+  // Above-row writes
+  always_ff @(posedge clk) begin
+    if (am_en && am_gnt && am_we) begin
+      $fdisplay(fd, "A %0d %016x", am_addr, am_wdata);
+    end
+  end
+
+  // Levels as release 1.0 gives them: every group of the budget keeps
+  // shift 0 and the DC judge sees the largest room, so that blocks beyond
+  // the budget reach the intra predictor whole
+  initial begin
+    if ($test$plusargs("budget_off")) begin
+      force dut.pick_a7 = 16'd1;
+      force dut.pick_b7 = 16'd1;
+      force dut.dc_room = 17'h1FFFF;
+    end
+  end
+
   initial begin
     fd = $fopen("out.txt", "w");
     repeat (5) @(posedge clk);
