@@ -186,6 +186,70 @@ started. The parser must fill the whole picture and the packer must withdraw
 it, so the output equals the expected one. ``STATUS.BUSY`` must then fall
 within 10,000 cycles, and ``ERROR_COUNT`` must read 1.
 
+Runs on stream rules
+====================
+
+The runs below are called through ``run_stream_case`` for a test name that
+the main list does not hold, and ``tests/units/stream_cases/run`` builds the
+bench once and runs each of them. Each boots the block, streams its case with
+the expected output of ``tests/cases`` (or of ``tests/cases_rule`` where the
+block budget changes it), and then waits until ``STATUS.BUSY`` reads 0. It
+then checks ``ERROR_COUNT``, ``INT_STATUS.ERROR``, ``PIC_COUNT`` against
+every picture of the input and ``MB_COUNT`` against every macroblock address
+of those pictures, because a withdrawn picture counts in both.
+
+=====================  =======================================================  ================================
+Run                    Case and checks                                          Rule
+=====================  =======================================================  ================================
+``dc_size11``          A 1x1 I picture at ``intra_dc_precision`` 3 whose first  ISO/IEC 13818-2, 7.2.1, Tables
+                       luma DC is 0 (differential -1024, size 11) on channel    B-12 and B-13; Stream input,
+                       0, and a 3x3 I picture whose later luma and chroma       parsers and inverse quantizer,
+                       differentials are all of size 11, with a P picture       macroblock parser
+                       after it, on channel 1. No stream error.
+``slice_restart_a``    Row 1 of an I picture of channel 1 (2x3) is in two       Stream input, parsers and
+                       slices, the second starting at column 0 again. The       inverse quantizer, header
+                       picture is withdrawn with one stream error, then a       parser and errors
+                       closed GOP of channel 1 and the pictures of channels 0
+                       and 2 sent around it must match.
+``slice_restart_b``    The same restart in a 2x2 I picture after I, P and B,
+                       with a coefficient code outside table B-14 right after
+                       the DC of the second slice's first macroblock, where
+                       the run ends. The IDR picture after it and the pictures
+                       of channel 2 must match, with one stream error.
+``skip_run_p``         A 40x2 P picture whose row 0 holds forward vectors in    Vector remapper and above-row
+                       every column (motion codes -3 to 3) and whose row 1 is   store, section 4; H.264 8.4.1.3
+                       forward at column 0, skipped in columns 1 to 37, intra
+                       at 38 and forward at 39, with ``so_ready`` low in 30%
+                       of the cycles. No stream error.
+``skip_run_b``         The same shape in a B picture after such a P picture.
+=====================  =======================================================  ================================
+
+A continuing slice whose first macroblock lies at or before a column already
+coded in its row is a stream error, so the picture is withdrawn and the
+channel waits for an IDR picture. A continuing slice that starts beyond the
+next column is accepted. The skipped macroblocks of a B picture cost the
+binarizer 12 to 17 bins each, which lets the coefficient path and the intra
+predictor run ahead of the remapper. Runs of 15 skipped macroblocks or more
+were seen to show an intra edge write that overtakes the remapper's reads of
+the row above, and runs of 5 and 10 were not.
+
+Intra edges beyond 16 bits
+--------------------------
+
+The residual unit bench (``tests/units/residual/run``) also runs
+``wrap_cases.py`` on ``tb_requant``. The block budget keeps every block of
+the design inside the range that would show this at the ports, so the bench
+holds the budget off with ``+budget_off``, which forces every group to shift 0
+and the DC judge to its largest room, as release 1.0 gives the levels. A 2x2
+intra picture carries in luma block 3 of macroblock (0, 0), at QP 16, an AC
+part of -33,731 at pixel (7, 7) and a DC term of 31,008, while every row and
+column value of the decoder's transform lies inside 16 bits. Two runs, with
+0% and 30% stalls, compare the levels of all four macroblocks with the
+model and the above-row word of each macroblock of row 0 with the fields
+that the decoder's edge pixels give (Requantizer and intra predictor,
+section 4). Before it runs, the script checks that the model's predictions
+and edges equal those of the unbounded decoder of ``decoder_check.py``.
+
 Assertions
 ==========
 
