@@ -5,7 +5,9 @@
 """slice_params(pic, channel_state) -> slice_t fields.
 
 channel_state is a dict kept by the caller for each channel; it holds the
-picture order base and is updated by every call."""
+picture order base and is updated by every call. Only an IDR picture or the
+first picture of the channel sets the base to 0; a change of the
+configuration keeps it."""
 
 PIC_I, PIC_P, PIC_B = 1, 2, 3
 
@@ -26,8 +28,9 @@ def slice_params(pic, channel_state):
         state['base'] = 0
         state['top'] = tr
         state['last_ref_tr'] = tr
-    elif coding != PIC_B and tr <= state['last_ref_tr']:
-        # A reference picture that goes back in temporal_reference opens a new GOP
+    elif pic.get('gop_start') or (coding != PIC_B and tr <= state['last_ref_tr']):
+        # A GOP header opens a new GOP, and so does a reference picture that
+        # goes back in temporal_reference in a stream without GOP headers
         state['base'] = (state['base'] + state['top'] + 1) & ((1 << TR_BITS) - 1)
         state['top'] = tr
     if coding != PIC_B:

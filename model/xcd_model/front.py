@@ -51,6 +51,8 @@ class ChannelState:
         self.closed_gop = 0
         self.frame_num = 0
         self.seq_start = False
+        self.seq_end = False
+        self.gop_start = False
 
 
 # --------------------------------------------------------------
@@ -441,6 +443,7 @@ class FrontEnd:
                     closed = r.get(1)
                     r.get(1)
                     state.closed_gop = closed
+                    state.gop_start = True
                     if closed:
                         state.idr_pending = True
                 elif code == 0x00:
@@ -474,6 +477,7 @@ class FrontEnd:
                     pass
                 elif code == 0xB7:
                     state.seq_valid = False
+                    state.seq_end = True
                 else:
                     raise StreamError('unexpected start code %02x' % code)
         except StreamError:
@@ -532,6 +536,12 @@ class FrontEnd:
             mb_height = 2 * ((vertical + 31) >> 5)
         if not 1 <= mb_width <= MB_WIDTH_MAX or not 1 <= mb_height <= MB_HEIGHT_MAX:
             raise StreamError('picture size')
+        # A new sequence takes effect at an IDR picture, as after a stream
+        # error, while a repeated header of the same size changes nothing
+        if state.seq_end or (mb_width, mb_height) != (state.mb_width, state.mb_height):
+            state.anchors = 0
+            state.idr_pending = True
+        state.seq_end = False
         state.mb_width = mb_width
         state.mb_height = mb_height
         state.seq_valid = True
@@ -593,7 +603,9 @@ class FrontEnd:
         pic['frame_num'] = frame_num
         pic['idr'] = int(idr)
         pic['sequence_start'] = int(state.seq_start)
+        pic['gop_start'] = int(state.gop_start)
         state.seq_start = False
+        state.gop_start = False
         return pic
 
 

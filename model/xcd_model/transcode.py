@@ -32,22 +32,35 @@ def _modules():
     return {name: _module(name) for name in ('convert', 'residual', 'motion', 'entropy', 'control', 'nal')}
 
 
-def transcode(words, cfg=None):
-    cfg = dict(DEFAULT_CFG if cfg is None else cfg)
-    m = _modules()
-    frontend = front.FrontEnd()
-    packer = m['nal'].NalPacker()
-    channel_state = [{} for _ in range(3)]
-    out = []
-    for chan, data, _ended in cases.words_to_runs(words):
-        if chan < 3 and not (cfg['chan_enable'] >> chan) & 1:
-            continue
-        for picture in frontend.feed_access_unit(chan, data):
-            # A picture that failed after its offer is withdrawn by the packer
-            if picture.error:
+class Transcoder:
+    """The block from one power-up on. cfg may be changed between feeds,
+    as an update does at an access-unit boundary: every channel keeps its
+    state, so a CHAN_ENABLE bit or ENABLE that goes low and back continues
+    the picture order. ENABLE 0 only holds pictures back, which changes no
+    output word."""
+
+    def __init__(self, cfg=None):
+        self.cfg = dict(DEFAULT_CFG if cfg is None else cfg)
+        self.modules = _modules()
+        self.frontend = front.FrontEnd()
+        self.packer = self.modules['nal'].NalPacker()
+        self.channel_state = [{} for _ in range(3)]
+
+    def feed(self, words):
+        out = []
+        for chan, data, _ended in cases.words_to_runs(words):
+            if chan < 3 and not (self.cfg['chan_enable'] >> chan) & 1:
                 continue
-            out.extend(_picture_words(m, cfg, packer, channel_state, picture))
-    return out
+            for picture in self.frontend.feed_access_unit(chan, data):
+                # A picture that failed after its offer is withdrawn by the packer
+                if picture.error:
+                    continue
+                out.extend(_picture_words(self.modules, self.cfg, self.packer, self.channel_state, picture))
+        return out
+
+
+def transcode(words, cfg=None):
+    return Transcoder(cfg).feed(words)
 
 
 def _picture_words(m, cfg, packer, channel_state, picture):
