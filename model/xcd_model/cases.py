@@ -693,6 +693,97 @@ def case_large_levels():
     return [(0, au) for au in write_units(desc)]
 
 
+# --------------------------------------------------------------
+# Picture control and status
+# --------------------------------------------------------------
+def _gop_units(seed, width, height, pictures, **desc_fields):
+    """Access units of one sequence from (type, temporal_reference, fields)."""
+    content = Content(seed)
+    w = width // 16
+    h = height // 16
+    out = []
+    for kind, tr, fields in pictures:
+        if kind == 'I':
+            slices = intra_slices(content, w, h)
+        elif kind == 'P':
+            slices = p_slices(content, w, h, [[3, 2], [15, 15]], skip_every=3)
+        else:
+            slices = p_slices(content, w, h, [[2, 3], [4, 1]], skip_every=3, kinds=('fwd', 'bwd', 'bi'))
+        out.append(picture(kind, tr, slices, **fields))
+    return write_units(dict(desc_fields, width=width, height=height, pictures=out))
+
+
+def case_open_gops():
+    """A closed GOP, then open GOPs whose first I picture lies at or above
+    the last reference picture's temporal_reference."""
+    closed = {'gop': {'closed': 1}}
+    opened = {'gop': {'closed': 0}}
+    units = _gop_units(40, 48, 32, [('I', 0, closed), ('P', 1, {}),
+                                    ('I', 1, opened), ('B', 0, {}),
+                                    ('I', 2, opened), ('B', 0, {}), ('B', 1, {})])
+    return [(0, au) for au in units]
+
+
+ORDER_RESTART_UNITS = 4
+
+
+def case_order_restart():
+    """Channel 1: a closed GOP, then an open GOP. The bench lowers the
+    channel's enable bit or ENABLE between the two."""
+    units = _gop_units(41, 48, 32, [('I', 0, {'gop': {'closed': 1}}), ('P', 3, {}), ('B', 1, {}), ('B', 2, {}),
+                                    ('I', 2, {'gop': {'closed': 0}}), ('B', 0, {}), ('B', 1, {}), ('P', 5, {})])
+    return [(1, au) for au in units]
+
+
+def case_sequence_change():
+    """Channel 0: a 2x2 sequence that ends, a 3x1 sequence behind an open GOP
+    with a broken link, the same 3x1 header again without an end code, then a
+    2x1 header without an end code. Only the repeated header keeps the GOP's
+    leading B picture."""
+    first = _gop_units(42, 32, 32, [('I', 0, {'gop': {'closed': 1}}), ('P', 2, {}),
+                                    ('B', 1, {'sequence_end': 1})])
+    broken = {'gop': {'closed': 0, 'broken_link': 1}}
+    second = _gop_units(43, 48, 16, [('I', 0, broken), ('P', 1, {}),
+                                     ('I', 1, {'gop': {'closed': 0}, 'sequence_header': 1}), ('B', 0, {})])
+    third = _gop_units(44, 32, 16, [('I', 1, broken), ('B', 0, {}), ('P', 2, {})])
+    return [(0, au) for au in first + second + third]
+
+
+def case_in_flight():
+    """An 8x4 IDR picture long enough to be in flight for thousands of
+    cycles after its input is taken, and a P picture behind it."""
+    content = Content(45)
+    desc = {'width': 128, 'height': 64, 'pictures': [
+        picture('I', 0, intra_slices(content, 8, 4, max_coefs=10), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, 8, 4, [[3, 2], [15, 15]], skip_every=2)),
+    ]}
+    return [(0, au) for au in write_units(desc)]
+
+
+def case_pd_report():
+    """A 2x2 IDR picture, then a run cut 7 bytes into a sequence header,
+    which is one stream error without output."""
+    unit = _gop_units(46, 32, 32, [('I', 0, {'gop': {'closed': 1}})])[0]
+    return [(0, unit), (0, unit[:7])]
+
+
+def check_order_restart(words):
+    """The output of order_restart with channel 1 disabled over a resent
+    first access unit must equal the output of the stream alone."""
+    from . import transcode
+    ends = [n for n, word in enumerate(words) if word[1]]
+    split = ends[ORDER_RESTART_UNITS - 1] + 1
+    first_unit = words[:ends[0] + 1]
+    block = transcode.Transcoder()
+    out = block.feed(words[:split])
+    block.cfg['chan_enable'] = 0b101
+    out += block.feed(first_unit)
+    block.cfg['chan_enable'] = 0b111
+    out += block.feed(words[split:])
+    if out != transcode.transcode(words):
+        raise ValueError('order_restart: a disabled channel or ENABLE 0 changed the output')
+
+
 CASES = {
     'i_picture': case_i_picture,
     'p_picture': case_p_picture,
@@ -705,6 +796,11 @@ CASES = {
     'workload': case_workload,
     'neighbours': case_neighbours,
     'large_levels': case_large_levels,
+    'open_gops': case_open_gops,
+    'order_restart': case_order_restart,
+    'sequence_change': case_sequence_change,
+    'in_flight': case_in_flight,
+    'pd_report': case_pd_report,
 }
 for _kind in EDGE_BLOCKS:
     CASES['edge_' + _kind] = lambda kind=_kind: edge_case(kind, False)
@@ -735,6 +831,8 @@ def main(argv):
         path = os.path.join(outdir, name)
         os.makedirs(path, exist_ok=True)
         words = case_words(name)
+        if name == 'order_restart':
+            check_order_restart(words)
         write_hex(os.path.join(path, 'input.hex'), words)
         expected = os.path.join(path, 'expected.hex')
         try:
