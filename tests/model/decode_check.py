@@ -88,6 +88,46 @@ def decode(codec_name, data):
     return [frame.to_ndarray(format="gray") for frame in frames], errors
 
 
+def sequence_parts(data):
+    """The stream cut at every sequence header that follows a sequence end
+    code or changes the picture size.
+
+    FFmpeg's MPEG-2 decoder drops the last delayed frame of a sequence when
+    the next one changes the size, so each such sequence is decoded alone.
+    A repeated header of the same size stays in its part, because the B
+    pictures of an open GOP behind it use the anchors before it."""
+    parts = []
+    start = 0
+    size = None
+    ended = False
+    position = data.find(b"\x00\x00\x01")
+    while 0 <= position and position + 7 <= len(data):
+        code = data[position + 3]
+        if code == 0xB7:
+            ended = True
+        elif code == 0xB3:
+            value = int.from_bytes(data[position + 4:position + 7], "big")
+            new_size = (value >> 12, value & 0xFFF)
+            if size is not None and (ended or new_size != size) and position > start:
+                parts.append(data[start:position])
+                start = position
+            size = new_size
+            ended = False
+        position = data.find(b"\x00\x00\x01", position + 3)
+    parts.append(data[start:])
+    return parts
+
+
+def decode_parts(codec_name, parts):
+    frames = []
+    errors = []
+    for part in parts:
+        part_frames, part_errors = decode(codec_name, part)
+        frames += part_frames
+        errors += part_errors
+    return frames, errors
+
+
 def psnr(first, second):
     error = numpy.mean((first.astype(float) - second.astype(float)) ** 2)
     return 99.0 if error == 0 else 10 * numpy.log10(255.0 ** 2 / error)
@@ -106,7 +146,7 @@ def check_channel(name, chan, nal_bytes, mpeg2_bytes, least, verbose, fields):
     """Failure messages of one channel, and its per-frame PSNR."""
     problems = []
     h264, h264_errors = decode("h264", nal_bytes)
-    mpeg2, mpeg2_errors = decode("mpeg2video", mpeg2_bytes)
+    mpeg2, mpeg2_errors = decode_parts("mpeg2video", sequence_parts(bytes(mpeg2_bytes)))
     problems += [f"H.264 decoder: {message}" for message in h264_errors]
     if verbose:
         for message in mpeg2_errors:
