@@ -189,6 +189,85 @@
     end
 
     // ------------------------------------------------------------
+    // The fabric side takes a report three fabric_clk edges after the
+    // toggle, and sees a core reset only two or three edges after it falls.
+    // The reset is therefore asserted once the toggle has passed the first
+    // synchronizer stage, so that the take falls under the reset.
+    $display("core reset while a report crosses");
+    wait (pwr_ack == 1'b1);
+    post_status(1'b1, 2'd2, 300, 50, 3);
+    fabric_cycles(12);
+    rd_check(A_PIC_COUNT, 32'd50);
+    wr(A_INT_STATUS, 32'h1f);
+    begin
+      logic        sent;
+      logic        busy_held;
+      logic [1:0]  chan_held;
+      logic [2:0]  state_held;
+      logic        abort_held;
+      logic        fresh_held;
+      logic [31:0] mb_held;
+      logic [15:0] pic_held;
+      logic [15:0] error_held;
+      bit          changed = 1'b0;
+      bit          taken = 1'b0;
+      int          edges = 0;
+
+      sent = ~u_aon.u_cross_core.rep_toggle;
+      post_status(1'b0, 2'd1, 320, 51, 3);
+      wait (u_aon.u_cross_core.rep_toggle == sent);
+      #0.1;
+      busy_held  = u_aon.u_cross_core.rep_busy;
+      chan_held  = u_aon.u_cross_core.rep_chan;
+      state_held = u_aon.u_cross_core.rep_state;
+      abort_held = u_aon.u_cross_core.rep_abort;
+      fresh_held = u_aon.u_cross_core.rep_fresh;
+      mb_held    = u_aon.u_cross_core.rep_mb_count;
+      pic_held   = u_aon.u_cross_core.rep_pic_count;
+      error_held = u_aon.u_cross_core.rep_error_count;
+      check(mb_held == 32'd320 && pic_held == 16'd51 && error_held == 16'd3 && !fresh_held,
+            $sformatf("report holds mb %0d pic %0d errors %0d fresh %0d, the posted status expected",
+                      mb_held, pic_held, error_held, fresh_held));
+      wait (u_aon.u_regfile.u_rep_sync.synced == sent);
+      @(posedge core_clk);
+      #0.5 core_rst_n = 1'b0;
+
+      // Hold registers until the acknowledge
+      while (u_aon.u_regfile.rep_ack != sent && edges < 40) begin
+        @(posedge fabric_clk or posedge core_clk);
+        #0.1;
+        edges++;
+        if ({u_aon.u_cross_core.rep_busy, u_aon.u_cross_core.rep_chan, u_aon.u_cross_core.rep_state,
+             u_aon.u_cross_core.rep_abort, u_aon.u_cross_core.rep_fresh, u_aon.u_cross_core.rep_mb_count,
+             u_aon.u_cross_core.rep_pic_count, u_aon.u_cross_core.rep_error_count}
+            != {busy_held, chan_held, state_held, abort_held, fresh_held, mb_held, pic_held, error_held})
+          changed = 1'b1;
+      end
+      check(u_aon.u_regfile.rep_ack == sent, "report in flight at the core reset never acknowledged");
+      check(!changed, "report hold registers changed between the toggle and its acknowledge");
+
+      // Fabric registers hold one whole report, and no bit but PICTURE is set
+      fabric_cycles(1);
+      #0.1;
+      taken = u_aon.u_regfile.pic_count == 16'd51;
+      check((u_aon.u_regfile.mb_count == 32'd300 && u_aon.u_regfile.pic_count == 16'd50
+             && u_aon.u_regfile.error_count == 16'd3 && u_aon.u_regfile.st_state == 3'd3)
+            || (u_aon.u_regfile.mb_count == 32'd320 && u_aon.u_regfile.pic_count == 16'd51
+                && u_aon.u_regfile.error_count == 16'd3 && u_aon.u_regfile.st_state == 3'd3),
+            $sformatf("fabric side loaded mb %0d pic %0d errors %0d state %0d, neither report",
+                      u_aon.u_regfile.mb_count, u_aon.u_regfile.pic_count, u_aon.u_regfile.error_count,
+                      u_aon.u_regfile.st_state));
+      check((u_aon.u_regfile.int_status & ~5'(taken)) == 5'd0,
+            $sformatf("INT_STATUS %05b after a report taken under the core reset", u_aon.u_regfile.int_status));
+      core_cycles(6);
+      #0.5 core_rst_n = 1'b1;
+    end
+    wait (pwr_ack == 1'b1);
+    fabric_cycles(12);
+    rd_check(A_PIC_COUNT, 32'd0);
+    wr(A_INT_STATUS, 32'h1f);
+
+    // ------------------------------------------------------------
     $display("scan mode");
     scan_mode = 1'b1;
     #1;
