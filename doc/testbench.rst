@@ -186,6 +186,82 @@ started. The parser must fill the whole picture and the packer must withdraw
 it, so the output equals the expected one. ``STATUS.BUSY`` must then fall
 within 10,000 cycles, and ``ERROR_COUNT`` must read 1.
 
+Picture control and status
+==========================
+
+The runs below are called through ``run_control_case`` for a test name that
+the main list does not hold, and ``tests/units/control_cases/run`` builds the
+bench once and runs each of them. They are not sign-off runs. Each boots
+the block as every run does and compares the output with the model, whose
+picture order, sequence and configuration rules are those stated in the
+cited sections. The cases are written by ``xcd_model.cases``.
+
+=======================  ===================  =====================================================  ==============================================
+Run                      Case                 Checks                                                 Rule
+=======================  ===================  =====================================================  ==============================================
+``gop_order``            ``open_gops``        GOPs I0 P1, I1 B0 and I2 B0 B1. The third GOP's I      Core control and NAL packer, section 3 (a GOP
+                                              picture has a ``temporal_reference`` above the last    header starts a new picture order base)
+                                              reference picture, so the order counts must rise
+                                              by its GOP header alone
+``order_chan_enable``    ``order_restart``    Channel 1 sends I0 P3 B1 B2, its ``CHAN_ENABLE`` bit   Core control and NAL packer, section 3;
+                                              goes low with an update while its first access unit    Medano-XCD Interface Specification, section
+                                              is sent again (no output may follow), then high        5.2
+                                              again, and the open GOP I2 B0 B1 P5 must continue
+                                              the picture order
+``order_enable``         ``order_restart``    The same with ``CTRL.ENABLE`` at 0 and back, with      As above
+                                              the block idle
+``enable_in_flight``     ``in_flight``        ``ENABLE`` 0 and an update 1,000 cycles after the      Medano-XCD Interface Specification, sections
+                                              8x4 IDR picture's input was taken, with ``BUSY`` 1.    5.2 and 10 (ENABLE stops only new pictures)
+                                              The picture must finish without a 40,000-cycle
+                                              stall, the P picture behind it must give no output
+                                              for 5,000 cycles with ``BUSY`` 0, and must follow
+                                              once ``ENABLE`` is 1 again
+``qp_in_flight``         ``in_flight``        ``QP_OFFSET`` 7 and an update 2,000 cycles after the   Medano-XCD Interface Specification, sections
+                                              input was taken. The picture must match the model      5.2 and 10 (shadows read at a picture start)
+                                              with offset 0. The offset returns to 0 before the P
+                                              picture
+``sequence_change``      ``sequence_change``  A sequence end code, a new 3x1 sequence behind a GOP   Stream input, parsers and inverse quantizer,
+                                              with ``broken_link``, the same header repeated, and    Channel state and picture record
+                                              a 2x1 header without an end code. The I pictures
+                                              after the end code and the size change must be IDR
+                                              with SPS and PPS, the repeated header must keep its
+                                              GOP's leading B picture, and ``ERROR_COUNT`` must
+                                              read 0
+``report_drain``         ``pd_report``        ``PD_TIMEOUT`` 0xFFFF, the 2x2 picture held in the     Medano-XCD Interface Specification, sections
+                                              output FIFO and ``so_ready`` raised 0, 4, ... 40       5.3 and 7.3
+                                              cycles into the drain. In Off, ``BUSY`` 0,
+                                              ``PIC_COUNT`` 1, ``MB_COUNT`` 4, ``ERROR_COUNT`` 0
+                                              and ``INT_STATUS.PICTURE``
+``report_error``         ``pd_report``        The picture and the run cut 7 bytes into a sequence    As above
+                                              header, ``pwr_req`` lowered once the input is taken.
+                                              In Off, ``BUSY`` 0, ``PIC_COUNT`` 1,
+                                              ``ERROR_COUNT`` 1, ``INT_STATUS.PICTURE`` and
+                                              ``ERROR``
+``report_timeout``       ``pd_report``        The picture held on a stalled output and a power-down  Medano-XCD Interface Specification, sections
+                                              that times out, with ``PD_TIMEOUT`` 0 to 5. In Off,    5.3 and 7.3
+                                              ``ABORT`` 1 and ``BUSY`` 0, also 2,000 cycles later.
+                                              A clean picture follows
+=======================  ===================  =====================================================  ==============================================
+
+The runs on picture order fail on a core that restarts the base at a
+disable or misses a GOP header by the first ``pic_order_cnt_lsb`` of the
+second or third GOP. The expected output of ``order_restart`` is the
+model's for the stream alone, and the case generator checks that the model
+gives the same output when channel 1 is disabled over the resent access
+unit.
+
+The unit bench of the always-on domain (``tests/units/aon/run``) holds the
+matching check of the report crossing. With PD_SW on, a status is posted
+and reported, then a second one, and ``core_rst_n`` is asserted at the
+first ``core_clk`` edge after the report toggle has passed the first stage
+of the fabric side's synchronizer. The fabric side then takes the report
+under the reset, before it sees the reset. From the toggle to the
+acknowledge the report hold registers of the core side must keep their
+values, the fabric side must load one whole report, and ``INT_STATUS`` must
+gain no bit but ``PICTURE`` for the new count (Medano-XCD transcoder block:
+specification, Clocks, resets and modes; Medano-XCD Interface
+Specification, section 8.1).
+
 Assertions
 ==========
 
