@@ -349,13 +349,13 @@ model-check: $(PYTHON_VENV)
 # Model with the block budget: its outputs in tests/cases_rule must be the
 # model's, and every case, escapes included, must stay inside the decoder's range
 model-check-rule: $(PYTHON_VENV)
-	scripts/run_listed.sh model_eco1_outputs -- python3 tests/model/rule_cases.py --check
-	scripts/run_listed.sh model_range_eco1 -- python3 tests/model/range_check.py tests/cases --rule 1
+	scripts/run_listed.sh model_rule_outputs -- python3 tests/model/rule_cases.py --check
+	scripts/run_listed.sh model_range_rule -- python3 tests/model/range_check.py tests/cases --rule 1
 	scripts/run_listed.sh model_rule_random -- python3 tests/model/rule_random.py
-	scripts/run_listed.sh model_decode_eco1 -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
+	scripts/run_listed.sh model_decode_rule -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
 	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	@status=0; for case in escapes $(RANGE_CASES); do \
-	  scripts/run_listed.sh model_decode_eco1_$$case -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
+	  scripts/run_listed.sh model_decode_rule_$$case -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
 	    --rule 1 --case $$case || status=1; \
 	done; exit $$status
 
