@@ -21,8 +21,8 @@ predict from.
 
 Three quantizer lanes take columns 0 to 2, 3 to 5 and 6 to 7 of a row in
 three consecutive cycles, so a row is accepted every third cycle. Each lane
-has the four stages listed in the following table, and a level leaves it
-four cycles after its column enters.
+has the five stages listed in the following table, and a level leaves it
+five cycles after its column enters.
 
 =====  ==============================================================
 Stage  Work
@@ -31,12 +31,12 @@ Stage  Work
 2      Fifteen partial products and the rounding offset, reduced to
        two rows by carry-save adders
 3      Carry-propagate sum
-4      Shift by Q + QP/6 (section 3), saturation and sign
+4      Shift by Q + QP/6 (section 3) and saturation
+5      Sign, and the level's cost for the block budget (section 8.3)
 =====  ==============================================================
 
-From release 1.1, stage 3 also shifts and saturates, and stage 4 forms
-the sign and the level's cost for the block budget (section 8), which a
-judge stage after the lanes applies.
+A cost stage, a judge stage and a level stage follow the lanes and apply
+the block budget (section 8.5).
 
 The rounding offset and the shift are not carried through the lane. They
 are selected at stages 2 and 4 from the block type of the value in that
@@ -196,9 +196,7 @@ transform and scaling (chroma). Three pixels are rebuilt a cycle. The
 chain from one block's DC level to the next block's prediction takes about
 17 cycles when the edges are ready. Dequantized values and transform
 outputs are kept to 16 bits, the range that a conformant stream never
-leaves. From release 1.1 no block leaves it (section 8). In release 1.0
-the edges of a block that leaves it follow this wrap, which a decoder
-need not share.
+leaves. The block budget keeps every block inside it (section 8).
 
 The AC path is pipelined as shown in the following table, for the last row
 of an intra block admitted in cycle a (its three column groups enter the
@@ -226,9 +224,10 @@ Right column (luma, upper chroma half)      a + 10
 Right column, lower chroma half             a + 11
 ==========================================  ==========================
 
-In release 1.1 the intra predictor takes each level from the judge stage
-after the lanes, so every entry of the table from the dequantized level on
-is one cycle later.
+The table gives the level of column group p as it leaves the fourth lane
+stage. The intra predictor takes each level from the level stage after the judges
+(section 8.5), so every entry of the table from the dequantized level on
+is four cycles later.
 
 The right-column passes take the transform in the second and third
 cycles after the last row pass, once column 7 holds its last value. The
@@ -368,10 +367,9 @@ MPEG-2 allows blocks whose inverse DCT lies far outside the pixel range
 before the decoder clips the pixels, for example blocks with several
 coefficients near 1000 or with saturated coefficients. Their residuals
 are carried over in full, so their H.264 inverse transforms can leave the
-range. Release 1.0 has no rule against this, and 34 blocks of the
-``escapes`` case leave the range (section 8.6). From release 1.1 (ECO 1)
-the requantizer keeps every block inside it by the block budget of
-section 8.3.
+range. Without a rule against this, blocks of the ``escapes`` case leave
+the range (section 8.6). The requantizer keeps every block inside it by
+the block budget of section 8.3.
 
 8.2 A bound on the block
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -490,12 +488,12 @@ Several rules were tried in the model before the block budget was chosen.
 The following table gives, for each, the least luma PSNR of the
 ``escapes`` case against the MPEG-2 reference decoder and what the rule
 needs in hardware. Every rule listed keeps the case inside the range,
-except release 1.0.
+except the first, which is no rule.
 
 =========================================  =========  ===============================================
 Rule                                       escapes    Needs
 =========================================  =========  ===============================================
-None (release 1.0)                         24.9 dB    Nothing; 34 blocks out of range
+None                                       24.9 dB    Nothing; 34 blocks out of range
 Exact detection, AC halved                 25.8 dB    The whole inverse transform of every block
 Exact detection, block in 15/16 steps      29.9 dB    The whole inverse transform of every block
 Intra rebuild from clipped pixels          29.6 dB    A second transform array
@@ -509,29 +507,27 @@ Budget, AC first, DC floor 1024            21.9 dB    Lanes, DC after its block
 Budget, AC first, DC floor 4096            22.8 dB    Lanes, DC after its block (chosen)
 =========================================  =========  ===============================================
 
-The first four figures come from the work on release 1.0. The others
-come from model trials of this revision, which ``tests/model/rule_trials.py``
-repeats, and the figure of the chosen rule is that of the model as
-released (section 8.6). Any rule that judges a block before it commits its levels needs
-either the whole inverse transform or the levels of two blocks in flight
-held back (2 x 64 levels of 16 bits, 2,048 flip-flops) and the intra
-chain delayed by a block, or a replay of the changed block that also
-holds back the next one. That is not a change that the released layout
-can take. The block budget judges each level as it leaves its lane, so
+The first four figures come from earlier model trials. The others come
+from the trials that ``tests/model/rule_trials.py`` repeats, and the
+figure of the chosen rule is that of the model (section 8.6). Any rule
+that judges a block before it commits its levels needs either the whole
+inverse transform or the levels of two blocks in flight held back
+(2 x 64 levels of 16 bits, 2,048 flip-flops) and the intra chain delayed
+by a block, or a replay of the changed block that also holds back the
+next one. The block budget judges each level as it leaves its lane, so
 the intra predictor and the level store only ever see final levels, and
 it needs no cycle for any block. Its AC-first order keeps every ordinary
 case unchanged but for five blocks of ``field`` and ``neighbours``,
 whose least PSNR stays within their limits (15 and 30 dB), where a DC
 share taken first cut two ordinary cases below 30 dB. The price is the quality of the
-pathological blocks of ``escapes``, which fall below release 1.0's
-figure. Release 1.0's figure rests on a decoder that wraps the values
-out of range, which a conformant decoder need not do.
+pathological blocks of ``escapes``, which fall below the figure without
+a rule. That figure rests on a decoder that wraps the values out of range,
+which a conformant decoder need not do.
 
 8.5 Cost
 ^^^^^^^^
 
-The lanes gain a fifth stage. Stages 3 and 4 are those of release 1.0,
-the carry-propagate sum and then the shift and saturation, and stage 5
+The fifth lane stage (section 1)
 registers the level's sign beside its cost before the weight: the
 magnitude times normAdjust, plus the decoder's rounding for small QP,
 shifted for QP/6. A cost stage follows the lanes. It forms the weight 4,
@@ -554,62 +550,38 @@ for its header is taken as its last row leaves the lanes, because the
 next macroblock's setup can change it before the row reaches the level
 register.
 
-The cost stage was added after the first layouts of the rule missed setup
-by 1.0 to 1.8 ns (ECO run record, runs E5 to E14). The fifth lane stage
-and the level stage followed run E17, whose latest paths were the lane's
-third stage (5.3 ns of logic) and the judged levels (3.2 to 3.5 ns of
-buffers on the judges' picks). The stages cost cycles only where the
-intra chain waits. An intra block's record is loaded with its last
-levels, which leave the level register four cycles later than the
-lanes of release 1.0 left them, so an intra macroblock takes about 17
-cycles more, whether the rule changes its blocks or not. A new macroblock
-also waits until the previous one has left the first three lane stages,
-one more than in release 1.0, so that its parameters change at the same
-point of the pipeline as before. The unit testbench (``make eco-units``,
-commit 8b088a3) gives intra steady state 202.4 cycles a macroblock with
-no back-pressure and 206.8 at 20 percent (185.4 and 189.8 in release
-1.0), and 202.2 and 207.3 for an intra picture in which block 0 of every
-macroblock is changed. The bench run ``workload`` gives 217 cycles a
-macroblock (213 in release 1.0), within the 220 of the throughput target,
-and the input link sees back-pressure only where the intra chain is
-slower than before.
+The cost stage, the fifth lane stage and the level stage keep the
+budget's paths inside the clock. Without them the latest paths were the
+sums of a group's costs, the lane's sum followed by its shift and
+saturation in one stage (5.3 ns of logic) and the judged levels (3.2 to
+3.5 ns of buffers on the judges' picks), as given in run record "ECO 1:
+layout of the patch on release R19", sections 6 to 9.
 
-The estimate before the RTL was written was about 4,000 cells and 150
-flip-flops. The synthesis of the requantizer alone (``make
-eco-unit-synth``, the chip's synthesis settings at 6.17 ns) gives 47,847
-cells and 6,229 flip-flops with the stages of commit 8b088a3 (47,565 and
-5,905 with the cost stage alone, 48,061 and 5,765 before it) against
-34,035 and 5,447 in release 1.0, so the change is nearly four times the
-estimate. Most of it lies in the
+The stages cost cycles only where the intra chain waits. An intra
+block's record is loaded with its last levels, which leave the level
+register four cycles after the fourth lane stage, so an intra macroblock
+takes about 17 cycles more than without the block budget, whether the
+budget changes its blocks or not. A new macroblock also waits until the
+previous one has left the first three lane stages, so that its rounding
+offset and shift reach their stages only behind the previous
+macroblock's last row (section 1). The residual unit tests (``make
+units``) give intra steady state 202.4 cycles a macroblock with no
+back-pressure and 206.8 at 20 percent (185.4 and 189.8 without the block
+budget), and 202.2 and 207.3 for an intra picture in which block 0 of
+every macroblock is changed. The bench run ``workload`` gives 217 cycles
+a macroblock (213 without the block budget), within the 220 of the
+throughput target, and the input link sees back-pressure only where the
+intra chain is slower.
+
+The requantizer alone, synthesized with the chip's settings at 6.17 ns
+(commit 8b088a3), has 47,847 cells and 6,229 flip-flops, against 34,035
+and 5,447 without the block budget. Most of the difference lies in the
 three judges, each with 16 subtractions and a shift of every member
-level, and in the three cost multipliers. Every new cell is in PD_SW
-within ``u_core.u_requant``. The 90 percent of the requantizer's cells in
-the released layout lie in a box of 1,900 by 1,700 um, which holds
-0.78 mm2 of filler cells (layout R19). The synthesis meets 6.17 ns in its
-estimate of the layout with 0.12 ns to spare, and a run with the new
-paths held 0.5 ns early meets with 0.02 ns, so every new path keeps at
-least 0.5 ns. The ECO places its cells in the room left among the
-release's locked cells, where the late paths of runs E5 to E14 took 1.0
-to 1.5 ns more in wires and buffers than the estimate. The whole chip's
-synthesis for the ECO (``eco/synth.sdc``) therefore holds the paths into
-and out of the new and rebuilt registers 1.5 ns inside the clock. With
-the stages of commit 8b088a3 it gives 168,593 cells, and its latest path,
-from the intra predictor's component select to its dequantized DC, misses
-that target by 0.44 ns, so the new paths keep about 1.06 ns in its
-estimate.
-
-On the released layout the patch is larger still, because the ECO copies
-the whole fan-in cone of every register whose next state changes, up to
-registers and to nets of the layout that carry the same function. The
-whole chip's synthesis of the patched RTL has 167,570 cells against
-151,351 in release 1.0. The ECO's first run on layout R19 changed 1,534
-registers, added 373 and removed 55, and copied 22,656 cells, with
-23,772 cells added in all, 5,825 removed and 32,366 nets routed again.
-The ECO is therefore held to at most 25,000 cells added and 35,000 nets
-routed again. With the cost stage and the synthesis margin, run E15
-added 25,470 cells and removed 7,143, above that estimate, and its own
-list gives 34,005 nets routed again. Its own figures are given in its
-run record.
+level, and in the three cost multipliers. Every added cell is in PD_SW
+within ``u_core.u_requant``. That synthesis meets 6.17 ns in its estimate
+of the layout with 0.12 ns to spare, and a run with the budget's paths
+held 0.5 ns early meets with 0.02 ns, so every path of the budget keeps
+at least 0.5 ns in the estimate.
 
 8.6 Range check
 ^^^^^^^^^^^^^^^
@@ -618,16 +590,18 @@ The range check (``tests/model/range_check.py``) takes the model's levels
 of every macroblock of every case, scales them as the decoder does, and
 runs both passes of the inverse transforms, rows first. It fails a case in
 which any value leaves the range. ``make model-check`` runs it on the
-model of release 1.0 and ``make model-check-eco1`` with the block budget
-(``--rule 1``), beside the decoder check of each case. The following
-table gives both on the cases of this revision. The four ``edge_`` cases
-hold one block whose largest value under release 1.0 is exactly -32768 or
+model without the block budget (cfg ``range_rule`` 0) and ``make
+model-check-rule`` with it (``--rule 1``), beside the decoder check of
+each case. The following table gives both on the range cases, with "off"
+for the model without the block budget and "on" for the model with it.
+The four ``edge_`` cases hold one block whose largest value without the
+block budget is exactly -32768 or
 32767, and the ``beyond_`` cases the same block one level step further,
 for a luma 8x8 and a chroma 4x4 block in an intra and an inter
 macroblock. ``large_levels`` holds random large levels from a fixed seed.
 
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
-Case                     Blocks  Largest, 1.0    Outside, 1.0  PSNR, 1.0 (dB)  Changed, 1.1  Largest, 1.1  PSNR, 1.1 (dB)
+Case                     Blocks  Largest, off    Outside, off  PSNR, off (dB)  Changed, on   Largest, on   PSNR, on (dB)
 =======================  ======  ==============  ============  ==============  ============  ============  ==============
 ``escapes``              1204    64,272          34            24.9            111           31,584        22.8
 ``large_levels``         336     53,145          25            19.0            69            31,328        15.7
@@ -650,8 +624,8 @@ PSNR is the least luma PSNR of the case against the MPEG-2 reference
 decoder, judged at 30 dB (15 dB for ``field``). With the block budget the
 range check passes on every case. The decoder check stays below 30 dB
 on ``escapes`` and ``large_levels``, whose blocks the budget cuts, and on
-the two luma pairs, whose block lies inside the range under release 1.0
-but outside the bound, so the budget halves its DC. These are listed
+the two luma pairs, whose block lies inside the range without the block
+budget but outside the bound, so the budget halves its DC. These are listed
 misses. In ``escapes`` the MPEG-2 reference decoder also returns the
 saturated block of macroblock (0, 0) as all zero, an error that alone
 holds the frame at 29.9 dB whatever the rule. The chroma pairs are not
@@ -662,5 +636,5 @@ finds it); a judge that loses one unit of room changes that level. In
 ``right_block_charge`` two levels of the right Cb block that leave the
 lanes in one cycle cost 131,440 and 165,900, so bit 18 of the save row
 of their sum is set (``tests/model/right_block_charge.py`` finds it). No
-block that sets that bit stays inside the range under release 1.0, so
-its range check there is a listed miss.
+block that sets that bit stays inside the range without the block
+budget, so its range check in ``make model-check`` is a listed miss.
