@@ -341,15 +341,17 @@ fails with the message given below.
      - One block outside -32768 to 32767 in each case, which the same cases
        do not have with the rule on
    * - ``eco_outputs_bad``
-     - A copy of ``eco/cases`` with one word of ``neighbours`` changed,
-       ``field`` removed and the 1.0 output of ``i_picture`` added
-     - Each of the three is reported by ``eco/make_cases.py --check``
+     - A copy of ``tests/cases_rule`` with one word of ``neighbours``
+       changed, ``field`` removed and the output of ``i_picture`` without
+       the block budget added
+     - Each of the three is reported by ``tests/model/rule_cases.py
+       --check``
    * - ``rule_random_bad``
      - ``tests/model/rule_random.py`` with the block budget left out, on
        random luma blocks and chroma components at every QP
      - Blocks outside -32768 to 32767, which the same blocks do not have
-       with the budget (``make model-check-eco1``: 10,400 blocks, largest
-       magnitude 32,184)
+       with the budget (``make model-check-rule``, label
+       ``model_rule_random``: 10,400 blocks, largest magnitude 32,184)
 
 8 Routed layout gate and equivalence
 =====================================
@@ -362,7 +364,7 @@ left at the end of the log, and on a negative setup or hold slack at the
 slow or fast corner in func mode, unless ``signoff/pending`` lists it: the
 router's count under the key ``route_drc``, a slack under the sign-off key
 of the same item (``medano_xcd:slack:setup/func/slow`` and so on, or
-with the corner's full name; ``medano_xcd-eco1`` for the ECO's layout). A log
+with the corner's full name). A log
 without a count or a report without a corner's line fails. Sign-off's own
 slack check, in every mode and at every corner, stays the judge; this gate
 gives CI a routed check in minutes.
@@ -470,55 +472,48 @@ The views first written from run R16 failed four of the five targets
 by the mended views script, they pass all five (run record "Read-back of
 the mended hand-off views of run R16").
 
-``check-view-upf`` fails on the views of release 1.0 (``make
-check-view-upf CHECK_VIEWS_DIR=... VIEW_LAYOUT=...`` on layout R19, at
-commit 8458684). Of the 175,540 cells with an output, 28,285 lie on
-VDD_SW in the DEF under names outside ``u_core``, so the UPF places them in
-PD_AON.
-They are the flow's repair buffers and inverters (13,615 ``rebuffer``),
-the scan-enable, clock and PD_SW reset trees, fanout and hold cells. The
-UPF's domains, supplies, states and power state table pass, as do the
+``check-view-upf`` fails on the views of layout R19 (``make
+check-view-upf CHECK_VIEWS_DIR=... VIEW_LAYOUT=...``, at commit 8458684),
+because ``make views`` copies the project's UPF unchanged. Of the 175,540
+cells with an output, 28,285 lie on VDD_SW in the DEF under names outside
+``u_core``, so the UPF places them in PD_AON. They are the flow's repair
+buffers and inverters (13,615 ``rebuffer``), the scan-enable, clock and
+PD_SW reset trees, fanout and hold cells. The same views also fail on
+567,481 fill cells and on the PD_AON region, because the UPF leaves those
+cells in PD_AON while they lie outside its region (four failures in all).
+The UPF's domains, supplies, states and power state table pass, as do the
 206 clamps on the 182 nets that leave PD_SW (with the DEF's domains) and
-their one enable. The UPF gives no isolation strategy, since the
-clamps are instantiated in the RTL. Under the rules added for release 1.1
-the same views also fail on 567,481 fill cells and on the PD_AON region,
-because the UPF leaves those cells in PD_AON while they lie outside its
-region (four failures in all).
+their one enable. The UPF gives no isolation strategy, since the clamps
+are instantiated in the RTL.
 
-Release 1.1's views take their UPF from ``eco/view_upf.py`` (``make
-eco-views``), which starts from the project's UPF and the layout's DEF
-and netlist view. PD_SW holds ``u_core`` and every other cell that the
-DEF puts on VDD_SW, listed by name. A list is read alike by every
-reader, where ``find_objects`` would need a command substitution, which
-the check does not read. On the release 1.0 layout that is 595,766
-cells, of which 28,285 are logic cells and 567,481 fill. The clamps are stated as two isolation strategies on
-PD_SW's outputs, located in the parent (PD_AON): clamp value 0 over the
-whole domain and 1 at the crossing of ``idle``, the only ``or2`` group.
-Their enable is the net that every clamp takes in the netlist view
-(``u_aon._0292_`` on that layout, active high), since ``u_aon/iso_en``
-is not a name of the flat netlist. ``use_interface_cell`` maps each
-strategy to its kit cell (``sg13g2_and2_1``, ``sg13g2_or2_1``), so that
-the clamps are read as the implementation and no isolation cell is asked
-for. ``-no_isolation`` was not chosen, because it declares the outputs
-unisolated and carries no clamp value. ``use_interface_cell`` is a UPF 2.1
-command, and OpenROAD's ``read_upf`` (26Q2) takes it, but it takes neither
-``-no_isolation`` nor the supply and state commands of the project's UPF,
-so the check of this section is the only full reader here.
-
-``make eco-views ECO_VIEWS_LAYOUT=release
-ECO_VIEWS_RELEASE=/var/cache/medano_build/flow`` wrote the views from the
-release 1.0 layout (R19) as a stand-in for the ECO layout, in 12 minutes on
-4 threads. All views but the UPF are byte for byte the released ones, the
-SPEF but for its date. ``make eco-check-views`` with the same settings
-passes all six targets, ``check-view-upf`` among them::
+A UPF that passes is written from the project's UPF and the layout's DEF
+and netlist view by ``eco/view_upf.py``, which ``view_upf_bad`` also
+runs. PD_SW holds ``u_core`` and every other cell that the DEF puts on
+VDD_SW, listed by name. A list is read alike by every reader, where
+``find_objects`` would need a command substitution, which the check does
+not read. On layout R19 that is 595,766 cells, of which 28,285 are logic
+cells and 567,481 fill. The clamps are stated as two isolation
+strategies on PD_SW's outputs, located in the parent (PD_AON): clamp
+value 0 over the whole domain and 1 at the crossing of ``idle``, the
+only ``or2`` group. Their enable is the net that every clamp takes in the
+netlist view (``u_aon._0292_`` on that layout, active high), since
+``u_aon/iso_en`` is not a name of the flat netlist. ``use_interface_cell``
+maps each strategy to its kit cell (``sg13g2_and2_1``,
+``sg13g2_or2_1``), so that the clamps are read as the implementation and
+no isolation cell is asked for. ``-no_isolation`` was not chosen, because
+it declares the outputs unisolated and carries no clamp value.
+``use_interface_cell`` is a UPF 2.1 command, and OpenROAD's ``read_upf``
+(26Q2) takes it, but it takes neither ``-no_isolation`` nor the supply
+and state commands of the project's UPF, so the check of this section is
+the only full reader here. With that UPF (``eco/view_upf.py`` at commit
+4d50c2d), the views of layout R19 pass all six targets,
+``check-view-upf`` among them::
 
   ok      layout: each of 175540 logic cells lies on the supply of its UPF domain
   ok      layout: each of 594360 cells without outputs (fill) lies on the supply of its UPF domain
   ok      region PD_AON (FENCE, 1 rectangles): all 31625 PD_AON cells in it and inside it, no other cell in it or over it
   ok      isolation strategies cover the 13 clamp groups at their crossings, each with the clamp value of its cells, mapped to the clamps' kit cells
   check-view-upf: PASS
-
-The ECO's own layout was not yet built, so its views were not written.
 
 10 Limits
 =========
@@ -541,7 +536,7 @@ The checks leave the following unchecked.
   traffic in flight always ends by the timeout, so a drain that closes the
   input at the end of an access unit and empties the output is run only
   on the RTL, by the bench run ``power_cycle`` (Medano-XCD top-level
-  testbench, section 2).
+  testbench, section 3).
 * ``STATUS.BUSY`` and the counters are not checked after a power-down.
   After the timed-out power-down, ``STATUS`` reads 0x00021001 in state Off
   on the final netlist of run R16, with ``BUSY`` = 1, because a report

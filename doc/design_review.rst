@@ -221,11 +221,11 @@ checked against the design.
        ends keep the synchronized copy.
      - Always-on unit test, access in the first cycle after each reset.
 
-Review of ECO 1
-===============
+Review of the block budget
+==========================
 
-The changed plan of ECO 1 (Requantizer and intra predictor, section 8,
-the block budget) was reviewed before its RTL was written, by a reviewer
+The changed plan for the block budget (Requantizer and intra predictor,
+section 8) was reviewed before its RTL was written, by a reviewer
 who was given only the requirements and the changed plan. The cases
 worked were a block one step inside the range and one step outside, a
 saturated block, a chroma DC at its bound, a changed block of an intra
@@ -251,26 +251,28 @@ table keeps each finding with its fix and the test that covers it.
        when a block is left unchanged (AC bound within L - F, whole bound
        within L) and that blocks inside the range can be changed.
      - Cases ``edge_luma_intra``, ``edge_luma_inter`` and their chroma
-       pair (``make model-check-eco1``, listed misses of the decoder
-       check); ECO unit cases at the budget's edge.
+       pair (``make model-check-rule``, bench run ``range_edges``);
+       residual unit case ``b_edge`` at the budget's edge (``make
+       units``).
    * - E1-2
      - A block one step outside the range: handled, with the same result
        as one step inside.
      - none
      - None needed.
-     - Cases ``beyond_*`` (range check fails under release 1.0 and passes
-       with the budget; self-test ``range_rule_bad``); ECO unit cases one
-       unit beyond the budget.
+     - Cases ``beyond_*`` (range check fails without the block budget, a
+       listed miss of ``make model-check``, and passes with it in ``make
+       model-check-rule``; self-test ``range_rule_bad``); residual unit
+       case ``b_edge`` one unit beyond the budget.
    * - E1-3
      - A saturated block keeps the levels judged first, and a level
        shifted to 0 is still charged.
      - note
      - The plan states the charge of a level shifted to 0 and the order.
-       The order was then changed to the released lanes' column order, so
+       The order was then changed to the lanes' column order, so
        a changed row keeps its lower frequencies.
      - Case ``escapes`` (saturated block of macroblock (0, 0)) in the
-       model, the ECO unit bench and the ECO bench run ``escapes``; ECO
-       unit case of a saturated block.
+       model and the bench run ``escapes``; residual unit case ``b_full``
+       of saturated blocks.
    * - E1-4
      - The four chroma DC levels of a component share one budget, so only
        the first non-zero one is sure to stay non-zero, and the chroma DC
@@ -278,7 +280,8 @@ table keeps each finding with its fix and the test that covers it.
      - defect (text)
      - The plan says which DC levels stay non-zero and counts the chroma
        DC rounding in the margin.
-     - ECO unit case with large chroma DC levels; random components at
+     - Residual unit case ``b_cdc`` with large chroma DC levels; random
+       components at
        every QP (``tests/model/rule_random.py``).
    * - E1-5
      - The costs assume flat scaling and one chroma QP; scaling matrices
@@ -287,7 +290,7 @@ table keeps each finding with its fix and the test that covers it.
      - The plan states the assumption; the block writes no scaling matrix
        and both offsets 0.
      - ``tests/model/rule_random.py`` reads the model's SPS and PPS and
-       fails otherwise (``make model-check-eco1``); the bench compares the
+       fails otherwise (``make model-check-rule``); the bench compares the
        block's parameter sets with the model's byte for byte.
    * - E1-6
      - The clamp needs a multiply, a shift, a weight and a shift search
@@ -301,11 +304,10 @@ table keeps each finding with its fix and the test that covers it.
        run E17 the lane's sum was registered again ahead of its shift, the
        cost product became a fifth lane stage, and the judges register
        their pick, with the levels shifted in a level stage (section 8.5).
-     - ``make eco-unit-synth``: the patched requantizer alone meets
-       6.17 ns in the layout estimate, and its run with the new paths
-       held 0.5 ns early meets with 0.02 ns, so every new path keeps
-       0.5 ns; the ECO layout's routed timing in every mode (not yet met,
-       see the ECO's run record).
+     - Synthesis of the requantizer alone (section 8.5): it meets
+       6.17 ns in the layout estimate, and with the budget's paths held
+       0.5 ns early meets with 0.02 ns, so every path of the budget keeps
+       0.5 ns; sign-off's routed timing of the layout in every mode.
    * - E1-7
      - The DC clamp lies in the loop from one intra block's DC to the next
        block's prediction; "no cycle" was not shown.
@@ -314,18 +316,19 @@ table keeps each finding with its fix and the test that covers it.
        judge stage does not lengthen the DC chain. The later stages do,
        by four cycles for each intra block's record, about 17 cycles an
        intra macroblock (section 8.5).
-     - ECO unit bench (``make eco-units``): intra steady state 202.4
-       cycles a macroblock (185.4 in release 1.0), also with block 0 of
-       every macroblock changed (202.2) and at 20 percent back-pressure;
-       bench run ``workload`` (``make eco-bench``), 217 cycles a
-       macroblock.
+     - Residual unit tests (``make units``): intra steady state 202.4
+       cycles a macroblock (185.4 without the block budget), also with
+       block 0 of every macroblock changed (202.2) and at 20 percent
+       back-pressure; bench run ``workload`` (``make bench``), 217 cycles
+       a macroblock.
    * - E1-8
      - Back-pressure while a changed block is pending: handled; the clamp
        lies before the level store.
      - none
      - None needed.
-     - ECO unit cases held off 40 percent; ECO bench run with the output
-       stalled while changed blocks are pending.
+     - Residual unit cases ``b_mixed`` and ``b_held`` held off
+       40 percent; bench runs ``escapes`` and ``range_edges`` with the
+       output stalled while changed blocks are pending.
    * - E1-9
      - The new state had no reset rule, and costs formed from stale
        factors after power-up would pass every level.
@@ -333,11 +336,11 @@ table keeps each finding with its fix and the test that covers it.
      - The plan says that the sums start from 0 at a block's first level
        and that factors are read for the first macroblock of every
        picture, which a power-down ends.
-     - ECO unit bench ``tb_reset.sv``: resets at cycles 200 and 290 while
-       an intra macroblock with block 0 changed is in flight, then a
-       changed first block; ECO bench run ``escapes`` with a power-down in
-       the middle of its changed I picture; power-cycle simulation of the
-       ECO's final netlist.
+     - Residual unit bench ``tb_reset.sv``: resets at cycles 200 and 290
+       while an intra macroblock with block 0 changed is in flight, then a
+       changed first block; bench run ``escapes`` with a power-down in the
+       middle of its changed I picture; power-cycle simulation of the
+       final netlist (Medano-XCD Netlist Checks, section 6).
    * - E1-10
      - The margin's terms: the shifted cost, the transform's floors and
        the chroma DC rounding add to less than 170 of the 512.
@@ -346,22 +349,23 @@ table keeps each finding with its fix and the test that covers it.
      - ``tests/model/rule_random.py``: 10,400 random blocks at every QP,
        half near the limit, none outside (self-test ``rule_random_bad``).
    * - E1-11
-     - No figures of release 1.1 in the plan.
+     - No figures of the block budget in the plan.
      - defect
-     - Section 8.6 gives the range and decoder checks of every case under
-       both releases.
-     - ``make model-check`` and ``make model-check-eco1``.
+     - Section 8.6 gives the range and decoder checks of every range case
+       without and with the block budget.
+     - ``make model-check`` and ``make model-check-rule``.
    * - E1-12
      - The cost estimate lacked a breakdown, and its flip-flop count was
        likely low.
      - note
      - Section 8.5 gives the synthesized count, which is far above the
-       estimate (the patched requantizer alone: 48,061 cells against
-       34,035, 5,765 flip-flops against 5,447; 23,772 cells added by the
-       ECO's first run).
-     - ``make eco-unit-synth``; the ECO's change list.
+       estimate, and where it lies (the requantizer alone: 47,847 cells
+       against 34,035 and 6,229 flip-flops against 5,447 without the
+       block budget).
+     - Synthesis of the requantizer alone (section 8.5).
    * - E1-13
-     - Sections 4 and 7 still described release 1.0, and a comparison of
+     - Sections 4 and 7 still described the design without the block
+       budget, and a comparison of
        rules is not a deliverable of the requirements.
      - note
      - Sections 4 and 7 are brought up to date. The comparison stays,

@@ -11,8 +11,8 @@ The self-checking testbench ``xcd_tb`` drives ``medano_xcd`` through its
 ports only, with the design instantiated once as ``dut``. It was written from
 the interface specification and the unit sections of the specification.
 Every run compares the output link word by word with the reference model's
-output in ``tests/cases`` and ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and the reason.
+output, with the block budget where the budget changes it, and ends with
+``BENCH PASS`` or with ``BENCH FAIL`` and the reason.
 
 The bench is built from the modules below.
 
@@ -26,6 +26,7 @@ Module                    Function
 ``xcd_stream_sink``       Output receiver with ``so_ready`` stalls, compare
 ``xcd_power_ctrl``        Chip power controller, four-phase handshake
 ``xcd_tb_checker``        Assertions on the links, clamps and handshake
+``xcd_tb_drain_checker``  Assertions on the power-down drain
 ========================  ==================================================
 
 The AHB master drives and samples the bus at the falling edge of
@@ -40,15 +41,18 @@ Operation
 
 Every run boots the block in the same way. The resets are released, the
 seven tables are written through their AHB windows from
-``tests/cases/tables/<table>.hex``, ``PD_TIMEOUT``, ``INT_ENABLE``,
+``tables/<table>.hex`` of the case folder, ``PD_TIMEOUT``, ``INT_ENABLE``,
 ``CONFIG`` (reset value, level 4.0, QP offset 0) and ``CTRL`` (enable, all
 three channels) are written, ``UPDATE`` is written, and ``pwr_req`` is
 raised. The power-up must give ``pwr_ack`` 35 ``core_clk`` edges after the
 first edge that samples ``pwr_req`` high, one edge later being allowed for
 the synchronizer.
 
-A case is read with ``$readmemh`` from ``tests/cases/<name>/input.hex`` and
-``expected.hex``. The source offers the input words in order, and the sink
+A case is read with ``$readmemh`` from ``<name>/input.hex`` and
+``expected.hex`` of the case folder. Every entry of the bench reads
+``build/cases``, which ``make bench-cases`` writes from ``tests/cases``
+with the outputs of ``tests/cases_rule`` over those that the block budget
+changes (Requantizer and intra predictor, section 8.3). The source offers the input words in order, and the sink
 compares each received word (channel, last, keep and data) with the
 expected one. The first differing word is reported with its index. A word
 beyond the expected ones, an output stalled for 40,000 cycles, or a case
@@ -70,11 +74,11 @@ checks are listed below.
 ====================  ==================================  ============================================================
 Run                   Cases                               Checks beyond the output comparison
 ====================  ==================================  ============================================================
-``workload``          ``workload``                        Throughput figure of section 7, ``MB_COUNT``,
+``workload``          ``workload``                        Throughput figure of section 9, ``MB_COUNT``,
                                                           ``INT_STATUS.PICTURE``
 ``mixed``             ``p_picture``, ``b_picture``,       Skip runs, B pictures, escapes, field DCT and field
                       ``escapes``, ``field``,             prediction, above-row sharing between intra and inter
-                      ``neighbours``, then ``p_picture``  macroblocks (section 8), a power cycle between cases, a
+                      ``neighbours``, then ``p_picture``  macroblocks (section 10), a power cycle between cases, a
                       with a failed copy                  picture that fails at its first macroblock (section 5)
 ``switching``         ``three_channels`` twice            Channel switching at access units, ``so_chan`` constant,
                                                           second pass with channel 1 disabled in ``CTRL`` and its
@@ -100,7 +104,74 @@ Run                   Cases                               Checks beyond the outp
                                                           window access with ``core_clk`` stopped
 ``malformed``         ``malformed``, ``truncated``        ``ERROR_COUNT`` of 4 and 2, ``INT_STATUS.ERROR`` and
                                                           ``ahb_irq``, recovery on the next good picture
+``escapes``           ``escapes``, ``large_levels``       Output stalls over the pictures that the block budget
+                                                          changes, a hold that reaches the input link, a
+                                                          power-down inside the first changed picture of
+                                                          ``escapes``, see section 3.1
+``range_edges``       ``edge_`` and ``beyond_`` cases,    Output stalls over the changed pictures, see section 3.1
+                      ``dc_room_edge``,
+                      ``right_block_charge``
 ====================  ==================================  ============================================================
+
+Blocks changed by the block budget
+----------------------------------
+
+The runs ``escapes`` and ``range_edges`` (``tb/xcd_tb_range.svh``) hold
+the cases whose blocks the block budget changes. The outputs without the
+budget are read from ``tests/cases`` (``+base_cases`` changes the folder)
+and compared unit by unit with the expected output. A unit (one picture)
+that differs in any word or in length is taken to carry changed blocks. A
+case must have as many output units as input access units, or the run
+fails.
+
+Each case is streamed twice, each time after a power cycle: once on a
+clean link, and once with output stalls over its changed units. The clean
+pass checks ``PIC_COUNT`` and ``MB_COUNT`` and prints the cycles that the
+case took, from the first word offered to 500 cycles after the last output
+word, and the cycles in which the input link refused an offered word. In
+the escapes run the clean pass of ``escapes`` is the one that follows its
+power-down.
+
+``dc_room_edge`` holds one intra Cb block whose chroma DC levels use up
+the component's DC budget. DC 1 is halved and DC 2 shifted by 5, which
+leaves an odd room of 195, and the cost of DC 3 shifted by 6 is exactly
+195. A judge that loses one unit of that room shifts DC 3 once more
+(level 3 in place of 6), so the case fails. ``right_block_charge`` is
+described in section 11.6.
+
+Stalled output
+^^^^^^^^^^^^^^
+
+In the stalled pass ``si_valid`` is idle in 30% of cycles. ``so_ready`` is
+held low from the cycle in which the first word of the first changed
+picture is taken, until the input link has refused an offered word for
+200 cycles. Every stage back to the input link then waits with that
+picture inside, the requantizer included. Holds of 20 to 300 cycles then
+alternate with 1 to 40 cycles in which ``so_ready`` is high in 60% of
+cycles, until the last changed unit has been received.
+
+The packer keeps a picture's words in its output FIFO (256 words) until
+the picture's verdict, and the input FIFO takes 252 words, so a case that
+fits in both cannot be held back to the requantizer from the output. That
+holds for every range case and for the input of ``large_levels``, whose
+first picture (332 words) still fills the output FIFO. For such a case
+the first hold ends once the whole case is taken and the input is idle
+for 200 cycles. The escapes run fails unless a hold of its cases reached
+the input link, which ``escapes`` does.
+
+Power-down inside a changed picture
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The escapes run queues ``escapes`` up to the end of its first changed
+picture, and the whole case behind it. ``pwr_req`` falls once half of that
+picture's input words are taken. The block must finish the picture, and
+``pwr_ack`` must fall with exactly the picture's input and output words
+passed (Medano-XCD interface specification, section 7.3). No word may be
+taken in the 300 cycles that follow, and the whole case must then match
+from a fresh power-up, so no cost or sum of the budget survives the power
+cycle. The power controller waits up to twice ``PD_TIMEOUT`` for
+``pwr_ack`` in this pass, because the rest of the picture can take longer
+than its usual bound.
 
 Resets of one domain
 ====================
@@ -240,7 +311,8 @@ The residual unit bench (``tests/units/residual/run``) also runs
 ``wrap_cases.py`` on ``tb_requant``. The block budget keeps every block of
 the design inside the range that would show this at the ports, so the bench
 holds the budget off with ``+budget_off``, which forces every group to shift 0
-and the DC judge to its largest room, as release 1.0 gives the levels. A 2x2
+and the DC judge to its largest room, so the levels are those without the
+block budget. A 2x2
 intra picture carries in luma block 3 of macroblock (0, 0), at QP 16, an AC
 part of -33,731 at pixel (7, 7) and a DC term of 31,008, while every row and
 column value of the decoder's transform lies inside 16 bits. Two runs, with
@@ -351,6 +423,21 @@ Assertion           Rule
 ``req_fall``        ``pwr_req`` falls only while ``pwr_ack`` is high
 ``ack_known``       ``pwr_ack``, ``si_ready`` and ``so_valid`` are never unknown
 ==================  ============================================================
+
+``xcd_tb_drain_checker`` adds the assertions below, also sampled at
+``core_clk``. Edge 1 is the first edge that samples ``pwr_req`` low.
+
+========================  ==============================================================
+Assertion                 Rule
+========================  ==============================================================
+``no_unit_in_drain``      A word that opens an input access unit is taken no later than
+                          edge 4, one edge after the drain starts, because ``si_ready``
+                          is registered
+``input_closed_at_off``   ``pwr_ack`` falls only between input access units, except at a
+                          core reset or after the power-down timeout
+``output_closed_at_off``  ``pwr_ack`` falls only between output access units, with the
+                          same exceptions
+========================  ==============================================================
 
 The AHB master also checks that an idle bus shows ``ahb_readyout`` 1,
 ``ahb_resp`` 0 and ``ahb_rdata`` 0, and fails a transfer that waits more
@@ -575,44 +662,45 @@ reaching inside ``dut``. Mutants 3 and 4 leave their unit's outputs
 unchanged in every entry, so no assertion on their interfaces could catch
 them.
 
-Save row of the right chroma cost (ECO 1)
------------------------------------------
+Save row of the right chroma cost
+---------------------------------
 
-The mutant check of the patched RTL left a survivor in the block budget of
-the requantizer, bit 18 of ``save_b2`` held at 0. ``save_b2`` is the save
-row of the carry-save sum that gives ``charge_b``, the cost of the right
-chroma 4x4 block's group in the second cycle of a chroma row (lanes 1 and
-2, columns 0 and 1 of the block), which is judged against ``room_b``. The
-bit is set only when a scaled level of the group reaches 32768 in
-magnitude, so every case that can catch the mutant leaves the decoder's
-range under release 1.0, and its range check there is a listed miss
-(Requantizer and intra predictor, section 8.6).
+The mutant check of the RTL with the block budget left a survivor in the
+budget of the requantizer, bit 18 of ``save_b2`` held at 0. ``save_b2`` is
+the save row of the carry-save sum that gives ``charge_b``, the cost of
+the right chroma 4x4 block's group in the second cycle of a chroma row
+(lanes 1 and 2, columns 0 and 1 of the block), which is judged against
+``room_b``. The bit is set only when a scaled level of the group reaches
+32768 in magnitude, so every case that can catch the mutant leaves the
+decoder's range without the block budget, and its range check there is a
+listed miss (Requantizer and intra predictor, section 8.6).
 
-The case ``right_block_charge`` of the ECO 1 bench's ``range_edges`` run
-holds an intra Cb block in macroblock (0, 0) at QP 4. Its right block
-carries levels 1643 and 1659 in columns 0 and 1 of row 1, with costs of
-131,440 and 165,900 quarters. Both have bit 17 set, so the carry of the
-first adder sets bit 18 of the save row, and the charge of 297,340 takes a
-shift of 2. With the bit held at 0 the charge is 35,196, both levels are
-kept whole, and the later groups of the block are judged against another
-room. The case is found by ``tests/model/right_block_charge.py``, whose
-model of the mutant gives the same first wrong word as the mutated RTL.
+The case ``right_block_charge`` of the ``range_edges`` run holds an intra
+Cb block in macroblock (0, 0) at QP 4. Its right block carries levels 1643
+and 1659 in columns 0 and 1 of row 1, with costs of 131,440 and 165,900
+quarters. Both have bit 17 set, so the carry of the first adder sets bit 18
+of the save row, and the charge of 297,340 takes a shift of 2. With the bit
+held at 0 the charge is 35,196, both levels are kept whole, and the later
+groups of the block are judged against another room. The case is found by
+``tests/model/right_block_charge.py``, whose model of the mutant gives the
+same first wrong word as the mutated RTL.
 
-The mutant was put by hand into a copy of ``build/eco/rtl``, with
+The mutant is put by hand into a copy of the RTL, with
 ``save_b2[18] = 1'b0;`` after the line that forms ``save_b2``, and the run
-was made on that copy with::
+is made on that copy with::
 
-    python3 eco/bench.py --bench eco/tb/bench.json --rtl MUTANT_RTL --out OUT_FOLDER --only test=range_edges
+    python3 scripts/bench.py --bench design.json --rtl MUTANT_RTL --out OUT_FOLDER --only test=range_edges
 
-On the patched RTL it was made by ``make eco-bench``, in which all twelve
-runs pass. The results are given in the following table.
+The results, taken when the case was added (commit 9a9f622), are given in the
+following table. On the RTL without the mutant, ``make bench`` passes all
+twelve runs.
 
 =================  ======================  ===================================================
 RTL                ``right_block_charge``  Result
 =================  ======================  ===================================================
 With the mutant    Not in the run          ``BENCH PASS``, the mutant survives
 With the mutant    In the run              ``BENCH FAIL`` at output word 32 of the new case
-Patched            In the run              ``BENCH PASS``
+Without it         In the run              ``BENCH PASS``
 =================  ======================  ===================================================
 
 Running
