@@ -340,12 +340,17 @@ fails with the message given below.
        ``beyond_`` cases
      - One block outside -32768 to 32767 in each case, which the same cases
        do not have with the rule on
-   * - ``eco_outputs_bad``
+   * - ``rule_outputs_bad``
      - A copy of ``tests/cases_rule`` with one word of ``neighbours``
        changed, ``field`` removed and the output of ``i_picture`` without
        the block budget added
      - Each of the three is reported by ``tests/model/rule_cases.py
        --check``
+   * - ``drain_bad``
+     - Link sequences that open an input access unit during the power-down
+       drain, or drop ``pwr_ack`` inside an input or output access unit
+     - Each fires its assertion of the bench's drain checker, and the legal
+       sequence leaves it quiet
    * - ``rule_random_bad``
      - ``tests/model/rule_random.py`` with the block budget left out, on
        random luma blocks and chroma components at every QP

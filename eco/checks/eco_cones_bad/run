@@ -2,7 +2,7 @@
 # ==============================================================
 # run   ECO cone comparison on a netlist with one gate changed
 # ==============================================================
-. "$(dirname "$0")/../common.sh"
+. "$(dirname "$0")/../../../tests/checks/common.sh"
 
 lib="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 

@@ -18,7 +18,7 @@ module drive;
 
   always #3 core_clk = !core_clk;
 
-  xcd_tb_eco1_checker u_checker (
+  xcd_tb_drain_checker u_checker (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .pwr_req       (pwr_req),
