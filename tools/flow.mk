@@ -265,7 +265,7 @@ VIEWS_MODES   = shift powerdown
 views: $(VIEWS_DIR)/stamp
 
 $(FLOW_STAMPS)/views: $(FINAL_DIR)/medano_xcd.gds flow-inputs
-	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(FLOW_PROJECT)/scripts/liberty_supplies.py $(FLOW_PROJECT)/constraints/medano_xcd.upf,$(STA_TOOL) -version)
+	$(call content_stamp,$@,$(FLOW_STAMPS)/final $(SDC_FILES) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(FLOW_PROJECT)/scripts/liberty_supplies.py $(FLOW_PROJECT)/constraints/medano_xcd.upf $(FLOW_PROJECT)/scripts/view_upf.py,$(STA_TOOL) -version)
 
 $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	rm -rf $(VIEWS_DIR)
@@ -289,7 +289,9 @@ $(VIEWS_DIR)/stamp: $(FLOW_STAMPS)/views
 	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/lef_clip_notch.py $(VIEWS_DIR)/medano_xcd.lef $(FINAL_DIR)/medano_xcd.def \
 	  $(VIEWS_DIR)/medano_xcd.lef.tmp --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  && mv $(VIEWS_DIR)/medano_xcd.lef.tmp $(VIEWS_DIR)/medano_xcd.lef
-	cp $(FINAL_DIR)/medano_xcd.gds $(FLOW_PROJECT)/constraints/medano_xcd.upf $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/medano_xcd.gds $(VIEWS_DIR)/
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/view_upf.py $(FLOW_PROJECT)/constraints/medano_xcd.upf \
+	  $(FINAL_DIR)/medano_xcd.def $(VIEWS_DIR)/medano_xcd.v $(VIEWS_DIR)/medano_xcd.upf
 	ls -l $(VIEWS_DIR)
 	touch $@
 
