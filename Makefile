@@ -231,11 +231,8 @@ check-route: final
 	cat $(ROUTE_LOGS) > $(FLOW_WORK)/route_logs.txt
 	python3 scripts/check_route.py $(FLOW_WORK)/route_logs.txt $(FLOW_WORK)/final_timing.rpt signoff/pending
 
-# check-view-upf is left out: it fails on layout R19, whose flow-added
-# cells on VDD_SW lie outside u_core, and an unlisted failure here stops
-# make signoff.
 OWN_CHECKS = check-floorplan check-route check-clamps check-xreset check-scan check-power-cycle check-selftests \
-             check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc
+             check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc check-view-upf
 
 own-checks: final
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -327,7 +327,7 @@ fails with the message given below.
        a PD_SW cell placed in the PD_AON region, PD_SW renamed, isolation
        strategies added without the one over the whole of PD_SW, the UPF
        missing, and a retention strategy, a power switch and no off state
-       of VDD_SW together. The UPF that ``eco/view_upf.py`` writes for the
+       of VDD_SW together. The UPF that ``scripts/view_upf.py`` writes for the
        block with added cells, each of four edits a fault: a fill cell
        left out of PD_SW, a cell that does not exist named in it, the
        enable's sense turned, and the ``or2`` strategy mapped to the
@@ -492,7 +492,7 @@ their one enable. The UPF gives no isolation strategy, since the clamps
 are instantiated in the RTL.
 
 A UPF that passes is written from the project's UPF and the layout's DEF
-and netlist view by ``eco/view_upf.py``, which ``view_upf_bad`` also
+and netlist view by ``scripts/view_upf.py``, which ``view_upf_bad`` also
 runs. PD_SW holds ``u_core`` and every other cell that the DEF puts on
 VDD_SW, listed by name. A list is read alike by every reader, where
 ``find_objects`` would need a command substitution, which the check does
@@ -510,7 +510,7 @@ it declares the outputs unisolated and carries no clamp value.
 ``use_interface_cell`` is a UPF 2.1 command, and OpenROAD's ``read_upf``
 (26Q2) takes it, but it takes neither ``-no_isolation`` nor the supply
 and state commands of the project's UPF, so the check of this section is
-the only full reader here. With that UPF (``eco/view_upf.py`` at commit
+the only full reader here. With that UPF (``scripts/view_upf.py`` at commit
 4d50c2d), the views of layout R19 pass all six targets,
 ``check-view-upf`` among them::
 
