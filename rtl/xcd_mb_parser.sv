@@ -388,7 +388,7 @@ module xcd_mb_parser
   assign motion_magnitude = word_value[4:0];
   assign motion_sign = win[5'd31 - word_length];
   assign dc_reset = 11'd128 << pic.intra_dc_precision;
-  assign dc_max = (11'd256 << pic.intra_dc_precision) - 11'd1;
+  assign dc_max = 11'((12'd256 << pic.intra_dc_precision) - 12'd1);
   assign dc_cc = (blk < 3'd4) ? 2'd0 : 2'(blk - 3'd3);
   assign dc_bits = win[31:21] >> (4'd11 - dc_size);
 
@@ -408,7 +408,7 @@ module xcd_mb_parser
     end else if (dc_bits[dc_size - 4'd1]) begin
       dc_diff = $signed({2'b00, dc_bits});
     end else begin
-      dc_diff = $signed({2'b00, dc_bits}) - $signed({2'b00, (11'd1 << dc_size)}) + 13'sd1;
+      dc_diff = $signed({2'b00, dc_bits}) - $signed(13'd1 << dc_size) + 13'sd1;
     end
     dc_value = $signed({2'b00, pred[dc_cc]}) + dc_diff;
   end
