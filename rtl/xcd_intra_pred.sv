@@ -879,6 +879,8 @@ module xcd_intra_pred (
   // ------------------------------------------------------------
   // Three pixels a cycle from the head of the edge shift register. A luma
   // block loads its one prediction and DC term into every chroma slot.
+  // The DC term is added to the AC part in 16 bits, before the rounding,
+  // because the AC part alone can wrap where the decoder's value does not.
   logic [2:0]      rec_step;
   logic [2:0][7:0] pix_next;
 
@@ -887,7 +889,8 @@ module xcd_intra_pred (
       logic [3:0]         i;
       logic [7:0]         p;
       logic signed [15:0] d;
-      logic signed [17:0] s;
+      logic signed [15:0] h;
+      logic signed [16:0] s;
       logic signed [12:0] v;
       i = 4'(3 * rec_step + j);
       if (i < 4'd4) begin
@@ -903,7 +906,8 @@ module xcd_intra_pred (
         p = cpred[3];
         d = cdterm[3];
       end
-      s = 18'(edge_ac[j]) + 18'(d) + 18'sd32;
+      h = edge_ac[j] + d;
+      s = 17'(h) + 17'sd32;
       v = 13'(s >>> 6) + 13'({1'b0, p});
       pix_next[j] = clip_pixel(v);
     end

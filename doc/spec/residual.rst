@@ -189,16 +189,19 @@ These give the AC part A of the right column and the bottom row (15 values
 for a luma block, 15 for the chroma edges). The DC term enters the inverse
 transform only through additions, so each edge pixel is
 
-   pixel = Clip1(P + ((A + d + 32) >> 6))
+   pixel = Clip1(P + ((h + 32) >> 6)),   h = A + d (mod 2^16)
 
 where d is the dequantized DC (luma) or the DC after the inverse Hadamard
-transform and scaling (chroma). Three pixels are rebuilt a cycle. The
-chain from one block's DC level to the next block's prediction takes about
-17 cycles when the edges are ready. Dequantized values and transform
-outputs are kept to 16 bits, the range that a conformant stream never
-leaves. From release 1.1 no block leaves it (section 8). In release 1.0
-the edges of a block that leaves it follow this wrap, which a decoder
-need not share.
+transform and scaling (chroma). The AC part alone can leave the 16-bit range
+while the decoder's value h stays inside it. A is kept to 16 bits like every
+transform output, and the sum is taken to 16 bits before the rounding, so h
+is exact for every block that stays inside the range. Three pixels are
+rebuilt a cycle. The chain from one block's DC level to the next block's
+prediction takes about 17 cycles when the edges are ready. Dequantized
+values and transform outputs are kept to 16 bits, the range that a
+conformant stream never leaves. From release 1.1 no block leaves it
+(section 8). In release 1.0 the edges of a block that leaves it follow
+this wrap, which a decoder need not share.
 
 The AC path is pipelined as shown in the following table, for the last row
 of an intra block admitted in cycle a (its three column groups enter the
