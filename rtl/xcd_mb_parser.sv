@@ -848,9 +848,13 @@ module xcd_mb_parser
           end
         end
 
-        // Records leave before the blocks are parsed
+        // Records leave before the blocks are parsed. A slice that starts
+        // at or before a column already coded in its row is an error, so
+        // that a picture never carries more records than addresses.
         S_EMIT: begin
-          if ((!mb_valid | mb_ready) & (!mbq_valid | mbq_ready)) begin
+          if (first & ~filling & (mb_x < pos_x)) begin
+            state <= S_ERROR;
+          end else if ((!mb_valid | mb_ready) & (!mbq_valid | mbq_ready)) begin
             mb_valid <= 1'b1;
             mb.mb_x <= mb_x;
             mb.mb_y <= mb_y;
