@@ -147,8 +147,8 @@ The table SRAMs are loaded through AHB windows at boot. ``tbl_qmat_in`` is
 also written by the header parser from sequence headers, through the clamps.
 An intra column needs no vectors and an inter column needs no pixels, because
 inter neighbours are unavailable to constrained intra prediction, so the two
-share ``u_above_mv``. The rules that order the remapper's writes after the
-intra predictor's reads are given in the motion and residual sections.
+share ``u_above_mv``. The rules that order the writes of each unit after the
+reads of the other are given in the motion and residual sections.
 
 Clocks, resets and modes
 ========================

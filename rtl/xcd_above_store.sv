@@ -13,6 +13,7 @@ module xcd_above_store
   input  logic [63:0] rm_wdata,
   output logic        rm_gnt,
   output logic [63:0] rm_rdata,
+  input  logic [7:0]  rm_intra_fetched,
   input  logic        ip_en,
   input  logic        ip_we,
   input  logic [7:0]  ip_addr,
@@ -37,6 +38,9 @@ module xcd_above_store
   // Intra macroblocks finished by the intra predictor
   logic [7:0]       ip_done;
   logic [DEPTH-1:0] released;
+  logic       ip_open;
+  logic       ip_take;
+  logic       ip_odd;
   logic       commit;
   logic       drop;
   logic       pop;
@@ -54,6 +58,14 @@ module xcd_above_store
     end
   end
 
+  // Intra reads are served at once. The edge writes of intra macroblock n
+  // wait until the remapper has fetched the row above for its own n-th
+  // intra macroblock. They replace column x, which the remapper reads as C
+  // of macroblock x-1 and D of macroblock x+1, and under back-pressure a
+  // skip run can leave the remapper behind the intra predictor.
+  assign ip_take = ip_en && (!ip_we || ip_open);
+  assign ip_odd  = ip_take && ip_we && ip_addr[0];
+
   // An intra write of the same word from a later macroblock makes a
   // released entry stale, while an unreleased entry is the newer one.
   logic [DEPTH-1:0] stale;
@@ -62,16 +74,16 @@ module xcd_above_store
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
-      stale[i] = ip_en && ip_we && q_valid[i] && released[i] && (q_addr[i] == ip_addr);
+      stale[i] = ip_take && ip_we && q_valid[i] && released[i] && (q_addr[i] == ip_addr);
   end
 
   assign ahead_in = ip_done - rm_wdata[62:55];
-  assign stale_in = ip_en && ip_we && (!rm_wdata[63] || !ahead_in[7]);
+  assign stale_in = ip_take && ip_we && (!rm_wdata[63] || !ahead_in[7]);
 
   // Reads of the remapper go ahead of queued writes, so a skip run keeps its
   // pace, until the queue fills or a read needs a queued word.
   assign rm_wants = rm_en && !rm_we;
-  assign commit   = q_valid[0] && q_live[0] && released[0] && !ip_en
+  assign commit   = q_valid[0] && q_live[0] && released[0] && !ip_take
                     && (!rm_wants || hit || q_count == 3'(DEPTH));
   assign drop     = q_valid[0] && !q_live[0];
   assign pop      = commit || drop;
@@ -85,9 +97,9 @@ module xcd_above_store
   end
 
   assign push      = rm_en && rm_we && (q_count < 3'(DEPTH));
-  assign rm_read   = rm_en && !rm_we && !ip_en && !commit && !hit;
+  assign rm_read   = rm_en && !rm_we && !ip_take && !commit && !hit;
   assign rm_gnt    = push || rm_read;
-  assign ip_gnt    = ip_en;
+  assign ip_gnt    = ip_take;
   assign push_slot = q_count - {2'd0, pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,7 +108,9 @@ module xcd_above_store
       q_live  <= '0;
       q_count <= 3'd0;
       ip_done <= 8'd0;
+      ip_open <= 1'b0;
     end else begin
+      ip_open <= rm_intra_fetched != (ip_odd ? ip_done + 8'd1 : ip_done);
       q_count <= q_count - {2'd0, pop} + {2'd0, push};
       for (int i = 0; i < DEPTH; i++) begin
         if (push && push_slot == 3'(i)) begin
@@ -110,7 +124,7 @@ module xcd_above_store
           q_live[i] <= q_live[i] && !stale[i];
         end
       end
-      if (ip_en && ip_we && ip_addr[0])
+      if (ip_odd)
         ip_done <= ip_done + 8'd1;
     end
   end
@@ -137,11 +151,11 @@ module xcd_above_store
   logic [63:0] sram_rdata;
 
   always_comb begin
-    sram_en    = ip_en || commit || rm_read;
+    sram_en    = ip_take || commit || rm_read;
     sram_we    = 1'b0;
     sram_addr  = rm_addr;
     sram_wdata = q_data[0];
-    if (ip_en) begin
+    if (ip_take) begin
       sram_we    = ip_we;
       sram_addr  = ip_addr;
       sram_wdata = ip_wdata;

@@ -115,6 +115,7 @@ module xcd_core
   logic        am_rm_en, am_rm_we, am_rm_gnt;
   logic [7:0]  am_rm_addr;
   logic [63:0] am_rm_wdata, am_rm_rdata;
+  logic [7:0]  am_rm_intra_fetched;
   logic        am_ip_en, am_ip_we, am_ip_gnt;
   logic [7:0]  am_ip_addr;
   logic [63:0] am_ip_wdata, am_ip_rdata;
@@ -227,13 +228,13 @@ module xcd_core
     .clk(clk), .rst_n(unit_rst_n[6]), .pic(pic),
     .mb_valid(mb_valid), .mb_ready(mb_ready), .mb(mb),
     .am_en(am_rm_en), .am_we(am_rm_we), .am_addr(am_rm_addr), .am_wdata(am_rm_wdata),
-    .am_gnt(am_rm_gnt), .am_rdata(am_rm_rdata),
+    .am_gnt(am_rm_gnt), .am_rdata(am_rm_rdata), .am_intra_fetched(am_rm_intra_fetched),
     .mbh_valid(mbh_valid), .mbh_ready(mbh_ready), .mbh(mbh));
 
   xcd_above_store u_above_store (
     .clk(clk), .rst_n(unit_rst_n[7]),
     .rm_en(am_rm_en), .rm_we(am_rm_we), .rm_addr(am_rm_addr), .rm_wdata(am_rm_wdata),
-    .rm_gnt(am_rm_gnt), .rm_rdata(am_rm_rdata),
+    .rm_gnt(am_rm_gnt), .rm_rdata(am_rm_rdata), .rm_intra_fetched(am_rm_intra_fetched),
     .ip_en(am_ip_en), .ip_we(am_ip_we), .ip_addr(am_ip_addr), .ip_wdata(am_ip_wdata),
     .ip_gnt(am_ip_gnt), .ip_rdata(am_ip_rdata));
 

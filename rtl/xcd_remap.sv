@@ -17,6 +17,7 @@ module xcd_remap
   output logic [63:0] am_wdata,
   input  logic        am_gnt,
   input  logic [63:0] am_rdata,
+  output logic [7:0]  am_intra_fetched,
   output logic        mbh_valid,
   input  logic        mbh_ready,
   output mbh_t        mbh
@@ -145,6 +146,7 @@ module xcd_remap
   logic       rq_end;
   logic       rq_desc;
   logic       rq_col;
+  logic       rq_intra;
   logic [2:0] rq_state;
   logic       rq_adv;
   logic       rq_free;
@@ -205,7 +207,8 @@ module xcd_remap
   assign credit_ok   = (cf_count + {1'b0, jobs_flying}) < 4'(CF_DEPTH);
 
   // A coded macroblock is taken only once every earlier macroblock has read
-  // the row above, so no intra write of a later macroblock can overtake a read.
+  // the row above. The edge writes of an intra macroblock wait in the store
+  // until its own last fetch request has left (am_intra_fetched).
   assign fetch_idle = (dq_fp == dq_wr) && !rq_v;
 
   assign rq_adv  = rq_v && (!rq_read || am_gnt);
@@ -221,6 +224,7 @@ module xcd_remap
       f_issued <= 2'b00;
       rq_v     <= 1'b0;
       pp_v     <= 2'b00;
+      am_intra_fetched <= 8'd0;
     end else begin
       if (v_valid && v_ready)
         dq_wr <= dq_wr + 4'd1;
@@ -241,6 +245,8 @@ module xcd_remap
       else if (rq_adv)
         rq_v <= 1'b0;
       pp_v <= {pp_v[0], rq_adv};
+      if (rq_adv && rq_end && rq_desc && rq_intra)
+        am_intra_fetched <= am_intra_fetched + 8'd1;
     end
   end
 
@@ -252,6 +258,7 @@ module xcd_remap
       rq_end   <= job_end;
       rq_desc  <= job_desc;
       rq_col   <= job_has_col;
+      rq_intra <= dq_intra[dq_fp[2:0]];
       rq_state <= job_state;
     end
     pp_read  <= {pp_read[0], rq_read};

@@ -183,6 +183,19 @@ This keeps the above-left and above-right pixels of an intra macroblock in
 place until its edges are written, and orders every remapper write after
 every older intra write of the same column.
 
+The intra predictor is not always behind the remapper. Under back-pressure
+from the binarizer a skip run holds the remapper while the coefficient path
+and the intra predictor go on, so an intra macroblock can finish before the
+remapper has read the row above for the macroblocks to its left. Its edge
+writes replace column x, which the fetch reads for macroblock x-1 (or for
+macroblock 0 itself when x is 0) and the remapper uses as C of x-1, B of x
+and D of x+1. The store therefore holds the writes of the n-th intra
+macroblock until ``am_intra_fetched``, the remapper's count of intra
+macroblocks whose last fetch request has left, reaches n. Both counts run
+over the life of the block, modulo 256, and count every intra macroblock. A
+held write waits only for the fetches of its own and earlier macroblocks,
+and none of those waits for it, so the two orders cannot block each other.
+
 The rules that the intra predictor must keep for this are:
 
 1. For each intra macroblock it writes word 2x and then word 2x+1, exactly
@@ -191,14 +204,17 @@ The rules that the intra predictor must keep for this are:
 2. It reads every above word that an intra macroblock needs before the odd
    write of that macroblock.
 3. It reads no word of an inter column of its own row.
+4. It holds each request until the store grants it.
 
-The store serves, in order of priority: the intra predictor's request, the
-head of the write queue when its count is reached and either no remapper read
-is waiting, the read needs a queued word or the queue is full, then the
-remapper's read. A remapper write is granted when the queue has room. Read
-data of a granted request appears on both ``*_rdata`` two cycles later. An
-intra write to a word whose queued write is already released cancels that
-write, which is then older.
+The store serves, in order of priority: a read of the intra predictor, or a
+write of it that the fetch count allows, the head of the write queue when its
+count is reached and either no remapper read is waiting, the read needs a
+queued word or the queue is full, then the remapper's read. The fetch count
+is compared in a register, so an intra write is granted at the earliest in
+the second cycle after the count allows it. A remapper write is granted when
+the queue has room. Read data of a granted request appears on both
+``*_rdata`` two cycles later. An intra write to a word whose queued write is
+already released cancels that write, which is then older.
 
 6 Throughput
 ------------
@@ -220,7 +236,8 @@ A coded macroblock takes ten cycles.
 with ``model/xcd_model/motion.py`` on random I, P and B pictures (field and
 frame prediction, concealment vectors, motion codes of 16, skip rates of 20%
 to 80%) with and without stalls on both handshakes, and with a stand-in
-intra predictor that checks every above word it reads. Directed runs cover
+intra predictor that checks every above word it reads and holds each request
+until the store grants it. Directed runs cover
 the skip with a vector difference of section 5, the intra edges of row y-1
 with inter and intra neighbours in row y (intra predictor behind and ahead),
 and full rows of skips in P and B pictures with one retired a cycle.

@@ -277,8 +277,10 @@ Word    Bits
 The intra predictor shares ``above_mv`` with the remapper through the
 above-row store, which holds every remapper write of a column until the
 intra predictor has finished the intra macroblocks that still read that
-column (Motion, section 5). The store counts the intra predictor's writes
-to odd addresses, so the intra predictor keeps the following rules.
+column, and holds the writes of an intra macroblock until the remapper has
+fetched the row above for it (Motion, section 5). The store counts the intra
+predictor's writes to odd addresses, so the intra predictor keeps the
+following rules.
 
 1. Every intra macroblock (x, y) writes word 2x and then word 2x+1 exactly
    once when its chain has finished, in every row including the last.
@@ -287,6 +289,7 @@ to odd addresses, so the intra predictor keeps the following rules.
    writes, word 2x-2 (x > 0, unless macroblock x-1 of the same row was
    coded intra), word 2x+2 (x+1 < ``mb_width``), word 2x and word 2x+1.
 3. Inter macroblocks and the first row read nothing.
+4. Every request is held until ``am_gnt``. Reads are granted at once.
 
 The reads are issued before the chain of the macroblock starts, so they
 precede its odd write. The intra predictor's words carry no count (bits

@@ -23,6 +23,7 @@ module tb_motion;
   logic [7:0]  rm_addr;
   logic [63:0] rm_wdata;
   logic [63:0] rm_rdata;
+  logic [7:0]  rm_intra_fetched;
   logic        ip_en;
   logic        ip_we;
   logic        ip_gnt;
@@ -34,13 +35,13 @@ module tb_motion;
     .clk(clk), .rst_n(rst_n), .pic(pic),
     .mb_valid(mb_valid), .mb_ready(mb_ready), .mb(mb),
     .am_en(rm_en), .am_we(rm_we), .am_addr(rm_addr), .am_wdata(rm_wdata),
-    .am_gnt(rm_gnt), .am_rdata(rm_rdata),
+    .am_gnt(rm_gnt), .am_rdata(rm_rdata), .am_intra_fetched(rm_intra_fetched),
     .mbh_valid(mbh_valid), .mbh_ready(mbh_ready), .mbh(mbh));
 
   xcd_above_store store (
     .clk(clk), .rst_n(rst_n),
     .rm_en(rm_en), .rm_we(rm_we), .rm_addr(rm_addr), .rm_wdata(rm_wdata),
-    .rm_gnt(rm_gnt), .rm_rdata(rm_rdata),
+    .rm_gnt(rm_gnt), .rm_rdata(rm_rdata), .rm_intra_fetched(rm_intra_fetched),
     .ip_en(ip_en), .ip_we(ip_we), .ip_addr(ip_addr), .ip_wdata(ip_wdata),
     .ip_gnt(ip_gnt), .ip_rdata(ip_rdata));
 
@@ -239,6 +240,14 @@ module tb_motion;
     end
   end
 
+  // A request holds until the store takes it, which it does at once for
+  // reads. A write waits while the remapper has not yet fetched the row
+  // above for its macroblock. The take is seen at the falling edge after it.
+  logic ip_took;
+
+  always_ff @(posedge clk)
+    ip_took <= ip_en && ip_gnt;
+
   task automatic ip_access(logic we, int addr, logic [63:0] data, logic [63:0] expect_data, logic do_check);
     ip_en    <= 1'b1;
     ip_we    <= we;
@@ -246,7 +255,9 @@ module tb_motion;
     ip_wdata <= data;
     want[0]  <= expect_data;
     check[0] <= do_check;
-    @(posedge clk);
+    do
+      @(negedge clk);
+    while (!ip_took);
     ip_en    <= 1'b0;
     check[0] <= 1'b0;
   endtask

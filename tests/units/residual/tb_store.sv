@@ -123,11 +123,12 @@ module tb_store;
   logic        rm_en, rm_we, rm_gnt;
   logic [7:0]  rm_addr;
   logic [63:0] rm_wdata, rm_rdata;
+  logic [7:0]  intra_count = 8'd0;
 
   xcd_above_store u_store (
     .clk(clk), .rst_n(rst_n),
     .rm_en(rm_en), .rm_we(rm_we), .rm_addr(rm_addr), .rm_wdata(rm_wdata),
-    .rm_gnt(rm_gnt), .rm_rdata(rm_rdata),
+    .rm_gnt(rm_gnt), .rm_rdata(rm_rdata), .rm_intra_fetched(intra_count),
     .ip_en(am_en), .ip_we(am_we), .ip_addr(am_addr), .ip_wdata(am_wdata),
     .ip_gnt(am_gnt), .ip_rdata(am_rdata));
 
@@ -137,7 +138,6 @@ module tb_store;
   logic [16:0]  mb_list [ROWS_MAX];
   int           mb_total;
   int           mb_next = 0;
-  logic [7:0]   intra_count = 8'd0;
   logic         pend_v = 1'b0;
   logic         pend_fin;
   logic [6:0]   pend_x, pend_y;
