@@ -199,9 +199,8 @@ is exact for every block that stays inside the range. Three pixels are
 rebuilt a cycle. The chain from one block's DC level to the next block's
 prediction takes about 17 cycles when the edges are ready. Dequantized
 values and transform outputs are kept to 16 bits, the range that a
-conformant stream never leaves. From release 1.1 no block leaves it
-(section 8). In release 1.0 the edges of a block that leaves it follow
-this wrap, which a decoder need not share.
+conformant stream never leaves. The block budget keeps every block
+inside it (section 8).
 
 The AC path is pipelined as shown in the following table, for the last row
 of an intra block admitted in cycle a (its three column groups enter the
