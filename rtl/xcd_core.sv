@@ -62,6 +62,7 @@ module xcd_core
 
   // Picture
   pic_t        pic;
+  cfg_t        pic_cfg;
   logic        pic_valid, pic_ready, pic_end;
   logic        stream_error;
   logic        pic_keep, pic_drop;
@@ -177,6 +178,17 @@ module xcd_core
     .stream_error(stream_error), .idle(hdr_idle));
 
   // --------------------------------------------------------------
+  // Configuration of the picture in flight
+  // --------------------------------------------------------------
+  // Loaded at the acceptance and held until the next one, which comes only
+  // after the picture has left. The requantizer and the packer read this
+  // copy, so an update never reaches a picture that has started.
+  always_ff @(posedge clk) begin
+    if (pic_valid && pic_ready)
+      pic_cfg <= cfg;
+  end
+
+  // --------------------------------------------------------------
   // Macroblock parser
   // --------------------------------------------------------------
   xcd_mb_parser u_mb_parser (
@@ -211,7 +223,7 @@ module xcd_core
   // Requantizer with the intra predictor behind it
   // --------------------------------------------------------------
   xcd_requant u_requant (
-    .clk(clk), .rst_n(unit_rst_n[5]), .pic(pic), .cfg(cfg),
+    .clk(clk), .rst_n(unit_rst_n[5]), .pic(pic), .cfg(pic_cfg),
     .cv_valid(cv_valid), .cv_ready(cv_ready), .cv(cv), .cv_info(cv_info),
     .qout_en(rq_qout_en), .qout_addr(rq_qout_addr), .qout_rdata(tbl_rdata[TBL_QMAT_OUT]),
     .am_en(am_ip_en), .am_we(am_ip_we), .am_addr(am_ip_addr), .am_wdata(am_ip_wdata),
@@ -277,7 +289,7 @@ module xcd_core
   // NAL packer and stream output
   // --------------------------------------------------------------
   xcd_nal u_nal (
-    .clk(clk), .rst_n(unit_rst_n[11]), .port_en(port_en), .cfg(cfg), .pic(pic),
+    .clk(clk), .rst_n(unit_rst_n[11]), .port_en(port_en), .cfg(pic_cfg), .pic(pic),
     .slice(slice), .sl_valid(sl_nal_valid), .sl_ready(sl_nal_ready),
     .byte_valid(cbyte_valid), .byte_ready(cbyte_ready), .byte_data(cbyte_data), .byte_last(cbyte_last),
     .pic_keep(pic_keep), .pic_drop(pic_drop),

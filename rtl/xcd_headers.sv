@@ -65,6 +65,7 @@ module xcd_headers
   logic [2:0]  bit_phase;
   logic        chan_match;
   logic        cut;
+  logic        enable_q;
   logic        load;
   logic        drop;
   logic [5:0]  load_bits;
@@ -78,9 +79,20 @@ module xcd_headers
   assign win_ok = (fill >= 7'd32) | ended;
   assign chan_match = ~au_active | (word_chan == au_chan);
   assign cut = word_valid & au_active & ~chan_match & ~ended;
-  assign load = word_valid & cfg.enable & ~ended & chan_match & (fill <= 7'd32)
+
+  // ENABLE stops the reader only between pictures. A picture that has
+  // started is read to its end, because it must finish as it began. The
+  // register keeps the wire from the shadows out of the load path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      enable_q <= 1'b0;
+    else
+      enable_q <= cfg.enable;
+  end
+
+  assign load = word_valid & (enable_q | pic_started) & ~ended & chan_match & (fill <= 7'd32)
               & (state != ST_DISCARD) & (state != ST_RELEASE);
-  assign drop = word_valid & cfg.enable & ~ended & chan_match & (state == ST_DISCARD);
+  assign drop = word_valid & enable_q & ~ended & chan_match & (state == ST_DISCARD);
   assign word_ready = load | drop;
 
   always_comb begin

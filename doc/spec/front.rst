@@ -84,8 +84,11 @@ padded with zero bits. A take of ``bits_count`` bits (0 to 32) in a cycle with
 ``bits_take`` high shows the new window in the next cycle. The parser reads
 only while ``bits_avail`` is 32 or more. Words of the next access unit are
 loaded only after the current one is finished. While ``cfg.enable`` is low no
-word is taken, and the runs of a channel whose ``cfg.chan_enable`` bit is low
-are discarded without an error.
+word is taken between pictures. The words of a picture that core control has
+accepted are taken up to the picture's end whatever ``cfg.enable`` is, so
+that the picture finishes without a stall. The runs of a channel whose
+``cfg.chan_enable`` bit is low when the run begins are discarded without an
+error.
 
 Accepted syntax
 ~~~~~~~~~~~~~~~

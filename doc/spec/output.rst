@@ -39,6 +39,12 @@ new record and ``sl_bin_valid``, ``sl_cabac_valid`` and ``sl_nal_valid`` rise
 together. Each falls after its own transfer, and ``slice`` holds until the
 next acceptance.
 
+The acceptance also loads a copy of ``cfg`` in ``xcd_core``, which holds
+until the next acceptance. The requantizer reads ``qp_offset`` and the packer
+reads ``level_idc`` from this copy, so a configuration update reaches only
+the pictures accepted after it. A low ``cfg.enable`` only holds back the next
+acceptance, and the picture in flight is finished without a stall.
+
 2.1 Failed pictures
 ~~~~~~~~~~~~~~~~~~~
 
@@ -125,8 +131,8 @@ counts that overlap the previous GOP's.
 ---------------------------------
 
 The sequence parameter set uses High profile (100), all constraint flags 0,
-``level_idc`` from ``cfg.level_idc``, identifier 0, 4:2:0, 8-bit samples,
-no scaling matrices, ``log2_max_frame_num_minus4`` 4,
+``level_idc`` from the picture's copy of ``cfg`` (section 2), identifier 0,
+4:2:0, 8-bit samples, no scaling matrices, ``log2_max_frame_num_minus4`` 4,
 ``pic_order_cnt_type`` 0, ``log2_max_pic_order_cnt_lsb_minus4`` 6,
 ``max_num_ref_frames`` 2, no gaps, the picture size from ``pic.mb_width``
 and ``pic.mb_height``, ``frame_mbs_only_flag`` 1,

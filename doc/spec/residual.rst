@@ -87,6 +87,9 @@ Module                    Function
 
 The QP of a macroblock is the base QP of its ``quantiser_scale_code`` and
 the picture's ``q_scale_type``, plus ``cfg.qp_offset``, clipped to 0..51.
+The requantizer's ``cfg`` is the copy taken when the picture was accepted
+(Core control and NAL packer, section 2), so the offset holds for a whole
+picture.
 The base QP is the H.264 QP whose step equals the MPEG-2 quantiser_scale
 q (2 x code for the linear scale, the non-linear table otherwise), so that
 the two quantizers have the same step in orthonormal DCT units:
