@@ -131,10 +131,6 @@ module xcd_core_ctrl
       top      <= '0;
       last_ref <= '0;
     end else begin
-      for (int c = 0; c < 3; c++) begin
-        if (!cfg.chan_enable[c] || !cfg.enable)
-          started[c] <= 1'b0;
-      end
       if (accept) begin
         started[chan] <= 1'b1;
         base[chan]    <= base_next;
