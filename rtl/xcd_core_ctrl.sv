@@ -92,7 +92,7 @@ module xcd_core_ctrl
   assign chan      = pic.chan;
   assign reference = (pic.coding_type != PIC_B);
   assign fresh     = pic.idr || !started[chan];
-  assign new_gop   = !fresh && reference && (pic.temporal_reference <= last_ref[chan]);
+  assign new_gop   = !fresh && (pic.gop_start || (reference && (pic.temporal_reference <= last_ref[chan])));
 
   always_comb begin
     base_next = base[chan];

@@ -173,7 +173,8 @@ module xcd_headers
   logic       ch_idr       [2:0];
   logic       ch_closed    [2:0];
   logic [7:0] ch_frame_num [2:0];
-  logic       ch_seq_start [2:0];
+  logic       ch_gop_start [2:0];
+  logic       ch_seq_end   [2:0];
   logic [1:0] ch;
 
   assign ch = (au_chan == 2'd3) ? 2'd0 : au_chan;
@@ -210,6 +211,7 @@ module xcd_headers
   logic [6:0]  expected_row;
   logic        pic_complete;
   logic        f_code_bad;
+  logic        new_size;
   logic [15:0] default_word;
 
   assign code_slice = (code_q >= 8'h01) & (code_q <= 8'hAF);
@@ -236,6 +238,7 @@ module xcd_headers
   // Size in macroblocks, two-field height for interlaced sequences
   assign mbw_calc = 10'((h_full + 14'd15) >> 4);
   assign mbh_calc = progressive ? 10'((v_full + 14'd15) >> 4) : 10'(((v_full + 14'd31) >> 5) << 1);
+  assign new_size = (mbw_calc[6:0] != ch_mb_width[ch]) | (mbh_calc[6:0] != ch_mb_height[ch]);
 
   // Default intra matrix in zig-zag order, two weights a word
   always_comb begin
@@ -361,7 +364,8 @@ module xcd_headers
         ch_idr[i] <= 1'b1;
         ch_closed[i] <= 1'b0;
         ch_frame_num[i] <= 8'd0;
-        ch_seq_start[i] <= 1'b0;
+        ch_gop_start[i] <= 1'b0;
+        ch_seq_end[i] <= 1'b0;
         ch_mb_width[i] <= 7'd0;
         ch_mb_height[i] <= 7'd0;
       end
@@ -416,6 +420,7 @@ module xcd_headers
               8'hB2: state <= ST_SEARCH;
               8'hB7: begin
                 ch_seq_valid[ch] <= 1'b0;
+                ch_seq_end[ch] <= 1'b1;
                 state <= ST_SEARCH;
               end
               default: begin
@@ -493,7 +498,6 @@ module xcd_headers
               matrix <= 1'b1;
               if (matrix) begin
                 ch_seq_valid[ch] <= 1'b0;
-                ch_seq_start[ch] <= 1'b1;
                 expect_ext <= EXPECT_SEQ_EXT;
               end
             end
@@ -510,7 +514,6 @@ module xcd_headers
             matrix <= 1'b1;
             if (matrix) begin
               ch_seq_valid[ch] <= 1'b0;
-              ch_seq_start[ch] <= 1'b1;
               expect_ext <= EXPECT_SEQ_EXT;
             end
           end
@@ -548,8 +551,15 @@ module xcd_headers
             ch_mb_width[ch] <= mbw_calc[6:0];
             ch_mb_height[ch] <= mbh_calc[6:0];
             ch_seq_valid[ch] <= 1'b1;
+            ch_seq_end[ch] <= 1'b0;
             expect_ext <= EXPECT_NONE;
             state <= ST_SEARCH;
+
+            // A new SPS takes effect only at an IDR picture
+            if (new_size | ch_seq_end[ch]) begin
+              ch_anchors[ch] <= 2'd0;
+              ch_idr[ch] <= 1'b1;
+            end
           end else begin
             state <= ST_ERROR;
           end
@@ -558,6 +568,7 @@ module xcd_headers
         ST_GOP: begin
           if (win_ok) begin
             ch_closed[ch] <= win[6];
+            ch_gop_start[ch] <= 1'b1;
             if (win[6]) begin
               ch_idr[ch] <= 1'b1;
             end
@@ -628,8 +639,8 @@ module xcd_headers
             pic.alternate_scan <= alt;
             pic.temporal_reference <= temporal_reference;
             pic.concealment_motion_vectors <= concealment;
-            pic.sequence_start <= ch_seq_start[ch];
-            ch_seq_start[ch] <= 1'b0;
+            pic.gop_start <= ch_gop_start[ch];
+            ch_gop_start[ch] <= 1'b0;
             if ((coding_type == 3'(PIC_I)) & ch_idr[ch]) begin
               pic.idr <= 1'b1;
               pic.frame_num <= 8'd0;

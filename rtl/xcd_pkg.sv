@@ -64,7 +64,7 @@ package xcd_pkg;
     logic [9:0] temporal_reference;
     logic [7:0] frame_num;
     logic       idr;
-    logic       sequence_start;
+    logic       gop_start;
     logic       concealment_motion_vectors;
   } pic_t;
 

@@ -10,7 +10,7 @@ from xcd_model import tables_front as tf
 PIC_FIELDS = ['chan', 'coding_type', 'mb_width', 'mb_height', 'f_code_fwd_h', 'f_code_fwd_v',
               'f_code_bwd_h', 'f_code_bwd_v', 'intra_dc_precision', 'frame_pred_frame_dct',
               'q_scale_type', 'intra_vlc_format', 'alternate_scan', 'temporal_reference',
-              'frame_num', 'idr', 'sequence_start', 'concealment_motion_vectors']
+              'frame_num', 'idr', 'gop_start', 'concealment_motion_vectors']
 
 MB_FIELDS = ['mb_x', 'mb_y', 'slice_first', 'skip_run', 'intra', 'motion_fwd', 'motion_bwd',
              'pattern', 'motion_type', 'dct_type', 'qscale_code', 'cbp', 'field_select']

@@ -268,7 +268,7 @@ module tb_front;
                 pic.f_code_fwd_h, pic.f_code_fwd_v, pic.f_code_bwd_h, pic.f_code_bwd_v,
                 pic.intra_dc_precision, pic.frame_pred_frame_dct, pic.q_scale_type,
                 pic.intra_vlc_format, pic.alternate_scan, pic.temporal_reference,
-                pic.frame_num, pic.idr, pic.sequence_start, pic.concealment_motion_vectors);
+                pic.frame_num, pic.idr, pic.gop_start, pic.concealment_motion_vectors);
       end
       if (mb_valid & mb_ready) begin
         $fwrite(out_fd, "MB %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
