@@ -573,12 +573,14 @@ carries the register values of the cycle in which it is sent, so software
 writes the registers first and ``UPDATE`` last.
 
 The shadowed fields act as follows. ``ENABLE`` = 0 stops the block from
-starting new pictures. ``CHAN_ENABLE[c]`` = 0 makes the block discard the
-access units of channel c. ``LEVEL_IDC`` is written into every SPS.
-``QP_OFFSET`` is added to the QP that the requantizer derives from the MPEG-2
-quantiser scale. The pipeline reads the shadows only when it starts a
-picture, so a picture in flight is finished with the values it started with
-(section 10).
+starting new pictures, and a picture that has started is finished without a
+stall. ``CHAN_ENABLE[c]`` = 0 makes the block discard the access units of
+channel c. Neither field restarts the picture order of a channel, which
+continues when the block or the channel is enabled again. ``LEVEL_IDC`` is
+written into every SPS. ``QP_OFFSET`` is added to the QP that the requantizer
+derives from the MPEG-2 quantiser scale. The pipeline reads the shadows only
+when it starts a picture, so a picture in flight is finished with the values
+it started with (section 10).
 
 5.3 Status, counters and interrupts
 -----------------------------------

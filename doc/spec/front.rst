@@ -107,11 +107,13 @@ B5 id 1        Sequence extension, right after a sequence header. Chroma format
                must be 4:2:0, the picture at most 120 x 68 macroblocks.
 B5 id 8        Picture coding extension, right after a picture header
 B5 id 2, 4, 7  Skipped
-B8             GOP header. ``closed_gop`` is kept for the channel.
+B8             GOP header. ``closed_gop`` is kept for the channel, and the
+               channel's next picture record carries ``gop_start``.
 00             Picture header. The channel must have a valid sequence.
 01 to AF       Slice. The first one offers the picture.
 B2             User data, skipped
-B7             Sequence end. The channel needs a new sequence header.
+B7             Sequence end. The channel needs a new sequence header, and
+               that header sets pending IDR.
 =============  =================================================================
 
 The picture header must carry coding type 1, 2 or 3, the picture coding
@@ -133,10 +135,14 @@ Channel state and picture record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each channel keeps its picture size, a valid-sequence flag, the anchor count
-(0, 1 or 2), a pending-IDR flag, ``closed_gop``, the next ``frame_num`` and a
-sequence-start flag. Reset and every stream error of the channel clear the
-anchor count and set pending IDR. The picture record is built as in the
-following table.
+(0, 1 or 2), a pending-IDR flag, ``closed_gop``, the next ``frame_num``, a
+GOP-start flag and a sequence-end flag. Reset and every stream error of the
+channel clear the anchor count and set pending IDR. A sequence header does
+the same when it follows a sequence end code of the channel or when it
+changes the channel's picture size in macroblocks, because the new SPS can
+only take effect at an IDR picture. A repeated sequence header of the same
+size without a sequence end code changes neither. The picture record is
+built as in the following table.
 
 =====================  ===========================================================
 Field                  Value
@@ -146,7 +152,7 @@ Field                  Value
 ``frame_num``          0 for an IDR picture, then the channel's count of reference
                        pictures since it, modulo 256. A B picture takes the value
                        without counting.
-``sequence_start``     First picture after a sequence header of the channel
+``gop_start``          First picture offered on the channel after a GOP header
 ``f_code_*``           As coded, 15 where unused
 other fields           As coded in the picture header and its extension
 =====================  ===========================================================

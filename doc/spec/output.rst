@@ -111,21 +111,27 @@ Field             Value
 ``frame_num``     ``pic.frame_num``: 0 at an IDR picture, otherwise one more
                   than that of the last I or P picture of the channel, modulo 256
 ``poc_lsb``       2 (base + ``temporal_reference``) modulo 1024
-``idr``           ``pic.idr``: the first I picture of a sequence or of a channel
+``idr``           ``pic.idr``: an I picture with pending IDR in the header parser
 ``sps_pps``       Equal to ``idr``
 ================  ===============================================================
 
-The header parser sets ``frame_num`` and ``idr`` in ``pic_t``. The core
-control keeps, for each channel, a picture order base, the largest
-``temporal_reference`` since the base was set and that of the last I or P
-picture. The base is set to 0 at an IDR picture and at the first picture of
-a channel after reset or after its ``cfg.chan_enable`` bit was low. An I or
-P picture whose ``temporal_reference`` is not above that of the last I or P
-picture starts a new GOP, and the base then grows by the largest
-``temporal_reference`` of the old GOP plus one. A GOP whose first I or P
-picture has a larger ``temporal_reference`` than the last reference picture
-of the previous GOP is not detected, and its pictures get picture order
-counts that overlap the previous GOP's.
+The header parser sets ``frame_num``, ``idr`` and ``gop_start`` in
+``pic_t``. The core control keeps, for each channel, a picture order base,
+the largest ``temporal_reference`` since the base was set and that of the
+last I or P picture. The base is set to 0 at an IDR picture and at the first
+picture of a channel after reset. Any other picture starts a new GOP when
+``gop_start`` is set, or when it is an I or P picture whose
+``temporal_reference`` is not above that of the last I or P picture, which
+covers streams without GOP headers. The base then grows by the largest
+``temporal_reference`` of the old GOP plus one. Neither ``cfg.enable`` nor
+``cfg.chan_enable`` acts on these values, so the picture order of a channel
+rises in display order from one IDR picture to the next.
+
+Pending IDR is set in the header parser after reset, after a stream error of
+the channel, by a GOP header with ``closed_gop`` = 1, and by a sequence
+header that follows a sequence end code or changes the picture size
+(front-end specification, channel state and picture record). The next I
+picture of the channel is then an IDR picture and carries the SPS and PPS.
 
 4 Parameter sets and slice header
 ---------------------------------
