@@ -65,6 +65,7 @@ module xcd_headers
   logic [2:0]  bit_phase;
   logic        chan_match;
   logic        cut;
+  logic        enable_q;
   logic        load;
   logic        drop;
   logic [5:0]  load_bits;
@@ -78,9 +79,20 @@ module xcd_headers
   assign win_ok = (fill >= 7'd32) | ended;
   assign chan_match = ~au_active | (word_chan == au_chan);
   assign cut = word_valid & au_active & ~chan_match & ~ended;
-  assign load = word_valid & cfg.enable & ~ended & chan_match & (fill <= 7'd32)
+
+  // ENABLE stops the reader only between pictures. A picture that has
+  // started is read to its end, because it must finish as it began. The
+  // register keeps the wire from the shadows out of the load path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      enable_q <= 1'b0;
+    else
+      enable_q <= cfg.enable;
+  end
+
+  assign load = word_valid & (enable_q | pic_started) & ~ended & chan_match & (fill <= 7'd32)
               & (state != ST_DISCARD) & (state != ST_RELEASE);
-  assign drop = word_valid & cfg.enable & ~ended & chan_match & (state == ST_DISCARD);
+  assign drop = word_valid & enable_q & ~ended & chan_match & (state == ST_DISCARD);
   assign word_ready = load | drop;
 
   always_comb begin
@@ -161,7 +173,8 @@ module xcd_headers
   logic       ch_idr       [2:0];
   logic       ch_closed    [2:0];
   logic [7:0] ch_frame_num [2:0];
-  logic       ch_seq_start [2:0];
+  logic       ch_gop_start [2:0];
+  logic       ch_seq_end   [2:0];
   logic [1:0] ch;
 
   assign ch = (au_chan == 2'd3) ? 2'd0 : au_chan;
@@ -198,6 +211,7 @@ module xcd_headers
   logic [6:0]  expected_row;
   logic        pic_complete;
   logic        f_code_bad;
+  logic        new_size;
   logic [15:0] default_word;
 
   assign code_slice = (code_q >= 8'h01) & (code_q <= 8'hAF);
@@ -224,6 +238,7 @@ module xcd_headers
   // Size in macroblocks, two-field height for interlaced sequences
   assign mbw_calc = 10'((h_full + 14'd15) >> 4);
   assign mbh_calc = progressive ? 10'((v_full + 14'd15) >> 4) : 10'(((v_full + 14'd31) >> 5) << 1);
+  assign new_size = (mbw_calc[6:0] != ch_mb_width[ch]) | (mbh_calc[6:0] != ch_mb_height[ch]);
 
   // Default intra matrix in zig-zag order, two weights a word
   always_comb begin
@@ -349,7 +364,8 @@ module xcd_headers
         ch_idr[i] <= 1'b1;
         ch_closed[i] <= 1'b0;
         ch_frame_num[i] <= 8'd0;
-        ch_seq_start[i] <= 1'b0;
+        ch_gop_start[i] <= 1'b0;
+        ch_seq_end[i] <= 1'b0;
         ch_mb_width[i] <= 7'd0;
         ch_mb_height[i] <= 7'd0;
       end
@@ -404,6 +420,7 @@ module xcd_headers
               8'hB2: state <= ST_SEARCH;
               8'hB7: begin
                 ch_seq_valid[ch] <= 1'b0;
+                ch_seq_end[ch] <= 1'b1;
                 state <= ST_SEARCH;
               end
               default: begin
@@ -481,7 +498,6 @@ module xcd_headers
               matrix <= 1'b1;
               if (matrix) begin
                 ch_seq_valid[ch] <= 1'b0;
-                ch_seq_start[ch] <= 1'b1;
                 expect_ext <= EXPECT_SEQ_EXT;
               end
             end
@@ -498,7 +514,6 @@ module xcd_headers
             matrix <= 1'b1;
             if (matrix) begin
               ch_seq_valid[ch] <= 1'b0;
-              ch_seq_start[ch] <= 1'b1;
               expect_ext <= EXPECT_SEQ_EXT;
             end
           end
@@ -536,8 +551,15 @@ module xcd_headers
             ch_mb_width[ch] <= mbw_calc[6:0];
             ch_mb_height[ch] <= mbh_calc[6:0];
             ch_seq_valid[ch] <= 1'b1;
+            ch_seq_end[ch] <= 1'b0;
             expect_ext <= EXPECT_NONE;
             state <= ST_SEARCH;
+
+            // A new SPS takes effect only at an IDR picture
+            if (new_size | ch_seq_end[ch]) begin
+              ch_anchors[ch] <= 2'd0;
+              ch_idr[ch] <= 1'b1;
+            end
           end else begin
             state <= ST_ERROR;
           end
@@ -546,6 +568,7 @@ module xcd_headers
         ST_GOP: begin
           if (win_ok) begin
             ch_closed[ch] <= win[6];
+            ch_gop_start[ch] <= 1'b1;
             if (win[6]) begin
               ch_idr[ch] <= 1'b1;
             end
@@ -616,8 +639,8 @@ module xcd_headers
             pic.alternate_scan <= alt;
             pic.temporal_reference <= temporal_reference;
             pic.concealment_motion_vectors <= concealment;
-            pic.sequence_start <= ch_seq_start[ch];
-            ch_seq_start[ch] <= 1'b0;
+            pic.gop_start <= ch_gop_start[ch];
+            ch_gop_start[ch] <= 1'b0;
             if ((coding_type == 3'(PIC_I)) & ch_idr[ch]) begin
               pic.idr <= 1'b1;
               pic.frame_num <= 8'd0;

@@ -39,6 +39,12 @@ new record and ``sl_bin_valid``, ``sl_cabac_valid`` and ``sl_nal_valid`` rise
 together. Each falls after its own transfer, and ``slice`` holds until the
 next acceptance.
 
+The acceptance also loads a copy of ``cfg`` in ``xcd_core``, which holds
+until the next acceptance. The requantizer reads ``qp_offset`` and the packer
+reads ``level_idc`` from this copy, so a configuration update reaches only
+the pictures accepted after it. A low ``cfg.enable`` only holds back the next
+acceptance, and the picture in flight is finished without a stall.
+
 2.1 Failed pictures
 ~~~~~~~~~~~~~~~~~~~
 
@@ -105,28 +111,34 @@ Field             Value
 ``frame_num``     ``pic.frame_num``: 0 at an IDR picture, otherwise one more
                   than that of the last I or P picture of the channel, modulo 256
 ``poc_lsb``       2 (base + ``temporal_reference``) modulo 1024
-``idr``           ``pic.idr``: the first I picture of a sequence or of a channel
+``idr``           ``pic.idr``: an I picture with pending IDR in the header parser
 ``sps_pps``       Equal to ``idr``
 ================  ===============================================================
 
-The header parser sets ``frame_num`` and ``idr`` in ``pic_t``. The core
-control keeps, for each channel, a picture order base, the largest
-``temporal_reference`` since the base was set and that of the last I or P
-picture. The base is set to 0 at an IDR picture and at the first picture of
-a channel after reset or after its ``cfg.chan_enable`` bit was low. An I or
-P picture whose ``temporal_reference`` is not above that of the last I or P
-picture starts a new GOP, and the base then grows by the largest
-``temporal_reference`` of the old GOP plus one. A GOP whose first I or P
-picture has a larger ``temporal_reference`` than the last reference picture
-of the previous GOP is not detected, and its pictures get picture order
-counts that overlap the previous GOP's.
+The header parser sets ``frame_num``, ``idr`` and ``gop_start`` in
+``pic_t``. The core control keeps, for each channel, a picture order base,
+the largest ``temporal_reference`` since the base was set and that of the
+last I or P picture. The base is set to 0 at an IDR picture and at the first
+picture of a channel after reset. Any other picture starts a new GOP when
+``gop_start`` is set, or when it is an I or P picture whose
+``temporal_reference`` is not above that of the last I or P picture, which
+covers streams without GOP headers. The base then grows by the largest
+``temporal_reference`` of the old GOP plus one. Neither ``cfg.enable`` nor
+``cfg.chan_enable`` acts on these values, so the picture order of a channel
+rises in display order from one IDR picture to the next.
+
+Pending IDR is set in the header parser after reset, after a stream error of
+the channel, by a GOP header with ``closed_gop`` = 1, and by a sequence
+header that follows a sequence end code or changes the picture size
+(front-end specification, channel state and picture record). The next I
+picture of the channel is then an IDR picture and carries the SPS and PPS.
 
 4 Parameter sets and slice header
 ---------------------------------
 
 The sequence parameter set uses High profile (100), all constraint flags 0,
-``level_idc`` from ``cfg.level_idc``, identifier 0, 4:2:0, 8-bit samples,
-no scaling matrices, ``log2_max_frame_num_minus4`` 4,
+``level_idc`` from the picture's copy of ``cfg`` (section 2), identifier 0,
+4:2:0, 8-bit samples, no scaling matrices, ``log2_max_frame_num_minus4`` 4,
 ``pic_order_cnt_type`` 0, ``log2_max_pic_order_cnt_lsb_minus4`` 6,
 ``max_num_ref_frames`` 2, no gaps, the picture size from ``pic.mb_width``
 and ``pic.mb_height``, ``frame_mbs_only_flag`` 1,
