@@ -543,8 +543,3 @@ The checks leave the following unchecked.
   on the RTL, by the bench run ``power_cycle`` (Medano-XCD top-level
   testbench, section 2).
 * ``STATUS.BUSY`` and the counters are not checked after a power-down.
-  After the timed-out power-down, ``STATUS`` reads 0x00021001 in state Off
-  on the final netlist of run R16, with ``BUSY`` = 1, because a report
-  keeps the last PD_SW status while the ports are closed. The interface
-  specification gives ``BUSY`` as a picture in flight and ``STATUS`` as
-  the last report, and does not settle which holds while PD_SW is off.

@@ -595,7 +595,8 @@ The fields are listed below.
    * - Field
      - Meaning
    * - ``BUSY``
-     - A picture is in flight in PD_SW.
+     - A picture is in flight in PD_SW. A report sent while ``sw_port_en`` is
+       low carries 0.
    * - ``CHAN``
      - Channel of the picture in flight, or of the last one.
    * - ``POWER_STATE``
@@ -611,8 +612,19 @@ The fields are listed below.
        windows and updates can complete (fabric side, not a report).
 
 The counters restart from 0 when PD_SW leaves reset, and the registers show
-the restart with the first report after it. A core reset also clears them to
-0 in the first report after the core side comes out of reset.
+the restart with the first report after the clamps open. A core reset also
+clears them to 0 in the first report after the core side comes out of reset.
+
+While ``sw_port_en`` is low, a report carries the ``CHAN`` and counters of
+the last PD_SW status that the core side saw before the clamps closed. PD_SW
+reports idle at a drain only once its status holds every count, so after a
+power-down that ends in idle the counters in Off hold every macroblock,
+picture and error that PD_SW finished, and ``PICTURE`` and ``ERROR`` are set
+for them. After a power-down that ends by timeout, the counters hold PD_SW's
+status as last updated before the clamps closed. That status can lack the
+events of the last 11 ``core_clk`` cycles before edge E (section 7.3), and
+the abandoned picture is not counted in ``PIC_COUNT``, although
+``MB_COUNT`` can hold some of its macroblocks.
 
 The interrupt bits are set from the reports as listed below. A bit stays set
 until software writes 1 to it. ``ahb_irq`` follows
@@ -857,7 +869,9 @@ last loaded into its shadow.
    * - E
      - State Clamp. The clamps close and ``sw_port_en`` falls. E is the
        first edge from edge 5 on at which PD_SW reports idle, or edge
-       max(T, 5) if it has not. On the timeout, ``STATUS.ABORT`` is set.
+       max(T, 5) if it has not. PD_SW reports idle once the drain is done
+       and its status holds every count, which takes at most 11 edges more.
+       On the timeout, ``STATUS.ABORT`` is set.
    * - E+1
      - State Stop. The PD_SW clock gate is disabled, so E+1 is the last
        PD_SW clock edge.

@@ -244,11 +244,18 @@ module xcd_core_ctrl
   // --------------------------------------------------------------
   // Drain
   // --------------------------------------------------------------
+  // Idle also waits for the snapshot to hold every count, because the
+  // clamps close on it and the always-on side keeps the last snapshot.
+  logic counting;
+
+  assign counting = mb_retired || nal_pic_done || stream_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       idle <= 1'b1;
     else
-      idle <= !busy && !accept && nal_idle && ((in_idle && hdr_idle && !pic_valid) || !cfg.enable);
+      idle <= !busy && !accept && nal_idle && ((in_idle && hdr_idle && !pic_valid) || !cfg.enable)
+              && !changed && !counting;
   end
 
 endmodule

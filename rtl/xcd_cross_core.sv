@@ -54,6 +54,11 @@ module xcd_cross_core
   logic       report_due;
   logic       send;
 
+  logic [1:0]  last_chan;
+  logic [31:0] last_mb_count;
+  logic [15:0] last_pic_count;
+  logic [15:0] last_error_count;
+
   xcd_sync #(.RESET_VALUE(1'b0)) u_live_sync (
     .clk(clk), .rst_n(rst_n), .din(fabric_live), .dout(fabric_live_sync));
 
@@ -128,6 +133,21 @@ module xcd_cross_core
     end
   end
 
+  // PD_SW status as last seen with the ports enabled, kept through Off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_chan        <= 2'd0;
+      last_mb_count    <= 32'd0;
+      last_pic_count   <= 16'd0;
+      last_error_count <= 16'd0;
+    end else if (port_en) begin
+      last_chan        <= status.chan;
+      last_mb_count    <= status.mb_count;
+      last_pic_count   <= status.pic_count;
+      last_error_count <= status.error_count;
+    end
+  end
+
   // Report fields, held while the toggle is in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,12 +163,17 @@ module xcd_cross_core
       rep_state <= pd_state;
       rep_abort <= pd_abort;
       rep_fresh <= fresh_now;
+      rep_busy  <= port_en & status.busy;
       if (port_en) begin
-        rep_busy        <= status.busy;
         rep_chan        <= status.chan;
         rep_mb_count    <= status.mb_count;
         rep_pic_count   <= status.pic_count;
         rep_error_count <= status.error_count;
+      end else begin
+        rep_chan        <= last_chan;
+        rep_mb_count    <= last_mb_count;
+        rep_pic_count   <= last_pic_count;
+        rep_error_count <= last_error_count;
       end
     end
   end

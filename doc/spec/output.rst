@@ -84,11 +84,15 @@ conditions below all hold:
   empty),
 * the stream input is idle (link closed, FIFO, read pipeline and pin
   register empty) and the header parser is idle with no access unit open,
-  and no picture is offered.
+  and no picture is offered,
+* the status (section 7) holds the live values, and no counter changes in
+  the cycle.
 
 While ``cfg.enable`` is low the third condition is waived, because no
 picture can start and the taken words would hold the drain until its
-timeout. The timeout of the power sequencer still bounds every drain.
+timeout. The timeout of the power sequencer still bounds every drain. The
+last condition makes the status that the clamps close on carry every count,
+and it can hold ``idle`` low for up to 11 cycles after the others are met.
 
 3 Slice parameters
 ------------------
