@@ -915,9 +915,10 @@ side or an asserted reset. A core reset acts as follows.
 * A table-window access that is waiting, or whose address phase is taken,
   while the fabric side sees the reset, ends with ERROR. A window write whose
   core side was already done stays written.
-* The registers in the fabric domain keep their values. ``STATUS.CORE_READY``
-  falls, and the status and counters read 0 after the first report that
-  follows the release.
+* The registers in the fabric domain keep their values. A report that the
+  fabric side takes while the reset is asserted is taken whole.
+  ``STATUS.CORE_READY`` falls, and the status and counters read 0 after the
+  first report that follows the release.
 * The table contents are kept.
 
 After the release the core side copies every incoming toggle without acting

@@ -148,18 +148,11 @@ module xcd_cross_core
     end
   end
 
-  // Report fields, held while the toggle is in flight
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rep_busy        <= 1'b0;
-      rep_chan        <= 2'd0;
-      rep_state       <= 3'd0;
-      rep_abort       <= 1'b0;
-      rep_fresh       <= 1'b1;
-      rep_mb_count    <= 32'd0;
-      rep_pic_count   <= 16'd0;
-      rep_error_count <= 16'd0;
-    end else if (send) begin
+  // Report fields, held while the toggle is in flight. They have no reset
+  // because a core reset must not change them while the fabric side takes
+  // them. The first report after the release loads them.
+  always_ff @(posedge clk) begin
+    if (send) begin
       rep_state <= pd_state;
       rep_abort <= pd_abort;
       rep_fresh <= fresh_now;
