@@ -191,9 +191,8 @@ after the release is taken. PD_SW has one clock and no crossing of its own.
 After its own reset, each end of a toggle crossing copies the incoming toggle
 without acting until its synchronizer has filled, and while the other side's
 reset is asserted it copies without acting too. The held words of every
-crossing have no reset and change only when their end sends, after the
-acknowledge of the previous transfer, so a reset of the sending end never
-changes words that the other end is taking. The fabric end sends a new
+crossing have no reset and change only as their end starts or answers a
+transfer, so a reset cannot change a word while the other end takes it. The fabric end sends a new
 configuration update when it sees a core reset end. A reset of one domain
 alone therefore neither fires nor loses a transfer, whatever the number of
 earlier transfers. A table-window access during a core reset ends with an
