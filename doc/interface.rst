@@ -597,7 +597,8 @@ The fields are listed below.
    * - Field
      - Meaning
    * - ``BUSY``
-     - A picture is in flight in PD_SW.
+     - A picture is in flight in PD_SW. A report sent while ``sw_port_en`` is
+       low carries 0.
    * - ``CHAN``
      - Channel of the picture in flight, or of the last one.
    * - ``POWER_STATE``
@@ -613,8 +614,19 @@ The fields are listed below.
        windows and updates can complete (fabric side, not a report).
 
 The counters restart from 0 when PD_SW leaves reset, and the registers show
-the restart with the first report after it. A core reset also clears them to
-0 in the first report after the core side comes out of reset.
+the restart with the first report after the clamps open. A core reset also
+clears them to 0 in the first report after the core side comes out of reset.
+
+While ``sw_port_en`` is low, a report carries the ``CHAN`` and counters of
+the last PD_SW status that the core side saw before the clamps closed. PD_SW
+reports idle at a drain only once its status holds every count, so after a
+power-down that ends in idle the counters in Off hold every macroblock,
+picture and error that PD_SW finished, and ``PICTURE`` and ``ERROR`` are set
+for them. After a power-down that ends by timeout, the counters hold PD_SW's
+status as last updated before the clamps closed. That status can lack the
+events of the last 11 ``core_clk`` cycles before edge E (section 7.3), and
+the abandoned picture is not counted in ``PIC_COUNT``, although
+``MB_COUNT`` can hold some of its macroblocks.
 
 The interrupt bits are set from the reports as listed below. A bit stays set
 until software writes 1 to it. ``ahb_irq`` follows
@@ -861,10 +873,11 @@ last loaded into its shadow.
    * - E
      - State Clamp. The clamps close and ``sw_port_en`` falls. E is the
        first edge from edge 5 on at which PD_SW reports idle, or edge
-       max(T, 5) if it has not. On the timeout, ``STATUS.ABORT`` is set.
-       A PD_SW that is idle when ``drain_req`` rises reports idle at edge 6,
-       so with T below 6 every power-down ends by the timeout and sets
-       ``STATUS.ABORT``.
+       max(T, 5) if it has not. PD_SW reports idle once the drain is done
+       and its status holds every count, which takes at most 11 edges more.
+       On the timeout, ``STATUS.ABORT`` is set. A PD_SW that is idle when
+       ``drain_req`` rises reports idle at edge 6, so with T below 6 every
+       power-down ends by the timeout and sets ``STATUS.ABORT``.
    * - E+1
      - State Stop. The PD_SW clock gate is disabled, so E+1 is the last
        PD_SW clock edge.
@@ -915,9 +928,10 @@ side or an asserted reset. A core reset acts as follows.
 * A table-window access that is waiting, or whose address phase is taken,
   while the fabric side sees the reset, ends with ERROR. A window write whose
   core side was already done stays written.
-* The registers in the fabric domain keep their values. ``STATUS.CORE_READY``
-  falls, and the status and counters read 0 after the first report that
-  follows the release.
+* The registers in the fabric domain keep their values. A report that the
+  fabric side takes while the reset is asserted is taken whole.
+  ``STATUS.CORE_READY`` falls, and the status and counters read 0 after the
+  first report that follows the release.
 * The table contents are kept.
 
 After the release the core side copies every incoming toggle without acting
