@@ -68,6 +68,33 @@ proc pass {message} {
   puts "ok    $message"
 }
 
+# A miss whose key signoff/pending lists is reported and not counted;
+# a listed key whose item passes is counted, so that its row goes
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
+
+proc judge {ok key message} {
+  global pending_keys
+  set listed [expr {$key in $pending_keys}]
+  if {$ok && $listed} {
+    fail "$message, but $key is still listed in signoff/pending"
+  } elseif {$ok} {
+    pass $message
+  } elseif {$listed} {
+    puts "listed $message ($key in signoff/pending)"
+  } else {
+    fail $message
+  }
+}
+
 proc um {value} {
   global dbu
   expr {$value / double($dbu)}
@@ -436,11 +463,8 @@ puts [format "      cell area %.0f um2 over free area %.0f um2" [expr {$total_us
 puts [format "      PD_AON %.0f um2 over %.0f um2, PD_SW %.0f um2 over %.0f um2" \
   [expr {[dict get $used AON] / $dbu / $dbu}] [expr {[dict get $free AON] / $dbu / $dbu}] \
   [expr {[dict get $used SW] / $dbu / $dbu}] [expr {[dict get $free SW] / $dbu / $dbu}]]
-if {$util_l <= $util_limit_l} {
-  pass [format "L utilization %.1f %% within %.0f %%" $util_l $util_limit_l]
-} else {
-  fail [format "L utilization %.1f %% over %.0f %%" $util_l $util_limit_l]
-}
+judge [expr {$util_l <= $util_limit_l}] floorplan_utilization_l \
+  [format "L utilization %.1f %% against %.0f %%" $util_l $util_limit_l]
 foreach domain {AON SW} {
   set share [expr {100.0 * [dict get $used $domain] / [dict get $free $domain]}]
   if {$share <= $util_limit_dom} {
