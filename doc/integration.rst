@@ -53,7 +53,7 @@ Port budgets
 
 The budgets below are those of the func-mode constraints, counted from the
 mean clock arrival at the registers. The slack columns give the worst slack
-over each row's ports on layout R19 of commit 9d89d8d in func mode, at the
+over each row's ports on layout M2 of commit bdf169f in func mode, at the
 slow and the fast corner (slow / fast, in ns), as timed by ``make
 port-slack`` on the routed parasitics of each corner. The reset rows are
 recovery and removal checks. In shift mode every clocked scan and data
@@ -73,73 +73,73 @@ port has 10.0 ns at 25 MHz.
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +0.232 / +2.240
-     - +0.473 / +0.175
+     - +0.460 / +2.272
+     - +0.558 / +0.192
    * - Stream outputs ``si_ready``, ``so_valid``, ``so_data``, ``so_chan``, ``so_last`` and ``so_keep``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - +0.974 / +2.714
-     - +0.813 / +0.265
+     - +1.140 / +2.645
+     - +0.680 / +0.241
    * - ``core_rst_n``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +2.222 / +2.936
-     - +0.596 / +0.303
+     - +2.420 / +3.034
+     - +0.483 / +0.240
    * - ``scan_in[17:0]``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +1.221 / +2.376
-     - +0.609 / +0.269
+     - +1.641 / +2.646
+     - +0.656 / +0.294
    * - ``scan_out[17:0]``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - +0.636 / +2.546
-     - +1.150 / +0.385
+     - +0.865 / +2.624
+     - +0.987 / +0.356
    * - AHB-Lite inputs ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_burst``, ``ahb_prot``, ``ahb_wdata`` and ``ahb_ready``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +2.000 / +3.330
-     - +0.356 / +0.109
+     - +2.148 / +3.390
+     - +0.395 / +0.114
    * - AHB-Lite outputs ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` and ``ahb_irq``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - +3.007 / +3.759
-     - +0.501 / +0.170
+     - +3.276 / +3.841
+     - +0.525 / +0.171
    * - ``fabric_rst_n``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +2.970 / +3.670
-     - +0.530 / +0.187
+     - +2.875 / +3.666
+     - +0.472 / +0.164
    * - ``scan_in[19:18]``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +3.102 / +3.774
-     - +0.614 / +0.202
+     - +3.196 / +3.819
+     - +0.553 / +0.179
    * - ``scan_out[19:18]``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - +3.182 / +3.797
-     - +0.614 / +0.211
+     - +2.859 / +3.695
+     - +0.653 / +0.233
    * - ``pwr_req``
      - none
      - in
      - 6.0 max delay
-     - +5.466 / +5.793
+     - +5.413 / +5.776
      - not timed
    * - ``pwr_ack``
      - none
      - out
      - 6.0 max delay
-     - +4.928 / +5.610
+     - +5.217 / +5.702
      - not timed
 
 ``pwr_req`` enters a synchronizer and ``pwr_ack`` leaves a sequencer flop,
@@ -148,21 +148,21 @@ are constant in each mode and are not timed. The figures are the flow's
 timing of the layout, and the release run's sign-off times the same layout
 again.
 
-In powerdown mode the PD_SW clock is stopped, so only the always-on
-registers and the clamps time the core_clk ports. The stream inputs then
-have no timed path, and the stream outputs are timed from the sequencer's
-flop ``sw_port_en`` through their clamps. The table gives the core_clk rows
-of the same run in powerdown mode. The fabric_clk ports and the power
-handshake keep their func-mode figures, since all their registers are
-always on.
+In powerdown mode the PD_SW clock is stopped and the clamps are closed,
+so only the always-on registers time the core_clk ports. The stream
+inputs then have no timed path, and the stream outputs are constant at
+their clamp values (no timed path either). The table gives the core_clk
+rows of the same layout in powerdown mode. The fabric_clk ports and the
+power handshake keep their func-mode figures, since all their registers
+are always on.
 
 =================================  ================  ================
 Ports, powerdown mode              Setup slack (ns)  Hold slack (ns)
 =================================  ================  ================
-Stream outputs, clamped            +1.320 / +2.681   +1.902 / +0.727
-``core_rst_n``                     +2.255 / +3.044   +0.566 / +0.205
-``scan_in[17:0]``                  +2.119 / +3.012   +0.579 / +0.196
-``scan_out[17:0]``                 +1.304 / +2.766   +1.716 / +0.620
+Stream outputs, clamped            constant          constant
+``core_rst_n``                     +2.403 / +3.114   +0.498 / +0.168
+``scan_in[17:0]``                  +2.098 / +2.993   +0.676 / +0.253
+``scan_out[17:0]``                 +1.495 / +2.739   +1.572 / +0.571
 =================================  ================  ================
 
 Clocks and resets
@@ -287,7 +287,7 @@ Supplies and taps
 -----------------
 
 The supplies of the block are listed below. The tap places that follow were
-read from the final DEF of layout R19 of commit 9d89d8d
+read from the final DEF of layout M2 of commit bdf169f
 (``make block-tables``). Every tap is a TopMetal2 pin of 20 by 6 um, and
 each VSS tap lies 25 um above the VDD or VDD_SW tap it serves.
 
@@ -393,32 +393,32 @@ forced on and every internal reset is taken from its port, so the chip's
 test controller drives ``core_rst_n`` and ``fabric_rst_n`` high during
 shift. The switched-domain chains can only be shifted while VDD_SW is on.
 
-The chains below were traced through the final netlist of layout R19 of
-commit 9d89d8d (``make block-tables``), and the shift frequency is that of
+The chains below were traced through the final netlist of layout M2 of
+commit bdf169f (``make block-tables``), and the shift frequency is that of
 the shift-mode constraints. Every scan flop of the block lies on exactly
-one chain, 24,659 in all.
+one chain, 25,539 in all.
 
 ====== ================ ================= ======= =========== ======  ==========
 Chain  Input            Output            Domain  Clock       Flops   Shift
 ====== ================ ================= ======= =========== ======  ==========
-0      ``scan_in[0]``   ``scan_out[0]``   PD_SW   core_clk      1498  25 MHz
-1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1499  25 MHz
-2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1499  25 MHz
-3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1499  25 MHz
-4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1499  25 MHz
-5      ``scan_in[5]``   ``scan_out[5]``   PD_SW   core_clk      1499  25 MHz
-6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1499  25 MHz
-7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1499  25 MHz
-8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1499  25 MHz
-9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1499  25 MHz
-10     ``scan_in[10]``  ``scan_out[10]``  PD_SW   core_clk      1499  25 MHz
-11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1499  25 MHz
-12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1499  25 MHz
-13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1499  25 MHz
-14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1499  25 MHz
-15     ``scan_in[15]``  ``scan_out[15]``  PD_SW   core_clk      1499  25 MHz
-16     ``scan_in[16]``  ``scan_out[16]``  PD_AON  core_clk       201  25 MHz
-17     ``scan_in[17]``  ``scan_out[17]``  PD_AON  core_clk       201  25 MHz
+0      ``scan_in[0]``   ``scan_out[0]``   PD_SW   core_clk      1549  25 MHz
+1      ``scan_in[1]``   ``scan_out[1]``   PD_SW   core_clk      1550  25 MHz
+2      ``scan_in[2]``   ``scan_out[2]``   PD_SW   core_clk      1550  25 MHz
+3      ``scan_in[3]``   ``scan_out[3]``   PD_SW   core_clk      1550  25 MHz
+4      ``scan_in[4]``   ``scan_out[4]``   PD_SW   core_clk      1550  25 MHz
+5      ``scan_in[5]``   ``scan_out[5]``   PD_SW   core_clk      1549  25 MHz
+6      ``scan_in[6]``   ``scan_out[6]``   PD_SW   core_clk      1550  25 MHz
+7      ``scan_in[7]``   ``scan_out[7]``   PD_SW   core_clk      1550  25 MHz
+8      ``scan_in[8]``   ``scan_out[8]``   PD_SW   core_clk      1550  25 MHz
+9      ``scan_in[9]``   ``scan_out[9]``   PD_SW   core_clk      1550  25 MHz
+10     ``scan_in[10]``  ``scan_out[10]``  PD_SW   core_clk      1549  25 MHz
+11     ``scan_in[11]``  ``scan_out[11]``  PD_SW   core_clk      1550  25 MHz
+12     ``scan_in[12]``  ``scan_out[12]``  PD_SW   core_clk      1550  25 MHz
+13     ``scan_in[13]``  ``scan_out[13]``  PD_SW   core_clk      1550  25 MHz
+14     ``scan_in[14]``  ``scan_out[14]``  PD_SW   core_clk      1550  25 MHz
+15     ``scan_in[15]``  ``scan_out[15]``  PD_SW   core_clk      1550  25 MHz
+16     ``scan_in[16]``  ``scan_out[16]``  PD_AON  core_clk       234  25 MHz
+17     ``scan_in[17]``  ``scan_out[17]``  PD_AON  core_clk       234  25 MHz
 18     ``scan_in[18]``  ``scan_out[18]``  PD_AON  fabric_clk     137  25 MHz
 19     ``scan_in[19]``  ``scan_out[19]``  PD_AON  fabric_clk     137  25 MHz
 ====== ================ ================= ======= =========== ======  ==========
