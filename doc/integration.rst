@@ -186,15 +186,15 @@ which the block relies on:
   to ``fabric_clk``.
 
 Inside the block the SRAM clock pins are taken from an early tap of the
-``core_clk`` tree, on average 0.93 ns ahead of the registers' mean arrival
-at the slow corner and 0.39 ns at the fast corner. The block's Liberty
+``core_clk`` tree, on average 0.85 ns ahead of the registers' mean arrival
+at the slow corner and 0.34 ns at the fast corner. The block's Liberty
 views include this, and the chip's tree needs no allowance for it.
 
 Insertion delay and skew
 ------------------------
 
 The tables below give the insertion delay from each clock port to the
-register and SRAM clock pins of layout R19 of commit 9d89d8d, as measured
+register and SRAM clock pins of layout M2 of commit bdf169f, as measured
 by ``make clock-report`` on its own extraction at each corner. A
 sink's arrival is taken midway between its early and late arrival, and
 skew is the latest sink less the earliest, all in ns. The SRAM rows are
@@ -207,27 +207,27 @@ core_clk in func mode, with both domains running:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks         24410   1.782   3.038   3.159   1.377
-slow     Registers         24385   2.966   3.039   3.159   0.194
-slow     SRAM clock pins      25   1.782   2.107   2.307   0.525
-slow     PD_AON              409   1.782   2.988   3.081   1.299
-slow     PD_SW             24001   2.088   3.039   3.159   1.071
-slow     Port registers      240   2.975   3.051   3.124   0.149
-typical  All sinks         24410   1.113   1.946   2.056   0.944
-typical  Registers         24385   1.828   1.947   2.056   0.228
-typical  SRAM clock pins      25   1.113   1.362   1.521   0.408
-typical  PD_AON              409   1.113   1.843   1.905   0.793
-typical  PD_SW             24001   1.332   1.948   2.056   0.724
-typical  Port registers      240   1.835   1.947   1.989   0.154
-fast     All sinks         24410   0.740   1.318   1.422   0.682
-fast     Registers         24385   1.192   1.319   1.422   0.230
-fast     SRAM clock pins      25   0.740   0.931   1.063   0.323
-fast     PD_AON              409   0.740   1.207   1.251   0.511
-fast     PD_SW             24001   0.896   1.320   1.422   0.526
-fast     Port registers      240   1.199   1.313   1.356   0.157
+slow     All sinks         25290   1.629   2.648   2.805   1.176
+slow     Registers         25265   2.572   2.649   2.805   0.233
+slow     SRAM clock pins      25   1.629   1.801   1.972   0.343
+slow     PD_AON              475   1.629   2.649   2.686   1.057
+slow     PD_SW             24815   1.701   2.648   2.805   1.104
+slow     Port registers      240   2.608   2.722   2.778   0.170
+typical  All sinks         25290   1.032   1.696   1.780   0.748
+typical  Registers         25265   1.607   1.696   1.780   0.173
+typical  SRAM clock pins      25   1.032   1.176   1.316   0.284
+typical  PD_AON              475   1.032   1.636   1.658   0.626
+typical  PD_SW             24815   1.094   1.697   1.780   0.686
+typical  Port registers      240   1.644   1.740   1.773   0.129
+fast     All sinks         25290   0.702   1.154   1.213   0.511
+fast     Registers         25265   1.054   1.154   1.213   0.160
+fast     SRAM clock pins      25   0.702   0.816   0.928   0.226
+fast     PD_AON              475   0.702   1.072   1.087   0.384
+fast     PD_SW             24815   0.734   1.155   1.213   0.479
+fast     Port registers      240   1.078   1.180   1.200   0.122
 =======  ===============  ======  ======  ======  ======  ======
 
-The port registers of core_clk lie at most 0.085, 0.112 and 0.119 ns from
+The port registers of core_clk lie at most 0.130, 0.077 and 0.076 ns from
 the registers' mean arrival at the slow, typical and fast corners, which
 the port budgets count from. In powerdown mode the PD_SW clock is stopped
 at the always-on gate, so only the always-on sinks of core_clk remain:
@@ -235,45 +235,45 @@ at the always-on gate, so only the always-on sinks of core_clk remain:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           409   1.782   2.988   3.081   1.299
-slow     Registers           402   2.966   3.008   3.081   0.116
-slow     SRAM clock pins       7   1.782   1.851   1.916   0.133
-slow     PD_AON              409   1.782   2.988   3.081   1.299
-slow     Port registers        7   2.975   3.026   3.072   0.097
-typical  All sinks           409   1.113   1.843   1.905   0.793
-typical  Registers           402   1.828   1.855   1.905   0.077
-typical  SRAM clock pins       7   1.113   1.164   1.210   0.098
-typical  PD_AON              409   1.113   1.843   1.905   0.793
-typical  Port registers        7   1.835   1.866   1.899   0.064
-fast     All sinks           409   0.740   1.207   1.251   0.511
-fast     Registers           402   1.192   1.214   1.251   0.059
-fast     SRAM clock pins       7   0.740   0.779   0.812   0.072
-fast     PD_AON              409   0.740   1.207   1.251   0.511
-fast     Port registers        7   1.199   1.221   1.246   0.047
+slow     All sinks           475   1.629   2.649   2.686   1.057
+slow     Registers           468   2.601   2.664   2.686   0.085
+slow     SRAM clock pins       7   1.629   1.644   1.656   0.027
+slow     PD_AON              475   1.629   2.649   2.686   1.057
+slow     Port registers        6   2.666   2.679   2.685   0.019
+typical  All sinks           475   1.032   1.636   1.658   0.626
+typical  Registers           468   1.607   1.645   1.658   0.051
+typical  SRAM clock pins       7   1.032   1.046   1.056   0.024
+typical  PD_AON              475   1.032   1.636   1.658   0.626
+typical  Port registers        6   1.647   1.654   1.657   0.010
+fast     All sinks           475   0.702   1.072   1.087   0.384
+fast     Registers           468   1.054   1.078   1.087   0.033
+fast     SRAM clock pins       7   0.702   0.713   0.723   0.021
+fast     PD_AON              475   0.702   1.072   1.087   0.384
+fast     Port registers        6   1.080   1.083   1.087   0.006
 =======  ===============  ======  ======  ======  ======  ======
 
-There the port registers lie at most 0.065, 0.044 and 0.032 ns from the
+There the port registers lie at most 0.020, 0.013 and 0.009 ns from the
 always-on registers' mean. Every sink of fabric_clk is in PD_AON, and its
 figures are the same in both modes:
 
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           274   0.900   0.916   0.953   0.053
-slow     Registers           274   0.900   0.916   0.953   0.053
-slow     PD_AON              274   0.900   0.916   0.953   0.053
-slow     Port registers      138   0.900   0.915   0.953   0.053
-typical  All sinks           274   0.568   0.578   0.598   0.031
-typical  Registers           274   0.568   0.578   0.598   0.031
-typical  PD_AON              274   0.568   0.578   0.598   0.031
-typical  Port registers      138   0.568   0.578   0.598   0.030
-fast     All sinks           274   0.382   0.390   0.400   0.018
-fast     Registers           274   0.382   0.390   0.400   0.018
-fast     PD_AON              274   0.382   0.390   0.400   0.018
-fast     Port registers      138   0.383   0.390   0.400   0.017
+slow     All sinks           274   0.674   0.695   0.732   0.058
+slow     Registers           274   0.674   0.695   0.732   0.058
+slow     PD_AON              274   0.674   0.695   0.732   0.058
+slow     Port registers      138   0.675   0.697   0.732   0.057
+typical  All sinks           274   0.415   0.441   0.463   0.048
+typical  Registers           274   0.415   0.441   0.463   0.048
+typical  PD_AON              274   0.415   0.441   0.463   0.048
+typical  Port registers      138   0.422   0.443   0.463   0.042
+fast     All sinks           274   0.273   0.299   0.316   0.043
+fast     Registers           274   0.273   0.299   0.316   0.043
+fast     PD_AON              274   0.273   0.299   0.316   0.043
+fast     Port registers      138   0.277   0.300   0.316   0.039
 =======  ===============  ======  ======  ======  ======  ======
 
-Its port registers lie at most 0.036, 0.020 and 0.010 ns from the mean.
+Its port registers lie at most 0.037, 0.022 and 0.022 ns from the mean.
 
 Power
 =====
