@@ -408,69 +408,73 @@ Corrected size
 The corrected size estimate of the block is its measured size at
 ``DOT_UNITS = 2``, and about 105,000 cells remains the plan's first estimate.
 The following table gives the standard cells of the synthesized netlist of
-run R19 (RTL of commit 26d0a14) by unit, as ``tools/unit_cells.py`` counts
+layout M2 (RTL of commit bdf169f) by unit, as ``tools/unit_cells.py`` counts
 them from the instance names, beside the plan's estimates at two units. The
-shares are of the 151,330 standard cells, and the 21 SRAM macros bring the
-netlist to 151,351 cells.
+shares are of the 165,334 standard cells, and the 21 SRAM macros bring the
+netlist to 165,355 cells.
 
 =============================  ==========================  ===========  =======  ======  =====
-Unit                           Instance                    Plan         R19      Share   SRAMs
+Unit                           Instance                    Plan         M2       Share   SRAMs
 =============================  ==========================  ===========  =======  ======  =====
-Stream input                   ``u_core.u_stream_in``      1,500        1,477    1.0%    1
-Header parser                  ``u_core.u_headers``        7,000        3,286    2.2%
-Macroblock parser              ``u_core.u_mb_parser``      8,000        3,543    2.3%
-Inverse quantizer              ``u_core.u_iq``             5,000        7,018    4.6%
-Conversion array               ``u_core.u_convert``        30,000       52,804   34.9%   4
-Requantizer, intra predictor   ``u_core.u_requant``        16,000       39,467   26.1%   4
-Vector remapper                ``u_core.u_remap``          10,000       16,094   10.6%
-Above-row store                ``u_core.u_above_store``    in remapper  1,810    1.2%    1
-Binarizer                      ``u_core.u_binarize``       9,000        13,910   9.2%    1
-Arithmetic coder               ``u_core.u_cabac``          5,000        4,352    2.9%    2
-NAL packer                     ``u_core.u_nal``            5,000        2,679    1.8%    1
-Core control                   ``u_core.u_core_ctrl``      2,500        1,332    0.9%
-Reset release, glue logic      ``u_core``, ``g_release``   none         700      0.5%
-PD_SW total                                                99,000       148,472  98.1%   14
-Register file                  ``u_aon.u_regfile``         4,000        1,046    0.7%
-Table port                     ``u_aon.u_table_port``      2,000        908      0.6%    7
+Stream input                   ``u_core.u_stream_in``      1,500        1,475    0.9%    1
+Header parser                  ``u_core.u_headers``        7,000        3,240    2.0%
+Macroblock parser              ``u_core.u_mb_parser``      8,000        3,484    2.1%
+Inverse quantizer              ``u_core.u_iq``             5,000        6,993    4.2%
+Conversion array               ``u_core.u_convert``        30,000       52,981   32.0%   4
+Requantizer, intra predictor   ``u_core.u_requant``        16,000       53,259   32.2%   4
+Vector remapper                ``u_core.u_remap``          10,000       15,950   9.6%
+Above-row store                ``u_core.u_above_store``    in remapper  1,836    1.1%    1
+Binarizer                      ``u_core.u_binarize``       9,000        13,984   8.5%    1
+Arithmetic coder               ``u_core.u_cabac``          5,000        4,349    2.6%    2
+NAL packer                     ``u_core.u_nal``            5,000        2,659    1.6%    1
+Core control                   ``u_core.u_core_ctrl``      2,500        1,343    0.8%
+Reset release, glue logic      ``u_core``, ``g_release``   none         715      0.4%
+PD_SW total                                                99,000       162,268  98.1%   14
+Register file                  ``u_aon.u_regfile``         4,000        1,039    0.6%
+Table port                     ``u_aon.u_table_port``      2,000        904      0.5%    7
 Clamps                         ``u_aon.u_iso_*``           500          206      0.1%
-Sequencer, crossings           ``u_aon.u_power_seq``       500          160      0.1%
-Glue logic                     ``u_aon``, top level        none         538      0.4%
-PD_AON total                                               7,000        2,858    1.9%    7
-Total                                                      106,000      151,330  100%    21
+Sequencer, crossings           ``u_aon.u_power_seq``       500          656      0.4%
+Glue logic                     ``u_aon``, top level        none         261      0.2%
+PD_AON total                                               7,000        3,066    1.9%    7
+Total                                                      106,000      165,334  100%    21
 =============================  ==========================  ===========  =======  ======  =====
 
 The sequencer row also holds ``u_cross_core``, the two reset synchronizers
 and the PD_SW clock gate.
 
-The block lies 43% above the plan at two units and 0.9% above the 150,000
-cells of one level. From the first full synthesis at 231,344 cells, the
+The block lies 56% above the plan at two units and 10% above the 150,000
+cells of one level, the block budget of the requantizer (about 13,800
+cells, section 8 of the requantizer specification) included. From the first full synthesis at 231,344 cells, the
 array was rebuilt on the even and odd symmetry of its matrices, the
 requantizer was cut to three lanes and ``DOT_UNITS`` was set to 2.
 ``DOT_UNITS = 1`` would miss the throughput target, so the size is not cut
 further. The parsers, the coder, the NAL packer and the always-on units come
 in below their estimates. The units above theirs are listed below, with
-flip-flop and submodule counts taken from the same netlist.
+flip-flop and submodule counts taken from the netlist of run R19, which
+had no block budget.
 
 =============================  =========  ===================================================
 Unit                           Over plan  Cause
 =============================  =========  ===================================================
-Requantizer, intra predictor   23,467     The intra predictor takes 21,554 cells against
+Requantizer, intra predictor   37,259     The intra predictor takes 21,554 cells against
                                           7,000. Its edge terms, DC levels and bottom-row
                                           sums take 2,817 flip-flops and its eight-point
                                           transform 2,478 cells. The level buffer of the
                                           requantizer holds 1,008 flip-flops with 21:1 reads.
-Conversion array               22,804     A row and column unit pair takes about 19,200
+                                          The block budget's cost, judge and level stages
+                                          add about 13,800 cells.
+Conversion array               22,981     A row and column unit pair takes about 19,200
                                           cells against 15,000. The input buffer (3,072
                                           flip-flops), the transpose buffer and the output
                                           queue take another 14,400, for which the plan's
                                           15,000 cells a unit leave no room.
-Vector remapper                6,094      The descriptor queue, the column FIFO and the
+Vector remapper                5,950      The descriptor queue, the column FIFO and the
                                           column states take 1,424 of its 3,031 flip-flops.
-Binarizer                      4,910      The two level block buffers of 22 words of 48 bits
+Binarizer                      4,984      The two level block buffers of 22 words of 48 bits
                                           are 2,112 flip-flops.
-Inverse quantizer              2,018      The 64 x 12-bit block buffer and the token queue
+Inverse quantizer              1,993      The 64 x 12-bit block buffer and the token queue
                                           are 960 flip-flops.
-Above-row store                1,810      The plan counted it with the remapper.
+Above-row store                1,836      The plan counted it with the remapper.
 =============================  =========  ===================================================
 
 Verification
