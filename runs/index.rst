@@ -465,6 +465,33 @@ where the run changed the plan or the flow.
      - n/a
      - 0
      - 24,468 cells added, 7,166 removed (33 registers), 34,043 nets rerouted (script's list), 17 leaves widened; recovery +0.10; layout of release 1.1
+   * - M0
+     - commit 6109829, the block budget in rtl/
+     - routed, final
+     - +0.109 (flow)
+     - 0
+     - +0.117 fast (flow)
+     - 0
+     - not read
+     - powerdown timed with the clamps open; cell count not kept
+   * - M1
+     - M0 with the powerdown cases on the clamps
+     - routed, final
+     - +0.077 (flow)
+     - 0
+     - +0.109 fast (flow)
+     - 0
+     - 3
+     - 65.8%; three Metal1 violations between VDD_SW and VDD at two repair inverters
+   * - M2
+     - commit bdf169f, the twelve repairs
+     - routed, final
+     - +0.233 (flow)
+     - 0
+     - +0.125 fast (flow)
+     - 0
+     - 0
+     - 165,355 cells synthesized, 66.1%; PD_SW recovery +1.39; layout of release 1.2
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
@@ -473,4 +500,4 @@ Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement
 :doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
 :doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`,
 :doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1_layout`, :doc:`eco1`,
-:doc:`release_1_1`.
+:doc:`release_1_1`, :doc:`release_1_2`.
