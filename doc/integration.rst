@@ -337,7 +337,7 @@ at the workload's own load. The drop of the chip's grid from the package to
 the taps is the integrator's share and comes on top. The tap currents of the
 workload are given in the sign-off record once the block has a routed
 layout. The figures of the table below come from the static drop results
-of whole run S5 on layout R19 (``make ir-rows``). Each drop is the worst node of the rail,
+of whole run S6 on layout M2 (``make ir-rows``). Each drop is the worst node of the rail,
 as a share of 1.2 V, and the last column is what remains of 2% for the
 chip's grid. ``make ir-rows`` prints the rows from the results of a
 sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
@@ -345,15 +345,15 @@ sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
 ======  ================  ==================  ====================  ========================
 Rail    Target            Drop at workload    Drop at 1.25 times    Left for the chip's grid
 ======  ================  ==================  ====================  ========================
-VDD     2% at 1.25 times  0.095% (1.14 mV)    0.119% (1.42 mV)      1.881% (22.58 mV)
-VDD_SW  2% at 1.25 times  0.430% (5.16 mV)    0.537% (6.45 mV)      1.463% (17.55 mV)
-VSS     2% at 1.25 times  0.382% (4.58 mV)    0.477% (5.72 mV)      1.523% (18.28 mV)
+VDD     2% at 1.25 times  0.169% (2.03 mV)    0.211% (2.54 mV)      1.789% (21.46 mV)
+VDD_SW  2% at 1.25 times  0.437% (5.25 mV)    0.546% (6.56 mV)      1.454% (17.44 mV)
+VSS     2% at 1.25 times  0.400% (4.80 mV)    0.500% (6.00 mV)      1.500% (18.00 mV)
 ======  ================  ==================  ====================  ========================
 
 The maps below were drawn by ``make ir-pictures`` from the static drop
-results of whole run S5 on layout R19, and show where the drop collects on
-each rail. On every rail the worst node lies at the strong buffers of the
-SRAM clock branches beside the clock port, near the notch's inner corner.
+results of whole run S6 on layout M2, and show where the drop collects on
+each rail. On every rail the worst node lies at the strong clock buffers
+beside the clock port, near the notch's inner corner.
 
 .. image:: images/ir_VDD.png
    :width: 640

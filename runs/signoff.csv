@@ -1,20 +1,20 @@
 name,figure,value
-medano_xcd,bench_mb_cycles,213
-medano_xcd,bench_stream_end_ns,570728
+medano_xcd,bench_mb_cycles,217
+medano_xcd,bench_stream_end_ns,577836
 medano_xcd,bench_stream_start_ns,189478
-medano_xcd,cell_area_um2,2.95559e+06
+medano_xcd,cell_area_um2,3.13992e+06
 medano_xcd,core_area_um2,8.5115e+06
 medano_xcd,die_area_um2,8.64e+06
 medano_xcd,excepted_endpoints,1198
-medano_xcd,exceptions,18
-medano_xcd,hold_slack_ns,0.109086
+medano_xcd,exceptions,19
+medano_xcd,hold_slack_ns,0.113997
 medano_xcd,max_delays_ns,6
 medano_xcd,period_ns,6.17
-medano_xcd,power_mw,154.428
-medano_xcd,setup_slack_ns,0.171066
-medano_xcd,synth_cells,151330
-medano_xcd,timed_endpoints,107038
-medano_xcd,wire_length_um,9.53359e+06
+medano_xcd,power_mw,162.09
+medano_xcd,setup_slack_ns,0.23331
+medano_xcd,synth_cells,165334
+medano_xcd,timed_endpoints,110828
+medano_xcd,wire_length_um,9.75483e+06
 medano_xcd-eco1,bench_mb_cycles,217
 medano_xcd-eco1,bench_stream_end_ns,577836
 medano_xcd-eco1,bench_stream_start_ns,189478
