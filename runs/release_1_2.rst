@@ -107,3 +107,101 @@ M2 places at an L utilization of 66.1%, over the floorplan check's 63%
 RTL freeze and the die box stays at the lock's goal. Synthesis gives
 165,355 cells, 53,259 of them in the requantizer. The workload takes 217
 cycles a macroblock (bench run ``workload``).
+
+3 Whole sign-off
+================
+
+Whole run S6 is ``make signoff SIGNOFF_FLAGS='--record -j 8'`` at commit
+46ae4bf, in the checkout whose build folder held M2. Make rebuilt the
+views, the equivalence check (two steps, both proved) and the own checks,
+then ran the command. It took 86 minutes with 40 GB of swap added to the
+machine. The own checks, each a line of its log:
+
+.. code-block:: text
+
+   PASS check-floorplan        (L utilization 66.1 % listed)
+   PASS check-route            (206 of 206 clamp outputs constant in powerdown)
+   PASS check-clamps
+   PASS check-xreset
+   PASS check-scan
+   PASS check-power-cycle
+   PASS check-selftests
+   PASS check-view-lef
+   PASS check-view-liberty
+   PASS check-view-timing
+   PASS check-view-netlist
+   PASS check-view-sdc
+   PASS check-view-upf
+
+The command's verdict and its main lines:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 286 s
+   PASS  electrical   28 of 28 items passed, 889 s
+   PASS  slack        57 of 57 items passed, 892 s
+   PASS  gatesim      24 of 24 items passed, 978 s
+   PASS  power        4 of 4 items passed, 1295 s
+   PASS  clocks       24 of 24 items passed, 1477 s
+   PASS  drc          3 of 3 items passed, 1583 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+         note: density was not checked
+   PASS  lvs          14 of 14 items passed, 1610 s
+   PASS  ir           3 of 3 items passed, 1646 s
+   PASS  routing      6 of 6 items passed, 1981 s
+   PASS  mutants      2 of 2 items passed, 2018 s
+   PASS  rtl          7 of 7 items passed, 3055 s
+         note: not a full proof: 183 of 81108 compare points rest on 20000 random cycles
+   SIGNOFF PASS medano_xcd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures by mode and corner (ns), from the run's report:
+
+=========  ================  ================  ================
+Mode       Slow setup, hold  Typ setup, hold   Fast setup, hold
+=========  ================  ================  ================
+func       +0.233, +0.282    +1.609, +0.212    +2.272, +0.114
+powerdown  +0.707, +0.395    +2.301, +0.234    +2.739, +0.114
+shift      +3.121, +0.282    +4.265, +0.212    +4.908, +0.114
+=========  ================  ================  ================
+
+Against release 1.0's S5, setup in func mode gains 62 ps and hold 5 ps,
+the port skew of core_clk grows from 0.119 to 0.130 ns (11 ps), power
+rises from 154.4 to 162.1 mW with the block budget's cells, and the PD_SW
+reset recovery of the flow's report goes from +0.24 to +1.39 ns. No margin
+ends more than 20 ps worse than release 1.0's. Powerdown setup falls from
++0.745 to +0.707 ns because the mode is now timed with the clamps closed,
+so its paths are others than before. Mutants catch 26 of 30 and 15 of 20
+(86.7% and 75%), coverage is 97.9% of lines and 95.6% of branches, and the
+workload takes 217 cycles a macroblock.
+
+4 Release bars
+==============
+
+``signoff run signoff/medano_xcd.toml --release -j 8 --out
+build/signoff_release`` ran once, as run B1 at commit 69e9a56 on layout M2
+and the same inputs as S6, in 55 minutes. Its last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1629 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2034 s
+   PASS  routing      6 of 6 items passed, 2088 s
+   PASS  rtl          7 of 7 items passed, 3156 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS medano_xcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+5 Not run
+=========
+
+A whole ``make signoff`` on a fresh clone was not run for this release.
+The correlation of the stage estimates with the routed timing
+(``make correlation``) was not run on M2. The antenna check with the
+kit's stricter deck was not run. The model's decoder check was run by
+``make model-check`` and ``make model-check-rule`` on the cases, not on the
+RTL's output streams.

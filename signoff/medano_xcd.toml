@@ -79,7 +79,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # then ended undecided, so they are not taken (runs/closure.rst).
 [[retimed]]
 registers = ["u_core.u_headers.*", "u_core.u_requant.u_intra_pred.*"]
-reason    = "synthesis names an unpacked array's bits by element where the check's reading of the RTL numbers them over the whole array with element 0 on top, so rows 0 and 2 of the three-entry arrays of u_headers pair crosswise, and it drops the write past the end of dq_hold in u_intra_pred (xcd_intra_pred.sv line 216, dq_phase 3) that the check's reader wraps; the two-step equivalence check proves the final netlist equal to the RTL (runs/closure.rst, section 4)"
+reason    = "synthesis names the bits of an unpacked array by element, where the check's reading of the RTL numbers them over the whole array with element 0 on top; u_headers' per-channel arrays are now declared descending and the write past the end of dq_hold is bounded, and a run of the rtl check without this entry passed on the same units with the block budget (ECO run E22), but release 1.2 was signed off with the entry in place (run S6); the two-step equivalence check proves the final netlist equal to the RTL"
 
 # --------------------------------------------------------------
 # Inputs that the design does not read
