@@ -492,6 +492,24 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - 165,355 cells synthesized, 66.1%; PD_SW recovery +1.39; layout of release 1.2
+   * - S6
+     - make signoff --record -j 8 at 46ae4bf on M2
+     - whole sign-off
+     - +0.233
+     - 0
+     - +0.114 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; 162.1 mW
+   * - B1
+     - signoff --release -j 8 at 69e9a56 on M2
+     - release bars
+     - +0.233
+     - 0
+     - +0.114 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, the record among them
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.
