@@ -184,13 +184,17 @@ checked against the design.
        clock edge changes a table SRAM's address and enable inside its
        setup and hold window, which can disturb boot-loaded words.
      - serious
-     - ``core_rst_n`` is asserted synchronously whenever ``core_clk`` runs
-       and is timed as an input, including the paths through register
-       resets and clamps to the table SRAM pins.
-     - Input delay on ``core_rst_n`` in the func and powerdown constraints,
-       timed by sign-off: its paths met at every corner in func mode in the
-       whole run S3. In shift mode the tester holds the resets released,
-       and the shift constraints hold them so.
+     - Not fixed: the assertion reaches the table SRAM pins through
+       untimed clear arcs and misses their setup when those arcs are timed
+       (listed as ``timing_core_reset_table_srams``). The tables are loaded
+       again after a core reset (interface specification, section 8.1).
+     - Layout M0 timed at the slow corner with preset and clear arcs
+       enabled (release 1.2 record, section 1): slack -5.18 ns through the
+       sequencer's ``iso_en`` register and a clamp into ``A_MEN`` of
+       ``u_tbl_ctx_init_i``, and -10.08 ns through the PD_SW reset, a
+       release register and the parser's counter into ``A_ADDR`` of
+       ``u_tbl_vlc_coef0``. The constraints time the port into the core
+       reset synchronizer only.
    * - R2-5
      - After one table write (fabric toggle 1), ``core_rst_n`` alone clears
        the core end, which then sees 1 against 0 and repeats the old write.

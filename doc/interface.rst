@@ -661,8 +661,9 @@ and sets no interrupt bit.
 ------------------------
 
 The seven table SRAMs lie in PD_AON and keep their contents while PD_SW is
-off and through either reset. Software loads them through the windows at
-boot. Table t, in the order below, is at byte address 0x2000 + t * 0x400, and
+off and through a fabric reset. After a core reset taken while ``core_clk``
+runs they are loaded again (section 8.1). Software loads them through the
+windows at boot. Table t, in the order below, is at byte address 0x2000 + t * 0x400, and
 the word index within it is the offset from the window base divided by 4
 (256 words).
 
@@ -932,7 +933,8 @@ side or an asserted reset. A core reset acts as follows.
   fabric side takes while the reset is asserted is taken whole.
   ``STATUS.CORE_READY`` falls, and the status and counters read 0 after the
   first report that follows the release.
-* The table contents are kept.
+* The table contents are not guaranteed, and the tables are loaded again
+  before ``ENABLE`` is set.
 
 After the release the core side copies every incoming toggle without acting
 on it until its synchronizers have filled, which takes 8 ``core_clk`` cycles

@@ -199,9 +199,10 @@ alone therefore neither fires nor loses a transfer, whatever the number of
 earlier transfers. A table-window access during a core reset ends with an
 ERROR response, and ``core_clk`` may stop only while ``core_rst_n`` is
 asserted, so such an access always ends. ``core_rst_n`` is asserted
-synchronously whenever ``core_clk`` runs and is timed as an input, because an
-asynchronous assertion could change a table SRAM's pins inside its setup and
-hold window. In ``scan_mode`` the PD_SW clock gate's test enable is on and
+synchronously whenever ``core_clk`` runs. Its assertion reaches the table
+SRAMs' pins through clear arcs that no timing run bounds, so the tables are
+loaded again after a core reset taken while ``core_clk`` runs (interface
+specification, section 8.1). In ``scan_mode`` the PD_SW clock gate's test enable is on and
 every generated reset is taken from its port, so shifting can neither reset
 nor stop a chain.
 
