@@ -245,7 +245,54 @@ wires and by the ECO stage, so their routed slack is not what the placed
 estimate foretold for the same logic. The aim of 0.15 ns is met at the
 global route and not at placement or after the tree on this layout.
 
-5 Not checked
+5 On layout M2
+==============
+
+Run K1 is ``make correlation`` with ``FLOW_THREADS=4`` at commit 2127d9e
+on layout M2's build folder (M2 built by ``make final`` from commit
+bdf169f, whose layout inputs 2127d9e keeps; routed column after the ECO
+stage). It gives the routed worst slack of the routed report, +0.233 ns,
+and these errors against the routing (generated table below):
+
+.. code-block:: text
+
+   =======================================================  ===============  ===============  ===============  ===============
+   Endpoint                                                          Placed             Tree     Global route           Routed
+   =======================================================  ===============  ===============  ===============  ===============
+   u_core.u_stream_in.ready_q$_DFF_PN0_/D                    0.726 (+0.493)   0.565 (+0.331)   0.250 (+0.017)            0.233
+   u_core.u_iq.e_product[24]$_DFF_P_/D                       0.621 (+0.272)   0.720 (+0.371)   0.532 (+0.183)            0.349
+   u_core.u_iq.e_product[25]$_DFF_P_/D                       0.634 (+0.279)   0.714 (+0.359)   0.548 (+0.193)            0.355
+   u_core.u_requant.u_level2.rdata[1]$_DFF_P_/D              0.525 (+0.167)   0.454 (+0.097)   0.375 (+0.018)            0.357
+   u_core.u_convert.u_coef_b0.rdata[12]$_DFF_P_/D            0.541 (+0.179)   0.427 (+0.066)   0.382 (+0.021)            0.361
+   u_core.u_requant.u_intra_pred.deq_value[16]$_DFFE_PP_/D   0.636 (+0.261)   0.715 (+0.340)   0.341 (-0.034)            0.375
+   u_core.u_mb_parser.state[4]$_DFFE_PN0P_/D                 0.538 (+0.160)   0.721 (+0.343)   0.450 (+0.071)            0.379
+   u_core.u_convert.u_coef_a0.rdata[1]$_DFF_P_/D             0.514 (+0.132)   0.485 (+0.104)   0.402 (+0.020)            0.382
+   u_core.u_convert.u_coef_a0.rdata[2]$_DFF_P_/D             0.525 (+0.142)   0.477 (+0.094)   0.411 (+0.027)            0.384
+   u_core.u_convert.u_coef_a0.rdata[11]$_DFF_P_/D            0.535 (+0.150)   0.479 (+0.093)   0.430 (+0.044)            0.386
+   u_core.u_iq.e_product[23]$_DFF_P_/D                       0.668 (+0.279)   0.726 (+0.338)   0.574 (+0.186)            0.389
+   u_core.u_convert.u_coef_a0.rdata[8]$_DFF_P_/D             0.531 (+0.142)   0.471 (+0.081)   0.422 (+0.032)            0.390
+   u_core.u_convert.u_coef_b0.rdata[2]$_DFF_P_/D             0.520 (+0.129)   0.434 (+0.043)   0.403 (+0.012)            0.391
+   u_core.u_convert.u_coef_a0.rdata[3]$_DFF_P_/D             0.523 (+0.131)   0.480 (+0.088)   0.414 (+0.022)            0.392
+   u_core.u_requant.u_level2.rdata[10]$_DFF_P_/D             0.516 (+0.123)   0.501 (+0.108)   0.424 (+0.031)            0.393
+   u_core.u_convert.u_coef_b0.rdata[0]$_DFF_P_/D             0.523 (+0.128)   0.468 (+0.074)   0.422 (+0.027)            0.394
+   u_core.u_convert.u_coef_a0.rdata[9]$_DFF_P_/D             0.528 (+0.134)   0.476 (+0.081)   0.424 (+0.029)            0.394
+   u_core.u_requant.u_intra_pred.deq_value[17]$_DFFE_PP_/D   0.625 (+0.230)   0.710 (+0.315)   0.373 (-0.022)            0.395
+   u_core.u_convert.u_coef_a0.rdata[6]$_DFF_P_/D             0.532 (+0.136)   0.475 (+0.080)   0.427 (+0.032)            0.395
+   u_core.u_convert.u_coef_a0.rdata[5]$_DFF_P_/D             0.533 (+0.137)   0.475 (+0.079)   0.424 (+0.027)            0.396
+   largest error                                                     +0.493           +0.371           +0.193                 
+   mean error                                                        +0.190           +0.174           +0.047                 
+   =======================================================  ===============  ===============  ===============  ===============
+
+The mean error is +0.190 ns at placement, +0.174 ns after the tree and
++0.047 ns at the global route, against +0.636, +0.602 and +0.007 ns on
+R19; no reset pin is among M2's 20 worst endpoints. The aim of 0.15 ns is
+met on average at the global route, while its largest error, +0.193 ns
+on ``u_core.u_iq.e_product[25]``, and the placed and tree stages are
+above it. The largest placed error, +0.493 ns on the stream input's
+``ready_q``, and the inverse quantizer's 0.18 ns at the global route were
+not traced.
+
+6 Not checked
 =============
 
 The sign-off command's whole run did not run on C1 or C2, nor did its
@@ -262,3 +309,5 @@ routed report's SPEF, which gave +0.092 ns on R16, +0.205 ns on C1 and
 +0.120 ns on C2 against the report's +0.094, +0.234 and +0.119 ns; the
 0.03 ns on C1 was not traced. Placement repair still runs on the kit's
 slower Liberty, so its figures stay about 0.1 to 0.2 ns below these.
+On M2 (run K1) too only the slow corner in func mode was compared, and no
+endpoint's error was traced to its cause.

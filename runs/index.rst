@@ -510,6 +510,20 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - SIGNOFF PASS, 30 passed, the record among them
+   * - K1
+     - make correlation at 2127d9e on M2
+     - correlation of the stage estimates
+     - +0.233
+     - 0
+     - not read
+     - 0
+     - 0
+     - mean error +0.190 placed, +0.174 tree, +0.047 global route
+
+The names S5, S6 and F1 were given twice: the first rows of each name are
+synthesis trials and an early clean-checkout run, the later ones (from
+the whole sign-off of R19 on) are whole sign-off and fresh-clone runs,
+which the README and the release records mean.
 
 Figures marked flow are the routed report of ``flow/report_final.tcl``;
 from R15 on it takes sign-off's capacitance factors for each corner.

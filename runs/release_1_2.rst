@@ -203,8 +203,9 @@ A whole ``make signoff`` on a fresh clone was not run for this release.
 ``.ci/run`` on a fresh clone of commit d5f2371 with an empty HOME (run
 F3) passed in 41 minutes, and its flow rebuilt M2's final DEF byte for
 byte, with the same routed report.
-The correlation of the stage estimates with the routed timing
-(``make correlation``) was not run on M2. The antenna check with the
+The correlation of the stage estimates with the routed timing was
+measured on M2 after the release, by run K1 (``make correlation`` at commit
+2127d9e, ``runs/correlation.rst``, section 5). The antenna check with the
 kit's stricter deck was not run. The model's decoder check was run by
 ``make model-check`` and ``make model-check-rule`` on the cases, not on the
 RTL's output streams.
