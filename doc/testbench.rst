@@ -320,10 +320,17 @@ intra picture carries in luma block 3 of macroblock (0, 0), at QP 16, an AC
 part of -33,731 at pixel (7, 7) and a DC term of 31,008, while every row and
 column value of the decoder's transform lies inside 16 bits. Two runs, with
 0% and 30% stalls, compare the levels of all four macroblocks with the
-model and the above-row word of each macroblock of row 0 with the fields
+model and both above-row words of each macroblock of row 0 with the fields
 that the decoder's edge pixels give (Requantizer and intra predictor,
-section 4). Before it runs, the script checks that the model's predictions
-and edges equal those of the unbounded decoder of ``decoder_check.py``.
+section 4). Two more runs carry the chroma case in Cb (``wrap_cb``, 0%
+stalls) and in Cr (``wrap_cr_held``, 30% stalls). At QPc 16 the DC levels
+235, -235, -235 and 235 give chroma block 3 of macroblock (0, 0) alone a DC
+term of 30,080 after the inverse Hadamard transform, and its AC levels give
+an AC part of -34,204 at pixel (3, 3), the corner of the component's right
+column and bottom row, which the decoder rebuilds as 64 where a wrap of the
+AC part gives 255. Before it runs, the script checks that the model's
+predictions and edges equal those of the unbounded decoder of
+``decoder_check.py``.
 
 Picture control and status
 ==========================
