@@ -359,6 +359,11 @@ Run                      Case                 Checks                            
                                               input was taken. The picture must match the model      5.2 and 10 (shadows read at a picture start)
                                               with offset 0. The offset returns to 0 before the P
                                               picture
+``qp_next_picture``      ``qp_next_picture``  ``QP_OFFSET`` -5 and an update 2,000 cycles after      Medano-XCD Interface Specification, sections
+                                              the IDR picture's input was taken, kept for the P      5.2 and 10 (the next picture start reads the
+                                              picture, which is sent while the IDR picture is        shadows)
+                                              still in flight. The IDR picture must match the
+                                              model with offset 0 and the P picture with -5
 ``sequence_change``      ``sequence_change``  A sequence end code, a new 3x1 sequence behind a GOP   Stream input, parsers and inverse quantizer,
                                               with ``broken_link``, the same header repeated, and    Channel state and picture record
                                               a 2x1 header without an end code. The I pictures

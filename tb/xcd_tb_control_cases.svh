@@ -182,6 +182,37 @@
   endtask
 
   // ==============================================================
+  // New QP offset from the next picture on
+  // ==============================================================
+  // qp_next_picture holds the input of in_flight. QP_OFFSET -5 is sent
+  // while the IDR picture is in flight and then kept, so the expected
+  // output codes only the P picture with the new offset. The P picture is
+  // sent before the IDR picture has left, so that its headers wait for the
+  // picture start.
+  localparam logic [5:0] QP_NEXT_OFFSET = 6'h3B;
+
+  task automatic run_qp_next_picture();
+    int picture_words;
+    boot();
+    open_case("qp_next_picture");
+    picture_words = unit_first_word(1);
+
+    u_sink.rewind();
+    u_source.push_range(0, picture_words);
+    wait_input_words(picture_words);
+    repeat (2000) @(posedge core_clk);
+    expect_busy("when the update is sent");
+    config_value[13:8] = QP_NEXT_OFFSET;
+    reg_write(REG_CONFIG, config_value);
+    update_and_wait();
+
+    expect_busy("when the P picture is sent");
+    u_source.push_range(picture_words, input_words - picture_words);
+    finish_case();
+    check_counters(scan.picture_mbs.size(), scan.total_mbs());
+  endtask
+
+  // ==============================================================
   // New sequences without a closed GOP
   // ==============================================================
   // sequence_change holds a 2x2 sequence closed by a sequence end code, a
@@ -346,6 +377,7 @@
       "order_enable":      run_order_restart(1'b1);
       "enable_in_flight":  run_in_flight(1'b0);
       "qp_in_flight":      run_in_flight(1'b1);
+      "qp_next_picture":   run_qp_next_picture();
       "sequence_change":   run_sequence_change();
       "report_drain":      run_report_drain();
       "report_error":      run_report_error();

@@ -767,6 +767,50 @@ def case_pd_report():
     return [(0, unit), (0, unit[:7])]
 
 
+# An update before access unit 1, with the IDR picture still in flight
+QP_NEXT_OFFSET = -5
+
+# Fields that an update sets ahead of an access unit, by case and unit
+CFG_UPDATES = {
+    'qp_next_picture': {1: {'qp_offset': QP_NEXT_OFFSET}},
+}
+
+
+def case_output(name, words, cfg=None):
+    """The model's output for the words of a case, with the updates of
+    CFG_UPDATES taking effect at the access units they name."""
+    from . import transcode
+    updates = CFG_UPDATES.get(name)
+    if not updates:
+        return transcode.transcode(words, cfg)
+    block = transcode.Transcoder(cfg)
+    out = []
+    start = 0
+    unit = 0
+    for n, word in enumerate(words):
+        if word[1]:
+            block.cfg.update(updates.get(unit, {}))
+            out += block.feed(words[start:n + 1])
+            start = n + 1
+            unit += 1
+    return out + block.feed(words[start:])
+
+
+def check_cfg_update(name, words, out):
+    """The output ahead of the first update must equal the output without
+    updates, and the output after it must differ, or the case tests
+    nothing."""
+    from . import transcode
+    ends = [n for n, word in enumerate(words) if word[1]]
+    first = min(CFG_UPDATES[name])
+    plain = transcode.transcode(words)
+    ahead = len(transcode.transcode(words[:ends[first - 1] + 1]))
+    if out[:ahead] != plain[:ahead]:
+        raise ValueError('%s: the output ahead of the update changed' % name)
+    if out[ahead:] == plain[ahead:]:
+        raise ValueError('%s: the update leaves the output after it unchanged' % name)
+
+
 def check_order_restart(words):
     """The output of order_restart with channel 1 disabled over a resent
     first access unit must equal the output of the stream alone."""
@@ -800,6 +844,7 @@ CASES = {
     'order_restart': case_order_restart,
     'sequence_change': case_sequence_change,
     'in_flight': case_in_flight,
+    'qp_next_picture': case_in_flight,
     'pd_report': case_pd_report,
 }
 for _kind in EDGE_BLOCKS:
@@ -970,12 +1015,14 @@ def main(argv):
         write_hex(os.path.join(path, 'input.hex'), words)
         expected = os.path.join(path, 'expected.hex')
         try:
-            out = transcode.transcode(words)
+            out = case_output(name, words)
         except transcode.ModelMissing as missing:
             if os.path.exists(expected):
                 os.remove(expected)
             print('%-20s %5d words in, no expected output (%s)' % (name, len(words), missing))
             continue
+        if name in CFG_UPDATES:
+            check_cfg_update(name, words, out)
         write_hex(expected, out)
         print('%-20s %5d words in, %5d words out' % (name, len(words), len(out)))
     return 0

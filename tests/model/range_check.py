@@ -101,14 +101,17 @@ def chroma_blocks(levels, qpc):
 
 
 def check_case(path, rule=0):
-    return check_words(model_cases.read_hex(path), rule)
+    return check_words(model_cases.read_hex(path), rule, model_cases.CFG_UPDATES.get(path.parent.name))
 
 
-def check_words(words, rule=0):
+def check_words(words, rule=0, updates=None):
     """Figures of one case: blocks, the blocks and levels that the rule
     changed, the lowest and highest value, and the blocks that leave the
-    range."""
+    range. updates gives the configuration fields set before an access
+    unit, as in the case generator."""
     frontend = model_front.FrontEnd()
+    cfg = {"range_rule": rule}
+    unit = 0
     blocks = 0
     lowest = 0
     highest = 0
@@ -116,12 +119,14 @@ def check_words(words, rule=0):
     pictures = 0
     changed_blocks = 0
     changed_levels = 0
-    for chan, data, _ended in model_cases.words_to_runs(words):
+    for chan, data, ended in model_cases.words_to_runs(words):
+        cfg.update((updates or {}).get(unit, {}))
+        unit += ended
         for picture in frontend.feed_access_unit(chan, data):
             if picture.error:
                 continue
             pic = picture.pic
-            coder = model_residual.ResidualCoder(pic, {"range_rule": rule})
+            coder = model_residual.ResidualCoder(pic, cfg)
             for mb in picture.mbs:
                 converted = model_convert.convert_mb(mb["blocks"], mb["dct_type"])
                 result = coder.code_mb(model_front.mbinfo(pic, mb), converted)

@@ -20,7 +20,7 @@ def rule_outputs(cases_dir):
     from the expected output without it beside its input."""
     outputs = {}
     for case in sorted(path for path in cases_dir.iterdir() if (path / "input.hex").exists()):
-        words = transcode.transcode(model_cases.read_hex(case / "input.hex"), RULE_CFG)
+        words = model_cases.case_output(case.name, model_cases.read_hex(case / "input.hex"), RULE_CFG)
         lines = ["%010x" % model_cases.pack_word(word) for word in words]
         released = case / "expected.hex"
         if not released.exists() or released.read_text().split() != lines:
