@@ -947,6 +947,44 @@ def case_slice_restart_b():
     return [(0, au) for au in units[:5]] + [(2, other[0]), (0, units[5]), (2, other[1])]
 
 
+# Row: (last column of its first slice, first column of the second)
+SLICE_GAPS = {1: (1, 4), 2: (0, 2)}
+
+
+def _gap_slices(content, mb_width, mb_height, gaps):
+    """Intra slices of a picture whose rows in gaps continue in a second
+    slice that leaves the columns between the two uncoded."""
+    slices = []
+    for y in range(mb_height):
+        last, start = gaps.get(y, (mb_width - 1, mb_width))
+        slices.append({'mb_y': y, 'qscale_code': 8, 'mbs': [content.intra_mb(x) for x in range(last + 1)]})
+        if start < mb_width:
+            slices.append({'mb_y': y, 'qscale_code': 8,
+                           'mbs': [content.intra_mb(x) for x in range(start, mb_width)]})
+    return slices
+
+
+def case_slice_gap():
+    """Channel 1 continues rows 1 and 2 of a 5x3 I picture past a gap of
+    two and one columns, codes a P picture on it, then opens a closed GOP;
+    channels 0 and 2 send pictures around it."""
+    content = Content(52)
+    fp = [[3, 2], [15, 15]]
+    width, height = 5, 3
+    gapped = {'width': 16 * width, 'height': 16 * height, 'pictures': [
+        picture('I', 0, intra_slices(content, width, height), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, width, height, fp, skip_every=2)),
+        picture('I', 2, _gap_slices(content, width, height, SLICE_GAPS), sequence_header=False),
+        picture('P', 3, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+        picture('I', 0, intra_slices(content, width, height), sequence_header=False, gop={'closed': 1}),
+        picture('P', 1, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+    ]}
+    units = write_units(gapped)
+    other = {0: _two_pictures(49, 48, 32), 2: _two_pictures(50, 32, 32)}
+    return [(1, units[0]), (1, units[1]), (0, other[0][0]), (1, units[2]), (2, other[2][0]),
+            (0, other[0][1]), (1, units[3]), (2, other[2][1]), (1, units[4]), (1, units[5])]
+
+
 def _long_skip_row(content, kind, f_code, mb_width):
     """Row 0 forward in every column with motion codes -3 to 3; row 1
     forward at column 0, skipped up to the intra macroblock at
@@ -981,6 +1019,7 @@ CASES.update({
     'dc_size11': case_dc_size11,
     'slice_restart_a': case_slice_restart_a,
     'slice_restart_b': case_slice_restart_b,
+    'slice_gap': case_slice_gap,
     'skip_run_p': lambda: skip_run_units(51, ('P',)),
     'skip_run_b': lambda: skip_run_units(47, ('P', 'B')),
 })
