@@ -767,6 +767,50 @@ def case_pd_report():
     return [(0, unit), (0, unit[:7])]
 
 
+# An update before access unit 1, with the IDR picture still in flight
+QP_NEXT_OFFSET = -5
+
+# Fields that an update sets ahead of an access unit, by case and unit
+CFG_UPDATES = {
+    'qp_next_picture': {1: {'qp_offset': QP_NEXT_OFFSET}},
+}
+
+
+def case_output(name, words, cfg=None):
+    """The model's output for the words of a case, with the updates of
+    CFG_UPDATES taking effect at the access units they name."""
+    from . import transcode
+    updates = CFG_UPDATES.get(name)
+    if not updates:
+        return transcode.transcode(words, cfg)
+    block = transcode.Transcoder(cfg)
+    out = []
+    start = 0
+    unit = 0
+    for n, word in enumerate(words):
+        if word[1]:
+            block.cfg.update(updates.get(unit, {}))
+            out += block.feed(words[start:n + 1])
+            start = n + 1
+            unit += 1
+    return out + block.feed(words[start:])
+
+
+def check_cfg_update(name, words, out):
+    """The output ahead of the first update must equal the output without
+    updates, and the output after it must differ, or the case tests
+    nothing."""
+    from . import transcode
+    ends = [n for n, word in enumerate(words) if word[1]]
+    first = min(CFG_UPDATES[name])
+    plain = transcode.transcode(words)
+    ahead = len(transcode.transcode(words[:ends[first - 1] + 1]))
+    if out[:ahead] != plain[:ahead]:
+        raise ValueError('%s: the output ahead of the update changed' % name)
+    if out[ahead:] == plain[ahead:]:
+        raise ValueError('%s: the update leaves the output after it unchanged' % name)
+
+
 def check_order_restart(words):
     """The output of order_restart with channel 1 disabled over a resent
     first access unit must equal the output of the stream alone."""
@@ -800,6 +844,7 @@ CASES = {
     'order_restart': case_order_restart,
     'sequence_change': case_sequence_change,
     'in_flight': case_in_flight,
+    'qp_next_picture': case_in_flight,
     'pd_report': case_pd_report,
 }
 for _kind in EDGE_BLOCKS:
@@ -902,6 +947,44 @@ def case_slice_restart_b():
     return [(0, au) for au in units[:5]] + [(2, other[0]), (0, units[5]), (2, other[1])]
 
 
+# Row: (last column of its first slice, first column of the second)
+SLICE_GAPS = {1: (1, 4), 2: (0, 2)}
+
+
+def _gap_slices(content, mb_width, mb_height, gaps):
+    """Intra slices of a picture whose rows in gaps continue in a second
+    slice that leaves the columns between the two uncoded."""
+    slices = []
+    for y in range(mb_height):
+        last, start = gaps.get(y, (mb_width - 1, mb_width))
+        slices.append({'mb_y': y, 'qscale_code': 8, 'mbs': [content.intra_mb(x) for x in range(last + 1)]})
+        if start < mb_width:
+            slices.append({'mb_y': y, 'qscale_code': 8,
+                           'mbs': [content.intra_mb(x) for x in range(start, mb_width)]})
+    return slices
+
+
+def case_slice_gap():
+    """Channel 1 continues rows 1 and 2 of a 5x3 I picture past a gap of
+    two and one columns, codes a P picture on it, then opens a closed GOP;
+    channels 0 and 2 send pictures around it."""
+    content = Content(52)
+    fp = [[3, 2], [15, 15]]
+    width, height = 5, 3
+    gapped = {'width': 16 * width, 'height': 16 * height, 'pictures': [
+        picture('I', 0, intra_slices(content, width, height), gop={'closed': 1}),
+        picture('P', 1, p_slices(content, width, height, fp, skip_every=2)),
+        picture('I', 2, _gap_slices(content, width, height, SLICE_GAPS), sequence_header=False),
+        picture('P', 3, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+        picture('I', 0, intra_slices(content, width, height), sequence_header=False, gop={'closed': 1}),
+        picture('P', 1, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+    ]}
+    units = write_units(gapped)
+    other = {0: _two_pictures(49, 48, 32), 2: _two_pictures(50, 32, 32)}
+    return [(1, units[0]), (1, units[1]), (0, other[0][0]), (1, units[2]), (2, other[2][0]),
+            (0, other[0][1]), (1, units[3]), (2, other[2][1]), (1, units[4]), (1, units[5])]
+
+
 def _long_skip_row(content, kind, f_code, mb_width):
     """Row 0 forward in every column with motion codes -3 to 3; row 1
     forward at column 0, skipped up to the intra macroblock at
@@ -936,6 +1019,7 @@ CASES.update({
     'dc_size11': case_dc_size11,
     'slice_restart_a': case_slice_restart_a,
     'slice_restart_b': case_slice_restart_b,
+    'slice_gap': case_slice_gap,
     'skip_run_p': lambda: skip_run_units(51, ('P',)),
     'skip_run_b': lambda: skip_run_units(47, ('P', 'B')),
 })
@@ -970,12 +1054,14 @@ def main(argv):
         write_hex(os.path.join(path, 'input.hex'), words)
         expected = os.path.join(path, 'expected.hex')
         try:
-            out = transcode.transcode(words)
+            out = case_output(name, words)
         except transcode.ModelMissing as missing:
             if os.path.exists(expected):
                 os.remove(expected)
             print('%-20s %5d words in, no expected output (%s)' % (name, len(words), missing))
             continue
+        if name in CFG_UPDATES:
+            check_cfg_update(name, words, out)
         write_hex(expected, out)
         print('%-20s %5d words in, %5d words out' % (name, len(words), len(out)))
     return 0
