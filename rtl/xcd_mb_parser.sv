@@ -646,6 +646,9 @@ module xcd_mb_parser
                 state <= (inc_acc > 8'd94) ? S_ERROR : S_LOOK;
               end else if (new_x >= {2'b00, pic.mb_width}) begin
                 state <= S_ERROR;
+              end else if ((pic.coding_type == PIC_I) & !first & (inc_total != 8'd1)) begin
+                // An H.264 I slice has no way to code a skipped macroblock
+                state <= S_ERROR;
               end else begin
                 mb_x <= new_x[6:0];
                 skip_run <= first ? 7'd0 : 7'(inc_total - 8'd1);
@@ -850,9 +853,11 @@ module xcd_mb_parser
 
         // Records leave before the blocks are parsed. A slice that starts
         // at or before a column already coded in its row is an error, so
-        // that a picture never carries more records than addresses.
+        // that a picture never carries more records than addresses. In an
+        // I picture a slice must start at the next column, since a gap
+        // would need skipped macroblocks in an H.264 I slice.
         S_EMIT: begin
-          if (first & ~filling & (mb_x < pos_x)) begin
+          if (first & ~filling & ((mb_x < pos_x) | ((pic.coding_type == PIC_I) & (mb_x != pos_x)))) begin
             state <= S_ERROR;
           end else if ((!mb_valid | mb_ready) & (!mbq_valid | mbq_ready)) begin
             mb_valid <= 1'b1;

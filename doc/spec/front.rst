@@ -124,9 +124,13 @@ for B pictures) must lie in 1 to 9. Slices of a picture must come in row
 order: a slice starts on the row after the last complete row, and a row
 whose slice ended before its last macroblock continues in the next slice.
 The first macroblock of such a continuing slice must lie past the last
-macroblock coded in the row, or the slice is rejected as a stream error. A
-gap between the two is accepted, and the content of the macroblocks in it
-is not defined. A slice header with ``quantiser_scale_code`` = 0 is
+macroblock coded in the row, or the slice is rejected as a stream error. In
+a P or B picture a gap between the two is accepted, and the content of the
+macroblocks in it is not defined. An I picture has no skipped macroblocks,
+because an H.264 I slice cannot code one, so in an I picture a slice must
+start at the column after the last one coded in its row (column 0 on a new
+row), and a macroblock address increment above 1 inside a slice is a
+stream error. A slice header with ``quantiser_scale_code`` = 0 is
 rejected. Vertical sizes above 2800 lines, and so
 ``slice_vertical_position_extension``, are outside the accepted sizes.
 
@@ -214,6 +218,8 @@ Possibly  Start code B0, B1, B4, B6 or above B8
 Possibly  Slice out of row order, slice ``quantiser_scale_code`` = 0
 Yes       Continuing slice whose first macroblock lies at or before a column
           already coded in its row
+Yes       Skipped macroblock in an I picture: a slice that does not start at
+          the next column of its row, or an address increment above 1
 Yes       Other slice error reported by the parser
 Yes       Picture ended before its last row
 ========  ======================================================================
@@ -308,7 +314,8 @@ macroblock ends it with an end-of-block token for the current block, with
 ``mb_last`` set, so that the rows of that macroblock still leave the inverse
 quantizer. The parser reports an error for: a code that has no table entry,
 an address beyond the row, a first macroblock of a slice at or before the
-last record of its row, motion type 0 or dual prime,
+last record of its row, a skipped macroblock in an I picture, motion type 0
+or dual prime,
 ``quantiser_scale_code`` 0, an intra DC outside 0 to
 ``2^(8+intra_dc_precision) - 1``, an escape level of 0 or -2048, and a
 coefficient past position 63. A slice ends where 23 zero bits stand at the

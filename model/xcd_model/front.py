@@ -205,6 +205,8 @@ class SliceParser:
                 raise StreamError('macroblock address beyond the row')
             if first and new_x < first_x:
                 raise StreamError('continuing slice restarts at a coded column')
+            if coding == PIC_I and (new_x != first_x if first else inc != 1):
+                raise StreamError('skipped macroblock in an I picture')
             skip_run = 0 if first else inc - 1
             if skip_run:
                 pred = [reset] * 3
