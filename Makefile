@@ -335,6 +335,7 @@ RANGE_CASES = large_levels $(foreach kind,luma_intra luma_inter chroma_intra chr
 UNDECODED_CASES = slice_gap
 
 model-check: $(PYTHON_VENV)
+	scripts/run_listed.sh model_cases_current -- python3 tests/model/cases_check.py
 	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
 	  $(addprefix --exclude ,escapes $(RANGE_CASES) $(UNDECODED_CASES))
 	scripts/run_listed.sh model_decode_escapes -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --case escapes

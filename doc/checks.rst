@@ -346,6 +346,11 @@ fails with the message given below.
        the block budget added
      - Each of the three is reported by ``tests/model/rule_cases.py
        --check``
+   * - ``cases_bad``
+     - A copy of ``tests/cases`` with one word of ``p_picture``'s output
+       changed, ``field``'s input removed and a file added that no
+       generator writes
+     - Each of the three is reported by ``tests/model/cases_check.py``
    * - ``drain_bad``
      - Link sequences that open an input access unit during the power-down
        drain, or drop ``pwr_ack`` inside an input or output access unit
