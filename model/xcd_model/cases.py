@@ -948,41 +948,71 @@ def case_slice_restart_b():
 
 
 # Row: (last column of its first slice, first column of the second)
-SLICE_GAPS = {1: (1, 4), 2: (0, 2)}
+SLICE_GAPS = {'I': {1: (1, 4)}, 'P': {1: (1, 4), 2: (0, 2)}, 'B': {0: (2, 4), 1: (0, 3)}}
 
 
-def _gap_slices(content, mb_width, mb_height, gaps):
-    """Intra slices of a picture whose rows in gaps continue in a second
-    slice that leaves the columns between the two uncoded."""
+def _gap_slices(make_mb, mb_width, mb_height, gaps, qscale=8):
+    """Slices of a picture whose rows in gaps continue in a second slice
+    that leaves the columns between the two uncoded."""
     slices = []
     for y in range(mb_height):
         last, start = gaps.get(y, (mb_width - 1, mb_width))
-        slices.append({'mb_y': y, 'qscale_code': 8, 'mbs': [content.intra_mb(x) for x in range(last + 1)]})
+        slices.append({'mb_y': y, 'qscale_code': qscale, 'mbs': [make_mb(x) for x in range(last + 1)]})
         if start < mb_width:
-            slices.append({'mb_y': y, 'qscale_code': 8,
-                           'mbs': [content.intra_mb(x) for x in range(start, mb_width)]})
+            slices.append({'mb_y': y, 'qscale_code': qscale,
+                           'mbs': [make_mb(x) for x in range(start, mb_width)]})
     return slices
 
 
 def case_slice_gap():
-    """Channel 1 continues rows 1 and 2 of a 5x3 I picture past a gap of
-    two and one columns, codes a P picture on it, then opens a closed GOP;
-    channels 0 and 2 send pictures around it."""
+    """Channel 1 continues row 1 of a 5x3 I picture past a gap, which is
+    a stream error, then opens a closed GOP whose P and B pictures
+    continue rows past gaps; channels 0 and 2 send pictures around it."""
     content = Content(52)
     fp = [[3, 2], [15, 15]]
+    fb = [[2, 3], [4, 1]]
     width, height = 5, 3
+    kinds = ('fwd', 'bwd', 'bi')
     gapped = {'width': 16 * width, 'height': 16 * height, 'pictures': [
         picture('I', 0, intra_slices(content, width, height), gop={'closed': 1}),
         picture('P', 1, p_slices(content, width, height, fp, skip_every=2)),
-        picture('I', 2, _gap_slices(content, width, height, SLICE_GAPS), sequence_header=False),
-        picture('P', 3, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+        picture('I', 2, _gap_slices(content.intra_mb, width, height, SLICE_GAPS['I']), sequence_header=False),
         picture('I', 0, intra_slices(content, width, height), sequence_header=False, gop={'closed': 1}),
-        picture('P', 1, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+        picture('P', 2, _gap_slices(lambda x: content.inter_mb(x, 'fwd', fp), width, height, SLICE_GAPS['P'],
+                                    qscale=10), sequence_header=False),
+        picture('B', 1, _gap_slices(lambda x: content.inter_mb(x, kinds[x % 3], fb), width, height,
+                                    SLICE_GAPS['B'], qscale=10), sequence_header=False),
     ]}
     units = write_units(gapped)
     other = {0: _two_pictures(49, 48, 32), 2: _two_pictures(50, 32, 32)}
     return [(1, units[0]), (1, units[1]), (0, other[0][0]), (1, units[2]), (2, other[2][0]),
             (0, other[0][1]), (1, units[3]), (2, other[2][1]), (1, units[4]), (1, units[5])]
+
+
+def case_skip_in_i():
+    """Channel 0 skips column 1 inside the slice of row 1 of a 4x2 I
+    picture, sends an IDR picture, then starts row 1 of an I picture at
+    column 1, and sends an IDR and a P picture; channel 2 sends pictures
+    between them. Both damaged pictures are stream errors."""
+    content = Content(53)
+    fp = [[3, 2], [15, 15]]
+    width, height = 4, 2
+    skipped = intra_slices(content, width, height)
+    del skipped[1]['mbs'][1]
+    late_row = intra_slices(content, width, height)
+    del late_row[1]['mbs'][0]
+    idr = {'gop': {'closed': 1}, 'sequence_header': False}
+    units = write_units({'width': 16 * width, 'height': 16 * height, 'pictures': [
+        picture('I', 0, intra_slices(content, width, height), gop={'closed': 1}),
+        picture('I', 1, skipped, sequence_header=False),
+        picture('I', 0, intra_slices(content, width, height), **idr),
+        picture('I', 1, late_row, sequence_header=False),
+        picture('I', 0, intra_slices(content, width, height), **idr),
+        picture('P', 1, p_slices(content, width, height, fp, skip_every=2), sequence_header=False),
+    ]})
+    other = _two_pictures(54, 32, 32)
+    return [(0, units[0]), (0, units[1]), (2, other[0]), (0, units[2]), (0, units[3]), (0, units[4]),
+            (2, other[1]), (0, units[5])]
 
 
 def _long_skip_row(content, kind, f_code, mb_width):
@@ -1020,6 +1050,7 @@ CASES.update({
     'slice_restart_a': case_slice_restart_a,
     'slice_restart_b': case_slice_restart_b,
     'slice_gap': case_slice_gap,
+    'skip_in_i': case_skip_in_i,
     'skip_run_p': lambda: skip_run_units(51, ('P',)),
     'skip_run_b': lambda: skip_run_units(47, ('P', 'B')),
 })

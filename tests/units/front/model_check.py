@@ -95,6 +95,24 @@ def check_desc_roundtrip(failures):
     return len(pictures)
 
 
+def check_skip_rule(failures):
+    """Stream errors of the skipped-macroblock rule as (channel, unit of
+    the channel, errors): the gap in the I picture of slice_gap, none for
+    its P and B gaps, and each damaged I picture of skip_in_i."""
+    for name, wanted in (('slice_gap', [(1, 2, 1)]), ('skip_in_i', [(0, 1, 1), (0, 3, 1)])):
+        fe = front.FrontEnd()
+        units = {}
+        found = []
+        for chan, data in cases.CASES[name]():
+            before = fe.errors
+            fe.feed_access_unit(chan, data)
+            if fe.errors != before:
+                found.append((chan, units.get(chan, 0), fe.errors - before))
+            units[chan] = units.get(chan, 0) + 1
+        if found != wanted:
+            failures.append('%s: stream errors %s, %s expected' % (name, found, wanted))
+
+
 def check_iq(failures):
     """Spot checks of the inverse quantizer arithmetic."""
     pic = {'q_scale_type': 0, 'intra_dc_precision': 0, 'alternate_scan': 0}
@@ -118,6 +136,7 @@ def main():
     n = check_roundtrip(failures)
     p = check_desc_roundtrip(failures)
     check_iq(failures)
+    check_skip_rule(failures)
     for f in failures[:20]:
         print(f)
     print('model: %d macroblocks, %d described pictures, %d failures' % (n, p, len(failures)))
