@@ -329,14 +329,9 @@ check-view-upf: $(VIEW_BUILT)
 RANGE_CASES = large_levels $(foreach kind,luma_intra luma_inter chroma_intra chroma_inter,edge_$(kind) beyond_$(kind)) \
               right_block_charge
 
-# slice_gap leaves columns of one I picture in no slice. Their content is
-# not defined, and the H.264 decoder reports errors in that picture, so the
-# case has no decode check.
-UNDECODED_CASES = slice_gap
-
 model-check: $(PYTHON_VENV)
 	scripts/run_listed.sh model_decode -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
-	  $(addprefix --exclude ,escapes $(RANGE_CASES) $(UNDECODED_CASES))
+	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	scripts/run_listed.sh model_decode_escapes -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --case escapes
 	scripts/run_listed.sh model_range -- python3 tests/model/range_check.py tests/cases \
 	  $(addprefix --exclude ,escapes $(RANGE_CASES))
@@ -355,7 +350,7 @@ model-check-rule: $(PYTHON_VENV)
 	scripts/run_listed.sh model_range_rule -- python3 tests/model/range_check.py tests/cases --rule 1
 	scripts/run_listed.sh model_rule_random -- python3 tests/model/rule_random.py
 	scripts/run_listed.sh model_decode_rule -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases --rule 1 \
-	  $(addprefix --exclude ,escapes $(RANGE_CASES) $(UNDECODED_CASES))
+	  $(addprefix --exclude ,escapes $(RANGE_CASES))
 	@status=0; for case in escapes $(RANGE_CASES); do \
 	  scripts/run_listed.sh model_decode_rule_$$case -- $(PYTHON_VENV) tests/model/decode_check.py tests/cases \
 	    --rule 1 --case $$case || status=1; \

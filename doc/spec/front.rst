@@ -541,3 +541,7 @@ decoder reproduces:
   codes that macroblock with a zero forward vector difference.
 * Temporal references follow display order, so an anchor comes after the B
   pictures coded behind it.
+
+The macroblocks of a slice gap in a P or B picture are left out of the luma
+PSNR of the decode check, because their content is not defined and FFmpeg's
+MPEG-2 decoder conceals them.

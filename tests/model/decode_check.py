@@ -51,6 +51,7 @@ def accepted_input(path):
     streams = {}
     dropped = {}
     fields = {}
+    gaps = {}
     for chan, data, _ended in model_cases.words_to_runs(model_cases.read_hex(path)):
         if chan > 2:
             continue
@@ -61,7 +62,10 @@ def accepted_input(path):
             dropped[chan] = dropped.get(chan, 0) + 1
         for picture in pictures:
             fields.setdefault(chan, []).append(field_macroblocks(picture))
-    return streams, dropped, fields
+            gaps.setdefault(chan, [])
+            gop = gaps[chan][-1][0][0] + picture.pic["gop_start"] if gaps[chan] else 0
+            gaps[chan].append(((gop, picture.pic["temporal_reference"]), gap_macroblocks(picture)))
+    return streams, dropped, fields, gaps
 
 
 def field_macroblocks(picture):
@@ -73,6 +77,19 @@ def field_macroblocks(picture):
             if not mb["intra"] and mb["motion_type"] == 1 and (mb["motion_fwd"] or mb["motion_bwd"]):
                 found.add((mb["mb_x"], mb["mb_y"]))
     return pic["temporal_reference"], found
+
+
+def gap_macroblocks(picture):
+    """Addresses of a P or B picture that neither a record nor a skip run
+    covers, left between a slice and the next slice of its row."""
+    pic = picture.pic
+    if pic["coding_type"] == model_front.PIC_I:
+        return set()
+    covered = set()
+    for mb in picture.mbs:
+        for x in range(mb["mb_x"] - mb["skip_run"], mb["mb_x"] + 1):
+            covered.add((x, mb["mb_y"]))
+    return {(x, y) for y in range(pic["mb_height"]) for x in range(pic["mb_width"])} - covered
 
 
 def decode(codec_name, data):
@@ -142,7 +159,7 @@ def masked_psnr(coded, reference, macroblocks):
     return psnr(coded[keep], reference[keep])
 
 
-def check_channel(name, chan, nal_bytes, mpeg2_bytes, least, verbose, fields):
+def check_channel(name, chan, nal_bytes, mpeg2_bytes, least, verbose, fields, gaps):
     """Failure messages of one channel, and its per-frame PSNR."""
     problems = []
     h264, h264_errors = decode("h264", nal_bytes)
@@ -161,6 +178,14 @@ def check_channel(name, chan, nal_bytes, mpeg2_bytes, least, verbose, fields):
             problems.append(f"frame {index} is {coded.shape}, the MPEG-2 frame {reference.shape}")
             return problems, figures
         figures.append(psnr(coded[: reference.shape[0], : reference.shape[1]], reference))
+    # The content of a slice gap is not defined, and FFmpeg conceals it
+    order = sorted(gaps, key=lambda item: item[0])
+    if len(order) == len(figures) and any(found for _, found in order):
+        for index, ((_, found), coded, reference) in enumerate(zip(order, h264, mpeg2)):
+            if found:
+                figures[index] = masked_psnr(coded[: reference.shape[0], : reference.shape[1]], reference, found)
+        counts = " ".join(str(len(found)) for _, found in order)
+        print(f"     {name} channel {chan}: gap macroblocks [{counts}] left out of the luma PSNR")
     # Field-predicted macroblocks carry one frame vector, a known loss
     order = sorted(fields, key=lambda item: item[0])
     if len(order) == len(figures) and any(found for _, found in order):
@@ -205,7 +230,7 @@ def main():
         print(f"FAIL no case to check in {args.cases}")
         return 1
     for case in selected:
-        inputs, dropped, fields = accepted_input(case / "input.hex")
+        inputs, dropped, fields, gaps = accepted_input(case / "input.hex")
         # With the rule, a case without an ECO 1 output keeps its 1.0 output
         expected = case / "expected.hex"
         if args.rule and (args.eco_cases / case.name / "expected.hex").exists():
@@ -215,7 +240,8 @@ def main():
         for chan, nal_bytes in sorted(outputs.items()):
             try:
                 problems, figures = check_channel(case.name, chan, nal_bytes, inputs.get(chan, b""),
-                                                  least, args.verbose, fields.get(chan, []))
+                                                  least, args.verbose, fields.get(chan, []),
+                                                  gaps.get(chan, []))
             except av.FFmpegError as error:
                 problems, figures = [f"decoder error {error}"], []
             frames = " ".join(f"{value:.1f}" for value in figures)
