@@ -290,12 +290,17 @@ Run                    Case and checks                                          
                        the DC of the second slice's first macroblock, where
                        the run ends. The IDR picture after it and the pictures
                        of channel 2 must match, with one stream error.
-``slice_gap``          Rows 1 and 2 of an I picture of channel 1 (5x3)          Stream input, parsers and
-                       continue in a second slice that starts 3 and 2           inverse quantizer, header
-                       columns past the last coded macroblock. No stream        parser
-                       error. The words of that picture are not judged, and
-                       the P picture on it, a closed GOP of channel 1 and
-                       the pictures of channels 0 and 2 must match.
+``slice_gap``          Row 1 of an I picture of channel 1 (5x3) continues in a  Stream input, parsers and
+                       second slice that starts 3 columns past the last coded   inverse quantizer, header
+                       macroblock. The picture is withdrawn with one stream     parser and errors
+                       error. The IDR picture after it and a P and a B picture
+                       whose rows continue past gaps of 1 and 2 columns must
+                       match, with the pictures of channels 0 and 2.
+``skip_in_i``          An I picture of channel 0 (4x2) whose row 1 skips        Stream input, parsers and
+                       column 1 (address increment 2), and a later one whose    inverse quantizer, header
+                       row 1 starts at column 1. Each is withdrawn, so two      parser and errors
+                       stream errors, and the IDR pictures after them, a P
+                       picture and the pictures of channel 2 must match.
 ``skip_run_p``         A 40x2 P picture whose row 0 holds forward vectors in    Vector remapper and above-row
                        every column (motion codes -3 to 3) and whose row 1 is   store, section 4; H.264 8.4.1.3
                        forward at column 0, skipped in columns 1 to 37, intra
@@ -306,11 +311,14 @@ Run                    Case and checks                                          
 
 A continuing slice whose first macroblock lies at or before a column already
 coded in its row is a stream error, so the picture is withdrawn and the
-channel waits for an IDR picture. A continuing slice that starts beyond the
-next column is accepted. The content of the macroblocks between the two
-slices is not defined, and the coded macroblocks after them predict from
-them, so ``slice_gap`` sends the picture alone and takes its output
-unjudged. It prints the number of words and whether they equal the model's.
+channel waits for an IDR picture. In an I picture the same holds for a slice
+that starts past the next column of its row and for an address increment
+above 1. In a P or B picture a continuing slice may start past the next
+column. The content of the macroblocks between the two slices is not
+defined, but the parser sends no record for them, so the RTL and the model
+both code each of them as a skipped macroblock, and ``slice_gap`` compares
+those pictures word by word.
+
 The skipped macroblocks of a B picture cost the binarizer 12 to 17 bins
 each, which lets the coefficient path and the intra predictor run ahead of
 the remapper. Runs of 15 skipped macroblocks or more were seen to show an

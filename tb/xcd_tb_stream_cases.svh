@@ -67,88 +67,25 @@
   // ==============================================================
   // Continuing slice past a gap
   // ==============================================================
-  // Access unit 3 of slice_gap is an I picture of channel 1 whose rows 1
-  // and 2 continue past uncoded columns. It must be kept without a stream
-  // error. The content of the gap is not defined, and the macroblocks
-  // after it predict from it, so the words of that picture are taken
-  // unjudged and only compared with the model's for the log. Every other
-  // output unit must match. The units are sent in three steps, so that the
-  // unjudged words are exactly those of the gap picture.
-  localparam int         GAP_UNIT = 3;
-  localparam logic [1:0] GAP_CHAN = 2'd1;
-
-  bit    gap_capture = 1'b0;
-  bit    gap_done    = 1'b0;
-  word_t gap_words [$];
-
-  always @(posedge core_clk)
-    if (gap_capture && !gap_done && so_valid && so_ready) begin
-      gap_words.push_back(make_word(so_chan, so_last, so_keep, so_data));
-      gap_done = so_last;
-    end
-
+  // The I picture of slice_gap continues row 1 past uncoded columns and
+  // is withdrawn with one stream error. The P and B pictures after the
+  // IDR picture continue rows past gaps and are kept. Their output is
+  // compared word by word although the content of a gap is not defined,
+  // because the parser sends no record for it, so the vector reconstruction
+  // and the model both code each gap address as a skipped macroblock, the
+  // same way as any skip run.
   task automatic run_slice_gap();
-    int gap_start;
-    int gap_end;
-    int model_start;
-    int model_end;
-    int still;
-    int first_difference;
-    boot();
-    open_case("slice_gap");
+    counted_case("slice_gap", 1);
+  endtask
 
-    // One output unit for every input unit, so that unit numbers agree
-    if (expected_units() != scan.unit_end_word.size())
-      fail($sformatf("case slice_gap: %0d output units for %0d input units", expected_units(),
-                     scan.unit_end_word.size()));
-    gap_start   = unit_first_word(GAP_UNIT);
-    gap_end     = unit_first_word(GAP_UNIT + 1);
-    model_start = expected_unit_words(GAP_UNIT);
-    model_end   = expected_unit_words(GAP_UNIT + 1);
-    if (word_chan(u_sink.expected[model_end - 1]) != GAP_CHAN)
-      fail($sformatf("case slice_gap: output unit %0d is not on channel %0d", GAP_UNIT, GAP_CHAN));
-
-    // Units ahead of the gap picture
-    u_sink.rewind();
-    u_source.push_range(0, gap_start);
-    wait_output_words(model_start);
-    wait_not_busy("ahead of the gap picture");
-
-    // Gap picture
-    gap_words.delete();
-    gap_done       = 1'b0;
-    gap_capture    = 1'b1;
-    u_sink.discard = 1'b1;
-    u_source.push_range(gap_start, gap_end - gap_start);
-    still = 0;
-    while (!gap_done) begin
-      @(posedge core_clk);
-      still = so_valid && so_ready ? 0 : still + 1;
-      if (still > 40000)
-        fail($sformatf("no output unit for the gap picture after %0d idle cycles (%0d words taken)",
-                       still, gap_words.size()));
-    end
-    wait_not_busy("after the gap picture");
-    gap_capture    = 1'b0;
-    u_sink.discard = 1'b0;
-    foreach (gap_words[i])
-      if (word_chan(gap_words[i]) != GAP_CHAN)
-        fail($sformatf("gap picture word %0d on channel %0d, %0d expected", i, word_chan(gap_words[i]), GAP_CHAN));
-    first_difference = -1;
-    for (int i = 0; i < gap_words.size() && i < model_end - model_start; i++)
-      if (first_difference < 0 && gap_words[i] !== u_sink.expected[model_start + i])
-        first_difference = i;
-    if (first_difference < 0 && gap_words.size() == model_end - model_start)
-      $display("gap picture: %0d words, equal to the model's (not judged)", gap_words.size());
-    else
-      $display("gap picture: %0d words against the model's %0d, first difference at word %0d (not judged)",
-               gap_words.size(), model_end - model_start, first_difference);
-
-    // Units after it
-    u_sink.index = model_end;
-    u_source.push_range(gap_end, input_words - gap_end);
-    finish_case();
-    check_stream_counts("slice_gap", 0);
+  // ==============================================================
+  // Skipped macroblocks in an I picture
+  // ==============================================================
+  // One I picture of channel 0 skips a column inside a slice (address
+  // increment 2) and a later one starts a row at column 1. Each is
+  // withdrawn with a stream error and followed by an IDR picture.
+  task automatic run_skip_in_i();
+    counted_case("skip_in_i", 2);
   endtask
 
   // ==============================================================
@@ -170,6 +107,7 @@
       "slice_restart_a": run_slice_restart("slice_restart_a");
       "slice_restart_b": run_slice_restart("slice_restart_b");
       "slice_gap":       run_slice_gap();
+      "skip_in_i":       run_skip_in_i();
       "skip_run_p":      run_skip_run("skip_run_p");
       "skip_run_b":      run_skip_run("skip_run_b");
       default:           known = 1'b0;
