@@ -53,7 +53,7 @@ Port budgets
 
 The budgets below are those of the func-mode constraints, counted from the
 mean clock arrival at the registers. The slack columns give the worst slack
-over each row's ports on layout M2 of commit bdf169f in func mode, at the
+over each row's ports on layout M3 of commit 8293b71 in func mode, at the
 slow and the fast corner (slow / fast, in ns), as timed by ``make
 port-slack`` on the routed parasitics of each corner. The reset rows are
 recovery and removal checks. In shift mode every clocked scan and data
@@ -73,73 +73,73 @@ port has 10.0 ns at 25 MHz.
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +0.460 / +2.272
-     - +0.558 / +0.192
+     - +0.433 / +2.397
+     - +0.386 / +0.138
    * - Stream outputs ``si_ready``, ``so_valid``, ``so_data``, ``so_chan``, ``so_last`` and ``so_keep``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - +1.140 / +2.645
-     - +0.680 / +0.241
+     - +0.756 / +2.577
+     - +0.950 / +0.313
    * - ``core_rst_n``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +2.420 / +3.034
-     - +0.483 / +0.240
+     - +2.172 / +3.000
+     - +0.650 / +0.241
    * - ``scan_in[17:0]``
      - core_clk
      - in
      - 2.4 max, 0 min
-     - +1.641 / +2.646
-     - +0.656 / +0.294
+     - +1.418 / +2.497
+     - +0.620 / +0.239
    * - ``scan_out[17:0]``
      - core_clk
      - out
      - 2.4 max, 0 min
-     - +0.865 / +2.624
-     - +0.987 / +0.356
+     - +1.217 / +2.679
+     - +1.179 / +0.379
    * - AHB-Lite inputs ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_burst``, ``ahb_prot``, ``ahb_wdata`` and ``ahb_ready``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +2.148 / +3.390
-     - +0.395 / +0.114
+     - +2.428 / +3.490
+     - +0.354 / +0.115
    * - AHB-Lite outputs ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata`` and ``ahb_irq``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - +3.276 / +3.841
-     - +0.525 / +0.171
+     - +3.426 / +3.894
+     - +0.472 / +0.155
    * - ``fabric_rst_n``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +2.875 / +3.666
-     - +0.472 / +0.164
+     - +2.876 / +3.670
+     - +0.647 / +0.225
    * - ``scan_in[19:18]``
      - fabric_clk
      - in
      - 5.5 max, 0 min
-     - +3.196 / +3.819
-     - +0.553 / +0.179
+     - +3.243 / +3.825
+     - +0.385 / +0.117
    * - ``scan_out[19:18]``
      - fabric_clk
      - out
      - 5.5 max, 0 min
-     - +2.859 / +3.695
-     - +0.653 / +0.233
+     - +3.239 / +3.830
+     - +0.647 / +0.228
    * - ``pwr_req``
      - none
      - in
      - 6.0 max delay
-     - +5.413 / +5.776
+     - +5.567 / +5.827
      - not timed
    * - ``pwr_ack``
      - none
      - out
      - 6.0 max delay
-     - +5.217 / +5.702
+     - +4.851 / +5.587
      - not timed
 
 ``pwr_req`` enters a synchronizer and ``pwr_ack`` leaves a sequencer flop,
@@ -160,9 +160,9 @@ are always on.
 Ports, powerdown mode              Setup slack (ns)  Hold slack (ns)
 =================================  ================  ================
 Stream outputs, clamped            constant          constant
-``core_rst_n``                     +2.403 / +3.114   +0.498 / +0.168
-``scan_in[17:0]``                  +2.098 / +2.993   +0.676 / +0.253
-``scan_out[17:0]``                 +1.495 / +2.739   +1.572 / +0.571
+``core_rst_n``                     +2.243 / +3.057   +0.586 / +0.190
+``scan_in[17:0]``                  +1.979 / +2.927   +0.665 / +0.231
+``scan_out[17:0]``                 +1.461 / +2.758   +1.630 / +0.594
 =================================  ================  ================
 
 Clocks and resets
@@ -186,15 +186,15 @@ which the block relies on:
   to ``fabric_clk``.
 
 Inside the block the SRAM clock pins are taken from an early tap of the
-``core_clk`` tree, on average 0.85 ns ahead of the registers' mean arrival
-at the slow corner and 0.34 ns at the fast corner. The block's Liberty
+``core_clk`` tree, on average 0.82 ns ahead of the registers' mean arrival
+at the slow corner and 0.30 ns at the fast corner. The block's Liberty
 views include this, and the chip's tree needs no allowance for it.
 
 Insertion delay and skew
 ------------------------
 
 The tables below give the insertion delay from each clock port to the
-register and SRAM clock pins of layout M2 of commit bdf169f, as measured
+register and SRAM clock pins of layout M3 of commit 8293b71, as measured
 by ``make clock-report`` on its own extraction at each corner. A
 sink's arrival is taken midway between its early and late arrival, and
 skew is the latest sink less the earliest, all in ns. The SRAM rows are
@@ -207,27 +207,27 @@ core_clk in func mode, with both domains running:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks         25290   1.629   2.648   2.805   1.176
-slow     Registers         25265   2.572   2.649   2.805   0.233
-slow     SRAM clock pins      25   1.629   1.801   1.972   0.343
-slow     PD_AON              475   1.629   2.649   2.686   1.057
-slow     PD_SW             24815   1.701   2.648   2.805   1.104
-slow     Port registers      240   2.608   2.722   2.778   0.170
-typical  All sinks         25290   1.032   1.696   1.780   0.748
-typical  Registers         25265   1.607   1.696   1.780   0.173
-typical  SRAM clock pins      25   1.032   1.176   1.316   0.284
-typical  PD_AON              475   1.032   1.636   1.658   0.626
-typical  PD_SW             24815   1.094   1.697   1.780   0.686
-typical  Port registers      240   1.644   1.740   1.773   0.129
-fast     All sinks         25290   0.702   1.154   1.213   0.511
-fast     Registers         25265   1.054   1.154   1.213   0.160
-fast     SRAM clock pins      25   0.702   0.816   0.928   0.226
-fast     PD_AON              475   0.702   1.072   1.087   0.384
-fast     PD_SW             24815   0.734   1.155   1.213   0.479
-fast     Port registers      240   1.078   1.180   1.200   0.122
+slow     All sinks         25290   1.914   3.033   3.275   1.361
+slow     Registers         25265   2.943   3.033   3.275   0.332
+slow     SRAM clock pins      25   1.914   2.212   2.573   0.659
+slow     PD_AON              475   1.914   2.952   3.043   1.129
+slow     PD_SW             24815   2.088   3.034   3.275   1.187
+slow     Port registers      239   2.959   3.100   3.275   0.317
+typical  All sinks         25290   1.215   1.924   2.077   0.862
+typical  Registers         25265   1.837   1.925   2.077   0.241
+typical  SRAM clock pins      25   1.215   1.444   1.745   0.529
+typical  PD_AON              475   1.215   1.843   1.901   0.685
+typical  PD_SW             24815   1.341   1.926   2.077   0.736
+typical  Port registers      239   1.848   1.959   2.077   0.229
+fast     All sinks         25290   0.821   1.293   1.391   0.570
+fast     Registers         25265   1.229   1.293   1.391   0.162
+fast     SRAM clock pins      25   0.821   0.996   1.249   0.428
+fast     PD_AON              475   0.821   1.233   1.271   0.451
+fast     PD_SW             24815   0.905   1.294   1.391   0.486
+fast     Port registers      239   1.237   1.308   1.391   0.154
 =======  ===============  ======  ======  ======  ======  ======
 
-The port registers of core_clk lie at most 0.130, 0.077 and 0.076 ns from
+The port registers of core_clk lie at most 0.242, 0.152 and 0.098 ns from
 the registers' mean arrival at the slow, typical and fast corners, which
 the port budgets count from. In powerdown mode the PD_SW clock is stopped
 at the always-on gate, so only the always-on sinks of core_clk remain:
@@ -235,45 +235,45 @@ at the always-on gate, so only the always-on sinks of core_clk remain:
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           475   1.629   2.649   2.686   1.057
-slow     Registers           468   2.601   2.664   2.686   0.085
-slow     SRAM clock pins       7   1.629   1.644   1.656   0.027
-slow     PD_AON              475   1.629   2.649   2.686   1.057
-slow     Port registers        6   2.666   2.679   2.685   0.019
-typical  All sinks           475   1.032   1.636   1.658   0.626
-typical  Registers           468   1.607   1.645   1.658   0.051
-typical  SRAM clock pins       7   1.032   1.046   1.056   0.024
-typical  PD_AON              475   1.032   1.636   1.658   0.626
-typical  Port registers        6   1.647   1.654   1.657   0.010
-fast     All sinks           475   0.702   1.072   1.087   0.384
-fast     Registers           468   1.054   1.078   1.087   0.033
-fast     SRAM clock pins       7   0.702   0.713   0.723   0.021
-fast     PD_AON              475   0.702   1.072   1.087   0.384
-fast     Port registers        6   1.080   1.083   1.087   0.006
+slow     All sinks           475   1.914   2.952   3.043   1.129
+slow     Registers           468   2.943   2.967   3.043   0.100
+slow     SRAM clock pins       7   1.914   1.955   1.994   0.080
+slow     PD_AON              475   1.914   2.952   3.043   1.129
+slow     Port registers        6   2.959   2.970   2.993   0.034
+typical  All sinks           475   1.215   1.843   1.901   0.685
+typical  Registers           468   1.837   1.852   1.901   0.064
+typical  SRAM clock pins       7   1.215   1.233   1.253   0.038
+typical  PD_AON              475   1.215   1.843   1.901   0.685
+typical  Port registers        6   1.848   1.855   1.866   0.018
+fast     All sinks           475   0.821   1.233   1.271   0.451
+fast     Registers           468   1.229   1.239   1.271   0.042
+fast     SRAM clock pins       7   0.821   0.828   0.841   0.020
+fast     PD_AON              475   0.821   1.233   1.271   0.451
+fast     Port registers        6   1.237   1.242   1.249   0.012
 =======  ===============  ======  ======  ======  ======  ======
 
-There the port registers lie at most 0.020, 0.013 and 0.009 ns from the
+There the port registers lie at most 0.026, 0.014 and 0.010 ns from the
 always-on registers' mean. Every sink of fabric_clk is in PD_AON, and its
 figures are the same in both modes:
 
 =======  ===============  ======  ======  ======  ======  ======
 Corner   Sinks            Count   Min     Mean    Max     Skew
 =======  ===============  ======  ======  ======  ======  ======
-slow     All sinks           274   0.674   0.695   0.732   0.058
-slow     Registers           274   0.674   0.695   0.732   0.058
-slow     PD_AON              274   0.674   0.695   0.732   0.058
-slow     Port registers      138   0.675   0.697   0.732   0.057
-typical  All sinks           274   0.415   0.441   0.463   0.048
-typical  Registers           274   0.415   0.441   0.463   0.048
-typical  PD_AON              274   0.415   0.441   0.463   0.048
-typical  Port registers      138   0.422   0.443   0.463   0.042
-fast     All sinks           274   0.273   0.299   0.316   0.043
-fast     Registers           274   0.273   0.299   0.316   0.043
-fast     PD_AON              274   0.273   0.299   0.316   0.043
-fast     Port registers      138   0.277   0.300   0.316   0.039
+slow     All sinks           274   0.895   0.907   0.949   0.053
+slow     Registers           274   0.895   0.907   0.949   0.053
+slow     PD_AON              274   0.895   0.907   0.949   0.053
+slow     Port registers      138   0.896   0.912   0.949   0.053
+typical  All sinks           274   0.558   0.568   0.597   0.039
+typical  Registers           274   0.558   0.568   0.597   0.039
+typical  PD_AON              274   0.558   0.568   0.597   0.039
+typical  Port registers      138   0.558   0.570   0.597   0.039
+fast     All sinks           274   0.368   0.376   0.396   0.028
+fast     Registers           274   0.368   0.376   0.396   0.028
+fast     PD_AON              274   0.368   0.376   0.396   0.028
+fast     Port registers      138   0.368   0.377   0.396   0.028
 =======  ===============  ======  ======  ======  ======  ======
 
-Its port registers lie at most 0.037, 0.022 and 0.022 ns from the mean.
+Its port registers lie at most 0.041, 0.029 and 0.020 ns from the mean.
 
 Power
 =====
@@ -287,7 +287,7 @@ Supplies and taps
 -----------------
 
 The supplies of the block are listed below. The tap places that follow were
-read from the final DEF of layout M2 of commit bdf169f
+read from the final DEF of layout M3 of commit 8293b71
 (``make block-tables``). Every tap is a TopMetal2 pin of 20 by 6 um, and
 each VSS tap lies 25 um above the VDD or VDD_SW tap it serves.
 
@@ -337,7 +337,7 @@ at the workload's own load. The drop of the chip's grid from the package to
 the taps is the integrator's share and comes on top. The tap currents of the
 workload are given in the sign-off record once the block has a routed
 layout. The figures of the table below come from the static drop results
-of whole run S6 on layout M2 (``make ir-rows``). Each drop is the worst node of the rail,
+of whole run S7 on layout M3 (``make ir-rows``). Each drop is the worst node of the rail,
 as a share of 1.2 V, and the last column is what remains of 2% for the
 chip's grid. ``make ir-rows`` prints the rows from the results of a
 sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
@@ -345,15 +345,16 @@ sign-off run, named by ``IR_RUN`` and found in ``SIGNOFF_OUT``.
 ======  ================  ==================  ====================  ========================
 Rail    Target            Drop at workload    Drop at 1.25 times    Left for the chip's grid
 ======  ================  ==================  ====================  ========================
-VDD     2% at 1.25 times  0.169% (2.03 mV)    0.211% (2.54 mV)      1.789% (21.46 mV)
-VDD_SW  2% at 1.25 times  0.437% (5.25 mV)    0.546% (6.56 mV)      1.454% (17.44 mV)
-VSS     2% at 1.25 times  0.400% (4.80 mV)    0.500% (6.00 mV)      1.500% (18.00 mV)
+VDD     2% at 1.25 times  0.068% (0.82 mV)    0.086% (1.03 mV)      1.914% (22.97 mV)
+VDD_SW  2% at 1.25 times  0.438% (5.25 mV)    0.547% (6.56 mV)      1.453% (17.44 mV)
+VSS     2% at 1.25 times  0.387% (4.65 mV)    0.484% (5.81 mV)      1.516% (18.19 mV)
 ======  ================  ==================  ====================  ========================
 
 The maps below were drawn by ``make ir-pictures`` from the static drop
-results of whole run S6 on layout M2, and show where the drop collects on
-each rail. On every rail the worst node lies at the strong clock buffers
-beside the clock port, near the notch's inner corner.
+results of whole run S7 on layout M3, and show where the drop collects on
+each rail. The worst VDD_SW and VSS nodes lie at clock leaf buffers
+beside the always-on region, at (1597, 808) and (2116, 1221) um, and the
+worst VDD node at the ``si_ready`` clamp at (2147, 1194) um.
 
 .. image:: images/ir_VDD.png
    :width: 640
@@ -393,8 +394,8 @@ forced on and every internal reset is taken from its port, so the chip's
 test controller drives ``core_rst_n`` and ``fabric_rst_n`` high during
 shift. The switched-domain chains can only be shifted while VDD_SW is on.
 
-The chains below were traced through the final netlist of layout M2 of
-commit bdf169f (``make block-tables``), and the shift frequency is that of
+The chains below were traced through the final netlist of layout M3 of
+commit 8293b71 (``make block-tables``), and the shift frequency is that of
 the shift-mode constraints. Every scan flop of the block lies on exactly
 one chain, 25,539 in all.
 

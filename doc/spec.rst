@@ -409,35 +409,35 @@ Corrected size
 The corrected size estimate of the block is its measured size at
 ``DOT_UNITS = 2``, and about 105,000 cells remains the plan's first estimate.
 The following table gives the standard cells of the synthesized netlist of
-layout M2 (RTL of commit bdf169f) by unit, as ``tools/unit_cells.py`` counts
+layout M3 (RTL of commit 8293b71) by unit, as ``tools/unit_cells.py`` counts
 them from the instance names, beside the plan's estimates at two units. The
-shares are of the 165,334 standard cells, and the 21 SRAM macros bring the
-netlist to 165,355 cells.
+shares are of the 165,373 standard cells, and the 21 SRAM macros bring the
+netlist to 165,394 cells.
 
 =============================  ==========================  ===========  =======  ======  =====
-Unit                           Instance                    Plan         M2       Share   SRAMs
+Unit                           Instance                    Plan         M3       Share   SRAMs
 =============================  ==========================  ===========  =======  ======  =====
-Stream input                   ``u_core.u_stream_in``      1,500        1,475    0.9%    1
-Header parser                  ``u_core.u_headers``        7,000        3,240    2.0%
-Macroblock parser              ``u_core.u_mb_parser``      8,000        3,484    2.1%
-Inverse quantizer              ``u_core.u_iq``             5,000        6,993    4.2%
-Conversion array               ``u_core.u_convert``        30,000       52,981   32.0%   4
-Requantizer, intra predictor   ``u_core.u_requant``        16,000       53,259   32.2%   4
-Vector remapper                ``u_core.u_remap``          10,000       15,950   9.6%
-Above-row store                ``u_core.u_above_store``    in remapper  1,836    1.1%    1
-Binarizer                      ``u_core.u_binarize``       9,000        13,984   8.5%    1
-Arithmetic coder               ``u_core.u_cabac``          5,000        4,349    2.6%    2
-NAL packer                     ``u_core.u_nal``            5,000        2,659    1.6%    1
-Core control                   ``u_core.u_core_ctrl``      2,500        1,343    0.8%
-Reset release, glue logic      ``u_core``, ``g_release``   none         715      0.4%
-PD_SW total                                                99,000       162,268  98.1%   14
-Register file                  ``u_aon.u_regfile``         4,000        1,039    0.6%
-Table port                     ``u_aon.u_table_port``      2,000        904      0.5%    7
+Stream input                   ``u_core.u_stream_in``      1,500        1,454    0.9%    1
+Header parser                  ``u_core.u_headers``        7,000        3,249    2.0%
+Macroblock parser              ``u_core.u_mb_parser``      8,000        3,545    2.1%
+Inverse quantizer              ``u_core.u_iq``             5,000        7,021    4.2%
+Conversion array               ``u_core.u_convert``        30,000       52,698   31.9%   4
+Requantizer, intra predictor   ``u_core.u_requant``        16,000       53,413   32.3%   4
+Vector remapper                ``u_core.u_remap``          10,000       15,930   9.6%
+Above-row store                ``u_core.u_above_store``    in remapper  1,852    1.1%    1
+Binarizer                      ``u_core.u_binarize``       9,000        14,072   8.5%    1
+Arithmetic coder               ``u_core.u_cabac``          5,000        4,359    2.6%    2
+NAL packer                     ``u_core.u_nal``            5,000        2,667    1.6%    1
+Core control                   ``u_core.u_core_ctrl``      2,500        1,334    0.8%
+Reset release, glue logic      ``u_core``, ``g_release``   none         724      0.4%
+PD_SW total                                                99,000       162,318  98.2%   14
+Register file                  ``u_aon.u_regfile``         4,000        1,031    0.6%
+Table port                     ``u_aon.u_table_port``      2,000        901      0.5%    7
 Clamps                         ``u_aon.u_iso_*``           500          206      0.1%
 Sequencer, crossings           ``u_aon.u_power_seq``       500          656      0.4%
 Glue logic                     ``u_aon``, top level        none         261      0.2%
-PD_AON total                                               7,000        3,066    1.9%    7
-Total                                                      106,000      165,334  100%    21
+PD_AON total                                               7,000        3,055    1.8%    7
+Total                                                      106,000      165,373  100%    21
 =============================  ==========================  ===========  =======  ======  =====
 
 The sequencer row also holds ``u_cross_core``, the two reset synchronizers

@@ -644,7 +644,7 @@ At the inverse quantizer's own ports the receiver may hold ``dq_ready`` low
 for any time, and there the mutant is caught. The front-end unit bench
 (``tests/units/front/run``) now also runs ``b_picture`` (seed 3) and
 ``three_channels`` (seed 6) with ``dq_ready`` low in 90% of the cycles.
-Both pass on the design, with all 44 runs of the bench. On a copy of the
+Both passed on the design with the 44 runs that the bench then had. On a copy of the
 tree with the RTL from ``tools/mutants/mutate.py 4`` both fail, each at row
 0 of a Cr block that an uncoded macroblock follows. The results are listed
 below.

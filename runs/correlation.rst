@@ -292,7 +292,53 @@ above it. The largest placed error, +0.493 ns on the stream input's
 ``ready_q``, and the inverse quantizer's 0.18 ns at the global route were
 not traced.
 
-6 Not checked
+6 On layout M3
+==============
+
+Run K2 is ``make correlation`` with ``FLOW_THREADS=4`` on layout M3's
+build folder (M3 built by ``make final`` from commit 8293b71). The routed
+column gives the routed report's +0.150 ns. All 20 endpoints are read data
+registers of the conversion bank ``u_coef_a0`` (generated table below):
+
+.. code-block:: text
+
+   ==============================================  ===============  ===============  ===============  ===============
+   Endpoint                                                 Placed             Tree     Global route           Routed
+   ==============================================  ===============  ===============  ===============  ===============
+   u_core.u_convert.u_coef_a0.rdata[23]$_DFF_P_/D   0.490 (+0.341)   0.417 (+0.268)   0.348 (+0.199)            0.149
+   u_core.u_convert.u_coef_a0.rdata[32]$_DFF_P_/D   0.497 (+0.341)   0.429 (+0.274)   0.365 (+0.209)            0.156
+   u_core.u_convert.u_coef_a0.rdata[3]$_DFF_P_/D    0.515 (+0.346)   0.445 (+0.275)   0.400 (+0.230)            0.170
+   u_core.u_convert.u_coef_a0.rdata[0]$_DFF_P_/D    0.520 (+0.348)   0.450 (+0.278)   0.399 (+0.228)            0.172
+   u_core.u_convert.u_coef_a0.rdata[4]$_DFF_P_/D    0.510 (+0.336)   0.441 (+0.267)   0.393 (+0.219)            0.174
+   u_core.u_convert.u_coef_a0.rdata[30]$_DFF_P_/D   0.471 (+0.296)   0.433 (+0.258)   0.351 (+0.176)            0.175
+   u_core.u_convert.u_coef_a0.rdata[29]$_DFF_P_/D   0.499 (+0.322)   0.431 (+0.255)   0.345 (+0.168)            0.177
+   u_core.u_convert.u_coef_a0.rdata[1]$_DFF_P_/D    0.511 (+0.334)   0.438 (+0.260)   0.394 (+0.216)            0.178
+   u_core.u_convert.u_coef_a0.rdata[5]$_DFF_P_/D    0.503 (+0.325)   0.436 (+0.258)   0.388 (+0.210)            0.178
+   u_core.u_convert.u_coef_a0.rdata[7]$_DFF_P_/D    0.523 (+0.344)   0.454 (+0.276)   0.396 (+0.218)            0.179
+   u_core.u_convert.u_coef_a0.rdata[8]$_DFF_P_/D    0.528 (+0.346)   0.463 (+0.281)   0.421 (+0.239)            0.182
+   u_core.u_convert.u_coef_a0.rdata[9]$_DFF_P_/D    0.523 (+0.338)   0.454 (+0.268)   0.399 (+0.213)            0.186
+   u_core.u_convert.u_coef_a0.rdata[2]$_DFF_P_/D    0.522 (+0.335)   0.450 (+0.263)   0.403 (+0.216)            0.187
+   u_core.u_convert.u_coef_a0.rdata[16]$_DFF_P_/D   0.531 (+0.344)   0.461 (+0.274)   0.407 (+0.220)            0.187
+   u_core.u_convert.u_coef_a0.rdata[6]$_DFF_P_/D    0.520 (+0.332)   0.449 (+0.261)   0.401 (+0.213)            0.188
+   u_core.u_convert.u_coef_a0.rdata[11]$_DFF_P_/D   0.528 (+0.340)   0.460 (+0.272)   0.405 (+0.216)            0.188
+   u_core.u_convert.u_coef_a0.rdata[28]$_DFF_P_/D   0.484 (+0.295)   0.418 (+0.230)   0.345 (+0.156)            0.188
+   u_core.u_convert.u_coef_a0.rdata[15]$_DFF_P_/D   0.531 (+0.341)   0.466 (+0.276)   0.408 (+0.218)            0.190
+   u_core.u_convert.u_coef_a0.rdata[12]$_DFF_P_/D   0.528 (+0.337)   0.459 (+0.268)   0.400 (+0.209)            0.191
+   u_core.u_convert.u_coef_a0.rdata[33]$_DFF_P_/D   0.531 (+0.339)   0.458 (+0.267)   0.378 (+0.186)            0.191
+   largest error                                            +0.348           +0.281           +0.239                 
+   mean error                                               +0.334           +0.266           +0.208                 
+   ==============================================  ===============  ===============  ===============  ===============
+
+The mean error is +0.334 ns at placement, +0.266 ns after the tree and
++0.208 ns at the global route, so on M3 the aim of 0.15 ns is not met at
+any stage, while the global route met it on R19 and M2. The error at the
+global route is 0.16 to 0.24 ns on every one of these paths. On M3 the
+bank's SRAM clock pin arrives 0.33 ns ahead of the registers' mean at the
+slow corner, against 0.8 ns assumed before the tree, but the global route
+stage already has the built tree, so that does not explain its error. The
+cause was not traced.
+
+7 Not checked
 =============
 
 The sign-off command's whole run did not run on C1 or C2, nor did its
@@ -311,3 +357,4 @@ routed report's SPEF, which gave +0.092 ns on R16, +0.205 ns on C1 and
 slower Liberty, so its figures stay about 0.1 to 0.2 ns below these.
 On M2 (run K1) too only the slow corner in func mode was compared, and no
 endpoint's error was traced to its cause.
+On M3 (run K2) the same holds.

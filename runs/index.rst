@@ -519,6 +519,42 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - mean error +0.190 placed, +0.174 tree, +0.047 global route
+   * - M3
+     - commit 8293b71, skipped macroblocks in I pictures rejected
+     - routed, final
+     - +0.150 (flow)
+     - 0
+     - +0.109 fast (flow)
+     - 0
+     - 0
+     - 165,394 cells synthesized, 65.9%; PD_SW recovery +0.63; layout of release 1.3
+   * - S7
+     - make signoff --record -j 8 at 47669b7 on M3
+     - whole sign-off
+     - +0.150
+     - 0
+     - +0.115 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed (lock not applicable in a second checkout); 159.6 mW
+   * - K2
+     - make correlation on M3
+     - correlation of the stage estimates
+     - +0.150
+     - 0
+     - not read
+     - 0
+     - 0
+     - mean error +0.334 placed, +0.266 tree, +0.208 global route
+   * - B2
+     - signoff --release -j 8 at 82d923e on M3
+     - release bars
+     - +0.150
+     - 0
+     - +0.115 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, the lock and the record among them
 
 The names S5, S6 and F1 were given twice: the first rows of each name are
 synthesis trials and an early clean-checkout run, the later ones (from
@@ -532,4 +568,4 @@ Records: :doc:`size_first_synthesis`, :doc:`domain_faults`, :doc:`full_placement
 :doc:`routed_signoff`, :doc:`clock_report`, :doc:`correlation`, :doc:`closure`,
 :doc:`views_readback`, :doc:`views_mended`, :doc:`port_slack`, :doc:`release_1_0`,
 :doc:`eco1_trial`, :doc:`eco1_bench`, :doc:`eco1_layout`, :doc:`eco1`,
-:doc:`release_1_1`, :doc:`release_1_2`.
+:doc:`release_1_1`, :doc:`release_1_2`, :doc:`release_1_3`.
