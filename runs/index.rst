@@ -546,6 +546,15 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - mean error +0.334 placed, +0.266 tree, +0.208 global route
+   * - F4
+     - .ci/run on a fresh clone of 89a79c4, empty HOME
+     - CI through detailed routing
+     - +0.150 (flow)
+     - 0
+     - +0.109 fast (flow)
+     - 0
+     - 0
+     - passed in 32 minutes; final DEF byte for byte that of M3
    * - B2
      - signoff --release -j 8 at 82d923e on M3
      - release bars

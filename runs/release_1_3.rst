@@ -217,8 +217,10 @@ wrote. Release 1.3 is the commit that adds this verdict here.
 6 Not run
 =========
 
-A whole ``make signoff`` on a fresh clone was not run for this release,
-and CI's flow was not compared with M3's DEF here. The correlation of the
+A whole ``make signoff`` on a fresh clone was not run for this release.
+``.ci/run`` on a fresh clone of commit 89a79c4 with an empty HOME (run
+F4) passed in 32 minutes, and its flow rebuilt M3's final DEF byte for
+byte. The correlation of the
 stage estimates was measured on M3 by run K2 (``runs/correlation.rst``,
 section 6), and its error at the global route was not traced. The PD_SW
 reset recovery aim was not restored by a flow change. The antenna check
