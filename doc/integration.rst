@@ -178,7 +178,8 @@ which the block relies on:
   asynchronous clear arcs that no timing run bounds, and misses their setup
   by up to 10.1 ns when those arcs are timed (interface specification,
   section 8.1), so the tables must be loaded again after a core reset taken
-  while ``core_clk`` runs.
+  while ``core_clk`` runs, and the input link ``si_*`` stays idle until
+  software has done so and set ``CTRL.ENABLE`` again.
 * ``core_clk`` may stop only while ``core_rst_n`` is asserted. A table
   window access during a core reset ends with an ERROR response, so the bus
   never waits for a stopped clock.

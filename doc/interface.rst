@@ -909,8 +909,8 @@ layout M0 at the slow corner, it misses the SRAMs' setup by 5.2 ns through
 the clamps and by 10.1 ns through the PD_SW reset and the pipeline, so a core
 reset taken while ``core_clk`` runs can change these pins inside the SRAMs'
 setup and hold window. The tables are therefore not guaranteed after such a
-reset, and software must load them again (section 6.3) before it sets
-``ENABLE``. ``core_clk`` may stop only while ``core_rst_n`` is
+reset, and the last item of the list below says how they are loaded again.
+``core_clk`` may stop only while ``core_rst_n`` is
 asserted, so that a table-window access always finds either a running core
 side or an asserted reset. A core reset acts as follows.
 
@@ -927,14 +927,15 @@ side or an asserted reset. A core reset acts as follows.
   side come out of reset, it sends an update with the current register
   values, and ``INT_STATUS.UPDATE`` is set when it completes.
 * A table-window access that is waiting, or whose address phase is taken,
-  while the fabric side sees the reset, ends with ERROR. A window write whose
-  core side was already done stays written.
+  while the fabric side sees the reset, ends with ERROR.
 * The registers in the fabric domain keep their values. A report that the
   fabric side takes while the reset is asserted is taken whole.
   ``STATUS.CORE_READY`` falls, and the status and counters read 0 after the
   first report that follows the release.
-* The table contents are not guaranteed, and the tables are loaded again
-  before ``ENABLE`` is set.
+* The table contents are not guaranteed. The update sent at the release
+  carries ``ENABLE`` as the register holds it, so the chip sends no input on
+  ``si_*`` until software has written ``ENABLE`` = 0, loaded the tables
+  again (section 6.3) and set ``ENABLE``.
 
 After the release the core side copies every incoming toggle without acting
 on it until its synchronizers have filled, which takes 8 ``core_clk`` cycles
