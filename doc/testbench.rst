@@ -189,9 +189,10 @@ and leave the table unchanged. The power-up must run again, with
 ``pwr_ack`` rising 37 edges after the first edge that samples the release,
 and ``INT_STATUS.UPDATE`` must show the update that the fabric side resends.
 The case is then streamed again from its start and must match in full.
-The tables are not loaded again before it: zero-delay simulation keeps
-them through the reset, which the chip's software may not rely on
-(Medano-XCD interface specification, section 8.1).
+``ENABLE`` is not cleared and the tables are not loaded again before it:
+zero-delay simulation keeps them through the reset, which the chip's
+software may not rely on (Medano-XCD interface specification, section
+8.1).
 
 The last window write before each reset stores 0xBEEF in a non-intra weight
 of channel 0 in ``tbl_qmat_in``, which the header parser sets back to 16 at
