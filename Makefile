@@ -11,7 +11,7 @@ PYTHON_VENV ?= $(BUILD)/venv/bin/python
 PLOT_PYTHON = $(BUILD)/venv_plot/bin/python
 
 .PHONY: all ci lint units cases bench-cases bench model-check model-check-rule check-lock bench-signoff signoff own-checks check-route picture \
-        clock-report port-slack block-tables ir-pictures ir-rows correlation clean \
+        clock-report port-slack block-tables ir-pictures ir-rows correlation correlation-net clean \
         check-views check-view-lef check-view-liberty check-view-timing check-view-netlist check-view-sdc \
         check-view-upf
 
@@ -217,7 +217,16 @@ correlation:
 	    || { tail -20 $(CORRELATION_DIR)/$$stage.log; exit 1; }; \
 	  grep '^correlation:' $(CORRELATION_DIR)/$$stage.log; done
 	$(PYTHON_EXE) scripts/correlation_table.py $(CORRELATION_DIR) > $(CORRELATION_DIR)/correlation.rst
-	cat $(CORRELATION_DIR)/correlation.rst
+	$(PYTHON_EXE) scripts/correlation_parts.py $(CORRELATION_DIR) > $(CORRELATION_DIR)/parts.rst
+	cat $(CORRELATION_DIR)/correlation.rst $(CORRELATION_DIR)/parts.rst
+
+# One net of the correlation run, routed against its global-route
+# estimate: layers, cuts, capacitance and resistance to its loads
+CORRELATION_NET ?= sram_tap_1_root_0_net
+
+correlation-net:
+	$(PYTHON_EXE) scripts/net_trace.py $(CORRELATION_NET) $(FINAL_DIR)/medano_xcd.def \
+	  $(FLOW_WORK)/final_slow.spef $(CORRELATION_DIR)/grt.spef
 
 # --------------------------------------------------------------
 # Own checks of the layout and the final netlist

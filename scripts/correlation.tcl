@@ -46,7 +46,9 @@ switch $stage {
     set_propagated_clock [all_clocks]
     source flow/estimates.tcl
     source flow/via_rc.tcl
-    estimate_parasitics -global_routing
+    # The estimates are kept as SPEF, so that a net can be set beside
+    # its extraction (make correlation-net)
+    estimate_parasitics -global_routing -spef_file $work/grt.spef
   }
   routed {
     read_db $results/6_final.odb
