@@ -335,8 +335,60 @@ any stage, while the global route met it on R19 and M2. The error at the
 global route is 0.16 to 0.24 ns on every one of these paths. On M3 the
 bank's SRAM clock pin arrives 0.33 ns ahead of the registers' mean at the
 slow corner, against 0.8 ns assumed before the tree, but the global route
-stage already has the built tree, so that does not explain its error. The
-cause was not traced.
+stage already has the built tree, so that does not explain its error.
+
+Run K3 repeats K2 with the correlation scripts of commit cca63ad, which
+also split each stage's error into the parts of the path
+(``scripts/correlation_parts.py``) and keep the global route's estimates
+as SPEF. Its slack table is K2's, figure for figure. The mean change of
+each part from the stage to the routed path, with a positive figure
+making the routed slack worse, is:
+
+.. code-block:: text
+
+   ==============  ==============  ==============  ==============  ==============  ==============  ==========
+   Stage             launch clock     launch cell       data path   capture clock           setup         sum
+   ==============  ==============  ==============  ==============  ==============  ==============  ==========
+   placed                  +3.301          +0.028          -0.006          -2.965          -0.023      +0.334
+   cts                     +0.381          +0.004          -0.006          -0.111          -0.002      +0.266
+   grt                     +0.276          +0.006          -0.011          -0.057          -0.006      +0.208
+   ==============  ==============  ==============  ==============  ==============  ==============  ==========
+
+At the global route the whole error lies in the clocks: the bank's SRAM
+clock pin arrives 0.276 ns later in the routed layout than estimated, the
+registers that capture its data only 0.057 ns later. All 20 paths start
+at the same SRAM (``u_coef_a0.g_w48.u_macro``), so they share one launch
+clock path. Along it the largest change is on the net of the SRAM tap's
+root buffer ``sram_tap_1_root_0`` at (2524, 1180) um, below the notch's
+lower edge, to the first chain buffers of its seven branches at x 1824
+to 2122 um. Its wire delay to ``sram_tap_1_4_chain_1`` is 0.213 ns routed
+against 0.107 ns estimated, and the slower edge there (0.42 ns against
+0.23 ns) adds another 0.057 ns in that buffer. ``make correlation-net``
+gives the net's routing and parasitics:
+
+.. code-block:: text
+
+   net sram_tap_1_root_0_net, routed on M3
+     Metal4       167.5 um
+     Metal5       859.0 um
+     total       1026.9 um
+     Via4_YX        46 cuts
+   routed slow SPEF:         wire capacitance 0.1955 pF, driver to load 402 to 1374 ohm
+   global-route estimate:    wire capacitance 0.1365 pF, driver to load 354 to 717 ohm
+
+The flow holds the SRAM clock branches to Metal4 and Metal5. Between x
+2082 and 2112 um and y 1254 and 1355 um, 50 to 80 um west of the notch's
+vertical edge, where the 41 stream input pins (y 1210 to 1311 um) bring
+their wires into the left arm, the router climbs this net in about 20
+steps of short Metal5 jogs and Metal4 risers. The net takes 46 Via4 cuts
+of 20 ohm each, and the extraction puts about 20 segments of 43 to 49 ohm on
+the path to the far loads, where the estimate's route has single
+segments of 100 to 180 ohm. The resistance to the far loads is therefore
+1,374 ohm routed against 717 ohm estimated, and the wire capacitance
+0.196 pF against 0.137 pF. The estimates cannot foresee the router's
+steps, so the error is that of one net's detailed route. It was not
+fixed: keeping the net out of the pin field, by another place for the tap
+root or a route of its own, needs a new layout and a new whole run.
 
 7 Not checked
 =============
@@ -357,4 +409,6 @@ routed report's SPEF, which gave +0.092 ns on R16, +0.205 ns on C1 and
 slower Liberty, so its figures stay about 0.1 to 0.2 ns below these.
 On M2 (run K1) too only the slow corner in func mode was compared, and no
 endpoint's error was traced to its cause.
-On M3 (run K2) the same holds.
+On M3 (runs K2 and K3) the same holds, and only the launch clock of the
+worst paths was traced, to the one net above. Why the router steps there
+rather than running straight on Metal4 was not traced.

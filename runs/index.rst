@@ -546,6 +546,15 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - mean error +0.334 placed, +0.266 tree, +0.208 global route
+   * - K3
+     - make correlation and make correlation-net at cca63ad on M3
+     - correlation split by path part
+     - +0.150
+     - 0
+     - not read
+     - 0
+     - 0
+     - K2's table again; the global route's error is the SRAM clock's launch path, on one net with 46 Via4 cuts
    * - F4
      - .ci/run on a fresh clone of 89a79c4, empty HOME
      - CI through detailed routing
