@@ -546,15 +546,6 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - mean error +0.334 placed, +0.266 tree, +0.208 global route
-   * - K3
-     - make correlation and make correlation-net at cca63ad on M3
-     - correlation split by path part
-     - +0.150
-     - 0
-     - not read
-     - 0
-     - 0
-     - K2's table again; the global route's error is the SRAM clock's launch path, on one net with 46 Via4 cuts
    * - F4
      - .ci/run on a fresh clone of 89a79c4, empty HOME
      - CI through detailed routing
@@ -573,6 +564,24 @@ where the run changed the plan or the flow.
      - 0
      - 0
      - SIGNOFF PASS, 30 passed, the lock and the record among them
+   * - K3
+     - make correlation and make correlation-net at cca63ad on M3
+     - correlation split by path part
+     - +0.150
+     - 0
+     - not read
+     - 0
+     - 0
+     - K2's table again; the global route's error is the SRAM clock's launch path, on one net with 46 Via4 cuts
+   * - S8
+     - make signoff --release -j 8 on a fresh clone of 71ff502, empty HOME
+     - whole sign-off with the release bars
+     - +0.150
+     - 0
+     - +0.115 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, lock and record among them; M3's final DEF byte for byte; 107 minutes
 
 The names S5, S6 and F1 were given twice: the first rows of each name are
 synthesis trials and an early clean-checkout run, the later ones (from

@@ -214,16 +214,52 @@ and the testbench of the release, in 46 minutes. Its lines:
 The lock matched, and the record compared 18 figures with those that S7
 wrote. Release 1.3 is the commit that adds this verdict here.
 
-6 Not run
+6 Whole run on a fresh clone
+============================
+
+Run S8 is ``make signoff SIGNOFF_FLAGS='--release -j 8'`` on a fresh
+clone of commit 71ff502 beside the project's checkout, with an empty
+build folder and an empty HOME. 71ff502 differs from 8293b71 in records,
+documents, the own check of the case files and the correlation scripts,
+none of which the flow reads. Make built synthesis, the layout, the views,
+the equivalence check and the own checks, then ran the command with the
+release bars, 107 minutes in all. The final DEF is byte for byte that of
+M3, and the flow's routed report gives M3's figures (func +0.150 ns,
+hold +0.109 ns at the fast corner). All 13 own checks passed, and the
+command's last lines were:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 367 s
+   PASS  slack        57 of 57 items passed, 895 s
+   PASS  clocks       24 of 24 items passed, 1442 s
+   PASS  lvs          14 of 14 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 1668 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  ir           3 of 3 items passed, 1937 s
+   PASS  mutants      2 of 2 items passed, 2137 s
+   PASS  rtl          7 of 7 items passed, 3138 s
+         note: not a full proof: 184 of 81111 compare points rest on 20000 random cycles
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS medano_xcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock was compared in this clone, and the record's 18 figures lie
+within 2% of those that S7 wrote (setup +0.150 ns, hold +0.115 ns, 159.56
+mW, 217 cycles a macroblock). Coverage (97.9% of lines, 95.6% of
+branches), mutants (26 of 30 and 15 of 20, the same survivors), port skew
+(0.242 ns) and static drop (VDD 0.068%, VDD_SW 0.438%, VSS 0.387%) are
+S7's.
+
+7 Not run
 =========
 
-A whole ``make signoff`` on a fresh clone was not run for this release.
-``.ci/run`` on a fresh clone of commit 89a79c4 with an empty HOME (run
-F4) passed in 32 minutes, and its flow rebuilt M3's final DEF byte for
-byte. The correlation of the
-stage estimates was measured on M3 by run K2 (``runs/correlation.rst``,
-section 6), and its error at the global route was not traced. The PD_SW
-reset recovery aim was not restored by a flow change. The antenna check
+The correlation of the stage estimates on M3 (runs K2 and K3,
+``runs/correlation.rst``, section 6) was traced to one SRAM clock net but
+not mended in the flow. The PD_SW reset recovery aim was not restored by
+a flow change. The antenna check
 with the kit's stricter deck was not run. The model's decoder check was
 run by ``make model-check`` and ``make model-check-rule`` on the cases,
 not on the RTL's output streams.
